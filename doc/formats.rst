@@ -1,0 +1,315 @@
+Data formats and unit interfaces
+===============================
+
+This note fixes every format that crosses a unit boundary: the camera link, the
+pixel FIFO, the SDRAM layout, the point lists, job tables and result records,
+and the fixed-point arithmetic of the warp-correlation engine and the score
+compare. The bit-exact model in ``model/`` and the RTL both follow it, and
+``rtl/common/fg_pkg.sv`` holds the same constants. The host protocol is in
+the host protocol note.
+
+All multi-byte fields in the link and in SDRAM are little-endian. Bit ranges
+are inclusive, bit 0 is the least significant bit, and "s" and "u" mark signed
+(two's complement) and unsigned fields.
+
+Camera link
+-----------
+
+Each camera sends a byte stream at 100 Mbyte/s over two LVDS lanes at
+400 Mb/s with a forwarded 200 MHz clock (DDR). Every byte occupies four bit
+times: lane 1 carries bits 7 to 4 and lane 0 carries bits 3 to 0, each most
+significant bit first. The clock is forwarded centre-aligned. The receiver
+tolerates any word boundary and a lane-to-lane skew of up to three bit times
+after training.
+
+Between packets the transmitter sends the idle byte ``0x5A``, which makes both
+lanes toggle at every bit and is used to train the DELAYF taps. A line packet
+is:
+
+========  =======  ==========================================================
+Offset    Bytes    Field
+========  =======  ==========================================================
+0         4        sync word ``F0 0F C3 A5``
+4         2        frame number (u16)
+6         2        line number (u16, 0 is the first line of a frame)
+8         2        width in pixels (u16, 1,600 at full size)
+10        2        flags (bit 0 last line of frame, others 0)
+12        W        pixels, left to right
+12 + W    4        CRC-32 over bytes 4 to 11 + W
+========  =======  ==========================================================
+
+The CRC is the IEEE 802.3 CRC-32 (reflected, polynomial ``0x04C11DB7``,
+initial value and final XOR ``0xFFFFFFFF``, the value of ``zlib.crc32``) sent
+least significant byte first. At least four idle bytes separate two packets.
+A full line is 1,616 bytes plus four idle bytes, 16.2 us, so a 1,000-line
+frame takes 16.2 ms.
+
+Per lane, the sync word reads ``1111 0000 1100 1010`` on lane 1 and
+``0000 1111 0011 0101`` on lane 0. Neither pattern occurs in the idle stream at
+any bit offset, nor across the boundary between idle and sync, so a search at
+every bit offset in idle cannot lock falsely. Once locked, the receiver only
+compares at its locked offsets.
+
+A width other than the configured frame width, a packet cut short by a new
+sync word or by loss of the clock, and a CRC mismatch make the line bad.
+
+Pixel FIFO
+----------
+
+The receiver writes complete lines into a 36-bit wide asynchronous FIFO
+(1,024 words) toward sys_clk. A line is made visible to the read side only when
+its last word is written: the write pointer that crosses to sys_clk is the
+committed pointer, advanced once per line. A partial line is discarded by
+rewinding the write pointer to the last committed value, so the reader never
+sees one. The header word is written last into a slot reserved at the start
+of the line, so the reader learns the line number and verdict before the
+pixels.
+
+=========  ============  ===================================================
+Bits       Header word   Pixel word
+=========  ============  ===================================================
+35:34      ``01``        ``00``
+33:32      verdict       unused, 0
+31:16      line number   pixels x + 2 and x + 3 (x + 3 in 31:24)
+15:0       frame number  pixels x and x + 1 (x in 7:0)
+=========  ============  ===================================================
+
+Verdict 0 is good. A line with verdict 1 (CRC error) or 2 (bad width) is
+committed as its header word alone, without pixels, so the builder can count
+it. The line number of a bad line is not trusted. Pixel words follow a good
+header, W / 4 of them, x counting from 0 in steps of 4.
+
+Pyramid
+-------
+
+G1 and G2 are formed by 2 x 2 averaging with round-half-up:
+``G1[j][i] = (G0[2j][2i] + G0[2j][2i+1] + G0[2j+1][2i] + G0[2j+1][2i+1] + 2) >> 2``
+and G2 from G1 in the same way. The frame width must be a multiple of 16 and
+the height a multiple of 4. A G1 line is written only when both of its G0
+lines were good and arrived as a consecutive pair (line 2j directly followed
+by line 2j + 1). Otherwise the G1 line, and the G2 line that depends on it,
+is bad. Bad and missing G0 lines are recorded in the sheet's bad-line map, a
+bit per G0 line of each half.
+
+The level-k pixel i covers G0 pixels ``2^k i`` to ``2^k (i + 1) - 1``. Level
+coordinates therefore relate by ``u_k = (u_0 + 0.5) / 2^k - 0.5``.
+
+SDRAM layout
+------------
+
+Each channel is a 256 Mbit x32 SDR SDRAM seen as 2^23 32-bit words. A word
+address is ``{row[11:0], bank[1:0], column[8:0]}``, so the space is a list of
+16,384 line slots of 512 words (2 kbyte), and consecutive line slots rotate
+through the four banks. Pixel x of a line is byte ``x mod 4`` of word
+``x / 4`` of its line slot.
+
+=====================  ========================  =========================
+Region                 Line slots                Word addresses
+=====================  ========================  =========================
+G0, own half, slot s   1,024 s + L               ``0x000000 + 0x80000 s``
+G1, half h, slot s     2,048 + 512 (2h + s) + L  ``0x100000 + 0x40000 (2h + s)``
+G2, half h, slot s     4,096 + 256 (2h + s) + L  ``0x200000 + 0x20000 (2h + s)``
+Point lists            6,144 to 8,191            ``0x300000`` to ``0x3FFFFF``
+Job table buffer b     8,192 + 256 b             ``0x400000 + 0x20000 b``
+Result ring entry r    9,216 + 64 r              ``0x480000 + 0x8000 r``
+=====================  ========================  =========================
+
+Line L of every level sits in its own line slot, so line L is in bank
+``L mod 4``. G1 and G2 of both halves have the same addresses in both
+channels: channel c holds its own half (h = c) and the mirrored copy of the
+other half. Point lists and job tables are written by the host to both
+channels. Result ring entry r holds the sheet whose number is r modulo 3.
+
+Point lists and templates
+-------------------------
+
+A point is one parameter set in the format of the reference paper
+(Geometry Unit for Analysis of Warped Image Features on Programmable Chips,
+section 2, Figure 2), one 32-bit word:
+
+======  ==============================================================
+Bits    Field
+======  ==============================================================
+7:0     tx, target x in the level's pixels (u8)
+15:8    ty, target y (u8)
+23:16   P0, template grey value (u8)
+31:24   P1, carried for the host and ignored by the engine
+======  ==============================================================
+
+A template descriptor of 12 words in the point-list area names the three
+levels' lists of a search template:
+
+======  ==============================================================
+Word    Field
+======  ==============================================================
+3k      list of level k: word address (22:0), point count 1 to 256 (31:23)
+3k+1    bounding box of A t over the list, level-k pixels: bx0 (7:0),
+        by0 (15:8), bx1 (23:16), by1 (31:24), each s8, bx0 and by0
+        rounded down and bx1 and by1 rounded up
+3k+2    SumP0 of the list (15:0), 31:16 zero
+9       gain (9:0, u2.8, 256 is 1.0), offset (24:16, s9)
+10      blanking value (7:0)
+11      zero
+======  ==============================================================
+
+Level k is 0, 1 and 2 for G0, G1 and G2. SumP0 is written by the host and is
+the plain sum of P0 over the list.
+
+Job table
+---------
+
+Job table buffer b holds the job count (u16) in word 0, words 1 to 7 zero, and
+job record i at words ``8 + 8i``, at most 1,024 jobs. The scheduler runs the
+jobs in table order.
+
+====  ==================================  ==================================
+Word  Search job                          Region job
+====  ==================================  ==================================
+0     job number (15:0), type 0 (17:16),  job number (15:0), type 1 (17:16),
+      half (18)                           half (18), level (20:19)
+1     template descriptor address (22:0)  list address (22:0), count (31:23)
+2     A00 (17:0, s2.16), dsx / dtx        x origin (15:0), y origin (31:16)
+3     A01, dsx / dty                      step x (7:0), step y (15:8),
+                                          nx (23:16), ny (31:24)
+4     A10, dsy / dtx                      gain (9:0), offset (24:16)
+5     A11, dsy / dty                      blanking value (7:0)
+6     Ox, G0 x of target (0, 0) (s15.16)  list bounding box, u8 each:
+                                          bx0, by0, bx1, by1
+7     Oy (s15.16)                         zero
+====  ==================================  ==================================
+
+Unused bits are zero. Half 0 is camera A on channel 0, half 1 camera B on
+channel 1.
+
+Warp-correlation engine
+-----------------------
+
+An operation runs one point list against one tile with one coefficient set
+and produces three sums. For point (tx, ty, P0):
+
+1. ``sx = A00 tx + A01 ty + C00`` and ``sy = A10 tx + A11 ty + C10``, exact,
+   in s12.16 tile coordinates (C00 and C10 are s9.16).
+2. ``xi = sx >> 16`` and ``yi = sy >> 16`` (floor), ``fx = (sx >> 8) & 255``
+   and ``fy = (sy >> 8) & 255``.
+3. The point is blanked when ``xi < 0``, ``yi < 0``, ``xi + 1 >= W`` or
+   ``yi + 1 >= H`` for a tile of W x H pixels. A blanked point gives
+   ``t = blanking value`` and counts in the blanked count.
+4. With a, b, c, d the pixels at (xi, yi), (xi+1, yi), (xi, yi+1),
+   (xi+1, yi+1): ``top = 256 a + (b - a) fx``, ``bottom = 256 c + (d - c) fx``,
+   ``v = 256 top + (bottom - top) fy`` and ``p = (v + 2048) >> 12``, a u8.4
+   value.
+5. ``g = p gain`` and ``t = clamp(((g + 2048) >> 12) + offset, 0, 255)``.
+6. ``SumT += t``, ``SumTT += t * t``, ``SumTP0 += t * P0``, each 48 bits.
+
+The tile store holds a tile of at most 128 x 64 pixels, with its x origin a
+multiple of four, in four banks selected by pixel parity. Pixel (x, y) of the
+tile is in bank ``(y mod 2) * 2 + (x mod 2)`` at address
+``(y >> 1) * 64 + (x >> 1)``. Each engine has two contexts, each with its own
+four banks and a 512-entry parameter memory.
+
+Search
+------
+
+A search runs the steps below. Each step evaluates a grid of positions around
+a centre, in scan order (dy outer, dx inner, both increasing), and the best
+position becomes the next centre.
+
+======  =====  ==========  ==========  =================  ===========
+Step    Level  Positions   Spacing     Centre             Points
+======  =====  ==========  ==========  =================  ===========
+1       G2     9 x 9       1 pixel     0                  n2 (48)
+2       G1     5 x 5       1 pixel     2 d2               n1 (48)
+3 to 6  G0     3 x 3 each  1, 1/2,     2 d1, then the     n0 (64)
+                           1/4, 1/8    previous best
+======  =====  ==========  ==========  =================  ===========
+
+The level-k origin is ``Ok = ((O + 2^15) >>> k) - 2^15`` in 1/65,536 pixel
+units, for O the job's G0 origin. A position with offset d (level pixels, or
+1/8 G0 pixel in steps 3 to 6) samples point t at ``A t + Ok + d``.
+
+One tile is loaded per level and serves every step of that level. With
+``base = floor(Ok + c)`` for the level's first centre c and a radius R of 4
+(G2), 2 (G1) and 2 (G0), the wanted tile spans ``base + bx0 - R`` to
+``base + bx1 + R + 1`` in x and the same in y. It is clipped to the level's
+frame, its x origin is rounded down to a multiple of four and its width up to a
+multiple of four. A clipped tile wider than 128 or higher than 64 pixels ends
+the search with TILE_TOO_LARGE, and an empty one with NO_CANDIDATE. C00 and
+C10 are the sample origin ``Ok + d`` less the tile origin.
+
+The score of a position is the zero-mean normalized cross-correlation squared
+with its sign. With n points, ``cov = n SumTP0 - SumT SumP0`` (s34) and
+``var = n SumTT - SumT^2`` (u33). Candidate s beats the best b when
+``cov_s |cov_s| var_b > cov_b |cov_b| var_s``, evaluated exactly on 100 bits.
+A tie keeps the earlier position. A candidate with ``var = 0`` or with any
+blanked point never wins, and the first candidate that may win becomes the
+best. A step in which no candidate may win ends the search with status
+NO_CANDIDATE.
+
+Region statistics
+-----------------
+
+A region job evaluates its list at nx x ny translations
+``(x0 + i step_x, y0 + j step_y)`` at integer positions of its level and
+accumulates the three sums over all of them without clearing. It reports the
+evaluation count ``n nx ny``, the blanked count and the three 48-bit sums.
+Its tile spans ``x0 + bx0`` to ``x0 + (nx - 1) step_x + bx1 + 1`` and the same
+in y, clipped and rounded as for a search, and must fit 128 x 64 pixels.
+Because the blanking rule needs the right and lower neighbours, a point on the
+last column or row of the frame is blanked.
+
+Result records
+--------------
+
+Every result is a record of eight words. Records are pushed to the host and
+written to the result ring in the order that jobs end.
+
+====  ===========================  ======================  ======================
+Word  Search                       Region                  End of sheet
+====  ===========================  ======================  ======================
+0     job (15:0), status (23:16),  job, status,            sheet (15:0),
+      type 0 (31:30)               type 1 (31:30)          type 2 (31:30)
+1     dx (15:0), dy (31:16), s16,  evaluations (23:0)      job count (15:0),
+      1/8 G0 pixel from origin                             aborted (31:16)
+2     cov (31:0)                   blanked (23:0)          half A state (7:0),
+                                                           half B state (15:8)
+3     cov (33:32), sign-extended   SumT (31:0)             bad lines A (15:0),
+                                                           bad lines B (31:16)
+4     var (31:0)                   SumT (47:32) in 15:0,   zero
+                                   SumTT (15:0) in 31:16
+5     var (32)                     SumTT (47:16)           zero
+6     d2x, d2y, d1x, d1y, s8 each  SumTP0 (31:0)           zero
+7     last step done (3:0)         SumTP0 (47:32) in 15:0  zero
+====  ===========================  ======================  ======================
+
+Status codes (bits 3:0): 0 OK, 1 NO_CANDIDATE, 2 ABORTED at the compute
+deadline, 3 UNINSPECTED (its half was closed uninspected, job not run),
+4 TILE_TOO_LARGE, 5 BAD_JOB. Bit 4 is DAMAGED: a tile of the job covers a G0
+line that was bad or missing, or a G1 or G2 line derived from one. Half state
+is 0 complete, 1 clock lost in the frame, 2 no frame by the half deadline and
+3 incomplete at the half deadline.
+
+Unit interfaces
+---------------
+
+Every stream between units is a valid and ready handshake: a transfer happens
+in a cycle where both are high, and valid never waits for ready. The records
+named here are the packed structures of ``fg_pkg``.
+
+* Engine (engine_clk): operations arrive as ``engine_op_t`` and leave as
+  ``engine_sums_t``, in order, one ``engine_sums_t`` per operation with
+  ``emit`` set. Tile and parameter words arrive as ``engine_load_t`` with valid
+  only, one word per cycle at most, and are never refused. ``ctx_busy[c]`` is
+  high while an operation of context c is queued or running, and the scheduler
+  must not load a context while it is busy.
+* Load requests (engine_clk): the scheduler sends ``load_req_t`` to the tile
+  distribution, which reads SDRAM through the engine-read port of the named
+  channel and returns the words to the named engine context (``LOAD_TILE`` and
+  ``LOAD_PARAM``) or to the scheduler (``LOAD_SCHED``). Tile requests read
+  ``lines`` line slots from ``addr`` on, ``words`` words from each, and the
+  tile word at row y and word w is written to tile address ``{y, w}``.
+  ``load_done`` pulses once per request after its last word is delivered, with
+  the request's engine and context.
+* Memory ports (sys_clk): a ``mem_cmd_t`` on the command stream, then for a
+  write ``len`` words on the write-data stream. Read data returns in command
+  order on ``rd_valid`` and ``rd_data`` with ``rd_last`` on the last word, one
+  word per cycle at most, and the port must take it (no ready).
