@@ -16,7 +16,8 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 # SYNTHESIS
-yosys -q -l "$out/synth.log" -p "read_slang $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
+cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
+yosys -q -l "$out/synth.log" -p "read_slang -v $cells_bb $* --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$top.json" \

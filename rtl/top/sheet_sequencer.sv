@@ -1,0 +1,234 @@
+// Sheet numbering, half binding and deadlines in ctrl_clk.
+module sheet_sequencer (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        trigger,              // synchronized press trigger level
+  output logic [1:0]  cam_trig,
+
+  input  logic [31:0] half_deadline,        // ctrl_clk cycles after the trigger
+  input  logic [31:0] compute_deadline,     // after the last line
+  input  logic [31:0] gate_deadline,        // after the last line
+
+  // halves
+  output logic [1:0]  accept,               // a new frame may bind to the open sheet
+  output logic        slot,
+  output logic [1:0]  release_frame,        // drop the rest of the bound frame
+  input  logic [1:0]  frame_bound,          // pulses
+  input  logic [1:0]  frame_complete,       // pulses
+  input  logic [1:0]  clock_ok,
+
+  // scheduler
+  output logic        sched_start,
+  output logic        sched_abort,
+  output logic [15:0] sched_sheet,
+  output logic        sched_buffer,
+  output logic [7:0]  sched_state_a,
+  output logic [7:0]  sched_state_b,
+  input  logic        sched_done,
+
+  input  logic        sheet_sent,           // end-of-sheet packet left the MAC
+
+  // status
+  output logic [15:0] sheet_count,
+  output logic [15:0] computed_sheet,
+  output logic [7:0]  last_state_a,
+  output logic [7:0]  last_state_b,
+  output logic [15:0] abort_count,
+  output logic [15:0] late_count,
+  output logic [15:0] overrun_count
+);
+
+  localparam logic [7:0] HALF_COMPLETE   = 8'd0;
+  localparam logic [7:0] HALF_CLOCK_LOST = 8'd1;
+  localparam logic [7:0] HALF_NO_FRAME   = 8'd2;
+  localparam logic [7:0] HALF_INCOMPLETE = 8'd3;
+  localparam int TRIG_PULSE = 500;          // 10 us
+
+  // TRIGGER EDGE
+  logic [3:0] trigger_shift;
+  logic       trigger_edge;
+
+  always_ff @(posedge clk) begin
+    if (rst) trigger_shift <= '0;
+    else     trigger_shift <= {trigger_shift[2:0], trigger};
+  end
+
+  // Accept a rising edge only after three equal samples, to reject glitches.
+  assign trigger_edge = (trigger_shift == 4'b0111);
+
+  logic [9:0] trig_count;
+  always_ff @(posedge clk) begin
+    if (rst)                  trig_count <= '0;
+    else if (trigger_edge)    trig_count <= 10'(TRIG_PULSE);
+    else if (trig_count != 0) trig_count <= trig_count - 1'b1;
+  end
+  assign cam_trig = {2{trig_count != 0}};
+
+  // ACQUISITION
+  logic        acq_open;
+  logic [15:0] acq_sheet;
+  logic [1:0]  acq_closed;
+  logic [1:0]  acq_bound;
+  logic [7:0]  acq_state [2];
+  logic [31:0] acq_timer;
+  logic        acq_handoff;
+
+  wire half_timeout = acq_open && (acq_timer >= half_deadline);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acq_open      <= 1'b0;
+      acq_sheet     <= 16'hFFFF;
+      acq_closed    <= '0;
+      acq_bound     <= '0;
+      acq_state[0]  <= HALF_COMPLETE;
+      acq_state[1]  <= HALF_COMPLETE;
+      acq_timer     <= '0;
+      accept        <= '0;
+      release_frame <= '0;
+      slot          <= 1'b0;
+      overrun_count <= '0;
+    end else begin
+      release_frame <= '0;
+      if (acq_open) acq_timer <= acq_timer + 1'b1;
+
+      if (trigger_edge) begin
+        // A trigger while halves are open closes them as incomplete.
+        if (acq_open && acq_closed != 2'b11) begin
+          overrun_count <= overrun_count + 1'b1;
+          for (int h = 0; h < 2; h++)
+            if (!acq_closed[h]) begin
+              acq_state[h]     <= acq_bound[h] ? HALF_INCOMPLETE : HALF_NO_FRAME;
+              release_frame[h] <= 1'b1;
+            end
+        end
+        acq_open     <= 1'b1;
+        acq_sheet    <= acq_sheet + 1'b1;
+        acq_closed   <= '0;
+        acq_bound    <= '0;
+        acq_timer    <= '0;
+        slot         <= ~acq_sheet[0];
+        accept       <= 2'b11;
+        acq_state[0] <= HALF_COMPLETE;
+        acq_state[1] <= HALF_COMPLETE;
+      end else if (acq_open) begin
+        for (int h = 0; h < 2; h++) begin
+          if (!acq_closed[h]) begin
+            if (frame_bound[h] && !acq_bound[h]) begin
+              acq_bound[h] <= 1'b1;
+              accept[h]    <= 1'b0;
+            end
+
+            if (acq_bound[h] && frame_complete[h]) begin
+              acq_closed[h] <= 1'b1;
+              acq_state[h]  <= HALF_COMPLETE;
+            end else if (acq_bound[h] && !clock_ok[h]) begin
+              acq_closed[h]    <= 1'b1;
+              acq_state[h]     <= HALF_CLOCK_LOST;
+              release_frame[h] <= 1'b1;
+              accept[h]        <= 1'b0;
+            end else if (half_timeout) begin
+              acq_closed[h]    <= 1'b1;
+              acq_state[h]     <= acq_bound[h] ? HALF_INCOMPLETE : HALF_NO_FRAME;
+              release_frame[h] <= 1'b1;
+              accept[h]        <= 1'b0;
+            end
+          end
+        end
+        if (acq_closed == 2'b11) acq_open <= 1'b0;
+      end
+    end
+  end
+
+  // The hand-off fires once, in the cycle both halves are seen closed.
+  assign acq_handoff = acq_open && (acq_closed == 2'b11) && !trigger_edge;
+
+  // COMPUTE
+  logic        ready_valid;
+  logic [15:0] ready_sheet;
+  logic [7:0]  ready_state [2];
+  logic [31:0] ready_age;
+  logic        run_valid;
+  logic [31:0] run_timer;
+  logic        run_aborted;
+  logic        gate_valid;
+  logic [31:0] gate_timer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_valid    <= 1'b0;
+      ready_sheet    <= '0;
+      ready_state[0] <= '0;
+      ready_state[1] <= '0;
+      ready_age      <= '0;
+      run_valid      <= 1'b0;
+      run_timer      <= '0;
+      run_aborted    <= 1'b0;
+      gate_valid     <= 1'b0;
+      gate_timer     <= '0;
+      sched_start    <= 1'b0;
+      sched_abort    <= 1'b0;
+      sched_sheet    <= '0;
+      sched_buffer   <= 1'b0;
+      sched_state_a  <= '0;
+      sched_state_b  <= '0;
+      sheet_count    <= '0;
+      computed_sheet <= '0;
+      last_state_a   <= '0;
+      last_state_b   <= '0;
+      abort_count    <= '0;
+      late_count     <= '0;
+    end else begin
+      sched_start <= 1'b0;
+      sched_abort <= 1'b0;
+
+      if (ready_valid) ready_age <= ready_age + 1'b1;
+      if (run_valid)   run_timer <= run_timer + 1'b1;
+      if (gate_valid)  gate_timer <= gate_timer + 1'b1;
+
+      if (acq_handoff) begin
+        ready_valid    <= 1'b1;
+        ready_sheet    <= acq_sheet;
+        ready_state[0] <= acq_state[0];
+        ready_state[1] <= acq_state[1];
+        ready_age      <= '0;
+        sheet_count    <= sheet_count + 1'b1;
+        last_state_a   <= acq_state[0];
+        last_state_b   <= acq_state[1];
+      end
+
+      // start the next sheet once the scheduler is free
+      if (ready_valid && !run_valid && !acq_handoff) begin
+        ready_valid   <= 1'b0;
+        run_valid     <= 1'b1;
+        run_aborted   <= 1'b0;
+        run_timer     <= ready_age;
+        sched_start   <= 1'b1;
+        sched_sheet   <= ready_sheet;
+        sched_buffer  <= ready_sheet[0];
+        sched_state_a <= ready_state[0];
+        sched_state_b <= ready_state[1];
+        gate_valid    <= 1'b1;
+        gate_timer    <= ready_age;
+      end
+
+      if (run_valid && sched_done) begin
+        run_valid      <= 1'b0;
+        computed_sheet <= sched_sheet;
+      end else if (run_valid && !run_aborted && run_timer >= compute_deadline) begin
+        run_aborted <= 1'b1;
+        sched_abort <= 1'b1;
+        abort_count <= abort_count + 1'b1;
+      end
+
+      if (gate_valid && sheet_sent) begin
+        gate_valid <= 1'b0;
+      end else if (gate_valid && gate_timer >= gate_deadline) begin
+        gate_valid <= 1'b0;
+        late_count <= late_count + 1'b1;
+      end
+    end
+  end
+
+endmodule
