@@ -1,0 +1,25 @@
+PYTHON ?= /usr/bin/python3
+BUILD  ?= build
+export PYTHON BUILD TMPDIR := /tmp
+
+.PHONY: test lint pytest unit-tests top-test synth pack pnr accuracy model ooc results clean-stamps
+
+# CI ENTRY
+test: lint pytest unit-tests top-test synth pack
+
+-include model/model.mk
+-include model/murphi/model.mk
+-include tests/engine/engine.mk
+-include tests/sched/sched.mk
+-include tests/camera/camera.mk
+-include tests/pyramid/pyramid.mk
+-include tests/sdram/sdram.mk
+-include tests/tiles/tiles.mk
+-include tests/eth/eth.mk
+-include tests/top/top.mk
+-include flow/flow.mk
+
+pytest:
+	$(PYTHON) -m pytest -q tests/python
+
+unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test
