@@ -1,0 +1,46 @@
+RTL_FILES  := $(shell cat rtl/files.f)
+SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
+LPF        := constraints/flufftail.lpf
+CELLS_BB    = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+SYNTH_DIR  := $(BUILD)/synth
+PNR_DIR    := $(BUILD)/pnr
+SEED       ?= 1
+
+.PHONY: lint synth pack pnr lpf-check
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module flufftail_top \
+	  rtl/lint.vlt $(SIM_PRIMS) $(RTL_FILES)
+
+lpf-check:
+	$(PYTHON) scripts/check_lpf.py $(LPF)
+
+# SYNTHESIS
+$(SYNTH_DIR)/flufftail.json: $(RTL_FILES) rtl/files.f
+	mkdir -p $(SYNTH_DIR)
+	$(PYTHON) flow/stage.py synth --in $(RTL_FILES) rtl/files.f flow/flow.mk --out $@ -- \
+	  yosys -q -l $(SYNTH_DIR)/synth.log -p "read_slang -v $(CELLS_BB) $(RTL_FILES) --top flufftail_top; \
+	  synth_ecp5 -top flufftail_top -nowidelut -json $@; tee -q -o $(SYNTH_DIR)/stat.txt stat"
+
+synth: $(SYNTH_DIR)/flufftail.json
+
+# PACK
+pack: $(SYNTH_DIR)/flufftail.json lpf-check
+	mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf $(LPF) \
+	  --pack-only --log $(PNR_DIR)/pack.log -q
+	grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(PNR_DIR)/pack.log
+
+# PLACE AND ROUTE
+$(PNR_DIR)/seed$(SEED)/flufftail.config: $(SYNTH_DIR)/flufftail.json $(LPF)
+	mkdir -p $(PNR_DIR)/seed$(SEED)
+	$(PYTHON) flow/stage.py pnr-seed$(SEED) --in $^ flow/flow.mk --out $@ -- \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf $(LPF) \
+	  --placer static --seed $(SEED) --textcfg $@ --report $(PNR_DIR)/seed$(SEED)/report.json \
+	  --placed-svg $(PNR_DIR)/seed$(SEED)/placement.svg --log $(PNR_DIR)/seed$(SEED)/pnr.log -q
+
+$(PNR_DIR)/seed$(SEED)/flufftail.bit: $(PNR_DIR)/seed$(SEED)/flufftail.config
+	ecppack --compress --bootaddr 0x800000 $< $@
+
+pnr: $(PNR_DIR)/seed$(SEED)/flufftail.bit

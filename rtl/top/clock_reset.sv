@@ -1,0 +1,108 @@
+// Both PLLs and the reset synchronizer of every PLL clock domain.
+module clock_reset #(
+  parameter int SDRAM_PHASE_EIGHTHS = 0      // sdram_pad_clk lag in eighths of a VCO period
+) (
+  input  logic clk25,
+
+  output logic sys_clk,
+  output logic sdram_pad_clk,
+  output logic ctrl_clk,
+  output logic engine_clk,
+
+  input  logic sys_reset_req,                // ctrl_clk levels, held for at least 4 cycles
+  input  logic engine_reset_req,
+
+  output logic locked,
+  output logic rst_global_sys,               // PLL lock only
+  output logic rst_global_engine,
+  output logic rst_ctrl,
+  output logic rst_sys,                      // lock or a domain reset
+  output logic rst_engine
+);
+
+  // PLL A
+  // 25 MHz x 5 x 6 = 750 MHz VCO; CLKOP 125, CLKOS 50, CLKOS2 125 shifted.
+  localparam int A_OP_DIV = 6;
+  localparam int A_OS_DIV = 15;
+  localparam int A_OS2_CPHASE = A_OP_DIV - 1 + SDRAM_PHASE_EIGHTHS / 8;
+  localparam int A_OS2_FPHASE = SDRAM_PHASE_EIGHTHS % 8;
+
+  logic lock_a;
+  logic lock_b;
+
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "125" *)
+  (* FREQUENCY_PIN_CLKOS = "50" *)
+  (* FREQUENCY_PIN_CLKOS2 = "125" *)
+  EHXPLLL #(
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .OUTDIVIDER_MUXC  ("DIVC"),
+    .OUTDIVIDER_MUXD  ("DIVD"),
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (5),
+    .FEEDBK_PATH      ("CLKOP"),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_DIV        (A_OP_DIV),
+    .CLKOP_CPHASE     (A_OP_DIV - 1),
+    .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .CLKOS_DIV        (A_OS_DIV),
+    .CLKOS_CPHASE     (A_OS_DIV - 1),
+    .CLKOS_FPHASE     (0),
+    .CLKOS2_ENABLE    ("ENABLED"),
+    .CLKOS2_DIV       (A_OP_DIV),
+    .CLKOS2_CPHASE    (A_OS2_CPHASE),
+    .CLKOS2_FPHASE    (A_OS2_FPHASE)
+  ) pll_a (
+    .CLKI(clk25), .CLKFB(sys_clk), .CLKOP(sys_clk), .CLKOS(ctrl_clk), .CLKOS2(sdram_pad_clk),
+    .CLKOS3(), .LOCK(lock_a), .INTLOCK(), .REFCLK(), .CLKINTFB(),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+  );
+
+  // PLL B
+  // 25 MHz / 2 x 9 x 6 = 675 MHz VCO; CLKOP 112.5.
+  (* FREQUENCY_PIN_CLKI = "25" *)
+  (* FREQUENCY_PIN_CLKOP = "112.5" *)
+  EHXPLLL #(
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .OUTDIVIDER_MUXC  ("DIVC"),
+    .OUTDIVIDER_MUXD  ("DIVD"),
+    .CLKI_DIV         (2),
+    .CLKFB_DIV        (9),
+    .FEEDBK_PATH      ("CLKOP"),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_DIV        (6),
+    .CLKOP_CPHASE     (5),
+    .CLKOP_FPHASE     (0)
+  ) pll_b (
+    .CLKI(clk25), .CLKFB(engine_clk), .CLKOP(engine_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(lock_b), .INTLOCK(), .REFCLK(), .CLKINTFB(),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+  );
+
+  // RESETS
+  // The global reset is the lock of both PLLs. Domain requests only add to it.
+  wire global_rst = !(lock_a && lock_b);
+  assign locked = !global_rst;
+
+  reset_sync ctrl_reset   (.clk(ctrl_clk),   .rst_in(global_rst),                    .rst_out(rst_ctrl));
+  reset_sync sys_global   (.clk(sys_clk),    .rst_in(global_rst),                    .rst_out(rst_global_sys));
+  reset_sync eng_global   (.clk(engine_clk), .rst_in(global_rst),                    .rst_out(rst_global_engine));
+  reset_sync sys_reset    (.clk(sys_clk),    .rst_in(global_rst || sys_reset_req),    .rst_out(rst_sys));
+  reset_sync engine_reset (.clk(engine_clk), .rst_in(global_rst || engine_reset_req), .rst_out(rst_engine));
+
+endmodule
