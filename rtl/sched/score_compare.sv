@@ -1,0 +1,181 @@
+// Exact signed-NCC score compare of a candidate against the best of its search.
+module score_compare #(
+  parameter int TAG_BITS = 16
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                in_valid,      // at most every other cycle
+  input  logic signed [33:0]  in_cov,
+  input  logic [32:0]         in_var,
+  input  logic                in_eligible,
+  input  logic                in_has_best,
+  input  logic signed [33:0]  in_best_cov,
+  input  logic [32:0]         in_best_var,
+  input  logic [TAG_BITS-1:0] in_tag,
+
+  output logic                out_valid,
+  output logic                out_win,
+  output logic signed [33:0]  out_cov,
+  output logic [32:0]         out_var,
+  output logic [TAG_BITS-1:0] out_tag
+);
+
+  // The candidate wins when cov_s |cov_s| var_b > cov_b |cov_b| var_s. Both sides
+  // are formed as magnitudes L = cov_s^2 var_b and R = cov_b^2 var_s (below 2^100)
+  // and the signs are applied in the final decision. Every multiplier is used on
+  // two consecutive cycles (first for the candidate, then for the best), which is
+  // why a new candidate may enter only every other cycle.
+
+  localparam int LAT = 13;
+
+  // CANDIDATE CARRIED ALONG THE PIPELINE
+  logic signed [33:0]  cov_q      [LAT];
+  logic [32:0]         var_s_q    [LAT];
+  logic [32:0]         var_b_q    [6];
+  logic [TAG_BITS-1:0] tag_q      [LAT];
+  logic [LAT-1:0]      neg_s_q, neg_b_q, eligible_q, has_best_q;
+  logic [LAT-1:0]      valid;
+  logic signed [33:0]  best_cov_in;
+
+  // STAGE 0 INPUT
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      cov_q[0]      <= in_cov;
+      var_s_q[0]    <= in_var;
+      var_b_q[0]    <= in_best_var;
+      tag_q[0]      <= in_tag;
+      neg_s_q[0]    <= in_cov[33];
+      neg_b_q[0]    <= in_best_cov[33];
+      eligible_q[0] <= in_eligible && (in_var != '0);
+      has_best_q[0] <= in_has_best;
+      best_cov_in   <= in_best_cov;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) valid <= '0;
+    else     valid <= {valid[LAT-2:0], in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < LAT; i++) begin
+      cov_q[i]   <= cov_q[i-1];
+      var_s_q[i] <= var_s_q[i-1];
+      tag_q[i]   <= tag_q[i-1];
+    end
+    for (int i = 1; i < 6; i++) var_b_q[i] <= var_b_q[i-1];
+    neg_s_q[LAT-1:1]    <= neg_s_q[LAT-2:0];
+    neg_b_q[LAT-1:1]    <= neg_b_q[LAT-2:0];
+    eligible_q[LAT-1:1] <= eligible_q[LAT-2:0];
+    has_best_q[LAT-1:1] <= has_best_q[LAT-2:0];
+  end
+
+  // STAGE 1 MAGNITUDES
+  logic [33:0] mag_s, mag_b, mag_b_hold;
+  always_ff @(posedge clk) begin
+    mag_s <= neg_s_q[0] ? 34'(-cov_q[0]) : 34'(cov_q[0]);
+    mag_b <= neg_b_q[0] ? 34'(-best_cov_in) : 34'(best_cov_in);
+  end
+
+  // STAGE 2 AND 3 SQUARE OPERANDS
+  // The square multipliers take the candidate magnitude after stage 1 and the
+  // best magnitude one cycle later.
+  logic [17:0] sq_a [3];
+  logic [17:0] sq_b [3];
+  always_ff @(posedge clk) begin
+    mag_b_hold <= mag_b;
+    if (valid[1]) begin
+      sq_a[0] <= mag_s[17:0];         sq_b[0] <= mag_s[17:0];
+      sq_a[1] <= mag_s[17:0];         sq_b[1] <= 18'(mag_s[33:18]);
+      sq_a[2] <= 18'(mag_s[33:18]);   sq_b[2] <= 18'(mag_s[33:18]);
+    end else begin
+      sq_a[0] <= mag_b_hold[17:0];        sq_b[0] <= mag_b_hold[17:0];
+      sq_a[1] <= mag_b_hold[17:0];        sq_b[1] <= 18'(mag_b_hold[33:18]);
+      sq_a[2] <= 18'(mag_b_hold[33:18]);  sq_b[2] <= 18'(mag_b_hold[33:18]);
+    end
+  end
+
+  // STAGE 3 AND 4 SQUARE PRODUCTS
+  logic [35:0] sq_p [3];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) sq_p[i] <= sq_a[i] * sq_b[i];
+  end
+
+  // STAGE 4 AND 5 SQUARE SUM
+  logic [71:0] square, square_s;
+  always_ff @(posedge clk) begin
+    square   <= 72'(sq_p[0]) + (72'(sq_p[1]) << 19) + (72'(sq_p[2]) << 36);
+    square_s <= square;
+  end
+
+  // STAGE 6 AND 7 PRODUCT OPERANDS
+  // square_s holds the candidate square in stage 5 and the best square in stage 6,
+  // so L is taken first and R one cycle later.
+  logic [17:0] pa [8];
+  logic [17:0] pb [8];
+  logic [32:0] var_b_at, var_s_at;
+  assign var_b_at = var_b_q[5];
+  assign var_s_at = var_s_q[6];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        pa[2*i+j] <= square_s[18*i +: 18];
+        if (valid[5]) pb[2*i+j] <= j == 0 ? var_b_at[17:0] : 18'(var_b_at[32:18]);
+        else          pb[2*i+j] <= j == 0 ? var_s_at[17:0] : 18'(var_s_at[32:18]);
+      end
+    end
+  end
+
+  // STAGE 7 AND 8 PARTIAL PRODUCTS
+  logic [35:0] pp [8];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) pp[k] <= pa[k] * pb[k];
+  end
+
+  // STAGE 8 TO 10 ADDER TREE, L FIRST AND R ONE CYCLE LATER
+  logic [54:0]  half_sum [4];
+  logic [90:0]  row_sum [2];
+  logic [99:0]  total, total_l;      // both sides stay below 2^100
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      half_sum[2*j]   <= 55'(pp[j])     + (55'(pp[2+j]) << 18);
+      half_sum[2*j+1] <= 55'(pp[4+j])   + (55'(pp[6+j]) << 18);
+    end
+    for (int j = 0; j < 2; j++)
+      row_sum[j] <= 91'(half_sum[2*j]) + (91'(half_sum[2*j+1]) << 36);
+    total   <= 100'(row_sum[0]) + (100'(row_sum[1]) << 18);
+    total_l <= total;
+  end
+
+  // STAGE 11 MAGNITUDE COMPARE
+  logic l_gt, l_lt, both_zero;
+  always_ff @(posedge clk) begin
+    l_gt      <= total_l > total;
+    l_lt      <= total_l < total;
+    both_zero <= (total_l | total) == '0;
+  end
+
+  // STAGE 12 DECISION
+  logic beats;
+  always_comb begin
+    case ({neg_s_q[LAT-1], neg_b_q[LAT-1]})
+      2'b00:   beats = l_gt;
+      2'b01:   beats = !both_zero;
+      2'b10:   beats = 1'b0;
+      default: beats = l_lt;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= valid[LAT-1];
+    out_win <= eligible_q[LAT-1] && (!has_best_q[LAT-1] || beats);
+    out_cov <= cov_q[LAT-1];
+    out_var <= var_s_q[LAT-1];
+    out_tag <= tag_q[LAT-1];
+  end
+
+endmodule
