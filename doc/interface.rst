@@ -1,0 +1,409 @@
+Ports and registers
+===================
+
+This note gives everything that can be observed at the image's pins and on
+its register bus, so that a testbench can be written from it alone. Data
+formats (link packets, SDRAM layout, job tables, result records) are in the
+formats note, the host protocol in the host protocol note, and pin balls and
+I/O standards in the pin plan note. Timing at the pins is in the I/O timing
+note.
+
+Top-level ports
+---------------
+
+Every port has exactly one pin and I/O standard in ``constraints/flufftail.lpf``.
+The domain column names the clock that launches or captures the port.
+
+===============  =====  =====  ============  =============================================
+Port             Dir    Width  Domain        Behaviour
+===============  =====  =====  ============  =============================================
+clk25            in     1      own           25 MHz oscillator, PLL A and PLL B reference,
+                                             watchdog clock
+press_trigger    in     1      async         rising edge starts a sheet, see below
+status_led       out    4      ctrl_clk      see the LED table
+cam0_clk         in     1      own           camera A forwarded clock, 200 MHz, LVDS pair
+cam0_d           in     2      cam0 edge     camera A lanes, 400 Mb/s DDR, LVDS pairs
+cam0_trig        out    1      ctrl_clk      high for 10 us from each accepted trigger
+cam1_clk         in     1      own           camera B, as cam0_clk
+cam1_d           in     2      cam1 edge     camera B, as cam0_d
+cam1_trig        out    1      ctrl_clk      as cam0_trig
+sdram0_clk       out    1      sdram_pad     channel A clock, sdram_pad_clk through ODDRX1F
+sdram0_cke       out    1      sys_clk       low until the power-up wait ends
+sdram0_cs_n      out    1      sys_clk       high (deselect) while idle or in reset
+sdram0_ras_n     out    1      sys_clk       command
+sdram0_cas_n     out    1      sys_clk       command
+sdram0_we_n      out    1      sys_clk       command
+sdram0_ba        out    2      sys_clk       bank
+sdram0_a         out    12     sys_clk       row, column, mode
+sdram0_dqm       out    4      sys_clk       byte masks, high while not writing
+sdram0_dq        inout  32     sys_clk       data, driven only during write bursts
+sdram1_*         as A   as A   as A          channel B, as channel A
+eth_rxc          in     1      own           PHY receive clock, 125 MHz
+eth_rx_ctl       in     1      eth_rx_clk    RGMII RX_DV and RX_ER, DDR
+eth_rxd          in     4      eth_rx_clk    RGMII receive data, DDR
+eth_txc          out    1      sys_clk       transmit clock, 125 MHz, edge-aligned
+eth_tx_ctl       out    1      sys_clk       RGMII TX_EN and TX_ER, DDR
+eth_txd          out    4      sys_clk       RGMII transmit data, DDR
+eth_mdc          out    1      ctrl_clk      2.5 MHz while an MDIO access runs, else low
+eth_mdio         inout  1      ctrl_clk      MDIO data, released between accesses
+eth_rst_n        out    1      ctrl_clk      PHY reset, low for 10 ms after configuration
+eth_int_n        in     1      async         PHY interrupt, shown in ETH_STATUS only
+flash_cs_n       out    1      ctrl_clk      QSPI chip select, high while idle
+flash_d          inout  4      ctrl_clk      QSPI data, single-bit commands then quad
+reconfig_n       out    1      ctrl_clk      wired to PROGRAMN, low for 1 ms to reconfigure
+===============  =====  =====  ============  =============================================
+
+The flash clock has no port of its own. It is the dedicated configuration
+clock pin, driven through ``USRMCLK`` at 25 MHz during a flash access and held
+low otherwise.
+
+The press trigger is sampled by ctrl_clk through two flops. A rising edge is
+taken when three successive samples after a low sample are high, so a pulse
+must be high for at least 60 ns to count and shorter glitches are rejected.
+Every accepted edge starts a new sheet and a 10 us pulse on both camera
+trigger outputs.
+
+=======  ==========================================================
+LED      Meaning
+=======  ==========================================================
+0        blinks at 1 Hz while both PLLs are locked, off otherwise
+1        camera A locked
+2        camera B locked
+3        on in the upgrade image, blinks at 4 Hz in the golden image
+         after a fallback, off in the golden image otherwise
+=======  ==========================================================
+
+After configuration and until both PLLs lock, every output is at its idle
+level: SDRAM ``cke`` low and ``cs_n`` high, ``dq`` released, ``eth_txc``
+stopped, ``eth_rst_n`` low, ``flash_cs_n`` high, ``reconfig_n`` high and the
+camera triggers low. The four-state run after reset must show no unknown
+value on any of these.
+
+Register bus
+------------
+
+The register bus runs in ctrl_clk. It has 16-bit byte addresses and 32-bit
+data, and every access is a whole aligned word (address bits 1:0 are
+ignored). The only master is the host protocol bridge, which reaches the bus
+through a handshake from sys_clk. A read of an unmapped address returns 0 and
+a write to one is ignored.
+
+Every register lives in ctrl_clk, including the configuration of units in
+other domains. Configuration crosses to its unit as a quasi-static value
+through a handshake, and status comes back as a snapshot refreshed at least
+every 64 ctrl_clk cycles (1.28 us), so a status read can be that old. A
+register access is never refused because a unit is in reset. A write to the
+configuration of a unit in reset is kept in ctrl_clk and takes effect when the
+unit leaves reset, and the status of a unit in reset reads as its reset value
+unless the table says the counter is kept in ctrl_clk.
+
+Access types are RO (read only), RW (read and write), W1C (write 1 to clear
+that bit) and WO (write only, reads 0). Counters are unsigned, wrap at 2^32
+and are cleared only by the global reset unless their row says otherwise.
+Reset values are those after the global reset.
+
+==============  ============================
+Base            Block
+==============  ============================
+0x0000          global
+0x0100          sheet sequencer
+0x0200          camera A
+0x0240          camera B
+0x0300          SDRAM channel A
+0x0340          SDRAM channel B
+0x0400          scheduler and results
+0x0500          Ethernet and host protocol
+0x0600          flash updater
+0x0700          flash page buffer
+0x0800          boot record and watchdog
+==============  ============================
+
+Global
+~~~~~~
+
+=======  ===========  ======  ============  ===============================================
+Offset   Name         Access  Reset         Fields
+=======  ===========  ======  ============  ===============================================
+0x0000   ID           RO      0x46544731    constant
+0x0004   VERSION      RO      build         7:0 minor, 15:8 major, 16 image (0 golden,
+                                            1 upgrade), 17 curvature term present
+0x0008   STATUS       RO      see fields    0 PLL A locked, 1 PLL B locked, 2 camera A
+                                            domain in reset, 3 camera B in reset,
+                                            4 sys_clk in reset, 5 engine_clk in reset,
+                                            6 SDRAM A ready, 7 SDRAM B ready, 8 camera A
+                                            locked, 9 camera B locked, 10 scheduler busy,
+                                            11 acquisition open
+0x000C   RESET_CTRL   WO      0             write 1 to reset a domain alone: 0 camera A,
+                                            1 camera B, 2 sys_clk, 3 engine_clk
+0x0010   SCRATCH      RW      0             31:0 free
+0x0014   RESET_COUNT  RO      0             domain resets from any cause, 8-bit wrapping
+                                            counts: 7:0 camera A, 15:8 camera B,
+                                            23:16 sys_clk, 31:24 engine_clk
+=======  ===========  ======  ============  ===============================================
+
+RESET_CTRL bits are self-clearing. A write that arrives through the host
+protocol takes effect only after its response has left, as the host protocol
+note requires. The reset controller then holds the domain in reset for at
+least 16 ctrl_clk cycles and until every FIFO at the domain's boundary has
+finished its flush handshake, and releases it through the domain's two-flop
+synchronizer. What each domain reset does is described in the clock and reset
+note. A bit written while its domain is already in reset is merged into the
+running reset.
+
+Sheet sequencer
+~~~~~~~~~~~~~~~
+
+=======  =================  ======  ==========  ==========================================
+Offset   Name               Access  Reset       Fields
+=======  =================  ======  ==========  ==========================================
+0x0100   FRAME_WIDTH        RW      1600        10:0 pixels, a multiple of 16, 16 to 1600
+0x0104   FRAME_HEIGHT       RW      1000        9:0 lines, a multiple of 4, 4 to 1000
+0x0108   HALF_DEADLINE      RW      830000      31:0 ctrl_clk cycles from the trigger
+                                                (16.6 ms)
+0x010C   COMPUTE_DEADLINE   RW      800000      31:0 ctrl_clk cycles from the sheet's
+                                                last line (16 ms)
+0x0110   GATE_DEADLINE      RW      1000000     31:0 ctrl_clk cycles from the sheet's
+                                                last line (20 ms)
+0x0114   SHEET_COUNT        RO      0           15:0 sheets closed, 31:16 number of the
+                                                last sheet that the scheduler finished
+0x0118   LAST_SHEET         RO      0           7:0 half A state, 15:8 half B state of the
+                                                last closed sheet, 31:16 number of the
+                                                sheet now acquiring
+0x011C   SHEET_ERRORS       RO      0           15:0 sheets aborted at the compute
+                                                deadline, 31:16 sheets whose end-of-sheet
+                                                record missed the gate deadline
+0x0120   TRIGGER_OVERRUNS   RO      0           15:0 triggers that arrived while a half of
+                                                the previous sheet was still open
+=======  =================  ======  ==========  ==========================================
+
+The 16-bit counters of this block wrap. Frame width and height are latched by
+the receivers and builders at each start of frame, so a write never changes a
+frame in flight. The three deadlines are compared while the sheet runs, so a
+write takes effect at once, and a value below the time already elapsed fires
+in the next cycle. Half states are those of the formats note (0 complete,
+1 clock lost in the frame, 2 no frame, 3 incomplete). Sheet N uses sheet slot
+N mod 2 and job table buffer N mod 2.
+
+Cameras
+~~~~~~~
+
+Camera A is at 0x0200 and camera B at 0x0240, with the same layout.
+
+=======  ==============  ======  =====  =================================================
+Offset   Name            Access  Reset  Fields
+=======  ==============  ======  =====  =================================================
++0x00    CAM_STATUS      RO      0      0 locked, 1 clock present, 2 domain in reset,
+                                        3 training done, 6:4 lane 0 bit offset,
+                                        10:8 lane 1 bit offset, 31:16 last frame number
++0x04    CAM_TAPS        RO      0      6:0 lane 0 DELAYF tap, 14:8 lane 1 tap,
+                                        22:16 lane 0 eye width in taps, 30:24 lane 1
++0x08    GOOD_LINES      RO      0      lines committed with verdict good
++0x0C    CRC_ERRORS      RO      0      lines committed with verdict CRC error
++0x10    WIDTH_ERRORS    RO      0      lines committed with verdict bad width
++0x14    SYNC_LOSSES     RO      0      packets cut short by a new sync word or by a
+                                        loss of lock
++0x18    CLOCK_LOSSES    RO      0      clock losses declared by the monitor
++0x1C    LINES_DROPPED   RO      0      good lines that belonged to no open half
+=======  ==============  ======  =====  =================================================
+
+The six counters are kept in ctrl_clk, fed by pulse synchronizers from the
+word clock and by the clock monitor, so they survive a reset of the camera
+domain. CAM_STATUS bits 0, 3 and the offsets, and CAM_TAPS, read 0 while the
+domain is in reset.
+
+SDRAM channels
+~~~~~~~~~~~~~~
+
+Channel A is at 0x0300 and channel B at 0x0340, with the same layout. The five
+ports of a channel are numbered 0 pyramid writes of its own half, 1 mirrored
+G1 and G2 writes of the other half, 2 engine reads (tiles, point lists, job
+tables), 3 result ring writes and 4 host reads and writes.
+
+=============  ==============  ======  =====  ===========================================
+Offset         Name            Access  Reset  Fields
+=============  ==============  ======  =====  ===========================================
++0x00          SDRAM_STATUS    RO      0      0 initialization done, 1 domain in reset,
+                                              2 pyramid write overflow seen (sticky)
++0x04 + 4p     PORT_WORDS      RO      0      words moved by port p (0 to 4)
++0x18 + 4p     WINDOW_WORDS    RO      0      words moved by port p in the last compute
+                                              window
++0x2C          HOST_LATENCY    RO      0      15:0 worst host command latency in the last
+                                              window, 31:16 worst since reset, sys_clk
+                                              cycles, saturating
++0x30          WINDOW_CYCLES   RO      0      length of the last compute window in
+                                              sys_clk cycles
+=============  ==============  ======  =====  ===========================================
+
+The compute window runs from a sheet's last line to its compute deadline, or
+to the end of its last job if that is earlier. The WINDOW registers are latched
+at the end of each window. Host latency is counted from the cycle a host
+command is valid at the arbiter to the cycle its first data word moves. These
+counters live in sys_clk and are cleared by a sys_clk reset. The result ring is
+kept on channel A, so port 3 of channel B stays at 0.
+
+Scheduler and results
+~~~~~~~~~~~~~~~~~~~~~
+
+=======  ========================  ======  =====  ========================================
+Offset   Name                      Access  Reset  Fields
+=======  ========================  ======  =====  ========================================
+0x0400   SCHED_STATUS              RO      0      0 busy, 1 domain in reset, 31:16 engine
+                                                  contexts busy (bit 16 + 2e + c)
+0x0404   SCHED_SHEET               RO      0      15:0 sheet computing or last computed,
+                                                  31:16 job count of its table
+0x0408   JOBS_DONE                 RO      0      jobs ended, any status
+0x040C   JOBS_ABORTED              RO      0      jobs ended with status ABORTED
+0x0410   RESULTS_OK                RO      0      jobs ended with status OK
+0x0414   RESULTS_NO_CANDIDATE      RO      0      status NO_CANDIDATE
+0x0418   RESULTS_UNINSPECTED       RO      0      status UNINSPECTED
+0x041C   RESULTS_TILE_TOO_LARGE    RO      0      status TILE_TOO_LARGE
+0x0420   RESULTS_BAD_JOB           RO      0      status BAD_JOB
+0x0424   RESULTS_DAMAGED           RO      0      records with the DAMAGED bit set
+0x0428   RECORDS_SENT              RO      0      result records pushed to the host
+0x042C   RING_WRITES               RO      0      result records written to the ring
+=======  ========================  ======  =====  ========================================
+
+The job counters live in engine_clk and are cleared by an engine_clk reset.
+RECORDS_SENT and RING_WRITES live in sys_clk and are cleared by a sys_clk
+reset. End-of-sheet records count in RECORDS_SENT and RING_WRITES but not in
+the job counters.
+
+Ethernet and host protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ======  ===========  ===========================================
+Offset   Name          Access  Reset        Fields
+=======  ============  ======  ===========  ===========================================
+0x0500   MAC_HIGH      RW      0x00000200   15:8 first byte on the wire, 7:0 second
+0x0504   MAC_LOW       RW      0x00000001   31:24 third byte to 7:0 sixth byte
+0x0508   IP_ADDR       RW      0xC0A80132   31:24 first octet (192.168.1.50)
+0x050C   UDP_PORT      RW      see below    15:0 the port served
+0x0510   ETH_STATUS    RO      0            0 receive clock present, 1 eth_int_n low,
+                                            2 receive FIFO overflow seen (sticky)
+0x0514   RX_FRAMES     RO      0            frames received with a good FCS
+0x0518   RX_ERRORS     RO      0            frames with a bad FCS, runts and giants
+0x051C   RX_DROPS      RO      0            frames dropped because the receive FIFO was
+                                            full
+0x0520   TX_FRAMES     RO      0            frames sent
+0x0524   MDIO_CMD      RW      0            4:0 register, 9:5 PHY address, 10 write,
+                                            11 start (self-clearing), 31:16 write data
+0x0528   MDIO_STATUS   RO      0            0 busy, 31:16 read data
+0x052C   PHY_CTRL      RW      0            0 hold the PHY in reset (eth_rst_n low)
+=======  ============  ======  ===========  ===========================================
+
+The reset value of UDP_PORT is the port number given in the host protocol
+note. MAC, IP and port changes are taken by the bridge between frames, after
+the response to the write that made them has left, so that response still
+uses the old addresses. The frame counters live in sys_clk (RX counters in
+eth_rx_clk) and are cleared by a reset of their domain. The reset epoch and
+sequence state of the protocol are not registers. They are carried in every
+response.
+
+Flash updater
+~~~~~~~~~~~~~
+
+=================  ============  ======  =====  ========================================
+Offset             Name          Access  Reset  Fields
+=================  ============  ======  =====  ========================================
+0x0600             FLASH_CMD     WO      0      3:0 command: 1 read page, 2 program page,
+                                                3 erase 4 kB sector, 4 erase 64 kB block,
+                                                5 verify the upgrade slot
+0x0604             FLASH_STATUS  RO      0      0 busy, 1 refused, 2 flash error or
+                                                time-out, 3 verify matched, 7:4 last
+                                                command
+0x0608             FLASH_ADDR    RW      0      23:0 byte address
+0x060C             FLASH_CRC     RO      0      CRC-32 computed by the last verify
+0x0700 + 4k        FLASH_PAGE    RW      0      page buffer word k (0 to 63), page byte
+                                                4k in 7:0
+=================  ============  ======  =====  ========================================
+
+Read page copies the 256 bytes at FLASH_ADDR (rounded down to a page) into the
+page buffer. Program page writes the buffer to the page at FLASH_ADDR. Verify
+reads the upgrade slot over the length given in the boot record, computes its
+CRC-32 (the link's CRC) and, only if it equals the record's CRC, programs the
+verified word of the record and reads it back. Bits 1 to 3 of FLASH_STATUS
+describe the last command and are cleared when the next one starts.
+
+A command is refused (status bit 1, nothing is sent to the flash) when an
+erase or program touches 0x000000 to 0x7EFFFF (the golden image), when a
+program covers the verified word (0x7F0010 to 0x7F0013), or when a command is
+written while the updater is busy.
+
+Boot record and watchdog
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ======  =======  ==============================================
+Offset   Name          Access  Reset    Fields
+=======  ============  ======  =======  ==============================================
+0x0800   CONFIRM       WO      0        write 0x434F4E46 to confirm, other values are
+                                        ignored
+0x0804   WATCHDOG      RO      see      0 running, 1 confirmed, 2 confirm programming
+                               fields   failed, 31:16 time left in ms
+0x0808   BOOT_STATUS   RO      boot     0 image (0 golden, 1 upgrade), 1 record valid,
+                                        2 slot verified, 3 trial mark set, 4 fallback,
+                                        5 trial log full, 31:16 free log entries
+0x080C   BOOT_VERSION  RO      boot     upgrade version from the record
+0x0810   BOOT_LENGTH   RO      boot     upgrade length in bytes from the record
+0x0814   BOOT_CRC      RO      boot     upgrade CRC-32 from the record
+0x0818   BOOT_CTRL     WO      0        0 start the upgrade (golden only), 1 reload
+                                        the golden image (upgrade only)
+=======  ============  ======  =======  ==============================================
+
+The boot record is read at power-up and again after every verify, confirm and
+start command, and the BOOT registers show the last reading. Its format and
+the boot sequence are in the specification. In the upgrade image the
+watchdog starts at configuration with 30 s and a write of the key stops it
+once the confirm byte has been programmed and read back. In the golden image
+the watchdog is not running, and the key re-arms a trial that was not
+confirmed, by programming the confirm byte of the last trial. Start the
+upgrade is carried out only if the record is valid and verified, the mark is
+clear and the log has room. It writes the mark and then pulses reconfig_n.
+Reload pulses reconfig_n with the mark as it is.
+
+Concurrent requests
+-------------------
+
+The outcome where two requests can meet on one address or resource:
+
+* Host memory write into a job table buffer that the scheduler is reading.
+  Sheet N reads buffer N mod 2. The scheduler reads the job count when the
+  sheet starts and each eight-word record when it starts that job. Host writes
+  are not blocked and are not ordered against these reads, so the order is
+  free. A record written during the sheet may be read old, new or mixed word
+  by word. The host writes the buffer of a sheet before its trigger or the
+  other buffer. Point lists behave the same way.
+* Host register write to a unit in reset. The write completes on the bus and
+  is kept in ctrl_clk. The unit takes the value when it leaves reset.
+* Host request while sys_clk is in reset. The bridge is in that domain, so the
+  request gets no response and the host repeats it. The replay state survives
+  the reset, so a repeated request is executed at most once (host protocol
+  note).
+* Two engines on one channel. The tile distribution serves load requests of a
+  channel one at a time in the order that the scheduler issued them, so the
+  order between engines is free and each engine's own requests stay in
+  order. Returned words carry engine, context and generation, so they never
+  reach another context.
+* Own and mirrored pyramid writes on one channel. They go to disjoint line
+  slots, so their order is free. Each port keeps its own order, and the own
+  port wins a tie.
+* Host read of a result ring entry while it is being written. The bridge
+  counts the records written to each entry and answers only for packets whose
+  records are all written, with the host protocol's not-ended status
+  otherwise. The entry's sheet number changes with the first record of the
+  new sheet, and a request for the sheet that held it before is answered as
+  no longer kept.
+* Sheet slot written while jobs of the previous sheet in it are live. With the
+  default deadlines the slot is free 7.4 ms before it is reused (see the
+  specification). If the deadline registers are set so that it is not, the
+  sequencer aborts every job of sheet N still live at the trigger of sheet
+  N + 2, and those jobs end ABORTED. Pyramid writes are never held back,
+  because the camera cannot be stopped. A tile read of an aborted job may see
+  the new sheet's lines, but only feeds a result reported ABORTED.
+* CONFIRM written while a flash command runs. The confirm is carried out after
+  that command. The host must not start a long erase before it has confirmed,
+  because the 30 s still run.
+* Flash page buffer written while a program command runs. The order is free,
+  and the page may be programmed with old or new bytes. The host waits for
+  busy to fall.
+* Write to MAC, IP or port while a frame is being sent. The frame in flight
+  keeps the old values.
