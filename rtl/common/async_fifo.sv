@@ -1,0 +1,130 @@
+// Asynchronous FIFO with Gray pointers, show-ahead output and a reset handshake.
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 16,                 // power of two, at least 4
+  localparam int ADDR = $clog2(DEPTH)
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [ADDR:0]    wr_count,        // words held, seen from the write side
+  output logic             wr_flush,        // write side refusing during a flush
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_flush
+);
+
+  // A reset of either side, or of both, flushes the FIFO. The side in reset
+  // raises its request, the other side clears its pointer and acknowledges,
+  // then the requesting side clears its own. Each side clears its pointer only
+  // while the other side is refusing, so neither synchronizer ever samples a
+  // pointer that jumps. Both clocks must run for the flush to complete, and
+  // the power-up reset must last until it has, because the pointers and flush
+  // flags have no reset of their own.
+
+  function automatic logic [ADDR:0] gray_to_bin(input logic [ADDR:0] gray);
+    logic [ADDR:0] bin;
+    bin[ADDR] = gray[ADDR];
+    for (int i = ADDR - 1; i >= 0; i--) bin[i] = bin[i+1] ^ gray[i];
+    return bin;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  logic [ADDR:0] wr_bin, wr_gray;
+  logic [ADDR:0] rd_bin, rd_gray;
+  logic [ADDR:0] wr_gray_sync, rd_gray_sync;
+
+  logic wr_req, wr_hold, wr_cleared, wr_ack;
+  logic rd_req, rd_hold, rd_cleared, rd_ack;
+  logic wr_sees_rd_req, wr_sees_rd_ack, rd_sees_wr_req, rd_sees_wr_ack;
+
+  // WRITE SIDE FLUSH
+  sync_bits #(.WIDTH(2)) rd_flags_to_wr (
+    .clk(wr_clk), .in({rd_req, rd_ack}), .out({wr_sees_rd_req, wr_sees_rd_ack}));
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst)                             wr_req <= 1'b1;
+    else if (wr_cleared && wr_sees_rd_ack)  wr_req <= 1'b0;
+
+  always_ff @(posedge wr_clk) begin
+    wr_hold    <= wr_sees_rd_req || wr_sees_rd_ack;
+    wr_cleared <= wr_hold;
+    wr_ack     <= wr_cleared && wr_sees_rd_req;
+  end
+
+  assign wr_flush = wr_req || wr_hold;
+
+  // WRITE SIDE
+  sync_bits #(.WIDTH(ADDR+1)) rd_gray_to_wr (.clk(wr_clk), .in(rd_gray), .out(rd_gray_sync));
+
+  wire wr_full = wr_gray == {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
+  assign wr_ready = !wr_full && !wr_flush;
+  assign wr_count = wr_bin - gray_to_bin(rd_gray_sync);
+
+  wire [ADDR:0] wr_bin_next = wr_bin + 1'b1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wr_bin  <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk)
+    if (wr_valid && wr_ready) mem[wr_bin[ADDR-1:0]] <= wr_data;
+
+  // READ SIDE FLUSH
+  sync_bits #(.WIDTH(2)) wr_flags_to_rd (
+    .clk(rd_clk), .in({wr_req, wr_ack}), .out({rd_sees_wr_req, rd_sees_wr_ack}));
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst)                             rd_req <= 1'b1;
+    else if (rd_cleared && rd_sees_wr_ack)  rd_req <= 1'b0;
+
+  always_ff @(posedge rd_clk) begin
+    rd_hold    <= rd_sees_wr_req || rd_sees_wr_ack;
+    rd_cleared <= rd_hold;
+    rd_ack     <= rd_cleared && rd_sees_wr_req;
+  end
+
+  assign rd_flush = rd_req || rd_hold;
+
+  // READ SIDE
+  sync_bits #(.WIDTH(ADDR+1)) wr_gray_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_sync));
+
+  logic out_valid;
+  wire  ram_empty = rd_gray == wr_gray_sync;
+  wire  load = !ram_empty && (!out_valid || rd_ready) && !rd_flush;
+  wire [ADDR:0] rd_bin_next = rd_bin + 1'b1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      rd_bin    <= '0;
+      rd_gray   <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        rd_bin  <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      end
+      if (load)                       out_valid <= 1'b1;
+      else if (rd_valid && rd_ready)  out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk)
+    if (load) rd_data <= mem[rd_bin[ADDR-1:0]];
+
+  assign rd_valid = out_valid && !rd_flush;
+
+endmodule

@@ -1,0 +1,23 @@
+// Reset synchronizer, asserted asynchronously and released on the second clock edge.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  (* async_reg = "true" *) logic rst_meta;
+  (* async_reg = "true" *) logic rst_sync;
+
+  always_ff @(posedge clk or posedge rst_in) begin
+    if (rst_in) begin
+      rst_meta <= 1'b1;
+      rst_sync <= 1'b1;
+    end else begin
+      rst_meta <= 1'b0;
+      rst_sync <= rst_meta;
+    end
+  end
+
+  assign rst_out = rst_sync;
+
+endmodule
