@@ -326,8 +326,10 @@ describe the last command and are cleared when the next one starts.
 
 A command is refused (status bit 1, nothing is sent to the flash) when an
 erase or program touches 0x000000 to 0x7EFFFF (the golden image), when a
-program covers the verified word (0x7F0010 to 0x7F0013), or when a command is
-written while the updater is busy.
+program would clear any bit of the verified word (0x7F0010 to 0x7F0013, so
+the page buffer must hold 0xFF there), or when a command is written while the
+updater is busy. Erasing the boot record block is allowed and leaves the slot
+unverified.
 
 Boot record and watchdog
 ~~~~~~~~~~~~~~~~~~~~~~~~
