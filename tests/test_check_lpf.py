@@ -193,7 +193,7 @@ def placement(work, lpf):
     placed = work / f"{lpf.stem}.json"
     result = subprocess.run(
         ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--threads", "3", "--seed", "1",
-         "--json", str(work / "probe.json"), str(lpf), "--write", str(placed), "--log", str(log)],
+         "--json", str(work / "probe.json"), "--lpf", str(lpf), "--write", str(placed), "--log", str(log)],
         capture_output=True, text=True, timeout=900,
     )
     return result, log, placed
