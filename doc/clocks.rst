@@ -1,0 +1,200 @@
+Clocks and resets
+=================
+
+The image has nine clocks. Two PLLs make the four internal clocks from the
+25 MHz oscillator, each camera brings its own forwarded clock, and the PHY
+brings the receive clock. Every crossing between them goes through one of
+the synchronizers in ``rtl/common`` or through the pixel FIFO, and no path
+between two clocks is timed as synchronous.
+
+Clocks
+------
+
+=================  ===========  ===========================  =============================================
+Clock              Frequency    Source                       Logic
+=================  ===========  ===========================  =============================================
+clk25              25 MHz       oscillator pin               PLL references, confirmation watchdog
+cam0_eclk,         200 MHz      forwarded clock pin (PCLK),  IDDRX2F gearing only
+cam1_eclk                       ECLKSYNCB
+cam0_word_clk,     100 MHz      CLKDIVF, eclk divided by 2   word alignment, packet decode, CRC, pixel
+cam1_word_clk                                                FIFO write side, clock monitor counter
+sys_clk            125 MHz      PLL A CLKOP                  SDRAM controllers and arbiters, pyramid
+                                                             builders, MAC transmit, UDP and bridge,
+                                                             result sender, tile distribution (SDRAM side)
+sdram_pad_clk      125 MHz,     PLL A CLKOS2                 ODDRX1F of the two SDRAM clock pins only
+                   2.5 ns late
+eth_rx_clk         125 MHz      PHY RXC pin                  RGMII receive, MAC receive, receive FIFO
+                                                             write side
+engine_clk         112.5 MHz    PLL B CLKOP                  engines, scheduler, compare, tile
+                                                             distribution (engine side)
+ctrl_clk           50 MHz       PLL A CLKOS                  register bus, sheet sequencer, flash updater,
+                                                             clock monitors, MDIO
+=================  ===========  ===========================  =============================================
+
+112.5 MHz and 125 MHz have no common VCO frequency between 400 and 800 MHz,
+so engine_clk has a PLL of its own. The camera clocks are unrelated to each
+other and to the oscillator, and eth_rx_clk is unrelated to sys_clk even
+though both run at 125 MHz.
+
+PLL settings
+~~~~~~~~~~~~
+
+===========  ========  =========  ====================  ======  ======  ===================
+PLL output   CLKI_DIV  CLKFB_DIV  Output divider        CPHASE  FPHASE  Frequency
+===========  ========  =========  ====================  ======  ======  ===================
+A CLKOP      1         5          CLKOP_DIV 6           5       0       125 MHz (sys_clk)
+A CLKOS                           CLKOS_DIV 15          14      0       50 MHz (ctrl_clk)
+A CLKOS2                          CLKOS2_DIV 6          6       7       125 MHz, +15/8 VCO
+                                                                        periods
+B CLKOP      2         9          CLKOP_DIV 6           5       0       112.5 MHz
+===========  ========  =========  ====================  ======  ======  ===================
+
+PLL A feeds back from CLKOP, so its VCO runs at 25 MHz x 5 x 6 = 750 MHz and
+its phase steps are 1/8 of a 1.333 ns VCO period, 0.167 ns. sdram_pad_clk
+lags sys_clk by 15 steps, 2.5 ns or 112.5 degrees, the phase chosen in the
+I/O timing note (``SDRAM_PHASE_EIGHTHS`` = 15 in ``clock_reset``). PLL B
+runs its phase detector at 12.5 MHz and its VCO at 12.5 MHz x 9 x 6 =
+675 MHz.
+
+We ran ``ecppll`` (Trellis) on both:
+
+* ``ecppll -n pll_a --clkin 25 --clkout0 125 --clkout1 125 --phase1 112.5
+  --clkout2 50`` picks a 625 MHz VCO with divider 5 for both 125 MHz outputs.
+  It then reaches only 52.08 MHz (divider 12) for ctrl_clk and rounds the
+  phase to 108 degrees. Its search fixes the VCO from the first output, so
+  it cannot find the 750 MHz setting, and we set PLL A by hand.
+* ``ecppll -n pll_b --clkin 25 --clkout0 112.5`` gives the same input and
+  feedback dividers (2 and 9) with CLKOP_DIV 5 and a 562.5 MHz VCO. Both VCO
+  frequencies are in range. We keep CLKOP_DIV 6 and 675 MHz as planned.
+
+The hand settings were checked with nextpnr on a top that holds only the two
+PLLs and one flop per output (``yosys synth_ecp5``, then ``nextpnr-ecp5 --85k
+--package CABGA381 --speed 8`` with ``clk25`` constrained to 25 MHz). It
+reported derived constraints of 125.0 MHz (sys_clk), 125.0 MHz
+(sdram_pad_clk), 50.0 MHz (ctrl_clk) and 112.5 MHz (engine_clk). That top is
+not kept in the repository, and the full design's routing log repeats the
+same lines for the real instances. nextpnr does not check the phase, so the
+CPHASE and FPHASE values rest on the arithmetic above.
+
+Crossings
+---------
+
+Each crossing has one synchronizer, and the routed delay must meet the bound
+in the last column. For a Gray-coded pointer, the bound is the skew between
+its bits at the first synchronizer flop, which must stay below one
+destination period so that the destination never samples two steps at once.
+For a handshake, the data bits are held stable while a request crosses, and
+their routed delay must settle within one destination period, the least time
+that the two-flop request synchronizer takes.
+
+===================================  ===============================  ==================================  ======================
+Crossing                             What                             Synchronizer                        Routed bound
+===================================  ===============================  ==================================  ======================
+camera word clock to sys_clk         pixel FIFO committed pointer     Gray pointer, two flops             skew < 8.0 ns
+sys_clk to camera word clock         pixel FIFO read pointer          Gray pointer, two flops             skew < 10.0 ns
+camera word clock to ctrl_clk        clock monitor count              4-bit Gray, two flops               skew < 20.0 ns
+camera word clock to ctrl_clk        line events (good, CRC, width,   ``pulse_sync`` toggle               none (one bit)
+                                     sync loss)
+camera word clock to ctrl_clk        locked, training done, taps      handshake snapshot                  settle < 20.0 ns
+ctrl_clk to camera word clock        frame width, retrain             handshake, latched at frame start   settle < 10.0 ns
+ctrl_clk to camera word clock        receiver hold (reset)            ``reset_sync``                      none (one bit)
+engine_clk to sys_clk                load requests                    ``async_fifo``                      skew < 8.0 ns
+sys_clk to engine_clk                tile and parameter words,        ``async_fifo``, tagged with         skew < 8.9 ns
+                                     load done                        engine, context, generation
+engine_clk to sys_clk                result records                   ``async_fifo``                      skew < 8.0 ns
+eth_rx_clk to sys_clk                received frames                  ``async_fifo``                      skew < 8.0 ns
+sys_clk to ctrl_clk                  register bus request             handshake                           settle < 20.0 ns
+ctrl_clk to sys_clk                  register bus response            handshake                           settle < 8.0 ns
+ctrl_clk to sys_clk, engine_clk      configuration registers          handshake, quasi-static             settle < 8.0 ns
+sys_clk, engine_clk to ctrl_clk      status and counters              handshake snapshot, every 64        settle < 20.0 ns
+                                                                      ctrl_clk cycles
+ctrl_clk to engine_clk               sheet start, abort, slot,        ``pulse_sync`` with held data       settle < 8.9 ns
+                                     sheet number, half states
+ctrl_clk to sys_clk                  compute window start and end     ``pulse_sync``                      none (one bit)
+sys_clk to ctrl_clk                  end-of-sheet record sent         ``pulse_sync``                      none (one bit)
+ctrl_clk to clk25                    confirmation, reload             ``pulse_sync``                      none (one bit)
+clk25 to ctrl_clk                    watchdog state and time left     handshake snapshot                  settle < 20.0 ns
+pins to ctrl_clk                     press_trigger, eth_int_n         two flops                           none (one bit)
+PLL lock to every PLL domain         global reset                     ``reset_sync``                      none (one bit)
+ctrl_clk to sys_clk, engine_clk      domain reset requests            ``reset_sync``                      none (one bit)
+each FIFO side to the other          flush request and acknowledge    two flops per flag                  none (one bit)
+===================================  ===============================  ==================================  ======================
+
+Three crossings need care beyond the table:
+
+* The pixel FIFO commits a whole line at once, but a Gray pointer that jumps
+  by 401 can be caught half changed. The pointer that crosses therefore steps
+  one count per word clock toward the committed value. A line is 1,620 word
+  clocks long, so the crossing pointer always catches up within the line, and
+  the reader sees a line at most 401 word clocks after its last word.
+* The clock monitor counter has no reset and keeps counting while the
+  receiver is held, so that the monitor can see the clock come back.
+* eclk to word clock is not a crossing. CLKDIVF makes the word clock from
+  eclk, and only the IDDRX2F cells use both. The receiver's port is on the
+  divided clock, so its testbench drives the word clock with its phase to
+  eclk at that boundary.
+
+The bounds are checked on the routed design by reading the nextpnr timing
+report for the listed nets. That check is not built yet.
+
+Resets
+------
+
+The global reset is the lock of both PLLs. It is asserted asynchronously in
+every PLL domain and released through a two-flop ``reset_sync``, and ctrl_clk
+is reset by it alone. Each camera domain, sys_clk and engine_clk can also be
+reset alone, from RESET_CTRL and, for a camera, from its clock monitor. The
+clk25 watchdog is reset only by configuration, so a PLL that never locks
+cannot stop it.
+
+A domain reset is held for at least 16 ctrl_clk cycles and until every FIFO
+at its boundary has completed its flush handshake. While a domain is in
+reset, no port into it accepts a transfer: its FIFOs read as full on the
+far write side and as empty on the far read side, its memory and load ports
+hold ready low, and its outputs read as idle. After the release, the first
+transfer is accepted in the first cycle the port shows ready, and the
+testbench checks an access in exactly that cycle for every domain.
+
+====================  =================================  ==================================  ==================================
+Domain reset          What is reset                      What is kept                        Effect on the sheets
+====================  =================================  ==================================  ==================================
+camera A or B         receiver, training, word aligner,  clock monitor, its counters, the    a bound half loses its remaining
+                      pixel FIFO (both sides, through    builder, the other camera, all      lines and closes at its deadline
+                      the joint handshake)               SDRAM contents                      (state 3), or at once with state 1
+                                                                                             if the clock was lost. Relock in
+                                                                                             the next idle stretch
+sys_clk               SDRAM controllers and arbiters,    SDRAM contents (the reset is far    lines arriving during the reset
+                      pyramid builders, MAC transmit,    shorter than the 64 ms refresh      are missing and marked bad. Loads
+                      UDP and bridge, result sender,     period), the replay state, reset    pending in sys_clk are dropped
+                      the sys_clk side of every FIFO     epoch and result ring bookkeeping   and issued again. Records in the
+                                                                                             result FIFO are lost
+engine_clk            engines, scheduler, compare, the   everything in sys_clk and           the sheet in progress is started
+                      engine side of the load and        ctrl_clk, the sheet's data          again from its first job if its
+                      result FIFOs                                                           compute deadline has not passed.
+                                                                                             Results already sent repeat,
+                                                                                             identical
+====================  =================================  ==================================  ==================================
+
+Details of each:
+
+* Camera. The receiver and the read side of its pixel FIFO are reset
+  together through the handshake in ``pixel_fifo``, so both pointers restart
+  from zero and the reader never sees stale words. The clock monitor holds
+  the receiver until the clock has run for 100 us. A register-requested reset
+  does not change the clock monitor's verdict.
+* sys_clk. After the release the SDRAM controller reissues precharge, refresh
+  and mode register commands without the power-up wait. The tile
+  distribution drops the requests that it had accepted, and the load request
+  FIFO flushes, so the scheduler issues those loads again with a new
+  generation. Records still in the result FIFO when it flushes are neither
+  sent nor written to the ring. The host sees the gap from the job numbers
+  and the end-of-sheet counts. A request in flight on the register bus
+  handshake is completed or dropped by the ctrl_clk side, and the host
+  protocol note gives the host's view.
+* engine_clk. Every context's generation number advances, and returns tagged
+  with an old generation are dropped, so no word from before the reset
+  reaches a new tile. The sequencer restarts the running sheet.
+
+What the global reset does is simply everything. It is the only reset of
+ctrl_clk, so the registers, deadlines and sheet numbering survive every
+domain reset.
