@@ -50,7 +50,7 @@ eth_rst_n        out    1      ctrl_clk      PHY reset, low for 10 ms after conf
 eth_int_n        in     1      async         PHY interrupt, shown in ETH_STATUS only
 flash_cs_n       out    1      ctrl_clk      QSPI chip select, high while idle
 flash_d          inout  4      ctrl_clk      QSPI data, single-bit commands then quad
-reconfig_n       out    1      ctrl_clk      wired to PROGRAMN, low for 1 ms to reconfigure
+reconfig_n       out    1      ctrl_clk      open drain to PROGRAMN, pulled low to reconfigure
 ===============  =====  =====  ============  =============================================
 
 The flash clock has no port of its own. It is the dedicated configuration
@@ -357,10 +357,11 @@ the boot sequence are in the specification. In the upgrade image the
 watchdog starts at configuration with 30 s and a write of the key stops it
 once the confirm byte has been programmed and read back. In the golden image
 the watchdog is not running, and the key re-arms a trial that was not
-confirmed, by programming the confirm byte of the last trial. Start the
-upgrade is carried out only if the record is valid and verified, the mark is
-clear and the log has room. It writes the mark and then pulses reconfig_n.
-Reload pulses reconfig_n with the mark as it is.
+confirmed, by programming the confirm byte of the last trial. The start
+command is carried out only if the record is valid and verified, the mark is
+clear and the log has room. It writes the mark and then pulls reconfig_n
+low. Reload pulls reconfig_n low with the mark as it is. The device releases
+every output when it starts to reconfigure, so the pulse ends by itself.
 
 Concurrent requests
 -------------------

@@ -112,6 +112,10 @@ of its own, which decouples the read window from the command window. The
 controller leaves one idle cycle between the last read data and a write burst,
 so the FPGA and the SDRAM never drive the data pins together.
 
+Channel 1's mask 3 is on ball C11, far from the rest of its channel (pin plan
+note), so its board trace must still match the clock within the 0.1 ns
+assumed above, or the budget must be redone for that pin.
+
 Refresh needs 4,096 AUTO REFRESH commands per 64 ms (A), one every 15.6 us or
 1,953 cycles, which with the precharge before it costs about 1% of the time.
 
@@ -187,5 +191,6 @@ the unknown USRMCLK delay. A full 1.9 Mbyte read (the verify command) takes
 1.9 Mbyte x 2 clocks per byte / 25 MHz = 0.15 s, and programming the slot
 about 7,400 pages x 0.8 ms = 6 s.
 
-reconfig_n is held low for 1 ms, far longer than the PROGRAMN low pulse
-that the device needs (A).
+reconfig_n is an open-drain output wired to PROGRAMN on the board. It is
+pulled low until the device starts to reconfigure and releases it, so the
+pulse is as long as the device needs.

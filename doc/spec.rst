@@ -451,8 +451,8 @@ Boot sequence:
    header and scans the log.
 2. Golden starts the upgrade only when the magic is right, the slot is
    verified, the mark is clear and the log has a free entry. It programs the
-   start byte of the next entry, reads it back, and holds reconfig_n
-   (PROGRAMN) low for 1 ms. The golden bitstream is packed with the upgrade
+   start byte of the next entry, reads it back, and pulls reconfig_n
+   (wired to PROGRAMN) low. The golden bitstream is packed with the upgrade
    slot (0x800000) as its boot address, so the device loads the upgrade.
 3. The upgrade's watchdog runs from the 25 MHz oscillator, not from a PLL, and
    starts at configuration with 30 s (750,000,000 cycles). The upgrade needs a
