@@ -20,6 +20,6 @@ test: lint pytest unit-tests top-test synth pack
 -include flow/flow.mk
 
 pytest:
-	$(PYTHON) -m pytest -q tests/python
+	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py
 
 unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test

@@ -1,0 +1,126 @@
+// Register file of the control domain; status words are assembled outside.
+module regbank #(
+  parameter logic [31:0] VERSION = 32'h0000_0100
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // bus
+  input  logic        bus_req,
+  input  logic        bus_write,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
+  output logic        bus_ack,
+  output logic [31:0] bus_rdata,
+
+  // configuration
+  output logic [10:0] frame_width,
+  output logic [9:0]  frame_height,
+  output logic [31:0] half_deadline,
+  output logic [31:0] compute_deadline,
+  output logic [31:0] gate_deadline,
+  output logic [47:0] mac_address,
+  output logic [31:0] ip_address,
+  output logic [15:0] udp_port,
+  output logic        phy_hold_reset,
+  output logic [3:0]  reset_request,      // one-cycle pulses: cam A, cam B, sys, engine
+
+  // status, one word per register
+  input  logic [31:0] global_status,
+  input  logic [31:0] reset_counts,
+  input  logic [31:0] sequencer_status [5], // 0x114 to 0x120
+  input  logic [31:0] camera_status [2][8],
+  input  logic [31:0] sdram_status [2][13],
+  input  logic [31:0] sched_status [12],
+  input  logic [31:0] eth_status [5]        // 0x510 to 0x520
+);
+
+  localparam logic [15:0] DEFAULT_PORT = 16'd18247;
+
+  logic [31:0] scratch;
+
+  // WRITES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_width      <= 11'd1600;
+      frame_height     <= 10'd1000;
+      half_deadline    <= 32'd830000;
+      compute_deadline <= 32'd800000;
+      gate_deadline    <= 32'd1000000;
+      mac_address      <= 48'h02_00_00_00_00_01;
+      ip_address       <= 32'hC0A8_0132;
+      udp_port         <= DEFAULT_PORT;
+      phy_hold_reset   <= 1'b0;
+      scratch          <= '0;
+      reset_request    <= '0;
+    end else begin
+      reset_request <= '0;
+      if (bus_req && bus_write) begin
+        case ({bus_addr[15:2], 2'b00})
+          16'h000C: reset_request    <= bus_wdata[3:0];
+          16'h0010: scratch          <= bus_wdata;
+          16'h0100: frame_width      <= bus_wdata[10:0];
+          16'h0104: frame_height     <= bus_wdata[9:0];
+          16'h0108: half_deadline    <= bus_wdata;
+          16'h010C: compute_deadline <= bus_wdata;
+          16'h0110: gate_deadline    <= bus_wdata;
+          16'h0500: mac_address[47:32] <= bus_wdata[15:0];
+          16'h0504: mac_address[31:0]  <= bus_wdata;
+          16'h0508: ip_address       <= bus_wdata;
+          16'h050C: udp_port         <= bus_wdata[15:0];
+          16'h052C: phy_hold_reset   <= bus_wdata[0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // READS
+  logic [31:0] read_word;
+  logic [15:0] word_addr;
+  assign word_addr = {bus_addr[15:2], 2'b00};
+
+  always_comb begin
+    read_word = '0;
+    case (word_addr)
+      16'h0000: read_word = 32'h4654_4731;
+      16'h0004: read_word = VERSION;
+      16'h0008: read_word = global_status;
+      16'h0010: read_word = scratch;
+      16'h0014: read_word = reset_counts;
+      16'h0100: read_word = {21'd0, frame_width};
+      16'h0104: read_word = {22'd0, frame_height};
+      16'h0108: read_word = half_deadline;
+      16'h010C: read_word = compute_deadline;
+      16'h0110: read_word = gate_deadline;
+      16'h0500: read_word = {16'd0, mac_address[47:32]};
+      16'h0504: read_word = mac_address[31:0];
+      16'h0508: read_word = ip_address;
+      16'h050C: read_word = {16'd0, udp_port};
+      16'h052C: read_word = {31'd0, phy_hold_reset};
+      default: begin
+        if (word_addr >= 16'h0114 && word_addr <= 16'h0120)
+          read_word = sequencer_status[3'(((word_addr - 16'h0114) >> 2))];
+        else if (word_addr[15:7] == 9'b0000_0010_0 && word_addr[5] == 1'b0)
+          read_word = camera_status[word_addr[6]][word_addr[4:2]];
+        else if (word_addr[15:7] == 9'b0000_0011_0 && word_addr[5:2] <= 4'd12)
+          read_word = sdram_status[word_addr[6]][word_addr[5:2]];
+        else if (word_addr >= 16'h0400 && word_addr <= 16'h042C)
+          read_word = sched_status[4'(word_addr[5:2])];
+        else if (word_addr >= 16'h0510 && word_addr <= 16'h0520)
+          read_word = eth_status[3'(((word_addr - 16'h0510) >> 2))];
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_ack   <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_ack   <= bus_req;
+      bus_rdata <= (bus_req && !bus_write) ? read_word : '0;
+    end
+  end
+
+endmodule
