@@ -1,0 +1,264 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: rates, buffer depths, clock crossings, resources and pins. Each finding
+below came with a failing case, and the plan was changed for every one. A
+second reading of the fixed plan found five more cases, listed in the second
+table. Test names are those of the test plan, and a test that does not exist
+yet is marked "not built yet".
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 900 searches and the region statistics all on camera A's half,
+       channel A must read 4.67 MB in the 16 ms after the last line but can
+       read only 4.01 MB while the next frame is written, so about 130
+       searches are aborted.
+     - high
+     - G1 and G2 are mirrored into the other channel, and coarse tiles and
+       point lists are read from the channel with less work queued. The
+       one-sided case then reads 3.41 of 3.65 MB (93%) and the even case
+       2.68 MB (73%).
+     - ``top_r1_one_sided``, full-length run outside CI, not built yet
+   * - R2
+     - The SDRAM budget was averaged over 20 ms. In its compute window the
+       even case reads at 295 Mbyte/s while the next frame writes at 130,
+       425 against 350, and the host port gets nothing for about 7 ms of
+       every sheet.
+     - medium
+     - The budget covers the 16 ms window, and the host port is guaranteed
+       one burst in sixteen.
+     - ``sdram_host_share``; ``top_r2_host_latency`` (full length, reads
+       WINDOW_WORDS and HOST_LATENCY); not built yet
+   * - R3
+     - One bit error in line 500's sync word drops that packet. Lines 501 to
+       999 are written one line high, G1 and G2 are wrong from there, and
+       those tie-points are off by a pixel with a good status. A line with a
+       bad CRC is used silently.
+     - high
+     - Every line carries a header word with frame number, line number and
+       CRC verdict through the pixel FIFO. The builder places lines by
+       number, and bad or missing lines mark the jobs that cover them
+       DAMAGED.
+     - ``pyramid_line_placement``; ``top_r3_sync_crc``; not built yet
+   * - R4
+     - A lost last line leaves its half open forever, so the scheduler never
+       starts and the reject gate gets no verdict. A clock drop between
+       frames was charged to the finished sheet, and the release 100 us later
+       missed the next frame's first line.
+     - high
+     - Each half closes as uninspected at its half deadline if it is still
+       incomplete, and a clock loss is charged only to the frame in flight.
+       The deadline now runs from the trigger (second reading, case a).
+     - ``top_r4_lost_last_line``, ``top_r4_gap_clock_loss``,
+       ``top_r4_midframe_relock``; not built yet
+   * - R5
+     - A level that toggles at every 100 MHz word clock is a 50 MHz square
+       wave. Sampled by the 50 MHz ctrl_clk with a 50 ppm offset, it holds
+       one level for 200 us, far past the 2 us threshold, so a healthy camera
+       is declared lost.
+     - high
+     - The monitor samples a Gray counter that advances every eight word
+       clocks.
+     - ``camera_clock_monitor`` (0, 50 and 100 ppm, drift, a real loss);
+       ``top_r5_clock_drift``; not built yet
+   * - R6
+     - With both pixel FIFO pointers at 1,234, a reset of the camera domain
+       sets the write pointer to 0, and the read side sees the difference as
+       stale entries with old flags.
+     - medium
+     - The receiver and the read side of its FIFO are reset together through
+       a handshake and resume at the next start of frame.
+     - ``tiles_async_fifo`` (flush handshake, testbench exists);
+       ``top_r6_camera_reset_midframe``, not built yet
+   * - R7
+     - Engine 3 context 0 holds 700 of 2,048 words of a tile when engine_clk
+       is reset alone. The other 1,348 words arrive after the reset and are
+       taken as the next job's tile, and every later tile is shifted. A
+       sys_clk reset alone drops accepted requests and the contexts wait
+       forever.
+     - high
+     - Requests and returns carry a generation number per context and
+       mismatches are dropped. Either reset flushes the pending requests
+       through a handshake before the ports reopen, and dropped loads are
+       issued again.
+     - ``tiles_generation_drop``; ``top_r7_engine_reset_load``,
+       ``top_r7_sys_reset_pending``; not built yet
+   * - R8
+     - The host asks for a sys_clk reset and the response is lost with the
+       reset. The retry is executed a second time or dropped as old, which can
+       lock the host out.
+     - high
+     - The replay state and a reset epoch are cleared only by the global
+       reset, every response carries the epoch, and a host-requested domain
+       reset takes effect after its response has left.
+     - ``model_host_messages`` (Murphi message model with domain resets,
+       model exists); ``top_r8_lost_reset_response``, not built yet
+   * - R9
+     - 900 results of 12 to 16 bytes are 11 to 14 kbyte per sheet, and
+       keeping them for replay needs up to 43 kbyte against about 10 kbyte
+       left in the bridge's block RAMs. A late acknowledgement backs results
+       into the scheduler and stalls the engines.
+     - high
+     - Results are sent at once and kept in a three-sheet result ring in
+       SDRAM.
+     - ``top_r9_late_ack``, not built yet
+   * - R10
+     - cov and var alone cannot give back SumT, and n SumTT of a 128 x 64
+       tile (n = 8,192) needs 42 bits against 34.
+     - medium
+     - A region result carries the point count and the three sums at 48
+       bits, the width of the accumulators and the sums buffer.
+     - ``engine_accum_limits``; ``top_r10_region_max``; not built yet
+   * - R11
+     - Power fails while the upgrade is programmed. The golden image jumps
+       to the bad slot at every boot, and no user logic runs to recover. An
+       upgrade whose PLL never locks never starts its watchdog.
+     - high
+     - The golden image's own logic decides the jump from a boot record with
+       a verified word, written last, and a trial mark. The upgrade's
+       watchdog runs from the oscillator.
+     - ``top_r11_boot_interrupted``, ``top_r11_boot_bad_crc``,
+       ``top_r11_boot_no_confirm``; not built yet
+   * - R12
+     - The press and the host power up together, the host takes 60 s to
+       boot, and a confirmed upgrade was erased after 30 s.
+     - medium
+     - Nothing is erased automatically. A missed confirmation only returns
+       to the golden image, and the host can re-arm the upgrade. With case b
+       below the confirmation is needed on every boot, so a 60 s host now
+       runs that boot in the golden image.
+     - ``top_r12_slow_host``, not built yet
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - a
+     - Half without start of frame. A camera that sends no frame, or whose
+       clock is lost in the gap and stays lost, never starts the half
+       deadline when it runs from the start of frame. The half never closes,
+       the scheduler never starts and the reject gate gets no verdict.
+     - high
+     - Each half deadline runs from the press trigger (HALF_DEADLINE, 16.6 ms
+       by default). The first frame that begins after the trigger and before
+       the deadline belongs to the sheet, later frames are discarded for it,
+       and a half with no frame closes with state 2.
+     - ``seq_half_deadline``; ``top_a_half_without_sof``; not built yet
+   * - b
+     - Trial mark across boots. If the first confirmation clears the trial
+       mark for good, golden starts the upgrade at every later power-up. An
+       upgrade that hangs at a later boot is sent back by its watchdog, finds
+       the mark clear, and is started again, in a loop.
+     - high
+     - Golden writes a fresh mark before every start of the upgrade. The
+       upgrade needs a confirmation on every boot, which clears the mark,
+       and without one it reconfigures to golden with the mark still set, so
+       golden stays.
+     - ``top_b_trial_mark_boots``, not built yet
+   * - c
+     - Clock loss mid-line. The camera clock stops in the middle of a line.
+       With a trailer after the pixels, the builder has already taken part of
+       the line before it can learn that the line is bad, and the trailer
+       never comes.
+     - high
+     - The pixel FIFO commits whole lines. A cut line is rewound and never
+       seen, and the header word, written last into a slot at the start of
+       the line, gives the builder each line's number and verdict before its
+       pixels.
+     - ``camera_pixel_fifo_commit``; ``top_c_clock_loss_midline``; not built
+       yet
+   * - d
+     - Blanked points giving a false perfect score. At the tile edge the
+       blanked points of a template are its dark points and the blanking
+       value equals their P0, while the other points see a bright area equal
+       to theirs. Every t then equals P0, and a wrong position scores 1.0.
+     - high
+     - A candidate with any blanked point never wins, and a step without an
+       eligible candidate ends the search with NO_CANDIDATE.
+     - ``sched_blanked_candidate``; ``top_d_blanked_candidate``; not built
+       yet
+   * - e
+     - Restarted host locked out. A host that restarts begins again from its
+       first sequence number. The board still holds the old host's last
+       number, so the new requests are dropped as old or answered with the
+       old stored response until a global reset.
+     - high
+     - The session-open request of the host protocol starts a new session,
+       and the board then takes the new host's sequence numbers without a
+       board reset.
+     - ``model_host_messages`` (two host instances, model exists);
+       ``top_e_host_restart``, not built yet
+
+Findings made while deriving the specification
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The pixel FIFO's committed pointer advances by a whole line (401
+       words) at once. A Gray pointer that changes many bits in one step can
+       be sampled half changed in sys_clk, which shows a wrong fill level.
+     - high
+     - The pointer that crosses steps one count per word clock toward the
+       committed value, so it stays a Gray count. A line of 1,620 word clocks
+       leaves time for it to catch up.
+     - ``camera_pixel_fifo_commit``, not built yet
+   * - S2
+     - With HALF_DEADLINE + COMPUTE_DEADLINE set above twice the trigger
+       period, jobs of sheet N are still live when sheet N + 2 writes the same
+       slot, and they read the new sheet's lines.
+     - medium
+     - The sequencer aborts every job of sheet N still live at trigger
+       N + 2. With the defaults the slot is free 7.4 ms before it is reused.
+     - ``seq_slot_reuse_abort``, not built yet
+   * - S3
+     - A sys_clk reset alone flushes the result FIFO, and the records in it
+       are neither sent nor written to the ring.
+     - low
+     - None. The loss is bounded by the FIFO depth, and the host sees it
+       from the job numbers and the end-of-sheet counts. Keeping the records
+       would need a FIFO that survives the reset of its read side.
+     - ``top_reset_sys`` checks that the gap is reported, not built yet
+   * - S4
+     - With the assumed SDRAM and device figures the read capture window at
+       the FPGA pins is only 2.0 ns wide, and the chosen phase of 2.5 ns
+       leaves 0.3 to 0.4 ns on each side.
+     - medium
+     - None yet, because the figures are assumed. If the data sheet figures
+       close the window, the read capture moves to PLL A's free CLKOS3 at its
+       own phase.
+     - I/O timing budget, to be redone with data sheet figures
+   * - S5
+     - ``ecppll`` cannot produce PLL A with all three outputs exact. It fixes
+       a 625 MHz VCO from the first output and gives 52.08 MHz for ctrl_clk.
+     - low
+     - PLL A is set by hand at a 750 MHz VCO, and nextpnr's derived
+       constraints confirm the four frequencies.
+     - PLL check run in the clock and reset note
