@@ -80,7 +80,7 @@ def run_sheet(sheet, halves, memories, width=1600, height=1000, job_buffer=None,
 
     halves are two HalfInput. The job table is read from channel 0, buffer
     sheet mod 2 unless given. With ring set, the records are also written
-    to the result ring of both channels.
+    to result ring entry sheet mod 3 of channel A.
     """
     pyramid.check_frame_size(width, height)
     slot = sheet & 1 if slot is None else slot
@@ -103,6 +103,5 @@ def run_sheet(sheet, halves, memories, width=1600, height=1000, job_buffer=None,
 
     if ring:
         words = [word for record in output.records() for word in record]
-        for memory in memories:
-            memory.write_words(ring_addr(sheet), words)
+        memories[0].write_words(ring_addr(sheet), words)
     return output

@@ -11,8 +11,10 @@ import numpy as np
 class SheetSettings:
     """Everything that fixes a set of sheets. A seed makes every sheet reproducible."""
     seed: int = 1
-    width: int = 1600               # one half
+    width: int = 1600               # frame of one half
     height: int = 1000
+    sheet_size: tuple = (1600, 1000)    # stamp grid of one half
+    window: tuple = (0, 0)          # frame corner within the half
     cell: tuple = (160, 200)        # stamp pitch, x and y
     stamp: tuple = (144, 184)       # printed stamp size
     designs: int = 4
@@ -221,8 +223,8 @@ def designs(settings):
 
 def grid(settings):
     """Nominal stamp origins of one half with their design numbers."""
-    columns = settings.width // settings.cell[0]
-    rows = settings.height // settings.cell[1]
+    columns = settings.sheet_size[0] // settings.cell[0]
+    rows = settings.sheet_size[1] // settings.cell[1]
     gap = ((settings.cell[0] - settings.stamp[0]) / 2.0, (settings.cell[1] - settings.stamp[1]) / 2.0)
     out = []
     for row in range(rows):
@@ -233,11 +235,17 @@ def grid(settings):
 
 
 def layout(settings, sheet, half):
-    """Stamps of one half of a printed sheet. Sheet None gives the undistorted reference."""
+    """Stamps of one half of a printed sheet.
+
+    Sheet None gives the reference: no distortion, nominal density and the
+    middle of the blur range. Templates taken from an unblurred render put
+    the sub-pixel peaks up to 0.3 pixel off on blurred prints.
+    """
     stamps = []
     if sheet is None:
+        blur = sum(settings.blur) / 2.0
         for origin, design in grid(settings):
-            stamps.append(Stamp(design, origin, (1.0, 0.0, 0.0, 1.0), (0.0, 0.0)))
+            stamps.append(Stamp(design, origin, (1.0, 0.0, 0.0, 1.0), (0.0, 0.0), 1.0, blur))
         return stamps
     rng = np.random.default_rng([settings.seed, 1, sheet, half])
     half_shift = rng.uniform(-settings.half_shift, settings.half_shift, size=2)
@@ -311,11 +319,13 @@ def render_stamp(settings, design, stamp, window):
 
 
 def render(settings, sheet, half, window=None, noise=True, designs_list=None):
-    """One half as uint8. Sheet None renders the reference without blur or noise.
+    """One frame as uint8. Sheet None renders the reference, without noise.
 
-    window is (x0, y0, x1, y1) in G0 pixels of the half, default the whole half.
+    window is (x0, y0, x1, y1) in G0 pixels of the half, default the frame window.
     """
-    window = window or (0, 0, settings.width, settings.height)
+    if window is None:
+        x0, y0 = settings.window
+        window = (x0, y0, x0 + settings.width, y0 + settings.height)
     designs_list = designs_list or designs(settings)
     coverage = np.zeros((window[3] - window[1], window[2] - window[0]), dtype=np.float64)
     for stamp in layout(settings, sheet, half):
@@ -344,7 +354,9 @@ class TiePoint:
 
 
 def tie_points(settings, half):
+    """The tie-point grid of every stamp, nominal centres relative to the frame window."""
     out = []
+    wx, wy = settings.window
     nx, ny = settings.tie_points
     mx, my = settings.tie_margin
     for index, (origin, _) in enumerate(grid(settings)):
@@ -352,12 +364,11 @@ def tie_points(settings, half):
             for i in range(nx):
                 u = mx + i * (settings.stamp[0] - 2 * mx) / max(nx - 1, 1)
                 v = my + j * (settings.stamp[1] - 2 * my) / max(ny - 1, 1)
-                out.append(TiePoint(half, index, (u, v), (origin[0] + u, origin[1] + v)))
+                out.append(TiePoint(half, index, (u, v), (origin[0] + u - wx, origin[1] + v - wy)))
     return out
 
 
-def truth(settings, sheet, point):
-    """Displacement (dx, dy) in G0 pixels of a tie-point on a printed sheet."""
-    stamp = layout(settings, sheet, point.half)[point.stamp]
-    x, y = stamp.to_sheet(settings, *point.local)
-    return x - point.nominal[0], y - point.nominal[1]
+def truth(settings, stamps, point):
+    """Displacement (dx, dy) in G0 pixels of a tie-point, given its half's layout()."""
+    x, y = stamps[point.stamp].to_sheet(settings, *point.local)
+    return x - settings.window[0] - point.nominal[0], y - settings.window[1] - point.nominal[1]
