@@ -277,7 +277,7 @@ Offset   Name          Access  Reset        Fields
 0x0500   MAC_HIGH      RW      0x00000200   15:8 first byte on the wire, 7:0 second
 0x0504   MAC_LOW       RW      0x00000001   31:24 third byte to 7:0 sixth byte
 0x0508   IP_ADDR       RW      0xC0A80132   31:24 first octet (192.168.1.50)
-0x050C   UDP_PORT      RW      see below    15:0 the port served
+0x050C   UDP_PORT      RW      18247        15:0 the port served (0x4747)
 0x0510   ETH_STATUS    RO      0            0 receive clock present, 1 eth_int_n low,
                                             2 receive FIFO overflow seen (sticky)
 0x0514   RX_FRAMES     RO      0            frames received with a good FCS
@@ -291,8 +291,7 @@ Offset   Name          Access  Reset        Fields
 0x052C   PHY_CTRL      RW      0            0 hold the PHY in reset (eth_rst_n low)
 =======  ============  ======  ===========  ===========================================
 
-The reset value of UDP_PORT is the port number given in the host protocol
-note. MAC, IP and port changes are taken by the bridge between frames, after
+The host protocol note must name the same default port. MAC, IP and port changes are taken by the bridge between frames, after
 the response to the write that made them has left, so that response still
 uses the old addresses. The frame counters live in sys_clk (RX counters in
 eth_rx_clk) and are cleared by a reset of their domain. The reset epoch and

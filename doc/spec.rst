@@ -102,8 +102,9 @@ locked offsets. Training and its resolution are in the I/O timing note.
 
 A clock monitor in ctrl_clk samples a Gray-coded counter that advances every
 eight word clocks (12.5 MHz at 100 MHz). It declares the clock lost when the
-count has not changed for 2 us, which is 25 counts of a healthy clock, so no
-frequency offset of the word clock can make it alias. On a loss the receiver
+count has not changed for 2 us, which is 25 counts of a healthy clock.
+ctrl_clk samples the count about four times per step, so a running clock
+cannot appear to stand still at any frequency offset. On a loss the receiver
 and the read side of its pixel FIFO are held in reset through a handshake with
 sys_clk, released after the clock has run again for 100 us, and the receiver
 retrains in the next idle stretch and relocks on the next sync word. Training
