@@ -1,11 +1,13 @@
 Clocks and resets
 =================
 
-The image has nine clocks. Two PLLs make the four internal clocks from the
-25 MHz oscillator, each camera brings its own forwarded clock, and the PHY
-brings the receive clock. Every crossing between them goes through one of
-the synchronizers in ``rtl/common`` or through the pixel FIFO, and no path
-between two clocks is timed as synchronous.
+The image has ten clocks. Two PLLs make the four internal clocks from the
+25 MHz oscillator, which also clocks the watchdog. Each camera brings its own
+forwarded clock and divides it for its word clock, and the PHY brings the
+receive clock. Every crossing between them goes through one of the
+synchronizers in ``rtl/common`` or through the pixel FIFO, and no path
+between two clocks is timed as synchronous. The only exception is the
+gearing inside the IDDRX2F cells.
 
 Clocks
 ------

@@ -58,8 +58,8 @@ clock pin, driven through ``USRMCLK`` at 25 MHz during a flash access and held
 low otherwise.
 
 The press trigger is sampled by ctrl_clk through two flops. A rising edge is
-taken when three successive samples after a low sample are high, so a pulse
-must be high for at least 60 ns to count and shorter glitches are rejected.
+taken when three successive samples after a low sample are high. A pulse
+high for 80 ns or more always counts, and one shorter than 40 ns never does.
 Every accepted edge starts a new sheet and a 10 us pulse on both camera
 trigger outputs.
 
@@ -176,7 +176,9 @@ Offset   Name               Access  Reset       Fields
                                                 the previous sheet was still open
 =======  =================  ======  ==========  ==========================================
 
-The 16-bit counters of this block wrap. Frame width and height are latched by
+The 16-bit counters of this block wrap. Values of FRAME_WIDTH and
+FRAME_HEIGHT outside their rules are stored as written, and what the
+receivers and builders then do is not specified. Frame width and height are latched by
 the receivers and builders at each start of frame, so a write never changes a
 frame in flight. The three deadlines are compared while the sheet runs, so a
 write takes effect at once, and a value below the time already elapsed fires
@@ -222,8 +224,8 @@ tables), 3 result ring writes and 4 host reads and writes.
 =============  ==============  ======  =====  ===========================================
 Offset         Name            Access  Reset  Fields
 =============  ==============  ======  =====  ===========================================
-+0x00          SDRAM_STATUS    RO      0      0 initialization done, 1 domain in reset,
-                                              2 pyramid write overflow seen (sticky)
++0x00          SDRAM_STATUS    RO,     0      0 initialization done, 1 domain in reset,
+                               W1C            2 pyramid write overflow seen (W1C)
 +0x04 + 4p     PORT_WORDS      RO      0      words moved by port p (0 to 4)
 +0x18 + 4p     WINDOW_WORDS    RO      0      words moved by port p in the last compute
                                               window
@@ -278,8 +280,8 @@ Offset   Name          Access  Reset        Fields
 0x0504   MAC_LOW       RW      0x00000001   31:24 third byte to 7:0 sixth byte
 0x0508   IP_ADDR       RW      0xC0A80132   31:24 first octet (192.168.1.50)
 0x050C   UDP_PORT      RW      18247        15:0 the port served (0x4747)
-0x0510   ETH_STATUS    RO      0            0 receive clock present, 1 eth_int_n low,
-                                            2 receive FIFO overflow seen (sticky)
+0x0510   ETH_STATUS    RO,     0            0 receive clock present, 1 eth_int_n low,
+                       W1C                  2 receive FIFO overflow seen (W1C)
 0x0514   RX_FRAMES     RO      0            frames received with a good FCS
 0x0518   RX_ERRORS     RO      0            frames with a bad FCS, runts and giants
 0x051C   RX_DROPS      RO      0            frames dropped because the receive FIFO was
