@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through
-it: rates, buffer depths, clock crossings, resources and pins. Each finding
-below came with a failing case, and the plan was changed for every one. A
-second reading of the fixed plan found five more cases, listed in the second
-table. Test names are those of the test plan, and a test that does not exist
-yet is marked "not built yet".
+Before design work, concrete cases were worked through the plan: rates,
+buffer depths, clock crossings, resources and pins. Each finding below came
+with a failing case, and the plan was changed for every one. A second reading
+of the fixed plan found five more cases, listed in the second table, and
+deriving the specification found a few more, in the third. Test names are
+those of the test plan, and a test that does not exist yet is marked "not
+built yet". A listed test is the one meant to exercise the case, and none of
+them is claimed to pass here.
 
 Findings of the review
 ----------------------
@@ -19,7 +21,7 @@ Findings of the review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - With 900 searches and the region statistics all on camera A's half,
        channel A must read 4.67 MB in the 16 ms after the last line but can
@@ -80,8 +82,8 @@ Findings of the review
      - medium
      - The receiver and the read side of its FIFO are reset together through
        a handshake and resume at the next start of frame.
-     - ``tiles_async_fifo`` (flush handshake, testbench exists);
-       ``top_r6_camera_reset_midframe``, not built yet
+     - ``camera_pixel_fifo_commit`` (joint reset),
+       ``top_r6_camera_reset_midframe``; not built yet
    * - R7
      - Engine 3 context 0 holds 700 of 2,048 words of a tile when engine_clk
        is reset alone. The other 1,348 words arrive after the reset and are
@@ -103,8 +105,8 @@ Findings of the review
      - The replay state and a reset epoch are cleared only by the global
        reset, every response carries the epoch, and a host-requested domain
        reset takes effect after its response has left.
-     - ``model_host_messages`` (Murphi message model with domain resets,
-       model exists); ``top_r8_lost_reset_response``, not built yet
+     - ``model_host_messages`` (Murphi message model with domain resets),
+       not run yet; ``top_r8_lost_reset_response``, not built yet
    * - R9
      - 900 results of 12 to 16 bytes are 11 to 14 kbyte per sheet, and
        keeping them for replay needs up to 43 kbyte against about 10 kbyte
@@ -152,7 +154,7 @@ Second reading
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - a
      - Half without start of frame. A camera that sends no frame, or whose
        clock is lost in the gap and stays lost, never starts the half
@@ -206,7 +208,7 @@ Second reading
      - The session-open request of the host protocol starts a new session,
        and the board then takes the new host's sequence numbers without a
        board reset.
-     - ``model_host_messages`` (two host instances, model exists);
+     - ``model_host_messages`` (two host instances), not run yet;
        ``top_e_host_restart``, not built yet
 
 Findings made while deriving the specification
@@ -220,7 +222,7 @@ Findings made while deriving the specification
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Test or run
    * - S1
      - The pixel FIFO's committed pointer advances by a whole line (401
        words) at once. A Gray pointer that changes many bits in one step can

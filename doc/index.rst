@@ -19,6 +19,6 @@ I/O timing budgets                  ``io_timing.rst``      camera link, SDRAM, R
 Pin and bank plan                   ``pinout.rst``         banks, balls and I/O standards
 Host protocol                       ``host_protocol.rst``  requests, replay rules, result packets, Murphi
                                                            model
-Design review                       ``design_review.rst``  review findings and the tests that cover them
+Design review                       ``design_review.rst``  review findings and the test for each
 Test plan                           ``test_plan.rst``      every test, what it checks and its state
 ==================================  =====================  ==============================================

@@ -43,8 +43,8 @@ Model
        execution, stored responses, result resend and acknowledgement, domain
        resets with the epoch, two host instances with session open. Checks
        ownership, data, order and deadlock.
-     - model file in progress
-     - not run for this note
+     - being written
+     - not run yet
    * - ``lpf_check``
      - ``tests/test_check_lpf.py``: every port has its ball, bank and I/O
        standard, the 13 faulty LPF cases each fail, and a nextpnr placement
