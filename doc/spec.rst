@@ -18,6 +18,29 @@ clocks and resets in the clock and reset note, and the pin timing in the I/O
 timing note. This note derives the sizes and rates and settles the rules
 between them.
 
+Targets
+-------
+
+These are the specification's targets. They are fixed and are never eased.
+
+==================================================  ==============================
+Target                                              Checked by
+==================================================  ==============================
+50 sheets per second, one trigger every 20 ms       ``top_full_rate``
+all jobs of a sheet end within 16 ms of its last    ``top_full_rate``,
+line                                                ``top_r1_one_sided``
+results on the wire within 20 ms of the last line   ``top_full_rate``
+a lost camera clock marks that sheet uninspected,   ``top_r4_midframe_relock``
+and the link relocks by the next sheet without
+resetting anything else
+a failed upgrade falls back to the golden image     ``top_r11_*``, ``top_b_*``
+at least 98% of tie-points within a quarter pixel   ``model_accuracy``
+on synthetic sheets, misses listed
+scores compared exactly                             ``sched_score_compare``
+the curvature upgrade closes on the same pins,      ``upgrade_pnr``
+banks and clock rates, golden image untouched
+==================================================  ==============================
+
 Sheet timeline
 --------------
 

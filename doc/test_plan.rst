@@ -381,6 +381,12 @@ Flow runs
        reset note.
      - not built yet
      -
+   * - ``upgrade_pnr``
+     - Release: the image with the curvature term places and routes on the
+       same LPF and meets every clock, and the golden range of the flash is
+       untouched by its install.
+     - not built yet
+     -
    * - ``coverage``
      - Release: the top-level tests cover at least 90% of the RTL's lines.
      - not built yet
