@@ -1,5 +1,5 @@
 Data formats and unit interfaces
-===============================
+================================
 
 This note fixes every format that crosses a unit boundary: the camera link, the
 pixel FIFO, the SDRAM layout, the point lists, job tables and result records,
@@ -10,7 +10,9 @@ the host protocol note.
 
 All multi-byte fields in the link and in SDRAM are little-endian. Bit ranges
 are inclusive, bit 0 is the least significant bit, and "s" and "u" mark signed
-(two's complement) and unsigned fields.
+(two's complement) and unsigned fields. A fixed-point field sM.F or uM.F has M
+integer bits, the sign included, and F fraction bits, so s2.16 is 18 bits wide
+and s10.16 is 26 bits.
 
 Camera link
 -----------
@@ -50,16 +52,18 @@ any bit offset, nor across the boundary between idle and sync, so a search at
 every bit offset in idle cannot lock falsely. Once locked, the receiver only
 compares at its locked offsets.
 
-A width other than the configured frame width, a packet cut short by a new
-sync word or by loss of the clock, and a CRC mismatch make the line bad.
+A width other than the configured frame width and a CRC mismatch make the line
+bad. A packet cut short by a new sync word or by loss of the clock is
+discarded in the FIFO, so its line is missing rather than bad.
 
 Pixel FIFO
 ----------
 
 The receiver writes complete lines into a 36-bit wide asynchronous FIFO
 (1,024 words) toward sys_clk. A line is made visible to the read side only when
-its last word is written: the write pointer that crosses to sys_clk is the
-committed pointer, advanced once per line. A partial line is discarded by
+its last word is written: the write pointer that crosses to sys_clk in Gray
+code is the committed pointer, which steps by one per clock up to the end of
+the line. A partial line is discarded by
 rewinding the write pointer to the last committed value, so the reader never
 sees one. The header word is written last into a slot reserved at the start
 of the line, so the reader learns the line number and verdict before the
@@ -118,7 +122,8 @@ Line L of every level sits in its own line slot, so line L is in bank
 ``L mod 4``. G1 and G2 of both halves have the same addresses in both
 channels: channel c holds its own half (h = c) and the mirrored copy of the
 other half. Point lists and job tables are written by the host to both
-channels. Result ring entry r holds the sheet whose number is r modulo 3.
+channels. The result ring is kept in channel A only, and entry r holds the
+sheet whose number is r modulo 3.
 
 Point lists and templates
 -------------------------
@@ -173,13 +178,14 @@ Word  Search job                          Region job
                                           nx (23:16), ny (31:24)
 4     A10, dsy / dtx                      gain (9:0), offset (24:16)
 5     A11, dsy / dty                      blanking value (7:0)
-6     Ox, G0 x of target (0, 0) (s15.16)  list bounding box, u8 each:
+6     Ox, G0 x of target (0, 0) (s16.16)  list bounding box, u8 each:
                                           bx0, by0, bx1, by1
-7     Oy (s15.16)                         zero
+7     Oy (s16.16)                         zero
 ====  ==================================  ==================================
 
 Unused bits are zero. Half 0 is camera A on channel 0, half 1 camera B on
-channel 1.
+channel 1. A job of another type, a list count of 0 or above 256, or a region
+with nx or ny of 0 ends with BAD_JOB.
 
 Warp-correlation engine
 -----------------------
@@ -188,7 +194,7 @@ An operation runs one point list against one tile with one coefficient set
 and produces three sums. For point (tx, ty, P0):
 
 1. ``sx = A00 tx + A01 ty + C00`` and ``sy = A10 tx + A11 ty + C10``, exact,
-   in s12.16 tile coordinates (C00 and C10 are s9.16).
+   in s13.16 tile coordinates (C00 and C10 are s10.16).
 2. ``xi = sx >> 16`` and ``yi = sy >> 16`` (floor), ``fx = (sx >> 8) & 255``
    and ``fy = (sy >> 8) & 255``.
 3. The point is blanked when ``xi < 0``, ``yi < 0``, ``xi + 1 >= W`` or

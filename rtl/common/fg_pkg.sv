@@ -60,7 +60,7 @@ package fg_pkg;
     logic signed [17:0] a01;
     logic signed [17:0] a10;
     logic signed [17:0] a11;
-    logic signed [25:0] c00;         // s9.16, tile coordinates
+    logic signed [25:0] c00;         // s10.16, tile coordinates
     logic signed [25:0] c10;
     logic [9:0]         gain;        // u2.8
     logic signed [8:0]  offset;
