@@ -28,7 +28,7 @@ module regbank #(
   // status, one word per register
   input  logic [31:0] global_status,
   input  logic [31:0] reset_counts,
-  input  logic [31:0] sequencer_status [5], // 0x114 to 0x120
+  input  logic [31:0] sequencer_status [4], // 0x114 to 0x120
   input  logic [31:0] camera_status [2][8],
   input  logic [31:0] sdram_status [2][13],
   input  logic [31:0] sched_status [12],
@@ -100,7 +100,7 @@ module regbank #(
       16'h052C: read_word = {31'd0, phy_hold_reset};
       default: begin
         if (word_addr >= 16'h0114 && word_addr <= 16'h0120)
-          read_word = sequencer_status[3'(((word_addr - 16'h0114) >> 2))];
+          read_word = sequencer_status[2'(((word_addr - 16'h0114) >> 2))];
         else if (word_addr[15:7] == 9'b0000_0010_0 && word_addr[5] == 1'b0)
           read_word = camera_status[word_addr[6]][word_addr[4:2]];
         else if (word_addr[15:7] == 9'b0000_0011_0 && word_addr[5:2] <= 4'd12)
