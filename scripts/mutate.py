@@ -27,6 +27,9 @@ def compare_flip(line):
             after = code[end] if end < len(code) else " "
             if before in "<>=!" or after in "<>=":
                 continue
+            # A <= outside parentheses is a nonblocking assignment.
+            if old == "<=" and code[:start].count("(") <= code[:start].count(")"):
+                continue
             return line[:start] + new + line[end:]
     return None
 
