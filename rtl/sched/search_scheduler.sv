@@ -1,0 +1,1310 @@
+// Search and region scheduler: walks a sheet's job table over the engine contexts.
+module search_scheduler
+  import fg_pkg::*;
+#(
+  parameter int ENGINES = 8
+) (
+  input  logic                           clk,              // engine_clk
+  input  logic                           rst,
+
+  // SHEET
+  input  logic                           start,
+  input  logic                           start_buffer,     // job table buffer
+  input  logic                           start_slot,       // sheet slot of the frames
+  input  logic [15:0]                    start_sheet,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]                    frame_width,      // level 0, at most 4,095
+  input  logic [15:0]                    frame_height,     // at most 2,047
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0][7:0]                half_state,
+  input  logic [1:0][15:0]               bad_lines,
+  /* verilator lint_off SYMRSVDWORD */
+  input  logic                           abort,
+  /* verilator lint_on SYMRSVDWORD */
+  output logic                           busy,
+  output logic                           done,
+
+  // BAD-LINE MAP
+  output logic [10:0]                    bad_addr,         // {half, G0 line}
+  input  logic [31:0]                    bad_data,         // lines 32 (line / 32) and up
+
+  // LOAD REQUESTS
+  output logic                           load_req_valid,
+  input  logic                           load_req_ready,
+  output load_req_t                      load_req,
+  input  logic                           sched_data_valid,
+  input  logic [31:0]                    sched_data,
+  input  logic                           load_done_valid,
+  input  logic [2:0]                     load_done_engine,
+  input  logic                           load_done_ctx,
+
+  // ENGINES
+  output logic [ENGINES-1:0]             op_valid,
+  input  logic [ENGINES-1:0]             op_ready,
+  output engine_op_t [ENGINES-1:0]       op,
+  input  logic [ENGINES-1:0]             sums_valid,
+  output logic [ENGINES-1:0]             sums_ready,
+  input  engine_sums_t [ENGINES-1:0]     sums,
+  input  logic [ENGINES-1:0][1:0]        ctx_busy,
+
+  // RESULTS
+  output logic                           result_valid,
+  input  logic                           result_ready,
+  output logic [31:0]                    result_word,
+  output logic                           result_last
+);
+
+  localparam int SLOTS = 2 * ENGINES;
+  localparam int SB    = $clog2(SLOTS);
+  localparam int EB    = $clog2(ENGINES);
+  typedef logic [SB-1:0] slot_t;
+
+  // A slot is one engine context, {engine, ctx}, and runs one job at a time.
+  typedef enum logic [2:0] {
+    P_FREE, P_FETCH, P_READY, P_RUN, P_STEP, P_REGION
+  } phase_t;
+
+  // ===========================================================================
+  // SHEET
+  // ===========================================================================
+
+  logic        run;
+  logic        abort_flag;
+  logic        buf_sel, frame_slot;
+  logic [15:0] sheet;
+  logic [11:0] fw;
+  logic [10:0] fh;
+  logic [1:0]  half_closed;
+  logic [1:0][7:0]  half_code;
+  logic        sheet_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run        <= 1'b0;
+      abort_flag <= 1'b0;
+    end else if (start && !run) begin
+      run        <= 1'b1;
+      abort_flag <= 1'b0;
+    end else if (sheet_done) begin
+      run        <= 1'b0;
+    end else if (abort && run) begin
+      abort_flag <= 1'b1;
+    end
+    if (start && !run) begin
+      buf_sel     <= start_buffer;
+      frame_slot  <= start_slot;
+      sheet       <= start_sheet;
+      fw          <= frame_width[11:0];
+      fh          <= frame_height[10:0];
+      half_code   <= half_state;
+      half_closed <= {half_state[1] != 8'd0, half_state[0] != 8'd0};
+    end
+  end
+  assign busy = run;
+  assign done = sheet_done;
+
+  // ===========================================================================
+  // PER-SLOT STATE
+  // ===========================================================================
+
+  phase_t       phase [SLOTS];
+  logic [3:0]   outstanding [SLOTS];   // load requests without load_done
+  logic [8:0]   pending [SLOTS];       // emitting operations without sums
+  logic [SLOTS-1:0] inflight;          // candidate in the score pipeline
+  logic [SLOTS-1:0] is_region;
+  logic [SLOTS-1:0] has_best;
+  logic [6:0]   compared [SLOTS];
+  logic [6:0]   step_total [SLOTS];
+
+  logic [8:0]   s_points [SLOTS];      // list count of the level
+  logic [15:0]  s_sump0 [SLOTS];
+  logic [1:0]   s_level [SLOTS];
+  logic [2:0]   s_steps [SLOTS];       // steps completed
+  logic [15:0]  s_cx [SLOTS];          // step centre, level pixels or 1/8 G0 pixel
+  logic [15:0]  s_cy [SLOTS];
+  logic [31:0]  s_coarse [SLOTS];      // d2x, d2y, d1x, d1y
+  logic [15:0]  s_posx [SLOTS];        // best of the last step, 1/8 G0 pixel
+  logic [15:0]  s_posy [SLOTS];
+  logic [11:0]  s_tx0 [SLOTS];
+  logic [10:0]  s_ty0 [SLOTS];
+  logic [SLOTS-1:0] s_damaged;
+
+  logic [33:0]  b_cov [SLOTS];
+  logic [32:0]  b_var [SLOTS];
+  logic [7:0]   b_pos [SLOTS];         // {iy, ix}
+
+  // Operation template, written by the sequencer and read by the issuer
+  logic [71:0]  t_a [SLOTS];           // a11, a10, a01, a00
+  logic [33:0]  t_c00 [SLOTS];         // first position, 1/65536 tile pixel
+  logic [33:0]  t_c10 [SLOTS];
+  logic [7:0]   t_stepx [SLOTS];
+  logic [7:0]   t_stepy [SLOTS];
+  logic [SLOTS-1:0] t_fine;            // offsets in 1/8 pixel
+  logic [7:0]   t_nx [SLOTS];
+  logic [7:0]   t_ny [SLOTS];
+  logic [7:0]   t_width [SLOTS];
+  logic [6:0]   t_height [SLOTS];
+  logic [8:0]   t_count [SLOTS];
+  logic [26:0]  t_pixel [SLOTS];       // blank, offset, gain
+  logic [2:0]   t_step [SLOTS];
+
+  // ===========================================================================
+  // JOB STORE
+  // ===========================================================================
+
+  // Words 0 to 7 of a slot hold its job record, 8 to 19 its template descriptor.
+  logic [31:0]   job_store [SLOTS*32];
+  logic          js_we;
+  logic [SB+4:0] js_waddr, js_raddr;
+  logic [31:0]   js_wdata, js_rdata;
+
+  always_ff @(posedge clk) begin
+    if (js_we) job_store[js_waddr] <= js_wdata;
+    js_rdata <= job_store[js_raddr];
+  end
+
+  // ===========================================================================
+  // LOAD REQUEST PORT
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    slot_t       slot;
+    logic        channel;
+    word_addr_t  addr;
+    logic [6:0]  lines;
+    logic [9:0]  words;
+    logic [8:0]  dest;
+  } request_t;
+
+  request_t seq_req, walk_req, split_req;
+
+  function automatic request_t make_req(input logic [1:0] kind, input slot_t slot,
+                                        input logic channel, input word_addr_t addr,
+                                        input logic [6:0] lines, input logic [9:0] words);
+    request_t r;
+    r.kind = kind; r.slot = slot; r.channel = channel; r.addr = addr;
+    r.lines = lines; r.words = words; r.dest = '0;
+    return r;
+  endfunction
+  logic     seq_req_valid, walk_req_valid, split_busy;
+  logic     seq_req_take, walk_req_take;
+  logic signed [23:0] balance;         // words asked of channel 0 less channel 1
+  logic     flex_channel;
+
+  // Point lists, descriptors and coarse tiles go to the channel asked for less.
+  assign flex_channel  = balance > 0;
+  assign seq_req_take  = !split_busy && seq_req_valid;
+  assign walk_req_take = !split_busy && !seq_req_valid && walk_req_valid;
+
+  // A one-line request that crosses a line slot is sent as two pieces, so lists
+  // and descriptors may sit at any word address.
+  logic [9:0]  room, piece;
+  logic        piece_accept, out_free;
+  logic [23:0] piece_weight;
+  assign room         = 10'd512 - 10'(split_req.addr[8:0]);
+  assign piece        = (split_req.lines == 7'd1 && split_req.words > room) ? room : split_req.words;
+  assign piece_accept = load_req_valid && load_req_ready;
+  assign out_free     = !load_req_valid || load_req_ready;
+  assign piece_weight = load_req.lines == 7'd1 ? 24'(load_req.words) : 24'({load_req.lines, 5'b0});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      split_busy     <= 1'b0;
+      load_req_valid <= 1'b0;
+      balance        <= '0;
+    end else begin
+      if (out_free) begin
+        load_req_valid <= split_busy;
+        if (split_busy) begin
+          load_req.kind    <= split_req.kind;
+          load_req.engine  <= 3'(split_req.slot >> 1);
+          load_req.ctx     <= split_req.slot[0];
+          load_req.channel <= split_req.channel;
+          load_req.addr    <= split_req.addr;
+          load_req.lines   <= split_req.lines;
+          load_req.words   <= piece;
+          load_req.dest    <= split_req.dest;
+          split_req.addr   <= split_req.addr + word_addr_t'(piece);
+          split_req.dest   <= split_req.dest + 9'(piece);
+          split_req.words  <= split_req.words - piece;
+          if (piece == split_req.words) split_busy <= 1'b0;
+        end
+      end
+      if (seq_req_take) begin
+        split_req  <= seq_req;
+        split_busy <= 1'b1;
+      end else if (walk_req_take) begin
+        split_req  <= walk_req;
+        split_busy <= 1'b1;
+      end
+      if (piece_accept) balance <= load_req.channel ? balance - piece_weight : balance + piece_weight;
+    end
+  end
+
+  // OUTSTANDING LOADS
+  slot_t req_slot, done_slot;
+  assign req_slot  = slot_t'({load_req.engine, load_req.ctx});
+  assign done_slot = slot_t'({load_done_engine, load_done_ctx});
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) outstanding[s] <= '0;
+      else outstanding[s] <= outstanding[s]
+                             + 4'(piece_accept && req_slot == slot_t'(s))
+                             - 4'(load_done_valid && done_slot == slot_t'(s));
+    end
+  end
+
+  // ===========================================================================
+  // JOB TABLE WALKER
+  // ===========================================================================
+
+  typedef enum logic [2:0] {
+    W_IDLE, W_COUNT, W_NEXT, W_RECORD, W_DESC, W_DONE
+  } walk_t;
+
+  walk_t       walk;
+  logic [10:0] job_count, job_index;
+  slot_t       walk_slot;
+  logic [4:0]  walk_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] walk_w0;                // only type and half are looked at
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLOTS-1:0] free_mask;
+  slot_t       free_slot;
+  logic        walk_set;
+  slot_t       walk_set_slot;
+  phase_t      walk_set_phase;
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = 0; s < SLOTS; s++) free_mask[s] = (phase[s] == P_FREE);
+    for (int s = SLOTS - 1; s >= 0; s--) if (free_mask[s]) free_slot = slot_t'(s);
+  end
+
+  word_addr_t table_base;
+  logic       needs_desc;
+  assign table_base = JOBS_BASE + (buf_sel ? word_addr_t'(23'h20000) : '0);
+  assign needs_desc = walk_w0[17:16] == JOB_SEARCH && !abort_flag && !half_closed[walk_w0[18]];
+
+  always_ff @(posedge clk) begin
+    walk_set <= 1'b0;
+    js_we    <= 1'b0;
+    if (rst) begin
+      walk           <= W_IDLE;
+      walk_req_valid <= 1'b0;
+    end else begin
+      if (walk_req_take) walk_req_valid <= 1'b0;
+      case (walk)
+        W_IDLE: if (start && !run) begin
+          walk_req_valid <= 1'b1;
+          walk_req       <= make_req(LOAD_SCHED, '0, 1'b0,
+                                     JOBS_BASE + (start_buffer ? word_addr_t'(23'h20000) : '0),
+                                     7'd1, 10'd1);
+          job_index      <= '0;
+          walk           <= W_COUNT;
+        end
+
+        W_COUNT: if (sched_data_valid) begin
+          job_count <= sched_data[15:0] > 16'(MAX_JOBS) ? 11'(MAX_JOBS) : sched_data[10:0];
+          walk      <= W_NEXT;
+        end
+
+        W_NEXT: if (job_index == job_count) begin
+          walk <= W_DONE;
+        end else if (free_mask != '0 && !walk_set) begin
+          walk_slot      <= free_slot;
+          walk_set       <= 1'b1;
+          walk_set_slot  <= free_slot;
+          walk_set_phase <= P_FETCH;
+          walk_req_valid <= 1'b1;
+          walk_req       <= make_req(LOAD_SCHED, free_slot, flex_channel,
+                                     table_base + word_addr_t'({job_index, 3'b000}) + word_addr_t'(8),
+                                     7'd1, 10'd8);
+          walk_word      <= '0;
+          walk           <= W_RECORD;
+        end
+
+        W_RECORD: if (sched_data_valid) begin
+          js_we     <= 1'b1;
+          js_waddr  <= {walk_slot, walk_word};
+          js_wdata  <= sched_data;
+          walk_word <= walk_word + 1'b1;
+          if (walk_word == 5'd0) walk_w0 <= sched_data;
+          if (walk_word == 5'd1) walk_req.addr <= sched_data[22:0];
+          if (walk_word == 5'd7) begin
+            if (needs_desc) begin
+              walk_req_valid <= 1'b1;
+              walk_req.words <= 10'd12;
+              walk           <= W_DESC;
+            end else begin
+              walk_set       <= 1'b1;
+              walk_set_slot  <= walk_slot;
+              walk_set_phase <= P_READY;
+              job_index      <= job_index + 1'b1;
+              walk           <= W_NEXT;
+            end
+          end
+        end
+
+        W_DESC: if (sched_data_valid) begin
+          js_we     <= 1'b1;
+          js_waddr  <= {walk_slot, walk_word};
+          js_wdata  <= sched_data;
+          walk_word <= walk_word + 1'b1;
+          if (walk_word == 5'd19) begin
+            walk_set       <= 1'b1;
+            walk_set_slot  <= walk_slot;
+            walk_set_phase <= P_READY;
+            job_index      <= job_index + 1'b1;
+            walk           <= W_NEXT;
+          end
+        end
+
+        W_DONE: if (!run) walk <= W_IDLE;
+
+        default: walk <= W_IDLE;
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // OPERATION ISSUER
+  // ===========================================================================
+
+  typedef enum logic [1:0] { I_PICK, I_BUILD, I_PUT } issue_t;
+
+  issue_t       iss;
+  slot_t        iss_slot, iss_ptr;
+  logic [SLOTS-1:0] i_active;
+  logic [7:0]   i_ix [SLOTS];
+  logic [7:0]   i_iy [SLOTS];
+  logic [15:0]  i_ox [SLOTS];          // ix * step, level pixels or 1/8 pixel
+  logic [15:0]  i_oy [SLOTS];
+  logic         iss_start;             // from the sequencer
+  slot_t        iss_start_slot;
+  logic [ENGINES-1:0] op_full;
+  engine_op_t   op_new;
+  logic         op_new_emit, op_new_last;
+  logic [SLOTS-1:0] iss_want;
+  slot_t        iss_pick;
+  logic         iss_any;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++)
+      iss_want[s] = i_active[s] && !abort_flag && outstanding[s] == '0
+                    && phase[s] == P_RUN && !op_full[s >> 1];
+  end
+
+  // Round robin from the slot after the last one served.
+  always_comb begin
+    logic [2*SLOTS-1:0] twice;
+    twice    = {iss_want, iss_want} >> iss_ptr;
+    iss_any  = iss_want != '0;
+    iss_pick = '0;
+    for (int k = SLOTS - 1; k >= 0; k--) if (twice[k]) iss_pick = slot_t'(iss_ptr + slot_t'(k));
+  end
+
+  // Offsets are shifted by 16 for whole level pixels and by 13 for 1/8 pixel.
+  logic [33:0] iss_c00, iss_c10;
+  logic        iss_ovf, iss_region;
+  logic [7:0]  iss_ix, iss_iy;
+  assign iss_ix     = i_ix[iss_slot];
+  assign iss_iy     = i_iy[iss_slot];
+  assign iss_region = is_region[iss_slot];
+  assign iss_c00 = t_c00[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_ox[iss_slot], 13'b0} : {2'b0, i_ox[iss_slot], 16'b0});
+  assign iss_c10 = t_c10[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_oy[iss_slot], 13'b0} : {2'b0, i_oy[iss_slot], 16'b0});
+  // A coefficient outside s9.16 cannot be sent; the position is then never eligible.
+  assign iss_ovf = (iss_c00[33:25] != {9{iss_c00[25]}}) || (iss_c10[33:25] != {9{iss_c10[25]}});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iss      <= I_PICK;
+      iss_ptr  <= '0;
+      i_active <= '0;
+    end else begin
+      case (iss)
+        I_PICK: if (iss_any) begin
+          iss_slot <= iss_pick;
+          iss_ptr  <= iss_pick + 1'b1;
+          iss      <= I_BUILD;
+        end
+
+        I_BUILD: begin
+          op_new.ctx         <= iss_slot[0];
+          op_new.clear       <= !iss_region || (iss_ix == '0 && iss_iy == '0);
+          op_new.emit        <= !iss_region || (iss_ix == t_nx[iss_slot] - 1'b1 && iss_iy == t_ny[iss_slot] - 1'b1);
+          op_new.base        <= '0;
+          op_new.count       <= t_count[iss_slot];
+          op_new.tile_width  <= t_width[iss_slot];
+          op_new.tile_height <= t_height[iss_slot];
+          {op_new.a11, op_new.a10, op_new.a01, op_new.a00} <= t_a[iss_slot];
+          op_new.c00         <= iss_c00[25:0];
+          op_new.c10         <= iss_c10[25:0];
+          {op_new.blank, op_new.offset, op_new.gain} <= t_pixel[iss_slot];
+          op_new.tag         <= {iss_ovf && !iss_region, 4'b0, t_step[iss_slot], iss_iy[3:0], iss_ix[3:0]};
+          op_new_emit        <= !iss_region || (iss_ix == t_nx[iss_slot] - 1'b1 && iss_iy == t_ny[iss_slot] - 1'b1);
+          op_new_last        <= iss_ix == t_nx[iss_slot] - 1'b1 && iss_iy == t_ny[iss_slot] - 1'b1;
+          iss                <= I_PUT;
+        end
+
+        I_PUT: begin
+          if (iss_ix == t_nx[iss_slot] - 1'b1) begin
+            i_ix[iss_slot] <= '0;
+            i_ox[iss_slot] <= '0;
+            i_iy[iss_slot] <= iss_iy + 1'b1;
+            i_oy[iss_slot] <= i_oy[iss_slot] + 16'(t_stepy[iss_slot]);
+          end else begin
+            i_ix[iss_slot] <= iss_ix + 1'b1;
+            i_ox[iss_slot] <= i_ox[iss_slot] + 16'(t_stepx[iss_slot]);
+          end
+          if (op_new_last) i_active[iss_slot] <= 1'b0;
+          iss <= I_PICK;
+        end
+
+        default: iss <= I_PICK;
+      endcase
+
+      if (iss_start) begin
+        i_active[iss_start_slot] <= 1'b1;
+        i_ix[iss_start_slot]     <= '0;
+        i_iy[iss_start_slot]     <= '0;
+        i_ox[iss_start_slot]     <= '0;
+        i_oy[iss_start_slot]     <= '0;
+      end
+    end
+  end
+
+  // ENGINE OPERATION REGISTERS
+  for (genvar e = 0; e < ENGINES; e++) begin : g_op
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        op_full[e] <= 1'b0;
+      end else if (iss == I_PUT && iss_slot[SB-1:1] == EB'(e)) begin
+        op_full[e] <= 1'b1;
+        op[e]      <= op_new;
+      end else if (op_ready[e]) begin
+        op_full[e] <= 1'b0;
+      end
+    end
+    assign op_valid[e] = op_full[e];
+  end
+
+  // ===========================================================================
+  // SUMS INTAKE
+  // ===========================================================================
+
+  // One set of sums is taken at most every other cycle, the rate of the score
+  // pipeline. Region sums wait in one holding register for the sequencer.
+  logic [EB-1:0] sums_ptr, sums_pick;
+  logic [ENGINES-1:0] sums_can;
+  logic          sums_any, sums_take, took_last;
+  engine_sums_t  sums_sel;
+  slot_t         sums_slot;
+  logic          region_full;
+  slot_t         region_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_sums_t  region_sums;          // tag and ctx are not reported
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          region_release;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      engine_sums_t one;
+      /* verilator lint_on UNUSEDSIGNAL */
+      slot_t        slot;
+      one  = sums[e];
+      slot = slot_t'({e[EB-1:0], one.ctx});
+      sums_can[e] = sums_valid[e] && (is_region[slot] ? !region_full : !inflight[slot]);
+    end
+  end
+
+  always_comb begin
+    logic [2*ENGINES-1:0] twice;
+    twice     = {sums_can, sums_can} >> sums_ptr;
+    sums_any  = sums_can != '0 && !took_last && run;
+    sums_pick = '0;
+    for (int k = ENGINES - 1; k >= 0; k--) if (twice[k]) sums_pick = EB'(sums_ptr + EB'(k));
+  end
+
+  assign sums_take = sums_any;
+  assign sums_sel  = sums[sums_pick];
+  assign sums_slot = slot_t'({sums_pick, sums_sel.ctx});
+
+  always_comb begin
+    sums_ready = '0;
+    if (sums_take) sums_ready[sums_pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      took_last   <= 1'b0;
+      sums_ptr    <= '0;
+      region_full <= 1'b0;
+    end else begin
+      took_last <= sums_take;
+      if (sums_take) sums_ptr <= sums_pick + 1'b1;
+      if (sums_take && is_region[sums_slot]) begin
+        region_full <= 1'b1;
+        region_slot <= sums_slot;
+        region_sums <= sums_sel;
+      end else if (region_release) begin
+        region_full <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // SCORE TERMS
+  // ===========================================================================
+
+  // cov = n SumTP0 - SumT SumP0 and var = n SumTT - SumT^2 share three multipliers:
+  // the cov operands go in one cycle and the var operands the next.
+  logic [4:0]   tv;
+  slot_t        t_slot [5];
+  logic [7:0]   t_pos [5];
+  logic [4:0]   t_elig;
+  logic [8:0]   tn;
+  logic [15:0]  tp0, tsum;
+  logic [23:0]  ttt, ttp;
+  logic [17:0]  ma [3];
+  logic [17:0]  mb [3];
+  logic [35:0]  mp [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] dsum;            // cov fits 34 bits and var 33
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [33:0]  cov_hold;
+  logic         search_take;
+
+  assign search_take = sums_take && !is_region[sums_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) tv <= '0;
+    else     tv <= {tv[3:0], search_take};
+    if (search_take) begin
+      tn        <= s_points[sums_slot];
+      tp0       <= s_sump0[sums_slot];
+      tsum      <= sums_sel.sum_t[15:0];
+      ttt       <= sums_sel.sum_tt[23:0];
+      ttp       <= sums_sel.sum_tp0[23:0];
+      t_slot[0] <= sums_slot;
+      t_pos[0]  <= sums_sel.tag[7:0];
+      t_elig[0] <= sums_sel.blanked == '0 && !sums_sel.tag[15];
+    end
+    for (int i = 1; i < 5; i++) begin
+      t_slot[i] <= t_slot[i-1];
+      t_pos[i]  <= t_pos[i-1];
+    end
+    t_elig[4:1] <= t_elig[3:0];
+
+    if (tv[0]) begin
+      ma[0] <= 18'(tn);  mb[0] <= ttp[17:0];
+      ma[1] <= 18'(tn);  mb[1] <= 18'(ttp[23:18]);
+      ma[2] <= 18'(tsum); mb[2] <= 18'(tp0);
+    end else begin
+      ma[0] <= 18'(tn);  mb[0] <= ttt[17:0];
+      ma[1] <= 18'(tn);  mb[1] <= 18'(ttt[23:18]);
+      ma[2] <= 18'(tsum); mb[2] <= 18'(tsum);
+    end
+    for (int i = 0; i < 3; i++) mp[i] <= ma[i] * mb[i];
+    dsum     <= 36'($signed({1'b0, mp[0]}) + $signed({1'b0, mp[1][17:0], 18'b0}) - $signed({1'b0, mp[2]}));
+    cov_hold <= dsum[33:0];
+  end
+
+  // ===========================================================================
+  // SCORE COMPARE AND BEST STORE
+  // ===========================================================================
+
+  logic        cmp_valid, cmp_win;
+  logic signed [33:0] cmp_cov;
+  logic [32:0] cmp_var;
+  logic [SB+7:0] cmp_tag;
+  slot_t       cmp_slot, wb_slot;
+  logic [7:0]  wb_pos;
+
+  assign cmp_slot = t_slot[4];
+
+  score_compare #(.TAG_BITS(SB + 8)) u_compare (
+    .clk         (clk),
+    .rst         (rst),
+    .in_valid    (tv[4]),
+    .in_cov      (cov_hold),
+    .in_var      (dsum[32:0]),
+    .in_eligible (t_elig[4]),
+    .in_has_best (has_best[cmp_slot]),
+    .in_best_cov (b_cov[cmp_slot]),
+    .in_best_var (b_var[cmp_slot]),
+    .in_tag      ({cmp_slot, t_pos[4]}),
+    .out_valid   (cmp_valid),
+    .out_win     (cmp_win),
+    .out_cov     (cmp_cov),
+    .out_var     (cmp_var),
+    .out_tag     (cmp_tag)
+  );
+
+  assign wb_slot = cmp_tag[SB+7:8];
+  assign wb_pos  = cmp_tag[7:0];
+
+  always_ff @(posedge clk) begin
+    if (cmp_valid && cmp_win) begin
+      b_cov[wb_slot] <= cmp_cov;
+      b_var[wb_slot] <= cmp_var;
+      b_pos[wb_slot] <= wb_pos;
+    end
+  end
+
+  logic  step_clear;                  // from the sequencer
+  slot_t step_clear_slot;
+  logic  wb_step_end;
+
+  assign wb_step_end = cmp_valid && compared[wb_slot] + 1'b1 == step_total[wb_slot]
+                       && phase[wb_slot] == P_RUN;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        has_best[s] <= 1'b0;
+        compared[s] <= '0;
+        inflight[s] <= 1'b0;
+      end else begin
+        if (step_clear && step_clear_slot == slot_t'(s)) begin
+          has_best[s] <= 1'b0;
+          compared[s] <= '0;
+        end else if (cmp_valid && wb_slot == slot_t'(s)) begin
+          if (cmp_win) has_best[s] <= 1'b1;
+          compared[s] <= compared[s] + 1'b1;
+        end
+        if (search_take && sums_slot == slot_t'(s)) inflight[s] <= 1'b1;
+        else if (cmp_valid && wb_slot == slot_t'(s)) inflight[s] <= 1'b0;
+      end
+    end
+  end
+
+  // PENDING SUMS
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) pending[s] <= '0;
+      else pending[s] <= pending[s]
+                         + 9'(iss == I_PUT && op_new_emit && iss_slot == slot_t'(s))
+                         - 9'(sums_take && sums_slot == slot_t'(s));
+    end
+  end
+
+  // ===========================================================================
+  // SLOT PHASES
+  // ===========================================================================
+
+  logic   seq_set;
+  slot_t  seq_set_slot;
+  phase_t seq_set_phase;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst) begin
+        phase[s] <= P_FREE;
+      end else begin
+        if (walk_set && walk_set_slot == slot_t'(s)) phase[s] <= walk_set_phase;
+        if (seq_set && seq_set_slot == slot_t'(s))   phase[s] <= seq_set_phase;
+        if (wb_step_end && wb_slot == slot_t'(s))    phase[s] <= P_STEP;
+        if (sums_take && is_region[sums_slot] && sums_slot == slot_t'(s) && phase[s] == P_RUN)
+          phase[s] <= P_REGION;
+      end
+    end
+  end
+
+  // An aborted slot is drained before its record: no load, operation or sums of
+  // it may be left anywhere.
+  logic [SLOTS-1:0] drained;
+  logic [SLOTS-1:0] ctx_busy_slot;
+  assign ctx_busy_slot = ctx_busy;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      engine_op_t queued;
+      /* verilator lint_on UNUSEDSIGNAL */
+      queued = op[s >> 1];
+      drained[s] = outstanding[s] == '0 && pending[s] == '0 && !inflight[s]
+                   && !ctx_busy_slot[s]
+                   && !(op_full[s >> 1] && queued.ctx == s[0])
+                   && !(iss != I_PICK && iss_slot == slot_t'(s))
+                   && !(region_full && region_slot == slot_t'(s));
+    end
+  end
+
+  // ===========================================================================
+  // RESULT RECORDS
+  // ===========================================================================
+
+  logic [31:0] rec [8];
+  logic        rec_busy, rec_start;
+  logic [2:0]  rec_index;
+  logic [32:0] fifo_mem [512];
+  logic [8:0]  fifo_wp, fifo_rp;
+  logic [9:0]  fifo_count;
+  logic        fifo_write, fifo_read;
+
+  assign fifo_write = rec_busy && fifo_count < 10'd511;
+  assign fifo_read  = fifo_count != '0 && (!result_valid || result_ready);
+
+  always_ff @(posedge clk) begin
+    if (fifo_write) fifo_mem[fifo_wp] <= {rec_index == 3'd7, rec[rec_index]};
+    if (fifo_read) {result_last, result_word} <= fifo_mem[fifo_rp];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_busy     <= 1'b0;
+      rec_index    <= '0;
+      fifo_wp      <= '0;
+      fifo_rp      <= '0;
+      fifo_count   <= '0;
+      result_valid <= 1'b0;
+    end else begin
+      if (rec_start) begin
+        rec_busy  <= 1'b1;
+        rec_index <= '0;
+      end else if (fifo_write) begin
+        rec_index <= rec_index + 1'b1;
+        if (rec_index == 3'd7) rec_busy <= 1'b0;
+      end
+      if (fifo_write) fifo_wp <= fifo_wp + 1'b1;
+      if (fifo_read)  fifo_rp <= fifo_rp + 1'b1;
+      fifo_count <= fifo_count + 10'(fifo_write) - 10'(fifo_read);
+      if (fifo_read)         result_valid <= 1'b1;
+      else if (result_ready) result_valid <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // SEQUENCER
+  // ===========================================================================
+
+  typedef enum logic [4:0] {
+    S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_LEVEL, S_REGION0, S_REGION1,
+    S_REGION2, S_REGION3, S_CLIP, S_ROUND, S_CHECK, S_DMG_ADDR, S_DMG_WAIT,
+    S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN, S_STEP,
+    S_STEP_END, S_FINISH, S_RECORD, S_SHEET_END, S_SHEET_WAIT
+  } seq_t;
+
+  localparam logic [1:0] EV_START  = 2'd0;
+  localparam logic [1:0] EV_STEP   = 2'd1;
+  localparam logic [1:0] EV_REGION = 2'd2;
+  localparam logic [1:0] EV_ABORT  = 2'd3;
+
+  seq_t        sq;
+  slot_t       cur;
+  logic [1:0]  event_kind;
+  logic [4:0]  fetch_index;
+  logic [31:0] cw [20];                // job record and descriptor of the slot
+  logic [7:0]  status;
+  logic        level_start;            // a tile is loaded before the step
+  logic [15:0] aborted_count;
+
+  // Slot state while the sequencer works on it
+  logic [1:0]  cur_level;
+  logic [2:0]  cur_steps;
+  logic signed [15:0] cur_cx, cur_cy;
+  logic [31:0] cur_coarse;
+  logic signed [15:0] cur_posx, cur_posy;
+  logic        cur_damaged;
+  logic        cur_region;
+
+  // Tile arithmetic
+  logic signed [31:0] okx, oky;
+  logic signed [17:0] x_lo, x_hi, y_lo, y_hi;
+  logic signed [17:0] level_w, level_h;  // last pixel of the level
+  logic [11:0] tx0, tw;
+  logic [10:0] ty0, th;
+  logic [15:0] ext_x, ext_y;
+  logic [7:0]  mul_a, mul_b;
+  logic [10:0] line_first, line_last;
+  logic [5:0]  dmg_word;
+
+  // EVENTS
+  logic [SLOTS-1:0] ev_any;
+  logic [1:0]  ev_kind [SLOTS];
+  slot_t       ev_slot;
+  logic [1:0]  ev_slot_kind;
+  logic        all_free;
+
+  always_comb begin
+    all_free = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      ev_any[s]  = 1'b1;
+      ev_kind[s] = EV_START;
+      case (phase[s])
+        P_READY:  ev_kind[s] = EV_START;
+        P_STEP:   ev_kind[s] = EV_STEP;
+        P_REGION: ev_kind[s] = EV_REGION;
+        P_RUN:    ev_kind[s] = EV_ABORT;
+        default:  ev_any[s]  = 1'b0;
+      endcase
+      if (phase[s] == P_RUN && !(abort_flag && drained[s])) ev_any[s] = 1'b0;
+      if (phase[s] != P_FREE) all_free = 1'b0;
+    end
+    ev_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) if (ev_any[s]) ev_slot = slot_t'(s);
+    ev_slot_kind = ev_kind[ev_slot];
+  end
+
+  // DESCRIPTOR WORDS OF THE LEVEL
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] lvl_list, lvl_box, lvl_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  always_comb begin
+    case (cur_level)
+      2'd0:    begin lvl_list = cw[8];  lvl_box = cw[9];  lvl_sum = cw[10]; end
+      2'd1:    begin lvl_list = cw[11]; lvl_box = cw[12]; lvl_sum = cw[13]; end
+      default: begin lvl_list = cw[14]; lvl_box = cw[15]; lvl_sum = cw[16]; end
+    endcase
+  end
+
+  // STEP GEOMETRY
+  // Step 1 is 9 x 9 in G2, step 2 is 5 x 5 in G1, steps 3 to 6 are 3 x 3 in G0 at
+  // 8, 4, 2 and 1 eighths of a pixel.
+  logic [2:0]  step_next;
+  logic [3:0]  step_radius, step_grid;
+  logic [3:0]  step_space;
+  logic [6:0]  step_count;
+  assign step_next = cur_steps + 1'b1;
+  always_comb begin
+    case (step_next)
+      3'd1:    begin step_radius = 4'd4; step_grid = 4'd9; step_space = 4'd1; step_count = 7'd81; end
+      3'd2:    begin step_radius = 4'd2; step_grid = 4'd5; step_space = 4'd1; step_count = 7'd25; end
+      3'd3:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd8; step_count = 7'd9;  end
+      3'd4:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd4; step_count = 7'd9;  end
+      3'd5:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd2; step_count = 7'd9;  end
+      default: begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd1; step_count = 7'd9;  end
+    endcase
+  end
+
+  // Best position of the finished step, in the step's offset units
+  logic signed [15:0] best_x, best_y;
+  logic [7:0]  best_pos;
+  assign best_pos = b_pos[cur];
+  assign best_x = cur_cx + (16'($signed({1'b0, best_pos[3:0]})) - 16'(step_radius)) * 16'(step_space);
+  assign best_y = cur_cy + (16'($signed({1'b0, best_pos[7:4]})) - 16'(step_radius)) * 16'(step_space);
+
+  // Level base address of the tile
+  word_addr_t level_base;
+  logic       half;
+  assign half = cw[0][18];
+  always_comb begin
+    case (cur_level)
+      2'd0:    level_base = G0_BASE + (frame_slot ? word_addr_t'(23'h80000) : '0);
+      2'd1:    level_base = G1_BASE + word_addr_t'({half, frame_slot, 18'b0});
+      default: level_base = G2_BASE + word_addr_t'({half, frame_slot, 17'b0});
+    endcase
+  end
+
+  // Damage mask of one bitmap word
+  logic [31:0] dmg_mask;
+  always_comb begin
+    logic [4:0] lo, hi;
+    lo = dmg_word == line_first[10:5] ? line_first[4:0] : 5'd0;
+    hi = dmg_word == line_last[10:5]  ? line_last[4:0]  : 5'd31;
+    dmg_mask = (32'hFFFF_FFFF << lo) & (32'hFFFF_FFFF >> (5'd31 - hi));
+  end
+
+  // Job checks
+  function automatic logic bad_count(input logic [8:0] count);
+    return count == '0 || count > 9'd256;
+  endfunction
+
+  logic job_bad;
+  always_comb begin
+    case (cw[0][17:16])
+      JOB_SEARCH: job_bad = bad_count(cw[8][31:23]) || bad_count(cw[11][31:23]) || bad_count(cw[14][31:23]);
+      JOB_REGION: job_bad = bad_count(cw[1][31:23]) || cw[0][20:19] == 2'd3
+                            || cw[3][23:16] == '0 || cw[3][31:24] == '0;
+      default:    job_bad = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    seq_set         <= 1'b0;
+    iss_start       <= 1'b0;
+    step_clear      <= 1'b0;
+    rec_start       <= 1'b0;
+    region_release  <= 1'b0;
+    sheet_done      <= 1'b0;
+
+    if (rst) begin
+      sq            <= S_IDLE;
+      seq_req_valid <= 1'b0;
+      aborted_count <= '0;
+      is_region     <= '0;
+      s_damaged     <= '0;
+    end else begin
+      case (sq)
+        S_IDLE: begin
+          if (start && !run) aborted_count <= '0;
+          // seq_set is still on its way to the phase, so that slot's event is stale
+          if (ev_any != '0 && !seq_set) begin
+            cur         <= ev_slot;
+            event_kind  <= ev_slot_kind;
+            js_raddr    <= {ev_slot, 5'd0};
+            fetch_index <= '0;
+            cur_level   <= s_level[ev_slot];
+            cur_steps   <= s_steps[ev_slot];
+            cur_cx      <= s_cx[ev_slot];
+            cur_cy      <= s_cy[ev_slot];
+            cur_coarse  <= s_coarse[ev_slot];
+            cur_posx    <= s_posx[ev_slot];
+            cur_posy    <= s_posy[ev_slot];
+            cur_damaged <= s_damaged[ev_slot];
+            cur_region  <= is_region[ev_slot];
+            sq          <= S_FETCH;
+          end else if (run && !sheet_done && walk == W_DONE && all_free && !rec_busy && !rec_start) begin
+            sq <= S_SHEET_END;
+          end
+        end
+
+        S_FETCH: begin
+          js_raddr    <= {cur, fetch_index + 5'd1};
+          fetch_index <= fetch_index + 1'b1;
+          if (fetch_index != '0) cw[fetch_index - 1'b1] <= js_rdata;
+          if (fetch_index == 5'd20) sq <= S_DISPATCH;
+        end
+
+        S_DISPATCH: case (event_kind)
+          EV_START:  sq <= S_JOB;
+          EV_STEP:   sq <= S_STEP_END;
+          EV_REGION: begin status <= {3'b0, cur_damaged, STATUS_OK}; sq <= S_FINISH; end
+          default:   begin status <= {3'b0, cur_damaged, STATUS_ABORTED}; sq <= S_FINISH; end
+        endcase
+
+        // JOB START
+        S_JOB: begin
+          cur_region  <= cw[0][17:16] == JOB_REGION;
+          cur_damaged <= 1'b0;
+          cur_steps   <= '0;
+          cur_coarse  <= '0;
+          cur_posx    <= '0;
+          cur_posy    <= '0;
+          cur_cx      <= '0;
+          cur_cy      <= '0;
+          if (half_closed[half]) begin
+            status <= {4'b0, STATUS_UNINSPECTED};
+            sq     <= S_FINISH;
+          end else if (abort_flag) begin
+            status <= {4'b0, STATUS_ABORTED};
+            sq     <= S_FINISH;
+          end else if (job_bad) begin
+            status <= {4'b0, STATUS_BAD_JOB};
+            sq     <= S_FINISH;
+          end else if (cw[0][17:16] == JOB_REGION) begin
+            cur_level <= cw[0][20:19];
+            mul_a     <= cw[3][23:16] - 1'b1;
+            mul_b     <= cw[3][7:0];
+            sq        <= S_REGION0;
+          end else begin
+            cur_level   <= 2'd2;
+            level_start <= 1'b1;
+            sq          <= S_ORIGIN;
+          end
+        end
+
+        // LEVEL ORIGIN
+        // Ok = ((O + 2^15) >>> k) - 2^15
+        S_ORIGIN: begin
+          okx     <= 32'(($signed({cw[6][31], cw[6]}) + 33'sd32768) >>> cur_level) - 32'sd32768;
+          oky     <= 32'(($signed({cw[7][31], cw[7]}) + 33'sd32768) >>> cur_level) - 32'sd32768;
+          level_w <= 18'(fw >> cur_level) - 18'sd1;
+          level_h <= 18'(fh >> cur_level) - 18'sd1;
+          if (level_start) sq <= S_LEVEL;
+          else             sq <= S_STEP;
+        end
+
+        // SEARCH TILE
+        // The tile spans base + bx0 - R to base + bx1 + R + 1, base = floor(Ok + c).
+        S_LEVEL: begin
+          logic signed [17:0] base_x, base_y, radius;
+          base_x = 18'(okx >>> 16) + 18'(cur_level == 2'd0 ? 16'(cur_cx >>> 3) : cur_cx);
+          base_y = 18'(oky >>> 16) + 18'(cur_level == 2'd0 ? 16'(cur_cy >>> 3) : cur_cy);
+          radius = cur_level == 2'd2 ? 18'sd4 : 18'sd2;
+          x_lo <= base_x + 18'($signed(lvl_box[7:0]))   - radius;
+          x_hi <= base_x + 18'($signed(lvl_box[23:16])) + radius + 18'sd1;
+          y_lo <= base_y + 18'($signed(lvl_box[15:8]))  - radius;
+          y_hi <= base_y + 18'($signed(lvl_box[31:24])) + radius + 18'sd1;
+          sq   <= S_CLIP;
+        end
+
+        // REGION TILE
+        S_REGION0: begin
+          ext_x <= mul_a * mul_b;
+          mul_a <= cw[3][31:24] - 1'b1;
+          mul_b <= cw[3][15:8];
+          sq    <= S_REGION1;
+        end
+        S_REGION1: begin
+          ext_y <= mul_a * mul_b;
+          sq    <= S_REGION2;
+        end
+        S_REGION2: begin
+          level_w <= 18'(fw >> cur_level) - 18'sd1;
+          level_h <= 18'(fh >> cur_level) - 18'sd1;
+          x_lo    <= 18'(cw[2][15:0])  + 18'(cw[6][7:0]);
+          x_hi    <= 18'(cw[2][15:0])  + 18'(ext_x) + 18'(cw[6][23:16]) + 18'sd1;
+          y_lo    <= 18'(cw[2][31:16]) + 18'(cw[6][15:8]);
+          y_hi    <= 18'(cw[2][31:16]) + 18'(ext_y) + 18'(cw[6][31:24]) + 18'sd1;
+          sq      <= S_REGION3;
+        end
+        S_REGION3: sq <= S_CLIP;
+
+        // CLIP, ROUND AND CHECK
+        S_CLIP: begin
+          if (x_hi < 0 || x_lo > level_w || y_hi < 0 || y_lo > level_h) begin
+            status <= {3'b0, cur_damaged, STATUS_NO_CANDIDATE};
+            sq     <= S_FINISH;
+          end else begin
+            x_lo <= x_lo < 0 ? '0 : x_lo;
+            x_hi <= x_hi > level_w ? level_w : x_hi;
+            y_lo <= y_lo < 0 ? '0 : y_lo;
+            y_hi <= y_hi > level_h ? level_h : y_hi;
+            sq   <= S_ROUND;
+          end
+        end
+
+        S_ROUND: begin
+          logic [11:0] left;
+          left = {x_lo[11:2], 2'b00};
+          tx0 <= left;
+          tw  <= (12'(x_hi) - left + 12'd4) & 12'hFFC;
+          ty0 <= 11'(y_lo);
+          th  <= 11'(y_hi) - 11'(y_lo) + 11'd1;
+          sq  <= S_CHECK;
+        end
+
+        S_CHECK: begin
+          if (tw > 12'd128 || th > 11'd64) begin
+            status <= {3'b0, cur_damaged, STATUS_TILE_TOO_LARGE};
+            sq     <= S_FINISH;
+          end else begin
+            line_first <= ty0 << cur_level;
+            line_last  <= ((ty0 + th) << cur_level) - 1'b1;
+            dmg_word   <= 6'((ty0 << cur_level) >> 5);
+            sq         <= S_DMG_ADDR;
+          end
+        end
+
+        // DAMAGE CHECK, ONE 32-LINE WORD PER READ
+        S_DMG_ADDR: begin
+          bad_addr <= {half, dmg_word[4:0], 5'b0};
+          sq       <= S_DMG_WAIT;
+        end
+        S_DMG_WAIT: sq <= S_DMG_CHECK;
+        S_DMG_CHECK: begin
+          if ((bad_data & dmg_mask) != '0) cur_damaged <= 1'b1;
+          dmg_word <= dmg_word + 1'b1;
+          if (dmg_word == line_last[10:5]) sq <= S_LOAD_WAIT;
+          else                             sq <= S_DMG_ADDR;
+        end
+
+        // LOADS
+        S_LOAD_WAIT: if (!ctx_busy_slot[cur]) begin
+          seq_req_valid <= 1'b1;
+          seq_req       <= make_req(LOAD_PARAM, cur, flex_channel,
+                                    cur_region ? cw[1][22:0] : lvl_list[22:0], 7'd1,
+                                    cur_region ? 10'(cw[1][31:23]) : 10'(lvl_list[31:23]));
+          s_points[cur] <= cur_region ? cw[1][31:23] : lvl_list[31:23];
+          s_sump0[cur]  <= lvl_sum[15:0];
+          s_tx0[cur]    <= tx0;
+          s_ty0[cur]    <= ty0;
+          t_width[cur]  <= 8'(tw);
+          t_height[cur] <= 7'(th);
+          t_count[cur]  <= cur_region ? cw[1][31:23] : lvl_list[31:23];
+          t_a[cur]      <= cur_region ? {18'h10000, 18'h0, 18'h0, 18'h10000}
+                                      : {cw[5][17:0], cw[4][17:0], cw[3][17:0], cw[2][17:0]};
+          t_pixel[cur]  <= cur_region ? {cw[5][7:0], cw[4][24:16], cw[4][9:0]}
+                                      : {cw[18][7:0], cw[17][24:16], cw[17][9:0]};
+          sq            <= S_REQ_PARAM;
+        end
+
+        S_REQ_PARAM: if (seq_req_take) begin
+          seq_req <= make_req(LOAD_TILE, cur, cur_level == 2'd0 ? half : flex_channel,
+                              level_base + word_addr_t'({ty0, 9'b0}) + word_addr_t'(tx0[11:2]),
+                              7'(th), 10'(tw >> 2));
+          sq      <= S_REQ_TILE;
+        end
+
+        S_REQ_TILE: if (seq_req_take) begin
+          seq_req_valid <= 1'b0;
+          sq            <= S_REQ_DRAIN;
+        end
+
+        // The issuer starts on outstanding == 0, so both requests must have left.
+        S_REQ_DRAIN: if (!split_busy && !load_req_valid) begin
+          if (cur_region) begin
+            t_c00[cur]     <= 34'({cw[2][15:0], 16'b0}) - 34'({tx0, 16'b0});
+            t_c10[cur]     <= 34'({cw[2][31:16], 16'b0}) - 34'({ty0, 16'b0});
+            t_stepx[cur]   <= cw[3][7:0];
+            t_stepy[cur]   <= cw[3][15:8];
+            t_fine[cur]    <= 1'b0;
+            t_nx[cur]      <= cw[3][23:16];
+            t_ny[cur]      <= cw[3][31:24];
+            t_step[cur]    <= '0;
+            is_region[cur] <= 1'b1;
+            s_damaged[cur] <= cur_damaged;
+            s_level[cur]   <= cur_level;
+            seq_set        <= 1'b1;
+            seq_set_slot   <= cur;
+            seq_set_phase  <= P_RUN;
+            iss_start      <= 1'b1;
+            iss_start_slot <= cur;
+            sq             <= S_IDLE;
+          end else begin
+            sq <= S_STEP;
+          end
+        end
+
+        // STEP START
+        // c = Ok - tile origin + (centre - radius spacing), in 1/65536 tile pixel.
+        S_STEP: begin
+          logic signed [33:0] corner_x, corner_y;
+          corner_x = 34'(cur_cx) - 34'(step_radius) * 34'(step_space);
+          corner_y = 34'(cur_cy) - 34'(step_radius) * 34'(step_space);
+          if (cur_level == 2'd0) begin
+            t_c00[cur] <= 34'(okx) - 34'({s_tx0[cur], 16'b0}) + (corner_x <<< 13);
+            t_c10[cur] <= 34'(oky) - 34'({s_ty0[cur], 16'b0}) + (corner_y <<< 13);
+          end else begin
+            t_c00[cur] <= 34'(okx) - 34'({s_tx0[cur], 16'b0}) + (corner_x <<< 16);
+            t_c10[cur] <= 34'(oky) - 34'({s_ty0[cur], 16'b0}) + (corner_y <<< 16);
+          end
+          t_stepx[cur]     <= 8'(step_space);
+          t_stepy[cur]     <= 8'(step_space);
+          t_fine[cur]      <= cur_level == 2'd0;
+          t_nx[cur]        <= 8'(step_grid);
+          t_ny[cur]        <= 8'(step_grid);
+          t_step[cur]      <= step_next;
+          step_total[cur]  <= step_count;
+          is_region[cur]   <= 1'b0;
+          s_level[cur]     <= cur_level;
+          s_steps[cur]     <= cur_steps;
+          s_cx[cur]        <= cur_cx;
+          s_cy[cur]        <= cur_cy;
+          s_coarse[cur]    <= cur_coarse;
+          s_posx[cur]      <= cur_posx;
+          s_posy[cur]      <= cur_posy;
+          s_damaged[cur]   <= cur_damaged;
+          step_clear       <= 1'b1;
+          step_clear_slot  <= cur;
+          seq_set          <= 1'b1;
+          seq_set_slot     <= cur;
+          seq_set_phase    <= P_RUN;
+          iss_start        <= 1'b1;
+          iss_start_slot   <= cur;
+          sq               <= S_IDLE;
+        end
+
+        // STEP END
+        S_STEP_END: begin
+          if (abort_flag) begin
+            status <= {3'b0, cur_damaged, STATUS_ABORTED};
+            sq     <= S_FINISH;
+          end else if (!has_best[cur]) begin
+            status <= {3'b0, cur_damaged, STATUS_NO_CANDIDATE};
+            sq     <= S_FINISH;
+          end else begin
+            cur_steps <= step_next;
+            case (step_next)
+              3'd1: begin
+                cur_coarse[15:0] <= {best_y[7:0], best_x[7:0]};
+                cur_posx    <= best_x <<< 5;
+                cur_posy    <= best_y <<< 5;
+                cur_cx      <= best_x <<< 1;
+                cur_cy      <= best_y <<< 1;
+                cur_level   <= 2'd1;
+                level_start <= 1'b1;
+                sq          <= S_ORIGIN;
+              end
+              3'd2: begin
+                cur_coarse[31:16] <= {best_y[7:0], best_x[7:0]};
+                cur_posx    <= best_x <<< 4;
+                cur_posy    <= best_y <<< 4;
+                cur_cx      <= best_x <<< 4;
+                cur_cy      <= best_y <<< 4;
+                cur_level   <= 2'd0;
+                level_start <= 1'b1;
+                sq          <= S_ORIGIN;
+              end
+              3'd6: begin
+                cur_posx <= best_x;
+                cur_posy <= best_y;
+                status   <= {3'b0, cur_damaged, STATUS_OK};
+                sq       <= S_FINISH;
+              end
+              default: begin
+                cur_posx    <= best_x;
+                cur_posy    <= best_y;
+                cur_cx      <= best_x;
+                cur_cy      <= best_y;
+                level_start <= 1'b0;
+                sq          <= S_ORIGIN;
+              end
+            endcase
+          end
+        end
+
+        // RECORD
+        S_FINISH: if (!rec_busy && !rec_start) begin
+          rec[0] <= {cur_region ? RECORD_REGION : RECORD_SEARCH, 6'b0, status, cw[0][15:0]};
+          for (int i = 1; i < 8; i++) rec[i] <= '0;
+          if (cur_region) begin
+            if (status[3:0] == STATUS_OK) begin
+              rec[1] <= {8'b0, region_sums.points};
+              rec[2] <= {8'b0, region_sums.blanked};
+              rec[3] <= region_sums.sum_t[31:0];
+              rec[4] <= {region_sums.sum_tt[15:0], region_sums.sum_t[47:32]};
+              rec[5] <= region_sums.sum_tt[47:16];
+              rec[6] <= region_sums.sum_tp0[31:0];
+              rec[7] <= {16'b0, region_sums.sum_tp0[47:32]};
+            end
+          end else begin
+            rec[1] <= {cur_posy, cur_posx};
+            if (status[3:0] == STATUS_OK) begin
+              rec[2] <= b_cov[cur][31:0];
+              rec[3] <= {{30{b_cov[cur][33]}}, b_cov[cur][33:32]};
+              rec[4] <= b_var[cur][31:0];
+              rec[5] <= {31'b0, b_var[cur][32]};
+            end
+            rec[6] <= cur_coarse;
+            rec[7] <= {29'b0, cur_steps};
+          end
+          if (event_kind == EV_REGION) region_release <= 1'b1;
+          if (status[3:0] == STATUS_ABORTED) aborted_count <= aborted_count + 1'b1;
+          rec_start     <= 1'b1;
+          is_region[cur] <= 1'b0;
+          seq_set       <= 1'b1;
+          seq_set_slot  <= cur;
+          seq_set_phase <= P_FREE;
+          sq            <= S_RECORD;
+        end
+
+        S_RECORD: sq <= S_IDLE;
+
+        // END OF SHEET
+        S_SHEET_END: begin
+          rec[0] <= {RECORD_SHEET_END, 14'b0, sheet};
+          rec[1] <= {aborted_count, 5'b0, job_count};
+          rec[2] <= {16'b0, half_code[1], half_code[0]};
+          rec[3] <= {bad_lines[1], bad_lines[0]};
+          for (int i = 4; i < 8; i++) rec[i] <= '0;
+          rec_start <= 1'b1;
+          sq        <= S_SHEET_WAIT;
+        end
+
+        S_SHEET_WAIT: if (!rec_start && !rec_busy && fifo_count == '0
+                          && (!result_valid || result_ready)) begin
+          sheet_done <= 1'b1;
+          sq         <= S_IDLE;
+        end
+
+        default: sq <= S_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,296 @@
+// Scheduler testbench: eight engine models, a tile distribution and record checks.
+module tb_search_scheduler;
+  import fg_pkg::*;
+
+  localparam int ENGINES = 8;
+  localparam int MAX_RECORDS = 1100;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #4 clk = !clk;
+
+  // CASE
+  string case_dir, case_name;
+  int cfg [14];
+  logic [31:0] expected [MAX_RECORDS][8];
+  logic [31:0] received [MAX_RECORDS][8];
+  logic [31:0] bitmap [64];
+  int n_expected, n_received = 0, word_index = 0;
+  int errors = 0;
+  int timeout_cycles = 2000000;
+
+  // DUT PORTS
+  logic                       start = 1'b0, abort = 1'b0;
+  logic                       busy, done;
+  logic [1:0][7:0]            half_state;
+  logic [1:0][15:0]           bad_lines;
+  logic [10:0]                bad_addr;
+  logic [31:0]                bad_data;
+  logic                       load_req_valid, load_req_ready;
+  load_req_t                  load_req;
+  logic                       sched_data_valid;
+  logic [31:0]                sched_data;
+  logic                       load_done_valid;
+  logic [2:0]                 load_done_engine;
+  logic                       load_done_ctx;
+  logic [ENGINES-1:0]         op_valid, op_ready, sums_valid, sums_ready;
+  engine_op_t [ENGINES-1:0]   op;
+  engine_sums_t [ENGINES-1:0] sums;
+  logic [ENGINES-1:0][1:0]    ctx_busy;
+  logic [ENGINES-1:0]         load_valid;
+  engine_load_t [ENGINES-1:0] load;
+  logic                       result_valid, result_ready, result_last;
+  logic [31:0]                result_word;
+  int                         op_stall = 0, sums_delay = 0, load_stall = 0;
+
+  search_scheduler #(.ENGINES(ENGINES)) dut (
+    .clk, .rst, .start,
+    .start_buffer (cfg[0][0]),
+    .start_slot   (cfg[1][0]),
+    .start_sheet  (cfg[2][15:0]),
+    .frame_width  (cfg[3][15:0]),
+    .frame_height (cfg[4][15:0]),
+    .half_state, .bad_lines, .abort, .busy, .done, .bad_addr, .bad_data,
+    .load_req_valid, .load_req_ready, .load_req, .sched_data_valid, .sched_data,
+    .load_done_valid, .load_done_engine, .load_done_ctx,
+    .op_valid, .op_ready, .op, .sums_valid, .sums_ready, .sums, .ctx_busy,
+    .result_valid, .result_ready, .result_word, .result_last
+  );
+
+  tile_dist_model #(.ENGINES(ENGINES)) tiles (
+    .clk, .rst, .load_req_valid, .load_req_ready, .load_req, .sched_data_valid, .sched_data,
+    .load_done_valid, .load_done_engine, .load_done_ctx, .load_valid, .load,
+    .stall (load_stall)
+  );
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    engine_model #(.ID(e)) engine (
+      .clk, .rst,
+      .load_valid (load_valid[e]),
+      .load       (load[e]),
+      .op_valid   (op_valid[e]),
+      .op_ready   (op_ready[e]),
+      .op         (op[e]),
+      .sums_valid (sums_valid[e]),
+      .sums_ready (sums_ready[e]),
+      .sums       (sums[e]),
+      .ctx_busy   (ctx_busy[e]),
+      .op_stall   (op_stall),
+      .sums_delay (sums_delay)
+    );
+  end
+
+  // BAD-LINE MAP, ONE CYCLE LATE
+  always @(posedge clk) bad_data <= bitmap[{bad_addr[10], bad_addr[9:5]}];
+
+  // RESULT PORT
+  always @(posedge clk) result_ready <= ($urandom % 100) >= 15;
+
+  always @(posedge clk) begin
+    if (!rst && result_valid && result_ready) begin
+      if (n_received < MAX_RECORDS) received[n_received][word_index] = result_word;
+      if (result_last != (word_index == 7)) begin
+        $display("ERROR record %0d word %0d: result_last %b", n_received, word_index, result_last);
+        errors++;
+      end
+      if (word_index == 7) begin
+        word_index = 0;
+        n_received++;
+      end else begin
+        word_index++;
+      end
+    end
+  end
+
+  // HANDSHAKE STABILITY
+  engine_op_t [ENGINES-1:0] op_last;
+  logic [ENGINES-1:0]       op_held;
+  load_req_t                req_last;
+  logic                     req_held = 1'b0;
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (op_held[e] && (!op_valid[e] || op[e] != op_last[e])) begin
+          $display("ERROR engine %0d: operation changed before it was taken", e);
+          errors++;
+        end
+        op_held[e] <= op_valid[e] && !op_ready[e];
+        op_last[e] <= op[e];
+      end
+      if (req_held && (!load_req_valid || load_req != req_last)) begin
+        $display("ERROR load request changed before it was taken");
+        errors++;
+      end
+      req_held <= load_req_valid && !load_req_ready;
+      req_last <= load_req;
+    end else begin
+      op_held  <= '0;
+      req_held <= 1'b0;
+    end
+  end
+
+  // TRACE
+  logic trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+  always @(posedge clk) begin
+    if (trace && dut.cmp_valid)
+      $display("%0d compare slot %0d pos %h win %b cov %0d var %0d", cycles, dut.wb_slot,
+               dut.wb_pos, dut.cmp_win, $signed(dut.cmp_cov), dut.cmp_var);
+    if (trace && dut.sq != dut.S_IDLE && dut.sq != dut.S_FETCH)
+      $display("%0d seq state %0d slot %0d", cycles, dut.sq, dut.cur);
+    if (trace && dut.sq == dut.S_STEP)
+      $display("%0d step slot %0d level %0d steps %0d centre %0d %0d okx %h tile %0d %0d",
+               cycles, dut.cur, dut.cur_level, dut.cur_steps, dut.cur_cx, dut.cur_cy, dut.okx,
+               dut.s_tx0[dut.cur], dut.s_ty0[dut.cur]);
+  end
+
+  // FILES
+  task automatic read_case();
+    int fd, n;
+    string path;
+    path = {case_dir, "/config.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    n = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                cfg[0], cfg[1], cfg[2], cfg[3], cfg[4], cfg[5], cfg[6], cfg[7], cfg[8],
+                cfg[9], cfg[10], cfg[11], cfg[12], cfg[13]);
+    if (n != 14) $fatal(1, "bad config %s", path);
+    $fclose(fd);
+    half_state = {cfg[6][7:0], cfg[5][7:0]};
+    bad_lines  = {cfg[8][15:0], cfg[7][15:0]};
+    n_expected = cfg[9];
+    op_stall   = cfg[11];
+    sums_delay = cfg[12];
+    load_stall = cfg[13];
+
+    path = {case_dir, "/bad.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    for (int i = 0; i < 64; i++) begin
+      logic [3:0] h;
+      logic [7:0] w;
+      logic [31:0] d;
+      n = $fscanf(fd, "%h %h %h\n", h, w, d);
+      if (n != 3) $fatal(1, "bad line %0d in %s", i + 1, path);
+      bitmap[{h[0], w[4:0]}] = d;
+    end
+    $fclose(fd);
+
+    path = {case_dir, "/expected.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open %s", path);
+    for (int i = 0; i <= n_expected; i++) begin
+      n = $fscanf(fd, "%h %h %h %h %h %h %h %h\n", expected[i][0], expected[i][1],
+                  expected[i][2], expected[i][3], expected[i][4], expected[i][5],
+                  expected[i][6], expected[i][7]);
+      if (n != 8) $fatal(1, "bad line %0d in %s", i + 1, path);
+    end
+    $fclose(fd);
+
+    tiles.read_image({case_dir, "/mem.txt"});
+  endtask
+
+  // CHECKS
+  task automatic check_records();
+    int found [MAX_RECORDS];
+    int aborted_seen = 0;
+    logic [31:0] end_words [8];
+    for (int i = 0; i < n_expected; i++) found[i] = 0;
+    if (n_received != n_expected + 1) begin
+      $display("ERROR %0d records received, %0d expected", n_received, n_expected + 1);
+      errors++;
+    end
+    for (int r = 0; r < n_received - 1 && r < MAX_RECORDS; r++) begin
+      int match = -1;
+      for (int i = 0; i < n_expected; i++)
+        if (expected[i][0][15:0] == received[r][0][15:0] && expected[i][0][31:30] == received[r][0][31:30])
+          match = i;
+      if (match < 0) begin
+        $display("ERROR record %0d: job %h not in the table", r, received[r][0]);
+        errors++;
+        continue;
+      end
+      found[match]++;
+      if (cfg[10] != 0 && received[r][0][19:16] == STATUS_ABORTED) begin
+        aborted_seen++;
+        continue;
+      end
+      for (int w = 0; w < 8; w++) begin
+        if (received[r][w] !== expected[match][w]) begin
+          $display("ERROR job %h word %0d: %h, expected %h", received[r][0][15:0], w,
+                   received[r][w], expected[match][w]);
+          errors++;
+        end
+      end
+    end
+    for (int i = 0; i < n_expected; i++) begin
+      if (found[i] != 1) begin
+        $display("ERROR job %h reported %0d times", expected[i][0][15:0], found[i]);
+        errors++;
+      end
+    end
+    for (int w = 0; w < 8; w++) end_words[w] = expected[n_expected][w];
+    end_words[1][31:16] = 16'(aborted_seen);
+    if (n_received > 0) begin
+      for (int w = 0; w < 8; w++) begin
+        if (received[n_received - 1][w] !== end_words[w]) begin
+          $display("ERROR end-of-sheet word %0d: %h, expected %h", w,
+                   received[n_received - 1][w], end_words[w]);
+          errors++;
+        end
+      end
+    end
+    if (cfg[10] != 0 && aborted_seen == 0) begin
+      $display("ERROR abort left no job aborted");
+      errors++;
+    end
+    $display("%s: %0d records, %0d aborted", case_name, n_received, aborted_seen);
+  endtask
+
+  // RUN
+  int cycles = 0;
+  always @(posedge clk) cycles++;
+
+  initial begin
+    logic seen_done;
+    if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=");
+    if (!$value$plusargs("name=%s", case_name)) case_name = case_dir;
+    read_case();
+
+    repeat (10) @(posedge clk);
+    rst <= 1'b0;
+    repeat (5) @(posedge clk);
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+
+    seen_done = 1'b0;
+    while (!seen_done && cycles < timeout_cycles) begin
+      @(posedge clk);
+      if (cfg[10] != 0 && n_received == cfg[10] && !abort) begin
+        abort <= 1'b1;
+        @(posedge clk);
+        abort <= 1'b0;
+      end
+      if (done) seen_done = 1'b1;
+    end
+    if (!seen_done) begin
+      $display("ERROR no done within %0d cycles (%0d records)", timeout_cycles, n_received);
+      errors++;
+    end
+    repeat (5) @(posedge clk);
+    if (busy) begin
+      $display("ERROR busy after done");
+      errors++;
+    end
+    if (word_index != 0) begin
+      $display("ERROR partial record at the end");
+      errors++;
+    end
+    check_records();
+    errors += tiles.errors;
+    $display("%s: %0d cycles, %s (%0d errors)", case_name, cycles, errors == 0 ? "PASS" : "FAIL", errors);
+    $finish;
+  end
+
+endmodule
