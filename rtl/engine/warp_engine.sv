@@ -1,0 +1,473 @@
+// Warp-correlation engine: one affine bilinear evaluation and three sums per cycle.
+module warp_engine
+  import fg_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         op_valid,
+  output logic         op_ready,
+  input  engine_op_t   op,
+
+  input  logic         load_valid,
+  input  engine_load_t load,
+
+  output logic         sums_valid,
+  input  logic         sums_ready,
+  output engine_sums_t sums,
+
+  output logic [1:0]   ctx_busy
+);
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int SUMS_DEPTH  = 16;
+  localparam int LAST_STAGE  = 23;
+
+  // Control that travels with each point. Fields are filled at the stage that
+  // knows them, and synthesis drops the copies after the last stage that reads them.
+  typedef struct packed {
+    logic               first;
+    logic               last;
+    logic               ctx;
+    logic               clear;
+    logic               emit;
+    logic signed [17:0] a00;
+    logic signed [17:0] a01;
+    logic signed [17:0] a10;
+    logic signed [17:0] a11;
+    logic signed [25:0] c00;
+    logic signed [25:0] c10;
+    logic [7:0]         width_limit;    // tile_width - 1
+    logic [6:0]         height_limit;   // tile_height - 1
+    logic [9:0]         gain;
+    logic signed [8:0]  offset;
+    logic [7:0]         blank_value;
+    logic [7:0]         p0;             // from stage 2
+    logic [7:0]         fx;             // from stage 7
+    logic [7:0]         fy;
+    logic               blanked;
+  } lane_t;
+
+  typedef struct packed {
+    logic [SUM_BITS-1:0] sum_t;
+    logic [SUM_BITS-1:0] sum_tt;
+    logic [SUM_BITS-1:0] sum_tp0;
+    logic [23:0]         points;
+    logic [23:0]         blanked;
+  } totals_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_t [LAST_STAGE:1] lane;
+  logic  [LAST_STAGE:1] stage_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // OPERATION QUEUE
+  engine_op_t queue [QUEUE_DEPTH];
+  engine_op_t head;
+  logic [4:0] queue_write, queue_read, queue_used, queue_next;
+  logic       ready_q, queue_filled, push, take;
+
+  assign op_ready   = ready_q && !rst;
+  assign push       = op_valid && op_ready;
+  assign queue_used = queue_write - queue_read;
+  assign head       = queue[queue_read[3:0]];
+  assign queue_next = queue_used + 5'(push) - 5'(take);
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue[queue_write[3:0]] <= op;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      ready_q <= 1'b0;
+      queue_filled <= 1'b0;
+    end else begin
+      queue_write <= queue_write + 5'(push);
+      queue_read <= queue_read + 5'(take);
+      ready_q <= queue_next != 5'(QUEUE_DEPTH);
+      queue_filled <= queue_next != '0;
+    end
+  end
+
+  // SEQUENCER
+  // The next operation is taken in the cycle that issues the last point of the
+  // current one, so operations follow each other without a bubble. An operation
+  // with emit set is taken only with a free sums buffer entry reserved for it,
+  // which lets the point pipeline run without a stall. The conditions of take are
+  // kept in registers because take fans out to the whole current operation.
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_op_t current;                    // tag, base and count are read from head
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       active, first_point, last_point;
+  logic [8:0] remaining, param_index;
+  logic [4:0] reserved, reserved_next;
+  logic       sums_room;
+
+  assign take = queue_filled && (!head.emit || sums_room) && (!active || last_point);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      active <= 1'b0;
+    else if (take)
+      active <= 1'b1;
+    else if (last_point)
+      active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      current <= head;
+      remaining <= head.count - 9'd1;
+      last_point <= head.count == 9'd1;
+      param_index <= head.base;
+      first_point <= 1'b1;
+    end else begin
+      remaining <= remaining - 9'd1;
+      last_point <= remaining == 9'd1;
+      param_index <= param_index + 9'd1;
+      first_point <= 1'b0;
+    end
+  end
+
+  // LOAD PORT
+  engine_load_t load_q;
+  logic         load_q_valid;
+
+  always_ff @(posedge clk) begin
+    load_q_valid <= load_valid && !rst;
+    load_q <= load;
+  end
+
+  // PARAMETER MEMORY
+  (* no_rw_check *) logic [23:0] param_memory [1024];
+  logic [23:0] param_word;
+  logic [7:0]  point_x, point_y;
+
+  always_ff @(posedge clk) begin
+    if (load_q_valid && load_q.param)
+      param_memory[{load_q.ctx, load_q.addr[8:0]}] <= load_q.data[23:0];
+    param_word <= param_memory[{current.ctx, param_index}];
+    point_x <= param_word[7:0];
+    point_y <= param_word[15:8];
+  end
+
+  // ADDRESS GENERATION
+  // Products are valid at stage 4, partial sums at 5 and sx, sy at 6.
+  // Only sx[29:8] is kept, because the format drops the low eight fraction bits.
+  logic signed [29:0] product_x0, product_x1, product_y0, product_y1;
+  logic signed [29:0] partial_x, partial_y;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [29:0] sum_x, sum_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [21:0] sx, sy;
+
+  engine_mult #(30) mult_x0 (.clk, .a(lane[2].a00), .b({10'd0, point_x}), .p(product_x0));
+  engine_mult #(30) mult_x1 (.clk, .a(lane[2].a01), .b({10'd0, point_y}), .p(product_x1));
+  engine_mult #(30) mult_y0 (.clk, .a(lane[2].a10), .b({10'd0, point_x}), .p(product_y0));
+  engine_mult #(30) mult_y1 (.clk, .a(lane[2].a11), .b({10'd0, point_y}), .p(product_y1));
+
+  assign sum_x = partial_x + 30'(lane[5].c00);
+  assign sum_y = partial_y + 30'(lane[5].c10);
+
+  always_ff @(posedge clk) begin
+    partial_x <= product_x0 + product_x1;
+    partial_y <= product_y0 + product_y1;
+    sx <= sum_x[29:8];
+    sy <= sum_y[29:8];
+  end
+
+  // SPLIT AND BLANKING
+  // Bank (ry, rx) holds whichever of the two neighbour rows has parity ry, so the
+  // even bank row is (yi >> 1) + (yi mod 2) and the odd one yi >> 1. Columns work
+  // the same way. Out-of-tile addresses wrap, and those points are blanked anyway.
+  logic [4:0]       row_even, row_odd;
+  logic [5:0]       col_even, col_odd;
+  logic [3:0][10:0] bank_addr;
+  logic             parity_x, parity_y, blank_x, blank_y;
+  logic signed [13:0] xi, yi;
+
+  assign xi = sx[21:8];
+  assign yi = sy[21:8];
+  assign blank_x = xi[13] || xi[12:0] >= 13'(lane[6].width_limit);
+  assign blank_y = yi[13] || yi[12:0] >= 13'(lane[6].height_limit);
+
+  always_ff @(posedge clk) begin
+    row_even <= yi[5:1] + 5'(yi[0]);
+    row_odd <= yi[5:1];
+    col_even <= xi[6:1] + 6'(xi[0]);
+    col_odd <= xi[6:1];
+    parity_x <= xi[0];
+    parity_y <= yi[0];
+  end
+
+  assign bank_addr[0] = {row_even, col_even};
+  assign bank_addr[1] = {row_even, col_odd};
+  assign bank_addr[2] = {row_odd, col_even};
+  assign bank_addr[3] = {row_odd, col_odd};
+
+  // CONTROL PIPELINE
+  always_ff @(posedge clk) begin
+    lane[1].first <= first_point;
+    lane[1].last <= last_point;
+    lane[1].ctx <= current.ctx;
+    lane[1].clear <= current.clear;
+    lane[1].emit <= current.emit;
+    lane[1].a00 <= current.a00;
+    lane[1].a01 <= current.a01;
+    lane[1].a10 <= current.a10;
+    lane[1].a11 <= current.a11;
+    lane[1].c00 <= current.c00;
+    lane[1].c10 <= current.c10;
+    lane[1].width_limit <= current.tile_width - 8'd1;
+    lane[1].height_limit <= current.tile_height - 7'd1;
+    lane[1].gain <= current.gain;
+    lane[1].offset <= current.offset;
+    lane[1].blank_value <= current.blank;
+    lane[1].p0 <= '0;
+    lane[1].fx <= '0;
+    lane[1].fy <= '0;
+    lane[1].blanked <= 1'b0;
+
+    lane[LAST_STAGE:2] <= lane[LAST_STAGE-1:1];
+
+    lane[2].p0 <= param_word[23:16];
+    lane[7].fx <= sx[7:0];
+    lane[7].fy <= sy[7:0];
+    lane[7].blanked <= blank_x || blank_y;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[LAST_STAGE-1:1], active};
+  end
+
+  // TILE STORE
+  // Read at stage 7, bank outputs registered at 9, crossbar output at 10.
+  logic [7:0] pixel_a, pixel_b, pixel_c, pixel_d;
+
+  warp_tile_store tile_store (
+    .clk,
+    .write_enable(load_q_valid && !load_q.param),
+    .write_ctx   (load_q.ctx),
+    .write_row   (load_q.addr[10:5]),
+    .write_word  (load_q.addr[4:0]),
+    .write_data  (load_q.data),
+    .read_ctx    (lane[7].ctx),
+    .read_addr   (bank_addr),
+    .parity_x,
+    .parity_y,
+    .pixel_a,
+    .pixel_b,
+    .pixel_c,
+    .pixel_d
+  );
+
+  // HORIZONTAL INTERPOLATION
+  // Products at stage 12, top and bottom at 13.
+  logic signed [17:0] product_top, product_bottom;
+  logic [7:0]         pixel_a_11, pixel_a_12, pixel_c_11, pixel_c_12;
+  logic signed [17:0] top, bottom;
+
+  engine_mult #(18) mult_top (
+    .clk, .a(18'(signed'({1'b0, pixel_b}) - signed'({1'b0, pixel_a}))),
+    .b({10'd0, lane[10].fx}), .p(product_top));
+  engine_mult #(18) mult_bottom (
+    .clk, .a(18'(signed'({1'b0, pixel_d}) - signed'({1'b0, pixel_c}))),
+    .b({10'd0, lane[10].fx}), .p(product_bottom));
+
+  always_ff @(posedge clk) begin
+    pixel_a_11 <= pixel_a;
+    pixel_a_12 <= pixel_a_11;
+    pixel_c_11 <= pixel_c;
+    pixel_c_12 <= pixel_c_11;
+    top <= {2'b00, pixel_a_12, 8'd0} + product_top;
+    bottom <= {2'b00, pixel_c_12, 8'd0} + product_bottom;
+  end
+
+  // VERTICAL INTERPOLATION
+  // The rounding constant 2048 is folded into top as + 8 before the shift by 8.
+  // Product at stage 15, p at 16.
+  logic signed [26:0] product_vertical;
+  logic [16:0]        top_round_14, top_round_15;
+  logic [11:0]        p;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [26:0]        v_round;            // p = v_round[23:12]
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  engine_mult #(27) mult_vertical (
+    .clk, .a(bottom - top), .b({10'd0, lane[13].fy}), .p(product_vertical));
+
+  assign v_round = {2'b00, top_round_15, 8'd0} + product_vertical;
+
+  always_ff @(posedge clk) begin
+    top_round_14 <= top[16:0] + 17'd8;
+    top_round_15 <= top_round_14;
+    p <= v_round[23:12];
+  end
+
+  // GAIN, OFFSET AND SATURATION
+  // The offset enters as offset * 4096 + 2048 before the shift by 12, which is
+  // exact because the floor shift commutes with adding a multiple of 4096.
+  logic signed [23:0] product_gain;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [23:0] scaled;             // t = scaled >>> 12, clamped
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]         t_20, t_21, t_22;
+
+  engine_mult #(24) mult_gain (
+    .clk, .a({6'd0, p}), .b({8'd0, lane[16].gain}), .p(product_gain));
+
+  always_ff @(posedge clk) begin
+    scaled <= product_gain + {{3{lane[18].offset[8]}}, lane[18].offset, 12'h800};
+    if (lane[19].blanked)
+      t_20 <= lane[19].blank_value;
+    else if (scaled[23])
+      t_20 <= 8'd0;
+    else if (scaled[22:20] != 3'd0)
+      t_20 <= 8'd255;
+    else
+      t_20 <= scaled[19:12];
+    t_21 <= t_20;
+    t_22 <= t_21;
+  end
+
+  // PRODUCTS FOR THE SUMS
+  logic [15:0]        product_tt, product_tp0;      // unsigned, up to 65025
+
+  engine_mult #(16) mult_tt  (.clk, .a({10'd0, t_20}), .b({10'd0, t_20}),       .p(product_tt));
+  engine_mult #(16) mult_tp0 (.clk, .a({10'd0, t_20}), .b({10'd0, lane[20].p0}), .p(product_tp0));
+
+  // ACCUMULATOR
+  // Each context keeps its own sums between operations, so an operation without
+  // clear continues the sums of the previous operation of the same context. Reset
+  // zeroes both sets.
+  totals_t running, base, next;
+  totals_t [1:0] held;
+
+  always_comb begin
+    if (!lane[22].first)
+      base = running;
+    else if (lane[22].clear)
+      base = '0;
+    else
+      base = held[lane[22].ctx];
+    next.sum_t   = base.sum_t + SUM_BITS'(t_22);
+    next.sum_tt  = base.sum_tt + SUM_BITS'(product_tt);
+    next.sum_tp0 = base.sum_tp0 + SUM_BITS'(product_tp0);
+    next.points  = base.points + 24'd1;
+    next.blanked = base.blanked + 24'(lane[22].blanked);
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[22])
+      running <= next;
+    if (rst)
+      held <= '0;
+    else if (stage_valid[22] && lane[22].last)
+      held[lane[22].ctx] <= next;
+  end
+
+  // SUMS BUFFER
+  // Tag and context are written when the operation is taken, the totals when its
+  // last point has been added, both at the same entry in order.
+  logic [16:0]   tag_memory [SUMS_DEPTH];
+  totals_t       totals_memory [SUMS_DEPTH];
+  logic [4:0]    reserve_pointer, done_pointer, read_pointer;
+  logic          finish, fetch, sums_valid_q, handshake;
+  engine_sums_t  sums_q;
+
+  assign finish     = stage_valid[LAST_STAGE] && lane[LAST_STAGE].last;
+  assign fetch      = done_pointer != read_pointer && (!sums_valid_q || sums_ready);
+  assign sums_valid = sums_valid_q && !rst;
+  assign sums       = sums_q;
+  assign handshake  = sums_valid && sums_ready;
+  assign reserved_next = reserved + 5'(take && head.emit) - 5'(handshake);
+
+  always_ff @(posedge clk) begin
+    if (take && head.emit)
+      tag_memory[reserve_pointer[3:0]] <= {head.tag, head.ctx};
+    if (finish && lane[LAST_STAGE].emit)
+      totals_memory[done_pointer[3:0]] <= running;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      {sums_q.tag, sums_q.ctx} <= tag_memory[read_pointer[3:0]];
+      {sums_q.sum_t, sums_q.sum_tt, sums_q.sum_tp0, sums_q.points, sums_q.blanked}
+        <= totals_memory[read_pointer[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_pointer <= '0;
+      done_pointer <= '0;
+      read_pointer <= '0;
+      reserved <= '0;
+      sums_room <= 1'b0;
+      sums_valid_q <= 1'b0;
+    end else begin
+      reserve_pointer <= reserve_pointer + 5'(take && head.emit);
+      done_pointer <= done_pointer + 5'(finish && lane[LAST_STAGE].emit);
+      read_pointer <= read_pointer + 5'(fetch);
+      reserved <= reserved_next;
+      sums_room <= reserved_next != 5'(SUMS_DEPTH);
+      if (fetch)
+        sums_valid_q <= 1'b1;
+      else if (sums_ready)
+        sums_valid_q <= 1'b0;
+    end
+  end
+
+  // CONTEXT BUSY
+  // A context stays busy from the cycle after its operation is accepted until the
+  // last point of that operation has been added.
+  logic [5:0] pending [2];
+  logic [1:0] accepted, finished;
+
+  assign accepted = push ? 2'b01 << op.ctx : 2'b00;
+  assign finished = finish ? 2'b01 << lane[LAST_STAGE].ctx : 2'b00;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (rst)
+        pending[c] <= '0;
+      else
+        pending[c] <= pending[c] + 6'(accepted[c]) - 6'(finished[c]);
+    end
+  end
+
+  assign ctx_busy[0] = pending[0] != '0 && !rst;
+  assign ctx_busy[1] = pending[1] != '0 && !rst;
+
+  // PROTOCOL CHECKS
+`ifdef VERILATOR
+  a_op_stable: assert property (@(posedge clk) disable iff (rst)
+    op_valid && !op_ready |=> op_valid && $stable(op))
+    else $error("op changed or dropped before op_ready");
+
+  a_sums_stable: assert property (@(posedge clk) disable iff (rst)
+    sums_valid && !sums_ready |=> sums_valid && $stable(sums))
+    else $error("sums changed or dropped before sums_ready");
+
+  a_load_idle: assert property (@(posedge clk) disable iff (rst)
+    load_valid |-> !ctx_busy[load.ctx])
+    else $error("load into busy context %0d", load.ctx);
+
+  a_op_fields: assert property (@(posedge clk) disable iff (rst)
+    op_valid |-> op.count >= 9'd1 && op.count <= 9'(MAX_POINTS)
+                 && op.tile_width >= 8'd4 && op.tile_width <= 8'(TILE_MAX_WIDTH)
+                 && op.tile_height >= 7'd1 && op.tile_height <= 7'(TILE_MAX_HEIGHT))
+    else $error("operation field out of range");
+
+  a_sums_room: assert property (@(posedge clk) disable iff (rst)
+    reserved <= 5'(SUMS_DEPTH))
+    else $error("sums buffer overbooked");
+`endif
+
+endmodule
