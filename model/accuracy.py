@@ -21,8 +21,10 @@ TARGET_SHARE = 0.98
 TARGET_ERROR = 0.25
 HISTOGRAM_EDGES = [0.0, 0.0625, 0.125, 0.1875, 0.25, 0.5, 1.0, 2.0, 4.0, math.inf]
 
-# Region jobs: a 21 x 12 block list stepped over itself, 6 x 5 times, 126 x 60 G0 pixels a job
-REGION_BLOCK = (21, 12)
+# Region jobs: a 20 x 12 block list stepped over itself, 6 x 5 times, 120 x 60 G0 pixels a job.
+# The job width stays a multiple of four, because a tile of 128 pixels at most
+# cannot hold a 127-pixel span that starts off a four-pixel boundary.
+REGION_BLOCK = (20, 12)
 REGION_COUNT = (6, 5)
 REGION_ROWS = 4
 
@@ -245,7 +247,7 @@ def report(setup, runs, command, elapsed):
         lines.append(f"| {index} | {number} | {point.half} | {point.stamp} | ({point.nominal[0]:.0f}, "
                      f"{point.nominal[1]:.0f}) | ({truth[0]:.3f}, {truth[1]:.3f}) | "
                      f"({result.dx / 8:.3f}, {result.dy / 8:.3f}) | {error:.3f} | {score:.3f} | {cause} |")
-    return "\n".join(lines) + "\n", share
+    return "\n".join(lines) + "\n", share, region_exact == region_total
 
 
 def main(argv=None):
@@ -267,12 +269,12 @@ def main(argv=None):
             runs.append(run)
             print(f"sheet {run[0]} done in {run[3]:.1f} s", flush=True)
     command = "python3 -m model.accuracy " + " ".join(argv if argv is not None else sys.argv[1:])
-    text, share = report(_SETUP, runs, command.strip(), time.time() - started)
+    text, share, regions_exact = report(_SETUP, runs, command.strip(), time.time() - started)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "report.md"), "w") as handle:
         handle.write(text)
     print(text)
-    return 0 if share >= TARGET_SHARE else 1
+    return 0 if share >= TARGET_SHARE and regions_exact else 1
 
 
 if __name__ == "__main__":
