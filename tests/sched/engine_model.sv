@@ -33,6 +33,7 @@ module engine_model
   engine_op_t   running;
   int           remaining = 0;
   logic         stall = 1'b0;
+  int           errors = 0;
 
   longint acc_t [2], acc_tt [2], acc_tp [2];
   int     acc_points [2], acc_blanked [2];
@@ -44,10 +45,10 @@ module engine_model
   always_comb begin
     ctx_busy = '0;
     if (remaining > 0) ctx_busy[running.ctx] = 1'b1;
-    for (int i = 0; i < q_count; i++) begin
+    for (int i = 0; i < QUEUE; i++) begin
       engine_op_t queued;
       queued = queue[(q_head + i) % QUEUE];
-      ctx_busy[queued.ctx] = 1'b1;
+      if (i < q_count) ctx_busy[queued.ctx] = 1'b1;
     end
   end
 
@@ -106,10 +107,15 @@ module engine_model
     end else begin
       // loads
       if (load_valid) begin
-        if (ctx_busy[load.ctx]) $error("engine %0d: load into busy context %0d", ID, load.ctx);
-        if (load.param) param[int'(load.ctx) * 512 + int'(load.addr[8:0])] = load.data;
+        logic [31:0] data;
+        data = load.data;
+        if (ctx_busy[load.ctx]) begin
+          $display("ERROR engine %0d: load into busy context %0d", ID, load.ctx);
+          errors++;
+        end
+        if (load.param) param[int'(load.ctx) * 512 + int'(load.addr[8:0])] = data;
         else for (int i = 0; i < 4; i++)
-          tile[int'(load.ctx) * 8192 + int'(load.addr[10:5]) * 128 + 4 * int'(load.addr[4:0]) + i] = load.data[8*i +: 8];
+          tile[int'(load.ctx) * 8192 + int'(load.addr[10:5]) * 128 + 4 * int'(load.addr[4:0]) + i] = data[8*i +: 8];
       end
 
       // sums out

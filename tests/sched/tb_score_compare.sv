@@ -81,7 +81,7 @@ module tb_score_compare;
       errors++;
     end
     $display("score_compare: %0d vectors, %0d errors", count, errors);
-    $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+    $display("score_compare: %s", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
 

@@ -129,6 +129,9 @@ module tb_search_scheduler;
     end
   end
 
+  int cycles = 0;
+  always @(posedge clk) cycles++;
+
   // TRACE
   logic trace = 1'b0;
   initial trace = $test$plusargs("trace");
@@ -151,10 +154,12 @@ module tb_search_scheduler;
     path = {case_dir, "/config.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
-    n = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                cfg[0], cfg[1], cfg[2], cfg[3], cfg[4], cfg[5], cfg[6], cfg[7], cfg[8],
-                cfg[9], cfg[10], cfg[11], cfg[12], cfg[13]);
-    if (n != 14) $fatal(1, "bad config %s", path);
+    for (int i = 0; i < 14; i++) begin
+      int value;
+      n = $fscanf(fd, "%h", value);
+      if (n != 1) $fatal(1, "bad config %s", path);
+      cfg[i] = value;
+    end
     $fclose(fd);
     half_state = {cfg[6][7:0], cfg[5][7:0]};
     bad_lines  = {cfg[8][15:0], cfg[7][15:0]};
@@ -180,10 +185,11 @@ module tb_search_scheduler;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
     for (int i = 0; i <= n_expected; i++) begin
-      n = $fscanf(fd, "%h %h %h %h %h %h %h %h\n", expected[i][0], expected[i][1],
-                  expected[i][2], expected[i][3], expected[i][4], expected[i][5],
-                  expected[i][6], expected[i][7]);
+      logic [31:0] w0, w1, w2, w3, w4, w5, w6, w7;
+      n = $fscanf(fd, "%h %h %h %h %h %h %h %h\n", w0, w1, w2, w3, w4, w5, w6, w7);
       if (n != 8) $fatal(1, "bad line %0d in %s", i + 1, path);
+      expected[i][0] = w0; expected[i][1] = w1; expected[i][2] = w2; expected[i][3] = w3;
+      expected[i][4] = w4; expected[i][5] = w5; expected[i][6] = w6; expected[i][7] = w7;
     end
     $fclose(fd);
 
@@ -248,8 +254,6 @@ module tb_search_scheduler;
   endtask
 
   // RUN
-  int cycles = 0;
-  always @(posedge clk) cycles++;
 
   initial begin
     logic seen_done;
@@ -289,6 +293,9 @@ module tb_search_scheduler;
     end
     check_records();
     errors += tiles.errors;
+    errors += g_engine[0].engine.errors + g_engine[1].engine.errors + g_engine[2].engine.errors
+              + g_engine[3].engine.errors + g_engine[4].engine.errors + g_engine[5].engine.errors
+              + g_engine[6].engine.errors + g_engine[7].engine.errors;
     $display("%s: %0d cycles, %s (%0d errors)", case_name, cycles, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end

@@ -1,0 +1,11 @@
+`verilator_config
+// The shared package serves every unit, so one unit leaves most of it unused.
+lint_off -rule UNUSEDPARAM -file "*/fg_pkg.sv"
+// The models keep their queues in blocking variables of one clocked process, the
+// stimulus drives the DUT with nonblocking assignments from initial blocks to
+// avoid races at the clock edge, and counters start at their declaration.
+lint_off -rule BLKSEQ -file "*tests/sched/*.sv"
+lint_off -rule INITIALDLY -file "*tests/sched/*.sv"
+lint_off -rule PROCASSINIT -file "*tests/sched/*.sv"
+// The models read only the fields of the shared records that they need.
+lint_off -rule UNUSEDSIGNAL -file "*tests/sched/*.sv"

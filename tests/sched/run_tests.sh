@@ -1,0 +1,74 @@
+#!/bin/bash
+# usage: tests/sched/run_tests.sh [OUTDIR]
+set -u
+cd "$(dirname "$0")/../.."
+out=${1:-build/sched}
+python=${PYTHON:-python3}
+mkdir -p "$out"
+
+rtl="rtl/common/fg_pkg.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv"
+models="tests/sched/engine_model.sv tests/sched/tile_dist_model.sv"
+passed=0
+failed=0
+
+# A test passes only on its own PASS line; a missing tool, a crash or a time-out fails.
+verdict() {
+  local name=$1 log=$2
+  if grep -q "^$name: .*PASS" "$log" && ! grep -q "^$name: .*FAIL" "$log"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (see $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# LINT
+if verilator --lint-only -Wall --top-module search_scheduler tests/sched/lint.vlt $rtl \
+     > "$out/lint.log" 2>&1; then
+  echo "lint: PASS" >> "$out/lint.log"
+fi
+verdict lint "$out/lint.log"
+
+# CASES
+$python tests/sched/compare_vectors.py "$out/compare_vectors.txt" > "$out/cases.log" 2>&1 \
+  && $python tests/sched/sched_cases.py "$out/cases" >> "$out/cases.log" 2>&1 \
+  && echo "cases: PASS" >> "$out/cases.log"
+verdict cases "$out/cases.log"
+cases=$(cat "$out/cases/cases.txt" 2>/dev/null)
+
+# VERILATOR
+verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_compare" --top-module tb_score_compare \
+  tests/sched/lint.vlt rtl/sched/score_compare.sv tests/sched/tb_score_compare.sv \
+  > "$out/build_compare.log" 2>&1
+timeout 300 "$out/obj_compare/Vtb_score_compare" +vectors="$out/compare_vectors.txt" \
+  > "$out/verilator_compare.log" 2>&1
+sed -i 's/^score_compare:/verilator_compare:/' "$out/verilator_compare.log"
+verdict verilator_compare "$out/verilator_compare.log"
+
+verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_sched" --top-module tb_search_scheduler \
+  tests/sched/lint.vlt $rtl $models tests/sched/tb_search_scheduler.sv \
+  > "$out/build_sched.log" 2>&1
+for c in $cases; do
+  timeout 600 "$out/obj_sched/Vtb_search_scheduler" +case="$out/cases/$c" +name="verilator_$c" \
+    > "$out/verilator_$c.log" 2>&1
+  verdict "verilator_$c" "$out/verilator_$c.log"
+done
+
+# ICARUS
+iverilog -g2012 -o "$out/compare.vvp" rtl/sched/score_compare.sv tests/sched/tb_score_compare.sv \
+  > "$out/build_icarus.log" 2>&1
+timeout 600 vvp -n "$out/compare.vvp" +vectors="$out/compare_vectors.txt" > "$out/icarus_compare.log" 2>&1
+sed -i 's/^score_compare:/icarus_compare:/' "$out/icarus_compare.log"
+verdict icarus_compare "$out/icarus_compare.log"
+
+iverilog -g2012 -o "$out/sched.vvp" $rtl $models tests/sched/tb_search_scheduler.sv \
+  >> "$out/build_icarus.log" 2>&1
+for c in main abort; do
+  timeout 900 vvp -n "$out/sched.vvp" +case="$out/cases/$c" +name="icarus_$c" \
+    > "$out/icarus_$c.log" 2>&1
+  verdict "icarus_$c" "$out/icarus_$c.log"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

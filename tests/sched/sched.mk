@@ -1,0 +1,17 @@
+SCHED_BUILD ?= $(BUILD)/sched
+SCHED_OOC_SEEDS ?= 1 2 3
+SCHED_RTL := rtl/common/fg_pkg.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv
+
+.PHONY: sched-test sched-ooc
+
+sched-test:
+	tests/sched/run_tests.sh $(SCHED_BUILD)
+
+# Out-of-context timing at 150 MHz, one place and route per seed, side by side.
+sched-ooc:
+	mkdir -p $(SCHED_BUILD)
+	for seed in $(SCHED_OOC_SEEDS); do \
+	  flow/ooc.sh search_scheduler 150 $(SCHED_BUILD)/ooc-seed$$seed $$seed -- \
+	    $(SCHED_RTL) > $(SCHED_BUILD)/ooc-seed$$seed.out 2>&1 & \
+	done; wait
+	grep -H "Max frequency" $(SCHED_BUILD)/ooc-seed*/pnr.log | sed 's/:Info:/:/'
