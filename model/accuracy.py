@@ -109,8 +109,10 @@ def run_one(index):
     started = time.time()
     frames = [synth.render(settings, index, half) for half in (0, 1)]
     memories = [memory.copy() for memory in setup.memories]
+    modelled = time.time()
     output = sheet.run_sheet(index, [sheet.HalfInput.from_image(frame) for frame in frames], memories,
                              settings.width, settings.height)
+    modelled = time.time() - modelled
     layouts = [synth.layout(settings, index, half) for half in (0, 1)]
 
     searches = []
@@ -124,7 +126,7 @@ def run_one(index):
         expected = region_expected(frames[job.half], job, setup.region_list)
         got = (result.evaluations, result.blanked, result.sum_t, result.sum_tt, result.sum_tp0)
         regions.append((job.number, result.status, got == expected))
-    return index, searches, regions, time.time() - started
+    return index, searches, regions, time.time() - started, modelled
 
 
 # MISS CAUSES
@@ -178,8 +180,8 @@ def ncc(template, result):
 def commit_id():
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
-        dirty = subprocess.run(["git", "status", "--porcelain", "--", "model"], capture_output=True, text=True)
-        return head.stdout.strip() + (" (model/ modified)" if dirty.stdout.strip() else "")
+        dirty = subprocess.run(["git", "status", "--porcelain", "--", "model/*.py"], capture_output=True, text=True)
+        return head.stdout.strip() + (" (model sources modified)" if dirty.stdout.strip() else "")
     except (OSError, subprocess.CalledProcessError):
         return "unknown"
 
@@ -188,7 +190,7 @@ def report(setup, runs, command, elapsed):
     errors, misses, lines = [], [], []
     region_total = region_exact = 0
     per_sheet = []
-    for index, searches, regions, _ in sorted(runs, key=lambda run: run[0]):
+    for index, searches, regions, *_ in sorted(runs, key=lambda run: run[0]):
         sheet_errors = []
         for point, truth, result in searches:
             ok = result.status & 0xF == search.STATUS_OK
@@ -211,7 +213,7 @@ def report(setup, runs, command, elapsed):
     lines.append(f"Command: {command}")
     lines.append(f"Commit: {commit_id()}")
     lines.append(f"Sheets: {len(runs)}, searches: {len(errors)}, region jobs: {region_total}, "
-                 f"wall time {elapsed:.0f} s")
+                 f"wall time {elapsed:.0f} s, model time per sheet {max(run[4] for run in runs):.1f} s at most")
     lines.append("")
     lines.append(f"Tie-points within {TARGET_ERROR} G0 pixel of the truth: {within} of {len(errors)} "
                  f"({100 * share:.2f}%), target {100 * TARGET_SHARE:.0f}% {verdict}")
@@ -267,7 +269,7 @@ def main(argv=None):
         runs = []
         for run in pool.imap_unordered(run_one, range(args.sheets)):
             runs.append(run)
-            print(f"sheet {run[0]} done in {run[3]:.1f} s", flush=True)
+            print(f"sheet {run[0]} done in {run[3]:.1f} s, of which {run[4]:.1f} s in the model", flush=True)
     command = "python3 -m model.accuracy " + " ".join(argv if argv is not None else sys.argv[1:])
     text, share, regions_exact = report(_SETUP, runs, command.strip(), time.time() - started)
     os.makedirs(args.out, exist_ok=True)
