@@ -64,14 +64,13 @@ module warp_engine
   // OPERATION QUEUE
   engine_op_t queue [QUEUE_DEPTH];
   engine_op_t head;
-  logic [4:0] queue_write, queue_read, queue_used, queue_next;
+  logic [4:0] queue_write, queue_read, queue_used;
   logic       ready_q, queue_filled, push, take;
 
   assign op_ready   = ready_q && !rst;
   assign push       = op_valid && op_ready;
   assign queue_used = queue_write - queue_read;
   assign head       = queue[queue_read[3:0]];
-  assign queue_next = queue_used + 5'(push) - 5'(take);
 
   always_ff @(posedge clk) begin
     if (push)
@@ -82,13 +81,19 @@ module warp_engine
     if (rst) begin
       queue_write <= '0;
       queue_read <= '0;
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
       queue_filled <= 1'b0;
     end else begin
       queue_write <= queue_write + 5'(push);
       queue_read <= queue_read + 5'(take);
-      ready_q <= queue_next != 5'(QUEUE_DEPTH);
-      queue_filled <= queue_next != '0;
+      // flags from the old count, to keep the adder out of the take path
+      if (push && !take) begin
+        ready_q <= queue_used != 5'(QUEUE_DEPTH - 1);
+        queue_filled <= 1'b1;
+      end else if (take && !push) begin
+        ready_q <= 1'b1;
+        queue_filled <= queue_used != 5'd1;
+      end
     end
   end
 
@@ -343,33 +348,33 @@ module warp_engine
   engine_mult #(16) mult_tp0 (.clk, .a({10'd0, t_20}), .b({10'd0, lane[20].p0}), .p(product_tp0));
 
   // ACCUMULATOR
-  // Each context keeps its own sums between operations, so an operation without
-  // clear continues the sums of the previous operation of the same context. Reset
-  // zeroes both sets.
-  totals_t running, base, next;
-  totals_t [1:0] held;
+  // Each context has its own sums, so an operation without clear continues the
+  // sums of the previous operation of the same context. The clear and context
+  // decode is registered one stage early to keep it off the 48-bit carry chains.
+  // Reset zeroes both sets.
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    totals_t running, next;
+    logic    accumulate, keep;
 
-  always_comb begin
-    if (!lane[22].first)
-      base = running;
-    else if (lane[22].clear)
-      base = '0;
-    else
-      base = held[lane[22].ctx];
-    next.sum_t   = base.sum_t + SUM_BITS'(t_22);
-    next.sum_tt  = base.sum_tt + SUM_BITS'(product_tt);
-    next.sum_tp0 = base.sum_tp0 + SUM_BITS'(product_tp0);
-    next.points  = base.points + 24'd1;
-    next.blanked = base.blanked + 24'(lane[22].blanked);
-  end
+    always_ff @(posedge clk) begin
+      accumulate <= stage_valid[21] && lane[21].ctx == 1'(c);
+      keep <= !(lane[21].first && lane[21].clear && lane[21].ctx == 1'(c));
+    end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[22])
-      running <= next;
-    if (rst)
-      held <= '0;
-    else if (stage_valid[22] && lane[22].last)
-      held[lane[22].ctx] <= next;
+    always_comb begin
+      next.sum_t   = (keep ? running.sum_t : '0) + SUM_BITS'(t_22);
+      next.sum_tt  = (keep ? running.sum_tt : '0) + SUM_BITS'(product_tt);
+      next.sum_tp0 = (keep ? running.sum_tp0 : '0) + SUM_BITS'(product_tp0);
+      next.points  = (keep ? running.points : '0) + 24'd1;
+      next.blanked = (keep ? running.blanked : '0) + 24'(lane[22].blanked);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        running <= '0;
+      else if (accumulate)
+        running <= next;
+    end
   end
 
   // SUMS BUFFER
@@ -392,7 +397,8 @@ module warp_engine
     if (take && head.emit)
       tag_memory[reserve_pointer[3:0]] <= {head.tag, head.ctx};
     if (finish && lane[LAST_STAGE].emit)
-      totals_memory[done_pointer[3:0]] <= running;
+      totals_memory[done_pointer[3:0]] <= lane[LAST_STAGE].ctx ? g_context[1].running
+                                                                : g_context[0].running;
   end
 
   always_ff @(posedge clk) begin

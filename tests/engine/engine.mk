@@ -7,10 +7,18 @@ ENGINE_OOC_SEEDS ?= 1 2 3
 engine-test:
 	tests/engine/run_tests.sh $(ENGINE_BUILD) $(ENGINE_RTL)
 
-# Out-of-context timing at 150 MHz, one place and route per seed, side by side.
+# Out-of-context place and route at 150 MHz, one run per seed side by side. Any
+# seed that misses 150 MHz or fails to route fails the target.
 engine-ooc:
+	mkdir -p $(ENGINE_BUILD)
+	status=0; pids=""; \
 	for seed in $(ENGINE_OOC_SEEDS); do \
 	  flow/ooc.sh warp_engine 150 $(ENGINE_BUILD)/ooc-seed$$seed $$seed -- \
 	    rtl/common/fg_pkg.sv $(ENGINE_RTL)/*.sv > $(ENGINE_BUILD)/ooc-seed$$seed.out 2>&1 & \
-	done; wait
-	grep -H "Max frequency" $(ENGINE_BUILD)/ooc-seed*/pnr.log | sed 's/:Info:/:/' 
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(ENGINE_OOC_SEEDS); do \
+	  echo "seed $$seed: $$(grep 'Max frequency' $(ENGINE_BUILD)/ooc-seed$$seed/pnr.log | tail -n 1 | sed 's/^.*clock //')"; \
+	done; \
+	exit $$status

@@ -39,6 +39,7 @@ record "icarus build" $icarus_built
 # CASES
 for name in $cases; do
   log="$build/$name.verilator.log"
+  rm -f "$log"
   if [ $verilator_built -eq 0 ]; then
     timeout 600 "$build/verilator/warp_engine_tb" +case=$name +cases="$build/cases" > "$log" 2>&1
     status=$?
@@ -49,6 +50,7 @@ for name in $cases; do
   record "verilator $name  $(grep -E '^(PASS|FAIL)' "$log" 2>/dev/null | head -1)" $status
 
   log="$build/$name.icarus.log"
+  rm -f "$log"
   if [ $icarus_built -eq 0 ]; then
     timeout 600 vvp -n "$build/warp_engine_tb.vvp" +case=$name +cases="$build/cases" > "$log" 2>&1
     status=$?

@@ -177,9 +177,17 @@ module warp_engine_tb;
     end
   endtask
 
+  // The driver also samples 1 ns after the falling edge, because op_ready and
+  // ctx_busy follow rst, which the driver itself changes on that edge.
+  task automatic wait_sample();
+    @(negedge clk);
+    #1;
+  endtask
+
   task automatic send_load(input logic ctx, input logic param, input logic [10:0] addr,
                            input logic [31:0] data);
-    while (ctx_busy[ctx]) @(negedge clk);
+    #1;
+    while (ctx_busy[ctx]) wait_sample();
     load_valid = 1'b1;
     load.ctx = ctx;
     load.param = param;
@@ -193,7 +201,8 @@ module warp_engine_tb;
   task automatic send_op(input engine_op_t next_op);
     op_valid = 1'b1;
     op = next_op;
-    while (!op_ready) @(negedge clk);
+    #1;
+    while (!op_ready) wait_sample();
     @(negedge clk);
     op_valid = 1'b0;
     op = '0;
@@ -263,9 +272,11 @@ module warp_engine_tb;
           ready_percent = cycles;
         end
         6: begin
+          #1;
           while (next_expected < expected_count && !reset_mark[next_expected]
                  || ctx_busy != 2'b00)
-            @(negedge clk);
+            wait_sample();
+          @(negedge clk);
         end
         7: begin
           fields = $fscanf(command_fd, "%h", cycles);
