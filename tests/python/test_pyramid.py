@@ -1,0 +1,137 @@
+from fractions import Fraction
+import math
+
+import numpy as np
+import pytest
+
+from model import link, pyramid
+
+import expected
+
+
+def block(a, b, c, d):
+    return np.array([[a, b], [c, d]], dtype=np.uint8)
+
+
+# ROUNDING
+
+@pytest.mark.parametrize("pixels, value", [
+    ((1, 2, 2, 2), 2),
+    ((0, 0, 0, 1), 0),
+    ((0, 0, 1, 1), 1),
+    ((0, 1, 1, 1), 1),
+    ((1, 1, 2, 2), 2),
+    ((255, 255, 255, 255), 255),
+    ((254, 255, 255, 255), 255),
+    ((0, 0, 0, 0), 0),
+])
+def test_two_by_two_average_rounds_half_up(pixels, value):
+    assert int(pyramid.reduce(block(*pixels))[0, 0]) == value
+
+
+def test_every_two_by_two_sum_rounds_half_up():
+    totals = np.arange(0, 1021)
+    quads = np.zeros((2, 2 * len(totals)), dtype=np.uint8)
+    for i, total in enumerate(totals):
+        parts = [min(255, max(0, total - 255 * k)) for k in range(4)]
+        quads[0, 2 * i], quads[0, 2 * i + 1], quads[1, 2 * i], quads[1, 2 * i + 1] = parts
+    values = pyramid.reduce(quads)[0]
+    assert [int(v) for v in values] == [math.floor(Fraction(int(t), 4) + Fraction(1, 2)) for t in totals]
+
+
+def test_levels_of_random_frame_match_independent_reduction():
+    g0 = np.random.default_rng(11).integers(0, 256, size=(16, 32), dtype=np.uint8)
+    levels = pyramid.build(g0)
+    want = expected.pyramid(g0)
+    assert [level.shape for level in levels] == [(16, 32), (8, 16), (4, 8)]
+    for level, reference in zip(levels, want):
+        assert np.array_equal(level, reference)
+
+
+def test_g2_is_formed_from_g1_and_not_from_g0():
+    # quadrant sums 2, 2, 0, 0 give G1 values 1, 1, 0, 0 and G2 (2 + 2) >> 2 = 1,
+    # while a 4 x 4 average of G0 would be (4 + 8) >> 4 = 0
+    g0 = np.zeros((4, 4), dtype=np.uint8)
+    g0[1, 0:4] = 1
+    levels = pyramid.build(g0)
+    assert levels[1].tolist() == [[1, 1], [0, 0]]
+    assert levels[2].tolist() == [[1]]
+
+
+# BAD LINES
+
+WIDTH, HEIGHT = 16, 8
+
+
+def frame():
+    return np.random.default_rng(5).integers(0, 256, size=(HEIGHT, WIDTH), dtype=np.uint8)
+
+
+def record(picture, line, verdict=0):
+    return link.LineRecord(1, line, verdict, picture[line].tobytes() if verdict == 0 else None)
+
+
+def run(records):
+    return pyramid.from_records(records, WIDTH, HEIGHT)
+
+
+def test_clean_frame_writes_every_line_of_every_level():
+    picture = frame()
+    writes = run([record(picture, y) for y in range(HEIGHT)])
+    want = expected.pyramid(picture)
+    for level in range(3):
+        assert writes.written[level].all()
+        assert np.array_equal(writes.images[level], want[level])
+    assert not writes.bad_g0.any()
+
+
+def test_crc_error_line_makes_its_g1_and_g2_lines_bad():
+    picture = frame()
+    writes = run([record(picture, y, 1 if y == 5 else 0) for y in range(HEIGHT)])
+    assert writes.bad_g0.tolist() == [y == 5 for y in range(8)]
+    assert writes.written[1].tolist() == [True, True, False, True]
+    assert writes.written[2].tolist() == [True, False]
+    assert writes.bad_lines == 1
+    want = expected.pyramid(picture)
+    assert np.array_equal(writes.images[1][[0, 1, 3]], want[1][[0, 1, 3]])
+    assert np.array_equal(writes.images[2][0], want[2][0])
+
+
+def test_missing_line_makes_its_g1_and_g2_lines_bad():
+    picture = frame()
+    writes = run([record(picture, y) for y in range(HEIGHT) if y != 0])
+    assert writes.bad_g0.tolist() == [y == 0 for y in range(8)]
+    assert writes.written[1].tolist() == [False, True, True, True]
+    assert writes.written[2].tolist() == [False, True]
+
+
+def test_pair_split_by_a_bad_line_gives_a_bad_g1_line():
+    picture = frame()
+    records = [record(picture, y) for y in range(4)]
+    records.insert(3, link.LineRecord(1, 2, 1))
+    records += [record(picture, y) for y in range(4, HEIGHT)]
+    writes = run(records)
+    assert writes.written[1].tolist() == [True, False, True, True]
+    assert writes.written[2].tolist() == [False, True]
+
+
+def test_pair_arriving_out_of_order_gives_a_bad_g1_line():
+    picture = frame()
+    order = [0, 1, 3, 2, 4, 5, 6, 7]
+    writes = run([record(picture, y) for y in order])
+    assert writes.written[0].all()
+    assert writes.written[1].tolist() == [True, False, True, True]
+    assert writes.written[2].tolist() == [False, True]
+
+
+def test_lines_are_placed_by_number_not_by_count():
+    picture = frame()
+    writes = run([record(picture, y) for y in range(HEIGHT) if y != 2])
+    assert np.array_equal(writes.images[0][3:], picture[3:])
+    assert not writes.written[0][2]
+
+
+@pytest.mark.parametrize("width, height", [(20, 8), (16, 6)])
+def test_frame_size_must_be_multiple_of_16_by_4(width, height):
+    with pytest.raises(ValueError):
+        pyramid.check_frame_size(width, height)
