@@ -89,10 +89,6 @@ def from_image(g0):
                        np.zeros(levels[0].shape[0], dtype=bool))
 
 
-def level_size(width, height, level):
-    return width >> level, height >> level
-
-
 def level_coordinate(u0, level):
     """Level coordinate of a G0 coordinate, u_k = (u_0 + 0.5) / 2^k - 0.5."""
     return (u0 + 0.5) / (1 << level) - 0.5
