@@ -1,5 +1,3 @@
-"""Expected values computed from the formats note alone, without the model."""
-
 import struct
 import zlib
 

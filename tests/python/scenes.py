@@ -1,5 +1,3 @@
-"""Channel memories filled for a search or region job, written from the formats note."""
-
 import numpy as np
 
 from model import sdram, search

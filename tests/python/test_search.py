@@ -63,9 +63,9 @@ def test_compare_near_the_34_bit_limits_is_exact():
         assert search.beats(cov_s, var_s, cov_b, var_b) == exact_beats(cov_s, var_s, cov_b, var_b)
 
 
-@pytest.mark.parametrize("cov_b, cov_s", [(65279, 65278), (65279, 65277), (60013, 59999)])
+@pytest.mark.parametrize("cov_b, cov_s", [(65279, 65276), (65279, 65272), (60013, 59999)])
 def test_compare_resolves_products_that_differ_by_one(cov_b, cov_s):
-    # about 2^97 each, far beyond a double, so only an exact compare sees the difference
+    # The products are about 2^64, past the 53 bits of a double, so a floating-point compare calls them equal
     var_s, var_b = near_tie(cov_b, cov_s)
     assert 0 < var_s < var_b <= LIMIT
     assert cov_s * cov_s * var_b - cov_b * cov_b * var_s == 1
