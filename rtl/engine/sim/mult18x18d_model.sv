@@ -1,9 +1,29 @@
 // Simulation model of the MULT18X18D modes used by engine_mult, for Verilator and Icarus only.
 module MULT18X18D #(
   parameter string REG_INPUTA_CLK   = "NONE",
+  parameter string REG_INPUTA_CE    = "CE0",
+  parameter string REG_INPUTA_RST   = "RST0",
   parameter string REG_INPUTB_CLK   = "NONE",
+  parameter string REG_INPUTB_CE    = "CE0",
+  parameter string REG_INPUTB_RST   = "RST0",
+  parameter string REG_INPUTC_CLK   = "NONE",
+  parameter string REG_INPUTC_CE    = "CE0",
+  parameter string REG_INPUTC_RST   = "RST0",
   parameter string REG_PIPELINE_CLK = "NONE",
+  parameter string REG_PIPELINE_CE  = "CE0",
+  parameter string REG_PIPELINE_RST = "RST0",
   parameter string REG_OUTPUT_CLK   = "NONE",
+  parameter string REG_OUTPUT_CE    = "CE0",
+  parameter string REG_OUTPUT_RST   = "RST0",
+  parameter string CLK0_DIV         = "ENABLED",
+  parameter string CLK1_DIV         = "ENABLED",
+  parameter string CLK2_DIV         = "ENABLED",
+  parameter string CLK3_DIV         = "ENABLED",
+  parameter string HIGHSPEED_CLK    = "NONE",
+  parameter string GSR              = "ENABLED",
+  parameter string CAS_MATCH_REG    = "FALSE",
+  parameter string SOURCEB_MODE     = "B_SHIFT",
+  parameter string MULT_BYPASS      = "DISABLED",
   parameter string RESETMODE        = "SYNC"
 ) (
   input  logic A0, A1, A2, A3, A4, A5, A6, A7, A8, A9, A10, A11, A12, A13, A14, A15,
@@ -33,6 +53,11 @@ module MULT18X18D #(
     if (REG_PIPELINE_CLK != "NONE" && REG_PIPELINE_CLK != "CLK0") $fatal(1, "MULT18X18D model: REG_PIPELINE_CLK %s", REG_PIPELINE_CLK);
     if (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") $fatal(1, "MULT18X18D model: REG_OUTPUT_CLK %s", REG_OUTPUT_CLK);
     if (RESETMODE != "SYNC") $fatal(1, "MULT18X18D model: RESETMODE %s", RESETMODE);
+    if (MULT_BYPASS != "DISABLED") $fatal(1, "MULT18X18D model: MULT_BYPASS %s", MULT_BYPASS);
+    if (REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_PIPELINE_CE != "CE0"
+        || REG_OUTPUT_CE != "CE0" || REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0"
+        || REG_PIPELINE_RST != "RST0" || REG_OUTPUT_RST != "RST0")
+      $fatal(1, "MULT18X18D model: only CE0 and RST0 are modelled");
   end
 
   // INPUT REGISTERS
