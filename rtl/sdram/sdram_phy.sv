@@ -1,0 +1,66 @@
+// SDRAM pad side: command, address, mask and data registers in the I/O cells.
+module sdram_phy (
+  input  logic        clk,              // sys_clk
+  input  logic        pad_clk,          // sdram_pad_clk, phase-shifted copy of sys_clk
+
+  // CONTROLLER SIDE
+  input  logic        cke,
+  input  logic        cs_n,
+  input  logic        ras_n,
+  input  logic        cas_n,
+  input  logic        we_n,
+  input  logic [1:0]  ba,
+  input  logic [11:0] a,
+  input  logic [3:0]  dqm,
+  input  logic [31:0] dq_out,
+  input  logic        dq_oe,
+  output logic [31:0] dq_in,
+
+  // PADS
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  // CLOCK PIN
+  ODDRX1F clock_out (.SCLK(pad_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+
+  // COMMAND, ADDRESS AND MASKS
+  // These registers clear to zero at configuration, which the SDRAM ignores
+  // because CKE is low, and the controller drives a deselect before raising it.
+  localparam int CONTROL_BITS = 1 + 4 + 2 + 12 + 4;
+
+  logic [CONTROL_BITS-1:0] control_in, control_pad;
+
+  assign control_in = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} =
+    control_pad;
+
+  for (genvar i = 0; i < CONTROL_BITS; i++) begin : g_control
+    OFS1P3DX control_reg (.D(control_in[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(control_pad[i]));
+  end
+
+  // DATA
+  // Each bit has its own tristate register so that it sits in the I/O cell.
+  logic [31:0] dq_captured;
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    logic out_bit, tristate, pad_in;
+
+    OFS1P3DX data_reg (.D(dq_out[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(out_bit));
+    OFS1P3DX tristate_reg (.D(!dq_oe), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(tristate));
+    BB pad (.I(out_bit), .T(tristate), .O(pad_in), .B(sdram_dq[i]));
+    IFS1P3DX capture_reg (.D(pad_in), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(dq_captured[i]));
+  end
+
+  always_ff @(posedge clk)
+    dq_in <= dq_captured;
+
+endmodule
