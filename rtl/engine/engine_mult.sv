@@ -14,9 +14,9 @@ module engine_mult #(
 
   assign p = product[PRODUCT_BITS-1:0];
 
-  // The registers are placed inside the DSP block because synth_ecp5 infers only
-  // the combinational multiplier, whose 3 ns array delay plus fabric routing on both
-  // sides does not fit the 150 MHz budget.
+  // Instantiated rather than inferred, because synth_ecp5 maps a product to the
+  // combinational multiplier and leaves its registers in the fabric, which puts
+  // the array delay and two routing hops into one cycle.
   MULT18X18D #(
     .REG_INPUTA_CLK  ("CLK0"),
     .REG_INPUTB_CLK  ("CLK0"),
