@@ -5,8 +5,9 @@ module eth_rx_frame
   input  logic        clk,
   input  logic        rst,
 
-  // receive FIFO, always drained
+  // receive FIFO, drained at one word per cycle with one idle cycle per frame
   input  logic        in_valid,
+  output logic        in_ready,
   input  logic [9:0]  in_word,
 
   input  logic [47:0] mac_address,
@@ -21,7 +22,7 @@ module eth_rx_frame
   output logic [31:0] frame_ip,
   output logic [15:0] frame_port,
   output logic [10:0] frame_length,    // ICMP bytes after the checksum, UDP payload bytes
-  output logic [15:0] frame_checksum,  // ICMP checksum as received
+  output logic [15:0] frame_checksum,  // ICMP echo reply checksum
   input  logic        frame_release,
 
   // buffer read, one cycle latency; byte f of a frame at {slot, f}
@@ -80,26 +81,82 @@ module eth_rx_frame
   logic [15:0] ip_sum, l4_sum;
   logic [1:0]  ip_carry, l4_carry;
 
-  wire        is_byte = in_valid && in_word[9:8] == RX_BYTE;
-  wire        is_end  = in_valid && in_word[9:8] != RX_BYTE;
-  wire [7:0]  data    = in_word[7:0];
+  logic       judge;                  // end word in the sum stage
+  logic       verdict;                // end word in the verdict stage
+
+  // INPUT REGISTER
+  // After an end word the input pauses for two cycles, while the sums settle
+  // and the verdict is formed.
+  logic       held_valid;
+  logic [9:0] held_word;
+
+  assign in_ready = !(held_valid && held_word[9:8] != RX_BYTE) && !judge && !verdict;
+
+  always_ff @(posedge clk) begin
+    if (rst) held_valid <= 1'b0;
+    else     held_valid <= in_valid && in_ready;
+    held_word <= in_word;
+  end
+
+  wire        is_byte = held_valid && held_word[9:8] == RX_BYTE;
+  wire        is_end  = held_valid && held_word[9:8] != RX_BYTE;
+  wire [7:0]  data    = held_word[7:0];
   wire        is_udp  = protocol == 8'd17;
 
-  wire [10:0] field_position = in_frame ? position : 11'd0;
-  wire        frame_skip = in_frame ? skip : slot_full[write_slot];
+  // Position is the index of the byte in hand, and 0 outside a frame.
+  wire        frame_skip  = in_frame ? skip : slot_full[write_slot];
+  wire        header_zone = position[10:6] == 5'd0;
+  wire [5:0]  at = position[5:0];
 
-  assign write_enable = is_byte && !frame_skip && field_position != 11'h7FF;
-  assign write_addr   = {write_slot, field_position};
+  function automatic logic in_bytes(input logic [10:0] here, input logic [5:0] first, input logic [5:0] last);
+    return here[10:6] == 5'd0 && here[5:0] >= first && here[5:0] <= last;
+  endfunction
+
+  assign write_enable = is_byte && !frame_skip && position != 11'h7FF;
+  assign write_addr   = {write_slot, position};
+
+  logic [10:0] l4_left;              // datagram bytes after the IPv4 header still to come
 
   // Bytes are summed as 16-bit words in place, the even byte high.
-  wire [15:0] weighted = field_position[0] ? {8'h00, data} : {data, 8'h00};
-  wire        in_ip_header = field_position >= 11'd14 && field_position < 11'd34;
-  wire        in_l4 = {1'b0, field_position} >= 12'd34 && {1'b0, field_position} < ip_end;
-  wire        in_pseudo = is_udp && field_position >= 11'd26 && field_position < 11'd34;
-  wire        twice = is_udp && (field_position == 11'd38 || field_position == 11'd39);
-  wire [15:0] l4_extra = twice ? weighted : (is_udp && field_position == 11'd34) ? 16'h0011 : 16'h0000;
-  wire [17:0] ip_next = {2'b0, ip_sum} + {2'b0, weighted} + {16'd0, ip_carry};
-  wire [17:0] l4_next = {2'b0, l4_sum} + {2'b0, weighted} + {2'b0, l4_extra} + {16'd0, l4_carry};
+  wire [15:0] weighted = position[0] ? {8'h00, data} : {data, 8'h00};
+  wire        in_ip_header = in_bytes(position, 6'd14, 6'd33);
+  wire        in_l4 = l4_left != 11'd0;
+  wire        in_pseudo = is_udp && in_bytes(position, 6'd26, 6'd33);
+  wire        twice = is_udp && in_bytes(position, 6'd38, 6'd39);
+  wire [15:0] l4_extra = twice ? weighted : (is_udp && header_zone && at == 6'd34) ? 16'h0011 : 16'h0000;
+
+  // Sums run one stage behind the fields, so the compares stay out of the adders.
+  logic        sum_clear, ip_add, l4_add, judge_good;
+  logic [15:0] sum_weighted, sum_extra;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      judge <= 1'b0;
+    end else begin
+      judge <= is_end;
+    end
+    sum_clear    <= is_byte && position == 11'd0;
+    ip_add       <= is_byte && in_ip_header;
+    l4_add       <= is_byte && (in_l4 || in_pseudo);
+    sum_weighted <= weighted;
+    sum_extra    <= l4_extra;
+    judge_good   <= held_word[9:8] == RX_END_GOOD && in_frame && !skip;
+  end
+
+  wire [17:0] ip_next = {2'b0, ip_sum} + {2'b0, sum_weighted} + {16'd0, ip_carry};
+  wire [17:0] l4_next = {2'b0, l4_sum} + {2'b0, sum_weighted} + {2'b0, sum_extra} + {16'd0, l4_carry};
+
+  always_ff @(posedge clk) begin
+    if (sum_clear) begin
+      ip_sum   <= '0;
+      ip_carry <= '0;
+      l4_sum   <= '0;
+      l4_carry <= '0;
+    end else begin
+      if (ip_add) {ip_carry, ip_sum} <= ip_next;
+      if (l4_add) {l4_carry, l4_sum} <= l4_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,7 +166,7 @@ module eth_rx_frame
     end else if (is_byte) begin
       in_frame <= 1'b1;
       skip     <= frame_skip;
-      if (field_position != 11'h7FF) position <= field_position + 11'd1;
+      if (position != 11'h7FF) position <= position + 11'd1;
     end else if (is_end) begin
       in_frame <= 1'b0;
       skip     <= 1'b0;
@@ -120,86 +177,114 @@ module eth_rx_frame
   // FIELDS AND SUMS
   always_ff @(posedge clk) begin
     if (is_byte) begin
-      if (field_position == 11'd0) begin
-        ip_sum   <= '0;
-        ip_carry <= '0;
-        l4_sum   <= '0;
-        l4_carry <= '0;
-        protocol <= '0;
-        ip_end   <= '0;
-      end
-
-      if (field_position < 11'd6)  dst_shift <= {dst_shift[39:0], data};
-      if (field_position == 11'd6) mac_ok <= dst_shift == mac_address || dst_shift == '1;
+      if (in_bytes(position, 6'd0, 6'd5)) dst_shift <= {dst_shift[39:0], data};
+      if (header_zone && at == 6'd6) mac_ok <= dst_shift == mac_address || dst_shift == '1;
 
       // Ethernet source, replaced by the ARP sender hardware address
-      if (field_position >= 11'd6 && field_position < 11'd12
-          || ethertype == 16'h0806 && field_position >= 11'd22 && field_position < 11'd28)
+      if (in_bytes(position, 6'd6, 6'd11) || ethertype == 16'h0806 && in_bytes(position, 6'd22, 6'd27))
         src_shift <= {src_shift[39:0], data};
 
-      if (field_position == 11'd12 || field_position == 11'd13) ethertype <= {ethertype[7:0], data};
-      if (field_position >= 11'd14 && field_position < 11'd22) arp_fixed <= {arp_fixed[55:0], data};
-      if (field_position == 11'd14) version <= data;
-      if (field_position == 11'd16 || field_position == 11'd17) total_length <= {total_length[7:0], data};
-      if (field_position == 11'd18) ip_end <= 12'd14 + total_length[11:0];
-      if (field_position == 11'd20 || field_position == 11'd21) fragment <= {fragment[7:0], data};
-      if (field_position == 11'd23 && ethertype == 16'h0800) protocol <= data;
+      if (in_bytes(position, 6'd12, 6'd13)) ethertype <= {ethertype[7:0], data};
+      if (in_bytes(position, 6'd14, 6'd21)) arp_fixed <= {arp_fixed[55:0], data};
+      if (header_zone && at == 6'd14) version <= data;
+      if (in_bytes(position, 6'd16, 6'd17)) total_length <= {total_length[7:0], data};
+      if (header_zone && at == 6'd18) ip_end <= 12'd14 + total_length[11:0];
+      if (in_bytes(position, 6'd20, 6'd21)) fragment <= {fragment[7:0], data};
+      if (header_zone && at == 6'd23 && ethertype == 16'h0800) protocol <= data;
+
+      if (position == 11'd0)
+        l4_left <= '0;
+      else if (header_zone && at == 6'd33)
+        l4_left <= (total_length[15:11] == 5'd0 && total_length[10:0] >= 11'd20)
+                 ? total_length[10:0] - 11'd20 : 11'd0;
+      else if (in_l4)
+        l4_left <= l4_left - 11'd1;
 
       // ARP sender and target protocol addresses, or IPv4 source and destination
       if (ethertype == 16'h0806) begin
-        if (field_position >= 11'd28 && field_position < 11'd32) peer_ip <= {peer_ip[23:0], data};
-        if (field_position >= 11'd38 && field_position < 11'd42) target_ip <= {target_ip[23:0], data};
+        if (in_bytes(position, 6'd28, 6'd31)) peer_ip <= {peer_ip[23:0], data};
+        if (in_bytes(position, 6'd38, 6'd41)) target_ip <= {target_ip[23:0], data};
       end else begin
-        if (field_position >= 11'd26 && field_position < 11'd30) peer_ip <= {peer_ip[23:0], data};
-        if (field_position >= 11'd30 && field_position < 11'd34) target_ip <= {target_ip[23:0], data};
+        if (in_bytes(position, 6'd26, 6'd29)) peer_ip <= {peer_ip[23:0], data};
+        if (in_bytes(position, 6'd30, 6'd33)) target_ip <= {target_ip[23:0], data};
       end
 
-      if (field_position == 11'd34 || field_position == 11'd35) begin
+      if (in_bytes(position, 6'd34, 6'd35)) begin
         icmp_word <= {icmp_word[7:0], data};
         src_port  <= {src_port[7:0], data};
       end
-      if (field_position == 11'd36 || field_position == 11'd37) begin
+      if (in_bytes(position, 6'd36, 6'd37)) begin
         icmp_checksum <= {icmp_checksum[7:0], data};
         dst_port      <= {dst_port[7:0], data};
       end
-      if (field_position == 11'd38 || field_position == 11'd39) udp_length <= {udp_length[7:0], data};
-      if (field_position == 11'd40 || field_position == 11'd41) udp_checksum <= {udp_checksum[7:0], data};
-
-      if (field_position != 11'd0 && in_ip_header) {ip_carry, ip_sum} <= ip_next;
-      if (field_position != 11'd0 && (in_l4 || in_pseudo)) {l4_carry, l4_sum} <= l4_next;
+      if (in_bytes(position, 6'd38, 6'd39)) udp_length <= {udp_length[7:0], data};
+      if (in_bytes(position, 6'd40, 6'd41)) udp_checksum <= {udp_checksum[7:0], data};
     end
   end
 
-  // JUDGEMENT AT THE END WORD
+  // FIELD CHECKS
+  // Checks are registered as soon as their fields are in, so the end word only
+  // combines flags. Every accepted frame is at least 60 bytes long, so the
+  // checks at bytes 34 and 42 always run.
+  logic ip_fields_ok, icmp_fields_ok, udp_fields_ok, arp_fields_ok, udp_unchecked;
+  logic arp_long_enough, ip_long_enough;
+  logic [15:0] reply_checksum;
+
+  // Echo reply checksum by RFC 1624, for type 8 becoming type 0.
+  wire [16:0] reply_partial = {1'b0, ~icmp_checksum} + 17'h0F7FF;
+
+  always_ff @(posedge clk) begin
+    if (is_byte && position == 11'd0) begin
+      ip_fields_ok   <= 1'b0;
+      icmp_fields_ok <= 1'b0;
+      udp_fields_ok  <= 1'b0;
+      arp_fields_ok  <= 1'b0;
+    end
+    if (is_byte && header_zone && at == 6'd34)
+      ip_fields_ok <= ethertype == 16'h0800 && version == 8'h45 && total_length >= 16'd28
+                   && (fragment & 16'hBFFF) == 16'h0000 && target_ip == ip_address;
+    if (is_byte && header_zone && at == 6'd42) begin
+      icmp_fields_ok <= protocol == 8'd1 && icmp_word == 16'h0800
+                     && total_length <= 16'(28 + ICMP_MAX_DATA);
+      udp_fields_ok  <= is_udp && dst_port == udp_port && udp_length >= 16'd8
+                     && udp_length == total_length - 16'd20;
+      udp_unchecked  <= udp_checksum == 16'h0000;
+      reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});
+      arp_fields_ok  <= ethertype == 16'h0806 && arp_fixed == 64'h0001_0800_0604_0001
+                     && target_ip == ip_address;
+    end
+    if (is_end) begin
+      arp_long_enough <= position >= 11'd42;
+      ip_long_enough  <= position >= 11'd34 && ip_end <= {1'b0, position};
+    end
+  end
+
+  // JUDGEMENT
   function automatic logic sum_ok(input logic [15:0] sum, input logic [1:0] carry);
     return (sum == 16'hFFFF && carry == 2'd0) || (sum == 16'hFFFE && carry == 2'd1)
         || (sum == 16'hFFFD && carry == 2'd2);
   endfunction
 
-  wire [11:0] received = {1'b0, position};
-  wire arp_ok  = ethertype == 16'h0806 && received >= 12'd42
-              && arp_fixed == 64'h0001_0800_0604_0001 && target_ip == ip_address;
-  wire ipv4_ok = ethertype == 16'h0800 && version == 8'h45 && received >= 12'd34
-              && total_length >= 16'd28 && ip_end <= received && (fragment & 16'hBFFF) == 16'h0000
-              && target_ip == ip_address && sum_ok(ip_sum, ip_carry);
-  wire icmp_ok = protocol == 8'd1 && icmp_word == 16'h0800 && sum_ok(l4_sum, l4_carry)
-              && total_length <= 16'(28 + ICMP_MAX_DATA);
-  wire udp_ok  = is_udp && dst_port == udp_port && udp_length >= 16'd8
-              && udp_length == total_length - 16'd20
-              && (udp_checksum == 16'h0000 || sum_ok(l4_sum, l4_carry));
-
+  logic        arp_ok, icmp_ok, udp_ok;
   descriptor_t captured;
-  always_comb begin
-    captured.kind     = arp_ok ? FRAME_ARP : (protocol == 8'd1) ? FRAME_ICMP : FRAME_UDP;
-    captured.mac      = src_shift;
-    captured.ip       = peer_ip;
-    captured.port     = src_port;
-    captured.length   = (protocol == 8'd1) ? 11'(ip_end - 12'd38) : 11'(ip_end - 12'd42);
-    captured.checksum = icmp_checksum;
+
+  always_ff @(posedge clk) begin
+    if (rst) verdict <= 1'b0;
+    else     verdict <= judge;
+    arp_ok  <= judge_good && mac_ok && arp_fields_ok && arp_long_enough;
+    icmp_ok <= judge_good && mac_ok && ip_fields_ok && ip_long_enough && icmp_fields_ok
+            && sum_ok(ip_sum, ip_carry) && sum_ok(l4_sum, l4_carry);
+    udp_ok  <= judge_good && mac_ok && ip_fields_ok && ip_long_enough && udp_fields_ok
+            && sum_ok(ip_sum, ip_carry) && (udp_unchecked || sum_ok(l4_sum, l4_carry));
+    captured.kind     <= arp_fields_ok ? FRAME_ARP : icmp_fields_ok ? FRAME_ICMP : FRAME_UDP;
+    captured.mac      <= src_shift;
+    captured.ip       <= peer_ip;
+    captured.port     <= src_port;
+    captured.length   <= icmp_fields_ok ? 11'(ip_end - 12'd38) : 11'(ip_end - 12'd42);
+    captured.checksum <= reply_checksum;
   end
 
-  wire accept = is_end && in_word[9:8] == RX_END_GOOD && in_frame && !skip && mac_ok
-             && (arp_ok || (ipv4_ok && (icmp_ok || udp_ok)));
+  wire accept = verdict && (arp_ok || icmp_ok || udp_ok);
 
   // SLOT QUEUE
   always_ff @(posedge clk) begin

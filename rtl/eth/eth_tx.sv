@@ -37,12 +37,19 @@ module eth_tx
   logic [19:0] header_sum;
   logic [15:0] header_checksum;
 
-  wire [5:0]  header_length = (kind == FRAME_ICMP) ? 6'd38 : 6'd42;
-  wire [10:0] frame_end = (11'(header_length) + payload_length < 11'd60) ? 11'd60
-                        : 11'(header_length) + payload_length;
-  wire [15:0] ip_length = 16'(header_length) - 16'd14 + 16'(payload_length);
-  wire [15:0] udp_length = ip_length - 16'd20;
-  wire [7:0]  protocol  = (kind == FRAME_ICMP) ? 8'd1 : 8'd17;
+  // Request fields are held in registers for the whole frame.
+  frame_kind_t frame_kind;
+  logic [47:0] frame_mac;
+  logic [31:0] frame_ip;
+  logic [15:0] frame_port;
+  logic [15:0] frame_checksum;
+  logic [5:0]  header_length;
+  logic [10:0] payload_end;
+  logic [10:0] frame_end;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+
+  wire [7:0] protocol = (frame_kind == FRAME_ICMP) ? 8'd1 : 8'd17;
 
   // Reads run two bytes ahead: one cycle in the source RAM, one in payload_hold.
   localparam int LEAD = 2;
@@ -55,18 +62,18 @@ module eth_tx
   logic [7:0] header [42];
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      header[i]     = dst_mac[47 - 8*i -: 8];
+      header[i]     = frame_mac[47 - 8*i -: 8];
       header[6 + i] = mac_address[47 - 8*i -: 8];
     end
     header[12] = 8'h08;
-    header[13] = (kind == FRAME_ARP) ? 8'h06 : 8'h00;
-    if (kind == FRAME_ARP) begin
+    header[13] = (frame_kind == FRAME_ARP) ? 8'h06 : 8'h00;
+    if (frame_kind == FRAME_ARP) begin
       header[14] = 8'h00; header[15] = 8'h01; header[16] = 8'h08; header[17] = 8'h00;
       header[18] = 8'h06; header[19] = 8'h04; header[20] = 8'h00; header[21] = 8'h02;
       for (int i = 0; i < 6; i++) header[22 + i] = mac_address[47 - 8*i -: 8];
       for (int i = 0; i < 4; i++) header[28 + i] = ip_address[31 - 8*i -: 8];
-      for (int i = 0; i < 6; i++) header[32 + i] = dst_mac[47 - 8*i -: 8];
-      for (int i = 0; i < 4; i++) header[38 + i] = dst_ip[31 - 8*i -: 8];
+      for (int i = 0; i < 6; i++) header[32 + i] = frame_mac[47 - 8*i -: 8];
+      for (int i = 0; i < 4; i++) header[38 + i] = frame_ip[31 - 8*i -: 8];
     end else begin
       header[14] = 8'h45; header[15] = 8'h00;
       header[16] = ip_length[15:8]; header[17] = ip_length[7:0];
@@ -74,14 +81,14 @@ module eth_tx
       header[20] = 8'h40; header[21] = 8'h00; header[22] = 8'd64; header[23] = protocol;
       header[24] = header_checksum[15:8]; header[25] = header_checksum[7:0];
       for (int i = 0; i < 4; i++) header[26 + i] = ip_address[31 - 8*i -: 8];
-      for (int i = 0; i < 4; i++) header[30 + i] = dst_ip[31 - 8*i -: 8];
-      if (kind == FRAME_ICMP) begin
+      for (int i = 0; i < 4; i++) header[30 + i] = frame_ip[31 - 8*i -: 8];
+      if (frame_kind == FRAME_ICMP) begin
         header[34] = 8'h00; header[35] = 8'h00;
-        header[36] = icmp_checksum[15:8]; header[37] = icmp_checksum[7:0];
+        header[36] = frame_checksum[15:8]; header[37] = frame_checksum[7:0];
         header[38] = 8'h00; header[39] = 8'h00; header[40] = 8'h00; header[41] = 8'h00;
       end else begin
         header[34] = udp_port[15:8]; header[35] = udp_port[7:0];
-        header[36] = dst_port[15:8]; header[37] = dst_port[7:0];
+        header[36] = frame_port[15:8]; header[37] = frame_port[7:0];
         header[38] = udp_length[15:8]; header[39] = udp_length[7:0];
         header[40] = 8'h00; header[41] = 8'h00;
       end
@@ -112,8 +119,17 @@ module eth_tx
       case (state)
         IDLE:
           if (start) begin
-            state <= PREAMBLE;
-            count <= '0;
+            state          <= PREAMBLE;
+            count          <= '0;
+            frame_kind     <= kind;
+            frame_mac      <= dst_mac;
+            frame_ip       <= dst_ip;
+            frame_port     <= dst_port;
+            frame_checksum <= icmp_checksum;
+            header_length  <= (kind == FRAME_ICMP) ? 6'd38 : 6'd42;
+            payload_end    <= payload_length + ((kind == FRAME_ICMP) ? 11'd38 : 11'd42);
+            ip_length      <= 16'(payload_length) + ((kind == FRAME_ICMP) ? 16'd24 : 16'd28);
+            udp_length     <= 16'(payload_length) + 16'd8;
           end
 
         PREAMBLE: begin
@@ -122,12 +138,15 @@ module eth_tx
           byte_sfd   <= count == 11'd7;
           // Sum the IPv4 header words one per preamble byte.
           case (count[2:0])
-            3'd0: header_sum <= 20'hC500 + 20'(protocol) + 20'(ip_length);
+            3'd0: begin
+              header_sum <= 20'hC500 + 20'(protocol) + 20'(ip_length);
+              frame_end  <= (payload_end < 11'd60) ? 11'd60 : payload_end;
+            end
             3'd1: header_sum <= header_sum + 20'(identification);
             3'd2: header_sum <= header_sum + 20'(ip_address[31:16]);
             3'd3: header_sum <= header_sum + 20'(ip_address[15:0]);
-            3'd4: header_sum <= header_sum + 20'(dst_ip[31:16]);
-            3'd5: header_sum <= header_sum + 20'(dst_ip[15:0]);
+            3'd4: header_sum <= header_sum + 20'(frame_ip[31:16]);
+            3'd5: header_sum <= header_sum + 20'(frame_ip[15:0]);
             3'd6: header_checksum <= ~fold16(32'(header_sum));
             default: ;
           endcase
@@ -142,7 +161,7 @@ module eth_tx
           byte_valid <= 1'b1;
           if (count < 11'(header_length))
             byte_value <= header[6'(count)];
-          else if (count < 11'(header_length) + payload_length)
+          else if (count < payload_end)
             byte_value <= payload_hold;
           else
             byte_value <= 8'h00;
@@ -162,7 +181,7 @@ module eth_tx
           if (count == 11'd3) begin
             state <= GAP;
             count <= '0;
-            if (kind != FRAME_ARP) identification <= identification + 16'd1;
+            if (frame_kind != FRAME_ARP) identification <= identification + 16'd1;
           end
         end
 
