@@ -58,8 +58,8 @@ module warp_engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   lane_t [LAST_STAGE:1] lane;
-  logic  [LAST_STAGE:1] stage_valid;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic  [LAST_STAGE:1] stage_valid;
 
   // OPERATION QUEUE
   engine_op_t queue [QUEUE_DEPTH];
@@ -86,7 +86,7 @@ module warp_engine
     end else begin
       queue_write <= queue_write + 5'(push);
       queue_read <= queue_read + 5'(take);
-      // flags from the old count, to keep the adder out of the take path
+      // Flags follow from the old count, to keep an adder out of the take path.
       if (push && !take) begin
         ready_q <= queue_used != 5'(QUEUE_DEPTH - 1);
         queue_filled <= 1'b1;

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Write command and expected-sums files for the warp_engine testbench.
-
-The engine arithmetic is implemented here from the data formats note on its own,
-without the project's model package, so that the two act as separate checks.
-"""
-
 import argparse
 import os
 import random
@@ -35,6 +29,8 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+# Written from the data formats note alone, without the project's model package,
+# so that the two stay separate checks of the engine.
 def sample(tile, width, height, op, tx, ty):
     """Return (t, blanked) for one target point."""
     sx = op["a00"] * tx + op["a01"] * ty + op["c00"]
@@ -394,7 +390,7 @@ def case_random(name, seed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Write warp_engine testbench vectors.")
     parser.add_argument("--out", required=True, help="folder for the .cmd and .exp files")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-cases", type=int, default=4)
