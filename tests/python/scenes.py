@@ -1,5 +1,3 @@
-import numpy as np
-
 from model import sdram, search
 
 import expected
