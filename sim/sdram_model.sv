@@ -127,7 +127,7 @@ module sdram_model #(
 
   // Data for a READ at edge n leaves tAC after edge n + CL - 1 and holds
   // until tOH after edge n + CL. DQM at edge n + CL - 2 masks the word.
-  typedef struct {
+  typedef struct packed {
     logic [31:0] value;
     longint      due;
   } pending_read_t;
@@ -231,8 +231,11 @@ module sdram_model #(
           end
         end
     end else begin
+      pending_read_t entry;
       read_count++;
-      pending.push_back('{value: peek(address), due: cycle + CL - 1});
+      entry.value = peek(address);
+      entry.due = cycle + CL - 1;
+      pending.push_back(entry);
     end
   endtask
 

@@ -69,6 +69,9 @@ module sdram_arbiter
         if (cmd_valid[p]) pick = 3'(p);
   end
 
+  mem_cmd_t picked;
+  assign picked = cmd[pick];
+
   always_comb begin
     cmd_ready = '0;
     if (load && pick_valid && !rst) cmd_ready[pick] = 1'b1;
@@ -82,9 +85,9 @@ module sdram_arbiter
       req_valid <= pick_valid;
       if (pick_valid) begin
         req_port  <= pick;
-        req_write <= cmd[pick].write;
-        req_addr  <= cmd[pick].addr;
-        req_len   <= cmd[pick].len;
+        req_write <= picked.write;
+        req_addr  <= picked.addr;
+        req_len   <= picked.len;
         if (pick == 3'(HOST))      others_since_host <= '0;
         else if (cmd_valid[HOST])  others_since_host <= others_since_host + 1'b1;
       end

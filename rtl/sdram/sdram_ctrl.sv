@@ -156,7 +156,7 @@ module sdram_ctrl
     cmd_addr   = '0;
     issue_data = 1'b0;
 
-    unique case (phase)
+    case (phase)
       S_WAIT:
         cmd = CMD_INHIBIT;
       S_PRECHARGE:
@@ -238,7 +238,7 @@ module sdram_ctrl
       end
 
       // initialization
-      unique case (phase)
+      case (phase)
         S_WAIT:
           if (wait_count == 14'((warm ? WARM_WAIT : INIT_WAIT) - 1)) begin
             phase      <= S_PRECHARGE;
@@ -266,7 +266,7 @@ module sdram_ctrl
       end
 
       // command effects
-      unique case (cmd)
+      case (cmd)
         CMD_ACTIVE: begin
           bank_open[cmd_bank] <= 1'b1;
           bank_row[cmd_bank]  <= cmd_addr;
@@ -350,21 +350,24 @@ module sdram_ctrl
   } read_tag_t;
 
   read_tag_t read_pipe [READ_DELAY];
+  read_tag_t read_in, read_out;
+
+  assign read_in  = {issue_data && !cur_write, cur_first, cur_left == 1, cur_port};
+  assign read_out = read_pipe[READ_DELAY-1];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int i = 0; i < READ_DELAY; i++) read_pipe[i] <= '0;
     end else begin
-      read_pipe[0] <= '{valid: issue_data && !cur_write, first: cur_first, last: cur_left == 1,
-                        port: cur_port};
+      read_pipe[0] <= read_in;
       for (int i = 1; i < READ_DELAY; i++) read_pipe[i] <= read_pipe[i-1];
     end
   end
 
-  assign rd_valid = read_pipe[READ_DELAY-1].valid;
-  assign rd_first = read_pipe[READ_DELAY-1].first;
-  assign rd_last  = read_pipe[READ_DELAY-1].last;
-  assign rd_port  = read_pipe[READ_DELAY-1].port;
+  assign rd_valid = read_out.valid;
+  assign rd_first = read_out.first;
+  assign rd_last  = read_out.last;
+  assign rd_port  = read_out.port;
   assign rd_data  = dq_in;
 
 endmodule

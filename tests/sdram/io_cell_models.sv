@@ -17,6 +17,7 @@ module IFS1P3DX (input D, input SP, input SCLK, input CD, output reg Q = 1'b0);
 endmodule
 
 module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
+  wire unused = RST;
   reg first = 1'b0, second = 1'b0;
   always @(posedge SCLK) begin
     first  <= D0;
