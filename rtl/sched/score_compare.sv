@@ -30,10 +30,10 @@ module score_compare #(
   localparam int LAT = 13;
 
   // CANDIDATE CARRIED ALONG THE PIPELINE
-  logic signed [33:0]  cov_q      [LAT];
-  logic [32:0]         var_s_q    [LAT];
-  logic [32:0]         var_b_q    [6];
-  logic [TAG_BITS-1:0] tag_q      [LAT];
+  logic [LAT-1:0][33:0]         cov_q;
+  logic [LAT-1:0][32:0]         var_s_q;
+  logic [5:0][32:0]             var_b_q;
+  logic [LAT-1:0][TAG_BITS-1:0] tag_q;
   logic [LAT-1:0]      neg_s_q, neg_b_q, eligible_q, has_best_q;
   logic [LAT-1:0]      valid;
   logic signed [33:0]  best_cov_in;
@@ -81,8 +81,7 @@ module score_compare #(
   // STAGE 2 AND 3 SQUARE OPERANDS
   // The square multipliers take the candidate magnitude after stage 1 and the
   // best magnitude one cycle later.
-  logic [17:0] sq_a [3];
-  logic [17:0] sq_b [3];
+  logic [2:0][17:0] sq_a, sq_b;
   always_ff @(posedge clk) begin
     mag_b_hold <= mag_b;
     if (valid[1]) begin
@@ -97,7 +96,7 @@ module score_compare #(
   end
 
   // STAGE 3 AND 4 SQUARE PRODUCTS
-  logic [35:0] sq_p [3];
+  logic [2:0][35:0] sq_p;
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) sq_p[i] <= sq_a[i] * sq_b[i];
   end
@@ -112,8 +111,7 @@ module score_compare #(
   // STAGE 6 AND 7 PRODUCT OPERANDS
   // square_s holds the candidate square in stage 5 and the best square in stage 6,
   // so L is taken first and R one cycle later.
-  logic [17:0] pa [8];
-  logic [17:0] pb [8];
+  logic [7:0][17:0] pa, pb;
   logic [32:0] var_b_at, var_s_at;
   assign var_b_at = var_b_q[5];
   assign var_s_at = var_s_q[6];
@@ -129,14 +127,14 @@ module score_compare #(
   end
 
   // STAGE 7 AND 8 PARTIAL PRODUCTS
-  logic [35:0] pp [8];
+  logic [7:0][35:0] pp;
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) pp[k] <= pa[k] * pb[k];
   end
 
   // STAGE 8 TO 10 ADDER TREE, L FIRST AND R ONE CYCLE LATER
-  logic [54:0]  half_sum [4];
-  logic [90:0]  row_sum [2];
+  logic [3:0][54:0] half_sum;
+  logic [1:0][90:0] row_sum;
   logic [99:0]  total, total_l;      // both sides stay below 2^100
 
   always_ff @(posedge clk) begin

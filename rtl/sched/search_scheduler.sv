@@ -107,14 +107,14 @@ module search_scheduler
   // PER-SLOT STATE
   // ===========================================================================
 
-  phase_t       phase [SLOTS];
-  logic [3:0]   outstanding [SLOTS];   // load requests without load_done
-  logic [8:0]   pending [SLOTS];       // emitting operations without sums
+  phase_t [SLOTS-1:0] phase;
+  logic [SLOTS-1:0][3:0] outstanding;  // load requests without load_done
+  logic [SLOTS-1:0][8:0] pending;      // emitting operations without sums
   logic [SLOTS-1:0] inflight;          // candidate in the score pipeline
   logic [SLOTS-1:0] is_region;
   logic [SLOTS-1:0] has_best;
-  logic [6:0]   compared [SLOTS];
-  logic [6:0]   step_total [SLOTS];
+  logic [SLOTS-1:0][6:0] compared;
+  logic [SLOTS-1:0][6:0] step_total;
 
   logic [8:0]   s_points [SLOTS];      // list count of the level
   logic [15:0]  s_sump0 [SLOTS];
@@ -373,7 +373,7 @@ module search_scheduler
   // OPERATION ISSUER
   // ===========================================================================
 
-  typedef enum logic [1:0] { I_PICK, I_BUILD, I_PUT } issue_t;
+  typedef enum logic [1:0] { I_PICK, I_READ, I_BUILD, I_PUT } issue_t;
 
   issue_t       iss;
   slot_t        iss_slot, iss_ptr;
@@ -407,14 +407,15 @@ module search_scheduler
   end
 
   // Offsets are shifted by 16 for whole level pixels and by 13 for 1/8 pixel.
-  logic [33:0] iss_c00, iss_c10;
-  logic        iss_ovf, iss_region;
+  logic [33:0] iss_c00, iss_c10, iss_c00_sum, iss_c10_sum;
+  logic        iss_ovf, iss_region, iss_first, iss_last_x, iss_last_y;
+  logic [2:0]  iss_step;
   logic [7:0]  iss_ix, iss_iy;
   assign iss_ix     = i_ix[iss_slot];
   assign iss_iy     = i_iy[iss_slot];
   assign iss_region = is_region[iss_slot];
-  assign iss_c00 = t_c00[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_ox[iss_slot], 13'b0} : {2'b0, i_ox[iss_slot], 16'b0});
-  assign iss_c10 = t_c10[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_oy[iss_slot], 13'b0} : {2'b0, i_oy[iss_slot], 16'b0});
+  assign iss_c00_sum = t_c00[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_ox[iss_slot], 13'b0} : {2'b0, i_ox[iss_slot], 16'b0});
+  assign iss_c10_sum = t_c10[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_oy[iss_slot], 13'b0} : {2'b0, i_oy[iss_slot], 16'b0});
   // A coefficient outside s9.16 cannot be sent; the position is then never eligible.
   assign iss_ovf = (iss_c00[33:25] != {9{iss_c00[25]}}) || (iss_c10[33:25] != {9{iss_c10[25]}});
 
@@ -428,29 +429,39 @@ module search_scheduler
         I_PICK: if (iss_any) begin
           iss_slot <= iss_pick;
           iss_ptr  <= iss_pick + 1'b1;
-          iss      <= I_BUILD;
+          iss      <= I_READ;
         end
 
-        I_BUILD: begin
+        I_READ: begin
           op_new.ctx         <= iss_slot[0];
-          op_new.clear       <= !iss_region || (iss_ix == '0 && iss_iy == '0);
-          op_new.emit        <= !iss_region || (iss_ix == t_nx[iss_slot] - 1'b1 && iss_iy == t_ny[iss_slot] - 1'b1);
           op_new.base        <= '0;
           op_new.count       <= t_count[iss_slot];
           op_new.tile_width  <= t_width[iss_slot];
           op_new.tile_height <= t_height[iss_slot];
           {op_new.a11, op_new.a10, op_new.a01, op_new.a00} <= t_a[iss_slot];
-          op_new.c00         <= iss_c00[25:0];
-          op_new.c10         <= iss_c10[25:0];
           {op_new.blank, op_new.offset, op_new.gain} <= t_pixel[iss_slot];
-          op_new.tag         <= {iss_ovf && !iss_region, 4'b0, t_step[iss_slot], iss_iy[3:0], iss_ix[3:0]};
-          op_new_emit        <= !iss_region || (iss_ix == t_nx[iss_slot] - 1'b1 && iss_iy == t_ny[iss_slot] - 1'b1);
-          op_new_last        <= iss_ix == t_nx[iss_slot] - 1'b1 && iss_iy == t_ny[iss_slot] - 1'b1;
-          iss                <= I_PUT;
+          iss_first   <= iss_ix == '0 && iss_iy == '0;
+          iss_last_x  <= iss_ix == t_nx[iss_slot] - 1'b1;
+          iss_last_y  <= iss_iy == t_ny[iss_slot] - 1'b1;
+          iss_step    <= t_step[iss_slot];
+          iss_c00     <= iss_c00_sum;
+          iss_c10     <= iss_c10_sum;
+          iss         <= I_BUILD;
+        end
+
+        I_BUILD: begin
+          op_new.clear <= !iss_region || iss_first;
+          op_new.emit  <= !iss_region || (iss_last_x && iss_last_y);
+          op_new.c00   <= iss_c00[25:0];
+          op_new.c10   <= iss_c10[25:0];
+          op_new.tag   <= {iss_ovf && !iss_region, 4'b0, iss_step, iss_iy[3:0], iss_ix[3:0]};
+          op_new_emit  <= !iss_region || (iss_last_x && iss_last_y);
+          op_new_last  <= iss_last_x && iss_last_y;
+          iss          <= I_PUT;
         end
 
         I_PUT: begin
-          if (iss_ix == t_nx[iss_slot] - 1'b1) begin
+          if (iss_last_x) begin
             i_ix[iss_slot] <= '0;
             i_ox[iss_slot] <= '0;
             i_iy[iss_slot] <= iss_iy + 1'b1;
@@ -495,18 +506,22 @@ module search_scheduler
   // SUMS INTAKE
   // ===========================================================================
 
-  // One set of sums is taken at most every other cycle, the rate of the score
-  // pipeline. Region sums wait in one holding register for the sequencer.
-  logic [EB-1:0] sums_ptr, sums_pick;
-  logic [ENGINES-1:0] sums_can;
-  logic          sums_any, sums_take, took_last;
-  engine_sums_t  sums_sel;
+  // The engine is chosen one cycle ahead and sums_ready comes from a register,
+  // which is safe because valid never falls before its transfer. A choice is made
+  // only in a cycle without a transfer, so transfers are at least two cycles apart,
+  // the rate of the score pipeline. Region sums wait in one holding register.
+  logic [EB-1:0] sums_ptr, sums_pick, take_engine;
+  logic [ENGINES-1:0] sums_can, take_q;
+  logic          sums_any, sums_take, take_region;
   slot_t         sums_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_sums_t  sums_sel;             // sums of 256 points at most fit the low bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic          region_full;
   slot_t         region_slot;
-  /* verilator lint_off UNUSEDSIGNAL */
-  engine_sums_t  region_sums;          // tag and ctx are not reported
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [23:0]   region_blanked;
+  logic [31:0]   region_t;
+  logic [39:0]   region_tt, region_tp;
   logic          region_release;
 
   always_comb begin
@@ -524,32 +539,40 @@ module search_scheduler
   always_comb begin
     logic [2*ENGINES-1:0] twice;
     twice     = {sums_can, sums_can} >> sums_ptr;
-    sums_any  = sums_can != '0 && !took_last && run;
+    sums_any  = sums_can != '0 && take_q == '0 && run;
     sums_pick = '0;
     for (int k = ENGINES - 1; k >= 0; k--) if (twice[k]) sums_pick = EB'(sums_ptr + EB'(k));
   end
 
-  assign sums_take = sums_any;
-  assign sums_sel  = sums[sums_pick];
-  assign sums_slot = slot_t'({sums_pick, sums_sel.ctx});
-
-  always_comb begin
-    sums_ready = '0;
-    if (sums_take) sums_ready[sums_pick] = 1'b1;
-  end
+  assign sums_ready = take_q;
+  assign sums_take  = take_q != '0;
+  assign sums_sel   = sums[take_engine];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      took_last   <= 1'b0;
+      take_q      <= '0;
       sums_ptr    <= '0;
       region_full <= 1'b0;
     end else begin
-      took_last <= sums_take;
-      if (sums_take) sums_ptr <= sums_pick + 1'b1;
-      if (sums_take && is_region[sums_slot]) begin
-        region_full <= 1'b1;
-        region_slot <= sums_slot;
-        region_sums <= sums_sel;
+      take_q <= '0;
+      if (sums_any) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        engine_sums_t chosen;
+        /* verilator lint_on UNUSEDSIGNAL */
+        chosen = sums[sums_pick];
+        take_q[sums_pick] <= 1'b1;
+        take_engine       <= sums_pick;
+        sums_slot         <= slot_t'({sums_pick, chosen.ctx});
+        take_region       <= is_region[slot_t'({sums_pick, chosen.ctx})];
+        sums_ptr          <= sums_pick + 1'b1;
+      end
+      if (sums_take && take_region) begin
+        region_full    <= 1'b1;
+        region_slot    <= sums_slot;
+        region_blanked <= sums_sel.blanked;
+        region_t       <= sums_sel.sum_t[31:0];
+        region_tt      <= sums_sel.sum_tt[39:0];
+        region_tp      <= sums_sel.sum_tp0[39:0];
       end else if (region_release) begin
         region_full <= 1'b0;
       end
@@ -563,22 +586,21 @@ module search_scheduler
   // cov = n SumTP0 - SumT SumP0 and var = n SumTT - SumT^2 share three multipliers:
   // the cov operands go in one cycle and the var operands the next.
   logic [4:0]   tv;
-  slot_t        t_slot [5];
-  logic [7:0]   t_pos [5];
+  slot_t [4:0]  t_slot;
+  logic [4:0][7:0] t_pos;
   logic [4:0]   t_elig;
   logic [8:0]   tn;
   logic [15:0]  tp0, tsum;
   logic [23:0]  ttt, ttp;
-  logic [17:0]  ma [3];
-  logic [17:0]  mb [3];
-  logic [35:0]  mp [3];
+  logic [2:0][17:0] ma, mb;
+  logic [2:0][35:0] mp;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] dsum;            // cov fits 34 bits and var 33
   /* verilator lint_on UNUSEDSIGNAL */
   logic [33:0]  cov_hold;
   logic         search_take;
 
-  assign search_take = sums_take && !is_region[sums_slot];
+  assign search_take = sums_take && !take_region;
 
   always_ff @(posedge clk) begin
     if (rst) tv <= '0;
@@ -708,7 +730,7 @@ module search_scheduler
         if (walk_set && walk_set_slot == slot_t'(s)) phase[s] <= walk_set_phase;
         if (seq_set && seq_set_slot == slot_t'(s))   phase[s] <= seq_set_phase;
         if (wb_step_end && wb_slot == slot_t'(s))    phase[s] <= P_STEP;
-        if (sums_take && is_region[sums_slot] && sums_slot == slot_t'(s) && phase[s] == P_RUN)
+        if (sums_take && take_region && sums_slot == slot_t'(s) && phase[s] == P_RUN)
           phase[s] <= P_REGION;
       end
     end
@@ -737,7 +759,7 @@ module search_scheduler
   // RESULT RECORDS
   // ===========================================================================
 
-  logic [31:0] rec [8];
+  logic [7:0][31:0] rec;
   logic        rec_busy, rec_start;
   logic [2:0]  rec_index;
   logic [32:0] fifo_mem [512];
@@ -782,10 +804,11 @@ module search_scheduler
   // ===========================================================================
 
   typedef enum logic [4:0] {
-    S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_LEVEL, S_REGION0, S_REGION1,
-    S_REGION2, S_REGION3, S_CLIP, S_ROUND, S_CHECK, S_DMG_ADDR, S_DMG_WAIT,
-    S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN, S_STEP,
-    S_STEP_END, S_FINISH, S_RECORD, S_SHEET_END, S_SHEET_WAIT
+    S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_ORIGIN2, S_LEVEL, S_LEVEL2,
+    S_REGION0, S_REGION1, S_REGION2, S_CLIP, S_ROUND, S_CHECK, S_DMG_ADDR,
+    S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
+    S_STEP, S_STEP2, S_STEP_END, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
+    S_RECORD, S_SHEET_END, S_SHEET_WAIT
   } seq_t;
 
   localparam logic [1:0] EV_START  = 2'd0;
@@ -797,7 +820,7 @@ module search_scheduler
   slot_t       cur;
   logic [1:0]  event_kind;
   logic [4:0]  fetch_index;
-  logic [31:0] cw [20];                // job record and descriptor of the slot
+  logic [18:0][31:0] cw;               // job record and descriptor words 0 to 10
   logic [7:0]  status;
   logic        level_start;            // a tile is loaded before the step
   logic [15:0] aborted_count;
@@ -813,12 +836,21 @@ module search_scheduler
 
   // Tile arithmetic
   logic signed [31:0] okx, oky;
+  logic signed [32:0] orx, ory;        // O + 2^15
+  logic signed [17:0] base_x, base_y;
+  logic [33:0] from_x, from_y;         // Ok - tile origin
+  logic [33:0] corner_x, corner_y;     // first offset of the step, same units
+  logic signed [15:0] best_xq, best_yq;
+  logic [31:0] dmg_mask_q;
   logic signed [17:0] x_lo, x_hi, y_lo, y_hi;
   logic signed [17:0] level_w, level_h;  // last pixel of the level
   logic [11:0] tx0, tw;
   logic [10:0] ty0, th;
   logic [15:0] ext_x, ext_y;
-  logic [7:0]  mul_a, mul_b;
+  logic [15:0] mul_a;                  // one multiplier, shared in time
+  logic [8:0]  mul_b;
+  logic [24:0] evaluations, mul_p;
+  assign mul_p = mul_a * mul_b;
   logic [10:0] line_first, line_last;
   logic [5:0]  dmg_word;
 
@@ -867,16 +899,17 @@ module search_scheduler
   logic [2:0]  step_next;
   logic [3:0]  step_radius, step_grid;
   logic [3:0]  step_space;
+  logic [1:0]  step_shift;             // log2 of step_space
   logic [6:0]  step_count;
   assign step_next = cur_steps + 1'b1;
   always_comb begin
     case (step_next)
-      3'd1:    begin step_radius = 4'd4; step_grid = 4'd9; step_space = 4'd1; step_count = 7'd81; end
-      3'd2:    begin step_radius = 4'd2; step_grid = 4'd5; step_space = 4'd1; step_count = 7'd25; end
-      3'd3:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd8; step_count = 7'd9;  end
-      3'd4:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd4; step_count = 7'd9;  end
-      3'd5:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd2; step_count = 7'd9;  end
-      default: begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd1; step_count = 7'd9;  end
+      3'd1:    begin step_radius = 4'd4; step_grid = 4'd9; step_space = 4'd1; step_shift = 2'd0; step_count = 7'd81; end
+      3'd2:    begin step_radius = 4'd2; step_grid = 4'd5; step_space = 4'd1; step_shift = 2'd0; step_count = 7'd25; end
+      3'd3:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd8; step_shift = 2'd3; step_count = 7'd9;  end
+      3'd4:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd4; step_shift = 2'd2; step_count = 7'd9;  end
+      3'd5:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd2; step_shift = 2'd1; step_count = 7'd9;  end
+      default: begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd1; step_shift = 2'd0; step_count = 7'd9;  end
     endcase
   end
 
@@ -884,8 +917,8 @@ module search_scheduler
   logic signed [15:0] best_x, best_y;
   logic [7:0]  best_pos;
   assign best_pos = b_pos[cur];
-  assign best_x = cur_cx + (16'($signed({1'b0, best_pos[3:0]})) - 16'(step_radius)) * 16'(step_space);
-  assign best_y = cur_cy + (16'($signed({1'b0, best_pos[7:4]})) - 16'(step_radius)) * 16'(step_space);
+  assign best_x = cur_cx + ((16'(best_pos[3:0]) - 16'(step_radius)) << step_shift);
+  assign best_y = cur_cy + ((16'(best_pos[7:4]) - 16'(step_radius)) << step_shift);
 
   // Level base address of the tile
   word_addr_t level_base;
@@ -966,13 +999,18 @@ module search_scheduler
           js_raddr    <= {cur, fetch_index + 5'd1};
           fetch_index <= fetch_index + 1'b1;
           if (fetch_index != '0) cw[fetch_index - 1'b1] <= js_rdata;
-          if (fetch_index == 5'd20) sq <= S_DISPATCH;
+          if (fetch_index == 5'd19) sq <= S_DISPATCH;
         end
 
         S_DISPATCH: case (event_kind)
           EV_START:  sq <= S_JOB;
           EV_STEP:   sq <= S_STEP_END;
-          EV_REGION: begin status <= {3'b0, cur_damaged, STATUS_OK}; sq <= S_FINISH; end
+          EV_REGION: begin
+            status <= {3'b0, cur_damaged, STATUS_OK};
+            mul_a  <= 16'(cw[3][23:16]);
+            mul_b  <= 9'(cw[3][31:24]);
+            sq     <= S_COUNT0;
+          end
           default:   begin status <= {3'b0, cur_damaged, STATUS_ABORTED}; sq <= S_FINISH; end
         endcase
 
@@ -997,8 +1035,8 @@ module search_scheduler
             sq     <= S_FINISH;
           end else if (cw[0][17:16] == JOB_REGION) begin
             cur_level <= cw[0][20:19];
-            mul_a     <= cw[3][23:16] - 1'b1;
-            mul_b     <= cw[3][7:0];
+            mul_a     <= 16'(cw[3][23:16] - 1'b1);
+            mul_b     <= 9'(cw[3][7:0]);
             sq        <= S_REGION0;
           end else begin
             cur_level   <= 2'd2;
@@ -1010,10 +1048,15 @@ module search_scheduler
         // LEVEL ORIGIN
         // Ok = ((O + 2^15) >>> k) - 2^15
         S_ORIGIN: begin
-          okx     <= 32'(($signed({cw[6][31], cw[6]}) + 33'sd32768) >>> cur_level) - 32'sd32768;
-          oky     <= 32'(($signed({cw[7][31], cw[7]}) + 33'sd32768) >>> cur_level) - 32'sd32768;
+          orx     <= $signed({cw[6][31], cw[6]}) + 33'sd32768;
+          ory     <= $signed({cw[7][31], cw[7]}) + 33'sd32768;
           level_w <= 18'(fw >> cur_level) - 18'sd1;
           level_h <= 18'(fh >> cur_level) - 18'sd1;
+          sq      <= S_ORIGIN2;
+        end
+        S_ORIGIN2: begin
+          okx <= 32'(orx >>> cur_level) - 32'sd32768;
+          oky <= 32'(ory >>> cur_level) - 32'sd32768;
           if (level_start) sq <= S_LEVEL;
           else             sq <= S_STEP;
         end
@@ -1021,9 +1064,12 @@ module search_scheduler
         // SEARCH TILE
         // The tile spans base + bx0 - R to base + bx1 + R + 1, base = floor(Ok + c).
         S_LEVEL: begin
-          logic signed [17:0] base_x, base_y, radius;
-          base_x = 18'(okx >>> 16) + 18'(cur_level == 2'd0 ? 16'(cur_cx >>> 3) : cur_cx);
-          base_y = 18'(oky >>> 16) + 18'(cur_level == 2'd0 ? 16'(cur_cy >>> 3) : cur_cy);
+          base_x <= 18'(okx >>> 16) + 18'(cur_level == 2'd0 ? 16'(cur_cx >>> 3) : cur_cx);
+          base_y <= 18'(oky >>> 16) + 18'(cur_level == 2'd0 ? 16'(cur_cy >>> 3) : cur_cy);
+          sq     <= S_LEVEL2;
+        end
+        S_LEVEL2: begin
+          logic signed [17:0] radius;
           radius = cur_level == 2'd2 ? 18'sd4 : 18'sd2;
           x_lo <= base_x + 18'($signed(lvl_box[7:0]))   - radius;
           x_hi <= base_x + 18'($signed(lvl_box[23:16])) + radius + 18'sd1;
@@ -1034,13 +1080,13 @@ module search_scheduler
 
         // REGION TILE
         S_REGION0: begin
-          ext_x <= mul_a * mul_b;
-          mul_a <= cw[3][31:24] - 1'b1;
-          mul_b <= cw[3][15:8];
+          ext_x <= 16'(mul_p);
+          mul_a <= 16'(cw[3][31:24] - 1'b1);
+          mul_b <= 9'(cw[3][15:8]);
           sq    <= S_REGION1;
         end
         S_REGION1: begin
-          ext_y <= mul_a * mul_b;
+          ext_y <= 16'(mul_p);
           sq    <= S_REGION2;
         end
         S_REGION2: begin
@@ -1050,9 +1096,8 @@ module search_scheduler
           x_hi    <= 18'(cw[2][15:0])  + 18'(ext_x) + 18'(cw[6][23:16]) + 18'sd1;
           y_lo    <= 18'(cw[2][31:16]) + 18'(cw[6][15:8]);
           y_hi    <= 18'(cw[2][31:16]) + 18'(ext_y) + 18'(cw[6][31:24]) + 18'sd1;
-          sq      <= S_REGION3;
+          sq      <= S_CLIP;
         end
-        S_REGION3: sq <= S_CLIP;
 
         // CLIP, ROUND AND CHECK
         S_CLIP: begin
@@ -1095,9 +1140,12 @@ module search_scheduler
           bad_addr <= {half, dmg_word[4:0], 5'b0};
           sq       <= S_DMG_WAIT;
         end
-        S_DMG_WAIT: sq <= S_DMG_CHECK;
+        S_DMG_WAIT: begin
+          dmg_mask_q <= dmg_mask;
+          sq         <= S_DMG_CHECK;
+        end
         S_DMG_CHECK: begin
-          if ((bad_data & dmg_mask) != '0) cur_damaged <= 1'b1;
+          if ((bad_data & dmg_mask_q) != '0) cur_damaged <= 1'b1;
           dmg_word <= dmg_word + 1'b1;
           if (dmg_word == line_last[10:5]) sq <= S_LOAD_WAIT;
           else                             sq <= S_DMG_ADDR;
@@ -1163,16 +1211,18 @@ module search_scheduler
         // STEP START
         // c = Ok - tile origin + (centre - radius spacing), in 1/65536 tile pixel.
         S_STEP: begin
-          logic signed [33:0] corner_x, corner_y;
-          corner_x = 34'(cur_cx) - 34'(step_radius) * 34'(step_space);
-          corner_y = 34'(cur_cy) - 34'(step_radius) * 34'(step_space);
-          if (cur_level == 2'd0) begin
-            t_c00[cur] <= 34'(okx) - 34'({s_tx0[cur], 16'b0}) + (corner_x <<< 13);
-            t_c10[cur] <= 34'(oky) - 34'({s_ty0[cur], 16'b0}) + (corner_y <<< 13);
-          end else begin
-            t_c00[cur] <= 34'(okx) - 34'({s_tx0[cur], 16'b0}) + (corner_x <<< 16);
-            t_c10[cur] <= 34'(oky) - 34'({s_ty0[cur], 16'b0}) + (corner_y <<< 16);
-          end
+          logic [33:0] corner_xs, corner_ys;
+          corner_xs = 34'(cur_cx) - (34'(step_radius) << step_shift);
+          corner_ys = 34'(cur_cy) - (34'(step_radius) << step_shift);
+          corner_x  <= cur_level == 2'd0 ? corner_xs << 13 : corner_xs << 16;
+          corner_y  <= cur_level == 2'd0 ? corner_ys << 13 : corner_ys << 16;
+          from_x    <= 34'(okx) - 34'({s_tx0[cur], 16'b0});
+          from_y    <= 34'(oky) - 34'({s_ty0[cur], 16'b0});
+          sq        <= S_STEP2;
+        end
+        S_STEP2: begin
+          t_c00[cur]       <= from_x + corner_x;
+          t_c10[cur]       <= from_y + corner_y;
           t_stepx[cur]     <= 8'(step_space);
           t_stepy[cur]     <= 8'(step_space);
           t_fine[cur]      <= cur_level == 2'd0;
@@ -1201,6 +1251,11 @@ module search_scheduler
 
         // STEP END
         S_STEP_END: begin
+          best_xq <= best_x;
+          best_yq <= best_y;
+          sq      <= S_STEP_END2;
+        end
+        S_STEP_END2: begin
           if (abort_flag) begin
             status <= {3'b0, cur_damaged, STATUS_ABORTED};
             sq     <= S_FINISH;
@@ -1211,41 +1266,52 @@ module search_scheduler
             cur_steps <= step_next;
             case (step_next)
               3'd1: begin
-                cur_coarse[15:0] <= {best_y[7:0], best_x[7:0]};
-                cur_posx    <= best_x <<< 5;
-                cur_posy    <= best_y <<< 5;
-                cur_cx      <= best_x <<< 1;
-                cur_cy      <= best_y <<< 1;
+                cur_coarse[15:0] <= {best_yq[7:0], best_xq[7:0]};
+                cur_posx    <= best_xq <<< 5;
+                cur_posy    <= best_yq <<< 5;
+                cur_cx      <= best_xq <<< 1;
+                cur_cy      <= best_yq <<< 1;
                 cur_level   <= 2'd1;
                 level_start <= 1'b1;
                 sq          <= S_ORIGIN;
               end
               3'd2: begin
-                cur_coarse[31:16] <= {best_y[7:0], best_x[7:0]};
-                cur_posx    <= best_x <<< 4;
-                cur_posy    <= best_y <<< 4;
-                cur_cx      <= best_x <<< 4;
-                cur_cy      <= best_y <<< 4;
+                cur_coarse[31:16] <= {best_yq[7:0], best_xq[7:0]};
+                cur_posx    <= best_xq <<< 4;
+                cur_posy    <= best_yq <<< 4;
+                cur_cx      <= best_xq <<< 4;
+                cur_cy      <= best_yq <<< 4;
                 cur_level   <= 2'd0;
                 level_start <= 1'b1;
                 sq          <= S_ORIGIN;
               end
               3'd6: begin
-                cur_posx <= best_x;
-                cur_posy <= best_y;
+                cur_posx <= best_xq;
+                cur_posy <= best_yq;
                 status   <= {3'b0, cur_damaged, STATUS_OK};
                 sq       <= S_FINISH;
               end
               default: begin
-                cur_posx    <= best_x;
-                cur_posy    <= best_y;
-                cur_cx      <= best_x;
-                cur_cy      <= best_y;
+                cur_posx    <= best_xq;
+                cur_posy    <= best_yq;
+                cur_cx      <= best_xq;
+                cur_cy      <= best_yq;
                 level_start <= 1'b0;
                 sq          <= S_ORIGIN;
               end
             endcase
           end
+        end
+
+        // REGION EVALUATIONS, n nx ny
+        S_COUNT0: begin
+          mul_a <= 16'(mul_p);
+          mul_b <= cw[1][31:23];
+          sq    <= S_COUNT1;
+        end
+        S_COUNT1: begin
+          evaluations <= mul_p;
+          sq          <= S_FINISH;
         end
 
         // RECORD
@@ -1254,13 +1320,13 @@ module search_scheduler
           for (int i = 1; i < 8; i++) rec[i] <= '0;
           if (cur_region) begin
             if (status[3:0] == STATUS_OK) begin
-              rec[1] <= {8'b0, region_sums.points};
-              rec[2] <= {8'b0, region_sums.blanked};
-              rec[3] <= region_sums.sum_t[31:0];
-              rec[4] <= {region_sums.sum_tt[15:0], region_sums.sum_t[47:32]};
-              rec[5] <= region_sums.sum_tt[47:16];
-              rec[6] <= region_sums.sum_tp0[31:0];
-              rec[7] <= {16'b0, region_sums.sum_tp0[47:32]};
+              rec[1] <= {7'b0, evaluations};
+              rec[2] <= {8'b0, region_blanked};
+              rec[3] <= region_t;
+              rec[4] <= {region_tt[15:0], 16'b0};
+              rec[5] <= {8'b0, region_tt[39:16]};
+              rec[6] <= region_tp[31:0];
+              rec[7] <= {24'b0, region_tp[39:32]};
             end
           end else begin
             rec[1] <= {cur_posy, cur_posx};
