@@ -52,9 +52,15 @@ any bit offset, nor across the boundary between idle and sync, so a search at
 every bit offset in idle cannot lock falsely. Once locked, the receiver only
 compares at its locked offsets.
 
-A width other than the configured frame width and a CRC mismatch make the line
-bad. A packet cut short by a new sync word or by loss of the clock is
-discarded in the FIFO, so its line is missing rather than bad.
+Inside a packet the receiver never looks for the sync word, because the packet
+length follows from the configured frame width. Pixel data that happens to
+contain the sync word is therefore safe. A header whose width field differs
+from the configured width makes the line bad (verdict 2), and the search for
+the next sync word starts right after that header. A CRC mismatch makes the
+line bad (verdict 1). A packet that the camera cut short is read to its full
+length, so it fails its CRC and the packet after it is lost as well. A packet
+cut by loss of the clock is discarded in the FIFO, so its line is missing
+rather than bad.
 
 Pixel FIFO
 ----------

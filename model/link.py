@@ -138,39 +138,39 @@ def _header_field(packet, offset):
 def decode_stream(stream, width):
     """Reference receiver: line records in pixel FIFO order.
 
-    A sync word found anywhere inside a packet cuts that packet short, and
-    a cut packet, a width field other than `width` and a CRC mismatch all
-    give a header-only record. The width and cut cases both carry verdict 2.
-    A packet still open when the stream ends is discarded, as on a clock loss.
+    Inside a packet no sync word is looked for, because the length follows
+    from `width`, so pixel data that happens to hold the sync word is safe. A
+    width field other than `width` gives a header-only record with verdict 2,
+    and the search for the next sync word starts right after that header. A
+    CRC mismatch gives a header-only record with verdict 1. A packet still
+    open when the stream ends is discarded, as on a clock loss.
     """
     stream = bytes(stream)
     records = []
     length = HEADER_BYTES + width + 4
     start = stream.find(SYNC)
     while start >= 0:
-        following = stream.find(SYNC, start + 4)
-        packet_end = start + length
-        if 0 <= following < packet_end - 3:
-            packet = stream[start:following]
-            records.append(LineRecord(_header_field(packet, 4), _header_field(packet, 6), VERDICT_WIDTH, None, 0, start))
-            start = following
+        if start + HEADER_BYTES > len(stream):
+            break
+        header = stream[start:start + HEADER_BYTES]
+        frame = _header_field(header, 4)
+        line = _header_field(header, 6)
+        flags = _header_field(header, 10)
+        if _header_field(header, 8) != width:
+            records.append(LineRecord(frame, line, VERDICT_WIDTH, None, flags, start))
+            start = stream.find(SYNC, start + HEADER_BYTES)
             continue
+        packet_end = start + length
         if packet_end > len(stream):
             break
         packet = stream[start:packet_end]
-        frame = _header_field(packet, 4)
-        line = _header_field(packet, 6)
-        flags = _header_field(packet, 10)
-        if _header_field(packet, 8) != width:
-            records.append(LineRecord(frame, line, VERDICT_WIDTH, None, flags, start))
+        body = packet[4:HEADER_BYTES + width]
+        sent = int.from_bytes(packet[HEADER_BYTES + width:], "little")
+        if crc32(body) != sent:
+            records.append(LineRecord(frame, line, VERDICT_CRC, None, flags, start))
         else:
-            body = packet[4:HEADER_BYTES + width]
-            sent = int.from_bytes(packet[HEADER_BYTES + width:], "little")
-            if crc32(body) != sent:
-                records.append(LineRecord(frame, line, VERDICT_CRC, None, flags, start))
-            else:
-                records.append(LineRecord(frame, line, VERDICT_GOOD, packet[HEADER_BYTES:HEADER_BYTES + width], flags, start))
-        start = following if following >= 0 else -1
+            records.append(LineRecord(frame, line, VERDICT_GOOD, packet[HEADER_BYTES:HEADER_BYTES + width], flags, start))
+        start = stream.find(SYNC, packet_end)
     return records
 
 

@@ -192,13 +192,20 @@ def test_decode_of_dropped_line_leaves_it_missing_and_keeps_later_numbers():
     assert len(records) == 5
 
 
-def test_decode_of_packet_cut_by_new_sync_gives_a_bad_header_only_line():
+def test_decode_of_cut_packet_gives_a_crc_error_and_loses_the_next_line():
     picture = image()
     records = link.decode_stream(
         expected.frame_stream(picture, 3, corrupt={2: lambda packet: packet[:12 + WIDTH // 2]}), WIDTH)
-    assert good(records) == [(3, y, picture[y].tobytes()) for y in (0, 1, 3, 4, 5)]
-    assert len(records) == 6
-    assert records[2].verdict in (1, 2) and records[2].pixels is None
+    assert good(records) == [(3, y, picture[y].tobytes()) for y in (0, 1, 4, 5)]
+    assert len(records) == 5
+    assert records[2].verdict == 1 and records[2].pixels is None
+
+
+def test_decode_of_sync_word_inside_pixels_keeps_the_line():
+    picture = image()
+    picture[2, 4:8] = [0xF0, 0x0F, 0xC3, 0xA5]
+    records = link.decode_stream(expected.frame_stream(picture, 3), WIDTH)
+    assert good(records) == [(3, y, picture[y].tobytes()) for y in range(picture.shape[0])]
 
 
 def test_decode_of_packet_cut_by_clock_loss_discards_the_line():
