@@ -56,6 +56,7 @@ module port_driver
   logic [31:0] write_queue [$];
   int          write_addr_queue [$];
   int          read_queue [$];             // expected addresses, -1 after the last word
+  logic [31:0] read_value_queue [$];       // expected words, taken when the command is accepted
   real         credit = 0.0;
   int          tile_line = PRELOAD_FIRST_LINE, tile_rows_left = 0, tile_column = 0, tile_words = 0;
   int          pace_step = 0;
@@ -141,6 +142,7 @@ module port_driver
         write_addr_queue.push_back(address);
       end else begin
         read_queue.push_back(address);
+        read_value_queue.push_back(expected(address));
       end
     end
     if (!c.write) read_queue.push_back(-1);
@@ -158,6 +160,7 @@ module port_driver
     write_queue.delete();
     write_addr_queue.delete();
     read_queue.delete();
+    read_value_queue.delete();
   endtask
 
   always @(posedge clk) begin
@@ -195,9 +198,11 @@ module port_driver
           $error("port %0d: read word without a request", PORT);
           errors++;
         end else begin
+          logic [31:0] value;
           address = read_queue.pop_front();
-          if (!unknown.exists(address) && rd_data !== expected(address)) begin
-            $error("port %0d: read %h at %06h, expected %h", PORT, rd_data, address, expected(address));
+          value = read_value_queue.pop_front();
+          if (!unknown.exists(address) && rd_data !== value) begin
+            $error("port %0d: read %h at %06h, expected %h", PORT, rd_data, address, value);
             errors++;
           end
           if (rd_last != (read_queue[0] < 0)) begin
