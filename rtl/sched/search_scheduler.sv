@@ -109,12 +109,10 @@ module search_scheduler
 
   phase_t [SLOTS-1:0] phase;
   logic [SLOTS-1:0][3:0] outstanding;  // load requests without load_done
-  logic [SLOTS-1:0][8:0] pending;      // emitting operations without sums
+  logic [SLOTS-1:0][6:0] pending;      // emitting operations without sums, 81 at most
   logic [SLOTS-1:0] inflight;          // candidate in the score pipeline
   logic [SLOTS-1:0] is_region;
   logic [SLOTS-1:0] has_best;
-  logic [SLOTS-1:0][6:0] compared;
-  logic [SLOTS-1:0][6:0] step_total;
 
   logic [8:0]   s_points [SLOTS];      // list count of the level
   logic [15:0]  s_sump0 [SLOTS];
@@ -249,10 +247,11 @@ module search_scheduler
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (rst) outstanding[s] <= '0;
-      else outstanding[s] <= outstanding[s]
-                             + 4'(piece_accept && req_slot == slot_t'(s))
-                             - 4'(load_done_valid && done_slot == slot_t'(s));
+      logic up, down;
+      up   = piece_accept && req_slot == slot_t'(s);
+      down = load_done_valid && done_slot == slot_t'(s);
+      if (rst)             outstanding[s] <= '0;
+      else if (up != down) outstanding[s] <= outstanding[s] + (down ? 4'hF : 4'h1);
     end
   end
 
@@ -278,9 +277,8 @@ module search_scheduler
   phase_t      walk_set_phase;
 
   always_comb begin
-    free_slot = '0;
     for (int s = 0; s < SLOTS; s++) free_mask[s] = (phase[s] == P_FREE);
-    for (int s = SLOTS - 1; s >= 0; s--) if (free_mask[s]) free_slot = slot_t'(s);
+    free_slot = encode_slot(free_mask & (~free_mask + 1'b1));
   end
 
   word_addr_t table_base;
@@ -376,7 +374,7 @@ module search_scheduler
   typedef enum logic [1:0] { I_PICK, I_READ, I_BUILD, I_PUT } issue_t;
 
   issue_t       iss;
-  slot_t        iss_slot, iss_ptr;
+  slot_t        iss_slot;
   logic [SLOTS-1:0] i_active;
   logic [7:0]   i_ix [SLOTS];
   logic [7:0]   i_iy [SLOTS];
@@ -397,38 +395,49 @@ module search_scheduler
                     && phase[s] == P_RUN && !op_full[s >> 1];
   end
 
-  // Round robin from the slot after the last one served.
-  always_comb begin
-    logic [2*SLOTS-1:0] twice;
-    twice    = {iss_want, iss_want} >> iss_ptr;
-    iss_any  = iss_want != '0;
-    iss_pick = '0;
-    for (int k = SLOTS - 1; k >= 0; k--) if (twice[k]) iss_pick = slot_t'(iss_ptr + slot_t'(k));
-  end
+  // Round robin: the lowest slot above the last one served, else the lowest.
+  logic [SLOTS-1:0] iss_mask, iss_high, iss_grant;
+  assign iss_high  = iss_want & iss_mask;
+  assign iss_grant = iss_high != '0 ? iss_high & (~iss_high + 1'b1) : iss_want & (~iss_want + 1'b1);
+  assign iss_any   = iss_want != '0;
+
+  function automatic slot_t encode_slot(input logic [SLOTS-1:0] onehot);
+    slot_t index;
+    index = '0;
+    for (int s = 0; s < SLOTS; s++) if (onehot[s]) index = index | slot_t'(s);
+    return index;
+  endfunction
+  assign iss_pick = encode_slot(iss_grant);
 
   // Offsets are shifted by 16 for whole level pixels and by 13 for 1/8 pixel.
   logic [33:0] iss_c00, iss_c10, iss_c00_sum, iss_c10_sum;
   logic        iss_ovf, iss_region, iss_first, iss_last_x, iss_last_y;
   logic [2:0]  iss_step;
   logic [7:0]  iss_ix, iss_iy;
-  assign iss_ix     = i_ix[iss_slot];
-  assign iss_iy     = i_iy[iss_slot];
+  // A started slot reads its position counters as zero until its first operation.
+  logic [SLOTS-1:0] i_fresh;
+  logic [15:0] iss_ox, iss_oy;
+  assign iss_ix     = i_fresh[iss_slot] ? '0 : i_ix[iss_slot];
+  assign iss_iy     = i_fresh[iss_slot] ? '0 : i_iy[iss_slot];
+  assign iss_ox     = i_fresh[iss_slot] ? '0 : i_ox[iss_slot];
+  assign iss_oy     = i_fresh[iss_slot] ? '0 : i_oy[iss_slot];
   assign iss_region = is_region[iss_slot];
-  assign iss_c00_sum = t_c00[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_ox[iss_slot], 13'b0} : {2'b0, i_ox[iss_slot], 16'b0});
-  assign iss_c10_sum = t_c10[iss_slot] + (t_fine[iss_slot] ? {5'b0, i_oy[iss_slot], 13'b0} : {2'b0, i_oy[iss_slot], 16'b0});
+  assign iss_c00_sum = t_c00[iss_slot] + (t_fine[iss_slot] ? {5'b0, iss_ox, 13'b0} : {2'b0, iss_ox, 16'b0});
+  assign iss_c10_sum = t_c10[iss_slot] + (t_fine[iss_slot] ? {5'b0, iss_oy, 13'b0} : {2'b0, iss_oy, 16'b0});
   // A coefficient outside s9.16 cannot be sent; the position is then never eligible.
   assign iss_ovf = (iss_c00[33:25] != {9{iss_c00[25]}}) || (iss_c10[33:25] != {9{iss_c10[25]}});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       iss      <= I_PICK;
-      iss_ptr  <= '0;
+      iss_mask <= '0;
       i_active <= '0;
+      i_fresh  <= '0;
     end else begin
       case (iss)
         I_PICK: if (iss_any) begin
           iss_slot <= iss_pick;
-          iss_ptr  <= iss_pick + 1'b1;
+          iss_mask <= ~((iss_grant - 1'b1) | iss_grant);
           iss      <= I_READ;
         end
 
@@ -454,7 +463,8 @@ module search_scheduler
           op_new.emit  <= !iss_region || (iss_last_x && iss_last_y);
           op_new.c00   <= iss_c00[25:0];
           op_new.c10   <= iss_c10[25:0];
-          op_new.tag   <= {iss_ovf && !iss_region, 4'b0, iss_step, iss_iy[3:0], iss_ix[3:0]};
+          op_new.tag   <= {iss_ovf && !iss_region, iss_last_x && iss_last_y, 3'b0, iss_step,
+                           iss_iy[3:0], iss_ix[3:0]};
           op_new_emit  <= !iss_region || (iss_last_x && iss_last_y);
           op_new_last  <= iss_last_x && iss_last_y;
           iss          <= I_PUT;
@@ -465,11 +475,14 @@ module search_scheduler
             i_ix[iss_slot] <= '0;
             i_ox[iss_slot] <= '0;
             i_iy[iss_slot] <= iss_iy + 1'b1;
-            i_oy[iss_slot] <= i_oy[iss_slot] + 16'(t_stepy[iss_slot]);
+            i_oy[iss_slot] <= iss_oy + 16'(t_stepy[iss_slot]);
           end else begin
             i_ix[iss_slot] <= iss_ix + 1'b1;
-            i_ox[iss_slot] <= i_ox[iss_slot] + 16'(t_stepx[iss_slot]);
+            i_ox[iss_slot] <= iss_ox + 16'(t_stepx[iss_slot]);
+            i_iy[iss_slot] <= iss_iy;
+            i_oy[iss_slot] <= iss_oy;
           end
+          i_fresh[iss_slot] <= 1'b0;
           if (op_new_last) i_active[iss_slot] <= 1'b0;
           iss <= I_PICK;
         end
@@ -479,10 +492,7 @@ module search_scheduler
 
       if (iss_start) begin
         i_active[iss_start_slot] <= 1'b1;
-        i_ix[iss_start_slot]     <= '0;
-        i_iy[iss_start_slot]     <= '0;
-        i_ox[iss_start_slot]     <= '0;
-        i_oy[iss_start_slot]     <= '0;
+        i_fresh[iss_start_slot]  <= 1'b1;
       end
     end
   end
@@ -510,8 +520,8 @@ module search_scheduler
   // which is safe because valid never falls before its transfer. A choice is made
   // only in a cycle without a transfer, so transfers are at least two cycles apart,
   // the rate of the score pipeline. Region sums wait in one holding register.
-  logic [EB-1:0] sums_ptr, sums_pick, take_engine;
-  logic [ENGINES-1:0] sums_can, take_q;
+  logic [EB-1:0] take_engine;
+  logic [ENGINES-1:0] sums_can, take_q, sums_mask, sums_high, sums_grant, sums_ctx;
   logic          sums_any, sums_take, take_region;
   slot_t         sums_slot;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -529,42 +539,42 @@ module search_scheduler
       /* verilator lint_off UNUSEDSIGNAL */
       engine_sums_t one;
       /* verilator lint_on UNUSEDSIGNAL */
-      slot_t        slot;
-      one  = sums[e];
-      slot = slot_t'({e[EB-1:0], one.ctx});
-      sums_can[e] = sums_valid[e] && (is_region[slot] ? !region_full : !inflight[slot]);
+      one = sums[e];
+      sums_ctx[e] = one.ctx;
+      sums_can[e] = sums_valid[e] && (one.ctx ? (is_region[2*e+1] ? !region_full : !inflight[2*e+1])
+                                              : (is_region[2*e]   ? !region_full : !inflight[2*e]));
     end
   end
 
-  always_comb begin
-    logic [2*ENGINES-1:0] twice;
-    twice     = {sums_can, sums_can} >> sums_ptr;
-    sums_any  = sums_can != '0 && take_q == '0 && run;
-    sums_pick = '0;
-    for (int k = ENGINES - 1; k >= 0; k--) if (twice[k]) sums_pick = EB'(sums_ptr + EB'(k));
-  end
+  // Round robin: the lowest requesting engine above the last one served, else the lowest.
+  assign sums_high  = sums_can & sums_mask;
+  assign sums_grant = sums_high != '0 ? sums_high & (~sums_high + 1'b1) : sums_can & (~sums_can + 1'b1);
+  assign sums_any   = sums_can != '0 && take_q == '0 && run;
 
-  assign sums_ready = take_q;
-  assign sums_take  = take_q != '0;
-  assign sums_sel   = sums[take_engine];
+  function automatic logic [EB-1:0] encode_engine(input logic [ENGINES-1:0] onehot);
+    logic [EB-1:0] index;
+    index = '0;
+    for (int e = 0; e < ENGINES; e++) if (onehot[e]) index = index | EB'(e);
+    return index;
+  endfunction
+
+  assign sums_ready  = take_q;
+  assign sums_take   = take_q != '0;
+  assign sums_sel    = sums[take_engine];
+  assign take_region = is_region[sums_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       take_q      <= '0;
-      sums_ptr    <= '0;
+      sums_mask   <= '0;
       region_full <= 1'b0;
     end else begin
       take_q <= '0;
       if (sums_any) begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        engine_sums_t chosen;
-        /* verilator lint_on UNUSEDSIGNAL */
-        chosen = sums[sums_pick];
-        take_q[sums_pick] <= 1'b1;
-        take_engine       <= sums_pick;
-        sums_slot         <= slot_t'({sums_pick, chosen.ctx});
-        take_region       <= is_region[slot_t'({sums_pick, chosen.ctx})];
-        sums_ptr          <= sums_pick + 1'b1;
+        take_q      <= sums_grant;
+        take_engine <= encode_engine(sums_grant);
+        sums_slot   <= slot_t'({encode_engine(sums_grant), (sums_grant & sums_ctx) != '0});
+        sums_mask   <= ~((sums_grant - 1'b1) | sums_grant);
       end
       if (sums_take && take_region) begin
         region_full    <= 1'b1;
@@ -588,7 +598,7 @@ module search_scheduler
   logic [4:0]   tv;
   slot_t [4:0]  t_slot;
   logic [4:0][7:0] t_pos;
-  logic [4:0]   t_elig;
+  logic [4:0]   t_elig, t_last;
   logic [8:0]   tn;
   logic [15:0]  tp0, tsum;
   logic [23:0]  ttt, ttp;
@@ -613,6 +623,7 @@ module search_scheduler
       ttp       <= sums_sel.sum_tp0[23:0];
       t_slot[0] <= sums_slot;
       t_pos[0]  <= sums_sel.tag[7:0];
+      t_last[0] <= sums_sel.tag[14];
       t_elig[0] <= sums_sel.blanked == '0 && !sums_sel.tag[15];
     end
     for (int i = 1; i < 5; i++) begin
@@ -620,6 +631,7 @@ module search_scheduler
       t_pos[i]  <= t_pos[i-1];
     end
     t_elig[4:1] <= t_elig[3:0];
+    t_last[4:1] <= t_last[3:0];
 
     if (tv[0]) begin
       ma[0] <= 18'(tn);  mb[0] <= ttp[17:0];
@@ -642,13 +654,13 @@ module search_scheduler
   logic        cmp_valid, cmp_win;
   logic signed [33:0] cmp_cov;
   logic [32:0] cmp_var;
-  logic [SB+7:0] cmp_tag;
+  logic [SB+8:0] cmp_tag;
   slot_t       cmp_slot, wb_slot;
   logic [7:0]  wb_pos;
 
   assign cmp_slot = t_slot[4];
 
-  score_compare #(.TAG_BITS(SB + 8)) u_compare (
+  score_compare #(.TAG_BITS(SB + 9)) u_compare (
     .clk         (clk),
     .rst         (rst),
     .in_valid    (tv[4]),
@@ -658,7 +670,7 @@ module search_scheduler
     .in_has_best (has_best[cmp_slot]),
     .in_best_cov (b_cov[cmp_slot]),
     .in_best_var (b_var[cmp_slot]),
-    .in_tag      ({cmp_slot, t_pos[4]}),
+    .in_tag      ({cmp_slot, t_last[4], t_pos[4]}),
     .out_valid   (cmp_valid),
     .out_win     (cmp_win),
     .out_cov     (cmp_cov),
@@ -666,7 +678,7 @@ module search_scheduler
     .out_tag     (cmp_tag)
   );
 
-  assign wb_slot = cmp_tag[SB+7:8];
+  assign wb_slot = cmp_tag[SB+8:9];
   assign wb_pos  = cmp_tag[7:0];
 
   always_ff @(posedge clk) begin
@@ -681,23 +693,17 @@ module search_scheduler
   slot_t step_clear_slot;
   logic  wb_step_end;
 
-  assign wb_step_end = cmp_valid && compared[wb_slot] + 1'b1 == step_total[wb_slot]
-                       && phase[wb_slot] == P_RUN;
+  // Sums of a slot come back in scan order, so the last position ends the step.
+  assign wb_step_end = cmp_valid && cmp_tag[8];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
         has_best[s] <= 1'b0;
-        compared[s] <= '0;
         inflight[s] <= 1'b0;
       end else begin
-        if (step_clear && step_clear_slot == slot_t'(s)) begin
-          has_best[s] <= 1'b0;
-          compared[s] <= '0;
-        end else if (cmp_valid && wb_slot == slot_t'(s)) begin
-          if (cmp_win) has_best[s] <= 1'b1;
-          compared[s] <= compared[s] + 1'b1;
-        end
+        if (step_clear && step_clear_slot == slot_t'(s)) has_best[s] <= 1'b0;
+        else if (cmp_valid && cmp_win && wb_slot == slot_t'(s)) has_best[s] <= 1'b1;
         if (search_take && sums_slot == slot_t'(s)) inflight[s] <= 1'b1;
         else if (cmp_valid && wb_slot == slot_t'(s)) inflight[s] <= 1'b0;
       end
@@ -707,10 +713,11 @@ module search_scheduler
   // PENDING SUMS
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (rst) pending[s] <= '0;
-      else pending[s] <= pending[s]
-                         + 9'(iss == I_PUT && op_new_emit && iss_slot == slot_t'(s))
-                         - 9'(sums_take && sums_slot == slot_t'(s));
+      logic up, down;
+      up   = iss == I_PUT && op_new_emit && iss_slot == slot_t'(s);
+      down = sums_take && sums_slot == slot_t'(s);
+      if (rst)             pending[s] <= '0;
+      else if (up != down) pending[s] <= pending[s] + (down ? 7'h7F : 7'h01);
     end
   end
 
@@ -729,7 +736,7 @@ module search_scheduler
       end else begin
         if (walk_set && walk_set_slot == slot_t'(s)) phase[s] <= walk_set_phase;
         if (seq_set && seq_set_slot == slot_t'(s))   phase[s] <= seq_set_phase;
-        if (wb_step_end && wb_slot == slot_t'(s))    phase[s] <= P_STEP;
+        if (wb_step_end && wb_slot == slot_t'(s) && phase[s] == P_RUN) phase[s] <= P_STEP;
         if (sums_take && take_region && sums_slot == slot_t'(s) && phase[s] == P_RUN)
           phase[s] <= P_REGION;
       end
@@ -876,8 +883,7 @@ module search_scheduler
       if (phase[s] == P_RUN && !(abort_flag && drained[s])) ev_any[s] = 1'b0;
       if (phase[s] != P_FREE) all_free = 1'b0;
     end
-    ev_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) if (ev_any[s]) ev_slot = slot_t'(s);
+    ev_slot      = encode_slot(ev_any & (~ev_any + 1'b1));
     ev_slot_kind = ev_kind[ev_slot];
   end
 
@@ -900,16 +906,15 @@ module search_scheduler
   logic [3:0]  step_radius, step_grid;
   logic [3:0]  step_space;
   logic [1:0]  step_shift;             // log2 of step_space
-  logic [6:0]  step_count;
   assign step_next = cur_steps + 1'b1;
   always_comb begin
     case (step_next)
-      3'd1:    begin step_radius = 4'd4; step_grid = 4'd9; step_space = 4'd1; step_shift = 2'd0; step_count = 7'd81; end
-      3'd2:    begin step_radius = 4'd2; step_grid = 4'd5; step_space = 4'd1; step_shift = 2'd0; step_count = 7'd25; end
-      3'd3:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd8; step_shift = 2'd3; step_count = 7'd9;  end
-      3'd4:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd4; step_shift = 2'd2; step_count = 7'd9;  end
-      3'd5:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd2; step_shift = 2'd1; step_count = 7'd9;  end
-      default: begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd1; step_shift = 2'd0; step_count = 7'd9;  end
+      3'd1:    begin step_radius = 4'd4; step_grid = 4'd9; step_space = 4'd1; step_shift = 2'd0; end
+      3'd2:    begin step_radius = 4'd2; step_grid = 4'd5; step_space = 4'd1; step_shift = 2'd0; end
+      3'd3:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd8; step_shift = 2'd3; end
+      3'd4:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd4; step_shift = 2'd2; end
+      3'd5:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd2; step_shift = 2'd1; end
+      default: begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd1; step_shift = 2'd0; end
     endcase
   end
 
@@ -938,7 +943,7 @@ module search_scheduler
     logic [4:0] lo, hi;
     lo = dmg_word == line_first[10:5] ? line_first[4:0] : 5'd0;
     hi = dmg_word == line_last[10:5]  ? line_last[4:0]  : 5'd31;
-    dmg_mask = (32'hFFFF_FFFF << lo) & (32'hFFFF_FFFF >> (5'd31 - hi));
+    for (int b = 0; b < 32; b++) dmg_mask[b] = 5'(b) >= lo && 5'(b) <= hi;
   end
 
   // Job checks
@@ -998,7 +1003,7 @@ module search_scheduler
         S_FETCH: begin
           js_raddr    <= {cur, fetch_index + 5'd1};
           fetch_index <= fetch_index + 1'b1;
-          if (fetch_index != '0) cw[fetch_index - 1'b1] <= js_rdata;
+          if (fetch_index != '0) cw <= {js_rdata, cw[18:1]};
           if (fetch_index == 5'd19) sq <= S_DISPATCH;
         end
 
@@ -1229,7 +1234,6 @@ module search_scheduler
           t_nx[cur]        <= 8'(step_grid);
           t_ny[cur]        <= 8'(step_grid);
           t_step[cur]      <= step_next;
-          step_total[cur]  <= step_count;
           is_region[cur]   <= 1'b0;
           s_level[cur]     <= cur_level;
           s_steps[cur]     <= cur_steps;
