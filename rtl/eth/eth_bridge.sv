@@ -1,19 +1,60 @@
 // Ethernet, UDP and register bridge: RGMII pin registers around the bridge logic.
 module eth_bridge
   import fg_pkg::*;
-(
+#(
+  parameter int RESULT_TIMEOUT = 31250,   // 250 us
+  parameter int RESULT_REPEAT  = 250000   // 2 ms
+) (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
   input  logic        rst_global,       // global reset only, in sys_clk
   input  logic        rx_rst,           // eth_rx_clk domain reset
 
   // RGMII
-  input  logic        eth_rxc,
+  input  logic        eth_rxc,          // eth_rx_clk
   input  logic        eth_rx_ctl,
   input  logic [3:0]  eth_rxd,
   output logic        eth_txc,
   output logic        eth_tx_ctl,
   output logic [3:0]  eth_txd,
+
+  // register port, sys_clk side of the register bus crossing
+  output logic        reg_req_valid,
+  input  logic        reg_req_ready,
+  output logic        reg_req_write,
+  output logic [15:0] reg_req_addr,
+  output logic [31:0] reg_req_wdata,
+  input  logic        reg_resp_valid,
+  input  logic [31:0] reg_resp_rdata,
+
+  // host memory ports, bit 0 channel A, bit 1 channel B
+  output logic [1:0]  host_cmd_valid,
+  input  logic [1:0]  host_cmd_ready,
+  output mem_cmd_t    host_cmd,
+  output logic [1:0]  host_wr_valid,
+  input  logic [1:0]  host_wr_ready,
+  output logic [31:0] host_wr_data,
+  input  logic [1:0]  host_rd_valid,
+  input  logic [1:0][31:0] host_rd_data,
+  input  logic [1:0]  host_rd_last,
+
+  // result ring port on channel A
+  output logic        ring_cmd_valid,
+  input  logic        ring_cmd_ready,
+  output mem_cmd_t    ring_cmd,
+  output logic        ring_wr_valid,
+  input  logic        ring_wr_ready,
+  output logic [31:0] ring_wr_data,
+
+  // result records from the scheduler
+  input  logic        res_valid,
+  output logic        res_ready,
+  input  logic [31:0] res_word,
+  input  logic        res_last,
+  input  logic [15:0] res_sheet,
+  output logic        sheet_sent,         // end-of-sheet packet first left the MAC
+
+  output logic [3:0]  reset_request,      // pulses after the response: camera A, camera B, sys_clk, engine_clk
 
   // configuration, quasi-static in sys_clk
   input  logic [47:0] mac_address,
@@ -27,7 +68,9 @@ module eth_bridge
   output logic        rx_overflow_seen, // eth_rx_clk, sticky
   output logic [31:0] tx_frames,
   output logic        rx_clock_present,
-  output logic [31:0] busy_drops
+  output logic [31:0] busy_drops,
+  output logic [31:0] records_sent,
+  output logic [31:0] ring_writes
 );
 
   logic       rx_dv, rx_er, tx_en;
@@ -36,12 +79,16 @@ module eth_bridge
   rgmii_rx rgmii_receive (
     .rx_clk(eth_rxc), .rx_rst, .eth_rx_ctl, .eth_rxd, .rx_dv, .rx_er, .rx_data);
 
-  eth_core core (
-    .sys_clk, .rst, .rst_global, .rx_rst,
+  eth_core #(.RESULT_TIMEOUT(RESULT_TIMEOUT), .RESULT_REPEAT(RESULT_REPEAT)) core (
     .eth_rx_clk(eth_rxc), .rx_dv, .rx_er, .rx_data, .tx_en, .tx_data,
-    .mac_address, .ip_address, .udp_port,
-    .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present,
-    .busy_drops);
+    .sys_clk, .rst, .rst_global, .rx_rst, .reg_req_valid, .reg_req_ready, .reg_req_write,
+    .reg_req_addr, .reg_req_wdata, .reg_resp_valid, .reg_resp_rdata, .host_cmd_valid,
+    .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data, .host_rd_valid,
+    .host_rd_data, .host_rd_last, .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid,
+    .ring_wr_ready, .ring_wr_data, .res_valid, .res_ready, .res_word, .res_last, .res_sheet,
+    .sheet_sent, .reset_request, .mac_address, .ip_address, .udp_port, .rx_frames, .rx_errors,
+    .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops, .records_sent,
+    .ring_writes);
 
   rgmii_tx rgmii_transmit (
     .clk(sys_clk), .rst, .tx_en, .tx_data, .eth_txc, .eth_tx_ctl, .eth_txd);

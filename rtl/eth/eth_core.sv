@@ -2,7 +2,10 @@
 module eth_core
   import fg_pkg::*;
   import eth_pkg::*;
-(
+#(
+  parameter int RESULT_TIMEOUT = 31250,   // 250 us
+  parameter int RESULT_REPEAT  = 250000   // 2 ms
+) (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
   input  logic        rst_global,       // global reset only, in sys_clk
@@ -16,6 +19,44 @@ module eth_core
   output logic        tx_en,
   output logic [7:0]  tx_data,
 
+  // register port, sys_clk side of the register bus crossing
+  output logic        reg_req_valid,
+  input  logic        reg_req_ready,
+  output logic        reg_req_write,
+  output logic [15:0] reg_req_addr,
+  output logic [31:0] reg_req_wdata,
+  input  logic        reg_resp_valid,
+  input  logic [31:0] reg_resp_rdata,
+
+  // host memory ports, bit 0 channel A, bit 1 channel B
+  output logic [1:0]  host_cmd_valid,
+  input  logic [1:0]  host_cmd_ready,
+  output mem_cmd_t    host_cmd,
+  output logic [1:0]  host_wr_valid,
+  input  logic [1:0]  host_wr_ready,
+  output logic [31:0] host_wr_data,
+  input  logic [1:0]  host_rd_valid,
+  input  logic [1:0][31:0] host_rd_data,
+  input  logic [1:0]  host_rd_last,
+
+  // result ring port on channel A
+  output logic        ring_cmd_valid,
+  input  logic        ring_cmd_ready,
+  output mem_cmd_t    ring_cmd,
+  output logic        ring_wr_valid,
+  input  logic        ring_wr_ready,
+  output logic [31:0] ring_wr_data,
+
+  // result records from the scheduler
+  input  logic        res_valid,
+  output logic        res_ready,
+  input  logic [31:0] res_word,
+  input  logic        res_last,
+  input  logic [15:0] res_sheet,
+  output logic        sheet_sent,         // end-of-sheet packet first left the MAC
+
+  output logic [3:0]  reset_request,      // pulses after the response: camera A, camera B, sys_clk, engine_clk
+
   // configuration, quasi-static in sys_clk
   input  logic [47:0] mac_address,
   input  logic [31:0] ip_address,
@@ -28,7 +69,9 @@ module eth_core
   output logic        rx_overflow_seen, // eth_rx_clk, sticky
   output logic [31:0] tx_frames,
   output logic        rx_clock_present,
-  output logic [31:0] busy_drops
+  output logic [31:0] busy_drops,
+  output logic [31:0] records_sent,
+  output logic [31:0] ring_writes
 );
 
   // RECEIVE, eth_rx_clk
@@ -115,18 +158,72 @@ module eth_core
     .frame_length, .frame_checksum, .frame_release,
     .read_addr(buffer_addr), .read_data(buffer_data), .busy_drops);
 
-  // DISPATCH
-  logic        arp_pending;
-  logic [47:0] arp_mac;
-  logic [31:0] arp_ip;
-  logic        icmp_pending;
+  // HOST PROTOCOL
+  logic        request_release;
+  logic [10:0] request_offset;
+  logic        host_known;
+  logic [47:0] host_mac;
+  logic [31:0] host_ip;
+  logic [15:0] host_port;
+  logic        response_send, response_sent;
+  logic [47:0] response_mac;
+  logic [31:0] response_ip;
+  logic [15:0] response_port;
+  logic [10:0] response_length;
+  logic [7:0]  response_data;
+  logic        query_valid, query_ack, query_done, query_end;
+  logic [15:0] query_sheet, query_index;
+  logic [7:0]  query_status;
+  word_addr_t  query_addr;
+  logic [5:0]  query_records;
+  logic        protocol_busy;
+  logic [10:0] payload_offset;
 
   wire head_arp  = frame_valid && frame_kind == FRAME_ARP;
   wire head_icmp = frame_valid && frame_kind == FRAME_ICMP;
   wire head_udp  = frame_valid && frame_kind == FRAME_UDP;
 
+  host_protocol protocol (
+    .clk(sys_clk), .rst, .rst_global,
+    .request_valid(head_udp), .request_mac(frame_mac), .request_ip(frame_ip),
+    .request_port(frame_port), .request_length(frame_length), .request_release,
+    .request_offset, .request_data(buffer_data),
+    .host_known, .host_mac, .host_ip, .host_port,
+    .response_send, .response_sent, .response_mac, .response_ip, .response_port,
+    .response_length, .payload_offset, .payload_data(response_data),
+    .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
+    .reg_resp_valid, .reg_resp_rdata,
+    .mem_cmd_valid(host_cmd_valid), .mem_cmd_ready(host_cmd_ready), .mem_cmd(host_cmd),
+    .mem_wr_valid(host_wr_valid), .mem_wr_ready(host_wr_ready), .mem_wr_data(host_wr_data),
+    .mem_rd_valid(host_rd_valid), .mem_rd_data(host_rd_data), .mem_rd_last(host_rd_last),
+    .query_valid, .query_ack, .query_sheet, .query_index, .query_done, .query_status,
+    .query_addr, .query_records, .query_end,
+    .reset_request, .epoch(), .busy(protocol_busy));
+
+  // RESULTS
+  logic        packet_send, packet_sent;
+  logic [10:0] packet_length;
+  logic [7:0]  packet_data;
+
+  eth_results #(.TIMEOUT_CYCLES(RESULT_TIMEOUT), .REPEAT_CYCLES(RESULT_REPEAT)) results (
+    .clk(sys_clk), .rst, .rst_global,
+    .res_valid, .res_ready, .res_word, .res_last, .res_sheet,
+    .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
+    .host_known, .packet_send, .packet_sent, .packet_length, .payload_offset,
+    .payload_data(packet_data), .sheet_sent,
+    .query_valid, .query_ack, .query_sheet, .query_index, .query_done, .query_status,
+    .query_addr, .query_records, .query_end,
+    .records_sent, .ring_writes);
+
+  // ARP AND ECHO
+  logic        arp_pending;
+  logic [47:0] arp_mac;
+  logic [31:0] arp_ip;
+  logic        icmp_pending;
+
   // TRANSMIT ARBITER
-  typedef enum logic [1:0] {GRANT_ARP, GRANT_ICMP} grant_t;
+  // Responses first, then result packets, ARP replies and echo replies.
+  typedef enum logic [1:0] {GRANT_RESPONSE, GRANT_RESULT, GRANT_ARP, GRANT_ICMP} grant_t;
   grant_t      grant;
   logic        tx_start, tx_ready, tx_done, tx_busy;
   frame_kind_t tx_kind;
@@ -135,8 +232,8 @@ module eth_core
   logic [15:0] tx_port;
   logic [15:0] tx_checksum;
   logic [10:0] tx_length;
-  logic [10:0] payload_offset;
   logic [7:0]  payload_data;
+  logic [7:0]  echo_data;
 
   always_ff @(posedge sys_clk) begin
     if (rst) begin
@@ -155,15 +252,12 @@ module eth_core
       if (head_icmp) icmp_pending <= 1'b1;
 
       if (!tx_busy && tx_ready && !tx_start) begin
-        if (arp_pending) begin
-          grant    <= GRANT_ARP;
-          tx_busy  <= 1'b1;
-          tx_start <= 1'b1;
-        end else if (icmp_pending) begin
-          grant    <= GRANT_ICMP;
-          tx_busy  <= 1'b1;
-          tx_start <= 1'b1;
-        end
+        tx_busy  <= response_send || packet_send || arp_pending || icmp_pending;
+        tx_start <= response_send || packet_send || arp_pending || icmp_pending;
+        if (response_send)     grant <= GRANT_RESPONSE;
+        else if (packet_send)  grant <= GRANT_RESULT;
+        else if (arp_pending)  grant <= GRANT_ARP;
+        else if (icmp_pending) grant <= GRANT_ICMP;
       end
 
       if (tx_done) begin
@@ -174,28 +268,50 @@ module eth_core
     end
   end
 
+  assign response_sent = tx_done && grant == GRANT_RESPONSE;
+  assign packet_sent   = tx_done && grant == GRANT_RESULT;
   assign frame_release = (head_arp && !arp_pending) || (head_icmp && tx_done && grant == GRANT_ICMP)
-                      || head_udp;
-  assign config_quiet  = !tx_busy && !arp_pending && !icmp_pending && !frame_valid;
+                      || (head_udp && request_release);
+  assign config_quiet  = !tx_busy && !arp_pending && !icmp_pending && !protocol_busy;
 
   always_comb begin
-    tx_kind     = FRAME_ARP;
-    tx_mac      = arp_mac;
-    tx_ip       = arp_ip;
-    tx_port     = '0;
-    tx_checksum = '0;
-    tx_length   = '0;
-    if (grant == GRANT_ICMP) begin
-      tx_kind     = FRAME_ICMP;
-      tx_mac      = frame_mac;
-      tx_ip       = frame_ip;
-      tx_checksum = frame_checksum;
-      tx_length   = frame_length;
-    end
+    tx_kind      = FRAME_UDP;
+    tx_mac       = response_mac;
+    tx_ip        = response_ip;
+    tx_port      = response_port;
+    tx_checksum  = '0;
+    tx_length    = response_length;
+    payload_data = response_data;
+    case (grant)
+      GRANT_RESULT: begin
+        tx_mac       = host_mac;
+        tx_ip        = host_ip;
+        tx_port      = host_port;
+        tx_length    = packet_length;
+        payload_data = packet_data;
+      end
+      GRANT_ARP: begin
+        tx_kind = FRAME_ARP;
+        tx_mac  = arp_mac;
+        tx_ip   = arp_ip;
+      end
+      GRANT_ICMP: begin
+        tx_kind      = FRAME_ICMP;
+        tx_mac       = frame_mac;
+        tx_ip        = frame_ip;
+        tx_checksum  = frame_checksum;
+        tx_length    = frame_length;
+        payload_data = echo_data;
+      end
+      default: ;
+    endcase
   end
 
-  assign buffer_addr  = {frame_slot, payload_offset + 11'd38};
-  assign payload_data = buffer_data;
+  // The protocol reads the head datagram, and echo replies read their request.
+  assign buffer_addr = head_udp ? {frame_slot, request_offset + 11'd42}
+                                : {frame_slot, payload_offset + 11'd38};
+
+  always_ff @(posedge sys_clk) echo_data <= buffer_data;
 
   eth_tx transmit (
     .clk(sys_clk), .rst, .mac_address(active_mac), .ip_address(active_ip), .udp_port(active_port),

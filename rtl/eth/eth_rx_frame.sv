@@ -276,7 +276,7 @@ module eth_rx_frame
             && sum_ok(ip_sum, ip_carry) && sum_ok(l4_sum, l4_carry);
     udp_ok  <= judge_good && mac_ok && ip_fields_ok && ip_long_enough && udp_fields_ok
             && sum_ok(ip_sum, ip_carry) && (udp_unchecked || sum_ok(l4_sum, l4_carry));
-    captured.kind     <= arp_fields_ok ? FRAME_ARP : icmp_fields_ok ? FRAME_ICMP : FRAME_UDP;
+    captured.kind     <= frame_kind_t'(arp_fields_ok ? FRAME_ARP : icmp_fields_ok ? FRAME_ICMP : FRAME_UDP);
     captured.mac      <= src_shift;
     captured.ip       <= peer_ip;
     captured.port     <= src_port;
@@ -307,13 +307,16 @@ module eth_rx_frame
     end
   end
 
+  descriptor_t head;
+  assign head = slots[read_slot];
+
   assign frame_valid    = slot_full[read_slot];
   assign frame_slot     = read_slot;
-  assign frame_kind     = slots[read_slot].kind;
-  assign frame_mac      = slots[read_slot].mac;
-  assign frame_ip       = slots[read_slot].ip;
-  assign frame_port     = slots[read_slot].port;
-  assign frame_length   = slots[read_slot].length;
-  assign frame_checksum = slots[read_slot].checksum;
+  assign frame_kind     = head.kind;
+  assign frame_mac      = head.mac;
+  assign frame_ip       = head.ip;
+  assign frame_port     = head.port;
+  assign frame_length   = head.length;
+  assign frame_checksum = head.checksum;
 
 endmodule

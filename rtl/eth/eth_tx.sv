@@ -20,7 +20,7 @@ module eth_tx
   input  logic [10:0] payload_length,
   output logic        done,            // last FCS byte handed to the pins
 
-  // payload source, read data registered by the source one cycle after the offset
+  // payload source, byte at the offset two cycles after it is presented
   output logic [10:0] payload_offset,
   input  logic [7:0]  payload_data,
 
@@ -51,8 +51,8 @@ module eth_tx
 
   wire [7:0] protocol = (frame_kind == FRAME_ICMP) ? 8'd1 : 8'd17;
 
-  // Reads run two bytes ahead: one cycle in the source RAM, one in payload_hold.
-  localparam int LEAD = 2;
+  // Reads run three bytes ahead: two cycles in the source, one in payload_hold.
+  localparam int LEAD = 3;
   assign payload_offset = count + 11'(LEAD) - 11'(header_length);
 
   logic [7:0] payload_hold;

@@ -49,6 +49,7 @@ module mac_rx
       held           <= '0;
       length         <= '0;
       crc            <= '1;
+      delay          <= '0;
       line_error     <= 1'b0;
       dropping       <= 1'b0;
       end_pending    <= 1'b0;
