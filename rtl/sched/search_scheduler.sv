@@ -197,8 +197,8 @@ module search_scheduler
 
   // A one-line request that crosses a line slot is sent as two pieces, so lists
   // and descriptors may sit at any word address.
-  logic [9:0]  room, piece;
-  logic        piece_accept, out_free;
+  logic [9:0]  room, piece, piece_q;
+  logic        piece_accept, out_free, piece_ready;
   logic [23:0] piece_weight;
   assign room         = 10'd512 - 10'(split_req.addr[8:0]);
   assign piece        = (split_req.lines == 7'd1 && split_req.words > room) ? room : split_req.words;
@@ -209,32 +209,41 @@ module search_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       split_busy     <= 1'b0;
+      piece_ready    <= 1'b0;
       load_req_valid <= 1'b0;
       balance        <= '0;
     end else begin
+      // The piece length is settled one cycle before it is sent.
       if (out_free) begin
-        load_req_valid <= split_busy;
-        if (split_busy) begin
+        load_req_valid <= split_busy && piece_ready;
+        if (split_busy && piece_ready) begin
           load_req.kind    <= split_req.kind;
           load_req.engine  <= 3'(split_req.slot >> 1);
           load_req.ctx     <= split_req.slot[0];
           load_req.channel <= split_req.channel;
           load_req.addr    <= split_req.addr;
           load_req.lines   <= split_req.lines;
-          load_req.words   <= piece;
+          load_req.words   <= piece_q;
           load_req.dest    <= split_req.dest;
-          split_req.addr   <= split_req.addr + word_addr_t'(piece);
-          split_req.dest   <= split_req.dest + 9'(piece);
-          split_req.words  <= split_req.words - piece;
-          if (piece == split_req.words) split_busy <= 1'b0;
+          split_req.addr   <= split_req.addr + word_addr_t'(piece_q);
+          split_req.dest   <= split_req.dest + 9'(piece_q);
+          split_req.words  <= split_req.words - piece_q;
+          piece_ready      <= 1'b0;
+          if (piece_q == split_req.words) split_busy <= 1'b0;
         end
       end
+      if (split_busy && !piece_ready) begin
+        piece_q     <= piece;
+        piece_ready <= 1'b1;
+      end
       if (seq_req_take) begin
-        split_req  <= seq_req;
-        split_busy <= 1'b1;
+        split_req   <= seq_req;
+        split_busy  <= 1'b1;
+        piece_ready <= 1'b0;
       end else if (walk_req_take) begin
-        split_req  <= walk_req;
-        split_busy <= 1'b1;
+        split_req   <= walk_req;
+        split_busy  <= 1'b1;
+        piece_ready <= 1'b0;
       end
       if (piece_accept) balance <= load_req.channel ? balance - piece_weight : balance + piece_weight;
     end
@@ -272,13 +281,16 @@ module search_scheduler
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SLOTS-1:0] free_mask;
   slot_t       free_slot;
-  logic        walk_set;
+  logic        free_any;
+  logic        walk_set, walk_set_q;
   slot_t       walk_set_slot;
   phase_t      walk_set_phase;
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) free_mask[s] = (phase[s] == P_FREE);
-    free_slot = encode_slot(free_mask & (~free_mask + 1'b1));
+  // Only the walker takes a free slot, so a choice one cycle old is still free.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) free_mask[s] <= (phase[s] == P_FREE);
+    free_slot <= encode_slot(free_mask & (~free_mask + 1'b1));
+    free_any  <= free_mask != '0;
   end
 
   word_addr_t table_base;
@@ -287,8 +299,9 @@ module search_scheduler
   assign needs_desc = walk_w0[17:16] == JOB_SEARCH && !abort_flag && !half_closed[walk_w0[18]];
 
   always_ff @(posedge clk) begin
-    walk_set <= 1'b0;
-    js_we    <= 1'b0;
+    walk_set   <= 1'b0;
+    walk_set_q <= walk_set;
+    js_we      <= 1'b0;
     if (rst) begin
       walk           <= W_IDLE;
       walk_req_valid <= 1'b0;
@@ -311,7 +324,7 @@ module search_scheduler
 
         W_NEXT: if (job_index == job_count) begin
           walk <= W_DONE;
-        end else if (free_mask != '0 && !walk_set) begin
+        end else if (free_any && !walk_set && !walk_set_q) begin
           walk_slot      <= free_slot;
           walk_set       <= 1'b1;
           walk_set_slot  <= free_slot;
@@ -371,7 +384,7 @@ module search_scheduler
   // OPERATION ISSUER
   // ===========================================================================
 
-  typedef enum logic [1:0] { I_PICK, I_READ, I_BUILD, I_PUT } issue_t;
+  typedef enum logic [2:0] { I_PICK, I_READ, I_BUILD, I_PUT, I_GAP } issue_t;
 
   issue_t       iss;
   slot_t        iss_slot;
@@ -389,10 +402,12 @@ module search_scheduler
   slot_t        iss_pick;
   logic         iss_any;
 
-  always_comb begin
+  // iss_want is one cycle old; I_GAP keeps the slot just served from being seen
+  // with its old counters and operation register.
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++)
-      iss_want[s] = i_active[s] && !abort_flag && outstanding[s] == '0
-                    && phase[s] == P_RUN && !op_full[s >> 1];
+      iss_want[s] <= i_active[s] && !abort_flag && outstanding[s] == '0
+                     && phase[s] == P_RUN && !op_full[s >> 1];
   end
 
   // Round robin: the lowest slot above the last one served, else the lowest.
@@ -484,8 +499,10 @@ module search_scheduler
           end
           i_fresh[iss_slot] <= 1'b0;
           if (op_new_last) i_active[iss_slot] <= 1'b0;
-          iss <= I_PICK;
+          iss <= I_GAP;
         end
+
+        I_GAP: iss <= I_PICK;
 
         default: iss <= I_PICK;
       endcase
@@ -745,8 +762,10 @@ module search_scheduler
 
   // An aborted slot is drained before its record: no load, operation or sums of
   // it may be left anywhere.
-  logic [SLOTS-1:0] drained;
+  // drained_q lags one cycle, which is safe: once aborted, nothing new reaches a slot.
+  logic [SLOTS-1:0] drained, drained_q;
   logic [SLOTS-1:0] ctx_busy_slot;
+  always_ff @(posedge clk) drained_q <= drained;
   assign ctx_busy_slot = ctx_busy;
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -810,9 +829,9 @@ module search_scheduler
   // SEQUENCER
   // ===========================================================================
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_ORIGIN2, S_LEVEL, S_LEVEL2,
-    S_REGION0, S_REGION1, S_REGION2, S_CLIP, S_ROUND, S_CHECK, S_DMG_ADDR,
+    S_REGION0, S_REGION1, S_REGION2, S_REGION3, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
     S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
     S_STEP, S_STEP2, S_STEP_END, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
     S_RECORD, S_SHEET_END, S_SHEET_WAIT
@@ -865,7 +884,6 @@ module search_scheduler
   logic [SLOTS-1:0] ev_any;
   logic [1:0]  ev_kind [SLOTS];
   slot_t       ev_slot;
-  logic [1:0]  ev_slot_kind;
   logic        all_free;
 
   always_comb begin
@@ -880,11 +898,10 @@ module search_scheduler
         P_RUN:    ev_kind[s] = EV_ABORT;
         default:  ev_any[s]  = 1'b0;
       endcase
-      if (phase[s] == P_RUN && !(abort_flag && drained[s])) ev_any[s] = 1'b0;
+      if (phase[s] == P_RUN && !(abort_flag && drained_q[s])) ev_any[s] = 1'b0;
       if (phase[s] != P_FREE) all_free = 1'b0;
     end
     ev_slot      = encode_slot(ev_any & (~ev_any + 1'b1));
-    ev_slot_kind = ev_kind[ev_slot];
   end
 
   // DESCRIPTOR WORDS OF THE LEVEL
@@ -921,7 +938,7 @@ module search_scheduler
   // Best position of the finished step, in the step's offset units
   logic signed [15:0] best_x, best_y;
   logic [7:0]  best_pos;
-  assign best_pos = b_pos[cur];
+  always_ff @(posedge clk) best_pos <= b_pos[cur];
   assign best_x = cur_cx + ((16'(best_pos[3:0]) - 16'(step_radius)) << step_shift);
   assign best_y = cur_cy + ((16'(best_pos[7:4]) - 16'(step_radius)) << step_shift);
 
@@ -982,18 +999,8 @@ module search_scheduler
           // seq_set is still on its way to the phase, so that slot's event is stale
           if (ev_any != '0 && !seq_set) begin
             cur         <= ev_slot;
-            event_kind  <= ev_slot_kind;
             js_raddr    <= {ev_slot, 5'd0};
             fetch_index <= '0;
-            cur_level   <= s_level[ev_slot];
-            cur_steps   <= s_steps[ev_slot];
-            cur_cx      <= s_cx[ev_slot];
-            cur_cy      <= s_cy[ev_slot];
-            cur_coarse  <= s_coarse[ev_slot];
-            cur_posx    <= s_posx[ev_slot];
-            cur_posy    <= s_posy[ev_slot];
-            cur_damaged <= s_damaged[ev_slot];
-            cur_region  <= is_region[ev_slot];
             sq          <= S_FETCH;
           end else if (run && !sheet_done && walk == W_DONE && all_free && !rec_busy && !rec_start) begin
             sq <= S_SHEET_END;
@@ -1001,6 +1008,18 @@ module search_scheduler
         end
 
         S_FETCH: begin
+          if (fetch_index == '0) begin
+            event_kind  <= ev_kind[cur];
+            cur_level   <= s_level[cur];
+            cur_steps   <= s_steps[cur];
+            cur_cx      <= s_cx[cur];
+            cur_cy      <= s_cy[cur];
+            cur_coarse  <= s_coarse[cur];
+            cur_posx    <= s_posx[cur];
+            cur_posy    <= s_posy[cur];
+            cur_damaged <= s_damaged[cur];
+            cur_region  <= is_region[cur];
+          end
           js_raddr    <= {cur, fetch_index + 5'd1};
           fetch_index <= fetch_index + 1'b1;
           if (fetch_index != '0) cw <= {js_rdata, cw[18:1]};
@@ -1098,10 +1117,15 @@ module search_scheduler
           level_w <= 18'(fw >> cur_level) - 18'sd1;
           level_h <= 18'(fh >> cur_level) - 18'sd1;
           x_lo    <= 18'(cw[2][15:0])  + 18'(cw[6][7:0]);
-          x_hi    <= 18'(cw[2][15:0])  + 18'(ext_x) + 18'(cw[6][23:16]) + 18'sd1;
+          x_hi    <= 18'(cw[2][15:0])  + 18'(ext_x);
           y_lo    <= 18'(cw[2][31:16]) + 18'(cw[6][15:8]);
-          y_hi    <= 18'(cw[2][31:16]) + 18'(ext_y) + 18'(cw[6][31:24]) + 18'sd1;
-          sq      <= S_CLIP;
+          y_hi    <= 18'(cw[2][31:16]) + 18'(ext_y);
+          sq      <= S_REGION3;
+        end
+        S_REGION3: begin
+          x_hi <= x_hi + 18'(cw[6][23:16]) + 18'sd1;
+          y_hi <= y_hi + 18'(cw[6][31:24]) + 18'sd1;
+          sq   <= S_CLIP;
         end
 
         // CLIP, ROUND AND CHECK
@@ -1134,10 +1158,14 @@ module search_scheduler
             sq     <= S_FINISH;
           end else begin
             line_first <= ty0 << cur_level;
-            line_last  <= ((ty0 + th) << cur_level) - 1'b1;
-            dmg_word   <= 6'((ty0 << cur_level) >> 5);
-            sq         <= S_DMG_ADDR;
+            line_last  <= (ty0 + th) << cur_level;
+            sq         <= S_LINES;
           end
+        end
+        S_LINES: begin
+          line_last <= line_last - 1'b1;
+          dmg_word  <= 6'(line_first >> 5);
+          sq        <= S_DMG_ADDR;
         end
 
         // DAMAGE CHECK, ONE 32-LINE WORD PER READ

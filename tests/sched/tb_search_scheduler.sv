@@ -139,6 +139,9 @@ module tb_search_scheduler;
     if (trace && dut.cmp_valid)
       $display("%0d compare slot %0d pos %h win %b cov %0d var %0d", cycles, dut.wb_slot,
                dut.wb_pos, dut.cmp_win, $signed(dut.cmp_cov), dut.cmp_var);
+    if (trace && dut.walk_set)
+      $display("%0d walker slot %0d phase %0d job %0d", cycles, dut.walk_set_slot, dut.walk_set_phase,
+               dut.job_index);
     if (trace && dut.sq != dut.S_IDLE && dut.sq != dut.S_FETCH)
       $display("%0d seq state %0d slot %0d", cycles, dut.sq, dut.cur);
     if (trace && dut.sq == dut.S_STEP)
