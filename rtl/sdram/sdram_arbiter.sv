@@ -50,18 +50,17 @@ module sdram_arbiter
 
   // GRANT
   // Fixed priority in port order, except that a waiting host wins once the
-  // other ports have had HOST_SHARE - 1 bursts since its last grant.
+  // other ports have had HOST_SHARE - 1 bursts since its last grant. The
+  // pick goes straight into the controller's next-request register.
   logic [3:0] others_since_host;
   logic       host_boost;
   logic [2:0] pick;
-  logic       pick_valid;
-  wire        load = !req_valid || req_ready;
+  mem_cmd_t   picked;
 
   assign host_boost = cmd_valid[HOST] && others_since_host >= 4'(HOST_SHARE - 1);
 
   always_comb begin
-    pick       = 3'd0;
-    pick_valid = cmd_valid != 0;
+    pick = 3'd0;
     if (host_boost)
       pick = 3'(HOST);
     else
@@ -69,30 +68,24 @@ module sdram_arbiter
         if (cmd_valid[p]) pick = 3'(p);
   end
 
-  mem_cmd_t picked;
-  assign picked = cmd[pick];
+  assign picked    = cmd[pick];
+  assign req_valid = cmd_valid != 0 && !rst;
+  assign req_port  = pick;
+  assign req_write = picked.write;
+  assign req_addr  = picked.addr;
+  assign req_len   = picked.len;
 
   always_comb begin
     cmd_ready = '0;
-    if (load && pick_valid && !rst) cmd_ready[pick] = 1'b1;
+    if (req_valid && req_ready) cmd_ready[pick] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      req_valid         <= 1'b0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       others_since_host <= '0;
-    end else if (load) begin
-      req_valid <= pick_valid;
-      if (pick_valid) begin
-        req_port  <= pick;
-        req_write <= picked.write;
-        req_addr  <= picked.addr;
-        req_len   <= picked.len;
-        if (pick == 3'(HOST))      others_since_host <= '0;
-        else if (cmd_valid[HOST])  others_since_host <= others_since_host + 1'b1;
-      end
-    end
-  end
+    else if (req_valid && req_ready)
+      if (pick == 3'(HOST))      others_since_host <= '0;
+      else if (cmd_valid[HOST])  others_since_host <= others_since_host + 1'b1;
 
   // DATA
   assign burst_wr_valid = wr_valid[burst_port];
@@ -110,8 +103,15 @@ module sdram_arbiter
   assign rd_data = ctrl_rd_data;
 
   // WORD COUNTERS
-  logic window_open;
+  // Counted one cycle late from registered strobes, to keep the adders off
+  // the command decision path.
+  logic        window_open;
   logic [31:0] window_count [5];
+  logic [4:0]  moved;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) moved <= '0;
+    else     moved <= wr_ready | rd_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -124,7 +124,7 @@ module sdram_arbiter
       end
     end else begin
       for (int p = 0; p < 5; p++) begin
-        if (wr_ready[p] || rd_valid[p]) begin
+        if (moved[p]) begin
           port_words[p]   <= port_words[p] + 1'b1;
           window_count[p] <= window_count[p] + 1'b1;
         end
@@ -148,16 +148,21 @@ module sdram_arbiter
 
   // HOST LATENCY
   // One age counter per host command, from its first valid cycle to its
-  // first data word. Commands finish in order, so the ages form a queue.
+  // first data word. Commands finish in order, so the ages form a queue. The
+  // pop comes a cycle after the word moved, so one is taken off the age.
   logic        host_pending;               // a host command has waited at least one cycle
   logic [15:0] host_age [4];
   logic [3:0]  host_age_used;
   logic [1:0]  age_head, age_tail;
   logic [15:0] host_latency_run;
   wire         host_push = cmd_valid[HOST] && !host_pending;
-  wire         host_pop  = (wr_take && wr_first && burst_port == 3'(HOST)) ||
-                           (ctrl_rd_valid && ctrl_rd_first && ctrl_rd_port == 3'(HOST));
-  wire  [15:0] popped = host_age[age_head];
+  logic        host_pop;                   // first word moved last cycle
+  wire  [15:0] popped = host_age[age_head] - 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) host_pop <= 1'b0;
+    else     host_pop <= (wr_take && wr_first && burst_port == 3'(HOST)) ||
+                         (ctrl_rd_valid && ctrl_rd_first && ctrl_rd_port == 3'(HOST));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

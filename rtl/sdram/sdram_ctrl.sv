@@ -98,7 +98,7 @@ module sdram_ctrl
 
   // BANK STATE
   logic [3:0]   bank_open;
-  logic [11:0]  bank_row [4];
+  logic [3:0][11:0] bank_row;
   timer_t       act_wait [4];    // until ACTIVE
   timer_t       rw_wait [4];     // until READ or WRITE
   timer_t       pre_wait [4];    // until PRECHARGE
@@ -120,15 +120,30 @@ module sdram_ctrl
   logic         cur_first;
 
   // NEXT REQUEST
-  wire  [1:0]   next_bank = req_addr[10:9];
-  wire  [11:0]  next_row  = req_addr[22:11];
+  logic         next_valid;
+  logic [2:0]   next_port;
+  logic         next_write;
+  logic [1:0]   next_bank;
+  logic [11:0]  next_row;
+  logic [8:0]   next_col;
+  logic [9:0]   next_len;
+  logic         next_fresh;      // next_* were already held last cycle
+
+  // REGISTERED BANK FLAGS
+  // Open and row-hit flags are registered from the bank state, so they lag
+  // it by one cycle. A bank touched by the last command therefore waits one
+  // cycle (touched), and the running burst waits one cycle after a reload
+  // whose flags were not yet settled (cur_flags). ACTIVE to READ is two
+  // cycles, so the wait costs nothing on a row just opened.
+  logic         cur_open, cur_hit, cur_flags, next_open, next_hit;
+  logic [3:0]   touched;
+  logic         cur_last;        // cur_left is 1
 
   // DECISION
-  logic [3:0]   cmd;
-  logic [1:0]   cmd_bank;
-  logic [11:0]  cmd_addr;
-  logic         issue_data;
-  logic         all_act_ready, all_pre_ready;
+  // One flag per command kind, each from registered state only, except that a
+  // WRITE also needs the port's data. The bank state updates follow the flags
+  // rather than the encoded command, so the write-data path never reaches them.
+  logic all_act_ready, all_pre_ready;
 
   always_comb begin
     all_act_ready = 1'b1;
@@ -139,74 +154,72 @@ module sdram_ctrl
     end
   end
 
-  wire cur_hit      = bank_open[cur_bank] && bank_row[cur_bank] == cur_row;
-  wire cur_data_ok  = cur_hit && rw_wait[cur_bank] == 0 &&
-                      (!cur_write || (wr_valid && write_wait == 0));
-  wire cur_act_ok   = !bank_open[cur_bank] && act_wait[cur_bank] == 0 && rrd_wait == 0;
-  wire cur_pre_ok   = bank_open[cur_bank] && !cur_hit && pre_wait[cur_bank] == 0;
+  wire cur_free     = cur_valid && cur_flags && !touched[cur_bank];
+  wire cur_act_ok   = cur_free && !cur_open && act_wait[cur_bank] == 0 && rrd_wait == 0;
+  wire cur_pre_ok   = cur_free && cur_open && !cur_hit && pre_wait[cur_bank] == 0;
+  wire cur_read_ok  = cur_free && cur_hit && rw_wait[cur_bank] == 0;
 
-  wire ahead        = cur_valid && req_valid && next_bank != cur_bank;
-  wire ahead_pre_ok = ahead && bank_open[next_bank] && bank_row[next_bank] != next_row &&
-                      pre_wait[next_bank] == 0;
-  wire ahead_act_ok = ahead && !bank_open[next_bank] && act_wait[next_bank] == 0 && rrd_wait == 0;
+  wire ahead        = cur_valid && next_valid && next_fresh && next_bank != cur_bank &&
+                      !touched[next_bank];
+  wire ahead_pre_ok = ahead && next_open && !next_hit && pre_wait[next_bank] == 0;
+  wire ahead_act_ok = ahead && !next_open && act_wait[next_bank] == 0 && rrd_wait == 0;
+
+  wire run          = phase == S_RUN;
+  wire normal       = run && !refresh_due;
+
+  // Refresh takes over even in mid-burst, which bounds its delay to a few
+  // clocks. The burst reopens its row afterwards.
+  wire do_pre_all   = (run && refresh_due && bank_open != 0 && all_pre_ready) ||
+                      (phase == S_PRECHARGE && wait_count == 0);
+  wire do_refresh   = (run && refresh_due && bank_open == 0 && all_act_ready) ||
+                      ((phase == S_REFRESH1 || phase == S_REFRESH2) && all_act_ready);
+  wire do_mode      = phase == S_MODE && all_act_ready;
+  wire do_cur_act   = normal && cur_act_ok;
+  wire do_cur_pre   = normal && cur_pre_ok;
+  wire do_ahead_pre = normal && !cur_act_ok && !cur_pre_ok && ahead_pre_ok;
+  wire do_ahead_act = normal && !cur_act_ok && !cur_pre_ok && ahead_act_ok;
+  wire data_slot    = normal && cur_read_ok && !ahead_pre_ok && !ahead_act_ok;
+  wire issue_data   = data_slot && (!cur_write || (wr_valid && write_wait == 0));
+
+  wire do_act       = do_cur_act || do_ahead_act;
+  wire do_pre_one   = do_cur_pre || do_ahead_pre;
+  wire [1:0] act_bank = do_cur_act ? cur_bank : next_bank;
+  wire [11:0] act_row = do_cur_act ? cur_row : next_row;
+  wire [1:0] pre_bank = do_cur_pre ? cur_bank : next_bank;
+
+  logic [3:0]  cmd;
+  logic [1:0]  cmd_bank;
+  logic [11:0] cmd_addr;
 
   always_comb begin
-    cmd        = CMD_NOP;
-    cmd_bank   = cur_bank;
-    cmd_addr   = '0;
-    issue_data = 1'b0;
-
-    case (phase)
-      S_WAIT:
-        cmd = CMD_INHIBIT;
-      S_PRECHARGE:
-        if (wait_count == 0) begin
-          cmd = CMD_PRE;
-          cmd_addr[10] = 1'b1;
-        end
-      S_REFRESH1, S_REFRESH2:
-        if (all_act_ready) cmd = CMD_REFRESH;
-      S_MODE:
-        if (all_act_ready) begin
-          cmd = CMD_MODE;
-          cmd_bank = 2'd0;
-          cmd_addr = MODE_WORD;
-        end
-      S_RUN:
-        // Refresh takes over even in mid-burst, which bounds its delay to a
-        // few clocks. The burst reopens its row afterwards.
-        if (refresh_due) begin
-          if (bank_open != 0) begin
-            if (all_pre_ready) begin
-              cmd = CMD_PRE;
-              cmd_addr[10] = 1'b1;
-            end
-          end else if (all_act_ready) begin
-            cmd = CMD_REFRESH;
-          end
-        end else if (cur_valid && cur_act_ok) begin
-          cmd = CMD_ACTIVE;
-          cmd_addr = cur_row;
-        end else if (cur_valid && cur_pre_ok) begin
-          cmd = CMD_PRE;
-        end else if (ahead_pre_ok) begin
-          cmd = CMD_PRE;
-          cmd_bank = next_bank;
-        end else if (ahead_act_ok) begin
-          cmd = CMD_ACTIVE;
-          cmd_bank = next_bank;
-          cmd_addr = next_row;
-        end else if (cur_valid && cur_data_ok) begin
-          cmd = cur_write ? CMD_WRITE : CMD_READ;
-          cmd_addr = {3'b000, cur_col};
-          issue_data = 1'b1;
-        end
-      default: ;
-    endcase
+    cmd      = phase == S_WAIT ? CMD_INHIBIT : CMD_NOP;
+    cmd_bank = cur_bank;
+    cmd_addr = {3'b000, cur_col};
+    if (do_pre_all) begin
+      cmd = CMD_PRE;
+      cmd_addr = 12'h400;
+    end else if (do_refresh) begin
+      cmd = CMD_REFRESH;
+    end else if (do_mode) begin
+      cmd = CMD_MODE;
+      cmd_bank = 2'd0;
+      cmd_addr = MODE_WORD;
+    end else if (do_act) begin
+      cmd = CMD_ACTIVE;
+      cmd_bank = act_bank;
+      cmd_addr = act_row;
+    end else if (do_pre_one) begin
+      cmd = CMD_PRE;
+      cmd_bank = pre_bank;
+      cmd_addr = 12'h000;
+    end else if (issue_data) begin
+      cmd = cur_write ? CMD_WRITE : CMD_READ;
+    end
   end
 
-  wire burst_done = issue_data && cur_left == 1;
-  assign req_ready = phase == S_RUN && (!cur_valid || burst_done);
+  wire burst_done = issue_data && cur_last;
+  wire reload     = next_valid && run && (!cur_valid || burst_done);
+  assign req_ready = !next_valid;
   assign burst_port = cur_port;
   assign wr_take  = issue_data && cur_write;
   assign wr_first = cur_first;
@@ -222,6 +235,14 @@ module sdram_ctrl
       refresh_count <= '0;
       refresh_due   <= 1'b0;
       cur_valid     <= 1'b0;
+      next_valid    <= 1'b0;
+      next_fresh    <= 1'b0;
+      touched       <= '0;
+      cur_open      <= 1'b0;
+      cur_hit       <= 1'b0;
+      cur_flags     <= 1'b0;
+      next_open     <= 1'b0;
+      next_hit      <= 1'b0;
       for (int b = 0; b < 4; b++) begin
         act_wait[b] <= '0;
         rw_wait[b]  <= '0;
@@ -249,9 +270,9 @@ module sdram_ctrl
         S_PRECHARGE:
           if (wait_count != 0) wait_count <= wait_count - 1'b1;
           else                 phase <= S_REFRESH1;
-        S_REFRESH1: if (cmd == CMD_REFRESH) phase <= S_REFRESH2;
-        S_REFRESH2: if (cmd == CMD_REFRESH) phase <= S_MODE;
-        S_MODE:     if (cmd == CMD_MODE)    phase <= S_RUN;
+        S_REFRESH1: if (do_refresh) phase <= S_REFRESH2;
+        S_REFRESH2: if (do_refresh) phase <= S_MODE;
+        S_MODE:     if (do_mode)    phase <= S_RUN;
         default: ;
       endcase
 
@@ -266,49 +287,76 @@ module sdram_ctrl
       end
 
       // command effects
-      case (cmd)
-        CMD_ACTIVE: begin
-          bank_open[cmd_bank] <= 1'b1;
-          bank_row[cmd_bank]  <= cmd_addr;
-          act_wait[cmd_bank]  <= timer_t'(T_RC - 1);
-          rw_wait[cmd_bank]   <= timer_t'(T_RCD - 1);
-          pre_wait[cmd_bank]  <= timer_t'(T_RAS - 1);
-          rrd_wait            <= timer_t'(T_RRD - 1);
+      if (do_act) begin
+        bank_open[act_bank] <= 1'b1;
+        bank_row[act_bank]  <= act_row;
+        act_wait[act_bank]  <= timer_t'(T_RC - 1);
+        rw_wait[act_bank]   <= timer_t'(T_RCD - 1);
+        pre_wait[act_bank]  <= timer_t'(T_RAS - 1);
+        rrd_wait            <= timer_t'(T_RRD - 1);
+      end
+      for (int b = 0; b < 4; b++)
+        if (do_pre_all || (do_pre_one && pre_bank == 2'(b))) begin
+          bank_open[b] <= 1'b0;
+          act_wait[b]  <= at_least(count_down(act_wait[b]), T_RP);
         end
-        CMD_PRE:
-          for (int b = 0; b < 4; b++)
-            if (cmd_addr[10] || cmd_bank == 2'(b)) begin
-              bank_open[b] <= 1'b0;
-              act_wait[b]  <= at_least(count_down(act_wait[b]), T_RP);
-            end
-        CMD_REFRESH: begin
-          refresh_due <= 1'b0;
-          for (int b = 0; b < 4; b++) act_wait[b] <= timer_t'(T_RFC - 1);
-        end
-        CMD_MODE:
-          for (int b = 0; b < 4; b++) act_wait[b] <= timer_t'(T_MRD - 1);
-        CMD_READ:
-          write_wait <= timer_t'(READ_TO_WRITE - 1);
-        CMD_WRITE:
-          pre_wait[cmd_bank] <= at_least(count_down(pre_wait[cmd_bank]), T_WR);
-        default: ;
-      endcase
+      if (do_refresh) begin
+        refresh_due <= 1'b0;
+        for (int b = 0; b < 4; b++) act_wait[b] <= timer_t'(T_RFC - 1);
+      end
+      if (do_mode)
+        for (int b = 0; b < 4; b++) act_wait[b] <= timer_t'(T_MRD - 1);
+      if (issue_data && !cur_write)
+        write_wait <= timer_t'(READ_TO_WRITE - 1);
+      if (issue_data && cur_write)
+        pre_wait[cur_bank] <= at_least(count_down(pre_wait[cur_bank]), T_WR);
+
+      // next request
+      if (req_valid && req_ready) begin
+        next_valid <= 1'b1;
+        next_port  <= req_port;
+        next_write <= req_write;
+        next_bank  <= req_addr[10:9];
+        next_row   <= req_addr[22:11];
+        next_col   <= req_addr[8:0];
+        next_len   <= req_len;
+      end else if (reload) begin
+        next_valid <= 1'b0;
+      end
+      next_fresh <= !(req_valid && req_ready);
 
       // burst progress
-      if (req_valid && req_ready) begin
+      if (reload) begin
         cur_valid <= 1'b1;
-        cur_port  <= req_port;
-        cur_write <= req_write;
-        cur_bank  <= req_addr[10:9];
-        cur_row   <= req_addr[22:11];
-        cur_col   <= req_addr[8:0];
-        cur_left  <= req_len;
+        cur_port  <= next_port;
+        cur_write <= next_write;
+        cur_bank  <= next_bank;
+        cur_row   <= next_row;
+        cur_col   <= next_col;
+        cur_left  <= next_len;
+        cur_last  <= next_len == 1;
         cur_first <= 1'b1;
       end else if (issue_data) begin
         cur_valid <= !burst_done;
         cur_col   <= cur_col + 1'b1;
         cur_left  <= cur_left - 1'b1;
+        cur_last  <= cur_left == 2;
         cur_first <= 1'b0;
+      end
+
+      // bank flags
+      for (int b = 0; b < 4; b++)
+        touched[b] <= (do_act && act_bank == 2'(b)) || (do_pre_one && pre_bank == 2'(b)) || do_pre_all;
+      next_open <= bank_open[next_bank];
+      next_hit  <= bank_open[next_bank] && bank_row[next_bank] == next_row;
+      if (reload) begin
+        cur_flags <= next_fresh && !touched[next_bank];
+        cur_open  <= next_open;
+        cur_hit   <= next_hit;
+      end else begin
+        cur_flags <= 1'b1;
+        cur_open  <= bank_open[cur_bank];
+        cur_hit   <= bank_open[cur_bank] && bank_row[cur_bank] == cur_row;
       end
     end
   end
@@ -352,7 +400,7 @@ module sdram_ctrl
   read_tag_t read_pipe [READ_DELAY];
   read_tag_t read_in, read_out;
 
-  assign read_in  = {issue_data && !cur_write, cur_first, cur_left == 1, cur_port};
+  assign read_in  = {issue_data && !cur_write, cur_first, cur_last, cur_port};
   assign read_out = read_pipe[READ_DELAY-1];
 
   always_ff @(posedge clk or posedge rst) begin

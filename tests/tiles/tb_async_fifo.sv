@@ -124,12 +124,14 @@ module tb_async_fifo;
   fifo_check #(.WR_HALF(3.33), .RD_HALF(3.33), .DEPTH(512), .SEED(3)) same_rate (errors[2], reads[2], done[2]);
 
   initial begin
+    int passed = 0, failed = 0;
     wait (done[0] && done[1] && done[2]);
-    for (int i = 0; i < 3; i++) $display("fifo %0d: %0d words read, %0d errors", i, reads[i], errors[i]);
-    if (errors[0] + errors[1] + errors[2] == 0 && reads[0] > 1000 && reads[1] > 1000 && reads[2] > 1000)
-      $display("PASS tb_async_fifo");
-    else
-      $display("FAIL tb_async_fifo");
+    for (int i = 0; i < 3; i++) begin
+      if (errors[i] == 0 && reads[i] > 1000) passed++; else failed++;
+      $display("%s fifo %0d: %0d words read, %0d errors, 16 resets", errors[i] == 0 && reads[i] > 1000 ? "PASS" : "FAIL",
+               i, reads[i], errors[i]);
+    end
+    $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 

@@ -1,0 +1,77 @@
+#!/bin/bash
+# usage: tests/tiles/run_tests.sh BUILD_DIR
+set -uo pipefail
+
+build=$1
+cdc="rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv"
+rtl="rtl/common/fg_pkg.sv rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/tiles/tile_pkg.sv \
+rtl/tiles/tile_fetch.sv rtl/tiles/tile_dist.sv"
+passed=0
+failed=0
+mkdir -p "$build"
+export TMPDIR=/tmp
+
+record() {
+  if [ "$2" -eq 0 ]; then passed=$((passed + 1)); echo "pass  $1"
+  else failed=$((failed + 1)); echo "FAIL  $1"; fi
+}
+
+# Run a testbench binary and count each of its PASS and FAIL lines.
+run_bench() {
+  local name=$1 binary=$2 minimum=$3 log="$build/$1.log" status checks verdict line
+  rm -f "$log"
+  if [ -x "$binary" ]; then
+    timeout 900 "$binary" +verilator+error+limit+100000 > "$log" 2>&1
+    status=$?
+  else
+    status=1
+  fi
+  while read -r verdict line; do
+    [ "$verdict" = PASS ]; record "$name $line" $?
+  done < <(grep -E "^(PASS|FAIL) " "$log" 2>/dev/null)
+  checks=$(grep -cE "^(PASS|FAIL) " "$log" 2>/dev/null)
+  grep -q "^[0-9]* passed, 0 failed" "$log" 2>/dev/null && [ $status -eq 0 ] && [ "${checks:-0}" -ge "$minimum" ]
+  record "$name completed with ${checks:-0} checks" $?
+}
+
+# LINT
+for top in async_fifo pulse_sync reset_sync sync_bits; do
+  verilator --lint-only -Wall $cdc --top-module $top > "$build/lint-$top.log" 2>&1
+  record "verilator lint -Wall $top" $?
+done
+
+verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/lint.vlt $rtl --top-module tile_dist \
+  > "$build/lint-tile_dist.log" 2>&1
+record "verilator lint -Wall tile_dist" $?
+
+iverilog -g2012 -o "$build/tile_dist.vvp" -s tile_dist $rtl > "$build/icarus-rtl.log" 2>&1
+record "icarus elaboration tile_dist" $?
+
+yosys -q -l "$build/slang.log" -p "read_slang $rtl rtl/common/reset_sync.sv rtl/common/pulse_sync.sv \
+  --top tile_dist --top reset_sync --top pulse_sync" > /dev/null 2>&1
+record "yosys read_slang" $?
+
+# CLOCK-CROSSING FIFO
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_async_fifo \
+  -Mdir "$build/fifo-verilator" -o tb_async_fifo tests/tiles/tb_async_fifo.sv \
+  rtl/common/async_fifo.sv rtl/common/sync_bits.sv > "$build/fifo-verilator-build.log" 2>&1
+record "verilator build tb_async_fifo" $?
+run_bench "verilator tb_async_fifo" "$build/fifo-verilator/tb_async_fifo" 3
+
+iverilog -g2012 -o "$build/tb_async_fifo.vvp" -s tb_async_fifo tests/tiles/tb_async_fifo.sv \
+  rtl/common/async_fifo.sv rtl/common/sync_bits.sv > "$build/fifo-icarus-build.log" 2>&1
+record "icarus build tb_async_fifo" $?
+log="$build/icarus-tb_async_fifo.log"
+timeout 900 vvp -n "$build/tb_async_fifo.vvp" > "$log" 2>&1
+grep -q "^3 passed, 0 failed" "$log"
+record "icarus tb_async_fifo: $(tail -n 2 "$log" | head -n 1)" $?
+
+# TILE DISTRIBUTION
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_tile_dist \
+  -Mdir "$build/verilator" -o tb_tile_dist $rtl tests/tiles/tb_tile_dist.sv \
+  > "$build/verilator-build.log" 2>&1
+record "verilator build tb_tile_dist" $?
+run_bench "tb_tile_dist" "$build/verilator/tb_tile_dist" 8
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
