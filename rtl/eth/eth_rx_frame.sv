@@ -32,13 +32,16 @@ module eth_rx_frame
   output logic [31:0] busy_drops
 );
 
+  logic       held_valid;
+  logic [9:0] held_word;
+
   // FRAME BUFFER
   logic [7:0] buffer [4096];
   logic       write_enable;
   logic [11:0] write_addr;
 
   always_ff @(posedge clk) begin
-    if (write_enable) buffer[write_addr] <= in_word[7:0];
+    if (write_enable) buffer[write_addr] <= held_word[7:0];
     read_data <= buffer[read_addr];
   end
 
@@ -87,8 +90,6 @@ module eth_rx_frame
   // INPUT REGISTER
   // After an end word the input pauses for two cycles, while the sums settle
   // and the verdict is formed.
-  logic       held_valid;
-  logic [9:0] held_word;
 
   assign in_ready = !(held_valid && held_word[9:8] != RX_BYTE) && !judge && !verdict;
 
