@@ -1,0 +1,118 @@
+`timescale 1ns/1ps
+// Host side of the host protocol over the RGMII host model: requests, retries and result packets.
+module host_agent
+  import top_tb_pkg::*;
+(
+  output logic       eth_rxc,
+  output logic       eth_rx_ctl,
+  output logic [3:0] eth_rxd,
+  input  logic       eth_txc,
+  input  logic       eth_tx_ctl,
+  input  logic [3:0] eth_txd
+);
+
+  rgmii_host phy (.eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd);
+
+  // SETTINGS AND COUNTS
+  int  response_timeout_ns = 200000;
+  int  max_attempts = 5;
+  int  drop_responses = 0;          // responses to ignore, to force a retry
+  int  errors = 0;
+  int  retries = 0;
+  bit  last_failed = 1'b0;
+  logic [15:0] sequence_number = 16'd1;
+  logic [15:0] session = 16'd0;
+  logic [15:0] epoch = 16'd0;
+  bit  epoch_known = 1'b0;
+
+  result_t records [$];
+
+  task automatic error(input string message);
+    errors++;
+    $display("%t host ERROR: %s", $realtime, message);
+  endtask
+
+  // REQUEST LOCK
+  // One request is outstanding at a time, as the protocol allows.
+  bit busy = 1'b0;
+
+  task automatic acquire();
+    while (busy) #(100ns);
+    busy = 1'b1;
+  endtask
+
+  // PROTOCOL ENCODING
+  `include "host_protocol.svh"
+
+  // RECEIVE
+  // Every UDP payload from the board is sorted into responses and result
+  // packets. Responses wait in a queue for the requester.
+  octets_t responses [$];
+
+  initial forever begin
+    octets_t frame, payload;
+    phy.next_frame(1000000, frame);
+    if (frame.size() == 0) continue;
+    if (!udp_payload(frame, payload)) continue;
+    if (is_result(payload)) take_result(payload);
+    else responses.push_back(payload);
+  end
+
+  function automatic bit udp_payload(input octets_t frame, output octets_t payload);
+    int length;
+    payload = {};
+    if (frame.size() < 42) return 1'b0;
+    if ({frame[12], frame[13]} != 16'h0800 || frame[23] != 8'd17) return 1'b0;
+    if ({frame[36], frame[37]} != phy.host_port) begin
+      $display("%t host: UDP datagram to port %0d ignored", $realtime, {frame[36], frame[37]});
+      return 1'b0;
+    end
+    length = int'({frame[38], frame[39]}) - 8;
+    if (length < 0 || 42 + length > frame.size()) begin
+      $display("%t host: UDP length %0d does not fit the frame", $realtime, length);
+      return 1'b0;
+    end
+    for (int i = 0; i < length; i++) payload.push_back(frame[42 + i]);
+    return 1'b1;
+  endfunction
+
+  // TRANSACTIONS
+  // Sends a request and waits for its response, repeating it with the same
+  // sequence number after a time-out. A dropped response is discarded here as
+  // if the network had lost it.
+  task automatic transact(input octets_t request, output octets_t response, output bit ok);
+    int attempts = 0;
+    realtime give_up;
+    ok = 1'b0;
+    response = {};
+    while (attempts < max_attempts && !ok) begin
+      attempts++;
+      if (attempts > 1) retries++;
+      phy.send_frame(phy.udp_frame(request, 1'b1));
+      give_up = $realtime + response_timeout_ns * 1ns;
+      while ($realtime < give_up && !ok) begin
+        if (responses.size() == 0) begin
+          #(200ns);
+          continue;
+        end
+        response = responses.pop_front();
+        if (!answers(request, response)) continue;
+        if (drop_responses > 0) begin
+          drop_responses--;
+          $display("%t host: response to sequence %0d dropped", $realtime, sequence_number);
+          continue;
+        end
+        ok = 1'b1;
+      end
+    end
+    if (!ok) error($sformatf("no response to sequence %0d after %0d attempts", sequence_number, attempts));
+    sequence_number++;
+  endtask
+
+  task automatic restart();
+    // A new host life starts from its first sequence number again.
+    sequence_number = 16'd1;
+    responses.delete();
+  endtask
+
+endmodule

@@ -1,0 +1,189 @@
+// Request, response and result packet layouts of the host protocol, included in host_agent.
+
+  // OPCODES AND STATUS
+  localparam logic [7:0] OP_OPEN_SESSION  = 8'h01;
+  localparam logic [7:0] OP_REG_READ      = 8'h02;
+  localparam logic [7:0] OP_REG_WRITE     = 8'h03;
+  localparam logic [7:0] OP_MEM_WRITE     = 8'h04;
+  localparam logic [7:0] OP_MEM_READ      = 8'h05;
+  localparam logic [7:0] OP_RESULT_ACK    = 8'h07;
+  localparam logic [7:0] KIND_RESPONSE    = 8'h80;
+  localparam logic [7:0] KIND_RESULT_DATA = 8'hC0;
+  localparam logic [7:0] KIND_RESULT_END  = 8'hC1;
+  localparam logic [7:0] STATUS_OK        = 8'h00;
+  localparam int MEM_WORDS_MAX = 256;
+
+  function automatic void put8(ref octets_t data, input logic [7:0] value);
+    data.push_back(value);
+  endfunction
+
+  function automatic void put16(ref octets_t data, input logic [15:0] value);
+    data.push_back(value[15:8]);
+    data.push_back(value[7:0]);
+  endfunction
+
+  function automatic void put32(ref octets_t data, input logic [31:0] value);
+    put16(data, value[31:16]);
+    put16(data, value[15:0]);
+  endfunction
+
+  function automatic logic [15:0] get16(input octets_t data, input int at);
+    return {data[at], data[at + 1]};
+  endfunction
+
+  function automatic logic [31:0] get32(input octets_t data, input int at);
+    return {data[at], data[at + 1], data[at + 2], data[at + 3]};
+  endfunction
+
+  function automatic octets_t request_header(input logic [7:0] opcode);
+    octets_t data;
+    put8(data, opcode);
+    put8(data, 8'h00);
+    put16(data, session);
+    put16(data, sequence_number);
+    return data;
+  endfunction
+
+  // A response answers the request with the same opcode and sequence number.
+  function automatic bit answers(input octets_t request, input octets_t response);
+    if (response.size() < 10) return 1'b0;
+    return response[0] == (request[0] | KIND_RESPONSE) && get16(response, 4) == get16(request, 4);
+  endfunction
+
+  function automatic bit is_result(input octets_t payload);
+    return payload.size() > 0 && (payload[0] == KIND_RESULT_DATA || payload[0] == KIND_RESULT_END);
+  endfunction
+
+  function automatic bit response_ok(input octets_t response);
+    if (response[1] != STATUS_OK) begin
+      errors++;
+      $display("%t host ERROR: response to opcode %02h sequence %0d has status %02h", $realtime,
+               response[0] & 8'h7F, get16(response, 4), response[1]);
+      return 1'b0;
+    end
+    if (epoch_known && get16(response, 6) != epoch)
+      $display("%t host: reset epoch changed from %0d to %0d", $realtime, epoch, get16(response, 6));
+    epoch = get16(response, 6);
+    epoch_known = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // RESULT PACKETS
+  // Records are eight little-endian words each, as in the result ring.
+  bit seen_packet [longint];
+
+  task automatic take_result(input octets_t payload);
+    int sheet, index, count;
+    result_t result;
+    if (payload.size() < 8) begin
+      error($sformatf("result packet of %0d bytes", payload.size()));
+      return;
+    end
+    sheet = int'(get16(payload, 2));
+    index = int'(get16(payload, 4));
+    count = int'(get16(payload, 6));
+    if (payload.size() < 8 + 32 * count) begin
+      error($sformatf("result packet sheet %0d index %0d: %0d records in %0d bytes", sheet, index, count,
+                      payload.size()));
+      return;
+    end
+    if (seen_packet.exists((longint'(sheet) << 16) | longint'(index))) return;
+    seen_packet[(longint'(sheet) << 16) | longint'(index)] = 1'b1;
+    for (int r = 0; r < count; r++) begin
+      result.sheet = sheet;
+      for (int w = 0; w < 8; w++)
+        result.words[w] = {payload[8 + 32 * r + 4 * w + 3], payload[8 + 32 * r + 4 * w + 2],
+                           payload[8 + 32 * r + 4 * w + 1], payload[8 + 32 * r + 4 * w]};
+      records.push_back(result);
+    end
+  endtask
+
+  // REQUESTS
+  task automatic open_session();
+    octets_t request, response;
+    bit ok;
+    acquire();
+    session = session + 16'd1;
+    request = request_header(OP_OPEN_SESSION);
+    transact(request, response, ok);
+    last_failed = !(ok && response_ok(response));
+    busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    octets_t request, response;
+    bit ok;
+    acquire();
+    request = request_header(OP_REG_WRITE);
+    put16(request, address);
+    put16(request, 16'h0000);
+    put32(request, value);
+    transact(request, response, ok);
+    last_failed = !(ok && response_ok(response));
+    busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    octets_t request, response;
+    bit ok;
+    acquire();
+    request = request_header(OP_REG_READ);
+    put16(request, address);
+    put16(request, 16'h0000);
+    transact(request, response, ok);
+    last_failed = !(ok && response_ok(response) && response.size() >= 14);
+    value = last_failed ? 32'h0 : get32(response, 10);
+    busy = 1'b0;
+  endtask
+
+  // Long runs are split so that no request crosses a line slot.
+  task automatic mem_write(input logic [1:0] channels, input int address, input logic [31:0] words [$]);
+    int done = 0;
+    while (done < words.size()) begin
+      octets_t request, response;
+      bit ok;
+      int count;
+      count = words.size() - done;
+      if (count > MEM_WORDS_MAX) count = MEM_WORDS_MAX;
+      if (((address + done) % 512) + count > 512) count = 512 - ((address + done) % 512);
+      acquire();
+      request = request_header(OP_MEM_WRITE);
+      put8(request, {6'd0, channels});
+      put8(request, 8'h00);
+      put16(request, 16'(count));
+      put32(request, 32'(address + done));
+      for (int i = 0; i < count; i++) put32(request, words[done + i]);
+      transact(request, response, ok);
+      last_failed = !(ok && response_ok(response));
+      busy = 1'b0;
+      done += count;
+    end
+  endtask
+
+  task automatic mem_read(input logic [7:0] channel, input int address, input int count, output logic [31:0] words [$]);
+    octets_t request, response;
+    bit ok;
+    words = {};
+    acquire();
+    request = request_header(OP_MEM_READ);
+    put8(request, channel);
+    put8(request, 8'h00);
+    put16(request, 16'(count));
+    put32(request, 32'(address));
+    transact(request, response, ok);
+    last_failed = !(ok && response_ok(response));
+    if (!last_failed)
+      for (int i = 0; i < count && 10 + 4 * i + 3 < response.size(); i++) words.push_back(get32(response, 10 + 4 * i));
+    busy = 1'b0;
+  endtask
+
+  task automatic ack_sheet(input logic [15:0] sheet);
+    octets_t request, response;
+    bit ok;
+    acquire();
+    request = request_header(OP_RESULT_ACK);
+    put16(request, sheet);
+    transact(request, response, ok);
+    last_failed = !(ok && response_ok(response));
+    busy = 1'b0;
+  endtask

@@ -1,0 +1,571 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench: cameras, SDRAMs, host and press around the image.
+module tb_top;
+
+  // REGISTER ADDRESSES
+  localparam logic [15:0] REG_ID               = 16'h0000;
+  localparam logic [15:0] REG_STATUS           = 16'h0008;
+  localparam logic [15:0] REG_RESET_CTRL       = 16'h000C;
+  localparam logic [15:0] REG_SCRATCH          = 16'h0010;
+  localparam logic [15:0] REG_RESET_COUNT      = 16'h0014;
+  localparam logic [15:0] REG_HALF_DEADLINE    = 16'h0108;
+  localparam logic [15:0] REG_COMPUTE_DEADLINE = 16'h010C;
+  localparam logic [15:0] REG_GATE_DEADLINE    = 16'h0110;
+  localparam logic [15:0] REG_CAM_A            = 16'h0200;
+  localparam logic [15:0] REG_CAM_B            = 16'h0240;
+  localparam logic [15:0] CAM_CLOCK_LOSSES     = 16'h0018;
+  localparam logic [31:0] ID_VALUE             = 32'h46544731;
+
+  localparam real CTRL_NS        = 20.0;
+  localparam real ENGINE_NS      = 1000.0 / 112.5;
+  localparam real CAMERA_LATENCY = 2000.0;     // camera start after its trigger pulse
+
+  // PINS
+  logic        clk25 = 1'b0;
+  logic        press_trigger = 1'b0;
+  logic [3:0]  status_led;
+  logic        cam0_clk, cam1_clk, cam0_trig, cam1_trig;
+  logic [1:0]  cam0_d, cam1_d;
+  logic        sdram0_clk, sdram0_cke, sdram0_cs_n, sdram0_ras_n, sdram0_cas_n, sdram0_we_n;
+  logic [1:0]  sdram0_ba;
+  logic [11:0] sdram0_a;
+  logic [3:0]  sdram0_dqm;
+  wire  [31:0] sdram0_dq;
+  logic        sdram1_clk, sdram1_cke, sdram1_cs_n, sdram1_ras_n, sdram1_cas_n, sdram1_we_n;
+  logic [1:0]  sdram1_ba;
+  logic [11:0] sdram1_a;
+  logic [3:0]  sdram1_dqm;
+  wire  [31:0] sdram1_dq;
+  logic        eth_rxc, eth_rx_ctl, eth_txc, eth_tx_ctl;
+  logic [3:0]  eth_rxd, eth_txd;
+  logic        eth_mdc, eth_rst_n;
+  wire         eth_mdio;
+  logic        eth_int_n = 1'b1;
+  logic        flash_cs_n, reconfig_n;
+  wire  [3:0]  flash_d;
+
+  pullup (eth_mdio);
+  pullup (flash_d[0]);
+  pullup (flash_d[1]);
+  pullup (flash_d[2]);
+  pullup (flash_d[3]);
+
+  always #20 clk25 = ~clk25;
+
+  // DESIGN
+  flufftail_top dut (.*);
+
+  // MODELS
+  camera_tx cam_a (.clk_p(cam0_clk), .d_p(cam0_d));
+  camera_tx cam_b (.clk_p(cam1_clk), .d_p(cam1_d));
+
+  sdram_model #(.NAME("sdram0")) sdram_a (
+    .clk(sdram0_clk), .cke(sdram0_cke), .cs_n(sdram0_cs_n), .ras_n(sdram0_ras_n), .cas_n(sdram0_cas_n),
+    .we_n(sdram0_we_n), .ba(sdram0_ba), .a(sdram0_a), .dqm(sdram0_dqm), .dq(sdram0_dq));
+  sdram_model #(.NAME("sdram1")) sdram_b (
+    .clk(sdram1_clk), .cke(sdram1_cke), .cs_n(sdram1_cs_n), .ras_n(sdram1_ras_n), .cas_n(sdram1_cas_n),
+    .we_n(sdram1_we_n), .ba(sdram1_ba), .a(sdram1_a), .dqm(sdram1_dqm), .dq(sdram1_dq));
+
+  host_agent host (.eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd);
+
+  top_scoreboard scoreboard ();
+
+  // TEST STATE
+  string   test_name;
+  string   vector_dir;
+  int      errors = 0;
+  int      sheets = 0;
+  realtime last_line [int];
+  realtime trigger_time [int];
+  int      frame_width, frame_height;
+  real     half_ns, compute_ns, gate_ns, period_ns;
+  int      job_limit = 0;              // 0 runs the whole table
+  int      job_half [int];
+  int      job_count = 0;
+
+  task automatic error(input string message);
+    errors++;
+    $display("%t ERROR: %s", $realtime, message);
+  endtask
+
+  // HOST MEMORY IMAGE
+  // host_memory.hex in $readmemh form, one run per @ line.
+  int          image_start [$];
+  int          image_length [$];
+  logic [31:0] image [int];
+
+  task automatic load_image(input string path);
+    int fd, address, value;
+    string token;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+    address = 0;
+    while ($fscanf(fd, "%s", token) == 1) begin
+      if (token[0] == "@") begin
+        void'($sscanf(token.substr(1, token.len() - 1), "%h", address));
+        image_start.push_back(address);
+        image_length.push_back(0);
+      end else if ($sscanf(token, "%h", value) == 1 && image_start.size() != 0) begin
+        image[address] = value;
+        address++;
+        image_length[image_length.size() - 1]++;
+      end else
+        error($sformatf("%s: unparsed token '%s'", path, token));
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic logic [31:0] image_word(input int address);
+    return image.exists(address) ? image[address] : 32'h0;
+  endfunction
+
+  // WORK OF THE JOB TABLE
+  // Evaluations of every job in buffer 0, which the model writes the same as
+  // buffer 1. A search is 81 n2 + 25 n1 + 36 n0, a region n nx ny.
+  longint job_work [$];
+
+  task automatic read_job_table();
+    int base, count;
+    base = 32'h400000;
+    count = int'(image_word(base) & 32'hFFFF);
+    job_count = count;
+    job_work.delete();
+    for (int i = 0; i < count; i++) begin
+      logic [18:0] w0;
+      logic [31:0] w1;
+      logic [15:0] region_size;
+      longint work;
+      w0 = image_word(base + 8 + 8 * i)[18:0];
+      w1 = image_word(base + 9 + 8 * i);
+      region_size = image_word(base + 11 + 8 * i)[31:16];
+      job_half[int'(w0[15:0])] = int'(w0[18]);
+      if (w0[17:16] == 2'd1)
+        work = longint'(w1[31:23]) * longint'(region_size[7:0]) * longint'(region_size[15:8]);
+      else begin
+        int descriptor = int'(w1[22:0]);
+        work = 36 * longint'(image_word(descriptor)[31:23]) + 25 * longint'(image_word(descriptor + 3)[31:23])
+             + 81 * longint'(image_word(descriptor + 6)[31:23]);
+      end
+      job_work.push_back(work);
+    end
+  endtask
+
+  // DEADLINES FOR SHORT FRAMES
+  // The half deadline is the frame time plus 10 us for the camera start.
+  // The compute deadline is twice the engine time of the larger of the longest
+  // job and the table's work shared by eight engines, plus the load of three
+  // 128 x 64 tiles per job at 70% of one channel, plus 50 us. The gate leaves
+  // a quarter of that (at least 100 us) for the records, and the press period
+  // is at least the gate, as in the specification's sheet timeline.
+  task automatic set_deadlines();
+    longint longest = 0, total = 0;
+    real line_ns, frame_ns, work_ns, load_ns;
+    int active;
+    active = (job_limit != 0 && job_limit < job_work.size()) ? job_limit : job_work.size();
+    for (int i = 0; i < active; i++) begin
+      total += job_work[i];
+      if (job_work[i] > longest) longest = job_work[i];
+    end
+    line_ns  = (frame_width + 20) * 10.0;
+    frame_ns = frame_height * line_ns + 320.0;
+    half_ns  = frame_ns + 10000.0;
+    work_ns  = (longest > total / 8 ? longest : total / 8) * ENGINE_NS;
+    load_ns  = active * 3 * 2048 * 8.0 / 0.7 / 2;
+    compute_ns = 2.0 * work_ns + load_ns + 50000.0;
+    gate_ns  = compute_ns + (compute_ns / 4 > 100000.0 ? compute_ns / 4 : 100000.0);
+    period_ns = half_ns + 20000.0 > gate_ns ? half_ns + 20000.0 : gate_ns;
+    $display("deadlines: frame %.1f us, work %0d evaluations (longest job %0d), half %.1f us, compute %.1f us, gate %.1f us, press period %.1f us",
+             frame_ns / 1000.0, total, longest, half_ns / 1000.0, compute_ns / 1000.0, gate_ns / 1000.0,
+             period_ns / 1000.0);
+  endtask
+
+  // BRING-UP
+  task automatic wait_ready();
+    logic [31:0] value;
+    realtime give_up;
+    // SDRAM power-up wait is 100 us, so nothing answers before that
+    #(120us);
+    give_up = $realtime + 400us;
+    value = '0;
+    while ($realtime < give_up) begin
+      host.reg_read(REG_STATUS, value);
+      if (!host.last_failed && value[1:0] == 2'b11 && value[7:6] == 2'b11) break;
+      #(10us);
+    end
+    if (host.last_failed || value[1:0] != 2'b11 || value[7:6] != 2'b11)
+      error($sformatf("board not ready by %0t: STATUS %08h", give_up, value));
+    host.reg_read(REG_ID, value);
+    if (value !== ID_VALUE) error($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
+  endtask
+
+  task automatic load_registers(input string path);
+    int fd, count;
+    logic [31:0] address, value;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(text, fd) != 0) begin
+      if (text.len() < 2) continue;
+      count = $sscanf(text, "%h %h", address, value);
+      if (count != 2) begin
+        error($sformatf("%s: unparsed line '%s'", path, text));
+        continue;
+      end
+      if (address == 32'h0100) frame_width = int'(value);
+      if (address == 32'h0104) frame_height = int'(value);
+      host.reg_write(16'(address), value);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic write_deadlines();
+    host.reg_write(REG_HALF_DEADLINE, 32'($rtoi(half_ns / CTRL_NS)));
+    host.reg_write(REG_COMPUTE_DEADLINE, 32'($rtoi(compute_ns / CTRL_NS)));
+    host.reg_write(REG_GATE_DEADLINE, 32'($rtoi(gate_ns / CTRL_NS)));
+  endtask
+
+  // Every run of the image goes to both channels, then a sample is read back.
+  task automatic load_memory();
+    logic [31:0] words [$];
+    logic [31:0] back [$];
+    int job_base = 32'h400000;
+    for (int r = 0; r < image_start.size(); r++) begin
+      words.delete();
+      for (int i = 0; i < image_length[r]; i++) words.push_back(image_word(image_start[r] + i));
+      if (image_start[r] == job_base && job_limit != 0 && job_limit < job_count)
+        words[0] = {words[0][31:16], 16'(job_limit)};
+      if (image_start[r] == job_base + 32'h20000 && job_limit != 0 && job_limit < job_count)
+        words[0] = {words[0][31:16], 16'(job_limit)};
+      host.mem_write(2'b11, image_start[r], words);
+    end
+    for (int c = 0; c < 2; c++) begin
+      int first = image_start[0];
+      host.mem_read(8'(c), first, 16, back);
+      if (back.size() != 16) error($sformatf("channel %0d read-back returned %0d words", c, back.size()));
+      foreach (back[i])
+        if (back[i] !== image_word(first + i))
+          error($sformatf("channel %0d read-back word %06h: expected %08h, got %08h", c, first + i,
+                          image_word(first + i), back[i]));
+    end
+  endtask
+
+  // CAMERAS
+  task automatic set_drift();
+    cam_a.ppm = 50.0;
+    cam_a.drift_ppm = 30.0;
+    cam_a.drift_period_us = 170.0;
+    cam_b.ppm = -80.0;
+    cam_b.drift_ppm = 40.0;
+    cam_b.drift_period_us = 230.0;
+  endtask
+
+  // Frames start CAMERA_LATENCY after the board's camera trigger pulse.
+  task automatic send_frame(input int camera, input int sheet);
+    string path;
+    realtime give_up;
+    path = $sformatf("%s/cam%0d_sheet%0d.hex", vector_dir, camera, sheet);
+    give_up = $realtime + 20us;
+    while ((camera == 0 ? cam0_trig : cam1_trig) !== 1'b1 && $realtime < give_up) #(20ns);
+    if ((camera == 0 ? cam0_trig : cam1_trig) !== 1'b1) begin
+      error($sformatf("camera %0d trigger of sheet %0d not seen", camera, sheet));
+      return;
+    end
+    #(CAMERA_LATENCY * 1ns);
+    if (camera == 0) begin
+      cam_a.load_hex(path);
+      cam_a.wait_sent();
+    end else begin
+      cam_b.load_hex(path);
+      cam_b.wait_sent();
+    end
+  endtask
+
+  task automatic press(input int sheet);
+    trigger_time[sheet] = $realtime;
+    press_trigger = 1'b1;
+    #(200ns);
+    press_trigger = 1'b0;
+  endtask
+
+  task automatic run_sheet(input int sheet);
+    press(sheet);
+    fork
+      send_frame(0, sheet);
+      send_frame(1, sheet);
+    join
+    last_line[sheet] = $realtime;
+  endtask
+
+  // RESULTS
+  // Records go to the scoreboard as the host agent decodes them.
+  initial forever begin
+    wait (host.records.size() != 0);
+    while (host.records.size() != 0) begin
+      top_tb_pkg::result_t result;
+      result = host.records.pop_front();
+      scoreboard.take(result.sheet, result.words);
+    end
+  end
+
+  task automatic wait_results(input int sheet);
+    realtime give_up;
+    give_up = last_line[sheet] + gate_ns * 1ns + 50us;
+    while (!scoreboard.sheet_done(sheet) && $realtime < give_up) #(1us);
+    if (scoreboard.sheet_done(sheet)) host.ack_sheet(16'(sheet));
+  endtask
+
+  task automatic check_times();
+    for (int s = 0; s < sheets; s++) begin
+      if (!last_line.exists(s)) continue;
+      if (scoreboard.first_time.exists(s)) begin
+        real first_us, last_us, end_us;
+        first_us = (scoreboard.first_time[s] - last_line[s]) / 1000.0;
+        last_us  = scoreboard.last_job_time.exists(s) ? (scoreboard.last_job_time[s] - last_line[s]) / 1000.0 : 0.0;
+        end_us   = scoreboard.end_time.exists(s) ? (scoreboard.end_time[s] - last_line[s]) / 1000.0 : -1.0;
+        $display("sheet %0d: from the last line, first record %.1f us, last job record %.1f us, end-of-sheet %.1f us (compute %.1f us, gate %.1f us)",
+                 s, first_us, last_us, end_us, compute_ns / 1000.0, gate_ns / 1000.0);
+        if (first_us > compute_ns / 1000.0) error($sformatf("sheet %0d: first record after the compute deadline", s));
+        if (last_us > gate_ns / 1000.0) error($sformatf("sheet %0d: last job record after the gate deadline", s));
+        if (end_us < 0.0 || end_us > gate_ns / 1000.0)
+          error($sformatf("sheet %0d: end-of-sheet record not within the gate deadline", s));
+      end
+    end
+  endtask
+
+  // UNKNOWN OUTPUTS
+  // Meaningful only in a four-state simulator. Verilator has no X, so there
+  // the four-state run of tb_xprop carries this check.
+  logic outputs_known = 1'b1;
+  always @(posedge clk25)
+    if ($realtime > 30us && $isunknown({status_led, cam0_trig, cam1_trig, sdram0_cke, sdram0_cs_n, sdram1_cke,
+                                        sdram1_cs_n, eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n, flash_cs_n,
+                                        reconfig_n})) begin
+      if (outputs_known) error("unknown value on a control output");
+      outputs_known = 1'b0;
+    end
+
+  // WATCHDOG
+  // Simulated-time limit, moved on by each phase of a test from its own
+  // figures. +timeout_us caps the whole run.
+  realtime watchdog_at = 3ms;
+  real     timeout_us = 0.0;
+
+  initial begin
+    #(1ns);
+    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 400000.0;
+    while ($realtime < watchdog_at && $realtime < timeout_us * 1us) #(5us);
+    error($sformatf("simulation-time watchdog at %.1f us", $realtime / 1us));
+    finish_test();
+  end
+
+  // VERDICT
+  task automatic finish_test();
+    int total;
+    scoreboard.finish(sheets);
+    check_times();
+    if (sdram_a.fail_count != 0) error($sformatf("sdram0 reported %0d violations", sdram_a.fail_count));
+    if (sdram_b.fail_count != 0) error($sformatf("sdram1 reported %0d violations", sdram_b.fail_count));
+    if (host.errors != 0) error($sformatf("host agent reported %0d errors", host.errors));
+    total = errors + scoreboard.errors;
+    $display("records taken %0d, scoreboard errors %0d, testbench errors %0d", scoreboard.records_taken,
+             scoreboard.errors, errors);
+    if (total == 0) $display("PASS: %s", test_name);
+    else            $display("FAIL: %s", test_name);
+    $finish;
+  endtask
+
+  // SCENARIO RUN
+  task automatic prepare(input string scenario);
+    vector_dir = {scenario_root, "/", scenario};
+    load_image({vector_dir, "/host_memory.hex"});
+    read_job_table();
+    foreach (job_half[j]) scoreboard.job_half[j] = job_half[j];
+    wait_ready();
+    host.open_session();
+    load_registers({vector_dir, "/registers.hex"});
+    set_deadlines();
+    write_deadlines();
+    watchdog_at = $realtime + 1ms + image.size() * 200ns;
+    load_memory();
+  endtask
+
+  task automatic expect_sheets(input int count);
+    sheets = count;
+    watchdog_at = $realtime + count * period_ns * 1ns + gate_ns * 1ns + 1ms;
+    for (int s = 0; s < count; s++) begin
+      scoreboard.load(s, $sformatf("%s/records_sheet%0d.hex", vector_dir, s));
+      if (job_limit != 0) scoreboard.limit_jobs(s, job_limit);
+    end
+  endtask
+
+  // Sheets are pressed one period apart while the results of the one before
+  // are still arriving.
+  task automatic run_sheets();
+    for (int s = 0; s < sheets; s++) begin
+      realtime start = $realtime;
+      run_sheet(s);
+      if (s + 1 < sheets && $realtime < start + period_ns * 1ns) #(start + period_ns * 1ns - $realtime);
+    end
+    for (int s = 0; s < sheets; s++) wait_results(s);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    host.reg_read(address, value);
+    if (host.last_failed) error($sformatf("register read %04h failed", address));
+  endtask
+
+  // TESTS
+  string scenario_root;
+
+  task automatic test_short();
+    set_drift();
+    prepare("short");
+    expect_sheets(2);
+    fork
+      run_sheets();
+      host_traffic_during_compute();
+    join
+  endtask
+
+  // Host reads compete with the engines for the SDRAM during the compute
+  // window, so tile loads wait behind them.
+  task automatic host_traffic_during_compute();
+    logic [31:0] back [$];
+    wait (last_line.exists(0));
+    for (int i = 0; i < 24; i++) begin
+      int first = image_start[i % image_start.size()];
+      host.mem_read(8'(i % 2), first, 64, back);
+      for (int w = 0; w < back.size(); w++)
+        if (back[w] !== image_word(first + w)) begin
+          error($sformatf("channel %0d read %06h during compute: expected %08h, got %08h", i % 2, first + w,
+                          image_word(first + w), back[w]));
+          break;
+        end
+      if (back.size() != 64) error($sformatf("channel %0d read during compute returned %0d words", i % 2, back.size()));
+    end
+  endtask
+
+  task automatic test_r3();
+    set_drift();
+    prepare("r3");
+    expect_sheets(2);
+    run_sheets();
+  endtask
+
+  task automatic test_r10(input bit field_limit);
+    prepare_limit(field_limit ? 0 : 1);
+  endtask
+
+  // The field-limit region of r10 (256 points at 255 x 255 translations) takes
+  // 16.6 M evaluations, about 150 ms of simulated time, so the CI run lowers
+  // the table's job count to 1 and expects the end-of-sheet record to say so.
+  task automatic prepare_limit(input int limit);
+    job_limit = limit;
+    prepare("r10");
+    expect_sheets(1);
+    run_sheets();
+  endtask
+
+  // Camera B's clock stops between the two sheets and comes back well before
+  // the next frame. No sheet is charged with it.
+  task automatic test_gap_clock_loss();
+    logic [31:0] losses;
+    prepare("short");
+    expect_sheets(2);
+    run_sheet(0);
+    cam_b.stop_clock(20000.0, 1'b0);
+    #(period_ns * 1ns - ($realtime - trigger_time[0]));
+    run_sheet(1);
+    for (int s = 0; s < 2; s++) wait_results(s);
+    read_register(REG_CAM_B + CAM_CLOCK_LOSSES, losses);
+    if (losses != 1) error($sformatf("camera B CLOCK_LOSSES reads %0d, expected 1", losses));
+  endtask
+
+  // Camera A's clock stops in the middle of sheet 0's frame and the rest of
+  // the frame is lost. Half A closes with state 1, its jobs report UNINSPECTED,
+  // and the link relocks for sheet 1, which must match the model exactly.
+  task automatic test_midframe_relock();
+    logic [31:0] losses;
+    prepare("short");
+    expect_sheets(2);
+    scoreboard.mark_uninspected(0, 0, 8'd1);
+    press(0);
+    fork
+      send_frame(1, 0);
+      begin
+        fork
+          send_frame(0, 0);
+          begin
+            wait (cam_a.bytes_sent > (frame_height / 2) * (frame_width + 20));
+            cam_a.stop_clock(30000.0, 1'b1);
+          end
+        join_any
+        wait (cam_a.bytes.size() == 0);
+      end
+    join
+    last_line[0] = $realtime;
+    #(period_ns * 1ns - ($realtime - trigger_time[0]));
+    run_sheet(1);
+    for (int s = 0; s < 2; s++) wait_results(s);
+    read_register(REG_CAM_A + CAM_CLOCK_LOSSES, losses);
+    if (losses != 1) error($sformatf("camera A CLOCK_LOSSES reads %0d, expected 1", losses));
+  endtask
+
+  // The response to a sys_clk reset request is lost. The retry must get the
+  // stored response, and the domain must be reset exactly once.
+  task automatic test_lost_reset_response();
+    logic [31:0] resets_before, resets_after;
+    prepare("short");
+    expect_sheets(1);
+    read_register(REG_RESET_COUNT, resets_before);
+    host.drop_responses = 1;
+    host.reg_write(REG_RESET_CTRL, 32'h4);
+    if (host.retries == 0) error("the reset response was not dropped, so no retry ran");
+    #(20us);
+    read_register(REG_RESET_COUNT, resets_after);
+    if (resets_after != resets_before + 32'h0001_0000)
+      error($sformatf("sys_clk reset count went from %0d to %0d, expected one reset (RESET_COUNT %08h, then %08h)",
+                      resets_before[23:16], resets_after[23:16], resets_before, resets_after));
+    run_sheets();
+  endtask
+
+  // A restarted host loses its sequence numbers and opens a new session.
+  task automatic test_host_restart();
+    logic [31:0] value;
+    prepare("short");
+    expect_sheets(1);
+    host.reg_write(REG_SCRATCH, 32'h1234_5678);
+    host.restart();
+    host.open_session();
+    host.reg_write(REG_SCRATCH, 32'h0BAD_CAFE);
+    read_register(REG_SCRATCH, value);
+    if (value != 32'h0BAD_CAFE) error($sformatf("SCRATCH reads %08h after the new session", value));
+    run_sheets();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "top_short";
+    if (!$value$plusargs("vectors=%s", scenario_root)) scenario_root = "build/model/tb";
+    $timeformat(-6, 3, " us", 14);
+    $display("test %s, vectors from %s", test_name, scenario_root);
+    case (test_name)
+      "top_short":                  test_short();
+      "top_r3_sync_crc":            test_r3();
+      "top_r10_region":             test_r10(1'b0);
+      "top_r10_field_limit":        test_r10(1'b1);
+      "top_r4_gap_clock_loss":      test_gap_clock_loss();
+      "top_r4_midframe_relock":     test_midframe_relock();
+      "top_r8_lost_reset_response": test_lost_reset_response();
+      "top_e_host_restart":         test_host_restart();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+# TOP-LEVEL TESTBENCH
+
+TOP_TB_BUILD   ?= $(BUILD)/top-tb
+TOP_TB_JOBS    ?= 3
+TOP_TB_WALL_S  ?= 420
+TOP_TB_SOURCES := tests/top/top_tb_pkg.sv tests/top/host_agent.sv tests/top/top_scoreboard.sv tests/top/tb_top.sv
+TOP_TB_MODELS  := sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv \
+                  $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/engine/sim/*.sv))
+TOP_TB_RTL      = $(shell cat rtl/files.f)
+TOP_TB_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Itests/top
+
+# Tests that the CI runs. The full-length ones are in top-full.
+TOP_CI_TESTS ?= top_short top_r3_sync_crc top_r10_region top_r4_gap_clock_loss top_r4_midframe_relock \
+                top_r8_lost_reset_response top_e_host_restart
+
+.PHONY: top-test top-full top-coverage top-xprop top-lint
+
+$(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) tests/top/host_protocol.svh $(TOP_TB_MODELS) rtl/files.f $(TOP_TB_RTL)
+	verilator $(TOP_TB_VFLAGS) -Mdir $(TOP_TB_BUILD)/obj -o tb_top -j $(TOP_TB_JOBS) \
+	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/build.log 2>&1 \
+	  || { tail -n 40 $(TOP_TB_BUILD)/build.log; exit 1; }
+
+top-test: tb-vectors
+	mkdir -p $(TOP_TB_BUILD)
+	$(MAKE) --no-print-directory $(TOP_TB_BUILD)/obj/tb_top
+	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs $(MODEL_OUT)/tb \
+	  $(TOP_TB_JOBS) $(TOP_TB_WALL_S) $(TOP_CI_TESTS)
+
+# One full-size sheet and the field-limit region, outside CI.
+top-full:
+	$(MAKE) --no-print-directory tb-vectors TB_SCENARIOS="full r10"
+	mkdir -p $(TOP_TB_BUILD)
+	$(MAKE) --no-print-directory $(TOP_TB_BUILD)/obj/tb_top
+	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-full $(MODEL_OUT)/tb \
+	  2 36000 top_full top_r10_field_limit
+
+# Line coverage of the RTL over the CI tests, outside CI.
+top-coverage: tb-vectors
+	mkdir -p $(TOP_TB_BUILD)/cov
+	verilator $(TOP_TB_VFLAGS) --coverage-line -Mdir $(TOP_TB_BUILD)/cov/obj -o tb_top -j $(TOP_TB_JOBS) \
+	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/cov/build.log 2>&1 \
+	  || { tail -n 40 $(TOP_TB_BUILD)/cov/build.log; exit 1; }
+	rm -f $(TOP_TB_BUILD)/cov/*.dat
+	for test in $(TOP_CI_TESTS); do \
+	  (cd $(TOP_TB_BUILD)/cov && timeout 1800 obj/tb_top +test=$$test +vectors=$(CURDIR)/$(MODEL_OUT)/tb \
+	    +verilator+coverage+file+$$test.dat > $$test.log 2>&1; grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
+	done
+	verilator_coverage --write-info $(TOP_TB_BUILD)/cov/coverage.info $(TOP_TB_BUILD)/cov/*.dat
+	$(PYTHON) tests/top/coverage_share.py $(TOP_TB_BUILD)/cov/coverage.info rtl
+
+# Four-state run in Icarus: no unknown value on a control output after reset.
+top-xprop:
+	mkdir -p $(TOP_TB_BUILD)/xprop
+	iverilog -g2012 -o $(TOP_TB_BUILD)/xprop/tb_xprop -s tb_xprop \
+	  $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/engine/sim/*.sv)) $(TOP_TB_RTL) tests/top/tb_xprop.sv
+	vvp -n $(TOP_TB_BUILD)/xprop/tb_xprop > $(TOP_TB_BUILD)/xprop/run.log 2>&1; cat $(TOP_TB_BUILD)/xprop/run.log
+	grep -q "^PASS: top_xprop_reset$$" $(TOP_TB_BUILD)/xprop/run.log
+
+# Verilator -Wall on the testbench's own files, with the models and RTL as libraries.
+top-lint:
+	verilator --lint-only -Wall --timing --top-module tb_top -Itests/top tests/top/lint.vlt \
+	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES)
