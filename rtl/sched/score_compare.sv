@@ -149,11 +149,12 @@ module score_compare #(
   end
 
   // STAGE 11 MAGNITUDE COMPARE
-  logic l_gt, l_lt, both_zero;
+  logic [100:0] diff;
+  logic l_gt, l_lt;
+  assign diff = {1'b0, total_l} - {1'b0, total};
   always_ff @(posedge clk) begin
-    l_gt      <= total_l > total;
-    l_lt      <= total_l < total;
-    both_zero <= (total_l | total) == '0;
+    l_lt <= diff[100];
+    l_gt <= !diff[100] && diff[99:0] != '0;
   end
 
   // STAGE 12 DECISION
@@ -161,7 +162,7 @@ module score_compare #(
   always_comb begin
     case ({neg_s_q[LAT-1], neg_b_q[LAT-1]})
       2'b00:   beats = l_gt;
-      2'b01:   beats = !both_zero;
+      2'b01:   beats = 1'b1;           // R > 0, as var_s > 0 for an eligible candidate
       2'b10:   beats = 1'b0;
       default: beats = l_lt;
     endcase

@@ -127,6 +127,11 @@ module search_scheduler
   logic [10:0]  s_ty0 [SLOTS];
   logic [SLOTS-1:0] s_damaged;
 
+  // Shared between the sums intake and the score pipeline
+  logic         search_take;           // search sums taken this cycle
+  logic         cmp_valid;             // a compare result this cycle
+  slot_t        wb_slot;               // its slot
+
   logic [33:0]  b_cov [SLOTS];
   logic [32:0]  b_var [SLOTS];
   logic [7:0]   b_pos [SLOTS];         // {iy, ix}
@@ -187,7 +192,7 @@ module search_scheduler
   endfunction
   logic     seq_req_valid, walk_req_valid, split_busy;
   logic     seq_req_take, walk_req_take;
-  logic signed [23:0] balance;         // words asked of channel 0 less channel 1
+  logic signed [21:0] balance;         // words of channel 0 less channel 1 in this sheet
   logic     flex_channel;
 
   // Point lists, descriptors and coarse tiles go to the channel asked for less.
@@ -199,12 +204,12 @@ module search_scheduler
   // and descriptors may sit at any word address.
   logic [9:0]  room, piece, piece_q;
   logic        piece_accept, out_free, piece_ready;
-  logic [23:0] piece_weight;
+  logic [21:0] piece_weight;
   assign room         = 10'd512 - 10'(split_req.addr[8:0]);
   assign piece        = (split_req.lines == 7'd1 && split_req.words > room) ? room : split_req.words;
   assign piece_accept = load_req_valid && load_req_ready;
   assign out_free     = !load_req_valid || load_req_ready;
-  assign piece_weight = load_req.lines == 7'd1 ? 24'(load_req.words) : 24'({load_req.lines, 5'b0});
+  assign piece_weight = load_req.lines == 7'd1 ? 22'(load_req.words) : 22'({load_req.lines, 5'b0});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,7 +250,9 @@ module search_scheduler
         split_busy  <= 1'b1;
         piece_ready <= 1'b0;
       end
-      if (piece_accept) balance <= load_req.channel ? balance - piece_weight : balance + piece_weight;
+      // A sheet reads about 2^20 words a channel, so the count cannot wrap.
+      if (start && !run)      balance <= '0;
+      else if (piece_accept)  balance <= load_req.channel ? balance - piece_weight : balance + piece_weight;
     end
   end
 
@@ -412,6 +419,7 @@ module search_scheduler
 
   // Round robin: the lowest slot above the last one served, else the lowest.
   logic [SLOTS-1:0] iss_mask, iss_high, iss_grant;
+  always_comb for (int s = 0; s < SLOTS; s++) iss_mask[s] = slot_t'(s) > iss_slot;
   assign iss_high  = iss_want & iss_mask;
   assign iss_grant = iss_high != '0 ? iss_high & (~iss_high + 1'b1) : iss_want & (~iss_want + 1'b1);
   assign iss_any   = iss_want != '0;
@@ -445,14 +453,13 @@ module search_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       iss      <= I_PICK;
-      iss_mask <= '0;
+      iss_slot <= '0;
       i_active <= '0;
       i_fresh  <= '0;
     end else begin
       case (iss)
         I_PICK: if (iss_any) begin
           iss_slot <= iss_pick;
-          iss_mask <= ~((iss_grant - 1'b1) | iss_grant);
           iss      <= I_READ;
         end
 
@@ -538,7 +545,8 @@ module search_scheduler
   // only in a cycle without a transfer, so transfers are at least two cycles apart,
   // the rate of the score pipeline. Region sums wait in one holding register.
   logic [EB-1:0] take_engine;
-  logic [ENGINES-1:0] sums_can, take_q, sums_mask, sums_high, sums_grant, sums_ctx;
+  logic [ENGINES-1:0] sums_can, take_q, sums_grant, sums_ctx;
+  logic [SLOTS-1:0] take_ok;           // the slot can take sums in the next cycle
   logic          sums_any, sums_take, take_region;
   slot_t         sums_slot;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -558,14 +566,24 @@ module search_scheduler
       /* verilator lint_on UNUSEDSIGNAL */
       one = sums[e];
       sums_ctx[e] = one.ctx;
-      sums_can[e] = sums_valid[e] && (one.ctx ? (is_region[2*e+1] ? !region_full : !inflight[2*e+1])
-                                              : (is_region[2*e]   ? !region_full : !inflight[2*e]));
+      sums_can[e] = sums_valid[e] && (one.ctx ? take_ok[2*e+1] : take_ok[2*e]);
     end
   end
 
-  // Round robin: the lowest requesting engine above the last one served, else the lowest.
-  assign sums_high  = sums_can & sums_mask;
-  assign sums_grant = sums_high != '0 ? sums_high & (~sums_high + 1'b1) : sums_can & (~sums_can + 1'b1);
+  // take_ok is registered from the next values of inflight and region_full, so it
+  // is exact in every cycle. The lowest engine wins: the intake has twice the
+  // rate that eight engines need with 16 points an operation, so none waits long.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic busy_next, full_next;
+      busy_next = (search_take && sums_slot == slot_t'(s))
+                  || (inflight[s] && !(cmp_valid && wb_slot == slot_t'(s)));
+      full_next = (sums_take && take_region) || (region_full && !region_release);
+      take_ok[s] <= is_region[s] ? !full_next : !busy_next;
+    end
+  end
+
+  assign sums_grant = sums_can & (~sums_can + 1'b1);
   assign sums_any   = sums_can != '0 && take_q == '0 && run;
 
   function automatic logic [EB-1:0] encode_engine(input logic [ENGINES-1:0] onehot);
@@ -583,7 +601,6 @@ module search_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       take_q      <= '0;
-      sums_mask   <= '0;
       region_full <= 1'b0;
     end else begin
       take_q <= '0;
@@ -591,7 +608,6 @@ module search_scheduler
         take_q      <= sums_grant;
         take_engine <= encode_engine(sums_grant);
         sums_slot   <= slot_t'({encode_engine(sums_grant), (sums_grant & sums_ctx) != '0});
-        sums_mask   <= ~((sums_grant - 1'b1) | sums_grant);
       end
       if (sums_take && take_region) begin
         region_full    <= 1'b1;
@@ -625,7 +641,6 @@ module search_scheduler
   logic signed [35:0] dsum;            // cov fits 34 bits and var 33
   /* verilator lint_on UNUSEDSIGNAL */
   logic [33:0]  cov_hold;
-  logic         search_take;
 
   assign search_take = sums_take && !take_region;
 
@@ -668,11 +683,11 @@ module search_scheduler
   // SCORE COMPARE AND BEST STORE
   // ===========================================================================
 
-  logic        cmp_valid, cmp_win;
+  logic        cmp_win;
   logic signed [33:0] cmp_cov;
   logic [32:0] cmp_var;
   logic [SB+8:0] cmp_tag;
-  slot_t       cmp_slot, wb_slot;
+  slot_t       cmp_slot;
   logic [7:0]  wb_pos;
 
   assign cmp_slot = t_slot[4];
@@ -785,38 +800,31 @@ module search_scheduler
   // RESULT RECORDS
   // ===========================================================================
 
-  logic [7:0][31:0] rec;
-  logic        rec_busy, rec_start;
+  // Records are written one word per cycle by the sequencer in S_EMIT, straight
+  // from the state of the slot, which stays still until the last word.
   logic [2:0]  rec_index;
+  logic        emit_sheet;
+  logic [31:0] rec_word;
   logic [32:0] fifo_mem [512];
   logic [8:0]  fifo_wp, fifo_rp;
   logic [9:0]  fifo_count;
-  logic        fifo_write, fifo_read;
+  logic        fifo_write, fifo_read, fifo_room;
 
-  assign fifo_write = rec_busy && fifo_count < 10'd511;
+  assign fifo_room  = fifo_count <= 10'd504;
   assign fifo_read  = fifo_count != '0 && (!result_valid || result_ready);
 
   always_ff @(posedge clk) begin
-    if (fifo_write) fifo_mem[fifo_wp] <= {rec_index == 3'd7, rec[rec_index]};
+    if (fifo_write) fifo_mem[fifo_wp] <= {rec_index == 3'd7, rec_word};
     if (fifo_read) {result_last, result_word} <= fifo_mem[fifo_rp];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rec_busy     <= 1'b0;
-      rec_index    <= '0;
       fifo_wp      <= '0;
       fifo_rp      <= '0;
       fifo_count   <= '0;
       result_valid <= 1'b0;
     end else begin
-      if (rec_start) begin
-        rec_busy  <= 1'b1;
-        rec_index <= '0;
-      end else if (fifo_write) begin
-        rec_index <= rec_index + 1'b1;
-        if (rec_index == 3'd7) rec_busy <= 1'b0;
-      end
       if (fifo_write) fifo_wp <= fifo_wp + 1'b1;
       if (fifo_read)  fifo_rp <= fifo_rp + 1'b1;
       fifo_count <= fifo_count + 10'(fifo_write) - 10'(fifo_read);
@@ -834,7 +842,7 @@ module search_scheduler
     S_REGION0, S_REGION1, S_REGION2, S_REGION3, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
     S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
     S_STEP, S_STEP2, S_STEP_END, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
-    S_RECORD, S_SHEET_END, S_SHEET_WAIT
+    S_EMIT, S_RECORD, S_SHEET_END, S_SHEET_WAIT
   } seq_t;
 
   localparam logic [1:0] EV_START  = 2'd0;
@@ -963,6 +971,50 @@ module search_scheduler
     for (int b = 0; b < 32; b++) dmg_mask[b] = 5'(b) >= lo && 5'(b) <= hi;
   end
 
+  // RECORD WORDS
+  logic [33:0] cur_cov;
+  logic [32:0] cur_var;
+  assign fifo_write = sq == S_EMIT;
+  always_comb begin
+    rec_word = '0;
+    if (emit_sheet) begin
+      case (rec_index)
+        3'd0:    rec_word = {RECORD_SHEET_END, 14'b0, sheet};
+        3'd1:    rec_word = {aborted_count, 5'b0, job_count};
+        3'd2:    rec_word = {16'b0, half_code[1], half_code[0]};
+        3'd3:    rec_word = {bad_lines[1], bad_lines[0]};
+        default: rec_word = '0;
+      endcase
+    end else if (rec_index == 3'd0) begin
+      rec_word = {cur_region ? RECORD_REGION : RECORD_SEARCH, 6'b0, status, cw[0][15:0]};
+    end else if (cur_region) begin
+      if (status[3:0] == STATUS_OK) begin
+        case (rec_index)
+          3'd1:    rec_word = {7'b0, evaluations};
+          3'd2:    rec_word = {8'b0, region_blanked};
+          3'd3:    rec_word = region_t;
+          3'd4:    rec_word = {region_tt[15:0], 16'b0};
+          3'd5:    rec_word = {8'b0, region_tt[39:16]};
+          3'd6:    rec_word = region_tp[31:0];
+          default: rec_word = {24'b0, region_tp[39:32]};
+        endcase
+      end
+    end else begin
+      case (rec_index)
+        3'd1:    rec_word = {cur_posy, cur_posx};
+        3'd2:    rec_word = status[3:0] == STATUS_OK ? cur_cov[31:0] : '0;
+        3'd3:    rec_word = status[3:0] == STATUS_OK ? {{30{cur_cov[33]}}, cur_cov[33:32]} : '0;
+        3'd4:    rec_word = status[3:0] == STATUS_OK ? cur_var[31:0] : '0;
+        3'd5:    rec_word = status[3:0] == STATUS_OK ? {31'b0, cur_var[32]} : '0;
+        3'd6:    rec_word = cur_coarse;
+        default: rec_word = {29'b0, cur_steps};
+      endcase
+    end
+  end
+
+  assign cur_cov = b_cov[cur];
+  assign cur_var = b_var[cur];
+
   // Job checks
   function automatic logic bad_count(input logic [8:0] count);
     return count == '0 || count > 9'd256;
@@ -982,7 +1034,6 @@ module search_scheduler
     seq_set         <= 1'b0;
     iss_start       <= 1'b0;
     step_clear      <= 1'b0;
-    rec_start       <= 1'b0;
     region_release  <= 1'b0;
     sheet_done      <= 1'b0;
 
@@ -1002,7 +1053,7 @@ module search_scheduler
             js_raddr    <= {ev_slot, 5'd0};
             fetch_index <= '0;
             sq          <= S_FETCH;
-          end else if (run && !sheet_done && walk == W_DONE && all_free && !rec_busy && !rec_start) begin
+          end else if (run && !sheet_done && walk == W_DONE && all_free) begin
             sq <= S_SHEET_END;
           end
         end
@@ -1347,55 +1398,39 @@ module search_scheduler
         end
 
         // RECORD
-        S_FINISH: if (!rec_busy && !rec_start) begin
-          rec[0] <= {cur_region ? RECORD_REGION : RECORD_SEARCH, 6'b0, status, cw[0][15:0]};
-          for (int i = 1; i < 8; i++) rec[i] <= '0;
-          if (cur_region) begin
-            if (status[3:0] == STATUS_OK) begin
-              rec[1] <= {7'b0, evaluations};
-              rec[2] <= {8'b0, region_blanked};
-              rec[3] <= region_t;
-              rec[4] <= {region_tt[15:0], 16'b0};
-              rec[5] <= {8'b0, region_tt[39:16]};
-              rec[6] <= region_tp[31:0];
-              rec[7] <= {24'b0, region_tp[39:32]};
+        S_FINISH: if (fifo_room) begin
+          rec_index  <= '0;
+          emit_sheet <= 1'b0;
+          sq         <= S_EMIT;
+        end
+
+        S_EMIT: begin
+          rec_index <= rec_index + 1'b1;
+          if (rec_index == 3'd7) begin
+            if (emit_sheet) begin
+              sq <= S_SHEET_WAIT;
+            end else begin
+              if (event_kind == EV_REGION) region_release <= 1'b1;
+              if (status[3:0] == STATUS_ABORTED) aborted_count <= aborted_count + 1'b1;
+              is_region[cur] <= 1'b0;
+              seq_set        <= 1'b1;
+              seq_set_slot   <= cur;
+              seq_set_phase  <= P_FREE;
+              sq             <= S_RECORD;
             end
-          end else begin
-            rec[1] <= {cur_posy, cur_posx};
-            if (status[3:0] == STATUS_OK) begin
-              rec[2] <= b_cov[cur][31:0];
-              rec[3] <= {{30{b_cov[cur][33]}}, b_cov[cur][33:32]};
-              rec[4] <= b_var[cur][31:0];
-              rec[5] <= {31'b0, b_var[cur][32]};
-            end
-            rec[6] <= cur_coarse;
-            rec[7] <= {29'b0, cur_steps};
           end
-          if (event_kind == EV_REGION) region_release <= 1'b1;
-          if (status[3:0] == STATUS_ABORTED) aborted_count <= aborted_count + 1'b1;
-          rec_start     <= 1'b1;
-          is_region[cur] <= 1'b0;
-          seq_set       <= 1'b1;
-          seq_set_slot  <= cur;
-          seq_set_phase <= P_FREE;
-          sq            <= S_RECORD;
         end
 
         S_RECORD: sq <= S_IDLE;
 
         // END OF SHEET
-        S_SHEET_END: begin
-          rec[0] <= {RECORD_SHEET_END, 14'b0, sheet};
-          rec[1] <= {aborted_count, 5'b0, job_count};
-          rec[2] <= {16'b0, half_code[1], half_code[0]};
-          rec[3] <= {bad_lines[1], bad_lines[0]};
-          for (int i = 4; i < 8; i++) rec[i] <= '0;
-          rec_start <= 1'b1;
-          sq        <= S_SHEET_WAIT;
+        S_SHEET_END: if (fifo_room) begin
+          rec_index  <= '0;
+          emit_sheet <= 1'b1;
+          sq         <= S_EMIT;
         end
 
-        S_SHEET_WAIT: if (!rec_start && !rec_busy && fifo_count == '0
-                          && (!result_valid || result_ready)) begin
+        S_SHEET_WAIT: if (fifo_count == '0 && (!result_valid || result_ready)) begin
           sheet_done <= 1'b1;
           sq         <= S_IDLE;
         end

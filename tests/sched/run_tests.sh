@@ -30,6 +30,12 @@ if verilator --lint-only -Wall --top-module search_scheduler tests/sched/lint.vl
 fi
 verdict lint "$out/lint.log"
 
+if TMPDIR=/tmp yosys -q -l "$out/slang.log" -p "read_slang $rtl --top search_scheduler" \
+     > /dev/null 2>&1; then
+  echo "slang: PASS" >> "$out/slang.log"
+fi
+verdict slang "$out/slang.log"
+
 # CASES
 $python tests/sched/compare_vectors.py "$out/compare_vectors.txt" > "$out/cases.log" 2>&1 \
   && $python tests/sched/sched_cases.py "$out/cases" >> "$out/cases.log" 2>&1 \
