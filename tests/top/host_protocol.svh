@@ -6,6 +6,7 @@
   localparam logic [7:0] OP_REG_WRITE     = 8'h03;
   localparam logic [7:0] OP_MEM_WRITE     = 8'h04;
   localparam logic [7:0] OP_MEM_READ      = 8'h05;
+  localparam logic [7:0] OP_RESULT_RESEND = 8'h06;
   localparam logic [7:0] OP_RESULT_ACK    = 8'h07;
   localparam logic [7:0] KIND_RESPONSE    = 8'h80;
   localparam logic [7:0] KIND_RESULT_DATA = 8'hC0;
@@ -69,8 +70,13 @@
   endfunction
 
   // RESULT PACKETS
-  // Records are eight little-endian words each, as in the result ring.
+  // Records are eight little-endian words each, as in the result ring. The
+  // end packet of a sheet repeats until it is acknowledged, so every packet
+  // is taken once.
   bit seen_packet [longint];
+  bit drop_packet [longint];            // first copy is lost on the way
+  int end_index [int];
+  int end_copies [int];
 
   task automatic take_result(input octets_t payload);
     int sheet, index, count;
@@ -85,6 +91,15 @@
     if (payload.size() < 8 + 32 * count) begin
       error($sformatf("result packet sheet %0d index %0d: %0d records in %0d bytes", sheet, index, count,
                       payload.size()));
+      return;
+    end
+    if (payload[0] == KIND_RESULT_END) begin
+      end_index[sheet] = index;
+      end_copies[sheet] = end_copies.exists(sheet) ? end_copies[sheet] + 1 : 1;
+    end
+    if (drop_packet.exists((longint'(sheet) << 16) | longint'(index))) begin
+      drop_packet.delete((longint'(sheet) << 16) | longint'(index));
+      $display("%t host: result packet %0d of sheet %0d dropped", $realtime, index, sheet);
       return;
     end
     if (seen_packet.exists((longint'(sheet) << 16) | longint'(index))) return;
@@ -175,6 +190,35 @@
     if (!last_failed)
       for (int i = 0; i < count && 10 + 4 * i + 3 < response.size(); i++) words.push_back(get32(response, 10 + 4 * i));
     busy = 1'b0;
+  endtask
+
+  // Asks the ring again for every packet of the sheet not yet taken.
+  task automatic recover_sheet(input logic [15:0] sheet);
+    if (!end_index.exists(int'(sheet))) begin
+      error($sformatf("no end packet of sheet %0d, nothing to recover", sheet));
+      return;
+    end
+    for (int index = 0; index <= end_index[int'(sheet)]; index++)
+      if (!seen_packet.exists((longint'(sheet) << 16) | longint'(index))) begin
+        $display("%t host: asking again for packet %0d of sheet %0d", $realtime, index, sheet);
+        resend(sheet, 16'(index));
+      end
+  endtask
+
+  task automatic resend(input logic [15:0] sheet, input logic [15:0] index);
+    octets_t request, response, packet;
+    bit ok;
+    acquire();
+    request = request_header(OP_RESULT_RESEND);
+    put16(request, sheet);
+    put16(request, index);
+    transact(request, response, ok);
+    last_failed = !(ok && response_ok(response));
+    busy = 1'b0;
+    if (last_failed) return;
+    for (int i = 10; i < response.size(); i++) packet.push_back(response[i]);
+    if (!is_result(packet)) error($sformatf("resend of sheet %0d packet %0d returned no packet", sheet, index));
+    else take_result(packet);
   endtask
 
   task automatic ack_sheet(input logic [15:0] sheet);

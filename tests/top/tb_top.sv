@@ -186,8 +186,9 @@ module tb_top;
   task automatic wait_ready();
     logic [31:0] value;
     realtime give_up;
-    // SDRAM power-up wait is 100 us, so nothing answers before that
-    #(120us);
+    // The bridge answers once the PLLs lock, the SDRAM after its 100 us wait.
+    #(20us);
+    host.open_session();
     give_up = $realtime + 400us;
     value = '0;
     while ($realtime < give_up) begin
@@ -313,11 +314,32 @@ module tb_top;
     end
   end
 
+  // The end packet of each sheet is acknowledged once it has arrived. With
+  // recovery on, packets lost on the way are asked for again from the ring
+  // first, and a late acknowledgement waits for the second copy of the end
+  // packet, after which no further copy may come.
+  bit recover_packets = 1'b0;
+  bit late_ack = 1'b0;
+
   task automatic wait_results(input int sheet);
     realtime give_up;
+    int copies;
     give_up = last_line[sheet] + gate_ns * 1ns + 50us;
-    while (!scoreboard.sheet_done(sheet) && $realtime < give_up) #(1us);
-    if (scoreboard.sheet_done(sheet)) host.ack_sheet(16'(sheet));
+    while (!host.end_index.exists(sheet) && $realtime < give_up) #(1us);
+    if (!host.end_index.exists(sheet)) return;
+    if (recover_packets) host.recover_sheet(16'(sheet));
+    if (late_ack) begin
+      give_up = $realtime + 6ms;
+      while (host.end_copies[sheet] < 2 && $realtime < give_up) #(10us);
+      if (host.end_copies[sheet] < 2) error($sformatf("end packet of sheet %0d not repeated within 6 ms", sheet));
+    end
+    host.ack_sheet(16'(sheet));
+    if (late_ack) begin
+      copies = host.end_copies[sheet];
+      #(5ms);
+      if (host.end_copies[sheet] != copies)
+        error($sformatf("end packet of sheet %0d repeated after its acknowledgement", sheet));
+    end
   endtask
 
   task automatic check_times();
@@ -381,15 +403,22 @@ module tb_top;
   endtask
 
   // SCENARIO RUN
+  bit default_deadlines = 1'b0;
+
   task automatic prepare(input string scenario);
     vector_dir = {scenario_root, "/", scenario};
     load_image({vector_dir, "/host_memory.hex"});
     read_job_table();
     foreach (job_half[j]) scoreboard.job_half[j] = job_half[j];
     wait_ready();
-    host.open_session();
     load_registers({vector_dir, "/registers.hex"});
-    set_deadlines();
+    if (default_deadlines) begin
+      half_ns = 16.6e6;
+      compute_ns = 16.0e6;
+      gate_ns = 20.0e6;
+      period_ns = 20.0e6;
+    end else
+      set_deadlines();
     write_deadlines();
     watchdog_at = $realtime + 1ms + image.size() * 200ns;
     load_memory();
@@ -535,6 +564,26 @@ module tb_top;
     run_sheets();
   endtask
 
+  // Result packets are lost on the way and the end packets acknowledged
+  // late. Every record must come back from the result ring.
+  task automatic test_late_ack();
+    prepare("short");
+    expect_sheets(2);
+    for (int s = 0; s < 2; s++) host.drop_packet[longint'(s) << 16] = 1'b1;
+    recover_packets = 1'b1;
+    late_ack = 1'b1;
+    watchdog_at = watchdog_at + 2 * 12ms;
+    run_sheets();
+  endtask
+
+  // One full-size sheet with the specification's deadlines.
+  task automatic test_full();
+    default_deadlines = 1'b1;
+    prepare("full");
+    expect_sheets(1);
+    run_sheets();
+  endtask
+
   // A restarted host loses its sequence numbers and opens a new session.
   task automatic test_host_restart();
     logic [31:0] value;
@@ -563,6 +612,8 @@ module tb_top;
       "top_r4_midframe_relock":     test_midframe_relock();
       "top_r8_lost_reset_response": test_lost_reset_response();
       "top_e_host_restart":         test_host_restart();
+      "top_r9_late_ack":            test_late_ack();
+      "top_full":                   test_full();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
