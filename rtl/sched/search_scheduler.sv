@@ -202,25 +202,29 @@ module search_scheduler
 
   // A one-line request that crosses a line slot is sent as two pieces, so lists
   // and descriptors may sit at any word address.
+  // No port offers or takes a transfer during reset, not even in its first cycle.
+  logic        req_valid_q;
+  assign load_req_valid = req_valid_q && !rst;
+
   logic [9:0]  room, piece, piece_q;
   logic        piece_accept, out_free, piece_ready;
   logic [21:0] piece_weight;
   assign room         = 10'd512 - 10'(split_req.addr[8:0]);
   assign piece        = (split_req.lines == 7'd1 && split_req.words > room) ? room : split_req.words;
-  assign piece_accept = load_req_valid && load_req_ready;
-  assign out_free     = !load_req_valid || load_req_ready;
+  assign piece_accept = req_valid_q && load_req_ready;
+  assign out_free     = !req_valid_q || load_req_ready;
   assign piece_weight = load_req.lines == 7'd1 ? 22'(load_req.words) : 22'({load_req.lines, 5'b0});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       split_busy     <= 1'b0;
       piece_ready    <= 1'b0;
-      load_req_valid <= 1'b0;
+      req_valid_q <= 1'b0;
       balance        <= '0;
     end else begin
       // The piece length is settled one cycle before it is sent.
       if (out_free) begin
-        load_req_valid <= split_busy && piece_ready;
+        req_valid_q <= split_busy && piece_ready;
         if (split_busy && piece_ready) begin
           load_req.kind    <= split_req.kind;
           load_req.engine  <= 3'(split_req.slot >> 1);
@@ -533,7 +537,7 @@ module search_scheduler
         op_full[e] <= 1'b0;
       end
     end
-    assign op_valid[e] = op_full[e];
+    assign op_valid[e] = op_full[e] && !rst;
   end
 
   // ===========================================================================
@@ -593,7 +597,7 @@ module search_scheduler
     return index;
   endfunction
 
-  assign sums_ready  = take_q;
+  assign sums_ready  = rst ? '0 : take_q;
   assign sums_take   = take_q != '0;
   assign sums_sel    = sums[take_engine];
   assign take_region = is_region[sums_slot];
@@ -805,13 +809,15 @@ module search_scheduler
   logic [2:0]  rec_index;
   logic        emit_sheet;
   logic [31:0] rec_word;
+  logic        result_valid_q;
+  assign result_valid = result_valid_q && !rst;
   logic [32:0] fifo_mem [512];
   logic [8:0]  fifo_wp, fifo_rp;
   logic [9:0]  fifo_count;
   logic        fifo_write, fifo_read, fifo_room;
 
   assign fifo_room  = fifo_count <= 10'd504;
-  assign fifo_read  = fifo_count != '0 && (!result_valid || result_ready);
+  assign fifo_read  = fifo_count != '0 && (!result_valid_q || result_ready);
 
   always_ff @(posedge clk) begin
     if (fifo_write) fifo_mem[fifo_wp] <= {rec_index == 3'd7, rec_word};
@@ -823,13 +829,13 @@ module search_scheduler
       fifo_wp      <= '0;
       fifo_rp      <= '0;
       fifo_count   <= '0;
-      result_valid <= 1'b0;
+      result_valid_q <= 1'b0;
     end else begin
       if (fifo_write) fifo_wp <= fifo_wp + 1'b1;
       if (fifo_read)  fifo_rp <= fifo_rp + 1'b1;
       fifo_count <= fifo_count + 10'(fifo_write) - 10'(fifo_read);
-      if (fifo_read)         result_valid <= 1'b1;
-      else if (result_ready) result_valid <= 1'b0;
+      if (fifo_read)         result_valid_q <= 1'b1;
+      else if (result_ready) result_valid_q <= 1'b0;
     end
   end
 
@@ -1268,7 +1274,7 @@ module search_scheduler
         end
 
         // The issuer starts on outstanding == 0, so both requests must have left.
-        S_REQ_DRAIN: if (!split_busy && !load_req_valid) begin
+        S_REQ_DRAIN: if (!split_busy && !req_valid_q) begin
           if (cur_region) begin
             t_c00[cur]     <= 34'({cw[2][15:0], 16'b0}) - 34'({tx0, 16'b0});
             t_c10[cur]     <= 34'({cw[2][31:16], 16'b0}) - 34'({ty0, 16'b0});
@@ -1430,7 +1436,7 @@ module search_scheduler
           sq         <= S_EMIT;
         end
 
-        S_SHEET_WAIT: if (fifo_count == '0 && (!result_valid || result_ready)) begin
+        S_SHEET_WAIT: if (fifo_count == '0 && (!result_valid_q || result_ready)) begin
           sheet_done <= 1'b1;
           sq         <= S_IDLE;
         end

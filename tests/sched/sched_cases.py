@@ -255,6 +255,7 @@ class Case:
         self.lists = {}                # word address -> list of point words
         self.next_list = POINTS_BASE + 0x40
         self.abort_after = 0
+        self.reset_after = 0
         self.op_stall = 25
         self.sums_delay = 6
         self.load_stall = 20
@@ -411,10 +412,11 @@ class Case:
             for words in records + [end]:
                 f.write(" ".join("%08x" % (w & 0xFFFFFFFF) for w in words) + "\n")
         with open(os.path.join(path, "config.txt"), "w") as f:
-            f.write("%x %x %x %x %x %x %x %x %x %x %x %x %x %x\n" % (
+            f.write("%x %x %x %x %x %x %x %x %x %x %x %x %x %x %x\n" % (
                 self.buffer, self.slot, self.sheet_number, self.width, self.height,
                 self.half_state[0], self.half_state[1], len(self.bad[0]), len(self.bad[1]),
-                len(records), self.abort_after, self.op_stall, self.sums_delay, self.load_stall))
+                len(records), self.abort_after, self.op_stall, self.sums_delay, self.load_stall,
+                self.reset_after))
         return records
 
 
@@ -509,6 +511,12 @@ def main():
     case = Case("abort", seed=11, sheet=9)
     build_main(case)
     case.abort_after = 5
+    case.write(root)
+    names.append(case.name)
+
+    case = Case("reset", seed=11, sheet=12)
+    build_main(case)
+    case.reset_after = 4
     case.write(root)
     names.append(case.name)
 

@@ -11,7 +11,7 @@ module tb_search_scheduler;
 
   // CASE
   string case_dir, case_name;
-  int cfg [14];
+  int cfg [15];
   logic [31:0] expected [MAX_RECORDS][8];
   logic [31:0] received [MAX_RECORDS][8];
   logic [31:0] bitmap [64];
@@ -102,6 +102,14 @@ module tb_search_scheduler;
     end
   end
 
+  // NO TRANSFER DURING RESET
+  always @(posedge clk) begin
+    if (rst && cycles > 2 && (sums_ready != '0 || op_valid != '0 || load_req_valid || result_valid)) begin
+      $display("ERROR a port offers a transfer during reset");
+      errors++;
+    end
+  end
+
   // HANDSHAKE STABILITY
   engine_op_t [ENGINES-1:0] op_last;
   logic [ENGINES-1:0]       op_held;
@@ -157,7 +165,7 @@ module tb_search_scheduler;
     path = {case_dir, "/config.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 15; i++) begin
       int value;
       n = $fscanf(fd, "%h", value);
       if (n != 1) $fatal(1, "bad config %s", path);
@@ -258,6 +266,8 @@ module tb_search_scheduler;
 
   // RUN
 
+  logic did_reset = 1'b0;
+
   initial begin
     logic seen_done;
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=");
@@ -274,6 +284,18 @@ module tb_search_scheduler;
     seen_done = 1'b0;
     while (!seen_done && cycles < timeout_cycles) begin
       @(posedge clk);
+      // reset in mid-sheet, then start again in the first cycle after it
+      if (cfg[14] != 0 && n_received == cfg[14] && !did_reset) begin
+        did_reset = 1'b1;
+        rst <= 1'b1;
+        repeat (4) @(posedge clk);
+        n_received = 0;
+        word_index = 0;
+        rst   <= 1'b0;
+        start <= 1'b1;
+        @(posedge clk);
+        start <= 1'b0;
+      end
       if (cfg[10] != 0 && n_received == cfg[10] && !abort) begin
         abort <= 1'b1;
         @(posedge clk);
