@@ -27,12 +27,12 @@ module score_compare #(
   // two consecutive cycles (first for the candidate, then for the best), which is
   // why a new candidate may enter only every other cycle.
 
-  localparam int LAT = 13;
+  localparam int LAT = 14;
 
   // CANDIDATE CARRIED ALONG THE PIPELINE
   logic [LAT-1:0][33:0]         cov_q;
   logic [LAT-1:0][32:0]         var_s_q;
-  logic [5:0][32:0]             var_b_q;
+  logic [6:0][32:0]             var_b_q;
   logic [LAT-1:0][TAG_BITS-1:0] tag_q;
   logic [LAT-1:0]      neg_s_q, neg_b_q, eligible_q, has_best_q;
   logic [LAT-1:0]      valid;
@@ -64,7 +64,7 @@ module score_compare #(
       var_s_q[i] <= var_s_q[i-1];
       tag_q[i]   <= tag_q[i-1];
     end
-    for (int i = 1; i < 6; i++) var_b_q[i] <= var_b_q[i-1];
+    for (int i = 1; i < 7; i++) var_b_q[i] <= var_b_q[i-1];
     neg_s_q[LAT-1:1]    <= neg_s_q[LAT-2:0];
     neg_b_q[LAT-1:1]    <= neg_b_q[LAT-2:0];
     eligible_q[LAT-1:1] <= eligible_q[LAT-2:0];
@@ -101,38 +101,42 @@ module score_compare #(
     for (int i = 0; i < 3; i++) sq_p[i] <= sq_a[i] * sq_b[i];
   end
 
-  // STAGE 4 AND 5 SQUARE SUM
+  // STAGE 4 TO 6 SQUARE SUM
+  logic [54:0] square_low;
+  logic [35:0] square_high;
   logic [71:0] square, square_s;
   always_ff @(posedge clk) begin
-    square   <= 72'(sq_p[0]) + (72'(sq_p[1]) << 19) + (72'(sq_p[2]) << 36);
-    square_s <= square;
+    square_low  <= 55'(sq_p[0]) + (55'(sq_p[1]) << 19);
+    square_high <= sq_p[2];
+    square      <= 72'(square_low) + (72'(square_high) << 36);
+    square_s    <= square;
   end
 
-  // STAGE 6 AND 7 PRODUCT OPERANDS
-  // square_s holds the candidate square in stage 5 and the best square in stage 6,
+  // STAGE 7 AND 8 PRODUCT OPERANDS
+  // square_s holds the candidate square in stage 6 and the best square in stage 7,
   // so L is taken first and R one cycle later.
   logic [7:0][17:0] pa, pb;
   logic [32:0] var_b_at, var_s_at;
-  assign var_b_at = var_b_q[5];
-  assign var_s_at = var_s_q[6];
+  assign var_b_at = var_b_q[6];
+  assign var_s_at = var_s_q[7];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 2; j++) begin
         pa[2*i+j] <= square_s[18*i +: 18];
-        if (valid[5]) pb[2*i+j] <= j == 0 ? var_b_at[17:0] : 18'(var_b_at[32:18]);
+        if (valid[6]) pb[2*i+j] <= j == 0 ? var_b_at[17:0] : 18'(var_b_at[32:18]);
         else          pb[2*i+j] <= j == 0 ? var_s_at[17:0] : 18'(var_s_at[32:18]);
       end
     end
   end
 
-  // STAGE 7 AND 8 PARTIAL PRODUCTS
+  // STAGE 8 AND 9 PARTIAL PRODUCTS
   logic [7:0][35:0] pp;
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) pp[k] <= pa[k] * pb[k];
   end
 
-  // STAGE 8 TO 10 ADDER TREE, L FIRST AND R ONE CYCLE LATER
+  // STAGE 9 TO 11 ADDER TREE, L FIRST AND R ONE CYCLE LATER
   logic [3:0][54:0] half_sum;
   logic [1:0][90:0] row_sum;
   logic [99:0]  total, total_l;      // both sides stay below 2^100
@@ -148,16 +152,15 @@ module score_compare #(
     total_l <= total;
   end
 
-  // STAGE 11 MAGNITUDE COMPARE
-  logic [100:0] diff;
-  logic l_gt, l_lt;
-  assign diff = {1'b0, total_l} - {1'b0, total};
+  // STAGE 12 MAGNITUDE COMPARE
+  logic l_lt, l_eq, l_gt;
   always_ff @(posedge clk) begin
-    l_lt <= diff[100];
-    l_gt <= !diff[100] && diff[99:0] != '0;
+    l_lt <= total_l < total;
+    l_eq <= total_l == total;
   end
+  assign l_gt = !l_lt && !l_eq;
 
-  // STAGE 12 DECISION
+  // STAGE 13 DECISION
   logic beats;
   always_comb begin
     case ({neg_s_q[LAT-1], neg_b_q[LAT-1]})

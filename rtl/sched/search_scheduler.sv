@@ -423,7 +423,7 @@ module search_scheduler
 
   // Round robin: the lowest slot above the last one served, else the lowest.
   logic [SLOTS-1:0] iss_mask, iss_high, iss_grant;
-  always_comb for (int s = 0; s < SLOTS; s++) iss_mask[s] = slot_t'(s) > iss_slot;
+  always_ff @(posedge clk) for (int s = 0; s < SLOTS; s++) iss_mask[s] <= slot_t'(s) > iss_slot;
   assign iss_high  = iss_want & iss_mask;
   assign iss_grant = iss_high != '0 ? iss_high & (~iss_high + 1'b1) : iss_want & (~iss_want + 1'b1);
   assign iss_any   = iss_want != '0;
@@ -895,7 +895,15 @@ module search_scheduler
   logic [5:0]  dmg_word;
 
   // EVENTS
-  logic [SLOTS-1:0] ev_any;
+  logic [SLOTS-1:0] ev_any, ev_any_q;
+  logic        seq_set_q;
+
+  // The event vector is registered. Only the sequencer removes an event, with
+  // seq_set, so it waits two cycles after seq_set before it picks again.
+  always_ff @(posedge clk) begin
+    ev_any_q  <= ev_any;
+    seq_set_q <= seq_set;
+  end
   logic [1:0]  ev_kind [SLOTS];
   slot_t       ev_slot;
   logic        all_free;
@@ -915,7 +923,7 @@ module search_scheduler
       if (phase[s] == P_RUN && !(abort_flag && drained_q[s])) ev_any[s] = 1'b0;
       if (phase[s] != P_FREE) all_free = 1'b0;
     end
-    ev_slot      = encode_slot(ev_any & (~ev_any + 1'b1));
+    ev_slot      = encode_slot(ev_any_q & (~ev_any_q + 1'b1));
   end
 
   // DESCRIPTOR WORDS OF THE LEVEL
@@ -1053,8 +1061,7 @@ module search_scheduler
       case (sq)
         S_IDLE: begin
           if (start && !run) aborted_count <= '0;
-          // seq_set is still on its way to the phase, so that slot's event is stale
-          if (ev_any != '0 && !seq_set) begin
+          if (ev_any_q != '0 && !seq_set && !seq_set_q) begin
             cur         <= ev_slot;
             js_raddr    <= {ev_slot, 5'd0};
             fetch_index <= '0;
