@@ -4,8 +4,9 @@ TOP_TB_BUILD   ?= $(BUILD)/top-tb
 TOP_TB_JOBS    ?= 3
 TOP_TB_WALL_S  ?= 420
 TOP_TB_SOURCES := tests/top/top_tb_pkg.sv tests/top/host_agent.sv tests/top/top_scoreboard.sv tests/top/tb_top.sv
-TOP_TB_MODELS  := sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv \
-                  $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/engine/sim/*.sv))
+TOP_TB_PRIMS   := $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/engine/sim/*.sv)) \
+                  $(if $(wildcard sim/ecp5/BB.sv),,tests/top/ecp5_bb.sv)
+TOP_TB_MODELS  := sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv $(TOP_TB_PRIMS)
 TOP_TB_RTL      = $(shell cat rtl/files.f)
 TOP_TB_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Itests/top
 
@@ -52,7 +53,7 @@ top-coverage: tb-vectors
 top-xprop:
 	mkdir -p $(TOP_TB_BUILD)/xprop
 	iverilog -g2012 -o $(TOP_TB_BUILD)/xprop/tb_xprop -s tb_xprop \
-	  $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/engine/sim/*.sv)) $(TOP_TB_RTL) tests/top/tb_xprop.sv
+	  $(TOP_TB_PRIMS) $(TOP_TB_RTL) tests/top/tb_xprop.sv
 	vvp -n $(TOP_TB_BUILD)/xprop/tb_xprop > $(TOP_TB_BUILD)/xprop/run.log 2>&1; cat $(TOP_TB_BUILD)/xprop/run.log
 	grep -q "^PASS: top_xprop_reset$$" $(TOP_TB_BUILD)/xprop/run.log
 
