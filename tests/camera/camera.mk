@@ -27,14 +27,22 @@ CAMERA_RUNS := \
 .PHONY: camera-test camera-build
 
 $(CAMERA_SIM): $(CAMERA_SOURCES)
+	@mkdir -p $(CAMERA_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
 	  --Mdir $(CAMERA_BUILD)/obj --top-module tb_camera -o tb_camera $(CAMERA_SOURCES) > $(CAMERA_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(CAMERA_BUILD)/build.log; exit 1; }
 
-camera-build: $(CAMERA_SIM)
+# Icarus elaborates the link and the cell models; the testbench itself is Verilator only
+CAMERA_ICARUS := $(CAMERA_BUILD)/cam_link.vvp
+$(CAMERA_ICARUS): $(filter-out tests/% sim/camera_tx.sv,$(CAMERA_SOURCES))
+	@mkdir -p $(CAMERA_BUILD)
+	iverilog -g2012 -s cam_link -o $@ $(filter sim/ecp5/%,$^) $(filter-out sim/ecp5/%,$^) \
+	  > $(CAMERA_BUILD)/icarus.log 2>&1 || { tail -20 $(CAMERA_BUILD)/icarus.log; exit 1; }
+
+camera-build: $(CAMERA_SIM) $(CAMERA_ICARUS)
 
 # A run passes only if it prints its PASS line; a crash, time-out or missing line fails
-camera-test: $(CAMERA_SIM) tests/camera/make_cases.py
+camera-test: $(CAMERA_SIM) $(CAMERA_ICARUS) tests/camera/make_cases.py
 	@$(PYTHON) tests/camera/make_cases.py $(CAMERA_CASES)
 	@pass=0; fail=0; \
 	for run in $(CAMERA_RUNS); do \

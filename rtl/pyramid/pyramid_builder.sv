@@ -1,0 +1,504 @@
+// Pyramid builder: places G0 lines by number and writes G1 and G2 to both channels.
+module pyramid_builder
+  import fg_pkg::*;
+#(
+  parameter bit HALF = 1'b0
+) (
+  input  logic        clk,            // sys_clk
+  input  logic        rst,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [10:0] cfg_width,      // static, multiple of 16, so bits 1:0 are zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [10:0] cfg_height,     // static, multiple of 4
+
+  input  logic        fifo_valid,
+  output logic        fifo_ready,
+  input  logic [35:0] fifo_data,
+  output logic        between_lines,
+
+  input  logic        accept,         // sampled with frame_begin
+  input  logic        slot,
+  input  logic        frame_close,    // closes the open frame, pulse
+  output logic        frame_begin,
+  output logic [15:0] frame_number,
+  output logic        line_valid,
+  output logic [15:0] line_number,
+  output logic [1:0]  line_verdict,
+  output logic        last_line,
+  output logic        bad_line_valid,
+  output logic [9:0]  bad_line_number,
+
+  output logic        own_cmd_valid,
+  input  logic        own_cmd_ready,
+  output mem_cmd_t    own_cmd,
+  output logic        own_wd_valid,
+  input  logic        own_wd_ready,
+  output logic [31:0] own_wd_data,
+
+  output logic        mirror_cmd_valid,
+  input  logic        mirror_cmd_ready,
+  output mem_cmd_t    mirror_cmd,
+  output logic        mirror_wd_valid,
+  input  logic        mirror_wd_ready,
+  output logic [31:0] mirror_wd_data
+);
+
+  typedef enum logic [3:0] {
+    S_HEADER, S_CLOSE, S_LAST, S_BEGIN, S_GAP, S_G0_CMD, S_PIXELS, S_DRAIN,
+    S_G1_CMD, S_G1_DATA, S_G2_CMD, S_G2_DATA, S_DONE
+  } state_t;
+  state_t state;
+
+  function automatic logic [7:0] average(input logic [7:0] a, b, c, d);
+    return 8'(({2'b00, a} + {2'b00, b} + {2'b00, c} + {2'b00, d} + 10'd2) >> 2);
+  endfunction
+
+  logic [8:0]  g0_words, g1_words, g2_words;
+  assign g0_words = cfg_width[10:2];
+  assign g1_words = {1'b0, cfg_width[10:3]};
+  assign g2_words = {2'b00, cfg_width[10:4]};
+
+  // FRAME AND LINE BOOKKEEPING
+  logic        frame_open, frame_done, frame_accepted, frame_slot;
+  logic        line_placed;           // in order and inside the frame
+  logic        line_write;
+  logic [15:0] current_frame;
+  logic [10:0] expected;              // next line number wanted in the frame
+  logic [10:0] gap_end;               // missing lines run up to this one, exclusive
+  logic [15:0] header_frame;
+  logic [10:0] header_line;
+  logic        close_pending;
+  logic        even_ready;            // G0 line buffer holds the line before this one
+  logic        g1_even_ready;         // G1 buffer holds the G1 line before this one
+  logic [9:0]  g1_line;
+  logic        make_g1, make_g2;
+  logic [8:0]  word_count;
+  logic [2:0]  drain_count;
+  logic        own_cmd_done, mirror_cmd_done;
+
+  logic        header_good;
+  logic [15:0] incoming_frame;
+  logic [15:0] incoming_line;
+  assign incoming_frame = fifo_data[15:0];
+  assign incoming_line = fifo_data[31:16];
+  assign header_good = fifo_data[33:32] == VERDICT_GOOD;
+
+  logic pixel_take;
+  assign line_write = frame_accepted && line_placed;
+  logic out_done;                     // burst reader finished
+
+  // BURST READER
+  // Streams a G1 or G2 line from its buffer to both ports. Each port takes
+  // the word in its own cycle, and the reader moves on once both have it.
+  logic        out_start, out_from_g2;
+  logic [8:0]  out_addr, out_left;
+  logic        out_valid, out_own_taken, out_mirror_taken, out_advance, out_fetch;
+  logic        out_base_high;
+  logic [31:0] g1_q, g2_q;
+
+  assign out_advance = out_valid &&
+                       (out_own_taken || own_wd_ready) && (out_mirror_taken || mirror_wd_ready);
+  assign out_fetch = out_left != 0 && (!out_valid || out_advance);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_addr <= '0;
+      out_left <= '0;
+      out_valid <= 1'b0;
+      out_own_taken <= 1'b0;
+      out_mirror_taken <= 1'b0;
+    end else if (out_start) begin
+      out_addr <= out_from_g2 ? 9'd0 : {out_base_high, 8'd0};
+      out_left <= out_from_g2 ? g2_words : g1_words;
+      out_valid <= 1'b0;
+      out_own_taken <= 1'b0;
+      out_mirror_taken <= 1'b0;
+    end else begin
+      if (out_fetch) begin
+        out_addr <= out_addr + 9'd1;
+        out_left <= out_left - 9'd1;
+      end
+      if (out_advance) begin
+        out_own_taken <= 1'b0;
+        out_mirror_taken <= 1'b0;
+      end else if (out_valid) begin
+        out_own_taken <= out_own_taken || own_wd_ready;
+        out_mirror_taken <= out_mirror_taken || mirror_wd_ready;
+      end
+      if (out_fetch)
+        out_valid <= 1'b1;
+      else if (out_advance)
+        out_valid <= 1'b0;
+    end
+
+  assign out_done = out_left == 0 && !out_valid;
+
+  // LINE BUFFERS
+  // G0 even lines, G1 lines (even ones from 0, odd ones from 256) and the G2 line
+  logic [31:0] g0_buffer [512];
+  logic [31:0] g1_buffer [512];
+  logic [31:0] g2_buffer [128];
+
+  logic        g0_write;
+  logic [8:0]  g0_addr;
+  logic [31:0] g0_q;
+  logic        g1_write, g1_read;
+  logic [8:0]  g1_write_addr, g1_read_addr;
+  logic [31:0] g1_write_data;
+  logic        g2_write, g2_read;
+  logic [6:0]  g2_write_addr;
+  logic [31:0] g2_write_data;
+
+  always_ff @(posedge clk) begin
+    if (g0_write)
+      g0_buffer[g0_addr] <= fifo_data[31:0];
+    else if (pixel_take)
+      g0_q <= g0_buffer[g0_addr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (g1_write)
+      g1_buffer[g1_write_addr] <= g1_write_data;
+    if (g1_read)
+      g1_q <= g1_buffer[g1_read_addr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (g2_write)
+      g2_buffer[g2_write_addr] <= g2_write_data;
+    if (g2_read)
+      g2_q <= g2_buffer[out_addr[6:0]];
+  end
+
+  // PYRAMID PIPELINE
+  // Stage 1 holds the odd G0 word next to the even one read from its buffer,
+  // stage 2 the finished G1 word next to the even G1 word from its buffer.
+  logic        stage1_valid, stage2_valid;
+  logic [31:0] stage1_word;
+  logic [8:0]  stage1_index;
+  logic [15:0] g1_low;
+  logic [31:0] stage2_word;
+  logic [7:0]  stage2_index;
+  logic [15:0] g2_low;
+  logic [7:0]  g1_pixel [2];
+  logic [7:0]  g2_pixel [2];
+
+  assign pixel_take = state == S_PIXELS && fifo_valid && fifo_ready;
+  assign g0_addr = word_count;
+  assign g0_write = pixel_take && line_placed && !header_line[0];
+
+  always_comb
+    for (int i = 0; i < 2; i++) begin
+      g1_pixel[i] = average(g0_q[16*i +: 8], g0_q[16*i + 8 +: 8],
+                            stage1_word[16*i +: 8], stage1_word[16*i + 8 +: 8]);
+      g2_pixel[i] = average(g1_q[16*i +: 8], g1_q[16*i + 8 +: 8],
+                            stage2_word[16*i +: 8], stage2_word[16*i + 8 +: 8]);
+    end
+
+  assign g1_write = stage1_valid && stage1_index[0];
+  assign g1_write_addr = {g1_line[0], stage1_index[8:1]};
+  assign g1_write_data = {g1_pixel[1], g1_pixel[0], g1_low};
+  assign g2_write = stage2_valid && stage2_index[0];
+  assign g2_write_addr = stage2_index[7:1];
+  assign g2_write_data = {g2_pixel[1], g2_pixel[0], g2_low};
+
+  // The G1 buffer read port serves the G2 pipeline during a line and the
+  // burst reader after it.
+  assign g1_read = (make_g2 && g1_write) || (!out_from_g2 && out_fetch);
+  assign g1_read_addr = (make_g2 && g1_write) ? {1'b0, stage1_index[8:1]} : out_addr;
+  assign g2_read = out_from_g2 && out_fetch;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stage1_valid <= 1'b0;
+      stage1_word <= '0;
+      stage1_index <= '0;
+      g1_low <= '0;
+      stage2_valid <= 1'b0;
+      stage2_word <= '0;
+      stage2_index <= '0;
+      g2_low <= '0;
+    end else begin
+      stage1_valid <= pixel_take && make_g1;
+      if (pixel_take) begin
+        stage1_word <= fifo_data[31:0];
+        stage1_index <= word_count;
+      end
+      if (stage1_valid && !stage1_index[0])
+        g1_low <= {g1_pixel[1], g1_pixel[0]};
+
+      stage2_valid <= make_g2 && g1_write;
+      if (g1_write) begin
+        stage2_word <= g1_write_data;
+        stage2_index <= stage1_index[8:1];
+      end
+      if (stage2_valid && !stage2_index[0])
+        g2_low <= {g2_pixel[1], g2_pixel[0]};
+    end
+
+  // MEMORY PORTS
+  logic [22:0] g0_address, g1_address, g2_address;
+  logic [1:0]  level_slot;
+  assign level_slot = {HALF, frame_slot};
+  assign g0_address = G0_BASE | {3'd0, frame_slot, header_line[9:0], 9'd0};
+  assign g1_address = G1_BASE | {3'd0, level_slot, 9'(g1_line), 9'd0};
+  assign g2_address = G2_BASE | {4'd0, level_slot, 8'(g1_line[9:1]), 9'd0};
+
+  always_comb begin
+    own_cmd_valid = 1'b0;
+    mirror_cmd_valid = 1'b0;
+    own_cmd = {1'b1, g0_address, 1'b0, g0_words};
+    mirror_cmd = own_cmd;
+    case (state)
+      S_G0_CMD:
+        own_cmd_valid = line_write;
+      S_G1_CMD: begin
+        own_cmd = {1'b1, g1_address, 1'b0, g1_words};
+        own_cmd_valid = !own_cmd_done;
+        mirror_cmd_valid = !mirror_cmd_done;
+      end
+      S_G2_CMD: begin
+        own_cmd = {1'b1, g2_address, 1'b0, g2_words};
+        own_cmd_valid = !own_cmd_done;
+        mirror_cmd_valid = !mirror_cmd_done;
+      end
+      default: ;
+    endcase
+    mirror_cmd = own_cmd;
+  end
+
+  always_comb begin
+    own_wd_valid = 1'b0;
+    own_wd_data = out_from_g2 ? g2_q : g1_q;
+    mirror_wd_valid = 1'b0;
+    fifo_ready = 1'b0;
+    case (state)
+      S_HEADER:
+        fifo_ready = 1'b1;
+      S_PIXELS: begin
+        own_wd_valid = line_write && fifo_valid;
+        own_wd_data = fifo_data[31:0];
+        fifo_ready = line_write ? own_wd_ready : 1'b1;
+      end
+      S_G1_DATA, S_G2_DATA: begin
+        own_wd_valid = out_valid && !out_own_taken;
+        mirror_wd_valid = out_valid && !out_mirror_taken;
+      end
+      default: ;
+    endcase
+  end
+
+  assign mirror_wd_data = out_from_g2 ? g2_q : g1_q;
+  assign between_lines = state == S_HEADER;
+
+  // CONTROL
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state <= S_HEADER;
+      frame_open <= 1'b0;
+      frame_done <= 1'b0;
+      frame_accepted <= 1'b0;
+      frame_slot <= 1'b0;
+      line_placed <= 1'b0;
+      current_frame <= '0;
+      expected <= '0;
+      gap_end <= '0;
+      header_frame <= '0;
+      header_line <= '0;
+      close_pending <= 1'b0;
+      even_ready <= 1'b0;
+      g1_even_ready <= 1'b0;
+      g1_line <= '0;
+      make_g1 <= 1'b0;
+      make_g2 <= 1'b0;
+      word_count <= '0;
+      drain_count <= '0;
+      own_cmd_done <= 1'b0;
+      mirror_cmd_done <= 1'b0;
+      out_start <= 1'b0;
+      out_from_g2 <= 1'b0;
+      out_base_high <= 1'b0;
+      frame_begin <= 1'b0;
+      frame_number <= '0;
+      line_valid <= 1'b0;
+      line_number <= '0;
+      line_verdict <= '0;
+      last_line <= 1'b0;
+      bad_line_valid <= 1'b0;
+      bad_line_number <= '0;
+    end else begin
+      frame_begin <= 1'b0;
+      line_valid <= 1'b0;
+      last_line <= 1'b0;
+      bad_line_valid <= 1'b0;
+      out_start <= 1'b0;
+      if (frame_close)
+        close_pending <= 1'b1;
+
+      case (state)
+        S_HEADER:
+          if (fifo_valid && fifo_data[35:34] == FIFO_KIND_HEADER) begin
+            header_frame <= incoming_frame;
+            header_line <= incoming_line[10:0];
+            if (!header_good) begin
+              // The number of a bad line is not trusted, so only gaps place it
+              line_valid <= 1'b1;
+              line_number <= incoming_line;
+              line_verdict <= fifo_data[33:32];
+              even_ready <= 1'b0;
+              g1_even_ready <= 1'b0;
+            end else if (!frame_open || incoming_frame != current_frame) begin
+              gap_end <= cfg_height;
+              if (frame_open && !frame_done)
+                state <= S_CLOSE;
+              else
+                state <= S_BEGIN;
+            end else if (frame_done || incoming_line[10:0] < expected ||
+                         incoming_line >= {5'd0, cfg_height}) begin
+              line_valid <= 1'b1;
+              line_number <= incoming_line;
+              line_verdict <= VERDICT_GOOD;
+              word_count <= '0;
+              make_g1 <= 1'b0;
+              make_g2 <= 1'b0;
+              line_placed <= 1'b0;
+              state <= S_PIXELS;
+            end else begin
+              gap_end <= incoming_line[10:0];
+              state <= S_GAP;
+            end
+          end else if (close_pending) begin
+            close_pending <= 1'b0;
+            if (frame_open && !frame_done) begin
+              gap_end <= cfg_height;
+              header_line <= cfg_height;
+              state <= S_CLOSE;
+            end
+          end
+
+        // Lines the closing frame never delivered
+        S_CLOSE:
+          if (expected < gap_end) begin
+            bad_line_valid <= 1'b1;
+            bad_line_number <= expected[9:0];
+            expected <= expected + 11'd1;
+          end else
+            state <= S_LAST;
+
+        S_LAST: begin
+          last_line <= 1'b1;
+          frame_done <= 1'b1;
+          even_ready <= 1'b0;
+          g1_even_ready <= 1'b0;
+          if (header_line == cfg_height)
+            state <= S_HEADER;
+          else
+            state <= S_BEGIN;
+        end
+
+        S_BEGIN: begin
+          frame_begin <= 1'b1;
+          frame_number <= header_frame;
+          current_frame <= header_frame;
+          frame_open <= 1'b1;
+          frame_done <= 1'b0;
+          frame_accepted <= accept;
+          frame_slot <= slot;
+          expected <= '0;
+          gap_end <= header_line;
+          even_ready <= 1'b0;
+          g1_even_ready <= 1'b0;
+          state <= S_GAP;
+        end
+
+        S_GAP:
+          if (expected < gap_end) begin
+            bad_line_valid <= 1'b1;
+            bad_line_number <= expected[9:0];
+            expected <= expected + 11'd1;
+            even_ready <= 1'b0;
+            g1_even_ready <= 1'b0;
+          end else begin
+            line_valid <= 1'b1;
+            line_number <= {5'd0, header_line};
+            line_verdict <= VERDICT_GOOD;
+            word_count <= '0;
+            line_placed <= 1'b1;
+            g1_line <= header_line[10:1];
+            make_g1 <= header_line[0] && even_ready;
+            make_g2 <= header_line[0] && even_ready && header_line[1] && g1_even_ready;
+            state <= S_G0_CMD;
+          end
+
+        S_G0_CMD:
+          if (!line_write || own_cmd_ready)
+            state <= S_PIXELS;
+
+        S_PIXELS:
+          if (pixel_take) begin
+            word_count <= word_count + 9'd1;
+            if (word_count == g0_words - 9'd1) begin
+              drain_count <= '0;
+              state <= S_DRAIN;
+            end
+          end
+
+        S_DRAIN:
+          if (drain_count != 3'd3)
+            drain_count <= drain_count + 3'd1;
+          else if (!line_placed)
+            state <= S_DONE;
+          else begin
+            expected <= header_line + 11'd1;
+            even_ready <= !header_line[0];
+            if (header_line[0])
+              g1_even_ready <= make_g1 && !header_line[1];
+            own_cmd_done <= 1'b0;
+            mirror_cmd_done <= 1'b0;
+            out_base_high <= header_line[1];
+            if (make_g1 && frame_accepted)
+              state <= S_G1_CMD;
+            else
+              state <= S_DONE;
+          end
+
+        S_G1_CMD, S_G2_CMD: begin
+          own_cmd_done <= own_cmd_done || own_cmd_ready;
+          mirror_cmd_done <= mirror_cmd_done || mirror_cmd_ready;
+          if ((own_cmd_done || own_cmd_ready) && (mirror_cmd_done || mirror_cmd_ready)) begin
+            out_start <= 1'b1;
+            out_from_g2 <= state == S_G2_CMD;
+            if (state == S_G1_CMD)
+              state <= S_G1_DATA;
+            else
+              state <= S_G2_DATA;
+          end
+        end
+
+        S_G1_DATA:
+          if (!out_start && out_done) begin
+            own_cmd_done <= 1'b0;
+            mirror_cmd_done <= 1'b0;
+            if (make_g2)
+              state <= S_G2_CMD;
+            else
+              state <= S_DONE;
+          end
+
+        S_G2_DATA:
+          if (!out_start && out_done)
+            state <= S_DONE;
+
+        default: begin
+          out_from_g2 <= 1'b0;
+          if (line_placed && header_line == cfg_height - 11'd1 && !frame_done) begin
+            header_line <= cfg_height;
+            state <= S_LAST;
+          end else
+            state <= S_HEADER;
+        end
+      endcase
+    end
+
+endmodule

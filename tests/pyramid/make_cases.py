@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Write pixel FIFO streams for the pyramid builder and the writes and events they must give."""
+import argparse
+import random
+from pathlib import Path
+
+G0_BASE, G1_BASE, G2_BASE = 0x000000, 0x100000, 0x200000
+GOOD, CRC, WIDTH = 0, 1, 2
+
+
+def header(frame, line, verdict):
+    return (1 << 34) | (verdict << 32) | (line << 16) | frame
+
+
+def pixel_words(pixels):
+    return [sum(pixels[4 * i + b] << (8 * b) for b in range(4)) for i in range(len(pixels) // 4)]
+
+
+def shrink(upper, lower):
+    """One level down from two lines: 2 x 2 average, rounding half up."""
+    return [(upper[2 * i] + upper[2 * i + 1] + lower[2 * i] + lower[2 * i + 1] + 2) >> 2
+            for i in range(len(upper) // 2)]
+
+
+class Builder:
+    """Reference of the placement rules, fed one FIFO line at a time."""
+
+    def __init__(self, width, height, half, decisions):
+        self.width, self.height, self.half = width, height, half
+        self.decisions = iter(decisions)
+        self.events, self.own, self.mirror = [], [], []
+        self.open = self.done = False
+        self.frame = None
+        self.expected = 0
+        self.even_line = None      # (number, pixels) of the G0 line just before
+        self.g1_even = None        # (number, pixels) of the G1 line just before
+        self.accepted, self.slot = False, 0
+
+    def write(self, port, address, pixels):
+        port.append(("C", address, len(pixels) // 4))
+        port.extend(("D", word) for word in pixel_words(pixels))
+
+    def missing(self, end):
+        while self.expected < end:
+            self.events.append(("X", self.expected))
+            self.expected += 1
+            self.even_line = self.g1_even = None
+
+    def close(self):
+        if self.open and not self.done:
+            self.missing(self.height)
+            self.events.append(("E",))
+            self.done = True
+            self.even_line = self.g1_even = None
+
+    def line(self, frame, number, verdict, pixels):
+        if verdict != GOOD:
+            self.events.append(("L", number, verdict))
+            self.even_line = self.g1_even = None
+            return
+        if not self.open or frame != self.frame:
+            self.close()
+            self.accepted, self.slot = next(self.decisions)
+            self.events.append(("B", frame))
+            self.open, self.done, self.frame, self.expected = True, False, frame, 0
+            self.even_line = self.g1_even = None
+        elif self.done or number < self.expected or number >= self.height:
+            self.events.append(("L", number, GOOD))
+            return
+        self.missing(number)
+        self.events.append(("L", number, GOOD))
+        level_slot = 2 * self.half + self.slot
+        if self.accepted:
+            self.write(self.own, G0_BASE + 0x80000 * self.slot + 512 * number, pixels)
+        if number % 2 == 1 and self.even_line is not None and self.even_line[0] == number - 1:
+            g1 = shrink(self.even_line[1], pixels)
+            j = number // 2
+            if self.accepted:
+                address = G1_BASE + 0x40000 * level_slot + 512 * j
+                self.write(self.own, address, g1)
+                self.write(self.mirror, address, g1)
+            if j % 2 == 1 and self.g1_even is not None and self.g1_even[0] == j - 1:
+                g2 = shrink(self.g1_even[1], g1)
+                if self.accepted:
+                    address = G2_BASE + 0x20000 * level_slot + 512 * (j // 2)
+                    self.write(self.own, address, g2)
+                    self.write(self.mirror, address, g2)
+            self.g1_even = (j, g1) if j % 2 == 0 else None
+        self.even_line = (number, pixels) if number % 2 == 0 else None
+        if number % 2 == 1:
+            self.even_line = None
+        self.expected = number + 1
+        if number == self.height - 1:
+            self.events.append(("E",))
+            self.done = True
+
+
+# 2 x 2 blocks and their rounded means, worked by hand
+ROUNDING = [((0, 0, 0, 2), 1), ((1, 1, 1, 2), 1), ((255, 255, 255, 254), 255),
+            ((0, 0, 1, 1), 1), ((1, 2, 1, 2), 2), ((3, 3, 3, 4), 3), ((0, 0, 0, 1), 0)]
+
+
+def rounding_lines(width):
+    """Two G0 lines whose G1 line walks through the ROUNDING blocks."""
+    upper, lower = [], []
+    for i in range(width // 2):
+        (a, b, c, d), _ = ROUNDING[i % len(ROUNDING)]
+        upper += [a, b]
+        lower += [c, d]
+    return upper, lower
+
+
+def build_case(directory, name, width, height, half, frames, decisions, seed, fixed=None):
+    rng = random.Random(seed)
+    fixed = fixed or {}
+    stream = []
+    model = Builder(width, height, half, decisions)
+    for frame, lines in frames:
+        for number, verdict in lines:
+            if verdict == GOOD:
+                pixels = fixed.get((frame, number)) or [rng.randrange(256) for _ in range(width)]
+                stream.append(header(frame, number, GOOD))
+                stream.extend(pixel_words(pixels))
+            else:
+                pixels = None
+                stream.append(header(frame, number, verdict))
+            model.line(frame, number, verdict, pixels)
+    model.close()
+
+    def port_text(port):
+        return "".join(f"C {a:06x} {n:03x}\n" if kind == "C" else f"D {a:08x}\n"
+                       for kind, a, *rest in port for n in (rest or [0]))
+
+    (directory / f"{name}.fifo").write_text("".join(f"{w:09x}\n" for w in stream))
+    (directory / f"{name}.own").write_text(port_text(model.own))
+    (directory / f"{name}.mirror").write_text(port_text(model.mirror))
+    (directory / f"{name}.decisions").write_text(
+        "".join(f"{int(a)} {s}\n" for a, s in decisions))
+    text = []
+    for event in model.events:
+        if event[0] == "B":
+            text.append(f"B {event[1]:04x}\n")
+        elif event[0] == "L":
+            text.append(f"L {event[1]:04x} {event[2]}\n")
+        elif event[0] == "X":
+            text.append(f"X {event[1]:04x}\n")
+        else:
+            text.append("E 0000\n")
+    (directory / f"{name}.events").write_text("".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", type=Path)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    good = lambda lines: [(n, GOOD) for n in lines]
+    faulty = (good(range(0, 5)) + [(5, CRC)] + good(range(6, 9)) + good(range(10, 12))
+              + [(12, WIDTH)] + good(range(13, 17)) + good(range(18, 22)) + [(22, CRC), (40, CRC)]
+              + good(range(23, 30)))
+    duplicate = good(range(0, 4)) + good([3, 2]) + good(range(4, 32)) + good([31])
+    frames = [
+        (10, good(range(32))),
+        (11, faulty),
+        (12, good(range(8))),
+        (13, duplicate),
+        (14, good(range(2, 11))),
+    ]
+    upper, lower = rounding_lines(128)
+    g1 = shrink(upper, lower)
+    assert all(g1[i] == ROUNDING[i % len(ROUNDING)][1] for i in range(len(g1)))
+    frames.append((15, good(range(32))))
+    decisions = [(True, 0), (True, 1), (False, 0), (True, 1), (True, 0), (True, 1)]
+    build_case(args.out, "short", 128, 32, 1, frames, decisions, seed=1,
+               fixed={(15, 0): upper, (15, 1): lower})
+
+    build_case(args.out, "full", 1600, 1000, 1, [(3, good(range(0, 12)))], [(True, 1)], seed=2)
+
+
+if __name__ == "__main__":
+    main()
