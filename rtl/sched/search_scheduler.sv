@@ -892,6 +892,7 @@ module search_scheduler
   logic [24:0] evaluations, mul_p;
   assign mul_p = mul_a * mul_b;
   logic [10:0] line_first, line_last;
+  logic        tile_empty, too_large, job_bad_q;
   logic [5:0]  dmg_word;
 
   // EVENTS
@@ -1035,6 +1036,7 @@ module search_scheduler
   endfunction
 
   logic job_bad;
+  always_ff @(posedge clk) job_bad_q <= job_bad;
   always_comb begin
     case (cw[0][17:16])
       JOB_SEARCH: job_bad = bad_count(cw[8][31:23]) || bad_count(cw[11][31:23]) || bad_count(cw[14][31:23]);
@@ -1118,7 +1120,7 @@ module search_scheduler
           end else if (abort_flag) begin
             status <= {4'b0, STATUS_ABORTED};
             sq     <= S_FINISH;
-          end else if (job_bad) begin
+          end else if (job_bad_q) begin
             status <= {4'b0, STATUS_BAD_JOB};
             sq     <= S_FINISH;
           end else if (cw[0][17:16] == JOB_REGION) begin
@@ -1193,17 +1195,14 @@ module search_scheduler
         end
 
         // CLIP, ROUND AND CHECK
+        // Each decision below is taken one state after its comparison.
         S_CLIP: begin
-          if (x_hi < 0 || x_lo > level_w || y_hi < 0 || y_lo > level_h) begin
-            status <= {3'b0, cur_damaged, STATUS_NO_CANDIDATE};
-            sq     <= S_FINISH;
-          end else begin
-            x_lo <= x_lo < 0 ? '0 : x_lo;
-            x_hi <= x_hi > level_w ? level_w : x_hi;
-            y_lo <= y_lo < 0 ? '0 : y_lo;
-            y_hi <= y_hi > level_h ? level_h : y_hi;
-            sq   <= S_ROUND;
-          end
+          tile_empty <= x_hi < 0 || x_lo > level_w || y_hi < 0 || y_lo > level_h;
+          x_lo <= x_lo < 0 ? '0 : x_lo;
+          x_hi <= x_hi > level_w ? level_w : x_hi;
+          y_lo <= y_lo < 0 ? '0 : y_lo;
+          y_hi <= y_hi > level_h ? level_h : y_hi;
+          sq   <= S_ROUND;
         end
 
         S_ROUND: begin
@@ -1213,23 +1212,29 @@ module search_scheduler
           tw  <= (12'(x_hi) - left + 12'd4) & 12'hFFC;
           ty0 <= 11'(y_lo);
           th  <= 11'(y_hi) - 11'(y_lo) + 11'd1;
-          sq  <= S_CHECK;
+          if (tile_empty) begin
+            status <= {3'b0, cur_damaged, STATUS_NO_CANDIDATE};
+            sq     <= S_FINISH;
+          end else begin
+            sq     <= S_CHECK;
+          end
         end
 
         S_CHECK: begin
-          if (tw > 12'd128 || th > 11'd64) begin
-            status <= {3'b0, cur_damaged, STATUS_TILE_TOO_LARGE};
-            sq     <= S_FINISH;
-          end else begin
-            line_first <= ty0 << cur_level;
-            line_last  <= (ty0 + th) << cur_level;
-            sq         <= S_LINES;
-          end
+          too_large  <= tw > 12'd128 || th > 11'd64;
+          line_first <= ty0 << cur_level;
+          line_last  <= (ty0 + th) << cur_level;
+          sq         <= S_LINES;
         end
         S_LINES: begin
           line_last <= line_last - 1'b1;
           dmg_word  <= 6'(line_first >> 5);
-          sq        <= S_DMG_ADDR;
+          if (too_large) begin
+            status <= {3'b0, cur_damaged, STATUS_TILE_TOO_LARGE};
+            sq     <= S_FINISH;
+          end else begin
+            sq     <= S_DMG_ADDR;
+          end
         end
 
         // DAMAGE CHECK, ONE 32-LINE WORD PER READ
