@@ -273,4 +273,438 @@ module rgmii_host #(
     repeat (received_lengths.pop_front()) frame.push_back(received_bytes.pop_front());
   endtask
 
+  // HOST PROTOCOL
+  // Sorting of the board's datagrams starts with start_protocol, so a
+  // testbench that reads frames itself keeps them all.
+  localparam logic [7:0] OP_OPEN_SESSION  = 8'h01;
+  localparam logic [7:0] OP_RESULT_RESEND = 8'h06;
+  localparam logic [7:0] OP_RESULT_ACK    = 8'h07;
+  localparam logic [7:0] KIND_RESULT_DATA = 8'hC0;
+  localparam logic [7:0] KIND_RESULT_END  = 8'hC1;
+
+  int          response_timeout_ns = 100000;
+  int          max_attempts = 4;
+  int          retries = 0;
+  int          drop_responses = 0;      // responses to lose before the next one is taken
+  int          end_repeats = 0;
+  logic [15:0] session = 16'd1;
+  logic [15:0] next_sequence = 16'd1;
+  logic [15:0] epoch = 16'd0;
+  bit          epoch_known = 1'b0;
+  bit          raw_packets = 1'b0;      // send script packets without filling session and sequence
+  string       out_dir = ".";
+
+  octets_t     last_request;
+  octets_t     last_response;
+  logic [7:0]  response_bytes [$];
+  int          response_lengths [$];
+  logic [7:0]  other_bytes [$];
+  int          other_lengths [$];
+  logic [7:0]  packet_bytes [longint][$];  // result packets by {sheet, index}
+  bit          packet_drops [longint];
+  int          sheet_end_index [int];
+
+  function automatic longint packet_key(input int sheet, input int index);
+    return (longint'(sheet) << 16) | longint'(index);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("%t rgmii_host ERROR: %s", $realtime, message);
+  endfunction
+
+  task automatic start_protocol();
+    fork
+      forever begin
+        octets_t frame;
+        octets_t payload;
+        next_frame(1000000, frame);
+        if (frame.size() >= 42 && get16(frame, 12) == 16'h0800 && frame[23] == 8'd17
+            && get16(frame, 36) == host_port) begin
+          for (int i = 42; i < 34 + int'(get16(frame, 38)); i++) payload.push_back(frame[i]);
+          if (payload.size() >= 8 && (payload[0] == KIND_RESULT_DATA || payload[0] == KIND_RESULT_END))
+            take_result(payload);
+          else begin
+            foreach (payload[i]) response_bytes.push_back(payload[i]);
+            response_lengths.push_back(payload.size());
+          end
+        end else if (frame.size() != 0) begin
+          foreach (frame[i]) other_bytes.push_back(frame[i]);
+          other_lengths.push_back(frame.size());
+        end
+      end
+    join_none
+  endtask
+
+  // Frames other than datagrams to the host port, once sorting has started.
+  task automatic next_other_frame(input int timeout_ns, output octets_t frame);
+    int waited = 0;
+    frame = {};
+    while (other_lengths.size() == 0 && waited < timeout_ns) begin
+      #(100);
+      waited += 100;
+    end
+    if (other_lengths.size() == 0) return;
+    repeat (other_lengths.pop_front()) frame.push_back(other_bytes.pop_front());
+  endtask
+
+  function automatic void take_result(input octets_t payload);
+    int sheet = int'(get16(payload, 2));
+    int index = int'(get16(payload, 4));
+    int count = int'(get16(payload, 6));
+    longint key = packet_key(sheet, index);
+    if (payload.size() != 8 + 32 * count) begin
+      fail($sformatf("result packet sheet %0d index %0d: %0d records in %0d bytes", sheet, index,
+                     count, payload.size()));
+      return;
+    end
+    if (packet_drops.exists(key)) begin
+      packet_drops.delete(key);
+      $display("%t rgmii_host: result packet sheet %0d index %0d dropped", $realtime, sheet, index);
+      return;
+    end
+    if (payload[0] == KIND_RESULT_END) begin
+      if (packet_bytes.exists(key)) end_repeats++;
+      sheet_end_index[sheet] = index;
+    end
+    if (!packet_bytes.exists(key)) packet_bytes[key] = payload;
+  endfunction
+
+  // A request is sent, and repeated with the same sequence number until its
+  // response arrives. Returns the response, or an empty one.
+  task automatic transact(input octets_t request, output octets_t response);
+    int attempts = 0;
+    bit done = 1'b0;
+    response = {};
+    last_request = request;
+    while (!done && attempts < max_attempts) begin
+      realtime give_up;
+      attempts++;
+      if (attempts > 1) retries++;
+      send_frame(udp_frame(request, 1'b1));
+      give_up = $realtime + response_timeout_ns * 1.0;
+      while (!done && $realtime < give_up) begin
+        octets_t candidate;
+        if (response_lengths.size() == 0) begin
+          #(200);
+          continue;
+        end
+        repeat (response_lengths.pop_front()) candidate.push_back(response_bytes.pop_front());
+        if (candidate.size() < 10 || candidate[0] != (request[0] | 8'h80)
+            || get16(candidate, 4) != get16(request, 4))
+          continue;
+        if (drop_responses > 0) begin
+          drop_responses--;
+          $display("%t rgmii_host: response to sequence %0d dropped", $realtime, get16(request, 4));
+          continue;
+        end
+        response = candidate;
+        done = 1'b1;
+      end
+    end
+    last_response = response;
+    if (!done) begin
+      fail($sformatf("no response to opcode %02h sequence %0d after %0d attempts", request[0],
+                     get16(request, 4), attempts));
+      return;
+    end
+    if (epoch_known && get16(response, 6) != epoch)
+      $display("%t rgmii_host: reset epoch %0d, was %0d", $realtime, get16(response, 6), epoch);
+    epoch = get16(response, 6);
+    epoch_known = 1'b1;
+  endtask
+
+  // Session and sequence are filled in, and the sequence moves on.
+  function automatic octets_t stamp(input octets_t request);
+    octets_t out = request;
+    while (out.size() < 6) out.push_back(8'h00);
+    out[2] = session[15:8];
+    out[3] = session[7:0];
+    out[4] = next_sequence[15:8];
+    out[5] = next_sequence[7:0];
+    next_sequence++;
+    return out;
+  endfunction
+
+  task automatic request(input octets_t body, input logic [7:0] expect_status, output octets_t response);
+    transact(stamp(body), response);
+    if (response.size() != 0 && response[1] != expect_status)
+      fail($sformatf("opcode %02h sequence %0d: status %02h, expected %02h", body[0],
+                     get16(response, 4), response[1], expect_status));
+  endtask
+
+  task automatic open_session(input logic [15:0] new_session);
+    octets_t body;
+    octets_t response;
+    session = new_session;
+    body.push_back(OP_OPEN_SESSION);
+    body.push_back(8'h00);
+    request(body, 8'h00, response);
+  endtask
+
+  task automatic resend(input int sheet, input int index);
+    octets_t body;
+    octets_t response;
+    body.push_back(OP_RESULT_RESEND);
+    body.push_back(8'h00);
+    put32(body, 32'h0);
+    put16(body, 16'(sheet));
+    put16(body, 16'(index));
+    request(body, 8'h00, response);
+    if (response.size() > 10) begin
+      octets_t packet;
+      for (int i = 10; i < response.size(); i++) packet.push_back(response[i]);
+      take_result(packet);
+    end
+  endtask
+
+  task automatic ack_sheet(input int sheet);
+    octets_t body;
+    octets_t response;
+    body.push_back(OP_RESULT_ACK);
+    body.push_back(8'h00);
+    put32(body, 32'h0);
+    put16(body, 16'(sheet));
+    request(body, 8'h00, response);
+  endtask
+
+  // RESULT FILES
+  // Asks for every missing packet of the sheet, then writes its records in
+  // the model's record file format and compares that file with the expected one.
+  task automatic collect_sheet(input int sheet, input int timeout_us);
+    realtime give_up = $realtime + timeout_us * 1000.0;
+    while (!sheet_end_index.exists(sheet) && $realtime < give_up) #(1000);
+    if (!sheet_end_index.exists(sheet)) begin
+      fail($sformatf("no end packet of sheet %0d", sheet));
+      return;
+    end
+    for (int index = 0; index <= sheet_end_index[sheet]; index++)
+      if (!packet_bytes.exists(packet_key(sheet, index))) begin
+        $display("%t rgmii_host: sheet %0d packet %0d missing, asking again", $realtime, sheet, index);
+        resend(sheet, index);
+      end
+  endtask
+
+  function automatic void write_records(input int sheet, input string path);
+    int handle = $fopen(path, "w");
+    if (handle == 0) begin
+      fail($sformatf("cannot write %s", path));
+      return;
+    end
+    for (int index = 0; sheet_end_index.exists(sheet) && index <= sheet_end_index[sheet]; index++) begin
+      longint key = packet_key(sheet, index);
+      if (!packet_bytes.exists(key)) begin
+        $fdisplay(handle, "missing packet %0d", index);
+        continue;
+      end
+      for (int r = 0; r < int'(get16(packet_bytes[key], 6)); r++) begin
+        string line = "";
+        for (int w = 0; w < 8; w++) begin
+          int at = 8 + 32 * r + 4 * w;
+          line = {line, (w == 0) ? "" : " ", $sformatf("%02x%02x%02x%02x", packet_bytes[key][at + 3],
+                  packet_bytes[key][at + 2], packet_bytes[key][at + 1], packet_bytes[key][at])};
+        end
+        $fdisplay(handle, "%s", line);
+      end
+    end
+    $fclose(handle);
+  endfunction
+
+  function automatic void compare_files(input string actual, input string expected);
+    int got = $fopen(actual, "r");
+    int want = $fopen(expected, "r");
+    string got_line, want_line;
+    int line = 0;
+    if (got == 0 || want == 0) begin
+      fail($sformatf("cannot open %s or %s", actual, expected));
+      return;
+    end
+    while (1) begin
+      int got_count = $fgets(got_line, got);
+      int want_count = $fgets(want_line, want);
+      line++;
+      if (got_count == 0 && want_count == 0) break;
+      if (got_line != want_line) begin
+        int column = 0;
+        while (column < got_line.len() && column < want_line.len() && got_line[column] == want_line[column])
+          column++;
+        fail($sformatf("%s differs from %s at line %0d column %0d: got \"%s\", expected \"%s\"",
+                       actual, expected, line, column + 1, strip(got_line), strip(want_line)));
+        break;
+      end
+    end
+    $fclose(got);
+    $fclose(want);
+  endfunction
+
+  function automatic string strip(input string text);
+    if (text.len() > 0 && text[text.len() - 1] == "\n") return text.substr(0, text.len() - 2);
+    return text;
+  endfunction
+
+  // SCRIPT
+  // Lines of hex bytes form a UDP payload, and "--" sends it. Directives:
+  //   wait_response [STATUS]    wait for the last request's response, retrying on time-out
+  //   expect_data HEX...        compare the response bytes after its 10-byte header
+  //   drop_response             lose the next response to force a retry
+  //   duplicate                 send the last request again at once
+  //   drop_result SHEET INDEX   lose the first copy of that result packet
+  //   expect_no_response US     no response may arrive for US microseconds
+  //   session N | sequence N    set the session or the next sequence number
+  //   raw on|off                send packets without filling session and sequence
+  //   open_session N            open session N
+  //   expect_results SHEET FILE collect the sheet, write its records and compare with FILE
+  //   ack SHEET                 acknowledge the sheet
+  //   wait_us N | wait_ms N
+  task automatic run_script(input string path);
+    int handle = $fopen(path, "r");
+    string text;
+    octets_t packet;
+    octets_t response;
+    int line_number = 0;
+    bit pending = 1'b0;
+    if (handle == 0) begin
+      fail($sformatf("cannot open script %s", path));
+      return;
+    end
+    while ($fgets(text, handle) != 0) begin
+      string word;
+      string argument;
+      string argument2;
+      int value;
+      int value2;
+      int count;
+      line_number++;
+      text = strip(text);
+      if (text.len() == 0 || text[0] == "#") continue;
+      count = $sscanf(text, "%s %s %s", word, argument, argument2);
+      if (word == "--") begin
+        if (pending) begin
+          if (!raw_packets) packet = stamp(packet);
+          last_request = packet;
+          send_frame(udp_frame(packet, 1'b1));
+        end
+        packet = {};
+        pending = 1'b0;
+      end else if (word == "wait_response") begin
+        logic [7:0] want = 8'h00;
+        if (count > 1) void'($sscanf(argument, "%h", want));
+        await_response(want);
+      end else if (word == "expect_data") begin
+        octets_t expected = parse_hex(text.substr(12, text.len() - 1));
+        for (int i = 0; i < expected.size(); i++)
+          if (10 + i >= last_response.size() || last_response[10 + i] != expected[i]) begin
+            fail($sformatf("script line %0d: response byte %0d differs", line_number, 10 + i));
+            break;
+          end
+      end else if (word == "drop_response") begin
+        drop_responses++;
+      end else if (word == "duplicate") begin
+        send_frame(udp_frame(last_request, 1'b1));
+      end else if (word == "drop_result") begin
+        void'($sscanf(argument, "%d", value));
+        void'($sscanf(argument2, "%d", value2));
+        packet_drops[packet_key(value, value2)] = 1'b1;
+      end else if (word == "expect_no_response") begin
+        void'($sscanf(argument, "%d", value));
+        #(value * 1000.0);
+        if (response_lengths.size() != 0) begin
+          fail($sformatf("script line %0d: unexpected response", line_number));
+          response_lengths.delete();
+          response_bytes.delete();
+        end
+      end else if (word == "session") begin
+        void'($sscanf(argument, "%d", value));
+        session = 16'(value);
+      end else if (word == "sequence") begin
+        void'($sscanf(argument, "%d", value));
+        next_sequence = 16'(value);
+      end else if (word == "raw") begin
+        raw_packets = argument == "on";
+      end else if (word == "open_session") begin
+        void'($sscanf(argument, "%d", value));
+        open_session(16'(value));
+      end else if (word == "expect_results") begin
+        void'($sscanf(argument, "%d", value));
+        collect_sheet(value, 20000);
+        write_records(value, $sformatf("%s/records_sheet%0d.out", out_dir, value));
+        compare_files($sformatf("%s/records_sheet%0d.out", out_dir, value), argument2);
+      end else if (word == "ack") begin
+        void'($sscanf(argument, "%d", value));
+        ack_sheet(value);
+      end else if (word == "wait_us" || word == "wait_ms") begin
+        void'($sscanf(argument, "%d", value));
+        #(value * (word == "wait_ms" ? 1000000.0 : 1000.0));
+      end else begin
+        octets_t bytes = parse_hex(text);
+        if (bytes.size() == 0) fail($sformatf("script %s line %0d not understood: %s", path, line_number, text));
+        foreach (bytes[i]) packet.push_back(bytes[i]);
+        pending = 1'b1;
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  // Waits for the response to the last request, repeating the request on time-out.
+  task automatic await_response(input logic [7:0] expect_status);
+    octets_t request_copy = last_request;
+    octets_t response;
+    realtime give_up = $realtime + response_timeout_ns * 1.0;
+    bit done = 1'b0;
+    int attempts = 1;
+    while (!done) begin
+      octets_t candidate;
+      if ($realtime >= give_up) begin
+        if (attempts == max_attempts) break;
+        attempts++;
+        retries++;
+        send_frame(udp_frame(request_copy, 1'b1));
+        give_up = $realtime + response_timeout_ns * 1.0;
+      end
+      if (response_lengths.size() == 0) begin
+        #(200);
+        continue;
+      end
+      repeat (response_lengths.pop_front()) candidate.push_back(response_bytes.pop_front());
+      if (candidate.size() < 10 || candidate[0] != (request_copy[0] | 8'h80)
+          || get16(candidate, 4) != get16(request_copy, 4))
+        continue;
+      if (drop_responses > 0) begin
+        drop_responses--;
+        $display("%t rgmii_host: response to sequence %0d dropped", $realtime, get16(request_copy, 4));
+        continue;
+      end
+      response = candidate;
+      done = 1'b1;
+    end
+    last_response = response;
+    if (!done) begin
+      fail($sformatf("no response to sequence %0d after %0d attempts", get16(request_copy, 4), attempts));
+      return;
+    end
+    if (get16(response, 2) != get16(request_copy, 2))
+      fail($sformatf("response session %0d, request session %0d", get16(response, 2), get16(request_copy, 2)));
+    if (response[1] != expect_status)
+      fail($sformatf("sequence %0d: status %02h, expected %02h", get16(response, 4), response[1], expect_status));
+    epoch = get16(response, 6);
+    epoch_known = 1'b1;
+  endtask
+
+  function automatic octets_t parse_hex(input string text);
+    octets_t bytes;
+    int position = 0;
+    while (position < text.len()) begin
+      int value;
+      while (position < text.len() && (text[position] == " " || text[position] == "\t")) position++;
+      if (position >= text.len()) break;
+      if (position + 1 >= text.len() || $sscanf(text.substr(position, position + 1), "%h", value) != 1) begin
+        bytes = {};
+        return bytes;
+      end
+      bytes.push_back(8'(value));
+      position += 2;
+    end
+    return bytes;
+  endfunction
+
 endmodule

@@ -128,7 +128,7 @@ module eth_results
   wire seal_after   = record_done && (fill_end || fill_records == 6'(PACKET_RECORDS - 1));
   wire seal         = seal_before || seal_timeout && !res_valid || seal_after;
 
-  assign res_ready = fill_free && !seal_before && !(seal_timeout && !res_valid);
+  assign res_ready = !rst && fill_free && !seal_before && !(seal_timeout && !res_valid);
 
   assign buffer_write      = take;
   assign buffer_write_addr = {fill_buffer, fill_records[4:0], fill_word};

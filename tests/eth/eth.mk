@@ -1,0 +1,32 @@
+ETH_BUILD ?= $(BUILD)/eth
+ETH_OOC_SEEDS ?= 1 2
+ETH_RTL := rtl/common/fg_pkg.sv rtl/common/sync_bits.sv rtl/common/async_fifo.sv \
+  rtl/eth/eth_pkg.sv rtl/eth/rgmii_rx.sv rtl/eth/rgmii_tx.sv rtl/eth/mac_rx.sv \
+  rtl/eth/eth_rx_frame.sv rtl/eth/eth_tx.sv rtl/eth/host_protocol.sv rtl/eth/eth_results.sv \
+  rtl/eth/eth_core.sv rtl/eth/eth_bridge.sv
+ETH_SIM := sim/ecp5/IDDRX1F.sv sim/rgmii_prims_oddrx1f.sv sim/rgmii_host.sv tests/eth/tb_eth.sv
+ETH_CORE_RTL := $(filter-out rtl/eth/rgmii_rx.sv rtl/eth/rgmii_tx.sv rtl/eth/eth_bridge.sv,$(ETH_RTL))
+
+.PHONY: eth-test eth-lint eth-ooc
+
+eth-lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module eth_bridge tests/eth/lint.vlt \
+	  sim/ecp5/IDDRX1F.sv sim/rgmii_prims_oddrx1f.sv $(ETH_RTL)
+
+eth-test: eth-lint
+	tests/eth/run_tests.sh $(ETH_BUILD)
+
+# Out-of-context place and route of the core at 167 MHz, one run per seed.
+eth-ooc:
+	mkdir -p $(ETH_BUILD)
+	status=0; pids=""; \
+	for seed in $(ETH_OOC_SEEDS); do \
+	  flow/ooc.sh eth_core 167 $(ETH_BUILD)/ooc-seed$$seed $$seed -- \
+	    $(ETH_CORE_RTL) > $(ETH_BUILD)/ooc-seed$$seed.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(ETH_OOC_SEEDS); do \
+	  echo "seed $$seed:"; grep -E "Max frequency for clock" $(ETH_BUILD)/ooc-seed$$seed/pnr.log | tail -n 2; \
+	done; \
+	exit $$status

@@ -1,0 +1,605 @@
+`timescale 1ns/1ps
+// Unit testbench of the Ethernet bridge against the RGMII host model, a register model and two memory models.
+module tb_eth;
+
+  import fg_pkg::*;
+
+  typedef logic [7:0] octets_t [$];
+
+  localparam int TIMEOUT_CYCLES = 500;
+  localparam int REPEAT_CYCLES  = 25000;    // 200 us between end-of-sheet repeats
+
+  // CLOCKS AND RESETS
+  // sys_clk runs 200 ppm slow against the PHY clock.
+  logic sys_clk = 1'b0;
+  logic rst = 1'b1;
+  logic rst_global = 1'b1;
+  logic rx_rst = 1'b1;
+
+  always #(4.0008) sys_clk = ~sys_clk;
+
+  wire       eth_rxc, eth_rx_ctl, eth_txc, eth_tx_ctl;
+  wire [3:0] eth_rxd, eth_txd;
+
+  rgmii_host host (.eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd);
+
+  // DUT
+  logic        reg_req_valid, reg_req_ready, reg_req_write, reg_resp_valid;
+  logic [15:0] reg_req_addr;
+  logic [31:0] reg_req_wdata, reg_resp_rdata;
+  logic [1:0]  host_cmd_valid, host_cmd_ready, host_wr_valid, host_wr_ready, host_rd_valid, host_rd_last;
+  mem_cmd_t    host_cmd;
+  logic [31:0] host_wr_data;
+  logic [1:0][31:0] host_rd_data;
+  logic        ring_cmd_valid, ring_cmd_ready, ring_wr_valid, ring_wr_ready;
+  mem_cmd_t    ring_cmd;
+  logic [31:0] ring_wr_data;
+  logic        res_valid = 1'b0, res_ready, res_last = 1'b0;
+  logic [31:0] res_word = '0;
+  logic [15:0] res_sheet = '0;
+  logic        sheet_sent;
+  logic [3:0]  reset_request;
+  logic [31:0] rx_frames, rx_errors, rx_drops, tx_frames, busy_drops, records_sent, ring_writes;
+  logic        rx_overflow_seen, rx_clock_present;
+
+  eth_bridge #(.RESULT_TIMEOUT(TIMEOUT_CYCLES), .RESULT_REPEAT(REPEAT_CYCLES)) dut (
+    .sys_clk, .rst, .rst_global, .rx_rst,
+    .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
+    .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
+    .reg_resp_valid, .reg_resp_rdata,
+    .host_cmd_valid, .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data,
+    .host_rd_valid, .host_rd_data, .host_rd_last,
+    .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
+    .res_valid, .res_ready, .res_word, .res_last, .res_sheet, .sheet_sent,
+    .reset_request,
+    .mac_address(48'h02_00_00_00_00_01), .ip_address(32'hC0A8_0132), .udp_port(16'd18247),
+    .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present,
+    .busy_drops, .records_sent, .ring_writes);
+
+  // REGISTER MODEL
+  // One access at a time, answered after reg_latency cycles.
+  logic [31:0] registers [int];
+  int          register_writes [int];
+  int          reg_latency = 12;
+  int          reg_countdown = -1;
+  logic        reg_pending_write;
+  logic [15:0] reg_pending_addr;
+  logic [31:0] reg_pending_data;
+
+  assign reg_req_ready = reg_countdown < 0 && !rst;
+
+  always @(posedge sys_clk) begin
+    reg_resp_valid <= 1'b0;
+    if (rst) begin
+      reg_countdown <= -1;
+    end else if (reg_req_valid && reg_req_ready) begin
+      reg_pending_write <= reg_req_write;
+      reg_pending_addr  <= reg_req_addr;
+      reg_pending_data  <= reg_req_wdata;
+      reg_countdown     <= reg_latency;
+    end else if (reg_countdown == 0) begin
+      reg_countdown  <= -1;
+      reg_resp_valid <= 1'b1;
+      if (reg_pending_write) begin
+        registers[reg_pending_addr] = reg_pending_data;
+        register_writes[reg_pending_addr] = register_writes.exists(reg_pending_addr)
+                                          ? register_writes[reg_pending_addr] + 1 : 1;
+        reg_resp_rdata <= '0;
+      end else begin
+        reg_resp_rdata <= registers.exists(reg_pending_addr) ? registers[reg_pending_addr] : 32'h0;
+      end
+    end else if (reg_countdown > 0) begin
+      reg_countdown <= reg_countdown - 1;
+    end
+  end
+
+  // MEMORY MODELS
+  // Each channel keeps its words in an associative array. Ports accept with
+  // pseudo-random stalls and return read data after a fixed latency.
+  logic [31:0] memory [2][int];
+  logic [31:0] stall_seed = 32'd7;
+  logic [1:0]  stall;
+
+  always @(posedge sys_clk) begin
+    stall_seed <= stall_seed * 32'd1103515245 + 32'd12345;
+    stall      <= {stall_seed[22:21] == 2'b00, stall_seed[20:19] == 2'b00};
+  end
+
+  // State that the ready signals depend on changes only through
+  // nonblocking assignments, so the DUT samples it race-free.
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic       write_busy, read_busy;
+    word_addr_t write_addr, read_addr;
+    int         write_left, read_left, read_wait;
+
+    assign host_cmd_ready[c] = !rst && !write_busy && !read_busy && !stall[c];
+    assign host_wr_ready[c]  = !rst && write_busy && !stall[c];
+
+    always @(posedge sys_clk) begin
+      host_rd_valid[c] <= 1'b0;
+      host_rd_last[c]  <= 1'b0;
+      if (rst) begin
+        write_busy <= 1'b0;
+        read_busy  <= 1'b0;
+      end else begin
+        if (host_cmd_valid[c] && host_cmd_ready[c]) begin
+          if (host_cmd.write) begin
+            write_busy <= 1'b1;
+            write_addr <= host_cmd.addr;
+            write_left <= int'(host_cmd.len);
+          end else begin
+            read_busy <= 1'b1;
+            read_addr <= host_cmd.addr;
+            read_left <= int'(host_cmd.len);
+            read_wait <= 10;
+          end
+        end
+        if (host_wr_valid[c] && host_wr_ready[c]) begin
+          memory[c][int'(write_addr)] = host_wr_data;
+          write_addr <= write_addr + 1'b1;
+          write_left <= write_left - 1;
+          if (write_left == 1) write_busy <= 1'b0;
+        end
+        if (read_busy) begin
+          if (read_wait > 0) begin
+            read_wait <= read_wait - 1;
+          end else begin
+            host_rd_valid[c] <= 1'b1;
+            host_rd_data[c]  <= memory[c].exists(int'(read_addr)) ? memory[c][int'(read_addr)]
+                                                                  : 32'hDEAD_0000 | 32'(read_addr[15:0]);
+            host_rd_last[c]  <= read_left == 1;
+            read_addr <= read_addr + 1'b1;
+            read_left <= read_left - 1;
+            if (read_left == 1) read_busy <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Ring writes on channel A
+  logic       ring_busy;
+  word_addr_t ring_addr;
+  int         ring_left;
+  int         ring_stall_cycles = 0;     // holds the ring port off, to fill the packet buffers
+
+  assign ring_cmd_ready = !rst && !ring_busy && ring_stall_cycles == 0;
+  assign ring_wr_ready  = !rst && ring_busy;
+
+  always @(posedge sys_clk) begin
+    if (ring_stall_cycles > 0) ring_stall_cycles <= ring_stall_cycles - 1;
+    if (rst) begin
+      ring_busy <= 1'b0;
+    end else if (ring_cmd_valid && ring_cmd_ready) begin
+      ring_busy <= 1'b1;
+      ring_addr <= ring_cmd.addr;
+      ring_left <= int'(ring_cmd.len);
+    end else if (ring_wr_valid && ring_wr_ready) begin
+      memory[0][int'(ring_addr)] = ring_wr_data;
+      ring_addr <= ring_addr + 1'b1;
+      ring_left <= ring_left - 1;
+      if (ring_left == 1) ring_busy <= 1'b0;
+    end
+  end
+
+  // RESET CONTROLLER
+  // A host-requested sys_clk reset follows the pulse after a few cycles.
+  int reset_pulses = 0;
+
+  always @(posedge sys_clk)
+    if (reset_request != 4'd0) begin
+      reset_pulses++;
+      if (reset_request[2]) fork sys_reset(30); join_none
+    end
+
+  task automatic sys_reset(input int cycles);
+    repeat (3) @(negedge sys_clk);
+    rst <= 1'b1;
+    repeat (cycles) @(negedge sys_clk);
+    rst <= 1'b0;
+  endtask
+
+  // SHEET_SENT COUNT
+  int sheets_sent = 0;
+  always @(posedge sys_clk) if (sheet_sent) sheets_sent++;
+
+  // RESULT SOURCE
+  logic [31:0] expected_records [int][$];
+
+  // Inputs change at the falling edge, so the rising edge always samples settled values.
+  task automatic push_record(input int sheet, input logic [31:0] words [8]);
+    for (int w = 0; w < 8; w++) begin
+      @(negedge sys_clk);
+      res_valid <= 1'b1;
+      res_word  <= words[w];
+      res_last  <= w == 7;
+      res_sheet <= 16'(sheet);
+      #1;
+      while (!res_ready) begin
+        @(negedge sys_clk);
+        #1;
+      end
+      @(posedge sys_clk);
+      expected_records[sheet].push_back(words[w]);
+    end
+    @(negedge sys_clk);
+    res_valid <= 1'b0;
+    res_last  <= 1'b0;
+  endtask
+
+  task automatic push_sheet(input int sheet, input int jobs, input int gap_cycles);
+    logic [31:0] words [8];
+    for (int j = 0; j < jobs; j++) begin
+      for (int w = 0; w < 8; w++) words[w] = {8'(sheet), 8'(j), 8'(w), 8'hA5 ^ 8'(j * 3 + w)};
+      words[0] = {2'b00, 6'd0, 8'd0, 16'(j)};
+      push_record(sheet, words);
+      if (j == jobs / 2) repeat (gap_cycles) @(posedge sys_clk);
+    end
+    words = '{default: 32'h0};
+    words[0] = {2'b10, 14'd0, 16'(sheet)};
+    words[1] = {16'd0, 16'(jobs)};
+    push_record(sheet, words);
+  endtask
+
+  function automatic void write_expected(input int sheet, input string path);
+    int handle = $fopen(path, "w");
+    for (int r = 0; r < expected_records[sheet].size() / 8; r++) begin
+      string line = "";
+      for (int w = 0; w < 8; w++)
+        line = {line, (w == 0) ? "" : " ", $sformatf("%08x", expected_records[sheet][8 * r + w])};
+      $fdisplay(handle, "%s", line);
+    end
+    $fclose(handle);
+  endfunction
+
+  // CHECKING
+  int    passed = 0;
+  int    failed = 0;
+  string out_dir = "build/eth";
+  string cases_dir = "tests/cases/eth";
+
+  task automatic finish_test(input string name, input int errors_before, input bit ok);
+    if (ok && host.errors == errors_before) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // Request helpers built on the host model
+  function automatic octets_t reg_write_body(input logic [15:0] addr, input logic [31:0] value);
+    octets_t body;
+    body.push_back(8'h03);
+    body.push_back(8'h00);
+    host.put32(body, 32'h0);
+    host.put16(body, addr);
+    host.put16(body, 16'h0);
+    host.put32(body, value);
+    return body;
+  endfunction
+
+  function automatic octets_t reg_read_body(input logic [15:0] addr);
+    octets_t body;
+    body.push_back(8'h02);
+    body.push_back(8'h00);
+    host.put32(body, 32'h0);
+    host.put16(body, addr);
+    host.put16(body, 16'h0);
+    return body;
+  endfunction
+
+  function automatic octets_t mem_body(input logic [7:0] opcode, input logic [7:0] select,
+                                       input int count, input int addr, input logic [31:0] words [$]);
+    octets_t body;
+    body.push_back(opcode);
+    body.push_back(8'h00);
+    host.put32(body, 32'h0);
+    body.push_back(select);
+    body.push_back(8'h00);
+    host.put16(body, 16'(count));
+    host.put32(body, 32'(addr));
+    foreach (words[i]) host.put32(body, words[i]);
+    return body;
+  endfunction
+
+  // TESTS
+  task automatic test_arp();
+    int errors_before = host.errors;
+    octets_t frame;
+    bit ok;
+    host.send_frame(host.arp_request(32'hC0A8_0132));
+    host.next_other_frame(20000, frame);
+    ok = frame.size() >= 42 && host.get16(frame, 12) == 16'h0806 && host.get16(frame, 20) == 16'h0002
+      && host.get48(frame, 0) == host.host_mac && host.get48(frame, 22) == 48'h02_00_00_00_00_01
+      && host.get32(frame, 28) == 32'hC0A8_0132 && host.get32(frame, 38) == host.host_ip;
+    // A request for another address is not answered.
+    host.send_frame(host.arp_request(32'hC0A8_0133));
+    host.next_other_frame(20000, frame);
+    ok &= frame.size() == 0;
+    finish_test("arp", errors_before, ok);
+  endtask
+
+  task automatic test_ping();
+    int errors_before = host.errors;
+    octets_t frame;
+    octets_t request;
+    bit ok;
+    request = host.echo_request(16'h4242, 16'd7, 100);
+    host.send_frame(request);
+    host.next_other_frame(20000, frame);
+    ok = frame.size() >= 14 + 20 + 8 + 100 && frame[23] == 8'd1 && frame[34] == 8'd0
+      && host.ones_sum(frame, 14, 20, 0) == 16'hFFFF
+      && host.ones_sum(frame, 34, 8 + 100, 0) == 16'hFFFF;
+    for (int i = 38; i < 42 + 100 && ok; i++) ok &= frame[i] == request[i];
+    // Echo data above 512 bytes is dropped.
+    host.send_frame(host.echo_request(16'h4242, 16'd8, 600));
+    host.next_other_frame(20000, frame);
+    ok &= frame.size() == 0;
+    finish_test("ping", errors_before, ok);
+  endtask
+
+  task automatic test_registers();
+    int errors_before = host.errors;
+    octets_t response;
+    bit ok;
+    host.open_session(16'd1);
+    host.request(reg_write_body(16'h0010, 32'h1234_5678), 8'h00, response);
+    host.request(reg_read_body(16'h0010), 8'h00, response);
+    ok = response.size() == 14 && host.get16(response, 8) == 16'd1 && host.get32(response, 10) == 32'h1234_5678;
+    host.request(reg_read_body(16'h0504), 8'h00, response);
+    ok &= response.size() == 14 && host.get32(response, 10) == 32'h0;
+    finish_test("register read and write", errors_before, ok);
+  endtask
+
+  task automatic test_memory();
+    int errors_before = host.errors;
+    octets_t response;
+    logic [31:0] words [$];
+    bit ok = 1'b1;
+    for (int i = 0; i < 200; i++) words.push_back(32'hC0DE_0000 + 32'(i * 17));
+    // Both channels, then channel B alone, then a read back from each.
+    host.request(mem_body(8'h04, 8'h03, 200, 32'h300100, words), 8'h00, response);
+    for (int i = 0; i < 200; i++)
+      ok &= memory[0].exists(32'h300100 + i) && memory[0][32'h300100 + i] == words[i]
+         && memory[1].exists(32'h300100 + i) && memory[1][32'h300100 + i] == words[i];
+    words.delete();
+    for (int i = 0; i < 16; i++) words.push_back(32'hB0B0_0000 + 32'(i));
+    host.request(mem_body(8'h04, 8'h02, 16, 32'h400000, words), 8'h00, response);
+    for (int i = 0; i < 16; i++)
+      ok &= memory[1][32'h400000 + i] == words[i] && !memory[0].exists(32'h400000 + i);
+    host.request(mem_body(8'h05, 8'h01, 16, 32'h400000, '{}), 8'h00, response);
+    ok &= response.size() == 10 + 64 && host.get16(response, 8) == 16'd16;
+    for (int i = 0; i < 16 && ok; i++) ok &= host.get32(response, 10 + 4 * i) == words[i];
+    host.request(mem_body(8'h05, 8'h00, 256, 32'h300100, '{}), 8'h00, response);
+    ok &= response.size() == 10 + 1024;
+    for (int i = 0; i < 256 && ok; i++)
+      ok &= host.get32(response, 10 + 4 * i) == (i < 200 ? 32'hC0DE_0000 + 32'(i * 17)
+                                                           : 32'hDEAD_0000 | 32'(16'h0100 + i));
+    // A run that crosses a line slot is refused.
+    host.request(mem_body(8'h05, 8'h00, 16, 32'h3001F8, '{}), 8'h06, response);
+    finish_test("memory write to both channels and read back", errors_before, ok);
+  endtask
+
+  task automatic test_duplicate();
+    int errors_before = host.errors;
+    int writes_before;
+    octets_t request;
+    octets_t response;
+    octets_t second;
+    bit ok;
+    writes_before = register_writes.exists(16'h0010) ? register_writes[16'h0010] : 0;
+    // The first response is lost, the host repeats the request, and the
+    // stored response answers it without a second register write.
+    host.drop_responses = 1;
+    host.request(reg_write_body(16'h0010, 32'hCAFE_0001), 8'h00, response);
+    ok = response.size() == 10 && register_writes[16'h0010] == writes_before + 1;
+    // A request sent twice at once gets two equal responses and one write.
+    request = host.stamp(reg_write_body(16'h0010, 32'hCAFE_0002));
+    host.send_frame(host.udp_frame(request, 1'b1));
+    host.transact(request, response);
+    host.last_request = request;
+    host.await_response(8'h00);
+    second = host.last_response;
+    ok &= response.size() == 10 && second.size() == 10 && response == second;
+    ok &= register_writes[16'h0010] == writes_before + 2 && registers[16'h0010] == 32'hCAFE_0002;
+    // An older sequence number is dropped without an answer.
+    request[5] = request[5] - 8'd3;
+    host.send_frame(host.udp_frame(request, 1'b1));
+    #(30us);
+    ok &= host.response_lengths.size() == 0;
+    finish_test("duplicate request answered from the stored response", errors_before, ok);
+  endtask
+
+  task automatic test_sys_reset();
+    int errors_before = host.errors;
+    int writes_before;
+    logic [15:0] epoch_before;
+    octets_t request;
+    octets_t response;
+    bit ok;
+    writes_before = register_writes.exists(16'h0020) ? register_writes[16'h0020] : 0;
+    epoch_before = host.epoch;
+    // The register access is slow, and sys_clk is reset while it waits.
+    reg_latency = 3000;
+    request = host.stamp(reg_write_body(16'h0020, 32'h5EED_0001));
+    fork
+      host.transact(request, response);
+      begin
+        #(10us);
+        sys_reset(40);
+      end
+    join
+    reg_latency = 12;
+    ok = response.size() == 10 && (response[1] == 8'h02 || response[1] == 8'h00)
+      && host.get16(response, 6) == epoch_before + 16'd1;
+    ok &= (register_writes.exists(16'h0020) ? register_writes[16'h0020] : 0) <= writes_before + 1;
+    // The first access after the reset is served.
+    host.request(reg_read_body(16'h0010), 8'h00, response);
+    ok &= response.size() == 14 && host.get16(response, 6) == epoch_before + 16'd1;
+    // A host-requested sys_clk reset waits for its response; the lost response
+    // is answered again without a second reset.
+    epoch_before = host.get16(response, 6);
+    host.drop_responses = 1;
+    host.request(reg_write_body(16'h000C, 32'h0000_0004), 8'h00, response);
+    ok &= reset_pulses == 1 && host.get16(response, 6) == epoch_before + 16'd1;
+    ok &= !register_writes.exists(16'h000C);
+    finish_test("sys_clk reset between request and response", errors_before, ok);
+  endtask
+
+  task automatic test_session();
+    int errors_before = host.errors;
+    octets_t response;
+    octets_t old_request;
+    bit ok;
+    old_request = host.stamp(reg_read_body(16'h0010));
+    // A restarted host opens session 2 from sequence 1.
+    host.next_sequence = 16'd1;
+    host.open_session(16'd2);
+    host.request(reg_read_body(16'h0010), 8'h00, response);
+    ok = response.size() == 14 && host.get32(response, 10) == 32'hCAFE_0002;
+    // A request of the earlier session is refused.
+    host.transact(old_request, response);
+    ok &= response.size() == 10 && response[1] == 8'h01;
+    finish_test("session opened by a restarted host", errors_before, ok);
+  endtask
+
+  task automatic test_bad_fcs();
+    int errors_before = host.errors;
+    int rx_errors_before = rx_errors;
+    octets_t frame;
+    octets_t response;
+    frame = host.udp_frame(host.stamp(reg_read_body(16'h0010)), 1'b1);
+    frame[frame.size() - 1] ^= 8'h01;
+    host.send_frame(frame);
+    #(40us);
+    finish_test("frame with a bad FCS dropped", errors_before,
+                host.response_lengths.size() == 0 && rx_errors == rx_errors_before + 1);
+    host.next_sequence--;
+  endtask
+
+  task automatic test_results();
+    int errors_before = host.errors;
+    bit ok;
+    // Sheet 10 streams slowly and loses packet 1, sheet 11 follows at once.
+    host.packet_drops[host.packet_key(10, 1)] = 1'b1;
+    push_sheet(10, 45, 2 * TIMEOUT_CYCLES);
+    push_sheet(11, 70, 0);
+    write_expected(10, {out_dir, "/expected_sheet10.hex"});
+    write_expected(11, {out_dir, "/expected_sheet11.hex"});
+    for (int sheet = 10; sheet <= 11; sheet++) begin
+      host.collect_sheet(sheet, 2000);
+      host.write_records(sheet, $sformatf("%s/records_sheet%0d.out", out_dir, sheet));
+      host.compare_files($sformatf("%s/records_sheet%0d.out", out_dir, sheet),
+                         $sformatf("%s/expected_sheet%0d.hex", out_dir, sheet));
+    end
+    ok = sheets_sent == 2 && host.retries >= 0;
+    finish_test("two sheets with a lost packet recovered by RESULT_RESEND", errors_before, ok);
+  endtask
+
+  task automatic test_ack();
+    int errors_before = host.errors;
+    int repeats;
+    bit ok;
+    // End packets repeat until acknowledged.
+    repeats = host.end_repeats;
+    #(500us);
+    ok = host.end_repeats >= repeats + 4;
+    host.ack_sheet(10);
+    host.ack_sheet(11);
+    #(50us);
+    repeats = host.end_repeats;
+    #(500us);
+    ok &= host.end_repeats == repeats;
+    finish_test("RESULT_ACK stops the end-of-sheet repeats", errors_before, ok);
+  endtask
+
+  // The result port refuses while sys_clk is in reset and takes a record
+  // offered in the first cycle after the reset ends.
+  task automatic test_reset_port();
+    int errors_before = host.errors;
+    int ready_in_reset = 0;
+    bit first_taken;
+    @(negedge sys_clk);
+    rst <= 1'b1;
+    res_valid <= 1'b1;
+    res_word <= 32'h0000_0100;
+    res_last <= 1'b0;
+    res_sheet <= 16'd12;
+    repeat (40) begin
+      @(negedge sys_clk);
+      if (res_ready) ready_in_reset++;
+    end
+    rst <= 1'b0;
+    #1;
+    first_taken = res_ready;
+    @(posedge sys_clk);
+    for (int w = 1; w < 8; w++) begin
+      @(negedge sys_clk);
+      res_word <= 32'(w);
+      res_last <= w == 7;
+      #1;
+      while (!res_ready) begin
+        @(negedge sys_clk);
+        #1;
+      end
+      @(posedge sys_clk);
+    end
+    @(negedge sys_clk);
+    res_valid <= 1'b0;
+    res_last <= 1'b0;
+    repeat (2 * TIMEOUT_CYCLES) @(posedge sys_clk);
+    finish_test("result port refuses in reset and takes the first cycle after it", errors_before,
+                ready_in_reset == 0 && first_taken && ring_writes == 1 && records_sent == 1);
+  endtask
+
+  task automatic test_script();
+    int errors_before = host.errors;
+    host.run_script({cases_dir, "/registers.txt"});
+    finish_test("scripted requests", errors_before, registers[16'h0030] == 32'h0BAD_F00D);
+  endtask
+
+  initial begin
+    void'($value$plusargs("out=%s", out_dir));
+    void'($value$plusargs("cases=%s", cases_dir));
+    host.out_dir = out_dir;
+    #(100ns);
+    rx_rst = 1'b0;
+    #(500ns);
+    rst_global = 1'b0;
+    rst = 1'b0;
+    #(2us);
+    host.start_protocol();
+
+    test_arp();
+    test_ping();
+    test_registers();
+    test_memory();
+    test_duplicate();
+    test_sys_reset();
+    test_session();
+    test_bad_fcs();
+    test_results();
+    test_ack();
+    test_reset_port();
+    test_script();
+
+    if (host.gap_errors != 0 || host.fcs_errors != 0) begin
+      $display("FAIL board frames: %0d short gaps, %0d bad frames", host.gap_errors, host.fcs_errors);
+      failed++;
+    end
+    $display("frames: %0d received by the board, %0d errors, %0d sent, %0d busy drops", rx_frames,
+             rx_errors, tx_frames, busy_drops);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(20ms);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
