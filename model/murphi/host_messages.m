@@ -31,7 +31,7 @@ type
 
   opcode_t : enum { OPEN_SESSION, REG_READ, REG_WRITE, RESET_WRITE,
                     RESULT_RESEND, RESULT_ACK };
-  status_t : enum { OK, BAD_SESSION, INTERRUPTED, NO_SHEET, NO_PACKET,
+  status_t : enum { OK, BAD_SESSION, BAD_ADDRESS, INTERRUPTED, NO_SHEET,
                     NOT_ENDED };
   kind_t : enum { REQUEST, RESPONSE, RESULT_DATA, RESULT_END };
 
@@ -604,8 +604,10 @@ begin
         if ring[entry].ended & board_work.index = ring[entry].sealed - 1 then
           board_stored.count := ring[entry].sealed;
         end;
+      elsif ring[entry].ended then
+        status := BAD_ADDRESS;
       else
-        status := NO_PACKET;
+        status := NOT_ENDED;
       end;
     else
       status := NO_SHEET;
