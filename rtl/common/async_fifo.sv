@@ -9,7 +9,7 @@ module async_fifo #(
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
-  output logic [ADDR:0]    wr_count,        // words held, seen from the write side
+  output logic [ADDR:0]    wr_count,        // words held, seen from the write side, never too low
   output logic             wr_flush,        // write side refusing during a flush
 
   input  logic             rd_clk,
@@ -66,7 +66,14 @@ module async_fifo #(
 
   wire wr_full = wr_gray == {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
   assign wr_ready = !wr_full && !wr_flush;
-  assign wr_count = wr_bin - gray_to_bin(rd_gray_sync);
+  // The read pointer is decoded into a register, so the count lags by a cycle
+  // and can only overstate the fill.
+  logic [ADDR:0] rd_bin_seen;
+
+  always_ff @(posedge wr_clk)
+    rd_bin_seen <= wr_hold ? '0 : gray_to_bin(rd_gray_sync);
+
+  assign wr_count = wr_bin - rd_bin_seen;
 
   wire [ADDR:0] wr_bin_next = wr_bin + 1'b1;
 

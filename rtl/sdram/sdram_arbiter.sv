@@ -26,6 +26,7 @@ module sdram_arbiter
   output word_addr_t        req_addr,
   output logic [9:0]        req_len,
   input  logic [2:0]        burst_port,
+  input  logic [4:0]        burst_select,
   output logic              burst_wr_valid,
   output logic [31:0]       burst_wr_data,
   input  logic              wr_take,
@@ -88,14 +89,14 @@ module sdram_arbiter
       else if (cmd_valid[HOST])  others_since_host <= others_since_host + 1'b1;
 
   // DATA
-  assign burst_wr_valid = wr_valid[burst_port];
+  assign burst_wr_valid = |(wr_valid & burst_select);
   assign burst_wr_data  = wr_data[burst_port];
 
+  assign wr_ready = wr_take ? burst_select : 5'd0;
+
   always_comb begin
-    wr_ready = '0;
     rd_valid = '0;
     rd_last  = '0;
-    wr_ready[burst_port] = wr_take;
     rd_valid[ctrl_rd_port] = ctrl_rd_valid;
     rd_last[ctrl_rd_port]  = ctrl_rd_valid && ctrl_rd_last;
   end
@@ -149,7 +150,8 @@ module sdram_arbiter
   // HOST LATENCY
   // One age counter per host command, from its first valid cycle to its
   // first data word. Commands finish in order, so the ages form a queue. The
-  // pop comes a cycle after the word moved, so one is taken off the age.
+  // pop comes a cycle after the word moved, when the age equals the latency,
+  // and the maximum is taken a cycle later still.
   logic        host_pending;               // a host command has waited at least one cycle
   logic [15:0] host_age [4];
   logic [3:0]  host_age_used;
@@ -157,7 +159,8 @@ module sdram_arbiter
   logic [15:0] host_latency_run;
   wire         host_push = cmd_valid[HOST] && !host_pending;
   logic        host_pop;                   // first word moved last cycle
-  wire  [15:0] popped = host_age[age_head] - 1'b1;
+  logic        latency_valid;
+  logic [15:0] latency;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) host_pop <= 1'b0;
@@ -173,6 +176,8 @@ module sdram_arbiter
       host_latency_run    <= '0;
       host_latency_window <= '0;
       host_latency_max    <= '0;
+      latency_valid       <= 1'b0;
+      latency             <= '0;
     end else begin
       host_pending <= cmd_valid[HOST] && !cmd_ready[HOST];
 
@@ -180,16 +185,20 @@ module sdram_arbiter
         if (host_age_used[i] && host_age[i] != 16'hFFFF) host_age[i] <= host_age[i] + 1'b1;
 
       if (host_push) begin
-        host_age[age_tail]      <= 16'd1;
+        host_age[age_tail]      <= 16'd0;
         host_age_used[age_tail] <= 1'b1;
         age_tail                <= age_tail + 1'b1;
       end
 
+      latency_valid <= host_pop;
       if (host_pop) begin
+        latency                 <= host_age[age_head];
         host_age_used[age_head] <= 1'b0;
         age_head                <= age_head + 1'b1;
-        if (popped > host_latency_max) host_latency_max <= popped;
-        if (popped > host_latency_run && window_open) host_latency_run <= popped;
+      end
+      if (latency_valid) begin
+        if (latency > host_latency_max) host_latency_max <= latency;
+        if (latency > host_latency_run && window_open) host_latency_run <= latency;
       end
 
       if (window_start) host_latency_run <= '0;

@@ -30,6 +30,7 @@ module sdram_ctrl
 
   // WRITE DATA OF THE RUNNING BURST
   output logic [2:0]        burst_port,
+  output logic [4:0]        burst_select,  // burst_port, one-hot
   input  logic              wr_valid,
   input  logic [31:0]       wr_data,
   output logic              wr_take,
@@ -112,6 +113,7 @@ module sdram_ctrl
   // RUNNING BURST
   logic         cur_valid;
   logic [2:0]   cur_port;
+  logic [4:0]   cur_select;
   logic         cur_write;
   logic [1:0]   cur_bank;
   logic [11:0]  cur_row;
@@ -139,53 +141,83 @@ module sdram_ctrl
   logic [3:0]   touched;
   logic         cur_last;        // cur_left is 1
 
-  // DECISION
-  // One flag per command kind, each from registered state only, except that a
-  // WRITE also needs the port's data. The bank state updates follow the flags
-  // rather than the encoded command, so the write-data path never reaches them.
-  logic all_act_ready, all_pre_ready;
+  // PLANNED COMMANDS
+  // Every command other than READ and WRITE is chosen one cycle ahead into a
+  // plan register and issued from it, so the bank state and timers load from
+  // registers. The plan tests the timers for zero in the next cycle. A cycle
+  // that issues a plan makes no new plan, which costs nothing because no two
+  // of these commands may follow each other in consecutive cycles anyway
+  // (tRP, tRRD and tRFC are all at least two clocks here). READ and WRITE
+  // are decided in their own cycle and only where no plan is issued.
+  typedef enum logic [2:0] {P_NONE, P_ACTIVE, P_PRE, P_PRE_ALL, P_REFRESH, P_MODE} plan_t;
+
+  plan_t        plan, plan_next;
+  logic [1:0]   plan_bank, plan_bank_next;
+  logic [11:0]  plan_row, plan_row_next;
+  logic         all_act_soon, all_pre_soon;
+  logic [3:0]   act_soon, pre_soon;
 
   always_comb begin
-    all_act_ready = 1'b1;
-    all_pre_ready = 1'b1;
+    all_act_soon = 1'b1;
+    all_pre_soon = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if (act_wait[b] != 0) all_act_ready = 1'b0;
-      if (bank_open[b] && pre_wait[b] != 0) all_pre_ready = 1'b0;
+      act_soon[b] = act_wait[b] <= 1;
+      pre_soon[b] = pre_wait[b] <= 1;
+      if (!act_soon[b]) all_act_soon = 1'b0;
+      if (bank_open[b] && !pre_soon[b]) all_pre_soon = 1'b0;
     end
   end
 
+  wire rrd_soon     = rrd_wait <= 1;
+  wire run          = phase == S_RUN;
   wire cur_free     = cur_valid && cur_flags && !touched[cur_bank];
-  wire cur_act_ok   = cur_free && !cur_open && act_wait[cur_bank] == 0 && rrd_wait == 0;
-  wire cur_pre_ok   = cur_free && cur_open && !cur_hit && pre_wait[cur_bank] == 0;
-  wire cur_read_ok  = cur_free && cur_hit && rw_wait[cur_bank] == 0;
-
   wire ahead        = cur_valid && next_valid && next_fresh && next_bank != cur_bank &&
                       !touched[next_bank];
-  wire ahead_pre_ok = ahead && next_open && !next_hit && pre_wait[next_bank] == 0;
-  wire ahead_act_ok = ahead && !next_open && act_wait[next_bank] == 0 && rrd_wait == 0;
 
-  wire run          = phase == S_RUN;
-  wire normal       = run && !refresh_due;
+  always_comb begin
+    plan_next      = P_NONE;
+    plan_bank_next = cur_bank;
+    plan_row_next  = cur_row;
+    if (plan == P_NONE) begin
+      case (phase)
+        S_PRECHARGE: if (wait_count == 0) plan_next = P_PRE_ALL;
+        S_REFRESH1, S_REFRESH2: if (all_act_soon) plan_next = P_REFRESH;
+        S_MODE: if (all_act_soon) plan_next = P_MODE;
+        S_RUN:
+          // Refresh takes over even in mid-burst, which bounds its delay to a
+          // few clocks. The burst reopens its row afterwards.
+          if (refresh_due) begin
+            if (bank_open != 0) begin
+              if (all_pre_soon) plan_next = P_PRE_ALL;
+            end else if (all_act_soon) begin
+              plan_next = P_REFRESH;
+            end
+          end else if (cur_free && !cur_open && act_soon[cur_bank] && rrd_soon) begin
+            plan_next = P_ACTIVE;
+          end else if (cur_free && cur_open && !cur_hit && pre_soon[cur_bank]) begin
+            plan_next = P_PRE;
+          end else if (ahead && next_open && !next_hit && pre_soon[next_bank]) begin
+            plan_next      = P_PRE;
+            plan_bank_next = next_bank;
+          end else if (ahead && !next_open && act_soon[next_bank] && rrd_soon) begin
+            plan_next      = P_ACTIVE;
+            plan_bank_next = next_bank;
+            plan_row_next  = next_row;
+          end
+        default: ;
+      endcase
+    end
+  end
 
-  // Refresh takes over even in mid-burst, which bounds its delay to a few
-  // clocks. The burst reopens its row afterwards.
-  wire do_pre_all   = (run && refresh_due && bank_open != 0 && all_pre_ready) ||
-                      (phase == S_PRECHARGE && wait_count == 0);
-  wire do_refresh   = (run && refresh_due && bank_open == 0 && all_act_ready) ||
-                      ((phase == S_REFRESH1 || phase == S_REFRESH2) && all_act_ready);
-  wire do_mode      = phase == S_MODE && all_act_ready;
-  wire do_cur_act   = normal && cur_act_ok;
-  wire do_cur_pre   = normal && cur_pre_ok;
-  wire do_ahead_pre = normal && !cur_act_ok && !cur_pre_ok && ahead_pre_ok;
-  wire do_ahead_act = normal && !cur_act_ok && !cur_pre_ok && ahead_act_ok;
-  wire data_slot    = normal && cur_read_ok && !ahead_pre_ok && !ahead_act_ok;
-  wire issue_data   = data_slot && (!cur_write || (wr_valid && write_wait == 0));
+  wire do_act     = plan == P_ACTIVE;
+  wire do_pre_one = plan == P_PRE;
+  wire do_pre_all = plan == P_PRE_ALL;
+  wire do_refresh = plan == P_REFRESH;
+  wire do_mode    = plan == P_MODE;
 
-  wire do_act       = do_cur_act || do_ahead_act;
-  wire do_pre_one   = do_cur_pre || do_ahead_pre;
-  wire [1:0] act_bank = do_cur_act ? cur_bank : next_bank;
-  wire [11:0] act_row = do_cur_act ? cur_row : next_row;
-  wire [1:0] pre_bank = do_cur_pre ? cur_bank : next_bank;
+  // DATA
+  wire issue_data = plan == P_NONE && run && !refresh_due && cur_free && cur_hit &&
+                    rw_wait[cur_bank] == 0 && (!cur_write || (wr_valid && write_wait == 0));
 
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
@@ -193,34 +225,28 @@ module sdram_ctrl
 
   always_comb begin
     cmd      = phase == S_WAIT ? CMD_INHIBIT : CMD_NOP;
-    cmd_bank = cur_bank;
-    cmd_addr = {3'b000, cur_col};
-    if (do_pre_all) begin
-      cmd = CMD_PRE;
-      cmd_addr = 12'h400;
-    end else if (do_refresh) begin
-      cmd = CMD_REFRESH;
-    end else if (do_mode) begin
-      cmd = CMD_MODE;
-      cmd_bank = 2'd0;
-      cmd_addr = MODE_WORD;
-    end else if (do_act) begin
-      cmd = CMD_ACTIVE;
-      cmd_bank = act_bank;
-      cmd_addr = act_row;
-    end else if (do_pre_one) begin
-      cmd = CMD_PRE;
-      cmd_bank = pre_bank;
-      cmd_addr = 12'h000;
-    end else if (issue_data) begin
-      cmd = cur_write ? CMD_WRITE : CMD_READ;
-    end
+    cmd_bank = plan_bank;
+    cmd_addr = plan_row;
+    case (plan)
+      P_ACTIVE:  cmd = CMD_ACTIVE;
+      P_PRE:     begin cmd = CMD_PRE; cmd_addr = 12'h000; end
+      P_PRE_ALL: begin cmd = CMD_PRE; cmd_addr = 12'h400; end
+      P_REFRESH: cmd = CMD_REFRESH;
+      P_MODE:    begin cmd = CMD_MODE; cmd_bank = 2'd0; cmd_addr = MODE_WORD; end
+      default:
+        if (issue_data) begin
+          cmd      = cur_write ? CMD_WRITE : CMD_READ;
+          cmd_bank = cur_bank;
+          cmd_addr = {3'b000, cur_col};
+        end
+    endcase
   end
 
   wire burst_done = issue_data && cur_last;
-  wire reload     = next_valid && run && (!cur_valid || burst_done);
+  wire reload     = next_valid && run && !cur_valid;
   assign req_ready = !next_valid;
   assign burst_port = cur_port;
+  assign burst_select = cur_select;
   assign wr_take  = issue_data && cur_write;
   assign wr_first = cur_first;
 
@@ -234,6 +260,7 @@ module sdram_ctrl
       write_wait    <= '0;
       refresh_count <= '0;
       refresh_due   <= 1'b0;
+      plan          <= P_NONE;
       cur_valid     <= 1'b0;
       next_valid    <= 1'b0;
       next_fresh    <= 1'b0;
@@ -269,7 +296,7 @@ module sdram_ctrl
           end
         S_PRECHARGE:
           if (wait_count != 0) wait_count <= wait_count - 1'b1;
-          else                 phase <= S_REFRESH1;
+          else if (do_pre_all) phase <= S_REFRESH1;
         S_REFRESH1: if (do_refresh) phase <= S_REFRESH2;
         S_REFRESH2: if (do_refresh) phase <= S_MODE;
         S_MODE:     if (do_mode)    phase <= S_RUN;
@@ -287,16 +314,19 @@ module sdram_ctrl
       end
 
       // command effects
+      plan      <= plan_next;
+      plan_bank <= plan_bank_next;
+      plan_row  <= plan_row_next;
       if (do_act) begin
-        bank_open[act_bank] <= 1'b1;
-        bank_row[act_bank]  <= act_row;
-        act_wait[act_bank]  <= timer_t'(T_RC - 1);
-        rw_wait[act_bank]   <= timer_t'(T_RCD - 1);
-        pre_wait[act_bank]  <= timer_t'(T_RAS - 1);
-        rrd_wait            <= timer_t'(T_RRD - 1);
+        bank_open[plan_bank] <= 1'b1;
+        bank_row[plan_bank]  <= plan_row;
+        act_wait[plan_bank]  <= timer_t'(T_RC - 1);
+        rw_wait[plan_bank]   <= timer_t'(T_RCD - 1);
+        pre_wait[plan_bank]  <= timer_t'(T_RAS - 1);
+        rrd_wait             <= timer_t'(T_RRD - 1);
       end
       for (int b = 0; b < 4; b++)
-        if (do_pre_all || (do_pre_one && pre_bank == 2'(b))) begin
+        if (do_pre_all || (do_pre_one && plan_bank == 2'(b))) begin
           bank_open[b] <= 1'b0;
           act_wait[b]  <= at_least(count_down(act_wait[b]), T_RP);
         end
@@ -329,6 +359,7 @@ module sdram_ctrl
       if (reload) begin
         cur_valid <= 1'b1;
         cur_port  <= next_port;
+        cur_select <= 5'(1) << next_port;
         cur_write <= next_write;
         cur_bank  <= next_bank;
         cur_row   <= next_row;
@@ -346,7 +377,7 @@ module sdram_ctrl
 
       // bank flags
       for (int b = 0; b < 4; b++)
-        touched[b] <= (do_act && act_bank == 2'(b)) || (do_pre_one && pre_bank == 2'(b)) || do_pre_all;
+        touched[b] <= ((do_act || do_pre_one) && plan_bank == 2'(b)) || do_pre_all;
       next_open <= bank_open[next_bank];
       next_hit  <= bank_open[next_bank] && bank_row[next_bank] == next_row;
       if (reload) begin

@@ -119,11 +119,12 @@ module tile_dist
   logic [PENDING_BITS:0]   pending_count [2];
   logic [1:0]              req_flush_seen, ret_flush_seen, replaying;
   logic [1:0]              retire;
+  logic [1:0]              ended;              // a last word was taken last cycle
+  fetch_word_t [1:0]       ended_word;
 
   // LOAD_SCHED order across the two channels
   logic                    sched_take;
-  logic [ORDER-1:0]        order_channel;
-  logic [2:0]              order_head, order_tail;
+  logic [ORDER-1:0]        order_channel;      // front in bit 0
   logic [3:0]              order_count;
 
   // INTAKE
@@ -159,8 +160,7 @@ module tile_dist
       req_flush_seen <= '0;
       ret_flush_seen <= '0;
       replaying      <= '0;
-      order_head     <= '0;
-      order_tail     <= '0;
+      order_channel  <= '0;
       order_count    <= '0;
       for (int c = 0; c < 2; c++) begin
         pending_head[c]  <= '0;
@@ -182,7 +182,7 @@ module tile_dist
         if (req_wr_flush[c]) req_flush_seen[c] <= 1'b1;
         if (ret_rd_flush[c]) ret_flush_seen[c] <= 1'b1;
         if (req_flush_seen[c] && ret_flush_seen[c] && !req_wr_flush[c] && !ret_rd_flush[c] &&
-            !replaying[c]) begin
+            !replaying[c] && !ended[c]) begin
           req_flush_seen[c] <= 1'b0;
           ret_flush_seen[c] <= 1'b0;
           replaying[c]      <= pending_count[c] != 0;
@@ -193,85 +193,140 @@ module tile_dist
         end
       end
 
-      if (accept && load_req.kind == LOAD_SCHED) begin
-        order_channel[order_tail] <= in_channel;
-        order_tail <= order_tail + 1'b1;
-      end
-      if (sched_take) order_head <= order_head + 1'b1;
+      if (sched_take) order_channel <= order_channel >> 1;
+      if (accept && load_req.kind == LOAD_SCHED)
+        order_channel[3'(order_count - 4'(sched_take))] <= in_channel;
       order_count <= order_count + 4'(accept && load_req.kind == LOAD_SCHED) - 4'(sched_take);
     end
   end
 
-  // DELIVERY
-  // Each cycle the two channels' words are offered in alternating priority.
-  // A word whose generation is stale is dropped. A word that is kept needs
-  // its engine's load port, or the scheduler port with its turn in the
-  // LOAD_SCHED order, and load_done if it ends its request. The second
-  // channel moves in the same cycle only if it needs none of those.
-  logic                  priority_channel;
-  logic [1:0]            stale, take;
-  fetch_word_t [1:0]     head;
-  fetch_req_t  [1:0]     oldest;
+  // RETURN STAGING
+  // Behind each return FIFO sit a two-word skid (queue) and the delivery
+  // register (head). The FIFO is read only when the skid can take a word
+  // whatever happens this cycle, so its read enable is a register, and the
+  // block RAM output only reaches the skid. The stale flag of a word is
+  // computed as it moves from the skid to head. When a generation changes,
+  // head waits one cycle (regen) while its flag is computed again.
+  fetch_word_t [1:0] head;
+  logic [1:0]        head_valid, head_stale, queue_ready;
+  logic [1:0]        take, queue_busy;
+  logic              regen;
 
-  assign head   = {ret_rd_data[1], ret_rd_data[0]};
-  assign oldest = {pending[1][pending_head[1]], pending[0][pending_head[0]]};
+  wire gen_change = restarted || (cancel_valid && !in_reset);
 
-  always_comb begin
-    logic [7:0] engine_used;
-    logic       sched_used, done_used;
-    engine_used = '0;
-    sched_used  = 1'b0;
-    done_used   = 1'b0;
-    take        = '0;
-    stale       = '0;
-    sched_take  = 1'b0;
-    for (int turn = 0; turn < 2; turn++) begin
-      int c;
-      c = turn == 0 ? int'(priority_channel) : int'(!priority_channel);
-      stale[c] = head[c].gen != gen[gen_index(head[c].kind, head[c].engine, head[c].ctx)];
-      if (ret_rd_valid[c]) begin
-        if (stale[c]) begin
-          take[c] = 1'b1;
-        end else if (!(head[c].last && done_used)) begin
-          if (head[c].kind == LOAD_SCHED) begin
-            if (!sched_used && order_count != 0 && order_channel[order_head] == 1'(c)) begin
-              take[c]    = 1'b1;
-              sched_used = 1'b1;
-              sched_take = head[c].last;
-            end
-          end else if (!engine_used[head[c].engine]) begin
-            take[c] = 1'b1;
-            engine_used[head[c].engine] = 1'b1;
-          end
-          if (take[c] && head[c].last) done_used = 1'b1;
+  function automatic logic is_stale(input logic [1:0] kind, input gen_t word_gen,
+                                    input gen_t engine_gen, input gen_t sched_gen);
+    return kind == LOAD_SCHED ? word_gen != sched_gen : word_gen != engine_gen;
+  endfunction
+
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) regen <= 1'b0;
+    else            regen <= gen_change;
+
+  for (genvar c = 0; c < 2; c++) begin : g_stage
+    logic [1:0]  queue_count;
+    fetch_word_t queue_first, queue_second;
+    wire         arrive = ret_rd_valid[c] && ret_rd_ready[c];
+    wire         move   = queue_count != 0 && (!head_valid[c] || take[c]) && !regen;
+    wire [1:0]   count_next = queue_count + 2'(arrive) - 2'(move);
+
+    always_ff @(posedge engine_clk or posedge engine_rst) begin
+      if (engine_rst) begin
+        queue_count    <= '0;
+        head_valid[c]  <= 1'b0;
+        head_stale[c]  <= 1'b0;
+        queue_ready[c] <= 1'b0;
+      end else if (ret_rd_flush[c]) begin
+        queue_count    <= '0;
+        head_valid[c]  <= 1'b0;
+        queue_ready[c] <= 1'b0;
+      end else begin
+        queue_count    <= count_next;
+        queue_ready[c] <= count_next <= 2'd1;
+
+        if (move) begin
+          queue_first <= queue_second;
+        end
+        if (arrive) begin
+          if (queue_count == 2'd0 || (queue_count == 2'd1 && move)) queue_first <= ret_rd_data[c];
+          else                                                       queue_second <= ret_rd_data[c];
+        end
+
+        if (move) begin
+          head_valid[c] <= 1'b1;
+          head[c]       <= queue_first;
+          head_stale[c] <= is_stale(queue_first.kind, queue_first.gen,
+                                    gen[{1'b0, queue_first.engine, queue_first.ctx}], gen[16]);
+        end else begin
+          if (take[c]) head_valid[c] <= 1'b0;
+          if (regen) head_stale[c] <= is_stale(head[c].kind, head[c].gen,
+                                               gen[{1'b0, head[c].engine, head[c].ctx}], gen[16]);
         end
       end
     end
+
+    assign queue_busy[c] = queue_count != 0;
   end
 
-  assign ret_rd_ready = take;
+  assign ret_rd_ready = queue_ready;
+
+  // DELIVERY
+  // One channel moves a word per cycle, the one whose turn it is. The turn
+  // passes to the other channel whenever that one holds a word, so under load
+  // each channel gets every other cycle, and alone every cycle. A stale word
+  // is dropped. A LOAD_SCHED word also waits for its place in the order
+  // across channels.
+  logic              turn;
+  fetch_req_t  [1:0] oldest;
+  logic [1:0]        keep;
+
+  assign oldest = {pending[1][pending_head[1]], pending[0][pending_head[0]]};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      keep[c] = head_valid[c] && !head_stale[c] && !regen;
+      take[c] = turn == 1'(c) && head_valid[c] && !regen &&
+                (head_stale[c] || head[c].kind != LOAD_SCHED ||
+                 (order_count != 0 && order_channel[0] == 1'(c)));
+    end
+    sched_take = (take[0] && keep[0] && head[0].kind == LOAD_SCHED && head[0].last) ||
+                 (take[1] && keep[1] && head[1].kind == LOAD_SCHED && head[1].last);
+  end
+
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst)                                   turn <= 1'b0;
+    else if (head_valid[!turn] || queue_busy[!turn])  turn <= !turn;
 
   // A last word retires the oldest pending request when it belongs to it,
-  // whether it was delivered or dropped.
+  // whether it was delivered or dropped. The check runs a cycle after the
+  // word is taken (ended), and a replay never starts while one is waiting.
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) begin
+      ended <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        ended[c] <= take[c] && head[c].last;
+        ended_word[c] <= head[c];
+      end
+    end
+
   always_comb
     for (int c = 0; c < 2; c++)
-      retire[c] = take[c] && head[c].last && pending_count[c] != 0 &&
-                  oldest[c].engine == head[c].engine && oldest[c].ctx == head[c].ctx &&
-                  oldest[c].gen == head[c].gen;
+      retire[c] = ended[c] && pending_count[c] != 0 &&
+                  oldest[c].engine == ended_word[c].engine && oldest[c].ctx == ended_word[c].ctx &&
+                  oldest[c].gen == ended_word[c].gen;
 
   always_ff @(posedge engine_clk or posedge engine_rst) begin
     if (engine_rst) begin
-      priority_channel  <= 1'b0;
       engine_load_valid <= '0;
       sched_valid       <= 1'b0;
       load_done         <= 1'b0;
     end else begin
-      priority_channel  <= !priority_channel;
       engine_load_valid <= '0;
       sched_valid       <= 1'b0;
       load_done         <= 1'b0;
       for (int c = 0; c < 2; c++) begin
-        if (take[c] && !stale[c]) begin
+        if (take[c] && keep[c]) begin
           if (head[c].kind == LOAD_SCHED) begin
             sched_valid <= 1'b1;
             sched_data  <= head[c].data;

@@ -61,9 +61,25 @@ module tile_fetch
   logic [9:0]        word;
 
   wire burst_end = rd_valid && rd_last;
+  // The room check is registered. A burst is issued at most every other
+  // cycle, and never in the cycle after a request is taken, so that the check
+  // always sees the last issue in reserved and the current request's length.
   localparam int ROOM_BITS = COUNT_BITS + 2;
-  wire room = ROOM_BITS'(ret_count) + ROOM_BITS'(reserved) + ROOM_BITS'(cur.words) <= ROOM_BITS'(RETURN_DEPTH);
-  wire issue = cur_valid && !flush && (!cmd_valid || cmd_ready) && tag_count < 3'(TAGS) && room;
+  logic room, issued, taken;
+  wire  issue = cur_valid && !flush && !issued && !taken && (!cmd_valid || cmd_ready) &&
+                tag_count < 3'(TAGS) && room;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      room   <= 1'b0;
+      issued <= 1'b0;
+      taken  <= 1'b0;
+    end else begin
+      taken  <= req_valid && req_ready;
+      room   <= ROOM_BITS'(ret_count) + ROOM_BITS'(reserved) + ROOM_BITS'(cur.words) <=
+                ROOM_BITS'(RETURN_DEPTH);
+      issued <= issue;
+    end
 
   burst_tag_t head;
   assign head = tags[tag_head];

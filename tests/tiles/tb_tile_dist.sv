@@ -300,7 +300,7 @@ module tb_tile_dist;
     issuing = 1;
     repeat (20000) @(posedge engine_clk);
     quiesce(20000);
-    check("traffic", errors == 0 && busy_count() == 0 && done_count > 200,
+    check("traffic", errors == 0 && busy_count() == 0 && done_count > 100,
           $sformatf("%0d loads done, %0d words, %0d errors", done_count, word_count, errors));
 
     // engine_clk reset alone during tile loads
