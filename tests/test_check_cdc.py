@@ -98,3 +98,43 @@ def test_handshake_settle_within_bound():
 def test_missing_netlist_is_an_error():
     code, output = run("no_such_netlist.json")
     assert code == 2
+
+
+# TIMING REPORT
+TIMING = ROOT / "scripts" / "timing_report.py"
+
+
+def timing(*runs):
+    command = [sys.executable, str(TIMING)]
+    for seed, log, report in runs:
+        command += ["--run", seed, str(CASES / log), str(CASES / report)]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_timing_report_two_seeds():
+    code, output = timing(("1", "timing_good_log.txt", "timing_good.json"),
+                          ("2", "timing_good_log.txt", "timing_good.json"))
+    assert code == 0, output
+    assert "| clk_b | 50.00 | 74.10 | 74.10 | 2 of 2 |" in output
+    assert "| LUT4 | 655 | 83,640 | 50,700 | 1% |" in output
+    assert "| posedge clk_a | posedge clk_a | 3.500 | 2 | `count_q` | `total_q` |" in output
+    assert "Hold was not analysed" in output
+
+
+def test_timing_report_missed_clock():
+    code, output = timing(("1", "timing_slow_log.txt", "timing_slow.json"))
+    assert code == 1
+    assert "47.80 (fail)" in output
+
+
+@pytest.mark.parametrize("log, report, message", [
+    ("timing_truncated_log.txt", "timing_good.json", "cut short"),
+    ("timing_garbled_log.txt", "timing_good.json", "cannot parse utilisation line"),
+    ("timing_good_log.txt", "timing_no_paths.json", "no 'critical_paths' section"),
+    ("timing_good_log.txt", "timing_other_run.json", "not from one run"),
+])
+def test_timing_report_refuses(log, report, message):
+    code, output = timing(("1", log, report))
+    assert code == 2
+    assert message in output
