@@ -252,10 +252,13 @@ module cam_link_rx
 
   // WORD ALIGNMENT
   // History bit 0 is the newest. A lane matches at offset o when its pattern
-  // ends at bit o; a lane that matched one word earlier sits four bits deeper.
+  // ends at bit o. Matches are registered before the lock decision, so by then
+  // the pattern sits four bits deeper, and a lane that matched one word
+  // earlier sits eight bits deeper. Bytes are taken from the history shifted
+  // by four, which keeps the depth within 0 to 7.
   logic [27:0] history [2];
-  logic [1:0]  match_now, match_prev;
-  logic [1:0]  offset_now [2], offset_prev [2];
+  logic [1:0]  match_now, match_last, match_prev;
+  logic [1:0]  offset_now [2], offset_last [2], offset_prev [2];
   logic [2:0]  depth [2];
   logic [3:0]  depth_low [2];
   logic [3:0]  skew;
@@ -278,14 +281,14 @@ module cam_link_rx
 
   always_comb begin
     lock_ok = 1'b0;
-    depth_low[0] = {2'b00, offset_now[0]};
-    depth_low[1] = {2'b00, offset_now[1]};
-    if (match_now[0] && match_now[1])
+    depth_low[0] = {2'b00, offset_last[0]};
+    depth_low[1] = {2'b00, offset_last[1]};
+    if (match_last[0] && match_last[1])
       lock_ok = 1'b1;
-    else if (match_now[1] && match_prev[0]) begin
+    else if (match_last[1] && match_prev[0]) begin
       lock_ok = 1'b1;
       depth_low[0] = {2'b00, offset_prev[0]} + 4'd4;
-    end else if (match_now[0] && match_prev[1]) begin
+    end else if (match_last[0] && match_prev[1]) begin
       lock_ok = 1'b1;
       depth_low[1] = {2'b00, offset_prev[1]} + 4'd4;
     end
@@ -300,7 +303,10 @@ module cam_link_rx
     if (link_rst) begin
       history[0] <= '0;
       history[1] <= '0;
+      match_last <= '0;
       match_prev <= '0;
+      offset_last[0] <= '0;
+      offset_last[1] <= '0;
       offset_prev[0] <= '0;
       offset_prev[1] <= '0;
       depth[0] <= '0;
@@ -310,9 +316,12 @@ module cam_link_rx
     end else begin
       history[0] <= {history[0][23:0], lane0_bits};
       history[1] <= {history[1][23:0], lane1_bits};
-      match_prev <= match_now;
-      offset_prev[0] <= offset_now[0];
-      offset_prev[1] <= offset_now[1];
+      match_last <= match_now;
+      match_prev <= match_last;
+      offset_last[0] <= offset_now[0];
+      offset_last[1] <= offset_now[1];
+      offset_prev[0] <= offset_last[0];
+      offset_prev[1] <= offset_last[1];
       if (!trained || sync_lost) begin
         locked <= 1'b0;
         byte_valid <= 1'b0;
@@ -324,9 +333,25 @@ module cam_link_rx
       end
     end
 
-  assign rx_byte = {history[1][{2'b00, depth[1]} +: 4], history[0][{2'b00, depth[0]} +: 4]};
+  assign rx_byte = {history[1][{2'b00, depth[1]} + 5'd4 +: 4], history[0][{2'b00, depth[0]} + 5'd4 +: 4]};
 
   // LINE PACKETS
+  // Bytes are registered once after the alignment mux to keep the sync
+  // compare and the packet decisions in separate clocks.
+  logic [7:0] packet_byte;
+  logic       packet_valid, lock_seen;
+
+  always_ff @(posedge clk or posedge link_rst)
+    if (link_rst) begin
+      packet_byte <= '0;
+      packet_valid <= 1'b0;
+      lock_seen <= 1'b0;
+    end else begin
+      packet_byte <= rx_byte;
+      packet_valid <= byte_valid;
+      lock_seen <= lock_event;
+    end
+
   typedef enum logic [2:0] {P_HUNT, P_HEADER, P_PIXELS, P_CRC, P_DISCARD} packet_state_t;
   packet_state_t packet_state;
 
@@ -344,15 +369,20 @@ module cam_link_rx
   logic        has_space;
   logic [15:0] header_frame, header_line;
 
-  assign sync_seen = byte_valid ? {rx_byte, recent} == LINK_SYNC : lock_event;
-  assign has_space = (wr_ptr - fifo_rd_ptr) != 11'd1024;
+  assign sync_seen = packet_valid ? {packet_byte, recent} == LINK_SYNC : lock_seen;
+  // The free-space test is registered, so it lags the write pointer by one
+  // clock. Space is taken at most once in four clocks (a header slot or a
+  // pixel word), so the lagging value is always up to date when it is used.
+  always_ff @(posedge clk or posedge link_rst)
+    if (link_rst) has_space <= 1'b1;
+    else          has_space <= (wr_ptr - fifo_rd_ptr) != 11'd1024;
 
   assign header_frame = header[15:0];
   assign header_line  = header[31:16];
 
   // The header field completes with the current byte at the last header step
   logic [63:0] header_next;
-  assign header_next = {rx_byte, header[63:8]};
+  assign header_next = {packet_byte, header[63:8]};
 
   logic       count_good, count_crc, count_loss, count_drop;
   logic [1:0] commit_verdict;
@@ -387,10 +417,10 @@ module cam_link_rx
       count_crc <= 1'b0;
       count_loss <= 1'b0;
       count_drop <= 1'b0;
-      if (byte_valid)
-        recent <= {rx_byte, recent[23:8]};
+      if (packet_valid)
+        recent <= {packet_byte, recent[23:8]};
 
-      if (!locked && !lock_event) begin
+      if (!locked && !lock_seen) begin
         packet_state <= P_HUNT;
         hunt_count <= '0;
         wr_ptr <= fifo_commit_ptr;
@@ -410,10 +440,10 @@ module cam_link_rx
         header_count <= '0;
         crc <= '1;
         hunt_count <= '0;
-      end else if (byte_valid) begin
+      end else if (packet_valid) begin
         case (packet_state)
           P_HUNT, P_DISCARD:
-            if (rx_byte != LINK_IDLE || packet_state == P_DISCARD) begin
+            if (packet_byte != LINK_IDLE || packet_state == P_DISCARD) begin
               if (hunt_count == 13'(LOSS_BYTES - 1)) begin
                 sync_lost <= 1'b1;
                 count_loss <= 1'b1;
@@ -425,7 +455,7 @@ module cam_link_rx
 
           P_HEADER: begin
             header <= header_next;
-            crc <= crc_byte(crc, rx_byte);
+            crc <= crc_byte(crc, packet_byte);
             header_count <= header_count + 3'd1;
             if (header_count == 3'd7) begin
               byte_count <= '0;
@@ -451,14 +481,14 @@ module cam_link_rx
           end
 
           P_PIXELS: begin
-            crc <= crc_byte(crc, rx_byte);
-            pixel_word <= {rx_byte, pixel_word[23:8]};
+            crc <= crc_byte(crc, packet_byte);
+            pixel_word <= {packet_byte, pixel_word[23:8]};
             byte_count <= byte_count + 11'd1;
             if (byte_count[1:0] == 2'd3) begin
               if (has_space && !overflow) begin
                 fifo_wr_en <= 1'b1;
                 fifo_wr_addr <= wr_ptr[9:0];
-                fifo_wr_data <= {FIFO_KIND_PIXELS, 2'b00, rx_byte, pixel_word};
+                fifo_wr_data <= {FIFO_KIND_PIXELS, 2'b00, packet_byte, pixel_word};
                 wr_ptr <= wr_ptr + 11'd1;
               end else
                 overflow <= 1'b1;
@@ -470,7 +500,7 @@ module cam_link_rx
           end
 
           P_CRC: begin
-            crc_received <= {rx_byte, crc_received[23:8]};
+            crc_received <= {packet_byte, crc_received[23:8]};
             header_count <= header_count + 3'd1;
             if (header_count == 3'd3) begin
               fifo_wr_en <= 1'b1;
@@ -498,7 +528,7 @@ module cam_link_rx
   always_comb
     if (overflow)
       commit_verdict = VERDICT_OVERFLOW;
-    else if ({rx_byte, crc_received} != ~crc)
+    else if ({packet_byte, crc_received} != ~crc)
       commit_verdict = VERDICT_CRC;
     else
       commit_verdict = VERDICT_GOOD;

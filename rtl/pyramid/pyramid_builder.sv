@@ -172,14 +172,17 @@ module pyramid_builder
   end
 
   // PYRAMID PIPELINE
-  // Stage 1 holds the odd G0 word next to the even one read from its buffer,
-  // stage 2 the finished G1 word next to the even G1 word from its buffer.
-  logic        stage1_valid, stage2_valid;
-  logic [31:0] stage1_word;
-  logic [8:0]  stage1_index;
+  // Stage 1 holds the odd G0 word while the even one is read from its
+  // buffer, stage 2 holds both and forms the G1 word. Stages 3 and 4 do the
+  // same from G1 to G2. The buffer outputs are registered once more before
+  // the adders, because a block RAM read straight into an adder and another
+  // RAM does not close at 125 MHz.
+  logic        stage1_valid, stage2_valid, stage3_valid, stage4_valid;
+  logic [31:0] stage1_word, stage2_word, stage2_even;
+  logic [8:0]  stage1_index, stage2_index;
   logic [15:0] g1_low;
-  logic [31:0] stage2_word;
-  logic [7:0]  stage2_index;
+  logic [31:0] stage3_word, stage4_word, stage4_even;
+  logic [7:0]  stage3_index, stage4_index;
   logic [15:0] g2_low;
   logic [7:0]  g1_pixel [2];
   logic [7:0]  g2_pixel [2];
@@ -190,23 +193,23 @@ module pyramid_builder
 
   always_comb
     for (int i = 0; i < 2; i++) begin
-      g1_pixel[i] = average(g0_q[16*i +: 8], g0_q[16*i + 8 +: 8],
-                            stage1_word[16*i +: 8], stage1_word[16*i + 8 +: 8]);
-      g2_pixel[i] = average(g1_q[16*i +: 8], g1_q[16*i + 8 +: 8],
+      g1_pixel[i] = average(stage2_even[16*i +: 8], stage2_even[16*i + 8 +: 8],
                             stage2_word[16*i +: 8], stage2_word[16*i + 8 +: 8]);
+      g2_pixel[i] = average(stage4_even[16*i +: 8], stage4_even[16*i + 8 +: 8],
+                            stage4_word[16*i +: 8], stage4_word[16*i + 8 +: 8]);
     end
 
-  assign g1_write = stage1_valid && stage1_index[0];
-  assign g1_write_addr = {g1_line[0], stage1_index[8:1]};
+  assign g1_write = stage2_valid && stage2_index[0];
+  assign g1_write_addr = {g1_line[0], stage2_index[8:1]};
   assign g1_write_data = {g1_pixel[1], g1_pixel[0], g1_low};
-  assign g2_write = stage2_valid && stage2_index[0];
-  assign g2_write_addr = stage2_index[7:1];
+  assign g2_write = stage4_valid && stage4_index[0];
+  assign g2_write_addr = stage4_index[7:1];
   assign g2_write_data = {g2_pixel[1], g2_pixel[0], g2_low};
 
   // The G1 buffer read port serves the G2 pipeline during a line and the
   // burst reader after it.
   assign g1_read = (make_g2 && g1_write) || (!out_from_g2 && out_fetch);
-  assign g1_read_addr = (make_g2 && g1_write) ? {1'b0, stage1_index[8:1]} : out_addr;
+  assign g1_read_addr = (make_g2 && g1_write) ? {1'b0, stage2_index[8:1]} : out_addr;
   assign g2_read = out_from_g2 && out_fetch;
 
   always_ff @(posedge clk or posedge rst)
@@ -214,10 +217,18 @@ module pyramid_builder
       stage1_valid <= 1'b0;
       stage1_word <= '0;
       stage1_index <= '0;
-      g1_low <= '0;
       stage2_valid <= 1'b0;
       stage2_word <= '0;
+      stage2_even <= '0;
       stage2_index <= '0;
+      g1_low <= '0;
+      stage3_valid <= 1'b0;
+      stage3_word <= '0;
+      stage3_index <= '0;
+      stage4_valid <= 1'b0;
+      stage4_word <= '0;
+      stage4_even <= '0;
+      stage4_index <= '0;
       g2_low <= '0;
     end else begin
       stage1_valid <= pixel_take && make_g1;
@@ -225,15 +236,29 @@ module pyramid_builder
         stage1_word <= fifo_data[31:0];
         stage1_index <= word_count;
       end
-      if (stage1_valid && !stage1_index[0])
-        g1_low <= {g1_pixel[1], g1_pixel[0]};
 
-      stage2_valid <= make_g2 && g1_write;
-      if (g1_write) begin
-        stage2_word <= g1_write_data;
-        stage2_index <= stage1_index[8:1];
+      stage2_valid <= stage1_valid;
+      if (stage1_valid) begin
+        stage2_word <= stage1_word;
+        stage2_even <= g0_q;
+        stage2_index <= stage1_index;
       end
       if (stage2_valid && !stage2_index[0])
+        g1_low <= {g1_pixel[1], g1_pixel[0]};
+
+      stage3_valid <= make_g2 && g1_write;
+      if (g1_write) begin
+        stage3_word <= g1_write_data;
+        stage3_index <= stage2_index[8:1];
+      end
+
+      stage4_valid <= stage3_valid;
+      if (stage3_valid) begin
+        stage4_word <= stage3_word;
+        stage4_even <= g1_q;
+        stage4_index <= stage3_index;
+      end
+      if (stage4_valid && !stage4_index[0])
         g2_low <= {g2_pixel[1], g2_pixel[0]};
     end
 
@@ -445,7 +470,7 @@ module pyramid_builder
           end
 
         S_DRAIN:
-          if (drain_count != 3'd3)
+          if (drain_count != 3'd6)
             drain_count <= drain_count + 3'd1;
           else if (!line_placed)
             state <= S_DONE;
