@@ -395,7 +395,7 @@ module search_scheduler
   // OPERATION ISSUER
   // ===========================================================================
 
-  typedef enum logic [2:0] { I_PICK, I_READ, I_BUILD, I_PUT, I_GAP } issue_t;
+  typedef enum logic [2:0] { I_PICK, I_READ, I_SUM, I_PUT, I_GAP } issue_t;
 
   issue_t       iss;
   slot_t        iss_slot;
@@ -436,23 +436,38 @@ module search_scheduler
   endfunction
   assign iss_pick = encode_slot(iss_grant);
 
-  // Offsets are shifted by 16 for whole level pixels and by 13 for 1/8 pixel.
-  logic [33:0] iss_c00, iss_c10, iss_c00_sum, iss_c10_sum;
-  logic        iss_ovf, iss_region, iss_first, iss_last_x, iss_last_y;
-  logic [2:0]  iss_step;
-  logic [7:0]  iss_ix, iss_iy;
   // A started slot reads its position counters as zero until its first operation.
   logic [SLOTS-1:0] i_fresh;
+  logic [7:0]  iss_ix, iss_iy;
   logic [15:0] iss_ox, iss_oy;
-  assign iss_ix     = i_fresh[iss_slot] ? '0 : i_ix[iss_slot];
-  assign iss_iy     = i_fresh[iss_slot] ? '0 : i_iy[iss_slot];
-  assign iss_ox     = i_fresh[iss_slot] ? '0 : i_ox[iss_slot];
-  assign iss_oy     = i_fresh[iss_slot] ? '0 : i_oy[iss_slot];
-  assign iss_region = is_region[iss_slot];
-  assign iss_c00_sum = t_c00[iss_slot] + (t_fine[iss_slot] ? {5'b0, iss_ox, 13'b0} : {2'b0, iss_ox, 16'b0});
-  assign iss_c10_sum = t_c10[iss_slot] + (t_fine[iss_slot] ? {5'b0, iss_oy, 13'b0} : {2'b0, iss_oy, 16'b0});
+  assign iss_ix = i_fresh[iss_slot] ? '0 : i_ix[iss_slot];
+  assign iss_iy = i_fresh[iss_slot] ? '0 : i_iy[iss_slot];
+  assign iss_ox = i_fresh[iss_slot] ? '0 : i_ox[iss_slot];
+  assign iss_oy = i_fresh[iss_slot] ? '0 : i_oy[iss_slot];
+
+  // Values of the slot read in I_READ
+  logic [33:0] r_c00, r_c10;
+  logic [15:0] r_ox, r_oy;
+  logic [7:0]  r_ix, r_iy, r_stepx, r_stepy;
+  logic        r_fine, r_region, r_first, r_last_x, r_last_y;
+  logic [2:0]  r_step;
+
+  // Results of I_SUM. Offsets are shifted by 16 for whole level pixels and by 13
+  // for 1/8 pixel.
+  logic [33:0] iss_c00, iss_c10;
+  logic [7:0]  n_ix, n_iy;
+  logic [15:0] n_ox, n_oy;
+  logic        iss_ovf;
+  engine_op_t  op_put;
+
   // A coefficient outside s9.16 cannot be sent; the position is then never eligible.
   assign iss_ovf = (iss_c00[33:25] != {9{iss_c00[25]}}) || (iss_c10[33:25] != {9{iss_c10[25]}});
+  always_comb begin
+    op_put     = op_new;
+    op_put.c00 = iss_c00[25:0];
+    op_put.c10 = iss_c10[25:0];
+    op_put.tag = {iss_ovf && !r_region, op_new_last, 3'b0, r_step, r_iy[3:0], r_ix[3:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -470,44 +485,50 @@ module search_scheduler
         I_READ: begin
           op_new.ctx         <= iss_slot[0];
           op_new.base        <= '0;
+          op_new.c00         <= '0;             // placed by op_put
+          op_new.c10         <= '0;
+          op_new.tag         <= '0;
           op_new.count       <= t_count[iss_slot];
           op_new.tile_width  <= t_width[iss_slot];
           op_new.tile_height <= t_height[iss_slot];
           {op_new.a11, op_new.a10, op_new.a01, op_new.a00} <= t_a[iss_slot];
           {op_new.blank, op_new.offset, op_new.gain} <= t_pixel[iss_slot];
-          iss_first   <= iss_ix == '0 && iss_iy == '0;
-          iss_last_x  <= iss_ix == t_nx[iss_slot] - 1'b1;
-          iss_last_y  <= iss_iy == t_ny[iss_slot] - 1'b1;
-          iss_step    <= t_step[iss_slot];
-          iss_c00     <= iss_c00_sum;
-          iss_c10     <= iss_c10_sum;
-          iss         <= I_BUILD;
+          r_c00    <= t_c00[iss_slot];
+          r_c10    <= t_c10[iss_slot];
+          r_fine   <= t_fine[iss_slot];
+          r_region <= is_region[iss_slot];
+          r_stepx  <= t_stepx[iss_slot];
+          r_stepy  <= t_stepy[iss_slot];
+          r_step   <= t_step[iss_slot];
+          r_ox     <= iss_ox;
+          r_oy     <= iss_oy;
+          r_ix     <= iss_ix;
+          r_iy     <= iss_iy;
+          r_first  <= iss_ix == '0 && iss_iy == '0;
+          r_last_x <= iss_ix == t_nx[iss_slot] - 1'b1;
+          r_last_y <= iss_iy == t_ny[iss_slot] - 1'b1;
+          iss      <= I_SUM;
         end
 
-        I_BUILD: begin
-          op_new.clear <= !iss_region || iss_first;
-          op_new.emit  <= !iss_region || (iss_last_x && iss_last_y);
-          op_new.c00   <= iss_c00[25:0];
-          op_new.c10   <= iss_c10[25:0];
-          op_new.tag   <= {iss_ovf && !iss_region, iss_last_x && iss_last_y, 3'b0, iss_step,
-                           iss_iy[3:0], iss_ix[3:0]};
-          op_new_emit  <= !iss_region || (iss_last_x && iss_last_y);
-          op_new_last  <= iss_last_x && iss_last_y;
+        I_SUM: begin
+          iss_c00      <= r_c00 + (r_fine ? {5'b0, r_ox, 13'b0} : {2'b0, r_ox, 16'b0});
+          iss_c10      <= r_c10 + (r_fine ? {5'b0, r_oy, 13'b0} : {2'b0, r_oy, 16'b0});
+          n_ix         <= r_last_x ? '0 : r_ix + 1'b1;
+          n_ox         <= r_last_x ? '0 : r_ox + 16'(r_stepx);
+          n_iy         <= r_last_x ? r_iy + 1'b1 : r_iy;
+          n_oy         <= r_last_x ? r_oy + 16'(r_stepy) : r_oy;
+          op_new.clear <= !r_region || r_first;
+          op_new.emit  <= !r_region || (r_last_x && r_last_y);
+          op_new_emit  <= !r_region || (r_last_x && r_last_y);
+          op_new_last  <= r_last_x && r_last_y;
           iss          <= I_PUT;
         end
 
         I_PUT: begin
-          if (iss_last_x) begin
-            i_ix[iss_slot] <= '0;
-            i_ox[iss_slot] <= '0;
-            i_iy[iss_slot] <= iss_iy + 1'b1;
-            i_oy[iss_slot] <= iss_oy + 16'(t_stepy[iss_slot]);
-          end else begin
-            i_ix[iss_slot] <= iss_ix + 1'b1;
-            i_ox[iss_slot] <= iss_ox + 16'(t_stepx[iss_slot]);
-            i_iy[iss_slot] <= iss_iy;
-            i_oy[iss_slot] <= iss_oy;
-          end
+          i_ix[iss_slot]    <= n_ix;
+          i_iy[iss_slot]    <= n_iy;
+          i_ox[iss_slot]    <= n_ox;
+          i_oy[iss_slot]    <= n_oy;
           i_fresh[iss_slot] <= 1'b0;
           if (op_new_last) i_active[iss_slot] <= 1'b0;
           iss <= I_GAP;
@@ -532,7 +553,7 @@ module search_scheduler
         op_full[e] <= 1'b0;
       end else if (iss == I_PUT && iss_slot[SB-1:1] == EB'(e)) begin
         op_full[e] <= 1'b1;
-        op[e]      <= op_new;
+        op[e]      <= op_put;
       end else if (op_ready[e]) begin
         op_full[e] <= 1'b0;
       end
@@ -1027,8 +1048,6 @@ module search_scheduler
     end
   end
 
-  assign cur_cov = b_cov[cur];
-  assign cur_var = b_var[cur];
 
   // Job checks
   function automatic logic bad_count(input logic [8:0] count);
@@ -1085,6 +1104,10 @@ module search_scheduler
             cur_posy    <= s_posy[cur];
             cur_damaged <= s_damaged[cur];
             cur_region  <= is_region[cur];
+            cur_cov     <= b_cov[cur];
+            cur_var     <= b_var[cur];
+            tx0         <= s_tx0[cur];
+            ty0         <= s_ty0[cur];
           end
           js_raddr    <= {cur, fetch_index + 5'd1};
           fetch_index <= fetch_index + 1'b1;
@@ -1318,8 +1341,8 @@ module search_scheduler
           corner_ys = 34'(cur_cy) - (34'(step_radius) << step_shift);
           corner_x  <= cur_level == 2'd0 ? corner_xs << 13 : corner_xs << 16;
           corner_y  <= cur_level == 2'd0 ? corner_ys << 13 : corner_ys << 16;
-          from_x    <= 34'(okx) - 34'({s_tx0[cur], 16'b0});
-          from_y    <= 34'(oky) - 34'({s_ty0[cur], 16'b0});
+          from_x    <= 34'(okx) - 34'({tx0, 16'b0});
+          from_y    <= 34'(oky) - 34'({ty0, 16'b0});
           sq        <= S_STEP2;
         end
         S_STEP2: begin
