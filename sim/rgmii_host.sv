@@ -276,11 +276,12 @@ module rgmii_host #(
   // HOST PROTOCOL
   // Sorting of the board's datagrams starts with start_protocol, so a
   // testbench that reads frames itself keeps them all.
+  localparam logic [15:0] MAGIC = 16'h4647;
   localparam logic [7:0] OP_OPEN_SESSION  = 8'h01;
   localparam logic [7:0] OP_RESULT_RESEND = 8'h06;
   localparam logic [7:0] OP_RESULT_ACK    = 8'h07;
-  localparam logic [7:0] KIND_RESULT_DATA = 8'hC0;
-  localparam logic [7:0] KIND_RESULT_END  = 8'hC1;
+  localparam logic [7:0] OP_RESULT_DATA   = 8'h40;
+  localparam logic [7:0] OP_RESULT_END    = 8'h41;
 
   int          response_timeout_ns = 100000;
   int          max_attempts = 4;
@@ -289,7 +290,7 @@ module rgmii_host #(
   int          end_repeats = 0;
   logic [15:0] session = 16'd1;
   logic [15:0] next_sequence = 16'd1;
-  logic [15:0] epoch = 16'd0;
+  logic [7:0]  epoch = 8'd0;
   bit          epoch_known = 1'b0;
   bit          raw_packets = 1'b0;      // send script packets without filling session and sequence
   string       out_dir = ".";
@@ -322,7 +323,8 @@ module rgmii_host #(
         if (frame.size() >= 42 && get16(frame, 12) == 16'h0800 && frame[23] == 8'd17
             && get16(frame, 36) == host_port) begin
           for (int i = 42; i < 34 + int'(get16(frame, 38)); i++) payload.push_back(frame[i]);
-          if (payload.size() >= 8 && (payload[0] == KIND_RESULT_DATA || payload[0] == KIND_RESULT_END))
+          if (payload.size() >= 16 && get16(payload, 0) == MAGIC
+              && (payload[6] == OP_RESULT_DATA || payload[6] == OP_RESULT_END))
             take_result(payload);
           else begin
             foreach (payload[i]) response_bytes.push_back(payload[i]);
@@ -348,12 +350,13 @@ module rgmii_host #(
     repeat (other_lengths.pop_front()) frame.push_back(other_bytes.pop_front());
   endtask
 
+  // Result packets are kept by sheet and index, the first copy of each.
   function automatic void take_result(input octets_t payload);
-    int sheet = int'(get16(payload, 2));
-    int index = int'(get16(payload, 4));
-    int count = int'(get16(payload, 6));
+    int sheet = int'(get16(payload, 4));
+    int index = int'(get16(payload, 12));
+    int count = int'(get16(payload, 8));
     longint key = packet_key(sheet, index);
-    if (payload.size() != 8 + 32 * count) begin
+    if (payload.size() != 16 + 32 * count) begin
       fail($sformatf("result packet sheet %0d index %0d: %0d records in %0d bytes", sheet, index,
                      count, payload.size()));
       return;
@@ -363,8 +366,10 @@ module rgmii_host #(
       $display("%t rgmii_host: result packet sheet %0d index %0d dropped", $realtime, sheet, index);
       return;
     end
-    if (payload[0] == KIND_RESULT_END) begin
-      if (packet_bytes.exists(key)) end_repeats++;
+    if (payload[6] == OP_RESULT_END) begin
+      if (payload[7][0]) end_repeats++;
+      if (get16(payload, 14) != 16'(index + 1))
+        fail($sformatf("end packet of sheet %0d: index %0d, %0d packets", sheet, index, get16(payload, 14)));
       sheet_end_index[sheet] = index;
     end
     if (!packet_bytes.exists(key)) packet_bytes[key] = payload;
@@ -390,9 +395,7 @@ module rgmii_host #(
           continue;
         end
         repeat (response_lengths.pop_front()) candidate.push_back(response_bytes.pop_front());
-        if (candidate.size() < 10 || candidate[0] != (request[0] | 8'h80)
-            || get16(candidate, 4) != get16(request, 4))
-          continue;
+        if (!answers(request, candidate)) continue;
         if (drop_responses > 0) begin
           drop_responses--;
           $display("%t rgmii_host: response to sequence %0d dropped", $realtime, get16(request, 4));
@@ -408,16 +411,38 @@ module rgmii_host #(
                      get16(request, 4), attempts));
       return;
     end
-    if (epoch_known && get16(response, 6) != epoch)
-      $display("%t rgmii_host: reset epoch %0d, was %0d", $realtime, get16(response, 6), epoch);
-    epoch = get16(response, 6);
+    if (epoch_known && response[11] != epoch)
+      $display("%t rgmii_host: reset epoch %0d, was %0d", $realtime, response[11], epoch);
+    epoch = response[11];
     epoch_known = 1'b1;
   endtask
+
+  // A response answers a request with the same session, sequence number and opcode.
+  function automatic bit answers(input octets_t request, input octets_t response);
+    return response.size() >= 16 && get16(response, 0) == MAGIC && get16(response, 2) == get16(request, 2)
+        && get16(response, 4) == get16(request, 4) && response[6] == (request[6] | 8'h80);
+  endfunction
+
+  // Request with the 16-byte header of the host protocol.
+  function automatic octets_t request_bytes(input logic [7:0] opcode, input logic [7:0] flags,
+                                            input logic [15:0] length, input logic [31:0] address,
+                                            input logic [31:0] words [$]);
+    octets_t body;
+    put16(body, MAGIC);
+    put32(body, 32'h0);
+    body.push_back(opcode);
+    body.push_back(flags);
+    put16(body, length);
+    put16(body, 16'h0);
+    put32(body, address);
+    foreach (words[i]) put32(body, words[i]);
+    return body;
+  endfunction
 
   // Session and sequence are filled in, and the sequence moves on.
   function automatic octets_t stamp(input octets_t request);
     octets_t out = request;
-    while (out.size() < 6) out.push_back(8'h00);
+    while (out.size() < 16) out.push_back(8'h00);
     out[2] = session[15:8];
     out[3] = session[7:0];
     out[4] = next_sequence[15:8];
@@ -428,32 +453,28 @@ module rgmii_host #(
 
   task automatic request(input octets_t body, input logic [7:0] expect_status, output octets_t response);
     transact(stamp(body), response);
-    if (response.size() != 0 && response[1] != expect_status)
-      fail($sformatf("opcode %02h sequence %0d: status %02h, expected %02h", body[0],
-                     get16(response, 4), response[1], expect_status));
+    if (response.size() != 0 && response[10] != expect_status)
+      fail($sformatf("opcode %02h sequence %0d: status %02h, expected %02h", body[6],
+                     get16(response, 4), response[10], expect_status));
   endtask
 
   task automatic open_session(input logic [15:0] new_session);
     octets_t body;
     octets_t response;
     session = new_session;
-    body.push_back(OP_OPEN_SESSION);
-    body.push_back(8'h00);
+    body = request_bytes(OP_OPEN_SESSION, 8'h00, 16'd0, 32'h0, '{});
     request(body, 8'h00, response);
   endtask
 
   task automatic resend(input int sheet, input int index);
     octets_t body;
     octets_t response;
-    body.push_back(OP_RESULT_RESEND);
-    body.push_back(8'h00);
-    put32(body, 32'h0);
-    put16(body, 16'(sheet));
-    put16(body, 16'(index));
+    body = request_bytes(OP_RESULT_RESEND, 8'h00, 16'd0, {16'(sheet), 16'(index)}, '{});
     request(body, 8'h00, response);
-    if (response.size() > 10) begin
+    if (response.size() > 16) begin
       octets_t packet;
-      for (int i = 10; i < response.size(); i++) packet.push_back(response[i]);
+      for (int i = 16; i < response.size(); i++) packet.push_back(response[i]);
+      if (packet[7][0]) fail("resent packet has REPEAT set");
       take_result(packet);
     end
   endtask
@@ -461,10 +482,7 @@ module rgmii_host #(
   task automatic ack_sheet(input int sheet);
     octets_t body;
     octets_t response;
-    body.push_back(OP_RESULT_ACK);
-    body.push_back(8'h00);
-    put32(body, 32'h0);
-    put16(body, 16'(sheet));
+    body = request_bytes(OP_RESULT_ACK, 8'h00, 16'd0, {16'(sheet), 16'd0}, '{});
     request(body, 8'h00, response);
   endtask
 
@@ -497,13 +515,10 @@ module rgmii_host #(
         $fdisplay(handle, "missing packet %0d", index);
         continue;
       end
-      for (int r = 0; r < int'(get16(packet_bytes[key], 6)); r++) begin
+      for (int r = 0; r < int'(get16(packet_bytes[key], 8)); r++) begin
         string line = "";
-        for (int w = 0; w < 8; w++) begin
-          int at = 8 + 32 * r + 4 * w;
-          line = {line, (w == 0) ? "" : " ", $sformatf("%02x%02x%02x%02x", packet_bytes[key][at + 3],
-                  packet_bytes[key][at + 2], packet_bytes[key][at + 1], packet_bytes[key][at])};
-        end
+        for (int w = 0; w < 8; w++)
+          line = {line, (w == 0) ? "" : " ", $sformatf("%08x", get32(packet_bytes[key], 16 + 32 * r + 4 * w))};
         $fdisplay(handle, "%s", line);
       end
     end
@@ -545,7 +560,7 @@ module rgmii_host #(
   // SCRIPT
   // Lines of hex bytes form a UDP payload, and "--" sends it. Directives:
   //   wait_response [STATUS]    wait for the last request's response, retrying on time-out
-  //   expect_data HEX...        compare the response bytes after its 10-byte header
+  //   expect_data HEX...        compare the response bytes after its 16-byte header
   //   drop_response             lose the next response to force a retry
   //   duplicate                 send the last request again at once
   //   drop_result SHEET INDEX   lose the first copy of that result packet
@@ -593,8 +608,8 @@ module rgmii_host #(
       end else if (word == "expect_data") begin
         octets_t expected = parse_hex(text.substr(12, text.len() - 1));
         for (int i = 0; i < expected.size(); i++)
-          if (10 + i >= last_response.size() || last_response[10 + i] != expected[i]) begin
-            fail($sformatf("script line %0d: response byte %0d differs", line_number, 10 + i));
+          if (16 + i >= last_response.size() || last_response[16 + i] != expected[i]) begin
+            fail($sformatf("script line %0d: response byte %0d differs", line_number, 16 + i));
             break;
           end
       end else if (word == "drop_response") begin
@@ -666,9 +681,7 @@ module rgmii_host #(
         continue;
       end
       repeat (response_lengths.pop_front()) candidate.push_back(response_bytes.pop_front());
-      if (candidate.size() < 10 || candidate[0] != (request_copy[0] | 8'h80)
-          || get16(candidate, 4) != get16(request_copy, 4))
-        continue;
+      if (!answers(request_copy, candidate)) continue;
       if (drop_responses > 0) begin
         drop_responses--;
         $display("%t rgmii_host: response to sequence %0d dropped", $realtime, get16(request_copy, 4));
@@ -682,11 +695,9 @@ module rgmii_host #(
       fail($sformatf("no response to sequence %0d after %0d attempts", get16(request_copy, 4), attempts));
       return;
     end
-    if (get16(response, 2) != get16(request_copy, 2))
-      fail($sformatf("response session %0d, request session %0d", get16(response, 2), get16(request_copy, 2)));
-    if (response[1] != expect_status)
-      fail($sformatf("sequence %0d: status %02h, expected %02h", get16(response, 4), response[1], expect_status));
-    epoch = get16(response, 6);
+    if (response[10] != expect_status)
+      fail($sformatf("sequence %0d: status %02h, expected %02h", get16(response, 4), response[10], expect_status));
+    epoch = response[11];
     epoch_known = 1'b1;
   endtask
 

@@ -2,8 +2,7 @@
 module eth_bridge
   import fg_pkg::*;
 #(
-  parameter int RESULT_TIMEOUT = 31250,   // 250 us
-  parameter int RESULT_REPEAT  = 250000   // 2 ms
+  parameter int RESULT_REPEAT = 250000    // 2 ms
 ) (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
@@ -51,10 +50,7 @@ module eth_bridge
   output logic        res_ready,
   input  logic [31:0] res_word,
   input  logic        res_last,
-  input  logic [15:0] res_sheet,
-  output logic        sheet_sent,         // end-of-sheet packet first left the MAC
-
-  output logic [3:0]  reset_request,      // pulses after the response: camera A, camera B, sys_clk, engine_clk
+  output logic        sheet_sent,         // end packet of a sheet first left the MAC
 
   // configuration, quasi-static in sys_clk
   input  logic [47:0] mac_address,
@@ -79,14 +75,14 @@ module eth_bridge
   rgmii_rx rgmii_receive (
     .rx_clk(eth_rxc), .rx_rst, .eth_rx_ctl, .eth_rxd, .rx_dv, .rx_er, .rx_data);
 
-  eth_core #(.RESULT_TIMEOUT(RESULT_TIMEOUT), .RESULT_REPEAT(RESULT_REPEAT)) core (
+  eth_core #(.RESULT_REPEAT(RESULT_REPEAT)) core (
     .eth_rx_clk(eth_rxc), .rx_dv, .rx_er, .rx_data, .tx_en, .tx_data,
     .sys_clk, .rst, .rst_global, .rx_rst, .reg_req_valid, .reg_req_ready, .reg_req_write,
     .reg_req_addr, .reg_req_wdata, .reg_resp_valid, .reg_resp_rdata, .host_cmd_valid,
     .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data, .host_rd_valid,
     .host_rd_data, .host_rd_last, .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid,
-    .ring_wr_ready, .ring_wr_data, .res_valid, .res_ready, .res_word, .res_last, .res_sheet,
-    .sheet_sent, .reset_request, .mac_address, .ip_address, .udp_port, .rx_frames, .rx_errors,
+    .ring_wr_ready, .ring_wr_data, .res_valid, .res_ready, .res_word, .res_last,
+    .sheet_sent, .mac_address, .ip_address, .udp_port, .rx_frames, .rx_errors,
     .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops, .records_sent,
     .ring_writes);
 

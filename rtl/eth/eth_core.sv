@@ -3,8 +3,7 @@ module eth_core
   import fg_pkg::*;
   import eth_pkg::*;
 #(
-  parameter int RESULT_TIMEOUT = 31250,   // 250 us
-  parameter int RESULT_REPEAT  = 250000   // 2 ms
+  parameter int RESULT_REPEAT = 250000    // 2 ms
 ) (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
@@ -52,10 +51,7 @@ module eth_core
   output logic        res_ready,
   input  logic [31:0] res_word,
   input  logic        res_last,
-  input  logic [15:0] res_sheet,
-  output logic        sheet_sent,         // end-of-sheet packet first left the MAC
-
-  output logic [3:0]  reset_request,      // pulses after the response: camera A, camera B, sys_clk, engine_clk
+  output logic        sheet_sent,         // end packet of a sheet first left the MAC
 
   // configuration, quasi-static in sys_clk
   input  logic [47:0] mac_address,
@@ -161,7 +157,8 @@ module eth_core
   // HOST PROTOCOL
   logic        request_release;
   logic [10:0] request_offset;
-  logic        host_known;
+  logic [15:0] session;
+  logic [7:0]  epoch;
   logic [47:0] host_mac;
   logic [31:0] host_ip;
   logic [15:0] host_port;
@@ -171,11 +168,12 @@ module eth_core
   logic [15:0] response_port;
   logic [10:0] response_length;
   logic [7:0]  response_data;
-  logic        query_valid, query_ack, query_done, query_end;
+  logic        query_valid, query_ack, query_done, query_release;
   logic [15:0] query_sheet, query_index;
   logic [7:0]  query_status;
   word_addr_t  query_addr;
   logic [5:0]  query_records;
+  logic [31:0] query_header [4];
   logic        protocol_busy;
   logic [10:0] payload_offset;
 
@@ -188,7 +186,7 @@ module eth_core
     .request_valid(head_udp), .request_mac(frame_mac), .request_ip(frame_ip),
     .request_port(frame_port), .request_length(frame_length), .request_release,
     .request_offset, .request_data(buffer_data),
-    .host_known, .host_mac, .host_ip, .host_port,
+    .session, .host_mac, .host_ip, .host_port, .epoch,
     .response_send, .response_sent, .response_mac, .response_ip, .response_port,
     .response_length, .payload_offset, .payload_data(response_data),
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
@@ -197,22 +195,22 @@ module eth_core
     .mem_wr_valid(host_wr_valid), .mem_wr_ready(host_wr_ready), .mem_wr_data(host_wr_data),
     .mem_rd_valid(host_rd_valid), .mem_rd_data(host_rd_data), .mem_rd_last(host_rd_last),
     .query_valid, .query_ack, .query_sheet, .query_index, .query_done, .query_status,
-    .query_addr, .query_records, .query_end,
-    .reset_request, .epoch(), .busy(protocol_busy));
+    .query_addr, .query_records, .query_header, .query_release,
+    .busy(protocol_busy));
 
   // RESULTS
   logic        packet_send, packet_sent;
   logic [10:0] packet_length;
   logic [7:0]  packet_data;
 
-  eth_results #(.TIMEOUT_CYCLES(RESULT_TIMEOUT), .REPEAT_CYCLES(RESULT_REPEAT)) results (
+  eth_results #(.REPEAT_CYCLES(RESULT_REPEAT)) results (
     .clk(sys_clk), .rst, .rst_global,
-    .res_valid, .res_ready, .res_word, .res_last, .res_sheet,
+    .res_valid, .res_ready, .res_word, .res_last,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
-    .host_known, .packet_send, .packet_sent, .packet_length, .payload_offset,
+    .session, .epoch, .packet_send, .packet_sent, .packet_length, .payload_offset,
     .payload_data(packet_data), .sheet_sent,
     .query_valid, .query_ack, .query_sheet, .query_index, .query_done, .query_status,
-    .query_addr, .query_records, .query_end,
+    .query_addr, .query_records, .query_header, .query_release,
     .records_sent, .ring_writes);
 
   // ARP AND ECHO

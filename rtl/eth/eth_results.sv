@@ -1,9 +1,8 @@
-// Result packets: packs scheduler records, writes them to the result ring and sends them to the host.
+// Result packets: packs records 32 at a time, writes them to the result ring and pushes them to the host.
 module eth_results
   import fg_pkg::*;
 #(
-  parameter int TIMEOUT_CYCLES = 31250,   // 250 us at 125 MHz
-  parameter int REPEAT_CYCLES  = 250000   // 2 ms at 125 MHz
+  parameter int REPEAT_CYCLES = 250000   // 2 ms at 125 MHz
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -14,9 +13,8 @@ module eth_results
   output logic        res_ready,
   input  logic [31:0] res_word,
   input  logic        res_last,
-  input  logic [15:0] res_sheet,
 
-  // result ring writes on channel A
+  // result ring writes on channel 0
   output logic        ring_cmd_valid,
   input  logic        ring_cmd_ready,
   output mem_cmd_t    ring_cmd,
@@ -25,13 +23,14 @@ module eth_results
   output logic [31:0] ring_wr_data,
 
   // result frames
-  input  logic        host_known,
+  input  logic [15:0] session,
+  input  logic [7:0]  epoch,
   output logic        packet_send,
   input  logic        packet_sent,
   output logic [10:0] packet_length,
   input  logic [10:0] payload_offset,
   output logic [7:0]  payload_data,     // two cycles after the offset
-  output logic        sheet_sent,
+  output logic        sheet_sent,       // end packet pushed for the first time
 
   // lookups from the host protocol
   input  logic        query_valid,
@@ -42,19 +41,26 @@ module eth_results
   output logic [7:0]  query_status,
   output word_addr_t  query_addr,
   output logic [5:0]  query_records,
-  output logic        query_end,
+  output logic [31:0] query_header [4],
+  input  logic        query_release,
 
   output logic [31:0] records_sent,
   output logic [31:0] ring_writes
 );
 
-  localparam int PACKET_RECORDS = 32;
-  localparam int RING_PACKETS   = 128;   // 256-word packet slots in a 0x8000-word entry
+  localparam logic [15:0] MAGIC = 16'h4647;
+  localparam logic [7:0] OP_RESULT_DATA = 8'h40;
+  localparam logic [7:0] OP_RESULT_END  = 8'h41;
+  localparam int FLAG_REPEAT     = 0;
+  localparam int FLAG_LOST       = 1;
+  localparam int FLAG_RENUMBERED = 2;
 
-  localparam logic [7:0] ST_OK        = 8'd0;
-  localparam logic [7:0] ST_NO_SHEET  = 8'd3;
-  localparam logic [7:0] ST_NO_PACKET = 8'd4;
-  localparam logic [7:0] ST_NOT_ENDED = 8'd5;
+  localparam logic [7:0] ST_OK          = 8'h00;
+  localparam logic [7:0] ST_BAD_ADDRESS = 8'h04;
+  localparam logic [7:0] ST_NO_SHEET    = 8'h06;
+  localparam logic [7:0] ST_NOT_ENDED   = 8'h07;
+
+  localparam int RING_RECORDS = 4096;    // 0x8000 words per entry
 
   function automatic logic [1:0] mod3(input logic [15:0] value);
     logic [4:0] digits = '0;
@@ -62,77 +68,72 @@ module eth_results
     return 2'(digits % 5'd3);
   endfunction
 
-  function automatic word_addr_t slot_addr(input logic [1:0] entry, input logic [6:0] index);
-    return RING_BASE + {6'd0, entry, 15'd0} + {8'd0, index, 8'd0};
-  endfunction
+  // RING BOOKKEEPING, KEPT UNTIL THE GLOBAL RESET
+  logic [2:0]  entry_valid;
+  logic [15:0] entry_sheet [3];
+  logic [12:0] entry_written [3];        // records in the ring
+  logic [2:0]  entry_ended;
+  logic [2:0]  entry_acked;
+  logic [2:0]  entry_lost;
+  logic [2:0]  entry_renumbered;
+  logic [15:0] sheet_count;
+  logic        sheet_open;
+  logic [1:0]  open_entry;
+  logic [2:0]  entry_locked;             // a resend is reading the entry
 
-  // PACKET BUFFER
-  // Four packets of up to 32 records, so the scheduler waits only when three
-  // sealed packets are still queued for the wire and the ring.
-  logic [31:0] packets [1024];
-  logic        buffer_write;
-  logic [9:0]  buffer_write_addr;
-  logic [31:0] buffer_write_data;
-  logic [9:0]  buffer_read_addr;
-  logic [31:0] buffer_read;
+  // PACKET BUFFERS
+  // Three packets of 32 records queue for the ring and the wire, so the
+  // scheduler waits only when three sealed packets are still queued.
+  logic [31:0] packets [768];
+  logic [31:0] packet_read;
+  logic [9:0]  packet_read_addr;
 
-  always_ff @(posedge clk) begin
-    if (buffer_write) packets[buffer_write_addr] <= buffer_write_data;
-    buffer_read <= packets[buffer_read_addr];
-  end
+  // End store: the records of each entry's latest packet, for the repeats.
+  logic [31:0] end_store [768];
+  logic [31:0] end_read;
+  logic [9:0]  end_read_addr;
 
   typedef struct packed {
     logic [15:0] sheet;
     logic [1:0]  entry;
-    logic [7:0]  index;            // 128 and above are sent but not kept
+    logic [12:0] first;             // record index of the first record
     logic [5:0]  records;
     logic        sheet_end;
+    logic        renumbered;
   } packet_t;
 
-  packet_t    meta [4];
-  logic [3:0] sealed;
-
-  // RING BOOKKEEPING, KEPT THROUGH A SYS_CLK RESET
-  logic [2:0]  entry_valid;
-  logic [15:0] entry_sheet [3];
-  logic [7:0]  entry_written [3];     // packets whose records are all in the ring
-  logic [2:0]  entry_ended;
-  logic [2:0]  entry_acked;
-  logic [7:0]  entry_end_index [3];
-  logic [5:0]  slot_records [3][RING_PACKETS];
-  logic [31:0] end_records [3][8];
-  logic        sheet_open;
-  logic [15:0] current_sheet;
-  logic [1:0]  query_entry;
-  logic [1:0]  current_entry;
-  logic [7:0]  next_index;
+  packet_t    meta [3];
+  logic [2:0] sealed;
 
   // PACKER
   logic [1:0]  fill_buffer;
   logic [5:0]  fill_records;
   logic [2:0]  fill_word;
+  logic [12:0] fill_first;
   logic        fill_end;
-  logic [15:0] timer;
+  logic [15:0] end_sheet;
 
   wire record_start = fill_word == 3'd0;
-  wire is_end_word  = res_word[31:30] == RECORD_SHEET_END;
-  wire new_sheet    = !sheet_open || res_sheet != current_sheet;
-  wire fill_free    = !sealed[fill_buffer];
+  wire claim        = res_valid && record_start && !sheet_open;
+  wire [1:0] claim_entry = mod3(sheet_count);
 
-  // A packet is closed before a record of another sheet, before an end
-  // record, when full, and after the time-out between records.
-  wire seal_before  = res_valid && record_start && fill_records != 6'd0 && (new_sheet || is_end_word);
-  wire seal_timeout = record_start && fill_records != 6'd0 && timer == 16'(TIMEOUT_CYCLES);
-  wire take         = res_valid && res_ready;
-  wire record_done  = take && (res_last || fill_word == 3'd7);
-  wire seal_after   = record_done && (fill_end || fill_records == 6'(PACKET_RECORDS - 1));
-  wire seal         = seal_before || seal_timeout && !res_valid || seal_after;
+  assign res_ready = !rst && !sealed[fill_buffer] && !(claim && entry_locked[claim_entry]);
 
-  assign res_ready = !rst && fill_free && !seal_before && !(seal_timeout && !res_valid);
+  wire        take        = res_valid && res_ready;
+  wire        record_done = take && (res_last || fill_word == 3'd7);
+  wire        end_word    = take && record_start && res_word[31:30] == RECORD_SHEET_END;
+  wire        is_end      = fill_end || end_word;
+  wire        seal        = record_done && (is_end || fill_records == 6'd31);
+  wire [1:0]  word_entry  = claim ? claim_entry : open_entry;
 
-  assign buffer_write      = take;
-  assign buffer_write_addr = {fill_buffer, fill_records[4:0], fill_word};
-  assign buffer_write_data = res_word;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      packets[{fill_buffer, fill_records[4:0], fill_word}] <= res_word;
+      end_store[{word_entry, fill_records[4:0], fill_word}] <= res_word;
+    end
+    packet_read <= packets[packet_read_addr];
+    end_read    <= end_store[end_read_addr];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,105 +141,67 @@ module eth_results
       fill_records <= '0;
       fill_word    <= '0;
       fill_end     <= 1'b0;
-      timer        <= '0;
+      // Records lost with the reset leave a gap, so packing restarts where the ring stops.
+      fill_first   <= sheet_open ? entry_written[open_entry] : 13'd0;
+      sealed       <= '0;
     end else begin
-      if (fill_records == 6'd0 || !record_start || timer == 16'(TIMEOUT_CYCLES)) timer <= '0;
-      else                                                                   timer <= timer + 16'd1;
-
       if (take) begin
         fill_word <= fill_word + 3'd1;
-        if (record_start && is_end_word) fill_end <= 1'b1;
+        if (claim) fill_first <= '0;
+        if (end_word) begin
+          fill_end  <= 1'b1;
+          end_sheet <= res_word[15:0];
+        end
         if (record_done) begin
           fill_word    <= '0;
           fill_records <= fill_records + 6'd1;
         end
       end
-
       if (seal) begin
-        fill_buffer  <= fill_buffer + 2'd1;
-        fill_records <= '0;
-        fill_word    <= '0;
-        fill_end     <= 1'b0;
-      end
-    end
-  end
-
-  // SHEET AND ENTRY TRACKING
-  typedef enum logic [2:0] {D_IDLE, D_SEND, D_RING, D_RING_READ, D_RING_OFFER, D_DONE, D_REPEAT} drain_t;
-  drain_t     drain;
-  logic [1:0] drain_buffer;
-  packet_t    current;
-
-  assign current = meta[drain_buffer];
-
-  always_ff @(posedge clk) begin
-    if (rst_global) begin
-      sheet_open    <= 1'b0;
-      current_sheet <= '0;
-      current_entry <= '0;
-      next_index    <= '0;
-      entry_valid   <= '0;
-      entry_ended   <= '0;
-      entry_acked   <= '0;
-      for (int e = 0; e < 3; e++) begin
-        entry_sheet[e]     <= '0;
-        entry_written[e]   <= '0;
-        entry_end_index[e] <= '0;
-      end
-    end else if (!rst) begin
-      // The entry changes hands with the first record of a new sheet.
-      if (take && record_start && new_sheet) begin
-        sheet_open                        <= 1'b1;
-        current_sheet                     <= res_sheet;
-        current_entry                     <= mod3(res_sheet);
-        next_index                        <= '0;
-        entry_valid[mod3(res_sheet)]      <= 1'b1;
-        entry_sheet[mod3(res_sheet)]      <= res_sheet;
-        entry_written[mod3(res_sheet)]    <= '0;
-        entry_ended[mod3(res_sheet)]      <= 1'b0;
-        entry_acked[mod3(res_sheet)]      <= 1'b0;
-      end
-      if (seal && next_index != 8'hFF) next_index <= next_index + 8'd1;
-
-      if (drain == D_DONE && entry_sheet[current.entry] == current.sheet) begin
-        if (!current.index[7]) entry_written[current.entry] <= current.index + 8'd1;
-        if (current.sheet_end) begin
-          entry_ended[current.entry]     <= 1'b1;
-          entry_end_index[current.entry] <= current.index;
-        end
-      end
-
-      if (query_done && query_ack && query_status == ST_OK) entry_acked[query_entry] <= 1'b1;
-    end
-  end
-
-  // End records are kept apart for the repeats.
-  wire [1:0] word_entry = (record_start && new_sheet) ? mod3(res_sheet) : current_entry;
-
-  always_ff @(posedge clk)
-    if (take && (fill_end || record_start && is_end_word))
-      end_records[word_entry][fill_word] <= res_word;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sealed <= '0;
-    end else begin
-      if (seal) begin
-        meta[fill_buffer]   <= {current_sheet, current_entry, next_index,
-                                fill_records + (record_done ? 6'd1 : 6'd0), fill_end};
+        meta[fill_buffer]   <= {sheet_count, open_entry, fill_first, fill_records + 6'd1, is_end,
+                                is_end && (fill_end ? end_sheet : res_word[15:0]) != sheet_count};
         sealed[fill_buffer] <= 1'b1;
+        fill_buffer         <= (fill_buffer == 2'd2) ? 2'd0 : fill_buffer + 2'd1;
+        fill_records        <= '0;
+        fill_end            <= 1'b0;
+        fill_first          <= fill_first + 13'(fill_records) + 13'd1;
       end
-      if (drain == D_DONE) sealed[drain_buffer] <= 1'b0;
+      if (drain_free) sealed[drain_buffer] <= 1'b0;
     end
   end
 
   // DRAIN
+  typedef enum logic [3:0] {
+    D_IDLE, D_RING, D_RING_READ, D_RING_OFFER, D_WRITTEN, D_PUSH, D_FREE, D_REPEAT
+  } drain_t;
+  drain_t      drain;
+  logic [1:0]  drain_buffer;
+  logic        drain_free;
   logic [8:0]  ring_word;
   logic        repeat_tick;
   logic [17:0] repeat_timer;
   logic [2:0]  repeat_due;
   logic [1:0]  repeat_entry;
   logic        sending_repeat;
+  packet_t     current;
+
+  assign current    = meta[drain_buffer];
+  assign drain_free = drain == D_FREE;
+
+  wire in_ring = {1'b0, current.first} + 14'(current.records) <= 14'(RING_RECORDS);
+
+  // Oldest due entry first, by distance behind the sheet count.
+  logic [1:0]  oldest;
+  logic [15:0] oldest_age;
+  always_comb begin
+    oldest     = 2'd0;
+    oldest_age = '0;
+    for (int e = 0; e < 3; e++)
+      if (repeat_due[e] && (sheet_count - entry_sheet[e]) >= oldest_age) begin
+        oldest     = 2'(e);
+        oldest_age = sheet_count - entry_sheet[e];
+      end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -270,31 +233,21 @@ module eth_results
         D_IDLE:
           if (sealed[drain_buffer]) begin
             sending_repeat <= 1'b0;
-            drain          <= drain_t'(host_known ? D_SEND : D_RING);
+            drain          <= D_RING;
           end else if (repeat_due != 3'b000) begin
-            repeat_entry   <= repeat_due[0] ? 2'd0 : repeat_due[1] ? 2'd1 : 2'd2;
-            sending_repeat <= 1'b1;
-            drain          <= drain_t'(host_known ? D_REPEAT : D_IDLE);
-            if (!host_known) repeat_due <= '0;
+            repeat_entry             <= oldest;
+            sending_repeat           <= 1'b1;
+            repeat_due[oldest]       <= 1'b0;
+            if (session != 16'd0) drain <= D_REPEAT;
           end
-
-        D_SEND: begin
-          packet_send <= 1'b1;
-          if (packet_send && packet_sent) begin
-            packet_send  <= 1'b0;
-            records_sent <= records_sent + 32'(current.records);
-            if (current.sheet_end) sheet_sent <= 1'b1;
-            drain <= D_RING;
-          end
-        end
 
         D_RING:
-          if (current.index[7]) begin
-            drain <= D_DONE;
+          if (!in_ring) begin
+            drain <= D_WRITTEN;
           end else begin
             ring_cmd_valid <= 1'b1;
             ring_cmd.write <= 1'b1;
-            ring_cmd.addr  <= slot_addr(current.entry, current.index[6:0]);
+            ring_cmd.addr  <= RING_BASE + {6'd0, current.entry, 15'd0} + {7'd0, current.first, 3'd0};
             ring_cmd.len   <= {1'b0, current.records, 3'b000};
             ring_word      <= '0;
             if (ring_cmd_valid && ring_cmd_ready) begin
@@ -307,27 +260,41 @@ module eth_results
 
         D_RING_OFFER: begin
           ring_wr_valid <= 1'b1;
-          ring_wr_data  <= buffer_read;
+          ring_wr_data  <= packet_read;
           if (ring_wr_valid && ring_wr_ready) begin
             ring_wr_valid <= 1'b0;
             ring_word     <= ring_word + 9'd1;
-            drain         <= drain_t'((ring_word + 9'd1 == {current.records, 3'b000}) ? D_DONE : D_RING_READ);
-            if (ring_word + 9'd1 == {current.records, 3'b000})
+            if (ring_word + 9'd1 == {current.records, 3'b000}) begin
               ring_writes <= ring_writes + 32'(current.records);
+              drain       <= D_WRITTEN;
+            end else begin
+              drain <= D_RING_READ;
+            end
           end
         end
 
-        D_DONE: begin
-          drain_buffer <= drain_buffer + 2'd1;
+        D_WRITTEN: drain <= (session != 16'd0) ? D_PUSH : D_FREE;
+
+        D_PUSH: begin
+          packet_send <= 1'b1;
+          if (packet_send && packet_sent) begin
+            packet_send  <= 1'b0;
+            records_sent <= records_sent + 32'(current.records);
+            sheet_sent   <= current.sheet_end;
+            drain        <= D_FREE;
+          end
+        end
+
+        D_FREE: begin
+          drain_buffer <= (drain_buffer == 2'd2) ? 2'd0 : drain_buffer + 2'd1;
           drain        <= D_IDLE;
         end
 
         D_REPEAT: begin
           packet_send <= 1'b1;
           if (packet_send && packet_sent) begin
-            packet_send              <= 1'b0;
-            repeat_due[repeat_entry] <= 1'b0;
-            drain                    <= D_IDLE;
+            packet_send <= 1'b0;
+            drain       <= D_IDLE;
           end
         end
 
@@ -336,90 +303,173 @@ module eth_results
     end
   end
 
-  // The packet table entry is written with the drain, before the written count moves on.
-  always_ff @(posedge clk)
-    if (drain == D_DONE && !current.index[7])
-      slot_records[current.entry][current.index[6:0]] <= current.records;
+  // BOOKKEEPING
+  logic       query_stage;
+  logic [1:0] query_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst_global) begin
+      entry_valid      <= '0;
+      entry_ended      <= '0;
+      entry_acked      <= '0;
+      entry_lost       <= '0;
+      entry_renumbered <= '0;
+      sheet_count      <= '0;
+      sheet_open       <= 1'b0;
+      open_entry       <= '0;
+      for (int e = 0; e < 3; e++) begin
+        entry_sheet[e]   <= '0;
+        entry_written[e] <= '0;
+      end
+    end else if (rst) begin
+      // The sheet open during a sys_clk reset has lost records.
+      if (sheet_open) entry_lost[open_entry] <= 1'b1;
+    end else begin
+      // The first record of a new sheet claims the entry.
+      if (take && claim) begin
+        sheet_open                    <= 1'b1;
+        open_entry                    <= claim_entry;
+        entry_valid[claim_entry]      <= 1'b1;
+        entry_sheet[claim_entry]      <= sheet_count;
+        entry_written[claim_entry]    <= '0;
+        entry_ended[claim_entry]      <= 1'b0;
+        entry_acked[claim_entry]      <= 1'b0;
+        entry_lost[claim_entry]       <= 1'b0;
+        entry_renumbered[claim_entry] <= 1'b0;
+      end
+      if (seal && is_end) begin
+        sheet_open  <= 1'b0;
+        sheet_count <= (fill_end ? end_sheet : res_word[15:0]) + 16'd1;
+      end
+
+      if (drain == D_WRITTEN && entry_sheet[current.entry] == current.sheet && in_ring) begin
+        entry_written[current.entry] <= current.first + 13'(current.records);
+        if (current.sheet_end) begin
+          entry_ended[current.entry]      <= 1'b1;
+          entry_renumbered[current.entry] <= current.renumbered;
+        end
+      end
+
+      if (query_done && query_ack && query_status == ST_OK) entry_acked[query_entry] <= 1'b1;
+    end
+  end
 
   // FRAME PAYLOAD
-  // Eight header bytes, then the records with their words least significant byte first.
+  // A 16-byte header, then the records, every word most significant byte first.
   logic [15:0] send_sheet;
-  logic [7:0]  send_index;
+  logic [15:0] send_index;
   logic [5:0]  send_records;
   logic        send_end;
+  logic [7:0]  send_flags;
+  logic [12:0] repeat_written;
+
+  assign repeat_written = entry_written[repeat_entry];
 
   always_comb begin
     if (sending_repeat) begin
       send_sheet   = entry_sheet[repeat_entry];
-      send_index   = entry_end_index[repeat_entry];
-      send_records = 6'd1;
+      send_index   = {8'd0, 8'((repeat_written - 13'd1) >> 5)};
+      send_records = 6'(repeat_written - {send_index[7:0], 5'd0});
       send_end     = 1'b1;
+      send_flags   = {5'd0, entry_renumbered[repeat_entry], entry_lost[repeat_entry], 1'b1};
     end else begin
       send_sheet   = current.sheet;
-      send_index   = current.index;
+      send_index   = 16'(current.first >> 5);
       send_records = current.records;
       send_end     = current.sheet_end;
+      send_flags   = {5'd0, current.sheet_end && current.renumbered,
+                      current.sheet_end && entry_lost[current.entry], 1'b0};
     end
   end
 
-  assign packet_length = 11'd8 + {send_records, 5'b00000};
+  assign packet_length = 11'd16 + {send_records, 5'b00000};
 
-  wire [9:0]  record_offset = 10'(payload_offset - 11'd8);
-  logic [7:0] header_byte;
-  logic [7:0] header_hold;
-  logic       select_hold;
-  logic [1:0] lane_hold;
-  logic [31:0] end_hold;
+  wire  [9:0]  record_offset = 10'(payload_offset - 11'd16);
+  logic [7:0]  header_byte;
+  logic [7:0]  header_hold;
+  logic        select_hold;
+  logic        repeat_hold;
+  logic [1:0]  lane_hold;
+  wire  [15:0] send_packets = send_end ? send_index + 16'd1 : 16'd0;
 
   always_comb
-    case (payload_offset[2:0])
-      3'd0: header_byte = send_end ? 8'hC1 : 8'hC0;
-      3'd1: header_byte = 8'h00;
-      3'd2: header_byte = send_sheet[15:8];
-      3'd3: header_byte = send_sheet[7:0];
-      3'd4: header_byte = 8'h00;
-      3'd5: header_byte = send_index;
-      3'd6: header_byte = 8'h00;
-      default: header_byte = {2'b00, send_records};
+    case (payload_offset[3:0])
+      4'd0:  header_byte = MAGIC[15:8];
+      4'd1:  header_byte = MAGIC[7:0];
+      4'd2:  header_byte = session[15:8];
+      4'd3:  header_byte = session[7:0];
+      4'd4:  header_byte = send_sheet[15:8];
+      4'd5:  header_byte = send_sheet[7:0];
+      4'd6:  header_byte = send_end ? OP_RESULT_END : OP_RESULT_DATA;
+      4'd7:  header_byte = send_flags;
+      4'd8:  header_byte = 8'h00;
+      4'd9:  header_byte = {2'b00, send_records};
+      4'd10: header_byte = 8'h00;
+      4'd11: header_byte = epoch;
+      4'd12: header_byte = send_index[15:8];
+      4'd13: header_byte = send_index[7:0];
+      4'd14: header_byte = send_packets[15:8];
+      default: header_byte = send_packets[7:0];
     endcase
 
-  assign buffer_read_addr = (drain == D_RING_READ || drain == D_RING_OFFER)
+  assign packet_read_addr = (drain == D_RING_READ || drain == D_RING_OFFER)
                           ? {drain_buffer, ring_word[7:0]} : {drain_buffer, record_offset[9:2]};
+  assign end_read_addr    = {repeat_entry, record_offset[9:2]};
 
   always_ff @(posedge clk) begin
     header_hold  <= header_byte;
-    select_hold  <= payload_offset < 11'd8;
-    lane_hold    <= record_offset[1:0];
-    end_hold     <= end_records[repeat_entry][record_offset[4:2]];
+    select_hold  <= payload_offset < 11'd16;
+    repeat_hold  <= sending_repeat;
+    lane_hold    <= ~record_offset[1:0];
     payload_data <= select_hold ? header_hold
-                  : sending_repeat ? end_hold[{lane_hold, 3'b000} +: 8]
-                  : buffer_read[{lane_hold, 3'b000} +: 8];
+                  : repeat_hold ? end_read[{lane_hold, 3'b000} +: 8]
+                  : packet_read[{lane_hold, 3'b000} +: 8];
   end
 
   // LOOKUPS
-  logic       query_stage;
+  // The entry check and the lock against a new claim happen in one cycle,
+  // so a resend never reads records of two sheets.
+  wire [12:0] written   = entry_written[query_entry];
+  wire [21:0] packet_end = {1'b0, query_index, 5'd0} + 22'd32;
+  wire        ended      = entry_ended[query_entry];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      query_stage <= 1'b0;
-      query_done  <= 1'b0;
+      query_stage  <= 1'b0;
+      query_done   <= 1'b0;
+      entry_locked <= '0;
     end else begin
       query_done  <= 1'b0;
       query_stage <= query_valid && !query_stage && !query_done;
       query_entry <= mod3(query_sheet);
+      if (query_release) entry_locked <= '0;
       if (query_stage) begin
         query_done    <= 1'b1;
-        query_addr    <= slot_addr(query_entry, query_index[6:0]);
-        query_records <= slot_records[query_entry][query_index[6:0]];
-        query_end     <= entry_ended[query_entry] && query_index == {8'd0, entry_end_index[query_entry]};
-        if (!entry_valid[query_entry] || entry_sheet[query_entry] != query_sheet)
+        query_addr    <= RING_BASE + {6'd0, query_entry, 15'd0} + {8'd0, query_index[6:0], 8'd0};
+        query_records <= 6'd32;
+        query_header[0] <= {MAGIC, session};
+        query_header[1] <= {entry_sheet[query_entry], OP_RESULT_DATA, 8'h00};
+        query_header[2] <= {16'd32, 8'h00, epoch};
+        query_header[3] <= {query_index, 16'd0};
+        if (!entry_valid[query_entry] || entry_sheet[query_entry] != query_sheet) begin
           query_status <= ST_NO_SHEET;
-        else if (query_ack)
-          query_status <= entry_ended[query_entry] ? ST_OK : ST_NOT_ENDED;
-        else if (query_index >= {8'd0, entry_written[query_entry]})
-          query_status <= ST_NO_PACKET;
-        else
-          query_status <= ST_OK;
+        end else if (query_ack) begin
+          query_status <= ended ? ST_OK : ST_NOT_ENDED;
+        end else if (packet_end <= {9'd0, written} && !(ended && packet_end == {9'd0, written})) begin
+          query_status              <= ST_OK;
+          entry_locked[query_entry] <= 1'b1;
+        end else if (ended && {1'b0, query_index, 5'd0} < {9'd0, written}) begin
+          // The end packet: the records after the last full 32.
+          query_status              <= ST_OK;
+          entry_locked[query_entry] <= 1'b1;
+          query_records   <= 6'(written - {query_index[7:0], 5'd0});
+          query_header[1] <= {entry_sheet[query_entry], OP_RESULT_END, 5'd0,
+                              entry_renumbered[query_entry], entry_lost[query_entry], 1'b0};
+          query_header[2] <= {10'd0, 6'(written - {query_index[7:0], 5'd0}), 8'h00, epoch};
+          query_header[3] <= {query_index, query_index + 16'd1};
+        end else begin
+          query_status <= ended ? ST_BAD_ADDRESS : ST_NOT_ENDED;
+        end
       end
     end
   end

@@ -6,7 +6,6 @@ module tb_eth;
 
   typedef logic [7:0] octets_t [$];
 
-  localparam int TIMEOUT_CYCLES = 500;
   localparam int REPEAT_CYCLES  = 25000;    // 200 us between end-of-sheet repeats
 
   // CLOCKS AND RESETS
@@ -36,13 +35,11 @@ module tb_eth;
   logic [31:0] ring_wr_data;
   logic        res_valid = 1'b0, res_ready, res_last = 1'b0;
   logic [31:0] res_word = '0;
-  logic [15:0] res_sheet = '0;
   logic        sheet_sent;
-  logic [3:0]  reset_request;
   logic [31:0] rx_frames, rx_errors, rx_drops, tx_frames, busy_drops, records_sent, ring_writes;
   logic        rx_overflow_seen, rx_clock_present;
 
-  eth_bridge #(.RESULT_TIMEOUT(TIMEOUT_CYCLES), .RESULT_REPEAT(REPEAT_CYCLES)) dut (
+  eth_bridge #(.RESULT_REPEAT(REPEAT_CYCLES)) dut (
     .sys_clk, .rst, .rst_global, .rx_rst,
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
@@ -50,8 +47,7 @@ module tb_eth;
     .host_cmd_valid, .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data,
     .host_rd_valid, .host_rd_data, .host_rd_last,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
-    .res_valid, .res_ready, .res_word, .res_last, .res_sheet, .sheet_sent,
-    .reset_request,
+    .res_valid, .res_ready, .res_word, .res_last, .sheet_sent,
     .mac_address(48'h02_00_00_00_00_01), .ip_address(32'hC0A8_0132), .udp_port(16'd18247),
     .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present,
     .busy_drops, .records_sent, .ring_writes);
@@ -81,6 +77,8 @@ module tb_eth;
       reg_countdown  <= -1;
       reg_resp_valid <= 1'b1;
       if (reg_pending_write) begin
+        // RESET_CTRL bit 2 resets sys_clk a few cycles after the write.
+        if (reg_pending_addr == 16'h000C && reg_pending_data[2]) fork sys_reset(30); join_none
         registers[reg_pending_addr] = reg_pending_data;
         register_writes[reg_pending_addr] = register_writes.exists(reg_pending_addr)
                                           ? register_writes[reg_pending_addr] + 1 : 1;
@@ -183,17 +181,11 @@ module tb_eth;
   end
 
   // RESET CONTROLLER
-  // A host-requested sys_clk reset follows the pulse after a few cycles.
-  int reset_pulses = 0;
-
-  always @(posedge sys_clk)
-    if (reset_request != 4'd0) begin
-      reset_pulses++;
-      if (reset_request[2]) fork sys_reset(30); join_none
-    end
+  int sys_resets = 0;
 
   task automatic sys_reset(input int cycles);
     repeat (3) @(negedge sys_clk);
+    sys_resets++;
     rst <= 1'b1;
     repeat (cycles) @(negedge sys_clk);
     rst <= 1'b0;
@@ -213,7 +205,6 @@ module tb_eth;
       res_valid <= 1'b1;
       res_word  <= words[w];
       res_last  <= w == 7;
-      res_sheet <= 16'(sheet);
       #1;
       while (!res_ready) begin
         @(negedge sys_clk);
@@ -270,38 +261,16 @@ module tb_eth;
 
   // Request helpers built on the host model
   function automatic octets_t reg_write_body(input logic [15:0] addr, input logic [31:0] value);
-    octets_t body;
-    body.push_back(8'h03);
-    body.push_back(8'h00);
-    host.put32(body, 32'h0);
-    host.put16(body, addr);
-    host.put16(body, 16'h0);
-    host.put32(body, value);
-    return body;
+    return host.request_bytes(8'h03, 8'h00, 16'd1, {16'd0, addr}, '{value});
   endfunction
 
   function automatic octets_t reg_read_body(input logic [15:0] addr);
-    octets_t body;
-    body.push_back(8'h02);
-    body.push_back(8'h00);
-    host.put32(body, 32'h0);
-    host.put16(body, addr);
-    host.put16(body, 16'h0);
-    return body;
+    return host.request_bytes(8'h02, 8'h00, 16'd1, {16'd0, addr}, '{});
   endfunction
 
   function automatic octets_t mem_body(input logic [7:0] opcode, input logic [7:0] select,
                                        input int count, input int addr, input logic [31:0] words [$]);
-    octets_t body;
-    body.push_back(opcode);
-    body.push_back(8'h00);
-    host.put32(body, 32'h0);
-    body.push_back(select);
-    body.push_back(8'h00);
-    host.put16(body, 16'(count));
-    host.put32(body, 32'(addr));
-    foreach (words[i]) host.put32(body, words[i]);
-    return body;
+    return host.request_bytes(opcode, select, 16'(count), 32'(addr), words);
   endfunction
 
   // TESTS
@@ -347,9 +316,14 @@ module tb_eth;
     host.open_session(16'd1);
     host.request(reg_write_body(16'h0010, 32'h1234_5678), 8'h00, response);
     host.request(reg_read_body(16'h0010), 8'h00, response);
-    ok = response.size() == 14 && host.get16(response, 8) == 16'd1 && host.get32(response, 10) == 32'h1234_5678;
-    host.request(reg_read_body(16'h0504), 8'h00, response);
-    ok &= response.size() == 14 && host.get32(response, 10) == 32'h0;
+    ok = response.size() == 20 && host.get16(response, 8) == 16'd1 && host.get32(response, 16) == 32'h1234_5678;
+    host.request(reg_read_body(16'h0524), 8'h00, response);
+    ok &= response.size() == 20 && host.get32(response, 16) == 32'h0;
+    // Checks in their order: opcode, length, address.
+    host.request(host.request_bytes(8'h09, 8'h00, 16'd1, 32'h3, '{}), 8'h02, response);
+    host.request(host.request_bytes(8'h02, 8'h00, 16'd2, 32'h3, '{}), 8'h03, response);
+    host.request(host.request_bytes(8'h02, 8'h00, 16'd1, 32'h3, '{}), 8'h04, response);
+    ok &= response.size() == 16 && host.get16(response, 8) == 16'd0;
     finish_test("register read and write", errors_before, ok);
   endtask
 
@@ -369,16 +343,17 @@ module tb_eth;
     host.request(mem_body(8'h04, 8'h02, 16, 32'h400000, words), 8'h00, response);
     for (int i = 0; i < 16; i++)
       ok &= memory[1][32'h400000 + i] == words[i] && !memory[0].exists(32'h400000 + i);
-    host.request(mem_body(8'h05, 8'h01, 16, 32'h400000, '{}), 8'h00, response);
-    ok &= response.size() == 10 + 64 && host.get16(response, 8) == 16'd16;
-    for (int i = 0; i < 16 && ok; i++) ok &= host.get32(response, 10 + 4 * i) == words[i];
-    host.request(mem_body(8'h05, 8'h00, 256, 32'h300100, '{}), 8'h00, response);
-    ok &= response.size() == 10 + 1024;
+    host.request(mem_body(8'h05, 8'h02, 16, 32'h400000, '{}), 8'h00, response);
+    ok &= response.size() == 16 + 64 && host.get16(response, 8) == 16'd16;
+    for (int i = 0; i < 16 && ok; i++) ok &= host.get32(response, 16 + 4 * i) == words[i];
+    host.request(mem_body(8'h05, 8'h01, 256, 32'h300100, '{}), 8'h00, response);
+    ok &= response.size() == 16 + 1024;
     for (int i = 0; i < 256 && ok; i++)
-      ok &= host.get32(response, 10 + 4 * i) == (i < 200 ? 32'hC0DE_0000 + 32'(i * 17)
+      ok &= host.get32(response, 16 + 4 * i) == (i < 200 ? 32'hC0DE_0000 + 32'(i * 17)
                                                            : 32'hDEAD_0000 | 32'(16'h0100 + i));
     // A run that crosses a line slot is refused.
-    host.request(mem_body(8'h05, 8'h00, 16, 32'h3001F8, '{}), 8'h06, response);
+    host.request(mem_body(8'h05, 8'h01, 16, 32'h3001F8, '{}), 8'h04, response);
+    host.request(mem_body(8'h05, 8'h03, 16, 32'h300000, '{}), 8'h04, response);
     finish_test("memory write to both channels and read back", errors_before, ok);
   endtask
 
@@ -394,7 +369,7 @@ module tb_eth;
     // stored response answers it without a second register write.
     host.drop_responses = 1;
     host.request(reg_write_body(16'h0010, 32'hCAFE_0001), 8'h00, response);
-    ok = response.size() == 10 && register_writes[16'h0010] == writes_before + 1;
+    ok = response.size() == 16 && register_writes[16'h0010] == writes_before + 1;
     // A request sent twice at once gets two equal responses and one write.
     request = host.stamp(reg_write_body(16'h0010, 32'hCAFE_0002));
     host.send_frame(host.udp_frame(request, 1'b1));
@@ -402,7 +377,7 @@ module tb_eth;
     host.last_request = request;
     host.await_response(8'h00);
     second = host.last_response;
-    ok &= response.size() == 10 && second.size() == 10 && response == second;
+    ok &= response.size() == 16 && second.size() == 16 && response == second;
     ok &= register_writes[16'h0010] == writes_before + 2 && registers[16'h0010] == 32'hCAFE_0002;
     // An older sequence number is dropped without an answer.
     request[5] = request[5] - 8'd3;
@@ -415,7 +390,8 @@ module tb_eth;
   task automatic test_sys_reset();
     int errors_before = host.errors;
     int writes_before;
-    logic [15:0] epoch_before;
+    int resets_before;
+    logic [7:0] epoch_before;
     octets_t request;
     octets_t response;
     bit ok;
@@ -432,19 +408,21 @@ module tb_eth;
       end
     join
     reg_latency = 12;
-    ok = response.size() == 10 && (response[1] == 8'h02 || response[1] == 8'h00)
-      && host.get16(response, 6) == epoch_before + 16'd1;
+    ok = response.size() == 16 && (response[10] == 8'h05 || response[10] == 8'h00)
+      && response[11] == epoch_before + 8'd1;
     ok &= (register_writes.exists(16'h0020) ? register_writes[16'h0020] : 0) <= writes_before + 1;
-    // The first access after the reset is served.
+    // The next request is served.
     host.request(reg_read_body(16'h0010), 8'h00, response);
-    ok &= response.size() == 14 && host.get16(response, 6) == epoch_before + 16'd1;
-    // A host-requested sys_clk reset waits for its response; the lost response
-    // is answered again without a second reset.
-    epoch_before = host.get16(response, 6);
+    ok &= response.size() == 20 && response[11] == epoch_before + 8'd1;
+    // A host-requested sys_clk reset is written to RESET_CTRL after its
+    // response has left. The lost response is answered again by replay,
+    // without a second write or reset.
+    epoch_before = response[11];
+    resets_before = sys_resets;
     host.drop_responses = 1;
     host.request(reg_write_body(16'h000C, 32'h0000_0004), 8'h00, response);
-    ok &= reset_pulses == 1 && host.get16(response, 6) == epoch_before + 16'd1;
-    ok &= !register_writes.exists(16'h000C);
+    ok &= sys_resets == resets_before + 1 && response[11] == epoch_before + 8'd1;
+    ok &= register_writes.exists(16'h000C) && register_writes[16'h000C] == 1;
     finish_test("sys_clk reset between request and response", errors_before, ok);
   endtask
 
@@ -458,10 +436,10 @@ module tb_eth;
     host.next_sequence = 16'd1;
     host.open_session(16'd2);
     host.request(reg_read_body(16'h0010), 8'h00, response);
-    ok = response.size() == 14 && host.get32(response, 10) == 32'hCAFE_0002;
+    ok = response.size() == 20 && host.get32(response, 16) == 32'hCAFE_0002;
     // A request of the earlier session is refused.
     host.transact(old_request, response);
-    ok &= response.size() == 10 && response[1] == 8'h01;
+    ok &= response.size() == 16 && response[10] == 8'h01;
     finish_test("session opened by a restarted host", errors_before, ok);
   endtask
 
@@ -482,13 +460,13 @@ module tb_eth;
   task automatic test_results();
     int errors_before = host.errors;
     bit ok;
-    // Sheet 10 streams slowly and loses packet 1, sheet 11 follows at once.
-    host.packet_drops[host.packet_key(10, 1)] = 1'b1;
-    push_sheet(10, 45, 2 * TIMEOUT_CYCLES);
-    push_sheet(11, 70, 0);
-    write_expected(10, {out_dir, "/expected_sheet10.hex"});
-    write_expected(11, {out_dir, "/expected_sheet11.hex"});
-    for (int sheet = 10; sheet <= 11; sheet++) begin
+    // Sheet 0 streams slowly and loses packet 0, sheet 1 follows at once.
+    host.packet_drops[host.packet_key(0, 0)] = 1'b1;
+    push_sheet(0, 45, 2000);
+    push_sheet(1, 70, 0);
+    write_expected(0, {out_dir, "/expected_sheet0.hex"});
+    write_expected(1, {out_dir, "/expected_sheet1.hex"});
+    for (int sheet = 0; sheet <= 1; sheet++) begin
       host.collect_sheet(sheet, 2000);
       host.write_records(sheet, $sformatf("%s/records_sheet%0d.out", out_dir, sheet));
       host.compare_files($sformatf("%s/records_sheet%0d.out", out_dir, sheet),
@@ -506,8 +484,8 @@ module tb_eth;
     repeats = host.end_repeats;
     #(500us);
     ok = host.end_repeats >= repeats + 4;
-    host.ack_sheet(10);
-    host.ack_sheet(11);
+    host.ack_sheet(0);
+    host.ack_sheet(1);
     #(50us);
     repeats = host.end_repeats;
     #(500us);
@@ -521,12 +499,12 @@ module tb_eth;
     int errors_before = host.errors;
     int ready_in_reset = 0;
     bit first_taken;
+    logic [31:0] words [8];
     @(negedge sys_clk);
     rst <= 1'b1;
     res_valid <= 1'b1;
     res_word <= 32'h0000_0100;
     res_last <= 1'b0;
-    res_sheet <= 16'd12;
     repeat (40) begin
       @(negedge sys_clk);
       if (res_ready) ready_in_reset++;
@@ -535,6 +513,7 @@ module tb_eth;
     #1;
     first_taken = res_ready;
     @(posedge sys_clk);
+    expected_records[2].push_back(32'h0000_0100);
     for (int w = 1; w < 8; w++) begin
       @(negedge sys_clk);
       res_word <= 32'(w);
@@ -545,13 +524,20 @@ module tb_eth;
         #1;
       end
       @(posedge sys_clk);
+      expected_records[2].push_back(32'(w));
     end
     @(negedge sys_clk);
     res_valid <= 1'b0;
     res_last <= 1'b0;
-    repeat (2 * TIMEOUT_CYCLES) @(posedge sys_clk);
+    words = '{default: 32'h0};
+    words[0] = {2'b10, 14'd0, 16'd2};
+    push_record(2, words);
+    write_expected(2, {out_dir, "/expected_sheet2.hex"});
+    host.collect_sheet(2, 2000);
+    host.write_records(2, {out_dir, "/records_sheet2.out"});
+    host.compare_files({out_dir, "/records_sheet2.out"}, {out_dir, "/expected_sheet2.hex"});
     finish_test("result port refuses in reset and takes the first cycle after it", errors_before,
-                ready_in_reset == 0 && first_taken && ring_writes == 1 && records_sent == 1);
+                ready_in_reset == 0 && first_taken);
   endtask
 
   task automatic test_script();
