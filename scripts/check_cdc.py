@@ -4,6 +4,7 @@ import fnmatch
 import json
 import random
 import re
+import shlex
 import sys
 from collections import defaultdict
 
@@ -34,9 +35,6 @@ IOLOGIC_PAD_INPUTS = {"D"}
 SINK_ONLY = {"USRMCLK", "$scopeinfo", "GSR", "SGSR", "JTAGG", "SEDGA", "DTR"}
 KNOWN = (set(COMBINATIONAL) | set(CLOCK_BUFFERS) | CLOCK_ROOTS | IOLOGIC | SINK_ONLY
          | {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D"})
-
-MEMORY_KINDS = ("dpram", "bram")
-
 
 def param(cell, name, default=""):
     return str(cell["parameters"].get(name, default)).strip()
@@ -100,8 +98,6 @@ class Netlist:
             if cell["type"] not in KNOWN:
                 raise InputError(f"cell {name}: type {cell['type']} is not handled "
                                  "(the check expects a netlist after synth_ecp5)")
-            if cell["type"] in IOLOGIC | {"MULT18X18D"} or cell["type"].startswith("$"):
-                continue
 
         # NAMES
         self.names = defaultdict(list)
@@ -540,7 +536,8 @@ def classify(design, cones, crossings):
                 continue
             crossing.category = "sync2"
         crossing.second = second
-        sync_outputs[second.ident] = crossing
+        if crossing.category == "sync2":
+            sync_outputs[second.ident] = crossing
 
     # HELD DATA AND FIFO MEMORY
     for crossing in crossings:
@@ -615,7 +612,6 @@ class ConeSimulator:
         self.flops = []
         self.free = set()
         self.comb = []
-        seen_cells = set()
         seen_bits = set()
         order = []
 
@@ -649,7 +645,6 @@ class ConeSimulator:
                 for child in COMBINATIONAL[kind][port]:
                     for child_bit in self.netlist.bits(cell_name, child):
                         stack.append((child_bit, False))
-                seen_cells.add(cell_name)
 
         pending = [(register, 1) for register in registers]
         added = set()
@@ -667,27 +662,69 @@ class ConeSimulator:
             for bit in flop.data_bits:
                 visit(bit, level)
             self.free.update(b for b in flop.control_bits + flop.reset_bits if isinstance(b, int))
-        self.order = order
         self.flop_bits = {f.out_bit for f in self.flops}
+        self.program = self._compile(order)
 
-    def evaluate(self, values):
+    def _compile(self, order):
+        """Turns the cone into a flat list of table look-ups in evaluation order."""
         netlist = self.netlist
-        for bit in self.order:
-            if bit in values and (bit in self.free or bit in self.flop_bits):
+        program = []
+        done = set()
+
+        def pin(cell_name, port):
+            bits = netlist.cells[cell_name]["connections"].get(port, ["0"])
+            bit = bits[0]
+            return bit if isinstance(bit, int) else ("one" if str(bit) == "1" else "zero")
+
+        def output(cell_name, port):
+            bit = pin(cell_name, port)
+            return bit if isinstance(bit, int) else "unused"
+
+        for bit in order:
+            if bit in self.free or bit in self.flop_bits:
                 continue
-            cell_name, port, _ = netlist.driver[bit]
+            cell_name = netlist.driver[bit][0]
+            if cell_name in done:
+                continue
+            done.add(cell_name)
             cell = netlist.cells[cell_name]
-            get = lambda p: values.get(netlist.bit(cell_name, p), 0) if netlist.bit(cell_name, p) is not None \
-                else int(str(cell["connections"].get(p, ["0"])[0]) == "1")
             kind = cell["type"]
             if kind == "LUT4":
-                values[bit] = lut(param(cell, "INIT"), get("A"), get("B"), get("C"), get("D"))
+                table = [lut(param(cell, "INIT"), i & 1, i >> 1 & 1, i >> 2 & 1, i >> 3 & 1) for i in range(16)]
+                program.append(("lut", output(cell_name, "Z"), [pin(cell_name, p) for p in "ABCD"], table))
             elif kind == "PFUMX":
-                values[bit] = get("ALUT") if get("C0") else get("BLUT")
+                program.append(("mux", output(cell_name, "Z"), [pin(cell_name, p) for p in ("C0", "BLUT", "ALUT")], None))
             elif kind == "L6MUX21":
-                values[bit] = get("D1") if get("SD") else get("D0")
-            elif kind == "CCU2C":
-                values.update(ccu2c(cell, get, netlist, cell_name))
+                program.append(("mux", output(cell_name, "Z"), [pin(cell_name, p) for p in ("SD", "D0", "D1")], None))
+            else:
+                halves = []
+                for half in (0, 1):
+                    init = param(cell, f"INIT{half}")
+                    table = [lut(init, i & 1, i >> 1 & 1, i >> 2 & 1, i >> 3 & 1) for i in range(16)]
+                    halves.append((table, param(cell, f"INJECT1_{half}", "YES") == "YES",
+                                   [pin(cell_name, f"{p}{half}") for p in "ABCD"], output(cell_name, f"S{half}")))
+                program.append(("carry", output(cell_name, "COUT"), [pin(cell_name, "CIN")], halves))
+        return program
+
+    def evaluate(self, values):
+        values["zero"], values["one"] = 0, 1
+        get = values.get
+        for kind, out, inputs, table in self.program:
+            if kind == "lut":
+                a, b, c, d = inputs
+                values[out] = table[get(a, 0) | get(b, 0) << 1 | get(c, 0) << 2 | get(d, 0) << 3]
+            elif kind == "mux":
+                select, low, high = inputs
+                values[out] = get(high, 0) if get(select, 0) else get(low, 0)
+            else:
+                carry = get(inputs[0], 0)
+                for lut_table, inject, (a, b, c, d), total in table:
+                    index = get(a, 0) | get(b, 0) << 1 | get(c, 0) << 2 | get(d, 0) << 3
+                    lut4 = lut_table[index]
+                    lut2 = lut_table[index & 3]
+                    values[total] = lut4 ^ (0 if inject else carry)
+                    carry = ((1 - lut4) & (0 if inject else lut2)) | (lut4 & carry)
+                values[out] = carry
         return values
 
     def run(self, registers, cycles=4000, seed=1):
@@ -724,26 +761,6 @@ def bits_text(values):
 def lut(init, a, b, c, d):
     init = init.rjust(16, "0")
     return int(init[15 - (a | b << 1 | c << 2 | d << 3)] == "1")
-
-
-def ccu2c(cell, get, netlist, cell_name):
-    out = {}
-    carry = get("CIN")
-    for half in (0, 1):
-        init = param(cell, f"INIT{half}").rjust(16, "0")
-        inject = param(cell, f"INJECT1_{half}", "YES") == "YES"
-        a, b, c, d = (get(f"{p}{half}") for p in "ABCD")
-        lut4 = lut(init, a, b, c, d)
-        lut2 = lut(init[12:].rjust(16, "0"), a, b, 0, 0)
-        total = lut4 ^ (0 if inject else carry)
-        carry = ((1 - lut4) & (0 if inject else lut2)) | (lut4 & carry)
-        bit = netlist.bit(cell_name, f"S{half}")
-        if bit is not None:
-            out[bit] = total
-    bit = netlist.bit(cell_name, "COUT")
-    if bit is not None:
-        out[bit] = carry
-    return out
 
 
 def next_state(flop, values):
@@ -1072,7 +1089,7 @@ def print_table(rows, stream):
         stream.write("  ".join(str(row[h])[:widths[h]].ljust(widths[h]) for h in headers).rstrip() + "\n")
 
 
-def write_rst(rows, path, command, netlist_path, report_path):
+def write_rst(rows, path, command, netlist_path, report_path, note):
     headers = [("From", "from"), ("To", "to"), ("Destination", "destination"), ("Bits", "bits"),
                ("Class", "class"), ("Source", "source"), ("Control or reason", "detail")]
     if report_path:
@@ -1092,6 +1109,7 @@ def write_rst(rows, path, command, netlist_path, report_path):
         "",
         f"The netlist was ``{netlist_path}``" + (f" and the routed report ``{report_path}``." if report_path
                                                   else ", and no routed report was read."),
+    ] + ([note, ""] if note else []) + [
         "Every row is one destination register, bus or memory port that samples a",
         "flop of another clock domain. The classes and bounds are those of the",
         "crossing table in the clocks and resets note (section Crossings).",
@@ -1118,6 +1136,7 @@ def main(argv=None):
     parser.add_argument("--async-input", action="append", default=[], metavar="PORT",
                         help="top-level input treated as an asynchronous source")
     parser.add_argument("--rst", help="write the table as reStructuredText")
+    parser.add_argument("--note", help="sentence added under the command in the generated table")
     parser.add_argument("--gray-cycles", type=int, default=2000)
     args = parser.parse_args(argv)
 
@@ -1166,8 +1185,8 @@ def main(argv=None):
         if not waiver["used"]:
             print(f"warning: waiver on line {waiver['line']} ({waiver['pattern']}) matches nothing")
     if args.rst:
-        command = "python3 scripts/check_cdc.py " + " ".join(argv if argv is not None else sys.argv[1:])
-        write_rst(table, args.rst, command, args.netlist, args.report)
+        command = "python3 scripts/check_cdc.py " + shlex.join(argv if argv is not None else sys.argv[1:])
+        write_rst(table, args.rst, command, args.netlist, args.report, args.note)
     counts = defaultdict(int)
     for crossing in crossings:
         counts[crossing.category] += 1
