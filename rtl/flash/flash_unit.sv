@@ -279,7 +279,7 @@ module flash_unit #(
   // PAGE BUFFER
   // The buffer is a RAM, so a written-since-reset bit per word makes it read
   // 0 after every reset as the register table requires.
-  (* ram_style = "distributed" *) logic [31:0] page [64];
+  logic [31:0] page [64];
   logic [63:0] page_written;
   logic [31:0] page_assemble;
   logic        page_fill;
