@@ -17,9 +17,12 @@ test: lint pytest unit-tests top-test synth pack
 -include tests/tiles/tiles.mk
 -include tests/eth/eth.mk
 -include tests/top/top.mk
+-include tests/glue/glue.mk
+-include tests/flash/flash.mk
+-include scripts/cdc.mk
 -include flow/flow.mk
 
 pytest:
 	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py
 
-unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test
+unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test glue-test

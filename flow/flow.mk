@@ -1,5 +1,5 @@
 RTL_FILES  := $(shell cat rtl/files.f)
-SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
+SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv)) rtl/engine/sim/mult18x18d_model.sv
 LPF        := constraints/flufftail.lpf
 CELLS_BB    = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_DIR  := $(BUILD)/synth

@@ -2,12 +2,13 @@
 module bad_line_map (
   input  logic        sys_clk,
   input  logic        sys_rst,
-  input  logic [1:0]  clear,              // pulse per half: a frame bound, clear its slot
-  input  logic        clear_slot,
-  input  logic [1:0]  mark_valid,         // per half
+  input  logic [1:0]  clear,              // pulse per half, clears clear_slot
+  input  logic [1:0]  clear_slot,
+  input  logic [1:0]  mark_valid,         // per half, one line per cycle at most
   input  logic [9:0]  mark_line [2],
-  input  logic        mark_slot,
-  output logic [15:0] bad_count [2],      // lines marked in the half's current frame
+  input  logic [1:0]  mark_slot,
+  output logic [15:0] bad_count [2],      // lines marked since the last clear
+  output logic [1:0]  overflow,           // sticky, a mark was lost
 
   input  logic        engine_clk,
   input  logic        read_slot,          // quasi-static while the scheduler runs
@@ -15,96 +16,117 @@ module bad_line_map (
   output logic [31:0] read_data           // 32 lines from read_addr rounded down
 );
 
-  // Word address {slot, half, line[9:5]}. The sys_clk copy is read back for
-  // the read-modify-write of one bit, and the dual-clock copy mirrors every
-  // word written, so the scheduler never needs a sys_clk read.
-  logic [31:0] local_words [128];
-  logic [31:0] shared_words [128];
+  logic [31:0] shared_half [2][64];
+  logic [31:0] read_half [2];
 
-  typedef enum logic [1:0] {IDLE, CLEARING, READ, WRITE} state_t;
-  state_t      state;
-  logic [6:0]  word;
-  logic [4:0]  clear_count;
-  logic [1:0]  clear_pending;
-  logic        clear_half;
-  logic [1:0]  mark_pending;
-  logic [9:0]  mark_hold [2];
-  logic        serve_half;
-  logic [31:0] old_word;
-  logic [31:0] new_word;
-  logic        write_enable;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    // Word address {slot, line[9:5]}. The sys_clk copy is read back for the
+    // read-modify-write of one bit, and the dual-clock copy mirrors every word
+    // written, so the scheduler never needs a sys_clk read. A clear takes 32
+    // cycles, and marks that arrive meanwhile wait in a short queue.
+    logic [31:0] local_words [64];
+    logic [10:0] queue [32];
+    logic [5:0]  queue_head, queue_tail;
+    logic        clearing;
+    logic [5:0]  clear_word;
+    logic        stage_valid;
+    logic [5:0]  stage_word;
+    logic [4:0]  stage_bit;
+    logic [31:0] stage_old;
+    logic        write_valid;
+    logic [5:0]  write_word;
+    logic [31:0] write_data;
+    logic        queue_empty;
+    logic        take;
+    logic [10:0] head_entry;
 
-  always_ff @(posedge sys_clk) begin
-    if (sys_rst) begin
-      state         <= IDLE;
-      clear_pending <= '0;
-      mark_pending  <= '0;
-      clear_count   <= '0;
-      clear_half    <= 1'b0;
-      serve_half    <= 1'b0;
-      word          <= '0;
-      write_enable  <= 1'b0;
-      bad_count[0]  <= '0;
-      bad_count[1]  <= '0;
-    end else begin
-      write_enable <= 1'b0;
-      for (int h = 0; h < 2; h++) begin
-        if (clear[h]) begin
-          clear_pending[h] <= 1'b1;
-          bad_count[h]     <= '0;
-        end
+    assign queue_empty = queue_head == queue_tail;
+    assign head_entry  = queue[queue_head[4:0]];
+    assign take        = !clearing && !queue_empty;
+
+    always_ff @(posedge sys_clk) begin
+      if (mark_valid[h] && (queue_tail - queue_head) != 6'd32)
+        queue[queue_tail[4:0]] <= {mark_slot[h], mark_line[h]};
+    end
+
+    always_ff @(posedge sys_clk) begin
+      if (sys_rst) begin
+        queue_head   <= '0;
+        queue_tail   <= '0;
+        clearing     <= 1'b0;
+        clear_word   <= '0;
+        stage_valid  <= 1'b0;
+        write_valid  <= 1'b0;
+        bad_count[h] <= '0;
+        overflow[h]  <= 1'b0;
+      end else begin
         if (mark_valid[h]) begin
-          mark_pending[h] <= 1'b1;
-          mark_hold[h]    <= mark_line[h];
+          if ((queue_tail - queue_head) != 6'd32) queue_tail <= queue_tail + 1'b1;
+          else                                    overflow[h] <= 1'b1;
+        end
+
+        if (clear[h]) begin
+          clearing     <= 1'b1;
+          clear_word   <= {clear_slot[h], 5'd0};
+          bad_count[h] <= '0;
+        end else if (clearing && !stage_valid) begin
+          clear_word <= clear_word + 1'b1;
+          if (clear_word[4:0] == 5'd31) clearing <= 1'b0;
+        end
+
+        // stage 1: read the word, stage 2: merge the bit and write
+        stage_valid <= take;
+        if (take) begin
+          queue_head <= queue_head + 1'b1;
+          stage_word <= {head_entry[10], head_entry[9:5]};
+          stage_bit  <= head_entry[4:0];
+        end
+
+        write_valid <= clearing || stage_valid;
+        if (stage_valid) begin
+          write_word <= stage_word;
+          write_data <= stage_old | (32'd1 << stage_bit);
+          if (!stage_old[stage_bit]) bad_count[h] <= bad_count[h] + 1'b1;
+        end else if (clearing) begin
+          write_word <= clear_word;
+          write_data <= '0;
         end
       end
-
-      case (state)
-        IDLE: begin
-          if (clear_pending != 0) begin
-            clear_half  <= !clear_pending[0];
-            clear_count <= '0;
-            state       <= CLEARING;
-          end else if (mark_pending != 0) begin
-            serve_half <= !mark_pending[0];
-            word       <= {mark_slot, !mark_pending[0], mark_hold[!mark_pending[0]][9:5]};
-            state      <= READ;
-          end
-        end
-        CLEARING: begin
-          word         <= {clear_slot, clear_half, clear_count};
-          new_word     <= '0;
-          write_enable <= 1'b1;
-          clear_count  <= clear_count + 1'b1;
-          if (clear_count == 5'd31) begin
-            clear_pending[clear_half] <= 1'b0;
-            state <= IDLE;
-          end
-        end
-        READ: state <= WRITE;
-        WRITE: begin
-          new_word     <= old_word | (32'd1 << mark_hold[serve_half][4:0]);
-          write_enable <= 1'b1;
-          mark_pending[serve_half] <= mark_valid[serve_half];
-          if (!old_word[mark_hold[serve_half][4:0]])
-            bad_count[serve_half] <= bad_count[serve_half] + 1'b1;
-          state <= IDLE;
-        end
-      endcase
     end
+
+    // The RAM read misses the two writes still in flight, so a merge takes
+    // the newer of them when it holds the same word.
+    logic [31:0] local_read;
+    logic        last_valid;
+    logic [5:0]  last_word;
+    logic [31:0] last_data;
+
+    always_ff @(posedge sys_clk) begin
+      if (write_valid) local_words[write_word] <= write_data;
+      local_read <= local_words[{head_entry[10], head_entry[9:5]}];
+      last_valid <= write_valid && !sys_rst;
+      last_word  <= write_word;
+      last_data  <= write_data;
+    end
+
+    always_comb begin
+      if (write_valid && write_word == stage_word)     stage_old = write_data;
+      else if (last_valid && last_word == stage_word)  stage_old = last_data;
+      else                                             stage_old = local_read;
+    end
+
+    always_ff @(posedge sys_clk) begin
+      if (write_valid) shared_half[h][write_word] <= write_data;
+    end
+
+    // The scheduler reads a slot only after both halves of its sheet closed,
+    // and that slot is cleared again two sheets later.
+    always_ff @(posedge engine_clk)
+      read_half[h] <= shared_half[h][{read_slot, read_addr[9:5]}];
   end
 
-  always_ff @(posedge sys_clk) begin
-    old_word <= local_words[word];
-    if (write_enable) begin
-      local_words[word]  <= new_word;
-      shared_words[word] <= new_word;
-    end
-  end
-
-  // The scheduler reads only after both halves of its sheet closed, and the
-  // slot it reads is written again only two sheets later.
-  always_ff @(posedge engine_clk)
-    read_data <= shared_words[{read_slot, read_addr[10], read_addr[9:5]}];
+  logic read_select;
+  always_ff @(posedge engine_clk) read_select <= read_addr[10];
+  assign read_data = read_half[read_select];
 
 endmodule

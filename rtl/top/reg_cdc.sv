@@ -77,10 +77,12 @@ module reg_cdc (
     if (ctrl_rst) begin
       bus_req <= 1'b0;
     end else begin
-      bus_req   <= req_sync != req_seen_ctrl;
-      bus_write <= req_write_hold;
-      bus_addr  <= req_addr_hold;
-      bus_wdata <= req_wdata_hold;
+      bus_req <= req_sync != req_seen_ctrl;
+      if (req_sync != req_seen_ctrl) begin
+        bus_write <= req_write_hold;
+        bus_addr  <= req_addr_hold;
+        bus_wdata <= req_wdata_hold;
+      end
     end
     if (bus_ack) begin
       rdata_hold <= bus_rdata;

@@ -73,6 +73,7 @@ module sheet_sequencer (
   logic [7:0]  acq_state [2];
   logic [31:0] acq_timer;
   logic        acq_handoff;
+  logic [1:0]  arm;
 
   wire half_timeout = acq_open && (acq_timer >= half_deadline);
 
@@ -86,12 +87,18 @@ module sheet_sequencer (
       acq_state[1]  <= HALF_COMPLETE;
       acq_timer     <= '0;
       accept        <= '0;
+      arm           <= '0;
       release_frame <= '0;
       slot          <= 1'b0;
       overrun_count <= '0;
     end else begin
       release_frame <= '0;
       if (acq_open) acq_timer <= acq_timer + 1'b1;
+
+      // The slot settles for a few cycles before accept rises, so the two
+      // never cross to sys_clk in the same cycle.
+      arm <= {arm[0], 1'b0};
+      if (arm[1] && !trigger_edge) accept <= ~acq_bound & ~acq_closed;
 
       if (trigger_edge) begin
         // A trigger while halves are open closes them as incomplete.
@@ -109,7 +116,8 @@ module sheet_sequencer (
         acq_bound    <= '0;
         acq_timer    <= '0;
         slot         <= ~acq_sheet[0];
-        accept       <= 2'b11;
+        accept       <= 2'b00;
+        arm          <= 2'b11;
         acq_state[0] <= HALF_COMPLETE;
         acq_state[1] <= HALF_COMPLETE;
       end else if (acq_open) begin

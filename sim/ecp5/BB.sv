@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Bidirectional pad buffer for simulation, used only while sim/ecp5 has no model of it.
+// Bidirectional pad buffer for simulation.
 module BB (
   input  wire I,
   input  wire T,

@@ -1,0 +1,733 @@
+// Print-registration image: cameras, pyramids, SDRAM, engines, scheduler and host bridge.
+module flufftail_top
+  import fg_pkg::*;
+(
+  input  logic        clk25,
+  input  logic        press_trigger,
+  output logic [3:0]  status_led,
+
+  input  logic        cam0_clk,
+  input  logic [1:0]  cam0_d,
+  output logic        cam0_trig,
+  input  logic        cam1_clk,
+  input  logic [1:0]  cam1_d,
+  output logic        cam1_trig,
+
+  output logic        sdram0_clk,
+  output logic        sdram0_cke,
+  output logic        sdram0_cs_n,
+  output logic        sdram0_ras_n,
+  output logic        sdram0_cas_n,
+  output logic        sdram0_we_n,
+  output logic [1:0]  sdram0_ba,
+  output logic [11:0] sdram0_a,
+  output logic [3:0]  sdram0_dqm,
+  inout  wire  [31:0] sdram0_dq,
+
+  output logic        sdram1_clk,
+  output logic        sdram1_cke,
+  output logic        sdram1_cs_n,
+  output logic        sdram1_ras_n,
+  output logic        sdram1_cas_n,
+  output logic        sdram1_we_n,
+  output logic [1:0]  sdram1_ba,
+  output logic [11:0] sdram1_a,
+  output logic [3:0]  sdram1_dqm,
+  inout  wire  [31:0] sdram1_dq,
+
+  input  logic        eth_rxc,
+  input  logic        eth_rx_ctl,
+  input  logic [3:0]  eth_rxd,
+  output logic        eth_txc,
+  output logic        eth_tx_ctl,
+  output logic [3:0]  eth_txd,
+  output logic        eth_mdc,
+  inout  wire         eth_mdio,
+  output logic        eth_rst_n,
+  input  logic        eth_int_n,
+
+  output logic        flash_cs_n,
+  inout  wire  [3:0]  flash_d,
+  output logic        reconfig_n
+);
+
+  // The SDRAM clock lags sys_clk by 2.5 ns, 15 eighths of the 1.33 ns VCO period.
+  localparam int SDRAM_PHASE_EIGHTHS = 15;
+
+  // CLOCKS AND RESETS
+  logic sys_clk, sdram_pad_clk, ctrl_clk, engine_clk;
+  logic locked;
+  logic rst_global_sys, rst_ctrl, rst_sys, rst_engine;
+  logic sys_reset_req, engine_reset_req;
+
+  clock_reset #(.SDRAM_PHASE_EIGHTHS(SDRAM_PHASE_EIGHTHS)) clocks (
+    .clk25, .sys_clk, .sdram_pad_clk, .ctrl_clk, .engine_clk,
+    .sys_reset_req, .engine_reset_req, .locked,
+    .rst_global_sys, .rst_global_engine(), .rst_ctrl, .rst_sys, .rst_engine
+  );
+
+  // REGISTERS
+  logic        bus_req, bus_write, bus_ack;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata, bus_rdata;
+  logic [10:0] frame_width;
+  logic [9:0]  frame_height;
+  logic [31:0] half_deadline, compute_deadline, gate_deadline;
+  logic [47:0] mac_address;
+  logic [31:0] ip_address;
+  logic [15:0] udp_port;
+  logic        phy_hold_reset;
+  logic [3:0]  register_reset_request;
+  logic [31:0] global_status, reset_counts;
+  logic [31:0] sequencer_status [4];
+  logic [31:0] camera_status [2][8];
+  logic [31:0] sdram_status [2][13];
+  logic [31:0] sched_status [12];
+  logic [31:0] eth_status [5];
+
+  regbank registers (
+    .clk(ctrl_clk), .rst(rst_ctrl),
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
+    .frame_width, .frame_height, .half_deadline, .compute_deadline, .gate_deadline,
+    .mac_address, .ip_address, .udp_port, .phy_hold_reset,
+    .reset_request(register_reset_request),
+    .global_status, .reset_counts, .sequencer_status, .camera_status,
+    .sdram_status, .sched_status, .eth_status
+  );
+
+  // Configuration crosses as quasi-static levels. The receivers and builders
+  // latch the frame size at each start of frame, and the bridge between frames.
+  logic [10:0] frame_width_sys;
+  logic [9:0]  frame_height_sys;
+  logic [47:0] mac_address_sys;
+  logic [31:0] ip_address_sys;
+  logic [15:0] udp_port_sys;
+  logic [10:0] frame_width_engine;
+  logic [9:0]  frame_height_engine;
+
+  value_snapshot #(.WIDTH(21), .INITIAL({11'd1600, 10'd1000})) size_to_sys (
+    .src_clk(ctrl_clk), .src_value({frame_width, frame_height}),
+    .dst_clk(sys_clk), .dst_value({frame_width_sys, frame_height_sys})
+  );
+  value_snapshot #(.WIDTH(21), .INITIAL({11'd1600, 10'd1000})) size_to_engine (
+    .src_clk(ctrl_clk), .src_value({frame_width, frame_height}),
+    .dst_clk(engine_clk), .dst_value({frame_width_engine, frame_height_engine})
+  );
+  value_snapshot #(.WIDTH(96), .INITIAL({48'h02_00_00_00_00_01, 32'hC0A8_0132, 16'd18247})) address_to_sys (
+    .src_clk(ctrl_clk), .src_value({mac_address, ip_address, udp_port}),
+    .dst_clk(sys_clk), .dst_value({mac_address_sys, ip_address_sys, udp_port_sys})
+  );
+
+  // DOMAIN RESETS
+  // Requests come from the bridge after the response that carried them has
+  // left. The control domain holds each for 16 cycles, so it survives the
+  // reset of the domain that asked for it.
+  logic [3:0] bridge_reset_request;
+  assign bridge_reset_request = '0;
+  logic [3:0] reset_request_ctrl;
+  logic [4:0] reset_hold [2];
+  logic [7:0] reset_count [4];
+  logic [1:0] camera_reset_pulse;
+
+  for (genvar d = 0; d < 4; d++) begin : g_reset_cross
+    pulse_sync request_cross (
+      .src_clk(sys_clk), .src_rst(rst_global_sys), .src_pulse(bridge_reset_request[d]), .src_busy(),
+      .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(reset_request_ctrl[d])
+    );
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    if (rst_ctrl) begin
+      reset_hold[0] <= '0;
+      reset_hold[1] <= '0;
+      for (int d = 0; d < 4; d++) reset_count[d] <= '0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if (reset_request_ctrl[d + 2] || register_reset_request[d + 2]) reset_hold[d] <= 5'd16;
+        else if (reset_hold[d] != 0) reset_hold[d] <= reset_hold[d] - 1'b1;
+      end
+      for (int d = 0; d < 4; d++)
+        if (reset_request_ctrl[d] || register_reset_request[d]) reset_count[d] <= reset_count[d] + 1'b1;
+    end
+  end
+
+  assign sys_reset_req      = reset_hold[0] != 0;
+  assign engine_reset_req   = reset_hold[1] != 0;
+  assign camera_reset_pulse = reset_request_ctrl[1:0] | register_reset_request[1:0];
+  assign reset_counts       = {reset_count[3], reset_count[2], reset_count[1], reset_count[0]};
+
+  // SHEET SEQUENCER
+  logic        trigger_sync;
+  logic [1:0]  accept_ctrl, release_ctrl, bound_ctrl, complete_ctrl, clock_ok;
+  logic        slot_ctrl;
+  logic        sched_start_ctrl, sched_abort_ctrl, sched_done_ctrl, sheet_sent_ctrl;
+  logic [15:0] sched_sheet_ctrl;
+  logic        sched_buffer_ctrl;
+  logic [7:0]  sched_state_a, sched_state_b;
+  logic [15:0] sheet_count, computed_sheet, abort_count, late_count, overrun_count;
+  logic [7:0]  last_state_a, last_state_b;
+
+  sync_bits trigger_cross (.clk(ctrl_clk), .in(press_trigger), .out(trigger_sync));
+
+  sheet_sequencer sequencer (
+    .clk(ctrl_clk), .rst(rst_ctrl),
+    .trigger(trigger_sync), .cam_trig({cam1_trig, cam0_trig}),
+    .half_deadline, .compute_deadline, .gate_deadline,
+    .accept(accept_ctrl), .slot(slot_ctrl), .release_frame(release_ctrl),
+    .frame_bound(bound_ctrl), .frame_complete(complete_ctrl), .clock_ok,
+    .sched_start(sched_start_ctrl), .sched_abort(sched_abort_ctrl),
+    .sched_sheet(sched_sheet_ctrl), .sched_buffer(sched_buffer_ctrl),
+    .sched_state_a, .sched_state_b, .sched_done(sched_done_ctrl),
+    .sheet_sent(sheet_sent_ctrl),
+    .sheet_count, .computed_sheet, .last_state_a, .last_state_b,
+    .abort_count, .late_count, .overrun_count
+  );
+
+  assign sequencer_status[0] = {computed_sheet, sheet_count};
+  assign sequencer_status[1] = {sheet_count, last_state_b, last_state_a};
+  assign sequencer_status[2] = {late_count, abort_count};
+  assign sequencer_status[3] = {16'd0, overrun_count};
+
+  // CAMERAS AND PYRAMIDS
+  logic [1:0]  cam_clk_pad;
+  logic [1:0]  cam_d_pad [2];
+  logic [1:0]  fifo_valid, fifo_ready, reader_between_lines;
+  logic [35:0] fifo_data [2];
+  logic [1:0]  cam_trained, cam_locked, cam_clock_lost, cam_resetting;
+  logic [6:0]  lane_tap [2][2];
+  logic [15:0] good_lines_gray [2], crc_errors_gray [2], sync_losses_gray [2], dropped_lines_gray [2];
+  logic [1:0]  word_clk;
+
+  assign cam_clk_pad  = {cam1_clk, cam0_clk};
+  assign cam_d_pad[0] = cam0_d;
+  assign cam_d_pad[1] = cam1_d;
+
+  // pyramid write ports, per half: own channel and the other channel's mirror port
+  mem_cmd_t    pyr_cmd [2][2];
+  logic [1:0]  pyr_cmd_valid [2], pyr_cmd_ready [2];
+  logic [31:0] pyr_wr_data [2][2];
+  logic [1:0]  pyr_wr_valid [2], pyr_wr_ready [2];
+  logic [1:0]  accept_sys, release_sys, slot_sys;
+  logic [1:0]  frame_bound_sys, frame_complete_sys;
+  logic [1:0]  bad_line_valid;
+  logic [9:0]  bad_line_number [2];
+  logic [15:0] bad_line_count [2];
+  logic [1:0]  bad_clear, bad_mark, bound_slot, mark_slot, accept_last, bad_overflow;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [10:0] frame_width_word;
+    value_snapshot #(.WIDTH(11), .INITIAL(11'd1600)) width_to_word (
+      .src_clk(ctrl_clk), .src_value(frame_width), .dst_clk(word_clk[h]), .dst_value(frame_width_word)
+    );
+
+    cam_link link (
+      .cam_clk(cam_clk_pad[h]), .cam_d(cam_d_pad[h]),
+      .global_rst(!locked), .ctrl_clk, .ctrl_rst(rst_ctrl), .sys_clk, .sys_rst(rst_sys),
+      .cfg_width(frame_width_word),
+      .link_reset_request(camera_reset_pulse[h]),
+      .fifo_valid(fifo_valid[h]), .fifo_ready(fifo_ready[h]), .fifo_data(fifo_data[h]),
+      .reader_between_lines(reader_between_lines[h]),
+      .word_clk(word_clk[h]), .trained(cam_trained[h]), .locked(cam_locked[h]),
+      .lane0_tap(lane_tap[h][0]), .lane1_tap(lane_tap[h][1]),
+      .good_lines_gray(good_lines_gray[h]), .crc_errors_gray(crc_errors_gray[h]),
+      .sync_losses_gray(sync_losses_gray[h]), .dropped_lines_gray(dropped_lines_gray[h]),
+      .clock_ok(clock_ok[h]), .clock_lost(cam_clock_lost[h]), .link_resetting(cam_resetting[h])
+    );
+
+    sync_bits accept_sync  (.clk(sys_clk), .in(accept_ctrl[h]),  .out(accept_sys[h]));
+    sync_bits release_sync (.clk(sys_clk), .in(release_ctrl[h]), .out(release_sys[h]));
+    sync_bits slot_sync    (.clk(sys_clk), .in(slot_ctrl),       .out(slot_sys[h]));
+
+    pulse_sync bound_cross (
+      .src_clk(sys_clk), .src_rst(rst_sys), .src_pulse(frame_bound_sys[h]), .src_busy(),
+      .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(bound_ctrl[h])
+    );
+    pulse_sync complete_cross (
+      .src_clk(sys_clk), .src_rst(rst_sys), .src_pulse(frame_complete_sys[h]), .src_busy(),
+      .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(complete_ctrl[h])
+    );
+
+    logic        frame_begin, last_line;
+    logic        bound, release_last;
+
+    pyramid_builder #(.HALF(1'(h))) builder (
+      .clk(sys_clk), .rst(rst_sys),
+      .cfg_width(frame_width_sys), .cfg_height({1'b0, frame_height_sys}),
+      .fifo_valid(fifo_valid[h]), .fifo_ready(fifo_ready[h]), .fifo_data(fifo_data[h]),
+      .between_lines(reader_between_lines[h]),
+      .accept(accept_sys[h]), .slot(slot_sys[h]), .frame_close(release_sys[h] && !release_last),
+      .frame_begin, .frame_number(), .line_valid(), .line_number(), .line_verdict(), .last_line,
+      .bad_line_valid(bad_line_valid[h]), .bad_line_number(bad_line_number[h]),
+      .own_cmd_valid(pyr_cmd_valid[h][0]), .own_cmd_ready(pyr_cmd_ready[h][0]), .own_cmd(pyr_cmd[h][0]),
+      .own_wd_valid(pyr_wr_valid[h][0]), .own_wd_ready(pyr_wr_ready[h][0]), .own_wd_data(pyr_wr_data[h][0]),
+      .mirror_cmd_valid(pyr_cmd_valid[h][1]), .mirror_cmd_ready(pyr_cmd_ready[h][1]), .mirror_cmd(pyr_cmd[h][1]),
+      .mirror_wd_valid(pyr_wr_valid[h][1]), .mirror_wd_ready(pyr_wr_ready[h][1]), .mirror_wd_data(pyr_wr_data[h][1])
+    );
+
+    // A frame binds when it begins while the sequencer accepts one. Only the
+    // bound frame reports completion and marks bad lines of the sheet.
+    always_ff @(posedge sys_clk) begin
+      release_last <= release_sys[h];
+      if (rst_sys)          bound <= 1'b0;
+      else if (frame_begin) bound <= accept_sys[h];
+      else if (release_sys[h] && !release_last) bound <= 1'b0;
+    end
+
+    always_ff @(posedge sys_clk) begin
+      if (frame_begin) bound_slot[h] <= slot_sys[h];
+      accept_last[h] <= accept_sys[h];
+    end
+
+    assign frame_bound_sys[h]    = frame_begin && accept_sys[h];
+    assign frame_complete_sys[h] = last_line && bound;
+    assign bad_mark[h]           = bad_line_valid[h] && (bound || frame_bound_sys[h]);
+    assign mark_slot[h]          = frame_begin ? slot_sys[h] : bound_slot[h];
+    assign bad_clear[h]          = accept_sys[h] && !accept_last[h];
+  end
+
+  // BAD-LINE MAP
+  logic [10:0] bad_addr;
+  logic [31:0] bad_data;
+  logic        sched_slot_engine;
+
+  bad_line_map bad_lines (
+    .sys_clk, .sys_rst(rst_sys),
+    .clear(bad_clear), .clear_slot(slot_sys),
+    .mark_valid(bad_mark), .mark_line(bad_line_number), .mark_slot(mark_slot),
+    .bad_count(bad_line_count), .overflow(bad_overflow),
+    .engine_clk, .read_slot(sched_slot_engine), .read_addr(bad_addr), .read_data(bad_data)
+  );
+
+  // SDRAM CHANNELS
+  // Port 0 own pyramid, 1 the other half's mirror, 2 engine reads, 3 result ring, 4 host.
+  logic [4:0]  mem_cmd_valid [2], mem_cmd_ready [2];
+  mem_cmd_t    mem_cmd [2][5];
+  logic [4:0]  mem_wr_valid [2], mem_wr_ready [2];
+  logic [31:0] mem_wr_data [2][5];
+  logic [4:0]  mem_rd_valid [2], mem_rd_last [2];
+  logic [31:0] mem_rd_data [2];
+  logic [1:0]  sdram_ready;
+  logic [31:0] port_words [2][5], window_words [2][5], window_cycles [2];
+  logic [15:0] host_latency_window [2], host_latency_max [2];
+  logic        window_start_sys, window_end_sys;
+
+  logic        ctl_cke [2], ctl_cs_n [2], ctl_ras_n [2], ctl_cas_n [2], ctl_we_n [2], ctl_dq_oe [2];
+  logic [1:0]  ctl_ba [2];
+  logic [11:0] ctl_a [2];
+  logic [3:0]  ctl_dqm [2];
+  logic [31:0] ctl_dq_out [2], ctl_dq_in [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    assign mem_cmd_valid[c][0] = pyr_cmd_valid[c][0];
+    assign mem_cmd[c][0]       = pyr_cmd[c][0];
+    assign mem_wr_valid[c][0]  = pyr_wr_valid[c][0];
+    assign mem_wr_data[c][0]   = pyr_wr_data[c][0];
+    assign pyr_cmd_ready[c][0] = mem_cmd_ready[c][0];
+    assign pyr_wr_ready[c][0]  = mem_wr_ready[c][0];
+
+    assign mem_cmd_valid[c][1]   = pyr_cmd_valid[1 - c][1];
+    assign mem_cmd[c][1]         = pyr_cmd[1 - c][1];
+    assign mem_wr_valid[c][1]    = pyr_wr_valid[1 - c][1];
+    assign mem_wr_data[c][1]     = pyr_wr_data[1 - c][1];
+    assign pyr_cmd_ready[1 - c][1] = mem_cmd_ready[c][1];
+    assign pyr_wr_ready[1 - c][1]  = mem_wr_ready[c][1];
+
+    sdram_channel channel (
+      .clk(sys_clk), .rst(rst_sys), .cold_rst(rst_global_sys),
+      .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]), .cmd(mem_cmd[c]),
+      .wr_valid(mem_wr_valid[c]), .wr_ready(mem_wr_ready[c]), .wr_data(mem_wr_data[c]),
+      .rd_valid(mem_rd_valid[c]), .rd_last(mem_rd_last[c]), .rd_data(mem_rd_data[c]),
+      .init_done(sdram_ready[c]), .window_start(window_start_sys), .window_end(window_end_sys),
+      .port_words(port_words[c]), .window_words(window_words[c]), .window_cycles(window_cycles[c]),
+      .host_latency_window(host_latency_window[c]), .host_latency_max(host_latency_max[c]),
+      .sdram_cke(ctl_cke[c]), .sdram_cs_n(ctl_cs_n[c]), .sdram_ras_n(ctl_ras_n[c]),
+      .sdram_cas_n(ctl_cas_n[c]), .sdram_we_n(ctl_we_n[c]), .sdram_ba(ctl_ba[c]), .sdram_a(ctl_a[c]),
+      .sdram_dqm(ctl_dqm[c]), .sdram_dq_out(ctl_dq_out[c]), .sdram_dq_oe(ctl_dq_oe[c]),
+      .sdram_dq_in(ctl_dq_in[c])
+    );
+  end
+
+  sdram_phy phy0 (
+    .clk(sys_clk), .pad_clk(sdram_pad_clk),
+    .cke(ctl_cke[0]), .cs_n(ctl_cs_n[0]), .ras_n(ctl_ras_n[0]), .cas_n(ctl_cas_n[0]), .we_n(ctl_we_n[0]),
+    .ba(ctl_ba[0]), .a(ctl_a[0]), .dqm(ctl_dqm[0]), .dq_out(ctl_dq_out[0]), .dq_oe(ctl_dq_oe[0]),
+    .dq_in(ctl_dq_in[0]),
+    .sdram_clk(sdram0_clk), .sdram_cke(sdram0_cke), .sdram_cs_n(sdram0_cs_n), .sdram_ras_n(sdram0_ras_n),
+    .sdram_cas_n(sdram0_cas_n), .sdram_we_n(sdram0_we_n), .sdram_ba(sdram0_ba), .sdram_a(sdram0_a),
+    .sdram_dqm(sdram0_dqm), .sdram_dq(sdram0_dq)
+  );
+
+  sdram_phy phy1 (
+    .clk(sys_clk), .pad_clk(sdram_pad_clk),
+    .cke(ctl_cke[1]), .cs_n(ctl_cs_n[1]), .ras_n(ctl_ras_n[1]), .cas_n(ctl_cas_n[1]), .we_n(ctl_we_n[1]),
+    .ba(ctl_ba[1]), .a(ctl_a[1]), .dqm(ctl_dqm[1]), .dq_out(ctl_dq_out[1]), .dq_oe(ctl_dq_oe[1]),
+    .dq_in(ctl_dq_in[1]),
+    .sdram_clk(sdram1_clk), .sdram_cke(sdram1_cke), .sdram_cs_n(sdram1_cs_n), .sdram_ras_n(sdram1_ras_n),
+    .sdram_cas_n(sdram1_cas_n), .sdram_we_n(sdram1_we_n), .sdram_ba(sdram1_ba), .sdram_a(sdram1_a),
+    .sdram_dqm(sdram1_dqm), .sdram_dq(sdram1_dq)
+  );
+
+  // TILE DISTRIBUTION
+  logic         load_req_valid, load_req_ready;
+  load_req_t    load_req;
+  logic         sched_data_valid;
+  logic [31:0]  sched_data;
+  logic         load_done_valid;
+  logic [2:0]   load_done_engine;
+  logic         load_done_ctx;
+  logic [7:0]   engine_load_valid;
+  engine_load_t engine_load [8];
+
+  logic [1:0]  tile_cmd_valid, tile_cmd_ready, tile_rd_valid, tile_rd_last;
+  mem_cmd_t    tile_cmd [2];
+
+  tile_dist tiles (
+    .engine_clk, .engine_rst(rst_engine),
+    .load_req_valid, .load_req_ready, .load_req,
+    .cancel_valid(1'b0), .cancel_engine(3'd0), .cancel_ctx(1'b0),
+    .engine_load_valid, .engine_load,
+    .sched_valid(sched_data_valid), .sched_data,
+    .load_done(load_done_valid), .load_done_engine, .load_done_ctx,
+    .sys_clk, .sys_rst(rst_sys),
+    .mem_cmd_valid(tile_cmd_valid), .mem_cmd_ready(tile_cmd_ready), .mem_cmd(tile_cmd),
+    .mem_rd_valid(tile_rd_valid), .mem_rd_last(tile_rd_last), .mem_rd_data(mem_rd_data)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : g_engine_port
+    assign mem_cmd_valid[c][2] = tile_cmd_valid[c];
+    assign mem_cmd[c][2]       = tile_cmd[c];
+    assign tile_cmd_ready[c]   = mem_cmd_ready[c][2];
+    assign tile_rd_valid[c]    = mem_rd_valid[c][2];
+    assign tile_rd_last[c]     = mem_rd_last[c][2];
+    assign mem_wr_valid[c][2] = 1'b0;
+    assign mem_wr_data[c][2]  = '0;
+  end
+
+  // ENGINES
+  logic [7:0]        op_valid, op_ready, sums_valid, sums_ready;
+  engine_op_t [7:0]  op;
+  engine_sums_t [7:0] sums;
+  logic [7:0][1:0]   ctx_busy;
+
+  for (genvar e = 0; e < 8; e++) begin : g_engine
+    warp_engine engine (
+      .clk(engine_clk), .rst(rst_engine),
+      .op_valid(op_valid[e]), .op_ready(op_ready[e]), .op(op[e]),
+      .load_valid(engine_load_valid[e]), .load(engine_load[e]),
+      .sums_valid(sums_valid[e]), .sums_ready(sums_ready[e]), .sums(sums[e]),
+      .ctx_busy(ctx_busy[e])
+    );
+  end
+
+  // SCHEDULER
+  logic        sched_start, sched_abort, sched_busy, sched_done;
+  logic [15:0] sched_sheet;
+  logic        sched_buffer;
+  logic [1:0][7:0]  half_state_engine;
+  logic [1:0][15:0] bad_lines_engine;
+  logic        result_valid, result_ready, result_last;
+  logic [31:0] result_word;
+
+  // The sheet fields are registered in ctrl_clk a cycle before the start
+  // toggle leaves, so engine_clk takes them under the synchronized pulse and
+  // starts the scheduler one cycle later.
+  logic        start_seen;
+  logic [15:0] bad_count_ctrl [2];
+
+  pulse_sync start_cross (
+    .src_clk(ctrl_clk), .src_rst(rst_ctrl), .src_pulse(sched_start_ctrl), .src_busy(),
+    .dst_clk(engine_clk), .dst_rst(rst_engine), .dst_pulse(start_seen)
+  );
+  pulse_sync abort_cross (
+    .src_clk(ctrl_clk), .src_rst(rst_ctrl), .src_pulse(sched_abort_ctrl), .src_busy(),
+    .dst_clk(engine_clk), .dst_rst(rst_engine), .dst_pulse(sched_abort)
+  );
+  pulse_sync done_cross (
+    .src_clk(engine_clk), .src_rst(rst_engine), .src_pulse(sched_done), .src_busy(),
+    .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(sched_done_ctrl)
+  );
+
+  for (genvar h = 0; h < 2; h++) begin : g_bad_count
+    value_snapshot #(.WIDTH(16)) count_to_ctrl (
+      .src_clk(sys_clk), .src_value(bad_line_count[h]), .dst_clk(ctrl_clk), .dst_value(bad_count_ctrl[h])
+    );
+  end
+
+  // The bad-line counts are final when the halves close, long before the
+  // sequencer asks for the start, so they are held with the other fields.
+  logic [15:0] bad_held_ctrl [2];
+  always_ff @(posedge ctrl_clk) begin
+    if (sched_start_ctrl) begin
+      bad_held_ctrl[0] <= bad_count_ctrl[0];
+      bad_held_ctrl[1] <= bad_count_ctrl[1];
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    sched_start <= start_seen && !rst_engine;
+    if (start_seen) begin
+      sched_sheet          <= sched_sheet_ctrl;
+      sched_buffer         <= sched_buffer_ctrl;
+      half_state_engine[0] <= sched_state_a;
+      half_state_engine[1] <= sched_state_b;
+      bad_lines_engine[0]  <= bad_held_ctrl[0];
+      bad_lines_engine[1]  <= bad_held_ctrl[1];
+    end
+  end
+
+  assign sched_slot_engine = sched_sheet[0];
+
+  search_scheduler #(.ENGINES(8)) scheduler (
+    .clk(engine_clk), .rst(rst_engine),
+    .start(sched_start), .start_buffer(sched_buffer), .start_slot(sched_sheet[0]), .start_sheet(sched_sheet),
+    .frame_width({5'd0, frame_width_engine}), .frame_height({6'd0, frame_height_engine}),
+    .half_state(half_state_engine), .bad_lines(bad_lines_engine),
+    .abort(sched_abort), .busy(sched_busy), .done(sched_done),
+    .bad_addr, .bad_data,
+    .load_req_valid, .load_req_ready, .load_req,
+    .sched_data_valid, .sched_data, .load_done_valid, .load_done_engine, .load_done_ctx,
+    .op_valid, .op_ready, .op, .sums_valid, .sums_ready, .sums, .ctx_busy,
+    .result_valid, .result_ready, .result_word, .result_last
+  );
+
+  // RESULTS TO SYS_CLK
+  logic        res_valid, res_ready, res_last;
+  logic [31:0] res_word;
+  logic [15:0] res_sheet;
+
+  async_fifo #(.WIDTH(49), .DEPTH(512)) result_fifo (
+    .wr_clk(engine_clk), .wr_rst(rst_engine), .wr_valid(result_valid), .wr_ready(result_ready),
+    .wr_data({sched_sheet, result_last, result_word}), .wr_count(), .wr_flush(),
+    .rd_clk(sys_clk), .rd_rst(rst_sys), .rd_valid(res_valid), .rd_ready(res_ready),
+    .rd_data({res_sheet, res_last, res_word}), .rd_flush()
+  );
+
+  // HOST BRIDGE
+  logic        reg_req_valid, reg_req_ready, reg_req_write, reg_resp_valid;
+  logic [15:0] reg_req_addr;
+  logic [31:0] reg_req_wdata, reg_resp_rdata;
+  logic        sheet_sent_sys;
+  logic [31:0] rx_frames, rx_errors, rx_drops, tx_frames, busy_drops;
+  logic        rx_overflow_seen, rx_clock_present;
+  logic        rst_eth_rx;
+
+  reset_sync eth_rx_reset (.clk(eth_rxc), .rst_in(rst_sys), .rst_out(rst_eth_rx));
+
+  mem_cmd_t        host_cmd;
+  logic [31:0]     host_wr_data;
+  logic [1:0]      host_cmd_valid, host_cmd_ready, host_wr_valid, host_wr_ready;
+  logic [1:0]      host_rd_valid, host_rd_last;
+  logic [1:0][31:0] host_rd_data;
+  logic [31:0]     records_sent, ring_writes;
+
+  for (genvar c = 0; c < 2; c++) begin : g_host_port
+    assign mem_cmd_valid[c][4] = host_cmd_valid[c];
+    assign mem_cmd[c][4]       = host_cmd;
+    assign mem_wr_valid[c][4]  = host_wr_valid[c];
+    assign mem_wr_data[c][4]   = host_wr_data;
+    assign host_cmd_ready[c]   = mem_cmd_ready[c][4];
+    assign host_wr_ready[c]    = mem_wr_ready[c][4];
+    assign host_rd_valid[c]    = mem_rd_valid[c][4];
+    assign host_rd_last[c]     = mem_rd_last[c][4];
+    assign host_rd_data[c]     = mem_rd_data[c];
+  end
+
+  eth_bridge bridge (
+    .sys_clk, .rst(rst_sys), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
+    .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
+    .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
+    .reg_resp_valid, .reg_resp_rdata,
+    .host_cmd_valid, .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data,
+    .host_rd_valid, .host_rd_data, .host_rd_last,
+    .ring_cmd_valid(mem_cmd_valid[0][3]), .ring_cmd_ready(mem_cmd_ready[0][3]), .ring_cmd(mem_cmd[0][3]),
+    .ring_wr_valid(mem_wr_valid[0][3]), .ring_wr_ready(mem_wr_ready[0][3]), .ring_wr_data(mem_wr_data[0][3]),
+    .res_valid, .res_ready, .res_word, .res_last, .sheet_sent(sheet_sent_sys),
+    .mac_address(mac_address_sys), .ip_address(ip_address_sys), .udp_port(udp_port_sys),
+    .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops,
+    .records_sent, .ring_writes
+  );
+
+  assign mem_cmd_valid[1][3] = 1'b0;
+  assign mem_cmd[1][3]       = '0;
+  assign mem_wr_valid[1][3]  = 1'b0;
+  assign mem_wr_data[1][3]   = '0;
+
+  reg_cdc register_cross (
+    .sys_clk, .sys_rst(rst_sys),
+    .req_valid(reg_req_valid), .req_ready(reg_req_ready), .req_write(reg_req_write),
+    .req_addr(reg_req_addr), .req_wdata(reg_req_wdata),
+    .resp_valid(reg_resp_valid), .resp_rdata(reg_resp_rdata),
+    .ctrl_clk, .ctrl_rst(rst_ctrl),
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata
+  );
+
+  pulse_sync sent_cross (
+    .src_clk(sys_clk), .src_rst(rst_sys), .src_pulse(sheet_sent_sys), .src_busy(),
+    .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(sheet_sent_ctrl)
+  );
+
+  // COMPUTE WINDOW
+  // The SDRAM window counters follow the scheduler's busy level.
+  logic sched_busy_sys, sched_busy_sys_last;
+  sync_bits busy_to_sys (.clk(sys_clk), .in(sched_busy), .out(sched_busy_sys));
+  always_ff @(posedge sys_clk) sched_busy_sys_last <= sched_busy_sys;
+  assign window_start_sys = sched_busy_sys && !sched_busy_sys_last;
+  assign window_end_sys   = !sched_busy_sys && sched_busy_sys_last;
+
+  // STATUS
+  logic [1:0] sdram_ready_ctrl, cam_locked_ctrl, cam_trained_ctrl, rst_state_ctrl;
+  logic       sched_busy_ctrl;
+
+  logic locked_ctrl;
+  sync_bits locked_to_ctrl (.clk(ctrl_clk), .in(locked), .out(locked_ctrl));
+  for (genvar c = 0; c < 2; c++) begin : g_status_to_ctrl
+    sync_bits ready_sync   (.clk(ctrl_clk), .in(sdram_ready[c]), .out(sdram_ready_ctrl[c]));
+    sync_bits locked_sync  (.clk(ctrl_clk), .in(cam_locked[c]),  .out(cam_locked_ctrl[c]));
+    sync_bits trained_sync (.clk(ctrl_clk), .in(cam_trained[c]), .out(cam_trained_ctrl[c]));
+  end
+  sync_bits sys_reset_sync    (.clk(ctrl_clk), .in(rst_sys),    .out(rst_state_ctrl[0]));
+  sync_bits engine_reset_sync (.clk(ctrl_clk), .in(rst_engine), .out(rst_state_ctrl[1]));
+  sync_bits busy_sync         (.clk(ctrl_clk), .in(sched_busy), .out(sched_busy_ctrl));
+
+  assign global_status = {20'd0, 1'b0, sched_busy_ctrl, cam_locked_ctrl, sdram_ready_ctrl,
+                          rst_state_ctrl[0], rst_state_ctrl[1], cam_resetting, locked_ctrl, locked_ctrl};
+
+  // Camera counters arrive in Gray code, so each crosses on its own flops.
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    for (int i = 15; i >= 0; i--)
+      gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
+  logic [15:0] camera_count_gray [2][4];
+  logic [6:0]  lane_tap_ctrl [2][2];
+  logic [1:0]  bad_overflow_ctrl;
+
+  for (genvar h = 0; h < 2; h++) begin : g_camera_status
+    sync_bits #(.WIDTH(16)) good_to_ctrl (.clk(ctrl_clk), .in(good_lines_gray[h]), .out(camera_count_gray[h][0]));
+    sync_bits #(.WIDTH(16)) crc_to_ctrl (.clk(ctrl_clk), .in(crc_errors_gray[h]), .out(camera_count_gray[h][1]));
+    sync_bits #(.WIDTH(16)) loss_to_ctrl (.clk(ctrl_clk), .in(sync_losses_gray[h]), .out(camera_count_gray[h][2]));
+    sync_bits #(.WIDTH(16)) drop_to_ctrl (.clk(ctrl_clk), .in(dropped_lines_gray[h]), .out(camera_count_gray[h][3]));
+    sync_bits overflow_sync (.clk(ctrl_clk), .in(bad_overflow[h]), .out(bad_overflow_ctrl[h]));
+    value_snapshot #(.WIDTH(14)) taps_to_ctrl (
+      .src_clk(word_clk[h]), .src_value({lane_tap[h][1], lane_tap[h][0]}),
+      .dst_clk(ctrl_clk), .dst_value({lane_tap_ctrl[h][1], lane_tap_ctrl[h][0]})
+    );
+
+    assign camera_status[h][0] = {16'd0, 11'd0, bad_overflow_ctrl[h], cam_trained_ctrl[h], cam_resetting[h], clock_ok[h], cam_locked_ctrl[h]};
+    assign camera_status[h][1] = {17'd0, lane_tap_ctrl[h][1], 1'b0, lane_tap_ctrl[h][0]};
+    assign camera_status[h][2] = {16'd0, gray_to_binary(camera_count_gray[h][0])};
+    assign camera_status[h][3] = {16'd0, gray_to_binary(camera_count_gray[h][1])};
+    assign camera_status[h][4] = '0;
+    assign camera_status[h][5] = {16'd0, gray_to_binary(camera_count_gray[h][2])};
+    assign camera_status[h][6] = {16'd0, clock_loss_count[h]};
+    assign camera_status[h][7] = {16'd0, gray_to_binary(camera_count_gray[h][3])};
+  end
+
+  logic [15:0] clock_loss_count [2];
+  always_ff @(posedge ctrl_clk) begin
+    if (rst_ctrl) begin
+      clock_loss_count[0] <= '0;
+      clock_loss_count[1] <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++)
+        if (cam_clock_lost[h]) clock_loss_count[h] <= clock_loss_count[h] + 1'b1;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_sdram_status
+    logic [31:0] sdram_words [13];
+    assign sdram_words[0]  = '0;
+    for (genvar p = 0; p < 5; p++) begin : g_port
+      assign sdram_words[1 + p] = port_words[c][p];
+      assign sdram_words[6 + p] = window_words[c][p];
+    end
+    assign sdram_words[11] = {host_latency_max[c], host_latency_window[c]};
+    assign sdram_words[12] = window_cycles[c];
+
+    assign sdram_status[c][0] = {30'd0, rst_state_ctrl[0], sdram_ready_ctrl[c]};
+    for (genvar w = 1; w < 13; w++) begin : g_word
+      value_snapshot snapshot (.src_clk(sys_clk), .src_value(sdram_words[w]),
+                                .dst_clk(ctrl_clk), .dst_value(sdram_status[c][w]));
+    end
+  end
+
+  // RESULT COUNTERS
+  // Counted where the records enter sys_clk, from word 0 of each record.
+  logic [2:0]  res_index;
+  logic [31:0] result_counts [10];
+
+  always_ff @(posedge sys_clk) begin
+    if (rst_sys) begin
+      res_index <= '0;
+      for (int i = 0; i < 10; i++) result_counts[i] <= '0;
+    end else if (res_valid && res_ready) begin
+      res_index <= res_last ? 3'd0 : res_index + 1'b1;
+      if (res_index == 3'd0 && res_word[31:30] != RECORD_SHEET_END) begin
+        result_counts[0] <= result_counts[0] + 1'b1;
+        case (res_word[19:16])
+          STATUS_ABORTED:        result_counts[1] <= result_counts[1] + 1'b1;
+          STATUS_OK:             result_counts[2] <= result_counts[2] + 1'b1;
+          STATUS_NO_CANDIDATE:   result_counts[3] <= result_counts[3] + 1'b1;
+          STATUS_UNINSPECTED:    result_counts[4] <= result_counts[4] + 1'b1;
+          STATUS_TILE_TOO_LARGE: result_counts[5] <= result_counts[5] + 1'b1;
+          STATUS_BAD_JOB:        result_counts[6] <= result_counts[6] + 1'b1;
+          default: ;
+        endcase
+        if (res_word[16 + STATUS_DAMAGED_BIT]) result_counts[7] <= result_counts[7] + 1'b1;
+      end
+    end
+  end
+
+  assign sched_status[0] = {30'd0, rst_state_ctrl[1], sched_busy_ctrl};
+  assign sched_status[1] = {16'd0, sched_sheet_ctrl};
+  for (genvar w = 0; w < 8; w++) begin : g_sched_status
+    value_snapshot snapshot (.src_clk(sys_clk), .src_value(result_counts[w]),
+                              .dst_clk(ctrl_clk), .dst_value(sched_status[2 + w]));
+  end
+  value_snapshot sent_snapshot (.src_clk(sys_clk), .src_value(records_sent),
+                                 .dst_clk(ctrl_clk), .dst_value(sched_status[10]));
+  value_snapshot ring_snapshot (.src_clk(sys_clk), .src_value(ring_writes),
+                                 .dst_clk(ctrl_clk), .dst_value(sched_status[11]));
+
+  // ETHERNET STATUS
+  logic [2:0] eth_flags;
+  sync_bits overflow_sync  (.clk(ctrl_clk), .in(rx_overflow_seen), .out(eth_flags[2]));
+  sync_bits interrupt_sync (.clk(ctrl_clk), .in(eth_int_n),        .out(eth_flags[1]));
+  sync_bits present_sync   (.clk(ctrl_clk), .in(rx_clock_present), .out(eth_flags[0]));
+  assign eth_status[0] = {29'd0, eth_flags[2], !eth_flags[1], eth_flags[0]};
+  value_snapshot rx_frames_snapshot (.src_clk(eth_rxc), .src_value(rx_frames),
+                                      .dst_clk(ctrl_clk), .dst_value(eth_status[1]));
+  value_snapshot rx_errors_snapshot (.src_clk(eth_rxc), .src_value(rx_errors),
+                                      .dst_clk(ctrl_clk), .dst_value(eth_status[2]));
+  value_snapshot rx_drops_snapshot (.src_clk(eth_rxc), .src_value(rx_drops),
+                                     .dst_clk(ctrl_clk), .dst_value(eth_status[3]));
+  value_snapshot tx_frames_snapshot (.src_clk(sys_clk), .src_value(tx_frames),
+                                      .dst_clk(ctrl_clk), .dst_value(eth_status[4]));
+
+  // PHY MANAGEMENT
+  // PHY reset is held 10 ms after the PLLs lock.
+  logic [19:0] phy_reset_count;
+  always_ff @(posedge ctrl_clk) begin
+    if (rst_ctrl)                                phy_reset_count <= '0;
+    else if (phy_reset_count != 20'd500000)      phy_reset_count <= phy_reset_count + 1'b1;
+  end
+  assign eth_rst_n = (phy_reset_count == 20'd500000) && !phy_hold_reset;
+  assign eth_mdc   = 1'b0;
+  assign eth_mdio  = 1'bz;
+
+  // FLASH AND RECONFIGURATION
+  // The updater is not built yet, so the flash stays deselected.
+  USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));
+  assign flash_cs_n = 1'b1;
+  assign flash_d    = 4'bzzzz;
+  assign reconfig_n = 1'b1;
+
+  // LEDS
+  logic [24:0] blink;
+  always_ff @(posedge ctrl_clk) begin
+    if (rst_ctrl) blink <= '0;
+    else          blink <= blink + 1'b1;
+  end
+  assign status_led = {1'b0, cam_locked_ctrl[1], cam_locked_ctrl[0], blink[24]};
+
+endmodule
