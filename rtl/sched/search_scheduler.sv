@@ -877,6 +877,7 @@ module search_scheduler
   localparam logic [1:0] EV_REGION = 2'd2;
   localparam logic [1:0] EV_ABORT  = 2'd3;
 
+  (* fsm_encoding = "one-hot" *)
   seq_t        sq;
   slot_t       cur;
   logic [1:0]  event_kind;
