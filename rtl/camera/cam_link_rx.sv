@@ -424,17 +424,11 @@ module cam_link_rx
         packet_state <= P_HUNT;
         hunt_count <= '0;
         wr_ptr <= fifo_commit_ptr;
-      end else if (sync_seen) begin
-        // A sync word inside a packet cuts it; once the header slot is taken
-        // the cut line is committed as its header alone.
-        if (packet_state == P_PIXELS || packet_state == P_CRC) begin
-          fifo_wr_en <= 1'b1;
-          fifo_wr_addr <= line_start[9:0];
-          fifo_wr_data <= {FIFO_KIND_HEADER, VERDICT_CRC, header_line, header_frame};
-          wr_ptr <= line_start + 11'd1;
-          fifo_commit_ptr <= line_start + 11'd1;
-          count_drop <= 1'b1;
-        end else if (packet_state == P_HEADER)
+      end else if (sync_seen && packet_state != P_PIXELS && packet_state != P_CRC) begin
+        // Pixels and CRC run to the length of the configured width, so a sync
+        // pattern in the pixel data never cuts a line. A sync inside a header
+        // restarts the packet.
+        if (packet_state == P_HEADER)
           count_drop <= 1'b1;
         packet_state <= P_HEADER;
         header_count <= '0;

@@ -27,9 +27,12 @@ def frame_stream(frame, width, height, faults):
     """Return the bytes of a frame and the expected FIFO headers."""
     stream = bytearray()
     expect = []
+    swallowed = False
     for line in range(height):
         last = line == height - 1
         fault = faults.get(line)
+        lost = swallowed
+        swallowed = False
         if fault == "width":
             data = packet(frame, line, width - 8, last, header_width=width - 8)
             expect.append((frame, line, WIDTH))
@@ -43,10 +46,14 @@ def frame_stream(frame, width, height, faults):
             elif fault == "sync":
                 data[2] ^= 0x04
             elif fault == "truncate":
+                # read to full length, so the next packet's sync is swallowed
                 data = data[: 12 + width // 2]
                 expect.append((frame, line, CRC))
+                swallowed = True
             else:
                 raise ValueError(fault)
+        if lost and expect and expect[-1][1] == line:
+            expect.pop()
         stream += data + bytes([IDLE] * 4)
     return stream, expect
 
