@@ -983,7 +983,13 @@ module search_scheduler
   // Best position of the finished step, in the step's offset units
   logic signed [15:0] best_x, best_y;
   logic [7:0]  best_pos;
-  always_ff @(posedge clk) best_pos <= b_pos[cur];
+  // Flags of the current slot, registered to keep slot selection out of decisions
+  logic cur_has_best, cur_busy;
+  always_ff @(posedge clk) begin
+    best_pos     <= b_pos[cur];
+    cur_has_best <= has_best[cur];
+    cur_busy     <= ctx_busy_slot[cur];
+  end
   assign best_x = cur_cx + ((16'(best_pos[3:0]) - 16'(step_radius)) << step_shift);
   assign best_y = cur_cy + ((16'(best_pos[7:4]) - 16'(step_radius)) << step_shift);
 
@@ -1278,7 +1284,7 @@ module search_scheduler
         end
 
         // LOADS
-        S_LOAD_WAIT: if (!ctx_busy_slot[cur]) begin
+        S_LOAD_WAIT: if (!cur_busy) begin
           seq_req_valid <= 1'b1;
           seq_req       <= make_req(LOAD_PARAM, cur, flex_channel,
                                     cur_region ? cw[1][22:0] : lvl_list[22:0], 7'd1,
@@ -1384,7 +1390,7 @@ module search_scheduler
           if (abort_flag) begin
             status <= {3'b0, cur_damaged, STATUS_ABORTED};
             sq     <= S_FINISH;
-          end else if (!has_best[cur]) begin
+          end else if (!cur_has_best) begin
             status <= {3'b0, cur_damaged, STATUS_NO_CANDIDATE};
             sq     <= S_FINISH;
           end else begin
