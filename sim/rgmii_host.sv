@@ -304,6 +304,24 @@ module rgmii_host #(
   logic [7:0]  packet_bytes [longint][$];  // result packets by {sheet, index}
   bit          packet_drops [longint];
   int          sheet_end_index [int];
+  bit          drop_results = 1'b0;     // every result packet is lost
+  int          responses_seen = 0;
+  int          pushes_seen = 0;
+  octets_t     first_response;
+
+  typedef struct {
+    logic [7:0]  opcode;
+    logic [7:0]  flags;
+    logic [15:0] sheet;
+    logic [15:0] index;
+    logic [15:0] count;
+    logic [15:0] records;
+  } push_t;
+  push_t       push_log [$];
+
+  // Requests to the testbench from "board" script lines, served by the testbench.
+  string       board_request;
+  bit          board_busy = 1'b0;
 
   function automatic longint packet_key(input int sheet, input int index);
     return (longint'(sheet) << 16) | longint'(index);
@@ -329,6 +347,7 @@ module rgmii_host #(
           else begin
             foreach (payload[i]) response_bytes.push_back(payload[i]);
             response_lengths.push_back(payload.size());
+            responses_seen++;
           end
         end else if (frame.size() != 0) begin
           foreach (frame[i]) other_bytes.push_back(frame[i]);
@@ -356,6 +375,16 @@ module rgmii_host #(
     int index = int'(get16(payload, 12));
     int count = int'(get16(payload, 8));
     longint key = packet_key(sheet, index);
+    push_t push;
+    if (drop_results) return;
+    pushes_seen++;
+    push.opcode  = payload[6];
+    push.flags   = payload[7];
+    push.sheet   = get16(payload, 4);
+    push.index   = get16(payload, 12);
+    push.count   = get16(payload, 14);
+    push.records = get16(payload, 8);
+    push_log.push_back(push);
     if (payload.size() != 16 + 32 * count) begin
       fail($sformatf("result packet sheet %0d index %0d: %0d records in %0d bytes", sheet, index,
                      count, payload.size()));
@@ -571,6 +600,11 @@ module rgmii_host #(
   //   expect_results SHEET FILE collect the sheet, write its records and compare with FILE
   //   ack SHEET                 acknowledge the sheet
   //   wait_us N | wait_ms N
+  //   expect_response KEY=VALUE...   take the next response and compare its fields
+  //   expect_no_frame US        no response and no result packet for US microseconds
+  //   expect_pushes US ; SPEC ; forbid SPEC   result packets seen or not seen
+  //   drop_results on|off       lose every result packet
+  //   board TEXT                hand TEXT to the testbench and wait until it is done
   task automatic run_script(input string path);
     int handle = $fopen(path, "r");
     string text;
@@ -578,6 +612,8 @@ module rgmii_host #(
     octets_t response;
     int line_number = 0;
     bit pending = 1'b0;
+    first_response = {};
+    push_log = {};
     if (handle == 0) begin
       fail($sformatf("cannot open script %s", path));
       return;
@@ -644,6 +680,25 @@ module rgmii_host #(
         collect_sheet(value, 20000);
         write_records(value, $sformatf("%s/records_sheet%0d.out", out_dir, value));
         compare_files($sformatf("%s/records_sheet%0d.out", out_dir, value), argument2);
+      end else if (word == "expect_response") begin
+        expect_response(text, line_number);
+      end else if (word == "expect_no_frame") begin
+        int before_responses = responses_seen;
+        int before_pushes = pushes_seen;
+        void'($sscanf(argument, "%d", value));
+        #(value * 1000.0);
+        if (responses_seen != before_responses || pushes_seen != before_pushes)
+          fail($sformatf("script line %0d: a frame arrived in %0d us", line_number, value));
+      end else if (word == "expect_pushes") begin
+        expect_pushes(text, line_number);
+      end else if (word == "drop_results") begin
+        drop_results = argument == "on";
+      end else if (word == "back_to_back") begin
+        // Requests are always sent with the minimum gap and without waiting.
+      end else if (word == "board") begin
+        board_request = text.substr(6, text.len() - 1);
+        board_busy = 1'b1;
+        while (board_busy) #(100);
       end else if (word == "ack") begin
         void'($sscanf(argument, "%d", value));
         ack_sheet(value);
@@ -699,6 +754,150 @@ module rgmii_host #(
       fail($sformatf("sequence %0d: status %02h, expected %02h", get16(response, 4), response[10], expect_status));
     epoch = response[11];
     epoch_known = 1'b1;
+  endtask
+
+  function automatic void split(input string text, ref string tokens [$]);
+    string token = "";
+    tokens = {};
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        if (token.len() != 0) tokens.push_back(token);
+        token = "";
+      end else begin
+        token = {token, string'(text[i])};
+      end
+    end
+  endfunction
+
+  function automatic bit field(input string token, output string key, output string value);
+    for (int i = 0; i < token.len(); i++)
+      if (token[i] == "=") begin
+        key = token.substr(0, i - 1);
+        value = token.substr(i + 1, token.len() - 1);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic int decimal(input string text);
+    int value = 0;
+    void'($sscanf(text, "%d", value));
+    return value;
+  endfunction
+
+  function automatic int hex(input string text);
+    int value = 0;
+    void'($sscanf(text, "%h", value));
+    return value;
+  endfunction
+
+  // Takes the next response and compares the fields named on the line.
+  task automatic expect_response(input string text, input int line_number);
+    string tokens [$];
+    octets_t response;
+    realtime give_up = $realtime + 2000000.0;
+    while (response_lengths.size() == 0 && $realtime < give_up) #(200);
+    if (response_lengths.size() == 0) begin
+      fail($sformatf("script line %0d: no response", line_number));
+      return;
+    end
+    repeat (response_lengths.pop_front()) response.push_back(response_bytes.pop_front());
+    if (first_response.size() == 0) first_response = response;
+    split(text, tokens);
+    foreach (tokens[i]) begin
+      string key, value;
+      bit ok = 1'b1;
+      if (!field(tokens[i], key, value)) continue;
+      case (key)
+        "session":  ok = get16(response, 2) == 16'(decimal(value));
+        "sequence": ok = get16(response, 4) == 16'(decimal(value));
+        "opcode":   ok = response[6] == 8'(hex(value));
+        "status": begin
+          string options [$];
+          string option = "";
+          ok = 1'b0;
+          for (int c = 0; c <= value.len(); c++)
+            if (c == value.len() || value[c] == "|") begin
+              ok |= response[10] == 8'(hex(option));
+              option = "";
+            end else begin
+              option = {option, string'(value[c])};
+            end
+        end
+        "epoch":    ok = response[11] == 8'(decimal(value));
+        "length":   ok = get16(response, 8) == 16'(decimal(value));
+        "data":     ok = response.size() >= 20 && get32(response, 16) == 32'(hex(value));
+        "data_not": ok = response.size() >= 20 && get32(response, 16) != 32'(hex(value));
+        "same_as":  ok = response == first_response;
+        "packet_opcode":  ok = response.size() >= 32 && response[22] == 8'(hex(value));
+        "packet_sheet":   ok = response.size() >= 32 && get16(response, 20) == 16'(decimal(value));
+        "packet_index":   ok = response.size() >= 32 && get16(response, 28) == 16'(decimal(value));
+        "packet_count":   ok = response.size() >= 32 && get16(response, 30) == 16'(decimal(value));
+        "packet_records": ok = response.size() >= 32 && get16(response, 24) == 16'(decimal(value))
+                            && response.size() == 32 + 32 * decimal(value);
+        "drop": ;
+        default: fail($sformatf("script line %0d: unknown field %s", line_number, key));
+      endcase
+      if (!ok) fail($sformatf("script line %0d: %s differs in response %p", line_number, tokens[i], response));
+    end
+    epoch = response[11];
+    push_log = {};
+  endtask
+
+  function automatic bit push_matches(input push_t push, input string tokens [$], input int first,
+                                      input int last);
+    for (int i = first; i <= last; i++) begin
+      string key, value;
+      if (!field(tokens[i], key, value)) continue;
+      case (key)
+        "opcode":  if (push.opcode != 8'(hex(value))) return 1'b0;
+        "flags":   if (push.flags != 8'(hex(value))) return 1'b0;
+        "sheet":   if (push.sheet != 16'(decimal(value))) return 1'b0;
+        "index":   if (push.index != 16'(decimal(value))) return 1'b0;
+        "count":   if (push.count != 16'(decimal(value))) return 1'b0;
+        "records": if (push.records != 16'(decimal(value))) return 1'b0;
+        default: ;
+      endcase
+    end
+    return 1'b1;
+  endfunction
+
+  // expect_pushes US ; SPEC ; SPEC ; forbid SPEC: every SPEC arrives within US
+  // microseconds, counting pushes since the last response was taken, and no
+  // forbidden one arrives in that time.
+  task automatic expect_pushes(input string text, input int line_number);
+    string tokens [$];
+    int starts [$];
+    int window;
+    bit any_forbid = 1'b0;
+    realtime give_up;
+    split(text, tokens);
+    window = decimal(tokens[1]);
+    give_up = $realtime + window * 1000.0;
+    foreach (tokens[i]) if (tokens[i] == ";") starts.push_back(i + 1);
+    foreach (starts[k]) if (tokens[starts[k]] == "forbid") any_forbid = 1'b1;
+    while ($realtime < give_up) begin
+      bit all_found = 1'b1;
+      foreach (starts[k]) begin
+        int last = (k + 1 < starts.size()) ? starts[k + 1] - 2 : tokens.size() - 1;
+        bit found = 1'b0;
+        if (tokens[starts[k]] == "forbid") continue;
+        foreach (push_log[p]) found |= push_matches(push_log[p], tokens, starts[k], last);
+        all_found &= found;
+      end
+      if (all_found && !any_forbid) break;
+      #(1000);
+    end
+    foreach (starts[k]) begin
+      int last = (k + 1 < starts.size()) ? starts[k + 1] - 2 : tokens.size() - 1;
+      bit found = 1'b0;
+      bit forbidden = tokens[starts[k]] == "forbid";
+      foreach (push_log[p]) found |= push_matches(push_log[p], tokens, starts[k] + int'(forbidden), last);
+      if (found == forbidden)
+        fail($sformatf("script line %0d: push %s %s", line_number, forbidden ? "forbidden but seen:" : "missing:",
+                       tokens[starts[k]]));
+    end
+    push_log = {};
   endtask
 
   function automatic octets_t parse_hex(input string text);

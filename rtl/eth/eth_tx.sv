@@ -33,7 +33,6 @@ module eth_tx
   state_t state;
 
   logic [10:0] count;
-  logic [15:0] identification;
   logic [19:0] header_sum;
   logic [15:0] header_checksum;
 
@@ -77,7 +76,7 @@ module eth_tx
     end else begin
       header[14] = 8'h45; header[15] = 8'h00;
       header[16] = ip_length[15:8]; header[17] = ip_length[7:0];
-      header[18] = identification[15:8]; header[19] = identification[7:0];
+      header[18] = 8'h00; header[19] = 8'h00;
       header[20] = 8'h40; header[21] = 8'h00; header[22] = 8'd64; header[23] = protocol;
       header[24] = header_checksum[15:8]; header[25] = header_checksum[7:0];
       for (int i = 0; i < 4; i++) header[26 + i] = ip_address[31 - 8*i -: 8];
@@ -106,7 +105,6 @@ module eth_tx
     if (rst) begin
       state          <= IDLE;
       count          <= '0;
-      identification <= '0;
       byte_valid     <= 1'b0;
       byte_sfd       <= 1'b0;
       byte_fcs       <= 1'b0;
@@ -142,7 +140,6 @@ module eth_tx
               header_sum <= 20'hC500 + 20'(protocol) + 20'(ip_length);
               frame_end  <= (payload_end < 11'd60) ? 11'd60 : payload_end;
             end
-            3'd1: header_sum <= header_sum + 20'(identification);
             3'd2: header_sum <= header_sum + 20'(ip_address[31:16]);
             3'd3: header_sum <= header_sum + 20'(ip_address[15:0]);
             3'd4: header_sum <= header_sum + 20'(frame_ip[31:16]);
@@ -181,7 +178,6 @@ module eth_tx
           if (count == 11'd3) begin
             state <= GAP;
             count <= '0;
-            if (frame_kind != FRAME_ARP) identification <= identification + 16'd1;
           end
         end
 

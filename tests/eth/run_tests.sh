@@ -3,27 +3,48 @@
 set -uo pipefail
 
 build=${1:-build/eth}
-mkdir -p "$build"
+mkdir -p "$build/cases"
 eval "$(make -s --no-print-directory -f tests/eth/eth.mk -f - print-sources <<'MK'
 print-sources:
 	@echo 'rtl="$(ETH_RTL)"; sim="$(ETH_SIM)"'
 MK
 )"
 
-# VERILATOR
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_eth \
-  -Mdir "$build/obj_tb" $rtl $sim > "$build/verilator_build.log" 2>&1
-if [ $? -ne 0 ]; then
-  tail -n 20 "$build/verilator_build.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+summary_of() {
+  grep -E "^[0-9]+ passed, [0-9]+ failed$" "$1" | tail -n 1
+}
 
-"$build/obj_tb/Vtb_eth" +out="$build" +cases=tests/cases/eth | tee "$build/tb_eth.log"
-summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/tb_eth.log" | tail -n 1)
-if [ -z "$summary" ]; then
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-failed=$(echo "$summary" | sed 's/.* passed, \([0-9]*\) failed/\1/')
+# The unit tests run with 200 us end packet repeats, the directed cases with the real 2 ms.
+passed=0
+failed=0
+for run in unit directed; do
+  repeat=25000
+  [ $run = directed ] && repeat=250000
+  if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_eth \
+      -GREPEAT_CYCLES=$repeat -Mdir "$build/obj_$run" $rtl $sim > "$build/verilator_$run.log" 2>&1; then
+    tail -n 20 "$build/verilator_$run.log"
+    failed=$((failed + 1))
+    continue
+  fi
+  args="+out=$build +cases=tests/cases/eth"
+  if [ $run = directed ]; then
+    if ! python3 tests/eth/directed_cases.py "$build/cases" tests/cases/host_protocol/*.json; then
+      failed=$((failed + 1))
+      continue
+    fi
+    args="$args +directed=$build/cases +limit_ms=120"
+  fi
+  "$build/obj_$run/Vtb_eth" $args > "$build/tb_$run.log" 2>&1
+  grep -E "^(PASS|FAIL)|ERROR" "$build/tb_$run.log"
+  summary=$(summary_of "$build/tb_$run.log")
+  if [ -z "$summary" ]; then
+    echo "FAIL $run run ended without a summary"
+    failed=$((failed + 1))
+    continue
+  fi
+  passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+done
+
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,12 +1,12 @@
 `timescale 1ns/1ps
 // Unit testbench of the Ethernet bridge against the RGMII host model, a register model and two memory models.
-module tb_eth;
+module tb_eth #(
+  parameter int REPEAT_CYCLES = 25000       // 200 us between end packet repeats; 250000 is the 2 ms
+);
 
   import fg_pkg::*;
 
   typedef logic [7:0] octets_t [$];
-
-  localparam int REPEAT_CYCLES  = 25000;    // 200 us between end-of-sheet repeats
 
   // CLOCKS AND RESETS
   // sys_clk runs 200 ppm slow against the PHY clock.
@@ -242,6 +242,72 @@ module tb_eth;
     end
     $fclose(handle);
   endfunction
+
+  // BOARD REQUESTS FROM SCRIPTS
+  int reset_baseline = 0;
+
+  task automatic push_case_sheet(input int sheet, input int records);
+    logic [31:0] words [8];
+    for (int j = 0; j < records - 1; j++) begin
+      for (int w = 0; w < 8; w++) words[w] = {8'(sheet), 8'(j), 8'(w), 8'h3C};
+      words[0] = {16'd0, 16'(j)};
+      push_record(sheet, words);
+    end
+    words = '{default: 32'h0};
+    words[0] = {2'b10, 14'd0, 16'(sheet)};
+    words[1] = {16'd0, 16'(records - 1)};
+    push_record(sheet, words);
+  endtask
+
+  initial forever begin
+    string command;
+    string argument;
+    int first, second;
+    wait (host.board_busy);
+    command = host.board_request;
+    if (command == "global_reset") begin
+      @(negedge sys_clk);
+      rst_global <= 1'b1;
+      rst <= 1'b1;
+      rx_rst <= 1'b1;
+      repeat (20) @(negedge sys_clk);
+      rx_rst <= 1'b0;
+      repeat (60) @(negedge sys_clk);
+      rst_global <= 1'b0;
+      rst <= 1'b0;
+      registers.delete();
+      register_writes.delete();
+      expected_records.delete();
+      host.response_lengths.delete();
+      host.response_bytes.delete();
+      host.packet_bytes.delete();
+      host.sheet_end_index.delete();
+      host.push_log.delete();
+      #(20us);
+      reset_baseline = sys_resets;
+    end else if ($sscanf(command, "sheet %d %d", first, second) == 2) begin
+      push_case_sheet(first, second);
+    end else if (command == "reset_after_commit") begin
+      // Protocol state 4 is EXECUTE, the first cycle after the commit.
+      wait (int'(dut.core.protocol.state) == 4);
+      sys_reset(30);
+    end else if ($sscanf(command, "expect_reset %d", first) == 1) begin
+      realtime give_up = $realtime + first * 1000.0;
+      while (sys_resets == reset_baseline && $realtime < give_up) #(100ns);
+      if (sys_resets == reset_baseline) host.fail("no sys_clk reset");
+      reset_baseline = sys_resets;
+    end else if ($sscanf(command, "no_reset %d", first) == 1) begin
+      #(first * 1us);
+      if (sys_resets != reset_baseline) host.fail("unexpected sys_clk reset");
+      reset_baseline = sys_resets;
+    end else if (command == "wait_reset_release") begin
+      wait (!rst);
+      @(posedge sys_clk);
+    end else begin
+      host.fail({"board request not understood: ", command});
+    end
+    host.board_busy = 1'b0;
+  end
 
   // CHECKING
   int    passed = 0;
@@ -546,6 +612,24 @@ module tb_eth;
     finish_test("scripted requests", errors_before, registers[16'h0030] == 32'h0BAD_F00D);
   endtask
 
+  string directed_dir;
+
+  task automatic run_directed(input string directory);
+    int list = $fopen({directory, "/directed_cases.list"}, "r");
+    string name;
+    if (list == 0) begin
+      $display("FAIL cannot open %s/directed_cases.list", directory);
+      failed++;
+      return;
+    end
+    while ($fscanf(list, "%s", name) == 1) begin
+      int errors_before = host.errors;
+      host.run_script({directory, "/", name, ".txt"});
+      finish_test({"directed case ", name}, errors_before, 1'b1);
+    end
+    $fclose(list);
+  endtask
+
   initial begin
     void'($value$plusargs("out=%s", out_dir));
     void'($value$plusargs("cases=%s", cases_dir));
@@ -557,6 +641,12 @@ module tb_eth;
     rst = 1'b0;
     #(2us);
     host.start_protocol();
+
+    if ($value$plusargs("directed=%s", directed_dir)) begin
+      run_directed(directed_dir);
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     test_arp();
     test_ping();
@@ -582,7 +672,9 @@ module tb_eth;
   end
 
   initial begin
-    #(20ms);
+    int limit_ms = 20;
+    void'($value$plusargs("limit_ms=%d", limit_ms));
+    #(limit_ms * 1ms);
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
