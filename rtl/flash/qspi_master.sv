@@ -45,7 +45,9 @@ module qspi_master (
     d_in_q <= flash_d_in;
 
   // SEQUENCE
-  always_ff @(posedge clk) begin
+  // The reset is asynchronous so that CS is high and the data pins are
+  // released while ctrl_clk waits for its PLL.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= IDLE;
       flash_clk   <= 1'b0;

@@ -452,6 +452,9 @@ module tb_flash;
     // golden, read in the first cycle after the reset ends, then every register
     pll_locks = 1'b0;
     power_on();
+    check(golden_cs_n === 1'b1 && golden_oe === 4'b0000 && golden_clk === 1'b0 &&
+          golden_reconfig_n === 1'b1 && golden_fallback === 1'b0,
+          "flash pins, reconfig_n and LED idle and known while the PLL is unlocked");
     @(posedge ctrl_clk);
     #1;
     rst_golden = 1'b0;
