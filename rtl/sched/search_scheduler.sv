@@ -305,9 +305,20 @@ module search_scheduler
   end
 
   word_addr_t table_base;
-  logic       needs_desc;
+  logic       needs_desc, walk_desc_ok;
   assign table_base = JOBS_BASE + (buf_sel ? word_addr_t'(23'h20000) : '0);
-  assign needs_desc = walk_w0[17:16] == JOB_SEARCH && !abort_flag && !half_closed[walk_w0[18]];
+  assign needs_desc = walk_w0[17:16] == JOB_SEARCH && !abort_flag && !half_closed[walk_w0[18]]
+                      && walk_desc_ok;
+
+  // A descriptor or a list must lie inside the point-list area, 0x300000 to 0x3FFFFF.
+  function automatic logic desc_in_area(input word_addr_t addr);
+    return addr[22:20] == 3'd3 && addr[19:0] <= 20'hFFFF4;
+  endfunction
+
+  function automatic logic list_bad(input logic [31:0] word);
+    return word[31:23] == '0 || word[31:23] > 9'd256 || word[22:20] != 3'd3
+           || 21'(word[19:0]) + 21'(word[31:23]) > 21'h100000;
+  endfunction
 
   always_ff @(posedge clk) begin
     walk_set   <= 1'b0;
@@ -354,7 +365,10 @@ module search_scheduler
           js_wdata  <= sched_data;
           walk_word <= walk_word + 1'b1;
           if (walk_word == 5'd0) walk_w0 <= sched_data;
-          if (walk_word == 5'd1) walk_req.addr <= sched_data[22:0];
+          if (walk_word == 5'd1) begin
+            walk_req.addr <= sched_data[22:0];
+            walk_desc_ok  <= desc_in_area(sched_data[22:0]);
+          end
           if (walk_word == 5'd7) begin
             if (needs_desc) begin
               walk_req_valid <= 1'b1;
@@ -1044,12 +1058,12 @@ module search_scheduler
       end
     end else begin
       case (rec_index)
-        3'd1:    rec_word = {cur_posy, cur_posx};
+        3'd1:    rec_word = status[3:0] == STATUS_OK ? {cur_posy, cur_posx} : '0;
         3'd2:    rec_word = status[3:0] == STATUS_OK ? cur_cov[31:0] : '0;
         3'd3:    rec_word = status[3:0] == STATUS_OK ? {{30{cur_cov[33]}}, cur_cov[33:32]} : '0;
         3'd4:    rec_word = status[3:0] == STATUS_OK ? cur_var[31:0] : '0;
         3'd5:    rec_word = status[3:0] == STATUS_OK ? {31'b0, cur_var[32]} : '0;
-        3'd6:    rec_word = cur_coarse;
+        3'd6:    rec_word = status[3:0] == STATUS_OK ? cur_coarse : '0;
         default: rec_word = {29'b0, cur_steps};
       endcase
     end
@@ -1057,16 +1071,14 @@ module search_scheduler
 
 
   // Job checks
-  function automatic logic bad_count(input logic [8:0] count);
-    return count == '0 || count > 9'd256;
-  endfunction
 
   logic job_bad;
   always_ff @(posedge clk) job_bad_q <= job_bad;
   always_comb begin
     case (cw[0][17:16])
-      JOB_SEARCH: job_bad = bad_count(cw[8][31:23]) || bad_count(cw[11][31:23]) || bad_count(cw[14][31:23]);
-      JOB_REGION: job_bad = bad_count(cw[1][31:23]) || cw[0][20:19] == 2'd3
+      JOB_SEARCH: job_bad = !desc_in_area(cw[1][22:0])
+                            || list_bad(cw[8]) || list_bad(cw[11]) || list_bad(cw[14]);
+      JOB_REGION: job_bad = list_bad(cw[1]) || cw[0][20:19] == 2'd3
                             || cw[3][23:16] == '0 || cw[3][31:24] == '0;
       default:    job_bad = 1'b1;
     endcase

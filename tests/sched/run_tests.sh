@@ -44,6 +44,8 @@ verdict cases "$out/cases.log"
 cases=$(cat "$out/cases/cases.txt" 2>/dev/null)
 
 # VERILATOR
+# Binaries of an earlier build are removed first, so a failed build cannot pass.
+rm -rf "$out/obj_compare" "$out/obj_sched" "$out/compare.vvp" "$out/sched.vvp"
 verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_compare" --top-module tb_score_compare \
   tests/sched/lint.vlt rtl/sched/score_compare.sv tests/sched/tb_score_compare.sv \
   > "$out/build_compare.log" 2>&1
@@ -69,7 +71,7 @@ sed -i 's/^score_compare:/icarus_compare:/' "$out/icarus_compare.log"
 verdict icarus_compare "$out/icarus_compare.log"
 
 iverilog -g2012 -o "$out/sched.vvp" $rtl $models tests/sched/tb_search_scheduler.sv \
-  >> "$out/build_icarus.log" 2>&1
+  > "$out/build_icarus_sched.log" 2>&1
 for c in main abort; do
   timeout 900 vvp -n "$out/sched.vvp" +case="$out/cases/$c" +name="icarus_$c" \
     > "$out/icarus_$c.log" 2>&1

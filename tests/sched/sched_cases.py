@@ -193,17 +193,18 @@ def run_search(sheet, job, desc, honour_blank=True, honour_var=True):
         else:
             pos = (bx, by)
             centre = (bx, by)
+    # A search that does not end OK reports only its status and last step.
     code = status | (DAMAGED if damaged else 0)
     words = [0] * 8
     words[0] = job["number"] | (code << 16)
-    words[1] = (pos[0] & 0xFFFF) | ((pos[1] & 0xFFFF) << 16)
     if status == STATUS_OK:
         cov, var = best[0], best[1]
+        words[1] = (pos[0] & 0xFFFF) | ((pos[1] & 0xFFFF) << 16)
         words[2] = cov & 0xFFFFFFFF
         words[3] = (cov >> 32) & 0xFFFFFFFF
         words[4] = var & 0xFFFFFFFF
         words[5] = var >> 32
-    words[6] = (d2[0] & 255) | ((d2[1] & 255) << 8) | ((d1[0] & 255) << 16) | ((d1[1] & 255) << 24)
+        words[6] = (d2[0] & 255) | ((d2[1] & 255) << 8) | ((d1[0] & 255) << 16) | ((d1[1] & 255) << 24)
     words[7] = steps_done
     return words
 
@@ -358,9 +359,11 @@ class Case:
             half = (record[0] >> 18) & 1
             type_bits = 1 if kind == "region" else 0
             if kind == "raw":
-                out.append(how[1])
-            elif self.half_state[half]:
+                type_bits = 1 if ((record[0] >> 16) & 3) == 1 else 0
+            if self.half_state[half]:
                 out.append([number | (UNINSPECTED << 16) | (type_bits << 30)] + [0] * 7)
+            elif kind == "raw":
+                out.append(how[1])
             elif kind == "search":
                 out.append(run_search(sheet, how[1], how[2]))
             else:
@@ -468,8 +471,21 @@ def build_main(case):
     number += 1
     case.add_region(number, 0, 2, 26, 3, (1, 1), 3, 2, 4, 3, blank=200)   # last column blanked
     number += 1
-    # bad job (type 3)
+    # bad jobs: type 3, a descriptor outside the point-list area, a list past its
+    # end, and a region list of 300 points
     case.add_raw([number | (3 << 16)] + [0] * 7, [number | (BAD_JOB << 16)] + [0] * 7)
+    number += 1
+    case.add_raw([number, POINTS_BASE - 16] + [0x10000, 0, 0, 0x10000, 0, 0],
+                 [number | (BAD_JOB << 16)] + [0] * 7)
+    number += 1
+    past_end = [(0x3FFFF0 | (48 << 23)), 0, 0, (0x300100 | (48 << 23)), 0, 0,
+                (0x300100 | (12 << 23)), 0, 0, 256, 0, 0]
+    daddr = case.place(past_end)
+    case.add_raw([number | (1 << 18), daddr] + [0x10000, 0, 0, 0x10000, 0, 0],
+                 [number | (BAD_JOB << 16)] + [0] * 7)
+    number += 1
+    case.add_raw([number | (1 << 16), 0x300100 | (300 << 23), 0, 0x01010101, 256, 0, 0, 0],
+                 [number | (BAD_JOB << 16) | (1 << 30)] + [0] * 7)
     number += 1
     # more searches than contexts so slots are reused
     for i in range(6):

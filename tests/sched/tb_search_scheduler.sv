@@ -18,6 +18,8 @@ module tb_search_scheduler;
   int n_expected, n_received = 0, word_index = 0;
   int errors = 0;
   int timeout_cycles = 2000000;
+  int cycles = 0;
+  always @(posedge clk) cycles++;
 
   // DUT PORTS
   logic                       start = 1'b0, abort = 1'b0;
@@ -136,9 +138,6 @@ module tb_search_scheduler;
       req_held <= 1'b0;
     end
   end
-
-  int cycles = 0;
-  always @(posedge clk) cycles++;
 
   // TRACE
   logic trace = 1'b0;
