@@ -635,28 +635,55 @@ module search_scheduler
   assign sums_ready  = rst ? '0 : take_q;
   assign sums_take   = take_q != '0;
   assign sums_sel    = sums[take_engine];
-  assign take_region = is_region[sums_slot];
+
+  // Whether the chosen context runs a region job, known with the choice
+  logic [ENGINES-1:0] sums_region;
+  always_comb
+    for (int e = 0; e < ENGINES; e++) sums_region[e] = sums_ctx[e] ? is_region[2*e+1] : is_region[2*e];
+
+  // Sums are staged for a cycle, then go to the score terms or the region hold.
+  logic         stage_valid, stage_region;
+  slot_t        stage_slot;
+  logic [23:0]  stage_blanked;
+  logic [31:0]  stage_t;
+  logic [39:0]  stage_tt, stage_tp;
+  logic [9:0]   stage_tag;              // outside s9.16, last position, {iy, ix}
 
   always_ff @(posedge clk) begin
     if (rst) begin
       take_q      <= '0;
       region_full <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
       take_q <= '0;
       if (sums_any) begin
         take_q      <= sums_grant;
         take_engine <= encode_engine(sums_grant);
         sums_slot   <= slot_t'({encode_engine(sums_grant), (sums_grant & sums_ctx) != '0});
+        take_region <= (sums_grant & sums_region) != '0;
       end
+      stage_valid <= sums_take;
+      if (sums_take) begin
+        stage_region  <= take_region;
+        stage_slot    <= sums_slot;
+        stage_blanked <= sums_sel.blanked;
+        stage_t       <= sums_sel.sum_t[31:0];
+        stage_tt      <= sums_sel.sum_tt[39:0];
+        stage_tp      <= sums_sel.sum_tp0[39:0];
+        stage_tag     <= {sums_sel.tag[15:14], sums_sel.tag[7:0]};
+      end
+      // The hold is reserved at the transfer and filled from the stage a cycle later.
       if (sums_take && take_region) begin
-        region_full    <= 1'b1;
-        region_slot    <= sums_slot;
-        region_blanked <= sums_sel.blanked;
-        region_t       <= sums_sel.sum_t[31:0];
-        region_tt      <= sums_sel.sum_tt[39:0];
-        region_tp      <= sums_sel.sum_tp0[39:0];
+        region_full <= 1'b1;
+        region_slot <= sums_slot;
       end else if (region_release) begin
         region_full <= 1'b0;
+      end
+      if (stage_valid && stage_region) begin
+        region_blanked <= stage_blanked;
+        region_t       <= stage_t;
+        region_tt      <= stage_tt;
+        region_tp      <= stage_tp;
       end
     end
   end
@@ -683,19 +710,22 @@ module search_scheduler
 
   assign search_take = sums_take && !take_region;
 
+  logic stage_search;
+  assign stage_search = stage_valid && !stage_region;
+
   always_ff @(posedge clk) begin
     if (rst) tv <= '0;
-    else     tv <= {tv[3:0], search_take};
-    if (search_take) begin
-      tn        <= s_points[sums_slot];
-      tp0       <= s_sump0[sums_slot];
-      tsum      <= sums_sel.sum_t[15:0];
-      ttt       <= sums_sel.sum_tt[23:0];
-      ttp       <= sums_sel.sum_tp0[23:0];
-      t_slot[0] <= sums_slot;
-      t_pos[0]  <= sums_sel.tag[7:0];
-      t_last[0] <= sums_sel.tag[14];
-      t_elig[0] <= sums_sel.blanked == '0 && !sums_sel.tag[15];
+    else     tv <= {tv[3:0], stage_search};
+    if (stage_search) begin
+      tn        <= s_points[stage_slot];
+      tp0       <= s_sump0[stage_slot];
+      tsum      <= stage_t[15:0];
+      ttt       <= stage_tt[23:0];
+      ttp       <= stage_tp[23:0];
+      t_slot[0] <= stage_slot;
+      t_pos[0]  <= stage_tag[7:0];
+      t_last[0] <= stage_tag[8];
+      t_elig[0] <= stage_blanked == '0 && !stage_tag[9];
     end
     for (int i = 1; i < 5; i++) begin
       t_slot[i] <= t_slot[i-1];
@@ -808,7 +838,7 @@ module search_scheduler
         if (walk_set && walk_set_slot == slot_t'(s)) phase[s] <= walk_set_phase;
         if (seq_set && seq_set_slot == slot_t'(s))   phase[s] <= seq_set_phase;
         if (wb_step_end && wb_slot == slot_t'(s) && phase[s] == P_RUN) phase[s] <= P_STEP;
-        if (sums_take && take_region && sums_slot == slot_t'(s) && phase[s] == P_RUN)
+        if (stage_valid && stage_region && stage_slot == slot_t'(s) && phase[s] == P_RUN)
           phase[s] <= P_REGION;
       end
     end
