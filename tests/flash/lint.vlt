@@ -10,3 +10,10 @@ lint_off -rule SYNCASYNCNET -file "*rtl/flash/flash_unit.sv" -match "*: 'rst'"
 lint_off -rule BLKSEQ -file "*sim/qspi_flash.sv"
 lint_off -rule PROCASSINIT -file "*sim/qspi_flash.sv"
 lint_off -rule ZERODLY -file "*sim/qspi_flash.sv"
+// The testbench starts its clocks from a declaration value, drives the resets
+// that the RTL uses both ways, takes delays from time constants, and often
+// looks at a few bits of a register read.
+lint_off -rule PROCASSINIT -file "*tests/flash/tb_flash.sv"
+lint_off -rule SYNCASYNCNET -file "*tests/flash/tb_flash.sv"
+lint_off -rule ZERODLY -file "*tests/flash/tb_flash.sv"
+lint_off -rule UNUSEDSIGNAL -file "*tests/flash/tb_flash.sv"

@@ -31,6 +31,10 @@ verilator --lint-only -Wall --timing rtl/lint.vlt tests/flash/lint.vlt sim/qspi_
   --top-module qspi_flash > "$build/lint-model.log" 2>&1
 record "verilator lint -Wall qspi_flash" $?
 
+verilator --lint-only -Wall --timing --timescale 1ns/1ps rtl/lint.vlt tests/flash/lint.vlt $rtl $bench \
+  --top-module tb_flash > "$build/lint-bench.log" 2>&1
+record "verilator lint -Wall tb_flash" $?
+
 iverilog -g2012 -o "$build/rtl.vvp" -s flash_unit $rtl > "$build/icarus-rtl.log" 2>&1
 record "icarus elaboration flash_unit" $?
 
@@ -41,6 +45,9 @@ python3 tests/flash/make_cases.py tests/cases/flash > "$build/cases.log" 2>&1
 record "boot model inputs" $?
 
 # BUILDS
+# Old binaries and logs go first, so a failed build or run never reuses them.
+rm -rf "$build/verilator/tb_flash" "$build/tb_flash.vvp" "$build"/verilator-*.log "$build"/icarus-*.log \
+  "$build"/icarus-*.rc
 verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_flash -Mdir "$build/verilator" -o tb_flash $rtl $bench \
   > "$build/verilator-build.log" 2>&1

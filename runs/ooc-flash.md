@@ -55,7 +55,7 @@ Run 1 cost about 250 LUT equivalents more than run 2 (123 LUT4 and 64 RAM slices
 
 ## Testbench and planted faults
 
-`make -f tests/flash/flash.mk flash-test` ends with `29 passed, 0 failed` (lint, Icarus and slang elaboration, both builds, and eleven boot-model tests in Verilator and in Icarus, 1 min 18 s wall time with three cores).
+`make -f tests/flash/flash.mk flash-test` ends with `30 passed, 0 failed` (lint of the RTL, the model and the testbench, Icarus and slang elaboration, both builds, and eleven boot-model tests in Verilator and in Icarus, 1 min 14 s wall time with three cores). An unknown test name fails in both simulators (`tests/flash/run_tests.sh build/flash/test no_such_test` ends with `8 passed, 2 failed`).
 
 We planted two faults in copies of `rtl/flash/flash_unit.sv` and restored the file after each:
 
