@@ -1,11 +1,12 @@
 PYTHON ?= /usr/bin/python3
 BUILD  ?= build
-export PYTHON BUILD TMPDIR := /tmp
+TMPDIR := /tmp
+export PYTHON BUILD TMPDIR
 
-.PHONY: test lint pytest unit-tests top-test synth pack pnr accuracy model ooc results clean-stamps
+.PHONY: test lint pytest unit-tests top-test synth pack pnr accuracy model ooc results mutants
 
 # CI ENTRY
-test: lint pytest unit-tests top-test synth pack
+test: lint pytest unit-tests top-test synth pack mutants
 
 -include model/model.mk
 -include model/murphi/model.mk
@@ -23,6 +24,10 @@ test: lint pytest unit-tests top-test synth pack
 -include flow/flow.mk
 
 pytest:
-	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py
+	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py
 
-unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test glue-test
+unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test glue-test flash-test
+
+# PLANTED FAULTS
+mutants:
+	$(PYTHON) scripts/mutate.py run

@@ -30,7 +30,7 @@ pack: $(SYNTH_DIR)/flufftail.json lpf-check
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf $(LPF) \
 	  --pack-only --log $(PNR_DIR)/pack.log -q
-	grep -E "Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(PNR_DIR)/pack.log
+	grep -E "Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(PNR_DIR)/pack.log
 
 # PLACE AND ROUTE
 $(PNR_DIR)/seed$(SEED)/flufftail.config: $(SYNTH_DIR)/flufftail.json $(LPF)

@@ -26,4 +26,4 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$top.json" \
   echo "ooc.sh: nextpnr failed, see $out/pnr.log" >&2; exit 1; }
 
 # SUMMARY
-grep -E "Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):" "$out/pnr.log" | tail -n 12
+grep -E "Max frequency for clock|Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):" "$out/pnr.log" | tail -n 12

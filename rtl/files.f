@@ -32,6 +32,9 @@ rtl/eth/host_protocol.sv
 rtl/eth/mac_rx.sv
 rtl/eth/rgmii_rx.sv
 rtl/eth/rgmii_tx.sv
+rtl/flash/qspi_master.sv
+rtl/flash/boot_watchdog.sv
+rtl/flash/flash_unit.sv
 rtl/top/value_snapshot.sv
 rtl/top/clock_reset.sv
 rtl/top/reg_cdc.sv

@@ -17,3 +17,5 @@ lint_off -rule SYNCASYNCNET -file "*reset_sync.sv"
 lint_off -rule UNUSEDSIGNAL -file "*regbank.sv" -match "*bus_addr*"
 lint_off -rule UNUSEDSIGNAL -file "*bad_line_map.sv" -match "*read_addr*"
 lint_off -rule ZERODLY -file "*sim/ecp5/*"
+lint_off -rule UNUSEDSIGNAL -file "*flash_unit.sv" -match "*bus_addr*"
+lint_off -rule SYNCASYNCNET -file "*boot_watchdog.sv"

@@ -64,7 +64,18 @@ module async_fifo #(
   // WRITE SIDE
   sync_bits #(.WIDTH(ADDR+1)) rd_gray_to_wr (.clk(wr_clk), .in(rd_gray), .out(rd_gray_sync));
 
-  wire wr_full = wr_gray == {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
+  // Full is registered from the pointer after this cycle's write, against a
+  // read pointer one cycle old, so it may stay set a cycle longer than needed.
+  logic wr_full;
+  wire [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
+  wire [ADDR:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+  wire [ADDR:0] full_at      = {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
+  wire          full_if_push = wr_gray_next == full_at;
+  wire          full_if_hold = wr_gray == full_at;
+
+  always_ff @(posedge wr_clk)
+    wr_full <= !wr_hold && (wr_valid && wr_ready ? full_if_push : full_if_hold);
+
   assign wr_ready = !wr_full && !wr_flush;
   // The read pointer is decoded into a register, so the count lags by a cycle
   // and can only overstate the fill.
@@ -75,15 +86,13 @@ module async_fifo #(
 
   assign wr_count = wr_bin - rd_bin_seen;
 
-  wire [ADDR:0] wr_bin_next = wr_bin + 1'b1;
-
   always_ff @(posedge wr_clk) begin
     if (wr_hold) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_valid && wr_ready) begin
       wr_bin  <= wr_bin_next;
-      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+      wr_gray <= wr_gray_next;
     end
   end
 

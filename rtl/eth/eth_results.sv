@@ -105,6 +105,13 @@ module eth_results
   packet_t    meta [3];
   logic [2:0] sealed;
 
+  typedef enum logic [3:0] {
+    D_IDLE, D_RING, D_RING_READ, D_RING_OFFER, D_WRITTEN, D_PUSH, D_FREE, D_REPEAT
+  } drain_t;
+  drain_t      drain;
+  logic [1:0]  drain_buffer;
+  logic        drain_free;
+
   // PACKER
   logic [1:0]  fill_buffer;
   logic [5:0]  fill_records;
@@ -115,7 +122,7 @@ module eth_results
 
   wire record_start = fill_word == 3'd0;
   wire claim        = res_valid && record_start && !sheet_open;
-  wire [1:0] claim_entry = mod3(sheet_count);
+  logic [1:0] claim_entry;             // sheet_count mod 3, kept with the count
 
   assign res_ready = !rst && !sealed[fill_buffer] && !(claim && entry_locked[claim_entry]);
 
@@ -125,6 +132,7 @@ module eth_results
   wire        is_end      = fill_end || end_word;
   wire        seal        = record_done && (is_end || fill_records == 6'd31);
   wire [1:0]  word_entry  = claim ? claim_entry : open_entry;
+  wire [15:0] next_count  = end_sheet + 16'd1;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -159,7 +167,7 @@ module eth_results
       end
       if (seal) begin
         meta[fill_buffer]   <= {sheet_count, open_entry, fill_first, fill_records + 6'd1, is_end,
-                                is_end && (fill_end ? end_sheet : res_word[15:0]) != sheet_count};
+                                is_end && end_sheet != sheet_count};
         sealed[fill_buffer] <= 1'b1;
         fill_buffer         <= (fill_buffer == 2'd2) ? 2'd0 : fill_buffer + 2'd1;
         fill_records        <= '0;
@@ -171,12 +179,6 @@ module eth_results
   end
 
   // DRAIN
-  typedef enum logic [3:0] {
-    D_IDLE, D_RING, D_RING_READ, D_RING_OFFER, D_WRITTEN, D_PUSH, D_FREE, D_REPEAT
-  } drain_t;
-  drain_t      drain;
-  logic [1:0]  drain_buffer;
-  logic        drain_free;
   logic [8:0]  ring_word;
   logic        repeat_tick;
   logic [17:0] repeat_timer;
@@ -273,7 +275,7 @@ module eth_results
           end
         end
 
-        D_WRITTEN: drain <= (session != 16'd0) ? D_PUSH : D_FREE;
+        D_WRITTEN: drain <= drain_t'((session != 16'd0) ? D_PUSH : D_FREE);
 
         D_PUSH: begin
           packet_send <= 1'b1;
@@ -315,6 +317,7 @@ module eth_results
       entry_lost       <= '0;
       entry_renumbered <= '0;
       sheet_count      <= '0;
+      claim_entry      <= '0;
       sheet_open       <= 1'b0;
       open_entry       <= '0;
       for (int e = 0; e < 3; e++) begin
@@ -339,7 +342,8 @@ module eth_results
       end
       if (seal && is_end) begin
         sheet_open  <= 1'b0;
-        sheet_count <= (fill_end ? end_sheet : res_word[15:0]) + 16'd1;
+        sheet_count <= next_count;
+        claim_entry <= mod3(next_count);
       end
 
       if (drain == D_WRITTEN && entry_sheet[current.entry] == current.sheet && in_ring) begin

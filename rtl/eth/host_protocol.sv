@@ -429,7 +429,7 @@ module host_protocol
           if (query_valid && query_done) begin
             query_valid   <= 1'b0;
             status        <= query_status;
-            packet_header <= query_header;
+            for (int i = 0; i < 4; i++) packet_header[i] <= query_header[i];
             if (query_status != ST_OK || opcode == OP_RESULT_ACK) begin
               state <= FINISH;
             end else begin
@@ -469,7 +469,7 @@ module host_protocol
           response_send <= 1'b1;
           if (response_send && response_sent) begin
             response_send <= 1'b0;
-            state         <= defer_pending ? DEFER_ISSUE : IDLE;
+            state         <= state_t'(defer_pending ? DEFER_ISSUE : IDLE);
           end
         end
 
@@ -489,7 +489,7 @@ module host_protocol
           if (reg_resp_valid) begin
             defer_pending <= 1'b0;
             // Parse stays stalled until a requested sys_clk reset arrives.
-            state <= (defer_addr == 16'h000C && defer_data[2]) ? WAIT_RESET : IDLE;
+            state <= state_t'((defer_addr == 16'h000C && defer_data[2]) ? WAIT_RESET : IDLE);
           end
 
         WAIT_RESET: ;

@@ -46,17 +46,16 @@ module tile_dist
   localparam int COUNT_BITS = $clog2(RETURN_DEPTH) + 1;
 
   // GENERATIONS
-  // The generations have no reset, so that an engine_clk reset can advance
-  // them, once, in the first cycle after its release (restarted). Index 16 is
-  // the scheduler's own.
-  gen_t gen [17];
+  // A generation is {epoch, cancel count}. The epoch advances once in the
+  // first cycle after an engine_clk reset ends (restarted), and each context
+  // has its own cancel count. Neither has a reset, so that the reset can
+  // advance them.
   /* verilator lint_off PROCASSINIT */
-  logic was_in_reset = 1'b0;
+  logic [3:0] epoch = '0;
+  logic       was_in_reset = 1'b0;
+  logic [15:0][3:0] cancel_count = '0;
   /* verilator lint_on PROCASSINIT */
-  logic in_reset;
-
-  initial
-    for (int i = 0; i < 17; i++) gen[i] = '0;
+  logic       in_reset;
 
   always_ff @(posedge engine_clk or posedge engine_rst)
     if (engine_rst) in_reset <= 1'b1;
@@ -66,16 +65,15 @@ module tile_dist
 
   always_ff @(posedge engine_clk) begin
     was_in_reset <= in_reset;
-    if (restarted) begin
-      for (int i = 0; i < 17; i++) gen[i] <= gen[i] + 1'b1;
-    end else if (cancel_valid && !in_reset) begin
-      gen[{1'b0, cancel_engine, cancel_ctx}] <= gen[{1'b0, cancel_engine, cancel_ctx}] + 1'b1;
-    end
+    if (restarted) epoch <= epoch + 1'b1;
   end
 
-  function automatic logic [4:0] gen_index(input logic [1:0] kind, input logic [2:0] engine,
-                                           input logic ctx);
-    return kind == LOAD_SCHED ? 5'd16 : {1'b0, engine, ctx};
+  always_ff @(posedge engine_clk)
+    if (cancel_valid && !in_reset)
+      cancel_count[{cancel_engine, cancel_ctx}] <= cancel_count[{cancel_engine, cancel_ctx}] + 1'b1;
+
+  function automatic gen_t current_gen(input logic [1:0] kind, input logic [3:0] count);
+    return kind == LOAD_SCHED ? {epoch, 4'd0} : {epoch, count};
   endfunction
 
   // CROSSINGS
@@ -114,8 +112,10 @@ module tile_dist
   // PENDING REQUESTS
   // Each channel keeps its accepted requests until their last word is back,
   // for the replay after a sys_clk reset.
-  fetch_req_t              pending [2][PENDING];
+  fetch_req_t  [1:0]       oldest, replay_word;
   logic [PENDING_BITS-1:0] pending_head [2], pending_tail [2], replay_next [2];
+  logic [1:0]              intake_open;        // room and no flush or replay, for next cycle
+  logic                    order_room;
   logic [PENDING_BITS:0]   pending_count [2];
   logic [1:0]              req_flush_seen, ret_flush_seen, replaying;
   logic [1:0]              retire;
@@ -126,28 +126,36 @@ module tile_dist
   logic                    sched_take;
   logic [ORDER-1:0]        order_channel;      // front in bit 0
   logic [3:0]              order_count;
+  logic [1:0]              order_turn;         // channel c holds the front
 
   // INTAKE
   wire        in_channel = load_req.channel;
-  wire        blocked    = replaying[in_channel] || req_flush_seen[in_channel] ||
-                           ret_flush_seen[in_channel];
   fetch_req_t incoming;
 
   assign incoming = {load_req.kind, load_req.engine, load_req.ctx,
-                     gen[gen_index(load_req.kind, load_req.engine, load_req.ctx)],
+                     current_gen(load_req.kind, cancel_count[{load_req.engine, load_req.ctx}]),
                      load_req.addr, load_req.lines, load_req.words, load_req.dest};
 
-  assign load_req_ready = !engine_rst && !blocked && req_wr_ready[in_channel] &&
-                          pending_count[in_channel] != (PENDING_BITS+1)'(PENDING) &&
-                          (load_req.kind != LOAD_SCHED || order_count != 4'(ORDER));
+  assign load_req_ready = !engine_rst && intake_open[in_channel] && req_wr_ready[in_channel] &&
+                          (load_req.kind != LOAD_SCHED || order_room);
 
   wire accept = load_req_valid && load_req_ready;
+
+  for (genvar c = 0; c < 2; c++) begin : g_pending
+    fetch_req_t table_entries [PENDING];
+
+    always_ff @(posedge engine_clk)
+      if (accept && in_channel == 1'(c)) table_entries[pending_tail[c]] <= incoming;
+
+    assign oldest[c]      = table_entries[pending_head[c]];
+    assign replay_word[c] = table_entries[replay_next[c]];
+  end
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       if (replaying[c]) begin
         req_wr_valid[c] = 1'b1;
-        req_wr_data[c]  = pending[c][replay_next[c]];
+        req_wr_data[c]  = replay_word[c];
       end else begin
         req_wr_valid[c] = accept && in_channel == 1'(c);
         req_wr_data[c]  = incoming;
@@ -160,8 +168,11 @@ module tile_dist
       req_flush_seen <= '0;
       ret_flush_seen <= '0;
       replaying      <= '0;
+      intake_open    <= '0;
+      order_room     <= 1'b0;
       order_channel  <= '0;
       order_count    <= '0;
+      order_turn     <= '0;
       for (int c = 0; c < 2; c++) begin
         pending_head[c]  <= '0;
         pending_tail[c]  <= '0;
@@ -170,13 +181,17 @@ module tile_dist
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (accept && in_channel == 1'(c)) begin
-          pending[c][pending_tail[c]] <= incoming;
-          pending_tail[c] <= pending_tail[c] + 1'b1;
-        end
+        logic [PENDING_BITS:0] count_next;
+        count_next = pending_count[c] + (PENDING_BITS+1)'(accept && in_channel == 1'(c)) -
+                     (PENDING_BITS+1)'(retire[c]);
+        if (accept && in_channel == 1'(c)) pending_tail[c] <= pending_tail[c] + 1'b1;
         if (retire[c]) pending_head[c] <= pending_head[c] + 1'b1;
-        pending_count[c] <= pending_count[c] + (PENDING_BITS+1)'(accept && in_channel == 1'(c)) -
-                            (PENDING_BITS+1)'(retire[c]);
+        pending_count[c] <= count_next;
+        // The room check leaves out this cycle's accept and retire, so it keeps
+        // one entry spare and may lag a retire by a cycle.
+        intake_open[c] <= pending_count[c] < (PENDING_BITS+1)'(PENDING - 2) && !replaying[c] &&
+                          !req_flush_seen[c] && !ret_flush_seen[c] && !req_wr_flush[c] &&
+                          !ret_rd_flush[c];
 
         // replay once both crossings of the channel have flushed
         if (req_wr_flush[c]) req_flush_seen[c] <= 1'b1;
@@ -193,10 +208,25 @@ module tile_dist
         end
       end
 
-      if (sched_take) order_channel <= order_channel >> 1;
-      if (accept && load_req.kind == LOAD_SCHED)
-        order_channel[3'(order_count - 4'(sched_take))] <= in_channel;
-      order_count <= order_count + 4'(accept && load_req.kind == LOAD_SCHED) - 4'(sched_take);
+      begin
+        logic [ORDER-1:0] channel_next;
+        logic [3:0]       count_next;
+        channel_next = sched_take ? order_channel >> 1 : order_channel;
+        count_next   = order_count - 4'(sched_take);
+        if (accept && load_req.kind == LOAD_SCHED) begin
+          channel_next[count_next[2:0]] = in_channel;
+          count_next = count_next + 1'b1;
+        end
+        order_channel <= channel_next;
+        order_count   <= count_next;
+      end
+
+      // The front is registered from the order as it stood this cycle. After a
+      // pop it reads empty for one cycle, until it has caught up.
+      if (sched_take) order_turn <= 2'b00;
+      else            order_turn <= {order_count != 0 && order_channel[0],
+                                     order_count != 0 && !order_channel[0]};
+      order_room  <= order_count < 4'(ORDER - 2);
     end
   end
 
@@ -215,8 +245,8 @@ module tile_dist
   wire gen_change = restarted || (cancel_valid && !in_reset);
 
   function automatic logic is_stale(input logic [1:0] kind, input gen_t word_gen,
-                                    input gen_t engine_gen, input gen_t sched_gen);
-    return kind == LOAD_SCHED ? word_gen != sched_gen : word_gen != engine_gen;
+                                    input logic [3:0] count);
+    return word_gen != current_gen(kind, count);
   endfunction
 
   always_ff @(posedge engine_clk or posedge engine_rst)
@@ -229,6 +259,10 @@ module tile_dist
     wire         arrive = ret_rd_valid[c] && ret_rd_ready[c];
     wire         move   = queue_count != 0 && (!head_valid[c] || take[c]) && !regen;
     wire [1:0]   count_next = queue_count + 2'(arrive) - 2'(move);
+
+    wire stale_first = is_stale(queue_first.kind, queue_first.gen,
+                                cancel_count[{queue_first.engine, queue_first.ctx}]);
+    wire stale_head  = is_stale(head[c].kind, head[c].gen, cancel_count[{head[c].engine, head[c].ctx}]);
 
     always_ff @(posedge engine_clk or posedge engine_rst) begin
       if (engine_rst) begin
@@ -255,12 +289,10 @@ module tile_dist
         if (move) begin
           head_valid[c] <= 1'b1;
           head[c]       <= queue_first;
-          head_stale[c] <= is_stale(queue_first.kind, queue_first.gen,
-                                    gen[{1'b0, queue_first.engine, queue_first.ctx}], gen[16]);
+          head_stale[c] <= stale_first;
         end else begin
           if (take[c]) head_valid[c] <= 1'b0;
-          if (regen) head_stale[c] <= is_stale(head[c].kind, head[c].gen,
-                                               gen[{1'b0, head[c].engine, head[c].ctx}], gen[16]);
+          if (regen) head_stale[c] <= stale_head;
         end
       end
     end
@@ -277,17 +309,13 @@ module tile_dist
   // is dropped. A LOAD_SCHED word also waits for its place in the order
   // across channels.
   logic              turn;
-  fetch_req_t  [1:0] oldest;
   logic [1:0]        keep;
-
-  assign oldest = {pending[1][pending_head[1]], pending[0][pending_head[0]]};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       keep[c] = head_valid[c] && !head_stale[c] && !regen;
       take[c] = turn == 1'(c) && head_valid[c] && !regen &&
-                (head_stale[c] || head[c].kind != LOAD_SCHED ||
-                 (order_count != 0 && order_channel[0] == 1'(c)));
+                (head_stale[c] || head[c].kind != LOAD_SCHED || order_turn[c]);
     end
     sched_take = (take[0] && keep[0] && head[0].kind == LOAD_SCHED && head[0].last) ||
                  (take[1] && keep[1] && head[1].kind == LOAD_SCHED && head[1].last);
@@ -316,33 +344,40 @@ module tile_dist
                   oldest[c].engine == ended_word[c].engine && oldest[c].ctx == ended_word[c].ctx &&
                   oldest[c].gen == ended_word[c].gen;
 
-  always_ff @(posedge engine_clk or posedge engine_rst) begin
+  // OUTPUTS
+  // Only the channel whose turn it is can deliver, so its head is the one
+  // word that can leave this cycle. The payload register is shared by the
+  // eight engine ports and the scheduler port, and only the valids differ.
+  /* verilator lint_off UNUSEDSIGNAL */
+  fetch_word_t  out_word;                   // its generation was checked on the way in
+  /* verilator lint_on UNUSEDSIGNAL */
+  engine_load_t load_word;
+  wire          deliver = take[turn] && keep[turn];
+
+  assign out_word = head[turn];
+
+  always_ff @(posedge engine_clk) begin
+    load_word        <= {out_word.ctx, out_word.kind == LOAD_PARAM, out_word.addr, out_word.data};
+    load_done_engine <= out_word.engine;
+    load_done_ctx    <= out_word.ctx;
+  end
+
+  always_ff @(posedge engine_clk or posedge engine_rst)
     if (engine_rst) begin
       engine_load_valid <= '0;
       sched_valid       <= 1'b0;
       load_done         <= 1'b0;
     end else begin
-      engine_load_valid <= '0;
-      sched_valid       <= 1'b0;
-      load_done         <= 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        if (take[c] && keep[c]) begin
-          if (head[c].kind == LOAD_SCHED) begin
-            sched_valid <= 1'b1;
-            sched_data  <= head[c].data;
-          end else begin
-            engine_load_valid[head[c].engine] <= 1'b1;
-            engine_load[head[c].engine] <= {head[c].ctx, head[c].kind == LOAD_PARAM,
-                                            head[c].addr, head[c].data};
-          end
-          if (head[c].last) begin
-            load_done        <= 1'b1;
-            load_done_engine <= head[c].engine;
-            load_done_ctx    <= head[c].ctx;
-          end
-        end
-      end
+      for (int e = 0; e < 8; e++)
+        engine_load_valid[e] <= deliver && out_word.kind != LOAD_SCHED && out_word.engine == 3'(e);
+      sched_valid <= deliver && out_word.kind == LOAD_SCHED;
+      load_done   <= deliver && out_word.last;
     end
+
+  for (genvar e = 0; e < 8; e++) begin : g_engine
+    assign engine_load[e] = load_word;
   end
+
+  assign sched_data = load_word.data;
 
 endmodule

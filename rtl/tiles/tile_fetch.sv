@@ -64,8 +64,11 @@ module tile_fetch
   // The room check is registered. A burst is issued at most every other
   // cycle, and never in the cycle after a request is taken, so that the check
   // always sees the last issue in reserved and the current request's length.
+  // The FIFO count is registered too, and a word leaves reserved a cycle
+  // before it shows in that count, so two words of margin are kept.
   localparam int ROOM_BITS = COUNT_BITS + 2;
   logic room, issued, taken;
+  logic [COUNT_BITS-1:0] fifo_words;
   wire  issue = cur_valid && !flush && !issued && !taken && (!cmd_valid || cmd_ready) &&
                 tag_count < 3'(TAGS) && room;
 
@@ -73,11 +76,13 @@ module tile_fetch
     if (rst) begin
       room   <= 1'b0;
       issued <= 1'b0;
+      fifo_words <= '0;
       taken  <= 1'b0;
     end else begin
       taken  <= req_valid && req_ready;
-      room   <= ROOM_BITS'(ret_count) + ROOM_BITS'(reserved) + ROOM_BITS'(cur.words) <=
-                ROOM_BITS'(RETURN_DEPTH);
+      fifo_words <= ret_count;
+      room   <= ROOM_BITS'(fifo_words) + ROOM_BITS'(reserved) + ROOM_BITS'(cur.words) <=
+                ROOM_BITS'(RETURN_DEPTH - 2);
       issued <= issue;
     end
 

@@ -2,7 +2,7 @@
 package tile_pkg;
   import fg_pkg::*;
 
-  localparam int GEN_BITS = 4;
+  localparam int GEN_BITS = 8;             // {epoch, cancel count}
   typedef logic [GEN_BITS-1:0] gen_t;
 
   // LOAD REQUEST WITH ITS GENERATION (engine_clk to sys_clk)

@@ -1,7 +1,9 @@
 // Print-registration image: cameras, pyramids, SDRAM, engines, scheduler and host bridge.
 module flufftail_top
   import fg_pkg::*;
-(
+#(
+  parameter bit IMAGE = 1'b0                 // 0 golden, 1 upgrade
+) (
   input  logic        clk25,
   input  logic        press_trigger,
   output logic [3:0]  status_led,
@@ -69,7 +71,7 @@ module flufftail_top
   // REGISTERS
   logic        bus_req, bus_write, bus_ack;
   logic [15:0] bus_addr;
-  logic [31:0] bus_wdata, bus_rdata;
+  logic [31:0] bus_wdata, bus_rdata, register_rdata;
   logic [10:0] frame_width;
   logic [9:0]  frame_height;
   logic [31:0] half_deadline, compute_deadline, gate_deadline;
@@ -87,13 +89,16 @@ module flufftail_top
 
   regbank registers (
     .clk(ctrl_clk), .rst(rst_ctrl),
-    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata(register_rdata),
     .frame_width, .frame_height, .half_deadline, .compute_deadline, .gate_deadline,
     .mac_address, .ip_address, .udp_port, .phy_hold_reset,
     .reset_request(register_reset_request),
     .global_status, .reset_counts, .sequencer_status, .camera_status,
     .sdram_status, .sched_status, .eth_status
   );
+
+  // The flash unit answers 0x0600 to 0x08FF in the same cycle as the file.
+  assign bus_rdata = register_rdata | flash_rdata;
 
   // Configuration crosses as quasi-static levels. The receivers and builders
   // latch the frame size at each start of frame, and the bridge between frames.
@@ -716,11 +721,25 @@ module flufftail_top
   assign eth_mdio  = 1'bz;
 
   // FLASH AND RECONFIGURATION
-  // The updater is not built yet, so the flash stays deselected.
-  USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b1));
-  assign flash_cs_n = 1'b1;
-  assign flash_d    = 4'bzzzz;
-  assign reconfig_n = 1'b1;
+  logic [31:0] flash_rdata;
+  logic        flash_clk, flash_reconfig_n, status_fallback, status_upgrade;
+  logic [3:0]  flash_d_out, flash_d_oe;
+
+  flash_unit #(.IMAGE(IMAGE)) flash (
+    .ctrl_clk, .rst(rst_ctrl), .clk25, .config_rst(1'b0),
+    .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_rdata(flash_rdata),
+    .flash_clk, .flash_cs_n, .flash_d_out, .flash_d_oe, .flash_d_in(flash_d),
+    .reconfig_n(flash_reconfig_n), .status_fallback, .status_upgrade
+  );
+
+  USRMCLK flash_clock (.USRMCLKI(flash_clk), .USRMCLKTS(1'b0));
+
+  for (genvar b = 0; b < 4; b++) begin : g_flash_data
+    assign flash_d[b] = flash_d_oe[b] ? flash_d_out[b] : 1'bz;
+  end
+
+  // PROGRAMN is an open-drain net on the board.
+  assign reconfig_n = flash_reconfig_n ? 1'bz : 1'b0;
 
   // LEDS
   logic [24:0] blink;
@@ -728,6 +747,7 @@ module flufftail_top
     if (rst_ctrl) blink <= '0;
     else          blink <= blink + 1'b1;
   end
-  assign status_led = {1'b0, cam_locked_ctrl[1], cam_locked_ctrl[0], blink[24]};
+  assign status_led = {status_upgrade || (status_fallback && blink[22]), cam_locked_ctrl[1], cam_locked_ctrl[0],
+                       locked_ctrl && blink[24]};
 
 endmodule
