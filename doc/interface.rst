@@ -50,7 +50,7 @@ eth_rst_n        out    1      ctrl_clk      PHY reset, low for 10 ms after conf
 eth_int_n        in     1      async         PHY interrupt, shown in ETH_STATUS only
 flash_cs_n       out    1      ctrl_clk      QSPI chip select, high while idle
 flash_d          inout  4      ctrl_clk      QSPI data, single-bit commands then quad
-reconfig_n       out    1      ctrl_clk      open drain to PROGRAMN, pulled low to reconfigure
+reconfig_n       out    1      clk25         open drain to PROGRAMN, pulled low to reconfigure
 ===============  =====  =====  ============  =============================================
 
 The flash clock has no port of its own. It is the dedicated configuration
@@ -75,9 +75,11 @@ LED      Meaning
 
 After configuration and until both PLLs lock, every output is at its idle
 level: SDRAM ``cke`` low and ``cs_n`` high, ``dq`` released, ``eth_txc``
-stopped, ``eth_rst_n`` low, ``flash_cs_n`` high, ``reconfig_n`` high and the
-camera triggers low. The four-state run after reset must show no unknown
-value on any of these.
+stopped, ``eth_rst_n`` low, ``flash_cs_n`` high, ``reconfig_n`` released and
+the camera triggers low. The one exception is the upgrade image's watchdog,
+which runs on the oscillator without the PLLs, so an upgrade whose PLLs never
+lock still pulls ``reconfig_n`` low when its 30 s run out. The four-state run
+after reset must show no unknown value on any of these.
 
 Register bus
 ------------

@@ -497,9 +497,11 @@ host re-arms the upgrade with a confirmation written to the golden image
 followed by a start command or a power cycle. Nothing is erased
 automatically.
 
-The host installs an upgrade by erasing and programming the slot, erasing the
-boot record block, programming the header with the verified word left erased,
-and issuing verify. The updater reads the slot back, computes its CRC and
+The host installs an upgrade by first erasing the boot record block, then
+erasing and programming the slot, programming the header with the verified
+word left erased, and issuing verify. The record goes first because a slot
+that is being replaced under a record that still says verified would be
+started by the golden image if the power failed in the middle. The updater reads the slot back, computes its CRC and
 programs the verified word only if the CRC matches, so the verified word is
 the last thing written. A power failure at any earlier step leaves the slot
 unverified and the board in the golden image. A full log (30,720 boots) also
