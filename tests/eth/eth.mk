@@ -9,9 +9,15 @@ ETH_CORE_RTL := $(filter-out rtl/eth/rgmii_rx.sv rtl/eth/rgmii_tx.sv rtl/eth/eth
 
 .PHONY: eth-test eth-lint eth-ooc
 
+# Verilator lint, then the Yosys slang and Icarus front ends on the same sources.
 eth-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module eth_bridge tests/eth/lint.vlt \
 	  sim/ecp5/IDDRX1F.sv sim/rgmii_prims_oddrx1f.sv $(ETH_RTL)
+	yosys -q -p "read_slang $(ETH_CORE_RTL) --top eth_core"
+	mkdir -p $(ETH_BUILD)
+	iverilog -g2012 -o $(ETH_BUILD)/eth_bridge.vvp -s eth_bridge sim/ecp5/IDDRX1F.sv \
+	  sim/rgmii_prims_oddrx1f.sv $(ETH_RTL) 2>&1 | { grep -v "sorry: constant selects" || true; }
+	test -s $(ETH_BUILD)/eth_bridge.vvp
 
 eth-test: eth-lint
 	tests/eth/run_tests.sh $(ETH_BUILD)
