@@ -64,8 +64,10 @@ module async_fifo #(
   // WRITE SIDE
   sync_bits #(.WIDTH(ADDR+1)) rd_gray_to_wr (.clk(wr_clk), .in(rd_gray), .out(rd_gray_sync));
 
-  // Full is registered from the pointer after this cycle's write, against a
-  // read pointer one cycle old, so it may stay set a cycle longer than needed.
+  // Full is registered without looking at this cycle's write, so that the
+  // write handshake stays off its path. It is set once a single slot is
+  // left, which may leave that slot unused, and it compares against a read
+  // pointer one cycle old, so it may stay set a cycle longer than needed.
   logic wr_full;
   wire [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
   wire [ADDR:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
@@ -74,7 +76,7 @@ module async_fifo #(
   wire          full_if_hold = wr_gray == full_at;
 
   always_ff @(posedge wr_clk)
-    wr_full <= !wr_hold && (wr_valid && wr_ready ? full_if_push : full_if_hold);
+    wr_full <= !wr_hold && (full_if_push || full_if_hold);
 
   assign wr_ready = !wr_full && !wr_flush;
   // The read pointer is decoded into a register, so the count lags by a cycle
