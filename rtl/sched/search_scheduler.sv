@@ -912,7 +912,7 @@ module search_scheduler
     S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_ORIGIN2, S_LEVEL, S_LEVEL2,
     S_REGION0, S_REGION1, S_REGION2, S_REGION3, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
     S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
-    S_STEP, S_STEP2, S_STEP_END, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
+    S_STEP, S_STEP2, S_STEP_END, S_STEP_END1, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
     S_EMIT, S_RECORD, S_SHEET_END, S_SHEET_WAIT
   } seq_t;
 
@@ -1012,15 +1012,16 @@ module search_scheduler
   logic [3:0]  step_radius, step_grid;
   logic [3:0]  step_space;
   logic [1:0]  step_shift;             // log2 of step_space
+  // Registered from cur_steps, which stays still for many cycles before each use.
   assign step_next = cur_steps + 1'b1;
-  always_comb begin
+  always_ff @(posedge clk) begin
     case (step_next)
-      3'd1:    begin step_radius = 4'd4; step_grid = 4'd9; step_space = 4'd1; step_shift = 2'd0; end
-      3'd2:    begin step_radius = 4'd2; step_grid = 4'd5; step_space = 4'd1; step_shift = 2'd0; end
-      3'd3:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd8; step_shift = 2'd3; end
-      3'd4:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd4; step_shift = 2'd2; end
-      3'd5:    begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd2; step_shift = 2'd1; end
-      default: begin step_radius = 4'd1; step_grid = 4'd3; step_space = 4'd1; step_shift = 2'd0; end
+      3'd1:    begin step_radius <= 4'd4; step_grid <= 4'd9; step_space <= 4'd1; step_shift <= 2'd0; end
+      3'd2:    begin step_radius <= 4'd2; step_grid <= 4'd5; step_space <= 4'd1; step_shift <= 2'd0; end
+      3'd3:    begin step_radius <= 4'd1; step_grid <= 4'd3; step_space <= 4'd8; step_shift <= 2'd3; end
+      3'd4:    begin step_radius <= 4'd1; step_grid <= 4'd3; step_space <= 4'd4; step_shift <= 2'd2; end
+      3'd5:    begin step_radius <= 4'd1; step_grid <= 4'd3; step_space <= 4'd2; step_shift <= 2'd1; end
+      default: begin step_radius <= 4'd1; step_grid <= 4'd3; step_space <= 4'd1; step_shift <= 2'd0; end
     endcase
   end
 
@@ -1034,8 +1035,9 @@ module search_scheduler
     cur_has_best <= has_best[cur];
     cur_busy     <= ctx_busy_slot[cur];
   end
-  assign best_x = cur_cx + ((16'(best_pos[3:0]) - 16'(step_radius)) << step_shift);
-  assign best_y = cur_cy + ((16'(best_pos[7:4]) - 16'(step_radius)) << step_shift);
+  logic [15:0] best_offx, best_offy;
+  assign best_x = cur_cx + best_offx;
+  assign best_y = cur_cy + best_offy;
 
   // Level base address of the tile
   word_addr_t level_base;
@@ -1424,6 +1426,11 @@ module search_scheduler
 
         // STEP END
         S_STEP_END: begin
+          best_offx <= (16'(best_pos[3:0]) - 16'(step_radius)) << step_shift;
+          best_offy <= (16'(best_pos[7:4]) - 16'(step_radius)) << step_shift;
+          sq        <= S_STEP_END1;
+        end
+        S_STEP_END1: begin
           best_xq <= best_x;
           best_yq <= best_y;
           sq      <= S_STEP_END2;
