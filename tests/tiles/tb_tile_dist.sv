@@ -10,6 +10,7 @@ module read_port_model
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        hold,              // refuse commands
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  mem_cmd_t    cmd,
@@ -36,7 +37,7 @@ module read_port_model
       rd_last   <= 1'b0;
     end else begin
       if (cmd_valid && cmd_ready) queue.push_back(cmd);
-      cmd_ready <= queue.size() < 3 && $unsigned($random(state)) % 4 != 0;
+      cmd_ready <= !hold && queue.size() < 3 && $unsigned($random(state)) % 4 != 0;
 
       rd_valid <= 1'b0;
       rd_last  <= 1'b0;
@@ -92,9 +93,11 @@ module tb_tile_dist;
 
   tile_dist dut (.*);
 
+  logic [1:0] port_hold = '0;
+
   for (genvar c = 0; c < 2; c++) begin : g_port
     read_port_model #(.CHANNEL(c), .SEED(31 + c)) port (
-      .clk(sys_clk), .rst(sys_rst), .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]),
+      .clk(sys_clk), .rst(sys_rst), .hold(port_hold[c]), .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]),
       .cmd(mem_cmd[c]), .rd_valid(mem_rd_valid[c]), .rd_last(mem_rd_last[c]), .rd_data(mem_rd_data[c]));
   end
 
@@ -230,13 +233,17 @@ module tb_tile_dist;
         end else if (cancelled[index]) begin
           fail($sformatf("load_done for cancelled engine %0d context %0d", load_done_engine, load_done_ctx));
         end else begin
-          if (index == SCHED_CONTEXT) sched_outstanding--;
-          else if (got_word[index].num() != requested[index])
-            fail($sformatf("load_done for engine %0d context %0d after %0d of %0d words",
-                           load_done_engine, load_done_ctx, got_word[index].num(), requested[index]));
-          busy[index] = 0;
-          expect_word[index].delete();
-          got_word[index].delete();
+          if (index == SCHED_CONTEXT) begin
+            sched_outstanding--;
+            busy[index] = sched_outstanding != 0;
+          end else begin
+            if (got_word[index].num() != requested[index])
+              fail($sformatf("load_done for engine %0d context %0d after %0d of %0d words",
+                             load_done_engine, load_done_ctx, got_word[index].num(), requested[index]));
+            busy[index] = 0;
+            expect_word[index].delete();
+            got_word[index].delete();
+          end
           done_count++;
         end
       end
@@ -289,7 +296,7 @@ module tb_tile_dist;
   // Reset edges are placed 1 ns after a clock edge, so the testbench and
   // the design see them at the same edge.
   initial begin
-    int before_done, before_errors, cancel_index, pending_at_reset, before_replays;
+    int before_done, before_errors, cancel_index, pending_at_reset, before_replays, check_early;
 
     repeat (4) @(posedge sys_clk);
     #1 sys_rst = 0;
@@ -374,6 +381,31 @@ module tb_tile_dist;
     quiesce(20000);
     check("cancel", errors == before_errors && busy_count() == 0,
           $sformatf("no word or load_done after the cancel, later loads exact, %0d errors", errors));
+
+    // LOAD_SCHED order across channels: the first request waits on a stalled
+    // channel while the second one's words are already back
+    before_errors = errors;
+    before_done = done_count;
+    quiesce(20000);
+    port_hold[0] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      load_req_t r;
+      r = make_request(SCHED_CONTEXT, 1);
+      r.channel = 1'(i);
+      r.words = 10'd8;
+      @(posedge engine_clk);
+      load_req <= r;
+      load_req_valid <= 1'b1;
+      wait (sched_outstanding == i + 1);
+    end
+    repeat (300) @(posedge engine_clk);
+    check_early = sched_expect.size();
+    port_hold[0] = 1'b0;
+    repeat (1000) @(posedge engine_clk);
+    check("scheduler order", errors == before_errors && sched_outstanding == 0 && check_early == 16 &&
+          done_count == before_done + 2,
+          $sformatf("second request's words held back until the first was delivered, %0d errors",
+                    errors - before_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
