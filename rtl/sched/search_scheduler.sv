@@ -207,9 +207,8 @@ module search_scheduler
   assign load_req_valid = req_valid_q && !rst;
 
   logic [9:0]  room, piece, piece_q;
-  logic        piece_accept, out_free, piece_ready;
+  logic        piece_accept, out_free, piece_ready, room_ready;
   logic [21:0] piece_weight;
-  assign room         = 10'd512 - 10'(split_req.addr[8:0]);
   assign piece        = (split_req.lines == 7'd1 && split_req.words > room) ? room : split_req.words;
   assign piece_accept = req_valid_q && load_req_ready;
   assign out_free     = !req_valid_q || load_req_ready;
@@ -219,10 +218,12 @@ module search_scheduler
     if (rst) begin
       split_busy     <= 1'b0;
       piece_ready    <= 1'b0;
+      room_ready     <= 1'b0;
       req_valid_q <= 1'b0;
       balance        <= '0;
     end else begin
-      // The piece length is settled one cycle before it is sent.
+      // The room in the line slot and then the piece length are settled, one cycle
+      // each, before the piece is sent.
       if (out_free) begin
         req_valid_q <= split_busy && piece_ready;
         if (split_busy && piece_ready) begin
@@ -241,10 +242,12 @@ module search_scheduler
           if (piece_q == split_req.words) split_busy <= 1'b0;
         end
       end
-      if (split_busy && !piece_ready) begin
+      room <= 10'd512 - 10'(split_req.addr[8:0]);
+      if (split_busy && !piece_ready && room_ready) begin
         piece_q     <= piece;
         piece_ready <= 1'b1;
       end
+      room_ready <= split_busy && !piece_ready && !room_ready;
       if (seq_req_take) begin
         split_req   <= seq_req;
         split_busy  <= 1'b1;
