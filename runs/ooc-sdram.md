@@ -1,0 +1,97 @@
+# SDRAM channel and tile distribution, out-of-context timing
+
+We time the SDRAM channel (`sdram_channel`: the five-port arbiter and the command scheduler, without the pad registers) at 167 MHz, which is sys_clk at 125 MHz plus a third. The tile distribution (`tile_dist`) has an engine_clk side and a sys_clk side. `flow/ooc.sh` takes one frequency, so both of its clocks are constrained to 167 MHz, and each clock's reached frequency is judged against its own target: 150 MHz for engine_clk (112.5 MHz plus a third) and 167 MHz for sys_clk. Every run synthesizes with `synth_ecp5 -nowidelut` and places and routes on the LFE5U-85F, CABGA381, grade 8, with no I/O placed. Figures are the last `Max frequency` lines of each `pnr.log`, after routing.
+
+```
+make sdram-ooc     # flow/ooc.sh sdram_channel 167 build/sdram/ooc-seed$seed $seed -- rtl/common/fg_pkg.sv rtl/sdram/sdram_{arbiter,ctrl,channel}.sv
+make tiles-ooc     # flow/ooc.sh tile_dist 167 build/tiles/ooc-seed$seed $seed -- rtl/common/{fg_pkg,sync_bits,async_fifo}.sv rtl/tiles/tile_{pkg,fetch,dist}.sv
+```
+
+Seeds 1 and 2 run side by side in each target.
+
+## Result
+
+Both units meet their targets on both seeds with the committed RTL.
+
+| Unit | Clock | Target (MHz) | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|
+| sdram_channel | sys_clk | 167 | 173.55 | 189.32 |
+| tile_dist | engine_clk | 150 | 164.02 | 157.63 |
+| tile_dist | sys_clk | 167 | 180.64 | 180.38 |
+
+Note that nextpnr returns an error for `tile_dist` on every seed, because engine_clk is constrained to 167 MHz and reaches less. The `tiles-ooc` target therefore checks that routing completed and compares each clock with its own target.
+
+| Resource (seed 1, after packing) | sdram_channel | tile_dist |
+|---|---|---|
+| TRELLIS_COMB | 1,674 | 2,268 |
+| TRELLIS_FF | 1,033 | 1,313 |
+| DP16KD | 0 | 4 |
+| TRELLIS_RAMW | 0 | 88 |
+
+The plan allows 3,000 LUTs and 10 block RAMs for one channel's controller and arbiter. The channel uses none of its block RAMs. The traffic counters (17 registers of 32 bits) take about half of its flops. The four DP16KD of `tile_dist` are the two 512-word return FIFOs, 58 bits wide.
+
+Worst path of `sdram_channel`, seed 1 (from `build/sdram/ooc-seed1/pnr.log`):
+
+```
+Info:   clk-to-q  0.40  0.40 Source ctrl.read_in_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+Info:      logic  0.18  1.28 Source wr_valid_LUT4_C_Z_LUT4_Z.F
+Info:      logic  0.18  2.32 Source ctrl.cur_write_LUT4_C_D_LUT4_Z.F
+Info:      logic  0.18  5.06 Source ctrl.cur_write_LUT4_C_D_LUT4_D_Z_LUT4_D_Z_LUT4_D.F
+Info:      setup  0.00  5.76 Source ctrl.cur_col_TRELLIS_FF_Q.CE
+Info: 1.29 ns logic, 4.47 ns routing
+```
+
+It is the WRITE decision: the port's write-data valid, selected by the running burst's port, gates the column and length counters. Worst path of `tile_dist` engine_clk, seed 2: the staleness check of the word held for delivery (its context's cancel count, the compare, then the registered flag), 6.34 ns with 4.69 ns of routing.
+
+## Changes
+
+The first versions decided every command in one combinational step from the bank state, and the first tile distribution took its delivery decision straight from the return FIFO's block RAM output.
+
+| Run | Change | sdram_channel seed 1 / 2 | tile_dist engine_clk seed 1 / 2 | tile_dist sys_clk seed 1 / 2 |
+|---|---|---|---|---|
+| 1 | first versions | 96.76 / 93.60 | 61.44 / 63.28 | 89.12 / 87.73 |
+| 2 | scheduler: registered next-request slot, row-hit and open flags registered a cycle ahead | 108.39 / 109.57 | | |
+| 3 | scheduler: one flag per command kind, bank state loaded from the flags | 125.06 / 122.40 | | |
+| 4 | arbiter: host latency maximum taken a cycle later | 135.39 / 145.69 | | |
+| 5 | scheduler: every command other than READ and WRITE planned a cycle ahead | 164.12 / 165.70 | | |
+| 6 | scheduler: write-data valid selected by a one-hot port register | 154.61 / 152.79 | | |
+| 7 | scheduler: a burst starts the cycle after the previous one ends (committed) | 173.55 / 189.32 | | |
+| 8 | tile_dist: returns staged behind registered reads, one delivering channel per cycle, generation check on a registered flag, intake and order flags registered, FIFO full flag registered without the write (committed) | | 164.02 / 157.63 | 180.64 / 180.38 |
+
+Runs 2 to 7 of the channel were taken with `make sdram-ooc`, each row on the RTL of that step. Run 6 was slower than run 5 on the same kind of path, the write decision into the burst registers, only because placement spread it further. Run 7 removed the start of the next burst from that decision. For `tile_dist` we made about ten intermediate runs between rows 1 and 8, and the figures of most of them were read from the placement estimate rather than the routed result, so only the first and the last are given.
+
+Run 7 costs data-bus time, because the running burst is reloaded only once it has ended. On the unit test's mix the figure went from 91.7% to 87.3%, and on back-to-back 32-word rows from 93.3% to 90.7% (`make sdram-test`, tb_sdram checks "efficiency" and "look-ahead"). The target of 70% is kept with margin.
+
+Run 8 also limits the tile distribution to one delivered word per engine_clk cycle for both channels together, 112.5 Mwords/s. The one-sided case of the specification reads 3.41 MB on one channel in the 16 ms window, and the coarse levels and point lists of all 900 searches (about 1.9 MB) on the other, about 83 Mwords/s in all, so the limit leaves about 26% margin. The FIFO full flag of run 8 is set once a single slot is left, so a FIFO may keep that slot unused.
+
+## Not checked here
+
+- The runs have no I/O placed, so the pad registers of `sdram_phy` and the SDRAM interface budget are not timed. The pad registers are placed in the I/O cells, which `make sdram-test` checks on the real pins of channel 0 with `nextpnr-ecp5 --pack-only`.
+- The crossings inside `tile_dist` are not constrained. nextpnr reports them as cross-domain paths, and the worst are Gray pointer bits into their first synchronizer flop: 1.21 ns from engine_clk to sys_clk and 1.10 ns the other way on seed 1 (1.21 and 1.32 ns on seed 2). Those are maximum delays, so the skew between the bits of a pointer is below them, well inside the clock plan's bounds of 8.0 and 8.9 ns. The full image must repeat this check, because the placement there differs.
+- Seed 3 and the committed full-image seed were not run for these units.
+
+## Unit tests and planted faults
+
+`make sdram-test` ends with 18 passed, 0 failed, and `make tiles-test` with 25 passed, 0 failed, on the committed RTL. The SDRAM testbench reports 87.3% of 60,000 cycles carrying data on the mix of paced pyramid line writes (400, 200 and 100 words at the rate of one camera with its mirrored levels) and back-to-back tile rows, against the target of 70%. The host port had 20 of 335 bursts with every port saturated, and its worst latency in that window was 4,370 cycles.
+
+Each fault below was planted by hand in a copy of one line, the target was run, and the line was restored. Every fault but two made the target fail.
+
+| Fault | Target | Checks that failed |
+|---|---|---|
+| no bank look-ahead | sdram-test | look-ahead (81.4% against 90%) |
+| refresh interval 2,000 cycles | sdram-test | model refresh gap in random, efficiency, host share, reset traffic |
+| read-to-write turnaround 2 cycles | sdram-test | data errors and bus conflicts in the model |
+| tRAS 2 cycles | sdram-test | model tRAS errors |
+| tRFC 3 cycles | sdram-test | model tRFC errors, from the initialization on |
+| host guarantee removed | sdram-test | host share (0 of 276 bursts) |
+| arbiter accepts in reset | sdram-test | reset traffic (commands accepted in reset) |
+| tristate register in the fabric | sdram-test | pad probe (97 fabric flops against 96) |
+| tRCD 1 cycle | sdram-test | none |
+| no replay after a sys_clk reset | tiles-test | sys reset 0 to 2, cancel |
+| generation check removed | tiles-test | cancel (1,008 errors), lint |
+| LOAD_SCHED order removed | tiles-test | scheduler order (16 errors), lint |
+| no discard of flushed bursts | tiles-test | lint only |
+| FIFO write pointer cleared by its own request | tiles-test | tb_async_fifo (stale words after a flush) |
+| FIFO full compared on the wrong bits | tiles-test | tb_async_fifo (words lost and repeated) |
+
+The tRCD fault is equivalent to the original. A bank that was just activated waits one cycle before any command may use it (its flags are a cycle old), so a READ or WRITE is never earlier than two clocks after ACTIVE whatever `T_RCD` says. The missing discard is covered twice over in the design: a word of a flushed burst still carries its old generation, and the generation check drops it, so no functional check can see the fault. A third fault in the FIFO, releasing the request before the pointer clear has settled, passed the FIFO testbench, because the simulation has no metastability and the race it opens is one cycle wide.
