@@ -30,6 +30,12 @@ module sdram_model #(
   inout  wire  [31:0] dq
 );
 
+  // The model keeps its state in procedural variables updated with blocking
+  // assignments, and drives read data through delayed assignments.
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off ZERODLY */
+
   // MEMORY
   logic [31:0] mem [int];
 
@@ -139,7 +145,7 @@ module sdram_model #(
     logic [3:0] mask;
     while (pending.size() != 0 && pending[0].due <= cycle) begin
       if (pending[0].due == cycle) begin
-        mask = dqm_history[(cycle - 1) % 8];
+        mask = dqm_history[3'((cycle - 1) % 8)];
         dq_drive  <= #(T_AC) pending[0].value;
         dq_enable <= #(T_AC) ~mask;
         dq_enable <= #(now - last_edge + T_OH) 4'b0000;
@@ -156,7 +162,7 @@ module sdram_model #(
     now = $realtime;
     cycle++;
     if (first_edge < 0) first_edge = now;
-    dqm_history[cycle % 8] = dqm;
+    dqm_history[3'(cycle % 8)] = dqm;
     drive_reads(now);
     last_edge = now;
 
@@ -196,7 +202,7 @@ module sdram_model #(
     if (now - last_act[b] < T_RC) fail($sformatf("tRC: ACTIVE %s after ACTIVE, bank %0d", ns(now - last_act[b]), b));
     if (now - last_act_any < T_RRD) fail($sformatf("tRRD: ACTIVE %s after ACTIVE", ns(now - last_act_any)));
     if (now - last_refresh < T_RFC) fail($sformatf("tRFC: ACTIVE %s after REFRESH", ns(now - last_refresh)));
-    if (cycle - last_mode < T_MRD_CLK) fail("tMRD: ACTIVE too soon after MODE REGISTER SET");
+    if (cycle - last_mode < longint'(T_MRD_CLK)) fail("tMRD: ACTIVE too soon after MODE REGISTER SET");
     bank_open[b] = 1;
     bank_row[b] = a;
     last_act[b] = now;
@@ -234,7 +240,7 @@ module sdram_model #(
       pending_read_t entry;
       read_count++;
       entry.value = peek(address);
-      entry.due = cycle + CL - 1;
+      entry.due = cycle + longint'(CL) - 1;
       pending.push_back(entry);
     end
   endtask
@@ -242,7 +248,7 @@ module sdram_model #(
   task automatic close_bank(input int b, input realtime now);
     if (bank_open[b]) begin
       if (now - last_act[b] < T_RAS) fail($sformatf("tRAS: PRECHARGE %s after ACTIVE, bank %0d", ns(now - last_act[b]), b));
-      if (cycle - last_write[b] < T_WR_CLK) fail($sformatf("tWR: PRECHARGE %0d clocks after WRITE, bank %0d", cycle - last_write[b], b));
+      if (cycle - last_write[b] < longint'(T_WR_CLK)) fail($sformatf("tWR: PRECHARGE %0d clocks after WRITE, bank %0d", cycle - last_write[b], b));
       last_pre[b] = now;
     end
     bank_open[b] = 0;
@@ -257,7 +263,7 @@ module sdram_model #(
         init_refreshes = 0;
       end
     end else begin
-      close_bank(ba, now);
+      close_bank(int'(ba), now);
     end
   endtask
 
@@ -288,5 +294,9 @@ module sdram_model #(
     initialized = 1;
     last_mode = cycle;
   endtask
+
+  /* verilator lint_on ZERODLY */
+  /* verilator lint_on PROCASSINIT */
+  /* verilator lint_on BLKSEQ */
 
 endmodule

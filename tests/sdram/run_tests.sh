@@ -25,6 +25,10 @@ verilator --lint-only -Wall rtl/lint.vlt tests/sdram/io_cell_models.sv rtl/sdram
   --top-module sdram_phy > "$build/lint-phy.log" 2>&1
 record "verilator lint -Wall sdram_phy" $?
 
+verilator --lint-only -Wall --timing sim/sdram_model.sv --top-module sdram_model \
+  > "$build/lint-model.log" 2>&1
+record "verilator lint -Wall sdram_model" $?
+
 iverilog -g2012 -o "$build/channel.vvp" -s sdram_channel $rtl > "$build/icarus-rtl.log" 2>&1
 record "icarus elaboration" $?
 

@@ -72,7 +72,7 @@ Run 8 also limits the tile distribution to one delivered word per engine_clk cyc
 
 ## Unit tests and planted faults
 
-`make sdram-test` ends with 18 passed, 0 failed, and `make tiles-test` with 25 passed, 0 failed, on the committed RTL. The SDRAM testbench reports 87.3% of 60,000 cycles carrying data on the mix of paced pyramid line writes (400, 200 and 100 words at the rate of one camera with its mirrored levels) and back-to-back tile rows, against the target of 70%. The host port had 20 of 335 bursts with every port saturated, and its worst latency in that window was 4,370 cycles.
+`make sdram-test` ends with 19 passed, 0 failed, and `make tiles-test` with 25 passed, 0 failed, on the committed RTL. The SDRAM testbench reports 87.3% of 60,000 cycles carrying data on the mix of paced pyramid line writes (400, 200 and 100 words at the rate of one camera with its mirrored levels) and back-to-back tile rows, against the target of 70%. The host port had 20 of 335 bursts with every port saturated, and its worst latency in that window was 4,370 cycles.
 
 Each fault below was planted by hand in a copy of one line, the target was run, and the line was restored. Every fault but two made the target fail.
 
