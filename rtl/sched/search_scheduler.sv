@@ -283,11 +283,13 @@ module search_scheduler
   // ===========================================================================
 
   typedef enum logic [2:0] {
-    W_IDLE, W_COUNT, W_NEXT, W_RECORD, W_DESC, W_DONE
+    W_IDLE, W_COUNT, W_SETTLE, W_NEXT, W_RECORD, W_DESC, W_DONE
   } walk_t;
 
   walk_t       walk;
   logic [10:0] job_count, job_index;
+  logic        no_more;
+  always_ff @(posedge clk) no_more <= job_index == job_count;
   slot_t       walk_slot;
   logic [4:0]  walk_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -344,10 +346,14 @@ module search_scheduler
 
         W_COUNT: if (sched_data_valid) begin
           job_count <= sched_data[15:0] > 16'(MAX_JOBS) ? 11'(MAX_JOBS) : sched_data[10:0];
-          walk      <= W_NEXT;
+          walk      <= W_SETTLE;
         end
 
-        W_NEXT: if (job_index == job_count) begin
+        // no_more is registered. It is one cycle late after each job, which only
+        // delays W_NEXT, and W_SETTLE covers the first job.
+        W_SETTLE: walk <= W_NEXT;
+
+        W_NEXT: if (no_more) begin
           walk <= W_DONE;
         end else if (free_any && !walk_set && !walk_set_q) begin
           walk_slot      <= free_slot;
