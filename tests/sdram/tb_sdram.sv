@@ -349,9 +349,8 @@ module tb_sdram;
 
   // SEQUENCE
   initial begin
-    int start_words, start_cycles_words, total, host_bursts, all_bursts, start_bursts [5];
+    int start_words, total, host_bursts, all_bursts, start_bursts [5], start_refreshes, refreshes;
     real efficiency;
-    longint start_time;
     bit accepted;
 
     set_modes(IDLE, IDLE, IDLE, IDLE, IDLE);
@@ -382,7 +381,6 @@ module tb_sdram;
     set_modes(PACED, PACED, SATURATE, IDLE, IDLE);
     repeat (2000) @(posedge clk);
     start_words = model_words();
-    start_time = longint'($realtime);
     repeat (60000) @(posedge clk);
     total = model_words() - start_words;
     efficiency = real'(total) / 60000.0;
@@ -402,8 +400,9 @@ module tb_sdram;
           $sformatf("%.1f%% of 20000 cycles carry data on 32-word rows, 90%% needs the next row opened early",
                     100.0 * efficiency));
 
-    // host share with every port saturated
+    // host share with every port saturated, and refresh under that load
     for (int p = 0; p < 5; p++) start_bursts[p] = bursts[p];
+    start_refreshes = memory.refresh_count;
     window_start <= 1;
     @(posedge clk);
     window_start <= 0;
@@ -412,6 +411,7 @@ module tb_sdram;
     window_end <= 1;
     @(posedge clk);
     window_end <= 0;
+    refreshes = memory.refresh_count - start_refreshes;
     host_bursts = bursts[4] - start_bursts[4];
     all_bursts = 0;
     for (int p = 0; p < 5; p++) all_bursts += bursts[p] - start_bursts[p];
@@ -419,6 +419,8 @@ module tb_sdram;
     check("host share", host_bursts * 16 >= all_bursts - 16 && errors == 0 && memory.fail_count == 0,
           $sformatf("host %0d of %0d bursts, worst host latency %0d cycles in the window",
                     host_bursts, all_bursts, host_latency_window));
+    check("refresh under load", refreshes >= 60000 / 1700 - 1 && memory.fail_count == 0,
+          $sformatf("%0d refreshes in 60000 saturated cycles, none late", refreshes));
     $display("port words in the window: %0d %0d %0d %0d %0d over %0d cycles",
              window_words[0], window_words[1], window_words[2], window_words[3], window_words[4],
              window_cycles);

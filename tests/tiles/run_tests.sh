@@ -64,7 +64,21 @@ record "icarus build tb_async_fifo" $?
 log="$build/icarus-tb_async_fifo.log"
 timeout 900 vvp -n "$build/tb_async_fifo.vvp" > "$log" 2>&1
 grep -q "^3 passed, 0 failed" "$log"
-record "icarus tb_async_fifo: $(tail -n 2 "$log" | head -n 1)" $?
+record "icarus tb_async_fifo: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $?
+
+# PULSE AND RESET SYNCHRONIZERS
+cdc_bench="tests/tiles/tb_cdc.sv rtl/common/pulse_sync.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_cdc \
+  -Mdir "$build/cdc-verilator" -o tb_cdc $cdc_bench > "$build/cdc-verilator-build.log" 2>&1
+record "verilator build tb_cdc" $?
+run_bench "verilator tb_cdc" "$build/cdc-verilator/tb_cdc" 5
+
+iverilog -g2012 -o "$build/tb_cdc.vvp" -s tb_cdc $cdc_bench > "$build/cdc-icarus-build.log" 2>&1
+record "icarus build tb_cdc" $?
+log="$build/icarus-tb_cdc.log"
+timeout 900 vvp -n "$build/tb_cdc.vvp" > "$log" 2>&1
+grep -q "^5 passed, 0 failed" "$log"
+record "icarus tb_cdc: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $?
 
 # TILE DISTRIBUTION
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_tile_dist \

@@ -72,7 +72,7 @@ Run 8 also limits the tile distribution to one delivered word per engine_clk cyc
 
 ## Unit tests and planted faults
 
-`make sdram-test` ends with 19 passed, 0 failed, and `make tiles-test` with 25 passed, 0 failed, on the committed RTL. The SDRAM testbench reports 87.3% of 60,000 cycles carrying data on the mix of paced pyramid line writes (400, 200 and 100 words at the rate of one camera with its mirrored levels) and back-to-back tile rows, against the target of 70%. The host port had 20 of 335 bursts with every port saturated, and its worst latency in that window was 4,370 cycles.
+`make sdram-test` ends with 20 passed, 0 failed, and `make tiles-test` with 34 passed, 0 failed, on the committed RTL. The SDRAM testbench reports 87.3% of 60,000 cycles carrying data on the mix of paced pyramid line writes (400, 200 and 100 words at the rate of one camera with its mirrored levels) and back-to-back tile rows, against the target of 70%. The host port had 20 of 335 bursts with every port saturated, and its worst latency in that window was 4,370 cycles. In the same 60,000 saturated cycles the controller issued 35 refreshes, none later than the model's limit of 15.625 us.
 
 Each fault below was planted by hand in a copy of one line, the target was run, and the line was restored. Every fault but two made the target fail.
 
@@ -93,5 +93,7 @@ Each fault below was planted by hand in a copy of one line, the target was run, 
 | no discard of flushed bursts | tiles-test | lint only |
 | FIFO write pointer cleared by its own request | tiles-test | tb_async_fifo (stale words after a flush) |
 | FIFO full compared on the wrong bits | tiles-test | tb_async_fifo (words lost and repeated) |
+| pulse toggle cleared by a source reset | tiles-test | tb_cdc side resets (2 spurious pulses) |
+| reset released after one flop | tiles-test | tb_cdc reset release (edge 1, two expected) |
 
 The tRCD fault is equivalent to the original. A bank that was just activated waits one cycle before any command may use it (its flags are a cycle old), so a READ or WRITE is never earlier than two clocks after ACTIVE whatever `T_RCD` says. The missing discard is covered twice over in the design: a word of a flushed burst still carries its old generation, and the generation check drops it, so no functional check can see the fault. A third fault in the FIFO, releasing the request before the pointer clear has settled, passed the FIFO testbench, because the simulation has no metastability and the race it opens is one cycle wide.
