@@ -1,10 +1,18 @@
 `timescale 1ns/1ps
 
 // Behavioural x32 SDR SDRAM (4 banks, 4,096 rows, 512 columns) that checks command timing.
+
+// The timing figures are assumed, as no part is chosen yet. They are those of
+// a typical 256 Mbit SDR SDRAM at the -7 speed grade, taken from the Micron
+// data sheet "256Mb: x4, x8, x16 SDRAM", Electrical Specifications, AC
+// Operating Conditions, column -7E (tRCD, tRP, tRC, tRFC, tRRD, tWR, tAC,
+// tOH). tRAS is taken as 42 ns, longer than that column's 37 ns.
+// The refresh rule is 4,096 rows in 64 ms, as for a x32 part of 4,096 rows,
+// and the power-up wait is the usual 100 us.
 module sdram_model #(
   parameter string NAME       = "sdram",
   parameter int    CL         = 3,
-  // assumed -7 speed grade figures, ns unless marked
+  // ns unless marked
   parameter real   T_RCD      = 15.0,
   parameter real   T_RP       = 15.0,
   parameter real   T_RAS      = 42.0,

@@ -5,13 +5,14 @@ module sdram_ctrl
   parameter int INIT_WAIT        = 12500,  // 100 us power-up wait
   parameter int WARM_WAIT        = 16,     // settles a command cut short by a domain reset
   parameter int REFRESH_INTERVAL = 1700,   // 13.6 us, below 15.625 us with the longest wait added
-  parameter int T_RCD            = 2,
-  parameter int T_RP             = 2,
-  parameter int T_RAS            = 6,
-  parameter int T_RC             = 8,
-  parameter int T_RFC            = 9,
-  parameter int T_RRD            = 2,
-  parameter int T_WR             = 2,
+  // cycles of 8 ns for the assumed figures listed in sim/sdram_model.sv
+  parameter int T_RCD            = 2,      // 15 ns
+  parameter int T_RP             = 2,      // 15 ns
+  parameter int T_RAS            = 6,      // 42 ns
+  parameter int T_RC             = 8,      // 60 ns
+  parameter int T_RFC            = 9,      // 66 ns
+  parameter int T_RRD            = 2,      // 14 ns
+  parameter int T_WR             = 2,      // one clock plus 7 ns
   parameter int T_MRD            = 2,
   parameter int READ_TO_WRITE    = 5,      // last READ to first WRITE, leaves the bus idle for one clock
   parameter int READ_DELAY       = 6       // READ decision to data at dq_in, set by the pad clock phase
