@@ -186,9 +186,11 @@ Details of each:
   does not change the clock monitor's verdict.
 * sys_clk. After the release the SDRAM controller reissues precharge, refresh
   and mode register commands without the power-up wait. The tile
-  distribution drops the requests that it had accepted, and the load request
-  FIFO flushes, so the scheduler issues those loads again with a new
-  generation. Records still in the result FIFO when it flushes are neither
+  distribution keeps the requests that it had accepted on the engine_clk
+  side and replays them once the sys_clk side is out of reset, dropping the
+  words of the interrupted reads by their generation, so every request still
+  gets exactly one ``load_done`` and the scheduler never reissues a load.
+  Records still in the result FIFO when it flushes are neither
   sent nor written to the ring. The host sees the gap from the job numbers
   and the end-of-sheet counts. A request in flight on the register bus
   handshake is completed or dropped by the ctrl_clk side, and the host

@@ -35,7 +35,7 @@ sdram0_cas_n     out    1      sys_clk       command
 sdram0_we_n      out    1      sys_clk       command
 sdram0_ba        out    2      sys_clk       bank
 sdram0_a         out    12     sys_clk       row, column, mode
-sdram0_dqm       out    4      sys_clk       byte masks, high while not writing
+sdram0_dqm       out    4      sys_clk       byte masks, high during initialization and resets
 sdram0_dq        inout  32     sys_clk       data, driven only during write bursts
 sdram1_*         as A   as A   as A          channel B, as channel A
 eth_rxc          in     1      own           PHY receive clock, 125 MHz
