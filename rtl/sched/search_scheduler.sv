@@ -919,7 +919,7 @@ module search_scheduler
 
   typedef enum logic [5:0] {
     S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_ORIGIN2, S_LEVEL, S_LEVEL2,
-    S_REGION0, S_REGION1, S_REGION2, S_REGION3, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
+    S_REGION0, S_REGION1, S_REGION2, S_REGION3, S_COMPARE, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
     S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
     S_STEP, S_STEP2, S_STEP_END, S_STEP_END1, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
     S_EMIT, S_RECORD, S_SHEET_END, S_SHEET_WAIT
@@ -968,6 +968,7 @@ module search_scheduler
   assign mul_p = mul_a * mul_b;
   logic [10:0] line_first, line_last;
   logic        tile_empty, too_large, job_bad_q;
+  logic        over_x_lo, over_x_hi, over_y_lo, over_y_hi;
   logic [5:0]  dmg_word;
 
   // EVENTS
@@ -1248,7 +1249,7 @@ module search_scheduler
           x_hi <= base_x + 18'($signed(lvl_box[23:16])) + radius + 18'sd1;
           y_lo <= base_y + 18'($signed(lvl_box[15:8]))  - radius;
           y_hi <= base_y + 18'($signed(lvl_box[31:24])) + radius + 18'sd1;
-          sq   <= S_CLIP;
+          sq   <= S_COMPARE;
         end
 
         // REGION TILE
@@ -1274,17 +1275,25 @@ module search_scheduler
         S_REGION3: begin
           x_hi <= x_hi + 18'(cw[6][23:16]) + 18'sd1;
           y_hi <= y_hi + 18'(cw[6][31:24]) + 18'sd1;
-          sq   <= S_CLIP;
+          sq   <= S_COMPARE;
         end
 
         // CLIP, ROUND AND CHECK
         // Each decision below is taken one state after its comparison.
+        S_COMPARE: begin
+          over_x_lo <= x_lo > level_w;
+          over_x_hi <= x_hi > level_w;
+          over_y_lo <= y_lo > level_h;
+          over_y_hi <= y_hi > level_h;
+          sq        <= S_CLIP;
+        end
+
         S_CLIP: begin
-          tile_empty <= x_hi < 0 || x_lo > level_w || y_hi < 0 || y_lo > level_h;
+          tile_empty <= x_hi < 0 || over_x_lo || y_hi < 0 || over_y_lo;
           x_lo <= x_lo < 0 ? '0 : x_lo;
-          x_hi <= x_hi > level_w ? level_w : x_hi;
+          x_hi <= over_x_hi ? level_w : x_hi;
           y_lo <= y_lo < 0 ? '0 : y_lo;
-          y_hi <= y_hi > level_h ? level_h : y_hi;
+          y_hi <= over_y_hi ? level_h : y_hi;
           sq   <= S_ROUND;
         end
 
