@@ -14,6 +14,9 @@ module host_agent
   rgmii_host phy (.eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd);
 
   // SETTINGS AND COUNTS
+  // The host rules repeat a request after 10 ms without a response. The
+  // testbench repeats after 200 us to keep runs short, which the protocol
+  // allows because a repeat is replayed or dropped, never executed twice.
   int  response_timeout_ns = 200000;
   int  max_attempts = 5;
   int  drop_responses = 0;          // responses to ignore, to force a retry
@@ -22,7 +25,7 @@ module host_agent
   bit  last_failed = 1'b0;
   logic [15:0] sequence_number = 16'd1;
   logic [15:0] session = 16'd0;
-  logic [15:0] epoch = 16'd0;
+  logic [7:0]  epoch = 8'd0;
   bit  epoch_known = 1'b0;
 
   result_t records [$];
@@ -109,9 +112,12 @@ module host_agent
     sequence_number++;
   endtask
 
+  // A new host life numbers its requests from 0 again. Its quiet time is
+  // shortened from 1 s to 50 us, which is still longer than any request of
+  // the earlier life stays in this network or in the receive FIFO.
   task automatic restart();
-    // A new host life starts from its first sequence number again.
-    sequence_number = 16'd1;
+    #(50us);
+    sequence_number = 16'd0;
     responses.delete();
   endtask
 

@@ -1,6 +1,7 @@
-// Request, response and result packet layouts of the host protocol, included in host_agent.
+// Request, response and result packet layouts of the host protocol note, included in host_agent.
 
   // OPCODES AND STATUS
+  localparam logic [15:0] MAGIC           = 16'h4647;
   localparam logic [7:0] OP_OPEN_SESSION  = 8'h01;
   localparam logic [7:0] OP_REG_READ      = 8'h02;
   localparam logic [7:0] OP_REG_WRITE     = 8'h03;
@@ -8,10 +9,11 @@
   localparam logic [7:0] OP_MEM_READ      = 8'h05;
   localparam logic [7:0] OP_RESULT_RESEND = 8'h06;
   localparam logic [7:0] OP_RESULT_ACK    = 8'h07;
-  localparam logic [7:0] KIND_RESPONSE    = 8'h80;
-  localparam logic [7:0] KIND_RESULT_DATA = 8'hC0;
-  localparam logic [7:0] KIND_RESULT_END  = 8'hC1;
+  localparam logic [7:0] OP_RESPONSE      = 8'h80;
+  localparam logic [7:0] OP_RESULT_DATA   = 8'h40;
+  localparam logic [7:0] OP_RESULT_END    = 8'h41;
   localparam logic [7:0] STATUS_OK        = 8'h00;
+  localparam int HEADER_BYTES  = 16;
   localparam int MEM_WORDS_MAX = 256;
 
   function automatic void put8(ref octets_t data, input logic [7:0] value);
@@ -36,90 +38,112 @@
     return {data[at], data[at + 1], data[at + 2], data[at + 3]};
   endfunction
 
-  function automatic octets_t request_header(input logic [7:0] opcode);
+  function automatic octets_t request_header(input logic [7:0] opcode, input logic [7:0] flags,
+                                             input logic [15:0] length, input logic [31:0] address);
     octets_t data;
-    put8(data, opcode);
-    put8(data, 8'h00);
+    put16(data, MAGIC);
     put16(data, session);
     put16(data, sequence_number);
+    put8(data, opcode);
+    put8(data, flags);
+    put16(data, length);
+    put16(data, 16'h0000);
+    put32(data, address);
     return data;
   endfunction
 
-  // A response answers the request with the same opcode and sequence number.
+  // A response answers the outstanding request when session, sequence number
+  // and opcode match. Anything else is stale.
   function automatic bit answers(input octets_t request, input octets_t response);
-    if (response.size() < 10) return 1'b0;
-    return response[0] == (request[0] | KIND_RESPONSE) && get16(response, 4) == get16(request, 4);
+    if (response.size() < HEADER_BYTES || get16(response, 0) != MAGIC) return 1'b0;
+    return get16(response, 2) == get16(request, 2) && get16(response, 4) == get16(request, 4)
+        && response[6] == (request[6] | OP_RESPONSE);
   endfunction
 
   function automatic bit is_result(input octets_t payload);
-    return payload.size() > 0 && (payload[0] == KIND_RESULT_DATA || payload[0] == KIND_RESULT_END);
+    return payload.size() >= HEADER_BYTES && get16(payload, 0) == MAGIC
+        && (payload[6] == OP_RESULT_DATA || payload[6] == OP_RESULT_END);
   endfunction
 
   function automatic bit response_ok(input octets_t response);
-    if (response[1] != STATUS_OK) begin
+    if (epoch_known && response[11] != epoch)
+      $display("%t host: reset epoch changed from %0d to %0d", $realtime, epoch, response[11]);
+    epoch = response[11];
+    epoch_known = 1'b1;
+    if (response[10] != STATUS_OK) begin
       errors++;
       $display("%t host ERROR: response to opcode %02h sequence %0d has status %02h", $realtime,
-               response[0] & 8'h7F, get16(response, 4), response[1]);
+               response[6] & 8'h7F, get16(response, 4), response[10]);
       return 1'b0;
     end
-    if (epoch_known && get16(response, 6) != epoch)
-      $display("%t host: reset epoch changed from %0d to %0d", $realtime, epoch, get16(response, 6));
-    epoch = get16(response, 6);
-    epoch_known = 1'b1;
+    if (response.size() != HEADER_BYTES + 4 * int'(get16(response, 8))) begin
+      errors++;
+      $display("%t host ERROR: response of %0d bytes announces %0d words", $realtime, response.size(),
+               get16(response, 8));
+      return 1'b0;
+    end
     return 1'b1;
   endfunction
 
   // RESULT PACKETS
-  // Records are eight little-endian words each, as in the result ring. The
-  // end packet of a sheet repeats until it is acknowledged, so every packet
-  // is taken once.
+  // The end packet of a sheet repeats until it is acknowledged, so every
+  // packet is taken once by sheet and index.
   bit seen_packet [longint];
   bit drop_packet [longint];            // first copy is lost on the way
   int end_index [int];
   int end_copies [int];
+  int lost_flags = 0;
+
+  function automatic longint packet_key(input int sheet, input int index);
+    return (longint'(sheet) << 16) | longint'(index);
+  endfunction
 
   task automatic take_result(input octets_t payload);
     int sheet, index, count;
     result_t result;
-    if (payload.size() < 8) begin
-      error($sformatf("result packet of %0d bytes", payload.size()));
-      return;
-    end
-    sheet = int'(get16(payload, 2));
-    index = int'(get16(payload, 4));
-    count = int'(get16(payload, 6));
-    if (payload.size() < 8 + 32 * count) begin
+    sheet = int'(get16(payload, 4));
+    count = int'(get16(payload, 8));
+    index = int'(get16(payload, 12));
+    if (count < 1 || count > 32 || payload.size() != HEADER_BYTES + 32 * count) begin
       error($sformatf("result packet sheet %0d index %0d: %0d records in %0d bytes", sheet, index, count,
                       payload.size()));
       return;
     end
-    if (payload[0] == KIND_RESULT_END) begin
+    if (payload[6] == OP_RESULT_END) begin
       end_index[sheet] = index;
       end_copies[sheet] = end_copies.exists(sheet) ? end_copies[sheet] + 1 : 1;
+      if (payload[7][1]) begin
+        lost_flags++;
+        $display("%t host: end packet of sheet %0d has LOST set", $realtime, sheet);
+      end
+      if (payload[7][2]) $display("%t host: end packet of sheet %0d has RENUMBERED set", $realtime, sheet);
+      if (int'(get16(payload, 14)) != index + 1)
+        error($sformatf("end packet of sheet %0d is index %0d but counts %0d packets", sheet, index,
+                        get16(payload, 14)));
     end
-    if (drop_packet.exists((longint'(sheet) << 16) | longint'(index))) begin
-      drop_packet.delete((longint'(sheet) << 16) | longint'(index));
+    if (drop_packet.exists(packet_key(sheet, index))) begin
+      drop_packet.delete(packet_key(sheet, index));
       $display("%t host: result packet %0d of sheet %0d dropped", $realtime, index, sheet);
       return;
     end
-    if (seen_packet.exists((longint'(sheet) << 16) | longint'(index))) return;
-    seen_packet[(longint'(sheet) << 16) | longint'(index)] = 1'b1;
+    if (seen_packet.exists(packet_key(sheet, index))) return;
+    seen_packet[packet_key(sheet, index)] = 1'b1;
     for (int r = 0; r < count; r++) begin
       result.sheet = sheet;
-      for (int w = 0; w < 8; w++)
-        result.words[w] = {payload[8 + 32 * r + 4 * w + 3], payload[8 + 32 * r + 4 * w + 2],
-                           payload[8 + 32 * r + 4 * w + 1], payload[8 + 32 * r + 4 * w]};
+      for (int w = 0; w < 8; w++) result.words[w] = get32(payload, HEADER_BYTES + 32 * r + 4 * w);
       records.push_back(result);
     end
   endtask
 
   // REQUESTS
+  // A new session ID differs from the last one used.
   task automatic open_session();
     octets_t request, response;
     bit ok;
     acquire();
     session = session + 16'd1;
-    request = request_header(OP_OPEN_SESSION);
+    if (session == 16'd0) session = 16'd1;
+    request = request_header(OP_OPEN_SESSION, 8'h00, 16'd0, 32'h0);
     transact(request, response, ok);
     last_failed = !(ok && response_ok(response));
     busy = 1'b0;
@@ -129,9 +153,7 @@
     octets_t request, response;
     bit ok;
     acquire();
-    request = request_header(OP_REG_WRITE);
-    put16(request, address);
-    put16(request, 16'h0000);
+    request = request_header(OP_REG_WRITE, 8'h00, 16'd1, {16'h0000, address});
     put32(request, value);
     transact(request, response, ok);
     last_failed = !(ok && response_ok(response));
@@ -142,12 +164,10 @@
     octets_t request, response;
     bit ok;
     acquire();
-    request = request_header(OP_REG_READ);
-    put16(request, address);
-    put16(request, 16'h0000);
+    request = request_header(OP_REG_READ, 8'h00, 16'd1, {16'h0000, address});
     transact(request, response, ok);
-    last_failed = !(ok && response_ok(response) && response.size() >= 14);
-    value = last_failed ? 32'h0 : get32(response, 10);
+    last_failed = !(ok && response_ok(response) && response.size() == HEADER_BYTES + 4);
+    value = last_failed ? 32'h0 : get32(response, HEADER_BYTES);
     busy = 1'b0;
   endtask
 
@@ -162,11 +182,7 @@
       if (count > MEM_WORDS_MAX) count = MEM_WORDS_MAX;
       if (((address + done) % 512) + count > 512) count = 512 - ((address + done) % 512);
       acquire();
-      request = request_header(OP_MEM_WRITE);
-      put8(request, {6'd0, channels});
-      put8(request, 8'h00);
-      put16(request, 16'(count));
-      put32(request, 32'(address + done));
+      request = request_header(OP_MEM_WRITE, {6'd0, channels}, 16'(count), 32'(address + done));
       for (int i = 0; i < count; i++) put32(request, words[done + i]);
       transact(request, response, ok);
       last_failed = !(ok && response_ok(response));
@@ -175,20 +191,19 @@
     end
   endtask
 
-  task automatic mem_read(input logic [7:0] channel, input int address, input int count, output logic [31:0] words [$]);
+  task automatic mem_read(input logic [7:0] channel, input int address, input int count,
+                          output logic [31:0] words [$]);
     octets_t request, response;
     bit ok;
     words = {};
     acquire();
-    request = request_header(OP_MEM_READ);
-    put8(request, channel);
-    put8(request, 8'h00);
-    put16(request, 16'(count));
-    put32(request, 32'(address));
+    request = request_header(OP_MEM_READ, channel == 8'd0 ? 8'h01 : 8'h02, 16'(count), 32'(address));
     transact(request, response, ok);
     last_failed = !(ok && response_ok(response));
+    if (!last_failed && int'(get16(response, 8)) != count)
+      error($sformatf("MEM_READ of %0d words answered with %0d", count, get16(response, 8)));
     if (!last_failed)
-      for (int i = 0; i < count && 10 + 4 * i + 3 < response.size(); i++) words.push_back(get32(response, 10 + 4 * i));
+      for (int i = 0; i < int'(get16(response, 8)); i++) words.push_back(get32(response, HEADER_BYTES + 4 * i));
     busy = 1'b0;
   endtask
 
@@ -199,7 +214,7 @@
       return;
     end
     for (int index = 0; index <= end_index[int'(sheet)]; index++)
-      if (!seen_packet.exists((longint'(sheet) << 16) | longint'(index))) begin
+      if (!seen_packet.exists(packet_key(int'(sheet), index))) begin
         $display("%t host: asking again for packet %0d of sheet %0d", $realtime, index, sheet);
         resend(sheet, 16'(index));
       end
@@ -209,15 +224,14 @@
     octets_t request, response, packet;
     bit ok;
     acquire();
-    request = request_header(OP_RESULT_RESEND);
-    put16(request, sheet);
-    put16(request, index);
+    request = request_header(OP_RESULT_RESEND, 8'h00, 16'd0, {sheet, index});
     transact(request, response, ok);
     last_failed = !(ok && response_ok(response));
     busy = 1'b0;
     if (last_failed) return;
-    for (int i = 10; i < response.size(); i++) packet.push_back(response[i]);
+    for (int i = HEADER_BYTES; i < response.size(); i++) packet.push_back(response[i]);
     if (!is_result(packet)) error($sformatf("resend of sheet %0d packet %0d returned no packet", sheet, index));
+    else if (packet[7][0]) error($sformatf("resent packet %0d of sheet %0d has REPEAT set", index, sheet));
     else take_result(packet);
   endtask
 
@@ -225,8 +239,7 @@
     octets_t request, response;
     bit ok;
     acquire();
-    request = request_header(OP_RESULT_ACK);
-    put16(request, sheet);
+    request = request_header(OP_RESULT_ACK, 8'h00, 16'd0, {sheet, 16'h0000});
     transact(request, response, ok);
     last_failed = !(ok && response_ok(response));
     busy = 1'b0;

@@ -394,6 +394,9 @@ module tb_top;
     if (sdram_a.fail_count != 0) error($sformatf("sdram0 reported %0d violations", sdram_a.fail_count));
     if (sdram_b.fail_count != 0) error($sformatf("sdram1 reported %0d violations", sdram_b.fail_count));
     if (host.errors != 0) error($sformatf("host agent reported %0d errors", host.errors));
+    if (host.phy.fcs_errors != 0 || host.phy.gap_errors != 0)
+      error($sformatf("frames from the board: %0d with a bad preamble, FCS or length, %0d after a short gap",
+                      host.phy.fcs_errors, host.phy.gap_errors));
     total = errors + scoreboard.errors;
     $display("records taken %0d, scoreboard errors %0d, testbench errors %0d", scoreboard.records_taken,
              scoreboard.errors, errors);
