@@ -444,11 +444,13 @@ module search_scheduler
                      && phase[s] == P_RUN && !op_full[s >> 1];
   end
 
-  // Round robin: the lowest slot above the last one served, else the lowest.
-  logic [SLOTS-1:0] iss_mask, iss_high, iss_grant;
-  always_ff @(posedge clk) for (int s = 0; s < SLOTS; s++) iss_mask[s] <= slot_t'(s) > iss_slot;
-  assign iss_high  = iss_want & iss_mask;
-  assign iss_grant = iss_high != '0 ? iss_high & (~iss_high + 1'b1) : iss_want & (~iss_want + 1'b1);
+  // The lowest engine wins, and the two contexts of an engine take turns: the
+  // pairs are swapped on every other pick. An engine whose register is full
+  // stays out for at least one operation, so no engine waits for long.
+  logic [SLOTS-1:0] iss_turned, iss_grant;
+  logic             iss_swap;
+  always_comb for (int s = 0; s < SLOTS; s++) iss_turned[s] = iss_swap ? iss_want[s ^ 1] : iss_want[s];
+  assign iss_grant = iss_turned & (~iss_turned + 1'b1);
   assign iss_any   = iss_want != '0;
 
   function automatic slot_t encode_slot(input logic [SLOTS-1:0] onehot);
@@ -457,7 +459,7 @@ module search_scheduler
     for (int s = 0; s < SLOTS; s++) if (onehot[s]) index = index | slot_t'(s);
     return index;
   endfunction
-  assign iss_pick = encode_slot(iss_grant);
+  assign iss_pick = encode_slot(iss_grant) ^ slot_t'(iss_swap);
 
   // A started slot reads its position counters as zero until its first operation.
   logic [SLOTS-1:0] i_fresh;
@@ -496,12 +498,14 @@ module search_scheduler
     if (rst) begin
       iss      <= I_PICK;
       iss_slot <= '0;
+      iss_swap <= 1'b0;
       i_active <= '0;
       i_fresh  <= '0;
     end else begin
       case (iss)
         I_PICK: if (iss_any) begin
           iss_slot <= iss_pick;
+          iss_swap <= !iss_swap;
           iss      <= I_READ;
         end
 
