@@ -1067,12 +1067,9 @@ module search_scheduler
 
   // Damage mask of one bitmap word
   logic [31:0] dmg_mask;
-  always_comb begin
-    logic [4:0] lo, hi;
-    lo = dmg_word == line_first[10:5] ? line_first[4:0] : 5'd0;
-    hi = dmg_word == line_last[10:5]  ? line_last[4:0]  : 5'd31;
-    for (int b = 0; b < 32; b++) dmg_mask[b] = 5'(b) >= lo && 5'(b) <= hi;
-  end
+  logic [4:0] dmg_lo, dmg_hi;            // first and last line within the word
+  always_comb
+    for (int b = 0; b < 32; b++) dmg_mask[b] = 5'(b) >= dmg_lo && 5'(b) <= dmg_hi;
 
   // RECORD WORDS
   logic [33:0] cur_cov;
@@ -1336,6 +1333,8 @@ module search_scheduler
         // DAMAGE CHECK, ONE 32-LINE WORD PER READ
         S_DMG_ADDR: begin
           bad_addr <= {half, dmg_word[4:0], 5'b0};
+          dmg_lo   <= dmg_word == line_first[10:5] ? line_first[4:0] : 5'd0;
+          dmg_hi   <= dmg_word == line_last[10:5]  ? line_last[4:0]  : 5'd31;
           sq       <= S_DMG_WAIT;
         end
         S_DMG_WAIT: begin
