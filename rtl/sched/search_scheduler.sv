@@ -143,7 +143,7 @@ module search_scheduler
   logic [7:0]   t_stepx [SLOTS];
   logic [7:0]   t_stepy [SLOTS];
   logic [SLOTS-1:0] t_fine;            // offsets in 1/8 pixel
-  logic [7:0]   t_nx [SLOTS];
+  logic [7:0]   t_nx [SLOTS];          // positions less one
   logic [7:0]   t_ny [SLOTS];
   logic [7:0]   t_width [SLOTS];
   logic [6:0]   t_height [SLOTS];
@@ -474,7 +474,11 @@ module search_scheduler
   logic [33:0] r_c00, r_c10;
   logic [15:0] r_ox, r_oy;
   logic [7:0]  r_ix, r_iy, r_stepx, r_stepy;
+  logic [7:0]  r_nx, r_ny;
   logic        r_fine, r_region, r_first, r_last_x, r_last_y;
+  assign r_first  = r_ix == '0 && r_iy == '0;
+  assign r_last_x = r_ix == r_nx;
+  assign r_last_y = r_iy == r_ny;
   logic [2:0]  r_step;
 
   // Results of I_SUM. Offsets are shifted by 16 for whole level pixels and by 13
@@ -531,9 +535,8 @@ module search_scheduler
           r_oy     <= iss_oy;
           r_ix     <= iss_ix;
           r_iy     <= iss_iy;
-          r_first  <= iss_ix == '0 && iss_iy == '0;
-          r_last_x <= iss_ix == t_nx[iss_slot] - 1'b1;
-          r_last_y <= iss_iy == t_ny[iss_slot] - 1'b1;
+          r_nx     <= t_nx[iss_slot];
+          r_ny     <= t_ny[iss_slot];
           iss      <= I_SUM;
         end
 
@@ -649,10 +652,12 @@ module search_scheduler
   assign sums_take   = take_q != '0;
   assign sums_sel    = sums[take_engine];
 
-  // Whether the chosen context runs a region job, known with the choice
+  // Whether each engine's waiting sums belong to a region job, registered. The
+  // sums taken in a cycle are the ones that waited in the cycle before.
   logic [ENGINES-1:0] sums_region;
-  always_comb
-    for (int e = 0; e < ENGINES; e++) sums_region[e] = sums_ctx[e] ? is_region[2*e+1] : is_region[2*e];
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENGINES; e++) sums_region[e] <= sums_ctx[e] ? is_region[2*e+1] : is_region[2*e];
+  assign take_region = (take_q & sums_region) != '0;
 
   // Sums are staged for a cycle, then go to the score terms or the region hold.
   logic         stage_valid, stage_region;
@@ -673,7 +678,6 @@ module search_scheduler
         take_q      <= sums_grant;
         take_engine <= encode_engine(sums_grant);
         sums_slot   <= slot_t'({encode_engine(sums_grant), (sums_grant & sums_ctx) != '0});
-        take_region <= (sums_grant & sums_region) != '0;
       end
       stage_valid <= sums_take;
       if (sums_take) begin
@@ -923,9 +927,10 @@ module search_scheduler
 
   typedef enum logic [5:0] {
     S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_ORIGIN2, S_LEVEL, S_LEVEL2,
-    S_REGION0, S_REGION1, S_REGION2, S_REGION3, S_COMPARE, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
+    S_REGION0, S_REGION1, S_REGION1B, S_REGION2, S_REGION3, S_COMPARE, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
     S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
-    S_STEP, S_STEP2, S_STEP_END, S_STEP_END1, S_STEP_END2, S_COUNT0, S_COUNT1, S_FINISH,
+    S_STEP, S_STEP2, S_STEP_END, S_STEP_END1, S_STEP_END2, S_COUNT0, S_COUNT1, S_COUNT2, S_COUNT3,
+    S_FINISH,
     S_EMIT, S_RECORD, S_SHEET_END, S_SHEET_WAIT
   } seq_t;
 
@@ -969,7 +974,7 @@ module search_scheduler
   logic [15:0] mul_a;                  // one multiplier, shared in time
   logic [8:0]  mul_b;
   logic [24:0] evaluations, mul_p;
-  assign mul_p = mul_a * mul_b;
+  always_ff @(posedge clk) mul_p <= mul_a * mul_b;     // ready one state after its operands
   logic [10:0] line_first, line_last;
   logic        tile_empty, too_large, job_bad_q;
   logic        over_x_lo, over_x_hi, over_y_lo, over_y_hi;
@@ -1255,12 +1260,15 @@ module search_scheduler
 
         // REGION TILE
         S_REGION0: begin
-          ext_x <= 16'(mul_p);
           mul_a <= 16'(cw[3][31:24] - 1'b1);
           mul_b <= 9'(cw[3][15:8]);
           sq    <= S_REGION1;
         end
         S_REGION1: begin
+          ext_x <= 16'(mul_p);
+          sq    <= S_REGION1B;
+        end
+        S_REGION1B: begin
           ext_y <= 16'(mul_p);
           sq    <= S_REGION2;
         end
@@ -1388,8 +1396,8 @@ module search_scheduler
             t_stepx[cur]   <= cw[3][7:0];
             t_stepy[cur]   <= cw[3][15:8];
             t_fine[cur]    <= 1'b0;
-            t_nx[cur]      <= cw[3][23:16];
-            t_ny[cur]      <= cw[3][31:24];
+            t_nx[cur]      <= cw[3][23:16] - 1'b1;
+            t_ny[cur]      <= cw[3][31:24] - 1'b1;
             t_step[cur]    <= '0;
             is_region[cur] <= 1'b1;
             s_damaged[cur] <= cur_damaged;
@@ -1423,8 +1431,8 @@ module search_scheduler
           t_stepx[cur]     <= 8'(step_space);
           t_stepy[cur]     <= 8'(step_space);
           t_fine[cur]      <= cur_level == 2'd0;
-          t_nx[cur]        <= 8'(step_grid);
-          t_ny[cur]        <= 8'(step_grid);
+          t_nx[cur]        <= 8'(step_grid) - 1'b1;
+          t_ny[cur]        <= 8'(step_grid) - 1'b1;
           t_step[cur]      <= step_next;
           is_region[cur]   <= 1'b0;
           s_level[cur]     <= cur_level;
@@ -1505,12 +1513,14 @@ module search_scheduler
         end
 
         // REGION EVALUATIONS, n nx ny
-        S_COUNT0: begin
+        S_COUNT0: sq <= S_COUNT1;
+        S_COUNT1: begin
           mul_a <= 16'(mul_p);
           mul_b <= cw[1][31:23];
-          sq    <= S_COUNT1;
+          sq    <= S_COUNT2;
         end
-        S_COUNT1: begin
+        S_COUNT2: sq <= S_COUNT3;
+        S_COUNT3: begin
           evaluations <= mul_p;
           sq          <= S_FINISH;
         end
