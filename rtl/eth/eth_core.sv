@@ -175,7 +175,9 @@ module eth_core
   logic [5:0]  query_records;
   logic [31:0] query_header [4];
   logic        protocol_busy;
-  logic [10:0] payload_offset;
+  logic [3:0]  header_offset;
+  logic [10:0] body_offset;
+  logic        header_phase;
 
   wire head_arp  = frame_valid && frame_kind == FRAME_ARP;
   wire head_icmp = frame_valid && frame_kind == FRAME_ICMP;
@@ -188,7 +190,8 @@ module eth_core
     .request_offset, .request_data(buffer_data),
     .session, .host_mac, .host_ip, .host_port, .epoch,
     .response_send, .response_sent, .response_mac, .response_ip, .response_port,
-    .response_length, .payload_offset, .payload_data(response_data),
+    .response_length, .header_offset, .body_offset, .header_phase,
+    .payload_data(response_data),
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_resp_valid, .reg_resp_rdata,
     .mem_cmd_valid(host_cmd_valid), .mem_cmd_ready(host_cmd_ready), .mem_cmd(host_cmd),
@@ -207,7 +210,8 @@ module eth_core
     .clk(sys_clk), .rst, .rst_global,
     .res_valid, .res_ready, .res_word, .res_last,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
-    .session, .epoch, .packet_send, .packet_sent, .packet_length, .payload_offset,
+    .session, .epoch, .packet_send, .packet_sent, .packet_length,
+    .header_offset, .body_offset(body_offset[9:0]), .header_phase,
     .payload_data(packet_data), .sheet_sent,
     .query_valid, .query_ack, .query_sheet, .query_index, .query_done, .query_status,
     .query_addr, .query_records, .query_header, .query_release,
@@ -306,15 +310,25 @@ module eth_core
   end
 
   // The protocol reads the head datagram, and echo replies read their request.
-  assign buffer_addr = head_udp ? {frame_slot, request_offset + 11'd42}
-                                : {frame_slot, payload_offset + 11'd38};
+  logic        echo_reading;
+  logic [10:0] frame_offset;
 
-  always_ff @(posedge sys_clk) echo_data <= buffer_data;
+  always_ff @(posedge sys_clk) echo_reading <= grant == GRANT_ICMP && tx_busy;
+
+  assign buffer_addr = {frame_slot, echo_reading ? frame_offset : request_offset};
+
+  logic [7:0] echo_hold;
+
+  always_ff @(posedge sys_clk) begin
+    echo_hold <= buffer_data;
+    echo_data <= echo_hold;
+  end
 
   eth_tx transmit (
     .clk(sys_clk), .rst, .mac_address(active_mac), .ip_address(active_ip), .udp_port(active_port),
     .start(tx_start), .ready(tx_ready), .kind(tx_kind), .dst_mac(tx_mac), .dst_ip(tx_ip),
     .dst_port(tx_port), .icmp_checksum(tx_checksum), .payload_length(tx_length), .done(tx_done),
-    .payload_offset, .payload_data, .tx_en, .tx_data, .frames_sent(tx_frames));
+    .header_offset, .body_offset, .header_phase, .frame_offset, .payload_data, .tx_en, .tx_data,
+    .frames_sent(tx_frames));
 
 endmodule

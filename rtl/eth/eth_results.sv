@@ -28,8 +28,10 @@ module eth_results
   output logic        packet_send,
   input  logic        packet_sent,
   output logic [10:0] packet_length,
-  input  logic [10:0] payload_offset,
-  output logic [7:0]  payload_data,     // two cycles after the offset
+  input  logic [3:0]  header_offset,    // payload byte within the 16-byte header
+  input  logic [9:0]  body_offset,      // payload byte less 16
+  input  logic        header_phase,     // payload byte below 16
+  output logic [7:0]  payload_data,     // three cycles after the offset
   output logic        sheet_sent,       // end packet pushed for the first time
 
   // lookups from the host protocol
@@ -62,10 +64,18 @@ module eth_results
 
   localparam int RING_RECORDS = 4096;    // 0x8000 words per entry
 
+  // Base-4 digits are summed modulo 3 in a tree of small adders, which maps
+  // to a few LUT levels where a divider would not.
+  function automatic logic [1:0] add3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum = {1'b0, a} + {1'b0, b};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
   function automatic logic [1:0] mod3(input logic [15:0] value);
-    logic [4:0] digits = '0;
-    for (int i = 0; i < 8; i++) digits += {3'd0, value[2*i +: 2]};
-    return 2'(digits % 5'd3);
+    logic [1:0] digits [8];
+    for (int i = 0; i < 8; i++) digits[i] = (value[2*i +: 2] == 2'd3) ? 2'd0 : value[2*i +: 2];
+    return add3(add3(add3(digits[0], digits[1]), add3(digits[2], digits[3])),
+                add3(add3(digits[4], digits[5]), add3(digits[6], digits[7])));
   endfunction
 
   // RING BOOKKEEPING, KEPT UNTIL THE GLOBAL RESET
@@ -106,7 +116,8 @@ module eth_results
   logic [2:0] sealed;
 
   typedef enum logic [3:0] {
-    D_IDLE, D_RING, D_RING_READ, D_RING_OFFER, D_WRITTEN, D_PUSH, D_FREE, D_REPEAT
+    D_IDLE, D_LOAD, D_RING, D_RING_READ, D_RING_WAIT, D_RING_OFFER, D_WRITTEN, D_PUSH, D_FREE,
+    D_SETTLE, D_SETTLE_MORE, D_REPEAT
   } drain_t;
   drain_t      drain;
   logic [1:0]  drain_buffer;
@@ -119,12 +130,15 @@ module eth_results
   logic [12:0] fill_first;
   logic        fill_end;
   logic [15:0] end_sheet;
+  logic [1:0]  end_entry;             // end_sheet mod 3
 
   wire record_start = fill_word == 3'd0;
   wire claim        = res_valid && record_start && !sheet_open;
   logic [1:0] claim_entry;             // sheet_count mod 3, kept with the count
 
-  assign res_ready = !rst && !sealed[fill_buffer] && !(claim && entry_locked[claim_entry]);
+  // Ready does not look at res_valid, to keep the input off the long paths.
+  assign res_ready = !rst && !sealed[fill_buffer]
+                  && !(record_start && !sheet_open && entry_locked[claim_entry]);
 
   wire        take        = res_valid && res_ready;
   wire        record_done = take && (res_last || fill_word == 3'd7);
@@ -159,6 +173,7 @@ module eth_results
         if (end_word) begin
           fill_end  <= 1'b1;
           end_sheet <= res_word[15:0];
+          end_entry <= mod3(res_word[15:0]);
         end
         if (record_done) begin
           fill_word    <= '0;
@@ -187,22 +202,34 @@ module eth_results
   logic        sending_repeat;
   packet_t     current;
 
-  assign current    = meta[drain_buffer];
   assign drain_free = drain == D_FREE;
 
-  wire in_ring = {1'b0, current.first} + 14'(current.records) <= 14'(RING_RECORDS);
+  // The drained packet's fields are copied out, to keep the table read off the long paths.
+  logic        in_ring;
+  logic        ring_last;
+  logic        still_owner;           // the entry still holds the packet's sheet
+  logic [12:0] written_after;
+  always_ff @(posedge clk) begin
+    if (drain == D_IDLE) current <= meta[drain_buffer];
+    in_ring       <= {1'b0, current.first} + 14'(current.records) <= 14'(RING_RECORDS);
+    ring_last     <= ring_word + 9'd1 == {current.records, 3'b000};
+    still_owner   <= entry_sheet[current.entry] == current.sheet;
+    written_after <= current.first + 13'(current.records);
+  end
 
-  // Oldest due entry first, by distance behind the sheet count.
+  // Oldest due entry first, by distance behind the sheet count. The ages are
+  // registered, and the choice one cycle later, because repeats are not urgent.
+  logic [15:0] age [3];
   logic [1:0]  oldest;
-  logic [15:0] oldest_age;
-  always_comb begin
-    oldest     = 2'd0;
-    oldest_age = '0;
-    for (int e = 0; e < 3; e++)
-      if (repeat_due[e] && (sheet_count - entry_sheet[e]) >= oldest_age) begin
-        oldest     = 2'(e);
-        oldest_age = sheet_count - entry_sheet[e];
-      end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) age[e] <= sheet_count - entry_sheet[e];
+    if (repeat_due[0] && (!repeat_due[1] || age[0] >= age[1]) && (!repeat_due[2] || age[0] >= age[2]))
+      oldest <= 2'd0;
+    else if (repeat_due[1] && (!repeat_due[2] || age[1] >= age[2]))
+      oldest <= 2'd1;
+    else
+      oldest <= 2'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -235,13 +262,15 @@ module eth_results
         D_IDLE:
           if (sealed[drain_buffer]) begin
             sending_repeat <= 1'b0;
-            drain          <= D_RING;
-          end else if (repeat_due != 3'b000) begin
+            drain          <= D_LOAD;
+          end else if (repeat_due[oldest]) begin
             repeat_entry             <= oldest;
             sending_repeat           <= 1'b1;
             repeat_due[oldest]       <= 1'b0;
-            if (session != 16'd0) drain <= D_REPEAT;
+            if (session != 16'd0) drain <= D_SETTLE;
           end
+
+        D_LOAD: drain <= D_RING;
 
         D_RING:
           if (!in_ring) begin
@@ -258,7 +287,9 @@ module eth_results
             end
           end
 
-        D_RING_READ: drain <= D_RING_OFFER;
+        D_RING_READ: drain <= D_RING_WAIT;
+
+        D_RING_WAIT: drain <= D_RING_OFFER;
 
         D_RING_OFFER: begin
           ring_wr_valid <= 1'b1;
@@ -266,7 +297,7 @@ module eth_results
           if (ring_wr_valid && ring_wr_ready) begin
             ring_wr_valid <= 1'b0;
             ring_word     <= ring_word + 9'd1;
-            if (ring_word + 9'd1 == {current.records, 3'b000}) begin
+            if (ring_last) begin
               ring_writes <= ring_writes + 32'(current.records);
               drain       <= D_WRITTEN;
             end else begin
@@ -291,6 +322,10 @@ module eth_results
           drain_buffer <= (drain_buffer == 2'd2) ? 2'd0 : drain_buffer + 2'd1;
           drain        <= D_IDLE;
         end
+
+        D_SETTLE: drain <= D_SETTLE_MORE;
+
+        D_SETTLE_MORE: drain <= D_REPEAT;
 
         D_REPEAT: begin
           packet_send <= 1'b1;
@@ -343,11 +378,11 @@ module eth_results
       if (seal && is_end) begin
         sheet_open  <= 1'b0;
         sheet_count <= next_count;
-        claim_entry <= mod3(next_count);
+        claim_entry <= add3(end_entry, 2'd1);
       end
 
-      if (drain == D_WRITTEN && entry_sheet[current.entry] == current.sheet && in_ring) begin
-        entry_written[current.entry] <= current.first + 13'(current.records);
+      if (drain == D_WRITTEN && still_owner && in_ring) begin
+        entry_written[current.entry] <= written_after;
         if (current.sheet_end) begin
           entry_ended[current.entry]      <= 1'b1;
           entry_renumbered[current.entry] <= current.renumbered;
@@ -369,35 +404,39 @@ module eth_results
 
   assign repeat_written = entry_written[repeat_entry];
 
-  always_comb begin
+  // Header fields are registered, steady while a packet is pushed.
+  logic [15:0] send_packets;
+  logic [7:0]  repeat_index;
+  assign repeat_index = 8'((repeat_written - 13'd1) >> 5);
+
+  always_ff @(posedge clk) begin
     if (sending_repeat) begin
-      send_sheet   = entry_sheet[repeat_entry];
-      send_index   = {8'd0, 8'((repeat_written - 13'd1) >> 5)};
-      send_records = 6'(repeat_written - {send_index[7:0], 5'd0});
-      send_end     = 1'b1;
-      send_flags   = {5'd0, entry_renumbered[repeat_entry], entry_lost[repeat_entry], 1'b1};
+      send_sheet   <= entry_sheet[repeat_entry];
+      send_index   <= {8'd0, repeat_index};
+      send_records <= 6'(repeat_written - {repeat_index, 5'd0});
+      send_end     <= 1'b1;
+      send_flags   <= {5'd0, entry_renumbered[repeat_entry], entry_lost[repeat_entry], 1'b1};
     end else begin
-      send_sheet   = current.sheet;
-      send_index   = 16'(current.first >> 5);
-      send_records = current.records;
-      send_end     = current.sheet_end;
-      send_flags   = {5'd0, current.sheet_end && current.renumbered,
-                      current.sheet_end && entry_lost[current.entry], 1'b0};
+      send_sheet   <= current.sheet;
+      send_index   <= 16'(current.first >> 5);
+      send_records <= current.records;
+      send_end     <= current.sheet_end;
+      send_flags   <= {5'd0, current.sheet_end && current.renumbered,
+                       current.sheet_end && entry_lost[current.entry], 1'b0};
     end
+    send_packets <= send_end ? send_index + 16'd1 : 16'd0;
   end
 
   assign packet_length = 11'd16 + {send_records, 5'b00000};
 
-  wire  [9:0]  record_offset = 10'(payload_offset - 11'd16);
+  wire  [9:0]  record_offset = body_offset;
   logic [7:0]  header_byte;
   logic [7:0]  header_hold;
   logic        select_hold;
-  logic        repeat_hold;
   logic [1:0]  lane_hold;
-  wire  [15:0] send_packets = send_end ? send_index + 16'd1 : 16'd0;
 
   always_comb
-    case (payload_offset[3:0])
+    case (header_offset)
       4'd0:  header_byte = MAGIC[15:8];
       4'd1:  header_byte = MAGIC[7:0];
       4'd2:  header_byte = session[15:8];
@@ -416,18 +455,26 @@ module eth_results
       default: header_byte = send_packets[7:0];
     endcase
 
-  assign packet_read_addr = (drain == D_RING_READ || drain == D_RING_OFFER)
+  assign packet_read_addr = (drain == D_RING_READ || drain == D_RING_WAIT || drain == D_RING_OFFER)
                           ? {drain_buffer, ring_word[7:0]} : {drain_buffer, record_offset[9:2]};
   assign end_read_addr    = {repeat_entry, record_offset[9:2]};
 
+  // Three stages: RAM read, RAM output register, byte select. The block RAM
+  // output is slow, so nothing but a register follows it.
+  logic [7:0]  header_late;
+  logic        select_late;
+  logic [1:0]  lane_late;
+  logic [31:0] word_late;
+
   always_ff @(posedge clk) begin
     header_hold  <= header_byte;
-    select_hold  <= payload_offset < 11'd16;
-    repeat_hold  <= sending_repeat;
+    select_hold  <= header_phase;
     lane_hold    <= ~record_offset[1:0];
-    payload_data <= select_hold ? header_hold
-                  : repeat_hold ? end_read[{lane_hold, 3'b000} +: 8]
-                  : packet_read[{lane_hold, 3'b000} +: 8];
+    header_late  <= header_hold;
+    select_late  <= select_hold;
+    lane_late    <= lane_hold;
+    word_late    <= sending_repeat ? end_read : packet_read;
+    payload_data <= select_late ? header_late : word_late[{lane_late, 3'b000} +: 8];
   end
 
   // LOOKUPS

@@ -20,8 +20,11 @@ module eth_tx
   input  logic [10:0] payload_length,
   output logic        done,            // last FCS byte handed to the pins
 
-  // payload source, byte at the offset two cycles after it is presented
-  output logic [10:0] payload_offset,
+  // payload source, byte at the offset three cycles after it is presented
+  output logic [3:0]  header_offset,   // payload offset, low bits, for a 16-byte protocol header
+  output logic [10:0] body_offset,     // payload offset less 16
+  output logic        header_phase,    // payload offset below 16
+  output logic [10:0] frame_offset,    // the same byte counted from the destination address
   input  logic [7:0]  payload_data,
 
   output logic        tx_en,
@@ -50,16 +53,31 @@ module eth_tx
 
   wire [7:0] protocol = (frame_kind == FRAME_ICMP) ? 8'd1 : 8'd17;
 
-  // Reads run three bytes ahead: two cycles in the source, one in payload_hold.
-  localparam int LEAD = 3;
-  assign payload_offset = count + 11'(LEAD) - 11'(header_length);
+  // Reads run four bytes ahead: three cycles in the source, one in payload_hold.
+  localparam int LEAD = 4;
+  // Offsets are counters of their own, so no adder sits before the source RAMs.
+  always_ff @(posedge clk) begin
+    if (state == PREAMBLE) begin
+      frame_offset   <= 11'(LEAD);
+      header_offset  <= 4'(11'(LEAD) - 11'(header_length));
+      body_offset    <= 11'(LEAD) - 11'(header_length) - 11'd16;
+      header_phase   <= 1'b1;
+    end else begin
+      if (body_offset == 11'h7FF) header_phase <= 1'b0;
+      frame_offset   <= frame_offset + 11'd1;
+      header_offset  <= header_offset + 4'd1;
+      body_offset    <= body_offset + 11'd1;
+    end
+  end
 
   logic [7:0] payload_hold;
   always_ff @(posedge clk) payload_hold <= payload_data;
 
   // HEADER BYTES
-  logic [7:0] header [42];
+  logic [7:0] header [44];            // 42 bytes, padded to whole words
   always_comb begin
+    header[42] = 8'h00;
+    header[43] = 8'h00;
     for (int i = 0; i < 6; i++) begin
       header[i]     = frame_mac[47 - 8*i -: 8];
       header[6 + i] = mac_address[47 - 8*i -: 8];
@@ -92,6 +110,24 @@ module eth_tx
         header[40] = 8'h00; header[41] = 8'h00;
       end
     end
+  end
+
+  // HEADER PIPELINE
+  // The header byte is picked in two registered steps, word then byte, two
+  // bytes ahead of the count. The flags stand for compares of the count
+  // with the frame's lengths, taken one byte ahead.
+  logic [5:0]  look;
+  logic [31:0] header_word;
+  logic [1:0]  header_lane;
+  logic [7:0]  header_next;
+  logic        in_header, in_payload, frame_last;
+
+  always_ff @(posedge clk) begin
+    header_word <= (look[5:2] < 4'd11) ? {header[{look[5:2], 2'd0}], header[{look[5:2], 2'd1}],
+                                          header[{look[5:2], 2'd2}], header[{look[5:2], 2'd3}]}
+                                       : 32'h0;
+    header_lane <= look[1:0];
+    header_next <= header_word[{~header_lane, 3'b000} +: 8];
   end
 
   // SEQUENCE
@@ -148,22 +184,30 @@ module eth_tx
             default: ;
           endcase
           count <= count + 11'd1;
+          look  <= (count == 11'd5) ? 6'd0 : look + 6'd1;
           if (count == 11'd7) begin
-            state <= FRAME;
-            count <= '0;
+            state      <= FRAME;
+            count      <= '0;
+            in_header  <= 1'b1;
+            in_payload <= 1'b1;
+            frame_last <= 1'b0;
           end
         end
 
         FRAME: begin
           byte_valid <= 1'b1;
-          if (count < 11'(header_length))
-            byte_value <= header[6'(count)];
-          else if (count < payload_end)
+          if (in_header)
+            byte_value <= header_next;
+          else if (in_payload)
             byte_value <= payload_hold;
           else
             byte_value <= 8'h00;
-          count <= count + 11'd1;
-          if (count == frame_end - 11'd1) begin
+          count      <= count + 11'd1;
+          look       <= look + 6'd1;
+          in_header  <= count + 11'd1 < 11'(header_length);
+          in_payload <= count + 11'd1 < payload_end;
+          frame_last <= count + 11'd2 == frame_end;
+          if (frame_last) begin
             state <= FCS;
             count <= '0;
           end

@@ -13,7 +13,7 @@ module host_protocol
   input  logic [15:0] request_port,
   input  logic [10:0] request_length,
   output logic        request_release,
-  output logic [10:0] request_offset,   // payload byte, data one cycle later
+  output logic [10:0] request_offset,   // frame byte, data one cycle later
   input  logic [7:0]  request_data,
 
   // current session and the host that opened it
@@ -30,8 +30,10 @@ module host_protocol
   output logic [31:0] response_ip,
   output logic [15:0] response_port,
   output logic [10:0] response_length,
-  input  logic [10:0] payload_offset,
-  output logic [7:0]  payload_data,     // two cycles after the offset
+  input  logic [3:0]  header_offset,    // payload byte within the 16-byte header
+  input  logic [10:0] body_offset,      // payload byte less 16
+  input  logic        header_phase,     // payload byte below 16
+  output logic [7:0]  payload_data,     // three cycles after the offset
 
   // register port
   output logic        reg_req_valid,
@@ -172,6 +174,17 @@ module host_protocol
 
   wire opcode_ok = opcode >= OP_OPEN_SESSION && opcode <= OP_RESULT_ACK;
 
+  // The header is steady from the decide cycle on, so the checks are taken
+  // from registers in execute, two cycles later.
+  logic opcode_good, length_good, address_good, deferred;
+
+  always_ff @(posedge clk) begin
+    opcode_good  <= opcode_ok;
+    length_good  <= length_ok;
+    address_good <= address_ok;
+    deferred     <= deferred_register;
+  end
+
   // STORED PAYLOAD
   // Up to 4 + 8 x 32 words, kept through a sys_clk reset.
   logic [31:0] response_words [512];
@@ -192,7 +205,6 @@ module host_protocol
   logic [8:0]  word_count;
   logic [1:0]  byte_count;
   logic [23:0] word_build;
-  logic [10:0] byte_offset;
   logic [7:0]  status;
   logic        reply_stored;             // send the stored response, else a BAD_SESSION answer
   logic [31:0] packet_header [4];
@@ -307,22 +319,22 @@ module host_protocol
 
         // EXECUTE
         EXECUTE: begin
-          request_release <= opcode != OP_MEM_WRITE || !opcode_ok || !length_ok || !address_ok;
+          request_release <= opcode != OP_MEM_WRITE || !opcode_good || !length_good || !address_good;
           status          <= ST_OK;
-          if (!opcode_ok) begin
+          if (!opcode_good) begin
             status <= ST_BAD_OPCODE;
             state  <= FINISH;
-          end else if (!length_ok) begin
+          end else if (!length_good) begin
             status <= ST_BAD_LENGTH;
             state  <= FINISH;
-          end else if (!address_ok) begin
+          end else if (!address_good) begin
             status <= ST_BAD_ADDRESS;
             state  <= FINISH;
           end else begin
             case (opcode)
               OP_REG_READ: state <= REG_ISSUE;
               OP_REG_WRITE:
-                if (deferred_register) begin
+                if (deferred) begin
                   defer_addr <= req_address[15:0];
                   defer_data <= first_word;
                   state      <= FINISH;
@@ -373,14 +385,12 @@ module host_protocol
             channel_left  <= channel_left & ~mem_cmd_valid;
             word_count    <= '0;
             byte_count    <= '0;
-            byte_offset   <= 11'(HEADER_BYTES);
             if (mem_cmd.write) state <= MEM_FETCH;
             else               state <= READ_WAIT;
           end
         end
 
         MEM_FETCH: begin
-          byte_offset <= byte_offset + 11'd1;
           byte_count  <= byte_count + 2'd1;
           if (byte_count == 2'd3) state <= MEM_OFFER;
         end
@@ -460,7 +470,7 @@ module host_protocol
         end
 
         FINISH: begin
-          defer_pending <= opcode == OP_REG_WRITE && deferred_register && status == ST_OK;
+          defer_pending <= opcode == OP_REG_WRITE && deferred && status == ST_OK;
           state         <= SEND;
         end
 
@@ -507,7 +517,14 @@ module host_protocol
     end
   end
 
-  assign request_offset = (state == MEM_FETCH) ? byte_offset : 11'(fetch_count);
+  // Offsets count from the destination address; the UDP payload starts at byte 42.
+  always_ff @(posedge clk)
+    if (state == IDLE)
+      request_offset <= 11'd42;
+    else if (state == FETCH || state == MEM_FETCH)
+      request_offset <= request_offset + 11'd1;
+    else if (state == MEM_ISSUE && |(mem_cmd_valid & mem_cmd_ready))
+      request_offset <= 11'd58;
 
   // RESPONSE FRAME
   // A BAD_SESSION answer is built from the request and never stored.
@@ -528,10 +545,10 @@ module host_protocol
   logic [7:0]  header_hold;
   logic        select_hold;
   logic [1:0]  lane_hold;              // byte lane, 3 is sent first
-  wire  [10:0] data_offset = payload_offset - 11'(HEADER_BYTES);
+  wire  [10:0] data_offset = body_offset;
 
   always_comb begin
-    case (payload_offset[3:0])
+    case (header_offset)
       4'd0:  header_byte = MAGIC[15:8];
       4'd1:  header_byte = MAGIC[7:0];
       4'd2:  header_byte = send_session[15:8];
@@ -553,11 +570,21 @@ module host_protocol
 
   assign word_read_addr = data_offset[10:2];
 
+  // Three stages: RAM read, RAM output register, byte select.
+  logic [7:0]  header_late;
+  logic        select_late;
+  logic [1:0]  lane_late;
+  logic [31:0] word_late;
+
   always_ff @(posedge clk) begin
     header_hold  <= header_byte;
-    select_hold  <= payload_offset < 11'(HEADER_BYTES);
+    select_hold  <= header_phase;
     lane_hold    <= ~data_offset[1:0];
-    payload_data <= select_hold ? header_hold : word_read[{lane_hold, 3'b000} +: 8];
+    header_late  <= header_hold;
+    select_late  <= select_hold;
+    lane_late    <= lane_hold;
+    word_late    <= word_read;
+    payload_data <= select_late ? header_late : word_late[{lane_late, 3'b000} +: 8];
   end
 
   assign busy = state != IDLE || request_valid;

@@ -30,7 +30,8 @@ module mac_rx
   logic        end_pending;
   logic        end_good;
 
-  wire giant = length > 11'(MAX_FRAME);
+  logic        giant;                  // more than MAX_FRAME bytes
+  logic        long_enough;            // at least MIN_FRAME bytes
 
   // FIFO WRITE
   wire push_byte = state == DATA && rx_dv && held == 3'd4 && !dropping && !giant;
@@ -41,13 +42,15 @@ module mac_rx
                                   : {RX_BYTE, delay[3]};
 
   // FRAME STATE
-  wire frame_good = crc == CRC_RESIDUE && length >= 11'(MIN_FRAME) && !giant && !line_error;
+  wire frame_good = crc == CRC_RESIDUE && long_enough && !giant && !line_error;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
       held           <= '0;
       length         <= '0;
+      giant          <= 1'b0;
+      long_enough    <= 1'b0;
       crc            <= '1;
       delay          <= '0;
       line_error     <= 1'b0;
@@ -69,7 +72,9 @@ module mac_rx
       case (state)
         IDLE, PREAMBLE: begin
           held       <= '0;
-          length     <= '0;
+          length      <= '0;
+          giant       <= 1'b0;
+          long_enough <= 1'b0;
           crc        <= '1;
           line_error <= 1'b0;
           dropping   <= 1'b0;
@@ -93,7 +98,9 @@ module mac_rx
             crc   <= crc32_byte(crc, rx_data);
             delay <= {delay[2:0], rx_data};
             if (held != 3'd4) held <= held + 3'd1;
-            if (!giant) length <= length + 11'd1;
+            if (length == 11'(MIN_FRAME - 1)) long_enough <= 1'b1;
+            if (length == 11'(MAX_FRAME)) giant <= 1'b1;
+            else                          length <= length + 11'd1;
             if (rx_er) line_error <= 1'b1;
           end else begin
             state       <= IDLE;
