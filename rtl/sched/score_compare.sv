@@ -78,27 +78,20 @@ module score_compare #(
     mag_b <= neg_b_q[0] ? 34'(-best_cov_in) : 34'(best_cov_in);
   end
 
-  // STAGE 2 AND 3 SQUARE OPERANDS
+  // STAGE 2 TO 4 SQUARES
   // The square multipliers take the candidate magnitude after stage 1 and the
-  // best magnitude one cycle later.
+  // best magnitude one cycle later, into their input registers. Their products
+  // leave the output registers in stages 3 and 4.
+  logic [33:0]      mag_x;
   logic [2:0][17:0] sq_a, sq_b;
-  always_ff @(posedge clk) begin
-    mag_b_hold <= mag_b;
-    if (valid[1]) begin
-      sq_a[0] <= mag_s[17:0];         sq_b[0] <= mag_s[17:0];
-      sq_a[1] <= mag_s[17:0];         sq_b[1] <= 18'(mag_s[33:18]);
-      sq_a[2] <= 18'(mag_s[33:18]);   sq_b[2] <= 18'(mag_s[33:18]);
-    end else begin
-      sq_a[0] <= mag_b_hold[17:0];        sq_b[0] <= mag_b_hold[17:0];
-      sq_a[1] <= mag_b_hold[17:0];        sq_b[1] <= 18'(mag_b_hold[33:18]);
-      sq_a[2] <= 18'(mag_b_hold[33:18]);  sq_b[2] <= 18'(mag_b_hold[33:18]);
-    end
-  end
-
-  // STAGE 3 AND 4 SQUARE PRODUCTS
   logic [2:0][35:0] sq_p;
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) sq_p[i] <= sq_a[i] * sq_b[i];
+  always_ff @(posedge clk) mag_b_hold <= mag_b;
+  assign mag_x = valid[1] ? mag_s : mag_b_hold;
+  assign sq_a  = {18'(mag_x[33:18]), mag_x[17:0], mag_x[17:0]};
+  assign sq_b  = {18'(mag_x[33:18]), 18'(mag_x[33:18]), mag_x[17:0]};
+
+  for (genvar i = 0; i < 3; i++) begin : g_square
+    sched_mult mult (.clk(clk), .a(sq_a[i]), .b(sq_b[i]), .p(sq_p[i]));
   end
 
   // STAGE 4 TO 6 SQUARE SUM
@@ -112,28 +105,20 @@ module score_compare #(
     square_s    <= square;
   end
 
-  // STAGE 7 AND 8 PRODUCT OPERANDS
+  // STAGE 7 TO 9 PARTIAL PRODUCTS
   // square_s holds the candidate square in stage 6 and the best square in stage 7,
   // so L is taken first and R one cycle later.
   logic [7:0][17:0] pa, pb;
-  logic [32:0] var_b_at, var_s_at;
-  assign var_b_at = var_b_q[6];
-  assign var_s_at = var_s_q[7];
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 2; j++) begin
-        pa[2*i+j] <= square_s[18*i +: 18];
-        if (valid[6]) pb[2*i+j] <= j == 0 ? var_b_at[17:0] : 18'(var_b_at[32:18]);
-        else          pb[2*i+j] <= j == 0 ? var_s_at[17:0] : 18'(var_s_at[32:18]);
-      end
-    end
-  end
-
-  // STAGE 8 AND 9 PARTIAL PRODUCTS
   logic [7:0][35:0] pp;
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) pp[k] <= pa[k] * pb[k];
+  logic [32:0] var_x;
+  assign var_x = valid[6] ? var_b_q[6] : var_s_q[7];
+
+  for (genvar i = 0; i < 4; i++) begin : g_row
+    for (genvar j = 0; j < 2; j++) begin : g_column
+      assign pa[2*i+j] = square_s[18*i +: 18];
+      assign pb[2*i+j] = j == 0 ? var_x[17:0] : 18'(var_x[32:18]);
+      sched_mult mult (.clk(clk), .a(pa[2*i+j]), .b(pb[2*i+j]), .p(pp[2*i+j]));
+    end
   end
 
   // STAGE 9 TO 11 ADDER TREE, L FIRST AND R ONE CYCLE LATER

@@ -725,6 +725,14 @@ module search_scheduler
   /* verilator lint_on UNUSEDSIGNAL */
   logic [33:0]  cov_hold;
 
+  // Operands go into the multiplier input registers after stage 0 (cov) and 1 (var).
+  assign ma = {18'(tsum), 18'(tn), 18'(tn)};
+  assign mb = tv[0] ? {18'(tp0), 18'(ttp[23:18]), ttp[17:0]}
+                    : {18'(tsum), 18'(ttt[23:18]), ttt[17:0]};
+  for (genvar i = 0; i < 3; i++) begin : g_terms
+    sched_mult mult (.clk(clk), .a(ma[i]), .b(mb[i]), .p(mp[i]));
+  end
+
   assign search_take = sums_take && !take_region;
 
   logic stage_search;
@@ -751,16 +759,6 @@ module search_scheduler
     t_elig[4:1] <= t_elig[3:0];
     t_last[4:1] <= t_last[3:0];
 
-    if (tv[0]) begin
-      ma[0] <= 18'(tn);  mb[0] <= ttp[17:0];
-      ma[1] <= 18'(tn);  mb[1] <= 18'(ttp[23:18]);
-      ma[2] <= 18'(tsum); mb[2] <= 18'(tp0);
-    end else begin
-      ma[0] <= 18'(tn);  mb[0] <= ttt[17:0];
-      ma[1] <= 18'(tn);  mb[1] <= 18'(ttt[23:18]);
-      ma[2] <= 18'(tsum); mb[2] <= 18'(tsum);
-    end
-    for (int i = 0; i < 3; i++) mp[i] <= ma[i] * mb[i];
     dsum     <= 36'($signed({1'b0, mp[0]}) + $signed({1'b0, mp[1][17:0], 18'b0}) - $signed({1'b0, mp[2]}));
     cov_hold <= dsum[33:0];
   end
@@ -944,6 +942,7 @@ module search_scheduler
   slot_t       cur;
   logic [1:0]  event_kind;
   logic [4:0]  fetch_index;
+  logic        fetch_first;
   logic [18:0][31:0] cw;               // job record and descriptor words 0 to 10
   logic [7:0]  status;
   logic        level_start;            // a tile is loaded before the step
@@ -1153,6 +1152,7 @@ module search_scheduler
             cur         <= ev_slot;
             js_raddr    <= {ev_slot, 5'd0};
             fetch_index <= '0;
+            fetch_first <= 1'b1;
             sq          <= S_FETCH;
           end else if (run && !sheet_done && walk == W_DONE && all_free) begin
             sq <= S_SHEET_END;
@@ -1160,7 +1160,8 @@ module search_scheduler
         end
 
         S_FETCH: begin
-          if (fetch_index == '0) begin
+          fetch_first <= 1'b0;
+          if (fetch_first) begin
             event_kind  <= ev_kind[cur];
             cur_level   <= s_level[cur];
             cur_steps   <= s_steps[cur];

@@ -9,3 +9,8 @@ lint_off -rule INITIALDLY -file "*tests/sched/*.sv"
 lint_off -rule PROCASSINIT -file "*tests/sched/*.sv"
 // The models read only the fields of the shared records that they need.
 lint_off -rule UNUSEDSIGNAL -file "*tests/sched/*.sv"
+// The multiplier primitive model keeps the vendor's module name, parameters and
+// ports, most of which the scheduler does not use.
+lint_off -rule DECLFILENAME -file "*/mult18x18d_model.sv"
+lint_off -rule UNUSEDPARAM -file "*/mult18x18d_model.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/mult18x18d_model.sv"

@@ -6,7 +6,8 @@ out=${1:-build/sched}
 python=${PYTHON:-python3}
 mkdir -p "$out"
 
-rtl="rtl/common/fg_pkg.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv"
+rtl="rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv"
+primitive="rtl/engine/sim/mult18x18d_model.sv"
 models="tests/sched/engine_model.sv tests/sched/tile_dist_model.sv"
 passed=0
 failed=0
@@ -24,13 +25,14 @@ verdict() {
 }
 
 # LINT
-if verilator --lint-only -Wall --top-module search_scheduler tests/sched/lint.vlt $rtl \
+if verilator --lint-only -Wall --top-module search_scheduler tests/sched/lint.vlt $rtl $primitive \
      > "$out/lint.log" 2>&1; then
   echo "lint: PASS" >> "$out/lint.log"
 fi
 verdict lint "$out/lint.log"
 
-if TMPDIR=/tmp yosys -q -l "$out/slang.log" -p "read_slang $rtl --top search_scheduler" \
+cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
+if TMPDIR=/tmp yosys -q -l "$out/slang.log" -p "read_slang -v $cells_bb $rtl --top search_scheduler" \
      > /dev/null 2>&1; then
   echo "slang: PASS" >> "$out/slang.log"
 fi
@@ -47,7 +49,8 @@ cases=$(cat "$out/cases/cases.txt" 2>/dev/null)
 # Binaries of an earlier build are removed first, so a failed build cannot pass.
 rm -rf "$out/obj_compare" "$out/obj_sched" "$out/compare.vvp" "$out/sched.vvp"
 verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_compare" --top-module tb_score_compare \
-  tests/sched/lint.vlt rtl/sched/score_compare.sv tests/sched/tb_score_compare.sv \
+  tests/sched/lint.vlt rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
+  tests/sched/tb_score_compare.sv \
   > "$out/build_compare.log" 2>&1
 timeout 300 "$out/obj_compare/Vtb_score_compare" +vectors="$out/compare_vectors.txt" \
   > "$out/verilator_compare.log" 2>&1
@@ -55,7 +58,7 @@ sed -i 's/^score_compare:/verilator_compare:/' "$out/verilator_compare.log"
 verdict verilator_compare "$out/verilator_compare.log"
 
 verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_sched" --top-module tb_search_scheduler \
-  tests/sched/lint.vlt $rtl $models tests/sched/tb_search_scheduler.sv \
+  tests/sched/lint.vlt $rtl $primitive $models tests/sched/tb_search_scheduler.sv \
   > "$out/build_sched.log" 2>&1
 for c in $cases; do
   timeout 600 "$out/obj_sched/Vtb_search_scheduler" +case="$out/cases/$c" +name="verilator_$c" \
@@ -64,13 +67,14 @@ for c in $cases; do
 done
 
 # ICARUS
-iverilog -g2012 -o "$out/compare.vvp" rtl/sched/score_compare.sv tests/sched/tb_score_compare.sv \
+iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
+  tests/sched/tb_score_compare.sv \
   > "$out/build_icarus.log" 2>&1
 timeout 600 vvp -n "$out/compare.vvp" +vectors="$out/compare_vectors.txt" > "$out/icarus_compare.log" 2>&1
 sed -i 's/^score_compare:/icarus_compare:/' "$out/icarus_compare.log"
 verdict icarus_compare "$out/icarus_compare.log"
 
-iverilog -g2012 -o "$out/sched.vvp" $rtl $models tests/sched/tb_search_scheduler.sv \
+iverilog -g2012 -o "$out/sched.vvp" $rtl $primitive $models tests/sched/tb_search_scheduler.sv \
   > "$out/build_icarus_sched.log" 2>&1
 for c in main abort; do
   timeout 900 vvp -n "$out/sched.vvp" +case="$out/cases/$c" +name="icarus_$c" \

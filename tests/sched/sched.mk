@@ -1,6 +1,7 @@
 SCHED_BUILD ?= $(BUILD)/sched
 SCHED_OOC_SEEDS ?= 1 2 3
-SCHED_RTL := rtl/common/fg_pkg.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv
+SCHED_RTL := rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv \
+             rtl/sched/search_scheduler.sv
 
 .PHONY: sched-test sched-ooc
 
