@@ -29,9 +29,13 @@ module bad_line_map (
     logic [5:0]  queue_head, queue_tail;
     logic        clearing;
     logic [5:0]  clear_word;
+    logic        read_valid;
+    logic [5:0]  read_word;
+    logic [4:0]  read_bit;
     logic        stage_valid;
     logic [5:0]  stage_word;
     logic [4:0]  stage_bit;
+    logic        newly_marked;
     logic [31:0] stage_old;
     logic        write_valid;
     logic [5:0]  write_word;
@@ -55,8 +59,10 @@ module bad_line_map (
         queue_tail   <= '0;
         clearing     <= 1'b0;
         clear_word   <= '0;
+        read_valid   <= 1'b0;
         stage_valid  <= 1'b0;
         write_valid  <= 1'b0;
+        newly_marked <= 1'b0;
         bad_count[h] <= '0;
         overflow[h]  <= 1'b0;
       end else begin
@@ -74,45 +80,56 @@ module bad_line_map (
           if (clear_word[4:0] == 5'd31) clearing <= 1'b0;
         end
 
-        // stage 1: read the word, stage 2: merge the bit and write
-        stage_valid <= take;
+        // stage 1 reads the word, stage 2 registers it, stage 3 merges the
+        // bit and writes, and the count follows a cycle later
+        read_valid <= take;
         if (take) begin
           queue_head <= queue_head + 1'b1;
-          stage_word <= {head_entry[10], head_entry[9:5]};
-          stage_bit  <= head_entry[4:0];
+          read_word  <= {head_entry[10], head_entry[9:5]};
+          read_bit   <= head_entry[4:0];
         end
+        stage_valid <= read_valid;
+        stage_word  <= read_word;
+        stage_bit   <= read_bit;
 
         write_valid <= clearing || stage_valid;
         if (stage_valid) begin
           write_word <= stage_word;
           write_data <= stage_old | (32'd1 << stage_bit);
-          if (!stage_old[stage_bit]) bad_count[h] <= bad_count[h] + 1'b1;
         end else if (clearing) begin
           write_word <= clear_word;
           write_data <= '0;
         end
+
+        newly_marked <= stage_valid && !stage_old[stage_bit];
+        if (newly_marked && !clear[h]) bad_count[h] <= bad_count[h] + 1'b1;
       end
     end
 
-    // The RAM read misses the two writes still in flight, so a merge takes
-    // the newer of them when it holds the same word.
-    logic [31:0] local_read;
-    logic        last_valid;
-    logic [5:0]  last_word;
-    logic [31:0] last_data;
+    // The registered RAM read misses the three writes still in flight, so a
+    // merge takes the newest of them that holds the same word.
+    logic [31:0] local_read, read_data_q;
+    logic        last_valid, older_valid;
+    logic [5:0]  last_word, older_word;
+    logic [31:0] last_data, older_data;
 
     always_ff @(posedge sys_clk) begin
       if (write_valid) local_words[write_word] <= write_data;
-      local_read <= local_words[{head_entry[10], head_entry[9:5]}];
-      last_valid <= write_valid && !sys_rst;
-      last_word  <= write_word;
-      last_data  <= write_data;
+      local_read  <= local_words[{head_entry[10], head_entry[9:5]}];
+      read_data_q <= local_read;
+      last_valid  <= write_valid && !sys_rst;
+      last_word   <= write_word;
+      last_data   <= write_data;
+      older_valid <= last_valid && !sys_rst;
+      older_word  <= last_word;
+      older_data  <= last_data;
     end
 
     always_comb begin
-      if (write_valid && write_word == stage_word)     stage_old = write_data;
-      else if (last_valid && last_word == stage_word)  stage_old = last_data;
-      else                                             stage_old = local_read;
+      if (write_valid && write_word == stage_word)       stage_old = write_data;
+      else if (last_valid && last_word == stage_word)    stage_old = last_data;
+      else if (older_valid && older_word == stage_word)  stage_old = older_data;
+      else                                               stage_old = read_data_q;
     end
 
     always_ff @(posedge sys_clk) begin
