@@ -577,11 +577,15 @@ module search_scheduler
   end
 
   // ENGINE OPERATION REGISTERS
+  // The load enable of each engine's register is decoded in I_SUM and registered,
+  // because it fans out to about 200 flip-flops.
+  logic [ENGINES-1:0] put_q;
   for (genvar e = 0; e < ENGINES; e++) begin : g_op
     always_ff @(posedge clk) begin
+      put_q[e] <= !rst && iss == I_SUM && iss_slot[SB-1:1] == EB'(e);
       if (rst) begin
         op_full[e] <= 1'b0;
-      end else if (iss == I_PUT && iss_slot[SB-1:1] == EB'(e)) begin
+      end else if (put_q[e]) begin
         op_full[e] <= 1'b1;
         op[e]      <= op_put;
       end else if (op_ready[e]) begin
