@@ -317,12 +317,7 @@ module eth_core
 
   assign buffer_addr = {frame_slot, echo_reading ? frame_offset : request_offset};
 
-  logic [7:0] echo_hold;
-
-  always_ff @(posedge sys_clk) begin
-    echo_hold <= buffer_data;
-    echo_data <= echo_hold;
-  end
+  always_ff @(posedge sys_clk) echo_data <= buffer_data;
 
   eth_tx transmit (
     .clk(sys_clk), .rst, .mac_address(active_mac), .ip_address(active_ip), .udp_port(active_port),

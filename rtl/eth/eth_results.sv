@@ -90,6 +90,7 @@ module eth_results
   logic        sheet_open;
   logic [1:0]  open_entry;
   logic [2:0]  entry_locked;             // a resend is reading the entry
+  logic        claimed;                  // a claim, one cycle after its record word
 
   // PACKET BUFFERS
   // Three packets of 32 records queue for the ring and the wire, so the
@@ -137,8 +138,12 @@ module eth_results
   logic [1:0] claim_entry;             // sheet_count mod 3, kept with the count
 
   // Ready does not look at res_valid, to keep the input off the long paths.
-  assign res_ready = !rst && !sealed[fill_buffer]
-                  && !(record_start && !sheet_open && entry_locked[claim_entry]);
+  // The claim block is registered: a lookup compares two cycles after it
+  // starts, by when a claim in its first cycle has reached the table.
+  logic claim_blocked;
+  always_ff @(posedge clk) claim_blocked <= entry_locked[claim_entry] || query_valid;
+
+  assign res_ready = !rst && !sealed[fill_buffer] && !(record_start && !sheet_open && claim_blocked);
 
   wire        take        = res_valid && res_ready;
   wire        record_done = take && (res_last || fill_word == 3'd7);
@@ -353,6 +358,7 @@ module eth_results
       entry_renumbered <= '0;
       sheet_count      <= '0;
       claim_entry      <= '0;
+      claimed          <= 1'b0;
       sheet_open       <= 1'b0;
       open_entry       <= '0;
       for (int e = 0; e < 3; e++) begin
@@ -363,17 +369,22 @@ module eth_results
       // The sheet open during a sys_clk reset has lost records.
       if (sheet_open) entry_lost[open_entry] <= 1'b1;
     end else begin
-      // The first record of a new sheet claims the entry.
+      // The first record of a new sheet claims the entry. The table follows
+      // one cycle later, which no reader can see: lookups hold claims off,
+      // and the drain reaches the entry only after a whole record.
+      claimed <= take && claim;
       if (take && claim) begin
-        sheet_open                    <= 1'b1;
-        open_entry                    <= claim_entry;
-        entry_valid[claim_entry]      <= 1'b1;
-        entry_sheet[claim_entry]      <= sheet_count;
-        entry_written[claim_entry]    <= '0;
-        entry_ended[claim_entry]      <= 1'b0;
-        entry_acked[claim_entry]      <= 1'b0;
-        entry_lost[claim_entry]       <= 1'b0;
-        entry_renumbered[claim_entry] <= 1'b0;
+        sheet_open <= 1'b1;
+        open_entry <= claim_entry;
+      end
+      if (claimed) begin
+        entry_valid[open_entry]      <= 1'b1;
+        entry_sheet[open_entry]      <= sheet_count;
+        entry_written[open_entry]    <= '0;
+        entry_ended[open_entry]      <= 1'b0;
+        entry_acked[open_entry]      <= 1'b0;
+        entry_lost[open_entry]       <= 1'b0;
+        entry_renumbered[open_entry] <= 1'b0;
       end
       if (seal && is_end) begin
         sheet_open  <= 1'b0;
@@ -478,48 +489,62 @@ module eth_results
   end
 
   // LOOKUPS
-  // The entry check and the lock against a new claim happen in one cycle,
-  // so a resend never reads records of two sheets.
-  wire [12:0] written   = entry_written[query_entry];
+  // A lookup takes three cycles: entry, compares, answer. Claims wait while
+  // a lookup is pending, and the lock against a new claim is set with the
+  // answer, so a resend never reads records of two sheets.
+  logic        query_compare, sheet_match, full_packet, end_exact, started, ended_seen;
+  logic [5:0]  remaining;
+
+  wire [12:0] written    = entry_written[query_entry];
   wire [21:0] packet_end = {1'b0, query_index, 5'd0} + 22'd32;
-  wire        ended      = entry_ended[query_entry];
+
+  always_ff @(posedge clk) begin
+    query_entry <= mod3(query_sheet);
+    sheet_match <= entry_valid[query_entry] && entry_sheet[query_entry] == query_sheet;
+    full_packet <= packet_end <= {9'd0, written};
+    end_exact   <= packet_end == {9'd0, written};
+    started     <= {1'b0, query_index, 5'd0} < {9'd0, written};
+    ended_seen  <= entry_ended[query_entry];
+    remaining   <= 6'(written - {query_index[7:0], 5'd0});
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      query_stage  <= 1'b0;
-      query_done   <= 1'b0;
-      entry_locked <= '0;
+      query_stage   <= 1'b0;
+      query_compare <= 1'b0;
+      query_done    <= 1'b0;
+      entry_locked  <= '0;
     end else begin
-      query_done  <= 1'b0;
-      query_stage <= query_valid && !query_stage && !query_done;
-      query_entry <= mod3(query_sheet);
+      query_done    <= 1'b0;
+      query_stage   <= query_valid && !query_stage && !query_compare && !query_done;
+      query_compare <= query_stage;
       if (query_release) entry_locked <= '0;
-      if (query_stage) begin
-        query_done    <= 1'b1;
-        query_addr    <= RING_BASE + {6'd0, query_entry, 15'd0} + {8'd0, query_index[6:0], 8'd0};
-        query_records <= 6'd32;
+      if (query_compare) begin
+        query_done      <= 1'b1;
+        query_addr      <= RING_BASE + {6'd0, query_entry, 15'd0} + {8'd0, query_index[6:0], 8'd0};
+        query_records   <= 6'd32;
         query_header[0] <= {MAGIC, session};
         query_header[1] <= {entry_sheet[query_entry], OP_RESULT_DATA, 8'h00};
         query_header[2] <= {16'd32, 8'h00, epoch};
         query_header[3] <= {query_index, 16'd0};
-        if (!entry_valid[query_entry] || entry_sheet[query_entry] != query_sheet) begin
+        if (!sheet_match) begin
           query_status <= ST_NO_SHEET;
         end else if (query_ack) begin
-          query_status <= ended ? ST_OK : ST_NOT_ENDED;
-        end else if (packet_end <= {9'd0, written} && !(ended && packet_end == {9'd0, written})) begin
+          query_status <= ended_seen ? ST_OK : ST_NOT_ENDED;
+        end else if (full_packet && !(ended_seen && end_exact)) begin
           query_status              <= ST_OK;
           entry_locked[query_entry] <= 1'b1;
-        end else if (ended && {1'b0, query_index, 5'd0} < {9'd0, written}) begin
+        end else if (ended_seen && started) begin
           // The end packet: the records after the last full 32.
           query_status              <= ST_OK;
           entry_locked[query_entry] <= 1'b1;
-          query_records   <= 6'(written - {query_index[7:0], 5'd0});
+          query_records   <= remaining;
           query_header[1] <= {entry_sheet[query_entry], OP_RESULT_END, 5'd0,
                               entry_renumbered[query_entry], entry_lost[query_entry], 1'b0};
-          query_header[2] <= {10'd0, 6'(written - {query_index[7:0], 5'd0}), 8'h00, epoch};
+          query_header[2] <= {10'd0, remaining, 8'h00, epoch};
           query_header[3] <= {query_index, query_index + 16'd1};
         end else begin
-          query_status <= ended ? ST_BAD_ADDRESS : ST_NOT_ENDED;
+          query_status <= ended_seen ? ST_BAD_ADDRESS : ST_NOT_ENDED;
         end
       end
     end

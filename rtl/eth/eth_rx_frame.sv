@@ -25,7 +25,7 @@ module eth_rx_frame
   output logic [15:0] frame_checksum,  // ICMP echo reply checksum
   input  logic        frame_release,
 
-  // buffer read, one cycle latency; byte f of a frame at {slot, f}
+  // buffer read, two cycles latency; byte f of a frame at {slot, f}
   input  logic [11:0] read_addr,
   output logic [7:0]  read_data,
 
@@ -40,9 +40,13 @@ module eth_rx_frame
   logic       write_enable;
   logic [11:0] write_addr;
 
+  // The RAM output is registered once more, because it is slow.
+  logic [7:0] read_raw;
+
   always_ff @(posedge clk) begin
     if (write_enable) buffer[write_addr] <= held_word[7:0];
-    read_data <= buffer[read_addr];
+    read_raw  <= buffer[read_addr];
+    read_data <= read_raw;
   end
 
   // CAPTURE

@@ -13,7 +13,7 @@ module host_protocol
   input  logic [15:0] request_port,
   input  logic [10:0] request_length,
   output logic        request_release,
-  output logic [10:0] request_offset,   // frame byte, data one cycle later
+  output logic [10:0] request_offset,   // frame byte, data two cycles later
   input  logic [7:0]  request_data,
 
   // current session and the host that opened it
@@ -102,7 +102,7 @@ module host_protocol
 
   // REQUEST
   typedef enum logic [4:0] {
-    IDLE, FETCH, DECIDE, COMMIT, EXECUTE, REG_ISSUE, REG_WAIT, MEM_ISSUE, MEM_FETCH, MEM_OFFER,
+    IDLE, FETCH, DECIDE, COMMIT, EXECUTE, REG_ISSUE, REG_WAIT, MEM_ISSUE, MEM_FETCH, MEM_WAIT, MEM_OFFER,
     MEM_NEXT, READ_WAIT, QUERY, RING_HEADER, RING_ISSUE, FINISH, SEND, DEFER_ISSUE, DEFER_WAIT,
     WAIT_RESET, DROP
   } state_t;
@@ -133,7 +133,11 @@ module host_protocol
                         || req_address[15:0] == 16'h050C;
 
   // CHECKS, first match of opcode, length and address
-  logic [8:0] payload_words;
+  logic [8:0]  payload_words;
+  logic [10:0] expected_length;        // registered, from the decide cycle on
+
+  always_ff @(posedge clk) expected_length <= 11'(HEADER_BYTES) + {payload_words, 2'b00};
+
   logic       length_ok, address_ok;
 
   always_comb begin
@@ -168,7 +172,7 @@ module host_protocol
       end
       default: ;
     endcase
-    length_ok  = length_ok && peer_length == 11'(HEADER_BYTES) + {payload_words, 2'b00};
+    length_ok  = length_ok && peer_length == expected_length;
     address_ok = address_ok && req_zero == 16'd0;
   end
 
@@ -208,6 +212,7 @@ module host_protocol
   logic [7:0]  status;
   logic        reply_stored;             // send the stored response, else a BAD_SESSION answer
   logic [31:0] packet_header [4];
+  logic        last_word;              // the word in hand is the request's last
   logic        defer_pending;
   logic [15:0] defer_addr;
   logic [31:0] defer_data;
@@ -246,6 +251,9 @@ module host_protocol
       stored_words  <= (status == ST_OK) ? word_count : 9'd0;
     end
   end
+
+  // Compared ahead, since a word is offered at least four cycles after the count moves.
+  always_ff @(posedge clk) last_word <= word_count + 9'd1 == req_length[8:0];
 
   // The epoch moves in the first cycle after a sys_clk reset.
   always_ff @(posedge clk) begin
@@ -290,8 +298,8 @@ module host_protocol
 
         FETCH: begin
           fetch_count <= fetch_count + 5'd1;
-          if (fetch_count != 5'd0) head[fetch_count - 5'd1] <= request_data;
-          if (fetch_count == 5'(FETCH_BYTES)) state <= DECIDE;
+          if (fetch_count >= 5'd2) head[fetch_count - 5'd2] <= request_data;
+          if (fetch_count == 5'(FETCH_BYTES + 1)) state <= DECIDE;
         end
 
         DECIDE: begin
@@ -390,10 +398,13 @@ module host_protocol
           end
         end
 
+        // Four payload bytes, most significant first, two cycles of read latency.
         MEM_FETCH: begin
           byte_count  <= byte_count + 2'd1;
-          if (byte_count == 2'd3) state <= MEM_OFFER;
+          if (byte_count == 2'd3) state <= MEM_WAIT;
         end
+
+        MEM_WAIT: state <= MEM_OFFER;
 
         MEM_OFFER: begin
           mem_wr_valid <= channel ? 2'b10 : 2'b01;
@@ -405,7 +416,7 @@ module host_protocol
           if (|(mem_wr_valid & mem_wr_ready)) begin
             mem_wr_valid <= '0;
             word_count   <= word_count + 9'd1;
-            if (word_count + 9'd1 == req_length[8:0]) begin
+            if (last_word) begin
               if (channel_left != 2'b00) begin
                 state <= MEM_ISSUE;
               end else begin
@@ -512,7 +523,7 @@ module host_protocol
         default: state <= IDLE;
       endcase
 
-      if (state == MEM_FETCH && byte_count != 2'd0)
+      if (state == MEM_FETCH && byte_count >= 2'd2 || state == MEM_WAIT)
         word_build <= {word_build[15:0], request_data};
     end
   end
