@@ -80,18 +80,40 @@ module host_agent
   endfunction
 
   // TRANSACTIONS
-  // Sends a request and waits for its response, repeating it with the same
-  // sequence number after a time-out. A dropped response is discarded here as
-  // if the network had lost it.
+  // One process sends every request and waits for its response, repeating it
+  // with the same sequence number after a time-out. A dropped response is
+  // discarded here as if the network had lost it. The callers only queue
+  // their request, so the sending code exists once in the simulator.
+  octets_t pending_request;
+  octets_t pending_response;
+  bit      pending_ok;
+  int      requests_queued = 0;
+  int      requests_done = 0;
+
   task automatic transact(input octets_t request, output octets_t response, output bit ok);
-    int attempts = 0;
+    int ticket;
+    pending_request = request;
+    requests_queued++;
+    ticket = requests_queued;
+    wait (requests_done == ticket);
+    response = pending_response;
+    ok = pending_ok;
+    sequence_number++;
+  endtask
+
+  initial forever begin
+    int attempts;
     realtime give_up;
+    octets_t response;
+    bit ok;
+    wait (requests_queued > requests_done);
+    attempts = 0;
     ok = 1'b0;
     response = {};
     while (attempts < max_attempts && !ok) begin
       attempts++;
       if (attempts > 1) retries++;
-      phy.send_frame(phy.udp_frame(request, 1'b1));
+      phy.send_frame(phy.udp_frame(pending_request, 1'b1));
       give_up = $realtime + response_timeout_ns * 1ns;
       while ($realtime < give_up && !ok) begin
         if (responses.size() == 0) begin
@@ -99,7 +121,7 @@ module host_agent
           continue;
         end
         response = responses.pop_front();
-        if (!answers(request, response)) continue;
+        if (!answers(pending_request, response)) continue;
         if (drop_responses > 0) begin
           drop_responses--;
           $display("%t host: response to sequence %0d dropped", $realtime, sequence_number);
@@ -109,8 +131,10 @@ module host_agent
       end
     end
     if (!ok) error($sformatf("no response to sequence %0d after %0d attempts", sequence_number, attempts));
-    sequence_number++;
-  endtask
+    pending_response = response;
+    pending_ok = ok;
+    requests_done++;
+  end
 
   // A new host life numbers its requests from 0 again. Its quiet time is
   // shortened from 1 s to 50 us, which is still longer than any request of

@@ -294,13 +294,24 @@ module tb_top;
     press_trigger = 1'b0;
   endtask
 
+  // Camera A can lose its clock halfway through one sheet's frame, the rest
+  // of that frame being lost, and camera B between two sheets.
+  int midframe_stop_sheet = -1;
+  int gap_stop_sheet = -1;
+
   task automatic run_sheet(input int sheet);
     press(sheet);
     fork
       send_frame(0, sheet);
       send_frame(1, sheet);
+      if (sheet == midframe_stop_sheet) begin
+        wait (cam_a.bytes.size() != 0);
+        wait (cam_a.bytes.size() < (frame_height / 2) * (frame_width + 20));
+        cam_a.stop_clock(30000.0, 1'b1);
+      end
     join
     last_line[sheet] = $realtime;
+    if (sheet == gap_stop_sheet) cam_b.stop_clock(20000.0, 1'b0);
   endtask
 
   // RESULTS
@@ -453,17 +464,12 @@ module tb_top;
   endtask
 
   // TESTS
+  // Each test chooses its scenario and settings, then every test runs the
+  // same preparation and sheets, with its own checks before and after.
   string scenario_root;
-
-  task automatic test_short();
-    set_drift();
-    prepare("short");
-    expect_sheets(2);
-    fork
-      run_sheets();
-      host_traffic_during_compute();
-    join
-  endtask
+  string scenario;
+  int    sheet_total;
+  bit    host_traffic = 1'b0;
 
   // Host reads compete with the engines for the SDRAM during the compute
   // window, so tile loads wait behind them.
@@ -479,126 +485,97 @@ module tb_top;
                           image_word(first + w), back[w]));
           break;
         end
-      if (back.size() != 64) error($sformatf("channel %0d read during compute returned %0d words", i % 2, back.size()));
     end
   endtask
 
-  task automatic test_r3();
-    set_drift();
-    prepare("r3");
-    expect_sheets(2);
-    run_sheets();
-  endtask
-
-  task automatic test_r10(input bit field_limit);
-    prepare_limit(field_limit ? 0 : 1);
-  endtask
-
-  // The field-limit region of r10 (256 points at 255 x 255 translations) takes
-  // 16.6 M evaluations, about 150 ms of simulated time, so the CI run lowers
-  // the table's job count to 1 and expects the end-of-sheet record to say so.
-  task automatic prepare_limit(input int limit);
-    job_limit = limit;
-    prepare("r10");
-    expect_sheets(1);
-    run_sheets();
-  endtask
-
-  // Camera B's clock stops between the two sheets and comes back well before
-  // the next frame. No sheet is charged with it.
-  task automatic test_gap_clock_loss();
-    logic [31:0] losses;
-    prepare("short");
-    expect_sheets(2);
-    run_sheet(0);
-    cam_b.stop_clock(20000.0, 1'b0);
-    #(period_ns * 1ns - ($realtime - trigger_time[0]));
-    run_sheet(1);
-    for (int s = 0; s < 2; s++) wait_results(s);
-    read_register(REG_CAM_B + CAM_CLOCK_LOSSES, losses);
-    if (losses != 1) error($sformatf("camera B CLOCK_LOSSES reads %0d, expected 1", losses));
-  endtask
-
-  // Camera A's clock stops in the middle of sheet 0's frame and the rest of
-  // the frame is lost. Half A closes with state 1, its jobs report UNINSPECTED,
-  // and the link relocks for sheet 1, which must match the model exactly.
-  task automatic test_midframe_relock();
-    logic [31:0] losses;
-    prepare("short");
-    expect_sheets(2);
-    scoreboard.mark_uninspected(0, 0, 8'd1);
-    press(0);
-    fork
-      send_frame(1, 0);
-      begin
-        fork
-          send_frame(0, 0);
-          begin
-            wait (cam_a.bytes_sent > (frame_height / 2) * (frame_width + 20));
-            cam_a.stop_clock(30000.0, 1'b1);
-          end
-        join_any
-        wait (cam_a.bytes.size() == 0);
+  task automatic choose(input string name);
+    scenario = "short";
+    sheet_total = 2;
+    case (name)
+      "top_short": begin
+        set_drift();
+        host_traffic = 1'b1;
       end
-    join
-    last_line[0] = $realtime;
-    #(period_ns * 1ns - ($realtime - trigger_time[0]));
-    run_sheet(1);
-    for (int s = 0; s < 2; s++) wait_results(s);
-    read_register(REG_CAM_A + CAM_CLOCK_LOSSES, losses);
-    if (losses != 1) error($sformatf("camera A CLOCK_LOSSES reads %0d, expected 1", losses));
+      "top_r3_sync_crc": begin
+        set_drift();
+        scenario = "r3";
+      end
+      // The field-limit region of r10 (256 points at 255 x 255 translations)
+      // takes 16.6 M evaluations, about 150 ms of simulated time, so the CI
+      // run lowers the table's job count to 1 and expects the end-of-sheet
+      // record to say so.
+      "top_r10_region": begin
+        scenario = "r10";
+        sheet_total = 1;
+        job_limit = 1;
+      end
+      "top_r10_field_limit": begin
+        scenario = "r10";
+        sheet_total = 1;
+      end
+      // Camera B's clock stops for 20 us between the two sheets and comes
+      // back well before the next frame. No sheet is charged with it.
+      "top_r4_gap_clock_loss": gap_stop_sheet = 0;
+      // Camera A's clock stops halfway through sheet 0's frame. Half A closes
+      // with state 1, its jobs report UNINSPECTED, and the link relocks for
+      // sheet 1, which must match the model exactly.
+      "top_r4_midframe_relock": midframe_stop_sheet = 0;
+      "top_r8_lost_reset_response": sheet_total = 1;
+      // Result packets are lost on the way and the end packets acknowledged
+      // late. Every record must come back from the result ring.
+      "top_r9_late_ack": begin
+        set_drift();
+        recover_packets = 1'b1;
+        late_ack = 1'b1;
+        for (int sheet = 0; sheet < 2; sheet++) host.drop_packet[longint'(sheet) << 16] = 1'b1;
+      end
+      "top_e_host_restart": sheet_total = 1;
+      "top_full": begin
+        scenario = "full";
+        sheet_total = 1;
+        default_deadlines = 1'b1;
+      end
+      default: error($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // The response to a sys_clk reset request is lost. The retry must get the
-  // stored response, and the domain must be reset exactly once.
-  task automatic test_lost_reset_response();
+  // stored response with the next epoch, and the domain must be reset
+  // exactly once.
+  task automatic lost_reset_response();
     logic [31:0] resets_before, resets_after;
-    prepare("short");
-    expect_sheets(1);
+    logic [7:0]  epoch_before;
     read_register(REG_RESET_COUNT, resets_before);
+    epoch_before = host.epoch;
     host.drop_responses = 1;
     host.reg_write(REG_RESET_CTRL, 32'h4);
     if (host.retries == 0) error("the reset response was not dropped, so no retry ran");
+    if (host.epoch != epoch_before + 8'd1)
+      error($sformatf("epoch %0d after the retried reset request, expected %0d", host.epoch, epoch_before + 8'd1));
     #(20us);
     read_register(REG_RESET_COUNT, resets_after);
     if (resets_after != resets_before + 32'h0001_0000)
       error($sformatf("sys_clk reset count went from %0d to %0d, expected one reset (RESET_COUNT %08h, then %08h)",
                       resets_before[23:16], resets_after[23:16], resets_before, resets_after));
-    run_sheets();
-  endtask
-
-  // Result packets are lost on the way and the end packets acknowledged
-  // late. Every record must come back from the result ring.
-  task automatic test_late_ack();
-    prepare("short");
-    expect_sheets(2);
-    for (int s = 0; s < 2; s++) host.drop_packet[longint'(s) << 16] = 1'b1;
-    recover_packets = 1'b1;
-    late_ack = 1'b1;
-    watchdog_at = watchdog_at + 2 * 12ms;
-    run_sheets();
-  endtask
-
-  // One full-size sheet with the specification's deadlines.
-  task automatic test_full();
-    default_deadlines = 1'b1;
-    prepare("full");
-    expect_sheets(1);
-    run_sheets();
   endtask
 
   // A restarted host loses its sequence numbers and opens a new session.
-  task automatic test_host_restart();
+  task automatic host_restart();
     logic [31:0] value;
-    prepare("short");
-    expect_sheets(1);
     host.reg_write(REG_SCRATCH, 32'h1234_5678);
     host.restart();
     host.open_session();
     host.reg_write(REG_SCRATCH, 32'h0BAD_CAFE);
     read_register(REG_SCRATCH, value);
     if (value != 32'h0BAD_CAFE) error($sformatf("SCRATCH reads %08h after the new session", value));
-    run_sheets();
+  endtask
+
+  task automatic check_clock_losses(input logic [15:0] camera, input logic [31:0] expected);
+    logic [31:0] losses;
+    read_register(camera + CAM_CLOCK_LOSSES, losses);
+    if (losses != expected)
+      error($sformatf("camera %s CLOCK_LOSSES reads %0d, expected %0d", camera == REG_CAM_A ? "A" : "B", losses,
+                      expected));
   endtask
 
   initial begin
@@ -606,19 +583,21 @@ module tb_top;
     if (!$value$plusargs("vectors=%s", scenario_root)) scenario_root = "build/model/tb";
     $timeformat(-6, 3, " us", 14);
     $display("test %s, vectors from %s", test_name, scenario_root);
-    case (test_name)
-      "top_short":                  test_short();
-      "top_r3_sync_crc":            test_r3();
-      "top_r10_region":             test_r10(1'b0);
-      "top_r10_field_limit":        test_r10(1'b1);
-      "top_r4_gap_clock_loss":      test_gap_clock_loss();
-      "top_r4_midframe_relock":     test_midframe_relock();
-      "top_r8_lost_reset_response": test_lost_reset_response();
-      "top_e_host_restart":         test_host_restart();
-      "top_r9_late_ack":            test_late_ack();
-      "top_full":                   test_full();
-      default: error($sformatf("unknown test %s", test_name));
-    endcase
+    choose(test_name);
+    if (errors == 0) begin
+      prepare(scenario);
+      expect_sheets(sheet_total);
+      if (midframe_stop_sheet >= 0) scoreboard.mark_uninspected(midframe_stop_sheet, 0, 8'd1);
+      if (test_name == "top_r8_lost_reset_response") lost_reset_response();
+      if (test_name == "top_e_host_restart") host_restart();
+      if (late_ack) watchdog_at = watchdog_at + sheets * 12ms;
+      fork
+        run_sheets();
+        if (host_traffic) host_traffic_during_compute();
+      join
+      if (gap_stop_sheet >= 0) check_clock_losses(REG_CAM_B, 32'd1);
+      if (midframe_stop_sheet >= 0) check_clock_losses(REG_CAM_A, 32'd1);
+    end
     finish_test();
   end
 

@@ -4,11 +4,15 @@ TOP_TB_BUILD   ?= $(BUILD)/top-tb
 TOP_TB_JOBS    ?= 3
 TOP_TB_WALL_S  ?= 420
 TOP_TB_SOURCES := tests/top/top_tb_pkg.sv tests/top/host_agent.sv tests/top/top_scoreboard.sv tests/top/tb_top.sv
-TOP_TB_PRIMS   := $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard rtl/engine/sim/*.sv)) \
-                  $(if $(wildcard sim/ecp5/BB.sv),,tests/top/ecp5_bb.sv)
+# sim/ecp5/ODDRX1F.sv sends D1 of a cycle before its D0, which splits every
+# RGMII byte across two, so the RGMII model's ODDRX1F is used instead.
+TOP_TB_PRIMS   := $(sort $(filter-out sim/ecp5/ODDRX1F.sv,$(wildcard sim/ecp5/*.sv))) sim/rgmii_prims_oddrx1f.sv \
+                  $(sort $(wildcard rtl/engine/sim/*.sv)) $(if $(wildcard sim/ecp5/BB.sv),,tests/top/ecp5_bb.sv)
 TOP_TB_MODELS  := sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv $(TOP_TB_PRIMS)
 TOP_TB_RTL      = $(shell cat rtl/files.f)
-TOP_TB_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Itests/top
+# The C++ is compiled at -O1, because -Os took 22 minutes on the largest file.
+TOP_TB_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Itests/top \
+                  --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 
 # Tests that the CI runs. The full-length ones are in top-full.
 TOP_CI_TESTS ?= top_short top_r3_sync_crc top_r10_region top_r4_gap_clock_loss top_r4_midframe_relock \
@@ -17,6 +21,7 @@ TOP_CI_TESTS ?= top_short top_r3_sync_crc top_r10_region top_r4_gap_clock_loss t
 .PHONY: top-test top-full top-coverage top-xprop top-lint
 
 $(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) tests/top/host_protocol.svh $(TOP_TB_MODELS) rtl/files.f $(TOP_TB_RTL)
+	mkdir -p $(TOP_TB_BUILD)
 	verilator $(TOP_TB_VFLAGS) -Mdir $(TOP_TB_BUILD)/obj -o tb_top -j $(TOP_TB_JOBS) \
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/build.log; exit 1; }
