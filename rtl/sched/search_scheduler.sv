@@ -463,17 +463,16 @@ module search_scheduler
 
   // A started slot reads its position counters as zero until its first operation.
   logic [SLOTS-1:0] i_fresh;
-  logic [7:0]  iss_ix, iss_iy;
-  logic [15:0] iss_ox, iss_oy;
-  assign iss_ix = i_fresh[iss_slot] ? '0 : i_ix[iss_slot];
-  assign iss_iy = i_fresh[iss_slot] ? '0 : i_iy[iss_slot];
-  assign iss_ox = i_fresh[iss_slot] ? '0 : i_ox[iss_slot];
-  assign iss_oy = i_fresh[iss_slot] ? '0 : i_oy[iss_slot];
 
   // Values of the slot read in I_READ
   logic [33:0] r_c00, r_c10;
-  logic [15:0] r_ox, r_oy;
-  logic [7:0]  r_ix, r_iy, r_stepx, r_stepy;
+  logic [15:0] r_ox, r_oy, r_ox_read, r_oy_read;
+  logic [7:0]  r_ix, r_iy, r_ix_read, r_iy_read, r_stepx, r_stepy;
+  logic        r_fresh;
+  assign r_ix = r_fresh ? '0 : r_ix_read;
+  assign r_iy = r_fresh ? '0 : r_iy_read;
+  assign r_ox = r_fresh ? '0 : r_ox_read;
+  assign r_oy = r_fresh ? '0 : r_oy_read;
   logic [7:0]  r_nx, r_ny;
   logic        r_fine, r_region, r_first, r_last_x, r_last_y;
   assign r_first  = r_ix == '0 && r_iy == '0;
@@ -531,10 +530,11 @@ module search_scheduler
           r_stepx  <= t_stepx[iss_slot];
           r_stepy  <= t_stepy[iss_slot];
           r_step   <= t_step[iss_slot];
-          r_ox     <= iss_ox;
-          r_oy     <= iss_oy;
-          r_ix     <= iss_ix;
-          r_iy     <= iss_iy;
+          r_ox_read <= i_ox[iss_slot];
+          r_oy_read <= i_oy[iss_slot];
+          r_ix_read <= i_ix[iss_slot];
+          r_iy_read <= i_iy[iss_slot];
+          r_fresh   <= i_fresh[iss_slot];
           r_nx     <= t_nx[iss_slot];
           r_ny     <= t_ny[iss_slot];
           iss      <= I_SUM;
@@ -989,8 +989,10 @@ module search_scheduler
 
   // The event vector is registered. Only the sequencer removes an event, with
   // seq_set, so it waits two cycles after seq_set before it picks again.
+  logic ev_some;
   always_ff @(posedge clk) begin
     ev_any_q  <= ev_any;
+    ev_some   <= ev_any != '0;
     seq_set_q <= seq_set;
   end
   logic [1:0]  ev_kind [SLOTS];
@@ -1152,7 +1154,7 @@ module search_scheduler
       case (sq)
         S_IDLE: begin
           if (start && !run) aborted_count <= '0;
-          if (ev_any_q != '0 && !seq_set && !seq_set_q) begin
+          if (ev_some && !seq_set && !seq_set_q) begin
             cur         <= ev_slot;
             js_raddr    <= {ev_slot, 5'd0};
             fetch_index <= '0;
