@@ -903,8 +903,13 @@ module search_scheduler
   assign fifo_room  = fifo_count <= 10'd504;
   assign fifo_read  = fifo_count != '0 && (!result_valid_q || result_ready);
 
+  // Each record word is registered once before it is written.
+  logic        fifo_write_q;
+  logic [32:0] fifo_data_q;
   always_ff @(posedge clk) begin
-    if (fifo_write) fifo_mem[fifo_wp] <= {rec_index == 3'd7, rec_word};
+    fifo_write_q <= fifo_write && !rst;
+    fifo_data_q  <= {rec_index == 3'd7, rec_word};
+    if (fifo_write_q) fifo_mem[fifo_wp] <= fifo_data_q;
     if (fifo_read) {result_last, result_word} <= fifo_mem[fifo_rp];
   end
 
@@ -915,9 +920,9 @@ module search_scheduler
       fifo_count   <= '0;
       result_valid_q <= 1'b0;
     end else begin
-      if (fifo_write) fifo_wp <= fifo_wp + 1'b1;
-      if (fifo_read)  fifo_rp <= fifo_rp + 1'b1;
-      fifo_count <= fifo_count + 10'(fifo_write) - 10'(fifo_read);
+      if (fifo_write_q) fifo_wp <= fifo_wp + 1'b1;
+      if (fifo_read)    fifo_rp <= fifo_rp + 1'b1;
+      fifo_count <= fifo_count + 10'(fifo_write_q) - 10'(fifo_read);
       if (fifo_read)         result_valid_q <= 1'b1;
       else if (result_ready) result_valid_q <= 1'b0;
     end
@@ -1565,7 +1570,7 @@ module search_scheduler
           sq         <= S_EMIT;
         end
 
-        S_SHEET_WAIT: if (fifo_count == '0 && (!result_valid_q || result_ready)) begin
+        S_SHEET_WAIT: if (!fifo_write_q && fifo_count == '0 && (!result_valid_q || result_ready)) begin
           sheet_done <= 1'b1;
           sq         <= S_IDLE;
         end
