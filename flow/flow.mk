@@ -5,6 +5,7 @@ CELLS_BB    = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
 SEED       ?= 1
+PNR_FLAGS  ?=
 
 .PHONY: lint synth pack pnr lpf-check
 
@@ -37,8 +38,8 @@ $(PNR_DIR)/seed$(SEED)/flufftail.config: $(SYNTH_DIR)/flufftail.json $(LPF)
 	mkdir -p $(PNR_DIR)/seed$(SEED)
 	$(PYTHON) flow/stage.py pnr-seed$(SEED) --in $^ flow/flow.mk --out $@ -- \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf $(LPF) \
-	  --placer static --seed $(SEED) --textcfg $@ --report $(PNR_DIR)/seed$(SEED)/report.json \
-	  --placed-svg $(PNR_DIR)/seed$(SEED)/placement.svg --log $(PNR_DIR)/seed$(SEED)/pnr.log -q
+	  --placer static --seed $(SEED) $(PNR_FLAGS) --textcfg $@ --detailed-timing-report --report $(PNR_DIR)/seed$(SEED)/report.json \
+	  --write $(PNR_DIR)/seed$(SEED)/routed.json --log $(PNR_DIR)/seed$(SEED)/pnr.log -q
 
 $(PNR_DIR)/seed$(SEED)/flufftail.bit: $(PNR_DIR)/seed$(SEED)/flufftail.config
 	ecppack --compress --bootaddr 0x800000 $< $@

@@ -20,6 +20,7 @@ rtl/tiles/tile_dist.sv
 rtl/engine/engine_mult.sv
 rtl/engine/warp_tile_store.sv
 rtl/engine/warp_engine.sv
+rtl/sched/sched_mult.sv
 rtl/sched/score_compare.sv
 rtl/sched/search_scheduler.sv
 rtl/eth/eth_pkg.sv

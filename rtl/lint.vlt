@@ -19,3 +19,4 @@ lint_off -rule UNUSEDSIGNAL -file "*bad_line_map.sv" -match "*read_addr*"
 lint_off -rule ZERODLY -file "*sim/ecp5/*"
 lint_off -rule UNUSEDSIGNAL -file "*flash_unit.sv" -match "*bus_addr*"
 lint_off -rule SYNCASYNCNET -file "*boot_watchdog.sv"
+lint_off -rule SYNCASYNCNET -file "*flufftail_top.sv" -match "*rst_bridge*"

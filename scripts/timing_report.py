@@ -20,7 +20,7 @@ RESOURCES = [
     ("IO", "TRELLIS_IO", 156),
 ]
 
-FMAX_LINE = re.compile(r"^Info: Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+FMAX_LINE = re.compile(r"^(?:Info|Warning): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 UTIL_LINE = re.compile(r"^Info:\s+([A-Z0-9_]+):\s+(\d+)/\s*(\d+)\s+(\d+)%$")
 
 

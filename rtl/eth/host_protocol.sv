@@ -125,7 +125,9 @@ module host_protocol
   wire [31:0] req_address = {head[12], head[13], head[14], head[15]};
   wire [31:0] first_word  = {head[16], head[17], head[18], head[19]};
 
-  wire [15:0] next_sequence = last_sequence + 16'd1;
+  // Registered: the last number moves only in commit, long before the next decide.
+  logic [15:0] next_sequence;
+  always_ff @(posedge clk) next_sequence <= last_sequence + 16'd1;
 
   // Registers that the bridge itself depends on are written after the response has left.
   wire deferred_register = req_address[15:0] == 16'h000C || req_address[15:0] == 16'h0500
@@ -550,7 +552,7 @@ module host_protocol
   assign response_mac    = peer_mac;
   assign response_ip     = peer_ip;
   assign response_port   = peer_port;
-  assign response_length = 11'(HEADER_BYTES) + {send_words, 2'b00};
+  always_ff @(posedge clk) response_length <= 11'(HEADER_BYTES) + {send_words, 2'b00};
 
   logic [7:0]  header_byte;
   logic [7:0]  header_hold;

@@ -68,10 +68,33 @@ module flufftail_top
     .rst_global_sys, .rst_global_engine(), .rst_ctrl, .rst_sys, .rst_engine
   );
 
+  // RESET COPIES
+  // Every large unit takes its own registered copy of its domain reset, so no
+  // single reset net spans the device. The keep attribute stops synthesis
+  // from merging the copies back into one flop.
+  logic [7:0] rst_engine_unit;
+  logic       rst_sched, rst_tiles_engine, rst_results_engine;
+  logic [1:0] rst_channel, rst_builder;
+  logic       rst_tiles_sys, rst_bridge, rst_results_sys;
+
+  for (genvar e = 0; e < 8; e++) begin : g_engine_reset
+    (* keep *) always_ff @(posedge engine_clk) rst_engine_unit[e] <= rst_engine;
+  end
+  (* keep *) always_ff @(posedge engine_clk) rst_sched <= rst_engine;
+  (* keep *) always_ff @(posedge engine_clk) rst_tiles_engine <= rst_engine;
+  (* keep *) always_ff @(posedge engine_clk) rst_results_engine <= rst_engine;
+  for (genvar c = 0; c < 2; c++) begin : g_sys_reset
+    (* keep *) always_ff @(posedge sys_clk) rst_channel[c] <= rst_sys;
+    (* keep *) always_ff @(posedge sys_clk) rst_builder[c] <= rst_sys;
+  end
+  (* keep *) always_ff @(posedge sys_clk) rst_tiles_sys <= rst_sys;
+  (* keep *) always_ff @(posedge sys_clk) rst_bridge <= rst_sys;
+  (* keep *) always_ff @(posedge sys_clk) rst_results_sys <= rst_sys;
+
   // REGISTERS
   logic        bus_req, bus_write, bus_ack;
   logic [15:0] bus_addr;
-  logic [31:0] bus_wdata, bus_rdata, register_rdata;
+  logic [31:0] bus_wdata, bus_rdata, register_rdata, flash_rdata;
   logic [10:0] frame_width;
   logic [9:0]  frame_height;
   logic [31:0] half_deadline, compute_deadline, gate_deadline;
@@ -256,7 +279,7 @@ module flufftail_top
     logic        bound, release_last;
 
     pyramid_builder #(.HALF(1'(h))) builder (
-      .clk(sys_clk), .rst(rst_sys),
+      .clk(sys_clk), .rst(rst_builder[h]),
       .cfg_width(frame_width_sys), .cfg_height({1'b0, frame_height_sys}),
       .fifo_valid(fifo_valid[h]), .fifo_ready(fifo_ready[h]), .fifo_data(fifo_data[h]),
       .between_lines(reader_between_lines[h]),
@@ -338,7 +361,7 @@ module flufftail_top
     assign pyr_wr_ready[1 - c][1]  = mem_wr_ready[c][1];
 
     sdram_channel channel (
-      .clk(sys_clk), .rst(rst_sys), .cold_rst(rst_global_sys),
+      .clk(sys_clk), .rst(rst_channel[c]), .cold_rst(rst_global_sys),
       .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]), .cmd(mem_cmd[c]),
       .wr_valid(mem_wr_valid[c]), .wr_ready(mem_wr_ready[c]), .wr_data(mem_wr_data[c]),
       .rd_valid(mem_rd_valid[c]), .rd_last(mem_rd_last[c]), .rd_data(mem_rd_data[c]),
@@ -387,13 +410,13 @@ module flufftail_top
   mem_cmd_t    tile_cmd [2];
 
   tile_dist tiles (
-    .engine_clk, .engine_rst(rst_engine),
+    .engine_clk, .engine_rst(rst_tiles_engine),
     .load_req_valid, .load_req_ready, .load_req,
     .cancel_valid(1'b0), .cancel_engine(3'd0), .cancel_ctx(1'b0),
     .engine_load_valid, .engine_load,
     .sched_valid(sched_data_valid), .sched_data,
     .load_done(load_done_valid), .load_done_engine, .load_done_ctx,
-    .sys_clk, .sys_rst(rst_sys),
+    .sys_clk, .sys_rst(rst_tiles_sys),
     .mem_cmd_valid(tile_cmd_valid), .mem_cmd_ready(tile_cmd_ready), .mem_cmd(tile_cmd),
     .mem_rd_valid(tile_rd_valid), .mem_rd_last(tile_rd_last), .mem_rd_data(mem_rd_data)
   );
@@ -416,7 +439,7 @@ module flufftail_top
 
   for (genvar e = 0; e < 8; e++) begin : g_engine
     warp_engine engine (
-      .clk(engine_clk), .rst(rst_engine),
+      .clk(engine_clk), .rst(rst_engine_unit[e]),
       .op_valid(op_valid[e]), .op_ready(op_ready[e]), .op(op[e]),
       .load_valid(engine_load_valid[e]), .load(engine_load[e]),
       .sums_valid(sums_valid[e]), .sums_ready(sums_ready[e]), .sums(sums[e]),
@@ -483,7 +506,7 @@ module flufftail_top
   assign sched_slot_engine = sched_sheet[0];
 
   search_scheduler #(.ENGINES(8)) scheduler (
-    .clk(engine_clk), .rst(rst_engine),
+    .clk(engine_clk), .rst(rst_sched),
     .start(sched_start), .start_buffer(sched_buffer), .start_slot(sched_sheet[0]), .start_sheet(sched_sheet),
     .frame_width({5'd0, frame_width_engine}), .frame_height({6'd0, frame_height_engine}),
     .half_state(half_state_engine), .bad_lines(bad_lines_engine),
@@ -501,9 +524,9 @@ module flufftail_top
   logic [15:0] res_sheet;
 
   async_fifo #(.WIDTH(49), .DEPTH(512)) result_fifo (
-    .wr_clk(engine_clk), .wr_rst(rst_engine), .wr_valid(result_valid), .wr_ready(result_ready),
+    .wr_clk(engine_clk), .wr_rst(rst_results_engine), .wr_valid(result_valid), .wr_ready(result_ready),
     .wr_data({sched_sheet, result_last, result_word}), .wr_count(), .wr_flush(),
-    .rd_clk(sys_clk), .rd_rst(rst_sys), .rd_valid(res_valid), .rd_ready(res_ready),
+    .rd_clk(sys_clk), .rd_rst(rst_results_sys), .rd_valid(res_valid), .rd_ready(res_ready),
     .rd_data({res_sheet, res_last, res_word}), .rd_flush()
   );
 
@@ -538,7 +561,7 @@ module flufftail_top
   end
 
   eth_bridge bridge (
-    .sys_clk, .rst(rst_sys), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
+    .sys_clk, .rst(rst_bridge), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_resp_valid, .reg_resp_rdata,
@@ -721,7 +744,6 @@ module flufftail_top
   assign eth_mdio  = 1'bz;
 
   // FLASH AND RECONFIGURATION
-  logic [31:0] flash_rdata;
   logic        flash_clk, flash_reconfig_n, status_fallback, status_upgrade;
   logic [3:0]  flash_d_out, flash_d_oe;
 
