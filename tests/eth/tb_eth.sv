@@ -538,7 +538,7 @@ module tb_eth #(
       host.compare_files($sformatf("%s/records_sheet%0d.out", out_dir, sheet),
                          $sformatf("%s/expected_sheet%0d.hex", out_dir, sheet));
     end
-    ok = sheets_sent == 2 && host.retries >= 0;
+    ok = sheets_sent == 2;
     finish_test("two sheets with a lost packet recovered by RESULT_RESEND", errors_before, ok);
   endtask
 
