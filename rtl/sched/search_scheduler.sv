@@ -992,13 +992,18 @@ module search_scheduler
   logic [SLOTS-1:0] ev_any, ev_any_q;
   logic        seq_set_q;
 
-  // The event vector is registered. Only the sequencer removes an event, with
-  // seq_set, so it waits two cycles after seq_set before it picks again.
-  logic ev_some;
+  // The event vector and its lowest event are registered, two cycles in all. Only
+  // the sequencer removes an event, with seq_set, so it waits three cycles after
+  // seq_set before it picks again.
+  logic [SLOTS-1:0] ev_grant;
+  logic ev_some, ev_some_q, seq_set_q2;
   always_ff @(posedge clk) begin
-    ev_any_q  <= ev_any;
-    ev_some   <= ev_any != '0;
-    seq_set_q <= seq_set;
+    ev_any_q   <= ev_any;
+    ev_grant   <= ev_any_q & (~ev_any_q + 1'b1);
+    ev_some    <= ev_any != '0;
+    ev_some_q  <= ev_some;
+    seq_set_q  <= seq_set;
+    seq_set_q2 <= seq_set_q;
   end
   logic [1:0]  ev_kind [SLOTS];
   slot_t       ev_slot;
@@ -1019,7 +1024,7 @@ module search_scheduler
       if (phase[s] == P_RUN && !(abort_flag && drained_q[s])) ev_any[s] = 1'b0;
       if (phase[s] != P_FREE) all_free = 1'b0;
     end
-    ev_slot      = encode_slot(ev_any_q & (~ev_any_q + 1'b1));
+    ev_slot      = encode_slot(ev_grant);
   end
 
   // DESCRIPTOR WORDS OF THE LEVEL
@@ -1159,7 +1164,7 @@ module search_scheduler
       case (sq)
         S_IDLE: begin
           if (start && !run) aborted_count <= '0;
-          if (ev_some && !seq_set && !seq_set_q) begin
+          if (ev_some_q && !seq_set && !seq_set_q && !seq_set_q2) begin
             cur         <= ev_slot;
             js_raddr    <= {ev_slot, 5'd0};
             fetch_index <= '0;
