@@ -33,7 +33,7 @@ Info:      logic  0.18  4.38 Source protocol.response_send_TRELLIS_FF_Q_DI_LUT4_
 Info:      setup  0.00  6.60 Source protocol.state_TRELLIS_FF_Q.CE
 ```
 
-The next fix is a registered copy of the head slot's kind and valid flag for the dispatch, with the one-cycle window after a release covered in the protocol's idle guard. It was not made in this round.
+We tried a registered copy of the head slot, read as empty for two cycles after each release (run 14). It passed `make eth-test` (21 passed) and removed that path, but the packer's seal path (fill word to ready, take, seal and the fill registers, 6.5 to 6.8 ns) took its place, sys_clk came out at 147.71 and 153.85 MHz, and eth_rx_clk on seed 2 fell to 162.71 MHz with its logic unchanged. We reverted it, so the figures above stand for the committed design.
 
 ## Changes
 
@@ -53,7 +53,8 @@ The first core, with ARP, echo and the UDP filter only, closed at 168.89 MHz on 
 | 10 | 129.45 / 128.78 MHz | memory-write word count compare; ring lookup compares | last-word flag, three-cycle lookup, registered claim |
 | 11 | 141.98 / 144.13 MHz | frame buffer output into the request header; claim block | frame buffer output registered; claim block registered |
 | 12 | 153.56 / 155.81 MHz | sequence compare in decide; response length into the transmit fields | next sequence number and response length registered |
-| 13 | 151.45 / 155.69 MHz | slot table into the protocol's idle decision | not fixed, see above |
+| 13 | 151.45 / 155.69 MHz | slot table into the protocol's idle decision | registered head slot, tried in run 14 |
+| 14 | 147.71 / 153.85 MHz | packer seal path | reverted to run 13 |
 
 `make eth-test` was run before each commit of these changes. After run 13 it gave 21 passed, 0 failed.
 
