@@ -287,7 +287,7 @@ Offset   Name          Access  Reset        Fields
 0x0514   RX_FRAMES     RO      0            frames received with a good FCS
 0x0518   RX_ERRORS     RO      0            frames with a bad FCS, runts and giants
 0x051C   RX_DROPS      RO      0            frames dropped because the receive FIFO was
-                                            full
+                                            full or both held frames were busy
 0x0520   TX_FRAMES     RO      0            frames sent
 0x0524   MDIO_CMD      RW      0            4:0 register, 9:5 PHY address, 10 write,
                                             11 start (self-clearing), 31:16 write data

@@ -147,22 +147,12 @@ module flufftail_top
   );
 
   // DOMAIN RESETS
-  // Requests come from the bridge after the response that carried them has
-  // left. The control domain holds each for 16 cycles, so it survives the
-  // reset of the domain that asked for it.
-  logic [3:0] bridge_reset_request;
-  assign bridge_reset_request = '0;
-  logic [3:0] reset_request_ctrl;
+  // Requests come from RESET_CTRL, which the bridge writes only after the
+  // response that carried it has left. The control domain holds each for 16
+  // cycles, so it survives the reset of the domain that asked for it.
   logic [4:0] reset_hold [2];
   logic [7:0] reset_count [4];
   logic [1:0] camera_reset_pulse;
-
-  for (genvar d = 0; d < 4; d++) begin : g_reset_cross
-    pulse_sync request_cross (
-      .src_clk(sys_clk), .src_rst(rst_global_sys), .src_pulse(bridge_reset_request[d]), .src_busy(),
-      .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(reset_request_ctrl[d])
-    );
-  end
 
   always_ff @(posedge ctrl_clk) begin
     if (rst_ctrl) begin
@@ -171,17 +161,17 @@ module flufftail_top
       for (int d = 0; d < 4; d++) reset_count[d] <= '0;
     end else begin
       for (int d = 0; d < 2; d++) begin
-        if (reset_request_ctrl[d + 2] || register_reset_request[d + 2]) reset_hold[d] <= 5'd16;
+        if (register_reset_request[d + 2]) reset_hold[d] <= 5'd16;
         else if (reset_hold[d] != 0) reset_hold[d] <= reset_hold[d] - 1'b1;
       end
       for (int d = 0; d < 4; d++)
-        if (reset_request_ctrl[d] || register_reset_request[d]) reset_count[d] <= reset_count[d] + 1'b1;
+        if (register_reset_request[d]) reset_count[d] <= reset_count[d] + 1'b1;
     end
   end
 
   assign sys_reset_req      = reset_hold[0] != 0;
   assign engine_reset_req   = reset_hold[1] != 0;
-  assign camera_reset_pulse = reset_request_ctrl[1:0] | register_reset_request[1:0];
+  assign camera_reset_pulse = register_reset_request[1:0];
   assign reset_counts       = {reset_count[3], reset_count[2], reset_count[1], reset_count[0]};
 
   // SHEET SEQUENCER
@@ -521,13 +511,12 @@ module flufftail_top
   // RESULTS TO SYS_CLK
   logic        res_valid, res_ready, res_last;
   logic [31:0] res_word;
-  logic [15:0] res_sheet;
 
-  async_fifo #(.WIDTH(49), .DEPTH(512)) result_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH(512)) result_fifo (
     .wr_clk(engine_clk), .wr_rst(rst_results_engine), .wr_valid(result_valid), .wr_ready(result_ready),
-    .wr_data({sched_sheet, result_last, result_word}), .wr_count(), .wr_flush(),
+    .wr_data({result_last, result_word}), .wr_count(), .wr_flush(),
     .rd_clk(sys_clk), .rd_rst(rst_results_sys), .rd_valid(res_valid), .rd_ready(res_ready),
-    .rd_data({res_sheet, res_last, res_word}), .rd_flush()
+    .rd_data({res_last, res_word}), .rd_flush()
   );
 
   // HOST BRIDGE
@@ -727,8 +716,12 @@ module flufftail_top
                                       .dst_clk(ctrl_clk), .dst_value(eth_status[1]));
   value_snapshot rx_errors_snapshot (.src_clk(eth_rxc), .src_value(rx_errors),
                                       .dst_clk(ctrl_clk), .dst_value(eth_status[2]));
+  logic [31:0] rx_drops_ctrl, busy_drops_ctrl;
   value_snapshot rx_drops_snapshot (.src_clk(eth_rxc), .src_value(rx_drops),
-                                     .dst_clk(ctrl_clk), .dst_value(eth_status[3]));
+                                    .dst_clk(ctrl_clk), .dst_value(rx_drops_ctrl));
+  value_snapshot busy_drops_snapshot (.src_clk(sys_clk), .src_value(busy_drops),
+                                      .dst_clk(ctrl_clk), .dst_value(busy_drops_ctrl));
+  assign eth_status[3] = rx_drops_ctrl + busy_drops_ctrl;
   value_snapshot tx_frames_snapshot (.src_clk(sys_clk), .src_value(tx_frames),
                                       .dst_clk(ctrl_clk), .dst_value(eth_status[4]));
 
