@@ -397,6 +397,34 @@ module tb_top;
     finish_test();
   end
 
+  // STATUS ON FAILURE
+  // A failing run ends with the board's own view of the sheets, cameras,
+  // scheduler and bridge, read through the host protocol.
+  task automatic dump_status();
+    logic [15:0] addresses [$] = '{16'h0008, 16'h0014, 16'h0114, 16'h0118, 16'h011C, 16'h0120,
+                                   16'h0200, 16'h0208, 16'h020C, 16'h0210, 16'h0214, 16'h0218, 16'h021C,
+                                   16'h0240, 16'h0248, 16'h024C, 16'h0250, 16'h0254, 16'h0258, 16'h025C,
+                                   16'h0400, 16'h0404, 16'h0408, 16'h040C, 16'h0410, 16'h0418, 16'h0424,
+                                   16'h0428, 16'h042C, 16'h0514, 16'h0518, 16'h0520};
+    string names [$] = '{"STATUS", "RESET_COUNT", "SHEET_COUNT", "LAST_SHEET", "SHEET_ERRORS",
+                         "TRIGGER_OVERRUNS", "A CAM_STATUS", "A GOOD_LINES", "A CRC_ERRORS", "A WIDTH_ERRORS",
+                         "A SYNC_LOSSES", "A CLOCK_LOSSES", "A LINES_DROPPED", "B CAM_STATUS", "B GOOD_LINES",
+                         "B CRC_ERRORS", "B WIDTH_ERRORS", "B SYNC_LOSSES", "B CLOCK_LOSSES", "B LINES_DROPPED",
+                         "SCHED_STATUS", "SCHED_SHEET", "JOBS_DONE", "JOBS_ABORTED", "RESULTS_OK",
+                         "RESULTS_UNINSPECTED", "RESULTS_DAMAGED", "RECORDS_SENT", "RING_WRITES", "RX_FRAMES",
+                         "RX_ERRORS", "TX_FRAMES"};
+    logic [31:0] value;
+    host.max_attempts = 2;
+    foreach (addresses[i]) begin
+      host.reg_read(addresses[i], value);
+      if (host.last_failed) begin
+        $display("status: %s (%04h) not read", names[i], addresses[i]);
+        break;
+      end
+      $display("status: %-20s %h %h", names[i], addresses[i], value);
+    end
+  endtask
+
   // VERDICT
   task automatic finish_test();
     int total;
@@ -409,6 +437,7 @@ module tb_top;
       error($sformatf("frames from the board: %0d with a bad preamble, FCS or length, %0d after a short gap",
                       host.phy.fcs_errors, host.phy.gap_errors));
     total = errors + scoreboard.errors;
+    if (total != 0 && host.session != 16'd0) dump_status();
     $display("records taken %0d, scoreboard errors %0d, testbench errors %0d", scoreboard.records_taken,
              scoreboard.errors, errors);
     if (total == 0) $display("PASS: %s", test_name);
@@ -447,9 +476,30 @@ module tb_top;
     end
   endtask
 
+  // Both links must have finished their training sweep before the first
+  // press, after power-up and after a reset of a camera or of sys_clk. They
+  // lock on the first sync word, so lock itself cannot be waited for.
+  task automatic wait_cameras_trained();
+    logic [31:0] camera_a, camera_b;
+    realtime give_up;
+    give_up = $realtime + 1ms;
+    camera_a = '0;
+    camera_b = '0;
+    while ($realtime < give_up) begin
+      host.reg_read(REG_CAM_A, camera_a);
+      host.reg_read(REG_CAM_B, camera_b);
+      if (camera_a[3] && camera_b[3]) break;
+      #(10us);
+    end
+    if (!camera_a[3] || !camera_b[3])
+      error($sformatf("camera training not done by %.1f us: CAM_STATUS A %08h, B %08h", give_up / 1us, camera_a,
+                      camera_b));
+  endtask
+
   // Sheets are pressed one period apart while the results of the one before
   // are still arriving.
   task automatic run_sheets();
+    wait_cameras_trained();
     for (int s = 0; s < sheets; s++) begin
       realtime start = $realtime;
       run_sheet(s);
@@ -488,13 +538,21 @@ module tb_top;
     end
   endtask
 
+  // Every test runs the cameras slightly off nominal, as real oscillators
+  // are. top_r5_zero_offset runs both at exactly 200 MHz.
   task automatic choose(input string name);
     scenario = "short";
     sheet_total = 2;
+    cam_a.ppm = 20.0;
+    cam_b.ppm = -30.0;
     case (name)
       "top_short": begin
         set_drift();
         host_traffic = 1'b1;
+      end
+      "top_r5_zero_offset": begin
+        cam_a.ppm = 0.0;
+        cam_b.ppm = 0.0;
       end
       "top_r3_sync_crc": begin
         set_drift();
@@ -590,6 +648,7 @@ module tb_top;
       if (midframe_stop_sheet >= 0) scoreboard.mark_uninspected(midframe_stop_sheet, 0, 8'd1);
       if (test_name == "top_r8_lost_reset_response") lost_reset_response();
       if (test_name == "top_e_host_restart") host_restart();
+      watchdog_at = watchdog_at + 1ms;
       if (late_ack) watchdog_at = watchdog_at + sheets * 12ms;
       fork
         run_sheets();
