@@ -606,6 +606,7 @@ module search_scheduler
   logic [EB-1:0] take_engine;
   logic [ENGINES-1:0] sums_can, take_q, sums_grant, sums_ctx;
   logic [SLOTS-1:0] take_ok;           // the slot can take sums in the next cycle
+  logic [SLOTS-1:0] sums_hot;          // sums_slot, one-hot, for the per-slot flags
   logic          sums_any, sums_take, take_region;
   slot_t         sums_slot;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -635,7 +636,7 @@ module search_scheduler
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic busy_next, full_next;
-      busy_next = (search_take && sums_slot == slot_t'(s))
+      busy_next = (search_take && sums_hot[s])
                   || (inflight[s] && !(cmp_valid && wb_slot == slot_t'(s)));
       full_next = (sums_take && take_region) || (region_full && !region_release);
       take_ok[s] <= is_region[s] ? !full_next : !busy_next;
@@ -682,6 +683,10 @@ module search_scheduler
         take_q      <= sums_grant;
         take_engine <= encode_engine(sums_grant);
         sums_slot   <= slot_t'({encode_engine(sums_grant), (sums_grant & sums_ctx) != '0});
+        for (int e = 0; e < ENGINES; e++) begin
+          sums_hot[2*e]   <= sums_grant[e] && !sums_ctx[e];
+          sums_hot[2*e+1] <= sums_grant[e] && sums_ctx[e];
+        end
       end
       stage_valid <= sums_take;
       if (sums_take) begin
@@ -824,7 +829,7 @@ module search_scheduler
       end else begin
         if (step_clear && step_clear_slot == slot_t'(s)) has_best[s] <= 1'b0;
         else if (cmp_valid && cmp_win && wb_slot == slot_t'(s)) has_best[s] <= 1'b1;
-        if (search_take && sums_slot == slot_t'(s)) inflight[s] <= 1'b1;
+        if (search_take && sums_hot[s]) inflight[s] <= 1'b1;
         else if (cmp_valid && wb_slot == slot_t'(s)) inflight[s] <= 1'b0;
       end
     end
@@ -835,7 +840,7 @@ module search_scheduler
     for (int s = 0; s < SLOTS; s++) begin
       logic up, down;
       up   = iss == I_PUT && op_new_emit && iss_slot == slot_t'(s);
-      down = sums_take && sums_slot == slot_t'(s);
+      down = sums_take && sums_hot[s];
       if (rst)             pending[s] <= '0;
       else if (up != down) pending[s] <= pending[s] + (down ? 7'h7F : 7'h01);
     end
