@@ -154,7 +154,8 @@ module tb_top;
   endtask
 
   // DEADLINES FOR SHORT FRAMES
-  // The half deadline is the frame time plus 10 us for the camera start.
+  // The half deadline is the frame time plus a quarter and 20 us, for the
+  // camera start, the pixel FIFO commit and the builder's last writes.
   // The compute deadline is twice the engine time of the larger of the longest
   // job and the table's work shared by eight engines, plus the load of three
   // 128 x 64 tiles per job at 70% of one channel, plus 50 us. The gate leaves
@@ -171,7 +172,7 @@ module tb_top;
     end
     line_ns  = (frame_width + 20) * 10.0;
     frame_ns = frame_height * line_ns + 320.0;
-    half_ns  = frame_ns + 10000.0;
+    half_ns  = 1.25 * frame_ns + 20000.0;
     work_ns  = (longest > total / 8 ? longest : total / 8) * ENGINE_NS;
     load_ns  = active * 3 * 2048 * 8.0 / 0.7 / 2;
     compute_ns = 2.0 * work_ns + load_ns + 50000.0;

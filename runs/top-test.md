@@ -1,0 +1,79 @@
+# Top-level testbench, first runs on the integrated image
+
+These are the first runs of `tests/top` against the whole image. The RTL was
+the working tree of the time, which matched commit a23b07e except for
+changes still open in other units, and the vectors came from `make tb-vectors`.
+No test passes yet. The failures below are the design's and are left in the
+CI list as known misses.
+
+## Build time
+
+The first build of `tb_top` took 21 min 52 s, almost all of it in one C++
+file of 14 MB. Verilator had inlined the host agent's request code (RGMII
+framing, retries) and the test tasks at every call site of the test
+`initial` block, which made one coroutine of 151,000 lines. We moved every
+host request into a single sending process of `host_agent.sv`, with callers
+only queueing their request, and ran every test through one common flow.
+
+| Build | Largest C++ file | Build time |
+|---|---|---|
+| tests inlined at every call, C++ at -Os | 14.2 MB | 21 min 52 s |
+| one request process, one test flow, C++ at -O1 | 0.96 MB | 36 to 45 s |
+
+Command, three compile jobs:
+
+    make build/top-tb/obj/tb_top TOP_TB_BUILD=build/top-tb/b2
+
+The simulator runs at 55 to 85 us of simulated time per second on one core,
+so a short two-sheet test takes 20 to 25 s.
+
+## Results
+
+Command: `tests/top/run_tests.sh build/top-tb/b2/obj/tb_top build/top-tb/logs build/model/tb 2 420 TEST...`
+
+| Test | Result | First failure |
+|---|---|---|
+| top_short | fail | sheet 0 bit-exact (8 records, end-of-sheet 71.8 us after the last line against 449.9 us), sheet 1 has no record: both halves closed state 3 with all 64 lines good, the scheduler stays busy on sheet 1 (SCHED_STATUS 1, JOBS_DONE 7), SHEET_ERRORS 0x00010001 |
+| top_r3_sync_crc | fail | as top_short: sheet 0 matches the model including the four DAMAGED jobs and two bad lines, sheet 1 has no record |
+| top_r4_gap_clock_loss | fail | no record of sheet 0. Camera A: 49 good lines, 1 sync loss, 15 lines dropped. LAST_SHEET 0x00020202 |
+| top_r4_midframe_relock | fail | no record of either sheet. Camera B dropped 17 lines, LAST_SHEET 0x00020202, scheduler busy on sheet 0 |
+| top_r5_zero_offset | fail | no record of sheet 0. Both cameras 1 sync loss and 31 lines dropped |
+| top_r8_lost_reset_response | fail | RESET_COUNT went from 0 to 2 for one reset request (RTL before 4413247). The first response carried epoch 1 where the global reset should leave 0. After the reset sheet 0 ended with every job UNINSPECTED (both halves state 2, one line dropped per camera) |
+| top_r9_late_ack | fail | RESULT_RESEND of sheet 0 packet 0 got no response in 5 attempts, nor did the RESULT_ACK after it, and the end packet kept repeating |
+| top_e_host_restart | fail | no record of sheet 0: 32 good lines per camera, both halves closed state 3, scheduler busy on sheet 0 with no job done |
+| top_r10_region | fail | earlier run: no record by the gate deadline (31 ms) |
+
+Lines from the `top_short` log:
+
+    sheet 0: from the last line, first record 71.8 us, last job record 71.8 us, end-of-sheet 71.8 us (compute 349.9 us, gate 449.9 us)
+    1231.092 us scoreboard ERROR: sheet 1 job 0: record missing, expected: 00000000 000d000e 0016d848 00000000 00159faf 00000000 01010000 00000006
+    status: LAST_SHEET           118 20303
+    status: SHEET_ERRORS         11c 10001
+    status: SCHED_STATUS         400 00000001
+
+## What the runs point at
+
+- A half is closed incomplete (state 3) although every line of its frame was
+  counted good, and then the scheduler never ends the sheet. Raising the
+  short half deadline from the frame time plus 10 us to 1.25 times the frame
+  time plus 20 us (79.6 us) changed nothing.
+- After the abort at the compute deadline no end-of-sheet record is sent
+  (RECORDS_SENT stays at the count of earlier sheets), so the host gets no
+  verdict for the sheet at all.
+- Frames are dropped as belonging to no open half after a sync loss on the
+  first line, at several camera rates, including exactly 200 MHz.
+- RESULT_RESEND and the request after it go unanswered.
+- The first responses after the global reset carry epoch 1.
+
+## Not run or not checked
+
+- `top-xprop`: Icarus 13 stops on `flufftail_top.sv` ("Array slices are not
+  yet supported for continuous assignment", ports of `sdram_channel`), so the
+  four-state check has not run.
+- `top-coverage` has not been run.
+- `make top-test` itself was not run end to end in this record. The same
+  build recipe and runner were run by hand with `TOP_TB_BUILD` and the file
+  list of the time.
+- Engine stalls: the image has no stall input, so `top_short` loads the SDRAM
+  with host reads during the compute window instead. No engine stall count is
+  observed.
