@@ -2,7 +2,6 @@
 // Models and RTL are linted by their own targets, so only the testbench files are judged here.
 lint_off -file "sim/*"
 lint_off -file "rtl/*"
-lint_off -file "tests/top/stub/*"
 lint_off -rule INITIALDLY -file "sim/*"
 lint_off -rule ZERODLY -file "sim/*"
 // Testbench processes wait on time and events, so blocking assignments in them are intended.

@@ -71,9 +71,15 @@ Lines from the `top_short` log:
   yet supported for continuous assignment", ports of `sdram_channel`), so the
   four-state check has not run.
 - `top-coverage` has not been run.
-- `make top-test` itself was not run end to end in this record. The same
-  build recipe and runner were run by hand with `TOP_TB_BUILD` and the file
-  list of the time.
+- `make top-test` was run end to end only with one test,
+  `make top-test TOP_CI_TESTS=top_short TOP_TB_JOBS=1`: vectors, a one-job
+  build and the run took 2 min 8 s, printed `0 passed, 1 failed` and exited
+  with status 2. The full CI list was run by hand with the same recipe and
+  runner, as above.
+- `top_r10_region` needs about 12.2 ms of simulated time for its 1.38 M
+  evaluations. While the image sends no record, the test waits for the gate
+  deadline (30.7 ms), which takes longer than the 420 s wall limit of
+  `run_tests.sh` and is then counted as a failure.
 - Engine stalls: the image has no stall input, so `top_short` loads the SDRAM
   with host reads during the compute window instead. No engine stall count is
   observed.
