@@ -1,0 +1,127 @@
+# Search scheduler, out-of-context timing
+
+We time `search_scheduler` alone, with its `score_compare` and multiplier wrappers, at 150 MHz. The scheduler runs on engine_clk at 112.5 MHz in the device, and the extra third is the margin we keep for routing inside the full image. Every run uses the project's out-of-context script, which synthesizes with `synth_ecp5 -nowidelut` and places and routes on the LFE5U-85F, CABGA381, grade 8, with no I/O placed.
+
+```
+make sched-ooc SCHED_BUILD=build/sched/final4
+# runs, once per seed 1, 2 and 3, side by side:
+flow/ooc.sh search_scheduler 150 build/sched/final4/ooc-seed$seed $seed -- \
+  rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv
+```
+
+## Result
+
+Two of the three seeds meet 150 MHz on the committed RTL. Seed 2 reaches 140.39 MHz, 0.46 ns short of the 6.67 ns period. The 150 MHz target is not met on every seed, and this stays a known miss.
+
+| Seed | Fmax (MHz) | Result at 150 MHz |
+|---|---|---|
+| 1 | 150.08 | pass |
+| 2 | 140.39 | fail |
+| 3 | 155.96 | pass |
+
+At the device clock of 112.5 MHz all three seeds have at least 1.76 ns of slack.
+
+## Resources
+
+Resources from the same runs (identical for every seed), next to the plan's figures for the scheduler.
+
+| Resource | Plan | Used | Note |
+|---|---|---|---|
+| TRELLIS_COMB after packing | about 4,000 | 8,464 | over the plan, see below |
+| LUT4 before packing | | 5,122 | plus 978 CCU2C carry cells and 148 TRELLIS_DPR16X4 (per-slot state and templates) |
+| TRELLIS_FF | | 7,533 | mostly the eight operation registers and the compare pipeline |
+| DP16KD | 6 | 2 | job store (16 slots x 32 words), result FIFO (512 x 33) |
+| MULT18X18D | 16 | 15 | 3 score terms, 3 squares, 8 partial products, 1 region size and count |
+
+The scheduler is about twice the plan's LUT figure. This is a known miss. We grouped the mapped cells of the seed 1 netlist by the signal names that synthesis gave them (LUT4 plus two per carry or distributed-RAM cell, 7,194 in all, so only a guide):
+
+| Part | About |
+|---|---|
+| tile and step arithmetic of the sequencer (origins, bounds, clip, damage mask, coefficients, region sizes) | 1,500 |
+| per-slot counters, flags and choices for 16 contexts (phase, drained, pending, outstanding, take_ok, events, issue) | 1,040 |
+| exact compare | 810 |
+| 8-to-1 selection of the engines' sums | 740 |
+| record words and result FIFO | 460 |
+| score terms | 100 |
+| the rest (sequencer and issuer control, walker, load splitter and channel balance, template writes) | 2,540 |
+
+A region result needs 136 bits of each engine's sums (32 of SumT, 40 each of SumTT and SumTP0, 24 of blanked) and a search the low 64 of them, so the selection alone is about five LUTs per bit. Bringing the scheduler to 4,000 would need a sequencer that shares one adder over microcoded steps, and a narrower path for region sums. We have not tried either.
+
+## Worst path
+
+Seed 2, from `build/sched/final4/ooc-seed2/pnr.log`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source r_fresh_TRELLIS_FF_Q.Q
+Info:    routing  1.61  2.00 Net r_fresh (77,59) -> (77,33)
+Info:      logic  0.18  2.18 Source op_new_TRELLIS_FF_Q_18_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_2_D_LUT4_Z_2.F
+Info:      logic  0.18  4.22 Source op_new_TRELLIS_FF_Q_18_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_Z_LUT4_D.F
+Info:    routing  1.11  5.32 Net n_iy_TRELLIS_FF_Q_DI_LUT4_Z_4_C[2] (76,35) -> (83,37)
+Info:      logic  0.18  5.51 Source op_new_last_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:    routing  1.32  6.82 Net op_new_last_TRELLIS_FF_Q_DI[1] (83,37) -> (83,56)
+Info:      logic  0.18  7.01 Source op_new_emit_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:      setup  0.00  7.12 Source op_new_emit_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 5.65 ns routing
+```
+
+The issuer's I_SUM applies the zero counters of a freshly started slot, compares the position with the grid size and forms the clear, emit and last flags in one cycle. Four fifths of the path is routing. The next step would be one more issuer state that registers the last-column and last-row flags, at the cost of one cycle per operation (six instead of five). Seeds 1 and 3 pass with 0.01 ns and 0.25 ns of slack, on other paths (the tile bounds from `cur_level` into `x_lo`, and `take_ok` into the sums choice). The design sits at the edge of 150 MHz, with a spread of about 15 MHz between seeds.
+
+## Changes
+
+Every run below was the same command on the RTL of that moment, one seed (seed 1) until run 16 and three seeds from run 17 on, from `build/sched/ooc-vN`, `build/sched/vN` and `build/sched/final` to `final4`. The first version passed the unit testbench but ran at 63 MHz. It took almost every decision in the cycle of its inputs.
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB |
+|---|---|---|---|---|---|
+| 1 | first version | 63.34 | | | 9,543 |
+| 2 | sums choice registered, region sums narrowed, issuer and long sequencer steps split | 80.02 | | | 9,234 |
+| 3 | one-hot round robins, step end from the last position's tag, smaller counters | 81.19 | | | 8,245 |
+| 4 | event, free-slot, issue and drain choices registered, load pieces settled early | 105.42 | | | 8,364 |
+| 5 | exact `take_ok` flags, fixed-priority sums choice, records written word by word | 105.53 | | | 8,116 |
+| 6 | event vector and issue mask registered, square sum and compare split | 117.18 | | | 8,218 |
+| 7 | sequencer branches one state after their comparisons | 108.01 | | | 8,235 |
+| 8 | issuer split into read, sum and put, tile origin and best read once per event | 123.64 | | | 8,219 |
+| 9 | sequencer state one-hot (`fsm_encoding`) | 125.16 | | | 8,111 |
+| 10 | current slot's best and busy flags registered | 124.04 | | | 8,125 |
+| 11 | sums staged a cycle, region flag known at the choice | 131.23 | | | 8,320 |
+| 12 | step geometry registered, best position over two states | 147.19 | | | 8,325 |
+| 13 | line-slot room settled before the piece length | 143.23 | | | 8,285 |
+| 14 | end-of-table compare registered | 144.28 | | | 8,325 |
+| 15 | tile bounds compared one state before clipping | 138.83 | | | 8,336 |
+| 16 | issue choice by engine priority with alternating contexts | 140.39 | | | 8,269 |
+| 17 | damage word bounds settled in the read state | 147.71 | 128.53 | 146.22 | 8,255 |
+| 18 | shared product registered, grid sizes less one, region flag per engine | 151.08 | 141.82 | 149.05 | 8,257 |
+| 19 | score multipliers on the MULT18X18D input and output registers | 153.35 | 153.14 | 136.07 | 8,236 |
+| 20 | operation load enables registered per engine | 151.54 | 150.99 | 143.04 | 8,240 |
+| 21 | event flag registered, fresh counters applied after the read | 144.38 | 150.29 | 153.61 | 8,296 |
+| 22 | record words registered before the result FIFO | 156.42 | 156.99 | 147.43 | 8,293 |
+| 23 | lowest waiting event registered, three cycles of guard | 153.56 | 152.91 | 141.26 | 8,282 |
+| 24 | one-hot copy of the taken sums' slot for the per-slot flags (committed) | 150.08 | 140.39 | 155.96 | 8,464 |
+
+Almost every fix was the same kind. A choice among 8 engines or 16 slots (a lowest-bit carry chain and an encoder), a lookup by slot index (a 16-to-1 multiplexer or a distributed-RAM read) or a comparison fed a wide enable or the state register in the same cycle, often across long routes. We registered the choice or the comparison one cycle earlier and wrote down why the one-cycle-old value is safe:
+
+- `take_ok` is registered from the next values of `inflight` and `region_full`, so it is exact.
+- The event vector waits two cycles after `seq_set`, because only the sequencer removes an event.
+- The free slot may be two cycles old, because only the walker takes a slot.
+- `iss_want` is one cycle old, and `I_GAP` keeps the slot just served out of the next pick.
+- `drained` lags one cycle, and once a sheet is aborted nothing new reaches a slot.
+- The step geometry, best position, busy flag and per-engine region flag of the sums are read from registers that stay still for many cycles before their use.
+
+Runs 17 to 22 show why one seed is not enough. Run 18 met 150 MHz on seed 1 and missed it on seeds 2 and 3. Seed 2 of run 18 failed on a fabric register, the array delay and two long routes around an inferred multiplier (7.05 ns). `synth_ecp5` maps a product to the combinational MULT18X18D and leaves its registers in the fabric, so the 14 score multipliers are now instantiated with their own input and output registers (`sched_mult`), the way the warp engine does it. The cycle timing of the pipeline is unchanged.
+
+## Unit test on the same RTL
+
+`make sched-test` ended with `12 passed, 0 failed` on the committed RTL: Verilator lint, read_slang elaboration, case generation, the score compare against 4,323 vectors in Verilator and Icarus, and the five scheduler cases in Verilator (main, uninspected, abort, reset, wide) and two of them in Icarus (main, abort). Each of three planted bugs, put into the RTL by hand and taken out again, made it fail:
+
+| Planted bug | Result | First failing check |
+|---|---|---|
+| compare: equal scores win (`beats = l_gt \|\| l_eq`) | 7 passed, 5 failed | vector 243, cov_s = cov_b = 2^33 - 1, var 1, win 1 expected 0 |
+| intake: blanked points do not bar a candidate | 8 passed, 4 failed | job 0x6e word 0, NO_CANDIDATE expected, a blanked position won |
+| damage mask covers the whole 32-line word | 5 passed, 7 failed | Icarus main, region job 0x71 marked DAMAGED (line 29 shares its word) |
+
+The third bug also left the mask bounds unused, so lint and the Verilator builds failed on it before any simulation. Only Icarus ran that case, and it caught the wrong status. Each run used `make sched-test SCHED_BUILD=build/sched/planted-<name>`.
+
+## Not checked
+
+- Hold timing and the routed delay of the ports are not judged here. In out-of-context mode no I/O is placed and the ports are not constrained, so paths from the engine, load and result ports into the scheduler are not timed.
+- The placement inside the full device was not run.
+- The netlist was not simulated. The unit testbench runs on the RTL only.
