@@ -33,7 +33,7 @@ Resources from the same runs (identical for every seed), next to the plan's figu
 | DP16KD | 6 | 2 | job store (16 slots x 32 words), result FIFO (512 x 33) |
 | MULT18X18D | 16 | 15 | 3 score terms, 3 squares, 8 partial products, 1 region size and count |
 
-The scheduler is about twice the plan's LUT figure. This is a known miss. We grouped the mapped cells of the seed 1 netlist by the signal names that synthesis gave them (LUT4 plus two per carry or distributed-RAM cell, 7,194 in all, so only a guide):
+The scheduler is about twice the plan's LUT figure. This is a known miss. We grouped the mapped cells of the run 23 netlist by the signal names that synthesis gave them (LUT4 plus two per carry or distributed-RAM cell, 7,194 in all, so only a guide):
 
 | Part | About |
 |---|---|
