@@ -16,7 +16,7 @@ mkdir -p "$logs"
 running=0
 for test in "$@"; do
   ( start=$(date +%s)
-    timeout "$wall_limit" "$binary" +test="$test" +vectors="$vectors" > "$logs/$test.log" 2>&1
+    timeout "$wall_limit" stdbuf -oL "$binary" +test="$test" +vectors="$vectors" > "$logs/$test.log" 2>&1
     echo "exit $? after $(( $(date +%s) - start )) s" >> "$logs/$test.log" ) &
   running=$((running + 1))
   if [ "$running" -ge "$jobs" ]; then

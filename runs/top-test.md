@@ -41,7 +41,7 @@ Command: `tests/top/run_tests.sh build/top-tb/b2/obj/tb_top build/top-tb/logs bu
 | top_r8_lost_reset_response | fail | RESET_COUNT went from 0 to 2 for one reset request (RTL before 4413247). The first response carried epoch 1 where the global reset should leave 0. After the reset sheet 0 ended with every job UNINSPECTED (both halves state 2, one line dropped per camera) |
 | top_r9_late_ack | fail | RESULT_RESEND of sheet 0 packet 0 got no response in 5 attempts, nor did the RESULT_ACK after it, and the end packet kept repeating |
 | top_e_host_restart | fail | no record of sheet 0: 32 good lines per camera, both halves closed state 3, scheduler busy on sheet 0 with no job done |
-| top_r10_region | fail | earlier run: no record by the gate deadline (31 ms) |
+| top_r10_region | fail | first run: no record by the gate deadline (31 ms). Second run: killed by its 600 s wall limit before a verdict, with no output kept, which is why the runner now runs the simulator line-buffered |
 
 Lines from the `top_short` log:
 
@@ -53,15 +53,37 @@ Lines from the `top_short` log:
 
 ## What the runs point at
 
-- A half is closed incomplete (state 3) although every line of its frame was
-  counted good, and then the scheduler never ends the sheet. Raising the
-  short half deadline from the frame time plus 10 us to 1.25 times the frame
-  time plus 20 us (79.6 us) changed nothing.
+A debug build with a monitor bound into `tb_top` (kept in `build/top-tb/debug`,
+not committed) printed the builder's frame events and the sequencer's pulses.
+In `top_short` sheet 0 both halves report `last_line` and the sheet computes.
+In sheet 1 both frames begin and bind, every line is good, but `last_line`
+never comes, so both halves are released at the half deadline:
+
+    680.740 us dbg half 0 accept rises
+    684.500 us dbg half 0 frame_begin accept 1
+    684.580 us dbg bound_ctrl 11
+    760.340 us dbg half 0 release
+    760.380 us dbg sched_start sheet 1
+   1110.340 us dbg sched_abort
+
+`top_e_host_restart` (sheet 0) and `top_r4_gap_clock_loss` (sheet 0) show the
+same missing `last_line`. In the gap test the half left open is then charged
+with camera B's clock loss between the frames.
+
+- The pyramid builder does not report the last line of a complete frame in
+  most runs. Only the first sheet of the runs with drifting camera clocks got
+  it. This is the first failure of every test.
+- A sheet whose halves are closed uninspected never ends in the scheduler.
+  It stays busy until the compute deadline, no UNINSPECTED record is sent,
+  and after the abort no end-of-sheet record is sent either (RECORDS_SENT
+  stays at the count of earlier sheets), so the host gets no verdict for the
+  sheet. Raising the short half deadline from the frame time plus 10 us to
+  1.25 times the frame time plus 20 us (79.6 us) changed nothing.
 - After the abort at the compute deadline no end-of-sheet record is sent
   (RECORDS_SENT stays at the count of earlier sheets), so the host gets no
   verdict for the sheet at all.
-- Frames are dropped as belonging to no open half after a sync loss on the
-  first line, at several camera rates, including exactly 200 MHz.
+- Lines are dropped as belonging to no open half after a sync loss, at
+  several camera rates, including exactly 200 MHz.
 - RESULT_RESEND and the request after it go unanswered.
 - The first responses after the global reset carry epoch 1.
 
