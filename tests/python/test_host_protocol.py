@@ -103,6 +103,41 @@ def test_request_round_trips_through_decode_and_encode():
         assert protocol.Request.decode(data).encode() == data
 
 
+def test_request_fields_land_where_the_request_table_puts_them():
+    wire = bytes.fromhex("4647 1234 abcd 04 02 0002 0000 00012345 44332211 deadbeef")
+    built = protocol.Request(opcode=protocol.MEM_WRITE, session=0x1234, seq=0xABCD, flags=0b10, address=0x12345,
+                             payload=[0x44332211, 0xDEADBEEF])
+    assert built.encode() == wire
+    decoded = protocol.Request.decode(wire)
+    assert (decoded.opcode, decoded.session, decoded.seq, decoded.flags, decoded.address, decoded.payload) == (
+        0x04, 0x1234, 0xABCD, 0x02, 0x12345, [0x44332211, 0xDEADBEEF])
+    read = protocol.Request(opcode=protocol.REG_READ, session=0xFFFF, seq=1, address=0x0504, length=1)
+    assert read.encode() == bytes.fromhex("4647 ffff 0001 02 00 0001 0000 00000504")
+
+
+def test_response_fields_land_where_the_response_table_puts_them():
+    wire = bytes.fromhex("4647 0102 0304 85 01 0002 00 fe 00300400 00000001 80000000")
+    decoded = protocol.Response.decode(wire)
+    assert (decoded.opcode, decoded.session, decoded.seq, decoded.flags, decoded.status, decoded.epoch,
+            decoded.address, decoded.payload) == (0x85, 0x0102, 0x0304, 0x01, 0, 0xFE, 0x300400, [1, 0x80000000])
+    assert decoded.encode() == wire
+    refused = protocol.Response(opcode=0x87, session=9, seq=0xFFFF, status=protocol.NO_SHEET, epoch=3,
+                                address=0x00050000)
+    assert refused.encode() == bytes.fromhex("4647 0009 ffff 87 00 0000 06 03 00050000")
+
+
+def test_result_packet_fields_land_where_the_packet_table_puts_them():
+    records = [[0x11223344 + i for i in range(8)], he.end_record(0xBEEF, 1)]
+    wire = he.packets(0x0A0B, 0xBEEF, records, 0x7E, end_flags=he.LOST)[0]
+    assert wire[:16] == bytes.fromhex("4647 0a0b beef 41 02 0002 00 7e 0000 0001")
+    built = protocol.ResultPacket(sheet=0xBEEF, index=0, records=records, opcode=protocol.RESULT_END,
+                                  flags=protocol.LOST, count=1, epoch=0x7E, session=0x0A0B)
+    assert built.encode() == wire
+    decoded = protocol.ResultPacket.decode(wire)
+    assert (decoded.sheet, decoded.index, decoded.records, decoded.opcode, decoded.flags, decoded.count,
+            decoded.epoch, decoded.session) == (0xBEEF, 0, records, 0x41, 0x02, 1, 0x7E, 0x0A0B)
+
+
 def test_response_header_is_byte_exact(bench):
     bench.open(0x0102, 0x0304)
     bench.board.domain_reset()
@@ -554,6 +589,113 @@ def test_result_ack(bench):
     bench.executes(he.result_ack(1, 7, 3))
 
 
+# OPEN SHEETS, END REPEATS AND CUT REQUESTS
+
+def test_open_sheet_answers_not_ended_until_its_end_packet(bench):
+    bench.open(1, 0)
+    records = he.job_records(0, 39)
+    first = [bytes(packet) for packet in bench.board.push_records(records)]
+    assert first == he.packets(1, 0, records[:32] + [[0] * 8], 0)[:1]
+
+    bench.executes(he.result_resend(1, 1, 0, 0), payload=he.packet_words(first[0]))
+    bench.executes(he.result_resend(1, 2, 0, 1), status=he.NOT_ENDED)
+    bench.executes(he.result_resend(1, 3, 0, 9), status=he.NOT_ENDED)
+    bench.executes(he.result_ack(1, 4, 0), status=he.NOT_ENDED)
+    assert bench.board.repeat_end_packets() == []
+
+    end = [bytes(packet) for packet in bench.board.end_sheet(he.end_record(0, 39))]
+    assert end == he.packets(1, 0, records + [he.end_record(0, 39)], 0)[1:]
+    bench.executes(he.result_resend(1, 5, 0, 1), payload=he.packet_words(end[0]))
+    bench.executes(he.result_resend(1, 6, 0, 2), status=BAD_ADDRESS)
+    bench.executes(he.result_ack(1, 7, 0))
+
+
+def test_end_packets_repeat_until_acknowledged_oldest_first(bench):
+    bench.open(1, 0)
+    ends = {sheet: push(bench, sheet, 33 if sheet else 3)[0][-1] for sheet in range(3)}
+    bench.board.domain_reset()
+
+    def repeats():
+        return [bytes(packet) for packet in bench.board.repeat_end_packets()]
+
+    expected = [he.with_epoch(bytes([*ends[sheet][:7], he.REPEAT]) + ends[sheet][8:], 1) for sheet in range(3)]
+    assert repeats() == expected
+    assert repeats() == expected
+
+    bench.executes(he.result_ack(1, 1, 1))
+    assert repeats() == [expected[0], expected[2]]
+
+    # A new sheet that claims entry 0 ends the repeats of sheet 0
+    push(bench, 3, 1)
+    bench.executes(he.result_ack(1, 2, 2))
+    assert [he.parse_packet(packet)["sheet"] for packet in repeats()] == [3]
+
+
+def test_end_packets_are_not_repeated_without_a_session(bench):
+    push(bench, 0, 3)
+    assert bench.board.repeat_end_packets() == []
+    bench.open(2, 0)
+    assert [he.parse_packet(bytes(packet))["flags"] for packet in bench.board.repeat_end_packets()] == [he.REPEAT]
+
+
+def test_domain_reset_loses_unsealed_records_and_marks_the_sheet_lost(bench):
+    bench.open(1, 0)
+    records = he.job_records(0, 40)
+    sealed = [bytes(packet) for packet in bench.board.push_records(records)]
+    assert len(sealed) == 1
+    bench.board.domain_reset()
+
+    end = he.end_record(0, 40)
+    assert [bytes(packet) for packet in bench.board.end_sheet(end)] == [bytes.fromhex(
+        "4647 0001 0000 41 02 0001 00 01 0001 0002") + b"".join(word.to_bytes(4, "big") for word in end)]
+    bench.executes(he.result_resend(1, 1, 0, 0), payload=he.packet_words(he.with_epoch(sealed[0], 1)))
+
+
+def test_end_record_with_another_number_renumbers_the_sheets_that_follow(bench):
+    bench.open(1, 0)
+    records = he.job_records(0, 2)
+    pushed = [bytes(packet) for packet in bench.board.push_results(0, records, he.end_record(7, 2))]
+    assert pushed == he.packets(1, 0, records + [he.end_record(7, 2)], 0, end_flags=he.RENUMBERED)
+
+    records = he.job_records(8, 2)
+    pushed = [bytes(packet) for packet in bench.board.push_results(8, records, he.end_record(8, 2))]
+    assert pushed == he.packets(1, 8, records + [he.end_record(8, 2)], 0)
+    words = [word for record in records + [he.end_record(8, 2)] for word in record]
+    assert bench.memories[0].read_words(he.ring_address(8), len(words)) == words
+
+
+def test_sheet_count_wrap_takes_the_entry_of_sheet_65535_early(bench):
+    bench.open(1, 0)
+    kept = {}
+    for sheet in (65534, 65535):
+        records = he.job_records(sheet, 1) + [he.end_record(sheet, 1)]
+        kept[sheet] = [bytes(packet) for packet in bench.board.push_records(records[:1], sheet=sheet)]
+        kept[sheet] += [bytes(packet) for packet in bench.board.end_sheet(records[1])]
+        assert kept[sheet] == he.packets(1, sheet, records, 0)
+
+    bench.board.push_records(he.job_records(0, 1))
+    bench.executes(he.result_resend(1, 1, 65535, 0), status=NO_SHEET)
+    bench.executes(he.result_resend(1, 2, 65534, 0), payload=he.packet_words(kept[65534][0]))
+    bench.executes(he.result_resend(1, 3, 0, 0), status=he.NOT_ENDED)
+
+
+@pytest.mark.parametrize("taken", [False, True])
+def test_request_cut_after_commit_is_stored_as_interrupted(bench, taken):
+    bench.open(1, 0)
+    bench.executes(he.reg_write(1, 1, SCRATCH, 0x11))
+    bench.board.interrupt_next(taken=taken)
+    request = he.reg_write(1, 2, SCRATCH, 0x22)
+    executed = bench.board.executed
+    assert bench.send(request) == []
+    assert bench.board.executed == executed + 1
+    assert bench.board.epoch == 1
+
+    for _ in range(2):
+        assert bench.answer(request) == he.response(request, he.INTERRUPTED, 1)
+    assert bench.board.executed == executed + 1
+    assert bench.scratch(1, 3) == (0x22 if taken else 0x11)
+
+
 # DIRECTED CASES
 
 # The case files give the start and the sheets in words, so each case's setup is written here.
@@ -570,10 +712,8 @@ SETUP = {
     "stale_open_earlier_session": dict(opened=False, sheets=[], pushes="none"),
 }
 
-# Steps that need time or the 2 ms end packet repeats, neither of which the Board API has
-UNEXPRESSED = {
-    "end_repeat_before_session": {3: "end packet repeats", 8: "end packet repeats"},
-}
+# A window of the case runs one tick of the 2 ms repeat timer per whole 2 ms
+REPEAT_PERIOD_US = 2000
 
 OPENED = "global reset, then OPEN_SESSION (session 1, sequence 0) answered OK"
 CASE_KEYS = {"name", "found_by", "shows", "start", "sheets", "steps", "back_to_back"}
@@ -634,12 +774,21 @@ def check_packet(fields, packet, records):
     assert got["records"] == records[fields["sheet"]][start:start + got["count"]]
 
 
+def matches(fields, packet):
+    got = he.parse_packet(packet)
+    return all(got[key] == (getattr(he, fields[key]) if key == "opcode" else fields[key])
+               for key in ("opcode", "sheet", "index") if key in fields)
+
+
+def ticks(bench, window_us):
+    return [bytes(packet) for _ in range(window_us // REPEAT_PERIOD_US) for packet in bench.board.repeat_end_packets()]
+
+
 @pytest.mark.parametrize("path", case_files(), ids=lambda path: path.stem)
 def test_directed_case(path):
     case = json.loads(path.read_text())
     assert case["name"] == path.stem
     setup = SETUP[case["name"]]
-    skipped = UNEXPRESSED.get(case["name"], {})
     assert set(case) <= CASE_KEYS
     assert case["start"] == (OPENED if setup["opened"] else "global reset")
     for step in case["steps"]:
@@ -665,11 +814,6 @@ def test_directed_case(path):
     replies, held, kept = [], {}, {}
     epoch_mark = bench.board.epoch
     for number, step in enumerate(case["steps"]):
-        if number in skipped:
-            assert "expect_pushes_within_us" in step and all("REPEAT" in push_fields["flags"]
-                                                             for push_fields in step["pushes"])
-            continue
-
         if "send" in step:
             data = case_request(step["send"])
             if "keep_copy" in step:
@@ -703,8 +847,17 @@ def test_directed_case(path):
                 assert fields["same_bytes_as"] == "the first OPEN_SESSION response"
                 assert reply == he.with_epoch(first_open, bench.board.epoch)
         elif "expect_pushes_within_us" in step:
+            seen = pushed + ticks(bench, step["expect_pushes_within_us"])
+            pushed = []
+            for packet in seen:
+                assert not any(matches(fields, packet) for fields in step.get("forbid", []))
+                assert any(matches(fields, packet) for fields in step["pushes"])
+            remaining = list(seen)
             for push_fields in step["pushes"]:
-                check_packet(push_fields, pushed.pop(0), records)
+                while remaining and not matches(push_fields, remaining[0]):
+                    remaining.pop(0)
+                assert remaining, f"step {number}: no push matching {push_fields}"
+                check_packet(push_fields, remaining.pop(0), records)
         elif "sys_clk_reset" in step:
             # The reset cuts the response before the pins, which the model can only show by losing it
             replies.clear()
@@ -715,8 +868,11 @@ def test_directed_case(path):
             epoch_mark = bench.board.epoch
         elif "no_sys_clk_reset_within_us" in step:
             assert bench.board.epoch == epoch_mark
-        elif "no_response_within_us" in step or "no_frame_within_us" in step:
+        elif "no_response_within_us" in step:
             assert replies == []
+        elif "no_frame_within_us" in step:
+            assert replies == [] and pushed == []
+            assert ticks(bench, step["no_frame_within_us"]) == []
         elif "wait_for" in step:
             assert step["wait_for"] == "first record of sheet 3 sealed in a packet" and 3 in records
         else:
