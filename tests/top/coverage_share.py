@@ -4,10 +4,11 @@ import sys
 
 
 def main(argv):
-    if len(argv) != 3:
-        print("usage: coverage_share.py COVERAGE_INFO RTL_FOLDER")
+    if len(argv) not in (3, 4):
+        print("usage: coverage_share.py COVERAGE_INFO RTL_FOLDER [MINIMUM_PERCENT]")
         return 1
     info, folder = argv[1], argv[2].rstrip("/") + "/"
+    minimum = float(argv[3]) if len(argv) == 4 else 0.0
     files = {}
     current = None
     with open(info) as handle:
@@ -15,7 +16,9 @@ def main(argv):
             line = line.strip()
             if line.startswith("SF:"):
                 path = line[3:]
-                current = files.setdefault(path, {}) if f"/{folder}" in f"/{path}" or path.startswith(folder) else None
+                # simulation models kept beside the RTL are not part of it
+                inside = (f"/{folder}" in f"/{path}" or path.startswith(folder)) and "/sim/" not in path
+                current = files.setdefault(path, {}) if inside else None
             elif line.startswith("DA:") and current is not None:
                 number, count = line[3:].split(",")[:2]
                 current[int(number)] = max(current.get(int(number), 0), int(count))
@@ -30,7 +33,11 @@ def main(argv):
         hit += covered
         share = 100.0 * covered / len(lines) if lines else 100.0
         print(f"{share:6.1f}%  {covered:5d} of {len(lines):5d}  {path}")
-    print(f"RTL line coverage: {100.0 * hit / total:.1f}% ({hit} of {total} lines)")
+    share = 100.0 * hit / total
+    print(f"RTL line coverage: {share:.1f}% ({hit} of {total} lines)")
+    if share < minimum:
+        print(f"below the required {minimum:.1f}%")
+        return 1
     return 0
 
 

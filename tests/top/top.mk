@@ -52,7 +52,7 @@ top-coverage: tb-vectors
 	    +verilator+coverage+file+$$test.dat > $$test.log 2>&1; grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
 	done
 	verilator_coverage --write-info $(TOP_TB_BUILD)/cov/coverage.info $(TOP_TB_BUILD)/cov/*.dat
-	$(PYTHON) tests/top/coverage_share.py $(TOP_TB_BUILD)/cov/coverage.info rtl
+	$(PYTHON) tests/top/coverage_share.py $(TOP_TB_BUILD)/cov/coverage.info rtl 90
 
 # Four-state run in Icarus: no unknown value on a control output after reset.
 top-xprop:

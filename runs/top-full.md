@@ -20,12 +20,31 @@ test with vectors in `build/model/tb`.
 
 ## Result
 
-None yet. The run was started with a wall limit of 3,000 s and had not
-finished when this record was written, so no time from the last line to the
-last result or to the end-of-sheet record is available. The short tests of
-the same build do not yet get the records of a second sheet or of a sheet
-whose half closed incomplete (top-level test record), so this run is not
-expected to pass either.
+The run failed. It reached its end at 62 ms of simulated time after 1,348 s
+of wall time (46.7 us/s on one core). No record arrived, so no time from the
+last line to the last result or to the end-of-sheet record can be given. The
+host memory load went through (769 frames received by the board). The
+board's status at the end:
+
+    status: A GOOD_LINES         208 4
+    status: A SYNC_LOSSES        214 1
+    status: A LINES_DROPPED      21c 3e4
+    status: B GOOD_LINES         248 4
+    status: B LINES_DROPPED      25c 3e4
+    status: LAST_SHEET           118 10303
+    status: SHEET_ERRORS         11c 1
+    status: SCHED_STATUS         400 1
+    status: RECORDS_SENT         428 0
+    records taken 0, scoreboard errors 1013, testbench errors 0
+    FAIL: top_full
+
+Each camera delivered four good lines, then a sync loss, and its other 996
+lines were counted as belonging to no open half. Both halves closed
+incomplete (state 3), and the scheduler stayed busy on sheet 0 without
+ending a job or sending the end-of-sheet record. These are the same two
+faults as in the short tests (top-level test record): the builder does not
+finish the frame, and a sheet with uninspected halves never ends. The
+full-size rates and deadlines are therefore not shown yet.
 
 ## Not run
 

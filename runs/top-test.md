@@ -92,7 +92,14 @@ with camera B's clock loss between the frames.
 - `top-xprop`: Icarus 13 stops on `flufftail_top.sv` ("Array slices are not
   yet supported for continuous assignment", ports of `sdram_channel`), so the
   four-state check has not run.
-- `top-coverage` has not been run.
+- `top-coverage` was run on six of the CI tests, all failing, without
+  `top_r10_region` and the two clock-loss tests of camera B and of the exact
+  rate (`make top-coverage TOP_TB_JOBS=2 TOP_CI_TESTS="top_short
+  top_r3_sync_crc top_r4_midframe_relock top_r8_lost_reset_response
+  top_r9_late_ack top_e_host_restart"`, 6 min 36 s). It gave 89.8% of the RTL
+  lines (3,766 of 4,193, simulation models left out), against the 90% needed
+  at a release. The flash updater is the least covered (flash_unit 37.7%),
+  because no test drives it.
 - `make top-test` was run end to end only with one test,
   `make top-test TOP_CI_TESTS=top_short TOP_TB_JOBS=1`: vectors, a one-job
   build and the run took 2 min 8 s, printed `0 passed, 1 failed` and exited
