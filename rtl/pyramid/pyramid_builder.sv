@@ -75,7 +75,6 @@ module pyramid_builder
   logic        make_g1, make_g2;
   logic [8:0]  word_count;
   logic [2:0]  drain_count;
-  logic        own_cmd_done, mirror_cmd_done;
 
   logic        header_good;
   logic [15:0] incoming_frame;
@@ -93,12 +92,15 @@ module pyramid_builder
   // the word in its own cycle, and the reader moves on once both have it.
   logic        out_start, out_from_g2;
   logic [8:0]  out_addr, out_left;
-  logic        out_valid, out_own_taken, out_mirror_taken, out_advance, out_fetch;
+  logic        out_valid, out_advance, out_fetch;
   logic        out_base_high;
+  logic        out_mirror;                // writing the mirror copy of the level line
   logic [31:0] g1_q, g2_q;
 
-  assign out_advance = out_valid &&
-                       (out_own_taken || own_wd_ready) && (out_mirror_taken || mirror_wd_ready);
+  // A level line goes to its own channel first and then, with a command of
+  // its own, to the mirror channel. Feeding both in lockstep let two builders
+  // each hold one channel while waiting for the other, so both stalled.
+  assign out_advance = out_valid && (out_mirror ? mirror_wd_ready : own_wd_ready);
   assign out_fetch = out_left != 0 && (!out_valid || out_advance);
 
   always_ff @(posedge clk or posedge rst)
@@ -106,25 +108,14 @@ module pyramid_builder
       out_addr <= '0;
       out_left <= '0;
       out_valid <= 1'b0;
-      out_own_taken <= 1'b0;
-      out_mirror_taken <= 1'b0;
     end else if (out_start) begin
       out_addr <= out_from_g2 ? 9'd0 : {out_base_high, 8'd0};
       out_left <= out_from_g2 ? g2_words : g1_words;
       out_valid <= 1'b0;
-      out_own_taken <= 1'b0;
-      out_mirror_taken <= 1'b0;
     end else begin
       if (out_fetch) begin
         out_addr <= out_addr + 9'd1;
         out_left <= out_left - 9'd1;
-      end
-      if (out_advance) begin
-        out_own_taken <= 1'b0;
-        out_mirror_taken <= 1'b0;
-      end else if (out_valid) begin
-        out_own_taken <= out_own_taken || own_wd_ready;
-        out_mirror_taken <= out_mirror_taken || mirror_wd_ready;
       end
       if (out_fetch)
         out_valid <= 1'b1;
@@ -280,13 +271,13 @@ module pyramid_builder
         own_cmd_valid = line_write;
       S_G1_CMD: begin
         own_cmd = {1'b1, g1_address, 1'b0, g1_words};
-        own_cmd_valid = !own_cmd_done;
-        mirror_cmd_valid = !mirror_cmd_done;
+        own_cmd_valid = !out_mirror;
+        mirror_cmd_valid = out_mirror;
       end
       S_G2_CMD: begin
         own_cmd = {1'b1, g2_address, 1'b0, g2_words};
-        own_cmd_valid = !own_cmd_done;
-        mirror_cmd_valid = !mirror_cmd_done;
+        own_cmd_valid = !out_mirror;
+        mirror_cmd_valid = out_mirror;
       end
       default: ;
     endcase
@@ -307,8 +298,8 @@ module pyramid_builder
         fifo_ready = line_write ? own_wd_ready : 1'b1;
       end
       S_G1_DATA, S_G2_DATA: begin
-        own_wd_valid = out_valid && !out_own_taken;
-        mirror_wd_valid = out_valid && !out_mirror_taken;
+        own_wd_valid = out_valid && !out_mirror;
+        mirror_wd_valid = out_valid && out_mirror;
       end
       default: ;
     endcase
@@ -339,8 +330,7 @@ module pyramid_builder
       make_g2 <= 1'b0;
       word_count <= '0;
       drain_count <= '0;
-      own_cmd_done <= 1'b0;
-      mirror_cmd_done <= 1'b0;
+      out_mirror <= 1'b0;
       out_start <= 1'b0;
       out_from_g2 <= 1'b0;
       out_base_high <= 1'b0;
@@ -479,8 +469,6 @@ module pyramid_builder
             even_ready <= !header_line[0];
             if (header_line[0])
               g1_even_ready <= make_g1 && !header_line[1];
-            own_cmd_done <= 1'b0;
-            mirror_cmd_done <= 1'b0;
             out_base_high <= header_line[1];
             if (make_g1 && frame_accepted)
               state <= S_G1_CMD;
@@ -488,10 +476,8 @@ module pyramid_builder
               state <= S_DONE;
           end
 
-        S_G1_CMD, S_G2_CMD: begin
-          own_cmd_done <= own_cmd_done || own_cmd_ready;
-          mirror_cmd_done <= mirror_cmd_done || mirror_cmd_ready;
-          if ((own_cmd_done || own_cmd_ready) && (mirror_cmd_done || mirror_cmd_ready)) begin
+        S_G1_CMD, S_G2_CMD:
+          if (out_mirror ? mirror_cmd_ready : own_cmd_ready) begin
             out_start <= 1'b1;
             out_from_g2 <= state == S_G2_CMD;
             if (state == S_G1_CMD)
@@ -499,21 +485,26 @@ module pyramid_builder
             else
               state <= S_G2_DATA;
           end
-        end
 
         S_G1_DATA:
           if (!out_start && out_done) begin
-            own_cmd_done <= 1'b0;
-            mirror_cmd_done <= 1'b0;
-            if (make_g2)
+            out_mirror <= !out_mirror;
+            if (!out_mirror)
+              state <= S_G1_CMD;
+            else if (make_g2)
               state <= S_G2_CMD;
             else
               state <= S_DONE;
           end
 
         S_G2_DATA:
-          if (!out_start && out_done)
-            state <= S_DONE;
+          if (!out_start && out_done) begin
+            out_mirror <= !out_mirror;
+            if (!out_mirror)
+              state <= S_G2_CMD;
+            else
+              state <= S_DONE;
+          end
 
         default: begin
           out_from_g2 <= 1'b0;
