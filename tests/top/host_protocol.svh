@@ -92,6 +92,8 @@
   bit drop_packet [longint];            // first copy is lost on the way
   int end_index [int];
   int end_copies [int];
+  realtime first_packet_at [int];       // first copy of any packet, lost or not
+  realtime end_packet_at [int];
   int lost_flags = 0;
 
   function automatic longint packet_key(input int sheet, input int index);
@@ -109,6 +111,8 @@
                       payload.size()));
       return;
     end
+    if (!first_packet_at.exists(sheet)) first_packet_at[sheet] = $realtime;
+    if (payload[6] == OP_RESULT_END && !end_packet_at.exists(sheet)) end_packet_at[sheet] = $realtime;
     if (payload[6] == OP_RESULT_END) begin
       end_index[sheet] = index;
       end_copies[sheet] = end_copies.exists(sheet) ? end_copies[sheet] + 1 : 1;

@@ -312,7 +312,11 @@ module tb_top;
       end
     join
     last_line[sheet] = $realtime;
-    if (sheet == gap_stop_sheet) cam_b.stop_clock(20000.0, 1'b0);
+    // The gap stop waits until the last line has been committed and built.
+    if (sheet == gap_stop_sheet) begin
+      #(20us);
+      cam_b.stop_clock(20000.0, 1'b0);
+    end
   endtask
 
   // RESULTS
@@ -354,21 +358,19 @@ module tb_top;
     end
   endtask
 
+  // Times are those of the first copy of each packet on the host's pins,
+  // also when the test then drops it.
   task automatic check_times();
     for (int s = 0; s < sheets; s++) begin
-      if (!last_line.exists(s)) continue;
-      if (scoreboard.first_time.exists(s)) begin
-        real first_us, last_us, end_us;
-        first_us = (scoreboard.first_time[s] - last_line[s]) / 1000.0;
-        last_us  = scoreboard.last_job_time.exists(s) ? (scoreboard.last_job_time[s] - last_line[s]) / 1000.0 : 0.0;
-        end_us   = scoreboard.end_time.exists(s) ? (scoreboard.end_time[s] - last_line[s]) / 1000.0 : -1.0;
-        $display("sheet %0d: from the last line, first record %.1f us, last job record %.1f us, end-of-sheet %.1f us (compute %.1f us, gate %.1f us)",
-                 s, first_us, last_us, end_us, compute_ns / 1000.0, gate_ns / 1000.0);
-        if (first_us > compute_ns / 1000.0) error($sformatf("sheet %0d: first record after the compute deadline", s));
-        if (last_us > gate_ns / 1000.0) error($sformatf("sheet %0d: last job record after the gate deadline", s));
-        if (end_us < 0.0 || end_us > gate_ns / 1000.0)
-          error($sformatf("sheet %0d: end-of-sheet record not within the gate deadline", s));
-      end
+      real first_us, end_us;
+      if (!last_line.exists(s) || !host.first_packet_at.exists(s)) continue;
+      first_us = (host.first_packet_at[s] - last_line[s]) / 1000.0;
+      end_us = host.end_packet_at.exists(s) ? (host.end_packet_at[s] - last_line[s]) / 1000.0 : -1.0;
+      $display("sheet %0d: from the last line, first result packet %.1f us, end packet %.1f us (compute %.1f us, gate %.1f us)",
+               s, first_us, end_us, compute_ns / 1000.0, gate_ns / 1000.0);
+      if (first_us > compute_ns / 1000.0) error($sformatf("sheet %0d: first result packet after the compute deadline", s));
+      if (end_us < 0.0 || end_us > gate_ns / 1000.0)
+        error($sformatf("sheet %0d: end packet not within the gate deadline", s));
     end
   endtask
 

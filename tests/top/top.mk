@@ -15,8 +15,8 @@ TOP_TB_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-mo
                   --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 
 # Tests that the CI runs, the longest first. The full-length ones are in top-full.
-TOP_CI_TESTS ?= top_r10_region top_short top_r3_sync_crc top_r4_gap_clock_loss top_r4_midframe_relock \
-                top_r5_zero_offset top_r8_lost_reset_response top_r9_late_ack top_e_host_restart
+TOP_CI_TESTS ?= top_r10_region top_r9_late_ack top_short top_r3_sync_crc top_r4_gap_clock_loss top_r4_midframe_relock \
+                top_r5_zero_offset top_r8_lost_reset_response top_e_host_restart
 
 .PHONY: top-test top-full top-coverage top-xprop top-lint
 
