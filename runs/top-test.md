@@ -1,10 +1,12 @@
 # Top-level testbench, first runs on the integrated image
 
-These are the first runs of `tests/top` against the whole image. The RTL was
-the working tree of the time, which matched commit a23b07e except for
-changes still open in other units, and the vectors came from `make tb-vectors`.
-No test passes yet. The failures below are the design's and are left in the
-CI list as known misses.
+These are the first runs of `tests/top` against the whole image, in two
+rounds. The RTL was the working tree of the time, and the vectors came from
+`make tb-vectors`. In the first round no test passed. Between the rounds the
+pyramid builder was fixed (80f6886, its second sheet stalled because the two
+builders each held one channel waiting for the other), and two faults of the
+testbench were fixed (09cff08). The failures left are the design's and stay in
+the CI list as known misses.
 
 ## Build time
 
@@ -27,7 +29,7 @@ Command, three compile jobs:
 The simulator runs at 55 to 85 us of simulated time per second on one core,
 so a short two-sheet test takes 20 to 25 s.
 
-## Results
+## First round
 
 Command: `tests/top/run_tests.sh build/top-tb/b2/obj/tb_top build/top-tb/logs build/model/tb 2 420 TEST...`
 
@@ -41,7 +43,7 @@ Command: `tests/top/run_tests.sh build/top-tb/b2/obj/tb_top build/top-tb/logs bu
 | top_r8_lost_reset_response | fail | RESET_COUNT went from 0 to 2 for one reset request (RTL before 4413247). The first response carried epoch 1 where the global reset should leave 0. After the reset sheet 0 ended with every job UNINSPECTED (both halves state 2, one line dropped per camera) |
 | top_r9_late_ack | fail | RESULT_RESEND of sheet 0 packet 0 got no response in 5 attempts, nor did the RESULT_ACK after it, and the end packet kept repeating |
 | top_e_host_restart | fail | no record of sheet 0: 32 good lines per camera, both halves closed state 3, scheduler busy on sheet 0 with no job done |
-| top_r10_region | fail | first run: no record by the gate deadline (31 ms). Second run: killed by its 600 s wall limit before a verdict, with no output kept, which is why the runner now runs the simulator line-buffered |
+| top_r10_region | fail | no record by the gate deadline (31 ms). A later run was killed by its 600 s wall limit before a verdict, with no output kept, which is why the runner now runs the simulator line-buffered |
 
 Lines from the `top_short` log:
 
@@ -51,7 +53,7 @@ Lines from the `top_short` log:
     status: SHEET_ERRORS         11c 10001
     status: SCHED_STATUS         400 00000001
 
-## What the runs point at
+## What the first round pointed at
 
 A debug build with a monitor bound into `tb_top` (kept in `build/top-tb/debug`,
 not committed) printed the builder's frame events and the sequencer's pulses.
@@ -87,6 +89,50 @@ with camera B's clock loss between the frames.
 - RESULT_RESEND and the request after it go unanswered.
 - The first responses after the global reset carry epoch 1.
 
+## Second round
+
+Command: `make top-test`, all nine CI tests, three at a time.
+
+| Test | First round | Second round | First failure left |
+|---|---|---|---|
+| top_short | fail | pass (18 s) | |
+| top_r3_sync_crc | fail | pass (17 s) | |
+| top_r10_region | fail | pass (281 s) | |
+| top_r5_zero_offset | fail | pass (13 s) | |
+| top_e_host_restart | fail | pass (9 s) | |
+| top_r4_gap_clock_loss | fail | pass (20 s) | |
+| top_r9_late_ack | fail | pass (234 s) | |
+| top_r4_midframe_relock | fail | fail | sheet 0 gets no record. Half A closes on its clock loss, camera B drops 17 lines after one sync loss, the scheduler stays busy on sheet 0 (JOBS_DONE 0, RECORDS_SENT 0) until the abort, and no end-of-sheet record follows |
+| top_r8_lost_reset_response | fail | fail | the retry gets the stored response with the next epoch and RESET_COUNT shows exactly one sys_clk reset, but the next sheet ends with every job UNINSPECTED (both halves state 2, one line dropped per camera) |
+
+The first run of all nine took 353 s with the earlier testbench, which
+printed `5 passed, 4 failed`. The gap and late-acknowledgement tests then
+failed on the testbench's own faults:
+
+- `top_r4_gap_clock_loss` stopped camera B as soon as the last byte of the
+  frame had left the model, before the board had committed and built that
+  line, so the loss fell inside the frame. The stop now waits 20 us.
+- `top_r9_late_ack` took the time of a record when it came back from the
+  ring, after its first copy had been dropped on purpose, and reported it
+  late. Times are now those of the first copy of each packet on the host's
+  pins.
+
+The two tests were run again with `make top-test TOP_CI_TESTS="top_r4_gap_clock_loss top_r9_late_ack top_short"`
+(4 min 43 s, `3 passed, 0 failed`).
+
+Times from the last line, second round:
+
+    top_short sheet 0: first record 70.0 us, end-of-sheet 70.0 us (compute 349.9 us, gate 449.9 us)
+    top_short sheet 1: first record 69.1 us, end-of-sheet 69.1 us
+    top_r10_region sheet 0: first record 12259.0 us, end-of-sheet 12259.0 us (compute 24551.9 us, gate 30689.9 us)
+
+Other findings of the second round:
+
+- The responses before any requested reset carry epoch 1, where the host
+  protocol note has the global reset leave epoch 0. No test checks this yet.
+- A sheet with an uninspected half still never ends in the scheduler, and
+  after the abort no end-of-sheet record is sent.
+
 ## Not run or not checked
 
 - `top-xprop`: Icarus 13 stops on `flufftail_top.sv` ("Array slices are not
@@ -100,15 +146,18 @@ with camera B's clock loss between the frames.
   lines (3,766 of 4,193, simulation models left out), against the 90% needed
   at a release. The flash updater is the least covered (flash_unit 37.7%),
   because no test drives it.
-- `make top-test` was run end to end only with one test,
-  `make top-test TOP_CI_TESTS=top_short TOP_TB_JOBS=1`: vectors, a one-job
-  build and the run took 2 min 8 s, printed `0 passed, 1 failed` and exited
-  with status 2. The full CI list was run by hand with the same recipe and
-  runner, as above.
+- The first round ran the build recipe and runner by hand. `make top-test`
+  itself was first run with one test (`TOP_CI_TESTS=top_short
+  TOP_TB_JOBS=1`, 2 min 8 s, `0 passed, 1 failed`, exit status 2) and then
+  with all nine in the second round.
 - `top_r10_region` needs about 12.2 ms of simulated time for its 1.38 M
-  evaluations. While the image sends no record, the test waits for the gate
-  deadline (30.7 ms), which takes longer than the 420 s wall limit of
-  `run_tests.sh` and is then counted as a failure.
+  evaluations, 281 s on one core. If the image sends no record, the test
+  waits for the gate deadline (30.7 ms), which takes longer than the 420 s
+  wall limit of `run_tests.sh` and is then counted as a failure without a
+  verdict line.
+- `top-xprop` still stops in Icarus elaboration on the present
+  `flufftail_top.sv` (declaration after use of `clock_loss_count`, besides
+  the array slices).
 - Engine stalls: the image has no stall input, so `top_short` loads the SDRAM
   with host reads during the compute window instead. No engine stall count is
   observed.
