@@ -91,22 +91,24 @@ with camera B's clock loss between the frames.
 
 ## Second round
 
-Command: `make top-test`, all nine CI tests, three at a time.
+Command: `make top-test`, all nine CI tests, three at a time. It took 296 s
+with the build already made, printed `7 passed, 2 failed` and exited with
+status 2.
 
 | Test | First round | Second round | First failure left |
 |---|---|---|---|
-| top_short | fail | pass (18 s) | |
-| top_r3_sync_crc | fail | pass (17 s) | |
-| top_r10_region | fail | pass (281 s) | |
-| top_r5_zero_offset | fail | pass (13 s) | |
+| top_short | fail | pass (20 s) | |
+| top_r3_sync_crc | fail | pass (18 s) | |
+| top_r10_region | fail | pass (292 s) | |
+| top_r5_zero_offset | fail | pass (14 s) | |
 | top_e_host_restart | fail | pass (9 s) | |
-| top_r4_gap_clock_loss | fail | pass (20 s) | |
-| top_r9_late_ack | fail | pass (234 s) | |
+| top_r4_gap_clock_loss | fail | pass (17 s) | |
+| top_r9_late_ack | fail | pass (254 s) | |
 | top_r4_midframe_relock | fail | fail | sheet 0 gets no record. Half A closes on its clock loss, camera B drops 17 lines after one sync loss, the scheduler stays busy on sheet 0 (JOBS_DONE 0, RECORDS_SENT 0) until the abort, and no end-of-sheet record follows |
 | top_r8_lost_reset_response | fail | fail | the retry gets the stored response with the next epoch and RESET_COUNT shows exactly one sys_clk reset, but the next sheet ends with every job UNINSPECTED (both halves state 2, one line dropped per camera) |
 
-The first run of all nine took 353 s with the earlier testbench, which
-printed `5 passed, 4 failed`. The gap and late-acknowledgement tests then
+An earlier run of all nine, with the testbench before 09cff08, took 353 s
+including the build and printed `5 passed, 4 failed`. The gap and late-acknowledgement tests then
 failed on the testbench's own faults:
 
 - `top_r4_gap_clock_loss` stopped camera B as soon as the last byte of the
@@ -151,7 +153,7 @@ Other findings of the second round:
   TOP_TB_JOBS=1`, 2 min 8 s, `0 passed, 1 failed`, exit status 2) and then
   with all nine in the second round.
 - `top_r10_region` needs about 12.2 ms of simulated time for its 1.38 M
-  evaluations, 281 s on one core. If the image sends no record, the test
+  evaluations, 281 to 292 s on one core. If the image sends no record, the test
   waits for the gate deadline (30.7 ms), which takes longer than the 420 s
   wall limit of `run_tests.sh` and is then counted as a failure without a
   verdict line.
