@@ -14,8 +14,11 @@ Commands:
     python3 -m model.tbvec --scenario full --out build/top-tb/vectors
     build/top-tb/tb_top_full +test=top_full +vectors=build/top-tb/vectors
 
-The vectors took 45 s. The simulator binary was the build of the short-test
-runs in the top-level test record (C++ at -O1). `make top-full` runs the same
+The vectors took 45 s. The simulator binary was the build of the first
+round of short-test runs in the top-level test record (C++ at -O1), so it
+has the pyramid builder from before its fix in 80f6886, which the second
+round of short tests needed to pass. The run has not been repeated with the
+fixed builder. `make top-full` runs the same
 test with vectors in `build/model/tb`.
 
 ## Result
@@ -42,8 +45,9 @@ Each camera delivered four good lines, then a sync loss, and its other 996
 lines were counted as belonging to no open half. Both halves closed
 incomplete (state 3), and the scheduler stayed busy on sheet 0 without
 ending a job or sending the end-of-sheet record. These are the same two
-faults as in the short tests (top-level test record): the builder does not
-finish the frame, and a sheet with uninspected halves never ends. The
+faults as in the first round of short tests (top-level test record): the
+builder does not finish the frame, and a sheet with uninspected halves never
+ends. The
 full-size rates and deadlines are therefore not shown yet.
 
 ## Not run
