@@ -617,6 +617,7 @@ module flufftail_top
 
   logic [15:0] camera_count_gray [2][4];
   logic [6:0]  lane_tap_ctrl [2][2];
+  logic [15:0] clock_loss_count [2];
   logic [1:0]  bad_overflow_ctrl;
 
   for (genvar h = 0; h < 2; h++) begin : g_camera_status
@@ -640,7 +641,6 @@ module flufftail_top
     assign camera_status[h][7] = {16'd0, gray_to_binary(camera_count_gray[h][3])};
   end
 
-  logic [15:0] clock_loss_count [2];
   always_ff @(posedge ctrl_clk) begin
     if (rst_ctrl) begin
       clock_loss_count[0] <= '0;

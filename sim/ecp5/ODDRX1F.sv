@@ -1,7 +1,5 @@
-`timescale 1ns/1ps
-// 2:1 DDR output register; D0 leaves in the high half and D1 in the low half, one cycle later.
+// 2:1 DDR output register: D0 and D1 taken at a rising edge leave in the next cycle, D0 in its high half.
 
-// Registers start at their power-up value, as the cell does after configuration
 /* verilator lint_off PROCASSINIT */
 module ODDRX1F #(
   parameter GSR = "ENABLED"
@@ -13,27 +11,25 @@ module ODDRX1F #(
   output wire Q
 );
 
-  reg high_bit = 1'b0;
-  reg low_bit = 1'b0;
-  reg high_out = 1'b0;
-  reg low_out = 1'b0;
+  reg first_bit = 1'b0;
+  reg second_bit = 1'b0;
+  reg second_hold = 1'b0;
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin
-      {high_bit, low_bit, high_out} <= 3'b0;
+      first_bit  <= 1'b0;
+      second_bit <= 1'b0;
     end else begin
-      high_out <= high_bit;
-      high_bit <= D0;
-      low_bit <= D1;
+      first_bit  <= D0;
+      second_bit <= D1;
     end
 
+  // Hold D1 across the high half so that it cannot overtake D0.
   always @(negedge SCLK or posedge RST)
-    if (RST) begin
-      low_out <= 1'b0;
-    end else begin
-      low_out <= low_bit;
-    end
+    if (RST) second_hold <= 1'b0;
+    else     second_hold <= second_bit;
 
-  assign Q = SCLK ? high_out : low_out;
+  assign Q = SCLK ? first_bit : second_hold;
 
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -4,9 +4,7 @@ TOP_TB_BUILD   ?= $(BUILD)/top-tb
 TOP_TB_JOBS    ?= 3
 TOP_TB_WALL_S  ?= 420
 TOP_TB_SOURCES := tests/top/top_tb_pkg.sv tests/top/host_agent.sv tests/top/top_scoreboard.sv tests/top/tb_top.sv
-# sim/ecp5/ODDRX1F.sv sends D1 of a cycle before its D0, which splits every
-# RGMII byte across two, so the RGMII model's ODDRX1F is used instead.
-TOP_TB_PRIMS   := $(sort $(filter-out sim/ecp5/ODDRX1F.sv,$(wildcard sim/ecp5/*.sv))) sim/rgmii_prims_oddrx1f.sv \
+TOP_TB_PRIMS   := $(sort $(wildcard sim/ecp5/*.sv)) \
                   $(sort $(wildcard rtl/engine/sim/*.sv))
 TOP_TB_MODELS  := sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv $(TOP_TB_PRIMS)
 TOP_TB_RTL      = $(shell cat rtl/files.f)

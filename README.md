@@ -3,23 +3,104 @@
 FPGA image of the print-registration board: an LFE5U-85F (grade 8, CABGA381)
 with two LVDS cameras, two 32-bit SDR SDRAM channels, eight warp-correlation
 engines with a search scheduler, gigabit Ethernet with a UDP host protocol and
-a QSPI golden/upgrade flash.
+a QSPI golden/upgrade flash, at 50 sheets a second.
 
 ## Test command
 
-CI runs `.ci/run`, which installs what it needs and then runs:
+CI runs `.ci/run`, which installs what it needs (Debian's make, python3,
+numpy and pytest; Debian's FPGA tools only where the machine lacks them) and
+then runs:
 
-    $ make test
+    $ make -j4 -O test
+
+`make test` lints the whole RTL with Verilator, runs the Python unit tests
+(model, host protocol, LPF and crossing checks), every unit testbench, the
+top-level testbench on short frames, synthesizes the whole design with Yosys
+(read_slang, synth_ecp5), packs it with `nextpnr-ecp5 --pack-only` on the LPF,
+and runs the planted-fault table (tests/mutants.tsv). Debian's own Yosys has
+no read_slang, so a machine without the installed Yosys cannot run synthesis.
+
+Outside CI:
+
+| Target | What it does |
+|---|---|
+| `make accuracy` | bit-exact model on ten full synthetic sheets, 900 searches each |
+| `make model` | both Murphi models of the host protocol (Debian's rumur) |
+| `make pnr SEED=n` | place and route of the whole image and the bitstream |
+| `make top-full` | one full-size sheet through the top-level testbench |
+| `make top-coverage` | line coverage of the RTL over the CI top-level tests |
+| `make cdc-check` | clock-crossing check of the netlist (and routed delays) |
+| `make timing-report` | run-record excerpt from the place-and-route logs |
+| `make <unit>-ooc` | out-of-context timing of one unit at its clock plus a third |
+
+`build/` holds every result and is rebuilt from committed files;
+`flow/stage.py` repeats a synthesis or place-and-route stage only when the
+content of its inputs changes.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
-| doc/ | specification, formats, interfaces, plans, budgets, design review |
+| doc/ | specification, formats, host protocol, ports and registers, clocks and resets, I/O budgets, pin plan, crossings, design review, test plan |
 | rtl/ | SystemVerilog sources (rtl/files.f lists the synthesized ones) |
-| sim/ | simulation models (ECP5 primitives, camera, SDRAM, RGMII host) |
-| model/ | bit-exact Python model, synthetic sheets, Murphi models |
-| constraints/ | pin and bank plan (LPF) |
-| flow/ | synthesis, place and route and stage scripts |
-| tests/ | unit and top-level testbenches, test cases |
+| sim/ | simulation models (ECP5 primitives, cameras, SDRAM, RGMII host, QSPI flash) |
+| model/ | bit-exact Python model, synthetic sheets, host protocol model, Murphi models |
+| constraints/ | pin and bank plan (LPF), port list, crossing waivers |
+| flow/ | synthesis, place-and-route and stage scripts |
+| scripts/ | LPF check, crossing check, timing summary, placement picture, planted faults |
+| tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
+
+## State
+
+The figures below come from the runs named in each record under runs/, on
+the commits those records give. What is met and what is open:
+
+| Target | State | Record |
+|---|---|---|
+| 98% of tie-points within a quarter pixel | met: 99.13% of 9,000 on ten full sheets, 78 misses listed with causes | runs/accuracy.md |
+| host protocol model-checked | met: both Murphi models run to completion (requests 1.39 M states, results 2.72 M, pipeline 0.51 M) | runs/model-check.md |
+| every port with ball and I/O standard | met: LPF check passes and fails on 13 planted faults | doc/pinout.rst |
+| engine 150 MHz out of context | met on three seeds (180.5 to 195.2 MHz) | runs/ooc-engine.md |
+| scheduler 150 MHz out of context | missed on seed 2 (140.39 MHz), met on seeds 1 and 3 | runs/ooc-sched.md |
+| bridge 167 MHz out of context | missed (151.45 and 155.69 MHz) | runs/ooc-eth.md |
+| camera, pyramid, SDRAM, tiles, flash out of context | met on two seeds each | runs/ooc-camera.md, runs/ooc-sdram.md, runs/ooc-flash.md |
+| full image place and route | run on three seeds; sys_clk and engine_clk missed | runs/pnr-first.md, runs/pnr-second.md |
+| top-level testbench bit-exact against the model | met for top_short, top_r3_sync_crc, top_r10_region, top_e_host_restart; four tests are known misses | runs/top-test.md |
+| full-size sheet through the testbench | not yet finished | runs/top-full.md |
+
+## Known issues
+
+Every item is open, with its reason.
+
+- sys_clk and engine_clk miss timing in the full image (see runs/pnr-second.md
+  for the figures and the paths). No seed meets every clock yet, so no
+  release bitstream exists.
+- Hold is not analysed: nextpnr-ecp5 0.11 reports no hold timing.
+- The scheduler misses 150 MHz out of context on seed 2 and uses about 8,460
+  LUTs against the plan's 4,000. The bridge misses 167 MHz out of context and
+  uses about 5,000 LUTs against 4,500.
+- Top-level known misses, kept in the CI list and in
+  tests/top/known_misses.txt: top_r4_gap_clock_loss,
+  top_r4_midframe_relock, top_r8_lost_reset_response, top_r9_late_ack.
+- The full-size sheet (top-full) has not finished a run, so the time from the
+  last line to the last result at full size is not measured.
+- Not built yet: the MDIO master (eth_mdc stays low), the curvature term of
+  the upgrade (after release 1.0), the floorplan that keeps each engine's
+  block RAMs and multipliers together, the netlist smoke test and the
+  four-state run.
+- The release checks are not run: seeds meeting every clock, the routed
+  crossing bounds on the whole image (`make cdc-check` with the routed
+  report), 90% line coverage, and full-length rate runs.
+- The bad-line map covers G0 lines only. A G1 or G2 line lost because its G0
+  pair did not arrive consecutively is not seen by the DAMAGED check in the
+  RTL, while the model keeps a map per level.
+- A sys_clk reset alone loses the result records still in the result FIFO,
+  and a lost end packet leaves that ring entry NOT_ENDED until it is reused.
+- The bridge holds two received frames; a third request arriving while both
+  are held is dropped and counted in RX_DROPS.
+- Icarus runs only part of the testbenches (the camera, pyramid, SDRAM and
+  top-level benches are Verilator only).
+- `python -m pytest` from the repository root imports the repository's model
+  even when PYTHONPATH names a patched copy; planted-fault runs of the model
+  must use `python3 -P`.
