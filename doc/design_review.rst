@@ -7,8 +7,8 @@ with a failing case, and the plan was changed for every one. A second reading
 of the fixed plan found five more cases, listed in the second table, and
 deriving the specification found a few more, in the third. Test names are
 those of the test plan, and a test that does not exist yet is marked "not
-built yet". A listed test is the one meant to exercise the case, and none of
-them is claimed to pass here.
+built yet". A test is called passing only where the test plan's results or a
+run record say so, and a failing one is marked as a known miss.
 
 Findings of the review
 ----------------------
@@ -32,7 +32,8 @@ Findings of the review
        point lists are read from the channel with less work queued. The
        one-sided case then reads 3.41 of 3.65 MB (93%) and the even case
        2.68 MB (73%).
-     - ``top_r1_one_sided``, full-length run outside CI, not built yet
+     - ``top_r1_one_sided`` (full length, outside CI), not built yet. The
+       full-size ``top_full`` exists and failed its only run, a known miss.
    * - R2
      - The SDRAM budget was averaged over 20 ms. In its compute window the
        even case reads at 295 Mbyte/s while the next frame writes at 130,
@@ -41,8 +42,9 @@ Findings of the review
      - medium
      - The budget covers the 16 ms window, and the host port is guaranteed
        one burst in sixteen.
-     - ``sdram_host_share``; ``top_r2_host_latency`` (full length, reads
-       WINDOW_WORDS and HOST_LATENCY); not built yet
+     - ``tb_sdram`` host share in sdram-test passes. ``top_r2_host_latency``
+       (full length, reads WINDOW_WORDS and HOST_LATENCY) is not built
+       yet.
    * - R3
      - One bit error in line 500's sync word drops that packet. Lines 501 to
        999 are written one line high, G1 and G2 are wrong from there, and
@@ -53,7 +55,8 @@ Findings of the review
        CRC verdict through the pixel FIFO. The builder places lines by
        number, and bad or missing lines mark the jobs that cover them
        DAMAGED.
-     - ``pyramid_line_placement``; ``top_r3_sync_crc``; not built yet
+     - ``short``, ``short_fast`` and ``short_slow`` in pyramid-test pass,
+       and ``top_r3_sync_crc`` passes.
    * - R4
      - A lost last line leaves its half open forever, so the scheduler never
        starts and the reject gate gets no verdict. A clock drop between
@@ -63,8 +66,9 @@ Findings of the review
      - Each half closes as uninspected at its half deadline if it is still
        incomplete, and a clock loss is charged only to the frame in flight.
        The deadline now runs from the trigger (second reading, case a).
-     - ``top_r4_lost_last_line``, ``top_r4_gap_clock_loss``,
-       ``top_r4_midframe_relock``; not built yet
+     - ``top_r4_gap_clock_loss`` passes. ``top_r4_midframe_relock`` fails,
+       a known miss (sheet 0 never ends). ``top_r4_lost_last_line`` is not
+       built yet.
    * - R5
      - A level that toggles at every 100 MHz word clock is a 50 MHz square
        wave. Sampled by the 50 MHz ctrl_clk with a 50 ppm offset, it holds
@@ -73,8 +77,10 @@ Findings of the review
      - high
      - The monitor samples a Gray counter that advances every eight word
        clocks.
-     - ``camera_clock_monitor`` (0, 50 and 100 ppm, drift, a real loss);
-       ``top_r5_clock_drift``; not built yet
+     - ``loss_0ppm``, ``loss_50ppm_drift``, ``loss_100ppm_drift`` and
+       ``relock`` in camera-test pass. ``top_r5_zero_offset`` passes, and
+       ``top_short``, ``top_r3_sync_crc`` and ``top_r9_late_ack`` pass with
+       drifting camera clocks.
    * - R6
      - With both pixel FIFO pointers at 1,234, a reset of the camera domain
        sets the write pointer to 0, and the read side sees the difference as
@@ -82,8 +88,9 @@ Findings of the review
      - medium
      - The receiver and the read side of its FIFO are reset together through
        a handshake and resume at the next start of frame.
-     - ``camera_pixel_fifo_commit`` (joint reset),
-       ``top_r6_camera_reset_midframe``; not built yet
+     - ``fifo_reset_link``, ``fifo_reset_sys`` and ``fifo_reset_ctrl`` in
+       camera-test pass. ``top_r6_camera_reset_midframe`` is not built
+       yet.
    * - R7
      - Engine 3 context 0 holds 700 of 2,048 words of a tile when engine_clk
        is reset alone. The other 1,348 words arrive after the reset and are
@@ -95,8 +102,9 @@ Findings of the review
        mismatches are dropped. Either reset flushes the pending requests
        through a handshake before the ports reopen, and dropped loads are
        issued again.
-     - ``tiles_generation_drop``; ``top_r7_engine_reset_load``,
-       ``top_r7_sys_reset_pending``; not built yet
+     - ``tb_tile_dist`` in tiles-test (engine and sys resets, cancelled
+       loads) passes. ``top_r7_engine_reset_load`` and
+       ``top_r7_sys_reset_pending`` are not built yet.
    * - R8
      - The host asks for a sys_clk reset and the response is lost with the
        reset. The retry is executed a second time or dropped as old, which can
@@ -105,8 +113,10 @@ Findings of the review
      - The replay state and a reset epoch are cleared only by the global
        reset, every response carries the epoch, and a host-requested domain
        reset takes effect after its response has left.
-     - ``model_host_messages`` (Murphi message model with domain resets),
-       not run yet; ``top_r8_lost_reset_response``, not built yet
+     - ``make model`` (requests configuration with domain resets) passes,
+       and ``test_host_protocol.py`` and the eth-test replay and reset tests
+       pass. ``top_r8_lost_reset_response`` fails, a known miss (the next
+       sheet ends UNINSPECTED).
    * - R9
      - 900 results of 12 to 16 bytes are 11 to 14 kbyte per sheet, and
        keeping them for replay needs up to 43 kbyte against about 10 kbyte
@@ -115,14 +125,16 @@ Findings of the review
      - high
      - Results are sent at once and kept in a three-sheet result ring in
        SDRAM.
-     - ``top_r9_late_ack``, not built yet
+     - ``top_r9_late_ack`` passes. Engine stalls are not observed in it.
    * - R10
      - cov and var alone cannot give back SumT, and n SumTT of a 128 x 64
        tile (n = 8,192) needs 42 bits against 34.
      - medium
      - A region result carries the point count and the three sums at 48
        bits, the width of the accumulators and the sums buffer.
-     - ``engine_accum_limits``; ``top_r10_region_max``; not built yet
+     - ``test_engine.py`` and ``test_search.py`` pass, and
+       ``top_r10_region`` passes. ``top_r10_field_limit`` exists, not run.
+       ``engine_accum_limits`` is not built yet.
    * - R11
      - Power fails while the upgrade is programmed. The golden image jumps
        to the bad slot at every boot, and no user logic runs to recover. An
@@ -131,8 +143,8 @@ Findings of the review
      - The golden image's own logic decides the jump from a boot record with
        a verified word, written last, and a trial mark. The upgrade's
        watchdog runs from the oscillator.
-     - ``top_r11_boot_interrupted``, ``top_r11_boot_bad_crc``,
-       ``top_r11_boot_no_confirm``; not built yet
+     - ``top_r11_boot_interrupted``, ``top_r11_boot_bad_crc`` and
+       ``top_r11_boot_no_confirm`` pass in the boot model (flash-test).
    * - R12
      - The press and the host power up together, the host takes 60 s to
        boot, and a confirmed upgrade was erased after 30 s.
@@ -141,7 +153,7 @@ Findings of the review
        to the golden image, and the host can re-arm the upgrade. With case b
        below the confirmation is needed on every boot, so a 60 s host now
        runs that boot in the golden image.
-     - ``top_r12_slow_host``, not built yet
+     - ``top_r12_slow_host`` passes in the boot model (flash-test).
 
 Second reading
 --------------
@@ -165,7 +177,8 @@ Second reading
        by default). The first frame that begins after the trigger and before
        the deadline belongs to the sheet, later frames are discarded for it,
        and a half with no frame closes with state 2.
-     - ``seq_half_deadline``; ``top_a_half_without_sof``; not built yet
+     - ``seq_half_deadline`` and ``top_a_half_without_sof`` are not built
+       yet.
    * - b
      - Trial mark across boots. If the first confirmation clears the trial
        mark for good, golden starts the upgrade at every later power-up. An
@@ -176,7 +189,7 @@ Second reading
        upgrade needs a confirmation on every boot, which clears the mark,
        and without one it reconfigures to golden with the mark still set, so
        golden stays.
-     - ``top_b_trial_mark_boots``, not built yet
+     - ``top_b_trial_mark_boots`` passes in the boot model (flash-test).
    * - c
      - Clock loss mid-line. The camera clock stops in the middle of a line.
        With a trailer after the pixels, the builder has already taken part of
@@ -187,8 +200,8 @@ Second reading
        seen, and the header word, written last into a slot at the start of
        the line, gives the builder each line's number and verdict before its
        pixels.
-     - ``camera_pixel_fifo_commit``; ``top_c_clock_loss_midline``; not built
-       yet
+     - The clock-loss runs of camera-test stop the clock mid-line and pass.
+       ``top_c_clock_loss_midline`` is not built yet.
    * - d
      - Blanked points giving a false perfect score. At the tile edge the
        blanked points of a template are its dark points and the blanking
@@ -197,8 +210,8 @@ Second reading
      - high
      - A candidate with any blanked point never wins, and a step without an
        eligible candidate ends the search with NO_CANDIDATE.
-     - ``sched_blanked_candidate``; ``top_d_blanked_candidate``; not built
-       yet
+     - ``verilator_main`` and ``icarus_main`` in sched-test pass.
+       ``top_d_blanked_candidate`` is not built yet.
    * - e
      - Restarted host locked out. A host that restarts begins again from its
        first sequence number. The board still holds the old host's last
@@ -208,8 +221,14 @@ Second reading
      - The session-open request of the host protocol starts a new session,
        and the board then takes the new host's sequence numbers without a
        board reset.
-     - ``model_host_messages`` (two host instances), not run yet;
-       ``top_e_host_restart``, not built yet
+     - ``make model`` (two host instances) passes, and
+       ``top_e_host_restart`` passes.
+
+For case e the restarted host now has a passing top-level test,
+``top_e_host_restart``. The host protocol model tests in
+``test_host_protocol.py`` exercise it as well (a restart while the board
+holds sequence number 20,000, and the directed cases of a restart without
+the quiet time and of a stale session open), and all of them pass.
 
 Findings made while deriving the specification
 ----------------------------------------------
@@ -231,7 +250,9 @@ Findings made while deriving the specification
      - The pointer that crosses steps one count per word clock toward the
        committed value, so it stays a Gray count. A line of 1,620 word clocks
        leaves time for it to catch up.
-     - ``camera_pixel_fifo_commit``, not built yet
+     - The camera-test runs pass, but none of them observes the single
+       steps of the crossing pointer, and ``cdc-check`` has not been run on
+       the image.
    * - S2
      - With HALF_DEADLINE + COMPUTE_DEADLINE set above twice the trigger
        period, jobs of sheet N are still live when sheet N + 2 writes the same
@@ -239,7 +260,7 @@ Findings made while deriving the specification
      - medium
      - The sequencer aborts every job of sheet N still live at trigger
        N + 2. With the defaults the slot is free 7.4 ms before it is reused.
-     - ``seq_slot_reuse_abort``, not built yet
+     - ``seq_slot_reuse_abort`` is not built yet.
    * - S3
      - A sys_clk reset alone flushes the result FIFO, and the records in it
        are neither sent nor written to the ring.
@@ -247,7 +268,9 @@ Findings made while deriving the specification
      - None. The loss is bounded by the FIFO depth, and the host sees it
        from the job numbers and the end-of-sheet counts. Keeping the records
        would need a FIFO that survives the reset of its read side.
-     - ``top_reset_sys`` checks that the gap is reported, not built yet
+     - ``top_reset_sys``, which checks that the gap is reported, is not
+       built yet. The host protocol model test of a domain reset losing
+       unsealed records passes.
    * - S4
      - With the assumed SDRAM and device figures the read capture window at
        the FPGA pins is only 2.0 ns wide, and the chosen phase of 2.5 ns

@@ -3,17 +3,23 @@ Test plan
 
 The image is checked at four levels. The bit-exact Python model in
 ``model/`` is the reference for every expected value. Unit testbenches check
-one unit against vectors from the model, the top-level testbench runs the
-whole image with models of the cameras, SDRAM, PHY and host, flash and press
-trigger, and the flow runs check synthesis, placement, routing and packing.
-``make test`` is the CI entry and should finish in about twenty minutes. The
-full-length runs, the accuracy run and the Murphi models are separate make
-targets run outside CI and needed for a release from a clean checkout.
+one unit against vectors from the model or from a generator of their own, the
+top-level testbench runs the whole image with models of the cameras, SDRAM,
+PHY and host and the press trigger, and the flow runs check synthesis,
+placement, routing and packing. The boot tests run the flash unit with a
+QSPI flash model through power cycles. ``make test`` is the CI entry (lint,
+pytest, unit tests, top-level tests, synthesis, packing and the planted
+faults) and should finish in about twenty minutes. The full-length runs, the
+accuracy run, coverage, the four-state run and the Murphi models are
+separate make targets run outside CI and needed for a release from a clean
+checkout.
 
-Every test below has a state. "Exists" means that its testbench or script is
-in the repository, and "not built yet" that it is only named here. A test
-is called passing only in the results column, which names the run. A failing
-test stays in the list as a known miss with its reason.
+Tests carry the names of their make fragments and runners. Every test has a
+state. "Exists" means that its testbench or script is in the repository,
+"exists, not run" that no recorded run gives its result, and "not built yet"
+that it is only named here. A test is called passing only where a run listed
+under Results, or a run record in ``runs/``, says so. A failing test stays in
+its list as a known miss with its reason.
 
 Model
 -----
@@ -26,34 +32,71 @@ Model
      - What it checks
      - State
      - Result
-   * - ``model_engine_widths``
-     - The model's engine and score arithmetic stay inside the widths of the
-       specification's tables at their extremes (gain 1,023, offset -256 and
-       255, tiles of 255, 256-point lists, region jobs at the field limits).
-     - not built yet
-     -
-   * - ``model_accuracy``
-     - On synthetic sheets with known sub-pixel distortions, at least 98% of
-       tie-points land within a quarter pixel, and the misses are listed.
-       Release run outside CI.
-     - not built yet
-     -
-   * - ``model_host_messages``
-     - Murphi message model of the host protocol (``make model``): at-most-once
-       execution, stored responses, result resend and acknowledgement, domain
-       resets with the epoch, two host instances with session open. Checks
-       ownership, data, order and deadlock.
-     - being written
-     - not run yet
-   * - ``lpf_check``
-     - ``tests/test_check_lpf.py``: every port has its ball, bank and I/O
-       standard, the 13 faulty LPF cases each fail, and a nextpnr placement
-       of a probe top matches the LPF.
+   * - ``tests/python/test_engine.py``
+     - Interpolation with exact rounding, blanking at the tile edges, gain,
+       offset and saturation, negative coefficients, hand-worked sums, and
+       sums of the R10 region and of the specification's worst case within
+       48 bits.
      - exists
-     - pass, see results
+     - pass
+   * - ``tests/python/test_search.py``
+     - The exact compare near the 34-bit limits, equal scores keeping the
+       earlier position in scan order, the step table of 7,392 evaluations,
+       var = 0 and blanked candidates never winning, NO_CANDIDATE,
+       TILE_TOO_LARGE, and region sums at the job field limits.
+     - exists
+     - pass
+   * - ``tests/python/test_link.py``, ``test_pyramid.py``
+     - CRC, packet and lane layout, decoding of CRC, width, sync and cut
+       packet faults, 2 x 2 rounding, lines placed by number, and bad or
+       missing lines making their G1 and G2 lines bad (R3).
+     - exists
+     - pass
+   * - ``tests/python/test_records.py``, ``test_sdram.py``,
+       ``test_sheet.py``
+     - Record and job table words, the SDRAM address map and bank rotation,
+       and whole short sheets with DAMAGED and UNINSPECTED jobs.
+     - exists
+     - pass
+   * - ``tests/python/test_host.py``, ``test_host_protocol.py``
+     - Frame, IPv4 and UDP encoding, and the host protocol model against an
+       encoder of its own: replay, drops, wrap, sessions and restarted hosts,
+       the epoch, requested resets, result packets, the ring, and the nine
+       directed cases from the Murphi counterexamples (R8, R9, case e).
+     - exists
+     - pass
+   * - ``make accuracy``
+     - On ten synthetic sheets with known sub-pixel distortions, at least 98%
+       of tie-points land within a quarter pixel, and the misses are listed.
+       Release run outside CI.
+     - exists
+     - pass, 99.13%
+   * - ``make model``
+     - Murphi models of the host protocol in three configurations
+       (requests, results, pipeline): at-most-once execution, stored
+       responses, domain resets, two host instances with session open, result
+       resend and acknowledgement. Checks ownership, data, order and
+       deadlock. Register requests together with results, and a requested
+       reset together with results, are not checked.
+     - exists
+     - pass
+   * - ``tests/test_check_lpf.py``
+     - Every port has its ball, bank and I/O standard, the faulty LPF cases
+       each fail, and a nextpnr placement of a probe top matches the LPF.
+     - exists
+     - pass
+   * - ``tests/test_check_cdc.py``
+     - The crossing checker and the timing summary on good and faulty
+       netlists and reports.
+     - exists
+     - pass
 
 Unit tests
 ----------
+
+Most unit targets also lint their RTL with Verilator ``-Wall`` and
+elaborate it in Icarus and Yosys ``read_slang``, and count those steps and
+the builds among their results. The rows below are the simulation runs.
 
 .. list-table::
    :header-rows: 1
@@ -63,43 +106,62 @@ Unit tests
      - What it checks
      - State
      - Result
-   * - ``tiles_async_fifo``
-     - ``tests/tiles/tb_async_fifo.sv``: order and completeness through the
-       asynchronous FIFO at unrelated clocks, and the flush handshake after a
-       reset of either side alone and of both.
+   * - ``basic``, ``random_0`` to ``random_3`` (engine-test)
+     - Operations with random coefficients, gain, offset and blanking value
+       against vectors written from the formats note apart from the model,
+       in Verilator and Icarus.
      - exists
-     - pass, see results
-   * - ``tiles_generation_drop``
-     - Returns tagged with an old generation are dropped, and a flushed load
-       is issued again (R7).
-     - not built yet
-     -
-   * - ``sched_score_compare``
-     - ``tests/sched/tb_score_compare.sv`` with vectors from
-       ``tests/sched/compare_vectors.py``: the exact compare of
-       ``cov_s |cov_s| var_b`` against ``cov_b |cov_b| var_s`` at the corners
-       of the widths and at random, with eligibility and the first-best rule.
+     - pass
+   * - ``corners`` (engine-test)
+     - Blanking on every side and at the last column and row, fractions 0
+       and 255, gain and offset extremes with saturation at both ends,
+       negative coefficients, the 128 x 64 tile and the largest magnitudes of
+       A t + C.
      - exists
-     - pass, see results
-   * - ``sched_tie_rule``
-     - Equal scores keep the earlier position in scan order.
+     - pass
+   * - ``long_lists``, ``overlap`` (engine-test)
+     - 256-point operations of both contexts back to back with clear and emit
+       varied, and one context computing while the other is reloaded.
+     - exists
+     - pass
+   * - ``stall``, ``reset`` (engine-test)
+     - A blocked sums port fills the sums buffer and then the operation
+       queue. An operation is issued in the first cycle after a reset.
+     - exists
+     - pass
+   * - ``engine_accum_limits``
+     - A region at the field limits (256 points, 255 x 255 translations, all
+       pixels 255) gives the model's 48-bit sums in the engine alone (R10).
      - not built yet
      -
-   * - ``sched_blanked_candidate``
-     - A candidate with any blanked point never wins, even with a perfect
-       score (case d).
-     - not built yet
-     -
-   * - ``sched_no_candidate``
-     - A step where every candidate has var = 0 or a blanked point ends the
-       search with NO_CANDIDATE.
-     - not built yet
-     -
-   * - ``sched_tile_clip``
-     - Tiles clipped at the frame edge, TILE_TOO_LARGE above 128 x 64 and
-       NO_CANDIDATE for an empty tile.
-     - not built yet
-     -
+   * - ``verilator_compare``, ``icarus_compare`` (sched-test)
+     - ``tb_score_compare`` with 4,323 vectors from ``compare_vectors.py``:
+       the exact compare of ``cov_s |cov_s| var_b`` against
+       ``cov_b |cov_b| var_s`` at the corners of the widths and at random,
+       eligibility, and equal scores keeping the earlier position.
+     - exists
+     - pass
+   * - ``verilator_main``, ``icarus_main`` (sched-test)
+     - Searches and regions through ``search_scheduler`` with engine and
+       tile models. A template cut at the frame edge, whose perfect match is
+       blanked, ends NO_CANDIDATE (case d). A search on a flat patch meets
+       var = 0, bad jobs end BAD_JOB, a region over a bad line is DAMAGED,
+       and slots are reused.
+     - exists
+     - pass
+   * - ``verilator_uninspected``, ``verilator_abort``, ``icarus_abort``,
+       ``verilator_reset`` (sched-test)
+     - One half closed uninspected with slow operation and sums ports, an
+       abort after five records with the aborted jobs counted in the end
+       record, and a reset in mid-sheet with a start in the first cycle after
+       it.
+     - exists
+     - pass
+   * - ``verilator_wide`` (sched-test)
+     - A 256-pixel frame: a G0 tile and a region wider than 128 end
+       TILE_TOO_LARGE, and regions in the last column and past the edge.
+     - exists
+     - pass
    * - ``seq_half_deadline``
      - Half deadlines from the trigger, frame binding by trigger, states 0 to
        3, a trigger overrun, and the compute and gate deadlines (case a).
@@ -109,100 +171,112 @@ Unit tests
      - Jobs of sheet N still live at trigger N + 2 end ABORTED (S2).
      - not built yet
      -
-   * - ``camera_sync_search``
-     - Lock at every bit offset with lane skew of 0 to 3 bit times, and no
-       false lock on idle.
-     - not built yet
-     -
-   * - ``camera_crc_width``
-     - CRC and width errors give a header-only line with the right verdict,
-       and counters step.
-     - not built yet
-     -
-   * - ``camera_clock_monitor``
-     - No loss at 0, 50 and 100 ppm offsets or with drift, and a real loss
-       declared within 2 us plus one sample (R5).
-     - not built yet
-     -
-   * - ``camera_pixel_fifo_commit``
-     - Whole-line commit, rewind of a cut line, header before pixels, and the
-       stepping committed pointer (case c, S1).
-     - not built yet
-     -
-   * - ``camera_training``
-     - The tap sweep sets each lane within one tap of the eye centre of the
-       link model.
-     - not built yet
-     -
-   * - ``pyramid_rounding``
-     - G1 and G2 bit-exact against the model.
-     - not built yet
-     -
-   * - ``pyramid_line_placement``
-     - Lines placed by number, missing and bad lines in the bad-line map,
-       unpaired lines making G1 and G2 lines bad (R3).
-     - not built yet
-     -
-   * - ``sdram_controller``
-     - Against an SDR SDRAM model at CL 3: initialization, refresh interval,
-       bank rotation, read data taken 4 cycles after READ.
-     - not built yet
-     -
-   * - ``sdram_host_share``
-     - The host port gets at least one burst in sixteen under full engine
-       and pyramid load (R2).
-     - not built yet
-     -
-   * - ``engine_bit_exact``
-     - Random operations against the model, including extreme coefficients,
-       gain, offset and saturation.
-     - not built yet
-     -
-   * - ``engine_blanking``
-     - Points whose neighbourhood leaves the tile take the blanking value and
-       count as blanked.
-     - not built yet
-     -
-   * - ``engine_accum_limits``
-     - A region at the field limits (256 points, 255 x 255 translations, all
-       pixels 255) gives the model's 48-bit sums (R10).
-     - not built yet
-     -
-   * - ``engine_contexts``
-     - Operations of both contexts back to back without a bubble.
-     - not built yet
-     -
-   * - ``eth_rgmii_loopback``
-     - Frames through the RGMII model in both directions, FCS and counters.
-     - not built yet
-     -
-   * - ``eth_arp_icmp``
-     - ARP replies and ICMP echo at the configured addresses, and an address
-       change taking effect after its response.
-     - not built yet
-     -
-   * - ``eth_replay``
-     - Repeated requests answered from the stored response, older ones
-       dropped, epoch in every response (R8).
-     - not built yet
-     -
-   * - ``eth_session_open``
-     - A new session is accepted without a board reset (case e).
-     - not built yet
-     -
-   * - ``flash_updater_refusal``
-     - Erase and program refused in the golden range and on the verified
-       word, commands refused while busy, verify programs the verified word
-       only on a CRC match.
-     - not built yet
-     -
+   * - ``lead0`` to ``lead3``, ``skew_lane1_late3``, ``skew_lane0_late3``,
+       ``skew_fraction``, ``skew_half`` (camera-test)
+     - Lock at every bit offset of both lanes with lane skew of up to 3 bit
+       times, every line good and in order, and each lane's delay tap at
+       least 0.3 ns inside the eye of the transmitter model.
+     - exists
+     - pass
+   * - ``errors`` (camera-test)
+     - CRC, width, sync and cut packet faults give the headers and verdicts
+       of the case generator, and the good-line counter steps.
+     - exists
+     - pass
+   * - ``loss_0ppm``, ``loss_50ppm_drift``, ``loss_100ppm_drift``,
+       ``relock`` (camera-test)
+     - The clock stops mid-line at 0, 50 and 100 ppm with drift. The loss is
+       declared within 2.2 us, the cut line never leaves the pixel FIFO
+       (case c), the link is released after 100 us of running clock, and the
+       next frame, or the rest of the same one, arrives whole (R5).
+     - exists
+     - pass
+   * - ``fifo_reset_link``, ``fifo_reset_sys``, ``fifo_reset_ctrl``,
+       ``overflow`` (camera-test)
+     - A reset of each domain alone with the pixel FIFO part full, later
+       lines whole and in order (R6), and overflow verdicts when the reader
+       stalls.
+     - exists
+     - pass
+   * - ``short``, ``short_fast``, ``short_slow``, ``full_width``
+       (pyramid-test)
+     - G1 and G2 bit-exact against hand-worked rounding and the case
+       generator, lines placed by number with bad, missing, duplicated and
+       reordered lines (R3), at several valid and ready rates and at the full
+       1,600-pixel width.
+     - exists
+     - pass
+   * - ``tb_sdram`` (sdram-test)
+     - Against the SDR SDRAM model at CL 3: initialization, random traffic,
+       data-bus efficiency on the specification's mix and with bank
+       look-ahead, the host share of at least one burst in sixteen under
+       full load (R2), refresh under load, resets in traffic and contents.
+       Every SDRAM pad register sits in an I/O cell.
+     - exists
+     - pass
+   * - ``tb_async_fifo``, ``tb_cdc`` (tiles-test)
+     - Order and completeness through the asynchronous FIFO at unrelated
+       clocks with flushes after resets of either side, and the pulse and
+       reset synchronizers, in Verilator and Icarus.
+     - exists
+     - pass
+   * - ``tb_tile_dist`` (tiles-test)
+     - Traffic from eight engines, engine_clk and sys_clk resets alone with
+       loads pending, cancelled loads whose returns carry an old generation
+       (R7), and the load order of the scheduler.
+     - exists
+     - pass
+   * - ``arp``, ``ping``, ``frame with a bad FCS dropped`` (eth-test)
+     - Frames through the RGMII host model in both directions. ARP replies
+       only for the board's address, ICMP echo up to 512 bytes, and a frame
+       with a bad FCS is dropped. An address change is not tested.
+     - exists
+     - pass
+   * - ``register read and write``, ``memory write to both channels and read
+       back``, ``scripted requests`` (eth-test)
+     - Register and memory requests through the bridge.
+     - exists
+     - pass
+   * - ``duplicate request answered from the stored response``,
+       ``sys_clk reset between request and response``, ``session opened by
+       a restarted host`` (eth-test)
+     - Replay from the stored response with the epoch in every response
+       (R8), and a new session accepted without a board reset (case e).
+     - exists
+     - pass
+   * - ``two sheets with a lost packet recovered by RESULT_RESEND``,
+       ``RESULT_ACK stops the end-of-sheet repeats``, ``result port refuses
+       in reset and takes the first cycle after it`` (eth-test)
+     - Result packets, resend from the ring and acknowledgement (R9), and the
+       result port in and right after its reset.
+     - exists
+     - pass
+   * - ``directed case NAME`` (eth-test)
+     - The nine directed cases of ``tests/cases/host_protocol`` replayed on
+       the bridge with the 2 ms end packet repeats.
+     - exists
+     - pass
+   * - ``flash_regs_after_reset``, ``flash_updater_refusal``,
+       ``flash_confirm_queued``, ``flash_log_full``, ``flash_reconfig_pulse``
+       (flash-test)
+     - Registers read in the first cycle after reset and after a ctrl_clk
+       reset during a quad read, erase and program refused in the golden
+       range and while busy, verify, the confirmation queue, a full trial log
+       and the PROGRAMN pulse, in Verilator and Icarus.
+     - exists
+     - pass
+   * - ``tb_bad_line_map`` (glue-test)
+     - The bad-line bitmap with bursts, repeats, clears and overflow.
+     - exists
+     - pass
 
-Top-level tests
----------------
+Boot tests
+----------
 
-These run the whole image in Verilator on short frames in CI, with stalls,
-errors, resets and drifting clocks, and check every result record against
-the model. The full-length ones are marked.
+The boot tests run ``flash_unit`` with the QSPI flash model in
+``tests/flash/tb_flash.sv``, in Verilator and Icarus (flash-test). They keep
+the top-level names of the design review but do not run the whole image. One
+watchdog millisecond is two oscillator cycles in these runs.
 
 .. list-table::
    :header-rows: 1
@@ -212,15 +286,112 @@ the model. The full-length ones are marked.
      - What it checks
      - State
      - Result
-   * - ``top_smoke``
-     - A few sheets with searches and regions, results against the model.
-       Also run on the synthesized netlist at a release.
-     - not built yet
-     -
+   * - ``top_r11_boot_interrupted``, ``top_r11_boot_interrupted_reinstall``
+     - Power fails during programming. The board ends in golden, and a
+       later installation succeeds (R11).
+     - exists
+     - pass
+   * - ``top_r11_boot_bad_crc``
+     - A slot with a bad CRC is never verified and the board ends in golden
+       (R11).
+     - exists
+     - pass
+   * - ``top_r11_boot_no_confirm``
+     - An upgrade that never confirms, and one whose PLL never locks, end in
+       golden (R11).
+     - exists
+     - pass
+   * - ``top_r12_slow_host``
+     - Confirmed upgrade, power cycle, host silent for 60 s. The board ends
+       in golden with the slot intact and verified, and re-arming brings the
+       upgrade back (R12).
+     - exists
+     - pass
+   * - ``top_b_trial_mark_boots``
+     - Confirmed boots keep the upgrade, and a later boot that hangs falls
+       back and stays in golden (case b).
+     - exists
+     - pass
+
+Top-level tests
+---------------
+
+These run the whole image in Verilator and check every result record
+against the model. The CI list is ``TOP_CI_TESTS`` in ``tests/top/top.mk``,
+and the known misses in ``tests/top/known_misses.txt`` stay in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Test
+     - What it checks
+     - State
+     - Result
+   * - ``top_short``
+     - Two short sheets with drifting camera clocks and host reads during
+       the compute window, results against the model. Its run on the
+       synthesized netlist is not built yet.
+     - exists
+     - pass
+   * - ``top_r3_sync_crc``
+     - A corrupted sync word and a CRC error mid-frame. Lines placed by
+       number, DAMAGED jobs and bad lines as in the model (R3).
+     - exists
+     - pass
+   * - ``top_r4_gap_clock_loss``
+     - Camera B's clock stops for 20 us between two sheets. Both sheets match
+       the model and CLOCK_LOSSES reads 1 (R4).
+     - exists
+     - pass
+   * - ``top_r4_midframe_relock``
+     - Camera A's clock stops for 30 us mid-frame. Half A closes with state 1
+       and sheet 1 matches the model (R4).
+     - exists
+     - fail, known miss
+   * - ``top_r5_zero_offset``
+     - Both camera clocks at exactly 200 MHz. The other CI tests run the
+       cameras off nominal, and ``top_short``, ``top_r3_sync_crc`` and
+       ``top_r9_late_ack`` with drift (+50 ppm with 30 ppm and -80 ppm with
+       40 ppm), with no loss event (R5).
+     - exists
+     - pass
+   * - ``top_r8_lost_reset_response``
+     - The response to a sys_clk reset request is lost and the host retries.
+       Executed once, the next epoch in the retried response, and the next
+       sheet matches the model (R8).
+     - exists
+     - fail, known miss
+   * - ``top_r9_late_ack``
+     - The first result packet of each sheet is lost and the end packet is
+       acknowledged late. Every record is recovered from the ring (R9).
+       Engine stalls are not observed, because the image has no stall count.
+     - exists
+     - pass
+   * - ``top_r10_region``
+     - The 128 x 64 region at 255 with 256 points and 112 x 48 translations
+       (R10).
+     - exists
+     - pass
+   * - ``top_e_host_restart``
+     - The host restarts with its first sequence number, opens a session and
+       goes on without a board reset (case e).
+     - exists
+     - pass
    * - ``top_xprop_reset``
-     - Short four-state run in Icarus: no unknown value on any control output
-       after reset.
-     - not built yet
+     - ``make top-xprop``, Icarus four-state: idle pins until the PLLs lock,
+       then no unknown value on any output for 80 us.
+     - exists
+     - fail, known miss
+   * - ``top_full``
+     - ``make top-full``, full length: one 1,600 x 1,000 sheet with 900
+       searches and 112 region jobs at the specification's deadlines.
+     - exists
+     - fail, known miss
+   * - ``top_r10_field_limit``
+     - ``make top-full``, full length: the region at the field limits (256
+       points, 255 x 255 translations) (R10).
+     - exists, not run
      -
    * - ``top_register_map``
      - Reset value and access type of every register, unmapped addresses.
@@ -239,42 +410,19 @@ the model. The full-length ones are marked.
        (S3).
      - not built yet
      -
-   * - ``top_full_rate``
-     - Full length: full frames at full rates, 900 searches and the region
-       statistics finish within 16 ms of the last line.
-     - not built yet
-     -
    * - ``top_r1_one_sided``
      - Full length: every search and region on camera A's half, all jobs
        end within 16 ms (R1).
      - not built yet
      -
    * - ``top_r2_host_latency``
-     - Full length: per-port window words and worst host latency reported
-       from the registers (R2).
-     - not built yet
-     -
-   * - ``top_r3_sync_crc``
-     - A corrupted sync word and a CRC error mid-frame. Lines placed by
-       number, DAMAGED where the model says so (R3).
+     - Full length: per-port window words and worst host latency read from
+       the registers (R2).
      - not built yet
      -
    * - ``top_r4_lost_last_line``
-     - The last line is lost, the half closes at the deadline with state 3
+     - The last line is lost and the half closes at the deadline with state 3
        (R4).
-     - not built yet
-     -
-   * - ``top_r4_gap_clock_loss``
-     - A clock loss between frames is charged to no sheet (R4).
-     - not built yet
-     -
-   * - ``top_r4_midframe_relock``
-     - A clock loss mid-frame gives state 1, and the link relocks by the next
-       sheet (R4).
-     - not built yet
-     -
-   * - ``top_r5_clock_drift``
-     - Camera clocks at 0, 50 and 100 ppm and drifting, no loss event (R5).
      - not built yet
      -
    * - ``top_r6_camera_reset_midframe``
@@ -282,71 +430,24 @@ the model. The full-length ones are marked.
        bit-exact (R6).
      - not built yet
      -
-   * - ``top_r7_engine_reset_load``
-     - engine_clk reset alone during a tile load, later jobs bit-exact (R7).
-     - not built yet
-     -
-   * - ``top_r7_sys_reset_pending``
-     - sys_clk reset alone with loads pending, later jobs bit-exact (R7).
-     - not built yet
-     -
-   * - ``top_r8_lost_reset_response``
-     - The response to a domain reset request is lost and the host retries,
-       executed once (R8).
-     - not built yet
-     -
-   * - ``top_r9_late_ack``
-     - Late acknowledgements and dropped result packets, every result
-       recovered from the ring and no engine stall (R9).
-     - not built yet
-     -
-   * - ``top_r10_region_max``
-     - The largest region with every pixel at 255 (R10).
-     - not built yet
-     -
-   * - ``top_r11_boot_interrupted``
-     - Boot model: power fails during programming, ends in golden (R11).
-     - not built yet
-     -
-   * - ``top_r11_boot_bad_crc``
-     - Boot model: a slot with a bad CRC is never verified, ends in golden
-       (R11).
-     - not built yet
-     -
-   * - ``top_r11_boot_no_confirm``
-     - Boot model: an upgrade that never confirms, and one whose PLL never
-       locks, end in golden (R11).
-     - not built yet
-     -
-   * - ``top_r12_slow_host``
-     - Boot model: confirmed upgrade, power cycle, host silent for 60 s. The
-       board ends in golden with the slot intact and verified, and re-arming
-       brings the upgrade back (R12).
+   * - ``top_r7_engine_reset_load``, ``top_r7_sys_reset_pending``
+     - engine_clk reset alone during a tile load, and sys_clk reset alone
+       with loads pending. Later jobs bit-exact (R7).
      - not built yet
      -
    * - ``top_a_half_without_sof``
      - One camera sends no frame. Its half closes at the half deadline with
-       state 2 and the sheet's results still arrive before the gate (case a).
-     - not built yet
-     -
-   * - ``top_b_trial_mark_boots``
-     - Confirmed boots across power cycles keep the upgrade, and a later boot
-       that hangs falls back and stays in golden (case b).
+       state 2 and the results still arrive before the gate (case a).
      - not built yet
      -
    * - ``top_c_clock_loss_midline``
      - The camera clock stops mid-line. The cut line never reaches the
-       builder, and the half closes with state 1 (case c).
+       builder and the half closes with state 1 (case c).
      - not built yet
      -
    * - ``top_d_blanked_candidate``
      - A template placed so that the false perfect score exists. The search
        does not pick it (case d).
-     - not built yet
-     -
-   * - ``top_e_host_restart``
-     - The host restarts, opens a session and resumes without a board reset
-       (case e).
      - not built yet
      -
 
@@ -361,64 +462,156 @@ Flow runs
      - What it checks
      - State
      - Result
-   * - ``lint``
-     - Verilator ``-Wall``, Yosys ``read_slang`` and ``iverilog -g2012``
-       accept every RTL file.
-     - exists (Verilator part)
-     - not run for this note
-   * - ``synth``, ``pack``
-     - The whole design synthesizes with ``synth_ecp5`` and packs for the
-       LFE5U-85F.
+   * - ``lint``, ``top-lint``
+     - Verilator ``-Wall`` on the whole RTL and on the testbench files.
+     - exists, not run
+     -
+   * - Icarus on the whole image
+     - ``iverilog -g2012`` accepts ``flufftail_top`` and every file below
+       it. The unit runners elaborate their own units.
      - exists
-     - not run for this note
-   * - ``pnr_seeds``
+     - fail, known miss
+   * - ``synth``, ``pack``
+     - The whole design synthesizes with ``read_slang`` and ``synth_ecp5``
+       and packs for the LFE5U-85F. ``make synth`` ran on an earlier tree
+       for the first place and route. ``make pack`` has no recorded run.
+     - exists
+     - synthesized on an earlier tree
+   * - ``pnr``, ``timing-report``
      - Release: nextpnr meets every clock, hold too, on the committed seed
        and at least one of three others, all four reported.
-     - not built yet
+     - exists
+     - fail, known miss
+   * - ``cdc-check``
+     - Every crossing of the synthesized image is listed and synchronized,
+       and with a routed report its delay is within the bounds of the clock
+       and reset note.
+     - exists, not run
      -
-   * - ``cdc_bounds``
-     - Routed delays of every crossing within the bounds of the clock and
-       reset note.
-     - not built yet
-     -
+   * - ``lpf-check``
+     - The committed LPF against the database and the pinout note.
+     - exists
+     - pass
    * - ``upgrade_pnr``
      - Release: the image with the curvature term places and routes on the
-       same LPF and meets every clock, and the golden range of the flash is
-       untouched by its install.
+       same LPF and meets every clock, and its install leaves the golden
+       range of the flash untouched.
      - not built yet
      -
-   * - ``coverage``
-     - Release: the top-level tests cover at least 90% of the RTL's lines.
-     - not built yet
+   * - ``top-coverage``
+     - Release: the CI tests cover at least 90% of the RTL's lines.
+     - exists
+     - fail, known miss
+   * - ``mutants``
+     - CI plants the faults of ``tests/mutants.tsv`` (engine, pyramid
+       rounding, an LPF site and two camera receiver lines, one shown
+       equivalent) and fails unless every active row is caught.
+     - exists, not run
      -
-   * - ``planted_bugs``
-     - CI plants at least three bugs, one in constraints or flow settings,
-       and fails unless each is caught.
-     - not built yet
-     -
+   * - ``engine-ooc``, ``sched-ooc``, ``sdram-ooc``, ``tiles-ooc``,
+       ``eth-ooc``, ``flash-ooc``
+     - Each unit alone, placed and routed a third above its clock, on two or
+       three seeds.
+     - exists
+     - sched-ooc and eth-ooc fail, known misses
+
+Known misses
+------------
+
+* ``top_r4_midframe_relock`` gets no record for sheet 0. Half A closes on its
+  clock loss, camera B drops 17 lines after one sync loss, and the scheduler
+  stays busy on sheet 0 until the abort with no end-of-sheet record after
+  it.
+* ``top_r8_lost_reset_response`` replays the retry correctly (next epoch,
+  one sys_clk reset in RESET_COUNT), but the next sheet ends with every job
+  UNINSPECTED, both halves closed with state 2 and one line dropped per
+  camera.
+* ``top_xprop_reset`` cannot run. Icarus 13 stops at the elaboration of
+  ``flufftail_top.sv`` ("Array slices are not yet supported for continuous
+  assignment", ports of ``sdram_channel``), which also fails the Icarus
+  check of the whole image.
+* ``top_full`` failed its only run. Each camera delivered four good lines
+  and then lost sync, and the sheet never ended. That binary had the pyramid
+  builder from before its fix, and the run has not been repeated.
+* ``pnr`` missed engine_clk and sys_clk on all three seeds of the first run,
+  and nextpnr 0.11 reports no hold timing. Those runs used
+  ``--timing-allow-fail``, which a release may not use.
+* ``top-coverage`` reached 89.8% on its only run, below 90%.
+* ``sched-ooc`` misses 150 MHz on seed 2, and ``eth-ooc`` misses 167 MHz for
+  sys_clk on both seeds.
+* The responses before any requested reset carry epoch 1, where the global
+  reset should leave epoch 0. No test checks this yet.
 
 Results
 -------
 
-Three of the existing tests were run while this plan was written, on the
-working tree of that time. The other states above were not run for this note.
+Every figure below comes from the run it names. The unit figures are from
+one run of ``make unit-tests`` and count lint, build and simulation steps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 26 44 30
 
-   * - Test
-     - Command
+   * - Run
+     - Command or record
      - Result
-   * - ``tiles_async_fifo``
-     - ``iverilog -g2012 -s tb_async_fifo`` on ``rtl/common/sync_bits.sv``,
-       ``rtl/common/async_fifo.sv`` and the testbench, then ``vvp -n``
-     - pass, 0 errors in 3,674, 2,938 and 5,039 words read
-   * - ``sched_score_compare``
-     - ``python3 tests/sched/compare_vectors.py vec.txt``, then
-       ``iverilog -g2012 -s tb_score_compare`` on ``rtl/sched/score_compare.sv``
-       and the testbench, ``vvp -n +vectors=vec.txt``
-     - pass, 4,323 vectors, 0 errors
-   * - ``lpf_check``
-     - ``python3 -m pytest -q tests/test_check_lpf.py``
-     - pass, 24 tests in 22.6 s
+   * - unit tests
+     - ``make unit-tests``
+     - engine-test 24, sched-test 12, camera-test 17, pyramid-test 4,
+       sdram-test 20, tiles-test 34 (tb_async_fifo 3 and tb_cdc 5 among
+       them), eth-test 21, glue-test 1 and flash-test 30 passed, 0 failed
+       in each
+   * - Python tests
+     - ``make pytest``, then ``python3 -m pytest -q tests/python`` after the
+       host protocol model tests were added
+     - 257 passed before those tests, 331 passed in ``tests/python`` after
+   * - top-level tests
+     - ``make top-test``, record *Top-level testbench, first runs on the
+       integrated image*
+     - 7 passed, 2 failed (the two known misses), 296 s with the build made
+   * - full-size sheet
+     - ``tb_top +test=top_full``, record *Full-size sheet, first attempt*
+     - fail, no record after 62 ms of simulated time
+   * - coverage
+     - ``make top-coverage`` on six CI tests, record *Top-level testbench,
+       first runs on the integrated image*
+     - 89.8% (3,766 of 4,193 lines), all six tests failing at the time
+   * - accuracy
+     - ``python3 -m model.accuracy --sheets 10 --jobs 3``, record *Tie-point
+       accuracy on synthetic sheets*
+     - 99.13% within a quarter pixel (8,922 of 9,000)
+   * - Murphi models
+     - ``make model``, record *Murphi checks of the host protocol*
+     - requests, results and pipeline pass, each of six planted faults
+       caught
+   * - place and route
+     - ``make pnr SEED=1 PNR_FLAGS=--timing-allow-fail``, seeds 1 to 3,
+       record *First full place and route*
+     - engine_clk 94.49, 94.22 and 90.60 MHz against 112.5, sys_clk 80.10,
+       79.82 and 78.51 MHz against 125, the other clocks met
+   * - engine alone
+     - ``make engine-ooc``, record *Warp engine, out-of-context timing*
+     - 195.20, 188.89 and 180.54 MHz against 150
+   * - scheduler alone
+     - ``make sched-ooc``, record *Search scheduler, out-of-context timing*
+     - 150.08, 140.39 and 155.96 MHz against 150
+   * - SDRAM channel and tile distribution alone
+     - ``make sdram-ooc`` and ``make tiles-ooc``, record *SDRAM channel and
+       tile distribution, out-of-context timing*
+     - sdram_channel 173.55 and 189.32 MHz against 167, tile_dist
+       engine_clk 164.02 and 157.63 against 150, sys_clk 180.64 and 180.38
+       against 167
+   * - bridge alone
+     - ``make eth-ooc``, record *Out-of-context timing of the Ethernet
+       bridge*
+     - sys_clk 151.45 and 155.69 MHz against 167, eth_rx_clk 193.95 and
+       210.26 against 167
+   * - flash unit alone
+     - ``make -f tests/flash/flash.mk flash-ooc``, record *Flash unit,
+       out-of-context timing*
+     - ctrl_clk 123.92 and 123.70 MHz against 67
+   * - camera receiver and pyramid builder alone
+     - ``flow/ooc.sh`` per unit, record *Out-of-context timing of the camera
+       receiver and the pyramid builder*
+     - cam_link_rx 158.40 and 144.59 MHz against 133, pyramid_builder 185.87
+       and 182.18 against 167
