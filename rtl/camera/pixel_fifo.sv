@@ -111,14 +111,22 @@ module pixel_fifo (
           if (freeze_seen)
             read_state <= R_FROZEN;
         end
-        R_FROZEN:
-          if (rd_between_lines && hold_seen) begin
+        // The crossing pointer steps one count a clock toward the last
+        // commit, so it can sit inside a line's tail when the freeze
+        // arrives. It keeps following until the reader has the whole line,
+        // or the reader would wait in mid-line for ever. The flush also
+        // waits out a cycle in which the reader takes a header, since it
+        // would then expect the rest of that line.
+        R_FROZEN: begin
+          wr_visible <= gray_to_bin(wr_gray_seen);
+          if (rd_between_lines && hold_seen && !(word_valid && rd_ready)) begin
             read_state <= R_FLUSHED;
             rd_ptr <= '0;
             rd_gray <= '0;
             wr_visible <= '0;
             word_valid <= 1'b0;
           end
+        end
         default:
           if (!freeze_seen && !resync_pending)
             read_state <= R_OPEN;
