@@ -66,9 +66,8 @@ Findings of the review
      - Each half closes as uninspected at its half deadline if it is still
        incomplete, and a clock loss is charged only to the frame in flight.
        The deadline now runs from the trigger (second reading, case a).
-     - ``top_r4_gap_clock_loss`` passes. ``top_r4_midframe_relock`` fails,
-       a known miss (sheet 0 never ends). ``top_r4_lost_last_line`` is not
-       built yet.
+     - ``top_r4_gap_clock_loss`` and ``top_r4_midframe_relock`` pass.
+       ``top_r4_lost_last_line`` is not built yet.
    * - R5
      - A level that toggles at every 100 MHz word clock is a 50 MHz square
        wave. Sampled by the 50 MHz ctrl_clk with a 50 ppm offset, it holds

@@ -348,7 +348,7 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
      - Camera A's clock stops for 30 us mid-frame. Half A closes with state 1
        and sheet 1 matches the model (R4).
      - exists
-     - fail, known miss
+     - pass, after the pixel FIFO fix (run named in the results)
    * - ``top_r5_zero_offset``
      - Both camera clocks at exactly 200 MHz. The other CI tests run the
        cameras off nominal, and ``top_short``, ``top_r3_sync_crc`` and
@@ -518,10 +518,6 @@ Flow runs
 Known misses
 ------------
 
-* ``top_r4_midframe_relock`` gets no record for sheet 0. Half A closes on its
-  clock loss, camera B drops 17 lines after one sync loss, and the scheduler
-  stays busy on sheet 0 until the abort with no end-of-sheet record after
-  it.
 * ``top_r8_lost_reset_response`` replays the retry correctly (next epoch,
   one sys_clk reset in RESET_COUNT), but the next sheet ends with every job
   UNINSPECTED, both halves closed with state 2 and one line dropped per
@@ -569,6 +565,12 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
      - ``make top-test``, record *Top-level testbench, first runs on the
        integrated image*
      - 7 passed, 2 failed (the two known misses), 296 s with the build made
+   * - top-level tests after the pixel FIFO fix
+     - ``make top-test TOP_CI_TESTS="top_r4_midframe_relock
+       top_r8_lost_reset_response top_short"``, record *Top-level testbench,
+       first runs on the integrated image*
+     - top_r4_midframe_relock and top_short pass, top_r8_lost_reset_response
+       fails (known miss)
    * - full-size sheet
      - ``tb_top +test=top_full``, record *Full-size sheet, first attempt*
      - fail, no record after 62 ms of simulated time

@@ -163,3 +163,24 @@ Other findings of the second round:
 - Engine stalls: the image has no stall input, so `top_short` loads the SDRAM
   with host reads during the compute window instead. No engine stall count is
   observed.
+
+## After the pixel FIFO fix
+
+`top_r4_midframe_relock` failed because a clock loss froze the pixel FIFO
+while the pointer crossing to sys_clk was still stepping through the tail of
+the last committed line. The reader stopped in mid-line with its G0 burst
+open, which wedged channel A for the rest of the run: camera B's mirror writes
+and every tile read on that channel waited, so camera B dropped lines and the
+scheduler never ended a job. The frozen read side now keeps following the
+write pointer until the line is whole, and never flushes in the cycle in
+which the reader takes a header.
+
+    make top-test TOP_CI_TESTS="top_r4_midframe_relock top_r8_lost_reset_response top_short"
+
+| Test | Result |
+|---|---|
+| top_r4_midframe_relock | pass (20 s) |
+| top_short | pass (20 s) |
+| top_r8_lost_reset_response | fail, known miss (sheet 0 job 0: status 3, UNINSPECTED, where the model has 0) |
+
+`make camera-test` still gives 17 passed, 0 failed with the change.
