@@ -166,8 +166,12 @@ module pixel_fifo (
             control_state <= C_HOLD;
             hold <= 1'b1;
           end
+        // A read side that was reset alone asks for this sequence and must
+        // see the freeze after its own reset ends, so the release waits for
+        // its request to clear. Releasing while it was still in reset left
+        // it closed for good.
         C_HOLD:
-          if (flushed_seen && run_again) begin
+          if (flushed_seen && run_again && !resync_seen) begin
             control_state <= C_RELEASE;
             hold <= 1'b0;
             freeze_req <= 1'b0;
