@@ -114,8 +114,7 @@ Findings of the review
        reset takes effect after its response has left.
      - ``make model`` (requests configuration with domain resets) passes,
        and ``test_host_protocol.py`` and the eth-test replay and reset tests
-       pass. ``top_r8_lost_reset_response`` fails, a known miss (the next
-       sheet ends UNINSPECTED).
+       pass, and so does ``top_r8_lost_reset_response``.
    * - R9
      - 900 results of 12 to 16 bytes are 11 to 14 kbyte per sheet, and
        keeping them for replay needs up to 43 kbyte against about 10 kbyte

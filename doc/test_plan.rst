@@ -361,7 +361,7 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
        Executed once, the next epoch in the retried response, and the next
        sheet matches the model (R8).
      - exists
-     - fail, known miss
+     - pass, after the pixel FIFO release fix (run named in the results)
    * - ``top_r9_late_ack``
      - The first result packet of each sheet is lost and the end packet is
        acknowledged late. Every record is recovered from the ring (R9).
@@ -518,10 +518,6 @@ Flow runs
 Known misses
 ------------
 
-* ``top_r8_lost_reset_response`` replays the retry correctly (next epoch,
-  one sys_clk reset in RESET_COUNT), but the next sheet ends with every job
-  UNINSPECTED, both halves closed with state 2 and one line dropped per
-  camera.
 * ``top_xprop_reset`` cannot run. Icarus 13 stops at the elaboration of
   ``flufftail_top.sv`` ("Array slices are not yet supported for continuous
   assignment", ports of ``sdram_channel``), which also fails the Icarus
@@ -565,12 +561,11 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
      - ``make top-test``, record *Top-level testbench, first runs on the
        integrated image*
      - 7 passed, 2 failed (the two known misses), 296 s with the build made
-   * - top-level tests after the pixel FIFO fix
-     - ``make top-test TOP_CI_TESTS="top_r4_midframe_relock
-       top_r8_lost_reset_response top_short"``, record *Top-level testbench,
+   * - top-level tests after the pixel FIFO fixes
+     - ``make top-test TOP_CI_TESTS="top_r8_lost_reset_response
+       top_r4_midframe_relock top_short"``, record *Top-level testbench,
        first runs on the integrated image*
-     - top_r4_midframe_relock and top_short pass, top_r8_lost_reset_response
-       fails (known miss)
+     - all three pass
    * - full-size sheet
      - ``tb_top +test=top_full``, record *Full-size sheet, first attempt*
      - fail, no record after 62 ms of simulated time

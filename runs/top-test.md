@@ -184,3 +184,19 @@ which the reader takes a header.
 | top_r8_lost_reset_response | fail, known miss (sheet 0 job 0: status 3, UNINSPECTED, where the model has 0) |
 
 `make camera-test` still gives 17 passed, 0 failed with the change.
+
+`top_r8_lost_reset_response` then failed alone: after the host-requested
+sys_clk reset the next sheet ended UNINSPECTED with both halves closed with
+no frame. The reset put the pixel FIFO's read side in reset, which asked the
+control side for a resync, and the control side ran its freeze, hold and
+release while the read side was still in reset. The read side never saw the
+freeze after its reset ended and stayed closed. The release now waits until
+that request has cleared.
+
+| Test | Result |
+|---|---|
+| top_r8_lost_reset_response | pass (13 s) |
+| top_r4_midframe_relock | pass (17 s) |
+| top_short | pass (16 s) |
+
+Both fixes leave `make camera-test` at 17 passed, 0 failed.
