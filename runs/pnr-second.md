@@ -59,7 +59,12 @@ straight from the RAM.
 
 - Register the pixel FIFO output (the RAM's output register, one more cycle
   of read latency) and register the builder's header compares, to take the
-  RAM clock-to-out out of the decision path.
+  RAM clock-to-out out of the decision path. A first try that added a
+  second read stage in `pixel_fifo` kept the top-level tests passing
+  (top_short, top_r3_sync_crc, top_r4_midframe_relock,
+  top_r8_lost_reset_response) but failed the camera case fifo_reset_ctrl
+  (the reader got pixel words where a header was due after a ctrl_clk
+  reset), so it was taken out again and was not placed and routed.
 - engine_clk: the engine's operation queue read pointer to the sums-buffer
   room flag runs 6.9 ns of its 9.1 ns in routing across the engine; the
   engines need the floorplan that keeps each engine's RAMs, multipliers and
