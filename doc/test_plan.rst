@@ -566,6 +566,10 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
        top_r4_midframe_relock top_short"``, record *Top-level testbench,
        first runs on the integrated image*
      - all three pass
+   * - CI on a clean clone
+     - ``bash .ci/run`` (``make -j4 -O test``) on commit 67efada, 10 min 42 s
+     - lint clean, 381 Python tests, every unit test and all nine top-level
+       CI tests pass, synthesis and pack pass, four planted faults caught
    * - full-size sheet
      - ``tb_top +test=top_full``, record *Full-size sheet, first attempt*
      - fail, no record after 62 ms of simulated time

@@ -54,7 +54,10 @@ content of its inputs changes.
 ## State
 
 The figures below come from the runs named in each record under runs/, on
-the commits those records give. What is met and what is open:
+the commits those records give. The CI figures (every unit test, 381 Python
+tests, nine top-level tests, synthesis and pack, four planted faults caught)
+come from `.ci/run` on a clean clone of commit 67efada, which took 10 min
+42 s. What is met and what is open:
 
 | Target | State | Record |
 |---|---|---|
@@ -66,7 +69,7 @@ the commits those records give. What is met and what is open:
 | bridge 167 MHz out of context | missed (151.45 and 155.69 MHz) | runs/ooc-eth.md |
 | camera, pyramid, SDRAM, tiles, flash out of context | met on two seeds each | runs/ooc-camera.md, runs/ooc-sdram.md, runs/ooc-flash.md |
 | full image place and route | run on three seeds; sys_clk and engine_clk missed | runs/pnr-first.md, runs/pnr-second.md |
-| top-level testbench bit-exact against the model | met for top_short, top_r3_sync_crc, top_r10_region, top_e_host_restart; four tests are known misses | runs/top-test.md |
+| top-level testbench bit-exact against the model | met: all nine CI tests pass (short frames, R3, R4 twice, R5, R8, R9, R10, restarted host) | runs/top-test.md |
 | full-size sheet through the testbench | not yet finished | runs/top-full.md |
 
 ## Known issues
@@ -80,9 +83,23 @@ Every item is open, with its reason.
 - The scheduler misses 150 MHz out of context on seed 2 and uses about 8,460
   LUTs against the plan's 4,000. The bridge misses 167 MHz out of context and
   uses about 5,000 LUTs against 4,500.
-- Top-level known misses, kept in the CI list and in
-  tests/top/known_misses.txt: top_r4_gap_clock_loss,
-  top_r4_midframe_relock, top_r8_lost_reset_response, top_r9_late_ack.
+- tests/top/known_misses.txt lists no test now; the mechanism keeps a
+  failing top-level test in the run without failing CI, and fails CI when a
+  listed test passes.
+- Top-level tests not built yet: the four domain resets alone in mid-traffic
+  (R7 and the camera reset R6 at top level), R1 and R2 full-length runs, a
+  lost last line (R4), a half without any frame (case a), a clock loss
+  mid-line at top level (case c) and a blanked candidate at top level
+  (case d). The unit tests cover the last three cases.
+- The whole image does not elaborate in Icarus (array slices on the SDRAM
+  channel ports), so the four-state run (top-xprop) cannot run.
+- Line coverage of the CI top-level tests was 89.8% on an earlier tree,
+  against 90% needed at release; the flash unit is driven only by its own
+  boot-model bench.
+- Responses before any requested reset carry epoch 1, where the host
+  protocol note says the global reset leaves 0.
+- The pixel FIFO's RAM output feeds the builder's decisions directly; this
+  is the sys_clk critical path (runs/pnr-second.md).
 - The full-size sheet (top-full) has not finished a run, so the time from the
   last line to the last result at full size is not measured.
 - Not built yet: the MDIO master (eth_mdc stays low), the curvature term of
