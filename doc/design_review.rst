@@ -33,7 +33,8 @@ Findings of the review
        one-sided case then reads 3.41 of 3.65 MB (93%) and the even case
        2.68 MB (73%).
      - ``top_r1_one_sided`` (full length, outside CI), not built yet. The
-       full-size ``top_full`` exists and failed its only run, a known miss.
+       full-size ``top_full`` (both halves, the even case) passes, with the
+       end-of-sheet packet 12.54 ms after the last line.
    * - R2
      - The SDRAM budget was averaged over 20 ms. In its compute window the
        even case reads at 295 Mbyte/s while the next frame writes at 130,

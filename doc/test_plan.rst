@@ -387,7 +387,8 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
      - ``make top-full``, full length: one 1,600 x 1,000 sheet with 900
        searches and 112 region jobs at the specification's deadlines.
      - exists
-     - fail, known miss
+     - pass on its second run (end-of-sheet packet 12.54 ms after the last
+       line), see the results
    * - ``top_r10_field_limit``
      - ``make top-full``, full length: the region at the field limits (256
        points, 255 x 255 translations) (R10).
@@ -522,10 +523,7 @@ Known misses
   ``flufftail_top.sv`` ("Array slices are not yet supported for continuous
   assignment", ports of ``sdram_channel``), which also fails the Icarus
   check of the whole image.
-* ``top_full`` failed its only run. Each camera delivered four good lines
-  and then lost sync, and the sheet never ended. That binary had the pyramid
-  builder from before its fix, and the run has not been repeated.
-* ``pnr`` missed engine_clk and sys_clk on all three seeds of the first run,
+* ``pnr`` missed engine_clk and sys_clk on all three seeds of both runs,
   and nextpnr 0.11 reports no hold timing. Those runs used
   ``--timing-allow-fail``, which a release may not use.
 * ``top-coverage`` reached 89.8% on its only run, below 90%.
@@ -570,6 +568,11 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
      - ``bash .ci/run`` (``make -j4 -O test``) on commit 67efada, 10 min 42 s
      - lint clean, 381 Python tests, every unit test and all nine top-level
        CI tests pass, synthesis and pack pass, four planted faults caught
+   * - full-size sheet, second run
+     - ``make top-full``, record *Full-size sheet, first attempt*, section
+       "Second run, with the fixed builder"
+     - pass: 1,013 records bit-exact, end-of-sheet packet 12.54 ms after the
+       last line
    * - full-size sheet
      - ``tb_top +test=top_full``, record *Full-size sheet, first attempt*
      - fail, no record after 62 ms of simulated time

@@ -70,7 +70,7 @@ come from `.ci/run` on a clean clone of commit 67efada, which took 10 min
 | camera, pyramid, SDRAM, tiles, flash out of context | met on two seeds each | runs/ooc-camera.md, runs/ooc-sdram.md, runs/ooc-flash.md |
 | full image place and route | run on three seeds; sys_clk and engine_clk missed | runs/pnr-first.md, runs/pnr-second.md |
 | top-level testbench bit-exact against the model | met: all nine CI tests pass (short frames, R3, R4 twice, R5, R8, R9, R10, restarted host) | runs/top-test.md |
-| full-size sheet through the testbench | not yet finished | runs/top-full.md |
+| full-size sheet through the testbench | met: 1,013 records bit-exact, end-of-sheet packet 12.54 ms after the last line (16 ms limit) | runs/top-full.md |
 
 ## Known issues
 
@@ -100,8 +100,9 @@ Every item is open, with its reason.
   protocol note says the global reset leaves 0.
 - The pixel FIFO's RAM output feeds the builder's decisions directly; this
   is the sys_clk critical path (runs/pnr-second.md).
-- The full-size sheet (top-full) has not finished a run, so the time from the
-  last line to the last result at full size is not measured.
+- The full-size sheet ran in the even case only; the one-sided case of R1,
+  the host latency run of R2 and the field-limit region (top_r10_field_limit)
+  have not finished a run.
 - Not built yet: the MDIO master (eth_mdc stays low), the curvature term of
   the upgrade (after release 1.0), the floorplan that keeps each engine's
   block RAMs and multipliers together, the netlist smoke test and the

@@ -50,9 +50,33 @@ builder does not finish the frame, and a sheet with uninspected halves never
 ends. The
 full-size rates and deadlines are therefore not shown yet.
 
+## Second run, with the fixed builder
+
+The same test with the pyramid builder that writes each level line to its
+own channel and then to the mirror, on the tree of commit 0f7e9bf:
+
+    make top-full BUILD=/var/cache/flufftail-geo/full1 TOP_TB_BUILD=/var/cache/flufftail-geo/full1/tb
+
+It passed. All 1,012 job records and the end-of-sheet record matched the
+bit-exact model, 1,250 s of wall time for 55 ms of simulated time
+(44.1 us/s on one core). From the log:
+
+    sheet 0: from the last line, first result packet 427.4 us, end packet 12544.5 us (compute 16000.0 us, gate 20000.0 us)
+    records taken 1013, scoreboard errors 0, testbench errors 0
+    PASS: top_full
+
+| Figure | Measured | Limit |
+|---|---|---|
+| last line to first result packet | 0.43 ms | |
+| last line to end-of-sheet packet | 12.54 ms | 16 ms compute deadline, 20 ms gate |
+
+The job table had 900 searches and 112 region jobs spread over both halves,
+so this is the even case of the SDRAM budget, not the one-sided case of R1.
+
 ## Not run
 
 - `top_r10_field_limit` (the region of 256 points at 255 x 255 translations,
-  16.6 M evaluations) has not been run.
+  16.6 M evaluations, about 148 ms of engine time) was started beside the
+  second run but had not finished when this record was written.
 - The one-sided run of the design review's R1 and the host latency run of R2
   are not built.
