@@ -1,9 +1,17 @@
 import importlib.util
+import os
 import pathlib
 import sys
 
-# Append rather than prepend, so a model copy named in PYTHONPATH is the one tested
+# `python -m pytest` puts the current folder first on the path, which would
+# hide a model copy named in PYTHONPATH. Put those entries ahead of it, so a
+# patched copy is the one tested, and fall back to the repository's model.
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
+for entry in reversed([p for p in os.environ.get("PYTHONPATH", "").split(os.pathsep) if p]):
+    path = str(pathlib.Path(entry).resolve())
+    if path in sys.path:
+        sys.path.remove(path)
+    sys.path.insert(0, path)
 if importlib.util.find_spec("model") is None:
     sys.path.append(str(REPOSITORY))
 

@@ -119,6 +119,3 @@ Every item is open, with its reason.
   are held is dropped and counted in RX_DROPS.
 - Icarus runs only part of the testbenches (the camera, pyramid, SDRAM and
   top-level benches are Verilator only).
-- `python -m pytest` from the repository root imports the repository's model
-  even when PYTHONPATH names a patched copy; planted-fault runs of the model
-  must use `python3 -P`.
