@@ -350,13 +350,26 @@ module flufftail_top
     assign pyr_cmd_ready[1 - c][1] = mem_cmd_ready[c][1];
     assign pyr_wr_ready[1 - c][1]  = mem_wr_ready[c][1];
 
+    // Icarus cannot connect a row of a two-dimensional unpacked array to an
+    // array port, so each channel gets its own arrays, copied element by element.
+    mem_cmd_t    channel_cmd [5];
+    logic [31:0] channel_wr_data [5];
+    logic [31:0] channel_port_words [5], channel_window_words [5];
+
+    for (genvar p = 0; p < 5; p++) begin : g_port
+      assign channel_cmd[p]        = mem_cmd[c][p];
+      assign channel_wr_data[p]    = mem_wr_data[c][p];
+      assign port_words[c][p]      = channel_port_words[p];
+      assign window_words[c][p]    = channel_window_words[p];
+    end
+
     sdram_channel channel (
       .clk(sys_clk), .rst(rst_channel[c]), .cold_rst(rst_global_sys),
-      .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]), .cmd(mem_cmd[c]),
-      .wr_valid(mem_wr_valid[c]), .wr_ready(mem_wr_ready[c]), .wr_data(mem_wr_data[c]),
+      .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]), .cmd(channel_cmd),
+      .wr_valid(mem_wr_valid[c]), .wr_ready(mem_wr_ready[c]), .wr_data(channel_wr_data),
       .rd_valid(mem_rd_valid[c]), .rd_last(mem_rd_last[c]), .rd_data(mem_rd_data[c]),
       .init_done(sdram_ready[c]), .window_start(window_start_sys), .window_end(window_end_sys),
-      .port_words(port_words[c]), .window_words(window_words[c]), .window_cycles(window_cycles[c]),
+      .port_words(channel_port_words), .window_words(channel_window_words), .window_cycles(window_cycles[c]),
       .host_latency_window(host_latency_window[c]), .host_latency_max(host_latency_max[c]),
       .sdram_cke(ctl_cke[c]), .sdram_cs_n(ctl_cs_n[c]), .sdram_ras_n(ctl_ras_n[c]),
       .sdram_cas_n(ctl_cas_n[c]), .sdram_we_n(ctl_we_n[c]), .sdram_ba(ctl_ba[c]), .sdram_a(ctl_a[c]),
