@@ -5,8 +5,12 @@ module reset_sync (
   output logic rst_out
 );
 
-  (* async_reg = "true" *) logic rst_meta;
-  (* async_reg = "true" *) logic rst_sync;
+  // Both flops start asserted at configuration, so the reset holds from the
+  // first instant even before the input shows an edge.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic rst_meta = 1'b1;
+  (* async_reg = "true" *) logic rst_sync = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) begin

@@ -116,8 +116,12 @@ module sdram_ctrl
   logic [2:0]   cur_port;
   logic [4:0]   cur_select;
   logic         cur_write;
-  logic [1:0]   cur_bank;
-  logic [11:0]  cur_row;
+  // The plan reads these on idle cycles too, so they start at zero to keep
+  // the bank and address pins defined before the first burst.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]   cur_bank = '0;
+  logic [11:0]  cur_row = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [8:0]   cur_col;
   logic [9:0]   cur_left;
   logic         cur_first;

@@ -20,7 +20,8 @@ module tb_xprop;
   logic [11:0] sdram1_a;
   logic [3:0]  sdram1_dqm;
   wire  [31:0] sdram1_dq;
-  logic        eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n, flash_cs_n, reconfig_n;
+  logic        eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n, flash_cs_n;
+  tri1         reconfig_n;                // open drain, pulled up on the board
   logic [3:0]  eth_txd;
   wire         eth_mdio;
   wire  [3:0]  flash_d;
