@@ -519,10 +519,11 @@ Flow runs
 Known misses
 ------------
 
-* ``top_xprop_reset`` cannot run. Icarus 13 stops at the elaboration of
-  ``flufftail_top.sv`` ("Array slices are not yet supported for continuous
-  assignment", ports of ``sdram_channel``), which also fails the Icarus
-  check of the whole image.
+* ``top_xprop_reset`` runs in Icarus since the top level was restructured,
+  but fails: 2,072 errors in 2,062 samples (``make top-xprop``). Outputs are
+  unknown before the first clock edges, the upgrade watchdog's reconfig_n
+  flop is unknown until clk25 has run, and the SDRAM pad registers drive DQ
+  from configuration.
 * ``pnr`` missed engine_clk and sys_clk on all three seeds of both runs,
   and nextpnr 0.11 reports no hold timing. Those runs used
   ``--timing-allow-fail``, which a release may not use.

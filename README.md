@@ -91,8 +91,10 @@ Every item is open, with its reason.
   lost last line (R4), a half without any frame (case a), a clock loss
   mid-line at top level (case c) and a blanked candidate at top level
   (case d). The unit tests cover the last three cases.
-- The whole image does not elaborate in Icarus (array slices on the SDRAM
-  channel ports), so the four-state run (top-xprop) cannot run.
+- The four-state run (make top-xprop, Icarus) runs but fails: 2,072 errors
+  in 2,062 samples. Outputs are unknown for the first 150 ns before any
+  clock edge, the upgrade watchdog's reconfig_n flop is unknown until clk25
+  has run, and the SDRAM pad registers start driving DQ at configuration.
 - Line coverage of the CI top-level tests was 89.8% on an earlier tree,
   against 90% needed at release; the flash unit is driven only by its own
   boot-model bench.

@@ -200,3 +200,14 @@ that request has cleared.
 | top_short | pass (16 s) |
 
 Both fixes leave `make camera-test` at 17 passed, 0 failed.
+
+## Four-state run
+
+The top level now elaborates in Icarus (each SDRAM channel has its own port
+arrays), so `make top-xprop` runs. It fails: first 4,072 errors in 2,062
+samples, then 2,072 after the reset synchronizers start asserted, the SDRAM
+plan's bank and row start at zero and the bench pulls reconfig_n up as the
+board does. What is left: every output is unknown for the first 150 ns,
+before any clock edge; the upgrade watchdog's reconfig_n flop is unknown
+until clk25 has run; and the SDRAM pad registers drive DQ from
+configuration until the first sys_clk edge.
