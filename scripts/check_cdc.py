@@ -23,6 +23,7 @@ COMBINATIONAL = {
               for out in ("S0", "S1", "COUT")},
     "DELAYF": {"Z": ["A"]},
     "TRELLIS_IO": {"O": ["B"]},
+    "$_TBUF_": {"Y": ["A", "E"]},
 }
 CLOCK_BUFFERS = {"ECLKSYNCB": ("ECLKO", "ECLKI"), "DCCA": ("CLKO", "CLKI"),
                  "TRELLIS_IO": ("O", "B"), "ECLKBRIDGECS": ("ECSOUT", "CLK0")}

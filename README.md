@@ -109,6 +109,11 @@ Every item is open, with its reason.
   the upgrade (after release 1.0), the floorplan that keeps each engine's
   block RAMs and multipliers together, the netlist smoke test and the
   four-state run.
+- `make cdc-check` fails with 14 crossings on the netlist of commit 1b5e394
+  (doc/cdc.rst, generated). Most are fields held stable under the scheduler's
+  start pulse, the bad-line bitmap read, inputs with an inverter or gate
+  ahead of their synchronizer, and one Gray bus the check could not decide;
+  none is waived yet, and each needs its reason or a fix.
 - The release checks are not run: seeds meeting every clock, the routed
   crossing bounds on the whole image (`make cdc-check` with the routed
   report), 90% line coverage, and full-length rate runs.
