@@ -566,7 +566,8 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
        first runs on the integrated image*
      - all three pass
    * - CI on a clean clone
-     - ``bash .ci/run`` (``make -j4 -O test``) on commit 67efada, 10 min 42 s
+     - ``bash .ci/run`` (``make -j4 -O test``) on commits 67efada (10 min
+       42 s) and 1b5e394 (9 min 10 s)
      - lint clean, 381 Python tests, every unit test and all nine top-level
        CI tests pass, synthesis and pack pass, four planted faults caught
    * - full-size sheet, second run

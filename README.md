@@ -56,8 +56,9 @@ content of its inputs changes.
 The figures below come from the runs named in each record under runs/, on
 the commits those records give. The CI figures (every unit test, 381 Python
 tests, nine top-level tests, synthesis and pack, four planted faults caught)
-come from `.ci/run` on a clean clone of commit 67efada, which took 10 min
-42 s. What is met and what is open:
+come from `.ci/run` on a clean clone of commit 1b5e394, which took 9 min
+10 s; later commits change documents and the crossing check, whose own
+tests pass. What is met and what is open:
 
 | Target | State | Record |
 |---|---|---|
