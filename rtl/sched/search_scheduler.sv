@@ -219,7 +219,7 @@ module search_scheduler
       split_busy     <= 1'b0;
       piece_ready    <= 1'b0;
       room_ready     <= 1'b0;
-      req_valid_q <= 1'b0;
+      req_valid_q    <= 1'b0;
       balance        <= '0;
     end else begin
       // The room in the line slot and then the piece length are settled, one cycle
@@ -264,15 +264,24 @@ module search_scheduler
   end
 
   // OUTSTANDING LOADS
-  slot_t req_slot, done_slot;
-  assign req_slot  = slot_t'({load_req.engine, load_req.ctx});
-  assign done_slot = slot_t'({load_done_engine, load_done_ctx});
+  // The accept and load_done are registered before the count, because both
+  // come from the tile distribution. The count therefore lags the accept by a
+  // cycle, and the sequencer's drain and the drain check wait for it.
+  logic  accept_q, done_q;
+  slot_t accept_slot, done_slot;
+
+  always_ff @(posedge clk) begin
+    accept_q    <= piece_accept && !rst;
+    accept_slot <= slot_t'({load_req.engine, load_req.ctx});
+    done_q      <= load_done_valid && !rst;
+    done_slot   <= slot_t'({load_done_engine, load_done_ctx});
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       logic up, down;
-      up   = piece_accept && req_slot == slot_t'(s);
-      down = load_done_valid && done_slot == slot_t'(s);
+      up   = accept_q && accept_slot == slot_t'(s);
+      down = done_q && done_slot == slot_t'(s);
       if (rst)             outstanding[s] <= '0;
       else if (up != down) outstanding[s] <= outstanding[s] + (down ? 4'hF : 4'h1);
     end
@@ -915,7 +924,8 @@ module search_scheduler
       engine_op_t queued;
       /* verilator lint_on UNUSEDSIGNAL */
       queued = op[s >> 1];
-      drained[s] = outstanding[s] == '0 && pending[s] == '0 && !inflight[s]
+      drained[s] = outstanding[s] == '0 && !(accept_q && accept_slot == slot_t'(s))
+                   && pending[s] == '0 && !inflight[s]
                    && !ctx_busy_slot[s]
                    && !(op_full[s >> 1] && queued.ctx == s[0])
                    && !(op_full_d[s >> 1] && op_ctx_d[s >> 1] == s[0])
@@ -1474,7 +1484,7 @@ module search_scheduler
         end
 
         // The issuer starts on outstanding == 0, so both requests must have left.
-        S_REQ_DRAIN: if (!split_busy && !req_valid_q) begin
+        S_REQ_DRAIN: if (!split_busy && !req_valid_q && !accept_q) begin
           if (cur_region) begin
             t_c00[cur]     <= 34'({cw[2][15:0], 16'b0}) - 34'({tx0, 16'b0});
             t_c10[cur]     <= 34'({cw[2][31:16], 16'b0}) - 34'({ty0, 16'b0});

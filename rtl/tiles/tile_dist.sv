@@ -129,17 +129,76 @@ module tile_dist
   logic [1:0]              order_turn;         // channel c holds the front
 
   // INTAKE
-  wire        in_channel = load_req.channel;
+  // A request is registered as it arrives and waits in a short queue in front
+  // of the pending table, so load_req_ready is a register and no path runs
+  // from the FIFO flags back into the scheduler. Its generation is taken from
+  // the cycle of the transfer, and a cancel in that same cycle is undone.
+  localparam int STAGE = 4;
+  localparam int STAGE_BITS = $clog2(STAGE + 1);
+
+  typedef struct packed {
+    logic       channel;
+    fetch_req_t req;
+  } staged_t;
+
+  logic                  in_offered, in_open, in_valid;
+  load_req_t             in_req;
+  logic                  cancel_last;
+  logic [3:0]            cancel_last_slot;
+  staged_t [STAGE-1:0]   stage;
+  logic [STAGE_BITS-1:0] stage_count;
+  logic                  accept;
+
+  // The offer and the flag are registered apart and combined a cycle later,
+  // so load_req_valid goes straight into a flip-flop.
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) begin
+      in_offered     <= 1'b0;
+      in_open        <= 1'b0;
+      load_req_ready <= 1'b0;
+    end else begin
+      in_offered <= load_req_valid;
+      in_open    <= load_req_ready;
+      // Two entries of slack, one for the registered arrival and one for the
+      // transfer of this cycle, which the flag does not see.
+      load_req_ready <= !in_reset &&
+                        stage_count + STAGE_BITS'(in_valid) - STAGE_BITS'(accept) <= STAGE_BITS'(STAGE - 2);
+    end
+
+  assign in_valid = in_offered && in_open;
+
+  always_ff @(posedge engine_clk) begin
+    in_req           <= load_req;
+    cancel_last      <= cancel_valid && !in_reset;
+    cancel_last_slot <= {cancel_engine, cancel_ctx};
+  end
+
+  wire [3:0] in_slot  = {in_req.engine, in_req.ctx};
+  wire [3:0] in_count = cancel_count[in_slot] - 4'(cancel_last && cancel_last_slot == in_slot);
+
+  staged_t arriving;
+  assign arriving = {in_req.channel, in_req.kind, in_req.engine, in_req.ctx,
+                     current_gen(in_req.kind, in_count),
+                     in_req.addr, in_req.lines, in_req.words, in_req.dest};
+
+  // QUEUE
+  // Entry 0 is the front, so the request to send comes straight from a register.
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) stage_count <= '0;
+    else            stage_count <= stage_count + STAGE_BITS'(in_valid) - STAGE_BITS'(accept);
+
+  always_ff @(posedge engine_clk)
+    for (int k = 0; k < STAGE; k++) begin
+      if (accept && k < STAGE - 1) stage[k] <= stage[k + 1];
+      if (in_valid && STAGE_BITS'(k) == stage_count - STAGE_BITS'(accept)) stage[k] <= arriving;
+    end
+
+  wire        in_channel = stage[0].channel;
   fetch_req_t incoming;
 
-  assign incoming = {load_req.kind, load_req.engine, load_req.ctx,
-                     current_gen(load_req.kind, cancel_count[{load_req.engine, load_req.ctx}]),
-                     load_req.addr, load_req.lines, load_req.words, load_req.dest};
-
-  assign load_req_ready = !engine_rst && intake_open[in_channel] && req_wr_ready[in_channel] &&
-                          (load_req.kind != LOAD_SCHED || order_room);
-
-  wire accept = load_req_valid && load_req_ready;
+  assign incoming = stage[0].req;
+  assign accept   = stage_count != 0 && intake_open[in_channel] && req_wr_ready[in_channel] &&
+                    (incoming.kind != LOAD_SCHED || order_room);
 
   for (genvar c = 0; c < 2; c++) begin : g_pending
     fetch_req_t table_entries [PENDING];
@@ -213,7 +272,7 @@ module tile_dist
         logic [3:0]       count_next;
         channel_next = sched_take ? order_channel >> 1 : order_channel;
         count_next   = order_count - 4'(sched_take);
-        if (accept && load_req.kind == LOAD_SCHED) begin
+        if (accept && incoming.kind == LOAD_SCHED) begin
           channel_next[count_next[2:0]] = in_channel;
           count_next = count_next + 1'b1;
         end
