@@ -51,4 +51,5 @@ release: test accuracy model top-full top-rates top-coverage top-netlist netlist
 	$(MAKE) --no-print-directory timing-report TIMING_SEEDS="$(RELEASE_SEEDS)" || status=1; \
 	$(MAKE) --no-print-directory cdc-check CDC_REPORT=$(PNR_DIR)/seed$(firstword $(RELEASE_SEEDS))/report.json || status=1; \
 	$(MAKE) --no-print-directory io-check SEED=$(firstword $(RELEASE_SEEDS)) || status=1; \
+	$(MAKE) --no-print-directory path-profile SEED=$(firstword $(RELEASE_SEEDS)) || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@ PNR_DIR    := $(BUILD)/pnr
 SEED       ?= 1
 PNR_FLAGS  ?=
 
-.PHONY: lint synth pack pnr lpf-check io-check
+.PHONY: lint synth pack pnr lpf-check io-check path-profile
 
 # LINT
 lint:
@@ -53,6 +53,19 @@ $(PNR_DIR)/seed$(SEED)/flufftail.bit: $(PNR_DIR)/seed$(SEED)/flufftail.config $(
 	ecppack --compress --bootaddr 0x800000 $< $@
 
 pnr: $(PNR_DIR)/seed$(SEED)/flufftail.bit
+
+# PATH PROFILE
+# Every failing endpoint of the routed image, grouped by unit, from the
+# routed delay of each arc. Works on a run that missed its clocks too.
+$(PNR_DIR)/seed$(SEED)/arcs.json: $(PNR_DIR)/seed$(SEED)/flufftail.config flow/arc_delays.py
+	ARC_DELAYS_OUT=$@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	  --json $(PNR_DIR)/seed$(SEED)/routed.json --lpf $(LPF) --run flow/arc_delays.py -q
+
+$(PNR_DIR)/seed$(SEED)/paths.md: $(PNR_DIR)/seed$(SEED)/arcs.json scripts/path_profile.py
+	$(PYTHON) scripts/path_profile.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/report.json $< \
+	  --clock sys_clk --clock engine_clk --out $@
+
+path-profile: $(PNR_DIR)/seed$(SEED)/paths.md
 
 # I/O CELLS
 # The routed image against the I/O timing note: every pin's I/O register,

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""Every failing register-to-register path of a routed image, grouped by unit.
+
+nextpnr reports only the worst path of each clock. This script rebuilds the
+arrival time of every endpoint of one clock from the routed netlist
+(--write) and the routed delay of every arc (flow/arc_delays.py), so that
+all endpoints below the constraint can be counted and grouped by the units
+that launch and capture them. Cell delays are those nextpnr-ecp5 prints for
+grade 8. The run fails when an arc has no routed delay or when the worst
+path found differs from nextpnr's own figure by more than 3%.
+"""
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+# CELL DELAYS (ns)
+CLK_TO_Q = {"TRELLIS_FF": 0.395, "DP16KD": 4.263, "MULT18X18D": 0.395}
+SETUP = {"CE": 0.0, "DI": 0.0, "M": 0.0, "LSR": 0.287, "WRE": 0.266, "WAD0": 0.266,
+         "WAD1": 0.266, "WAD2": 0.266, "WAD3": 0.266, "WD": 0.266}
+RAM_SETUP = 0.256
+COMB_ARC = {("A", "F"): 0.18, ("B", "F"): 0.18, ("C", "F"): 0.18, ("D", "F"): 0.18,
+            ("A", "FCO"): 0.355, ("B", "FCO"): 0.355, ("C", "FCO"): 0.355, ("D", "FCO"): 0.355,
+            ("FCI", "F"): 0.328, ("FCI", "FCO"): 0.056,
+            ("M", "OFX"): 0.2, ("FXA", "OFX"): 0.2, ("FXB", "OFX"): 0.2,
+            ("A", "OFX"): 0.4, ("B", "OFX"): 0.4, ("C", "OFX"): 0.4, ("D", "OFX"): 0.4}
+MULT_COMB = 3.5         # assumed, an unregistered multiplier
+AGREEMENT = 0.03        # worst path against nextpnr's figure
+
+COMB_IN = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
+COMB_OUT = ("F", "OFX", "FCO")
+RAMW_PORTS = ("WAD0", "WAD1", "WAD2", "WAD3", "WD", "WRE")
+
+
+def fail(message):
+    print(f"path_profile: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def unit_of(cell, depth):
+    name = re.split(r"_TRELLIS|\$|_LUT4|_CCU2C", cell)[0]
+    parts = [p for p in re.findall(r"[^.\[]+(?:\[[^\]]*\])?", name) if p]
+    parts = [p for p in parts[:-1] if not p.isdigit()]
+    return ".".join(parts[:depth]) if parts else "(top)"
+
+
+def load(routed_path, report_path, arcs_path):
+    with open(routed_path) as handle:
+        routed = json.load(handle)
+    with open(arcs_path) as handle:
+        arcs = json.load(handle)
+    if not arcs.get("arcs"):
+        fail(f"{arcs_path} holds no arcs")
+    with open(report_path) as handle:
+        report = json.load(handle)
+    if "fmax" not in report:
+        fail(f"{report_path} has no 'fmax' section")
+    modules = list(routed.get("modules", {}).values())
+    if len(modules) != 1:
+        fail(f"{routed_path} must hold exactly one module")
+    return modules[0], report, arcs
+
+
+def build(module, arcs):
+    cells = module["cells"]
+    bit_name = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int) and (bit not in bit_name or len(name) < len(bit_name[bit])):
+                bit_name[bit] = name
+
+    # routed arc delays
+    arc = {}
+    for driver, port, sink, sink_port, delay in arcs["arcs"]:
+        arc[(driver, port, sink, sink_port)] = delay
+
+    drivers = {}
+    sinks = collections.defaultdict(list)
+    for name, cell in cells.items():
+        directions = cell["port_directions"]
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if directions.get(port) == "output":
+                    drivers[bit] = (name, port)
+                else:
+                    sinks[bit].append((name, port))
+
+    clock_of = {}
+    for name, cell in cells.items():
+        for port in ("CLK", "WCK", "CLKA", "CLKB", "CLK0"):
+            bits = cell["connections"].get(port)
+            if bits and isinstance(bits[0], int):
+                clock_of[(name, port)] = bit_name.get(bits[0], "?")
+    return cells, drivers, sinks, arc, clock_of
+
+
+def clock_net(clock_of, cell, ports):
+    for port in ports:
+        if (cell, port) in clock_of:
+            return clock_of[(cell, port)]
+    return None
+
+
+def comb_cells(cells):
+    """Combinational cells in topological order (loops cut where found)."""
+    comb = {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_COMB":
+            comb[name] = COMB_IN
+        elif cell["type"] == "MULT18X18D" and all(
+                cell["parameters"].get(p, "NONE").strip() == "NONE"
+                for p in ("REG_INPUTA_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK")):
+            comb[name] = tuple(p for p, d in cell["port_directions"].items() if d == "input")
+    return comb
+
+
+def order_of(cells, comb, drivers):
+    needs = {name: set() for name in comb}
+    users = collections.defaultdict(set)
+    for name, inputs in comb.items():
+        for port in inputs:
+            for bit in cells[name]["connections"].get(port, ()):
+                if isinstance(bit, int) and bit in drivers and drivers[bit][0] in comb and drivers[bit][0] != name:
+                    needs[name].add(drivers[bit][0])
+                    users[drivers[bit][0]].add(name)
+    ready = collections.deque(n for n, s in needs.items() if not s)
+    order, cut = [], 0
+    while len(order) < len(comb):
+        if not ready:
+            # loop: take the waiting cell with the fewest open inputs
+            name = min((n for n, s in needs.items() if s), key=lambda n: len(needs[n]))
+            needs[name].clear()
+            ready.append(name)
+            cut += 1
+        name = ready.popleft()
+        order.append(name)
+        needs[name] = None
+        for user in users[name]:
+            if needs[user]:
+                needs[user].discard(name)
+                if not needs[user]:
+                    ready.append(user)
+    return order, cut
+
+
+def analyse(cells, drivers, sinks, arc, clock_of, clock, period, comb, order):
+    """Arrival times from every start point of `clock` (longest path)."""
+    arrival = {}            # (cell, output port) -> (time, input node)
+    best_in = {}            # (cell, input port) -> (time, output node)
+    missing = 0
+
+    def is_clock(net):
+        return net is not None and re.sub(r"^\$glbnet\$", "", net).split("$")[0] == clock
+
+    def push(node):
+        nonlocal missing
+        cell, port = node
+        time = arrival[node][0]
+        for bit in cells[cell]["connections"][port]:
+            if not isinstance(bit, int):
+                continue
+            for sink in sinks.get(bit, ()):
+                key = (cell, port, sink[0], sink[1])
+                if key not in arc:
+                    missing += 1
+                at = time + arc.get(key, 0.0)
+                if at > best_in.get(sink, (-1.0,))[0]:
+                    best_in[sink] = (at, node)
+
+    for name, cell in cells.items():
+        kind = cell["type"]
+        if kind == "TRELLIS_FF" and is_clock(clock_net(clock_of, name, ("CLK",))):
+            if cell["connections"].get("Q"):
+                arrival[(name, "Q")] = (CLK_TO_Q["TRELLIS_FF"], None)
+        elif kind == "DP16KD":
+            for port, direction in cell["port_directions"].items():
+                if direction != "output" or not cell["connections"].get(port):
+                    continue
+                side = "A" if port.startswith("DOA") else "B"
+                mode = cell["parameters"].get("REGMODE_" + side, "NOREG").strip()
+                if is_clock(clock_net(clock_of, name, ("CLK" + side,))):
+                    arrival[(name, port)] = (0.395 if mode == "OUTREG" else CLK_TO_Q["DP16KD"], None)
+        elif kind == "MULT18X18D" and name not in comb:
+            if is_clock(clock_net(clock_of, name, ("CLK0",))):
+                for port, direction in cell["port_directions"].items():
+                    if direction == "output" and cell["connections"].get(port):
+                        arrival[(name, port)] = (CLK_TO_Q["MULT18X18D"], None)
+    for node in list(arrival):
+        push(node)
+
+    for name in order:
+        cell = cells[name]
+        inputs = comb[name]
+        if cell["type"] == "MULT18X18D":
+            worst = max(((best_in[(name, p)][0] + MULT_COMB, (name, p)) for p in inputs if (name, p) in best_in),
+                        default=None)
+            if worst is None:
+                continue
+            for port, direction in cell["port_directions"].items():
+                if direction == "output" and cell["connections"].get(port):
+                    arrival[(name, port)] = worst
+                    push((name, port))
+            continue
+        for out in COMB_OUT:
+            if not cell["connections"].get(out):
+                continue
+            worst = None
+            for inp in inputs:
+                if (inp, out) in COMB_ARC and (name, inp) in best_in:
+                    value = best_in[(name, inp)][0] + COMB_ARC[(inp, out)]
+                    if worst is None or value > worst[0]:
+                        worst = (value, (name, inp))
+            if worst is not None:
+                arrival[(name, out)] = worst
+                push((name, out))
+
+    endpoints = [node for node in best_in if not (node[0] in comb and node[1] in comb[node[0]])]
+    return arrival, best_in, endpoints, missing
+
+
+def finish(cells, clock_of, clock, period, arrival, best_in, endpoints):
+    """Slack of every endpoint captured by `clock`."""
+    results = {}
+    for cell, port in set(endpoints):
+        kind = cells[cell]["type"]
+        if kind == "TRELLIS_FF":
+            capture = clock_net(clock_of, cell, ("CLK",))
+            setup = SETUP.get(port, 0.0)
+        elif kind == "TRELLIS_COMB":
+            capture = clock_net(clock_of, cell, ("WCK",))
+            setup = SETUP.get(port, 0.266)
+        elif kind == "DP16KD":
+            side = "CLKA" if port.endswith("A") or re.match(r"(DI|AD|CS)A", port) or port in ("CEA", "OCEA", "WEA", "RSTA") else "CLKB"
+            capture = clock_net(clock_of, cell, (side,))
+            setup = RAM_SETUP
+        elif kind == "MULT18X18D":
+            capture = clock_net(clock_of, cell, ("CLK0",))
+            setup = RAM_SETUP
+        else:
+            continue
+        if capture is None or re.sub(r"^\$glbnet\$", "", capture).split("$")[0] != clock:
+            continue
+        at = best_in[(cell, port)][0]
+        results[(cell, port)] = period - at - setup
+    return results
+
+
+def trace(arrival, best_in, endpoint):
+    chain = [endpoint]
+    node = best_in[endpoint][1]
+    while node is not None:
+        chain.append(node)
+        previous = arrival.get(node, (0, None))[1]
+        if previous is None:
+            break
+        chain.append(previous)
+        node = best_in.get(previous, (0, None))[1]
+    return list(reversed(chain))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("routed")
+    parser.add_argument("report")
+    parser.add_argument("arcs", help="routed arc delays from flow/arc_delays.py")
+    parser.add_argument("--clock", action="append", required=True, help="clock net name, e.g. sys_clk")
+    parser.add_argument("--depth", type=int, default=3, help="hierarchy levels that name a unit")
+    parser.add_argument("--paths", type=int, default=12, help="worst distinct paths listed per clock")
+    parser.add_argument("--out", help="markdown summary")
+    args = parser.parse_args()
+
+    module, report, arcs = load(args.routed, args.report, args.arcs)
+    cells, drivers, sinks, arc, clock_of = build(module, arcs)
+    comb = comb_cells(cells)
+    order, cut = order_of(cells, comb, drivers)
+    lines = []
+    status = 0
+    for clock in args.clock:
+        key = next((k for k in report["fmax"] if re.sub(r"^\$glbnet\$", "", k).split("$")[0] == clock), None)
+        if key is None:
+            fail(f"clock {clock} is not in the report's fmax section")
+        period = 1000.0 / report["fmax"][key]["constraint"]
+        arrival, best_in, endpoints, missing = analyse(cells, drivers, sinks, arc, clock_of, clock, period,
+                                                       comb, order)
+        slack = finish(cells, clock_of, clock, period, arrival, best_in, endpoints)
+        if not slack:
+            fail(f"no endpoint of {clock} was found")
+        worst = min(slack.values())
+        achieved = 1000.0 / (period - worst)
+        reported = report["fmax"][key]["achieved"]
+        agree = abs(achieved - reported) / reported <= AGREEMENT
+        failing = {k: v for k, v in slack.items() if v < 0}
+
+        groups = collections.defaultdict(lambda: [0, 0.0, None])
+        for endpoint, value in failing.items():
+            chain = trace(arrival, best_in, endpoint)
+            source = unit_of(chain[0][0], args.depth)
+            sink = unit_of(endpoint[0], args.depth)
+            group = groups[(source, sink)]
+            group[0] += 1
+            if value < group[1]:
+                group[1] = value
+                group[2] = chain
+
+        lines.append(f"## {clock}\n")
+        lines.append(f"Constraint {1000.0 / period:.2f} MHz. Worst path {period - worst:.2f} ns "
+                     f"({achieved:.2f} MHz here, {reported:.2f} MHz in nextpnr's report"
+                     f"{'' if agree else ', DISAGREE'}). {len(failing)} of {len(slack)} endpoints fail; "
+                     f"{missing} arcs had no routed delay, {cut} loops cut.\n")
+        histogram = collections.Counter()
+        for value in failing.values():
+            histogram[min(int(-value // 0.5), 7)] += 1
+        lines.append("| Negative slack (ns) | Endpoints |")
+        lines.append("|---|---|")
+        for bucket in sorted(histogram):
+            upper = "more" if bucket == 7 else f"{(bucket + 1) * 0.5:.1f}"
+            lines.append(f"| {bucket * 0.5:.1f} to {upper} | {histogram[bucket]} |")
+        lines.append("")
+        lines.append("| Launch unit | Capture unit | Endpoints | Worst slack (ns) | Levels | Routing (ns) |")
+        lines.append("|---|---|---|---|---|---|")
+        ranked = sorted(groups.items(), key=lambda item: item[1][1])
+        for (source, sink), (count, value, chain) in ranked:
+            levels = sum(1 for node in chain if cells[node[0]]["type"] == "TRELLIS_COMB" and node[1] in COMB_OUT)
+            logic = sum(1 for _ in chain)
+            routing = 0.0
+            for first, second in zip(chain, chain[1:]):
+                if first[0] != second[0]:
+                    routing += best_in[second][0] - arrival[first][0] if second in best_in and first in arrival else 0.0
+            lines.append(f"| {source} | {sink} | {count} | {value:.2f} | {levels} | {routing:.2f} |")
+        lines.append("")
+        lines.append(f"Worst {args.paths} groups, their worst path:\n")
+        for (source, sink), (count, value, chain) in ranked[:args.paths]:
+            lines.append(f"    {source} -> {sink} ({value:.2f} ns)")
+            for node in chain:
+                if node[1] in COMB_IN or node in best_in and cells[node[0]]["type"] != "TRELLIS_COMB":
+                    continue
+                at = arrival.get(node, (best_in.get(node, (0,))[0],))[0]
+                lines.append(f"      {at:6.2f}  {node[0][:100]}.{node[1]}")
+            at = best_in[chain[-1]][0]
+            lines.append(f"      {at:6.2f}  {chain[-1][0][:100]}.{chain[-1][1]} (endpoint)")
+            lines.append("")
+        if not agree or missing:
+            status = 1
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write(text)
+    else:
+        sys.stdout.write(text)
+    if status:
+        fail("arcs without a routed delay, or the rebuilt worst path differs from nextpnr's figure by more than 3%")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,40 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PROFILE = ROOT / "scripts" / "path_profile.py"
+CASES = ROOT / "tests" / "cases" / "path_profile"
+
+
+def profile(report="report.json", arcs="arcs.json", clock="sys_clk"):
+    command = [sys.executable, str(PROFILE), str(CASES / "routed.json"), str(CASES / report), str(CASES / arcs),
+               "--clock", clock]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_one_failing_path():
+    code, output = profile()
+    assert code == 0, output
+    assert "Worst path 8.57 ns (116.62 MHz here, 116.62 MHz in nextpnr's report)" in output
+    assert "1 of 2 endpoints fail" in output
+    assert "| unit_a | unit_b | 1 | -0.57 | 1 | 8.00 |" in output
+
+
+def test_missing_arc_fails():
+    code, output = profile(arcs="arcs_missing.json")
+    assert code == 1
+    assert "1 arcs had no routed delay" in output
+
+
+def test_disagreeing_figure_fails():
+    code, output = profile(report="report_disagree.json")
+    assert code == 1
+    assert "DISAGREE" in output
+
+
+def test_unknown_clock_fails():
+    code, output = profile(clock="engine_clk")
+    assert code == 1
+    assert "not in the report's fmax section" in output
