@@ -25,7 +25,7 @@ test: lint pytest unit-tests top-test top-xprop synth pack mutants
 -include tests/netlist/netlist.mk
 
 pytest:
-	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py tests/test_timing_report.py tests/test_check_io.py
+	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py tests/test_timing_report.py tests/test_check_io.py tests/test_path_profile.py
 
 unit-tests: engine-test sched-test camera-test pyramid-test sdram-test tiles-test eth-test glue-test flash-test
 
