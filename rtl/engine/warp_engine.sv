@@ -61,18 +61,36 @@ module warp_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic  [LAST_STAGE:1] stage_valid;
 
+  // OPERATION INTAKE
+  // The offer, the operation and the ready flag are registered apart and
+  // combined a cycle later, so op_valid and op go straight into flip-flops.
+  // The queue write follows the accept by a cycle, and op_ready keeps two
+  // entries of slack for it.
+  engine_op_t in_op;
+  logic       in_offered, in_open;
+  logic [1:0] in_busy;                    // context of an operation accepted last cycle
+  logic       ready_q;
+
+  assign op_ready = ready_q && !rst;
+
+  always_ff @(posedge clk) begin
+    in_offered <= op_valid;
+    in_open    <= op_ready;
+    in_op      <= op;
+    in_busy    <= op_valid && op_ready ? 2'b01 << op.ctx : 2'b00;
+  end
+
   // OPERATION QUEUE
   engine_op_t queue [QUEUE_DEPTH];
   logic [4:0] queue_write, queue_read, queue_used;
-  logic       ready_q, queue_filled, push, refill, take;
+  logic       queue_filled, push, refill, take;
 
-  assign op_ready   = ready_q && !rst;
-  assign push       = op_valid && op_ready;
+  assign push       = in_offered && in_open;
   assign queue_used = queue_write - queue_read;
 
   always_ff @(posedge clk) begin
     if (push)
-      queue[queue_write[3:0]] <= op;
+      queue[queue_write[3:0]] <= in_op;
   end
 
   always_ff @(posedge clk) begin
@@ -85,12 +103,15 @@ module warp_engine
       queue_write <= queue_write + 5'(push);
       queue_read <= queue_read + 5'(refill);
       // Flags follow from the old count, to keep an adder out of the refill path.
+      // op_ready holds while the queue will have at most QUEUE_DEPTH - 2 entries.
       if (push && !refill) begin
-        ready_q <= queue_used != 5'(QUEUE_DEPTH - 1);
+        ready_q <= queue_used < 5'(QUEUE_DEPTH - 2);
         queue_filled <= 1'b1;
       end else if (refill && !push) begin
-        ready_q <= 1'b1;
+        ready_q <= queue_used <= 5'(QUEUE_DEPTH - 1);
         queue_filled <= queue_used != 5'd1;
+      end else begin
+        ready_q <= queue_used <= 5'(QUEUE_DEPTH - 2);
       end
     end
   end
@@ -456,12 +477,12 @@ module warp_engine
 
   // CONTEXT BUSY
   // A context stays busy from the cycle after its operation is accepted until the
-  // last point of that operation has been added. The flag is registered from the
-  // next count, so it is exact and the scheduler sees a flip-flop.
+  // last point of that operation has been added. The count takes the operation
+  // from the intake register, which also keeps the context busy in between.
   logic [5:0] pending [2];
   logic [1:0] accepted, finished, busy_q;
 
-  assign accepted = push ? 2'b01 << op.ctx : 2'b00;
+  assign accepted = in_busy;
   assign finished = finish ? 2'b01 << lane[LAST_STAGE].ctx : 2'b00;
 
   // The next count is zero only without an accept and with the count equal to
@@ -478,7 +499,7 @@ module warp_engine
     end
   end
 
-  assign ctx_busy = rst ? 2'b00 : busy_q;
+  assign ctx_busy = rst ? 2'b00 : busy_q | in_busy;
 
   // PROTOCOL CHECKS
 `ifdef VERILATOR

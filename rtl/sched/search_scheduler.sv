@@ -207,11 +207,11 @@ module search_scheduler
   assign load_req_valid = req_valid_q && !rst;
 
   logic [9:0]  room, piece, piece_q;
-  logic        piece_accept, out_free, piece_ready, room_ready;
+  logic        piece_accept, send, piece_ready, room_ready;
   logic [21:0] piece_weight;
   assign piece        = (split_req.lines == 7'd1 && split_req.words > room) ? room : split_req.words;
   assign piece_accept = req_valid_q && load_req_ready;
-  assign out_free     = !req_valid_q || load_req_ready;
+  assign send         = !req_valid_q && split_busy && piece_ready;
   assign piece_weight = load_req.lines == 7'd1 ? 22'(load_req.words) : 22'({load_req.lines, 5'b0});
 
   always_ff @(posedge clk) begin
@@ -223,24 +223,27 @@ module search_scheduler
       balance        <= '0;
     end else begin
       // The room in the line slot and then the piece length are settled, one cycle
-      // each, before the piece is sent.
-      if (out_free) begin
-        req_valid_q <= split_busy && piece_ready;
-        if (split_busy && piece_ready) begin
-          load_req.kind    <= split_req.kind;
-          load_req.engine  <= 3'(split_req.slot >> 1);
-          load_req.ctx     <= split_req.slot[0];
-          load_req.channel <= split_req.channel;
-          load_req.addr    <= split_req.addr;
-          load_req.lines   <= split_req.lines;
-          load_req.words   <= piece_q;
-          load_req.dest    <= split_req.dest;
-          split_req.addr   <= split_req.addr + word_addr_t'(piece_q);
-          split_req.dest   <= split_req.dest + 9'(piece_q);
-          split_req.words  <= split_req.words - piece_q;
-          piece_ready      <= 1'b0;
-          if (piece_q == split_req.words) split_busy <= 1'b0;
-        end
+      // each, before the piece is sent. A piece enters the output register only
+      // when it is empty, so load_req_ready reaches no more than the valid flag,
+      // the balance and the accept register. The splitter needs three cycles a
+      // piece, so the empty cycle after an accept costs nothing.
+      if (send) begin
+        req_valid_q      <= 1'b1;
+        load_req.kind    <= split_req.kind;
+        load_req.engine  <= 3'(split_req.slot >> 1);
+        load_req.ctx     <= split_req.slot[0];
+        load_req.channel <= split_req.channel;
+        load_req.addr    <= split_req.addr;
+        load_req.lines   <= split_req.lines;
+        load_req.words   <= piece_q;
+        load_req.dest    <= split_req.dest;
+        split_req.addr   <= split_req.addr + word_addr_t'(piece_q);
+        split_req.dest   <= split_req.dest + 9'(piece_q);
+        split_req.words  <= split_req.words - piece_q;
+        piece_ready      <= 1'b0;
+        if (piece_q == split_req.words) split_busy <= 1'b0;
+      end else if (load_req_ready) begin
+        req_valid_q <= 1'b0;
       end
       room <= 10'd512 - 10'(split_req.addr[8:0]);
       if (split_busy && !piece_ready && room_ready) begin
@@ -264,17 +267,26 @@ module search_scheduler
   end
 
   // OUTSTANDING LOADS
-  // The accept and load_done are registered before the count, because both
-  // come from the tile distribution. The count therefore lags the accept by a
-  // cycle, and the sequencer's drain and the drain check wait for it.
-  logic  accept_q, done_q;
-  slot_t accept_slot, done_slot;
+  // The accept, load_done and the job table words are registered first,
+  // because they come from the tile distribution. The count therefore lags the
+  // accept by a cycle, and the sequencer's drain and the drain check wait for it.
+  logic        accept_q, done_q, sched_word_valid;
+  slot_t       accept_slot, done_slot;
+  logic [31:0] sched_word;
 
   always_ff @(posedge clk) begin
-    accept_q    <= piece_accept && !rst;
+    if (rst) begin
+      accept_q         <= 1'b0;
+      done_q           <= 1'b0;
+      sched_word_valid <= 1'b0;
+    end else begin
+      accept_q         <= piece_accept;
+      done_q           <= load_done_valid;
+      sched_word_valid <= sched_data_valid;
+    end
     accept_slot <= slot_t'({load_req.engine, load_req.ctx});
-    done_q      <= load_done_valid && !rst;
     done_slot   <= slot_t'({load_done_engine, load_done_ctx});
+    sched_word  <= sched_data;
   end
 
   always_ff @(posedge clk) begin
@@ -353,8 +365,8 @@ module search_scheduler
           walk           <= W_COUNT;
         end
 
-        W_COUNT: if (sched_data_valid) begin
-          job_count <= sched_data[15:0] > 16'(MAX_JOBS) ? 11'(MAX_JOBS) : sched_data[10:0];
+        W_COUNT: if (sched_word_valid) begin
+          job_count <= sched_word[15:0] > 16'(MAX_JOBS) ? 11'(MAX_JOBS) : sched_word[10:0];
           walk      <= W_SETTLE;
         end
 
@@ -377,15 +389,15 @@ module search_scheduler
           walk           <= W_RECORD;
         end
 
-        W_RECORD: if (sched_data_valid) begin
+        W_RECORD: if (sched_word_valid) begin
           js_we     <= 1'b1;
           js_waddr  <= {walk_slot, walk_word};
-          js_wdata  <= sched_data;
+          js_wdata  <= sched_word;
           walk_word <= walk_word + 1'b1;
-          if (walk_word == 5'd0) walk_w0 <= sched_data;
+          if (walk_word == 5'd0) walk_w0 <= sched_word;
           if (walk_word == 5'd1) begin
-            walk_req.addr <= sched_data[22:0];
-            walk_desc_ok  <= desc_in_area(sched_data[22:0]);
+            walk_req.addr <= sched_word[22:0];
+            walk_desc_ok  <= desc_in_area(sched_word[22:0]);
           end
           if (walk_word == 5'd7) begin
             if (needs_desc) begin
@@ -402,10 +414,10 @@ module search_scheduler
           end
         end
 
-        W_DESC: if (sched_data_valid) begin
+        W_DESC: if (sched_word_valid) begin
           js_we     <= 1'b1;
           js_waddr  <= {walk_slot, walk_word};
-          js_wdata  <= sched_data;
+          js_wdata  <= sched_word;
           walk_word <= walk_word + 1'b1;
           if (walk_word == 5'd19) begin
             walk_set       <= 1'b1;
@@ -956,7 +968,10 @@ module search_scheduler
   // leaves a flip-flop and not the block RAM's 4.26 ns clock-to-out.
   logic [32:0] fifo_out;
   logic        fifo_out_valid, fifo_move;
-  assign fifo_move = fifo_out_valid && (!result_valid_q || result_ready);
+  // A word moves into the port register only when it is empty, so
+  // result_ready reaches the valid flag alone. Records leave at a word every
+  // two cycles, far above what the searches produce.
+  assign fifo_move = fifo_out_valid && !result_valid_q;
   assign fifo_read = fifo_count != '0 && (!fifo_out_valid || fifo_move);
 
   // Each record word is registered once before it is written.
@@ -1657,8 +1672,7 @@ module search_scheduler
           sq         <= S_EMIT;
         end
 
-        S_SHEET_WAIT: if (!fifo_write_q && fifo_count == '0 && !fifo_out_valid
-                          && (!result_valid_q || result_ready)) begin
+        S_SHEET_WAIT: if (!fifo_write_q && fifo_count == '0 && !fifo_out_valid && !result_valid_q) begin
           sheet_done <= 1'b1;
           sq         <= S_IDLE;
         end
