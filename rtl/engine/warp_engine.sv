@@ -62,13 +62,13 @@ module warp_engine
   logic  [LAST_STAGE:1] stage_valid;
 
   // OPERATION INTAKE
-  // The offer, the operation and the ready flag are registered apart and
-  // combined a cycle later, so op_valid and op go straight into flip-flops.
-  // The queue write follows the accept by a cycle, and op_ready keeps two
-  // entries of slack for it.
-  engine_op_t in_op;
+  // An accepted operation is written to the queue at once, at its own write
+  // address. The offer and the ready flag are registered apart and combined a
+  // cycle later into push, which updates the counts, so op_valid reaches no
+  // counter. op_ready keeps two entries of slack for that cycle.
   logic       in_offered, in_open;
   logic [1:0] in_busy;                    // context of an operation accepted last cycle
+  logic [3:0] write_address;              // one ahead of queue_write until push
   logic       ready_q;
 
   assign op_ready = ready_q && !rst;
@@ -76,8 +76,11 @@ module warp_engine
   always_ff @(posedge clk) begin
     in_offered <= op_valid;
     in_open    <= op_ready;
-    in_op      <= op;
-    in_busy    <= op_valid && op_ready ? 2'b01 << op.ctx : 2'b00;
+    in_busy    <= {op_valid && ready_q && !rst && op.ctx, op_valid && ready_q && !rst && !op.ctx};
+    if (rst)
+      write_address <= '0;
+    else if (op_valid && op_ready)
+      write_address <= write_address + 1'b1;
   end
 
   // OPERATION QUEUE
@@ -89,8 +92,8 @@ module warp_engine
   assign queue_used = queue_write - queue_read;
 
   always_ff @(posedge clk) begin
-    if (push)
-      queue[queue_write[3:0]] <= in_op;
+    if (op_valid && op_ready)
+      queue[write_address] <= op;
   end
 
   always_ff @(posedge clk) begin
