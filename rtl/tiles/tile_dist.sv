@@ -114,8 +114,8 @@ module tile_dist
   // for the replay after a sys_clk reset.
   fetch_req_t  [1:0]       oldest, replay_word;
   logic [PENDING_BITS-1:0] pending_head [2], pending_tail [2], replay_next [2];
-  logic [1:0]              intake_open;        // room and no flush or replay, for next cycle
-  logic                    order_room;
+  logic [1:0]              open_next;          // room and no flush or replay, for next cycle
+  logic                    room_next;
   logic [PENDING_BITS:0]   pending_count [2];
   logic [1:0]              req_flush_seen, ret_flush_seen, replaying;
   logic [1:0]              retire;
@@ -148,6 +148,7 @@ module tile_dist
   staged_t [STAGE-1:0]   stage;
   logic [STAGE_BITS-1:0] stage_count;
   logic                  accept;
+  logic [1:0]            go, accept_channel;
 
   // The offer and the flag are registered apart and combined a cycle later,
   // so load_req_valid goes straight into a flip-flop.
@@ -197,14 +198,26 @@ module tile_dist
   fetch_req_t incoming;
 
   assign incoming = stage[0].req;
-  assign accept   = stage_count != 0 && intake_open[in_channel] && req_wr_ready[in_channel] &&
-                    (incoming.kind != LOAD_SCHED || order_room);
+
+  // The front is judged a cycle ahead against the next intake and order flags
+  // and registered per channel (go), so only the FIFO's own ready is left in
+  // front of the accept. A cycle with an accept is followed by one without,
+  // which the scheduler's three cycles a piece never notice.
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) go <= '0;
+    else
+      for (int c = 0; c < 2; c++)
+        go[c] <= !accept && stage_count != 0 && in_channel == 1'(c) && open_next[c] &&
+                 (incoming.kind != LOAD_SCHED || room_next);
+
+  assign accept_channel = go & req_wr_ready;
+  assign accept         = accept_channel != '0;
 
   for (genvar c = 0; c < 2; c++) begin : g_pending
     fetch_req_t table_entries [PENDING];
 
     always_ff @(posedge engine_clk)
-      if (accept && in_channel == 1'(c)) table_entries[pending_tail[c]] <= incoming;
+      if (accept_channel[c]) table_entries[pending_tail[c]] <= incoming;
 
     assign oldest[c]      = table_entries[pending_head[c]];
     assign replay_word[c] = table_entries[replay_next[c]];
@@ -216,10 +229,19 @@ module tile_dist
         req_wr_valid[c] = 1'b1;
         req_wr_data[c]  = replay_word[c];
       end else begin
-        req_wr_valid[c] = accept && in_channel == 1'(c);
+        req_wr_valid[c] = go[c];
         req_wr_data[c]  = incoming;
       end
     end
+  end
+
+  // The room check leaves out this cycle's accept and retire, so it keeps one
+  // entry spare and may lag a retire by a cycle.
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      open_next[c] = pending_count[c] < (PENDING_BITS+1)'(PENDING - 2) && !replaying[c] &&
+                     !req_flush_seen[c] && !ret_flush_seen[c] && !req_wr_flush[c] && !ret_rd_flush[c];
+    room_next = order_count < 4'(ORDER - 2);
   end
 
   always_ff @(posedge engine_clk or posedge engine_rst) begin
@@ -227,8 +249,6 @@ module tile_dist
       req_flush_seen <= '0;
       ret_flush_seen <= '0;
       replaying      <= '0;
-      intake_open    <= '0;
-      order_room     <= 1'b0;
       order_channel  <= '0;
       order_count    <= '0;
       order_turn     <= '0;
@@ -241,16 +261,11 @@ module tile_dist
     end else begin
       for (int c = 0; c < 2; c++) begin
         logic [PENDING_BITS:0] count_next;
-        count_next = pending_count[c] + (PENDING_BITS+1)'(accept && in_channel == 1'(c)) -
+        count_next = pending_count[c] + (PENDING_BITS+1)'(accept_channel[c]) -
                      (PENDING_BITS+1)'(retire[c]);
-        if (accept && in_channel == 1'(c)) pending_tail[c] <= pending_tail[c] + 1'b1;
+        if (accept_channel[c]) pending_tail[c] <= pending_tail[c] + 1'b1;
         if (retire[c]) pending_head[c] <= pending_head[c] + 1'b1;
         pending_count[c] <= count_next;
-        // The room check leaves out this cycle's accept and retire, so it keeps
-        // one entry spare and may lag a retire by a cycle.
-        intake_open[c] <= pending_count[c] < (PENDING_BITS+1)'(PENDING - 2) && !replaying[c] &&
-                          !req_flush_seen[c] && !ret_flush_seen[c] && !req_wr_flush[c] &&
-                          !ret_rd_flush[c];
 
         // replay once both crossings of the channel have flushed
         if (req_wr_flush[c]) req_flush_seen[c] <= 1'b1;
@@ -285,7 +300,6 @@ module tile_dist
       if (sched_take) order_turn <= 2'b00;
       else            order_turn <= {order_count != 0 && order_channel[0],
                                      order_count != 0 && !order_channel[0]};
-      order_room  <= order_count < 4'(ORDER - 2);
     end
   end
 
