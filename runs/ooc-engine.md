@@ -55,7 +55,7 @@ Before run 6 the worst path ran from the queue read pointer through the distribu
 | 7 | sums fetched only into an empty output register, reservation released at the fetch, busy flag from one LUT after push (92f5763) | 191.94 | 168.89 | 169.29 | `staged` through `take` and `reserve` into the reservation count (seed 2), `done_pointer` through `fetch` into the read pointer (seed 3) |
 | 8 | operation intake: offer and ready registered apart, queue written at its own write address, counts and busy flag a cycle later (a2f1966) | 177.02 | 193.87 | 192.75 | `read_pointer` through `fetch` into the read pointer (seeds 1 and 3), parameter memory output into `point_y` (seed 2) |
 
-Run 8 ran `make engine-ooc ENGINE_OOC_SEEDS=n` for seeds 1, 2 and 3 one after another in the working tree at a2f1966, whose engine sources are those of the commit. The intake costs 10 flip-flops and 4 LUTs (2,810 and 2,280 after packing on seed 1). Seed 1 is the slowest at 5.65 ns, on the sums fetch of run 7 (`read_pointer` through `fetch`, 3.97 ns of routing), and no path from `op_valid` or `op` appears.
+Run 8 ran `make engine-ooc ENGINE_OOC_SEEDS=n` for seeds 1, 2 and 3 one after another in the working tree at a2f1966, whose engine sources are those of the commit. After packing seed 1 has 2,810 flip-flops and 2,280 TRELLIS_COMB, against 2,800 and 2,276 in run 6. Seed 1 is the slowest at 5.65 ns, on the sums fetch of run 7 (`read_pointer` through `fetch`, 3.97 ns of routing), and no path from `op_valid` or `op` appears.
 
 Runs 1 and 2 were single-seed checks. Run 3 shows why one seed is not enough. Its RTL carried the fix of run 2, yet two of three seeds failed on the same queue path, only because placement spread the queue logic further apart.
 
