@@ -1,0 +1,57 @@
+# Tile distribution, out-of-context timing
+
+We time `tile_dist` alone, with its request and return FIFOs and the two `tile_fetch` units. Its engine_clk side must reach 150 MHz (112.5 MHz plus a third) and its sys_clk side 167 MHz (125 MHz plus a third). `flow/ooc.sh` takes one frequency, so both clocks are constrained to 167 MHz and `make tiles-ooc` judges each clock against its own target. The earlier runs of this unit are in the SDRAM channel's out-of-context record (`runs/ooc-sdram.md`, run 8 there: engine_clk 164.02 and 157.63 MHz, sys_clk 180.64 and 180.38 MHz on seeds 1 and 2).
+
+```
+make tiles-ooc TILES_BUILD=/var/cache/flufftail-geo/sched9/tiles2 TILES_OOC_SEEDS=n    # n = 1, 2, 3 one after another
+```
+
+The run used a clean export of commit 41d3e77 (`git archive`), because the shared working tree held another unit's uncommitted change to `async_fifo.sv` at the time.
+
+## Result
+
+Every seed meets both targets on 41d3e77, the registered load request intake.
+
+| Seed | engine_clk (MHz) | sys_clk (MHz) |
+|---|---|---|
+| 1 | 160.44 | 182.62 |
+| 2 | 153.70 | 177.78 |
+| 3 | 160.33 | 179.12 |
+
+| Resource (seed 1, after packing) | Before (`runs/ooc-sdram.md`) | 41d3e77 |
+|---|---|---|
+| TRELLIS_COMB | 2,268 | 2,471 |
+| TRELLIS_FF | 1,313 | 1,635 |
+| DP16KD | 4 | 4 |
+| TRELLIS_RAMW | 88 | 88 |
+
+The intake register, the four-entry queue of 64-bit entries and the per-channel accept flags account for the 322 extra flip-flops.
+
+## Worst paths
+
+Seeds 1 and 2 end in the request FIFO's write side behind the channel's accept (6.23 and 6.51 ns, 4.58 and 4.85 ns of it routing). Seed 3 ends in the generation of the arriving request, the context's cancel count less a cancel of the transfer cycle, into the queue entry:
+
+```
+Info:   clk-to-q  0.40  0.40 Source cancel_count_TRELLIS_FF_Q_28.Q
+Info:      logic  0.18  5.06 Source arriving_LUT4_Z_1.F
+Info:      setup  0.00  6.24 Source stage_TRELLIS_FF_Q_190.DI
+Info: 1.65 ns logic, 4.58 ns routing
+```
+
+## Failed try
+
+The first version of the queue (6e1c612) decided the accept from the front entry's channel, the intake and order flags and the request FIFO's ready in the same cycle, and the accept then drove the shift enables of the four entries and the ready flag. Three seeds on the working tree of 721c7df (with the other unit's `async_fifo.sv` change) reached only 134.50, 146.16 and 138.75 MHz on engine_clk, seed 1 on this path (7.43 ns, 5.78 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source in_channel_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.47 Source g_channel[1].request_fifo.wr_full_LUT4_D_1_Z_LUT4_Z.F
+Info:      logic  0.18  6.49 Source load_req_ready_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_Z_C_LUT4_C_1.F
+Info:      setup  0.00  7.43 Source stage_TRELLIS_FF_Q_248.CE
+```
+
+41d3e77 judges the front a cycle ahead, against the next values of the intake and order flags, and registers the result per channel, so only the FIFO's ready is left in front of the accept. A cycle with an accept is followed by one without. The scheduler sends a piece at most every three cycles, so the rate of requests is not limited by it.
+
+## Not checked
+
+- The ports are not timed out of context, so the path from `load_req_valid` and `load_req` into the intake registers and from `load_req_ready` into the scheduler are judged only in the whole image, which was not run on this commit.
+- Hold is not judged here.
