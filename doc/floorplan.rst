@@ -36,6 +36,32 @@ in row 58 and the three squares, three score terms and the region-size
 product in row 34. That leaves exactly the upgrade's site free in every
 engine region.
 
+Middle columns
+--------------
+
+The scheduler and the engine side of the tile distribution talk to every
+engine, so we keep them in columns 51 to 70. Their multipliers alone did not
+hold them there. On seed 2 of the fourth place and route only 16% of the
+scheduler's cells and 0.2% of the tile distribution's were placed in those
+columns, because the tile distribution's four return FIFO block RAMs had gone
+to row 22, below both bands. Their block RAMs are therefore fixed in row 46,
+halfway between the scheduler's two multiplier rows:
+
+=======  ==========================================  =============
+Column   Block RAM                                   Unit
+=======  ==========================================  =============
+53       job store                                   scheduler
+55       result FIFO                                 scheduler
+58, 60   channel 0 return FIFO, both halves          tile distribution
+62, 64   channel 1 return FIFO, both halves          tile distribution
+=======  ==========================================  =============
+
+Sites 51 and 69 of row 46 and the eight middle sites of row 70 stay free.
+None of these sites lies in an engine region, so the upgrade room of every
+region is unchanged. Note that the write side of the return FIFOs runs on
+sys_clk, so the tile fetch logic and the SDRAM read data are drawn to the
+middle as well.
+
 How it is applied
 -----------------
 
@@ -43,7 +69,9 @@ How it is applied
 of ``make pnr``. It fixes the BEL of every engine multiplier and block RAM, in
 pipeline order from the left of the region (the four address multipliers by
 the parameter memory, then the interpolation, gain and sum products by the
-tile banks), and those of the scheduler. The rightmost multiplier site of
+tile banks), those of the scheduler and the block RAMs of the tile
+distribution. A block RAM of either middle unit without a place in the table
+above stops the run. The rightmost multiplier site of
 each region stays free. The engine's logic is not fenced. It follows its
 pinned cells, because most of its nets end on them. The script writes the
 capacity of each region to ``floorplan.json`` beside the routed design.
@@ -61,9 +89,9 @@ We tried fencing the logic as well, with ``createRectangularRegion`` and
   because the scheduler and the tile distribution were pushed out of both
   bands and their load request path crossed the device.
 
-The fencing stays in the script behind ``FLOORPLAN_REGIONS=1``. It should be
-turned on once the scheduler has a region of its own and its request
-handshake is registered. The simulated-annealing placer was not tried on the
+The fencing stays in the script behind ``FLOORPLAN_REGIONS=1``. The request
+handshake is now registered and the middle units have fixed block RAMs, but
+no fenced run has been made since. The simulated-annealing placer was not tried on the
 whole image.
 
 Result
@@ -85,6 +113,9 @@ The routed design is checked against the plan with::
 
 The check fails when an engine's block RAM or multiplier lies outside its
 region, when a region has fewer than 300 free LUT4 sites or no free
-multiplier, or when the design has no cells of an engine. It prints the free
-sites of each kind and the share of each engine's cells placed inside its
-region.
+multiplier, when the design has no cells of an engine, or when a block RAM or
+multiplier of the scheduler or the tile distribution lies outside columns 51
+to 70 and rows 28 to 75. It prints the free sites of each kind, the share of
+each engine's cells placed inside its region and the share of each middle
+unit's cells placed in the middle columns. A region report written before the
+middle block RAMs were fixed has no middle box and fails the check.

@@ -15,6 +15,21 @@ COLUMNS = [(1, 26), (27, 50), (71, 96), (97, 124)]
 BANDS = [(52, 75), (28, 51)]            # multipliers 58, RAM 70; multipliers 34, RAM 46
 SCHEDULER = (51, 28, 70, 75)
 
+# MIDDLE BLOCK RAMS
+# The scheduler's and the tile distribution's block RAMs take the row 46 sites
+# of the middle columns, halfway between the scheduler's two multiplier rows,
+# so that both units are drawn to the middle of the engine bands.
+MIDDLE_ROW = 46
+MIDDLE_RAMS = {
+    "scheduler.job_store.0.0": 53,
+    "scheduler.fifo_mem.0.0": 55,
+    "tiles.g_channel[0].return_fifo.mem.0.0": 58,
+    "tiles.g_channel[0].return_fifo.mem.0.1": 60,
+    "tiles.g_channel[1].return_fifo.mem.0.0": 62,
+    "tiles.g_channel[1].return_fifo.mem.0.1": 64,
+}
+MIDDLE_UNITS = ("scheduler.", "tiles.")
+
 REGIONS = {}
 for band, (y0, y1) in enumerate(BANDS):
     for column, (x0, x1) in enumerate(COLUMNS):
@@ -88,6 +103,19 @@ def pin_hard_blocks(ctx):
                    key=lambda bel: -int(BEL.match(bel).group(2)))
     pin(ctx, "MULT18X18D", [name for _, name in multipliers], sites, "scheduler")
 
+    memories = []
+    for name, _ in ctx.cells:
+        if name.startswith(MIDDLE_UNITS) and ctx.cells[name].type == "DP16KD":
+            memories.append(name)
+    unplanned = sorted(set(memories) - set(MIDDLE_RAMS))
+    if unplanned:
+        raise RuntimeError(f"floorplan: block RAMs without a place: {', '.join(unplanned)}")
+    row = {location.x: bel for location, bel in
+           ((ctx.getBelLocation(bel), bel) for bel in sites_in(ctx, "DP16KD", SCHEDULER))
+           if location.y == MIDDLE_ROW}
+    for name, column in MIDDLE_RAMS.items():
+        pin(ctx, "DP16KD", [name], [row[column]] if column in row else [], name)
+
 
 # PLACEMENT HOOK
 def constrain(ctx):
@@ -128,7 +156,8 @@ def constrain(ctx):
     if report:
         with open(report, "w") as f:
             json.dump({"regions": {region_name(p): b for p, b in REGIONS.items()},
-                       "capacity": capacity, "constrained": counts}, f, indent=1)
+                       "capacity": capacity, "constrained": counts,
+                       "middle": SCHEDULER}, f, indent=1)
 
 
 # CHECK OF A ROUTED DESIGN
@@ -142,9 +171,13 @@ def check(routed_path, report_path):
     if top is None:
         sys.exit("floorplan: no top module in the routed JSON")
 
+    if "middle" not in plan:
+        sys.exit("floorplan: the region report has no middle box, it predates the middle block RAMs")
     used = {name: dict.fromkeys(KINDS, 0) for name in plan["regions"]}
     own = {name: [0, 0] for name in plan["regions"]}     # engine cells inside, in all
     hard_outside = {name: 0 for name in plan["regions"]}
+    middle = {unit: [0, 0] for unit in MIDDLE_UNITS}
+    middle_outside = []
     placed = 0
     for name, cell in top["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -164,6 +197,13 @@ def check(routed_path, report_path):
                     own[region][0] += 1
                 elif kind in ("MULT18X18D", "DP16KD"):
                     hard_outside[region] += 1
+        for unit in MIDDLE_UNITS:
+            if name.startswith(unit):
+                middle[unit][1] += 1
+                if inside(plan["middle"], x, y):
+                    middle[unit][0] += 1
+                elif kind in ("MULT18X18D", "DP16KD"):
+                    middle_outside.append(name)
     if not placed:
         sys.exit("floorplan: no placed cell, is this a routed JSON?")
 
@@ -185,9 +225,20 @@ def check(routed_path, report_path):
             print(f"FAIL {region}: {free['TRELLIS_COMB']} LUTs and {free['MULT18X18D']} multipliers "
                   "free, the curvature upgrade needs 300 and 1")
             failed = True
+    for unit, (count_inside, count) in middle.items():
+        x0, y0, x1, y1 = plan["middle"]
+        print(f"{unit.rstrip('.'):<13} {count_inside} of {count} cells in columns {x0} to {x1}, "
+              f"rows {y0} to {y1} ({100.0 * count_inside / max(count, 1):.1f}%)")
+        if count == 0:
+            print(f"FAIL {unit.rstrip('.')}: no cells in the routed design")
+            failed = True
+    for name in middle_outside:
+        print(f"FAIL {name}: outside the middle box")
+        failed = True
     if failed:
         sys.exit(1)
-    print("floorplan: every engine's RAMs and multipliers in its region, upgrade room left in each")
+    print("floorplan: every engine's RAMs and multipliers in its region, upgrade room left in each, "
+          "the middle units' hard blocks in the middle box")
 
 
 if "ctx" in globals():
