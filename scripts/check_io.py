@@ -41,6 +41,9 @@ PHASE_WINDOW_NS = (2.2, 2.9)
 OUTPUT_PORTS = {"CLKOP": "CLKOP", "CLKOS": "CLKOS", "CLKOS2": "CLKOS2", "CLKOS3": "CLKOS3"}
 
 
+CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+
+
 def number(value):
     if isinstance(value, int):
         return value
@@ -95,6 +98,10 @@ def bit_of(cell, port):
 def features(cell, names):
     parameters = cell["parameters"]
     connected = {port for port, bits in cell["connections"].items() if any(isinstance(b, int) for b in bits)}
+
+    # delay controls tied by the packer to a constant net leave a fixed delay
+    steered = {port for port in ("MOVE", "LOADN") if port in connected
+               and any(isinstance(b, int) and names.get(b) not in CONSTANT_NETS for b in cell["connections"][port])}
     mode = parameters.get("MODE", "").strip()
     found = set()
     if mode == "IREG_OREG":
@@ -114,7 +121,7 @@ def features(cell, names):
     else:
         raise CheckError(f"{cell['name']}: I/O logic mode {mode!r} is not known to this check")
     delay = number(parameters.get("DELAY.DEL_VALUE", "0"))
-    if "MOVE" in connected and "LOADN" in connected:
+    if "MOVE" in steered and "LOADN" in steered:
         found.add("delay")
     elif delay > 0:
         found.add("fixeddelay")

@@ -48,6 +48,8 @@ def design():
     pin("sdram0_dq", "inout", "IREG_OREG", sys_clk, ("TXDATA0", "IOLDO", "TSDATA0", "IOLTO", "INFF", "PADDI"))
     pin("sdram0_clk", "output", "IDDRX1_ODDRX1", pad_clk, ("TXDATA0", "TXDATA1", "IOLDO"))
     pin("eth_rxd", "input", "IDDRX1_ODDRX1", rx_clk, ("RXDATA0", "RXDATA1", "PADDI"), {"DELAY.DEL_VALUE": "0111011"})
+    ground = net("$PACKER_GND_NET")
+    cells["eth_rxd$tr_io$IOL"]["connections"].update({"MOVE": [ground], "LOADN": [ground]})
     pin("eth_txc", "output", "IDDRX1_ODDRX1", sys_clk, ("TXDATA0", "TXDATA1", "IOLDO"))
     pin("cam0_d", "input", "IDDRXN", word_clk, ("RXDATA0", "PADDI", "MOVE", "LOADN"), {"IDDRXN.MODE": "IDDRX2"})
     pin("status_led", "output")
@@ -94,6 +96,8 @@ def set_parameter(netlist, cell, name, value):
     (lambda n: drop_wire(n, "sdram0_dq", "TSDATA0"), "| sdram0_dq | 1 of 1 | outreg+tsreg+inreg | sys_clk | inreg+outreg |"),
     (lambda n: set_parameter(n, "eth_rxd$tr_io$IOL", "DELAY.DEL_VALUE", "0"), "| eth_rxd | 1 of 1 | iddr+fixeddelay |"),
     (lambda n: set_parameter(n, "clocks.pll_a", "CLKOS_FPHASE", "0"), "lags sys_clk by 1.333 ns"),
+    (lambda n: n["modules"]["top"]["netnames"].update({"eth_rxd.delay_move": n["modules"]["top"]["netnames"].pop("$PACKER_GND_NET")}),
+     "| eth_rxd | 1 of 1 | iddr+fixeddelay | eth_rxc | delay+iddr |"),
 ])
 def test_bad(tmp_path, change, message):
     netlist = design()
