@@ -99,3 +99,63 @@ The free sites are the least over the three seeds, counted over every unit's cel
 - The scheduler still uses about 8,500 LUTs against the plan's 4,000 (runs/ooc-sched.md). Its causes are listed there and none was fixed here.
 - The simulated-annealing placer with regions was not run on the whole image.
 - 92f5763 (the result FIFO register) was not placed and routed.
+
+## Registered load request and unit boundaries (6e1c612 to d950dd9)
+
+The worst engine_clk path of the fourth run (5fa5a1c, seed 2, 10.10 ns, 1.48 ns of it logic) ran from the tile distribution's front request through the request FIFO's full flag into the scheduler's `out_free`, `piece_accept` and the enable of `outstanding`. On seed 1 the same request continued through the pending table into the retire logic (10.41 ns). The cause was the load request handshake itself. `load_req_ready` was formed in `tile_dist` from the request's channel, the FIFO's full flag and the intake flags, and the scheduler used it in the same cycle for its splitter, its channel balance and its per-slot load counts. The request port therefore closed a loop of six LUTs between two units that the placer kept apart.
+
+We did not place and route the whole image on these commits. The table gives the LUT levels on each engine_clk boundary, from a flip-flop of one unit to a flip-flop of the other (the sender's output plus the receiver's input), counted on the unit netlists of `synth_ecp5 -nowidelut` with a script that walks the JSON netlist (each carry cell counts as one level). The script is not part of the repository, and its figures are a guide to structure, not to delay.
+
+| Boundary | Before (9b44c77) | After |
+|---|---|---|
+| `load_req` into `tile_dist` | 7, and on to `load_req_ready` without a register | 0 |
+| `load_req_valid`, scheduler to tile distribution | 1 + 4 | 1 + 0 |
+| `load_req_ready`, tile distribution to scheduler | 3 + 4 | 0 + 1 |
+| `load_done` with engine and context | 0 + 4 | 0 + 0 |
+| `sched_valid`, `sched_data` (job table words) | 0 + 4, 0 + 10 | 0 + 0 |
+| `result_ready` from the result FIFO into the scheduler | 7 in the scheduler | 1 |
+| `op_valid`, scheduler to engine | 1 + 5 | 1 + 2 |
+| `op`, scheduler to engine | 0 + 4 | 0 + 1 |
+| `op_ready`, `sums_valid`, `sums_ready` | 1 + 1 each | 1 + 1 each |
+| `ctx_busy`, engine to scheduler | 1 + 0 | 1 + 0 |
+| `engine_load_valid`, `engine_load` | 0 + 1, 0 + 0 | 0 + 1, 0 + 0 |
+| `sums`, engine to scheduler (data) | 0 + 3 | 0 + 3 |
+
+The fixes, in commit order:
+
+- 6e1c612 and 41d3e77, tile distribution. A request is registered as it arrives (the offer and the ready flag in separate flip-flops, combined a cycle later) and waits in a four-entry queue in front of the pending table. `load_req_ready` is a flip-flop with two entries of slack, one for the registered arrival and one for the transfer that the flag cannot see. The request takes its generation from the cycle of the transfer, with a cancel of that cycle undone, so cancels keep their meaning. The front entry is judged a cycle ahead against the next intake and order flags and registered per channel, so the accept waits only on the FIFO's own ready. A cycle with an accept is followed by one without.
+- 6e1c612 and 721c7df, scheduler. The accept, `load_done` and the job table words are registered before use. A piece enters the port register only when that register is empty, and a result word likewise, so `load_req_ready` and `result_ready` each reach one flag through one LUT. The sequencer's drain and the drain check wait one more cycle for the registered accept.
+- 721c7df and a2f1966, engines. The offered operation is written to the queue at once, at its own write address, and the counts, `ready_q` and the busy count follow a cycle later from the registered offer and ready flag. `op_ready` keeps two entries of slack. The context is busy from the cycle after the accept, as before, through a per-context intake flag.
+- d950dd9, floorplan. The scheduler's two block RAMs and the tile distribution's four return FIFO RAMs have fixed sites in row 46 of columns 53 to 64, between the engine bands (doc/floorplan.rst). On seed 2 of the fourth run only 16.0% of the scheduler's cells and 0.3% of the tile distribution's lay in columns 51 to 70, rows 28 to 75, and the tile RAMs were in row 22. The engine regions and their upgrade room are unchanged, because none of the six sites lies in a region.
+
+Four handshakes keep two levels, because every sender gates its valid or ready with its own reset (no port offers or takes a transfer in reset, not even in its first cycle), and `op_valid` keeps three, because synthesis shares the engine's accept LUT between the queue write enable and the busy flags. The `sums` data runs through the scheduler's 8-to-1 selection before its first register. The tile distribution's `cancel_valid` port is tied off in the image and was left as it is.
+
+Out of context every unit still meets its target on three seeds:
+
+| Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Record |
+|---|---|---|---|---|---|
+| scheduler | 721c7df | 160.80 | 162.23 | 164.83 | runs/ooc-sched.md, run 29 |
+| engine | a2f1966 | 177.02 | 193.87 | 192.75 | runs/ooc-engine.md, run 8 |
+| tile distribution, engine_clk | 41d3e77 | 160.44 | 153.70 | 160.33 | runs/ooc-tiles.md |
+| tile distribution, sys_clk | 41d3e77 | 182.62 | 177.78 | 179.12 | runs/ooc-tiles.md |
+
+The first queue of 6e1c612 failed there. It formed the accept from the front entry's channel, the FIFO's full flag and the intake flags, and drove the queue's shift enables and the ready flag from it, so the tile distribution's engine_clk reached only 134.50, 146.16 and 138.75 MHz (seed 1, 7.43 ns, 5.78 ns of it routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source in_channel_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.47 Source g_channel[1].request_fifo.wr_full_LUT4_D_1_Z_LUT4_Z.F
+Info:      logic  0.18  6.49 Source load_req_ready_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_Z_C_LUT4_C_1.F
+Info:      setup  0.00  7.43 Source stage_TRELLIS_FF_Q_248.CE
+```
+
+This is the old path moved inside one unit, and 41d3e77 replaced it with the per-channel flags.
+
+The pre-place script was run on the synthesized netlist of 41d3e77 (nextpnr stopped after the script) and pinned all six block RAMs as planned. With one RAM taken out of its table it stopped with `floorplan: block RAMs without a place: scheduler.fifo_mem.0.0`. The routed check fails on seed 2 of the fourth run, on the four tile RAMs of row 22, and passes on a copy of that design with only those four RAMs moved to their new sites.
+
+Latency and rate. A load request now spends two to three cycles more in the tile distribution, against tile loads of hundreds of cycles. A scheduler piece or result word waits one cycle after a transfer before the next, so requests leave at most every other cycle (the splitter makes one every three cycles) and result words every other cycle. An operation reaches an engine's queue a cycle later, and the scheduler sees a finished load a cycle later. None of these changes a documented rate.
+
+Not checked:
+
+- The whole image was not placed and routed on these commits, so the engine_clk figure of the fix is open.
+- Fencing (`FLOORPLAN_REGIONS=1`) was not tried again with the middle block RAMs.
+- The tile distribution's write side of the return FIFOs is on sys_clk, so its new place also moves the SDRAM read data towards the middle. Its effect on sys_clk is not known until the next whole-image run.
