@@ -152,7 +152,7 @@ This is the old path moved inside one unit, and 41d3e77 replaced it with the per
 
 The pre-place script was run on the synthesized netlist of 41d3e77 (nextpnr stopped after the script) and pinned all six block RAMs as planned. With one RAM taken out of its table it stopped with `floorplan: block RAMs without a place: scheduler.fifo_mem.0.0`. The routed check fails on seed 2 of the fourth run, on the four tile RAMs of row 22, and passes on a copy of that design with only those four RAMs moved to their new sites.
 
-Latency and rate. A load request now spends two to three cycles more in the tile distribution, against tile loads of hundreds of cycles. A scheduler piece or result word waits one cycle after a transfer before the next, so requests leave at most every other cycle (the splitter makes one every three cycles) and result words every other cycle. An operation reaches an engine's queue a cycle later, and the scheduler sees a finished load a cycle later. None of these changes a documented rate.
+Latency and rate. A load request now spends two to three cycles more in the tile distribution, against tile loads of hundreds of cycles. A scheduler piece or result word waits one cycle after a transfer before the next, so requests leave at most every other cycle (the splitter makes one every three cycles) and result words every other cycle. An operation becomes visible to an engine's sequencer a cycle later, and the scheduler sees a finished load a cycle later. None of these changes a documented rate.
 
 Not checked:
 
