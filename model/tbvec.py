@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import engine, link, pyramid, search, select, sheet, synth
+from . import engine, host_protocol, link, pyramid, search, select, sheet, synth
 from .sdram import ChannelMemory, job_table_addr
 
 REG_FRAME_WIDTH = 0x0100
@@ -26,6 +26,7 @@ class SheetPlan:
     frames: list                                    # two uint8 images
     faults: list = field(default_factory=lambda: [None, None])
     edits: list = field(default_factory=lambda: [None, None])     # applied to each camera's byte stream
+    silent: bool = False                            # neither camera sends a frame
 
 
 @dataclass
@@ -37,6 +38,7 @@ class Scenario:
     sheets: list
     registers: list = field(default_factory=list)   # (address, value) written before the first sheet
     checks: list = field(default_factory=list)      # (description, callable on the outputs)
+    lost_end: int = None                            # sheet whose own end-of-sheet record a sys_clk reset loses
 
 
 def frame_registers(width, height):
@@ -311,6 +313,60 @@ def bad_pairs(settings):
     return scenario
 
 
+# LOST END-OF-SHEET RECORD
+
+def rebuilt(settings):
+    """Short frames. Neither camera sends a frame for sheets 0 and 1, and sheet 2 is whole. A sys_clk
+    reset loses sheet 1's own end-of-sheet record from the result FIFO, with the records of its open
+    packet, and the first record of sheet 2 makes the bridge close sheet 1 with a rebuilt record."""
+    scenario = short(settings, sheets=3)
+    scenario.name = "rebuilt"
+    for plan in scenario.sheets[:2]:
+        plan.silent = True
+    scenario.lost_end = 1
+
+    def closed(records):
+        end = records[1][-1]
+        return len(records[1]) == 1 and end[4] == search.END_RESULTS_LOST | search.END_REBUILT
+    scenario.checks.append(("sheet 1 reaches the host as a rebuilt end-of-sheet record alone", closed))
+    return scenario
+
+
+def silent(settings):
+    """Short frames. Neither camera sends a frame for sheets 0 and 1, whose records depend on no
+    SDRAM traffic but the job table, and sheet 2 is whole."""
+    scenario = short(settings, sheets=3)
+    scenario.name = "silent"
+    for plan in scenario.sheets[:2]:
+        plan.silent = True
+    return scenario
+
+
+def host_records(outputs, lost_end):
+    """Records per sheet as the host receives them, through the bridge's packing rules.
+
+    The reset comes while the end-of-sheet record of sheet lost_end is in the result FIFO, so that
+    record and its sheet's open packet are lost, and the first record of the next sheet closes the
+    sheet with a rebuilt record."""
+    board = host_protocol.Board()
+    board.session = 1
+    packets = []
+    for output in outputs:
+        records = [result.words() for result in output.results]
+        tag = output.sheet & 3
+        if output.sheet == lost_end:
+            packets += board.push_records(records, output.sheet, tag)
+            board.domain_reset()
+        else:
+            packets += board.push_records(records, tag=tag)
+            packets += board.end_sheet(output.end.words(), tag=tag)
+    received = {output.sheet: [] for output in outputs}
+    for data in packets:
+        packet = host_protocol.ResultPacket.decode(data)
+        received[packet.sheet] += packet.records
+    return received
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -351,16 +407,27 @@ def generate(scenario, out):
     for plan in scenario.sheets:
         halves = []
         for camera in (0, 1):
+            if plan.silent:
+                halves.append(sheet.HalfInput(None, sheet.HALF_NO_FRAME))
+                continue
             stream = link.encode_frame(plan.frames[camera], plan.number + 1, faults=plan.faults[camera])
             if plan.edits[camera] is not None:
                 stream = plan.edits[camera](stream)
             write_bytes(os.path.join(out, f"cam{camera}_sheet{plan.number}.hex"), stream)
             halves.append(sheet.HalfInput.from_stream(stream, scenario.width))
         output = sheet.run_sheet(plan.number, halves, memories, scenario.width, scenario.height)
-        write_records(os.path.join(out, f"records_sheet{plan.number}.hex"), output.records())
         outputs.append(output)
 
-    failed = [name for name, check in scenario.checks if not check(outputs)]
+    # The host's view differs from the scheduler's only when a reset loses records.
+    if scenario.lost_end is None:
+        received = {output.sheet: output.records() for output in outputs}
+    else:
+        received = host_records(outputs, scenario.lost_end)
+    for output in outputs:
+        write_records(os.path.join(out, f"records_sheet{output.sheet}.hex"), received[output.sheet])
+
+    failed = [name for name, check in scenario.checks
+              if not check(received if scenario.lost_end is not None else outputs)]
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write(f"scenario {scenario.name}, frames {scenario.width} x {scenario.height}\n")
         for output in outputs:
@@ -393,6 +460,10 @@ def make(name, width=None, height=None):
         return edge(settings)
     if name == "bad_pairs":
         return bad_pairs(settings)
+    if name == "rebuilt":
+        return rebuilt(settings)
+    if name == "silent":
+        return silent(settings)
     if name == "full":
         return full(settings)
     if name == "rate_even":
@@ -405,7 +476,8 @@ def make(name, width=None, height=None):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--scenario", action="append", choices=["short", "r3", "r10", "full", "rate_even", "rate_one_sided",
-                                                                  "edge", "bad_pairs"])
+                                                                  "edge", "bad_pairs", "rebuilt",
+                                                                  "silent"])
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")
