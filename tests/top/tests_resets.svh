@@ -96,6 +96,8 @@
   int      port_after [PORTS];           // transfers since the last release
   int      port_first_word [PORTS];      // data word of the first transfer after the release, if sampled
   bit      port_first_word_seen [PORTS];
+  int      port_first_cycle [PORTS];     // releases with a transfer taken in the first ready edge
+  bit      port_first_required [PORTS];  // the test fails if such a release never came
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic void port_sample(input int index, input bit near_reset, input bit far_reset, input bit valid,
@@ -145,6 +147,7 @@
         port_first_ready[index] = port_wait_cycles[index];
         port_first_taken[index] = transfer;
         port_waiting[index] = 1'b0;
+        if (transfer) port_first_cycle[index]++;
       end else
         port_wait_cycles[index]++;
     end
@@ -297,6 +300,7 @@
       port_waiting[p] = 1'b0;
       port_after[p] = 0;
       port_flush_transfers[p] = 0;
+      port_first_cycle[p] = 0;
     end
     probes_on = 1'b1;
   endtask
@@ -320,9 +324,10 @@
   task automatic check_ports(input int domain);
     for (int p = 0; p < PORTS; p++) begin
       if (!port_of(p, domain)) continue;
-      $display("port %-28s releases %0d, first ready %0d edges after the release%s, %0d transfers after, %0d into a flush",
+      $display("port %-28s releases %0d, first ready %0d edges after the release%s, %0d in the first ready edge, %0d transfers after, %0d into a flush",
                port_name[p], port_releases[p], port_first_ready[p],
-               port_first_taken[p] ? " with a transfer taken" : "", port_after[p], port_flush_transfers[p]);
+               port_first_taken[p] ? " with a transfer taken" : "", port_first_cycle[p], port_after[p],
+               port_flush_transfers[p]);
       // The short scenario's seven jobs leave engines 4 to 7 idle in most runs.
       if (p >= 44 && p <= 47 && port_after[p] == 0) continue;
       if (port_releases[p] == 0) error($sformatf("%s: no release of the %s reset seen", port_name[p],
@@ -332,6 +337,9 @@
       else if (port_after[p] == 0) error($sformatf("%s: no transfer after the %s reset", port_name[p],
                                                    domain_name[domain]));
     end
+    for (int p = 0; p < PORTS; p++)
+      if (port_first_required[p] && port_first_cycle[p] == 0)
+        error($sformatf("%s: no transfer in the first ready edge after any release", port_name[p]));
   endtask
 
   // RESULT FIFO RECORDS
@@ -340,11 +348,46 @@
   realtime result_entered [longint];
   int      result_word_index = 0;
 
+  // End-of-sheet records are timed apart, by sheet on the engine side and by
+  // sheet tag at the bridge.
+  realtime end_first_word [int];
+  realtime end_last_word [int];
+  realtime end_read [int];
+  bit      end_writing = 1'b0;
+  bit      end_reading = 1'b0;
+  int      read_word_index = 0;
+
+  realtime sheet_first_word [int];
+  realtime table_word_at [int];         // last job table word to the scheduler, by sheet
+
+  always @(posedge dut.engine_clk)
+    if (dut.sched_data_valid && !sheet_first_word.exists(int'(dut.sched_sheet)))
+      table_word_at[int'(dut.sched_sheet)] = $realtime;
+
   always @(posedge dut.engine_clk)
     if (dut.result_valid && dut.result_ready) begin
+      if (!sheet_first_word.exists(int'(dut.sched_sheet))) sheet_first_word[int'(dut.sched_sheet)] = $realtime;
       if (result_word_index == 0 && dut.result_word[31:30] != 2'd2)
         result_entered[(longint'(dut.sched_sheet) << 16) | longint'(dut.result_word[15:0])] = $realtime;
+      if (result_word_index == 0 && dut.result_word[31:30] == 2'd2) begin
+        end_first_word[int'(dut.sched_sheet)] = $realtime;
+        end_writing = 1'b1;
+      end
+      if (dut.result_last && end_writing) begin
+        end_last_word[int'(dut.sched_sheet)] = $realtime;
+        end_writing = 1'b0;
+      end
       result_word_index = dut.result_last ? 0 : result_word_index + 1;
+    end
+
+  always @(posedge dut.sys_clk)
+    if (dut.rst_results_sys) begin
+      read_word_index = 0;
+      end_reading = 1'b0;
+    end else if (dut.res_valid && dut.res_ready) begin
+      if (read_word_index == 0) end_reading = dut.res_word[31:30] == 2'd2;
+      if (dut.res_last && end_reading) end_read[int'(dut.res_tag)] = $realtime;
+      read_word_index = dut.res_last ? 0 : read_word_index + 1;
     end
 
   function automatic int records_entered(input int sheet, input realtime cutoff);
@@ -389,6 +432,10 @@
   bit    unplug_camera_b = 1'b0;          // camera B's clock stopped for sheets 0 to 2
   bit    lose_last_line = 1'b0;           // camera A's last packet of sheet 0 left out
   int    cut_line = -1;                   // camera A's clock stops in this line of sheet 0
+  bit    first_cycle_host = 1'b0;         // a host request taken in the first eth_rxc edge after the release
+  bit    first_cycle_camera = 1'b0;       // a line's lock pattern from the first word clock edge after the release
+  bit    lose_end_record = 1'b0;          // sys_clk reset with sheet 1's end-of-sheet record in the result FIFO
+  bit    hold_records = 1'b0;             // sys_clk reset just before sheet 1's records, which wait for it
 
   function automatic bit choose_resets(input string name);
     case (name)
@@ -404,6 +451,44 @@
         reset_domain = DOMAIN_GLOBAL;
         flow_phases = 2;
       end
+      "top_r7_rebuilt_end_record": begin
+        reset_domain = DOMAIN_SYS;
+        lose_end_record = 1'b1;
+        flow_scenario = "rebuilt";
+        flow_sheets = 3;
+        for (int camera = 0; camera < 2; camera++) begin
+          flow_silent[camera][0] = 1'b1;
+          flow_silent[camera][1] = 1'b1;
+        end
+      end
+      "top_first_cycle_camera_a": begin
+        reset_domain = DOMAIN_CAMERA_A;
+        first_cycle_camera = 1'b1;
+      end
+      "top_first_cycle_camera_b": begin
+        reset_domain = DOMAIN_CAMERA_B;
+        first_cycle_camera = 1'b1;
+      end
+      "top_first_cycle_results": begin
+        reset_domain = DOMAIN_SYS;
+        hold_records = 1'b1;
+        flow_scenario = "silent";
+        flow_sheets = 3;
+        for (int camera = 0; camera < 2; camera++) begin
+          flow_silent[camera][0] = 1'b1;
+          flow_silent[camera][1] = 1'b1;
+        end
+        port_first_required[26] = 1'b1;
+      end
+      "top_first_cycle_sys": begin
+        reset_domain = DOMAIN_SYS;
+        first_cycle_host = 1'b1;
+      end
+      "top_first_cycle_global": begin
+        reset_domain = DOMAIN_GLOBAL;
+        flow_phases = 2;
+        first_cycle_host = 1'b1;
+      end
       default: return 1'b0;
     endcase
     custom_body = 1'b1;
@@ -411,18 +496,23 @@
   endfunction
 
   // RESET REQUESTS
+  // The request's first byte on eth_rx_ctl is kept, because nothing else is
+  // sent until its response has arrived.
+  realtime request_frame_at = 0;
+
   task automatic request_reset(input int domain);
     $display("%t requesting a %s reset through RESET_CTRL", $realtime, domain_name[domain]);
     host.reg_write(REG_RESET_CTRL, 32'(1) << domain);
+    request_frame_at = rx_ctl_rise;
     if (host.last_failed) error($sformatf("RESET_CTRL write for the %s reset failed", domain_name[domain]));
   endtask
 
   /* verilator lint_off UNUSEDSIGNAL */
-  task automatic wait_domain_reset(input int domain);
+  task automatic wait_domain_reset(input int domain, input int count = 1);
     realtime give_up;
     give_up = $realtime + 200us;
-    while (domain_releases[domain] == 0 && $realtime < give_up) #(100ns);
-    if (domain_releases[domain] == 0)
+    while (domain_releases[domain] < count && $realtime < give_up) #(100ns);
+    if (domain_releases[domain] < count)
       error($sformatf("%s reset not seen asserted and released", domain_name[domain]));
     else
       $display("%s reset from %t to %t", domain_name[domain], domain_asserted[domain], domain_released[domain]);
@@ -543,13 +633,23 @@
   // A camera marked silent for a sheet sends no frame, and its half hands
   // off at the half deadline. A sheet beyond the scenario's two reuses the
   // frames and records of the sheet two before it, which has the same slot
-  // and job table buffer, with its own number in the end-of-sheet record.
+  // and job table buffer, with its own number in the end-of-sheet record,
+  // unless the scenario has records of its own for it.
+  function automatic int vector_sheet(input int sheet);
+    int fd;
+    if (sheet < 2) return sheet;
+    fd = $fopen($sformatf("%s/records_sheet%0d.hex", vector_dir, sheet), "r");
+    if (fd == 0) return sheet % 2;
+    $fclose(fd);
+    return sheet;
+  endfunction
+
   task automatic expect_flow_sheets(input int count);
     expect_sheets(count > 2 ? 2 : count);
     sheets = count;
     watchdog_at = watchdog_at + (count > 2 ? count - 2 : 0) * period_ns * 1ns;
     for (int s = 2; s < count; s++) begin
-      scoreboard.load(s, $sformatf("%s/records_sheet%0d.hex", vector_dir, s % 2));
+      scoreboard.load(s, $sformatf("%s/records_sheet%0d.hex", vector_dir, vector_sheet(s)));
       scoreboard.expected_end[s][0][15:0] = 16'(s);
     end
   endtask
@@ -558,7 +658,7 @@
     string path;
     realtime give_up;
     if (flow_silent[camera].exists(sheet)) return;
-    path = $sformatf("%s/cam%0d_sheet%0d.hex", vector_dir, camera, sheet % 2);
+    path = $sformatf("%s/cam%0d_sheet%0d.hex", vector_dir, camera, vector_sheet(sheet));
     give_up = $realtime + 20us;
     while ((camera == 0 ? cam0_trig : cam1_trig) !== 1'b1 && $realtime < give_up) #(20ns);
     #(CAMERA_LATENCY * 1ns);
@@ -601,14 +701,17 @@
       if (s + 1 < count && $realtime < start + period_ns * 1ns) #(start + period_ns * 1ns - $realtime);
     end
     if (with_results)
-      for (int s = 0; s < count; s++) wait_results(s);
+      for (int s = 0; s < count; s++)
+        if (lose_end_record && s == 1) wait_rebuilt_end(s);
+        else wait_results(s);
   endtask
 
   // Sheets of a silent half are uninspected with state 2, no frame by the
   // half deadline.
   task automatic expect_outcomes();
     for (int h = 0; h < 2; h++)
-      foreach (flow_silent[h][s]) scoreboard.mark_uninspected(s, h, 8'd2);
+      foreach (flow_silent[h][s])
+        if (!(lose_end_record && s == 1)) scoreboard.mark_uninspected(s, h, 8'd2);
     if (reset_domain == DOMAIN_CAMERA_A || reset_domain == DOMAIN_CAMERA_B)
       scoreboard.mark_uninspected(0, reset_domain, 8'd3);
     if (lose_last_line) scoreboard.mark_uninspected(0, 0, 8'd3);
@@ -637,10 +740,21 @@
       wait (dut.sched_busy && records_entered(int'(dut.sched_sheet), $realtime + 1ns) >= 1 && loads_pending());
       engine_reset_sheet = int'(dut.sched_sheet);
       engine_records_before = records_entered(engine_reset_sheet, $realtime + 1ns);
+    end else if (lose_end_record || hold_records) begin
+      aimed_sys_reset();
+      return;
     end else if (reset_domain >= DOMAIN_SYS && phase == 0) begin
       wait (last_line.exists(0));
       wait (dut.sched_busy && loads_pending());
     end
+    if (first_cycle_host && phase == 0)
+      fork
+        host_first_cycle(reset_domain == DOMAIN_GLOBAL);
+      join_none
+    if (first_cycle_camera)
+      fork
+        camera_first_cycle(reset_domain);
+      join_none
     if (reset_domain == DOMAIN_GLOBAL && phase == 0) begin
       // The SDRAM models' 15.6 us refresh interval rule is suspended until
       // the controller has initialized again, because the global reset runs
@@ -686,6 +800,378 @@
     $display("records of sheet 0 that entered the result FIFO before the release: %0d", lost_keys.size());
     foreach (lost_keys[i]) scoreboard.expected.delete(lost_keys[i]);
     scoreboard.expected_end[0][4] = 32'h4000_0000 | 32'(lost_keys.size());
+  endfunction
+
+  // HOST REQUEST IN THE FIRST RECEIVE CYCLE
+  // The receive path leaves reset at the second eth_rxc edge after rst_sys,
+  // which falls at the second sys_clk edge after the ctrl_clk flop sys_hold.
+  // The request is driven so that its first byte reaches the receive
+  // registers of rgmii_rx at the first eth_rxc edge after their release. The
+  // delay from eth_rx_ctl to those registers is measured on the frames of
+  // the preparation.
+  localparam logic [31:0] FIRST_CYCLE_SCRATCH = 32'hF125_7C1C;
+
+  realtime rx_ctl_rise = 0;
+  realtime rx_path_delay = 0;
+  realtime sys_edge_at = 0, sys_period = 0;
+  realtime rxc_edge_at = 0, rxc_period = 0;
+  bit      host_first_done = 1'b0;
+
+  always @(posedge eth_rx_ctl) rx_ctl_rise = $realtime;
+  always @(posedge dut.bridge.rgmii_receive.rx_dv)
+    if (!probes_on && rx_ctl_rise > 0) rx_path_delay = $realtime - rx_ctl_rise;
+  always @(posedge dut.sys_clk) begin
+    if (sys_edge_at > 0) sys_period = $realtime - sys_edge_at;
+    sys_edge_at = $realtime;
+  end
+  always @(posedge eth_rxc) begin
+    if (rxc_edge_at > 0) rxc_period = $realtime - rxc_edge_at;
+    rxc_edge_at = $realtime;
+  end
+
+  // A shift moves the request or the camera's lock pattern by whole cycles,
+  // to show that the checks fail when it misses the first cycle.
+  int first_cycle_shift = 0;
+
+  task automatic host_first_cycle(input bit open);
+    top_tb_pkg::octets_t request, response;
+    realtime hold_fall, sys_release, rx_release, first_edge, drive_at, give_up;
+    bit answered;
+
+    void'($value$plusargs("first_cycle_shift=%d", first_cycle_shift));
+    wait (dut.clocks.sys_hold);
+    while (host.busy && dut.clocks.sys_hold) #(1ns);
+    if (!dut.clocks.sys_hold) begin
+      error("the host was busy for the whole sys_clk reset, so no request could wait for its release");
+      return;
+    end
+    host.busy = 1'b1;
+    if (open) begin
+      host.session = host.session + 16'd1;
+      if (host.session == 16'd0) host.session = 16'd1;
+      request = host.request_header(8'h01, 8'h00, 16'd0, 32'h0);
+    end else begin
+      request = host.request_header(8'h03, 8'h00, 16'd1, {16'h0000, REG_SCRATCH});
+      host.put32(request, FIRST_CYCLE_SCRATCH);
+    end
+
+    wait (!dut.clocks.sys_hold);
+    hold_fall = $realtime;
+    sys_release = sys_edge_at;
+    while (sys_release <= hold_fall) sys_release += sys_period;
+    sys_release += sys_period;
+    rx_release = rxc_edge_at;
+    while (rx_release <= sys_release) rx_release += rxc_period;
+    rx_release += rxc_period;
+    first_edge = rx_release + rxc_period;
+    drive_at = first_edge - rx_path_delay + first_cycle_shift * rxc_period;
+    if (rx_path_delay <= 0 || drive_at < $realtime + 0.5ns) begin
+      error($sformatf("first-cycle request: no time left to drive it (receive path delay %.3f ns)",
+                      rx_path_delay));
+      host.busy = 1'b0;
+      return;
+    end
+    #(drive_at - 1ns - $realtime);
+    fork
+      host.phy.send_frame(host.phy.udp_frame(request, 1'b1));
+      begin
+        #(rx_release - 1ns - $realtime);
+        if (dut.bridge.rgmii_receive.rise_bits[4] !== 1'b0)
+          error("a byte of the request was offered to the receive registers while they were still in reset");
+        @(negedge dut.rst_eth_rx);
+        if ($realtime != rx_release)
+          error($sformatf("receive path released at %.3f ns, expected at %.3f ns", $realtime, rx_release));
+        @(posedge eth_rxc);
+        #(1ns);
+        $display("%t first eth_rxc edge after the receive path's release: rx_dv %b, byte %02h", $realtime,
+                 dut.bridge.rgmii_receive.rx_dv, dut.bridge.rgmii_receive.rx_data);
+        if (dut.bridge.rgmii_receive.rx_dv !== 1'b1 || dut.bridge.rgmii_receive.rx_data !== 8'h55)
+          error("the request's first byte was not taken in the first eth_rxc edge after the release");
+      end
+    join
+
+    give_up = $realtime + 300us;
+    answered = 1'b0;
+    while (!answered && $realtime < give_up) begin
+      if (host.responses.size() == 0) begin
+        #(200ns);
+        continue;
+      end
+      response = host.responses.pop_front();
+      answered = host.answers(request, response);
+    end
+    if (!answered) error("no response to the request sent in the first receive cycle");
+    else if (!host.response_ok(response)) error("the request sent in the first receive cycle failed");
+    else begin
+      host_first_done = 1'b1;
+      $display("%t the request of the first receive cycle was answered", $realtime);
+    end
+    host.sequence_number++;
+    host.busy = 1'b0;
+  endtask
+
+  // LINE LOCK IN THE FIRST WORD CLOCK CYCLE
+  // A word clock edge is a rising edge of the camera clock, and the receiver
+  // takes at each edge the four bits per lane that the gearing sampled at
+  // the four clock edges before the previous word edge. Bits are counted by
+  // the clock edge at their middle, and a tap delay past half a bit moves
+  // each sample to the bit before. The receiver's link reset falls at the
+  // second word edge after link_hold, which follows the pixel FIFO's hold a
+  // ctrl_clk edge later. When the hold falls, the camera's queue is rewritten
+  // so that two idle bytes and the sync word of the next line start in the
+  // first word that the receiver takes after its release, with zero bytes
+  // before them so that no earlier bit can complete the pattern.
+  longint  camera_edges [2];
+  realtime camera_edge_at [2];
+  longint  camera_pop_edge [2];
+  realtime word_edge_at [2];
+  longint  word_edge_index [2];
+  realtime word_period [2];
+  realtime ctrl_edge_at = 0, ctrl_period = 0;
+  int      first_line_key [2] = '{-1, -1};
+  bit      camera_first_done [2];
+
+  always @(cam0_clk) begin
+    camera_edges[0]++;
+    camera_edge_at[0] = $realtime;
+  end
+  always @(cam1_clk) begin
+    camera_edges[1]++;
+    camera_edge_at[1] = $realtime;
+  end
+  always @(cam_a.bytes_sent)
+    camera_pop_edge[0] = camera_edge_at[0] == $realtime ? camera_edges[0] : camera_edges[0] + 1;
+  always @(cam_b.bytes_sent)
+    camera_pop_edge[1] = camera_edge_at[1] == $realtime ? camera_edges[1] : camera_edges[1] + 1;
+  for (genvar h = 0; h < 2; h++) begin : g_word_edges
+    always @(posedge dut.word_clk[h]) begin
+      if (word_edge_at[h] > 0) word_period[h] = $realtime - word_edge_at[h];
+      word_edge_at[h] = $realtime;
+      word_edge_index[h] = camera_edge_at[h] == $realtime ? camera_edges[h] : camera_edges[h] + 1;
+    end
+  end
+  always @(posedge dut.ctrl_clk) begin
+    if (ctrl_edge_at > 0) ctrl_period = $realtime - ctrl_edge_at;
+    ctrl_edge_at = $realtime;
+  end
+
+  function automatic bit camera_locked(input int h);
+    return h == 0 ? dut.g_half[0].link.receiver.locked : dut.g_half[1].link.receiver.locked;
+  endfunction
+
+  task automatic camera_first_cycle(input int h);
+    realtime hold_fall, link_fall, release_edge, bit_ns, delay_ns;
+    longint release_index, pop_edge, first_bit, last_bit;
+    int shift, pops, sync_at, edges, depth, start_bit;
+    logic [7:0] old_bytes [$];
+    logic [7:0] new_bytes [$];
+
+    wait (h == 0 ? dut.g_half[0].link.hold : dut.g_half[1].link.hold);
+    wait (!(h == 0 ? dut.g_half[0].link.hold : dut.g_half[1].link.hold));
+    hold_fall = $realtime;
+    #(0.01ns);
+
+    // release edge and the samples of the first word after it
+    link_fall = hold_fall + ctrl_period;
+    release_edge = word_edge_at[h];
+    release_index = word_edge_index[h];
+    while (release_edge <= link_fall) begin
+      release_edge += word_period[h];
+      release_index += 4;
+    end
+    release_edge += word_period[h];
+    release_index += 4;
+    bit_ns = word_period[h] / 4.0;
+    delay_ns = (h == 0 ? dut.g_half[0].link.lane1_tap : dut.g_half[1].link.lane1_tap) * 0.025;
+    shift = int'($ceil((delay_ns - bit_ns / 2.0) / bit_ns));
+    first_bit = release_index - 4 - shift;
+    last_bit = release_index - 1 - shift;
+
+    // the byte popped at edge P carries the bits of edges P + 1 to P + 4
+    pop_edge = camera_pop_edge[h];
+    pops = 1;
+    while (pop_edge + 4 * pops + 1 < first_bit) pops++;
+    void'($value$plusargs("first_cycle_shift=%d", first_cycle_shift));
+    pops += first_cycle_shift;
+    if (pops < 1 || pop_edge + 4 * (pops - first_cycle_shift) + 1 > last_bit
+        || (h == 0 ? cam_a.bytes.size() : cam_b.bytes.size()) == 0) begin
+      error($sformatf("camera %s: no byte boundary in the first word after the release", h == 0 ? "A" : "B"));
+      return;
+    end
+
+    old_bytes = h == 0 ? cam_a.bytes : cam_b.bytes;
+    sync_at = -1;
+    for (int i = 0; i + 3 < old_bytes.size() && sync_at < 0; i++)
+      if (old_bytes[i] == 8'hF0 && old_bytes[i + 1] == 8'h0F && old_bytes[i + 2] == 8'hC3 && old_bytes[i + 3] == 8'hA5)
+        sync_at = i;
+    if (sync_at < 0 || sync_at + 8 > old_bytes.size()) begin
+      error($sformatf("camera %s: no line left in the frame for the first cycle after the release",
+                      h == 0 ? "A" : "B"));
+      return;
+    end
+    for (int i = 0; i < pops - 1; i++) new_bytes.push_back(8'h00);
+    new_bytes.push_back(8'h5A);
+    new_bytes.push_back(8'h5A);
+    for (int i = sync_at; i < old_bytes.size(); i++) new_bytes.push_back(old_bytes[i]);
+    if (h == 0) cam_a.bytes = new_bytes;
+    else        cam_b.bytes = new_bytes;
+    first_line_key[h] = int'({old_bytes[sync_at + 5], old_bytes[sync_at + 4], old_bytes[sync_at + 7],
+                              old_bytes[sync_at + 6]});
+    $display("%t camera %s: lock pattern of frame %0d line %0d placed after %0d zero bytes, release expected at %.3f ns",
+             $realtime, h == 0 ? "A" : "B", first_line_key[h] >> 16, first_line_key[h] & 16'hFFFF, pops - 1,
+             release_edge);
+
+    // The lock comes at the word edge after the one that completes the
+    // pattern, so its edge and offset give the pattern's first bit.
+    wait (!(h == 0 ? dut.g_half[0].link.link_rst : dut.g_half[1].link.link_rst));
+    if ($realtime > release_edge + bit_ns / 2.0 || $realtime < release_edge - bit_ns / 2.0)
+      error($sformatf("camera %s: link reset released at %.3f ns, expected at %.3f ns", h == 0 ? "A" : "B",
+                      $realtime, release_edge));
+    edges = 0;
+    while (!camera_locked(h) && edges < 40) begin
+      @(posedge dut.word_clk[h]);
+      edges++;
+      #(0.01ns);
+    end
+    depth = h == 0 ? int'(dut.g_half[0].link.receiver.depth[1]) : int'(dut.g_half[1].link.receiver.depth[1]);
+    start_bit = 4 * (edges - 2) - 24 - depth;
+    $display("%t camera %s: locked at word edge %0d after the release, pattern from bit %0d of the history",
+             $realtime, h == 0 ? "A" : "B", edges, start_bit);
+    if (!camera_locked(h)) error($sformatf("camera %s: no lock within 40 word clocks of the release", h == 0 ? "A" : "B"));
+    else if (start_bit < 0 || start_bit > 3)
+      error($sformatf("camera %s: the lock pattern began at bit %0d after the release, not in its first word",
+                      h == 0 ? "A" : "B", start_bit));
+    else camera_first_done[h] = 1'b1;
+  endtask
+
+  // AIMED SYS_CLK RESETS
+  // A first sys_clk reset before sheet 0 gives the time from a request's
+  // first byte on eth_rx_ctl to the reset. Sheet 0 gives the time from its
+  // trigger to the moment aimed at in sheet 1, and the request in sheet 1 is
+  // sent so that its reset asserts at that moment. Presses are a multiple of
+  // 80 ns apart, and requests are sent a multiple of 40 ns after the measuring
+  // one, because every PLL clock and the host's receive clock repeat their
+  // phases over these periods. Both sheets have no frame, so the scheduler's
+  // records depend on nothing else.
+  //
+  // To lose sheet 1's end-of-sheet record, the reset asserts just after its
+  // last word has entered the result FIFO and before the bridge has read it
+  // all. To hold sheet 1's records, it asserts 200 ns before their first word,
+  // so that the write side refuses them before any is written, and the
+  // scheduler waits with a word at the write side until the flush ends.
+  real     aim_offset_ns;
+  realtime aim_latency = 0;
+
+  task automatic aimed_sys_reset();
+    realtime to_aim, aim, send_at;
+    aim_offset_ns = lose_end_record ? 4.0 : -200.0;
+    void'($value$plusargs("aim_offset_ns=%f", aim_offset_ns));
+    wait (probes_on);
+    #(5us);
+    request_reset(DOMAIN_SYS);
+    wait_domain_reset(DOMAIN_SYS, 1);
+    aim_latency = domain_asserted[DOMAIN_SYS] - request_frame_at;
+    $display("reset latency from the request's first byte: %.3f ns", aim_latency);
+
+    if (lose_end_record) wait (end_last_word.exists(0) && trigger_time.exists(1));
+    else                 wait (sheet_first_word.exists(0) && trigger_time.exists(1));
+    to_aim = (lose_end_record ? end_last_word[0] : sheet_first_word[0]) - trigger_time[0];
+    aim = trigger_time[1] + to_aim + aim_offset_ns * 1ns;
+    send_at = request_frame_at + $ceil((aim - aim_latency - request_frame_at) / 40.0) * 40.0;
+    if (send_at < $realtime + 1us || host.busy) begin
+      error("no time left to aim the sys_clk reset in sheet 1");
+      return;
+    end
+    #(send_at - 1ns - $realtime);
+    request_reset(DOMAIN_SYS);
+    if (request_frame_at != send_at)
+      error($sformatf("the reset request started at %.3f ns instead of %.3f ns", request_frame_at, send_at));
+    wait_domain_reset(DOMAIN_SYS, 2);
+
+    if (lose_end_record) begin
+      if (!end_first_word.exists(1) || !end_last_word.exists(1))
+        error("the reset came before sheet 1's end-of-sheet record entered the result FIFO");
+      else
+        $display("sys_clk reset %.1f ns after sheet 1's end-of-sheet record began to enter the result FIFO, %.1f ns after its last word (aimed at %.1f ns)",
+                 domain_asserted[DOMAIN_SYS] - end_first_word[1], domain_asserted[DOMAIN_SYS] - end_last_word[1],
+                 aim_offset_ns);
+      if (end_read.exists(1) && end_read[1] < domain_asserted[DOMAIN_SYS])
+        error($sformatf("the bridge read all of sheet 1's end-of-sheet record %.1f ns before the reset",
+                        domain_asserted[DOMAIN_SYS] - end_read[1]));
+    end else begin
+      $display("sheet 0: last job table word %.1f ns before its first record word",
+               sheet_first_word[0] - table_word_at[0]);
+      wait (sheet_first_word.exists(1));
+      $display("sheet 1's first record word entered the result FIFO %.1f ns after the sys_clk reset began and %.1f ns after it ended (aimed at %.1f ns before)",
+               sheet_first_word[1] - domain_asserted[DOMAIN_SYS], sheet_first_word[1] - domain_released[DOMAIN_SYS],
+               -aim_offset_ns);
+      if (sheet_first_word[1] < domain_released[DOMAIN_SYS])
+        error("sheet 1's first record entered the result FIFO before the sys_clk reset ended");
+    end
+  endtask
+
+  // The rebuilt record leaves when sheet 2's first record reaches the bridge.
+  task automatic wait_rebuilt_end(input int sheet);
+    realtime give_up;
+    give_up = last_line[sheet + 1] + gate_ns * 1ns + 1ms;
+    while (!host.end_index.exists(sheet) && $realtime < give_up) #(1us);
+    if (!host.end_index.exists(sheet)) return;
+    host.ack_sheet(16'(sheet));
+  endtask
+
+  // Records held by the flush are all sent, none lost. RECORDS_SENT counts
+  // sheets 1 and 2 from the second reset.
+  function automatic void check_held_outcome();
+    if (flow_values[REG_RESET_COUNT] != counts_before + 32'h0002_0000) begin
+      errors++;
+      $display("ERROR: RESET_COUNT %08h, expected %08h (two sys_clk resets)", flow_values[REG_RESET_COUNT],
+               counts_before + 32'h0002_0000);
+    end
+    check_alone(DOMAIN_SYS);
+    if (host.epoch != flow_epoch_before + 8'd2) begin
+      errors++;
+      $display("ERROR: epoch %0d after two sys_clk resets, expected %0d", host.epoch, flow_epoch_before + 8'd2);
+    end
+    flow_expect_value("JOBS_DONE", ADDR_JOBS_DONE, 32'd21);
+    flow_expect_value("RECORDS_SENT", ADDR_RECORDS_SENT, 32'd16);
+    flow_expect_value("RESULTS_LOST", ADDR_RESULTS_LOST, 32'h0);
+    if (host.lost_flags != lost_flags_before) begin
+      errors++;
+      $display("ERROR: an end packet has LOST set, but no record was lost");
+    end
+  endfunction
+
+  // The end packet of the rebuilt record has LOST set on every copy and
+  // leaves before sheet 2's first packet. Sheet 1 has no gate time of its
+  // own, so the time check leaves it out.
+  function automatic void check_rebuilt_outcome();
+    if (flow_values[REG_RESET_COUNT] != counts_before + 32'h0002_0000) begin
+      errors++;
+      $display("ERROR: RESET_COUNT %08h, expected %08h (two sys_clk resets)", flow_values[REG_RESET_COUNT],
+               counts_before + 32'h0002_0000);
+    end
+    check_alone(DOMAIN_SYS);
+    if (host.epoch != flow_epoch_before + 8'd2) begin
+      errors++;
+      $display("ERROR: epoch %0d after two sys_clk resets, expected %0d", host.epoch, flow_epoch_before + 8'd2);
+    end
+    flow_expect_value("JOBS_DONE", ADDR_JOBS_DONE, 32'd21);
+    flow_expect_value("RECORDS_SENT", ADDR_RECORDS_SENT, 32'd9);
+    flow_expect_value("RESULTS_LOST", ADDR_RESULTS_LOST, 32'h0001_0000);
+    if (!host.end_copies.exists(1) || host.lost_flags - lost_flags_before != host.end_copies[1]) begin
+      errors++;
+      $display("ERROR: %0d end packets with LOST set, expected every copy of sheet 1's end packet (%0d) and no other",
+               host.lost_flags - lost_flags_before, host.end_copies.exists(1) ? host.end_copies[1] : 0);
+    end
+    if (host.end_packet_at.exists(1) && host.first_packet_at.exists(2)) begin
+      $display("sheet 1's rebuilt end packet %.1f us before sheet 2's first packet",
+               (host.first_packet_at[2] - host.end_packet_at[1]) / 1000.0);
+      if (host.end_packet_at[1] > host.first_packet_at[2]) begin
+        errors++;
+        $display("ERROR: sheet 1's end packet came after sheet 2's first packet");
+      end
+    end
+    last_line.delete(1);
   endfunction
 
   // CHECKS AFTER THE SHEETS
@@ -804,6 +1290,7 @@
         flow_read_values(after);
       end
       prepare(flow_scenario);
+      if (lose_end_record || hold_records) period_ns = $ceil(period_ns / 80.0) * 80.0;
       if (phase == 0 && reset_domain == DOMAIN_GLOBAL) host.reg_write(REG_SCRATCH, 32'h5A5A_0001);
       if (phase == 0) mark_domains();
       expect_flow_sheets(flow_sheets);
@@ -826,6 +1313,24 @@
       if (phase + 1 < flow_phases && scoreboard.records_taken != 0)
         error($sformatf("%0d records of the interrupted sheet reached the host", scoreboard.records_taken));
     end
+    if (first_cycle_host && !host_first_done) error("no request was answered from the first receive cycle");
+    if (first_cycle_camera) begin
+      int h = reset_domain;
+      if (!camera_first_done[h]) error("no line locked from the first word clock cycle after the camera reset");
+      else if (!line_verdict[h].exists(first_line_key[h]))
+        error($sformatf("line %0d of frame %0d, locked in the first cycle, never reached the builder",
+                        first_line_key[h] & 16'hFFFF, first_line_key[h] >> 16));
+      else if (line_verdict[h][first_line_key[h]] != 0)
+        error($sformatf("line %0d of frame %0d, locked in the first cycle, reached the builder with verdict %0d",
+                        first_line_key[h] & 16'hFFFF, first_line_key[h] >> 16, line_verdict[h][first_line_key[h]]));
+      else $display("line %0d of frame %0d, locked in the first cycle after the camera reset, reached the builder good",
+                    first_line_key[h] & 16'hFFFF, first_line_key[h] >> 16);
+    end
+    if (first_cycle_host && reset_domain == DOMAIN_SYS) begin
+      after = '{REG_SCRATCH};
+      flow_read_values(after);
+      flow_expect_value("SCRATCH written in the first receive cycle", REG_SCRATCH, FIRST_CYCLE_SCRATCH);
+    end
     if (flow_phases == 2) begin
       flow_expect_value("SCRATCH", REG_SCRATCH, 32'h0);
       flow_expect_value("RESET_COUNT", REG_RESET_COUNT, 32'h0);
@@ -836,7 +1341,9 @@
     after = '{REG_RESET_COUNT, ADDR_JOBS_DONE, ADDR_RECORDS_SENT, ADDR_RESULTS_LOST, REG_CAM_A + CAM_CLOCK_LOSSES,
               REG_CAM_B + CAM_CLOCK_LOSSES};
     flow_read_values(after);
-    check_reset_outcome();
+    if (lose_end_record) check_rebuilt_outcome();
+    else if (hold_records) check_held_outcome();
+    else check_reset_outcome();
     check_global_outcome();
     check_review_outcome();
     if (reset_domain >= 0) check_ports(reset_domain);
