@@ -40,10 +40,10 @@ Middle columns
 --------------
 
 The scheduler and the engine side of the tile distribution talk to every
-engine, so we keep them in columns 51 to 70. Their multipliers alone did not
-hold them there. On seed 2 of the fourth place and route only 16% of the
-scheduler's cells and 0.2% of the tile distribution's were placed in those
-columns, and the tile distribution's four return FIFO block RAMs had gone to
+engine, so we keep them in columns 51 to 70. The scheduler's multipliers
+alone did not hold either unit there. On seed 2 of the fourth place and route
+only 16% of the scheduler's cells and 0.2% of the tile distribution's were
+placed in columns 51 to 70 and rows 28 to 75, and the tile distribution's four return FIFO block RAMs had gone to
 row 22, outside both bands. The block RAMs of both units are therefore fixed
 in row 46, halfway between the scheduler's two multiplier rows:
 
