@@ -154,8 +154,45 @@ The pre-place script was run on the synthesized netlist of 41d3e77 (nextpnr stop
 
 Latency and rate. A load request now spends two to three cycles more in the tile distribution, against tile loads of hundreds of cycles. A scheduler piece or result word waits one cycle after a transfer before the next, so requests leave at most every other cycle (the splitter makes one every three cycles) and result words every other cycle. An operation becomes visible to an engine's sequencer a cycle later, and the scheduler sees a finished load a cycle later. None of these changes a documented rate.
 
+Tests, all on a clean export of 41d3e77 (`git archive`), because the shared working tree held other units' uncommitted changes:
+
+| Command | Result |
+|---|---|
+| `make top-test BUILD=... TOP_TB_JOBS=2` | 27 passed, 0 failed (top_r10_region 781 s, top_r9_late_ack 649 s) |
+| `make top-xprop` | `PASS: top_xprop_reset`, 62,255 checks, 0 errors |
+| `make tiles-test` | 34 passed, 0 failed |
+| planted faults 1, 6, 7 and 13 of tests/mutants.tsv, each in its own copy | 1, 6 and 13 caught, 7 missed as listed |
+
+`make sched-test` (12 passed) and `make engine-test` (24 passed) ran in the working tree on the scheduler of 721c7df and the engine of a2f1966, whose sources are those of 41d3e77. `make lint` passes. The full synthesis of 41d3e77 packs to 47,287 TRELLIS_COMB and 46,443 TRELLIS_FF (fourth run, seed 2: 47,027 TRELLIS_COMB).
+
 Not checked:
 
 - The whole image was not placed and routed on these commits, so the engine_clk figure of the fix is open.
 - Fencing (`FLOORPLAN_REGIONS=1`) was not tried again with the middle block RAMs.
 - The tile distribution's write side of the return FIFOs is on sys_clk, so its new place also moves the SDRAM read data towards the middle. Its effect on sys_clk is not known until the next whole-image run.
+
+## Bad-line read into the scheduler's damage flag
+
+On every seed of the fourth run (5fa5a1c) one engine_clk endpoint fails from
+the bad-line map into the scheduler: `read_level_select` to `cur_damaged`,
+eight LUT levels, -1.03, -0.93 and -0.48 ns on seeds 1 to 3. The map
+registered its six level words and multiplexed them by the registered half
+and level, so the scheduler's compare of the word with its line mask started
+two LUT levels behind a flop, and a 3.3 ns net into `cur_damaged` follows.
+
+We moved the choice ahead of the read register, in `bad_line_map`, without
+changing the read latency the scheduler relies on (the word of `bad_addr`
+one engine_clk cycle later). The map now holds each level's engine copy in
+four RAMs of 16 words and picks one of the 24 in a one-hot AND-OR behind a
+kept decode, so `bad_data` leaves a flop. The compare, its reduction and the
+long net into `cur_damaged` are the scheduler's and are not changed here.
+The read path from `bad_addr` into the map takes the multiplexer instead. In
+the fourth run that path had 2.60 ns of slack with two LUT levels behind the
+RAM and a 3.5 to 3.8 ns net from the scheduler.
+
+`make glue-ooc` (runs/ooc-glue.md), engine_clk held to 167 MHz:
+GLUE_ENG_LINE
+
+Not checked: the scheduler side of this path has not been placed and routed
+with the change, so whether the two levels saved are enough against the
+0.93 ns (seed 2) is not known.
