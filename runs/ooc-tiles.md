@@ -29,7 +29,7 @@ The intake register, the four-entry queue of 64-bit entries and the per-channel 
 
 ## Worst paths
 
-Seeds 1 and 2 end in the return staging of channel 0 (the registers of `g_stage`, which synthesis named after the request FIFO's full flag), seed 2 from channel 1's queued return word `g_stage[1].queue_first` through the generation check (6.23 and 6.51 ns, 4.58 and 4.85 ns of it routing). This was the unit's worst path before as well. Seed 3 ends in the generation of the arriving request, the context's cancel count less a cancel of the transfer cycle, into the queue entry:
+Seeds 1 and 2 end in a register of the return staging (`g_stage`, named by synthesis after the request FIFO's full flag), seed 2 from channel 1's queued return word `g_stage[1].queue_first` through the generation check (6.23 and 6.51 ns, 4.58 and 4.85 ns of it routing). This was the unit's worst path before as well. Seed 3 ends in the generation of the arriving request, the context's cancel count less a cancel of the transfer cycle, into the queue entry:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source cancel_count_TRELLIS_FF_Q_28.Q
