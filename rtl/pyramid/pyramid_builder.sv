@@ -85,15 +85,13 @@ module pyramid_builder
 
   // INPUT REGISTERS
   // The FIFO's words land in a two-word skid buffer, so the FIFO sees a
-  // ready made from this unit's flops only and the SDRAM write handshake,
-  // which passes through the channel's controller, closes inside this unit.
-  // Words held here count as taken, so the reader is between lines only
-  // when both are empty. While the FIFO drains, the words past the end of
-  // the current line may be unwritten, so only pixel words still owed to
-  // the line are taken, one at a time into an empty buffer. In S_PIXELS at
-  // least one word is always still owed, so no count is compared here. The
-  // drain is announced a clock ahead and registered here to line up with
-  // the FIFO.
+  // ready made from this unit's flops only. Words held here count as taken,
+  // so the reader is between lines only when both are empty. While the FIFO
+  // drains, the words past the end of the current line may be unwritten, so
+  // only pixel words still owed to the line are taken, one at a time into an
+  // empty buffer. In S_PIXELS at least one word is always still owed, so no
+  // count is compared here. The drain is announced a clock ahead and
+  // registered here to line up with the FIFO.
   logic        word_valid, held_valid, drain_seen, line_owed;
   logic        word_ready, word_take, arrive;
   logic [35:0] input_word, held_word;
@@ -135,6 +133,7 @@ module pyramid_builder
   logic pixel_take;
   assign line_write = frame_accepted && line_placed;
   logic out_done;                     // burst reader finished
+  logic [1:0] send_valid, send_room;  // toward the write port registers, 0 own and 1 mirror
 
   // BURST READER
   // Streams a G1 or G2 line from its buffer to both ports. Each port takes
@@ -149,7 +148,7 @@ module pyramid_builder
   // A level line goes to its own channel first and then, with a command of
   // its own, to the mirror channel. Feeding both in lockstep let two builders
   // each hold one channel while waiting for the other, so both stalled.
-  assign out_advance = out_valid && (out_mirror ? mirror_wd_ready : own_wd_ready);
+  assign out_advance = out_valid && send_room[out_mirror];
   assign out_fetch = out_left != 0 && (!out_valid || out_advance);
 
   always_ff @(posedge clk or posedge rst)
@@ -310,51 +309,74 @@ module pyramid_builder
   assign g1_address = G1_BASE | {3'd0, level_slot, 9'(g1_line), 9'd0};
   assign g2_address = G2_BASE | {4'd0, level_slot, 8'(g1_line[9:1]), 9'd0};
 
-  always_comb begin
-    own_cmd_valid = 1'b0;
-    mirror_cmd_valid = 1'b0;
-    own_cmd = {1'b1, g0_address, 1'b0, g0_words};
-    mirror_cmd = own_cmd;
-    case (state)
-      S_G0_CMD:
-        own_cmd_valid = line_write;
-      S_G1_CMD: begin
-        own_cmd = {1'b1, g1_address, 1'b0, g1_words};
-        own_cmd_valid = !out_mirror;
-        mirror_cmd_valid = out_mirror;
-      end
-      S_G2_CMD: begin
-        own_cmd = {1'b1, g2_address, 1'b0, g2_words};
-        own_cmd_valid = !out_mirror;
-        mirror_cmd_valid = out_mirror;
-      end
-      default: ;
-    endcase
-    mirror_cmd = own_cmd;
-  end
+  mem_cmd_t    g0_cmd, level_cmd;
+  logic [31:0] send_data [2];
+  logic        cmd_sent;              // the state's command is in its port register
+
+  assign g0_cmd = {1'b1, g0_address, 1'b0, g0_words};
+  assign level_cmd = state == S_G2_CMD ? {1'b1, g2_address, 1'b0, g2_words}
+                                       : {1'b1, g1_address, 1'b0, g1_words};
 
   always_comb begin
-    own_wd_valid = 1'b0;
-    own_wd_data = out_from_g2 ? g2_q : g1_q;
-    mirror_wd_valid = 1'b0;
+    send_valid = 2'b00;
+    send_data[0] = out_from_g2 ? g2_q : g1_q;
+    send_data[1] = send_data[0];
     word_ready = 1'b0;
     case (state)
       S_HEADER:
         word_ready = 1'b1;
       S_PIXELS: begin
-        own_wd_valid = line_write && word_valid;
-        own_wd_data = input_word[31:0];
-        word_ready = line_write ? own_wd_ready : 1'b1;
+        send_valid[0] = line_write && word_valid;
+        send_data[0] = input_word[31:0];
+        word_ready = line_write ? send_room[0] : 1'b1;
       end
-      S_G1_DATA, S_G2_DATA: begin
-        own_wd_valid = out_valid && !out_mirror;
-        mirror_wd_valid = out_valid && out_mirror;
-      end
+      S_G1_DATA, S_G2_DATA:
+        send_valid = {out_valid && out_mirror, out_valid && !out_mirror};
       default: ;
     endcase
   end
 
-  assign mirror_wd_data = out_from_g2 ? g2_q : g1_q;
+  // WRITE PORT REGISTERS
+  // Each write port is driven from a two-word skid register, so the word and
+  // its valid leave from flops and the channel's ready reaches only this
+  // register's own flops. The pixel take and the burst reader wait on the
+  // register's room, which is a flop too.
+  logic [1:0]  port_ready, main_valid, spare_valid, port_idle;
+  logic [31:0] main_word [2], spare_word [2];
+  logic [1:0]  main_load;
+
+  assign port_ready = {mirror_wd_ready, own_wd_ready};
+  assign main_load = ~main_valid | port_ready;
+  assign send_room = ~spare_valid;
+  assign port_idle = ~(main_valid | spare_valid);
+
+  // An empty spare register follows the offered word, so that the ready
+  // reaches only the main register's enable.
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      if (main_load[k])
+        main_word[k] <= spare_valid[k] ? spare_word[k] : send_data[k];
+      if (!spare_valid[k])
+        spare_word[k] <= send_data[k];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      main_valid <= 2'b00;
+      spare_valid <= 2'b00;
+    end else
+      for (int k = 0; k < 2; k++)
+        if (main_load[k]) begin
+          main_valid[k] <= spare_valid[k] || send_valid[k];
+          spare_valid[k] <= 1'b0;
+        end else if (send_valid[k] && send_room[k])
+          spare_valid[k] <= 1'b1;
+
+  assign own_wd_valid = main_valid[0];
+  assign own_wd_data = main_word[0];
+  assign mirror_wd_valid = main_valid[1];
+  assign mirror_wd_data = main_word[1];
+
   assign between_lines = state == S_HEADER && !word_valid && !held_valid;
 
   // CONTROL
@@ -397,7 +419,16 @@ module pyramid_builder
       lost_valid <= 1'b0;
       lost_levels <= '0;
       lost_line <= '0;
+      cmd_sent <= 1'b0;
+      own_cmd_valid <= 1'b0;
+      own_cmd <= '0;
+      mirror_cmd_valid <= 1'b0;
+      mirror_cmd <= '0;
     end else begin
+      if (own_cmd_ready)
+        own_cmd_valid <= 1'b0;
+      if (mirror_cmd_ready)
+        mirror_cmd_valid <= 1'b0;
       frame_begin <= 1'b0;
       line_valid <= 1'b0;
       last_line <= 1'b0;
@@ -522,9 +553,21 @@ module pyramid_builder
             state <= S_G0_CMD;
           end
 
+        // Each command waits until its port's register has sent the last
+        // burst's words, and the state moves on once the channel holds it.
         S_G0_CMD:
-          if (!line_write || own_cmd_ready)
+          if (!line_write)
             state <= S_PIXELS;
+          else if (!cmd_sent) begin
+            if (port_idle[0]) begin
+              own_cmd_valid <= 1'b1;
+              own_cmd <= g0_cmd;
+              cmd_sent <= 1'b1;
+            end
+          end else if (!own_cmd_valid) begin
+            cmd_sent <= 1'b0;
+            state <= S_PIXELS;
+          end
 
         S_PIXELS:
           if (pixel_take) begin
@@ -553,7 +596,19 @@ module pyramid_builder
           end
 
         S_G1_CMD, S_G2_CMD:
-          if (out_mirror ? mirror_cmd_ready : own_cmd_ready) begin
+          if (!cmd_sent) begin
+            if (port_idle[out_mirror]) begin
+              if (out_mirror) begin
+                mirror_cmd_valid <= 1'b1;
+                mirror_cmd <= level_cmd;
+              end else begin
+                own_cmd_valid <= 1'b1;
+                own_cmd <= level_cmd;
+              end
+              cmd_sent <= 1'b1;
+            end
+          end else if (!own_cmd_valid && !mirror_cmd_valid) begin
+            cmd_sent <= 1'b0;
             out_start <= 1'b1;
             out_from_g2 <= state == S_G2_CMD;
             if (state == S_G1_CMD)

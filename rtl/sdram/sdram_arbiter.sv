@@ -31,11 +31,10 @@ module sdram_arbiter
   output logic [31:0]       burst_wr_data,
   input  logic              wr_take,
   input  logic              wr_first,
-  input  logic              ctrl_rd_valid,
-  input  logic [31:0]       ctrl_rd_data,
+  input  logic [4:0]        ctrl_rd_valid,
+  input  logic [4:0]        ctrl_rd_last,
   input  logic              ctrl_rd_first,
-  input  logic              ctrl_rd_last,
-  input  logic [2:0]        ctrl_rd_port,
+  input  logic [31:0]       ctrl_rd_data,
 
   // COUNTERS
   input  logic              window_start,
@@ -49,6 +48,27 @@ module sdram_arbiter
 
   localparam int HOST = 4;
 
+  // COMMAND STAGE
+  // Each port's command lands in a holding register, and the port is ready
+  // while that register is empty. The ready is a flop gated only by the
+  // reset, so no client's valid reaches another client's ready, and a port
+  // still takes a command in the first cycle after the reset. A port passes
+  // at most one command every other clock, which its bursts of one word or
+  // more never need, because the controller holds the next request besides
+  // the running one.
+  logic [4:0] held_valid, cmd_take;
+  mem_cmd_t   held [5];
+
+  assign cmd_ready = rst ? 5'd0 : ~held_valid;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 5; p++)
+      if (!held_valid[p]) held[p] <= cmd[p];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held_valid <= '0;
+    else     held_valid <= (held_valid & ~cmd_take) | (cmd_valid & ~held_valid);
+
   // GRANT
   // Fixed priority in port order, except that a waiting host wins once the
   // other ports have had HOST_SHARE - 1 bursts since its last grant. The
@@ -58,7 +78,7 @@ module sdram_arbiter
   logic [2:0] pick;
   mem_cmd_t   picked;
 
-  assign host_boost = cmd_valid[HOST] && others_since_host >= 4'(HOST_SHARE - 1);
+  assign host_boost = held_valid[HOST] && others_since_host >= 4'(HOST_SHARE - 1);
 
   always_comb begin
     pick = 3'd0;
@@ -66,42 +86,82 @@ module sdram_arbiter
       pick = 3'(HOST);
     else
       for (int p = 4; p >= 0; p--)
-        if (cmd_valid[p]) pick = 3'(p);
+        if (held_valid[p]) pick = 3'(p);
   end
 
-  assign picked    = cmd[pick];
-  assign req_valid = cmd_valid != 0 && !rst;
+  assign picked    = held[pick];
+  assign req_valid = held_valid != 0;
   assign req_port  = pick;
   assign req_write = picked.write;
   assign req_addr  = picked.addr;
   assign req_len   = picked.len;
 
   always_comb begin
-    cmd_ready = '0;
-    if (req_valid && req_ready) cmd_ready[pick] = 1'b1;
+    cmd_take = '0;
+    if (req_valid && req_ready) cmd_take[pick] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       others_since_host <= '0;
     else if (req_valid && req_ready)
-      if (pick == 3'(HOST))      others_since_host <= '0;
-      else if (cmd_valid[HOST])  others_since_host <= others_since_host + 1'b1;
+      if (pick == 3'(HOST))       others_since_host <= '0;
+      else if (held_valid[HOST])  others_since_host <= others_since_host + 1'b1;
 
-  // DATA
-  assign burst_wr_valid = |(wr_valid & burst_select);
-  assign burst_wr_data  = wr_data[burst_port];
+  // WRITE DATA STAGE
+  // Two words per port. A burst drains its own port's stage one word a
+  // clock, and a word that arrives before its burst starts waits there for
+  // it. The port is ready while the stage is not full, a flop that already
+  // counts this clock's word in and word out, so a client that offers a word
+  // every clock passes one every clock.
+  logic [4:0]  stage_any, stage_both, stage_head, stage_tail, wr_push, wr_pop;
+  logic [31:0] stage [5][2];
+  logic [31:0] head_data [5];
 
-  assign wr_ready = wr_take ? burst_select : 5'd0;
+  assign wr_ready = rst ? 5'd0 : ~stage_both;
+  assign wr_push  = wr_valid & ~stage_both;
+  assign wr_pop   = wr_take ? burst_select : 5'd0;
 
-  always_comb begin
-    rd_valid = '0;
-    rd_last  = '0;
-    rd_valid[ctrl_rd_port] = ctrl_rd_valid;
-    rd_last[ctrl_rd_port]  = ctrl_rd_valid && ctrl_rd_last;
-  end
+  // The free word at the tail takes the port's data whether valid or not, so
+  // that the valid reaches only the stage's flags.
+  always_ff @(posedge clk)
+    for (int p = 0; p < 5; p++)
+      if (!stage_both[p]) stage[p][stage_tail[p]] <= wr_data[p];
 
-  assign rd_data = ctrl_rd_data;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stage_any  <= '0;
+      stage_both <= '0;
+      stage_head <= '0;
+      stage_tail <= '0;
+    end else begin
+      for (int p = 0; p < 5; p++) begin
+        case ({wr_push[p], wr_pop[p]})
+          2'b10: begin
+            stage_any[p]  <= 1'b1;
+            stage_both[p] <= stage_any[p];
+          end
+          2'b01: begin
+            stage_any[p]  <= stage_both[p];
+            stage_both[p] <= 1'b0;
+          end
+          default: ;
+        endcase
+        if (wr_push[p]) stage_tail[p] <= !stage_tail[p];
+        if (wr_pop[p])  stage_head[p] <= !stage_head[p];
+      end
+    end
+
+  always_comb
+    for (int p = 0; p < 5; p++) head_data[p] = stage[p][stage_head[p]];
+
+  assign burst_wr_valid = |(stage_any & burst_select);
+  assign burst_wr_data  = head_data[burst_port];
+
+  // READ RETURN
+  assign rd_valid = ctrl_rd_valid;
+  assign rd_last  = ctrl_rd_last;
+  assign rd_data  = ctrl_rd_data;
 
   // WORD COUNTERS
   // Counted one cycle late from registered strobes, to keep the adders off
@@ -112,7 +172,7 @@ module sdram_arbiter
 
   always_ff @(posedge clk or posedge rst)
     if (rst) moved <= '0;
-    else     moved <= wr_ready | rd_valid;
+    else     moved <= wr_pop | ctrl_rd_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -148,8 +208,10 @@ module sdram_arbiter
     end
 
   // HOST LATENCY
-  // One age counter per host command, from its first valid cycle to its
-  // first data word. Commands finish in order, so the ages form a queue. The
+  // One age counter per host command, from its first cycle in the holding
+  // register to its first data word. A command that waits at the port for
+  // the register is not counted, because the port waits for the host's own
+  // previous command there. Commands finish in order, so the ages form a queue. The
   // pop comes a cycle after the word moved, when the age equals the latency,
   // and the maximum is taken a cycle later still.
   logic        host_pending;               // a host command has waited at least one cycle
@@ -157,15 +219,14 @@ module sdram_arbiter
   logic [3:0]  host_age_used;
   logic [1:0]  age_head, age_tail;
   logic [15:0] host_latency_run;
-  wire         host_push = cmd_valid[HOST] && !host_pending;
+  wire         host_push = held_valid[HOST] && !host_pending;
   logic        host_pop;                   // first word moved last cycle
   logic        latency_valid;
   logic [15:0] latency;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) host_pop <= 1'b0;
-    else     host_pop <= (wr_take && wr_first && burst_port == 3'(HOST)) ||
-                         (ctrl_rd_valid && ctrl_rd_first && ctrl_rd_port == 3'(HOST));
+    else     host_pop <= (wr_pop[HOST] && wr_first) || (ctrl_rd_valid[HOST] && ctrl_rd_first);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -179,7 +240,7 @@ module sdram_arbiter
       latency_valid       <= 1'b0;
       latency             <= '0;
     end else begin
-      host_pending <= cmd_valid[HOST] && !cmd_ready[HOST];
+      host_pending <= held_valid[HOST] && !cmd_take[HOST];
 
       for (int i = 0; i < 4; i++)
         if (host_age_used[i] && host_age[i] != 16'hFFFF) host_age[i] <= host_age[i] + 1'b1;

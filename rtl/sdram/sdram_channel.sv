@@ -45,13 +45,14 @@ module sdram_channel
 );
 
   logic        req_valid, req_ready, req_write;
-  logic [2:0]  req_port, burst_port, ctrl_rd_port;
+  logic [2:0]  req_port, burst_port;
   logic [4:0]  burst_select;
   word_addr_t  req_addr;
   logic [9:0]  req_len;
   logic        burst_wr_valid, wr_take, wr_first;
   logic [31:0] burst_wr_data, ctrl_rd_data;
-  logic        ctrl_rd_valid, ctrl_rd_first, ctrl_rd_last;
+  logic [4:0]  ctrl_rd_valid, ctrl_rd_last;
+  logic        ctrl_rd_first;
 
   sdram_arbiter arbiter (.*);
 
@@ -59,8 +60,7 @@ module sdram_channel
     .clk, .rst, .cold_rst,
     .req_valid, .req_ready, .req_port, .req_write, .req_addr, .req_len,
     .burst_port, .burst_select, .wr_valid(burst_wr_valid), .wr_data(burst_wr_data), .wr_take, .wr_first,
-    .rd_valid(ctrl_rd_valid), .rd_data(ctrl_rd_data), .rd_first(ctrl_rd_first),
-    .rd_last(ctrl_rd_last), .rd_port(ctrl_rd_port),
+    .rd_valid(ctrl_rd_valid), .rd_last(ctrl_rd_last), .rd_first(ctrl_rd_first), .rd_data(ctrl_rd_data),
     .init_done,
     .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n),
     .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq_out(sdram_dq_out), .dq_oe(sdram_dq_oe),

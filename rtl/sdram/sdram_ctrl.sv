@@ -38,11 +38,10 @@ module sdram_ctrl
   output logic              wr_first,
 
   // READ RETURN
-  output logic              rd_valid,
-  output logic [31:0]       rd_data,
+  output logic [4:0]        rd_valid,      // one-hot by port
+  output logic [4:0]        rd_last,
   output logic              rd_first,
-  output logic              rd_last,
-  output logic [2:0]        rd_port,
+  output logic [31:0]       rd_data,
 
   output logic              init_done,
 
@@ -429,6 +428,8 @@ module sdram_ctrl
     dq_out <= wr_data;
 
   // READ RETURN
+  // The last stage of the return pipe holds the port one-hot, so that every
+  // read port's valid and last leave the channel straight from a flop.
   typedef struct packed {
     logic       valid;
     logic       first;
@@ -436,25 +437,27 @@ module sdram_ctrl
     logic [2:0] port;
   } read_tag_t;
 
-  read_tag_t read_pipe [READ_DELAY];
-  read_tag_t read_in, read_out;
+  read_tag_t read_pipe [READ_DELAY-1];
+  read_tag_t read_in, read_near;
 
-  assign read_in  = {issue_data && !cur_write, cur_first, cur_last, cur_port};
-  assign read_out = read_pipe[READ_DELAY-1];
+  assign read_in   = {issue_data && !cur_write, cur_first, cur_last, cur_port};
+  assign read_near = read_pipe[READ_DELAY-2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int i = 0; i < READ_DELAY; i++) read_pipe[i] <= '0;
+      for (int i = 0; i < READ_DELAY - 1; i++) read_pipe[i] <= '0;
+      rd_valid <= '0;
+      rd_last  <= '0;
+      rd_first <= 1'b0;
     end else begin
       read_pipe[0] <= read_in;
-      for (int i = 1; i < READ_DELAY; i++) read_pipe[i] <= read_pipe[i-1];
+      for (int i = 1; i < READ_DELAY - 1; i++) read_pipe[i] <= read_pipe[i-1];
+      rd_valid <= read_near.valid ? 5'(1) << read_near.port : 5'd0;
+      rd_last  <= read_near.valid && read_near.last ? 5'(1) << read_near.port : 5'd0;
+      rd_first <= read_near.valid && read_near.first;
     end
   end
 
-  assign rd_valid = read_out.valid;
-  assign rd_first = read_out.first;
-  assign rd_last  = read_out.last;
-  assign rd_port  = read_out.port;
-  assign rd_data  = dq_in;
+  assign rd_data = dq_in;
 
 endmodule

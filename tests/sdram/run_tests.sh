@@ -36,6 +36,33 @@ yosys -q -l "$build/slang.log" -p "read_slang -v $cells_bb $rtl $phy --top sdram
   > /dev/null 2>&1
 record "yosys read_slang" $?
 
+# PORT BOUNDARY
+# No client input of the channel may reach an output without a flop. Every
+# output leaves a flop through at most one LUT (the reset gate of a ready)
+# and every input meets a flop within two, because ABC maps a stage's flag
+# update and enable as two levels. The read data passes straight from the
+# PHY's read register. The builder drives its write ports from flops.
+mkdir -p "$build/boundary"
+yosys -q -l "$build/boundary/channel.log" -p "read_slang $rtl --top sdram_channel; \
+  synth_ecp5 -top sdram_channel -nowidelut -json $build/boundary/channel.json" > /dev/null 2>&1 &&
+"${PYTHON:-python3}" tests/sdram/check_boundary.py "$build/boundary/channel.json" sdram_channel \
+  --inputs cmd_valid cmd wr_valid wr_data --outputs cmd_ready wr_ready rd_valid rd_last rd_data \
+  --sources rst sdram_dq_in --input-levels 2 --output-levels 1 > "$build/boundary/channel.txt" 2>&1
+status=$?
+head -n 1 "$build/boundary/channel.txt"
+record "channel ports registered" $status
+
+yosys -q -l "$build/boundary/builder.log" -p "read_slang rtl/common/fg_pkg.sv rtl/pyramid/pyramid_builder.sv \
+  --top pyramid_builder; synth_ecp5 -top pyramid_builder -nowidelut -json $build/boundary/builder.json" \
+  > /dev/null 2>&1 &&
+"${PYTHON:-python3}" tests/sdram/check_boundary.py "$build/boundary/builder.json" pyramid_builder \
+  --inputs own_cmd_ready own_wd_ready mirror_cmd_ready mirror_wd_ready \
+  --outputs own_cmd_valid own_cmd own_wd_valid own_wd_data mirror_cmd_valid mirror_cmd mirror_wd_valid \
+  mirror_wd_data --input-levels 2 --output-levels 0 > "$build/boundary/builder.txt" 2>&1
+status=$?
+head -n 1 "$build/boundary/builder.txt"
+record "builder write ports registered" $status
+
 # PAD REGISTERS
 # Every one of the 56 SDRAM pads must have its registers in an I/O cell, and
 # the only fabric flops left are the probe's 64 state bits and the 32-bit

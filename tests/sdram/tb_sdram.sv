@@ -149,14 +149,17 @@ module port_driver
     if (mode == PACED) credit -= real'(c.len);
   endtask
 
-  // A reset drops every accepted burst. Words still queued, and words taken
-  // in the last few cycles, may or may not have reached the SDRAM.
+  // A reset drops every accepted burst. Words still queued may or may not
+  // have reached the SDRAM, and so may words already taken by the port,
+  // because the channel can hold a taken word until its burst runs. A taken
+  // word that the SDRAM does not hold when the reset comes is uncertain.
   longint recent_write [int];
+  bit     in_reset = 0;
 
   task automatic flush();
     foreach (write_addr_queue[i]) unknown[write_addr_queue[i]] = 1;
     foreach (recent_write[address])
-      if (cycle - recent_write[address] < 16) unknown[address] = 1;
+      if (tb_sdram.memory.peek(address) !== ref_mem[address]) unknown[address] = 1;
     write_queue.delete();
     write_addr_queue.delete();
     read_queue.delete();
@@ -170,11 +173,13 @@ module port_driver
         $error("port %0d: command accepted in reset", PORT);
         errors++;
       end
-      if (write_queue.size() != 0 || read_queue.size() != 0) flush();
+      if (!in_reset) flush();
+      in_reset = 1;
       cmd_valid <= inject;
       cmd       <= inject_cmd;
       wr_valid  <= 1'b0;
     end else begin
+      in_reset = 0;
       if (mode == PACED) credit += pace;
 
       // write data
