@@ -1010,7 +1010,7 @@ module search_scheduler
   typedef enum logic [5:0] {
     S_IDLE, S_FETCH, S_DISPATCH, S_JOB, S_ORIGIN, S_ORIGIN2, S_LEVEL, S_LEVEL2,
     S_REGION0, S_REGION1, S_REGION1B, S_REGION2, S_REGION3, S_COMPARE, S_CLIP, S_ROUND, S_CHECK, S_LINES, S_DMG_ADDR,
-    S_DMG_WAIT, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
+    S_DMG_WAIT, S_DMG_READ, S_DMG_CHECK, S_LOAD_WAIT, S_REQ_PARAM, S_REQ_TILE, S_REQ_DRAIN,
     S_STEP, S_STEP2, S_STEP_END, S_STEP_END1, S_STEP_END2, S_COUNT0, S_COUNT1, S_COUNT2, S_COUNT3,
     S_FINISH,
     S_EMIT, S_RECORD, S_SHEET_END, S_SHEET_WAIT
@@ -1049,6 +1049,7 @@ module search_scheduler
   logic [33:0] corner_x, corner_y;     // first offset of the step, same units
   logic signed [15:0] best_xq, best_yq;
   logic [31:0] dmg_mask_q;
+  logic [31:0] bad_word;
   logic signed [17:0] x_lo, x_hi, y_lo, y_hi;
   logic signed [17:0] level_w, level_h;  // last pixel of the level
   logic [11:0] tx0, tw;
@@ -1185,6 +1186,10 @@ module search_scheduler
   logic [4:0] dmg_lo, dmg_hi;            // first and last line within the word
   always_comb
     for (int b = 0; b < 32; b++) dmg_mask[b] = 5'(b) >= dmg_lo && 5'(b) <= dmg_hi;
+
+  // The bitmap word is registered as it arrives and checked in S_DMG_CHECK, a
+  // cycle after the map's read latency, so the map's flop meets a flop here.
+  always_ff @(posedge clk) bad_word <= bad_data;
 
   // RECORD WORDS
   logic [33:0] cur_cov;
@@ -1457,10 +1462,11 @@ module search_scheduler
         end
         S_DMG_WAIT: begin
           dmg_mask_q <= dmg_mask;
-          sq         <= S_DMG_CHECK;
+          sq         <= S_DMG_READ;
         end
+        S_DMG_READ: sq <= S_DMG_CHECK;
         S_DMG_CHECK: begin
-          if ((bad_data & dmg_mask_q) != '0) cur_damaged <= 1'b1;
+          if ((bad_word & dmg_mask_q) != '0) cur_damaged <= 1'b1;
           dmg_word <= dmg_word + 1'b1;
           if (dmg_word == line_last[10:5]) sq <= S_LOAD_WAIT;
           else                             sq <= S_DMG_ADDR;
