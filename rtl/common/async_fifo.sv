@@ -2,6 +2,7 @@
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,                 // power of two, at least 4
+  parameter bit OUTPUT_REG = 1'b0,          // a fabric register behind the RAM, one more read cycle
   localparam int ADDR = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
@@ -121,27 +122,46 @@ module async_fifo #(
   sync_bits #(.WIDTH(ADDR+1)) wr_gray_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_sync));
 
   logic out_valid;
+  logic ram_valid;                          // a word waits in the RAM's read register
+  logic [WIDTH-1:0] ram_data;
   wire  ram_empty = rd_gray == wr_gray_sync;
-  wire  load = !ram_empty && (!out_valid || rd_ready) && !rd_flush;
+  wire  out_free  = !out_valid || rd_ready;
+  wire  move      = OUTPUT_REG && ram_valid && out_free && !rd_flush;
+  wire  load      = !ram_empty && (OUTPUT_REG ? (!ram_valid || move) : out_free) && !rd_flush;
   wire [ADDR:0] rd_bin_next = rd_bin + 1'b1;
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
+      ram_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (load) begin
         rd_bin  <= rd_bin_next;
         rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
       end
-      if (load)                       out_valid <= 1'b1;
+      if (load)       ram_valid <= 1'b1;
+      else if (move)  ram_valid <= 1'b0;
+      if (OUTPUT_REG ? move : load)   out_valid <= 1'b1;
       else if (rd_valid && rd_ready)  out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge rd_clk)
-    if (load) rd_data <= mem[rd_bin[ADDR-1:0]];
+    if (load) ram_data <= mem[rd_bin[ADDR-1:0]];
+
+  // OUTPUT REGISTER
+  // The block RAM's clock-to-out is about 4.3 ns, so a user with logic
+  // behind rd_data can ask for a fabric register here. The RAM word then
+  // moves on as soon as the register is free, and the FIFO still passes a
+  // word every cycle.
+  if (OUTPUT_REG) begin : g_output_reg
+    always_ff @(posedge rd_clk)
+      if (move) rd_data <= ram_data;
+  end else begin : g_ram_output
+    assign rd_data = ram_data;
+  end
 
   assign rd_valid = out_valid && !rd_flush;
 

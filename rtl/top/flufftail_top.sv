@@ -591,7 +591,7 @@ module flufftail_top
   logic [31:0] res_word;
   logic [1:0]  res_tag;
 
-  async_fifo #(.WIDTH(35), .DEPTH(512)) result_fifo (
+  async_fifo #(.WIDTH(35), .DEPTH(512), .OUTPUT_REG(1'b1)) result_fifo (
     .wr_clk(engine_clk), .wr_rst(rst_results_engine), .wr_valid(result_valid), .wr_ready(result_ready),
     .wr_data({sched_sheet[1:0], result_last, result_word}), .wr_count(), .wr_flush(),
     .rd_clk(sys_clk), .rd_rst(rst_results_sys), .rd_valid(res_valid), .rd_ready(res_ready),

@@ -26,17 +26,18 @@ eth-lint:
 eth-test: eth-lint
 	tests/eth/run_tests.sh $(ETH_BUILD)
 
-# Out-of-context place and route of the core at 167 MHz, one run per seed.
+# Out-of-context place and route of the core at 167 MHz, one run per seed,
+# with the result FIFO's read side in front of the packer as in the image.
 eth-ooc:
 	mkdir -p $(ETH_BUILD)
 	status=0; pids=""; \
 	for seed in $(ETH_OOC_SEEDS); do \
-	  flow/ooc.sh eth_core 167 $(ETH_BUILD)/ooc-seed$$seed $$seed -- \
-	    $(ETH_CORE_RTL) > $(ETH_BUILD)/ooc-seed$$seed.out 2>&1 & \
+	  flow/ooc.sh eth_core_ooc 167 $(ETH_BUILD)/ooc-seed$$seed $$seed -- \
+	    $(ETH_CORE_RTL) tests/eth/eth_core_ooc.sv > $(ETH_BUILD)/ooc-seed$$seed.out 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(ETH_OOC_SEEDS); do \
-	  echo "seed $$seed:"; grep -E "Max frequency for clock" $(ETH_BUILD)/ooc-seed$$seed/pnr.log | tail -n 2; \
+	  echo "seed $$seed:"; grep -E "Max frequency for clock" $(ETH_BUILD)/ooc-seed$$seed/pnr.log | tail -n 3; \
 	done; \
 	exit $$status
