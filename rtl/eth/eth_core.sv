@@ -158,6 +158,35 @@ module eth_core
     .frame_length, .frame_checksum, .frame_release,
     .read_addr(buffer_addr), .read_data(buffer_data), .busy_drops);
 
+  // GLOBAL RESET COPIES
+  // The protocol and the result packer each take their own copy of the
+  // global reset, so its wide fan-out starts beside them and not at the
+  // clock block. A copy asserts with the global reset and releases a cycle
+  // after it. The domain reset passes through ctrl_clk first and ends many
+  // cycles later, so both units still see the global reset only inside rst.
+  /* verilator lint_off PROCASSINIT */
+  logic rst_global_protocol = 1'b1;
+  logic rst_global_results = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge sys_clk or posedge rst_global)
+    if (rst_global) rst_global_protocol <= 1'b1;
+    else            rst_global_protocol <= 1'b0;
+
+  (* keep *) always_ff @(posedge sys_clk or posedge rst_global)
+    if (rst_global) rst_global_results <= 1'b1;
+    else            rst_global_results <= 1'b0;
+
+`ifndef SYNTHESIS
+  logic rst_last;
+
+  always_ff @(posedge sys_clk) begin
+    rst_last <= rst;
+    if (rst_last && !rst && (rst_global_protocol || rst_global_results))
+      $error("GLOBAL RESET COPY: the domain reset ended before a copy of the global reset");
+  end
+`endif
+
   // HOST PROTOCOL
   logic        request_release;
   logic [10:0] request_offset;
@@ -188,7 +217,7 @@ module eth_core
   wire head_udp  = frame_valid && frame_kind == FRAME_UDP;
 
   host_protocol protocol (
-    .clk(sys_clk), .rst, .rst_global,
+    .clk(sys_clk), .rst, .rst_global(rst_global_protocol),
     .request_valid(head_udp), .request_mac(frame_mac), .request_ip(frame_ip),
     .request_port(frame_port), .request_length(frame_length), .request_release,
     .request_offset, .request_data(buffer_data),
@@ -211,7 +240,7 @@ module eth_core
   logic [7:0]  packet_data;
 
   eth_results #(.REPEAT_CYCLES(RESULT_REPEAT), .IDLE_CLOSE_CYCLES(RESULT_IDLE_CLOSE)) results (
-    .clk(sys_clk), .rst, .rst_global,
+    .clk(sys_clk), .rst, .rst_global(rst_global_results),
     .res_valid, .res_ready, .res_word, .res_last, .res_tag, .sched_idle,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
     .session, .epoch, .packet_send, .packet_sent, .packet_length,
