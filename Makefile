@@ -34,7 +34,7 @@ mutants:
 	$(PYTHON) scripts/mutate.py run
 
 # OUT OF CONTEXT
-ooc: engine-ooc sched-ooc eth-ooc flash-ooc pyramid-ooc sdram-ooc tiles-ooc
+ooc: engine-ooc sched-ooc eth-ooc flash-ooc pyramid-ooc sdram-ooc tiles-ooc glue-ooc
 
 # RELEASE
 # Every result of runs/ again from committed files, outside CI and for many

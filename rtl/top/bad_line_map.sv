@@ -19,7 +19,8 @@ module bad_line_map (
 
   localparam int LEVELS = 3;
 
-  logic [31:0] read_level [2][LEVELS];
+  logic [31:0] chunk_word [2][LEVELS][4];   // engine copy, {half, level, slot and line bit 9}
+  logic [31:0] read_level;                // the word of the chosen half and level
 
   function automatic logic [5:0] word_of(input logic slot, input logic [9:0] line, input int level);
     return {slot, 5'(line >> (level + 5))};
@@ -47,7 +48,9 @@ module bad_line_map (
     logic        read_slot_bit, stage_slot;
     logic [2:0]  read_levels, stage_levels;
     logic [9:0]  read_line, stage_line;
-    logic        newly_marked;
+    logic        count_valid, newly_marked;
+    logic [4:0]  count_bit;
+    logic [31:0] count_word;                 // merged level 0 word, before the mark
     logic [LEVELS-1:0] write_valid;
     logic [31:0] stage_old [LEVELS];
 
@@ -68,6 +71,7 @@ module bad_line_map (
         clear_word   <= '0;
         read_valid   <= 1'b0;
         stage_valid  <= 1'b0;
+        count_valid  <= 1'b0;
         newly_marked <= 1'b0;
         bad_count[h] <= '0;
         overflow[h]  <= 1'b0;
@@ -87,7 +91,7 @@ module bad_line_map (
         end
 
         // stage 1 reads the words, stage 2 registers them, stage 3 merges
-        // the bits and writes, and the count follows a cycle later
+        // the bits and writes, and the count follows two cycles later
         read_valid <= take;
         if (take) begin
           queue_head    <= queue_head + 1'b1;
@@ -100,20 +104,24 @@ module bad_line_map (
         stage_levels <= read_levels;
         stage_line   <= read_line;
 
-        newly_marked <= stage_valid && stage_levels[0] && !stage_old[0][bit_of(stage_line, 0)];
+        // The merged word is registered before its bit is picked, so the
+        // merge and the 32-way bit select fall in different cycles.
+        count_valid  <= stage_valid && stage_levels[0];
+        count_bit    <= bit_of(stage_line, 0);
+        count_word   <= stage_old[0];
+        newly_marked <= count_valid && !count_word[count_bit];
         if (newly_marked && !clear[h]) bad_count[h] <= bad_count[h] + 1'b1;
       end
     end
 
     for (genvar k = 0; k < LEVELS; k++) begin : g_level
       logic [31:0] local_words [64];
-      logic [31:0] shared_words [64];
       logic [5:0]  write_word;
       logic [31:0] write_data;
       logic [5:0]  stage_word;
       logic [31:0] local_read, read_data_q;
-      logic        last_valid, older_valid;
-      logic [5:0]  last_word, older_word;
+      logic        last_valid;
+      logic [5:0]  last_word;
       logic [31:0] last_data, older_data;
 
       assign stage_word = word_of(stage_slot, stage_line, k);
@@ -134,7 +142,23 @@ module bad_line_map (
       end
 
       // The registered RAM read misses the three writes still in flight, so a
-      // merge takes the newest of them that holds the same word.
+      // merge takes the newest of them that holds the same word. The word
+      // compares are made a stage early, against the writes as they will
+      // stand when the entry reaches the merge, so the merge starts from flops.
+      logic [5:0] read_word, next_write_word;
+      logic       next_write_valid;
+      logic       hit_write, hit_last, hit_older;
+
+      assign read_word        = word_of(read_slot_bit, read_line, k);
+      assign next_write_valid = (stage_valid && stage_levels[k]) || (clearing && !stage_valid);
+      assign next_write_word  = stage_valid ? stage_word : clear_word;
+
+      always_ff @(posedge sys_clk) begin
+        hit_write <= next_write_valid && next_write_word == read_word;
+        hit_last  <= write_valid[k] && write_word == read_word;
+        hit_older <= last_valid && last_word == read_word;
+      end
+
       always_ff @(posedge sys_clk) begin
         if (write_valid[k]) local_words[write_word] <= write_data;
         local_read  <= local_words[word_of(head_entry[13], head_entry[9:0], k)];
@@ -142,41 +166,61 @@ module bad_line_map (
         last_valid  <= write_valid[k] && !sys_rst;
         last_word   <= write_word;
         last_data   <= write_data;
-        older_valid <= last_valid && !sys_rst;
-        older_word  <= last_word;
         older_data  <= last_data;
       end
 
       always_comb begin
-        if (write_valid[k] && write_word == stage_word)     stage_old[k] = write_data;
-        else if (last_valid && last_word == stage_word)     stage_old[k] = last_data;
-        else if (older_valid && older_word == stage_word)   stage_old[k] = older_data;
-        else                                                stage_old[k] = read_data_q;
+        if (hit_write)       stage_old[k] = write_data;
+        else if (hit_last)   stage_old[k] = last_data;
+        else if (hit_older)  stage_old[k] = older_data;
+        else                 stage_old[k] = read_data_q;
       end
 
-      always_ff @(posedge sys_clk) begin
-        if (write_valid[k]) shared_words[write_word] <= write_data;
-      end
+      // The engine copy is kept in four RAMs of 16 words, one per slot and
+      // half of the line range, so that the engine read picks its RAM in the
+      // same AND-OR as the half and the level.
+      for (genvar c = 0; c < 4; c++) begin : g_chunk
+        logic [31:0] shared_words [16];
 
-      // The scheduler reads a slot only after both halves of its sheet closed,
-      // and that slot is cleared again two sheets later.
-      always_ff @(posedge engine_clk)
-        read_level[h][k] <= shared_words[{read_slot, read_addr[9:5]}];
+        always_ff @(posedge sys_clk)
+          if (write_valid[k] && write_word[5:4] == 2'(c)) shared_words[write_word[3:0]] <= write_data;
+
+        assign chunk_word[h][k][c] = shared_words[read_addr[8:5]];
+      end
     end
   end
 
-  logic       read_half;
-  logic [1:0] read_level_select;
-  always_ff @(posedge engine_clk) begin
-    read_half         <= read_addr[12];
-    read_level_select <= read_addr[11:10];
-  end
+  // ENGINE READ
+  // The scheduler reads a slot only after both halves of its sheet closed,
+  // and that slot is cleared again two sheets later. The half, level and RAM
+  // are chosen ahead of the read register, so the scheduler's compare starts
+  // at a flop. The choice is a one-hot AND-OR of 24 words behind a kept
+  // decode, with the pairs kept as well, because synthesis made a
+  // multiplexer tree on the address bits five LUT levels deep.
+  (* keep *) logic [23:0]  read_select;       // {half, level, RAM}
+  (* keep *) logic [31:0]  read_pair [12];
+  logic [31:0] read_next;
 
   always_comb
-    case (read_level_select)
-      2'd0:    read_data = read_level[read_half][0];
-      2'd1:    read_data = read_level[read_half][1];
-      default: read_data = read_level[read_half][2];
-    endcase
+    for (int h = 0; h < 2; h++)
+      for (int k = 0; k < LEVELS; k++)
+        for (int c = 0; c < 4; c++)
+          read_select[12*h + 4*k + c] = read_addr[12] == 1'(h)
+                                     && (k == 2 ? read_addr[11] : read_addr[11:10] == 2'(k))
+                                     && {read_slot, read_addr[9]} == 2'(c);
+
+  always_comb
+    for (int p = 0; p < 12; p++)
+      read_pair[p] = (chunk_word[p / 6][(p % 6) / 2][2 * (p % 2)]     & {32{read_select[2 * p]}})
+                   | (chunk_word[p / 6][(p % 6) / 2][2 * (p % 2) + 1] & {32{read_select[2 * p + 1]}});
+
+  always_comb begin
+    read_next = '0;
+    for (int p = 0; p < 12; p++) read_next |= read_pair[p];
+  end
+
+  always_ff @(posedge engine_clk) read_level <= read_next;
+
+  assign read_data = read_level;
 
 endmodule
