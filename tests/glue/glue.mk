@@ -9,21 +9,28 @@ glue-test:
 	$(GLUE_BUILD)/bad_line_map/tb | tee $(GLUE_BUILD)/bad_line_map.out
 	grep -q "^1 passed, 0 failed" $(GLUE_BUILD)/bad_line_map.out
 
-# Out-of-context place and route of the bad-line map at 167 MHz, one run per
-# seed. ooc.sh takes one frequency, so engine_clk is held to 167 MHz as well.
+# Out-of-context place and route of the bad-line map, one run per seed. The
+# map has two clocks and ooc.sh takes one frequency, so both are routed at
+# 167 MHz and each routed figure is then held to its own target, sys_clk
+# 167 MHz and engine_clk 150 MHz.
 GLUE_OOC_SEEDS ?= 1 2
 
 .PHONY: glue-ooc
 glue-ooc:
 	mkdir -p $(GLUE_BUILD)
-	status=0; pids=""; \
+	pids=""; \
 	for seed in $(GLUE_OOC_SEEDS); do \
 	  flow/ooc.sh bad_line_map_ooc 167 $(GLUE_BUILD)/ooc-seed$$seed $$seed -- \
 	    rtl/top/bad_line_map.sv tests/glue/bad_line_map_ooc.sv > $(GLUE_BUILD)/ooc-seed$$seed.out 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	for pid in $$pids; do wait $$pid; done; \
+	status=0; \
 	for seed in $(GLUE_OOC_SEEDS); do \
-	  echo "seed $$seed:"; grep -E "Max frequency for clock" $(GLUE_BUILD)/ooc-seed$$seed/pnr.log | tail -n 2; \
+	  routed=$$(sed -n '/Routing complete/,$$p' $(GLUE_BUILD)/ooc-seed$$seed/pnr.log 2>/dev/null | grep "Max frequency for clock"); \
+	  echo "seed $$seed:"; echo "$$routed"; \
+	  echo "$$routed" | awk '{ v = $$0; sub(/.*'"'"': */, "", v); split(v, f, " ") } \
+	    /sys_clk/ { s = f[1] } /engine_clk/ { e = f[1] } \
+	    END { exit !(s != "" && e != "" && s + 0 >= 167 && e + 0 >= 150) }' || status=1; \
 	done; \
 	exit $$status

@@ -170,3 +170,32 @@ Not checked:
 - The whole image was not placed and routed on these commits, so the engine_clk figure of the fix is open.
 - Fencing (`FLOORPLAN_REGIONS=1`) was not tried again with the middle block RAMs.
 - The tile distribution's write side of the return FIFOs is on sys_clk, so its new place also moves the SDRAM read data towards the middle. Its effect on sys_clk is not known until the next whole-image run.
+
+## Bad-line read into the scheduler's damage flag (5601d1a)
+
+On every seed of the fourth run (5fa5a1c) one engine_clk endpoint fails from
+the bad-line map into the scheduler: `read_level_select` to `cur_damaged`,
+eight LUT levels, -1.03, -0.93 and -0.48 ns on seeds 1 to 3. The map
+registered its six level words and multiplexed them by the registered half
+and level, so the scheduler's compare of the word with its line mask started
+two LUT levels behind a flop, and a 3.3 ns net into `cur_damaged` follows.
+
+We moved the choice ahead of the read register, in `bad_line_map`, without
+changing the read latency the scheduler relies on (the word of `bad_addr`
+one engine_clk cycle later). The map now holds each level's engine copy in
+four RAMs of 16 words and picks one of the 24 in a one-hot AND-OR behind a
+kept decode, so `bad_data` leaves a flop. The compare, its reduction and the
+long net into `cur_damaged` are the scheduler's and are not changed here.
+The read path from `bad_addr` into the map takes the multiplexer instead. In
+the fourth run (seed 2) that path had 2.60 ns of slack with two LUT levels behind the
+RAM and a 3.5 to 3.8 ns net from the scheduler.
+
+`make glue-ooc` (runs/ooc-glue.md) gives engine_clk 177.71 and 163.72 MHz on
+seeds 1 and 2 against 150 MHz, with the multiplexer in front of the register
+(5.63 and 6.11 ns). Before, the level registers alone, without it, gave
+211.01 and 229.78 MHz.
+
+Not checked: the whole image has not been placed and routed with the change,
+so whether the two levels saved on the scheduler's side are enough against
+its 0.48 to 1.03 ns, and whether the read path from the scheduler's
+`bad_addr` keeps its slack with the multiplexer, is not known.
