@@ -10,7 +10,7 @@ flow/ooc.sh search_scheduler 150 /var/cache/flufftail-geo/engclk/sched-ooc3/ooc-
 
 ## Result
 
-All three seeds meet 150 MHz on commit 0b7bddc (run 27 below). Seeds 1 and 3 ran side by side and seed 2 a few minutes later, on the same RTL. The interface changes made for the full image (run 28, 92f5763) still meet it on every seed, at 160.00, 157.70 and 150.72 MHz. Seed 3 of run 28 has only 0.03 ns of slack, on the record word multiplexer (`cur_cov` into `fifo_data_q`, 6.64 ns). The registered port boundaries of run 29 (721c7df) meet it on every seed at 160.80, 162.23 and 164.83 MHz.
+All three seeds meet 150 MHz on commit 0b7bddc (run 27 below). Seeds 1 and 3 ran side by side and seed 2 a few minutes later, on the same RTL. The interface changes made for the full image (run 28, 92f5763) still meet it on every seed, at 160.00, 157.70 and 150.72 MHz. Seed 3 of run 28 has only 0.03 ns of slack, on the record word multiplexer (`cur_cov` into `fifo_data_q`, 6.64 ns). The registered port boundaries of run 29 (721c7df) meet it on every seed at 160.80, 162.23 and 164.83 MHz, and the registered bad-line word of run 30 (9b66a6d) at 153.63, 158.35 and 150.42 MHz. Seed 3 of run 30 has 0.02 ns of slack, on the walker's free-slot choice (`free_mask` into the reset of `free_slot`, 6.65 ns).
 
 | Seed | Fmax (MHz) | Result at 150 MHz |
 |---|---|---|
@@ -71,7 +71,7 @@ Info:      setup  0.00  7.12 Source op_new_emit_TRELLIS_FF_Q.DI
 
 ## Changes
 
-Every run below was the same command on the RTL of that moment, one seed (seed 1) until run 16 and three seeds from run 17 on, from `build/sched/ooc-vN`, `build/sched/vN` and `build/sched/final` to `final4`. Runs 25 and 26 were seed-2 checks, in `sched-ooc1` and `sched-ooc2` beside the run 27 folder. Run 28 ran its seeds one after another in `sched-ooc4`, on a clean clone of 92f5763. Run 29 ran `make sched-ooc SCHED_OOC_SEEDS=n` for seeds 1, 2 and 3 one after another in the working tree at 721c7df, whose scheduler sources are those of the commit. Its worst paths are internal: the issuer's pick (`iss_want` into `iss_slot`, 6.22 ns on seed 1), the channel balance (`load_req` into `balance`, 6.16 ns on seed 2) and the record word multiplexer (6.07 ns on seed 3). No port of the scheduler appears among them, but out of context its ports are not timed. The first version passed the unit testbench but ran at 63 MHz. It took almost every decision in the cycle of its inputs.
+Every run below was the same command on the RTL of that moment, one seed (seed 1) until run 16 and three seeds from run 17 on, from `build/sched/ooc-vN`, `build/sched/vN` and `build/sched/final` to `final4`. Runs 25 and 26 were seed-2 checks, in `sched-ooc1` and `sched-ooc2` beside the run 27 folder. Run 28 ran its seeds one after another in `sched-ooc4`, on a clean clone of 92f5763. Run 29 ran `make sched-ooc SCHED_OOC_SEEDS=n` for seeds 1, 2 and 3 one after another in the working tree at 721c7df, whose scheduler sources are those of the commit. Its worst paths are internal: the issuer's pick (`iss_want` into `iss_slot`, 6.22 ns on seed 1), the channel balance (`load_req` into `balance`, 6.16 ns on seed 2) and the record word multiplexer (6.07 ns on seed 3). No port of the scheduler appears among them, but out of context its ports are not timed. Run 30 ran the same way on a clean export of 9b66a6d (`git archive`). Its worst paths are the record word multiplexer (6.51 ns, seed 1), the issuer's pick (6.32 ns, seed 2) and the walker's free-slot choice (6.65 ns, seed 3), none of them changed since run 28. The spread between runs 29 and 30 on the same paths is placement. The first version passed the unit testbench but ran at 63 MHz. It took almost every decision in the cycle of its inputs.
 
 | Run | Change | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB |
 |---|---|---|---|---|---|
@@ -104,6 +104,7 @@ Every run below was the same command on the RTL of that moment, one seed (seed 1
 | 27 | run 26 with the result FIFO's room flag registered (0b7bddc) | 161.39 | 164.20 | 162.34 | 8,481 |
 | 28 | op_valid from its own register, ctx_busy registered, a fabric register after the result FIFO (92f5763) | 160.00 | 157.70 | 150.72 | 8,499 |
 | 29 | accept, load_done and job table words registered, a piece or result word enters its port register only when that is empty (721c7df) | 160.80 | 162.23 | 164.83 | 8,537 |
+| 30 | bad-line word registered at the port, checked one state later (9b66a6d) | 153.63 | 158.35 | 150.42 | 8,523 |
 
 Almost every fix was the same kind. A choice among 8 engines or 16 slots (a lowest-bit carry chain and an encoder), a lookup by slot index (a 16-to-1 multiplexer or a distributed-RAM read) or a comparison fed a wide enable or the state register in the same cycle, often across long routes. We registered the choice or the comparison one cycle earlier and wrote down why the one-cycle-old value is safe:
 
