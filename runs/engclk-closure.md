@@ -120,12 +120,14 @@ We did not place and route the whole image on these commits. The table gives the
 | `ctx_busy`, engine to scheduler | 1 + 0 | 1 + 0 |
 | `engine_load_valid`, `engine_load` | 0 + 1, 0 + 0 | 0 + 1, 0 + 0 |
 | `sums`, engine to scheduler (data) | 0 + 3 | 0 + 3 |
+| `bad_data`, bad-line map into the scheduler (9b66a6d) | 2 + 4 | 2 + 0 |
 
 The fixes, in commit order:
 
 - 6e1c612 and 41d3e77, tile distribution. A request is registered as it arrives (the offer and the ready flag in separate flip-flops, combined a cycle later) and waits in a four-entry queue in front of the pending table. `load_req_ready` is a flip-flop with two entries of slack, one for the registered arrival and one for the transfer that the flag cannot see. The request takes its generation from the cycle of the transfer, with a cancel of that cycle undone, so cancels keep their meaning. The front entry is judged a cycle ahead against the next intake and order flags and registered per channel, so the accept waits only on the FIFO's own ready. A cycle with an accept is followed by one without.
 - 6e1c612 and 721c7df, scheduler. The accept, `load_done` and the job table words are registered before use. A piece enters the port register only when that register is empty, and a result word likewise, so `load_req_ready` and `result_ready` each reach one flag through one LUT. The sequencer's drain and the drain check wait one more cycle for the registered accept.
 - 721c7df and a2f1966, engines. The offered operation is written to the queue at once, at its own write address, and the counts, `ready_q` and the busy count follow a cycle later from the registered offer and ready flag. `op_ready` keeps two entries of slack. The context is busy from the cycle after the accept, as before, through a per-context intake flag.
+- 9b66a6d, scheduler. The bad-line word is registered at the port and checked one state later (`S_DMG_READ`), so the compare with the line mask and the net into `cur_damaged` start from a local register. This is the scheduler's side of the fourth run's `read_level_select` to `cur_damaged` endpoint (next section), and costs one cycle per 32-line word of the damage check. The map's own two levels are those of 9b66a6d's `bad_line_map`, before the change of the next section.
 - d950dd9, floorplan. The scheduler's two block RAMs and the tile distribution's four return FIFO RAMs have fixed sites in row 46 of columns 53 to 64, between the engine bands (doc/floorplan.rst). On seed 2 of the fourth run only 16.0% of the scheduler's cells (2,529 of 15,841) and 0.2% of the tile distribution's (6 of 3,172) lay in columns 51 to 70, rows 28 to 75, and the tile RAMs were in row 22. The engine regions and their upgrade room are unchanged, because none of the six sites lies in a region.
 
 Four handshakes keep two levels, because every sender gates its valid or ready with its own reset (no port offers or takes a transfer in reset, not even in its first cycle), and `op_valid` keeps three, because synthesis shares the engine's accept LUT between the queue write enable and the busy flags. The `sums` data runs through the scheduler's 8-to-1 selection before its first register. The tile distribution's `cancel_valid` port is tied off in the image and was left as it is.
@@ -135,6 +137,7 @@ Out of context every unit still meets its target on three seeds:
 | Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Record |
 |---|---|---|---|---|---|
 | scheduler | 721c7df | 160.80 | 162.23 | 164.83 | runs/ooc-sched.md, run 29 |
+| scheduler | 9b66a6d | 153.63 | 158.35 | 150.42 | runs/ooc-sched.md, run 30 |
 | engine | a2f1966 | 177.02 | 193.87 | 192.75 | runs/ooc-engine.md, run 8 |
 | tile distribution, engine_clk | 41d3e77 | 160.44 | 153.70 | 160.33 | runs/ooc-tiles.md |
 | tile distribution, sys_clk | 41d3e77 | 182.62 | 177.78 | 179.12 | runs/ooc-tiles.md |
