@@ -159,10 +159,23 @@ module async_fifo #(
   if (OUTPUT_REG) begin : g_output_reg
     always_ff @(posedge rd_clk)
       if (move) rd_data <= ram_data;
-  end else begin : g_ram_output
-    assign rd_data = ram_data;
-  end
 
-  assign rd_valid = out_valid && !rd_flush;
+    // rd_valid leaves a flop as well. It is loaded with the next out_valid
+    // without the next flush, and a reset of this side clears it at once,
+    // as it clears rd_valid through rd_req without the register.
+    logic valid_q;
+    wire  req_next  = rd_req && !(rd_cleared && rd_sees_wr_ack);
+    wire  hold_next = rd_sees_wr_req || rd_sees_wr_ack;
+    wire  out_next  = !rd_hold && (move || (out_valid && !(rd_valid && rd_ready)));
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+      if (rd_rst) valid_q <= 1'b0;
+      else        valid_q <= out_next && !req_next && !hold_next;
+
+    assign rd_valid = valid_q;
+  end else begin : g_ram_output
+    assign rd_data  = ram_data;
+    assign rd_valid = out_valid && !rd_flush;
+  end
 
 endmodule
