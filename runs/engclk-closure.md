@@ -166,7 +166,7 @@ Tests, all on a clean export of 41d3e77 (`git archive`), because the shared work
 | `make tiles-test` | 34 passed, 0 failed |
 | planted faults 1, 6, 7 and 13 of tests/mutants.tsv, each in its own copy | 1, 6 and 13 caught, 7 missed as listed |
 
-`make sched-test` (12 passed, 0 failed) and `make engine-test` (24 passed, 0 failed) pass on the same export. On a clean export of 9b66a6d, with the six top-level tests added since, `make top-test` (TOP_TB_JOBS=2) gave 32 passed and 1 failed: top_r7_rebuilt_end_record, `result FIFO read: valid high in reset` at 765.148 us, the cause that tests/top/known_misses.txt lists for it (the read side of the result FIFO enters reset a sys_clk cycle after the bridge). `make lint` passes. The full synthesis of 41d3e77 packs to 47,287 TRELLIS_COMB and 46,443 TRELLIS_FF (fourth run, seed 2: 47,027 TRELLIS_COMB).
+`make sched-test` (12 passed, 0 failed) and `make engine-test` (24 passed, 0 failed) pass on the same export. On a clean export of 9b66a6d, with the six top-level tests added since, `make top-test` (TOP_TB_JOBS=2) gave 32 passed and 1 failed: top_r7_rebuilt_end_record, `result FIFO read: valid high in reset` at 765.148 us, the cause that tests/top/known_misses.txt lists for it (the read side of the result FIFO enters reset a sys_clk cycle after the bridge). The same test alone passes on a clean export of 41fd01d, so the extra cycle of the damage check is enough to move sheet 1's record onto the failing edge. The fix belongs to the reset order and not to the scheduler. `make lint` passes. The full synthesis of 41d3e77 packs to 47,287 TRELLIS_COMB and 46,443 TRELLIS_FF (fourth run, seed 2: 47,027 TRELLIS_COMB).
 
 Not checked:
 
