@@ -198,7 +198,17 @@ seeds 1 and 2 against 150 MHz, with the multiplexer in front of the register
 (5.63 and 6.11 ns). Before, the level registers alone, without it, gave
 211.01 and 229.78 MHz.
 
-Not checked: the whole image has not been placed and routed with the change,
-so whether the two levels saved on the scheduler's side are enough against
-its 0.48 to 1.03 ns, and whether the read path from the scheduler's
-`bad_addr` keeps its slack with the multiplexer, is not known.
+Since 9b66a6d the scheduler also registers the word at its port and checks
+it a state later, so the map's read register now meets a flop and the
+damage compare starts from the scheduler's own register. The cycle from
+`bad_addr` into the map's read register is then the tighter of the two,
+with the multiplexer in it. With the scheduler's register in place, the
+map's half and level choice could move back behind its read register (as
+before 5601d1a), which gives that cycle its old slack and leaves the next
+one only a multiplexer and a net.
+
+Not checked: the whole image has not been placed and routed with either
+change, so the slack of the read path from the scheduler's `bad_addr` with
+the multiplexer in front of the register is not known. Out of context it
+took 5.63 to 6.11 ns with the address register near the map, and in the
+fourth run the net from `bad_addr` alone took 3.5 to 3.8 ns.

@@ -2,7 +2,7 @@
 
 We time `eth_core` alone at 167 MHz, which is sys_clk (125 MHz) plus a third. `eth_core` is the whole bridge except the RGMII pin registers (`rgmii_rx`, `rgmii_tx`), because nextpnr in out-of-context mode refuses an ODDRX1F or IDDRX1F whose pin is not a top-level port. The pin registers are a matter for the I/O timing budget, not for this run.
 
-The run is `make eth-ooc`, which calls `flow/ooc.sh eth_core 167 build/eth/ooc-seed$S $S -- <ETH_CORE_RTL>` for each seed in `ETH_OOC_SEEDS` (1 and 2 by default) side by side. The script synthesizes with `synth_ecp5 -nowidelut` and places and routes on the LFE5U-85F, CABGA381, grade 8.
+The run is `make eth-ooc`, which calls `flow/ooc.sh eth_core_ooc 167 build/eth/ooc-seed$S $S -- <ETH_CORE_RTL> tests/eth/eth_core_ooc.sv` for each seed in `ETH_OOC_SEEDS` (1 and 2 by default) side by side. Since 36e881a the unit is `eth_core_ooc`, the core behind the read side of the result FIFO (last section). The runs of the result table before it timed `eth_core` alone. The script synthesizes with `synth_ecp5 -nowidelut` and places and routes on the LFE5U-85F, CABGA381, grade 8.
 
 The script takes one frequency, and nextpnr applies it to every clock it finds. The receive clock `eth_rx_clk` (125 MHz from the PHY) is therefore held to 167 MHz as well, which is stricter than it needs. The two clocks are unrelated. nextpnr lists the paths between them (the Gray pointers and flush flags of the receive FIFO) as cross-domain paths but does not constrain them, and their skew bound from the clock and reset note is not checked by this run.
 
@@ -81,6 +81,37 @@ Run 15 started from run 13 with the registered head and the packer flags, and ea
 | 27 | 171.70 / 174.22 / 171.91 MHz | none longer than 5.82 ns | none |
 
 Run 21 is commit 6096e34, run 22 commit 1f59a2b and run 27 commit 5c0af2e. `make eth-test` was run on these: 22 passed on 6096e34, before the PHY management tests were added, and 28 passed on 1f59a2b and 5c0af2e (also on the state of run 25). The other runs were made on working copies between them and were not simulated each time. Run 19 lost speed on both seeds, although it only removed logic, because other paths of the same length came up with a new placement.
+
+## The result FIFO in front of the packer
+
+`make eth-ooc` now times `eth_core_ooc` (tests/eth), which puts the read side
+of the result FIFO in front of the core as the image connects them, because
+the worst sys_clk group of the fourth run (84 to 95 endpoints, up to
+-2.45 ns) starts at that FIFO's block RAM and ends in the packer. With
+`eth_core` alone the record words came from input ports and that path was
+not timed. The FIFO's write side adds engine_clk, also held to 167 MHz.
+
+| Tree | sys_clk, seed 1 / 2 | eth_rx_clk, seed 1 / 2 | engine_clk, seed 1 / 2 | Worst sys_clk path |
+|---|---|---|---|---|
+| 6e1c612 | 111.37 / 105.65 MHz | 210.30 / 214.04 | 188.86 / 184.40 | result FIFO RAM (4.26 ns) to the packer's `stall`, 8.98 and 9.47 ns |
+| 36e881a, output register | 160.21 (seed 1 only) | 235.57 | 199.48 | FIFO `rd_hold` through `rd_flush` and `rd_valid` to the packer's `fill_first`, 6.24 ns |
+| output register and registered `rd_valid` | 173.01 / 181.19 | 211.06 / 202.14 | 223.91 / 225.23 | lookup `query_entry` to `full_packet` (5.78 ns), parser `protocol` to `udp_fields_ok` (5.52 ns) |
+
+The first row is 6e1c612 with the same wrapper and the FIFO as it was. The
+other rows ran from clean exports with the changed files, the middle one and
+seed 1 of the last on 6e1c612 and seed 2 of the last on 19d7e0a (the bridge
+and FIFO RTL is the same on both). The unit packs into 5,216, 5,221 and 5,218
+logic cells and 3,764, 3,802 and 3,803 flip-flops on seed 1, with 8 DP16KD.
+
+With the output register set (`OUTPUT_REG`), a word read from the RAM moves
+into a fabric register when that register is free, so the RAM output
+reaches only a flop. `rd_valid` was then still `out_valid` gated by the
+flush flags, two LUT levels ahead of the packer's take. It now leaves a flop
+too, loaded with the next `out_valid` without the next flush and cleared at
+once by a reset of the read side.
+
+`make eth-test` gives 28 passed, 0 failed with these changes (unit,
+directed and PHY management runs).
 
 ## Gate-level check
 

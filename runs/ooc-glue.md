@@ -43,6 +43,9 @@ seed 1  engine_clk  read_addr -> select decode -> pair -> OR -> read_level      
 seed 2  engine_clk  read_addr -> select decode -> pair -> OR -> read_level      6.11 ns (4.81 routing)
 ```
 
+`make glue-ooc GLUE_OOC_SEEDS=3` on the same export of 19d7e0a passes end to
+end: sys_clk 176.71 MHz and engine_clk 170.47 MHz.
+
 ## Causes and fixes
 
 * Merge of a mark. The staged word was compared with the three writes still

@@ -216,3 +216,92 @@ Lint is clean on each.
   reader models it.
 * Out of context the SDRAM channel is not in the unit, so the loop of
   step 3 is seen only in the image.
+
+## Step 4: the result FIFO, the bridge's global reset and the bad-line merge
+
+We listed every failing sys_clk endpoint of the fourth run (5fa5a1c, seeds
+1 to 3) with `scripts/path_profile.py` and traced each launch flop to its
+source through the `src` attribute and the name of its output net. Apart from
+the SDRAM write loop of step 3, three groups start in logic that this step
+changes:
+
+| Group | Seed 1 | Seed 2 | Seed 3 | Cause |
+|---|---|---|---|---|
+| result FIFO RAM to the bridge's packer | 95 endpoints, -2.45 ns | 84, -2.29 ns | 87, -1.86 ns | the RAM's 4.26 ns clock-to-out, then six or seven LUT levels of the packer's seal and stall decisions |
+| global reset to the bridge | 25, -0.49 ns | 147, -1.67 ns | 108, -1.25 ns | one flop in the clock block drives every global reset term of the bridge, 7.5 to 8.6 ns of routing |
+| bad-line map, staged line to `newly_marked` | 2, -1.93 ns | 2, -0.94 ns | 2, -1.78 ns | word compares against the three writes in flight, the merge and a 32-way bit select in one cycle |
+
+The fixes:
+
+* Result FIFO (36e881a, then 99569de). `async_fifo` has a parameter
+  `OUTPUT_REG`. With it set, the word read from the RAM moves into a fabric
+  register as soon as that register is free, so the RAM output reaches only
+  a flop and the FIFO still passes a word a cycle. `rd_valid` then still
+  went through the flush flags, two LUT levels ahead of the packer (6.24 ns
+  out of context), so it leaves a flop as well now, loaded with the next
+  `out_valid` without the next flush and cleared at once by a reset of the
+  read side. Only the result FIFO sets the parameter, so every other FIFO is
+  unchanged. A record word reaches the packer one sys_clk cycle later.
+* Global reset (cfd6ce6). `eth_core` gives the protocol and the packer
+  their own copy of the global reset, a flop that asserts with it and
+  releases a cycle after it. The domain reset passes through ctrl_clk and
+  ends three ctrl_clk edges and three sys_clk edges after the global one, at
+  least 40 ns after either copy, so each copy still ends first. A
+  simulation check in `eth_core` (GLOBAL RESET COPY) fails if the domain
+  reset ends while a copy is held.
+* Bad-line merge (5601d1a). The compares are made a stage early, against
+  the writes as they will stand when the entry reaches the merge, and kept
+  as hit flags. The merged level 0 word is registered before its bit is
+  picked, so `bad_count` follows a mark one cycle later than before.
+
+The other groups that the profile names after the bad-line map or after
+half 1 are not in the map. The profile names a unit after the cell, and
+synthesis names a flop after a net that it feeds, so the launch flops named
+`bad_lines.mark_slot_*` and `g_half[1].bound_*` are builder and SDRAM port
+flops (their fan-in is the builder's state, the host command valid and the
+controller). Their paths run through a channel arbiter's grant into the
+ready of other ports (tile fetch and request FIFO, bridge protocol, result
+ring) and close at the arbiter's combinational `cmd_ready`, which 19d7e0a
+now registers on the channel side (it was not in the fourth run). The
+`size_to_sys` groups (13 to 26 endpoints a seed, worst -0.99, -0.88 and
+-0.64 ns) run from the frame size through the builder's own decrements and
+compares, `g0_words - 1` against `word_count` at the end of a line and
+`cfg_height - 1` against `header_line`, eleven LUT levels into `header_line`
+and the state. Both causes are inside `pyramid_builder` and are not changed
+here. On none of the three
+seeds does a failing path start and end inside the pixel FIFO
+(`g_half[*].link.fifo`) or inside one level of the bad-line map. On seed 3
+the parser's UDP length check fails by 0.67 ns (`total_length - 20` against
+`udp_length` in the same cycle as the port compare), which is not changed
+here either.
+
+Out of context at 167 MHz, from clean exports (before is 6e1c612):
+
+| Unit | Before, seed 1 / 2 | After, seed 1 / 2 | Record |
+|---|---|---|---|
+| bridge core with the result FIFO's read side (`make eth-ooc`) | 111.37 / 105.65 MHz | 173.01 / 181.19 MHz | runs/ooc-eth.md |
+| bad-line map (`make glue-ooc`), sys_clk | 129.67 / 126.26 MHz | 180.05 / 179.95 MHz | runs/ooc-glue.md |
+
+Tests:
+
+| Tree | Results |
+|---|---|
+| clean export of 6e1c612 with the files of 36e881a, cfd6ce6 and 5601d1a | lint clean, `make cdc-check` passes, eth-test 28 of 28, glue-test passes, top-level CI list 26 of 27: top_r7_engine_reset found no tile load pending at its reset, and fails the same way on 6e1c612 alone |
+| clean export of 19d7e0a with the files of 36e881a to 99569de | top-level CI list 33 of 33 passed, top-xprop passes, tiles-test 34 of 34. `make top-test` still stopped, because top_r7_sys_reset_loads passed while that tree listed it as a known miss |
+
+The GLOBAL RESET COPY check was seen to fail once, on a copy of `tb_eth`
+that releases the domain reset eight cycles before the global one (at
+604 ns).
+
+Open and unchecked:
+
+* None of this has been placed and routed in the whole image, so the gain on
+  the groups above is estimated from the unit runs only.
+* The builder's size compares (`size_to_sys`) stay open until the builder
+  registers its derived values (`g0_words - 1`, `cfg_height - 1`), which the
+  size allows because it changes only between frames.
+* `tb_async_fifo` runs the FIFO without `OUTPUT_REG`, so in the repository
+  the output register is exercised by the top-level tests through the result
+  FIFO only. A copy of that bench with the parameter set, kept outside the
+  repository, passed in Verilator and Icarus (3 passed, 0 failed) and failed
+  when the move into the output register ignored the reader's ready.
