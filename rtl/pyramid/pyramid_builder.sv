@@ -148,8 +148,31 @@ module pyramid_builder
   // A level line goes to its own channel first and then, with a command of
   // its own, to the mirror channel. Feeding both in lockstep let two builders
   // each hold one channel while waiting for the other, so both stalled.
-  assign out_advance = out_valid && send_room[out_mirror];
+  // The buffer word is registered once more before the port register, one
+  // register per buffer, because a block RAM output through the level and
+  // port selects does not close at 167 MHz.
+  logic        level_valid, level_take;
+  logic [31:0] level_g1, level_g2, level_word;
+
+  assign level_take = level_valid && send_room[out_mirror];
+  assign out_advance = out_valid && (!level_valid || level_take);
   assign out_fetch = out_left != 0 && (!out_valid || out_advance);
+
+  always_ff @(posedge clk)
+    if (out_advance) begin
+      level_g1 <= g1_q;
+      level_g2 <= g2_q;
+    end
+
+  assign level_word = out_from_g2 ? level_g2 : level_g1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      level_valid <= 1'b0;
+    else if (out_advance)
+      level_valid <= 1'b1;
+    else if (level_take)
+      level_valid <= 1'b0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -171,7 +194,7 @@ module pyramid_builder
         out_valid <= 1'b0;
     end
 
-  assign out_done = out_left == 0 && !out_valid;
+  assign out_done = out_left == 0 && !out_valid && !level_valid;
 
   // LINE BUFFERS
   // G0 even lines, G1 lines (even ones from 0, odd ones from 256) and the G2 line
@@ -319,8 +342,8 @@ module pyramid_builder
 
   always_comb begin
     send_valid = 2'b00;
-    send_data[0] = out_from_g2 ? g2_q : g1_q;
-    send_data[1] = send_data[0];
+    send_data[0] = level_word;
+    send_data[1] = level_word;
     word_ready = 1'b0;
     case (state)
       S_HEADER:
@@ -331,7 +354,7 @@ module pyramid_builder
         word_ready = line_write ? send_room[0] : 1'b1;
       end
       S_G1_DATA, S_G2_DATA:
-        send_valid = {out_valid && out_mirror, out_valid && !out_mirror};
+        send_valid = {level_valid && out_mirror, level_valid && !out_mirror};
       default: ;
     endcase
   end

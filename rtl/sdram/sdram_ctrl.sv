@@ -147,6 +147,8 @@ module sdram_ctrl
   logic         cur_open, cur_hit, cur_flags, next_open, next_hit;
   logic [3:0]   touched;
   logic         cur_last;        // cur_left is 1
+  logic         cur_touched;     // touched[cur_bank]
+  logic         cur_rw_zero;     // rw_wait[cur_bank] == 0
 
   // PLANNED COMMANDS
   // Every command other than READ and WRITE is chosen one cycle ahead into a
@@ -177,7 +179,7 @@ module sdram_ctrl
 
   wire rrd_soon     = rrd_wait <= 1;
   wire run          = phase == S_RUN;
-  wire cur_free     = cur_valid && cur_flags && !touched[cur_bank];
+  wire cur_free     = cur_valid && cur_flags && !cur_touched;
   wire ahead        = cur_valid && next_valid && next_fresh && next_bank != cur_bank &&
                       !touched[next_bank];
 
@@ -224,7 +226,7 @@ module sdram_ctrl
 
   // DATA
   wire issue_data = plan == P_NONE && run && !refresh_due && cur_free && cur_hit &&
-                    rw_wait[cur_bank] == 0 && (!cur_write || (wr_valid && write_wait == 0));
+                    cur_rw_zero && (!cur_write || (wr_valid && write_wait == 0));
 
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
@@ -251,6 +253,10 @@ module sdram_ctrl
 
   wire burst_done = issue_data && cur_last;
   wire reload     = next_valid && run && !cur_valid;
+
+  // The running burst's bank flags are registered for the bank it will
+  // have, so the data decision reads no bank-indexed timer.
+  wire [1:0] cur_bank_next = reload ? next_bank : cur_bank;
   assign req_ready = !next_valid;
   assign burst_port = cur_port;
   assign burst_select = cur_select;
@@ -272,6 +278,8 @@ module sdram_ctrl
       next_valid    <= 1'b0;
       next_fresh    <= 1'b0;
       touched       <= '0;
+      cur_touched   <= 1'b0;
+      cur_rw_zero   <= 1'b1;
       cur_open      <= 1'b0;
       cur_hit       <= 1'b0;
       cur_flags     <= 1'b0;
@@ -385,6 +393,9 @@ module sdram_ctrl
       // bank flags
       for (int b = 0; b < 4; b++)
         touched[b] <= ((do_act || do_pre_one) && plan_bank == 2'(b)) || do_pre_all;
+      cur_touched <= ((do_act || do_pre_one) && plan_bank == cur_bank_next) || do_pre_all;
+      cur_rw_zero <= (do_act && plan_bank == cur_bank_next) ? (timer_t'(T_RCD - 1) == 0)
+                                                            : (rw_wait[cur_bank_next] <= 1);
       next_open <= bank_open[next_bank];
       next_hit  <= bank_open[next_bank] && bank_row[next_bank] == next_row;
       if (reload) begin
