@@ -95,7 +95,11 @@ module flufftail_top
   (* keep *) always_ff @(posedge sys_clk or posedge rst_sys)
     if (rst_sys) rst_bridge <= 1'b1;
     else         rst_bridge <= 1'b0;
-  (* keep *) always_ff @(posedge sys_clk) rst_results_sys <= rst_sys;
+  // The result FIFO's read side asserts with the bridge, or it would still
+  // offer a word in the bridge's first reset cycle.
+  (* keep *) always_ff @(posedge sys_clk or posedge rst_sys)
+    if (rst_sys) rst_results_sys <= 1'b1;
+    else         rst_results_sys <= 1'b0;
 
   // REGISTERS
   logic        bus_req, bus_write, bus_ack;
