@@ -436,6 +436,7 @@
   bit    first_cycle_camera = 1'b0;       // a line's lock pattern from the first word clock edge after the release
   bit    lose_end_record = 1'b0;          // sys_clk reset with sheet 1's end-of-sheet record in the result FIFO
   bit    hold_records = 1'b0;             // sys_clk reset just before sheet 1's records, which wait for it
+  bit    cut_end_record = 1'b0;           // the reset comes while sheet 1's end-of-sheet record is being written
 
   function automatic bit choose_resets(input string name);
     case (name)
@@ -468,6 +469,17 @@
       "top_first_cycle_camera_b": begin
         reset_domain = DOMAIN_CAMERA_B;
         first_cycle_camera = 1'b1;
+      end
+      "top_r7_cut_end_record": begin
+        reset_domain = DOMAIN_SYS;
+        lose_end_record = 1'b1;
+        cut_end_record = 1'b1;
+        flow_scenario = "rebuilt";
+        flow_sheets = 3;
+        for (int camera = 0; camera < 2; camera++) begin
+          flow_silent[camera][0] = 1'b1;
+          flow_silent[camera][1] = 1'b1;
+        end
       end
       "top_first_cycle_results": begin
         reset_domain = DOMAIN_SYS;
@@ -1052,49 +1064,109 @@
   // 80 ns apart, and requests are sent a multiple of 40 ns after the measuring
   // one, because every PLL clock and the host's receive clock repeat their
   // phases over these periods. Both sheets have no frame, so the scheduler's
-  // records depend on nothing else.
+  // records depend only on the job table loads, which can meet a refresh.
   //
-  // To lose sheet 1's end-of-sheet record, the reset asserts just after its
-  // last word has entered the result FIFO and before the bridge has read it
-  // all. To hold sheet 1's records, it asserts 200 ns before their first word,
+  // To lose sheet 1's end-of-sheet record, the reset asserts after its last
+  // word has entered the result FIFO and at least an edge before the bridge
+  // takes that word, since the bridge leaves ready low at once but the
+  // FIFO's read side takes its reset an edge later. To cut the record, it asserts a third of the way from its first to
+  // its last word, early enough for the write side to refuse the rest of
+  // it before its last word, across the 40 ns steps. To hold sheet 1's records, it asserts 200 ns before their first word,
   // so that the write side refuses them before any is written, and the
   // scheduler waits with a word at the write side until the flush ends.
   real     aim_offset_ns;
   realtime aim_latency = 0;
 
+  // The SDRAM controllers refresh on a count from their reset, so the press
+  // period is made a multiple of the refresh interval, which is a multiple
+  // of 80 ns.
+  function automatic real refresh_ns();
+    return real'(dut.g_channel[0].channel.ctrl.REFRESH_INTERVAL) * 8.0;
+  endfunction
+  int      aim_resets = 0;
+
   task automatic aimed_sys_reset();
-    realtime to_aim, aim, send_at;
-    aim_offset_ns = lose_end_record ? 4.0 : -200.0;
+    realtime to_aim, aim, send_at, step_start [2], step_latency [2], shift, best;
+    int steps;
+    aim_offset_ns = lose_end_record ? 0.0 : -200.0;
     void'($value$plusargs("aim_offset_ns=%f", aim_offset_ns));
     wait (probes_on);
     #(5us);
     request_reset(DOMAIN_SYS);
     wait_domain_reset(DOMAIN_SYS, 1);
-    aim_latency = domain_asserted[DOMAIN_SYS] - request_frame_at;
+    aim_resets = 1;
+    step_start[0] = request_frame_at;
+    step_latency[0] = domain_asserted[DOMAIN_SYS] - request_frame_at;
+    aim_latency = step_latency[0];
     $display("reset latency from the request's first byte: %.3f ns", aim_latency);
 
-    if (lose_end_record) wait (end_last_word.exists(0) && trigger_time.exists(1));
+    // The lost record's window is about 20 ns wide, so a second request
+    // phase is found whose reset falls 20 ns off the first one's in the
+    // 40 ns period. Requests start on eth_rxc edges, 8 ns apart.
+    steps = 1;
+    if (lose_end_record && !cut_end_record)
+      for (int phase = 1; phase < 5 && steps == 1; phase++) begin
+        #(10us);
+        send_at = step_start[0] + $ceil(($realtime + 1us - step_start[0]) / 40.0) * 40.0 + 8.0 * phase;
+        #(send_at - 1ns - $realtime);
+        request_reset(DOMAIN_SYS);
+        aim_resets++;
+        wait_domain_reset(DOMAIN_SYS, aim_resets);
+        shift = domain_asserted[DOMAIN_SYS] - step_start[0] - step_latency[0];
+        shift = shift - 40.0 * $floor(shift / 40.0);
+        if (shift > 10.0 && shift < 30.0) begin
+          step_start[1] = request_frame_at;
+          step_latency[1] = domain_asserted[DOMAIN_SYS] - request_frame_at;
+          steps = 2;
+        end
+      end
+
+    // The record is lost cleanly between its last write and the edge before
+    // the bridge takes its last word, which sheet 0 gives.
+    if (lose_end_record) wait (end_read.exists(0) && trigger_time.exists(1));
     else                 wait (sheet_first_word.exists(0) && trigger_time.exists(1));
-    to_aim = (lose_end_record ? end_last_word[0] : sheet_first_word[0]) - trigger_time[0];
+    to_aim = (cut_end_record ? end_first_word[0] + (end_last_word[0] - end_first_word[0]) / 3.0 :
+              lose_end_record ? end_last_word[0] + (end_read[0] - 8.0 - end_last_word[0]) / 2.0 :
+              sheet_first_word[0]) - trigger_time[0];
     aim = trigger_time[1] + to_aim + aim_offset_ns * 1ns;
-    send_at = request_frame_at + $ceil((aim - aim_latency - request_frame_at) / 40.0) * 40.0;
+    send_at = 0;
+    best = 1.0e9;
+    for (int step = 0; step < steps; step++) begin
+      realtime candidate;
+      candidate = step_start[step] + $ceil((aim - step_latency[step] - step_start[step]) / 40.0) * 40.0;
+      for (int k = -1; k <= 0; k++) begin
+        realtime at = candidate + 40.0 * k;
+        realtime miss = at + step_latency[step] - aim;
+        if (miss < 0) miss = -miss;
+        if ((lose_end_record && !cut_end_record ? miss : at + step_latency[step] - aim) >= 0 && miss < best) begin
+          best = miss;
+          send_at = at;
+        end
+      end
+    end
+    $display("aim %.1f ns after sheet 1's trigger, %0d request phases, expected within %.1f ns of it",
+             aim - trigger_time[1], steps, best);
     if (send_at < $realtime + 1us || host.busy) begin
       error("no time left to aim the sys_clk reset in sheet 1");
       return;
     end
     #(send_at - 1ns - $realtime);
     request_reset(DOMAIN_SYS);
+    aim_resets++;
     if (request_frame_at != send_at)
       error($sformatf("the reset request started at %.3f ns instead of %.3f ns", request_frame_at, send_at));
-    wait_domain_reset(DOMAIN_SYS, 2);
+    wait_domain_reset(DOMAIN_SYS, aim_resets);
 
     if (lose_end_record) begin
       if (!end_first_word.exists(1) || !end_last_word.exists(1))
         error("the reset came before sheet 1's end-of-sheet record entered the result FIFO");
       else
-        $display("sys_clk reset %.1f ns after sheet 1's end-of-sheet record began to enter the result FIFO, %.1f ns after its last word (aimed at %.1f ns)",
+        $display("sys_clk reset %.1f ns after sheet 1's end-of-sheet record began to enter the result FIFO, %.1f ns after its last word (sheet 0: last word taken %.1f ns after it entered)",
                  domain_asserted[DOMAIN_SYS] - end_first_word[1], domain_asserted[DOMAIN_SYS] - end_last_word[1],
-                 aim_offset_ns);
+                 end_read[0] - end_last_word[0]);
+      if (cut_end_record && end_last_word.exists(1) && !(end_first_word[1] < domain_asserted[DOMAIN_SYS]
+                                                         && end_last_word[1] > domain_released[DOMAIN_SYS]))
+        error("the reset did not cut sheet 1's end-of-sheet record across the flush");
       if (end_read.exists(1) && end_read[1] < domain_asserted[DOMAIN_SYS])
         error($sformatf("the bridge read all of sheet 1's end-of-sheet record %.1f ns before the reset",
                         domain_asserted[DOMAIN_SYS] - end_read[1]));
@@ -1122,15 +1194,16 @@
   // Records held by the flush are all sent, none lost. RECORDS_SENT counts
   // sheets 1 and 2 from the second reset.
   function automatic void check_held_outcome();
-    if (flow_values[REG_RESET_COUNT] != counts_before + 32'h0002_0000) begin
+    if (flow_values[REG_RESET_COUNT] != counts_before + (32'(aim_resets) << 16)) begin
       errors++;
-      $display("ERROR: RESET_COUNT %08h, expected %08h (two sys_clk resets)", flow_values[REG_RESET_COUNT],
-               counts_before + 32'h0002_0000);
+      $display("ERROR: RESET_COUNT %08h, expected %08h (%0d sys_clk resets)", flow_values[REG_RESET_COUNT],
+               counts_before + (32'(aim_resets) << 16), aim_resets);
     end
     check_alone(DOMAIN_SYS);
-    if (host.epoch != flow_epoch_before + 8'd2) begin
+    if (host.epoch != flow_epoch_before + 8'(aim_resets)) begin
       errors++;
-      $display("ERROR: epoch %0d after two sys_clk resets, expected %0d", host.epoch, flow_epoch_before + 8'd2);
+      $display("ERROR: epoch %0d after %0d sys_clk resets, expected %0d", host.epoch, aim_resets,
+               flow_epoch_before + 8'(aim_resets));
     end
     flow_expect_value("JOBS_DONE", ADDR_JOBS_DONE, 32'd21);
     flow_expect_value("RECORDS_SENT", ADDR_RECORDS_SENT, 32'd16);
@@ -1145,15 +1218,16 @@
   // leaves before sheet 2's first packet. Sheet 1 has no gate time of its
   // own, so the time check leaves it out.
   function automatic void check_rebuilt_outcome();
-    if (flow_values[REG_RESET_COUNT] != counts_before + 32'h0002_0000) begin
+    if (flow_values[REG_RESET_COUNT] != counts_before + (32'(aim_resets) << 16)) begin
       errors++;
-      $display("ERROR: RESET_COUNT %08h, expected %08h (two sys_clk resets)", flow_values[REG_RESET_COUNT],
-               counts_before + 32'h0002_0000);
+      $display("ERROR: RESET_COUNT %08h, expected %08h (%0d sys_clk resets)", flow_values[REG_RESET_COUNT],
+               counts_before + (32'(aim_resets) << 16), aim_resets);
     end
     check_alone(DOMAIN_SYS);
-    if (host.epoch != flow_epoch_before + 8'd2) begin
+    if (host.epoch != flow_epoch_before + 8'(aim_resets)) begin
       errors++;
-      $display("ERROR: epoch %0d after two sys_clk resets, expected %0d", host.epoch, flow_epoch_before + 8'd2);
+      $display("ERROR: epoch %0d after %0d sys_clk resets, expected %0d", host.epoch, aim_resets,
+               flow_epoch_before + 8'(aim_resets));
     end
     flow_expect_value("JOBS_DONE", ADDR_JOBS_DONE, 32'd21);
     flow_expect_value("RECORDS_SENT", ADDR_RECORDS_SENT, 32'd9);
@@ -1290,7 +1364,7 @@
         flow_read_values(after);
       end
       prepare(flow_scenario);
-      if (lose_end_record || hold_records) period_ns = $ceil(period_ns / 80.0) * 80.0;
+      if (lose_end_record || hold_records) period_ns = $ceil(period_ns / refresh_ns()) * refresh_ns();
       if (phase == 0 && reset_domain == DOMAIN_GLOBAL) host.reg_write(REG_SCRATCH, 32'h5A5A_0001);
       if (phase == 0) mark_domains();
       expect_flow_sheets(flow_sheets);
