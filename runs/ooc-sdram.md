@@ -3,7 +3,8 @@
 We time the SDRAM channel (`sdram_channel`: the five-port arbiter and the command scheduler, without the pad registers) at 167 MHz, which is sys_clk at 125 MHz plus a third. The tile distribution (`tile_dist`) has an engine_clk side and a sys_clk side. `flow/ooc.sh` takes one frequency, so both of its clocks are constrained to 167 MHz, and each clock's reached frequency is judged against its own target: 150 MHz for engine_clk (112.5 MHz plus a third) and 167 MHz for sys_clk. Every run synthesizes with `synth_ecp5 -nowidelut` and places and routes on the LFE5U-85F, CABGA381, grade 8, with no I/O placed. Figures are the last `Max frequency` lines of each `pnr.log`, after routing.
 
 ```
-make sdram-ooc     # flow/ooc.sh sdram_channel 167 build/sdram/ooc-seed$seed $seed -- rtl/common/fg_pkg.sv rtl/sdram/sdram_{arbiter,ctrl,channel}.sv
+make sdram-ooc     # flow/ooc.sh sdram_channel 167 build/sdram/ooc-sdram_channel-seed$seed $seed -- rtl/common/fg_pkg.sv rtl/sdram/sdram_{arbiter,ctrl,channel}.sv
+                   # then pyramid_with_channel (a builder with its pixel FIFO on one channel) the same way
 make tiles-ooc     # flow/ooc.sh tile_dist 167 build/tiles/ooc-seed$seed $seed -- rtl/common/{fg_pkg,sync_bits,async_fifo}.sv rtl/tiles/tile_{pkg,fetch,dist}.sv
 ```
 
@@ -64,11 +65,50 @@ Run 7 costs data-bus time, because the running burst is reloaded only once it ha
 
 Run 8 also limits the tile distribution to one delivered word per engine_clk cycle for both channels together, 112.5 Mwords/s. The one-sided case of the specification reads 3.41 MB on one channel in the 16 ms window, and the coarse levels and point lists of all 900 searches (about 1.9 MB) on the other, about 83 Mwords/s in all, so the limit leaves about 26% margin. The FIFO full flag of run 8 is set once a single slot is left, so a FIFO may keep that slot unused.
 
+## Registered ports
+
+The channel now registers every client port (runs/sysclk-closure.md, step 4). `make sdram-ooc` runs three seeds side by side for the channel alone and then three for `pyramid_with_channel`, which puts a pyramid builder with its pixel FIFO on port 0 and its mirror output on port 1 of the same channel, so that the write handshake between them is timed out of context. Every row below was run on the commit named, with BUILD outside the checkout.
+
+| Unit | Commit | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| sdram_channel | before, run 7 | 173.55 | 189.32 | not run | write-data valid of the port into the burst counters |
+| sdram_channel | 19d7e0a | 169.98 | 180.05 | 163.19 | the controller's data decision into `cur_col` (6.13 ns on seed 3) |
+| sdram_channel | 5ef9c3e | 178.25 | 173.82 | 166.64 | seed 3: the look-ahead plan from `next_bank` into `plan_row` (6.00 ns) |
+| pyramid_with_channel | 19d7e0a | 125.28 | 126.31 | 129.13 | G1 buffer RAM output through the level and port selects into the builder's port register (7.98 ns) |
+| pyramid_with_channel | 5ef9c3e | 161.94 | 166.69 | 170.39 | seed 1: a write stage flag through the data decision into `cur_col` (6.18 ns); seed 2: G1 buffer RAM into the G2 pipeline (6.00 ns) |
+
+Between the two wrapper rows a single level register fed from both buffers through their select reached 157.16, 157.01 and 157.95 MHz, on the same RAM path (6.36 ns). 5ef9c3e registers each buffer's word on its own and registers the running burst's bank flags for the bank it will have. On 5ef9c3e the channel packs into 1,857 LUTs and 1,555 flops (1,674 and 1,033 before), and the wrapper into 2,974 LUTs, 2,616 flops and 5 DP16KD.
+
+Seed 3 of the channel misses by 0.36 MHz and seeds 1 and 2 of the wrapper by 5.1 and 0.3 MHz. None of these paths crosses the boundary between the builder and the channel. The channel's worst paths run inside the controller (seed 1 of the wrapper, from the channel's stage flag, 7 levels, 1.48 ns of logic and 4.70 ns of routing):
+
+```
+clk-to-q  0.40  0.40  stage flag of the port (channel.arbiter)
+logic     0.18  1.31  burst write valid
+logic     0.18  1.94  channel.ctrl.read_in (data decision)
+logic     0.18  3.55  channel.arbiter.wr_take
+logic     0.18  5.47  channel.arbiter.wr_take fan-out
+setup           6.18  channel.ctrl.cur_col CE
+```
+
+The builder's worst path is the G1 buffer's 4.26 ns clock-to-out through one LUT into the G2 pipeline, which `make pyramid-ooc` on 5ef9c3e also shows: 167.39, 170.62 and 170.27 MHz (183.12, 177.24 and 175.35 on 68fd314, where the same path took 5.46 ns).
+
+The boundary itself is checked in `make sdram-test` on the synthesized netlists (`tests/sdram/check_boundary.py`):
+
+| Netlist | Inputs to a flop | Outputs from a flop | Input reaching an output |
+|---|---|---|---|
+| sdram_channel on 76590c6 | 5 levels | 2 levels | `cmd_valid` and `wr_valid` of every port reach the `cmd_ready` and `wr_ready` of every port |
+| sdram_channel on 5ef9c3e | 2 levels | 1 level (the reset gate of a ready) | none |
+| pyramid_builder on 76590c6 | 4 levels | 3 levels | the commands depend on the frame size input |
+| pyramid_builder on 5ef9c3e | 2 levels | 0 | none |
+
+The target was one LUT level on each side. ABC maps the stage flags and the skid enables in two levels, so the check allows two on the input side.
+
 ## Not checked here
 
 - The runs have no I/O placed, so the pad registers of `sdram_phy` and the SDRAM interface budget are not timed. The pad registers are placed in the I/O cells, which `make sdram-test` checks on the real pins of channel 0 with `nextpnr-ecp5 --pack-only`.
 - The crossings inside `tile_dist` are not constrained. nextpnr reports them as cross-domain paths, and the worst are Gray pointer bits into their first synchronizer flop: 1.21 ns from engine_clk to sys_clk and 1.10 ns the other way on seed 1 (1.21 and 1.32 ns on seed 2). Those are maximum delays, so the skew between the bits of a pointer is below them, well inside the clock plan's bounds of 8.0 and 8.9 ns. The full image must repeat this check, because the placement there differs.
-- Seed 3 and the committed full-image seed were not run for these units.
+- Seed 3 and the committed full-image seed were not run for `tile_dist`. The channel now runs three seeds, and seed 3 misses (above).
+- The whole image has not been placed and routed with the registered ports.
 
 ## Unit tests and planted faults
 

@@ -135,7 +135,7 @@ with the last word of the line, so at least one word is always owed there
 and no count is needed. A drain is rare, and half the rate for the rest of
 one line costs nothing.
 
-## Step 3: the builder's SDRAM write handshake (open)
+## Step 3: the builder's SDRAM write handshake (closed in step 5)
 
 Run 2 (ede981c) reached 94.24 and 94.86 MHz. Both worst paths run from the
 SDRAM controller through the builder and back, 10.61 and 10.54 ns with 8.60
@@ -214,8 +214,8 @@ Lint is clean on each.
 * The pyramid bench ties `fifo_draining` low, so the builder's part of the
   drain rule is exercised only by the top-level tests. The camera bench's
   reader models it.
-* Out of context the SDRAM channel is not in the unit, so the loop of
-  step 3 is seen only in the image.
+* Out of context the SDRAM channel was not in the unit, so the loop of
+  step 3 was seen only in the image. Step 5 adds a unit with both.
 
 ## Step 4: the result FIFO, the bridge's global reset and the bad-line merge
 
@@ -305,3 +305,111 @@ Open and unchecked:
   FIFO only. A copy of that bench with the parameter set, kept outside the
   repository, passed in Verilator and Icarus (3 passed, 0 failed) and failed
   when the move into the output register ignored the reader's ready.
+
+## Step 5: registered SDRAM ports
+
+The loop of step 3 ran from the controller's state through its data
+decision (`issue_data`, which included the port's write valid) and the
+arbiter's `wr_take` into the builder's take, 10 levels on seed 2 of the
+fourth run:
+
+    clk-to-q  g_channel[0].channel.ctrl.plan_bank_next
+    logic     g_channel[0].channel.ctrl.read_in
+    logic     g_channel[0].channel.arbiter.wr_take   (three LUTs)
+    logic     g_half[0].builder.pixel_take           (three LUTs)
+    setup     g_half[0].builder.input_word.CE        11.19 ns, 2.19 ns of logic
+
+Reading the channel and its clients gave these combinational paths across
+the channel boundary:
+
+| From | To | Through |
+|---|---|---|
+| `wr_valid` of a port | `wr_ready` of every port | burst write valid, `issue_data`, `wr_take` |
+| `cmd_valid` of a port | `cmd_ready` of every port | the arbiter's priority and host boost |
+| controller state | `wr_ready` | `issue_data`, six or more levels |
+| `cmd` of a port | controller's next-request registers | the grant multiplexer, three or more levels |
+| `wr_data` of a port | `dq_out` | the burst port multiplexer |
+| read pipe | `rd_valid`, `rd_last` | the port decode, one level |
+| builder state | `own_*`, `mirror_*` valid, command and data | state decode and the word selects, two or three levels |
+| `own_wd_ready`, `mirror_wd_ready` | builder's input skid, G0 RAM, burst reader | `pixel_take`, `out_advance` |
+
+The fix (19d7e0a, 5ef9c3e):
+
+* Channel. Each port's command goes into a holding register, and the port
+  is ready while it is empty. Each write port has a two-word stage that a
+  burst drains one word a clock, so a word that arrives before its burst
+  starts waits there for it. Both readies are flops gated only by the
+  reset, so a port still takes a transfer in the first cycle after the
+  release. The read valid and last leave the controller one-hot from the
+  last stage of its read pipe. The word counters count a write word when
+  the controller takes it, as before, and the host latency runs from the
+  command's first cycle in the holding register.
+* Builder. Commands and write words leave from registers, a two-word skid
+  per write port, and the pixel take and the burst reader wait on the
+  skid's room. A command is loaded only once its port's skid is empty, so
+  each port shows a burst's command after the previous burst's last word.
+  Each buffer word is registered once more before the skid, because the
+  buffer RAM's 4.26 ns output through the selects missed 167 MHz.
+* Controller. The running burst's touched and `rw_wait` flags are
+  registered for the bank it will have, which took three levels off the
+  data decision.
+
+A word now takes two clocks more from the builder's input register to the
+WRITE command (three for a G1 or G2 word), and a command two more, once
+per line and level. A port passes one command every other clock. On the unit test's mix the bus
+carries data 89.1% of the time (87.3% before) and 90.6% on back-to-back
+32-word rows (90.7%), against 70%.
+
+| Check | Before (76590c6) | After (5ef9c3e) |
+|---|---|---|
+| client input to channel output | `cmd_valid` and `wr_valid` of every port | none |
+| channel inputs to a flop, outputs from a flop | 5 and 2 levels | 2 and 1 (the reset gate of a ready) |
+| builder's SDRAM inputs to a flop, outputs from a flop | 4 and 3 levels | 2 and 0 |
+| `sdram_channel` out of context, seeds 1 / 2 / 3 (MHz) | 173.55 / 189.32 / not run | 178.25 / 173.82 / 166.64 |
+| builder with its FIFO on a channel, seeds 1 / 2 / 3 | no such unit | 161.94 / 166.69 / 170.39 |
+| `pyramid_with_fifo`, seeds 1 / 2 / 3 | 183.12 / 177.24 / 175.35 (68fd314) | 167.39 / 170.62 / 170.27 |
+
+The levels come from `tests/sdram/check_boundary.py` on the synthesized
+netlists, which `make sdram-test` runs. The target was one level on each
+side, and ABC maps the stage flags and the skid enables in two. The out of
+context runs are in runs/ooc-sdram.md. No path across the boundary is the
+worst on any seed there. The misses are inside the controller (its data
+decision and its look-ahead plan, 6.00 to 6.18 ns, about 4.6 ns of it
+routing) and inside the builder (the G1 buffer into the G2 pipeline):
+
+    pyramid_with_channel, seed 1
+    clk-to-q  0.40  0.40  write stage flag (channel.arbiter)
+    logic     0.18  1.94  channel.ctrl.read_in (data decision)
+    logic     0.18  3.55  channel.arbiter.wr_take
+    setup           6.18  channel.ctrl.cur_col CE
+
+Tests:
+
+| Tree | Results |
+|---|---|
+| 19d7e0a | sdram-test 23 of 23, pyramid-test 4 of 4, camera-test 17 of 17 |
+| clean export of 76590c6 with the SDRAM and builder files of an earlier form of 19d7e0a | top-level CI list 25 of 27. top_r7_engine_reset fails the same way on 76590c6 alone. top_r7_sys_reset_loads failed on the tile replay described below |
+| clean export of 41fd01d with the files of 19d7e0a | top-level CI list 32 of 33. top_r7_rebuilt_end_record failed (result FIFO read valid high in the bridge's first reset cycle), which 99569de addresses |
+| 5ef9c3e | sdram-test 23 of 23 with the same figures, pyramid-test 4 of 4 |
+
+tb_sdram had assumed that a word taken by a write port reaches the SDRAM
+within 16 clocks, so its reset rule marked only those words uncertain. A
+stage may now hold a taken word until its burst runs, so the rule marks
+uncertain every taken word that the SDRAM does not hold when the reset
+comes. The boundary check was seen to fail on 76590c6 (above).
+
+Open and unchecked:
+
+* The whole image has not been placed and routed with these changes.
+* Seed 3 of the channel and seeds 1 and 2 of the builder on its channel
+  miss 167 MHz by 0.3 to 5.1 MHz, inside the controller.
+* top_r7_sys_reset_loads found a fault of the tile replay. When a sys_clk
+  reset flushes the return crossing after the scheduler has taken 11 of the
+  12 words of a LOAD_SCHED descriptor, the tile distribution replays the
+  whole request, and the scheduler's walk, which takes LOAD_SCHED words in
+  order, reads the replay as the next job's words (jobs 0, 2 and 4 of
+  sheet 0 ended BAD_JOB, jobs 3 and 5 never ended). The channel returned
+  every word correctly. The test passes again on 41fd01d, where the reset
+  falls elsewhere, so the fault is open and no test shows it now.
+* tb_sdram's new reset rule was not seen to fail on a planted fault.
+
