@@ -456,6 +456,42 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
      - exists
      - pass since 1c6b751 and c17a5ef (the SDRAM pad registers and the
        ctrl_clk outputs take the global reset asynchronously)
+   * - ``top_r7_rebuilt_end_record``
+     - A sys_clk reset aimed just after sheet 1's end-of-sheet record has
+       entered the result FIFO (sheets 0 and 1 without frames). Sheet 1
+       reaches the host as the bridge's rebuilt record alone, with REBUILT
+       and RESULTS_LOST, LOST on every copy of its end packet, before sheet
+       2's first packet, and RESULTS_LOST counting one rebuilt record, all
+       against the model's bridge rules (S6).
+     - exists
+     - pass on 3dc619f with de47511 (82 s), record *First cycle after
+       each release, and the rebuilt end-of-sheet record*; failed on
+       19d7e0a before de47511
+   * - ``top_r7_cut_end_record``
+     - As ``top_r7_rebuilt_end_record`` with the reset a third of the way
+       through the writes of sheet 1's end-of-sheet record. The cut record
+       must be lost whole and rebuilt (S6).
+     - exists
+     - fails, known miss: the rest of the cut record enters after the
+       flush and reaches the host as a record of zeros, same record
+   * - ``top_first_cycle_sys``, ``top_first_cycle_global``
+     - A host request whose first byte is taken by the receive registers in
+       the first eth_rxc edge after a sys_clk or global reset, answered, and
+       its SCRATCH write read back (R7).
+     - exists
+     - pass on 3dc619f with de47511 (57 and 83 s), same record
+   * - ``top_first_cycle_camera_a``, ``top_first_cycle_camera_b``
+     - The lock pattern of a line begins in the first word the receiver
+       takes after a camera reset, and that line reaches the builder good
+       (R6).
+     - exists
+     - pass on 3dc619f with de47511 (59 and 53 s), same record
+   * - ``top_first_cycle_results``
+     - A sys_clk reset aimed 200 ns before sheet 1's first record. The
+       result FIFO's write side takes the waiting word in the first edge it
+       shows ready, and no record is lost (R7).
+     - exists
+     - pass on 3dc619f with de47511 (78 s), same record
    * - ``top_r4_lost_last_line``
      - The last line of camera A's sheet 0 is lost. Half A closes at its
        deadline with state 3, every other line reaches the builder, and
@@ -561,6 +597,33 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
      - exists
      - pass, 773 s (f4e30e8)
 
+The first cycle after each release is tested on these ports. The reasons
+why the other boundary ports cannot have a transfer waiting there are in
+the testbench note (``tests/top/README.rst``, First cycle after a release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Port
+     - Reset
+     - Test
+   * - host receive path
+     - sys_clk, global
+     - ``top_first_cycle_sys``, ``top_first_cycle_global``
+   * - camera A and B link receivers
+     - camera A, camera B
+     - ``top_first_cycle_camera_a``, ``top_first_cycle_camera_b``
+   * - result FIFO write side
+     - sys_clk
+     - ``top_first_cycle_results``
+   * - camera link receivers
+     - sys_clk
+     - not tested
+   * - tile return FIFO write side
+     - engine_clk
+     - not arranged in any run
+
 Flow runs
 ---------
 
@@ -651,9 +714,19 @@ Known misses
   in a later commit that has not been placed and routed.
 * ``mutants`` keeps row 7 (the tile epoch step after an engine_clk reset)
   as missed by tiles-test.
-* The domain reset tests do not present a transfer of their own in the
-  first cycle after each release; that cycle is checked only where the
-  design had one waiting.
+* ``top_r7_cut_end_record``: a sys_clk reset during the writes of a
+  record into the result FIFO lets the write side refuse its last words,
+  which enter after the flush and reach the host as a record of their own.
+  The rest of a cut record has to be dropped at the write side.
+* The first cycle after a release is checked with a transfer of the
+  bench's own on the host receive path (sys_clk and global resets) and on
+  the camera links (camera resets), and with a waiting one at the result
+  FIFO's write side (sys_clk reset). The camera links after a sys_clk
+  reset in a frame, and the tile return FIFO's write side after an
+  engine_clk reset, are not arranged. Every other boundary port has its
+  source reset with it or is a FIFO side that the flush has emptied, so no
+  transfer can wait there; that is argued in the testbench note (section
+  First cycle after a release), not shown by a run.
 * Found by reading while the boot tests were written: the LED counter ran
   on ctrl_clk powers of two, so LED 0 blinked at 1.49 Hz against 1 Hz and
   LED 3 at 5.96 Hz against 4 Hz, and VERSION bit 16 was the register bank's
@@ -740,6 +813,13 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
        level*
      - 11 of 12 pass, ``top_global_reset`` a known miss, four planted
        faults caught; the same on aab9300 with 5d2a10b
+   * - first cycle after each release, rebuilt end-of-sheet record
+     - ``tests/top/run_tests.sh`` on clean exports of 0616b12 and of
+       3dc619f with de47511 and the test files of ff9ed19, record *First
+       cycle after each release, and the rebuilt end-of-sheet record*
+     - the new tests and the six domain reset tests pass on both,
+       ``top_r7_cut_end_record`` a known miss; each new check fails when
+       its stimulus is moved off the first cycle
    * - place and route
      - ``make pnr SEED=1 PNR_FLAGS=--timing-allow-fail``, seeds 1 to 3,
        record *First full place and route*

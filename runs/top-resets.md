@@ -182,3 +182,164 @@ write 1 and the tile return FIFO 0 read 3 in the sys_clk loads test.
   the scoreboard masks word 3 of that end-of-sheet record.
 - The first commit of these tests went in with f3c697c, whose commit swept
   the staged test files.
+
+# First cycle after each release, and the rebuilt end-of-sheet record
+
+The domain reset tests above checked the first ready edge only where the
+design happened to have a transfer waiting. We added tests that present one
+in exactly that cycle, a test of the rebuilt end-of-sheet record and a test
+of a record cut by the reset. Every run used a clean export of the named
+commit with the test files of the working tree copied over, built in
+Verilator with three compile jobs and run three at a time with
+`tests/top/run_tests.sh`, at a load average of 8 to 13 on 15 cores. The
+working tree itself held uncommitted changes of other units, on which an
+early build stopped at 0.14 us on the bridge's `GLOBAL RESET COPY`
+assertion, so it was not used.
+
+## How each first cycle is hit
+
+- Host receive path. The bench predicts the eth_rxc edge at which
+  `rst_eth_rx` falls from the fall of `sys_hold` and drives the request
+  early by the delay from eth_rx_ctl to the receive registers (18 ns,
+  measured on the preparation's frames).
+- Camera link. When the pixel FIFO's hold falls, the bench rewrites the
+  camera's queue so that the two idle bytes and the sync word of the next
+  line begin in the first word that the receiver takes after its release.
+- Result FIFO write, and the lost end record. A first sys_clk reset before
+  sheet 0 measures 1,656 ns from a request's first byte to the reset. Sheets
+  0 and 1 have no frame, and sheet 1 repeats sheet 0's timing, so the reset
+  can be placed in it to within 10 ns.
+
+Lines from the logs:
+
+    292.295 us first eth_rxc edge after the receive path's release: rx_dv 1, byte 55
+    248.948 us camera A: locked at word edge 9 after the release, pattern from bit 1 of the history
+    line 10 of frame 1, locked in the first cycle after the camera reset, reached the builder good
+    port result FIFO write  releases 2, first ready 4 edges after the release with a transfer taken, 1 in the first ready edge
+    sheet 1's rebuilt end packet 50.9 us before sheet 2's first packet
+
+## First run, on 0616b12
+
+All six new tests and the six domain reset tests passed (06cca2a and
+982b29d). The SDRAM ports no longer showed a transfer in their first ready
+edge, whereas the first runs of this record saw one on every command and
+write-data port. Their sources are reset in the same edge, so the old
+result came from an arbiter that raised ready only with a grant.
+
+Each knob moves the stimulus off the first cycle, and each run failed:
+
+| Run | First error |
+|---|---|
+| top_first_cycle_sys `+first_cycle_shift=-1` | a byte of the request was offered to the receive registers while they were still in reset |
+| top_first_cycle_sys `+first_cycle_shift=1` | the request's first byte was not taken in the first eth_rxc edge after the release |
+| top_first_cycle_global `+first_cycle_shift=-1` | a byte of the request was offered to the receive registers while they were still in reset |
+| top_first_cycle_camera_a `+first_cycle_shift=-1` | camera A: no lock within 40 word clocks of the release |
+| top_first_cycle_camera_a `+first_cycle_shift=1` | camera A: the lock pattern began at bit 5 after the release, not in its first word |
+| top_first_cycle_results `+aim_offset_ns=-3000` | result FIFO write: no transfer in the first ready edge after any release |
+| top_r7_rebuilt_end_record `+aim_offset_ns=24` | the bridge read all of sheet 1's end-of-sheet record 24.0 ns before the reset, then its records and its own end record against the expected rebuilt one |
+
+Moving the aim into the end-of-sheet record found a fault. The result
+FIFO's flush knows nothing of records. With the reset 53.3 ns after the
+record's first word, the write side took one word into the flush and
+refused the rest, which the scheduler kept at its result port. After the
+flush those words entered the FIFO first, and the bridge sent them as a
+record of their own:
+
+    sys_clk reset 53.3 ns after sheet 1's end-of-sheet record began to enter the result FIFO, -417.8 ns after its last word
+    1202.300 us scoreboard ERROR: sheet 1 job 0: record not expected: 00000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000
+    1275.204 us ERROR: RECORDS_SENT reads 0000000a, expected 00000009
+
+A search record cut the same way would reach the host with its var word
+as word 0, so with any job number and record type, an end-of-sheet type
+included. The rest of a cut record has to be dropped at the write side,
+in the scheduler's result port or by a record count beside the result FIFO
+in `flufftail_top`, on the result_ready path that the engine_clk closure
+work has just registered. We left that fix to the owners of those files and
+keep the case as `top_r7_cut_end_record`, a known miss. The aims tried:
+
+| `+aim_offset_ns` (first form of the rebuilt test) | Reset against sheet 1's end record | Outcome |
+|---|---|---|
+| 4 (its CI aim) | 8.9 ns after its last word | lost whole, rebuilt, pass |
+| -20 | 8.9 ns after its last word | pass |
+| -60 | 31 ns before its last word | the last two words went into the flush, lost whole, read-side error below |
+| -100 | 53 ns after its first word | cut, a record of zeros sent |
+| -140 | before its first word, which entered after the flush | a record of zeros sent as well |
+| 24 | 53 ns after its last word | the bridge had read it all, not lost, fail |
+
+## Second run, on 19d7e0a
+
+19d7e0a registered the SDRAM ports and moved the records by a few cycles.
+The first form of the aim, 4 ns after the last word in 40 ns steps, then
+put the reset 22.2 ns after the last word, an edge before the bridge took
+it, and `top_r7_rebuilt_end_record` failed (listed in 3dc619f):
+
+    765.148 us ERROR: result FIFO read:        valid high in reset
+
+The bridge takes `rst_bridge` at once, but the FIFO's read side took the
+registered `rst_results_sys` an edge later, so the FIFO still offered the
+word in the bridge's first reset cycle. Nothing was taken, since the
+bridge holds ready low, but the port did not read as empty. Two changes
+followed:
+
+- de47511 sets `rst_results_sys` asynchronously with `rst_sys`, as
+  `rst_bridge` is, so the FIFO's flush request drops valid in the same
+  instant.
+- ff9ed19 aims the reset at the middle of the window between the record's
+  last write and the edge before the bridge takes that word (22 ns on this
+  tree). A second request phase whose reset falls 20 ns off the first one's
+  gives 20 ns steps. The press period is also made a multiple of the 13.6 us
+  refresh interval, because one run with the extra measuring resets had
+  sheet 1's record 35 ns away from sheet 0's, from their job table loads
+  meeting the refresh at different points.
+
+| Run on 3dc619f | Without de47511 | With de47511 |
+|---|---|---|
+| top_r7_rebuilt_end_record `+aim_offset_ns=15` (reset 22.2 ns after the last word) | valid high in reset, fail | pass |
+
+## Last run, on 3dc619f with de47511 and ff9ed19
+
+| Test | Result | Wall time |
+|---|---|---|
+| top_first_cycle_sys | pass | 57 s |
+| top_first_cycle_global | pass | 83 s |
+| top_first_cycle_camera_a | pass | 59 s |
+| top_first_cycle_camera_b | pass | 53 s |
+| top_first_cycle_results | pass | 78 s |
+| top_r7_rebuilt_end_record | pass | 82 s |
+| top_r7_cut_end_record | fail, known miss | 88 s |
+| six domain reset tests | pass | 56 to 88 s |
+
+    aim 83212.9 ns after sheet 1's trigger, 2 request phases, expected within 8.9 ns of it
+    sys_clk reset 126.7 ns after sheet 1's end-of-sheet record began to enter the result FIFO, 2.2 ns after its last word (sheet 0: last word taken 30.2 ns after it entered)
+    sheet 1's first record word entered the result FIFO 386.7 ns after the sys_clk reset began and 50.7 ns after it ended (aimed at 200.0 ns before)
+
+`make top-xprop` passed on the same tree (0 errors, 88 s). The seven new
+tests add about 500 s of test time to CI. They run six at a time beside
+top_r10_region (765 s on the last CI run), which should hide most of it,
+but no CI run has measured that.
+
+Before and after:
+
+| Port or case | Before | After |
+|---|---|---|
+| host receive path, sys_clk and global resets | no request at the release | first byte taken in the first eth_rxc edge, request answered |
+| camera links, camera resets | no line at the release | lock pattern in the first word, line good at the builder |
+| result FIFO write, sys_clk reset | a record waiting in one run by chance | a waiting word taken in the first ready edge, listed port |
+| rebuilt end-of-sheet record | model tests only | top-level test against the model's bridge rules |
+| result FIFO read in the first edge of a sys_clk reset | a word offered | reads as empty (de47511) |
+
+## Open
+
+- `top_r7_cut_end_record`: a reset during a record's writes sends the rest
+  of the record to the host as a record of its own.
+- The camera links are not given a line at the release of a sys_clk reset,
+  which the sys_clk tests place in the compute window, and the tile return
+  FIFO's write side had no word waiting when it reopened after an
+  engine_clk reset in any run. The other boundary ports cannot have a
+  transfer waiting at their release (testbench note, First cycle after a
+  release); that is argued, not run.
+- The aimed resets rely on sheet 1 repeating sheet 0's timing to within
+  10 ns. A later change that breaks this makes the rebuilt test fail with
+  the reset's position printed, not pass.
+- The engine operation probes of engines 4 to 7 still see no operation in
+  the short scenario, as before.
