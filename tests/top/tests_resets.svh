@@ -996,8 +996,8 @@
     bit_ns = word_period[h] / 4.0;
     delay_ns = (h == 0 ? dut.g_half[0].link.lane1_tap : dut.g_half[1].link.lane1_tap) * 0.025;
     shift = int'($ceil((delay_ns - bit_ns / 2.0) / bit_ns));
-    first_bit = release_index - 4 - shift;
-    last_bit = release_index - 1 - shift;
+    first_bit = release_index - 4 - longint'(shift);
+    last_bit = release_index - 1 - longint'(shift);
 
     // the byte popped at edge P carries the bits of edges P + 1 to P + 4
     pop_edge = camera_pop_edge[h];
@@ -1005,7 +1005,7 @@
     while (pop_edge + 4 * pops + 1 < first_bit) pops++;
     void'($value$plusargs("first_cycle_shift=%d", first_cycle_shift));
     pops += first_cycle_shift;
-    if (pops < 1 || pop_edge + 4 * (pops - first_cycle_shift) + 1 > last_bit
+    if (pops < 1 || pop_edge + 4 * (longint'(pops) - longint'(first_cycle_shift)) + 1 > last_bit
         || (h == 0 ? cam_a.bytes.size() : cam_b.bytes.size()) == 0) begin
       error($sformatf("camera %s: no byte boundary in the first word after the release", h == 0 ? "A" : "B"));
       return;
@@ -1030,7 +1030,7 @@
     first_line_key[h] = int'({old_bytes[sync_at + 5], old_bytes[sync_at + 4], old_bytes[sync_at + 7],
                               old_bytes[sync_at + 6]});
     $display("%t camera %s: lock pattern of frame %0d line %0d placed after %0d zero bytes, release expected at %.3f ns",
-             $realtime, h == 0 ? "A" : "B", first_line_key[h] >> 16, first_line_key[h] & 16'hFFFF, pops - 1,
+             $realtime, h == 0 ? "A" : "B", first_line_key[h] >> 16, first_line_key[h] & 32'hFFFF, pops - 1,
              release_edge);
 
     // The lock comes at the word edge after the one that completes the
@@ -1389,16 +1389,16 @@
     end
     if (first_cycle_host && !host_first_done) error("no request was answered from the first receive cycle");
     if (first_cycle_camera) begin
-      int h = reset_domain;
+      bit h = 1'(reset_domain);
       if (!camera_first_done[h]) error("no line locked from the first word clock cycle after the camera reset");
       else if (!line_verdict[h].exists(first_line_key[h]))
         error($sformatf("line %0d of frame %0d, locked in the first cycle, never reached the builder",
-                        first_line_key[h] & 16'hFFFF, first_line_key[h] >> 16));
+                        first_line_key[h] & 32'hFFFF, first_line_key[h] >> 16));
       else if (line_verdict[h][first_line_key[h]] != 0)
         error($sformatf("line %0d of frame %0d, locked in the first cycle, reached the builder with verdict %0d",
-                        first_line_key[h] & 16'hFFFF, first_line_key[h] >> 16, line_verdict[h][first_line_key[h]]));
+                        first_line_key[h] & 32'hFFFF, first_line_key[h] >> 16, line_verdict[h][first_line_key[h]]));
       else $display("line %0d of frame %0d, locked in the first cycle after the camera reset, reached the builder good",
-                    first_line_key[h] & 16'hFFFF, first_line_key[h] >> 16);
+                    first_line_key[h] & 32'hFFFF, first_line_key[h] >> 16);
     end
     if (first_cycle_host && reset_domain == DOMAIN_SYS) begin
       after = '{REG_SCRATCH};
