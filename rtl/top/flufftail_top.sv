@@ -472,7 +472,7 @@ module flufftail_top
   logic        sched_buffer;
   logic [1:0][7:0]  half_state_engine;
   logic [1:0][15:0] bad_lines_engine;
-  logic        result_valid, result_ready, result_last;
+  logic        result_valid, result_ready, result_last, result_flush;
   logic [31:0] result_word;
 
   // The sheet fields are registered in ctrl_clk a cycle before the start
@@ -585,7 +585,7 @@ module flufftail_top
     .load_req_valid, .load_req_ready, .load_req,
     .sched_data_valid, .sched_data, .load_done_valid, .load_done_engine, .load_done_ctx,
     .op_valid, .op_ready, .op, .sums_valid, .sums_ready, .sums, .ctx_busy,
-    .result_valid, .result_ready, .result_word, .result_last
+    .result_valid, .result_ready, .result_word, .result_last, .result_flush
   );
 
   // RESULTS TO SYS_CLK
@@ -597,7 +597,7 @@ module flufftail_top
 
   async_fifo #(.WIDTH(35), .DEPTH(512), .OUTPUT_REG(1'b1)) result_fifo (
     .wr_clk(engine_clk), .wr_rst(rst_results_engine), .wr_valid(result_valid), .wr_ready(result_ready),
-    .wr_data({sched_sheet[1:0], result_last, result_word}), .wr_count(), .wr_flush(),
+    .wr_data({sched_sheet[1:0], result_last, result_word}), .wr_count(), .wr_flush(result_flush),
     .rd_clk(sys_clk), .rd_rst(rst_results_sys), .rd_valid(res_valid), .rd_ready(res_ready),
     .rd_data({res_tag, res_last, res_word}), .rd_flush()
   );
