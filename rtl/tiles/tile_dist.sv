@@ -38,8 +38,11 @@ module tile_dist
   // their engine, and their words come back in that order. A sys_clk reset
   // flushes both crossings of every channel. The engine side then replays the
   // requests it still holds, so a tile that was cut short is loaded again in
-  // full and load_done comes once. An engine_clk reset advances every
-  // generation, so a word of an earlier request can never reach a context.
+  // full and load_done comes once. The scheduler takes LOAD_SCHED words in
+  // order without an address, so the words of a cut LOAD_SCHED request that
+  // it already has are dropped from the replay. An engine_clk reset advances
+  // every generation, so a word of an earlier request can never reach a
+  // context.
 
   localparam int PENDING_BITS = $clog2(PENDING);
   localparam int ORDER = 8;                 // LOAD_SCHED requests in flight
@@ -117,7 +120,7 @@ module tile_dist
   logic [1:0]              open_next;          // room and no flush or replay, for next cycle
   logic                    room_next;
   logic [PENDING_BITS:0]   pending_count [2];
-  logic [1:0]              req_flush_seen, ret_flush_seen, replaying;
+  logic [1:0]              req_flush_seen, ret_flush_seen, replaying, replay_start;
   logic [1:0]              retire;
   logic [1:0]              ended;              // a last word was taken last cycle
   fetch_word_t [1:0]       ended_word;
@@ -235,6 +238,11 @@ module tile_dist
     end
   end
 
+  always_comb
+    for (int c = 0; c < 2; c++)
+      replay_start[c] = req_flush_seen[c] && ret_flush_seen[c] && !req_wr_flush[c] && !ret_rd_flush[c] &&
+                        !replaying[c] && !ended[c];
+
   // The room check leaves out this cycle's accept and retire, so it keeps one
   // entry spare and may lag a retire by a cycle.
   always_comb begin
@@ -270,8 +278,7 @@ module tile_dist
         // replay once both crossings of the channel have flushed
         if (req_wr_flush[c]) req_flush_seen[c] <= 1'b1;
         if (ret_rd_flush[c]) ret_flush_seen[c] <= 1'b1;
-        if (req_flush_seen[c] && ret_flush_seen[c] && !req_wr_flush[c] && !ret_rd_flush[c] &&
-            !replaying[c] && !ended[c]) begin
+        if (replay_start[c]) begin
           req_flush_seen[c] <= 1'b0;
           ret_flush_seen[c] <= 1'b0;
           replaying[c]      <= pending_count[c] != 0;
@@ -311,7 +318,8 @@ module tile_dist
   // computed as it moves from the skid to head. When a generation changes,
   // head waits one cycle (regen) while its flag is computed again.
   fetch_word_t [1:0] head;
-  logic [1:0]        head_valid, head_stale, queue_ready;
+  logic [1:0]        head_valid, head_stale, head_skip, queue_ready;
+  logic [9:0]        sched_taken [2];   // words of the front LOAD_SCHED request taken, one line
   logic [1:0]        take, queue_busy;
   logic              regen;
 
@@ -328,6 +336,7 @@ module tile_dist
 
   for (genvar c = 0; c < 2; c++) begin : g_stage
     logic [1:0]  queue_count;
+    logic [9:0]  skip_left;
     fetch_word_t queue_first, queue_second;
     wire         arrive = ret_rd_valid[c] && ret_rd_ready[c];
     wire         move   = queue_count != 0 && (!head_valid[c] || take[c]) && !regen;
@@ -336,6 +345,23 @@ module tile_dist
     wire stale_first = is_stale(queue_first.kind, queue_first.gen,
                                 cancel_count[{queue_first.engine, queue_first.ctx}]);
     wire stale_head  = is_stale(head[c].kind, head[c].gen, cancel_count[{head[c].engine, head[c].ctx}]);
+
+    // SKIP AFTER A REPLAY
+    // The first words back after a replay starts belong to the front request
+    // again, and as many of them as were taken before the flush are dropped.
+    always_ff @(posedge engine_clk or posedge engine_rst)
+      if (engine_rst) begin
+        sched_taken[c] <= '0;
+        skip_left      <= '0;
+        head_skip[c]   <= 1'b0;
+      end else begin
+        if (replay_start[c])                            sched_taken[c] <= '0;
+        else if (take[c] && head[c].kind == LOAD_SCHED) sched_taken[c] <= head[c].last ? '0 : sched_taken[c] + 1'b1;
+
+        if (replay_start[c])             skip_left <= sched_taken[c];
+        else if (move && skip_left != 0) skip_left <= skip_left - 1'b1;
+        if (move) head_skip[c] <= skip_left != 0;
+      end
 
     always_ff @(posedge engine_clk or posedge engine_rst) begin
       if (engine_rst) begin
@@ -386,7 +412,7 @@ module tile_dist
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      keep[c] = head_valid[c] && !head_stale[c] && !regen;
+      keep[c] = head_valid[c] && !head_stale[c] && !head_skip[c] && !regen;
       take[c] = turn == 1'(c) && head_valid[c] && !regen &&
                 (head_stale[c] || head[c].kind != LOAD_SCHED || order_turn[c]);
     end

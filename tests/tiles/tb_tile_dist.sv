@@ -296,7 +296,7 @@ module tb_tile_dist;
   // Reset edges are placed 1 ns after a clock edge, so the testbench and
   // the design see them at the same edge.
   initial begin
-    int before_done, before_errors, cancel_index, pending_at_reset, before_replays, check_early;
+    int before_done, before_errors, cancel_index, pending_at_reset, before_replays, check_early, cuts;
 
     repeat (4) @(posedge sys_clk);
     #1 sys_rst = 0;
@@ -406,6 +406,42 @@ module tb_tile_dist;
           done_count == before_done + 2,
           $sformatf("second request's words held back until the first was delivered, %0d errors",
                     errors - before_errors));
+
+    // sys_clk reset while a LOAD_SCHED request is being delivered: the
+    // scheduler must get each word once, in order, and one load_done
+    before_errors = errors;
+    before_done = done_count;
+    cuts = 0;
+    for (int returned_at_reset = 1; returned_at_reset <= 11; returned_at_reset++) begin
+      load_req_t r;
+      int returned, delivered;
+      quiesce(20000);
+      r = make_request(SCHED_CONTEXT, 1);
+      r.channel = 1'b0;
+      r.words = 10'd12;
+      @(posedge engine_clk);
+      load_req <= r;
+      load_req_valid <= 1'b1;
+      wait (sched_outstanding == 1);
+      returned = 0;
+      while (returned < returned_at_reset) begin
+        @(posedge sys_clk);
+        if (mem_rd_valid[0]) returned++;
+      end
+      #1 sys_rst = 1;
+      wait (dut.ret_rd_flush[0]);
+      delivered = 12 - sched_expect.size();
+      if (delivered > 0 && delivered < 12) cuts++;
+      repeat (20) @(posedge sys_clk);
+      #1 sys_rst = 0;
+      for (int i = 0; i < 5000 && sched_outstanding != 0; i++) @(posedge engine_clk);
+      repeat (100) @(posedge engine_clk);
+      if (sched_outstanding != 0 || sched_expect.size() != 0)
+        fail($sformatf("LOAD_SCHED cut after %0d words: %0d words missing", delivered, sched_expect.size()));
+    end
+    check("sys reset in a scheduler load", errors == before_errors && cuts >= 3 && done_count == before_done + 11,
+          $sformatf("11 resets, %0d of them between two words delivered to the scheduler, each word once, %0d load_done, %0d errors",
+                    cuts, done_count - before_done, errors - before_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
