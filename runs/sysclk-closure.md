@@ -288,7 +288,7 @@ Tests:
 |---|---|
 | clean export of 6e1c612 with the files of 36e881a, cfd6ce6 and 5601d1a | lint clean, `make cdc-check` passes, eth-test 28 of 28, glue-test passes, top-level CI list 26 of 27: top_r7_engine_reset found no tile load pending at its reset, and fails the same way on 6e1c612 alone |
 | clean export of 19d7e0a with the files of 36e881a to 99569de | top-level CI list 33 of 33 passed, top-xprop passes, tiles-test 34 of 34. `make top-test` still stopped, because top_r7_sys_reset_loads passed while that tree listed it as a known miss |
-| clean export of e8a16ed, with de47511's asynchronous read-side reset of the result FIFO | lint clean, `make cdc-check` and `make pack` pass (on bc3ad9a), glue-test passes. Nine top-level tests (the result and global reset tests, the first-cycle tests of results and global reset, top_short, top_bad_line_levels, top_r7_engine_reset) 8 of 9, top_r7_cut_end_record failing as its known-miss entry lists. The rest of the CI list was not run on this tree |
+| clean export of e8a16ed, with de47511's asynchronous read-side reset of the result FIFO | on bc3ad9a lint is clean, `make cdc-check` and `make pack` pass and glue-test passes. On e8a16ed nine top-level tests (the result and global reset tests, the first-cycle tests of results and global reset, top_short, top_bad_line_levels, top_r7_engine_reset) 8 of 9, top_r7_cut_end_record failing as its known-miss entry lists. The rest of the CI list was not run on this tree |
 
 The GLOBAL RESET COPY check was seen to fail once, on a copy of `tb_eth`
 that releases the domain reset eight cycles before the global one (at
