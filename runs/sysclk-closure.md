@@ -392,12 +392,16 @@ Tests:
 | clean export of 76590c6 with the SDRAM and builder files of an earlier form of 19d7e0a | top-level CI list 25 of 27. top_r7_engine_reset fails the same way on 76590c6 alone. top_r7_sys_reset_loads failed on the tile replay described below |
 | clean export of 41fd01d with the files of 19d7e0a | top-level CI list 32 of 33. top_r7_rebuilt_end_record failed (result FIFO read valid high in the bridge's first reset cycle), which 99569de addresses |
 | 5ef9c3e | sdram-test 23 of 23 with the same figures, pyramid-test 4 of 4 |
+| clean export of bc3ad9a with the files of 5ef9c3e | top-level CI list 33 of 33 passed (three jobs, top_r10_region and top_r9_late_ack the longest) |
 
 tb_sdram had assumed that a word taken by a write port reaches the SDRAM
 within 16 clocks, so its reset rule marked only those words uncertain. A
 stage may now hold a taken word until its burst runs, so the rule marks
 uncertain every taken word that the SDRAM does not hold when the reset
-comes. The boundary check was seen to fail on 76590c6 (above).
+comes. With the stage flags left out of the channel's reset, planted in a
+copy of 5ef9c3e, tb_sdram fails its contents check (683 of 151,966 words
+differ), so the rule still catches a stale word written after a reset. The
+boundary check was seen to fail on 76590c6 (above).
 
 Open and unchecked:
 
@@ -412,5 +416,4 @@ Open and unchecked:
   sheet 0 ended BAD_JOB, jobs 3 and 5 never ended). The channel returned
   every word correctly. The test passes again on 41fd01d, where the reset
   falls elsewhere, so the fault is open and no test shows it now.
-* tb_sdram's new reset rule was not seen to fail on a planted fault.
 
