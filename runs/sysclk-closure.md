@@ -407,7 +407,8 @@ Open and unchecked:
 
 * The whole image has not been placed and routed with these changes.
 * Seed 3 of the channel and seeds 1 and 2 of the builder on its channel
-  miss 167 MHz by 0.3 to 5.1 MHz, inside the controller.
+  miss 167 MHz by 0.3 to 5.1 MHz, inside the controller and, on seed 2 of
+  the builder on its channel, from the G1 buffer into the G2 pipeline.
 * top_r7_sys_reset_loads found a fault of the tile replay. When a sys_clk
   reset flushes the return crossing after the scheduler has taken 11 of the
   12 words of a LOAD_SCHED descriptor, the tile distribution replays the
