@@ -1,0 +1,94 @@
+# Fifth place and route: registered unit boundaries
+
+The fourth run (commit 5fa5a1c) left sys_clk at 86 to 91 MHz and engine_clk
+at 96 to 99 MHz. nextpnr reports only the worst path of each clock, so we
+added a profile of every failing endpoint (`make path-profile`):
+`flow/arc_delays.py` runs inside nextpnr on the routed netlist and writes
+the routed delay of each of the 304,000 arcs, and `scripts/path_profile.py`
+rebuilds the arrival time of every endpoint with nextpnr's grade 8 cell
+delays and groups the failing ones by launching and capturing unit. On
+seed 2 of the fourth run it gives 89.36 and 99.02 MHz, exactly nextpnr's
+figures, with 1,024 of 23,414 sys_clk and 200 of 54,364 engine_clk
+endpoints failing. Nearly all of them crossed a unit boundary through
+logic on both sides: the SDRAM write port loop, the result FIFO's block RAM
+into the packer, one global reset flop reaching the bridge across the die,
+the bad-line map into its users, and the scheduler's request into the tile
+distribution.
+
+Every run below was made in a clean clone with
+
+    make synth
+    make pnr SEED=n PNR_FLAGS=--timing-allow-fail       (seeds side by side)
+    make path-profile SEED=n
+
+## Run A: the last tree of the fourth run's series
+
+Seed 2 of 9b44c77 (the fourth run's tree with the LED divider, VERSION bit
+16 and the RGMII delay value) gave sys_clk 94.79 MHz and engine_clk
+96.58 MHz, with no hold violation, 47,004 LUT4 and 46,072 FF. Its profile
+has 1,027 sys_clk and 255 engine_clk endpoints failing, in the same groups
+as the fourth run.
+
+`make io-check` on this image first failed on the RGMII receive pins,
+reporting a steered delay where the I/O timing note asks for a fixed one.
+The DELAYG cells now pack with 59 taps, as the bitstream's
+`IOLOGICx.DELAY.DEL_VALUE 0111011` words show, but the packer ties their
+move and load pins to its ground net, which the check took for a connected
+control. The check now counts only a control driven by a signal
+(bc638ca), and the image passes:
+
+    | eth_rx_ctl | 1 of 1 | iddr+fixeddelay | eth_rxc | fixeddelay+iddr | eth_rxc | 59 | met |
+    | eth_rxd | 4 of 4 | iddr+fixeddelay | eth_rxc | fixeddelay+iddr | eth_rxc | 59 | met |
+    every I/O cell and the pad clock phase as the I/O timing note assumes
+
+## Run B: registered boundaries
+
+Commit 398a127 holds the first round of boundary registers: the SDRAM
+ports registered on the channel side with a two-word write stage per port
+(19d7e0a), the result FIFO's output register (36e881a), the bridge's own
+copies of the global reset (cfd6ce6), the bad-line map's staged merge and
+registered read (5601d1a), the tile distribution's registered request
+queue (6e1c612, 41d3e77), the scheduler's registered ports and damage
+check (721c7df, 9b66a6d), the engine's registered intake (a2f1966) and the
+scheduler and tile RAMs pinned between the engine bands (d950dd9).
+
+| Clock | Constraint (MHz) | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|
+| sys_clk | 125.00 | 105.90 (fail) | 104.33 (fail) |
+| engine_clk | 112.51 | 98.40 (fail) | 107.79 (fail) |
+| ctrl_clk | 50.00 | 97.12 | 85.14 |
+| word_clk[0] | 100.00 | 131.86 | 134.16 |
+| word_clk[1] | 100.00 | 143.43 | 141.56 |
+| eth_rxc | 125.00 | 195.31 | 192.12 |
+| hold violations | 0 | 0 | 0 |
+
+Both seeds use 47,534 LUT4, 47,514 FF, 112 DP16KD and 95 MULT18X18D, and
+took about 40 minutes each beside the unit work. Failing endpoints:
+
+| Clock | Run A, seed 2 | Run B, seed 1 | Run B, seed 2 |
+|---|---|---|---|
+| sys_clk | 1,027 | 128 | 165 |
+| engine_clk | 255 | 219 | 11 |
+
+The profile of seed 2 rebuilt sys_clk at 101.95 MHz against nextpnr's
+104.33 MHz (within the script's 3%); every other figure matched exactly.
+What is left:
+
+    sys_clk, seed 2 (-1.81 ns): the SDRAM arbiter's reset flop gates the port readies,
+      so it reaches the tile fetch's issue and the arbiter's host port across the die
+        0.40  g_channel[0].channel.arbiter.rst
+        4.18  g_channel[0].channel.arbiter.host_push (LUT)
+        5.70  tiles.g_channel[0].return_fifo.wr_req (LUT)
+        6.20  tiles.g_channel[0].fetch.issue (LUT)
+        9.81  g_channel[0].channel.arbiter.host_push carry chain (endpoint)
+    sys_clk, seed 1 (-1.44 ns): result_fifo.rd_hold through seven LUTs of the packer
+      (take, record_done, packet_full, next_buffer, fill_sealed_next) into stall
+    sys_clk, both: the builders' G1 and G2 buffer RAMs (4.26 ns clock-to-out) through
+      four LUTs into main_word (-0.42 to -0.85 ns)
+    engine_clk, seed 1 (-1.28 ns, 185 endpoints): inside engine 6, last_point -> take
+      -> refill -> the enable of about 175 queue head flops, 9.2 ns of it routing
+    engine_clk, both: rst_sched and each engine's rst through op_valid into in_busy
+      (-0.39 to -0.48 ns)
+
+The fixes of the second round are named in the sys_clk and engine_clk
+closure records.
