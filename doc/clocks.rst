@@ -297,11 +297,16 @@ Details of each:
   side and replays them once the sys_clk side is out of reset, dropping the
   words of the interrupted reads by their generation, so every request still
   gets exactly one ``load_done`` and the scheduler never reissues a load.
-  Records still in the result FIFO when it flushes are neither
-  sent nor written to the ring. The host sees the gap from the job numbers
-  and the end-of-sheet counts. A request in flight on the register bus
-  handshake is completed or dropped by the ctrl_clk side, and the host
-  protocol note gives the host's view.
+  The scheduler takes LOAD_SCHED words in order without an address, so the
+  replay of a cut LOAD_SCHED load skips the words that were delivered before
+  the flush. Records still in the result FIFO when it flushes are neither
+  sent nor written to the ring. A record that the flush cuts in two is
+  dropped whole. The write side takes the rest of it from the scheduler
+  after the flush without storing it, so a record reaches the bridge whole
+  or not at all, and the bridge counts it as lost. The host sees the gap
+  from the job numbers and the end-of-sheet counts. A request in flight on
+  the register bus handshake is completed or dropped by the ctrl_clk side,
+  and the host protocol note gives the host's view.
 * engine_clk. Every context's generation number advances, and returns tagged
   with an old generation are dropped, so no word from before the reset
   reaches a new tile. The sequencer restarts the running sheet.

@@ -415,9 +415,11 @@ last job of the sheet (or the abort at the compute deadline) and carries the
 job count, the aborted count, both half states and the bad-line counts.
 
 A sys_clk reset alone loses the records in the result FIFO and in the packet
-being filled, while the scheduler goes on. The bridge counts the lost records
-of each sheet in its end-of-sheet record (job count less the records that
-reached the packets) and sets LOST in its end packet. When the end-of-sheet
+being filled, while the scheduler goes on. A record that was entering the
+FIFO when it flushed is lost whole, so the host gets every record complete
+or not at all. The bridge counts the lost records of each sheet in its
+end-of-sheet record (job count less the records that reached the packets)
+and sets LOST in its end packet. When the end-of-sheet
 record itself is lost, the bridge closes the sheet with one of its own, found
 from a change of the sheet tag that travels with every record or from 1 ms
 of an idle scheduler. So every sheet that opened a ring entry ends, and the

@@ -714,10 +714,14 @@ Known misses
   in a later commit that has not been placed and routed.
 * ``mutants`` keeps row 7 (the tile epoch step after an engine_clk reset)
   as missed by tiles-test.
-* ``top_r7_cut_end_record``: a sys_clk reset during the writes of a
-  record into the result FIFO lets the write side refuse its last words,
-  which enter after the flush and reach the host as a record of their own.
-  The rest of a cut record has to be dropped at the write side.
+* ``top_r7_cut_end_record`` is no longer a miss. The result FIFO's write
+  side now drops the rest of a record that a flush cut in two, so the
+  record reaches the host whole or not at all, and the test passes.
+* ``top_r7_sys_reset_loads`` passes, but its reset does not fall inside a
+  LOAD_SCHED delivery on the present timing. The replay of a cut LOAD_SCHED
+  load, which gave the scheduler its first words twice, is now checked in
+  ``tiles-test`` (sys reset in a scheduler load), and no top-level run aims
+  a reset into that delivery yet.
 * The first cycle after a release is checked with a transfer of the
   bench's own on the host receive path (sys_clk and global resets) and on
   the camera links (camera resets), and with a waiting one at the result

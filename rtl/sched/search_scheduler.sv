@@ -51,8 +51,7 @@ module search_scheduler
   output logic                           result_valid,
   input  logic                           result_ready,
   output logic [31:0]                    result_word,
-  output logic                           result_last,
-  input  logic                           result_flush      // result FIFO's write side flushing
+  output logic                           result_last
 );
 
   localparam int SLOTS = 2 * ENGINES;
@@ -957,8 +956,7 @@ module search_scheduler
   logic        emit_sheet;
   logic [31:0] rec_word;
   logic        result_valid_q;
-  logic        result_drop;           // rest of a record cut by a flush
-  assign result_valid = result_valid_q && !rst && !result_drop;
+  assign result_valid = result_valid_q && !rst;
   logic [32:0] fifo_mem [512];
   logic [8:0]  fifo_wp, fifo_rp;
   logic [9:0]  fifo_count;
@@ -1000,29 +998,8 @@ module search_scheduler
       fifo_count <= fifo_count + 10'(fifo_write_q) - 10'(fifo_read);
       if (fifo_read)      fifo_out_valid <= 1'b1;
       else if (fifo_move) fifo_out_valid <= 1'b0;
-      if (fifo_move)                        result_valid_q <= 1'b1;
-      else if (result_ready || result_drop) result_valid_q <= 1'b0;
-    end
-  end
-
-  // CUT RECORDS
-  // A flush of the result FIFO loses the words it was given, so a record with
-  // words on both sides of it is dropped whole. Its remaining words leave the
-  // port unseen, and the bridge counts the record as lost. The flush lasts far
-  // longer than the two cycles it takes to raise result_drop.
-  logic result_open;                  // words of a record have passed the port
-  logic flush_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      result_open <= 1'b0;
-      result_drop <= 1'b0;
-      flush_q     <= 1'b0;
-    end else begin
-      flush_q <= result_flush;
-      if (result_valid_q && (result_ready || result_drop)) result_open <= !result_last;
-      if (result_valid_q && (result_ready || result_drop) && result_last) result_drop <= 1'b0;
-      else if (flush_q && result_open)                                    result_drop <= 1'b1;
+      if (fifo_move)         result_valid_q <= 1'b1;
+      else if (result_ready) result_valid_q <= 1'b0;
     end
   end
 

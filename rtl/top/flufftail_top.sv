@@ -585,7 +585,7 @@ module flufftail_top
     .load_req_valid, .load_req_ready, .load_req,
     .sched_data_valid, .sched_data, .load_done_valid, .load_done_engine, .load_done_ctx,
     .op_valid, .op_ready, .op, .sums_valid, .sums_ready, .sums, .ctx_busy,
-    .result_valid, .result_ready, .result_word, .result_last, .result_flush
+    .result_valid, .result_ready, .result_word, .result_last
   );
 
   // RESULTS TO SYS_CLK
@@ -594,9 +594,27 @@ module flufftail_top
   logic        res_valid, res_ready, res_last;
   logic [31:0] res_word;
   logic [1:0]  res_tag;
+  logic        result_open, result_cut, result_flush_q;
+
+  // A flush loses the words of a record that had already entered, so the
+  // rest of that record is dropped at the write side, at the FIFO's pace,
+  // and the bridge counts the record as lost. The flush lasts far longer
+  // than the cycle that result_cut takes to follow it.
+  always_ff @(posedge engine_clk)
+    if (rst_sched) begin
+      result_open    <= 1'b0;
+      result_cut     <= 1'b0;
+      result_flush_q <= 1'b0;
+    end else begin
+      result_flush_q <= result_flush;
+      if (result_valid && result_ready) result_open <= !result_last;
+      if (result_valid && result_ready && result_last) result_cut <= 1'b0;
+      else if (result_flush_q && result_open)          result_cut <= 1'b1;
+    end
 
   async_fifo #(.WIDTH(35), .DEPTH(512), .OUTPUT_REG(1'b1)) result_fifo (
-    .wr_clk(engine_clk), .wr_rst(rst_results_engine), .wr_valid(result_valid), .wr_ready(result_ready),
+    .wr_clk(engine_clk), .wr_rst(rst_results_engine), .wr_valid(result_valid && !result_cut),
+    .wr_ready(result_ready),
     .wr_data({sched_sheet[1:0], result_last, result_word}), .wr_count(), .wr_flush(result_flush),
     .rd_clk(sys_clk), .rd_rst(rst_results_sys), .rd_valid(res_valid), .rd_ready(res_ready),
     .rd_data({res_tag, res_last, res_word}), .rd_flush()

@@ -65,9 +65,6 @@ for c in $cases; do
     > "$out/verilator_$c.log" 2>&1
   verdict "verilator_$c" "$out/verilator_$c.log"
 done
-timeout 600 "$out/obj_sched/Vtb_search_scheduler" +case="$out/cases/main" +name="verilator_main_flush" \
-  +flush_record=5 > "$out/verilator_main_flush.log" 2>&1
-verdict verilator_main_flush "$out/verilator_main_flush.log"
 
 # ICARUS
 iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \

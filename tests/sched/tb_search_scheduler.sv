@@ -42,7 +42,6 @@ module tb_search_scheduler;
   logic [ENGINES-1:0]         load_valid;
   engine_load_t [ENGINES-1:0] load;
   logic                       result_valid, result_ready, result_last;
-  logic                       result_flush = 1'b0;
   logic [31:0]                result_word;
   int                         op_stall = 0, sums_delay = 0, load_stall = 0;
 
@@ -57,7 +56,7 @@ module tb_search_scheduler;
     .load_req_valid, .load_req_ready, .load_req, .sched_data_valid, .sched_data,
     .load_done_valid, .load_done_engine, .load_done_ctx,
     .op_valid, .op_ready, .op, .sums_valid, .sums_ready, .sums, .ctx_busy,
-    .result_valid, .result_ready, .result_word, .result_last, .result_flush
+    .result_valid, .result_ready, .result_word, .result_last
   );
 
   tile_dist_model #(.ENGINES(ENGINES)) tiles (
@@ -96,14 +95,7 @@ module tb_search_scheduler;
   always @(posedge clk) bad_data <= level_word(bad_addr[12], bad_addr[11:10], bad_addr[9:5]);
 
   // RESULT PORT
-  // With +flush_record=N the result FIFO flushes after three words of record
-  // N have entered it. Those words are lost with the flush, the port refuses
-  // for FLUSH_CYCLES, and the rest of the record must never arrive.
-  localparam int FLUSH_CYCLES = 12;
-  int flush_record = -1;
-  int flush_left = 0;
-  int cut_job = -1;
-  initial void'($value$plusargs("flush_record=%d", flush_record));
+  always @(posedge clk) result_ready <= ($urandom % 100) >= 15;
 
   always @(posedge clk) begin
     if (!rst && result_valid && result_ready) begin
@@ -118,16 +110,7 @@ module tb_search_scheduler;
       end else begin
         word_index++;
       end
-      if (n_received == flush_record && word_index == 3 && cut_job < 0) begin
-        cut_job = int'(received[n_received][0][15:0]);
-        word_index = 0;
-        flush_left = FLUSH_CYCLES;
-        $display("result FIFO flushed in the record of job %h", cut_job);
-      end
     end
-    result_flush <= flush_left > 0;
-    result_ready <= flush_left == 0 && ($urandom % 100) >= 15;
-    if (flush_left > 0) flush_left--;
   end
 
   // NO TRANSFER DURING RESET
@@ -238,12 +221,8 @@ module tb_search_scheduler;
     int aborted_seen = 0;
     logic [31:0] end_words [8];
     for (int i = 0; i < n_expected; i++) found[i] = 0;
-    if (flush_record >= 0 && cut_job < 0) begin
-      $display("ERROR no flush came in record %0d", flush_record);
-      errors++;
-    end
-    if (n_received != n_expected + (cut_job >= 0 ? 0 : 1)) begin
-      $display("ERROR %0d records received, %0d expected", n_received, n_expected + (cut_job >= 0 ? 0 : 1));
+    if (n_received != n_expected + 1) begin
+      $display("ERROR %0d records received, %0d expected", n_received, n_expected + 1);
       errors++;
     end
     for (int r = 0; r < n_received - 1 && r < MAX_RECORDS; r++) begin
@@ -270,12 +249,7 @@ module tb_search_scheduler;
       end
     end
     for (int i = 0; i < n_expected; i++) begin
-      if (int'(expected[i][0][15:0]) == cut_job) begin
-        if (found[i] != 0) begin
-          $display("ERROR job %h reported %0d times after its record was cut", cut_job, found[i]);
-          errors++;
-        end
-      end else if (found[i] != 1) begin
+      if (found[i] != 1) begin
         $display("ERROR job %h reported %0d times", expected[i][0][15:0], found[i]);
         errors++;
       end
