@@ -1,4 +1,4 @@
-TILES_BUILD ?= build/tiles
+TILES_BUILD ?= $(BUILD)/tiles
 TILES_OOC_SEEDS ?= 1 2
 TILES_OOC_MHZ ?= 167
 
