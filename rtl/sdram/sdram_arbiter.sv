@@ -50,24 +50,30 @@ module sdram_arbiter
 
   // COMMAND STAGE
   // Each port's command lands in a holding register, and the port is ready
-  // while that register is empty. The ready is a flop gated only by the
-  // reset, so no client's valid reaches another client's ready, and a port
-  // still takes a command in the first cycle after the reset. A port passes
-  // at most one command every other clock, which its bursts of one word or
-  // more never need, because the controller holds the next request besides
-  // the running one.
-  logic [4:0] held_valid, cmd_take;
+  // while that register is empty. The ready leaves a flop of its own that the
+  // reset clears, with no gate behind it, because a reset gate made the reset
+  // flop a logic input of every client across the die. The ready therefore
+  // rises at the first edge after the release. A port passes at most one
+  // command every other clock, which its bursts of one word or more never
+  // need, because the controller holds the next request besides the running
+  // one.
+  logic [4:0] held_valid, held_next, cmd_take;
   mem_cmd_t   held [5];
 
-  assign cmd_ready = rst ? 5'd0 : ~held_valid;
+  assign held_next = (held_valid & ~cmd_take) | (cmd_valid & cmd_ready);
 
   always_ff @(posedge clk)
     for (int p = 0; p < 5; p++)
       if (!held_valid[p]) held[p] <= cmd[p];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) held_valid <= '0;
-    else     held_valid <= (held_valid & ~cmd_take) | (cmd_valid & ~held_valid);
+    if (rst) begin
+      held_valid <= '0;
+      cmd_ready  <= '0;
+    end else begin
+      held_valid <= held_next;
+      cmd_ready  <= ~held_next;
+    end
 
   // GRANT
   // Fixed priority in port order, except that a waiting host wins once the
@@ -114,37 +120,39 @@ module sdram_arbiter
   // it. The port is ready while the stage is not full, a flop that already
   // counts this clock's word in and word out, so a client that offers a word
   // every clock passes one every clock.
-  logic [4:0]  stage_any, stage_both, stage_head, stage_tail, wr_push, wr_pop;
+  //
+  // The ready is the stage's only full flag (full is its inverse). The reset
+  // clears it, so the stage reads as full and empty at once in the first
+  // cycle after the release, and "full" is kept only while a word is held.
+  // No burst can take a word in that cycle, because the controller leaves
+  // its reset with precharge and refresh.
+  logic [4:0]  stage_any, stage_both, stage_head, stage_tail, wr_push, wr_pop, both_next;
   logic [31:0] stage [5][2];
   logic [31:0] head_data [5];
 
-  assign wr_ready = rst ? 5'd0 : ~stage_both;
-  assign wr_push  = wr_valid & ~stage_both;
-  assign wr_pop   = wr_take ? burst_select : 5'd0;
+  assign stage_both = ~wr_ready;
+  assign wr_push    = wr_valid & wr_ready;
+  assign wr_pop     = wr_take ? burst_select : 5'd0;
+  assign both_next  = ~wr_pop & stage_any & (wr_valid | stage_both);
 
   // The free word at the tail takes the port's data whether valid or not, so
   // that the valid reaches only the stage's flags.
   always_ff @(posedge clk)
     for (int p = 0; p < 5; p++)
-      if (!stage_both[p]) stage[p][stage_tail[p]] <= wr_data[p];
+      if (wr_ready[p]) stage[p][stage_tail[p]] <= wr_data[p];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stage_any  <= '0;
-      stage_both <= '0;
       stage_head <= '0;
       stage_tail <= '0;
+      wr_ready   <= '0;
     end else begin
+      wr_ready <= ~both_next;
       for (int p = 0; p < 5; p++) begin
         case ({wr_push[p], wr_pop[p]})
-          2'b10: begin
-            stage_any[p]  <= 1'b1;
-            stage_both[p] <= stage_any[p];
-          end
-          2'b01: begin
-            stage_any[p]  <= stage_both[p];
-            stage_both[p] <= 1'b0;
-          end
+          2'b10:   stage_any[p] <= 1'b1;
+          2'b01:   stage_any[p] <= stage_both[p];
           default: ;
         endcase
         if (wr_push[p]) stage_tail[p] <= !stage_tail[p];

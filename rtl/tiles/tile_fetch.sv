@@ -66,11 +66,14 @@ module tile_fetch
   // always sees the last issue in reserved and the current request's length.
   // The FIFO count is registered too, and a word leaves reserved a cycle
   // before it shows in that count, so two words of margin are kept.
+  // A burst is issued only into an empty command register, so the port's
+  // ready, which comes from across the die, reaches only cmd_valid. The
+  // arbiter's holding register passes one command every other clock, so
+  // this costs no command rate.
   localparam int ROOM_BITS = COUNT_BITS + 2;
   logic room, issued, taken;
   logic [COUNT_BITS-1:0] fifo_words;
-  wire  issue = cur_valid && !flush && !issued && !taken && (!cmd_valid || cmd_ready) &&
-                tag_count < 3'(TAGS) && room;
+  wire  issue = cur_valid && !flush && !issued && !taken && !cmd_valid && tag_count < 3'(TAGS) && room;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -437,10 +437,10 @@ module tb_sdram;
              window_words[0], window_words[1], window_words[2], window_words[3], window_words[4],
              window_cycles);
 
-    // sys_clk reset alone in mid-traffic, then an access in the first cycle after it
+    // sys_clk reset alone in mid-traffic, then an access in the first ready cycle after it
     for (int round = 0; round < 3; round++) begin
       mem_cmd_t c;
-      int port;
+      int port, ready_edges;
       port = round == 0 ? 0 : (round == 1 ? 2 : 4);
       c.write = port != 2;
       c.addr = word_addr_t'(port == 0 ? 700 * 512 : (port == 2 ? (PRELOAD_FIRST_LINE + 5) * 512 + 33 : 8200 * 512 + 17));
@@ -458,9 +458,19 @@ module tb_sdram;
       @(posedge clk);
       #1 rst = 0;
       inject[port] = 1'b0;
-      #0.1 accepted = cmd_valid[port] && cmd_ready[port];
+      // The ready leaves a flop that the reset clears, so it rises at the
+      // first edge after the release, and the waiting command must be taken
+      // in that first ready cycle.
+      ready_edges = 0;
+      #0.1;
+      while (!cmd_ready[port] && ready_edges < 4) begin
+        @(posedge clk);
+        #0.1 ready_edges++;
+      end
+      accepted = cmd_valid[port] && cmd_ready[port] && ready_edges <= 1;
       check($sformatf("reset %0d", round), accepted,
-            $sformatf("port %0d %s accepted in the first cycle after the release", port, c.write ? "write" : "read"));
+            $sformatf("port %0d %s accepted in the first ready cycle, %0d edge(s) after the release", port,
+                      c.write ? "write" : "read", ready_edges));
       set_modes(RANDOM, RANDOM, SATURATE, RANDOM, RANDOM);
     end
     repeat (5000) @(posedge clk);
