@@ -58,10 +58,22 @@ module pyramid_builder
     return 8'(({2'b00, a} + {2'b00, b} + {2'b00, c} + {2'b00, d} + 10'd2) >> 2);
   endfunction
 
-  logic [8:0]  g0_words, g1_words, g2_words;
-  assign g0_words = cfg_width[10:2];
-  assign g1_words = {1'b0, cfg_width[10:3]};
-  assign g2_words = {2'b00, cfg_width[10:4]};
+  // FRAME SIZE
+  // The size inputs come from a crossing across the die, so they and the
+  // last word and line numbers are registered here. The copies lag the
+  // inputs by a clock, which needs the size to hold while a frame is open.
+  logic [8:0]  g0_words, g1_words, g2_words, g0_last;
+  logic [10:0] height_copy, height_last;
+
+  always_ff @(posedge clk) begin
+    g0_words    <= cfg_width[10:2];
+    height_copy <= cfg_height;
+    g0_last     <= cfg_width[10:2] - 9'd1;
+    height_last <= cfg_height - 11'd1;
+  end
+
+  assign g1_words = {1'b0, g0_words[8:1]};
+  assign g2_words = {2'b00, g0_words[8:2]};
 
   // FRAME AND LINE BOOKKEEPING
   logic        frame_open, frame_done, frame_accepted, frame_slot;
@@ -198,9 +210,14 @@ module pyramid_builder
 
   // LINE BUFFERS
   // G0 even lines, G1 lines (even ones from 0, odd ones from 256) and the G2 line
+  // The G1 and G2 buffers are never read and written at one address in the
+  // same clock, because the G2 pipeline reads the other half of the G1
+  // buffer and the burst reader runs only after the drain. no_rw_check
+  // keeps Yosys from adding its collision bypass, a LUT level after the
+  // RAM's 4.26 ns output. The simulation check below guards the rule.
   logic [31:0] g0_buffer [512];
-  logic [31:0] g1_buffer [512];
-  logic [31:0] g2_buffer [128];
+  (* no_rw_check *) logic [31:0] g1_buffer [512];
+  (* no_rw_check *) logic [31:0] g2_buffer [128];
 
   logic        g0_write;
   logic [8:0]  g0_addr;
@@ -232,6 +249,17 @@ module pyramid_builder
     if (g2_read)
       g2_q <= g2_buffer[out_addr[6:0]];
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (g1_write && g1_read && g1_write_addr == g1_read_addr)
+      $error("BUFFER COLLISION: G1 buffer word %0d read and written in one clock", g1_read_addr);
+    if (g2_write && g2_read && g2_write_addr == out_addr[6:0])
+      $error("BUFFER COLLISION: G2 buffer word %0d read and written in one clock", g2_write_addr);
+    if (frame_open && (cfg_width[10:2] != g0_words || cfg_height != height_copy))
+      $error("FRAME SIZE: the frame size changed while a frame is open");
+  end
+`endif
 
   // PYRAMID PIPELINE
   // Stage 1 holds the odd G0 word while the even one is read from its
@@ -476,14 +504,14 @@ module pyramid_builder
               header_number <= incoming_line;
               new_frame <= !frame_open || incoming_frame != current_frame;
               line_unplaced <= frame_done || incoming_line[10:0] < expected ||
-                               incoming_line >= {5'd0, cfg_height};
+                               incoming_line >= {5'd0, height_copy};
               state <= S_DECIDE;
             end
           end else if (close_pending) begin
             close_pending <= 1'b0;
             if (frame_open && !frame_done) begin
-              gap_end <= cfg_height;
-              header_line <= cfg_height;
+              gap_end <= height_copy;
+              header_line <= height_copy;
               state <= S_CLOSE;
             end
           end
@@ -493,7 +521,7 @@ module pyramid_builder
         // Nothing they read changes in between.
         S_DECIDE:
           if (new_frame) begin
-            gap_end <= cfg_height;
+            gap_end <= height_copy;
             if (frame_open && !frame_done)
               state <= S_CLOSE;
             else
@@ -529,7 +557,7 @@ module pyramid_builder
           frame_done <= 1'b1;
           even_ready <= 1'b0;
           g1_even_ready <= 1'b0;
-          if (header_line == cfg_height)
+          if (header_line == height_copy)
             state <= S_HEADER;
           else
             state <= S_BEGIN;
@@ -595,7 +623,7 @@ module pyramid_builder
         S_PIXELS:
           if (pixel_take) begin
             word_count <= word_count + 9'd1;
-            if (word_count == g0_words - 9'd1) begin
+            if (word_count == g0_last) begin
               drain_count <= '0;
               state <= S_DRAIN;
             end
@@ -662,8 +690,8 @@ module pyramid_builder
 
         default: begin
           out_from_g2 <= 1'b0;
-          if (line_placed && header_line == cfg_height - 11'd1 && !frame_done) begin
-            header_line <= cfg_height;
+          if (line_placed && header_line == height_last && !frame_done) begin
+            header_line <= height_copy;
             state <= S_LAST;
           end else
             state <= S_HEADER;
