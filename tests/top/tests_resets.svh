@@ -419,6 +419,70 @@
   always @(posedge dut.rst_engine or posedge dut.rst_sys)
     if ($realtime > 50us && loads_pending()) reset_during_load = 1'b1;
 
+  // LOAD_SCHED DELIVERIES
+  // The scheduler's LOAD_SCHED requests and the words it takes come in the
+  // same order, so each word belongs to the oldest request not yet complete.
+  // A descriptor is the 12-word request, and the sheet's n-th descriptor is
+  // keyed {sheet, n}. A sys_clk reset cuts a delivery where the engine side
+  // of the tile return crossings starts to flush, which clears the staging
+  // behind them. The word already in the delivery register still arrives, so
+  // the words taken are counted at the flush's second engine_clk edge.
+  localparam int DESCRIPTOR_WORDS = 12;
+
+  int      sched_request_words [$];
+  int      sched_words_taken = 0;
+  int      descriptor_index = 0;
+  realtime descriptor_first [longint];
+  realtime descriptor_last [longint];
+  bit      descriptor_probe_on = 1'b1;
+  bit      return_flushing = 1'b0;
+  int      return_flush_edges = 0;
+  realtime return_flush_at = 0;
+  int      cut_words = -1;              // descriptor words taken at the last flush, -1 for none
+  longint  cut_descriptor = 0;
+
+  function automatic longint descriptor_key(input int sheet);
+    return (longint'(sheet) << 16) | longint'(descriptor_index);
+  endfunction
+
+  always @(posedge dut.engine_clk)
+    if (descriptor_probe_on) begin
+      if (dut.scheduler.sched_data_valid && sched_request_words.size() != 0) begin
+        if (sched_request_words[0] == DESCRIPTOR_WORDS) begin
+          if (sched_words_taken == 0) descriptor_first[descriptor_key(int'(dut.sched_sheet))] = $realtime;
+          if (sched_words_taken == DESCRIPTOR_WORDS - 1)
+            descriptor_last[descriptor_key(int'(dut.sched_sheet))] = $realtime;
+        end
+        sched_words_taken++;
+        if (sched_words_taken == sched_request_words[0]) begin
+          if (sched_request_words[0] == DESCRIPTOR_WORDS) descriptor_index++;
+          void'(sched_request_words.pop_front());
+          sched_words_taken = 0;
+        end
+      end
+      if (dut.scheduler.load_req_valid && dut.scheduler.load_req_ready
+          && dut.scheduler.load_req.kind == fg_pkg::LOAD_SCHED) begin
+        if (dut.scheduler.load_req.words == 10'd1) descriptor_index = 0;    // the job count opens a sheet
+        sched_request_words.push_back(int'(dut.scheduler.load_req.words) * int'(dut.scheduler.load_req.lines));
+      end
+
+      // cut at the return flush
+      if (dut.tiles.g_channel[0].return_fifo.rd_flush || dut.tiles.g_channel[1].return_fifo.rd_flush) begin
+        if (!return_flushing) begin
+          return_flush_at = $realtime;
+          return_flush_edges = 0;
+        end
+        return_flushing = 1'b1;
+        return_flush_edges++;
+        if (return_flush_edges == 2) begin
+          cut_words = sched_request_words.size() != 0 && sched_request_words[0] == DESCRIPTOR_WORDS ?
+                      sched_words_taken : -1;
+          cut_descriptor = descriptor_key(int'(dut.sched_sheet));
+        end
+      end else
+        return_flushing = 1'b0;
+    end
+
   // TEST SETTINGS
   // A task with delays is inlined at every call in the Verilator build, so
   // every custom test of this file and of tests_review.svh runs through the
@@ -437,6 +501,7 @@
   bit    lose_end_record = 1'b0;          // sys_clk reset with sheet 1's end-of-sheet record in the result FIFO
   bit    hold_records = 1'b0;             // sys_clk reset just before sheet 1's records, which wait for it
   bit    cut_end_record = 1'b0;           // the reset comes while sheet 1's end-of-sheet record is being written
+  bit    cut_load_sched = 1'b0;           // the reset comes while a descriptor is delivered to the scheduler
 
   function automatic bit choose_resets(input string name);
     case (name)
@@ -495,6 +560,11 @@
       "top_first_cycle_sys": begin
         reset_domain = DOMAIN_SYS;
         first_cycle_host = 1'b1;
+      end
+      "top_r7_cut_load_sched": begin
+        reset_domain = DOMAIN_SYS;
+        cut_load_sched = 1'b1;
+        flow_sheets = 4;
       end
       "top_first_cycle_global": begin
         reset_domain = DOMAIN_GLOBAL;
@@ -692,6 +762,8 @@
       wait (cam_b.stopped);
       #(5us);
     end
+    // The measuring reset must not meet sheet 0's frame.
+    if (cut_load_sched) wait (aim_resets != 0);
     for (int s = 0; s < count; s++) begin
       realtime start;
       if (unplug_camera_b && s == 3) begin
@@ -752,7 +824,7 @@
       wait (dut.sched_busy && records_entered(int'(dut.sched_sheet), $realtime + 1ns) >= 1 && loads_pending());
       engine_reset_sheet = int'(dut.sched_sheet);
       engine_records_before = records_entered(engine_reset_sheet, $realtime + 1ns);
-    end else if (lose_end_record || hold_records) begin
+    end else if (lose_end_record || hold_records || cut_load_sched) begin
       aimed_sys_reset();
       return;
     end else if (reset_domain >= DOMAIN_SYS && phase == 0) begin
@@ -805,13 +877,13 @@
   localparam logic [15:0] ADDR_RESULTS_LOST = 16'h0430;
   longint lost_keys [$];
 
-  function automatic void expect_lost_records();
+  function automatic void expect_lost_records(input int sheet = 0);
     foreach (scoreboard.expected[k])
-      if (int'(k >> 16) == 0 && result_entered.exists(k) && result_entered[k] < domain_released[DOMAIN_SYS])
+      if (int'(k >> 16) == sheet && result_entered.exists(k) && result_entered[k] < domain_released[DOMAIN_SYS])
         lost_keys.push_back(k);
-    $display("records of sheet 0 that entered the result FIFO before the release: %0d", lost_keys.size());
+    $display("records of sheet %0d that entered the result FIFO before the release: %0d", sheet, lost_keys.size());
     foreach (lost_keys[i]) scoreboard.expected.delete(lost_keys[i]);
-    scoreboard.expected_end[0][4] = 32'h4000_0000 | 32'(lost_keys.size());
+    if (lost_keys.size() != 0 || sheet == 0) scoreboard.expected_end[sheet][4] = 32'h4000_0000 | 32'(lost_keys.size());
   endfunction
 
   // HOST REQUEST IN THE FIRST RECEIVE CYCLE
@@ -1074,6 +1146,13 @@
   // it before its last word, across the 40 ns steps. To hold sheet 1's records, it asserts 200 ns before their first word,
   // so that the write side refuses them before any is written, and the
   // scheduler waits with a word at the write side until the flush ends.
+  //
+  // To cut a descriptor's delivery, the return crossings' flush begins
+  // halfway between the first and the last word that the scheduler takes of
+  // sheet 0's first descriptor, in sheet 2, which has the same job table and
+  // frames. The flush follows the reset by the delay that the measuring reset
+  // shows. The delivery lasts about 12 engine_clk cycles, so the 40 ns steps
+  // suffice.
   real     aim_offset_ns;
   realtime aim_latency = 0;
 
@@ -1084,11 +1163,14 @@
     return real'(dut.g_channel[0].channel.ctrl.REFRESH_INTERVAL) * 8.0;
   endfunction
   int      aim_resets = 0;
+  int      aim_sheet = 1;
+  realtime flush_latency = 0;
 
   task automatic aimed_sys_reset();
     realtime to_aim, aim, send_at, step_start [2], step_latency [2], shift, best;
     int steps;
-    aim_offset_ns = lose_end_record ? 0.0 : -200.0;
+    aim_offset_ns = lose_end_record || cut_load_sched ? 0.0 : -200.0;
+    aim_sheet = cut_load_sched ? 2 : 1;
     void'($value$plusargs("aim_offset_ns=%f", aim_offset_ns));
     wait (probes_on);
     #(5us);
@@ -1099,6 +1181,11 @@
     step_latency[0] = domain_asserted[DOMAIN_SYS] - request_frame_at;
     aim_latency = step_latency[0];
     $display("reset latency from the request's first byte: %.3f ns", aim_latency);
+    if (cut_load_sched) begin
+      flush_latency = return_flush_at - domain_asserted[DOMAIN_SYS];
+      $display("tile return flush %.1f ns after the reset", flush_latency);
+      if (flush_latency <= 0) error("no tile return flush seen after the measuring reset");
+    end
 
     // The lost record's window is about 20 ns wide, so a second request
     // phase is found whose reset falls 20 ns off the first one's in the
@@ -1123,12 +1210,14 @@
 
     // The record is lost cleanly between its last write and the edge before
     // the bridge takes its last word, which sheet 0 gives.
-    if (lose_end_record) wait (end_read.exists(0) && trigger_time.exists(1));
-    else                 wait (sheet_first_word.exists(0) && trigger_time.exists(1));
+    if (lose_end_record)     wait (end_read.exists(0) && trigger_time.exists(1));
+    else if (cut_load_sched) wait (descriptor_last.exists(0) && trigger_time.exists(aim_sheet));
+    else                     wait (sheet_first_word.exists(0) && trigger_time.exists(1));
     to_aim = (cut_end_record ? end_first_word[0] + (end_last_word[0] - end_first_word[0]) / 3.0 :
               lose_end_record ? end_last_word[0] + (end_read[0] - 8.0 - end_last_word[0]) / 2.0 :
+              cut_load_sched ? (descriptor_first[0] + descriptor_last[0]) / 2.0 - flush_latency :
               sheet_first_word[0]) - trigger_time[0];
-    aim = trigger_time[1] + to_aim + aim_offset_ns * 1ns;
+    aim = trigger_time[aim_sheet] + to_aim + aim_offset_ns * 1ns;
     send_at = 0;
     best = 1.0e9;
     for (int step = 0; step < steps; step++) begin
@@ -1138,16 +1227,17 @@
         realtime at = candidate + 40.0 * k;
         realtime miss = at + step_latency[step] - aim;
         if (miss < 0) miss = -miss;
-        if ((lose_end_record && !cut_end_record ? miss : at + step_latency[step] - aim) >= 0 && miss < best) begin
+        if ((lose_end_record && !cut_end_record || cut_load_sched ? miss : at + step_latency[step] - aim) >= 0
+            && miss < best) begin
           best = miss;
           send_at = at;
         end
       end
     end
-    $display("aim %.1f ns after sheet 1's trigger, %0d request phases, expected within %.1f ns of it",
-             aim - trigger_time[1], steps, best);
+    $display("aim %.1f ns after sheet %0d's trigger, %0d request phases, expected within %.1f ns of it",
+             aim - trigger_time[aim_sheet], aim_sheet, steps, best);
     if (send_at < $realtime + 1us || host.busy) begin
-      error("no time left to aim the sys_clk reset in sheet 1");
+      error($sformatf("no time left to aim the sys_clk reset in sheet %0d", aim_sheet));
       return;
     end
     #(send_at - 1ns - $realtime);
@@ -1170,6 +1260,9 @@
       if (end_read.exists(1) && end_read[1] < domain_asserted[DOMAIN_SYS])
         error($sformatf("the bridge read all of sheet 1's end-of-sheet record %.1f ns before the reset",
                         domain_asserted[DOMAIN_SYS] - end_read[1]));
+    end else if (cut_load_sched) begin
+      descriptor_probe_on = 1'b0;
+      check_load_cut_aim();
     end else begin
       $display("sheet 0: last job table word %.1f ns before its first record word",
                sheet_first_word[0] - table_word_at[0]);
@@ -1180,6 +1273,32 @@
       if (sheet_first_word[1] < domain_released[DOMAIN_SYS])
         error("sheet 1's first record entered the result FIFO before the sys_clk reset ended");
     end
+  endtask
+
+  // The test fails when the reset missed every descriptor, so that a timing
+  // change cannot turn it into a pass that tests nothing. Records of sheet 2
+  // that entered the result FIFO before the release are lost and counted.
+  task automatic check_load_cut_aim();
+    realtime asserted = domain_asserted[DOMAIN_SYS];
+    longint  first_key = longint'(aim_sheet) << 16;
+    int      sheet = int'(cut_descriptor >> 16);
+    if (descriptor_first.exists(first_key))
+      $display("sys_clk reset %.1f ns and tile return flush %.1f ns after sheet %0d's first descriptor began to reach the scheduler (sheet 0: %.1f ns from its first word to its last)",
+               asserted - descriptor_first[first_key], return_flush_at - descriptor_first[first_key], aim_sheet,
+               descriptor_last[0] - descriptor_first[0]);
+    if (return_flush_at < asserted || cut_words <= 0) begin
+      error($sformatf("the tile return flush cut no descriptor's delivery to the scheduler (%s)",
+                      return_flush_at < asserted ? "no flush after the reset" :
+                      cut_words == 0 ? "a descriptor was requested, none of its words taken" :
+                      "no descriptor was on its way"));
+      return;
+    end
+    $display("tile return flush with %0d of the %0d words of sheet %0d's descriptor %0d taken by the scheduler",
+             cut_words, DESCRIPTOR_WORDS, sheet, int'(cut_descriptor[15:0]));
+    if (sheet != aim_sheet) error($sformatf("the cut descriptor belongs to sheet %0d, not sheet %0d", sheet, aim_sheet));
+    if (!end_read.exists(aim_sheet - 1) || end_read[aim_sheet - 1] > asserted)
+      error($sformatf("sheet %0d's end-of-sheet record had not left the result FIFO when the reset began", aim_sheet - 1));
+    expect_lost_records(aim_sheet);
   endtask
 
   // The rebuilt record leaves when sheet 2's first record reaches the bridge.
@@ -1211,6 +1330,38 @@
     if (host.lost_flags != lost_flags_before) begin
       errors++;
       $display("ERROR: an end packet has LOST set, but no record was lost");
+    end
+  endfunction
+
+  // Every load request still gets exactly one load_done, and every job of
+  // sheets 2 and 3 ends as the model has it, less the records lost in the
+  // result path. RECORDS_SENT counts sheets 2 and 3 from the aimed reset.
+  function automatic void check_load_cut_outcome();
+    if (flow_values[REG_RESET_COUNT] != counts_before + (32'(aim_resets) << 16)) begin
+      errors++;
+      $display("ERROR: RESET_COUNT %08h, expected %08h (%0d sys_clk resets)", flow_values[REG_RESET_COUNT],
+               counts_before + (32'(aim_resets) << 16), aim_resets);
+    end
+    check_alone(DOMAIN_SYS);
+    if (host.epoch != flow_epoch_before + 8'(aim_resets)) begin
+      errors++;
+      $display("ERROR: epoch %0d after %0d sys_clk resets, expected %0d", host.epoch, aim_resets,
+               flow_epoch_before + 8'(aim_resets));
+    end
+    flow_expect_value("JOBS_DONE", ADDR_JOBS_DONE, 32'd28);
+    flow_expect_value("RECORDS_SENT", ADDR_RECORDS_SENT, 32'd16 - 32'(lost_keys.size()));
+    flow_expect_value("RESULTS_LOST", ADDR_RESULTS_LOST, 32'(lost_keys.size()));
+    if (lost_keys.size() == 0 && host.lost_flags != lost_flags_before) begin
+      errors++;
+      $display("ERROR: an end packet has LOST set, but no record was lost");
+    end
+    if (!reset_during_load) begin
+      errors++;
+      $display("ERROR: no tile load was pending when the sys_clk reset began");
+    end
+    if (loads_done != loads_requested) begin
+      errors++;
+      $display("ERROR: %0d load requests and %0d load_done pulses", loads_requested, loads_done);
     end
   endfunction
 
@@ -1364,7 +1515,7 @@
         flow_read_values(after);
       end
       prepare(flow_scenario);
-      if (lose_end_record || hold_records) period_ns = $ceil(period_ns / refresh_ns()) * refresh_ns();
+      if (lose_end_record || hold_records || cut_load_sched) period_ns = $ceil(period_ns / refresh_ns()) * refresh_ns();
       if (phase == 0 && reset_domain == DOMAIN_GLOBAL) host.reg_write(REG_SCRATCH, 32'h5A5A_0001);
       if (phase == 0) mark_domains();
       expect_flow_sheets(flow_sheets);
@@ -1381,7 +1532,7 @@
         foreach (lost_keys[i])
           if (scoreboard.received.exists(lost_keys[i]))
             error($sformatf("record of job %0d, lost in the reset, reached the host", int'(lost_keys[i][15:0])));
-      end else if (reset_domain == DOMAIN_SYS)
+      end else if (reset_domain == DOMAIN_SYS && !cut_load_sched)
         foreach (result_entered[k])
           if (int'(k >> 16) == 0 && result_entered[k] < domain_asserted[DOMAIN_SYS]) lost_keys.push_back(k);
       if (phase + 1 < flow_phases && scoreboard.records_taken != 0)
@@ -1417,6 +1568,7 @@
     flow_read_values(after);
     if (lose_end_record) check_rebuilt_outcome();
     else if (hold_records) check_held_outcome();
+    else if (cut_load_sched) check_load_cut_outcome();
     else check_reset_outcome();
     check_global_outcome();
     check_review_outcome();
