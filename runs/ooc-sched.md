@@ -136,3 +136,7 @@ The third bug also left the mask bounds unused, so lint and the Verilator builds
 - Hold timing and the routed delay of the ports are not judged here. In out-of-context mode no I/O is placed and the ports are not constrained, so paths from the engine, load and result ports into the scheduler are not timed.
 - The placement inside the full device was not run.
 - The netlist was not simulated. The unit testbench runs on the RTL only.
+
+## Cut record at the result port (e82e9b6, reverted in e23836e)
+
+e82e9b6 gave the scheduler a flush input and a drop of the rest of a cut record at its result port. e23836e moved that drop to the result FIFO's write side in `flufftail_top` and restored the scheduler, because a drop at the port hid the record's last word from the write side. `rtl/sched/` and `fg_pkg.sv` on e23836e are identical to 9b66a6d (`git diff 9b66a6d e23836e -- rtl/sched rtl/common/fg_pkg.sv` is empty), so run 30 (153.63, 158.35 and 150.42 MHz) stands for this commit. `make sched-ooc` was not run again, and no figure was taken of e82e9b6.

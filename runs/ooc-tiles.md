@@ -55,3 +55,32 @@ Info:      setup  0.00  7.43 Source stage_TRELLIS_FF_Q_248.CE
 
 - The ports are not timed out of context, so the path from `load_req_valid` and `load_req` into the intake registers and from `load_req_ready` into the scheduler are judged only in the whole image, which was not run on this commit.
 - Hold is not judged here.
+
+## Replay skip of a cut LOAD_SCHED load (816e2a5)
+
+816e2a5 adds two 10-bit counters per channel and a skip flag on the delivery register, so that the replay after a sys_clk reset drops the LOAD_SCHED words that the scheduler already has. We ran `make tiles-ooc` on a clean export of 49692a0 (seeds 1 and 2 side by side, then seed 3 alone), and seed 1 again on the same export with the tile_dist of e82e9b6, the version before the skip.
+
+```
+make tiles-ooc BUILD=/var/cache/flufftail-geo/cut11/clean TILES_OOC_SEEDS="1 2"
+```
+
+| Seed | engine_clk (MHz) | sys_clk (MHz) |
+|---|---|---|
+| 1 | 146.58 (misses 150) | 183.12 |
+| 2 | 153.66 | 172.06 |
+| 3 | 156.27 | 182.52 |
+| 1, without the skip | 154.46 | 173.16 |
+
+| Resource (seed 1, after packing) | Without the skip | 49692a0 |
+|---|---|---|
+| TRELLIS_COMB | 2,474 | 2,586 |
+| TRELLIS_FF | 1,635 | 1,677 |
+| DP16KD | 4 | 4 |
+| TRELLIS_RAMW | 88 | 88 |
+
+Seed 1 misses engine_clk by 0.15 ns. Its worst path starts at a context's cancel count and runs through six LUTs into a register that synthesis named after the delivery payload (6.82 ns, 5.35 ns of it routing), which points to the generation check of the return staging, the unit's worst path before as well. Seed 2 ends the same way from `g_stage[1].queue_first` (6.51 ns, the figure of the earlier run). The new counters and the skip flag read neither the cancel counts nor the queued word, but the names of the LUTs in between do not show whether the skip flag's extra input to the keep term lies on the path. So seed 1 misses the target on this commit, and we have not shown that the skip is unrelated. The generation check was not changed here.
+
+## Not checked on 49692a0
+
+- Hold and the ports, as above.
+- The whole image was not placed and routed with the skip.
