@@ -21,7 +21,7 @@ yosys -q -l "$out/synth.log" -p "read_slang -v $cells_bb $* --top $top; synth_ec
 
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$top.json" \
-  --out-of-context --freq "$freq" --seed "$seed" --placer static \
+  --out-of-context --freq "$freq" --seed "$seed" --placer static ${OOC_PRE_PLACE:+--pre-place "$OOC_PRE_PLACE"} \
   --report "$out/report.json" --log "$out/pnr.log" -q || {
   echo "ooc.sh: nextpnr failed, see $out/pnr.log" >&2; exit 1; }
 

@@ -61,104 +61,164 @@ module warp_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic  [LAST_STAGE:1] stage_valid;
 
-  // OPERATION INTAKE
-  // An accepted operation is written to the queue at once, at its own write
-  // address. The offer and the ready flag are registered apart and combined a
-  // cycle later into push, which updates the counts, so op_valid reaches no
-  // counter. op_ready keeps two entries of slack for that cycle.
-  logic       in_offered, in_open;
-  logic [1:0] in_busy;                    // context of an operation accepted last cycle
-  logic [3:0] write_address;              // one ahead of queue_write until push
-  logic       ready_q;
+  // LOCAL RESET
+  // The engine's state is reset from its own copy of rst, one cycle later, so
+  // the reset net starts beside the engine and stays out of the intake. The
+  // ports are gated by rst itself and by the copy, so they are idle from the
+  // first cycle of rst until the copy has released.
+  logic rst_local, port_off;
 
-  assign op_ready = ready_q && !rst;
+  (* keep *) always_ff @(posedge clk) rst_local <= rst;
+
+  assign port_off = rst || rst_local;
+
+  // OPERATION INTAKE
+  // An offer that meets ready_q is written to the queue at once, at its own
+  // write address. The offer and the ready flag are registered apart and
+  // combined a cycle later into push, which updates the counts, so op_valid
+  // reaches no counter. op_ready keeps two entries of slack for that cycle.
+  // Neither the write enable nor write_address looks at the reset. A write in
+  // reset lands in a free entry, and the pointers are cleared after it.
+  logic       in_offered, in_open;
+  logic [1:0] in_ctx;                     // context of last cycle's offer, one-hot
+  logic [3:0] write_address;              // one ahead of queue_write until push
+  logic       ready_q, accept;
+
+  assign op_ready = ready_q && !port_off;
+  assign accept   = op_valid && ready_q;
 
   always_ff @(posedge clk) begin
     in_offered <= op_valid;
-    in_open    <= op_ready;
-    in_busy    <= {op_valid && ready_q && !rst && op.ctx, op_valid && ready_q && !rst && !op.ctx};
-    if (rst)
+    in_open    <= ready_q && !rst_local;
+    in_ctx     <= {op.ctx, !op.ctx};
+    if (rst_local)
       write_address <= '0;
-    else if (op_valid && op_ready)
+    else if (accept)
       write_address <= write_address + 1'b1;
   end
 
   // OPERATION QUEUE
+  // The sequencer reads the queue at two places through a small copy of the
+  // flags it needs (emit, one point, two points), at the front and one behind
+  // it, and the whole entry only at the front.
+  typedef struct packed {
+    logic emit;
+    logic single;
+    logic pair;
+  } flags_t;
+
   engine_op_t queue [QUEUE_DEPTH];
+  flags_t     queue_flags [QUEUE_DEPTH];
   logic [4:0] queue_write, queue_read, queue_used;
-  logic       queue_filled, push, refill, take;
+  logic       queue_filled, queue_two, push, pop;
+
+  (* keep *) logic [3:0] read_address;    // entry address, front
+  (* keep *) logic [3:0] flags_front, flags_second;
 
   assign push       = in_offered && in_open;
   assign queue_used = queue_write - queue_read;
 
   always_ff @(posedge clk) begin
-    if (op_valid && op_ready)
+    if (accept) begin
       queue[write_address] <= op;
+      queue_flags[write_address] <= {op.emit, op.count == 9'd1, op.count == 9'd2};
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       queue_write <= '0;
       queue_read <= '0;
+      read_address <= '0;
+      flags_front <= '0;
+      flags_second <= 4'd1;
       ready_q <= 1'b1;
       queue_filled <= 1'b0;
+      queue_two <= 1'b0;
     end else begin
       queue_write <= queue_write + 5'(push);
-      queue_read <= queue_read + 5'(refill);
-      // Flags follow from the old count, to keep an adder out of the refill path.
+      queue_read <= queue_read + 5'(pop);
+      read_address <= read_address + 4'(pop);
+      flags_front <= flags_front + 4'(pop);
+      flags_second <= flags_second + 4'(pop);
+      // Flags follow from the old count, to keep an adder out of the take path.
       // op_ready holds while the queue will have at most QUEUE_DEPTH - 2 entries.
-      if (push && !refill) begin
+      if (push && !pop) begin
         ready_q <= queue_used < 5'(QUEUE_DEPTH - 2);
         queue_filled <= 1'b1;
-      end else if (refill && !push) begin
+        queue_two <= queue_filled;
+      end else if (pop && !push) begin
         ready_q <= queue_used <= 5'(QUEUE_DEPTH - 1);
-        queue_filled <= queue_used != 5'd1;
+        queue_filled <= queue_two;
+        queue_two <= queue_used > 5'd2;
       end else begin
         ready_q <= queue_used <= 5'(QUEUE_DEPTH - 2);
       end
     end
   end
 
-  // STAGING REGISTER
-  // The next operation waits in a register, so the distributed-RAM read of the
-  // queue is out of the take decision and of the sums-buffer reservation.
-  engine_op_t head;
-  logic       staged;
-
-  assign refill = queue_filled && (!staged || take);
-
-  always_ff @(posedge clk) begin
-    if (refill)
-      head <= queue[queue_read[3:0]];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      staged <= 1'b0;
-    else if (refill)
-      staged <= 1'b1;
-    else if (take)
-      staged <= 1'b0;
-  end
-
   // SEQUENCER
-  // The next operation is taken in the cycle that issues the last point of the
-  // current one, so operations follow each other without a bubble. An operation
-  // with emit set is taken only with a free sums buffer entry reserved for it,
-  // which lets the point pipeline run without a stall. The conditions of take are
-  // kept in registers because take fans out to the whole current operation.
-  /* verilator lint_off UNUSEDSIGNAL */
-  engine_op_t current;                    // tag, base and count are read from head
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic       active, first_point, last_point;
-  logic [8:0] remaining, param_index;
-  logic       sums_room, reserve;
+  // The front entry is taken in the cycle that issues the last point of the
+  // current operation, so operations follow each other without a bubble, and
+  // an operation with emit only with a sums buffer entry reserved for it,
+  // which lets the point pipeline run without a stall. take loads about 170
+  // flip-flops and moves the queue, so it is decided a cycle ahead from the
+  // state that the next cycle will have and leaves flip-flops: take for the
+  // pointers and counters, take_copy for the slices of the current operation.
+  // The next candidate is the front entry, or the one behind it while the
+  // front is being taken, which only an operation of one point allows.
+  localparam int TAKE_COPIES = 4;
+  localparam int SLICE_BITS  = ($bits(engine_op_t) + TAKE_COPIES - 1) / TAKE_COPIES;
 
-  assign take    = staged && (!head.emit || sums_room) && (!active || last_point);
-  assign reserve = take && head.emit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_op_t current;                    // tag, base and count are read from the front
+  engine_op_t front;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       take, reserve, taken_single, taken_pair;
+  logic [TAKE_COPIES-1:0] take_copy;
+  flags_t     candidate;
+  logic       candidate_ready, slot_free, room, go;
+  logic       active, first_point, last_point, remaining_one;
+  logic [8:0] remaining, param_index;
+  logic       sums_room, sums_room_two;
+
+  assign pop   = take;
+  assign front = queue[read_address];
+
+  assign candidate       = take ? queue_flags[flags_second] : queue_flags[flags_front];
+  assign candidate_ready = take ? queue_two : queue_filled;
+  assign slot_free       = take ? taken_single : !active || last_point || remaining_one;
+  // Room is judged without this cycle's fetch, which can only free an entry.
+  assign room            = reserve ? sums_room_two : sums_room;
+  assign go              = candidate_ready && (!candidate.emit || room) && slot_free;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_local) begin
+      take <= 1'b0;
+      reserve <= 1'b0;
+    end else begin
+      take <= go;
+      reserve <= go && candidate.emit;
+    end
+    taken_single <= candidate.single;
+    taken_pair <= candidate.pair;
+  end
+
+  for (genvar k = 0; k < TAKE_COPIES; k++) begin : g_current
+    localparam int LOW  = k * SLICE_BITS;
+    localparam int HIGH = (LOW + SLICE_BITS < $bits(engine_op_t) ? LOW + SLICE_BITS : $bits(engine_op_t)) - 1;
+
+    (* keep *) always_ff @(posedge clk)
+      take_copy[k] <= go && !rst_local;
+
+    always_ff @(posedge clk) begin
+      if (take_copy[k])
+        current[HIGH:LOW] <= front[HIGH:LOW];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local)
       active <= 1'b0;
     else if (take)
       active <= 1'b1;
@@ -168,14 +228,15 @@ module warp_engine
 
   always_ff @(posedge clk) begin
     if (take) begin
-      current <= head;
-      remaining <= head.count - 9'd1;
-      last_point <= head.count == 9'd1;
-      param_index <= head.base;
+      remaining <= front.count - 9'd1;
+      last_point <= taken_single;
+      remaining_one <= taken_pair;
+      param_index <= front.base;
       first_point <= 1'b1;
     end else begin
       remaining <= remaining - 9'd1;
-      last_point <= remaining == 9'd1;
+      last_point <= remaining_one;
+      remaining_one <= remaining == 9'd2;
       param_index <= param_index + 9'd1;
       first_point <= 1'b0;
     end
@@ -289,7 +350,7 @@ module warp_engine
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_local)
       stage_valid <= '0;
     else
       stage_valid <= {stage_valid[LAST_STAGE-1:1], active};
@@ -414,7 +475,7 @@ module warp_engine
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst_local)
         running <= '0;
       else if (accumulate)
         running <= next;
@@ -427,50 +488,73 @@ module warp_engine
   logic [16:0]   tag_memory [SUMS_DEPTH];
   totals_t       totals_memory [SUMS_DEPTH];
   logic [4:0]    reserve_pointer, done_pointer, read_pointer, reserved;
-  logic          finish, fetch, sums_valid_q;
-  engine_sums_t  sums_q;
+  logic          finish, done, fetch, fetch_next, sums_valid_q;
+  engine_sums_t  sums_q, fetched;
+
+  localparam int FETCH_COPIES = 4;
+  localparam int FETCH_BITS   = ($bits(engine_sums_t) + FETCH_COPIES - 1) / FETCH_COPIES;
+
+  logic [FETCH_COPIES-1:0] fetch_copy;
 
   assign finish     = stage_valid[LAST_STAGE] && lane[LAST_STAGE].last;
-  // An entry moves to the output register only while it is empty, so sums_ready,
-  // which comes from the scheduler, reaches one flip-flop and not the 209-bit load.
-  assign fetch      = done_pointer != read_pointer && !sums_valid_q;
-  assign sums_valid = sums_valid_q && !rst;
+  assign done       = finish && lane[LAST_STAGE].emit;
+  assign sums_valid = sums_valid_q && !port_off;
   assign sums       = sums_q;
+  assign fetched    = {tag_memory[read_pointer[3:0]], totals_memory[read_pointer[3:0]]};
+
+  // An entry moves to the output register only while it is empty. The move is
+  // decided a cycle ahead, from an entry stored or being stored and an output
+  // register that is empty or being read, so fetch leaves flip-flops and
+  // sums_ready, which comes from the scheduler, reaches only those.
+  assign fetch_next = !fetch && (!sums_valid_q || sums_ready) && (done_pointer != read_pointer || done);
 
   always_ff @(posedge clk) begin
     if (reserve)
-      tag_memory[reserve_pointer[3:0]] <= {head.tag, head.ctx};
-    if (finish && lane[LAST_STAGE].emit)
+      tag_memory[reserve_pointer[3:0]] <= {front.tag, front.ctx};
+    if (done)
       totals_memory[done_pointer[3:0]] <= lane[LAST_STAGE].ctx ? g_context[1].running
                                                                 : g_context[0].running;
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      {sums_q.tag, sums_q.ctx} <= tag_memory[read_pointer[3:0]];
-      {sums_q.sum_t, sums_q.sum_tt, sums_q.sum_tp0, sums_q.points, sums_q.blanked}
-        <= totals_memory[read_pointer[3:0]];
+  always_ff @(posedge clk)
+    fetch <= fetch_next && !rst_local;
+
+  for (genvar k = 0; k < FETCH_COPIES; k++) begin : g_sums
+    localparam int LOW  = k * FETCH_BITS;
+    localparam int HIGH = (LOW + FETCH_BITS < $bits(engine_sums_t) ? LOW + FETCH_BITS : $bits(engine_sums_t)) - 1;
+
+    (* keep *) always_ff @(posedge clk)
+      fetch_copy[k] <= fetch_next && !rst_local;
+
+    always_ff @(posedge clk) begin
+      if (fetch_copy[k])
+        sums_q[HIGH:LOW] <= fetched[HIGH:LOW];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       reserve_pointer <= '0;
       done_pointer <= '0;
       read_pointer <= '0;
       reserved <= '0;
       sums_room <= 1'b0;
+      sums_room_two <= 1'b0;
       sums_valid_q <= 1'b0;
     end else begin
       reserve_pointer <= reserve_pointer + 5'(reserve);
-      done_pointer <= done_pointer + 5'(finish && lane[LAST_STAGE].emit);
+      done_pointer <= done_pointer + 5'(done);
       read_pointer <= read_pointer + 5'(fetch);
       reserved <= reserved + 5'(reserve) - 5'(fetch);
-      // Room is decided from the old count, so the adder stays out of the take loop.
-      if (reserve)
+      // Room for one more (sums_room) and for two more (sums_room_two) is
+      // decided from the old count, so the adder stays out of the take path.
+      if (reserve) begin
         sums_room <= reserved != 5'(SUMS_DEPTH - 1) || fetch;
-      else
+        sums_room_two <= reserved < 5'(SUMS_DEPTH - 2) || reserved == 5'(SUMS_DEPTH - 2) && fetch;
+      end else begin
         sums_room <= reserved != 5'(SUMS_DEPTH) || fetch;
+        sums_room_two <= reserved < 5'(SUMS_DEPTH - 1) || reserved == 5'(SUMS_DEPTH - 1) && fetch;
+      end
       if (fetch)
         sums_valid_q <= 1'b1;
       else if (sums_ready)
@@ -481,18 +565,18 @@ module warp_engine
   // CONTEXT BUSY
   // A context stays busy from the cycle after its operation is accepted until the
   // last point of that operation has been added. The count takes the operation
-  // from the intake register, which also keeps the context busy in between.
+  // from the intake registers, which also keep the context busy in between.
   logic [5:0] pending [2];
   logic [1:0] accepted, finished, busy_q;
 
-  assign accepted = in_busy;
+  assign accepted = in_offered && in_open ? in_ctx : 2'b00;
   assign finished = finish ? 2'b01 << lane[LAST_STAGE].ctx : 2'b00;
 
   // The next count is zero only without an accept and with the count equal to
   // the finish, so push reaches busy_q through one LUT and no adder.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (rst) begin
+      if (rst_local) begin
         pending[c] <= '0;
         busy_q[c] <= 1'b0;
       end else begin
@@ -502,31 +586,40 @@ module warp_engine
     end
   end
 
-  assign ctx_busy = rst ? 2'b00 : busy_q | in_busy;
+  assign ctx_busy = port_off ? 2'b00 : busy_q | accepted;
 
   // PROTOCOL CHECKS
 `ifdef VERILATOR
-  a_op_stable: assert property (@(posedge clk) disable iff (rst)
+  a_op_stable: assert property (@(posedge clk) disable iff (port_off)
     op_valid && !op_ready |=> op_valid && $stable(op))
     else $error("op changed or dropped before op_ready");
 
-  a_sums_stable: assert property (@(posedge clk) disable iff (rst)
+  a_sums_stable: assert property (@(posedge clk) disable iff (port_off)
     sums_valid && !sums_ready |=> sums_valid && $stable(sums))
     else $error("sums changed or dropped before sums_ready");
 
-  a_load_idle: assert property (@(posedge clk) disable iff (rst)
+  a_load_idle: assert property (@(posedge clk) disable iff (port_off)
     load_valid |-> !ctx_busy[load.ctx])
     else $error("load into busy context %0d", load.ctx);
 
-  a_op_fields: assert property (@(posedge clk) disable iff (rst)
+  a_op_fields: assert property (@(posedge clk) disable iff (port_off)
     op_valid |-> op.count >= 9'd1 && op.count <= 9'(MAX_POINTS)
                  && op.tile_width >= 8'd4 && op.tile_width <= 8'(TILE_MAX_WIDTH)
                  && op.tile_height >= 7'd1 && op.tile_height <= 7'(TILE_MAX_HEIGHT))
     else $error("operation field out of range");
 
-  a_sums_room: assert property (@(posedge clk) disable iff (rst)
+  a_sums_room: assert property (@(posedge clk) disable iff (port_off)
     reserved <= 5'(SUMS_DEPTH))
     else $error("sums buffer overbooked");
+
+  a_take_ready: assert property (@(posedge clk) disable iff (port_off)
+    take |-> queue_filled && (!active || last_point) && (!front.emit || sums_room))
+    else $error("operation taken without an entry, a free slot or sums room");
+
+  a_take_flags: assert property (@(posedge clk) disable iff (port_off)
+    take |-> reserve == front.emit && taken_single == (front.count == 9'd1)
+             && taken_pair == (front.count == 9'd2))
+    else $error("flags of the taken operation differ from its entry");
 `endif
 
 endmodule

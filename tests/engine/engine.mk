@@ -1,6 +1,7 @@
-ENGINE_BUILD ?= build/engine
+ENGINE_BUILD ?= $(BUILD)/engine
 ENGINE_RTL   ?= rtl/engine
 ENGINE_OOC_SEEDS ?= 1 2 3
+ENGINE_OOC_REGION ?= 1
 
 .PHONY: engine-test engine-ooc
 
@@ -8,12 +9,13 @@ engine-test:
 	tests/engine/run_tests.sh $(ENGINE_BUILD) $(ENGINE_RTL)
 
 # Out-of-context place and route at 150 MHz, one run per seed side by side. Any
-# seed that misses 150 MHz or fails to route fails the target.
+# seed that misses 150 MHz or fails to route fails the target. The engine is
+# fenced into one engine region of the floorplan unless ENGINE_OOC_REGION=0.
 engine-ooc:
 	mkdir -p $(ENGINE_BUILD)
 	status=0; pids=""; \
 	for seed in $(ENGINE_OOC_SEEDS); do \
-	  flow/ooc.sh warp_engine 150 $(ENGINE_BUILD)/ooc-seed$$seed $$seed -- \
+	  OOC_PRE_PLACE=$(if $(filter 1,$(ENGINE_OOC_REGION)),tests/engine/ooc_region.py) flow/ooc.sh warp_engine 150 $(ENGINE_BUILD)/ooc-seed$$seed $$seed -- \
 	    rtl/common/fg_pkg.sv $(ENGINE_RTL)/*.sv > $(ENGINE_BUILD)/ooc-seed$$seed.out 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
