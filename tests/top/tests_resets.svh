@@ -1283,14 +1283,16 @@
     longint  first_key = longint'(aim_sheet) << 16;
     int      sheet = int'(cut_descriptor >> 16);
     if (descriptor_first.exists(first_key))
-      $display("sys_clk reset %.1f ns and tile return flush %.1f ns after sheet %0d's first descriptor began to reach the scheduler (sheet 0: %.1f ns from its first word to its last)",
+      $display("sys_clk reset %.1f ns and tile return flush %.1f ns after sheet %0d's first descriptor began to reach the scheduler (sheet 0: %.1f ns from its first word to its last, sheet %0d's began %.1f ns later after its trigger)",
                asserted - descriptor_first[first_key], return_flush_at - descriptor_first[first_key], aim_sheet,
-               descriptor_last[0] - descriptor_first[0]);
+               descriptor_last[0] - descriptor_first[0], aim_sheet,
+               (descriptor_first[first_key] - trigger_time[aim_sheet]) - (descriptor_first[0] - trigger_time[0]));
     if (return_flush_at < asserted || cut_words <= 0) begin
-      error($sformatf("the tile return flush cut no descriptor's delivery to the scheduler (%s)",
-                      return_flush_at < asserted ? "no flush after the reset" :
-                      cut_words == 0 ? "a descriptor was requested, none of its words taken" :
-                      "no descriptor was on its way"));
+      string why;
+      if (return_flush_at < asserted) why = "no flush after the reset";
+      else if (cut_words == 0)        why = "a descriptor was requested, none of its words taken";
+      else                            why = "no descriptor was on its way";
+      error({"the tile return flush cut no descriptor's delivery to the scheduler (", why, ")"});
       return;
     end
     $display("tile return flush with %0d of the %0d words of sheet %0d's descriptor %0d taken by the scheduler",
