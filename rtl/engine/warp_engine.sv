@@ -79,8 +79,9 @@ module warp_engine
   // reaches no counter. op_ready keeps two entries of slack for that cycle.
   // Neither the write enable nor write_address looks at the reset. A write in
   // reset lands in a free entry, and the pointers are cleared after it.
-  logic       in_offered, in_open;
+  logic       in_offered, in_open, in_emit;
   logic [1:0] in_ctx;                     // context of last cycle's offer, one-hot
+  logic [8:0] in_count;
   logic [3:0] write_address;              // one ahead of queue_write until push
   logic       ready_q, accept;
 
@@ -91,6 +92,8 @@ module warp_engine
     in_offered <= op_valid;
     in_open    <= ready_q && !rst_local;
     in_ctx     <= {op.ctx, !op.ctx};
+    in_emit    <= op.emit;
+    in_count   <= op.count;
     if (rst_local)
       write_address <= '0;
     else if (accept)
@@ -100,7 +103,8 @@ module warp_engine
   // OPERATION QUEUE
   // The sequencer reads the queue at two places through a small copy of the
   // flags it needs (emit, one point, two points), at the front and one behind
-  // it, and the whole entry only at the front.
+  // it, and the whole entry only at the front. The flags are written at push
+  // from the intake registers, so no compare sits on the op port.
   typedef struct packed {
     logic emit;
     logic single;
@@ -119,10 +123,10 @@ module warp_engine
   assign queue_used = queue_write - queue_read;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept)
       queue[write_address] <= op;
-      queue_flags[write_address] <= {op.emit, op.count == 9'd1, op.count == 9'd2};
-    end
+    if (push)
+      queue_flags[queue_write[3:0]] <= {in_emit, in_count == 9'd1, in_count == 9'd2};
   end
 
   always_ff @(posedge clk) begin
