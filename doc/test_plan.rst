@@ -474,6 +474,18 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
      - exists
      - fails, known miss: the rest of the cut record enters after the
        flush and reaches the host as a record of zeros, same record
+   * - ``top_r7_cut_load_sched``
+     - A sys_clk reset aimed so that the tile return flush falls inside the
+       scheduler's intake of a 12-word LOAD_SCHED descriptor (sheet 2, aimed
+       from sheet 0), checked by a probe of that intake. The walker must not
+       read replayed words as new ones: every job ends as the model has it,
+       one load_done per request, JOBS_DONE kept, RECORDS_SENT from the
+       reset (R7).
+     - exists
+     - fails on 549896a (flush with 10 of 12 words taken, sheet 2's job 0
+       ends BAD_JOB, jobs 1 to 3 never end and records of jobs 264 and 3051
+       arrive), passes with the resumed replay of 816e2a5, record *A reset
+       inside a LOAD_SCHED delivery*
    * - ``top_first_cycle_sys``, ``top_first_cycle_global``
      - A host request whose first byte is taken by the receive registers in
        the first eth_rxc edge after a sys_clk or global reset, answered, and
@@ -719,9 +731,9 @@ Known misses
   record reaches the host whole or not at all, and the test passes.
 * ``top_r7_sys_reset_loads`` passes, but its reset does not fall inside a
   LOAD_SCHED delivery on the present timing. The replay of a cut LOAD_SCHED
-  load, which gave the scheduler its first words twice, is now checked in
-  ``tiles-test`` (sys reset in a scheduler load), and no top-level run aims
-  a reset into that delivery yet.
+  load, which gave the scheduler its first words twice, is checked in
+  ``tiles-test`` (sys reset in a scheduler load) and at the top level by
+  ``top_r7_cut_load_sched``, which aims its reset into that delivery.
 * The first cycle after a release is checked with a transfer of the
   bench's own on the host receive path (sys_clk and global resets) and on
   the camera links (camera resets), and with a waiting one at the result

@@ -343,3 +343,88 @@ Before and after:
   the reset's position printed, not pass.
 - The engine operation probes of engines 4 to 7 still see no operation in
   the short scenario, as before.
+
+# A reset inside a LOAD_SCHED delivery
+
+`top_r7_sys_reset_loads` resets sys_clk once a load is pending, and where
+that reset lands depends on the timing of the day. In the sys_clk closure
+work it once landed inside a descriptor's delivery to the scheduler and
+showed the tile distribution replaying the whole LOAD_SCHED request, so the
+walker read replayed words as the next job's. From 41fd01d on it has landed
+elsewhere and passed. We added `top_r7_cut_load_sched`, which aims its reset into such a
+delivery and fails when it misses.
+
+## How the reset is aimed
+
+- A bench probe follows the scheduler's own ports. Its LOAD_SCHED requests
+  (`load_req`, kind and words) and the words it takes (`sched_data_valid`)
+  come in the same order, so each word is counted against the oldest
+  request still open. The 12-word requests are the descriptors.
+- The cut happens where the engine side of the tile return FIFOs starts to
+  flush (`rd_flush`), which also clears the staging behind them. The word
+  already in the delivery register still arrives, so the words taken are
+  counted at the flush's second engine_clk edge. The test fails unless
+  that count is between 1 and 11.
+- Sheet 2 has sheet 0's job table buffer and frames. The measuring reset
+  before sheet 0 gives the request-to-reset latency (1,656 ns) and the
+  reset-to-flush delay (40.0 ns). The reset is aimed so that the flush
+  falls halfway through sheet 0's first descriptor, 97.8 ns long, in
+  sheet 2. The press period is a multiple of the refresh interval, as for
+  the rebuilt record test.
+- Four sheets run, so that sheet 3's frames cross the pixel FIFOs after
+  the reset and every sys_clk port carries a transfer after its release.
+
+## Runs
+
+Each run used a clean export of the named commit with the test of 064ca06,
+built in Verilator with three compile jobs and run by
+`tests/top/run_tests.sh`, with vectors from `make tb-vectors`, at a load
+average of about 13 on 15 cores. The shifted runs started the binary by
+hand with the same arguments and a plusarg.
+
+| Commit | top_r7_cut_load_sched | top_r7_sys_reset_loads |
+|---|---|---|
+| 549896a, before the replay fix | fail, 103 s | pass, 56 s |
+| 816e2a5, the replay resumes after the words taken | pass, 126 s | pass, 53 s |
+
+On 549896a the flush came with 10 of the 12 words taken. Reading
+`tile_dist` of that commit, the replay sends all 12 words again, so the
+walker takes the first two as the rest of the descriptor and the others as
+the next job's words:
+
+    sys_clk reset 35.6 ns and tile return flush 71.1 ns after sheet 2's first descriptor began to reach the scheduler (sheet 0: 97.8 ns from its first word to its last)
+    tile return flush with 10 of the 12 words of sheet 2's descriptor 0 taken by the scheduler
+    1277.500 us scoreboard ERROR: sheet 2 job 3051: record not expected: 00050beb 00000000 ...
+    1277.500 us scoreboard ERROR: sheet 2 job 0 word 0: expected 00000000, got 40050000
+    1767.020 us scoreboard ERROR: sheet 2 job 1: record missing, expected: 00000001 ffef0006 ...
+
+Job 0 ended BAD_JOB, jobs 1 to 3 never ended, and records of jobs 264 and
+3051 arrived. 816e2a5 counts the words of the front LOAD_SCHED request
+that were taken and drops that many of the replay's first words, and on it
+every record of the four sheets matched the model.
+
+The aim missed by 27 ns. The reset was aimed 8.9 ns after the first word
+and fell 35.6 ns after it, so sheet 2's descriptor came earlier after its
+trigger than sheet 0's. The flush still fell three words before the end.
+A later timing change that moves it out of the delivery makes the test
+fail with the position printed.
+
+## The aim check seen to fail
+
+| Run | Flush against the descriptor | Outcome |
+|---|---|---|
+| 549896a `+aim_offset_ns=-120` | before its first word, none taken | aim error, no scoreboard error (the replay of a request with no word taken is harmless) |
+| 816e2a5 `+aim_offset_ns=-80` | 8.9 ns before its first word, the word in the delivery register taken | pass, 1 of 12 taken |
+| 816e2a5 `+aim_offset_ns=40` | 115.6 ns after its first word, after its last | aim error: no descriptor was on its way |
+| 816e2a5, default aim | 71.1 ns after its first word | pass, 10 of 12 taken |
+
+## Open
+
+- Only the first descriptor of a sheet is aimed at, and only one cut
+  position runs in CI. The positions 1 to 11 are run in `tiles-test`
+  against `tile_dist` alone.
+- The job count and job record requests (1 and 8 words) are not aimed at
+  at the top level.
+- The test adds about 105 to 130 s to CI at this load. It runs among the
+  reset tests, beside top_r10_region, but no full CI run has measured the
+  total.
