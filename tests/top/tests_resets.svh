@@ -1283,7 +1283,7 @@
     longint  first_key = longint'(aim_sheet) << 16;
     int      sheet = int'(cut_descriptor >> 16);
     if (descriptor_first.exists(first_key))
-      $display("sys_clk reset %.1f ns and tile return flush %.1f ns after sheet %0d's first descriptor began to reach the scheduler (sheet 0: %.1f ns from its first word to its last, sheet %0d's began %.1f ns later after its trigger)",
+      $display("sys_clk reset %.1f ns and tile return flush %.1f ns after sheet %0d's first descriptor began to reach the scheduler (sheet 0: %.1f ns from its first word to its last, from its trigger sheet %0d's began %.1f ns after sheet 0's)",
                asserted - descriptor_first[first_key], return_flush_at - descriptor_first[first_key], aim_sheet,
                descriptor_last[0] - descriptor_first[0], aim_sheet,
                (descriptor_first[first_key] - trigger_time[aim_sheet]) - (descriptor_first[0] - trigger_time[0]));

@@ -386,6 +386,7 @@ hand with the same arguments and a plusarg.
 |---|---|---|
 | 549896a, before the replay fix | fail, 103 s | pass, 56 s |
 | 816e2a5, the replay resumes after the words taken | pass, 126 s | pass, 53 s |
+| 09ec1e9, with the test of ffed483 | pass, 103 s | pass, 59 s |
 
 On 549896a the flush came with 10 of the 12 words taken. Reading
 `tile_dist` of that commit, the replay sends all 12 words again, so the
@@ -404,8 +405,10 @@ that were taken and drops that many of the replay's first words, and on it
 every record of the four sheets matched the model.
 
 The aim missed by 27 ns. The reset was aimed 8.9 ns after the first word
-and fell 35.6 ns after it, so sheet 2's descriptor came earlier after its
-trigger than sheet 0's. The flush still fell three words before the end.
+and fell 35.6 ns after it. The 40 ns request steps put it 8.9 ns late, and
+sheet 2's descriptor began 17.8 ns earlier after its trigger than sheet
+0's (printed since ffed483). The flush still fell three words before the
+end, on all three commits.
 A later timing change that moves it out of the delivery makes the test
 fail with the position printed.
 
