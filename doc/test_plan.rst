@@ -472,8 +472,9 @@ and the known misses in ``tests/top/known_misses.txt`` stay in it.
        through the writes of sheet 1's end-of-sheet record. The cut record
        must be lost whole and rebuilt (S6).
      - exists
-     - fails, known miss: the rest of the cut record enters after the
-       flush and reaches the host as a record of zeros, same record
+     - pass on e23836e (81 s), record *Cut records and cut LOAD_SCHED
+       loads*; failed before it, the rest of the cut record reaching the
+       host as a record of zeros
    * - ``top_r7_cut_load_sched``
      - A sys_clk reset aimed so that the tile return flush falls inside the
        scheduler's intake of a 12-word LOAD_SCHED descriptor (sheet 2, aimed

@@ -330,8 +330,6 @@ Before and after:
 
 ## Open
 
-- `top_r7_cut_end_record`: a reset during a record's writes sends the rest
-  of the record to the host as a record of its own.
 - The camera links are not given a line at the release of a sys_clk reset,
   which the sys_clk tests place in the compute window, and the tile return
   FIFO's write side had no word waiting when it reopened after an
@@ -431,3 +429,56 @@ fail with the position printed.
 - The test adds about 105 to 130 s to CI at this load. It runs among the
   reset tests, beside top_r10_region, but no full CI run has measured the
   total.
+
+## Cut records and cut LOAD_SCHED loads, on e23836e
+
+`top_r7_cut_end_record` put the sys_clk reset 53 to 67 ns into the writes
+of sheet 1's end-of-sheet record. The result FIFO's write side refused the
+record's last words during the flush, the scheduler held them at its port,
+and they entered the FIFO after it. The bridge then sent them as a record of
+their own (sheet 1, job 0, all zero, RECORDS_SENT 10). The write side now
+keeps a flag for a record with words already taken and, one cycle after the
+flush begins, marks that record cut. Its remaining words are taken from the
+scheduler at the FIFO's pace after the flush and not written, so the record
+is lost whole and the bridge rebuilds the end-of-sheet record as for a lost
+one. A first try dropped the words inside the scheduler (e82e9b6). That
+took them off the port during the flush, so the write side never saw the
+record's end, and e23836e moved the drop to the write side.
+
+The replay after a sys_clk reset sent a cut LOAD_SCHED request again from
+its first word, and the scheduler's walker, which takes LOAD_SCHED words in
+order, read the repeated words as the next job's (jobs 0, 2 and 4 of sheet
+0 BAD_JOB, jobs 3 and 5 never ended, in the SDRAM closure record). Since
+816e2a5 each channel of `tile_dist` counts the words of its front LOAD_SCHED
+request that were taken, and the replay drops that many of its first words.
+`top_r7_sys_reset_loads` does not aim its reset into such a delivery, so
+the fault is shown by `tiles-test`. Its new check places eleven sys_clk
+resets 1 to 11 returned words into a 12-word LOAD_SCHED load. Seven of them
+fell between two delivered words, and the old `tile_dist` stops at the
+first repeated word:
+
+    %Error: tb_tile_dist.sv:127: Assertion failed in tb_tile_dist.fail: scheduler word c9d22e70, expected 2b85b003
+
+The whole CI list ran on a clean export of e23836e (`make top-test
+TOP_TB_JOBS=3`): 34 of 34 pass, with no known miss left in
+`tests/top/known_misses.txt`.
+
+| Test | Before (3dc619f with de47511) | e23836e |
+|---|---|---|
+| top_r7_cut_end_record | fail, known miss | pass, 81 s |
+| top_r7_rebuilt_end_record | pass, 82 s | pass, 86 s |
+| top_r7_sys_reset_loads | pass | pass, 54 s |
+| top_r7_sys_reset_results | pass | pass, 47 s |
+| top_first_cycle_results | pass, 78 s | pass, 92 s |
+| top_global_reset | pass | pass, 81 s |
+| top_short | pass | pass, 52 s |
+| top_r10_region | pass | pass, 789 s |
+
+    aim 83118.8 ns after sheet 1's trigger, 1 request phases, expected within 25.2 ns of it
+    sys_clk reset 66.7 ns after sheet 1's end-of-sheet record began to enter the result FIFO, -404.4 ns after its last word (sheet 0: last word taken 38.2 ns after it entered)
+
+The last word of the cut record passed the write side 404 ns after the
+reset began, after the flush, and was not written. `tiles-test` passed 35
+of 35 and `make lint` passed on the working tree of e23836e. `make
+top-xprop` was not run on this commit. No top-level test aims a reset into
+a LOAD_SCHED delivery yet.
