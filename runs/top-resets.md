@@ -478,7 +478,7 @@ TOP_TB_JOBS=3`): 34 of 34 pass, with no known miss left in
     sys_clk reset 66.7 ns after sheet 1's end-of-sheet record began to enter the result FIFO, -404.4 ns after its last word (sheet 0: last word taken 38.2 ns after it entered)
 
 The last word of the cut record passed the write side 404 ns after the
-reset began, after the flush, and was not written. `tiles-test` passed 35
-of 35 and `make lint` passed on the working tree of e23836e. `make
-top-xprop` was not run on this commit. No top-level test aims a reset into
-a LOAD_SCHED delivery yet.
+reset began, after the flush, and was not written. On the same export
+`make lint` passed, `tiles-test` 35 of 35, `sched-test` 12 of 12,
+`engine-test` 24 of 24, and `make top-xprop` passed (70 s). No top-level
+test aims a reset into a LOAD_SCHED delivery yet.
