@@ -297,6 +297,8 @@ module eth_rx_frame
   // checks at bytes 34 and 42 always run.
   logic ip_fields_ok, icmp_fields_ok, udp_fields_ok, arp_fields_ok, udp_unchecked;
   logic arp_long_enough, ip_long_enough;
+  logic [15:0] udp_expected;            // total_length - 20, from byte 34
+  logic        port_match;
   logic [15:0] reply_checksum;
 
   // Echo reply checksum by RFC 1624, for type 8 becoming type 0. The first
@@ -311,14 +313,17 @@ module eth_rx_frame
       udp_fields_ok  <= 1'b0;
       arp_fields_ok  <= 1'b0;
     end
-    if (is_byte && zone.at34)
+    if (is_byte && zone.at34) begin
       ip_fields_ok <= ip_type && version == 8'h45 && total_length >= 16'd28
                    && (fragment & 16'hBFFF) == 16'h0000 && target_ip == ip_address;
+      udp_expected <= total_length - 16'd20;
+    end
+    if (is_byte && zone.bytes40) port_match <= dst_port == udp_port;
     if (is_byte && zone.at42) begin
       icmp_fields_ok <= protocol == 8'd1 && icmp_word == 16'h0800
                      && total_length <= 16'(28 + ICMP_MAX_DATA);
-      udp_fields_ok  <= is_udp && dst_port == udp_port && udp_length >= 16'd8
-                     && udp_length == total_length - 16'd20;
+      udp_fields_ok  <= is_udp && port_match && udp_length >= 16'd8
+                     && udp_length == udp_expected;
       udp_unchecked  <= udp_checksum == 16'h0000;
       reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});
       arp_fields_ok  <= arp_type && arp_fixed == 64'h0001_0800_0604_0001
