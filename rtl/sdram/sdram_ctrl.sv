@@ -108,6 +108,7 @@ module sdram_ctrl
   timer_t       pre_wait [4];    // until PRECHARGE
   timer_t       rrd_wait;
   timer_t       write_wait;      // read to write turnaround
+  logic         write_zero;      // write_wait is zero
 
   // REFRESH
   logic [10:0]  refresh_count;
@@ -178,7 +179,7 @@ module sdram_ctrl
   end
 
   wire rrd_soon     = rrd_wait <= 1;
-  wire run          = phase == S_RUN;
+  logic run;                     // phase is S_RUN, from a flop of its own
   wire cur_free     = cur_valid && cur_flags && !cur_touched;
   wire ahead        = cur_valid && next_valid && next_fresh && next_bank != cur_bank &&
                       !touched[next_bank];
@@ -226,7 +227,7 @@ module sdram_ctrl
 
   // DATA
   wire issue_data = plan == P_NONE && run && !refresh_due && cur_free && cur_hit &&
-                    cur_rw_zero && (!cur_write || (wr_valid && write_wait == 0));
+                    cur_rw_zero && (!cur_write || (wr_valid && write_zero));
 
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
@@ -271,6 +272,8 @@ module sdram_ctrl
       bank_open     <= '0;
       rrd_wait      <= '0;
       write_wait    <= '0;
+      write_zero    <= 1'b1;
+      run           <= 1'b0;
       refresh_count <= '0;
       refresh_due   <= 1'b0;
       plan          <= P_NONE;
@@ -294,6 +297,7 @@ module sdram_ctrl
       // timers
       rrd_wait   <= count_down(rrd_wait);
       write_wait <= count_down(write_wait);
+      write_zero <= !(issue_data && !cur_write) && write_wait <= 1;
       for (int b = 0; b < 4; b++) begin
         act_wait[b] <= count_down(act_wait[b]);
         rw_wait[b]  <= count_down(rw_wait[b]);
@@ -314,7 +318,11 @@ module sdram_ctrl
           else if (do_pre_all) phase <= S_REFRESH1;
         S_REFRESH1: if (do_refresh) phase <= S_REFRESH2;
         S_REFRESH2: if (do_refresh) phase <= S_MODE;
-        S_MODE:     if (do_mode)    phase <= S_RUN;
+        S_MODE:
+          if (do_mode) begin
+            phase <= S_RUN;
+            run   <= 1'b1;
+          end
         default: ;
       endcase
 
@@ -410,7 +418,7 @@ module sdram_ctrl
     end
   end
 
-  assign init_done = phase == S_RUN;
+  assign init_done = run;
 
   // COMMAND OUTPUT
   // CKE is held low only through the power-up wait and stays high across a
