@@ -76,6 +76,10 @@ The channel now registers every client port (runs/sysclk-closure.md, step 4). `m
 | sdram_channel | 5ef9c3e | 178.25 | 173.82 | 166.64 | seed 3: the look-ahead plan from `next_bank` into `plan_row` (6.00 ns) |
 | pyramid_with_channel | 19d7e0a | 125.28 | 126.31 | 129.13 | G1 buffer RAM output through the level and port selects into the builder's port register (7.98 ns) |
 | pyramid_with_channel | 5ef9c3e | 161.94 | 166.69 | 170.39 | seed 1: a write stage flag through the data decision into `cur_col` (6.18 ns); seed 2: G1 buffer RAM into the G2 pipeline (6.00 ns) |
+| sdram_channel | a598323 | 166.64 | 165.07 | 153.59 | the phase decode through the data decision into `cur_col` and `cur_left` enables (6.51 ns on seed 3) |
+| pyramid_with_channel | a598323 | 153.42 | 147.28 | 171.53 | the phase decode through the data decision and `wr_take` into the write stage flags (6.79 ns on seed 2) |
+| sdram_channel | d5d4bd1 | 189.32 | 174.52 | 187.62 | seed 2: the look-ahead plan into `plan_row` (5.73 ns) |
+| pyramid_with_channel | d5d4bd1 | 185.70 | 171.14 | 166.56 | seed 3: inside the controller's plan (6.00 ns, 4.53 ns routing) |
 
 Between the two wrapper rows a single level register fed from both buffers through their select reached 157.16, 157.01 and 157.95 MHz, on the same RAM path (6.36 ns). 5ef9c3e registers each buffer's word on its own and registers the running burst's bank flags for the bank it will have. On 5ef9c3e the channel packs into 1,857 LUTs and 1,555 flops (1,674 and 1,033 before), and the wrapper into 2,974 LUTs, 2,616 flops and 5 DP16KD.
 
@@ -102,6 +106,8 @@ The boundary itself is checked in `make sdram-test` on the synthesized netlists 
 | pyramid_builder on 5ef9c3e | 2 levels | 0 | none |
 
 The target was one LUT level on each side. ABC maps the stage flags and the skid enables in two levels, so the check allows two on the input side.
+
+The a598323 and d5d4bd1 rows ran with `make sdram-ooc BUILD=/var/cache/flufftail-geo/sys13/ooc` on clean exports (`git archive`), the d5d4bd1 rows on a598323 with that commit's `sdram_ctrl.sv`, which is the same tree. a598323 makes every ready a flop that the reset clears (d602de6) and removes Yosys's collision bypass behind the builder's G1 and G2 buffers. Its channel was slower, on paths that the readies are not part of (runs/sysclk-closure.md, step 6). d5d4bd1 takes the phase decode and the turnaround compare off the data decision. On d5d4bd1 the channel packs into 1,879 LUTs and 1,562 flops, and the wrapper into 2,892 LUTs, 2,515 flops and 5 DP16KD. Seed 3 of the wrapper misses by 0.44 MHz in the controller's plan. `make pyramid-ooc` on a598323 gives 184.40, 182.32 and 183.52 MHz, limited by the pixel FIFO's RAM into its output register (5.49 ns on seed 2), no longer by the G1 buffer.
 
 ## Not checked here
 

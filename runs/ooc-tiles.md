@@ -84,3 +84,20 @@ Seed 1 misses engine_clk by 0.15 ns. Its worst path starts at a context's cancel
 
 - Hold and the ports, as above.
 - The whole image was not placed and routed with the skip.
+
+## Issue into an empty command register (d602de6)
+
+`tile_fetch` now issues a burst only while its command register is empty, so the engine port's ready reaches only `cmd_valid` and no longer the issue decision and its fan-out. In the whole image of 398a127 that ready came from the channel's reset gate, 72 endpoints in the fetch failing at up to -1.41 ns (runs/sysclk-closure.md, step 6). The run used a clean export of a598323, which has d602de6:
+
+```
+make tiles-ooc BUILD=/var/cache/flufftail-geo/sys13/ooc TILES_BUILD=/var/cache/flufftail-geo/sys13/ooc/tiles TILES_OOC_SEEDS="1 2 3"
+```
+
+| Seed | engine_clk (MHz) | sys_clk (MHz) |
+|---|---|---|
+| 1 | 157.38 | 181.55 |
+| 2 | 159.08 | 182.85 |
+| 3 | 157.53 | 178.51 |
+
+Every seed meets both targets. Seed 1 packs into 2,604 TRELLIS_COMB, 1,677 TRELLIS_FF, 4 DP16KD and 88 TRELLIS_RAMW. The sys_clk worst path on seed 3 is the fetch's room check, from the current request's word count through the `reserved` sum (5.60 ns, 3.31 ns routing). The port to the channel is not part of this unit, so the ready's route is judged only in the whole image, which was not run.
+

@@ -418,3 +418,124 @@ Open and unchecked:
   every word correctly. The test passes again on 41fd01d, where the reset
   falls elsewhere, so the fault is open and no test shows it now.
 
+
+## Step 6: the channel's ready gates, the tile fetch issue and the builder's buffer reads
+
+The place and route of 398a127 (before 5ef9c3e and 99569de) reached
+105.90 and 104.33 MHz on seeds 1 and 2, with 128 and 165 failing sys_clk
+endpoints. We read the sys_clk sections of the path profiles of both
+seeds (`scripts/path_profile.py`). Three groups of endpoints belong to
+the SDRAM side:
+
+| Launch | Capture | Seed 2 endpoints | Seed 2 worst slack |
+|---|---|---|---|
+| channel 0 arbiter (its reset flop) | channel 0 arbiter, through the tile fetch | 12 | -1.81 ns |
+| channel 0 arbiter (its reset flop) | `tiles.g_channel[0].fetch` | 72 | -1.41 ns |
+| channel 0 arbiter (its reset flop) | `bridge.core.protocol` | 8 | -0.59 ns |
+| G2 and G1 buffers of both builders | builder port registers | 8 to 24 per group | -0.42 to -0.85 ns |
+
+    seed 2, -1.81 ns
+    0.40  g_channel[0].channel.arbiter.rst flop
+    4.18  ready gate (named host_push by synthesis), 3.8 ns of routing
+    6.20  tiles.g_channel[0].fetch.issue
+    9.81  reserved counter carry chain (15 levels)
+
+Cause. Both readies of every port were `rst ? 0 : ~flag`. The gate LUT
+was placed next to its loads, so the channel's reset flop became a logic
+input across the die. In `tile_fetch` the issue decision waited on the
+engine port's ready (`!cmd_valid || cmd_ready`), so the gate was followed
+by the issue and its fan-out: `cur_line`, the tag RAM's write enable, the
+command register and the `reserved` adder. In the builder, Yosys adds a
+LUT behind each buffer RAM's read port (`g1_q_LUT4`), a bypass that gives
+read-before-write data when both ports hit one address. 5ef9c3e had
+already moved the level and port selects behind the level registers, so
+the bypass LUT was what remained after the RAM's 4.26 ns output.
+
+Fix:
+
+* d602de6. Each ready is a flop that the reset clears, with nothing after
+  it. A write stage keeps no separate full flag. Full is the inverse of the
+  ready, and a stage that is full and empty at once in the first cycle after
+  the release counts as not full. No burst can take a word in that cycle,
+  because the controller starts with precharge and refresh. A port now
+  shows ready at the first edge after the release and takes a waiting
+  transfer there. `tile_fetch` issues a burst only into an empty command
+  register, so the ready drives only `cmd_valid`. The arbiter's holding
+  register passes one command every other clock, so this costs no command
+  rate.
+* a598323. `no_rw_check` on the G1 and G2 buffers removes the bypass. The
+  G2 pipeline reads the even half of the G1 buffer while the odd half is
+  written, and the burst reader runs only after the drain, so the two
+  ports never meet at one address. A simulation check stops on such a
+  collision. The frame size and the last word and line numbers
+  (`g0_words - 1`, `cfg_height - 1`) are registered in the builder. The
+  copies lag by a clock, so a second simulation check stops if the size
+  changes while a frame is open.
+* sdram_ctrl. `run` (the phase is S_RUN) and `write_zero` (the read to
+  write turnaround is over) now come from their own flops, which takes the
+  phase decode and the 4-bit timer compare off the data decision.
+
+Nothing else changes. The burst order, the words and the latencies stay
+the same, apart from the ready rising one edge after a reset.
+
+| Check | Before | After |
+|---|---|---|
+| channel outputs from a flop (`check_boundary.py`) | 1 level (reset gate) | 0 |
+| channel inputs to a flop | 2 levels | 2 |
+| SDRAM ports, first ready edge after a sys_clk reset (top_r7_sys_reset_loads) | 0 edges | 1 edge |
+| tb_sdram efficiency / look-ahead | 89.1% / 90.6% | 89.1% / 90.6% |
+| `sdram_channel`, seeds 1 / 2 / 3 (MHz) | 178.25 / 173.82 / 166.64 (5ef9c3e) | 189.32 / 174.52 / 187.62 |
+| builder with its FIFO on a channel | 161.94 / 166.69 / 170.39 (5ef9c3e) | 185.70 / 171.14 / 166.56 |
+| `pyramid_with_fifo` | 167.39 / 170.62 / 170.27 (5ef9c3e) | 184.40 / 182.32 / 183.52 (a598323) |
+| `tile_dist` sys_clk | 183.12 / 172.06 / 182.52 (49692a0) | 181.55 / 182.85 / 178.51 (a598323) |
+| `tile_dist` engine_clk | 146.58 / 153.66 / 156.27 (49692a0) | 157.38 / 159.08 / 157.53 (a598323) |
+
+The channel and wrapper rows after the fix ran on a clean export of
+a598323 with the controller change added. The wrapper misses by 0.44 MHz
+on seed 3 (6.00 ns, 4.53 ns of it routing, through the controller's plan).
+Its worst paths no longer cross from the builder or the arbiter.
+
+Failed tries:
+
+* The first form of the write stage kept its full flag next to the new
+  ready flop. ABC then mapped `wr_valid` into a stage flag in three levels,
+  and the boundary check failed (limit 2). Using the ready as the only
+  full flag brings it back to two.
+* a598323 alone, without the controller flops, on a clean export:
+  `sdram_channel` 166.64 / 165.07 / 153.59 MHz and the wrapper
+  153.42 / 147.28 / 171.53 MHz. Every worst path ran from the phase
+  decode through the data decision into `cur_col` or `cur_left` enables,
+  or through `wr_take` into the stage flags (6.00 to 6.79 ns, 4.4 to
+  5.1 ns of routing). The readies were not on these paths, so the loss
+  came from placement, and the controller flops above removed it.
+
+Tests:
+
+| Tree | Results |
+|---|---|
+| d602de6 | sdram-test 23 of 23, tiles-test 35 of 35 |
+| a598323 | pyramid-test 4 of 4 |
+| clean export of a598323 | top-level CI list 34 of 34 (three jobs, 24 min 29 s; top_r10_region 791 s the longest) |
+
+The reset rounds of tb_sdram required the waiting command to be taken in
+the first cycle after the release. The clock note requires it in the first
+cycle that the port shows ready (Clocks and resets, domain resets). The
+rounds now require the ready within one edge of the release and the take
+in that first ready cycle. With the ready held back one more edge (planted
+in a copy of d602de6), all three rounds fail ("2 edge(s) after the
+release"). The builder's two simulation checks were seen to fail on a
+planted fault each. With the G2 pipeline reading the half being written,
+all four pyramid runs stop on "BUFFER COLLISION: G1 buffer word 256". With
+the height changed after 3000 clocks in the testbench, all four stop on
+"FRAME SIZE". The G2 collision check was not seen to fail.
+
+Open and unchecked:
+
+* The whole image has not been placed and routed with these changes.
+* The wrapper misses 167 MHz by 0.44 MHz on seed 3, in the controller's
+  plan.
+* The builder registers the frame size every clock and does not latch it
+  at the start of a frame, while the port and register note says the
+  builders latch it there (Ports and registers, frame size). The new check
+  stops a simulation that changes the size in an open frame, and no test
+  does that.
