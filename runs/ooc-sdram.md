@@ -107,7 +107,7 @@ The boundary itself is checked in `make sdram-test` on the synthesized netlists 
 
 The target was one LUT level on each side. ABC maps the stage flags and the skid enables in two levels, so the check allows two on the input side.
 
-The a598323 and d5d4bd1 rows ran with `make sdram-ooc BUILD=/var/cache/flufftail-geo/sys13/ooc` on clean exports (`git archive`), the d5d4bd1 rows on a598323 with that commit's `sdram_ctrl.sv`, which is the same tree. a598323 makes every ready a flop that the reset clears (d602de6) and removes Yosys's collision bypass behind the builder's G1 and G2 buffers. Its channel was slower, on paths that the readies are not part of (runs/sysclk-closure.md, step 6). d5d4bd1 takes the phase decode and the turnaround compare off the data decision. On d5d4bd1 the channel packs into 1,879 LUTs and 1,562 flops, and the wrapper into 2,892 LUTs, 2,515 flops and 5 DP16KD. Seed 3 of the wrapper misses by 0.44 MHz in the controller's plan. `make pyramid-ooc` on a598323 gives 184.40, 182.32 and 183.52 MHz, limited by the pixel FIFO's RAM into its output register (5.49 ns on seed 2), no longer by the G1 buffer.
+The a598323 and d5d4bd1 rows ran with `make sdram-ooc BUILD=/var/cache/flufftail-geo/sys13/ooc` on clean exports (`git archive`), the d5d4bd1 rows on a598323 with that commit's `sdram_ctrl.sv`, which gives the same files as d5d4bd1 for these units. a598323 makes every ready a flop that the reset clears (d602de6) and removes Yosys's collision bypass behind the builder's G1 and G2 buffers. Its channel was slower, on paths that the readies are not part of (runs/sysclk-closure.md, step 6). d5d4bd1 takes the phase decode and the turnaround compare off the data decision. On d5d4bd1 the channel packs into 1,879 LUTs and 1,562 flops, and the wrapper into 2,892 LUTs, 2,515 flops and 5 DP16KD. Seed 3 of the wrapper misses by 0.44 MHz in the controller's plan. `make pyramid-ooc` on a598323 gives 184.40, 182.32 and 183.52 MHz, limited by the pixel FIFO's RAM into its output register (5.49 ns on seed 2), no longer by the G1 buffer.
 
 ## Not checked here
 
