@@ -152,17 +152,17 @@ module eth_results
   // seal are formed from flops only.
   logic record_start;                  // fill_word is 0
   logic record_end;                    // fill_word is 7
-  logic packet_full;                   // fill_records is 31
-  logic fill_sealed;                   // sealed[fill_buffer]
+  logic seal_armed;                    // fill_end, or fill_records is 31
 
   wire claim        = res_valid && record_start && !sheet_open;
   logic [1:0] claim_entry;             // sheet_count mod 3, kept with the count
 
   // Ready does not look at res_valid, to keep the input off the long paths.
-  // The claim block is registered: a lookup compares two cycles after it
-  // starts, by when a claim in its first cycle has reached the table.
-  logic claim_blocked;
-  always_ff @(posedge clk) claim_blocked <= entry_locked[claim_entry] || query_valid;
+  // The claim block is registered into the stall: a lookup compares two
+  // cycles after it starts, by when a claim in its first cycle has reached
+  // the table. The block reads sheet_open a cycle late, which only matters
+  // after an end packet's last word, and that word stalls the next cycle.
+  wire claim_block = !sheet_open && (entry_locked[claim_entry] || query_valid);
 
   // REBUILT END RECORD
   // A sheet whose own end-of-sheet record was lost in a sys_clk reset is
@@ -174,8 +174,12 @@ module eth_results
   logic        idle_expired;
   logic [31:0] rebuilt_word;
 
-  wire rebuild_start = !rst && !rebuilding && record_start && sheet_open && !fill_sealed &&
-                       ((res_valid && res_tag != open_tag) || idle_expired);
+  // The tag compares of a waiting word are registered, and each is valid for
+  // the word still offered in the next cycle because that word was not taken.
+  logic tag_match, tag_other;
+
+  wire rebuild_start = !rst && !rebuilding && record_start && sheet_open && !sealed[fill_buffer] &&
+                       (tag_other || idle_expired);
 
   always_comb
     rebuilt_word = record_start ? {RECORD_SHEET_END, 14'd0, sheet_count} : '0;
@@ -191,11 +195,12 @@ module eth_results
   end
 
   // No sheet is open only between records, so the claim block needs no
-  // record_start term. The tag of a record's first word is compared a cycle
-  // before it may be taken, which costs a cycle per record. That hold and
-  // the sealed buffer are kept as one flop, so ready is one LUT of four.
-  logic stall;                         // buffer sealed, tag not yet compared, or rebuilding
-  assign res_ready = !rst && !stall && !(!sheet_open && claim_blocked);
+  // record_start term. The tag of a record's first word is compared and
+  // registered before the word may be taken, which costs two cycles per
+  // record. That hold, the claim block and the sealed buffer are kept as one
+  // flop, so take is one LUT of four.
+  logic stall;                         // buffer sealed, tag not yet compared, claim blocked or rebuilding
+  assign res_ready = !rst && !stall;
 
   // Every condition is formed from the word and the flags first, and take
   // joins last, so ready is a single level ahead of the packer's enables.
@@ -203,20 +208,26 @@ module eth_results
   wire        end_first   = record_start && in_word[31:30] == RECORD_SHEET_END;
   wire        word_last   = (res_last && !rebuilding) || record_end;
   wire        is_end      = fill_end || end_first;           // used only with take
+  // A word can seal only as the record's eighth word or as a word marked
+  // last, so the seal reads the FIFO's last flag, two word bits and one
+  // armed flag besides take.
   wire        take        = (res_valid && res_ready) || rebuilding;
+  wire        seal        = take && ((record_end && seal_armed) ||
+                                     (res_last && !rebuilding &&
+                                      (seal_armed || (record_start && res_word[31:30] == RECORD_SHEET_END))));
   wire        record_done = take && word_last;
   wire        end_word    = take && end_first;
-  wire        seal        = take && word_last && (fill_end || end_first || packet_full);
-  wire [1:0]  next_buffer = (fill_buffer == 2'd2) ? 2'd0 : fill_buffer + 2'd1;
+  logic [1:0] next_buffer;                                   // fill_buffer + 1 mod 3
 
-  // The buffer's sealed bit as it will stand after this cycle's drain release.
-  wire here_sealed = sealed[fill_buffer] && !(drain_free && drain_buffer == fill_buffer);
-  wire next_sealed = sealed[next_buffer] && !(drain_free && drain_buffer == next_buffer);
-
-  wire fill_sealed_next = rst ? !rst_global && sealed[fill_buffer] : seal ? next_sealed : here_sealed;
-  wire hold_next = rst ? sheet_open && !(res_valid && res_tag == open_tag)
-                 : rebuild_start || (rebuilding && !seal) ||
-                   ((take ? word_last : record_start) && sheet_open && !(res_valid && !take && res_tag == open_tag));
+  // STALL
+  // A record's last word always stalls the next cycle, in which the sealed
+  // bit of the buffer then being filled is read from the flops, so the seal
+  // never reaches the stall.
+  wire stall_base = rst ? !rst_global && sealed[fill_buffer] || sheet_open
+                        : (sealed[fill_buffer] && !(drain_free && drain_buffer == fill_buffer))
+                          || rebuild_start || rebuilding;
+  wire stall_last = !rst && word_last;
+  wire stall_wait = !rst && record_start && sheet_open && !tag_match;
   wire [1:0]  word_entry  = claim ? claim_entry : open_entry;
   wire [15:0] next_count  = end_sheet + 16'd1;
 
@@ -248,31 +259,53 @@ module eth_results
   end
 
   always_ff @(posedge clk) begin
-    fill_sealed <= fill_sealed_next;
-    stall       <= fill_sealed_next || hold_next;
-    if (rst) begin
-      // Sealed packets survive a sys_clk reset and drain after it. The
-      // records of the packet being filled are lost, and packing restarts at
-      // the same record index, so the packet indices stay dense.
-      if (rst_global) begin
-        fill_buffer <= '0;
-        fill_first  <= '0;
-        sealed      <= '0;
+    stall     <= stall_base || claim_block || (take ? stall_last : stall_wait);
+    tag_match <= res_valid && !take && res_tag == open_tag;
+    tag_other <= res_valid && !take && res_tag != open_tag;
+  end
+
+  // Sealed packets survive a sys_clk reset and drain after it. The records
+  // of the packet being filled are lost, and packing restarts at the same
+  // record index, so the packet indices stay dense. The buffer registers
+  // clear only in the global reset, which is kept ahead of the seal enable
+  // so the flops' reset input does not wait for the seal. A sheet's first
+  // record follows its predecessor's end packet, so that seal clears the
+  // record index instead of the claim.
+  always_ff @(posedge clk) begin
+    if (rst && rst_global) begin
+      fill_buffer <= '0;
+      next_buffer <= 2'd1;
+      fill_first  <= '0;
+      sealed      <= '0;
+    end else if (!rst) begin
+      if (seal) begin
+        meta[fill_buffer]   <= {sheet_count, open_entry, fill_first, fill_records + 6'd1, is_end,
+                                is_end && end_sheet != sheet_count};
+        sealed[fill_buffer] <= 1'b1;
+        fill_buffer         <= next_buffer;
+        next_buffer         <= ~(fill_buffer ^ next_buffer);   // the third buffer
+        fill_first          <= is_end ? 13'd0 : fill_first + 13'(fill_records) + 13'd1;
       end
+      if (drain_free) sealed[drain_buffer] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       fill_records <= '0;
       fill_word    <= '0;
       fill_end     <= 1'b0;
       rebuilding   <= 1'b0;
       record_start <= 1'b1;
       record_end   <= 1'b0;
-      packet_full  <= 1'b0;
+      seal_armed   <= 1'b0;
     end else begin
       if (rebuild_start) rebuilding <= 1'b1;
+      if (end_word || (record_done && fill_records == 6'd30)) seal_armed <= 1'b1;
       if (take) begin
         fill_word    <= fill_word + 3'd1;
         record_start <= 1'b0;
         record_end   <= fill_word == 3'd6;
-        if (claim) fill_first <= '0;
         if (end_word) begin
           fill_end  <= 1'b1;
           end_sheet <= in_word[15:0];
@@ -283,21 +316,14 @@ module eth_results
           fill_records <= fill_records + 6'd1;
           record_start <= 1'b1;
           record_end   <= 1'b0;
-          packet_full  <= fill_records == 6'd30;
         end
       end
       if (seal) begin
-        meta[fill_buffer]   <= {sheet_count, open_entry, fill_first, fill_records + 6'd1, is_end,
-                                is_end && end_sheet != sheet_count};
-        sealed[fill_buffer] <= 1'b1;
-        fill_buffer         <= next_buffer;
-        fill_records        <= '0;
-        fill_end            <= 1'b0;
-        fill_first          <= fill_first + 13'(fill_records) + 13'd1;
-        packet_full         <= 1'b0;
-        rebuilding          <= 1'b0;
+        fill_records <= '0;
+        fill_end     <= 1'b0;
+        seal_armed   <= 1'b0;
+        rebuilding   <= 1'b0;
       end
-      if (drain_free) sealed[drain_buffer] <= 1'b0;
     end
   end
 
