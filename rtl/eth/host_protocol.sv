@@ -209,12 +209,18 @@ module host_protocol
   // The header is steady from the decide cycle on, so the checks are taken
   // from registers in execute, two cycles later.
   logic opcode_good, length_good, address_good, deferred;
+  logic is_reg_read, is_reg_write, is_mem_write, is_resend, is_ack;   // opcode decodes
 
   always_ff @(posedge clk) begin
     opcode_good  <= opcode_ok;
     length_good  <= length_ok;
     address_good <= address_ok;
     deferred     <= deferred_register;
+    is_reg_read  <= opcode == OP_REG_READ;
+    is_reg_write <= opcode == OP_REG_WRITE;
+    is_mem_write <= opcode == OP_MEM_WRITE;
+    is_resend    <= opcode == OP_RESULT_RESEND;
+    is_ack       <= opcode == OP_RESULT_ACK;
   end
 
   // STORED PAYLOAD
@@ -277,7 +283,7 @@ module host_protocol
       end
     end else if (!rst && state == FINISH) begin
       stored_status <= status;
-      stored_words  <= (status == ST_OK) ? word_count : 9'd0;
+      stored_words  <= (status == ST_OK && !is_mem_write) ? word_count : 9'd0;
     end
   end
 
@@ -289,6 +295,22 @@ module host_protocol
     else if (state == REG_WAIT) word_data <= reg_resp_rdata;
     else                        word_data <= mem_rd_data[channel];
   end
+
+  // WORD COUNT
+  // The count is cleared by a state flop alone, not by a handshake, so no
+  // ready of the arbiter or the register crossing reaches its reset. It is
+  // cleared through MEM_ISSUE, where nothing reads it, and a memory write's
+  // count is not stored, where the handshake used to clear it.
+  wire word_step = (state == RING_HEADER)
+                || (state == READ_WAIT && mem_rd_valid[channel])
+                || (state == MEM_NEXT && |(mem_wr_valid & mem_wr_ready))
+                || (state == REG_WAIT && reg_resp_valid && is_reg_read);
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (state == DECIDE || state == MEM_ISSUE) word_count <= '0;
+      else if (word_step)                        word_count <= word_count + 9'd1;
+    end
 
   // Compared ahead, since a word is offered at least four cycles after the count moves.
   always_ff @(posedge clk) last_word <= word_count + 9'd1 == req_length[8:0];
@@ -345,7 +367,6 @@ module host_protocol
         end
 
         DECIDE: begin
-          word_count   <= '0;
           reply_stored <= 1'b1;
           if (decide_drop) begin
             state <= DROP;
@@ -367,7 +388,7 @@ module host_protocol
 
         // EXECUTE
         EXECUTE: begin
-          request_release <= opcode != OP_MEM_WRITE || !opcode_good || !length_good || !address_good;
+          request_release <= !is_mem_write || !opcode_good || !length_good || !address_good;
           status          <= ST_OK;
           if (!opcode_good) begin
             status <= ST_BAD_OPCODE;
@@ -401,7 +422,7 @@ module host_protocol
 
         REG_ISSUE: begin
           reg_req_valid <= 1'b1;
-          reg_req_write <= opcode == OP_REG_WRITE;
+          reg_req_write <= is_reg_write;
           reg_req_addr  <= req_address[15:0];
           reg_req_wdata <= first_word;
           if (reg_req_valid && reg_req_ready) begin
@@ -412,24 +433,20 @@ module host_protocol
 
         REG_WAIT:
           if (reg_resp_valid) begin
-            if (opcode == OP_REG_READ) begin
-              word_write <= 1'b1;
-              word_count <= 9'd1;
-            end
+            if (is_reg_read) word_write <= 1'b1;
             state <= FINISH;
           end
 
         // Channel 0 first when both are written.
         MEM_ISSUE: begin
           channel       <= !channel_left[0];
-          mem_cmd.write <= opcode == OP_MEM_WRITE;
+          mem_cmd.write <= is_mem_write;
           mem_cmd.addr  <= req_address[WORD_ADDR_BITS-1:0];
           mem_cmd.len   <= req_length[9:0];
           mem_cmd_valid <= channel_left[0] ? 2'b01 : 2'b10;
           if (|(mem_cmd_valid & mem_cmd_ready)) begin
             mem_cmd_valid <= '0;
             channel_left  <= channel_left & ~mem_cmd_valid;
-            word_count    <= '0;
             byte_count    <= '0;
             if (mem_cmd.write) state <= MEM_FETCH;
             else               state <= READ_WAIT;
@@ -453,13 +470,11 @@ module host_protocol
         MEM_NEXT:
           if (|(mem_wr_valid & mem_wr_ready)) begin
             mem_wr_valid <= '0;
-            word_count   <= word_count + 9'd1;
             if (last_word) begin
               if (channel_left != 2'b00) begin
                 state <= MEM_ISSUE;
               end else begin
                 request_release <= 1'b1;
-                word_count      <= '0;
                 state           <= FINISH;
               end
             end else begin
@@ -470,9 +485,8 @@ module host_protocol
         READ_WAIT:
           if (mem_rd_valid[channel]) begin
             word_write <= 1'b1;
-            word_count <= word_count + 9'd1;
             if (mem_rd_last[channel]) begin
-              query_release <= opcode == OP_RESULT_RESEND;
+              query_release <= is_resend;
               state         <= FINISH;
             end
           end
@@ -480,14 +494,14 @@ module host_protocol
         // RESULT RING
         QUERY: begin
           query_valid <= 1'b1;
-          query_ack   <= opcode == OP_RESULT_ACK;
+          query_ack   <= is_ack;
           query_sheet <= req_address[31:16];
           query_index <= req_address[15:0];
           if (query_valid && query_done) begin
             query_valid   <= 1'b0;
             status        <= query_status;
             for (int i = 0; i < 4; i++) packet_header[i] <= query_header[i];
-            if (query_status != ST_OK || opcode == OP_RESULT_ACK) begin
+            if (query_status != ST_OK || is_ack) begin
               state <= FINISH;
             end else begin
               mem_cmd.write <= 1'b0;
@@ -502,7 +516,6 @@ module host_protocol
         // The packet header goes first, then the records read from the ring.
         RING_HEADER: begin
           word_write <= 1'b1;
-          word_count <= word_count + 9'd1;
           if (word_count == 9'd3) state <= RING_ISSUE;
         end
 
@@ -515,7 +528,7 @@ module host_protocol
         end
 
         FINISH: begin
-          defer_pending <= opcode == OP_REG_WRITE && deferred && status == ST_OK;
+          defer_pending <= is_reg_write && deferred && status == ST_OK;
           state         <= SEND;
         end
 
