@@ -63,7 +63,7 @@ iverilog -g2012 -o "$build/tb_async_fifo.vvp" -s tb_async_fifo tests/tiles/tb_as
 record "icarus build tb_async_fifo" $?
 log="$build/icarus-tb_async_fifo.log"
 timeout 900 vvp -n "$build/tb_async_fifo.vvp" > "$log" 2>&1
-grep -q "^3 passed, 0 failed" "$log"
+grep -q "^5 passed, 0 failed" "$log"
 record "icarus tb_async_fifo: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $?
 
 # PULSE AND RESET SYNCHRONIZERS

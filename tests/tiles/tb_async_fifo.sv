@@ -6,6 +6,7 @@ module fifo_check #(
   parameter realtime WR_HALF = 4.0,
   parameter realtime RD_HALF = 4.45,
   parameter int      DEPTH   = 16,
+  parameter bit      OUTPUT_REG = 1'b0,
   parameter int      SEED    = 1
 ) (
   output int errors,
@@ -23,7 +24,7 @@ module fifo_check #(
   always #(WR_HALF) wr_clk = ~wr_clk;
   always #(RD_HALF) rd_clk = ~rd_clk;
 
-  async_fifo #(.WIDTH(32), .DEPTH(DEPTH)) dut (.*);
+  async_fifo #(.WIDTH(32), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) dut (.*);
 
   // WRITER
   logic [7:0]  wr_epoch = 0;
@@ -116,17 +117,25 @@ endmodule
 
 module tb_async_fifo;
 
-  int errors [3], reads [3];
-  logic done [3];
+  localparam int RUNS = 5;
+
+  int errors [RUNS], reads [RUNS];
+  logic done [RUNS];
 
   fifo_check #(.WR_HALF(4.0),  .RD_HALF(4.45), .DEPTH(16), .SEED(1)) faster_writer (errors[0], reads[0], done[0]);
   fifo_check #(.WR_HALF(6.1),  .RD_HALF(3.3),  .DEPTH(4),  .SEED(2)) faster_reader (errors[1], reads[1], done[1]);
   fifo_check #(.WR_HALF(3.33), .RD_HALF(3.33), .DEPTH(512), .SEED(3)) same_rate (errors[2], reads[2], done[2]);
 
+  // OUTPUT REGISTER, AS THE RESULT FIFO USES IT
+  fifo_check #(.WR_HALF(4.44), .RD_HALF(4.0), .DEPTH(512), .OUTPUT_REG(1), .SEED(4))
+    registered_result_rates (errors[3], reads[3], done[3]);
+  fifo_check #(.WR_HALF(6.1), .RD_HALF(3.3), .DEPTH(4), .OUTPUT_REG(1), .SEED(5))
+    registered_faster_reader (errors[4], reads[4], done[4]);
+
   initial begin
     int passed = 0, failed = 0;
-    wait (done[0] && done[1] && done[2]);
-    for (int i = 0; i < 3; i++) begin
+    wait (done[0] && done[1] && done[2] && done[3] && done[4]);
+    for (int i = 0; i < RUNS; i++) begin
       if (errors[i] == 0 && reads[i] > 1000) passed++; else failed++;
       $display("%s fifo %0d: %0d words read, %0d errors, 16 resets", errors[i] == 0 && reads[i] > 1000 ? "PASS" : "FAIL",
                i, reads[i], errors[i]);
