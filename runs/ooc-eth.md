@@ -113,6 +113,25 @@ once by a reset of the read side.
 `make eth-test` gives 28 passed, 0 failed with these changes (unit,
 directed and PHY management runs).
 
+## Packer stall, protocol word count and parser length check
+
+The sys_clk closure record (step 7) has the cause and the failed tries. Both
+rows ran from clean exports of a598323, the second with the eth files of
+2d901ad, a5ad8c8 and 5060709 (equal to those of cbdb1a8).
+
+| Tree | sys_clk, seeds 1 / 2 / 3 | eth_rx_clk | engine_clk | Worst sys_clk path |
+|---|---|---|---|---|
+| a598323 | 173.01 / 181.19 / 176.43 MHz | 211.06 / 202.14 / 209.16 | 223.91 / 225.23 / 194.89 | lookup into `full_packet`; parser into `udp_fields_ok` on seeds 2 and 3 (5.52, 5.67 ns) |
+| 2d901ad, a5ad8c8, 5060709 | 174.83 / 168.12 / 175.59 MHz | 221.14 / 215.61 / 205.55 | 201.94 / 199.80 / 200.92 | FIFO word bit into `sheet_count`'s enable (5.72 ns); parser `l4_left` into `icmp_fields_ok` (5.95 ns); transmit offset into the header byte (5.70 ns) |
+
+The core packs into 5,169 logic cells and 3,827 flip-flops on seed 1
+(5,218 and 3,803 before). Seed 2 is 13 MHz slower than before on a path
+that the changes do not touch. We take this as placement spread, not as a
+gain or a loss: the core's paths sit between 5.5 and 6.0 ns, 4.2 to 4.8 ns
+of it routing. Out of context the FIFO is placed beside the packer, so
+these runs cannot show what the fewer levels from its data register are
+worth in the whole image.
+
 ## Gate-level check
 
 Yosys warns that the forced one-hot protocol state "doesn't look like a proper FSM" and that a simulation-synthesis mismatch is possible. We therefore synthesized the core of commit 4a05b15 (`synth_ecp5 -nowidelut -nobram`, the unit bench's 200 us repeat) and ran the 13 unit tests of `tb_eth` on the netlist with the Yosys ECP5 cell models: 13 passed, 0 failed. The block RAMs had to be mapped to distributed RAM for this, because the installed DP16KD model has no behaviour (every read returns 0), so the DP16KD mapping and `no_rw_check` are not covered by it. The netlist and the bench copy (without the two probes of internal signals) are in the build folder only, not in the flow.

@@ -539,3 +539,117 @@ Open and unchecked:
   builders latch it there (Ports and registers, frame size). The new check
   stops a simulation that changes the size in an open frame, and no test
   does that.
+
+## Step 7: the bridge's packer, protocol word count and parser length check
+
+The profiles of 398a127 put 41 endpoints (seed 1, worst -1.44 ns) and 14
+(seed 2, -0.36 ns) in the group from the result FIFO into the packer:
+
+    seed 1, -1.44 ns
+    0.40  result_fifo.rd_hold
+    1.30  results.stall (ready)
+    4.29  results.take
+    4.81  record_done
+    5.86  packet_full (seal)
+    7.30  next_buffer
+    8.78  fill_sealed_next
+    9.44  results.stall DI
+
+398a127 is older than 99569de, which loads the FIFO's `rd_valid` from a
+flop. On a598323 (with 99569de) the FIFO adds no LUT to this path any
+more, and out of context the synthesized core has 4 LUT levels from the
+valid flop to `stall` and 5 from the FIFO's data register (its last flag
+and tag). The rest of the path is the packer's own: the seal of the taken
+word chose the next buffer's sealed bit for the next stall, so take, the
+seal and the buffer select were all in series in front of `stall`.
+
+Cause and fix (2d901ad, `eth_results`):
+
+* A record's last word now stalls the next cycle in every case. It did so
+  before whenever a sheet was open, which is always the case at a last
+  word. In that cycle the buffer then being filled is read from `sealed`,
+  so the seal no longer reaches the stall and `fill_sealed` is gone.
+* The tag of a waiting first word is compared into two flops (`tag_match`,
+  `tag_other`), each valid for the word still offered in the next cycle
+  because that word was not taken. The hold before a record is now two
+  cycles, not one, so a record takes ten clocks instead of nine.
+* The claim block goes into the stall flop, so `res_ready` is
+  `!rst && !stall`. It reads `sheet_open` a cycle late, which matters only
+  after an end packet's last word, and that word stalls the next cycle.
+* The seal reads one flag, `seal_armed` (an end record is being packed, or
+  the packet holds 31 records), with the FIFO's last flag and two bits of
+  the first word. `next_buffer` is a register, the buffer registers take
+  the global reset ahead of the seal enable, and the record index is
+  cleared by the end packet's seal instead of the next sheet's claim.
+
+The words, packets and flags are the same. What changes is the timing: a
+record holds the port one clock longer, a claim can wait one clock, and
+the stall lasts one clock longer after a sys_clk reset while a sheet is
+open.
+
+Host protocol (a5ad8c8). `word_count` was cleared through its reset input
+by the MEM_ISSUE handshake (the arbiter's command ready), by the last
+write handshake (the write ready) and set to 1 by the register response,
+so those inputs reached the flops' LSR. It is now cleared by the DECIDE
+and MEM_ISSUE state flops and counts on one step term, and a memory
+write's count is not stored (it was 0 there before). The opcode decodes
+used from EXECUTE on are registered beside `opcode_good`, which takes the
+opcode compare off the `mem_cmd` and `status` enables (the seed 1 path
+of 398a127 from `head[6]` into `mem_cmd`).
+
+Parser (5060709). `total_length - 20` is registered at byte 34 and the
+UDP port compare at bytes 40 and 41, so the UDP check at byte 42 compares
+two registers. This was the worst sys_clk path out of context on seeds 2
+and 3 of a598323 (5.52 and 5.67 ns) and failed by 0.67 ns on seed 3 of
+the fourth run.
+
+LUT levels of the synthesized core out of context (`make eth-ooc`, seed 1
+netlist), counted from the FIFO's registers to the packer's flops:
+
+| Path | a598323 | 2d901ad, a5ad8c8, 5060709 |
+|---|---|---|
+| FIFO `rd_valid` flop to `stall` | 4 | 5 |
+| FIFO data register to `stall` | 5 | 3 |
+| FIFO data register to any packer flop | 5 | 5 |
+| `head[6]` to `mem_cmd` enable | 5 | 3 |
+| reset input of `word_count` | 5 (from `head[6]` and the register ready) | 4 (from the memory write ready) |
+
+ABC does not keep the structure that the RTL gives: it placed take under
+the tag flops' terms, so the valid flop is one level further from `stall`
+than before, even though the RTL forms the stall from take and two small
+terms only. The word count's reset still sees the write ready because
+Yosys folds the enable into the reset of a flop whose clear is gated by
+the domain reset.
+
+`make eth-ooc` (167 MHz), sys_clk, on a clean export of a598323 and on
+the same export with the three files of 2d901ad, a5ad8c8 and 5060709
+(the eth and FIFO files of that tree equal those of cbdb1a8):
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Worst path, seeds 1 / 2 / 3 |
+|---|---|---|---|---|
+| a598323 | 173.01 MHz | 181.19 MHz | 176.43 MHz | lookup `query_entry` to `full_packet`; parser to `udp_fields_ok` (5.52 ns); parser to `udp_fields_ok` (5.67 ns) |
+| with the three changes | 174.83 MHz | 168.12 MHz | 175.59 MHz | FIFO word bit to `sheet_count` enable (5.72 ns, 4.43 ns routing); parser `l4_left` to `icmp_fields_ok` reset (5.95 ns); transmit offset to the protocol header byte (5.70 ns) |
+
+Every seed passes 167 MHz, but seed 2 lost 13 MHz on a path that none of
+the changes touches. Most paths of the core lie between 5.5 and 6.0 ns
+with about 4.4 ns of routing, so the worst seed moves with placement.
+
+Failed tries, in order (eth-ooc, seeds 1 / 2 / 3; "packer" is the clean
+export of a598323 with `eth_results` alone, "all" with the three files):
+
+| Try | Tree | sys_clk (MHz) | Worst path or finding |
+|---|---|---|---|
+| stall as `take ? taken : waiting`, `fill_sealed` kept | packer | 181.69 / 170.53 / 173.10 | valid 5 and data 6 levels to `stall`, no gain |
+| tag compares registered, `fill_sealed` removed | packer | 161.45 / 158.68 / 143.51 | ready, take, seal into `fill_buffer`'s reset (the wrap to 0), 7 levels |
+| `(* keep *)` on ready, take, seal condition and seal | packer | 170.56 / 159.97 / 157.31 | seeds 2 and 3 in the core's `config_quiet` into `active_port` |
+| the same | all | 164.28 / 164.85 / 175.62 | the kept seal condition took four levels, 8 into `next_buffer`'s reset |
+| `seal_armed`, keeps kept | all | 149.66 / 158.98 / 164.53 | kept ready mapped in two LUTs, 9 levels into `next_buffer`'s reset |
+| keeps removed | all | 168.07 / 149.12 / 168.63 | seal into the buffer registers' reset, whose global clear sat inside the seal enable |
+| buffer registers with the global reset first, third buffer by XOR | all | 170.65 / 159.01 / 168.66 | FIFO word bit through the seal and the claim into `fill_first`'s enable |
+| the same | packer | 164.50 / 140.23 / 158.55 | ready, take, claim into `fill_first`'s enable, 7 levels |
+| record index cleared by the end seal | packer | 165.84 / 158.60 / 169.69 | ready (two LUTs), take, seal into `sheet_count` and `claim_entry` enables |
+| `(* keep *)` on take and on the flops' share of the stall, after the commit | all | 162.52 / 175.28 / 162.65 | valid 4 and data 2 levels to `stall`, but seeds 1 and 3 fail elsewhere (lost count into the end store, protocol state into `active_ip`) |
+
+The level counts were taken with a script in the build folder that walks
+the Yosys netlist (LUT4, PFUMX, L6MUX21 and CCU2C each count as a level);
+it is not part of the flow.
