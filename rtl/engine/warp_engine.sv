@@ -64,8 +64,9 @@ module warp_engine
   // LOCAL RESET
   // The engine's state is reset from its own copy of rst, one cycle later, so
   // the reset net starts beside the engine and stays out of the intake. The
-  // ports are gated by rst itself and by the copy, so they are idle from the
-  // first cycle of rst until the copy has released.
+  // flags behind the ports (ready_q, busy_q, in_busy, sums_valid_q) are also
+  // cleared by rst, so every port is idle from the first cycle of rst until
+  // the copy has released and is gated by rst alone.
   logic rst_local, port_off;
 
   (* keep *) always_ff @(posedge clk) rst_local <= rst;
@@ -78,22 +79,26 @@ module warp_engine
   // combined a cycle later into push, which updates the counts, so op_valid
   // reaches no counter. op_ready keeps two entries of slack for that cycle.
   // Neither the write enable nor write_address looks at the reset. A write in
-  // reset lands in a free entry, and the pointers are cleared after it.
+  // the first cycle of rst lands in a free entry, and the pointers are cleared
+  // after it.
   logic       in_offered, in_open, in_emit;
-  logic [1:0] in_ctx;                     // context of last cycle's offer, one-hot
+  logic [1:0] in_busy;                    // context of an operation accepted last cycle
   logic [8:0] in_count;
   logic [3:0] write_address;              // one ahead of queue_write until push
   logic       ready_q, accept;
 
-  assign op_ready = ready_q && !port_off;
+  assign op_ready = ready_q && !rst;
   assign accept   = op_valid && ready_q;
 
   always_ff @(posedge clk) begin
     in_offered <= op_valid;
-    in_open    <= ready_q && !rst_local;
-    in_ctx     <= {op.ctx, !op.ctx};
+    in_open    <= ready_q;
     in_emit    <= op.emit;
     in_count   <= op.count;
+    if (rst)
+      in_busy <= 2'b00;
+    else
+      in_busy <= {accept && op.ctx, accept && !op.ctx};
     if (rst_local)
       write_address <= '0;
     else if (accept)
@@ -136,7 +141,6 @@ module warp_engine
       read_address <= '0;
       flags_front <= '0;
       flags_second <= 4'd1;
-      ready_q <= 1'b1;
       queue_filled <= 1'b0;
       queue_two <= 1'b0;
     end else begin
@@ -146,19 +150,26 @@ module warp_engine
       flags_front <= flags_front + 4'(pop);
       flags_second <= flags_second + 4'(pop);
       // Flags follow from the old count, to keep an adder out of the take path.
-      // op_ready holds while the queue will have at most QUEUE_DEPTH - 2 entries.
       if (push && !pop) begin
-        ready_q <= queue_used < 5'(QUEUE_DEPTH - 2);
         queue_filled <= 1'b1;
         queue_two <= queue_filled;
       end else if (pop && !push) begin
-        ready_q <= queue_used <= 5'(QUEUE_DEPTH - 1);
         queue_filled <= queue_two;
         queue_two <= queue_used > 5'd2;
-      end else begin
-        ready_q <= queue_used <= 5'(QUEUE_DEPTH - 2);
       end
     end
+  end
+
+  // op_ready holds while the queue will have at most QUEUE_DEPTH - 2 entries.
+  always_ff @(posedge clk) begin
+    if (port_off)
+      ready_q <= 1'b0;
+    else if (push && !pop)
+      ready_q <= queue_used < 5'(QUEUE_DEPTH - 2);
+    else if (pop && !push)
+      ready_q <= queue_used <= 5'(QUEUE_DEPTH - 1);
+    else
+      ready_q <= queue_used <= 5'(QUEUE_DEPTH - 2);
   end
 
   // SEQUENCER
@@ -502,7 +513,7 @@ module warp_engine
 
   assign finish     = stage_valid[LAST_STAGE] && lane[LAST_STAGE].last;
   assign done       = finish && lane[LAST_STAGE].emit;
-  assign sums_valid = sums_valid_q && !port_off;
+  assign sums_valid = sums_valid_q && !rst;
   assign sums       = sums_q;
   assign fetched    = {tag_memory[read_pointer[3:0]], totals_memory[read_pointer[3:0]]};
 
@@ -544,7 +555,6 @@ module warp_engine
       reserved <= '0;
       sums_room <= 1'b0;
       sums_room_two <= 1'b0;
-      sums_valid_q <= 1'b0;
     end else begin
       reserve_pointer <= reserve_pointer + 5'(reserve);
       done_pointer <= done_pointer + 5'(done);
@@ -559,38 +569,44 @@ module warp_engine
         sums_room <= reserved != 5'(SUMS_DEPTH) || fetch;
         sums_room_two <= reserved < 5'(SUMS_DEPTH - 1) || reserved == 5'(SUMS_DEPTH - 1) && fetch;
       end
-      if (fetch)
-        sums_valid_q <= 1'b1;
-      else if (sums_ready)
-        sums_valid_q <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_off)
+      sums_valid_q <= 1'b0;
+    else if (fetch)
+      sums_valid_q <= 1'b1;
+    else if (sums_ready)
+      sums_valid_q <= 1'b0;
   end
 
   // CONTEXT BUSY
   // A context stays busy from the cycle after its operation is accepted until the
   // last point of that operation has been added. The count takes the operation
-  // from the intake registers, which also keep the context busy in between.
+  // from the intake register, which also keeps the context busy in between.
   logic [5:0] pending [2];
   logic [1:0] accepted, finished, busy_q;
 
-  assign accepted = in_offered && in_open ? in_ctx : 2'b00;
+  assign accepted = in_busy;
   assign finished = finish ? 2'b01 << lane[LAST_STAGE].ctx : 2'b00;
 
   // The next count is zero only without an accept and with the count equal to
   // the finish, so push reaches busy_q through one LUT and no adder.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (rst_local) begin
+      if (rst_local)
         pending[c] <= '0;
-        busy_q[c] <= 1'b0;
-      end else begin
+      else
         pending[c] <= pending[c] + 6'(accepted[c]) - 6'(finished[c]);
+      if (port_off)
+        busy_q[c] <= 1'b0;
+      else
         busy_q[c] <= accepted[c] || pending[c] != 6'(finished[c]);
-      end
     end
   end
 
-  assign ctx_busy = port_off ? 2'b00 : busy_q | accepted;
+  assign ctx_busy = rst ? 2'b00 : busy_q | in_busy;
 
   // PROTOCOL CHECKS
 `ifdef VERILATOR
