@@ -212,3 +212,70 @@ change, so the slack of the read path from the scheduler's `bad_addr` with
 the multiplexer in front of the register is not known. Out of context it
 took 5.63 to 6.11 ns with the address register near the map, and in the
 fourth run the net from `bad_addr` alone took 3.5 to 3.8 ns.
+
+## Queue head, sums fetch and reset inside the engines (398047e to 967e4ac)
+
+With the unit boundaries registered, the engine_clk endpoints that fail on 398a127 lie inside the engines. The profiles of seeds 1 and 2 (`scripts/path_profile.py` over the routed delay of every arc, worst path equal to nextpnr's figure) give these groups:
+
+| Seed | Launch, capture | Endpoints | Worst slack (ns) | Levels | Routing (ns) | Path |
+|---|---|---|---|---|---|---|
+| 1 | engine 6, engine 6 | 185 | -1.28 | 3 | 9.23 | `last_point`, `take`, `take`, `refill`, `head` clock enable |
+| 1 | top, engine 7 | 3 | -0.48 | 3 | 8.43 | `rst_sched`, `op_valid`, the accept LUT, `in_busy` |
+| 1 | engine 3, engine 3 | 17 | -0.39 | 3 | 8.34 | `rst`, `op_ready`, the accept LUT, `in_busy` |
+| 1 | engine 3, engine 3 queue | 12 | -0.04 | 2 | 7.91 | `rst`, `op_ready`, the accept LUT, queue RAM write enable |
+| 1 | engine 7, engine 7 | 1 | -0.04 | 5 | 7.63 | `staged`, `take`, `reserve`, `sums_room` |
+| 2 | engine 7, engine 7 | 10 | -0.39 | 3 | 8.34 | `last_point`, `take`, `take`, `refill`, `head` clock enable |
+
+The seed 1 path of engine 6:
+
+```
+0.40  g_engine[6].engine.last_point_TRELLIS_FF_Q.Q
+3.12  g_engine[6].engine.take_LUT4_Z_D_LUT4_Z.F
+5.00  g_engine[6].engine.take_LUT4_Z.F
+6.86  g_engine[6].engine.refill_LUT4_Z.F
+10.16 g_engine[6].engine.head_TRELLIS_FF_Q_60.CE (endpoint)
+```
+
+The cause is the engine's own decision logic, not its depth. Out of context the same logic had more than 1.4 ns of slack at 150 MHz (runs/ooc-engine.md, run 8). In the image each of the three hops took 1.9 to 3.3 ns, because `take` and `refill` drove the clock enables of about 175 staging flip-flops and 170 flip-flops of the current operation, which the placer spread next to the queue RAM and the lane pipeline, while the control flip-flops sat elsewhere. The reset paths had the same shape. The per-engine reset flop at the top and the scheduler's reset reached the accept LUT through `op_ready` or `op_valid`, and that LUT fed the busy flags, `write_address` and about 50 queue RAM write enables.
+
+The fix makes every wide enable of the engine leave a flip-flop (runs/ooc-engine.md, runs 9 and 10, gives the details):
+
+- `take` is decided a cycle ahead from the state of the next cycle and registered. The current operation is loaded straight from the queue's front through four kept copies of `take`, one per slice, so the staging register and `refill` are gone. A small flags copy of the queue (emit, one point, two points) is read at the front and one behind it, and the sums room is judged one entry early.
+- `fetch` is decided a cycle ahead as well and loads the 209-bit sums register through four kept copies.
+- Each engine resets its state from its own registered copy of `rst` (`rst_local`, asserted and released a cycle after `rst`). The few flags behind the ports (`ready_q`, `busy_q`, `in_busy`, `sums_valid_q`) are cleared by `rst` as well, so each port is gated by `rst` alone through one LUT and is idle from the first cycle of `rst` until the copy has released. The queue write, `write_address` and `in_busy` take `op_valid` and `ready_q` without the reset. 09ec1e9 writes the flags copy at push from registered count and emit, which took three LUT levels off the `op` port, and 967e4ac moved the port gates from `rst || rst_local` (two LUT levels on `op_ready`, three on `ctx_busy` in 398047e) to `rst`.
+
+Levels in front of each register, counted on the engine's `synth_ecp5 -nowidelut` netlist of the out-of-context run with a script that walks the JSON netlist (each carry cell one level, a distributed RAM read a start point). The script is not part of the repository.
+
+| Register input | Before (a2f1966's engine) | After |
+|---|---|---|
+| `head` clock enable (staging register) | 3 | removed |
+| current operation, clock enable | 2 | 0 (`take_copy`) |
+| sums output register, clock enable | 3 | 0 (`fetch_copy`) |
+| `take` / `take_copy`, data input | (combinational) | 3 / 4, from the flags RAM and local flip-flops |
+| `fetch`, data input | (combinational) | 3, 2 from `sums_ready` |
+| `in_busy` from `op_valid` / from `rst` | 2 / 3 | 2 / reset input only |
+| queue write enable from `op_valid` / from `rst` | 1 / 2 | 1 / none |
+| `write_address` enable from `op_valid` / from `rst` | 1 / 2 | 1 / none |
+| `op_ready`, `ctx_busy`, `sums_valid` outputs | 1 each | 1 each |
+
+Out of context the engine reaches 197.86, 197.90 and 197.86 MHz on seeds 1 to 3 of 967e4ac (196.97, 196.97 and 198.33 on 398047e), fenced into engine 6's region, against 197.01, 195.39 and 196.89 MHz for a2f1966's engine in the same fence (runs/ooc-engine.md, runs 8 fenced, 9 and 10). Every seed ends on a block RAM's clock-to-out. The fence does not reproduce the failure of the image, so these figures show only that nothing was lost.
+
+Latency and rate. An operation still starts four cycles after its accept at an idle engine, and operations follow each other without a bubble, one-point operations included. A sums entry leaves one cycle later when the output register is empty. `op_ready` shows two cycles after a release instead of at once (the reset probes print `first ready 2 edges after the release` for the engine ports). No rate of doc/spec.rst changes.
+
+Tests:
+
+| Command | Where | Result |
+|---|---|---|
+| `make engine-test` | working tree at 398047e, 09ec1e9 and 967e4ac | 24 passed, 0 failed each time |
+| `make top-test TOP_TB_JOBS=3` | clean export of 09ec1e9 | 35 passed, 0 failed, no known miss (top_r10_region 743 s) |
+| `make sched-test` | clean export of 09ec1e9 | 12 passed, 0 failed (the bench uses an engine model) |
+| `make top-xprop` | clean export of 09ec1e9 | `PASS: top_xprop_reset` |
+| `make top-test TOP_CI_TESTS="top_r7_engine_reset top_first_cycle_global top_short top_global_reset"` | clean export of cbdb1a8 with 967e4ac's engine | 4 passed, 0 failed |
+
+The whole CI list and `top-xprop` were not run again on 967e4ac, whose change against 09ec1e9 is limited to the port flags and their resets.
+
+Not checked:
+
+- The whole image was not placed and routed with this change, so its engine_clk figure is open.
+- The scheduler's `op_valid` is still `op_valid_q && !rst` inside `search_scheduler`, so `rst_sched` reaches each engine's queue write enable through that LUT and one LUT in the engine, and `in_busy` through that LUT and two in the engine, because synthesis shares the accept LUT. The second path of the 398a127 profile (`rst_sched` into engine 7's `in_busy`, -0.48 ns) therefore keeps its three levels. A per-engine reset copy, or a registered `op_valid`, on the scheduler's side of the port belongs to the scheduler.
+- Fencing in the whole image (`FLOORPLAN_REGIONS=1`) was not tried again.

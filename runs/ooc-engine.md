@@ -8,7 +8,11 @@ make -f tests/engine/engine.mk engine-ooc ENGINE_BUILD=/var/cache/flufftail-geo/
 flow/ooc.sh warp_engine 150 /var/cache/flufftail-geo/engclk/engine-ooc1/ooc-seed$seed $seed -- rtl/common/fg_pkg.sv rtl/engine/*.sv
 ```
 
+Since run 9, `make engine-ooc` fences the engine into the region of engine 6 (columns 71 to 96, rows 28 to 51), with its multipliers and block RAMs pinned where `flow/floorplan.py` pins them in the image (`tests/engine/ooc_region.py`, passed to nextpnr as `OOC_PRE_PLACE`). `ENGINE_OOC_REGION=0` gives the free placement of runs 1 to 8.
+
 ## Result
+
+The latest run is run 10 (967e4ac), fenced into engine 6's region: 197.86, 197.90 and 197.86 MHz on seeds 1 to 3, each limited by a block RAM's clock-to-out into its fabric register, with 2,644 flip-flops and 2,323 TRELLIS_COMB after packing. The section on runs 9 and 10 below gives the changes.
 
 All three seeds meet 150 MHz on the RTL of run 6 (the staging register, a35dda2) and of run 7 (the interface changes for the full image, 92f5763, at 191.94, 168.89 and 169.29 MHz). Run 7 ran its seeds one after another in `engine-ooc2`, on a clean clone of 92f5763. The table below is run 6.
 
@@ -54,6 +58,11 @@ Before run 6 the worst path ran from the queue read pointer through the distribu
 | 6 | one-entry staging register between the queue and the sequencer, sums room decided from the old count | 191.64 | 195.50 | 192.90 | block RAM output into its fabric register |
 | 7 | sums fetched only into an empty output register, reservation released at the fetch, busy flag from one LUT after push (92f5763) | 191.94 | 168.89 | 169.29 | `staged` through `take` and `reserve` into the reservation count (seed 2), `done_pointer` through `fetch` into the read pointer (seed 3) |
 | 8 | operation intake: offer and ready registered apart, queue written at its own write address, counts and busy flag a cycle later (a2f1966) | 177.02 | 193.87 | 192.75 | `read_pointer` through `fetch` into the read pointer (seeds 1 and 3), parameter memory output into `point_y` (seed 2) |
+| 8, fenced | run 8's RTL in engine 6's region (d602de6, whose engine is a2f1966's) | 197.01 | 195.39 | 196.89 | parameter memory output (seeds 1 and 3), `keep` into the accumulator (seed 2) |
+| 9a | `take` decided a cycle ahead and registered, current operation loaded straight from the queue, staging register removed, local reset copy | 196.97 | 195.27 | 197.01 | parameter memory output |
+| 9b | 9a with four kept copies of `take`, one per slice of the current operation (synthesis had merged them in 9a) | 161.89 | 183.76 | 184.60 | `done_pointer` through `fetch` into the read pointer and the sums register (seed 1, 6.18 ns, 4.50 ns of it routing) |
+| 9, fenced | 9b with `fetch` decided a cycle ahead, four kept copies for the sums register (398047e) | 196.97 | 196.97 | 198.33 | block RAM output into its fabric register (parameter memory on seeds 1 and 2, tile bank 3 on seed 3) |
+| 10, fenced | flags copy written at push (09ec1e9), port flags cleared by `rst` and ports gated by `rst` alone (967e4ac) | 197.86 | 197.90 | 197.86 | block RAM output into its fabric register (parameter memory on seeds 1 and 3, tile bank 1 on seed 2) |
 
 Run 8 ran `make engine-ooc ENGINE_OOC_SEEDS=n` for seeds 1, 2 and 3 one after another in the working tree at a2f1966, whose engine sources are those of the commit. After packing seed 1 has 2,810 flip-flops and 2,280 TRELLIS_COMB, against 2,800 and 2,276 in run 6. Seed 1 is the slowest at 5.65 ns, on the sums fetch of run 7 (`read_pointer` through `fetch`, 3.97 ns of routing), and no path from `op_valid` or `op` appears.
 
@@ -64,6 +73,22 @@ The first cause was the decision to start the next operation. `take` needs the q
 The third cause showed only in the full image. `take` still read `head.emit` through the queue's distributed RAM, and the sums-buffer room flag was computed from `take` through the 5-bit reservation adder. In run 6 the head of the queue is copied into a one-entry staging register, so `take` depends on flip-flops only, and `sums_room` is decided from the old reservation count (room unless 15 entries are reserved and one more is taken, or 16 are reserved, without a handshake in either case). This costs 204 flip-flops. An operation that arrives at an empty engine now starts one cycle later, and operations still follow each other without a bubble.
 
 The second cause was the accumulator. One shared set of sums with a saved copy per context needed a three-way multiplexer (running, zero, saved) in front of each 48-bit adder. We now keep one set of running sums per context. The only logic in front of each carry chain is the AND with a `keep` flag, registered one stage early from `first`, `clear` and the context. This costs about 190 carry LUTs more and removed the path.
+
+## Runs 9 and 10: take, fetch and reset from flip-flops
+
+In the whole image (398a127, seed 1) the worst engine_clk path ran inside engine 6 from `last_point` through two LUTs of `take` and the `refill` LUT into the clock enable of about 175 flip-flops of the staging register, -1.28 ns with 9.2 ns of routing. Out of context the same logic had more than 1.4 ns of slack at 150 MHz. The cause is the enable's fan-out together with the placement of the image, which put the control flip-flops far from the wide registers. We therefore made every wide enable of the engine leave a flip-flop.
+
+- `take` is decided a cycle ahead (`go`) and registered. The decision uses the state that the next cycle will have: the front entry of the queue, or the one behind it while the front is being taken, a slot that is free when the current operation issues its last point next cycle, and room for one more sums entry, judged without the fetch of the cycle. A flags copy of the queue (emit, one point, two points) is read at the front and one behind it, so the decision never reads the 203-bit entry. The current operation is loaded straight from the queue's front through four kept copies of `take`, one per slice, and the staging register and its `refill` enable are gone (with the new copies, 176 flip-flops fewer after packing, 2,634 against 2,810).
+- `fetch` is decided a cycle ahead in the same way, from an entry stored or being stored and an output register that is empty or being read, and loads the 209-bit sums register through four kept copies. `sums_ready` reaches only those flip-flops.
+- The engine's state is reset from its own registered copy of `rst` (`rst_local`, a cycle after `rst`). The flags behind the ports (`ready_q`, `busy_q`, `in_busy`, `sums_valid_q`) are cleared by `rst` as well, so `op_ready`, `sums_valid` and `ctx_busy` are gated by `rst` alone through one LUT and stay low from the first cycle of `rst` until the copy has released. The queue write, `write_address` and `in_busy` no longer look at `op_ready` or the reset. In 398047e the ports were gated by `rst || rst_local`, which synthesis built as two LUT levels on `op_ready` and three on `ctx_busy`, and 967e4ac replaced that gate.
+
+Latency and rate. An operation still starts its first point four cycles after it is accepted at an idle engine, and operations follow each other without a bubble, one-point operations included. A finished sums entry leaves one cycle later than before when the output register is empty, and a sums transfer can still follow every other cycle. The queue holds 16 operations against 16 plus the staging register before, and the room check leaves the sixteenth sums entry unused for a cycle when it would be needed at once, so `op_valid` waits a few cycles more in the stall cases of engine-test (stall 3,596 cycles against 3,583). No documented rate changes. `op_ready` shows two cycles later after a reset, because `ready_q` is held clear until the copy has released.
+
+Two new assertions check the decision in every Verilator case: `a_take_ready` (an operation is taken only with an entry, a free slot and room) and `a_take_flags` (the registered flags of the taken operation equal its entry). With the slot check of the one-point case planted as always true, every Verilator case stopped on `a_take_ready` (for example long_lists at 35,285 ns), and engine-test gave 4 passed, 20 failed.
+
+The fence does not show the image's problem. Run 8's RTL reaches 195.39 to 197.01 MHz inside engine 6's region, more than in its free placement (177.02 to 193.87 MHz), because one engine alone in its region is placed compactly. In the image only 31 to 67% of each engine's cells landed inside its region (runs/engclk-closure.md), and it is that spread, not the region, that the out-of-context run cannot reproduce. The fenced run is kept as the default, because it is the placement the floorplan aims at.
+
+Runs 9a and 9b ran `make engine-ooc` before the fence existed (free placement) on the working tree's RTL of each step. Run 8 fenced ran `make engine-ooc ENGINE_RTL=...` on a clean copy of d602de6's engine, and run 9 fenced `make engine-ooc` on the working tree, whose engine differs from 398047e in one comment. Each run had three seeds side by side in its own build folder. Run 10 ran `make engine-ooc ENGINE_OOC_SEEDS=n` for each seed on the working tree with 967e4ac's engine, seed 1 and then seeds 2 and 3 one after another, beside a top-level test run.
 
 ## Not checked
 
