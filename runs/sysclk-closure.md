@@ -516,6 +516,8 @@ Tests:
 | d602de6 | sdram-test 23 of 23, tiles-test 35 of 35 |
 | a598323 | pyramid-test 4 of 4 |
 | clean export of a598323 | top-level CI list 34 of 34 (three jobs, 24 min 29 s; top_r10_region 791 s the longest) |
+| d5d4bd1 | sdram-test 23 of 23 (efficiency 89.1%, look-ahead 90.6%, the same as before) |
+| clean export of d5d4bd1 | top-level CI list 35 of 35 (three jobs, 23 min 27 s; top_r10_region 730 s the longest) |
 
 The reset rounds of tb_sdram required the waiting command to be taken in
 the first cycle after the release. The clock note requires it in the first
@@ -534,6 +536,10 @@ Open and unchecked:
 * The whole image has not been placed and routed with these changes.
 * The wrapper misses 167 MHz by 0.44 MHz on seed 3, in the controller's
   plan.
+* `make top-rates` (the window load of the three-sheet runs), `make
+  top-xprop` and camera-test were not run on these commits. The bus
+  efficiency of tb_sdram is unchanged, and camera-test uses none of the
+  changed files.
 * The builder registers the frame size every clock and does not latch it
   at the start of a frame, while the port and register note says the
   builders latch it there (Ports and registers, frame size). The new check
