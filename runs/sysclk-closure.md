@@ -659,3 +659,42 @@ export of a598323 with `eth_results` alone, "all" with the three files):
 The level counts were taken with a script in the build folder that walks
 the Yosys netlist (LUT4, PFUMX, L6MUX21 and CCU2C each count as a level);
 it is not part of the flow.
+
+Tests:
+
+| Tree | Results |
+|---|---|
+| clean export of a598323 with each packer form above that was committed or timed last | eth-test 28 of 28 |
+| clean export of cbdb1a8 | top-level CI list 35 of 35 (three jobs, 23 min 17 s with the build; top_r7_rebuilt_end_record, top_r7_cut_end_record, top_r7_sys_reset_results and the first-cycle tests pass) |
+
+tb_async_fifo now also runs two FIFOs with `OUTPUT_REG` set, the result
+FIFO's 512 words at the engine_clk and sys_clk periods and four words with
+a faster reader (Verilator 5 of 5 passed). With a copy of `async_fifo`
+whose register move ignores `out_free`, the bench stops on "read 00000008,
+expected 00000004" in the first new run, while the bench before this
+change passes the same copy 3 of 3.
+
+Open and unchecked:
+
+* The whole image has not been placed and routed with these changes.
+* Out of context the FIFO's valid flop is 5 levels from `stall`, one more
+  than on a598323, because ABC buries take under the tag terms. Keeping
+  take and the flops' share of the stall as nets gives 4 and 2 levels but
+  lost 11 to 14 MHz on two seeds elsewhere, so it was not committed.
+* The reset input of `word_count` still sees the memory write ready (4
+  levels), because its clear is gated by the domain reset. Clearing it in
+  the reset as well removes the gate and is safe, since nothing reads the
+  count before DECIDE. It was written but not tested or timed, so it is
+  not committed.
+* The packer holds each record one clock longer. No document states the
+  packer's rate, and at 50 sheets a second the result port is far from
+  busy, but no test measures it.
+* The registered tag compares assume that a word offered and not taken is
+  still offered in the next cycle. A flush of the result FIFO without a
+  bridge reset drops the word, and `rd_valid` stays low for several
+  clocks of the flush handshake, so the stale compare is never used on a
+  new word. No test aims a write-side reset at that cycle.
+* The parser compares the UDP port two bytes earlier than before, so a
+  port changed in the registers while a frame is in the parser can apply
+  one or two bytes sooner. The active port changes only while the core is
+  quiet.
