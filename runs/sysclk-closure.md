@@ -664,7 +664,8 @@ Tests:
 
 | Tree | Results |
 |---|---|
-| clean export of a598323 with each packer form above that was committed or timed last | eth-test 28 of 28 |
+| clean export of a598323 with the eth files of cbdb1a8 | eth-test 28 of 28 |
+| clean export of cbdb1a8 | tiles-test 37 of 37 (49 s), the Icarus run of tb_async_fifo 5 of 5 |
 | clean export of cbdb1a8 | top-level CI list 35 of 35 (three jobs, 23 min 17 s with the build; top_r7_rebuilt_end_record, top_r7_cut_end_record, top_r7_sys_reset_results and the first-cycle tests pass) |
 
 tb_async_fifo now also runs two FIFOs with `OUTPUT_REG` set, the result
