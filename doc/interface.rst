@@ -181,9 +181,11 @@ Offset   Name               Access  Reset       Fields
 
 The 16-bit counters of this block wrap. Values of FRAME_WIDTH and
 FRAME_HEIGHT outside their rules are stored as written, and what the
-receivers and builders then do is not specified. Frame width and height are latched by
-the receivers and builders at each start of frame, so a write never changes a
-frame in flight. The three deadlines are compared while the sheet runs, so a
+receivers and builders then do is not specified. Frame width and height are
+read by the receivers and builders on every line, not latched per frame, so
+they must be written while no frame is in flight (before the first trigger or
+between sheets); the effect of a write during a frame is not specified, and
+the builder's simulation check stops on one. The three deadlines are compared while the sheet runs, so a
 write takes effect at once, and a value below the time already elapsed fires
 in the next cycle. Half states are those of the formats note (0 complete,
 1 clock lost in the frame, 2 no frame, 3 incomplete). Sheet N uses sheet slot

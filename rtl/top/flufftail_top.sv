@@ -135,8 +135,9 @@ module flufftail_top
   // The flash unit answers 0x0600 to 0x08FF in the same cycle as the file.
   assign bus_rdata = register_rdata | flash_rdata;
 
-  // Configuration crosses as quasi-static levels. The receivers and builders
-  // latch the frame size at each start of frame, and the bridge between frames.
+  // Configuration crosses as quasi-static levels. The frame size is written
+  // only while no frame is in flight, and the bridge takes its addresses
+  // between frames.
   logic [10:0] frame_width_sys;
   logic [9:0]  frame_height_sys;
   logic [47:0] mac_address_sys;
