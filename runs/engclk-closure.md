@@ -272,7 +272,7 @@ Tests:
 | `make top-xprop` | clean export of 09ec1e9 | `PASS: top_xprop_reset` |
 | `make top-test TOP_CI_TESTS="top_r7_engine_reset top_first_cycle_global top_short top_global_reset"` | clean export of cbdb1a8 with 967e4ac's engine | 4 passed, 0 failed |
 
-The whole CI list and `top-xprop` were not run again on 967e4ac, whose change against 09ec1e9 is limited to the port flags and their resets.
+On the same export of 967e4ac, `make top-xprop` passes (`PASS: top_xprop_reset`) and a run of the rest of the CI list (TOP_TB_JOBS=2) passed top_r9_late_ack and top_r3_sync_crc before it was stopped, with top_r10_region still running after 13 minutes. The other 28 tests of the CI list were not run on 967e4ac, whose change against 09ec1e9 is limited to the port flags and their resets.
 
 Not checked:
 
