@@ -11,6 +11,10 @@ if [ ! -x "$binary" ]; then
   echo "usage: run_tests.sh BINARY LOG_DIR VECTOR_DIR JOBS WALL_LIMIT_S TEST..."
   exit 1
 fi
+if [ "$#" -eq 0 ]; then
+  echo "run_tests.sh: no test named"
+  exit 1
+fi
 mkdir -p "$logs"
 
 running=0
