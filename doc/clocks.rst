@@ -257,8 +257,11 @@ at its boundary has completed its flush handshake. While a domain is in
 reset, no port into it accepts a transfer: its FIFOs read as full on the
 far write side and as empty on the far read side, its memory and load ports
 hold ready low, and its outputs read as idle. After the release, the first
-transfer is accepted in the first cycle the port shows ready, and the
-testbench checks an access in exactly that cycle for every domain.
+transfer is accepted in the first cycle the port shows ready. The
+testbench presents a transfer in exactly that cycle on the host receive
+path, the camera links and the result FIFO's write side; which ports are
+covered, and why the others cannot have a transfer waiting, is in the
+testbench note.
 
 ====================  =================================  ==================================  ==================================
 Domain reset          What is reset                      What is kept                        Effect on the sheets

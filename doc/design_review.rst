@@ -307,6 +307,8 @@ Findings made while deriving the specification
        counts the sheet's lost records, which also reports the loss of S3,
        and RESULTS_LOST sums them.
      - ``top_r7_sys_reset_results`` (lost count and RESULTS_LOST) passes on
-       4a05b15. The rebuilt end-of-sheet record, after a tag change or the
-       idle time, is covered only by the model tests of lost records in
-       ``test_host_protocol.py``, which pass, and has no top-level test yet.
+       4a05b15. The rebuilt end-of-sheet record has the model tests of lost
+       records in ``test_host_protocol.py`` and two top-level tests,
+       ``top_r7_rebuilt_end_record`` (the record lost after its last write)
+       and ``top_r7_cut_end_record`` (a reset in the middle of its writes,
+       passing since e23836e drops the rest of a cut record), both in CI.

@@ -727,9 +727,6 @@ Known misses
   in a later commit that has not been placed and routed.
 * ``mutants`` keeps row 7 (the tile epoch step after an engine_clk reset)
   as missed by tiles-test.
-* ``top_r7_cut_end_record`` is no longer a miss. The result FIFO's write
-  side now drops the rest of a record that a flush cut in two, so the
-  record reaches the host whole or not at all, and the test passes.
 * ``top_r7_sys_reset_loads`` passes, but its reset does not fall inside a
   LOAD_SCHED delivery on the present timing. The replay of a cut LOAD_SCHED
   load, which gave the scheduler its first words twice, is checked in
