@@ -21,6 +21,8 @@ CLK_TO_Q = {"TRELLIS_FF": 0.395, "DP16KD": 4.263, "MULT18X18D": 0.395}
 SETUP = {"CE": 0.0, "DI": 0.0, "M": 0.0, "LSR": 0.287, "WRE": 0.266, "WAD0": 0.266,
          "WAD1": 0.266, "WAD2": 0.266, "WAD3": 0.266, "WD": 0.266}
 RAM_SETUP = 0.256
+IOLOGIC = ("IOLOGIC", "SIOLOGIC")
+IOLOGIC_SETUP = 0.1
 COMB_ARC = {("A", "F"): 0.18, ("B", "F"): 0.18, ("C", "F"): 0.18, ("D", "F"): 0.18,
             ("A", "FCO"): 0.355, ("B", "FCO"): 0.355, ("C", "FCO"): 0.355, ("D", "FCO"): 0.355,
             ("FCI", "F"): 0.328, ("FCI", "FCO"): 0.056,
@@ -184,6 +186,10 @@ def analyse(cells, drivers, sinks, arc, clock_of, clock, period, comb, order):
                 mode = cell["parameters"].get("REGMODE_" + side, "NOREG").strip()
                 if is_clock(clock_net(clock_of, name, ("CLK" + side,))):
                     arrival[(name, port)] = (0.395 if mode == "OUTREG" else CLK_TO_Q["DP16KD"], None)
+        elif kind in IOLOGIC and is_clock(clock_net(clock_of, name, ("CLK",))):
+            for port in ("INFF", "RXDATA0", "RXDATA1"):
+                if cell["connections"].get(port):
+                    arrival[(name, port)] = (CLK_TO_Q["TRELLIS_FF"], None)
         elif kind == "MULT18X18D" and name not in comb:
             if is_clock(clock_net(clock_of, name, ("CLK0",))):
                 for port, direction in cell["port_directions"].items():
@@ -240,6 +246,9 @@ def finish(cells, clock_of, clock, period, arrival, best_in, endpoints):
         elif kind == "MULT18X18D":
             capture = clock_net(clock_of, cell, ("CLK0",))
             setup = RAM_SETUP
+        elif kind in IOLOGIC:
+            capture = clock_net(clock_of, cell, ("CLK",))
+            setup = IOLOGIC_SETUP
         else:
             continue
         if capture is None or re.sub(r"^\$glbnet\$", "", capture).split("$")[0] != clock:
