@@ -92,3 +92,49 @@ What is left:
 
 The fixes of the second round are named in the sys_clk and engine_clk
 closure records.
+
+## Run C: the second round, four seeds
+
+Commit 4d605fb adds the second round: the SDRAM arbiter's readies as flops
+that the reset clears (d602de6), the tile fetch issuing only into an empty
+command register, the builder's buffer reads without the collision bypass
+and its frame size registered (a598323), the controller's run phase and
+turnaround from flops (d5d4bd1), the packer's seal off its stall (2d901ad),
+the protocol's word count cleared by state flops only (a5ad8c8), the
+parser's registered UDP length (5060709), the engine's take, fetch and
+reset from flops (398047e, 09ec1e9, 967e4ac), the result FIFO's registered
+`rd_valid` (99569de), and the reset fixes of the cut end-of-sheet record
+(e23836e) and the cut LOAD_SCHED load (816e2a5). Four seeds ran side by
+side, about 25 to 35 minutes each.
+
+| Clock | Constraint (MHz) | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|---|
+| sys_clk | 125.00 | 127.65 | 119.06 (fail) | 111.25 (fail) | 120.73 (fail) |
+| engine_clk | 112.51 | 116.97 | 116.78 | 115.10 | 111.07 (fail) |
+| ctrl_clk | 50.00 | 104.34 | 91.11 | 91.76 | 98.71 |
+| word_clk[0] | 100.00 | 135.30 | 126.58 | 114.12 | 122.71 |
+| word_clk[1] | 100.00 | 147.41 | 142.29 | 133.17 | 147.58 |
+| eth_rxc | 125.00 | 191.83 | 217.11 | 198.45 | 204.08 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+
+Seed 1, the committed seed, meets every clock and hold, so `make pnr`
+wrote its timing summary and a bitstream (not kept). Every seed uses
+47,828 LUT4, 46,242 FF, 112 DP16KD and 95 MULT18X18D. On seed 1
+`make io-check` passes, `make cdc-check CDC_REPORT=build/pnr/seed1/report.json`
+passes (every crossing path found in the routed report and within its
+bound), and the floorplan check passes: over the four seeds every engine
+region keeps its upgrade multiplier and at least 1,209 free LUT4 and 1,232
+free FF. The placement of seed 1 is in `pnr-fifth-placement.png`.
+
+The other seeds miss by 0.12 to 0.99 ns, on a few endpoints each:
+
+| Seed | Failing endpoints (sys_clk / engine_clk) | Worst path |
+|---|---|---|
+| 2 | 14 / 0 | the global reset flop into channel 1's pad registers (`sdram1_dqm[2]` LSR, 7.90 ns of route, -0.40 ns); the host protocol's memory write handshake through seven LUTs (-0.18 ns) |
+| 3 | 32 / 0 | pixel FIFO and builder take loop, `freeze_seen` through `pixel_take` and `drain_next` into `fetch` (6 LUTs, -0.99 ns); the global reset into the pad registers (-0.29 ns) |
+| 4 | 9 / 4 | the global reset into the pad registers (-0.28 ns); `rst_sched` through engine 7's `op_valid` and accept into its queue's write enable (-0.12 ns) |
+
+The global reset path is the same on seeds 2, 3 and 4: one synchronizer
+flop of the clock block, placed at X11/Y80, drives the asynchronous
+clear of all 150 SDRAM pad registers, which lie at the top of the die
+between X0 and X126. Its fix is a synchronizer per channel by its pads.
