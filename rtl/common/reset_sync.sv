@@ -12,7 +12,8 @@ module reset_sync (
   (* async_reg = "true" *) logic rst_sync = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge rst_in) begin
+  // keep stops synthesis from merging synchronizers of the same input
+  (* keep *) always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) begin
       rst_meta <= 1'b1;
       rst_sync <= 1'b1;

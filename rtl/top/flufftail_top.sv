@@ -395,8 +395,18 @@ module flufftail_top
     );
   end
 
+  // Each channel's pad registers take the global reset from a synchronizer of
+  // their own, placed by its pads, because the clock block's flop reached the
+  // far pads of channel 1 in 7.6 to 8.3 ns. The copies release in the same
+  // clock as rst_global_sys, or one later, while the controller still waits
+  // out the SDRAM power-up time with idle outputs.
+  logic [1:0] rst_pads;
+
+  reset_sync phy0_reset (.clk(sys_clk), .rst_in(global_rst), .rst_out(rst_pads[0]));
+  reset_sync phy1_reset (.clk(sys_clk), .rst_in(global_rst), .rst_out(rst_pads[1]));
+
   sdram_phy phy0 (
-    .clk(sys_clk), .pad_clk(sdram_pad_clk), .rst(rst_global_sys),
+    .clk(sys_clk), .pad_clk(sdram_pad_clk), .rst(rst_pads[0]),
     .cke(ctl_cke[0]), .cs_n(ctl_cs_n[0]), .ras_n(ctl_ras_n[0]), .cas_n(ctl_cas_n[0]), .we_n(ctl_we_n[0]),
     .ba(ctl_ba[0]), .a(ctl_a[0]), .dqm(ctl_dqm[0]), .dq_out(ctl_dq_out[0]), .dq_oe(ctl_dq_oe[0]),
     .dq_in(ctl_dq_in[0]),
@@ -406,7 +416,7 @@ module flufftail_top
   );
 
   sdram_phy phy1 (
-    .clk(sys_clk), .pad_clk(sdram_pad_clk), .rst(rst_global_sys),
+    .clk(sys_clk), .pad_clk(sdram_pad_clk), .rst(rst_pads[1]),
     .cke(ctl_cke[1]), .cs_n(ctl_cs_n[1]), .ras_n(ctl_ras_n[1]), .cas_n(ctl_cas_n[1]), .we_n(ctl_we_n[1]),
     .ba(ctl_ba[1]), .a(ctl_a[1]), .dqm(ctl_dqm[1]), .dq_out(ctl_dq_out[1]), .dq_oe(ctl_dq_oe[1]),
     .dq_in(ctl_dq_in[1]),
