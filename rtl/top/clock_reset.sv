@@ -127,7 +127,7 @@ module clock_reset #(
   assign locked     = locked_25;
 
   reset_sync ctrl_reset (.clk(ctrl_clk),   .rst_in(global_hold), .rst_out(rst_ctrl));
-  reset_sync sys_global (.clk(sys_clk),    .rst_in(global_hold), .rst_out(rst_global_sys));
+  reset_sync #(.KEEP(1'b1)) sys_global (.clk(sys_clk), .rst_in(global_hold), .rst_out(rst_global_sys));
   reset_sync eng_global (.clk(engine_clk), .rst_in(global_hold), .rst_out(rst_global_engine));
 
   // DOMAIN RESETS

@@ -402,8 +402,8 @@ module flufftail_top
   // out the SDRAM power-up time with idle outputs.
   logic [1:0] rst_pads;
 
-  reset_sync phy0_reset (.clk(sys_clk), .rst_in(global_rst), .rst_out(rst_pads[0]));
-  reset_sync phy1_reset (.clk(sys_clk), .rst_in(global_rst), .rst_out(rst_pads[1]));
+  reset_sync #(.KEEP(1'b1)) phy0_reset (.clk(sys_clk), .rst_in(global_rst), .rst_out(rst_pads[0]));
+  reset_sync #(.KEEP(1'b1)) phy1_reset (.clk(sys_clk), .rst_in(global_rst), .rst_out(rst_pads[1]));
 
   sdram_phy phy0 (
     .clk(sys_clk), .pad_clk(sdram_pad_clk), .rst(rst_pads[0]),
