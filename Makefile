@@ -39,8 +39,9 @@ ooc: engine-ooc sched-ooc eth-ooc flash-ooc pyramid-ooc sdram-ooc tiles-ooc glue
 # RELEASE
 # Every result of runs/ again from committed files, outside CI and for many
 # hours. Each seed's place and route fails on a missed clock or hold but the
-# other seeds and checks still run, and the target fails at the end.
-RELEASE_SEEDS ?= 1 2 3 4
+# other seeds and checks still run, and the target fails at the end. The
+# first seed is the committed one (flow/flow.mk).
+RELEASE_SEEDS ?= 3 1 2 4
 
 pnr-seed%: $(SYNTH_DIR)/flufftail.json
 	$(MAKE) --no-print-directory pnr SEED=$*

@@ -4,7 +4,7 @@ LPF        := constraints/flufftail.lpf
 CELLS_BB    = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr
-SEED       ?= 1
+SEED       ?= 3
 PNR_FLAGS  ?=
 
 .PHONY: lint synth pack pnr lpf-check io-check path-profile

@@ -124,7 +124,7 @@ wrote its timing summary and a bitstream (not kept). Every seed uses
 passes (every crossing path found in the routed report and within its
 bound), and the floorplan check passes: over the four seeds every engine
 region keeps its upgrade multiplier and at least 1,209 free LUT4 and 1,232
-free FF. The placement of seed 1 is in `pnr-fifth-placement.png`.
+free FF.
 
 The other seeds miss by 0.12 to 0.99 ns, on a few endpoints each:
 
@@ -138,3 +138,49 @@ The global reset path is the same on seeds 2, 3 and 4: one synchronizer
 flop of the clock block, placed at X11/Y80, drives the asynchronous
 clear of all 150 SDRAM pad registers, which lie at the top of the die
 between X0 and X126. Its fix is a synchronizer per channel by its pads.
+
+## Run D: a reset synchronizer per SDRAM channel
+
+Commit 5af7325 gives each channel's pad registers their own reset
+synchronizer (29f6231), with the synchronizer flops kept apart (5af7325,
+since synthesis had merged synchronizers of the same input and clock into
+one). Nothing else changed in the RTL. Four seeds side by side, about 35
+minutes each under load:
+
+| Clock | Constraint (MHz) | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Seed 4 (MHz) |
+|---|---|---|---|---|---|
+| sys_clk | 125.00 | 138.01 | 117.90 (fail) | 130.07 | 130.74 |
+| engine_clk | 112.51 | 111.09 (fail) | 108.53 (fail) | 118.50 | 116.32 |
+| ctrl_clk | 50.00 | 92.25 | 95.98 | 92.45 | 86.99 |
+| word_clk[0] | 100.00 | 116.33 | 127.49 | 127.57 | 135.69 |
+| word_clk[1] | 100.00 | 138.18 | 141.34 | 144.30 | 142.01 |
+| eth_rxc | 125.00 | 167.79 | 169.87 | 162.68 | 168.27 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+
+The pad reset path is gone from every seed, and sys_clk now meets on three
+of four. Seeds 3 and 4 meet every clock and hold, and `make pnr` wrote a
+timing summary and a bitstream for each (not kept). Seed 1 misses on one
+engine_clk endpoint by 0.11 ns (`rst_sched` through engine 7's `op_valid`
+into its queue), seed 2 on two sys_clk endpoints by 0.48 ns (the bridge's
+reset copy through the packer into `sheet_open`) and two engine_clk
+endpoints inside the scheduler by 0.33 ns.
+
+We therefore commit seed 3: `flow/flow.mk` sets `SEED ?= 3` and
+`make release` runs seeds 3, 1, 2 and 4 with seed 3 first. On seed 3,
+47,820 LUT4, 46,246 FF, 112 DP16KD and 95 MULT18X18D are used;
+`make io-check` passes; `make cdc-check CDC_REPORT=build/pnr/seed3/report.json`
+passes (every crossing path found in the routed report and within its
+bound); and the floorplan check passes on all four seeds, every engine
+region keeping its upgrade multiplier and at least 1,229 free LUT4 and
+1,223 free FF. The placement of seed 3 is in `pnr-fifth-placement.png`
+(block RAM rows, engines and the middle units in the colours of the second
+run's record).
+
+## Not checked
+
+- All four seeds ran with `--timing-allow-fail` so that the failing ones
+  write their reports. The passing seeds were not rerun without it; `make
+  pnr` applies the same checks to their logs and reports and wrote their
+  bitstreams, and nextpnr's analysis does not depend on the option.
+- The commits after 5af7325 change the committed seed, documents and run
+  records, not the RTL.
