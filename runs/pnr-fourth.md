@@ -92,7 +92,7 @@ is in the log).
 every engine's block RAMs and multipliers are in its region, each region
 keeps its upgrade multiplier and at least 1,249 free LUT4 and 1,180 free
 flip-flops (300 LUTs needed), and 34 to 68% of each engine's cells lie inside
-its region. The placement of seed 2 is in `pnr-fourth-placement.png`, with
+its region. The placement of seed 2 was drawn in `pnr-fourth-placement.png`, which the fifth run's picture replaces, with
 the colours of the second run's record.
 
 ## Crossings and I/O
