@@ -164,3 +164,29 @@ because each try costs a full-length run.
   full length is not exercised.
 - The runs used the camera offsets of the non-drift tests (+20 and -30
   ppm), not the drifting clocks.
+
+## Rerun on the registered unit boundaries (4d605fb)
+
+The registered SDRAM ports, the result FIFO's output register, the packer's
+extra clock per record and the engine's look-ahead change the timing of
+every transfer, so the rate runs were repeated on 4d605fb with
+`make top-rates` in a clean clone (three jobs; the field-limit test ran
+beside them from the same binary). The machine carried four
+place-and-route seeds and CI at the same time.
+
+| Test | Result | Wall time |
+|---|---|---|
+| top_rate_even | pass, every record of the three sheets matches the model | 5,199 s |
+| top_rate_one_sided | pass, every record of the three sheets matches the model | 5,121 s |
+| top_r2_host_latency | pass, worst HOST_LATENCY 1,717 cycles (13.74 us) against 7,000 | 3,975 s |
+
+    rate sheet 1: last line to last job record 13.715 ms (16.000 ms), to end packet 13.715 ms (20.000 ms), evaluations 7459200, records match the model: yes, host reads 82, ring reads 82
+    rate sheet 1 channel A: window 13.694 ms, words own 320600 mirror 76200 engine 602229 ring 7936 host 23440, 4.122 Mbyte in all, engine reads 2.409 Mbyte, bus 60.2% of the window, host latency 2042 cycles
+    rate sheet 1 (one-sided): last line to last job record 12.588 ms (16.000 ms), to end packet 12.588 ms (20.000 ms), evaluations 7459200, records match the model: yes, host reads 81, ring reads 81
+    rate sheet 1 channel A (one-sided): window 12.564 ms, words own 283900 mirror 67500 engine 747323 ring 7936 host 23184, 4.519 Mbyte in all, engine reads 2.989 Mbyte, bus 71.9% of the window, host latency 2045 cycles
+
+The worst sheet ends 13.715 ms after its last line (even case, sheet 1),
+against 13.56 ms on 53150df, and channel A's bus is busy at most 71.9% of
+the one-sided window, as before. The last RTL change after 4d605fb
+(5af7325) only gives the SDRAM pad registers their own reset synchronizers,
+which release in the same simulated cycle; the runs were not repeated on it.
