@@ -666,20 +666,30 @@ Flow runs
      - Release: nextpnr meets every clock, hold too, on the committed seed
        and at least one of three others, all four reported.
      - exists
-     - fail, known miss
+     - pass on 5af7325: seeds 3 (committed) and 4 meet every clock and
+       hold, seeds 1 and 2 miss by 0.11 and 0.48 ns, record *Fifth place
+       and route*, run D
+   * - ``path-profile``
+     - Every failing endpoint of a routed image, grouped by unit, from the
+       routed delay of each arc; fails when an arc has no delay or the
+       worst path differs from nextpnr's by more than 3%.
+     - exists
+     - pass on every seed of runs C and D (figures equal to nextpnr's);
+       ``tests/test_path_profile.py`` in CI
    * - ``io-check``
      - The routed image uses the I/O cells, clocks and input delays that the
        I/O timing note assumes, and the SDRAM pad clock phase lies in its
        window.
      - exists
-     - fail, known miss (fourth run, RGMII receive delay of zero taps)
+     - pass on seed 2 of 9b44c77, seed 1 of 4d605fb and seed 3 of 5af7325
+       (59 taps on the RGMII receive pins), record *Fifth place and route*
    * - ``cdc-check``
      - Every crossing of the synthesized image is listed and synchronized,
        and with a routed report its delay is within the bounds of the clock
        and reset note.
      - exists
-     - pass on the netlist and the routed report of 0188947 (seed 1),
-       record in the crossing table
+     - pass on the netlist and the routed report of 5af7325 (seed 3) and
+       4d605fb (seed 1), record *Fifth place and route*
    * - ``lpf-check``
      - The committed LPF against the database and the pinout note.
      - exists
@@ -706,25 +716,26 @@ Flow runs
      - pass, 11 of 11 active rows caught, in 1,042 s one at a time and
        478 s three at a time, record *Planted faults in every unit*
    * - ``engine-ooc``, ``sched-ooc``, ``sdram-ooc``, ``tiles-ooc``,
-       ``eth-ooc``, ``flash-ooc``
+       ``eth-ooc``, ``flash-ooc``, ``glue-ooc``
      - Each unit alone, placed and routed a third above its clock, on two or
        three seeds.
      - exists
-     - pass: engine 168.9 to 195.5 MHz (92f5763, a35dda2), scheduler 150.7 to
-       164.2 MHz (92f5763, 0b7bddc), bridge 171.7 to 174.2 MHz (5c0af2e),
-       builder with its FIFO 175.4 to 183.1 MHz (68fd314), records
-       ``runs/ooc-*.md``
+     - pass on three seeds: engine in its region 197.86 to 197.90 MHz
+       (967e4ac), scheduler 150.42 to 158.35 MHz (9b66a6d), tile
+       distribution 157.38 to 159.08 MHz engine_clk and 178.51 to
+       182.85 MHz sys_clk, SDRAM channel 174.52 to 189.32 MHz, builder with
+       its FIFO 182.32 to 184.40 MHz (a598323, d5d4bd1), bridge behind the
+       result FIFO 168.12 to 175.59 MHz, bad-line map 176.71 to 180.05 MHz
+       sys_clk; fail on one seed of three for the builder on its channel
+       (166.56 MHz), records ``runs/ooc-*.md``
 
 Known misses
 ------------
 
-* ``pnr`` misses sys_clk and engine_clk on every seed of the fourth run
-  (commit 5fa5a1c, record *Fourth place and route*), which used
-  ``--timing-allow-fail`` to write its reports; a release may not. Hold has
-  no violation on any finished seed.
-* ``io-check`` fails on the fourth run's image: the RGMII receive delay was
-  packed with zero taps (the DELAYG mode without a value). The value is set
-  in a later commit that has not been placed and routed.
+* ``pnr`` meets every clock on seeds 3 (committed) and 4 of 5af7325 and
+  misses on seeds 1 and 2 by 0.11 and 0.48 ns (record *Fifth place and
+  route*, run D). The runs used ``--timing-allow-fail`` so that the failing
+  seeds write their reports; the passing seeds were not rerun without it.
 * ``mutants`` keeps row 7 (the tile epoch step after an engine_clk reset)
   as missed by tiles-test.
 * ``top_r7_sys_reset_loads`` passes, but its reset does not fall inside a

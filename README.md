@@ -15,7 +15,7 @@ then runs:
 
 `make test` lints the whole RTL with Verilator, runs the Python unit tests
 (model, host protocol, LPF, crossing, timing-summary and I/O checks), every
-unit testbench, the 27 top-level tests on short frames (six at a time), the
+unit testbench, the 35 top-level tests on short frames (six at a time), the
 four-state run in Icarus, synthesizes the whole design with Yosys
 (read_slang, synth_ecp5), packs it with `nextpnr-ecp5 --pack-only` on the
 LPF, and runs the planted-fault table (tests/mutants.tsv, four at a time).
@@ -32,6 +32,7 @@ Outside CI:
 | `make pnr SEED=n` | place and route of the whole image; no bitstream unless every clock and hold is met |
 | `make timing-report` | timing, hold and resource summary of the seeds' logs |
 | `make io-check` | I/O cells, their clocks and delays and the SDRAM pad clock phase of a routed image |
+| `make path-profile` | every failing endpoint of a routed image, grouped by launching and capturing unit |
 | `make cdc-check` | clock-crossing check of the netlist, with `CDC_REPORT=` also of the routed delays |
 | `make top-full` | one full-size sheet and the field-limit region through the top-level testbench |
 | `make top-rates` | three full sheets at 50 a second (even and one-sided), the host latency run and the field-limit region |
@@ -59,29 +60,29 @@ content of its inputs changes.
 
 ## State
 
-The CI figures come from `.ci/run` on a clean clone of commit 21c661f, with
-`CI=true` and an empty HOME: green in 23 min 1 s, on a machine that was also
-routing two place-and-route seeds, with 415 Python tests, every unit test,
-27 top-level tests (the longest, top_r10_region, 765 s), the four-state run,
-synthesis, pack and 11 of 11 active planted faults caught. Later commits
-change documents and run records and raise the top-level tests' wall limit
-from 900 to 1,500 s. The
-place and route figures come from commit 5fa5a1c (record *Fourth place and
-route*). Each other figure names its run and commit in the record given.
+The CI figures come from `.ci/run` on a clean clone of commit 5af7325, with
+`CI=true` and an empty HOME: green in 24 min 54 s, on a machine that was
+also routing four place-and-route seeds and running three full-rate
+simulations, with 420 Python tests, every unit test, 35 top-level tests
+(the longest, top_r10_region, 842 s), the four-state run, synthesis, pack
+and 11 of 11 active planted faults caught. Later commits change documents
+and run records only. The place and route figures come from the fifth run
+(record *Fifth place and route*). Each other figure names its run and
+commit in the record given.
 
 | Target | State | Record |
 |---|---|---|
 | 98% of tie-points within a quarter pixel | met: 99.13% of 9,000 on ten full sheets, 78 misses listed with causes | runs/accuracy.md |
 | host protocol model-checked | met: both Murphi models run to completion (requests 1.39 M states, results 2.72 M, pipeline 0.51 M) | runs/model-check.md |
 | every port with ball and I/O standard | met: LPF check passes and fails on 13 planted faults | doc/pinout.rst |
-| sys_clk 125 MHz and engine_clk 112.5 MHz in the whole image | MISSED on every seed: sys_clk 90.95 MHz and engine_clk 99.02 MHz at best on the fourth run (seeds 1 to 3; seed 4 unfinished); the best engine_clk of any run is 110.29 MHz on 8869453 | runs/pnr-fourth.md, runs/sysclk-closure.md, runs/engclk-closure.md |
-| hold met on the committed seed and one other | met: no hold violation on seeds 1 (committed), 2 and 3 of the fourth run, nor on any finished seed of the third | runs/pnr-third.md, runs/pnr-fourth.md |
-| each unit a third above its clock out of context | met on three seeds for the engine (168.9 to 195.5 MHz), scheduler (150.7 to 164.2), bridge (171.7 to 174.2), builder with its FIFO (175.4 to 183.1); camera, SDRAM, tiles and flash met on two seeds each | runs/ooc-*.md |
-| every crossing synchronized and bounded in the routed delays | met on 5fa5a1c: `make cdc-check` passes on the netlist and with the routed report of seed 2 of the fourth run (worst Gray skew 0.467 ns, longest Gray bit 1.733 ns against 8.0 ns) | runs/pnr-fourth.md, doc/cdc.rst |
-| I/O cells and pad clock phase as the I/O budgets assume | MISSED on the fourth run: the RGMII receive delay packed with zero taps (fixed in 21c661f, not placed and routed since); every other pin and the 2.5 ns pad clock phase as assumed | runs/pnr-fourth.md |
-| top-level testbench bit-exact against the model | met: 27 CI tests pass, with every domain reset alone, the review cases, boot and flash update through the image and PHY management | runs/top-resets.md, runs/top-test.md |
-| 50 sheets a second at full size | met on 53150df: three sheets 20 ms apart pass bit-exact in the even and the one-sided case, last record at most 13.56 ms after the last line (16 ms limit), channel A's bus busy 71.9% of the one-sided window | runs/top-rates.md |
-| host latency in the compute window (R2) | met on 53150df and b9a611a: worst HOST_LATENCY 1,911 cycles | runs/top-rates.md |
+| sys_clk 125 MHz and engine_clk 112.5 MHz in the whole image, on the committed seed and one other | met on 5af7325: seeds 3 (committed) and 4 meet every clock (sys_clk 130.07 and 130.74 MHz, engine_clk 118.50 and 116.32 MHz); seeds 1 and 2 miss by 0.11 and 0.48 ns on one to four endpoints | runs/pnr-fifth.md, runs/sysclk-closure.md, runs/engclk-closure.md |
+| hold met on the committed seed and one other | met: no hold violation on any of the four seeds of runs C and D of the fifth run | runs/pnr-fifth.md |
+| each unit a third above its clock out of context | met on three seeds for the engine in its region (197.86 to 197.90 MHz, 967e4ac), scheduler (150.42 to 158.35, 9b66a6d), tile distribution (157.38 to 159.08 engine_clk, 178.51 to 182.85 sys_clk, a598323), SDRAM channel (174.52 to 189.32), builder with its FIFO (182.32 to 184.40), bridge behind the result FIFO (168.12 to 175.59) and bad-line map; the builder on its SDRAM channel reaches 166.56 MHz on one seed of three | runs/ooc-*.md |
+| every crossing synchronized and bounded in the routed delays | met on 5af7325: `make cdc-check` passes on the netlist and with the routed report of seed 3 of run D | runs/pnr-fifth.md, doc/cdc.rst |
+| I/O cells and pad clock phase as the I/O budgets assume | met on 5af7325 (seed 3) and 4d605fb (seed 1): every pin's I/O register and clock, 59 taps on the RGMII receive pins and the 2.5 ns pad clock phase as assumed | runs/pnr-fifth.md |
+| top-level testbench bit-exact against the model | met on 5af7325: 35 CI tests pass, with every domain reset alone, a transfer in the first cycle after each release on the host and camera paths, the rebuilt and cut end-of-sheet records, a reset inside a LOAD_SCHED delivery, the review cases, boot and flash update through the image and PHY management | runs/top-resets.md, runs/top-test.md |
+| 50 sheets a second at full size | met on 4d605fb: three sheets 20 ms apart pass bit-exact in the even and the one-sided case, last record at most 13.715 ms after the last line (16 ms limit), channel A's bus busy at most 71.9% of the one-sided window | runs/top-rates.md |
+| host latency in the compute window (R2) | met on 4d605fb: worst HOST_LATENCY 1,717 cycles against 7,000 | runs/top-rates.md |
 | field-limit region (R10) | met on 94d40e6: both records bit-exact, 160 ms simulated | runs/top-rates.md |
 | 90% line coverage by the testbench | met: 95.8% on a0c61bd | runs/top-coverage.md |
 | smoke test on the synthesized netlist | met on 46144a3 and 4292dfa: top_short passes with the primitive models of sim/netlist | runs/top-netlist.md |
@@ -92,25 +93,30 @@ route*). Each other figure names its run and commit in the record given.
 
 Every item is open, with its reason.
 
-- Timing closure. No seed meets sys_clk or engine_clk, so no release
-  bitstream exists and the runs used `--timing-allow-fail`. The sys_clk path
-  is the SDRAM write port's ready: the controller's plan and the arbiter's
-  `wr_take` reach the builder's input register through the builder's take,
-  across the die; the fix is a registered write-data stage in
-  `sdram_channel`. The engine_clk path is the scheduler's load request into
-  the tile distribution's request FIFO (`wr_full` to `outstanding`), also
-  across the die; the fix is a registered request handshake and a region for
-  the scheduler. Engine regions fenced by the static placer dropped
-  engine_clk to 74.78 MHz, so only the engines' block RAMs and multipliers
-  are pinned (doc/floorplan.rst).
+- Two of the four seeds of the closing tree miss. On 5af7325 seed 1 misses
+  engine_clk by 0.11 ns on one endpoint (rst_sched through engine 7's
+  op_valid into its queue's write enable, a reset gate that the scheduler
+  still puts on each engine port) and seed 2 misses sys_clk by 0.48 ns on
+  two endpoints (the bridge's reset copy through the packer into
+  sheet_open) and engine_clk by 0.33 ns inside the scheduler. Seed 3 is
+  committed because seeds 3 and 4 meet every clock; seed 1, committed
+  before, met on 4d605fb and not on 5af7325 (record *Fifth place and
+  route*).
+- Out of context the builder on its SDRAM channel reaches 166.56 MHz on
+  seed 3 against 167 (the controller's look-ahead plan), and the tile
+  distribution's engine_clk side met 150 MHz on all three seeds only
+  after a598323 (157.38 MHz at worst).
 - The scheduler uses about 8,500 LUTs against the plan's 4,000 and the
   bridge about 5,100 against 4,500.
-- The domain reset tests check that no port takes a transfer in reset and
-  that each port reopens, but the bench does not present its own transfer
-  in the first cycle after each release; that cycle is checked only where
-  the design had one waiting (the SDRAM ports and the result FIFO).
-- The rebuilt end-of-sheet record (REBUILT, after a sys_clk reset lost a
-  sheet's own) has model tests only, no top-level test.
+- The first cycle after a release is driven by the testbench on the host
+  receive path, the camera links and the result FIFO's write side. The
+  camera links after a sys_clk reset in a frame and the tile return FIFO's
+  write side after an engine_clk reset are not arranged; every other
+  boundary port is argued in the testbench note to have nothing waiting at
+  a release, which no run shows.
+- Frame width and height are read by the receivers and builders on every
+  line, so they may only be written while no frame is in flight (interface
+  note); the builder's simulation check stops on a write during a frame.
 - The four-state run sees no SDRAM write (no camera or host traffic), so DQ
   is shown released for the whole run but not released again after a
   write, and it runs the golden image only.
@@ -119,9 +125,6 @@ Every item is open, with its reason.
   eth_tx_ctl may hold high in hardware while the model resets at once.
 - Planted fault row 7 (the tile epoch step after an engine_clk reset) is
   not caught by tiles-test and is kept as missed.
-- The one-sided rate run kept channel A's bus busy 71.9% of its window; the
-  sheet met its deadline, and the plan's 70% efficiency figure is the
-  controller's minimum on this mix, which the run shows reached.
 - The boot tests simulate the golden image only and stand in for the
   upgrade by writing its confirmation in the flash model; the flash model
   runs at a thousandth of the assumed program and erase times.
@@ -132,7 +135,14 @@ Every item is open, with its reason.
   are held is dropped and counted in RX_DROPS. A new sheet can claim a ring
   entry while a repeat of that entry's old end packet is read out (found by
   reading, no test).
-- CI took 23 min on the last dry run against the 20 minutes it aims at.
-  top_r10_region (765 s there) is the long pole of the top-level tests; the
-  rest of the 27 run beside it six at a time.
+- The result packer now takes 10 clocks per record instead of 9 (2d901ad),
+  and the engines raise op_ready two cycles after a reset instead of one
+  (398047e); no document states either figure, and the rate runs on
+  4d605fb include both.
+- The coverage and netlist smoke figures come from trees before the
+  registered unit boundaries (a0c61bd, 46144a3 and 4292dfa) and were not
+  repeated on the closing tree.
+- CI took 24 min 54 s on the last dry run against the 20 minutes it aims
+  at, on a loaded machine. top_r10_region (842 s there) is the long pole of
+  the top-level tests; the other 34 run beside it six at a time.
 - Not built yet: the curvature term of the upgrade (after release 1.0).
