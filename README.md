@@ -54,7 +54,7 @@ content of its inputs changes.
 | model/ | bit-exact Python model, synthetic sheets, host protocol model, Murphi models |
 | constraints/ | pin and bank plan (LPF), port list, crossing waivers |
 | flow/ | synthesis, place-and-route and stage scripts |
-| scripts/ | LPF check, crossing check, timing summary, placement picture, planted faults |
+| scripts/ | LPF check, crossing check, I/O check, timing summary, path profile, placement picture, planted faults |
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
 

@@ -17,6 +17,9 @@ and read from `build/pnr/seedN/pnr.log`. The floorplan check is `python3 flow/fl
 | run 2 | fbf6bdd | pinned blocks | 1 / 2 / 3 | 90.77 / 98.15 / 97.12 | 93.20 / 92.95 / 92.03 | 46,950 |
 | run 2, fenced | fbf6bdd | pinned blocks and regions | 3 | 74.78 | 92.27 | 46,950 |
 | fourth run | 5fa5a1c | pinned blocks | 1 / 2 / 3 | 96.04 / 99.02 / 98.65 | 86.30 / 89.36 / 90.95 | 47,027 (seed 2) |
+| fifth run B | 398a127 | pinned blocks, middle RAMs | 1 / 2 | 98.40 / 107.79 | 105.90 / 104.33 | 47,534 |
+| fifth run C | 4d605fb | pinned blocks, middle RAMs | 1 / 2 / 3 / 4 | 116.97 / 116.78 / 115.10 / 111.07 | 127.65 / 119.06 / 111.25 / 120.73 | 47,828 |
+| fifth run D | 5af7325 | pinned blocks, middle RAMs | 1 / 2 / 3 / 4 | 111.09 / 108.53 / 118.50 / 116.32 | 138.01 / 117.90 / 130.07 / 130.74 | 47,820 (seed 3) |
 
 engine_clk still fails on every seed. The interface paths of the earlier runs are gone, and the best seed is 12.7% short of 112.5 MHz. nextpnr reports no hold violation on any seed of runs 1 and 2 (`timing.md.new` of each seed, from `scripts/timing_report.py`). The logic counts differ between runs mostly through other units' changes on the same commits.
 

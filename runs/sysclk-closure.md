@@ -30,6 +30,10 @@ Routed sys_clk Fmax in MHz, against 125:
 | run 1 | 1f0e3f5 | 70.96 | 78.21 | stopped in routing | FIFO, builder, SDRAM controller and back to the FIFO (step 2) |
 | run 2 | ede981c | 94.24 | 94.86 | not run | builder to SDRAM controller and back (step 3) |
 | fourth run (record *Fourth place and route*) | 5fa5a1c | 86.30 | 89.36 | 90.95 | SDRAM controller plan through the arbiter's `wr_take` into the builder's input register (the loop of step 3, still open) |
+| fifth run A (record *Fifth place and route*) | 9b44c77 | not run | 94.79 | not run | the same loop |
+| fifth run B | 398a127 | 105.90 | 104.33 | not run | result FIFO into the packer's stall (seed 1); the SDRAM arbiter's reset-gated readies into the tile fetch (seed 2) |
+| fifth run C | 4d605fb | 127.65 | 119.06 | 111.25 | met on seed 1; the global reset flop into the SDRAM pad registers (seeds 2 and 4), the pixel FIFO and builder take loop (seed 3); seed 4 120.73 |
+| fifth run D | 5af7325 | 138.01 | 117.90 | 130.07 | met on seeds 1, 3 and 4 (seed 4 130.74); the bridge's reset copy through the packer (seed 2) |
 
 Seed 3 of run 1 was stopped after 1,396 s of routing, still circling on the
 last 585 arcs, to free its core for run 2. Seed 3 of run 2 was not started
