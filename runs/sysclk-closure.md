@@ -6,9 +6,10 @@ context, because the full image takes about a third back. The second run
 third run on the baseline 7c753d8 reached 87.45 and 86.98 MHz on seeds 1
 and 3. In both the worst path started at the pixel FIFO's block RAM output,
 whose clock-to-out alone is 4.26 ns, and ran through the pyramid builder's
-header decisions into its word counter enable. sys_clk does not meet
-125 MHz yet. The FIFO and header paths are gone, and the worst path is now
-the builder's write handshake with its SDRAM controller (step 3).
+header decisions into its word counter enable. After steps 1 to 7 and the
+per-channel pad reset of the fifth run, sys_clk meets 125 MHz on seeds 1,
+3 and 4 of 5af7325 (130.07 MHz on the committed seed 3) and misses on
+seed 2 by 0.48 ns (record *Fifth place and route*).
 
 Every image run below was made in a clean clone with
 
