@@ -139,6 +139,9 @@ Every item is open, with its reason.
   and the engines raise op_ready two cycles after a reset instead of one
   (398047e); no document states either figure, and the rate runs on
   4d605fb include both.
+- The field-limit run (R10, top_r10_field_limit) was repeated on 4d605fb
+  and had not finished at the stop (over 6,000 s of wall time on a loaded
+  machine); its last result is the pass on 94d40e6.
 - The coverage and netlist smoke figures come from trees before the
   registered unit boundaries (a0c61bd, 46144a3 and 4292dfa) and were not
   repeated on the closing tree.
