@@ -60,13 +60,12 @@ content of its inputs changes.
 
 ## State
 
-The CI figures come from `.ci/run` on a clean clone of commit 5af7325, with
-`CI=true` and an empty HOME: green in 24 min 54 s, on a machine that was
-also routing four place-and-route seeds and running three full-rate
-simulations, with 420 Python tests, every unit test, 35 top-level tests
-(the longest, top_r10_region, 842 s), the four-state run, synthesis, pack
-and 11 of 11 active planted faults caught. Later commits change documents
-and run records only. The place and route figures come from the fifth run
+The CI figures come from `.ci/run` on a clean clone of commit 44146a6, with
+`CI=true` and an empty HOME: green in 23 min 49 s, with 420 Python tests,
+every unit test, 35 top-level tests (the longest, top_r10_region, 755 s),
+the four-state run, synthesis, pack and 11 of 11 active planted faults
+caught. An earlier dry run on 5af7325, beside four place-and-route seeds,
+took 24 min 54 s. Later commits change the README only. The place and route figures come from the fifth run
 (record *Fifth place and route*). Each other figure names its run and
 commit in the record given.
 
@@ -145,7 +144,7 @@ Every item is open, with its reason.
 - The coverage and netlist smoke figures come from trees before the
   registered unit boundaries (a0c61bd, 46144a3 and 4292dfa) and were not
   repeated on the closing tree.
-- CI took 24 min 54 s on the last dry run against the 20 minutes it aims
-  at, on a loaded machine. top_r10_region (842 s there) is the long pole of
-  the top-level tests; the other 34 run beside it six at a time.
+- CI took 23 min 49 s on the last dry run against the 20 minutes it aims
+  at. top_r10_region (755 s there) is the long pole of the top-level
+  tests; the other 34 run beside it six at a time.
 - Not built yet: the curvature term of the upgrade (after release 1.0).
