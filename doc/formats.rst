@@ -167,11 +167,14 @@ Word    Field
 3k+2    SumP0 of the list (15:0), 31:16 zero
 9       gain (9:0, u2.8, 256 is 1.0), offset (24:16, s9)
 10      blanking value (7:0)
-11      zero
+11      curvature K (17:0), signed, 24 fraction bits, 31:18 zero
 ======  ==============================================================
 
 Level k is 0, 1 and 2 for G0, G1 and G2. SumP0 is written by the host and is
-the plain sum of P0 over the list.
+the plain sum of P0 over the list. Word 11 is zero for a template without
+curvature, and the golden image ignores it. Bits 31:18 of word 11 are
+ignored by the upgrade image. The bounding boxes include the curvature term
+(specification, section *Curvature term*).
 
 Job table
 ---------
@@ -206,8 +209,12 @@ Warp-correlation engine
 An operation runs one point list against one tile with one coefficient set
 and produces three sums. For point (tx, ty, P0):
 
-1. ``sx = A00 tx + A01 ty + C00`` and ``sy = A10 tx + A11 ty + C10``, exact,
-   in s13.16 tile coordinates (C00 and C10 are s10.16).
+1. ``sx = A00 tx + A01 ty + C00`` and
+   ``sy = A10 tx + A11 ty + C10 + ((K tx^2 << L) >>> 8)``, exact, in s13.16
+   tile coordinates (C00 and C10 are s10.16). K is the operation's curvature
+   (s18 with 24 fraction bits), L its level (0 to 2) and ``>>>`` the
+   arithmetic shift, so the term is ``floor(2^L K tx^2 / 2^8)`` in 1/65,536
+   pixel units. K is zero for region operations.
 2. ``xi = sx >> 16`` and ``yi = sy >> 16`` (floor), ``fx = (sx >> 8) & 255``
    and ``fy = (sy >> 8) & 255``.
 3. The point is blanked when ``xi < 0``, ``yi < 0``, ``xi + 1 >= W`` or
@@ -304,7 +311,9 @@ Word  Search                       Region                  End of sheet
 Status codes (bits 3:0): 0 OK, 1 NO_CANDIDATE, 2 ABORTED at the compute
 deadline, 3 UNINSPECTED (its half was closed uninspected, job not run),
 4 TILE_TOO_LARGE, 5 BAD_JOB. Bit 4 is DAMAGED: a tile of the job covers a G0
-line that was bad or missing, or a G1 or G2 line derived from one. Half state
+line that was bad or missing, or a G1 or G2 line derived from one. Bit 5 is
+CURVED, on search records of the upgrade image only: the template's K is not
+zero and the search evaluated at least one position. Bits 7:6 are zero. Half state
 is 0 complete, 1 clock lost in the frame, 2 no frame by the half deadline and
 3 incomplete at the half deadline. Bad lines count the G0 lines of the half's
 map.
@@ -326,7 +335,9 @@ Every stream between units is a valid and ready handshake: a transfer happens
 in a cycle where both are high, and valid never waits for ready. The records
 named here are the packed structures of ``fg_pkg``.
 
-* Engine (engine_clk): operations arrive as ``engine_op_t`` and leave as
+* Engine (engine_clk): operations arrive as ``engine_op_t`` (with the
+  curvature ``curve`` and the level ``level``, both zero for a region
+  operation) and leave as
   ``engine_sums_t``, in order, one ``engine_sums_t`` per operation with
   ``emit`` set. Tile and parameter words arrive as ``engine_load_t`` with valid
   only, one word per cycle at most, and are never refused. ``ctx_busy[c]`` is

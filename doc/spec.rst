@@ -37,7 +37,7 @@ a failed upgrade falls back to the golden image     ``top_r11_*``, ``top_b_*``
 at least 98% of tie-points within a quarter pixel   ``model_accuracy``
 on synthetic sheets, misses listed
 scores compared exactly                             ``sched_score_compare``
-the curvature upgrade closes on the same pins,      ``upgrade_pnr``
+the curvature upgrade closes on the same pins,      ``make release``, upgrade image
 banks and clock rates, golden image untouched
 ==================================================  ==============================
 
@@ -536,13 +536,72 @@ domains can each be reset alone. No port accepts a transfer while the logic
 behind it is in reset. What each reset does and how each crossing behaves is
 in the clock and reset note.
 
-Curvature upgrade room
-----------------------
+Curvature term
+--------------
 
-The field upgrade adds a second-order term in sy to every engine's address
-generator, about 300 LUTs and one multiplier per engine. The shipping image
-uses about 50,700 LUTs (61%), 142 block RAMs (68%) and 96 multipliers (62%),
-and the upgrade brings the LUTs to about 53,100 (63%) and the multipliers to
-104 (67%). The floorplan leaves one multiplier site and about 300 LUTs free in
-each engine's region, and the upgrade keeps the pins, banks and clock rates.
-The coefficient format of the new term is not yet fixed in the formats note.
+Release 2.0 adds a second-order term in one coordinate to every engine's
+address generator, for labels on curved stock. It reaches the boards as the
+upgrade image only. The golden image in every board's flash stays the
+release 1.0 build (commit f7bffcd, seed 3), so the boot record format, the
+flash map, the updater and the boot sequence above are those of 1.0, and the
+upgrade keeps every pin, bank, I/O standard, PLL setting and clock rate.
+
+The engine forms
+
+    sy = A10 tx + A11 ty + C10 + floor((K tx^2 << L) / 2^8)
+
+for a point at target x tx (u8, the level's pixels) at level L (0, 1 or 2).
+K is the G0 curvature coefficient of the template, signed, 18 bits with 24
+fraction bits, in word 11 of its descriptor. Because tx at level L is tx at
+G0 divided by 2^L, the term at level L is 2^L K tx^2 in that level's pixels.
+The shift by the level is applied to the 34-bit product K tx^2, never to K,
+so the multiplier operand is the same 18 bits at every level. With K = 0 the
+sums, positions and records are exactly those of 1.0.
+
+The term is measured from tx = 0, so over a list it is a shift and a shear
+plus a bow. We bound the bow of every level's list,
+``|K| (tx_max - tx_min)^2 / 4`` with tx in G0 pixels (2^L times the level's
+tx), at 2 G0 pixels. The host removes the term's shift and shear into C10
+and A10, and the bounding box of each level in the descriptor includes the
+whole transform, term included. The tile fetch is therefore unchanged, and a
+bow of 2 G0 pixels adds at most 3 rows to a G0 tile. A clipped tile above 64
+rows or 128 columns still ends the search with TILE_TOO_LARGE, so a template
+that fits in 1.0 with fewer than 61 rows also fits curved. The engine does
+not check the bound. A larger K is computed exactly all the same, and only
+its bounding box decides whether the search runs.
+
+K is taken only from the descriptor of the search being run. Region jobs do
+not use the term, because their points are sheet positions and not template
+points, and their records are unchanged. K is zero for every region
+operation and for every job whose descriptor was not fetched (a half closed
+uninspected, an abort, BAD_JOB), and no value of an earlier job is carried
+over.
+
+A search record of the upgrade image sets the CURVED status bit when its
+template's K is not zero and the search evaluated at least one position.
+VERSION reads 2.0 with the curvature bit set in the upgrade image. The
+golden image ignores word 11 and never sets CURVED, so a host that sends a
+curved template to a board that has fallen back to the golden image gets
+records without the bit and can tell that the term was not applied. The host
+reads VERSION before it loads curved templates.
+
+The upgrade needs a host confirmation within 30 s on every boot, because the
+1.0 golden image writes a fresh trial mark before each start of the upgrade
+(boot sequence, step 2).
+
+============================  =========  ==========  ===========================
+Item                          1.0        2.0         Source
+============================  =========  ==========  ===========================
+MULT18X18D per engine         10         11          one for K tx^2
+G0 tile height                64 rows    64 rows     at most 3 rows more for a
+                                                     curved template
+evaluations per sheet         7.45 M     7.45 M      one per cycle per engine
+one-sided channel A share     71.9%      about 74%   3 more rows on each G0 tile
+of the 16 ms window                                  of 12 words
+============================  =========  ==========  ===========================
+
+The 1.0 share is the ``top_rate_one_sided`` figure of the 1.0 release. The
+3 extra rows on each of 900 G0 tiles of 12 words add about 0.13 Mbyte to
+channel A's 4.52 Mbyte, which gives the 2.0 estimate. The rate runs of 2.0
+put the largest bow that this section allows on every template, because the
+taller tiles are the only added load.

@@ -42,6 +42,8 @@ class EngineOp:
     gain: int = GAIN_ONE
     offset: int = 0
     blank: int = 0
+    curve: int = 0      # K, s18 with 24 fraction bits
+    level: int = 0
 
 
 @dataclass
@@ -64,9 +66,17 @@ def check_op(op):
             raise ValueError(f"{name} {value} outside s9.16")
     if not 0 <= op.gain < 1024 or not -256 <= op.offset < 256 or not 0 <= op.blank < 256:
         raise ValueError("gain, offset or blanking value out of range")
+    if not -(1 << 17) <= op.curve < (1 << 17) or op.level not in (0, 1, 2):
+        raise ValueError(f"curvature {op.curve} or level {op.level} out of range")
 
 
-def sample(tile, points, a, c00, c10, gain=GAIN_ONE, offset=0, blank=0):
+def curve_term(tx, curve, level):
+    """floor((K tx^2 << L) / 2^8), the curvature term of sy in 1/65,536 pixel."""
+    tx = np.asarray(tx, dtype=np.int64)
+    return ((int(curve) * tx * tx) << level) >> 8
+
+
+def sample(tile, points, a, c00, c10, gain=GAIN_ONE, offset=0, blank=0, curve=0, level=0):
     """Engine output t for every point at every coefficient pair.
 
     c00 and c10 are arrays of positions. Returns (t, blanked) with shape
@@ -82,7 +92,7 @@ def sample(tile, points, a, c00, c10, gain=GAIN_ONE, offset=0, blank=0):
 
     # address generation
     sx = (a00 * tx + a01 * ty)[None, :] + c00
-    sy = (a10 * tx + a11 * ty)[None, :] + c10
+    sy = (a10 * tx + a11 * ty + curve_term(tx, curve, level))[None, :] + c10
     xi = sx >> 16
     yi = sy >> 16
     fx = (sx >> 8) & 255
@@ -125,7 +135,7 @@ def run(tile, points, op, sums=None):
     """One engine operation. With `sums` given, it accumulates without clearing."""
     check_op(op)
     t, blanked = sample(tile, points, (op.a00, op.a01, op.a10, op.a11), [op.c00], [op.c10],
-                        op.gain, op.offset, op.blank)
+                        op.gain, op.offset, op.blank, op.curve, op.level)
     sum_t, sum_tt, sum_tp0, count = accumulate(t, blanked, points.p0)
     if sums is None:
         sums = EngineSums(0, 0, 0, 0, 0)
@@ -136,9 +146,9 @@ def run(tile, points, op, sums=None):
                       sums.blanked + int(count[0]))
 
 
-def run_positions(tile, points, a, c00, c10, gain=GAIN_ONE, offset=0, blank=0):
+def run_positions(tile, points, a, c00, c10, gain=GAIN_ONE, offset=0, blank=0, curve=0, level=0):
     """One cleared operation per coefficient pair, as a list of EngineSums."""
-    t, blanked = sample(tile, points, a, c00, c10, gain, offset, blank)
+    t, blanked = sample(tile, points, a, c00, c10, gain, offset, blank, curve, level)
     sum_t, sum_tt, sum_tp0, count = accumulate(t, blanked, points.p0)
     return [EngineSums(int(sum_t[i]), int(sum_tt[i]), int(sum_tp0[i]), len(points), int(count[i]))
             for i in range(len(sum_t))]

@@ -22,6 +22,7 @@ STATUS_UNINSPECTED = 3
 STATUS_TILE_TOO_LARGE = 4
 STATUS_BAD_JOB = 5
 DAMAGED = 0x10
+CURVED = 0x20
 
 TILE_MAX_WIDTH = 128
 TILE_MAX_HEIGHT = 64
@@ -61,6 +62,7 @@ class Descriptor:
     gain: int = engine.GAIN_ONE
     offset: int = 0
     blank: int = 0
+    curve: int = 0      # K, word 11, s18 with 24 fraction bits
 
     def words(self):
         out = []
@@ -70,7 +72,7 @@ class Descriptor:
             out.append(entry.sum_p0 & 0xFFFF)
         out.append((self.gain & 0x3FF) | (self.offset & 0x1FF) << 16)
         out.append(self.blank & 0xFF)
-        out.append(0)
+        out.append(self.curve & 0x3FFFF)
         return out
 
     @classmethod
@@ -80,15 +82,15 @@ class Descriptor:
             head, box, sum_p0 = words[3 * k:3 * k + 3]
             levels.append(LevelList(head & 0x7FFFFF, (head >> 23) & 0x1FF,
                                     tuple(signed(box >> (8 * i), 8) for i in range(4)), sum_p0 & 0xFFFF))
-        return cls(levels, words[9] & 0x3FF, signed(words[9] >> 16, 9), words[10] & 0xFF)
+        return cls(levels, words[9] & 0x3FF, signed(words[9] >> 16, 9), words[10] & 0xFF, signed(words[11], 18))
 
 
-def bounding_box(points, a=(ONE, 0, 0, ONE)):
-    """Box of A t over a list in level pixels, low edges rounded down and high edges up."""
+def bounding_box(points, a=(ONE, 0, 0, ONE), curve=0, level=0):
+    """Box of the transform over a list in level pixels, low edges rounded down and high edges up."""
     tx = np.asarray(points.tx, dtype=np.int64)
     ty = np.asarray(points.ty, dtype=np.int64)
     sx = a[0] * tx + a[1] * ty
-    sy = a[2] * tx + a[3] * ty
+    sy = a[2] * tx + a[3] * ty + engine.curve_term(tx, curve, level)
     ceil = lambda value: -((-int(value)) >> 16)
     return (int(sx.min()) >> 16, int(sy.min()) >> 16, ceil(sx.max()), ceil(sy.max()))
 
@@ -383,6 +385,7 @@ def _list_ok(addr, count):
 def run_search(job, source):
     """Run a search job through all six steps. Returns a SearchResult."""
     result = SearchResult(job.number)
+    curved = 0
     if not POINTS_BASE <= job.descriptor <= POINTS_END - 12:
         result.status = STATUS_BAD_JOB
         return result
@@ -407,7 +410,7 @@ def run_search(job, source):
                 centre = (2 * best[0][0], 2 * best[0][1])
             tile, status = search_tile(level, origin, centre, entry.box, *source.level_size(level))
             if tile is None:
-                result.status = status | (DAMAGED if damaged else 0)
+                result.status = status | (DAMAGED if damaged else 0) | curved
                 return result
             pixels = source.tile(job.half, tile)
             damaged |= source.damaged(job.half, tile)
@@ -419,7 +422,8 @@ def run_search(job, source):
         offsets = step_positions(centre, radius, spacing)
         pairs = [coefficients(origin, offset, tile) for offset in offsets]
         sums = engine.run_positions(pixels, points, a, [p[0] for p in pairs], [p[1] for p in pairs],
-                                    descriptor.gain, descriptor.offset, descriptor.blank)
+                                    descriptor.gain, descriptor.offset, descriptor.blank, descriptor.curve, level)
+        curved = CURVED if descriptor.curve else 0
         best = None
         for offset, position in zip(offsets, sums):
             cov, var = score(entry.count, position, entry.sum_p0)
@@ -428,7 +432,7 @@ def run_search(job, source):
             if best is None or beats(cov, var, best[1], best[2]):
                 best = (offset, cov, var)
         if best is None:
-            result.status = STATUS_NO_CANDIDATE | (DAMAGED if damaged else 0)
+            result.status = STATUS_NO_CANDIDATE | (DAMAGED if damaged else 0) | curved
             return result
         result.trace.append(best)
         result.last_step = step
@@ -441,7 +445,7 @@ def run_search(job, source):
     result.dy = best[0][1] // EIGHTH
     result.cov = best[1]
     result.var = best[2]
-    result.status = STATUS_OK | (DAMAGED if damaged else 0)
+    result.status = STATUS_OK | (DAMAGED if damaged else 0) | curved
     return result
 
 

@@ -38,6 +38,7 @@ package fg_pkg;
   localparam logic [3:0] STATUS_TILE_TOO_LARGE = 4'd4;
   localparam logic [3:0] STATUS_BAD_JOB        = 4'd5;
   localparam int STATUS_DAMAGED_BIT = 4;
+  localparam int STATUS_CURVED_BIT  = 5;
   localparam int MAX_JOBS = 1024;
 
   // ENGINE
@@ -65,6 +66,8 @@ package fg_pkg;
     logic [9:0]         gain;        // u2.8
     logic signed [8:0]  offset;
     logic [7:0]         blank;
+    logic signed [17:0] curve;       // K, 24 fraction bits, zero for regions
+    logic [1:0]         level;       // shift of K tx^2
     logic [15:0]        tag;
   } engine_op_t;
 

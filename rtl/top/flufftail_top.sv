@@ -130,7 +130,7 @@ module flufftail_top
   logic [1:0]  pyramid_overflow_ctrl;
   logic        rx_overflow_ctrl;
 
-  regbank #(.VERSION({14'd0, 1'b0, IMAGE, 16'h0100})) registers (
+  regbank #(.VERSION({14'd0, 1'b1, IMAGE, 16'h0200})) registers (
     .clk(ctrl_clk), .rst(rst_ctrl),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata(register_rdata),
     .frame_width, .frame_height, .half_deadline, .compute_deadline, .gate_deadline,

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench: cameras, SDRAMs, host and press around the image.
-module tb_top;
+module tb_top #(
+  parameter bit IMAGE = 1'b1                 // 0 golden, 1 upgrade
+);
 
   // REGISTER ADDRESSES
   localparam logic [15:0] REG_ID               = 16'h0000;
@@ -62,7 +64,7 @@ module tb_top;
 `ifdef NETLIST
   flufftail_top dut (.*);
 `else
-  flufftail_top #(.FLASH_LOG_ENTRIES(16)) dut (.*);
+  flufftail_top #(.IMAGE(IMAGE), .FLASH_LOG_ENTRIES(16)) dut (.*);
 `endif
 
   // MODELS
@@ -628,7 +630,8 @@ module tb_top;
       end
       default:
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
-            && !choose_phy(name) && !choose_regs(name))
+            && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
+            && !choose_host(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -662,6 +665,9 @@ module tb_top;
   `include "tests_boot.svh"
   `include "tests_phy.svh"
   `include "tests_regs.svh"
+  `include "tests_curved.svh"
+  `include "tests_guards.svh"
+  `include "tests_host.svh"
 
   // The response to a sys_clk reset request is lost. The retry must get the
   // stored response with the next epoch, and the domain must be reset
@@ -715,6 +721,9 @@ module tb_top;
       body_boot(test_name);
       body_phy(test_name);
       body_regs(test_name);
+      body_curved(test_name);
+      body_guards(test_name);
+      body_host(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);

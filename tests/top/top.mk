@@ -29,7 +29,11 @@ TOP_CI_RATES  := top_rate_short
 TOP_CI_BOOT   := top_flash_update_host top_b_trial_mark_boots top_r12_failed_upgrade top_r11_boot_golden
 TOP_CI_PHY    := top_phy_management
 TOP_CI_REGS   := top_regs_fields
-TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS)
+TOP_CI_CURVED :=
+TOP_CI_GUARDS :=
+TOP_CI_HOST   :=
+TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
+                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 
 .PHONY: top-test top-full top-rates top-coverage top-xprop top-lint
 
