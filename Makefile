@@ -4,7 +4,7 @@ TMPDIR := /tmp
 export PYTHON BUILD TMPDIR
 
 .PHONY: test lint pytest unit-tests top-test synth pack pnr accuracy model ooc release mutants \
-        release-inputs pnr-upgrade timing-upgrade
+        release-inputs release-packages
 
 # CI ENTRY
 # The parts write to separate folders, so they run side by side under make -j.
@@ -28,7 +28,8 @@ test: top-test mutants synth pack unit-tests top-xprop pytest lint top-lint
 -include tests/netlist/netlist.mk
 
 pytest:
-	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py tests/test_timing_report.py tests/test_check_io.py tests/test_path_profile.py tests/test_release_summary.py
+	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py tests/test_timing_report.py tests/test_check_io.py tests/test_path_profile.py tests/test_release_summary.py \
+	  tests/test_image_record.py
 
 unit-tests: eth-test flash-test sched-test tiles-test sdram-test camera-test engine-test pyramid-test glue-test
 
@@ -41,37 +42,34 @@ ooc: engine-ooc sched-ooc eth-ooc flash-ooc pyramid-ooc sdram-ooc tiles-ooc glue
 
 # RELEASE
 # Every result of runs/ again from committed files, outside CI and for hours.
-# The inputs that several parts share (the CI test vectors, the top-level
-# bench, both images' netlists) are made first, so no two parts write one
-# file. The full-size vectors are written by the one part that reads them.
-# Then the parts run side by side, each into its own log with its status and
-# wall time, and the checks on the routed committed seed follow. A failing
-# part does not stop the others, and the target fails at the end. The first
-# seed is the committed one (flow/flow.mk).
+# The packages come first, by the same script as the CI's. The inputs that
+# several parts share (the CI test vectors, the top-level bench, the upgrade
+# image's netlist) are made next, so no two parts write one file. The
+# full-size vectors are written by the one part that reads them. Then the
+# parts run side by side, each into its own log with its status and wall
+# time, and the checks on the routed committed seed follow. A failing part
+# does not stop the others, and the target fails at the end. The seeds are
+# those of the upgrade image, the committed one first (flow/flow.mk). The
+# golden image is the release 1.0 build of its own commit (target golden).
 RELEASE_SEEDS ?= 3 1 2 4
 RELEASE_JOBS  ?= 12
 RELEASE_DIR   ?= $(BUILD)/release
 RELEASE_SEED  := $(firstword $(RELEASE_SEEDS))
-RELEASE_PARTS := top-rates top-full top-coverage $(addprefix pnr-seed,$(RELEASE_SEEDS)) pnr-upgrade \
+RELEASE_PARTS := top-rates top-full top-coverage $(addprefix pnr-seed,$(RELEASE_SEEDS)) golden \
                  test ooc top-netlist netlist-prims netlist-faults accuracy model
-RELEASE_CHECKS := timing-report cdc-check io-check path-profile floorplan-check timing-upgrade
+RELEASE_CHECKS := timing-report cdc-check io-check path-profile floorplan-check
 
 pnr-seed%: $(SYNTH_DIR)/flufftail.json
 	$(MAKE) --no-print-directory pnr SEED=$*
 
-pnr-upgrade:
-	$(MAKE) --no-print-directory pnr IMAGE=upgrade SEED=$(RELEASE_SEED)
-
-timing-upgrade:
-	$(MAKE) --no-print-directory timing-report IMAGE=upgrade TIMING_SEEDS=$(RELEASE_SEED) \
-	  TIMING_OUT=$(BUILD)/cdc/timing-upgrade.md
+release-packages:
+	bash scripts/install_packages.sh
 
 release-inputs:
 	$(MAKE) --no-print-directory tb-vectors
 	$(MAKE) --no-print-directory $(TOP_TB_BUILD)/obj/tb_top & bench=$$!; \
-	$(MAKE) --no-print-directory synth IMAGE=upgrade & upgrade=$$!; \
 	$(MAKE) --no-print-directory synth; status=$$?; \
-	wait $$bench || status=1; wait $$upgrade || status=1; exit $$status
+	wait $$bench || status=1; exit $$status
 
 release-part-%:
 	@mkdir -p $(RELEASE_DIR); start=$$(date +%s); \
@@ -89,11 +87,14 @@ release-check-%:
 
 release:
 	rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
+	start=$$(date +%s); $(MAKE) --no-print-directory release-packages > $(RELEASE_DIR)/packages.log 2>&1; status=$$?; \
+	  echo "packages $$status $$(( $$(date +%s) - start ))" > $(RELEASE_DIR)/packages.status; \
+	  [ $$status -eq 0 ] || { tail -n 40 $(RELEASE_DIR)/packages.log; exit 1; }
 	start=$$(date +%s); $(MAKE) --no-print-directory release-inputs > $(RELEASE_DIR)/inputs.log 2>&1; status=$$?; \
 	  echo "inputs $$status $$(( $$(date +%s) - start ))" > $(RELEASE_DIR)/inputs.status; \
 	  [ $$status -eq 0 ] || { tail -n 40 $(RELEASE_DIR)/inputs.log; exit 1; }
 	status=0; \
 	$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix release-part-,$(RELEASE_PARTS)) || status=1; \
 	$(MAKE) --no-print-directory -k $(addprefix release-check-,$(RELEASE_CHECKS)) || status=1; \
-	$(PYTHON) scripts/release_summary.py $(RELEASE_DIR) inputs $(RELEASE_PARTS) $(RELEASE_CHECKS) || status=1; \
+	$(PYTHON) scripts/release_summary.py $(RELEASE_DIR) packages inputs $(RELEASE_PARTS) $(RELEASE_CHECKS) || status=1; \
 	exit $$status

@@ -6,8 +6,11 @@ CELLS_BB    = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 # IMAGE
 # The golden image boots at power-up and is packed with the upgrade slot as
 # its boot address. The upgrade image is packed with boot address 0, so a
-# reconfiguration from it loads the golden image again.
-IMAGE      ?= golden
+# reconfiguration from it loads the golden image again. From release 2.0 the
+# tree builds the upgrade image, and the golden image in the boards' flash is
+# the release 1.0 build of GOLDEN_COMMIT (target golden). IMAGE=golden builds
+# the tree in golden mode, which is never shipped.
+IMAGE      ?= upgrade
 ifeq ($(IMAGE),golden)
 IMAGE_BIT    := 0
 IMAGE_SUFFIX :=
@@ -69,6 +72,7 @@ $(PNR_DIR)/seed$(SEED)/timing.md: $(PNR_DIR)/seed$(SEED)/flufftail.config script
 
 $(PNR_DIR)/seed$(SEED)/flufftail.bit: $(PNR_DIR)/seed$(SEED)/flufftail.config $(PNR_DIR)/seed$(SEED)/timing.md
 	ecppack --compress --bootaddr $(BOOT_ADDRESS) $< $@
+	$(PYTHON) scripts/image_record.py $@ --image $(IMAGE) --seed $(SEED) --out $@.md
 
 pnr: $(PNR_DIR)/seed$(SEED)/flufftail.bit
 
@@ -98,3 +102,24 @@ io-check: $(PNR_DIR)/seed$(SEED)/flufftail.config
 # curvature term (doc/floorplan.rst).
 floorplan-check: $(PNR_DIR)/seed$(SEED)/flufftail.config
 	$(PYTHON) flow/floorplan.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/floorplan.json
+
+# GOLDEN IMAGE
+# The release 1.0 golden image is rebuilt from its own commit with that
+# commit's flow, never from the tree, and its bitstream hash is compared with
+# the hash of an earlier build of the same commit and tools.
+GOLDEN_COMMIT ?= f7bffcd
+GOLDEN_SEED   ?= 3
+GOLDEN_SHA256 ?= d15f624993becae654f4cbf756f7f1b1179720fe0ab88a6da0910b4437c89e45
+GOLDEN_DIR    := $(abspath $(BUILD))/golden-$(GOLDEN_COMMIT)
+
+.PHONY: golden
+
+$(GOLDEN_DIR)/src/Makefile:
+	git cat-file -e $(GOLDEN_COMMIT)^{commit} || { echo "commit $(GOLDEN_COMMIT) is not in this checkout's history" >&2; exit 1; }
+	rm -rf $(GOLDEN_DIR)/src; mkdir -p $(GOLDEN_DIR)/src
+	git archive $(GOLDEN_COMMIT) | tar -x -C $(GOLDEN_DIR)/src
+
+golden: $(GOLDEN_DIR)/src/Makefile
+	$(MAKE) -C $(GOLDEN_DIR)/src --no-print-directory pnr SEED=$(GOLDEN_SEED) BUILD=$(GOLDEN_DIR)/build
+	$(PYTHON) scripts/image_record.py $(GOLDEN_DIR)/build/pnr/seed$(GOLDEN_SEED)/flufftail.bit --image golden \
+	  --seed $(GOLDEN_SEED) --commit $(GOLDEN_COMMIT) --expect $(GOLDEN_SHA256) --out $(GOLDEN_DIR)/golden.md

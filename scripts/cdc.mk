@@ -1,5 +1,5 @@
 CDC_DIR      := $(BUILD)/cdc
-CDC_NETLIST  ?= $(BUILD)/synth/flufftail.json
+CDC_NETLIST  ?= $(SYNTH_DIR)/flufftail.json
 CDC_REPORT   ?=
 CDC_OPTIONS  := --clocks doc/clocks.rst --waivers constraints/cdc_waivers.txt \
                 --clock-name 'word_clk[0]=cam0_word_clk' --clock-name 'word_clk[1]=cam1_word_clk' \
