@@ -9,7 +9,7 @@ export PYTHON BUILD TMPDIR
 # CI ENTRY
 # The parts write to separate folders, so they run side by side under make -j.
 # The longest come first, so that they start before the job slots fill.
-test: top-test mutants synth pack unit-tests top-xprop pytest lint top-lint
+test: top-test mutants synth pack unit-tests top-xprop pytest lint top-lint unchanged-constraints
 
 -include model/model.mk
 -include model/murphi/model.mk
@@ -29,7 +29,7 @@ test: top-test mutants synth pack unit-tests top-xprop pytest lint top-lint
 
 pytest:
 	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py tests/test_timing_report.py tests/test_check_io.py tests/test_path_profile.py tests/test_release_summary.py \
-	  tests/test_image_record.py
+	  tests/test_image_record.py tests/test_check_unchanged.py
 
 unit-tests: eth-test flash-test sched-test tiles-test sdram-test camera-test engine-test pyramid-test glue-test
 
@@ -57,7 +57,7 @@ RELEASE_DIR   ?= $(BUILD)/release
 RELEASE_SEED  := $(firstword $(RELEASE_SEEDS))
 RELEASE_PARTS := top-rates top-full top-coverage $(addprefix pnr-seed,$(RELEASE_SEEDS)) golden \
                  test ooc top-netlist netlist-prims netlist-faults accuracy model
-RELEASE_CHECKS := timing-report cdc-check io-check path-profile floorplan-check
+RELEASE_CHECKS := timing-report cdc-check io-check path-profile floorplan-check unchanged-check
 
 pnr-seed%: $(SYNTH_DIR)/flufftail.json
 	$(MAKE) --no-print-directory pnr SEED=$*

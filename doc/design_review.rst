@@ -335,3 +335,71 @@ Findings made while deriving the specification
        sheet claims an entry while its old end packet is repeated`` offers
        it at 16 offsets around the choice. Both fail on the bridge of
        aca65eb and pass on 7543b8e.
+
+Review of the curvature upgrade
+-------------------------------
+
+The plan for release 2.0 was read against the requirements and the shipped
+1.0 design in the same way, with the five cases below. Each changed the plan
+before the formats were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The 1.0 golden image writes a fresh trial mark before every start of
+       the upgrade, but the plan asked for one confirmation per new upgrade.
+       After the next power cycle an unconfirmed boot falls back at 30 s, and
+       the board stays in the golden image and returns uncurved records for
+       curved templates.
+     - high
+     - The upgrade needs a host confirmation within 30 s on every boot, as
+       the boot sequence of the specification says, and the upgrade keeps the
+       1.0 boot record format, flash map and updater.
+     - C1_TEST
+   * - C2
+     - With the level shift applied to K, a K that bends a 40-pixel G0 list by
+       8 pixels (54,627) becomes 218,508 at G2, which wraps in 18 bits to
+       -43,636, so the G2 step applies -0.59 instead of +2.93 pixels with
+       status OK. At the field's own bound (-131,072) the G1 and G2 values
+       wrap to 0.
+     - high
+     - The shift by the level is applied to the 34-bit product K tx^2, never
+       to K, and the limit is stated on the bow over a list.
+     - C2_TEST
+   * - C3
+     - An 8-pixel span adds 8 rows, so a typical 48 x 60 G0 tile becomes 68
+       rows and ends with TILE_TOO_LARGE on 2.0 though it ran on 1.0. Eight
+       more rows on every G0 tile of the one-sided case bring channel A to
+       77.5% of the bus against the 70% budget.
+     - medium
+     - The host removes the term's shift and shear into C10 and A10, and the
+       bow is bounded at 2 G0 pixels, at most 3 added rows (about 74%
+       one-sided). A template of fewer than 61 rows fits curved.
+     - C3_TEST
+   * - C4
+     - The 1.0 scheduler writes a slot's descriptor words only when it
+       fetches a descriptor. A region job after a curved search, or a search
+       in a closed half, keeps the previous job's word 11, so region sums
+       carry the term and CURVED follows the wrong template.
+     - medium
+     - K is zero for region operations and for every job whose descriptor
+       was not fetched, and CURVED is set only on a search that evaluated at
+       least one position.
+     - C4_TEST
+   * - C5
+     - The 1.0 release record gives no bitstream hash and bitstreams are not
+       committed, so a rebuild of the golden image cannot be compared, and a
+       check that cannot run fails.
+     - low
+     - Every image from 2.0 on is recorded with its sha256 and tool versions
+       (``scripts/image_record.py``), and ``make golden`` rebuilds f7bffcd,
+       seed 3, and compares its hash with an earlier build of the same commit
+       and tools.
+     - C5_TEST

@@ -123,3 +123,14 @@ golden: $(GOLDEN_DIR)/src/Makefile
 	$(MAKE) -C $(GOLDEN_DIR)/src --no-print-directory pnr SEED=$(GOLDEN_SEED) BUILD=$(GOLDEN_DIR)/build
 	$(PYTHON) scripts/image_record.py $(GOLDEN_DIR)/build/pnr/seed$(GOLDEN_SEED)/flufftail.bit --image golden \
 	  --seed $(GOLDEN_SEED) --commit $(GOLDEN_COMMIT) --expect $(GOLDEN_SHA256) --out $(GOLDEN_DIR)/golden.md
+
+# The upgrade keeps the golden commit's pins, constraints, ports and PLL
+# settings. The CI compares the constraint files, the release the netlists too.
+.PHONY: unchanged-constraints unchanged-check
+
+unchanged-constraints:
+	$(PYTHON) scripts/check_unchanged.py --commit $(GOLDEN_COMMIT)
+
+unchanged-check: golden
+	$(PYTHON) scripts/check_unchanged.py --commit $(GOLDEN_COMMIT) \
+	  --golden-netlist $(GOLDEN_DIR)/build/synth/flufftail.json --netlist $(SYNTH_DIR)/flufftail.json
