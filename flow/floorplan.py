@@ -8,8 +8,8 @@ import sys
 # ENGINE REGIONS
 # The LFE5U-85F has its multipliers in rows 10, 34 and 58 and its block RAMs in
 # rows 22, 46, 70 and 82, 52 of each per row. Each engine takes the columns of 11
-# multipliers in row 34 or 58 and at least 10 block RAMs in the row twelve below,
-# which leaves one multiplier for the curvature upgrade. Columns 51 to 70 stay
+# multipliers in row 34 or 58, which its 11 multipliers fill since the curvature
+# term, and at least 10 block RAMs in the row twelve below. Columns 51 to 70 stay
 # for the scheduler, whose 15 multipliers fill the 16 sites there.
 COLUMNS = [(1, 26), (27, 50), (71, 96), (97, 124)]
 BANDS = [(52, 75), (28, 51)]            # multipliers 58, RAM 70; multipliers 34, RAM 46
@@ -60,9 +60,8 @@ def bel_kind(site):
 
 # HARD BLOCKS
 # In pipeline order, so that the address multipliers sit by the parameter memory
-# and the interpolation by the tile banks. The last two multipliers and block
-# RAMs of each region stay free.
-MULTIPLIERS = ["mult_x0", "mult_x1", "mult_y0", "mult_y1", "mult_top", "mult_bottom",
+# and the interpolation by the tile banks.
+MULTIPLIERS = ["mult_x0", "mult_x1", "mult_y0", "mult_y1", "mult_curve", "mult_top", "mult_bottom",
                "mult_vertical", "mult_gain", "mult_tt", "mult_tp0"]
 MEMORIES = ["param_memory"] + [f"tile_store.g_bank[{k}].memory" for k in range(4)]
 
@@ -221,10 +220,6 @@ def check(routed_path, report_path):
         if hard_outside[region]:
             print(f"FAIL {region}: {hard_outside[region]} block RAMs or multipliers outside the region")
             failed = True
-        if free["TRELLIS_COMB"] < 300 or free["MULT18X18D"] < 1:
-            print(f"FAIL {region}: {free['TRELLIS_COMB']} LUTs and {free['MULT18X18D']} multipliers "
-                  "free, the curvature upgrade needs 300 and 1")
-            failed = True
     for unit, (count_inside, count) in middle.items():
         x0, y0, x1, y1 = plan["middle"]
         print(f"{unit.rstrip('.'):<13} {count_inside} of {count} cells in columns {x0} to {x1}, "
@@ -237,7 +232,7 @@ def check(routed_path, report_path):
         failed = True
     if failed:
         sys.exit(1)
-    print("floorplan: every engine's RAMs and multipliers in its region, upgrade room left in each, "
+    print("floorplan: every engine's RAMs and multipliers in its region, "
           "the middle units' hard blocks in the middle box")
 
 

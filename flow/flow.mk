@@ -98,8 +98,8 @@ io-check: $(PNR_DIR)/seed$(SEED)/flufftail.config
 	$(PYTHON) scripts/check_io.py $(PNR_DIR)/seed$(SEED)/routed.json
 
 # FLOORPLAN
-# Every engine in its region, and the room each region keeps for the
-# curvature term (doc/floorplan.rst).
+# Every engine's block RAMs and multipliers in its region, and the room left
+# in each region (doc/floorplan.rst).
 floorplan-check: $(PNR_DIR)/seed$(SEED)/flufftail.config
 	$(PYTHON) flow/floorplan.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/floorplan.json
 
