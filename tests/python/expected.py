@@ -73,11 +73,16 @@ def pyramid(g0):
 
 # ENGINE
 
-def evaluate(image, a, c00, c10, tx, ty, gain=256, offset=0, blank=0):
+def curve_term(tx, curve, level):
+    """floor(2^L K tx^2 / 2^8) in 1/65,536 pixel, from the exact product."""
+    return (curve * tx * tx * 2 ** level) // 256
+
+
+def evaluate(image, a, c00, c10, tx, ty, gain=256, offset=0, blank=0, curve=0, level=0):
     """(t, blanked) of one point, steps 1 to 5 of the engine arithmetic."""
     height, width = len(image), len(image[0])
     sx = a[0] * tx + a[1] * ty + c00
-    sy = a[2] * tx + a[3] * ty + c10
+    sy = a[2] * tx + a[3] * ty + c10 + curve_term(tx, curve, level)
     xi, yi = sx >> 16, sy >> 16
     fx, fy = (sx >> 8) & 255, (sy >> 8) & 255
     if xi < 0 or yi < 0 or xi + 1 >= width or yi + 1 >= height:
@@ -92,11 +97,11 @@ def evaluate(image, a, c00, c10, tx, ty, gain=256, offset=0, blank=0):
     return min(max(((g + 2048) >> 12) + offset, 0), 255), False
 
 
-def operation(image, points, a, c00, c10, gain=256, offset=0, blank=0):
+def operation(image, points, a, c00, c10, gain=256, offset=0, blank=0, curve=0, level=0):
     """(SumT, SumTT, SumTP0, blanked) of one operation over (tx, ty, P0) points."""
     sum_t = sum_tt = sum_tp0 = blanked = 0
     for tx, ty, p0 in points:
-        t, is_blanked = evaluate(image, a, c00, c10, tx, ty, gain, offset, blank)
+        t, is_blanked = evaluate(image, a, c00, c10, tx, ty, gain, offset, blank, curve, level)
         sum_t += t
         sum_tt += t * t
         sum_tp0 += t * p0
@@ -138,7 +143,7 @@ def beats(cov_s, var_s, cov_b, var_b):
     return cov_s * abs(cov_s) * var_b > cov_b * abs(cov_b) * var_s
 
 
-def search(levels, lists, boxes, origin, a=(ONE, 0, 0, ONE), gain=256, offset=0, blank=0):
+def search(levels, lists, boxes, origin, a=(ONE, 0, 0, ONE), gain=256, offset=0, blank=0, curve=0):
     """Six steps of a search on whole level images. Returns ("OK", best per step) or (status, steps so far)."""
     centre = (0, 0)
     best_per_step = []
@@ -167,7 +172,7 @@ def search(levels, lists, boxes, origin, a=(ONE, 0, 0, ONE), gain=256, offset=0,
             for dx in range(-radius, radius + 1):
                 d = (centre[0] + dx * spacing, centre[1] + dy * spacing)
                 sums = operation(tile, points, a, ok[0] + d[0] - (x0 << 16), ok[1] + d[1] - (y0 << 16),
-                                 gain, offset, blank)
+                                 gain, offset, blank, curve, level)
                 cov, var = cov_var(points, sums)
                 if var == 0 or sums[3]:
                     continue
@@ -232,12 +237,12 @@ def box_word(box):
     return sum((value & 0xFF) << (8 * i) for i, value in enumerate(box))
 
 
-def descriptor_words(levels, gain=256, offset=0, blank=0):
+def descriptor_words(levels, gain=256, offset=0, blank=0, curve=0):
     """levels: (address, count, box, SumP0) for G0, G1 and G2."""
     words = []
     for address, count, box, sum_p0 in levels:
         words += [address | count << 23, box_word(box), sum_p0]
-    return words + [gain | (offset & 0x1FF) << 16, blank, 0]
+    return words + [gain | (offset & 0x1FF) << 16, blank, curve & 0x3FFFF]
 
 
 def search_job_words(number, half, descriptor, a=(ONE, 0, 0, ONE), origin=(0, 0)):

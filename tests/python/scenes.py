@@ -12,12 +12,12 @@ def grid(columns, rows, spacing_x, spacing_y, xs=None, ys=None):
     return [(x, y) for y in ys for x in xs]
 
 
-def sampled_list(level_image, origin, level, targets):
-    """Points whose P0 is the engine output on level_image at Ok + t."""
+def sampled_list(level_image, origin, level, targets, a=IDENTITY, curve=0):
+    """Points whose P0 is the engine output on level_image at Ok + A t, with the level's curvature term."""
     ok = (expected.level_origin(origin[0], level), expected.level_origin(origin[1], level))
     points = []
     for tx, ty in targets:
-        t, blanked = expected.evaluate(level_image, IDENTITY, ok[0], ok[1], tx, ty)
+        t, blanked = expected.evaluate(level_image, a, ok[0], ok[1], tx, ty, curve=curve, level=level)
         assert not blanked, "template point outside its reference level"
         points.append((tx, ty, t))
     return points
@@ -49,12 +49,12 @@ class Scene:
     def put_list(self, points):
         return self.put_words([expected.point_word(tx, ty, p0) for tx, ty, p0 in points])
 
-    def put_template(self, lists, boxes=None, gain=256, offset=0, blank=0):
+    def put_template(self, lists, boxes=None, gain=256, offset=0, blank=0, curve=0):
         """lists: G0, G1, G2 point lists. Returns the descriptor address."""
         boxes = boxes or [box(points) for points in lists]
         entries = [(self.put_list(points), len(points), level_box, sum(p[2] for p in points))
                    for points, level_box in zip(lists, boxes)]
-        return self.put_words(expected.descriptor_words(entries, gain, offset, blank))
+        return self.put_words(expected.descriptor_words(entries, gain, offset, blank, curve))
 
     def source(self, bad=None):
         return search.MemorySource(self.memories, self.slot, self.width, self.height, bad)
