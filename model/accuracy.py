@@ -1,6 +1,7 @@
 """Tie-point accuracy of the bit-exact model on synthetic sheets.
 
 Run from the repository root: python3 -m model.accuracy --sheets 10 --jobs 12
+Curved sheets: python3 -m model.accuracy --settings tests/cases/sheets/curved.json
 """
 
 import argparse
@@ -19,6 +20,21 @@ from .engine import ONE
 
 TARGET_SHARE = 0.98
 TARGET_ERROR = 0.25
+
+# On curved sheets the searches without the term must miss at least five times
+# the share that the target allows, or the bows are too small to need the term.
+AFFINE_SHARE_LIMIT = 0.90
+
+# Job tables of a curved run: the term with its shift and shear in A10 and Oy,
+# the same tables with word 11 cleared as the 1.0 image reads them, and K = 0
+# with the least-squares line of each label's bend over its G0 list in A10 and Oy.
+CURVED_VIEWS = ("curved", "affine", "golden")
+VIEW_TITLES = {
+    "flat": "A identity, K = 0",
+    "curved": "with the term",
+    "affine": "affine only, K = 0, best line in A10 and Oy",
+    "golden": "curved tables with word 11 ignored (1.0 image)",
+}
 HISTOGRAM_EDGES = [0.0, 0.0625, 0.125, 0.1875, 0.25, 0.5, 1.0, 2.0, 4.0, math.inf]
 
 # Region jobs: a 20 x 12 block list stepped over itself, 6 x 5 times, 120 x 60 G0 pixels a job.
@@ -33,53 +49,99 @@ EDGE_REACH = 32 + 16 + 4
 
 
 @dataclass
+class View:
+    memories: list
+    predicted: list         # G0 displacement of each template centre that its job's transform predicts
+    curves: list            # K of each search job
+
+
+@dataclass
 class Setup:
     settings: synth.SheetSettings
-    memories: list
+    memories: list          # channels of the first view
     points: list            # TiePoint per search job, job number = index
     templates: list
     regions: list           # RegionJob
     region_list: object
+    views: dict = None      # name -> View
+    bows: list = None       # largest list bow of each curved template, G0 pixels
+
+
+def curved(settings):
+    return settings.bow[1] > 0
+
+
+def job_transform(view, settings, point, template, curvature):
+    """K, A and origin of a tie-point's job in one view."""
+    if view == "flat":
+        return 0, (ONE, 0, 0, ONE), template.origin
+    bend_x = synth.grid(settings)[point.stamp][0][0] + settings.stamp[0] / 2.0 - settings.window[0]
+    if view == "affine":
+        a, origin = select.fitted_transform(template.origin, curvature, bend_x, template.lists[0].tx)
+        return 0, a, origin
+    return select.bent_transform(template.origin, curvature, bend_x)
 
 
 def build_setup(settings, workers):
-    """Reference renders, templates, region lists and the job table in both channels."""
+    """Reference renders, templates, region lists and the job table in both channels, per view."""
     with multiprocessing.Pool(min(workers, 2)) as pool:
         references = pool.starmap(synth.render, [(settings, None, half) for half in (0, 1)])
-    memories = sheet.new_memories()
-    area = select.PointArea()
-    points, templates, jobs = [], [], []
 
     # tie-points, halves interleaved in the table
     per_half = [synth.tie_points(settings, half) for half in (0, 1)]
     levels = [pyramid.build(reference) for reference in references]
     order = [point for pair in zip(*per_half) for point in pair]
-    for number, point in enumerate(order):
-        template = select.make_template(levels[point.half], point.nominal)
-        select.write_template(memories, area, template)
-        points.append(point)
-        templates.append(template)
-        jobs.append(select.search_job(number, point.half, template))
+    points = order
+    templates = [select.make_template(levels[point.half], point.nominal) for point in order]
+    curvatures = [synth.label_curvatures(settings, half) for half in (0, 1)]
+    middle = select.template_centre(select.FULL_PLAN)
 
-    # regions over the top quarter of each half
+    views, bows = {}, []
     region_list = select.block_list(*REGION_BLOCK)
-    addr = select.write_list(memories, area, region_list)
-    regions = []
-    span_x = REGION_BLOCK[0] * REGION_COUNT[0]
-    span_y = REGION_BLOCK[1] * REGION_COUNT[1]
-    for half in (0, 1):
-        for row in range(REGION_ROWS):
-            for x0 in range(0, settings.width, span_x):
-                job = select.region_job(len(jobs), half, 0, addr, region_list, x0, row * span_y,
-                                        REGION_BLOCK, REGION_COUNT)
-                regions.append(job)
-                jobs.append(job)
+    for view in (("curved", "affine") if curved(settings) else ("flat",)):
+        memories = sheet.new_memories()
+        area = select.PointArea()
+        jobs, predicted, curves = [], [], []
+        for number, (point, template) in enumerate(zip(points, templates)):
+            curve, a, origin = job_transform(view, settings, point, template, curvatures[point.half][point.stamp])
+            if view == "curved":
+                bows.append(select.list_bow(template.lists, curve))
+                if bows[-1] > select.BOW_LIMIT:
+                    raise ValueError(f"job {number}: bow {bows[-1]:.3f} G0 pixels over a list, limit {select.BOW_LIMIT}")
+            select.write_template(memories, area, template, a=a, curve=curve)
+            jobs.append(search.SearchJob(number, point.half, template.address, *a, *origin))
+            predicted.append(select.predicted_shift(template.origin, a, curve, origin, middle))
+            curves.append(curve)
 
-    table = search.job_table_words(jobs)
-    for buffer in (0, 1):
-        for memory in memories:
-            memory.write_words(0x400000 + 0x20000 * buffer, table)
-    return Setup(settings, memories, points, templates, regions, region_list)
+        # regions over the top quarter of each half
+        addr = select.write_list(memories, area, region_list)
+        regions = []
+        span_x = REGION_BLOCK[0] * REGION_COUNT[0]
+        span_y = REGION_BLOCK[1] * REGION_COUNT[1]
+        for half in (0, 1):
+            for row in range(REGION_ROWS):
+                for x0 in range(0, settings.width, span_x):
+                    job = select.region_job(len(jobs), half, 0, addr, region_list, x0, row * span_y,
+                                            REGION_BLOCK, REGION_COUNT)
+                    regions.append(job)
+                    jobs.append(job)
+
+        table = search.job_table_words(jobs)
+        for buffer in (0, 1):
+            for memory in memories:
+                memory.write_words(0x400000 + 0x20000 * buffer, table)
+        views[view] = View(memories, predicted, curves)
+
+        # the 1.0 image ignores word 11 of the same tables
+        if view == "curved":
+            golden = [memory.copy() for memory in memories]
+            for job in jobs[:len(points)]:
+                for memory in golden:
+                    memory.write_word(job.descriptor + 11, 0)
+            views["golden"] = View(golden, predicted, [0] * len(points))
+
+    first = next(iter(views.values()))
+    return Setup(settings, first.memories, points, templates, regions, region_list, views, bows or None)
 
 
 def region_expected(frame, job, points):
@@ -103,30 +165,31 @@ _SETUP = None
 
 
 def run_one(index):
-    """One printed sheet: render, run the model, compare with the truth."""
+    """One printed sheet: render, run the model on every view's tables, compare with the truth."""
     setup = _SETUP
     settings = setup.settings
     started = time.time()
     frames = [synth.render(settings, index, half) for half in (0, 1)]
-    memories = [memory.copy() for memory in setup.memories]
-    modelled = time.time()
-    output = sheet.run_sheet(index, [sheet.HalfInput.from_image(frame) for frame in frames], memories,
-                             settings.width, settings.height)
-    modelled = time.time() - modelled
     layouts = [synth.layout(settings, index, half) for half in (0, 1)]
+    truths = [synth.truth(settings, layouts[point.half], point) for point in setup.points]
+    expected = {job.number: region_expected(frames[job.half], job, setup.region_list) for job in setup.regions}
 
-    searches = []
-    for point, template, result in zip(setup.points, setup.templates, output.results):
-        truth = synth.truth(settings, layouts[point.half], point)
-        searches.append((point, truth, result))
-
-    regions = []
-    for job in setup.regions:
-        result = output.results[job.number]
-        expected = region_expected(frames[job.half], job, setup.region_list)
-        got = (result.evaluations, result.blanked, result.sum_t, result.sum_tt, result.sum_tp0)
-        regions.append((job.number, result.status, got == expected))
-    return index, searches, regions, time.time() - started, modelled
+    outcomes, modelled = {}, 0.0
+    for name, view in setup.views.items():
+        memories = [memory.copy() for memory in view.memories]
+        began = time.time()
+        output = sheet.run_sheet(index, [sheet.HalfInput.from_image(frame) for frame in frames], memories,
+                                 settings.width, settings.height)
+        modelled = max(modelled, time.time() - began)
+        searches = [(point, truth, result, shift)
+                    for point, truth, result, shift in zip(setup.points, truths, output.results, view.predicted)]
+        regions = []
+        for job in setup.regions:
+            result = output.results[job.number]
+            got = (result.evaluations, result.blanked, result.sum_t, result.sum_tt, result.sum_tp0)
+            regions.append((job.number, result.status, got == expected[job.number]))
+        outcomes[name] = (searches, regions)
+    return index, outcomes, time.time() - started, modelled
 
 
 # MISS CAUSES
@@ -186,34 +249,65 @@ def commit_id():
         return "unknown"
 
 
-def report(setup, runs, command, elapsed):
-    errors, misses, lines = [], [], []
-    region_total = region_exact = 0
-    per_sheet = []
-    for index, searches, regions, *_ in sorted(runs, key=lambda run: run[0]):
+def view_figures(setup, runs, name):
+    """Errors, misses, per-sheet counts and region and CURVED counts of one view over all sheets."""
+    errors, misses, per_sheet = [], [], []
+    region_total = region_exact = curved_records = ok_flat = 0
+    for index, outcomes, *_ in sorted(runs, key=lambda run: run[0]):
+        searches, regions = outcomes[name]
         sheet_errors = []
-        for point, truth, result in searches:
+        for point, truth, result, shift in searches:
             ok = result.status & 0xF == search.STATUS_OK
-            error = math.hypot(result.dx / 8 - truth[0], result.dy / 8 - truth[1]) if ok else math.inf
+            position = (shift[0] + result.dx / 8, shift[1] + result.dy / 8)
+            error = math.hypot(position[0] - truth[0], position[1] - truth[1]) if ok else math.inf
             errors.append(error)
             sheet_errors.append(error)
+            curved_records += bool(result.status & search.CURVED)
+            ok_flat += ok and not result.status & search.CURVED
             if error > TARGET_ERROR:
                 template = setup.templates[result.number]
-                misses.append((index, result.number, point, truth, result,
-                               classify(setup.settings, template, truth, result), ncc(template, result), error))
+                target = (truth[0] - shift[0], truth[1] - shift[1])
+                misses.append((index, result.number, point, truth, result, position,
+                               classify(setup.settings, template, target, result), ncc(template, result), error))
         per_sheet.append((index, len(sheet_errors), sum(e <= TARGET_ERROR for e in sheet_errors)))
         region_total += len(regions)
         region_exact += sum(1 for _, status, same in regions if same and status == search.STATUS_OK)
-
     errors = np.array(errors)
-    within = int((errors <= TARGET_ERROR).sum())
+    return dict(errors=errors, within=int((errors <= TARGET_ERROR).sum()), misses=misses, per_sheet=per_sheet,
+                region_total=region_total, region_exact=region_exact, curved_records=curved_records, ok_flat=ok_flat)
+
+
+def cause_counts(misses):
+    causes = {}
+    for miss in misses:
+        causes[miss[6]] = causes.get(miss[6], 0) + 1
+    return sorted(causes.items(), key=lambda item: -item[1])
+
+
+def report(setup, runs, command, elapsed):
+    """Report text and the list of failed checks."""
+    names = list(setup.views)
+    figures = {name: view_figures(setup, runs, name) for name in names}
+    main_view = figures[names[0]]
+    errors = main_view["errors"]
+    within = main_view["within"]
     share = within / len(errors)
+    failed = []
+    if share < TARGET_SHARE:
+        failed.append(f"{100 * share:.2f}% within {TARGET_ERROR} pixel, target {100 * TARGET_SHARE:.0f}%")
     verdict = "met" if share >= TARGET_SHARE else "NOT met"
+    lines = []
 
     lines.append(f"Command: {command}")
     lines.append(f"Commit: {commit_id()}")
-    lines.append(f"Sheets: {len(runs)}, searches: {len(errors)}, region jobs: {region_total}, "
-                 f"wall time {elapsed:.0f} s, model time per sheet {max(run[4] for run in runs):.1f} s at most")
+    lines.append(f"Sheets: {len(runs)}, searches: {len(errors)}, region jobs: {main_view['region_total']}, "
+                 f"wall time {elapsed:.0f} s, model time per sheet and view {max(run[3] for run in runs):.1f} s "
+                 f"at most")
+    if setup.bows:
+        bows = np.array(setup.bows)
+        lines.append(f"Label bows {setup.settings.bow[0]:g} to {setup.settings.bow[1]:g} G0 pixels over "
+                     f"{setup.settings.bow_span:g} pixels of x; largest bow over a template's lists: median "
+                     f"{np.median(bows):.2f}, largest {bows.max():.3f} G0 pixels (limit {select.BOW_LIMIT:g})")
     lines.append("")
     lines.append(f"Tie-points within {TARGET_ERROR} G0 pixel of the truth: {within} of {len(errors)} "
                  f"({100 * share:.2f}%), target {100 * TARGET_SHARE:.0f}% {verdict}")
@@ -221,7 +315,41 @@ def report(setup, runs, command, elapsed):
     lines.append(f"Error median {np.median(finite):.3f}, 95th percentile {np.percentile(finite, 95):.3f}, "
                  f"99th percentile {np.percentile(finite, 99):.3f} G0 pixel, {int((~np.isfinite(errors)).sum())} "
                  f"searches without a position")
-    lines.append(f"Region jobs equal to sums taken straight from the frame: {region_exact} of {region_total}")
+    lines.append(f"Region jobs equal to sums taken straight from the frame: {main_view['region_exact']} of "
+                 f"{main_view['region_total']}")
+    for name in names:
+        if figures[name]["region_exact"] != figures[name]["region_total"]:
+            failed.append(f"{name}: {figures[name]['region_total'] - figures[name]['region_exact']} region jobs differ")
+
+    # views of the curved tables
+    if len(names) > 1:
+        affine = figures["affine"]["within"] / len(figures["affine"]["errors"])
+        if affine > AFFINE_SHARE_LIMIT:
+            failed.append(f"affine only {100 * affine:.2f}% within {TARGET_ERROR} pixel, above "
+                          f"{100 * AFFINE_SHARE_LIMIT:.0f}%: the bows do not show the term")
+        lines.append("")
+        lines.append(f"Affine only must stay at or below {100 * AFFINE_SHARE_LIMIT:.0f}% within {TARGET_ERROR} "
+                     f"pixel: {100 * affine:.2f}%, {'met' if affine <= AFFINE_SHARE_LIMIT else 'NOT met'}")
+        lines.append("")
+        lines.append("| Job tables | Within 0.25 G0 pixel | Share | Median error | Without a position | CURVED records |")
+        lines.append("|---|---|---|---|---|---|")
+        for name in names:
+            view = figures[name]
+            finite_view = view["errors"][np.isfinite(view["errors"])]
+            lines.append(f"| {VIEW_TITLES[name]} | {view['within']} of {len(view['errors'])} | "
+                         f"{100 * view['within'] / len(view['errors']):.2f}% | {np.median(finite_view):.3f} | "
+                         f"{len(view['errors']) - len(finite_view)} | {view['curved_records']} |")
+            if name == "curved" and view["ok_flat"]:
+                failed.append(f"curved: {view['ok_flat']} OK records without CURVED")
+            if name != "curved" and view["curved_records"]:
+                failed.append(f"{name}: {view['curved_records']} CURVED records with K = 0")
+        for name in names[1:]:
+            lines.append("")
+            lines.append(f"| Cause, {VIEW_TITLES[name]} | Misses |")
+            lines.append("|---|---|")
+            for cause, count in cause_counts(figures[name]["misses"]):
+                lines.append(f"| {cause} | {count} |")
+
     lines.append("")
     lines.append("| Error (G0 pixel) | Searches |")
     lines.append("|---|---|")
@@ -232,24 +360,24 @@ def report(setup, runs, command, elapsed):
     lines.append("")
     lines.append("| Sheet | Searches | Within |")
     lines.append("|---|---|---|")
-    for index, total, good in per_sheet:
+    for index, total, good in main_view["per_sheet"]:
         lines.append(f"| {index} | {total} | {good} |")
     lines.append("")
-    causes = {}
-    for miss in misses:
-        causes[miss[5]] = causes.get(miss[5], 0) + 1
     lines.append("| Cause | Misses |")
     lines.append("|---|---|")
-    for cause, count in sorted(causes.items(), key=lambda item: -item[1]):
+    for cause, count in cause_counts(main_view["misses"]):
         lines.append(f"| {cause} | {count} |")
     lines.append("")
     lines.append("| Sheet | Job | Half | Stamp | Centre (x, y) | Truth | Result | Error | NCC | Cause |")
     lines.append("|---|---|---|---|---|---|---|---|---|---|")
-    for index, number, point, truth, result, cause, score, error in misses:
+    for index, number, point, truth, result, position, cause, score, error in main_view["misses"]:
         lines.append(f"| {index} | {number} | {point.half} | {point.stamp} | ({point.nominal[0]:.0f}, "
                      f"{point.nominal[1]:.0f}) | ({truth[0]:.3f}, {truth[1]:.3f}) | "
-                     f"({result.dx / 8:.3f}, {result.dy / 8:.3f}) | {error:.3f} | {score:.3f} | {cause} |")
-    return "\n".join(lines) + "\n", share, region_exact == region_total
+                     f"({position[0]:.3f}, {position[1]:.3f}) | {error:.3f} | {score:.3f} | {cause} |")
+    if failed:
+        lines.append("")
+        lines.extend(f"FAILED: {reason}" for reason in failed)
+    return "\n".join(lines) + "\n", failed
 
 
 def main(argv=None):
@@ -269,14 +397,14 @@ def main(argv=None):
         runs = []
         for run in pool.imap_unordered(run_one, range(args.sheets)):
             runs.append(run)
-            print(f"sheet {run[0]} done in {run[3]:.1f} s, of which {run[4]:.1f} s in the model", flush=True)
+            print(f"sheet {run[0]} done in {run[2]:.1f} s, {run[3]:.1f} s at most in the model per view", flush=True)
     command = "python3 -m model.accuracy " + " ".join(argv if argv is not None else sys.argv[1:])
-    text, share, regions_exact = report(_SETUP, runs, command.strip(), time.time() - started)
+    text, failed = report(_SETUP, runs, command.strip(), time.time() - started)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "report.md"), "w") as handle:
         handle.write(text)
     print(text)
-    return 0 if share >= TARGET_SHARE and regions_exact else 1
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -8,8 +8,13 @@ TB_SCENARIOS ?= short r3 r10 r10_short edge bad_pairs rebuilt silent
 
 .PHONY: accuracy tb-vectors
 
+# Both runs go ahead when the first fails, and the target fails if either did.
 accuracy:
-	$(PYTHON) -m model.accuracy --sheets $(ACCURACY_SHEETS) --jobs $(MODEL_JOBS) --out $(MODEL_OUT)/accuracy
+	@status=0; \
+	$(PYTHON) -m model.accuracy --sheets $(ACCURACY_SHEETS) --jobs $(MODEL_JOBS) --out $(MODEL_OUT)/accuracy || status=1; \
+	$(PYTHON) -m model.accuracy --settings tests/cases/sheets/curved.json --sheets $(ACCURACY_SHEETS) \
+	  --jobs $(MODEL_JOBS) --out $(MODEL_OUT)/accuracy-curved || status=1; \
+	exit $$status
 
 # full is left out of the default because its camera files are 1.6 Mbyte a half
 # The release makes these scenarios once before its parts run side by side,

@@ -109,9 +109,52 @@ def make_template(levels, centre, plan=FULL_PLAN):
     return Template(origin, lists)
 
 
-def descriptor(lists, gain=256, offset=0, blank=0, addresses=(0, 0, 0)):
-    return Descriptor([LevelList(addr, len(points), bounding_box(points), int(np.sum(points.p0)))
-                       for addr, points in zip(addresses, lists)], gain, offset, blank)
+def descriptor(lists, gain=256, offset=0, blank=0, addresses=(0, 0, 0), a=(ONE, 0, 0, ONE), curve=0):
+    """Descriptor whose boxes cover the job's A and the curvature term of each level."""
+    return Descriptor([LevelList(addr, len(points), bounding_box(points, a, curve, level), int(np.sum(points.p0)))
+                       for level, (addr, points) in enumerate(zip(addresses, lists))], gain, offset, blank, curve)
+
+
+# CURVED LABELS
+
+CURVE_ONE = 1 << 24     # K of 1 / G0 pixel
+BOW_LIMIT = 2.0         # G0 pixels over any level's list
+
+
+def list_bow(lists, curve):
+    """Largest bow |K| (tx_max - tx_min)^2 / 4 over the levels' lists, tx in G0 pixels."""
+    spans = [(int(points.tx.max()) - int(points.tx.min())) << level for level, points in enumerate(lists)]
+    return abs(curve) * max(spans) ** 2 / 4 / CURVE_ONE
+
+
+def bent_transform(origin, curvature, bend_x):
+    """K, A and origin of a label whose y bends by curvature (x - bend_x)^2, in G0 pixels.
+
+    The engine measures the term from tx = 0, so its shift and shear over the
+    list go into Oy and A10, and the term itself adds only the bow.
+    """
+    curve = int(round(curvature * CURVE_ONE))
+    offset = origin[0] / ONE - bend_x
+    a10 = int(round(2 * curve * offset / CURVE_ONE * ONE))
+    oy = origin[1] + int(round(curve * offset * offset / CURVE_ONE * ONE))
+    return curve, (ONE, 0, a10, ONE), (origin[0], oy)
+
+
+def fitted_transform(origin, curvature, bend_x, tx):
+    """A and origin of the same bend without the term: the least-squares line over target x values tx."""
+    curve = int(round(curvature * CURVE_ONE))
+    tx = np.asarray(tx, dtype=np.float64)
+    x = origin[0] / ONE + tx - bend_x
+    slope, intercept = np.polyfit(tx, curve / CURVE_ONE * x * x, 1)
+    return (ONE, 0, int(round(slope * ONE)), ONE), (origin[0], origin[1] + int(round(intercept * ONE)))
+
+
+def predicted_shift(origin, a, curve, job_origin, target):
+    """G0 displacement of target t that a job's transform predicts against the flat template."""
+    tx, ty = target
+    sx = job_origin[0] + a[0] * tx + a[1] * ty
+    sy = job_origin[1] + a[2] * tx + a[3] * ty + curve * tx * tx / 256
+    return (sx - origin[0]) / ONE - tx, (sy - origin[1]) / ONE - ty
 
 
 # POINT-LIST AREA
@@ -135,7 +178,7 @@ class PointArea:
         return addr
 
 
-def write_template(memories, area, template, gain=256, offset=0, blank=0):
+def write_template(memories, area, template, gain=256, offset=0, blank=0, a=(ONE, 0, 0, ONE), curve=0):
     """Place a template's lists and descriptor in every channel. Returns the descriptor address."""
     addresses = []
     for points in template.lists:
@@ -144,7 +187,7 @@ def write_template(memories, area, template, gain=256, offset=0, blank=0):
         for memory in memories:
             memory.write_words(addr, words)
         addresses.append(addr)
-    template.descriptor = descriptor(template.lists, gain, offset, blank, addresses)
+    template.descriptor = descriptor(template.lists, gain, offset, blank, addresses, a, curve)
     words = template.descriptor.words()
     template.address = area.place(words)
     for memory in memories:

@@ -30,6 +30,8 @@ class SheetSettings:
     noise: tuple = (1.0, 2.5)       # camera noise sigma in grey levels
     tie_points: tuple = (3, 3)      # per stamp, x and y
     tie_margin: tuple = (36, 46)    # first tie-point from the stamp corner
+    bow: tuple = (0.0, 0.0)         # label bow in G0 pixels over bow_span, magnitude uniform, sign random
+    bow_span: float = 60.0          # G0 pixels of x
 
     @classmethod
     def load(cls, path):
@@ -189,31 +191,45 @@ def make_design(rng, width, height):
 
 @dataclass
 class Stamp:
-    """One printed stamp: sheet = origin + centre + M (u - centre) + shift."""
+    """One printed stamp: sheet = origin + centre + M (u - centre) + shift, then y bent by
+    curvature (x - bend_x)^2, where bend_x is the nominal centre column of the label."""
     design: int
     origin: tuple
     matrix: tuple                   # m00, m01, m10, m11
     shift: tuple
     density: float = 1.0
     blur: float = 0.0
+    curvature: float = 0.0          # 1 / G0 pixel
 
     def centre(self, settings):
         return settings.stamp[0] / 2.0, settings.stamp[1] / 2.0
+
+    def bend_x(self, settings):
+        return self.origin[0] + settings.stamp[0] / 2.0
 
     def to_sheet(self, settings, u, v):
         cx, cy = self.centre(settings)
         m00, m01, m10, m11 = self.matrix
         du, dv = u - cx, v - cy
-        return (self.origin[0] + cx + m00 * du + m01 * dv + self.shift[0],
-                self.origin[1] + cy + m10 * du + m11 * dv + self.shift[1])
+        x = self.origin[0] + cx + m00 * du + m01 * dv + self.shift[0]
+        y = self.origin[1] + cy + m10 * du + m11 * dv + self.shift[1]
+        return x, y + self.curvature * (x - self.bend_x(settings)) ** 2
 
     def to_stamp(self, settings, x, y):
         cx, cy = self.centre(settings)
         m00, m01, m10, m11 = self.matrix
         det = m00 * m11 - m01 * m10
+        y = y - self.curvature * (x - self.bend_x(settings)) ** 2
         dx = x - self.origin[0] - cx - self.shift[0]
         dy = y - self.origin[1] - cy - self.shift[1]
         return cx + (m11 * dx - m01 * dy) / det, cy + (-m10 * dx + m00 * dy) / det
+
+    def sheet_box(self, settings, u0, v0, u1, v1):
+        """Sheet box of a stamp rectangle. The middle column is sampled too, where a bent edge peaks."""
+        middle = min(max(self.centre(settings)[0], u0), u1)
+        points = [self.to_sheet(settings, u, v) for u in (u0, middle, u1) for v in (v0, v1)]
+        return (min(p[0] for p in points), min(p[1] for p in points),
+                max(p[0] for p in points), max(p[1] for p in points))
 
 
 def designs(settings):
@@ -234,12 +250,27 @@ def grid(settings):
     return out
 
 
+def label_curvatures(settings, half):
+    """Curvature of every label of a half, the same on every sheet and known to the host.
+
+    A bow b over the span s is a curvature of 4 b / s^2. The draws come from
+    their own generator, so flat settings render as before.
+    """
+    count = len(grid(settings))
+    if settings.bow[1] <= 0:
+        return [0.0] * count
+    rng = np.random.default_rng([settings.seed, 3, half])
+    bows = rng.uniform(*settings.bow, size=count) * rng.choice([-1.0, 1.0], size=count)
+    return [float(4.0 * bow / settings.bow_span ** 2) for bow in bows]
+
+
 def layout(settings, sheet, half):
     """Stamps of one half of a printed sheet.
 
     Sheet None gives the reference: no distortion, nominal density and the
-    middle of the blur range. Templates taken from an unblurred render put
-    the sub-pixel peaks up to 0.3 pixel off on blurred prints.
+    middle of the blur range, and flat labels. Templates taken from an
+    unblurred render put the sub-pixel peaks up to 0.3 pixel off on blurred
+    prints.
     """
     stamps = []
     if sheet is None:
@@ -249,12 +280,14 @@ def layout(settings, sheet, half):
         return stamps
     rng = np.random.default_rng([settings.seed, 1, sheet, half])
     half_shift = rng.uniform(-settings.half_shift, settings.half_shift, size=2)
-    for origin, design in grid(settings):
+    curvatures = label_curvatures(settings, half)
+    for (origin, design), curvature in zip(grid(settings), curvatures):
         angle = math.radians(rng.uniform(-settings.rotation, settings.rotation))
         scale = 1.0 + rng.uniform(-settings.scale, settings.scale)
         matrix = (scale * math.cos(angle), -scale * math.sin(angle), scale * math.sin(angle), scale * math.cos(angle))
         shift = tuple(rng.uniform(-settings.shift, settings.shift, size=2) + half_shift)
-        stamps.append(Stamp(design, origin, matrix, shift, rng.uniform(*settings.density), rng.uniform(*settings.blur)))
+        stamps.append(Stamp(design, origin, matrix, shift, rng.uniform(*settings.density), rng.uniform(*settings.blur),
+                            curvature))
     return stamps
 
 
@@ -279,12 +312,12 @@ def render_stamp(settings, design, stamp, window):
     """
     s = settings.supersample
     wx0, wy0, wx1, wy1 = window
-    corners = [stamp.to_sheet(settings, u, v) for u in (0, settings.stamp[0]) for v in (0, settings.stamp[1])]
+    box = stamp.sheet_box(settings, 0, 0, settings.stamp[0], settings.stamp[1])
     margin = 4 + int(math.ceil(3 * stamp.blur))
-    x0 = max(int(math.floor(min(c[0] for c in corners))) - margin, wx0)
-    y0 = max(int(math.floor(min(c[1] for c in corners))) - margin, wy0)
-    x1 = min(int(math.ceil(max(c[0] for c in corners))) + margin, wx1)
-    y1 = min(int(math.ceil(max(c[1] for c in corners))) + margin, wy1)
+    x0 = max(int(math.floor(box[0])) - margin, wx0)
+    y0 = max(int(math.floor(box[1])) - margin, wy0)
+    x1 = min(int(math.ceil(box[2])) + margin, wx1)
+    y1 = min(int(math.ceil(box[3])) + margin, wy1)
     if x1 <= x0 or y1 <= y0:
         return None
 
@@ -294,12 +327,11 @@ def render_stamp(settings, design, stamp, window):
 
     # line art, each part only over its own box
     for part in design.art:
-        bx0, by0, bx1, by1 = part.box()
-        box = [stamp.to_sheet(settings, u, v) for u in (bx0, bx1) for v in (by0, by1)]
-        ix0 = max(int((min(c[0] for c in box) - 1 - x0 + 0.5) * s), 0)
-        ix1 = min(int((max(c[0] for c in box) + 1 - x0 + 0.5) * s) + 1, len(fine_x))
-        iy0 = max(int((min(c[1] for c in box) - 1 - y0 + 0.5) * s), 0)
-        iy1 = min(int((max(c[1] for c in box) + 1 - y0 + 0.5) * s) + 1, len(fine_y))
+        sx0, sy0, sx1, sy1 = stamp.sheet_box(settings, *part.box())
+        ix0 = max(int((sx0 - 1 - x0 + 0.5) * s), 0)
+        ix1 = min(int((sx1 + 1 - x0 + 0.5) * s) + 1, len(fine_x))
+        iy0 = max(int((sy0 - 1 - y0 + 0.5) * s), 0)
+        iy1 = min(int((sy1 + 1 - y0 + 0.5) * s) + 1, len(fine_y))
         if ix1 <= ix0 or iy1 <= iy0:
             continue
         gx, gy = np.meshgrid(fine_x[ix0:ix1], fine_y[iy0:iy1])

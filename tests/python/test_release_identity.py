@@ -9,7 +9,7 @@ import numpy as np
 import pytest
 
 import model
-from model import search, sheet, tbvec
+from model import search, sheet, synth, tbvec
 
 RELEASE = "f7bffcd"
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
@@ -299,3 +299,13 @@ def test_first_accuracy_sheet_of_each_case_gives_the_release_records(release, ca
         outputs[package] = package.sheet.run_sheet(0, halves, memories, settings.width, settings.height).records()
     assert len(outputs[release]) == len(setup.points) + len(setup.regions) + 1
     assert outputs[model] == outputs[release]
+
+
+def test_flat_settings_render_the_release_sheets(release):
+    settings = synth.SheetSettings.load(REPOSITORY / "tests" / "cases" / "sheets" / "full.json")
+    old = release.synth.SheetSettings.load(REPOSITORY / "tests" / "cases" / "sheets" / "full.json")
+    window = (0, 0, 336, 420)
+    for sheet_number in (None, 3):
+        for half in (0, 1):
+            assert np.array_equal(synth.render(settings, sheet_number, half, window),
+                                  release.synth.render(old, sheet_number, half, window))
