@@ -1,7 +1,7 @@
 import numpy as np
 import pytest
 
-from model import engine, link, search, sheet
+from model import engine, link, search, select, sheet, synth
 
 import expected
 from scenes import IDENTITY, ONE, Scene, grid, sampled_list
@@ -403,3 +403,66 @@ def test_curved_is_not_set_on_an_uninspected_search(state):
     assert output.results[3].status == search.STATUS_UNINSPECTED
     assert output.results[0].status == search.STATUS_OK | search.CURVED
     assert output.results[4].status == search.STATUS_UNINSPECTED
+
+
+# HOST SIDE OF CURVED LABELS
+
+def test_bent_transform_puts_the_whole_bend_into_oy_a10_and_k():
+    origin = ((300 << 16) + 1234, (200 << 16) + 777)
+    curvature, bend_x = 0.0021, 372.0
+    curve, a, job_origin = select.bent_transform(origin, curvature, bend_x)
+    assert curve == round(curvature * (1 << 24)) and a[0] == a[3] == ONE and a[1] == 0
+    for tx in range(64):
+        sy = job_origin[1] + a[2] * tx + expected.curve_term(tx, curve, 0)
+        bend = curve / (1 << 24) * (origin[0] / ONE + tx - bend_x) ** 2
+        assert abs((sy - origin[1]) / ONE - bend) < 1e-3
+        assert abs(select.predicted_shift(origin, a, curve, job_origin, (tx, 5))[1] - bend) < 1e-3
+
+
+def test_fitted_transform_is_the_least_squares_line_without_the_term():
+    origin = (300 << 16, 200 << 16)
+    tx = np.arange(12, 53)
+    a, job_origin = select.fitted_transform(origin, 0.0021, 372.0, tx)
+    curve = round(0.0021 * (1 << 24)) / (1 << 24)
+    bend = curve * (300 + tx - 372.0) ** 2
+    line = (job_origin[1] - origin[1] + a[2] * tx) / ONE
+    assert abs(np.mean(bend - line)) < 1e-4
+    assert abs(np.mean((bend - line) * (tx - tx.mean()))) < 1e-3
+
+
+def test_list_bow_uses_the_g0_span_of_every_level():
+    lists = [engine.PointList(np.array([0, 40]), np.array([0, 0]), np.zeros(2, dtype=np.int64)),
+             engine.PointList(np.array([3, 23]), np.array([0, 0]), np.zeros(2, dtype=np.int64)),
+             engine.PointList(np.array([0, 15]), np.array([0, 0]), np.zeros(2, dtype=np.int64))]
+    assert select.list_bow(lists, 1 << 24) == 60 * 60 / 4
+    assert select.list_bow(lists, -(1 << 20)) == 60 * 60 / 4 / 16
+
+
+def test_written_descriptor_boxes_cover_the_job_transform_and_the_term():
+    memories = sheet.new_memories()
+    rng = np.random.default_rng(91)
+    lists = [engine.PointList(rng.integers(0, 60 >> k, 30), rng.integers(0, 40 >> k, 30), rng.integers(0, 256, 30))
+             for k in range(3)]
+    template = select.Template((0, 0), lists)
+    a = (ONE, 0, -9000, ONE)
+    address = select.write_template(memories, select.PointArea(), template, a=a, curve=-K_BOUND)
+    descriptor = search.Descriptor.from_words(memories[1].read_words(address, 12))
+    assert descriptor.curve == -K_BOUND
+    for level, (entry, points) in enumerate(zip(descriptor.levels, lists)):
+        targets = list(zip(points.tx.tolist(), points.ty.tolist()))
+        assert entry.box == brute_box(targets, a, -K_BOUND, level)
+
+
+def test_bent_label_maps_back_to_its_own_coordinates():
+    settings = synth.SheetSettings(bow=(1.0, 2.0))
+    curvatures = synth.label_curvatures(settings, 0)
+    bows = np.abs(np.array(curvatures)) * settings.bow_span ** 2 / 4
+    assert bows.min() >= 1.0 and bows.max() <= 2.0 and min(curvatures) < 0 < max(curvatures)
+    stamp = synth.layout(settings, 2, 0)[7]
+    assert stamp.curvature == curvatures[7]
+    u, v = np.array([10.0, 72.0, 130.0]), np.array([20.0, 90.0, 170.0])
+    x, y = stamp.to_sheet(settings, u, v)
+    back = stamp.to_stamp(settings, x, y)
+    assert np.allclose(back, (u, v), atol=1e-9)
+    flat = synth.Stamp(stamp.design, stamp.origin, stamp.matrix, stamp.shift)
+    assert np.allclose(y - flat.to_sheet(settings, u, v)[1], stamp.curvature * (x - stamp.bend_x(settings)) ** 2)
