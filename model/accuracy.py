@@ -28,7 +28,6 @@ AFFINE_SHARE_LIMIT = 0.90
 # Job tables of a curved run: the term with its shift and shear in A10 and Oy,
 # the same tables with word 11 cleared as the 1.0 image reads them, and K = 0
 # with the least-squares line of each label's bend over its G0 list in A10 and Oy.
-CURVED_VIEWS = ("curved", "affine", "golden")
 VIEW_TITLES = {
     "flat": "A identity, K = 0",
     "curved": "with the term",
@@ -52,7 +51,6 @@ EDGE_REACH = 32 + 16 + 4
 class View:
     memories: list
     predicted: list         # G0 displacement of each template centre that its job's transform predicts
-    curves: list            # K of each search job
 
 
 @dataclass
@@ -101,7 +99,7 @@ def build_setup(settings, workers):
     for view in (("curved", "affine") if curved(settings) else ("flat",)):
         memories = sheet.new_memories()
         area = select.PointArea()
-        jobs, predicted, curves = [], [], []
+        jobs, predicted = [], []
         for number, (point, template) in enumerate(zip(points, templates)):
             curve, a, origin = job_transform(view, settings, point, template, curvatures[point.half][point.stamp])
             if view == "curved":
@@ -111,7 +109,6 @@ def build_setup(settings, workers):
             select.write_template(memories, area, template, a=a, curve=curve)
             jobs.append(search.SearchJob(number, point.half, template.address, *a, *origin))
             predicted.append(select.predicted_shift(template.origin, a, curve, origin, middle))
-            curves.append(curve)
 
         # regions over the top quarter of each half
         addr = select.write_list(memories, area, region_list)
@@ -130,7 +127,7 @@ def build_setup(settings, workers):
         for buffer in (0, 1):
             for memory in memories:
                 memory.write_words(0x400000 + 0x20000 * buffer, table)
-        views[view] = View(memories, predicted, curves)
+        views[view] = View(memories, predicted)
 
         # the 1.0 image ignores word 11 of the same tables
         if view == "curved":
@@ -138,7 +135,7 @@ def build_setup(settings, workers):
             for job in jobs[:len(points)]:
                 for memory in golden:
                     memory.write_word(job.descriptor + 11, 0)
-            views["golden"] = View(golden, predicted, [0] * len(points))
+            views["golden"] = View(golden, predicted)
 
     first = next(iter(views.values()))
     return Setup(settings, first.memories, points, templates, regions, region_list, views, bows or None)

@@ -32,7 +32,7 @@ class PointList:
 
 @dataclass
 class EngineOp:
-    """Coefficients of one operation. a.. are s2.16, c00 and c10 s9.16 tile coordinates."""
+    """Coefficients of one operation. a.. are s2.16, c00 and c10 s10.16 tile coordinates."""
     a00: int
     a01: int
     a10: int
@@ -63,7 +63,7 @@ def check_op(op):
     for name in ("c00", "c10"):
         value = getattr(op, name)
         if not -(1 << 25) <= value < (1 << 25):
-            raise ValueError(f"{name} {value} outside s9.16")
+            raise ValueError(f"{name} {value} outside s10.16")
     if not 0 <= op.gain < 1024 or not -256 <= op.offset < 256 or not 0 <= op.blank < 256:
         raise ValueError("gain, offset or blanking value out of range")
     if not -(1 << 17) <= op.curve < (1 << 17) or op.level not in (0, 1, 2):

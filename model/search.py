@@ -343,7 +343,7 @@ def step_positions(centre, radius, spacing):
 
 
 def coefficients(origin, offset, tile):
-    """C00 and C10 (s9.16) of a position: the sample origin Ok + d less the tile origin."""
+    """C00 and C10 (s10.16) of a position: the sample origin Ok + d less the tile origin."""
     return origin[0] + offset[0] - (tile.x0 << 16), origin[1] + offset[1] - (tile.y0 << 16)
 
 
