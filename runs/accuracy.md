@@ -224,7 +224,9 @@ This is the second run of `make accuracy MODEL_JOBS=3` on commit 613f99b,
 with no model source modified. It took 65 s of wall time on three worker
 processes, and the model took at most 2.3 s per sheet and job table. Both
 runs of the target together took 1 min 43 s. The bound of a few minutes on
-12 processes was not measured, because this machine was shared.
+12 processes was not measured, because this machine was shared. A repeat of
+the target on 0089477, whose model changes are comments only, gave the same
+figures for both runs in 1 min 36 s.
 
 ### Set-up
 
