@@ -14,7 +14,10 @@ from model import search, sheet, synth, tbvec
 RELEASE = "f7bffcd"
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
 SCENE_MODULES = ["test_search", "test_sheet", "test_curvature"]
-RELEASE_SCENARIOS = ["short", "r3", "r10", "r10_short", "edge", "bad_pairs", "rebuilt", "silent"]
+# The full-size scenarios run on 320 x 256 frames
+RELEASE_SCENARIOS = [("short", None), ("r3", None), ("r10", None), ("r10_short", None), ("edge", None),
+                     ("bad_pairs", None), ("rebuilt", None), ("silent", None), ("full", (320, 256)),
+                     ("rate_even", (320, 256)), ("rate_one_sided", (320, 256))]
 SHEET_CASES = ["full.json", "out_of_reach.json"]
 
 
@@ -267,20 +270,20 @@ def scenario_records(package, inputs, flat):
     return out
 
 
-@pytest.mark.parametrize("name", RELEASE_SCENARIOS)
-def test_release_test_vectors_give_the_release_records_with_k_zero(release, name, monkeypatch):
+@pytest.mark.parametrize("name, size", RELEASE_SCENARIOS)
+def test_release_test_vectors_give_the_release_records_with_k_zero(release, name, size, monkeypatch):
     monkeypatch.chdir(REPOSITORY)
-    inputs = scenario_inputs(release, release.tbvec.make(name))
+    inputs = scenario_inputs(release, release.tbvec.make(name, *(size or ())))
     old = scenario_records(release, inputs, flat=False)
     assert sum(len(records) for records in old) >= 2
     assert scenario_records(model, inputs, flat=True) == old
     assert scenario_records(model, inputs, flat=False) == old
 
 
-@pytest.mark.parametrize("name", RELEASE_SCENARIOS)
-def test_present_scenarios_give_the_release_records_with_word_11_cleared(release, name, monkeypatch):
+@pytest.mark.parametrize("name, size", RELEASE_SCENARIOS)
+def test_present_scenarios_give_the_release_records_with_word_11_cleared(release, name, size, monkeypatch):
     monkeypatch.chdir(REPOSITORY)
-    inputs = scenario_inputs(model, tbvec.make(name))
+    inputs = scenario_inputs(model, tbvec.make(name, *(size or ())))
     assert scenario_records(model, inputs, flat=True) == scenario_records(release, inputs, flat=False)
 
 
