@@ -312,19 +312,34 @@ up to several pixels from the print, and 1,480 searches end NO_CANDIDATE.
 
 The curved sheets miss 157 tie-points against 78 on the flat sheets. Most of
 the increase is sub-pixel bias (61 against 3), errors of 0.253 to 0.627
-pixel after correct coarse steps. We have not isolated its cause:
+pixel after correct coarse steps. We ran the same ten sheets with other
+settings (none of them committed) to find where the loss comes from:
 
+| Settings | With the term | Affine only | 1.0 image | Flat sheets | Commit |
+|---|---|---|---|---|---|
+| bows 1 to 2 pixels (curved.json) | 98.26% | 59.47% | 0.60% | 99.13% | 613f99b |
+| bows 0.5 to 1 pixel | 99.02% | 95.61% | 2.56% | 99.13% | 46edfaf |
+| bows 0.01 to 0.02 pixel | 99.16% | 99.12% | 99.18% | 99.13% | 5c8f1b1 |
+| bows 1 to 2 pixels, no translation of stamps or halves | 99.92% | 47.66% | 0.18% | 99.90% | 46edfaf |
+
+- At small bows the run with the term matches the flat sheets, so the
+  host's transforms add no measurable error of their own.
+- Without translations the curved sheets with the term do as well as the
+  flat ones, although their lists still sample the print at fractions that
+  vary along the bow. The extra loss of the curved sheets therefore comes
+  with the labels' translation.
+- The bend is fixed to the nominal centre column of each label, so a label
+  printed s pixels off in x sees an extra slope 2 c s in y, up to 0.027
+  (a quarter pixel over 10 pixels of x) with c = 1/450 and s = 6. Neither the
+  term nor A10 can carry it, because the host does not know s. We take this
+  to be the likely cause, but no run removed that slope alone.
 - The misses are spread over the three tie-point columns of a label (33, 57
-  and 67 at 36, 72 and 108 pixels from its left edge), and the centre column
-  sees no local slope of the bend, so the slope alone does not explain them.
-- The sub-pixel errors are as large in x as in y (mean 0.22 and 0.18 pixel),
-  so they are not confined to the bent axis.
-- With bows of 0.01 to 0.02 pixel and otherwise the same run (settings not
-  committed), the share with the term is 99.16%, affine only 99.12% and the
-  1.0 image 99.18% (commit 5c8f1b1). The host's transforms add no
-  measurable error at such bows, and the loss grows with the bow. One candidate is the bilinear
-  fetch, whose smoothing differs from point to point when the sample
-  fractions vary along a bent list, but we did not measure it.
+  and 67 at 36, 72 and 108 pixels from its left edge), which fits a slope
+  that does not depend on the column. The sub-pixel errors are as large in x
+  as in y (mean 0.22 and 0.18 pixel).
+
+With bows of 0.5 to 1 pixel the affine-only result (95.61%) does not miss
+clearly by our limit, and that run failed with exit status 1, as it should.
 
 | Sheet | Job | Half | Stamp | Centre (x, y) | Truth | Result | Error | NCC | Cause |
 |---|---|---|---|---|---|---|---|---|---|
@@ -488,6 +503,8 @@ pixel after correct coarse steps. We have not isolated its cause:
 
 ### Seen failing
 
+- With bows of 0.5 to 1 pixel on ten sheets, the affine-only share was
+  95.61%, and the run failed on the 90% limit with exit status 1.
 - With bows of 0.01 to 0.02 pixel on two sheets, the affine-only share was
   99.06% and the run failed with "affine only 99.06% within 0.25 pixel,
   above 90%: the bows do not show the term" and exit status 1. On ten sheets
