@@ -4,6 +4,7 @@ import pathlib
 import shutil
 import subprocess
 import sys
+import tempfile
 
 import numpy as np
 import pytest
@@ -195,14 +196,18 @@ def record_scenes():
                 for case in parameter_sets(function):
                     inner = pytest.MonkeyPatch()
                     arguments = dict(case)
-                    if "monkeypatch" in inspect.signature(function).parameters:
-                        arguments["monkeypatch"] = inner
-                    try:
-                        function(**arguments)
-                    except Exception as error:  # noqa: BLE001
-                        failed.append(f"{module_name}.{name}{case}: {type(error).__name__} {error}")
-                    finally:
-                        inner.undo()
+                    parameters = inspect.signature(function).parameters
+                    with tempfile.TemporaryDirectory() as directory:
+                        if "monkeypatch" in parameters:
+                            arguments["monkeypatch"] = inner
+                        if "tmp_path" in parameters:
+                            arguments["tmp_path"] = pathlib.Path(directory)
+                        try:
+                            function(**arguments)
+                        except Exception as error:  # noqa: BLE001
+                            failed.append(f"{module_name}.{name}{case}: {type(error).__name__} {error}")
+                        finally:
+                            inner.undo()
     finally:
         monkeypatch.undo()
     return recorder.calls, failed
