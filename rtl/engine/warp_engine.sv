@@ -1,4 +1,4 @@
-// Warp-correlation engine: one affine bilinear evaluation and three sums per cycle.
+// Warp-correlation engine: one curved affine bilinear evaluation and three sums per cycle.
 module warp_engine
   import fg_pkg::*;
 (
@@ -21,7 +21,7 @@ module warp_engine
 
   localparam int QUEUE_DEPTH = 16;
   localparam int SUMS_DEPTH  = 16;
-  localparam int LAST_STAGE  = 23;
+  localparam int LAST_STAGE  = 24;
 
   // Control that travels with each point. Fields are filled at the stage that
   // knows them, and synthesis drops the copies after the last stage that reads them.
@@ -42,8 +42,10 @@ module warp_engine
     logic [9:0]         gain;
     logic signed [8:0]  offset;
     logic [7:0]         blank_value;
+    logic signed [17:0] curve;          // read up to stage 4
+    logic [1:0]         level;          // read up to stage 6
     logic [7:0]         p0;             // from stage 2
-    logic [7:0]         fx;             // from stage 7
+    logic [7:0]         fx;             // from stage 8
     logic [7:0]         fy;
     logic               blanked;
   } lane_t;
@@ -280,14 +282,15 @@ module warp_engine
   end
 
   // ADDRESS GENERATION
-  // Products are valid at stage 4, partial sums at 5 and sx, sy at 6.
-  // Only sx[29:8] is kept, because the format drops the low eight fraction bits.
+  // Products are valid at stage 4, partial sums at 5, the affine sums at 6 and
+  // sx, sy at 7. Only bits 29:8 of sx and sy are kept, because the format drops
+  // the low eight fraction bits.
   logic signed [29:0] product_x0, product_x1, product_y0, product_y1;
   logic signed [29:0] partial_x, partial_y;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [29:0] sum_x, sum_y;
+  logic signed [29:0] sum_x, sum_y, affine_y, curved_y;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [21:0] sx, sy;
+  logic signed [21:0] affine_x, sx, sy;
 
   engine_mult #(30) mult_x0 (.clk, .a(lane[2].a00), .b({10'd0, point_x}), .p(product_x0));
   engine_mult #(30) mult_x1 (.clk, .a(lane[2].a01), .b({10'd0, point_y}), .p(product_x1));
@@ -300,8 +303,49 @@ module warp_engine
   always_ff @(posedge clk) begin
     partial_x <= product_x0 + product_x1;
     partial_y <= product_y0 + product_y1;
-    sx <= sum_x[29:8];
-    sy <= sum_y[29:8];
+    affine_x <= sum_x[29:8];
+    affine_y <= sum_y;
+  end
+
+  // CURVATURE TERM
+  // tx^2 from 2-bit digits: the digit squares side by side, plus the doubled
+  // cross products, at 3 and 4. The digit products are written out because
+  // synth_ecp5 puts every product of two signals, even 2 by 2 bits, on a
+  // MULT18X18D. K tx^2 is valid at 6 and enters sy at 7.
+  function automatic logic [3:0] digit_product(input logic [1:0] a, input logic [1:0] b);
+    return {a[1] & a[0] & b[1] & b[0], a[1] & b[1] & !(a[0] & b[0]),
+            a[1] & b[0] ^ a[0] & b[1], a[0] & b[0]};
+  endfunction
+
+  logic [3:0][1:0]    digit;
+  logic [1:0][15:0]   square_part;
+  logic [15:0]        square;
+  logic signed [33:0] product_curve;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] term_scaled;       // term = term_scaled[35:8]
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [27:0] term;              // 2^L K tx^2, 16 fraction bits
+
+  assign digit = point_x;
+
+  always_ff @(posedge clk) begin
+    square_part[0] <= {digit_product(digit[3], digit[3]), digit_product(digit[2], digit[2]),
+                       digit_product(digit[1], digit[1]), digit_product(digit[0], digit[0])}
+                    + {5'd0, digit_product(digit[0], digit[3]), digit_product(digit[0], digit[1]), 3'd0};
+    square_part[1] <= {3'd0, digit_product(digit[1], digit[3]), digit_product(digit[0], digit[2]), 5'd0}
+                    + {1'd0, digit_product(digit[2], digit[3]), digit_product(digit[1], digit[2]), 7'd0};
+    square <= square_part[0] + square_part[1];
+  end
+
+  engine_mult #(34) mult_curve (.clk, .a(lane[4].curve), .b({2'd0, square}), .p(product_curve));
+
+  assign term_scaled = 36'(product_curve) <<< lane[6].level;
+  assign term        = term_scaled[35:8];
+  assign curved_y    = affine_y + 30'(term);
+
+  always_ff @(posedge clk) begin
+    sx <= affine_x;
+    sy <= curved_y[29:8];
   end
 
   // SPLIT AND BLANKING
@@ -316,8 +360,8 @@ module warp_engine
 
   assign xi = sx[21:8];
   assign yi = sy[21:8];
-  assign blank_x = xi[13] || xi[12:0] >= 13'(lane[6].width_limit);
-  assign blank_y = yi[13] || yi[12:0] >= 13'(lane[6].height_limit);
+  assign blank_x = xi[13] || xi[12:0] >= 13'(lane[7].width_limit);
+  assign blank_y = yi[13] || yi[12:0] >= 13'(lane[7].height_limit);
 
   always_ff @(posedge clk) begin
     row_even <= yi[5:1] + 5'(yi[0]);
@@ -351,6 +395,8 @@ module warp_engine
     lane[1].gain <= current.gain;
     lane[1].offset <= current.offset;
     lane[1].blank_value <= current.blank;
+    lane[1].curve <= current.curve;
+    lane[1].level <= current.level;
     lane[1].p0 <= '0;
     lane[1].fx <= '0;
     lane[1].fy <= '0;
@@ -359,9 +405,9 @@ module warp_engine
     lane[LAST_STAGE:2] <= lane[LAST_STAGE-1:1];
 
     lane[2].p0 <= param_word[23:16];
-    lane[7].fx <= sx[7:0];
-    lane[7].fy <= sy[7:0];
-    lane[7].blanked <= blank_x || blank_y;
+    lane[8].fx <= sx[7:0];
+    lane[8].fy <= sy[7:0];
+    lane[8].blanked <= blank_x || blank_y;
   end
 
   always_ff @(posedge clk) begin
@@ -372,7 +418,7 @@ module warp_engine
   end
 
   // TILE STORE
-  // Read at stage 7, bank outputs registered at 9, crossbar output at 10.
+  // Read at stage 8, bank outputs registered at 10, crossbar output at 11.
   logic [7:0] pixel_a, pixel_b, pixel_c, pixel_d;
 
   warp_tile_store tile_store (
@@ -382,7 +428,7 @@ module warp_engine
     .write_row   (load_q.addr[10:5]),
     .write_word  (load_q.addr[4:0]),
     .write_data  (load_q.data),
-    .read_ctx    (lane[7].ctx),
+    .read_ctx    (lane[8].ctx),
     .read_addr   (bank_addr),
     .parity_x,
     .parity_y,
@@ -393,45 +439,45 @@ module warp_engine
   );
 
   // HORIZONTAL INTERPOLATION
-  // Products at stage 12, top and bottom at 13.
+  // Products at stage 13, top and bottom at 14.
   logic signed [17:0] product_top, product_bottom;
-  logic [7:0]         pixel_a_11, pixel_a_12, pixel_c_11, pixel_c_12;
+  logic [7:0]         pixel_a_12, pixel_a_13, pixel_c_12, pixel_c_13;
   logic signed [17:0] top, bottom;
 
   engine_mult #(18) mult_top (
     .clk, .a(18'(signed'({1'b0, pixel_b}) - signed'({1'b0, pixel_a}))),
-    .b({10'd0, lane[10].fx}), .p(product_top));
+    .b({10'd0, lane[11].fx}), .p(product_top));
   engine_mult #(18) mult_bottom (
     .clk, .a(18'(signed'({1'b0, pixel_d}) - signed'({1'b0, pixel_c}))),
-    .b({10'd0, lane[10].fx}), .p(product_bottom));
+    .b({10'd0, lane[11].fx}), .p(product_bottom));
 
   always_ff @(posedge clk) begin
-    pixel_a_11 <= pixel_a;
-    pixel_a_12 <= pixel_a_11;
-    pixel_c_11 <= pixel_c;
-    pixel_c_12 <= pixel_c_11;
-    top <= {2'b00, pixel_a_12, 8'd0} + product_top;
-    bottom <= {2'b00, pixel_c_12, 8'd0} + product_bottom;
+    pixel_a_12 <= pixel_a;
+    pixel_a_13 <= pixel_a_12;
+    pixel_c_12 <= pixel_c;
+    pixel_c_13 <= pixel_c_12;
+    top <= {2'b00, pixel_a_13, 8'd0} + product_top;
+    bottom <= {2'b00, pixel_c_13, 8'd0} + product_bottom;
   end
 
   // VERTICAL INTERPOLATION
   // The rounding constant 2048 is folded into top as + 8 before the shift by 8.
-  // Product at stage 15, p at 16.
+  // Product at stage 16, p at 17.
   logic signed [26:0] product_vertical;
-  logic [16:0]        top_round_14, top_round_15;
+  logic [16:0]        top_round_15, top_round_16;
   logic [11:0]        p;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [26:0]        v_round;            // p = v_round[23:12]
   /* verilator lint_on UNUSEDSIGNAL */
 
   engine_mult #(27) mult_vertical (
-    .clk, .a(bottom - top), .b({10'd0, lane[13].fy}), .p(product_vertical));
+    .clk, .a(bottom - top), .b({10'd0, lane[14].fy}), .p(product_vertical));
 
-  assign v_round = {2'b00, top_round_15, 8'd0} + product_vertical;
+  assign v_round = {2'b00, top_round_16, 8'd0} + product_vertical;
 
   always_ff @(posedge clk) begin
-    top_round_14 <= top[16:0] + 17'd8;
-    top_round_15 <= top_round_14;
+    top_round_15 <= top[16:0] + 17'd8;
+    top_round_16 <= top_round_15;
     p <= v_round[23:12];
   end
 
@@ -442,30 +488,30 @@ module warp_engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [23:0] scaled;             // t = scaled >>> 12, clamped
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]         t_20, t_21, t_22;
+  logic [7:0]         t_21, t_22, t_23;
 
   engine_mult #(24) mult_gain (
-    .clk, .a({6'd0, p}), .b({8'd0, lane[16].gain}), .p(product_gain));
+    .clk, .a({6'd0, p}), .b({8'd0, lane[17].gain}), .p(product_gain));
 
   always_ff @(posedge clk) begin
-    scaled <= product_gain + {{3{lane[18].offset[8]}}, lane[18].offset, 12'h800};
-    if (lane[19].blanked)
-      t_20 <= lane[19].blank_value;
+    scaled <= product_gain + {{3{lane[19].offset[8]}}, lane[19].offset, 12'h800};
+    if (lane[20].blanked)
+      t_21 <= lane[20].blank_value;
     else if (scaled[23])
-      t_20 <= 8'd0;
+      t_21 <= 8'd0;
     else if (scaled[22:20] != 3'd0)
-      t_20 <= 8'd255;
+      t_21 <= 8'd255;
     else
-      t_20 <= scaled[19:12];
-    t_21 <= t_20;
+      t_21 <= scaled[19:12];
     t_22 <= t_21;
+    t_23 <= t_22;
   end
 
   // PRODUCTS FOR THE SUMS
   logic [15:0]        product_tt, product_tp0;      // unsigned, up to 65025
 
-  engine_mult #(16) mult_tt  (.clk, .a({10'd0, t_20}), .b({10'd0, t_20}),       .p(product_tt));
-  engine_mult #(16) mult_tp0 (.clk, .a({10'd0, t_20}), .b({10'd0, lane[20].p0}), .p(product_tp0));
+  engine_mult #(16) mult_tt  (.clk, .a({10'd0, t_21}), .b({10'd0, t_21}),       .p(product_tt));
+  engine_mult #(16) mult_tp0 (.clk, .a({10'd0, t_21}), .b({10'd0, lane[21].p0}), .p(product_tp0));
 
   // ACCUMULATOR
   // Each context has its own sums, so an operation without clear continues the
@@ -477,16 +523,16 @@ module warp_engine
     logic    accumulate, keep;
 
     always_ff @(posedge clk) begin
-      accumulate <= stage_valid[21] && lane[21].ctx == 1'(c);
-      keep <= !(lane[21].first && lane[21].clear && lane[21].ctx == 1'(c));
+      accumulate <= stage_valid[22] && lane[22].ctx == 1'(c);
+      keep <= !(lane[22].first && lane[22].clear && lane[22].ctx == 1'(c));
     end
 
     always_comb begin
-      next.sum_t   = (keep ? running.sum_t : '0) + SUM_BITS'(t_22);
+      next.sum_t   = (keep ? running.sum_t : '0) + SUM_BITS'(t_23);
       next.sum_tt  = (keep ? running.sum_tt : '0) + SUM_BITS'(product_tt);
       next.sum_tp0 = (keep ? running.sum_tp0 : '0) + SUM_BITS'(product_tp0);
       next.points  = (keep ? running.points : '0) + 24'd1;
-      next.blanked = (keep ? running.blanked : '0) + 24'(lane[22].blanked);
+      next.blanked = (keep ? running.blanked : '0) + 24'(lane[23].blanked);
     end
 
     always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@ set -uo pipefail
 
 build=$1
 rtl=$2
-cases="basic corners long_lists overlap stall reset random_0 random_1 random_2 random_3"
+cases="basic corners long_lists overlap stall reset curve_bounds curve_mixed depth random_0 random_1 random_2 random_3"
 sources="rtl/common/fg_pkg.sv $(ls $rtl/*.sv) $rtl/sim/mult18x18d_model.sv"
 passed=0
 failed=0

@@ -6,6 +6,14 @@ module warp_engine_tb;
   localparam int WATCHDOG_LIMIT = 20000;   // cycles without any transfer
   localparam int CYCLE_LIMIT    = 2000000;
 
+  // The engine's depth as the bench expects it, kept apart from the RTL's own
+  // constants. A point issued by the sequencer in cycle s ends its operation in
+  // cycle s + PIPELINE_DEPTH, and the sums of an operation whose last point ends
+  // in cycle f reach an idle port in cycle f + SUMS_DELAY.
+  localparam int PIPELINE_DEPTH = 24;
+  localparam int SUMS_DELAY     = 2;
+  localparam int HISTORY        = 64;
+
   logic         clk = 1'b0;
   logic         rst = 1'b1;
   logic         op_valid = 1'b0;
@@ -36,6 +44,7 @@ module warp_engine_tb;
   int           op_waits = 0;        // cycles with op_valid and not op_ready
   int           sums_waits = 0;      // cycles with sums_valid and not sums_ready
   int           loads_beside = 0;    // loads while the other context is busy
+  int           depth_errors = 0;
 
   task automatic read_expected(input string path);
     int fd, code, fields;
@@ -134,6 +143,7 @@ module warp_engine_tb;
       end
     end
 
+    check_depth();
     in_reset = rst;
     if (op_valid && op_ready || load_valid)
       quiet_cycles = 0;
@@ -147,6 +157,93 @@ module warp_engine_tb;
     if (quiet_cycles > WATCHDOG_LIMIT) finish_run("watchdog, no transfer");
     if (cycle > CYCLE_LIMIT) finish_run("cycle limit");
   end
+
+  // DEPTH CHECKS
+  // The issue of each last point is read from the sequencer and delayed here by
+  // PIPELINE_DEPTH. It gives the exact ctx_busy of every cycle and the cycle in
+  // which sums must reach an idle port. held counts operations with emit that
+  // were accepted and not yet returned.
+  logic issued_last [HISTORY];
+  logic issued_ctx [HISTORY];
+  int   accepted_ops [2];
+  int   finished_ops [2];
+  int   finish_due [$];          // end cycles of emitting operations, in order
+  int   last_transfer = 0;
+  logic sums_seen = 1'b0;        // sums_valid already seen for the front entry
+  int   held = 0;
+  int   held_max = 0;             // since the last check command
+  int   held_peak = 0;
+  int   exact_sums = 0;          // sums seen at exactly f + SUMS_DELAY
+  logic reset_before = 1'b1;
+
+  task automatic depth_error(input string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    errors++;
+    depth_errors++;
+  endtask
+
+  task automatic check_depth();
+    int due, slot, old_slot;
+    logic expected_busy;
+
+    if (rst || reset_before) begin
+      for (int k = 0; k < HISTORY; k++) issued_last[k] = 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        accepted_ops[c] = 0;
+        finished_ops[c] = 0;
+      end
+      finish_due.delete();
+      sums_seen = 1'b0;
+      held = 0;
+      reset_before = rst;
+      return;
+    end
+
+    // context busy
+    for (int c = 0; c < 2; c++) begin
+      expected_busy = accepted_ops[c] > finished_ops[c];
+      if (ctx_busy[c] !== expected_busy)
+        depth_error($sformatf("ctx_busy[%0d] is %b, expected %b (%0d accepted, %0d ended)",
+                              c, ctx_busy[c], expected_busy, accepted_ops[c], finished_ops[c]));
+    end
+
+    // sums latency
+    if (sums_valid && !sums_seen) begin
+      sums_seen = 1'b1;
+      if (finish_due.size() == 0) begin
+        depth_error("sums before any emitting operation ended");
+      end else begin
+        due = finish_due[0] + SUMS_DELAY;
+        if (cycle < due)
+          depth_error($sformatf("sums %0d cycles early", due - cycle));
+        else if (last_transfer <= finish_due[0] && cycle != due)
+          depth_error($sformatf("sums %0d cycles late at an idle port", cycle - due));
+        if (cycle == due) exact_sums++;
+      end
+    end
+    if (sums_valid && sums_ready) begin
+      if (finish_due.size() != 0) void'(finish_due.pop_front());
+      sums_seen = 1'b0;
+      last_transfer = cycle;
+      held--;
+    end
+
+    // events of this cycle
+    if (op_valid && op_ready) begin
+      accepted_ops[op.ctx]++;
+      if (op.emit) held++;
+      if (held > held_max) held_max = held;
+      if (held > held_peak) held_peak = held;
+    end
+    old_slot = (cycle - PIPELINE_DEPTH) % HISTORY;
+    if (issued_last[old_slot]) finished_ops[issued_ctx[old_slot]]++;
+    slot = cycle % HISTORY;
+    issued_last[slot] = dut.active && dut.last_point;
+    issued_ctx[slot] = dut.current.ctx;
+    if (dut.active && dut.last_point && dut.current.emit)
+      finish_due.push_back(cycle + PIPELINE_DEPTH);
+    reset_before = rst;
+  endtask
 
   // DRIVER
   string case_name, command_path, expected_path;
@@ -167,12 +264,13 @@ module warp_engine_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS %s: %0d sums matched, %0d lost to reset, %0d cycles, waits op %0d sums %0d, %0d loads beside a busy context",
-               case_name, matched, lost_to_reset, cycle, op_waits, sums_waits, loads_beside);
+      $display("PASS %s: %0d sums matched, %0d lost to reset, %0d cycles, waits op %0d sums %0d, %0d loads beside a busy context, %0d sums at exact latency, %0d held at most",
+               case_name, matched, lost_to_reset, cycle, op_waits, sums_waits, loads_beside,
+               exact_sums, held_peak);
       $finish;
     end else begin
-      $display("FAIL %s: %0d errors, %0d sums matched, %0d cycles", case_name, errors, matched,
-               cycle);
+      $display("FAIL %s: %0d errors (%0d depth), %0d sums matched, %0d cycles", case_name, errors,
+               depth_errors, matched, cycle);
       $fatal(1, "%s failed", case_name);
     end
   endtask
@@ -209,8 +307,8 @@ module warp_engine_tb;
   endtask
 
   initial begin
-    int code, fields, cycles;
-    logic [31:0] value [17];
+    int code, fields, cycles, minimum;
+    logic [31:0] value [19];
     engine_op_t next_op;
 
     if (!$value$plusargs("case=%s", case_name)) $fatal(1, "missing +case=NAME");
@@ -235,11 +333,12 @@ module warp_engine_tb;
           send_load(value[0][0], value[1][0], value[2][10:0], value[3]);
         end
         2: begin
-          fields = $fscanf(command_fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+          fields = $fscanf(command_fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                            value[0], value[1], value[2], value[3], value[4], value[5],
                            value[6], value[7], value[8], value[9], value[10], value[11],
-                           value[12], value[13], value[14], value[15], value[16]);
-          if (fields != 17) finish_run("short op command");
+                           value[12], value[13], value[14], value[15], value[16], value[17],
+                           value[18]);
+          if (fields != 19) finish_run("short op command");
           next_op.ctx         = value[0][0];
           next_op.clear       = value[1][0];
           next_op.emit        = value[2][0];
@@ -256,7 +355,9 @@ module warp_engine_tb;
           next_op.gain        = value[13][9:0];
           next_op.offset      = value[14][8:0];
           next_op.blank       = value[15][7:0];
-          next_op.tag         = value[16][15:0];
+          next_op.curve       = value[16][17:0];
+          next_op.level       = value[17][1:0];
+          next_op.tag         = value[18][15:0];
           send_op(next_op);
         end
         3: begin
@@ -283,6 +384,16 @@ module warp_engine_tb;
           rst = 1'b1;
           repeat (cycles) @(negedge clk);
           rst = 1'b0;
+        end
+        8: begin
+          fields = $fscanf(command_fd, "%h %h", cycles, minimum);
+          if (fields != 2) finish_run("short check command");
+          if (held_max != cycles)
+            depth_error($sformatf("at most %0d operations held, expected %0d", held_max, cycles));
+          if (exact_sums < minimum)
+            depth_error($sformatf("%0d sums at exact latency, expected at least %0d", exact_sums,
+                                  minimum));
+          held_max = held;
         end
         default: finish_run("unknown command");
       endcase
