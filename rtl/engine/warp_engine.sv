@@ -671,7 +671,8 @@ module warp_engine
   a_op_fields: assert property (@(posedge clk) disable iff (port_off)
     op_valid |-> op.count >= 9'd1 && op.count <= 9'(MAX_POINTS)
                  && op.tile_width >= 8'd4 && op.tile_width <= 8'(TILE_MAX_WIDTH)
-                 && op.tile_height >= 7'd1 && op.tile_height <= 7'(TILE_MAX_HEIGHT))
+                 && op.tile_height >= 7'd1 && op.tile_height <= 7'(TILE_MAX_HEIGHT)
+                 && op.level <= 2'd2)
     else $error("operation field out of range");
 
   a_sums_room: assert property (@(posedge clk) disable iff (port_off)
