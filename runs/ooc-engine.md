@@ -10,9 +10,46 @@ flow/ooc.sh warp_engine 150 /var/cache/flufftail-geo/engclk/engine-ooc1/ooc-seed
 
 Since run 9, `make engine-ooc` fences the engine into the region of engine 6 (columns 71 to 96, rows 28 to 51), with its multipliers and block RAMs pinned where `flow/floorplan.py` pins them in the image (`tests/engine/ooc_region.py`, passed to nextpnr as `OOC_PRE_PLACE`). `ENGINE_OOC_REGION=0` gives the free placement of runs 1 to 8.
 
-## Result
+## Release 2.0: curvature term
 
-The latest run is run 10 (967e4ac), fenced into engine 6's region: 197.86, 197.90 and 197.86 MHz on seeds 1 to 3, each limited by a block RAM's clock-to-out into its fabric register, with 2,644 flip-flops and 2,323 TRELLIS_COMB after packing. The section on runs 9 and 10 below gives the changes.
+The 2.0 engine adds the curvature term to sy (commit 222a56a). tx^2 is built in LUTs from 2-bit digits over two stages, an eleventh MULT18X18D forms K tx^2, and the product, shifted by the level and aligned by 8 bits, is added to the affine sy in a new stage 7. Every later stage moves by one (LAST_STAGE 24). All three seeds meet 150 MHz fenced into engine 6's region.
+
+| Seed | Fmax (MHz) | Slack at 150 MHz (ns) | Limiting path |
+|---|---|---|---|
+| 1 | 184.37 | 1.24 | parameter memory output into `point_x`, 1.16 ns routing |
+| 2 | 189.39 | 1.39 | the same, 1.02 ns routing |
+| 3 | 189.29 | 1.38 | the same, 1.02 ns routing |
+
+```
+Info:   clk-to-q  4.26  4.26 Source param_memory.0.0.DOB2
+Info:    routing  1.16  5.42 Net param_word[2] (71,46) -> (81,45)
+Info:      setup  0.00  5.42 Source point_x_TRELLIS_FF_Q_2.M
+```
+
+The limit is the same block RAM clock-to-out as in run 10 (197.86 to 197.90 MHz), with 0.07 to 0.21 ns more routing than run 6's 0.95 ns. `point_x` now also drives the squarer, which we take to be why it sits further from the memory, but we did not compare the placements. The term's own path, from the K tx^2 product register through the level multiplexer and the 30-bit adder into `sy`, is not the worst path on any seed. `scripts/path_profile.py` on a routed copy of seed 1 gives it 0.85 ns of slack (21 endpoints, 2.86 ns of routing) and the squarer 1.60 ns. The profile's carry-chain delays are pessimistic, as in the image (it rebuilds the worst path at 167.14 MHz against nextpnr's 184.37 MHz and fails its own 3% agreement check), so those two slacks are lower bounds rather than sign-off figures.
+
+We compared the cost with f7bffcd's engine and package, synthesized and placed by the same script on seed 1. That run repeats run 10's seed 1 exactly (197.86 MHz, 2,644 TRELLIS_FF, 2,323 TRELLIS_COMB). Resources do not depend on the seed.
+
+| Resource | 1.0 (f7bffcd) | 2.0 (222a56a) | Term |
+|---|---|---|---|
+| LUT4 after synthesis | 783 | 870 | +87 |
+| CCU2C after synthesis | 372 | 402 | +30 |
+| TRELLIS_DPR16X4 after synthesis | 105 | 110 | +5 |
+| TRELLIS_COMB after packing | 2,323 | 2,516 | +193 |
+| TRELLIS_FF | 2,644 | 2,897 | +253 |
+| TRELLIS_RAMW after packing | 105 | 110 | +5 |
+| MULT18X18D | 10 | 11 | +1 |
+| DP16KD | 10 | 10 | 0 |
+
+The term costs 193 TRELLIS_COMB and 253 flip-flops per engine, against the plan's estimate of about 300 LUTs. The five distributed RAM blocks hold the 20 bits that `curve` and `level` add to each queue entry. Counted by register name in the two synthesized netlists, the flip-flops are 138 lane copies (K up to stage 4, the level up to stage 6 and one more copy of every field that lives past stage 6), 52 for the extra sx and sy stage, 41 in the squarer (both partial sums and tx^2), 20 for K and the level in the current operation and one `stage_valid` bit. Both figures fit in the room that the 1.0 floorplan leaves in every engine region (at least 1,207 LUT4 and 1,245 FF over the four release seeds).
+
+The runs used `make engine-ooc ENGINE_OOC_SEEDS="1 2" ENGINE_BUILD=build/engine-ooc` and then `ENGINE_OOC_SEEDS=3`, so that no more than two place-and-route runs shared the machine, on a clean working tree at 222a56a. Commit e6e637b adds only a simulation assertion. The 1.0 comparison ran `flow/ooc.sh` on f7bffcd's `rtl/engine/*.sv` and `rtl/common/fg_pkg.sv`, exported by `git show`. Each run took about a minute.
+
+The full image with the term has not been placed and routed here. The new multiplier is not in `flow/floorplan.py`'s list of pinned engine multipliers, so out of context it is placed freely inside the region.
+
+## Result for release 1.0
+
+The latest 1.0 run is run 10 (967e4ac), fenced into engine 6's region: 197.86, 197.90 and 197.86 MHz on seeds 1 to 3, each limited by a block RAM's clock-to-out into its fabric register, with 2,644 flip-flops and 2,323 TRELLIS_COMB after packing. The section on runs 9 and 10 below gives the changes.
 
 All three seeds meet 150 MHz on the RTL of run 6 (the staging register, a35dda2) and of run 7 (the interface changes for the full image, 92f5763, at 191.94, 168.89 and 169.29 MHz). Run 7 ran its seeds one after another in `engine-ooc2`, on a clean clone of 92f5763. The table below is run 6.
 
