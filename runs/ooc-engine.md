@@ -26,7 +26,7 @@ Info:    routing  1.16  5.42 Net param_word[2] (71,46) -> (81,45)
 Info:      setup  0.00  5.42 Source point_x_TRELLIS_FF_Q_2.M
 ```
 
-The limit is the same block RAM clock-to-out as in run 10 (197.86 to 197.90 MHz), with 0.07 to 0.21 ns more routing than run 6's 0.95 ns. `point_x` now also drives the squarer, which we take to be why it sits further from the memory, but we did not compare the placements. The term's own path, from the K tx^2 product register through the level multiplexer and the 30-bit adder into `sy`, is not the worst path on any seed. `scripts/path_profile.py` on a routed copy of seed 1 gives it 0.85 ns of slack (21 endpoints, 2.86 ns of routing) and the squarer 1.60 ns. The profile's carry-chain delays are pessimistic, as in the image (it rebuilds the worst path at 167.14 MHz against nextpnr's 184.37 MHz and fails its own 3% agreement check), so those two slacks are lower bounds rather than sign-off figures.
+The limit is the same block RAM clock-to-out as in run 10 (197.86 to 197.90 MHz), with more routing. On seed 1 the 1.0 engine's worst path is the memory's output into a lane register (P0) with 0.79 ns of routing, and the 2.0 engine's its output into `point_x` with 1.16 ns. `point_x` now also drives the squarer, which we take to be why it sits further from the memory, but we did not compare the placements. The term's own path, from the K tx^2 product register through the level multiplexer and the 30-bit adder into `sy`, is not the worst path on any seed. `scripts/path_profile.py` on a routed copy of seed 1 gives it 0.85 ns of slack (21 endpoints, 2.86 ns of routing) and the squarer 1.60 ns. The profile's carry-chain delays are pessimistic, as in the image (it rebuilds the worst path at 167.14 MHz against nextpnr's 184.37 MHz and fails its own 3% agreement check), so those two slacks are lower bounds rather than sign-off figures.
 
 We compared the cost with f7bffcd's engine and package, synthesized and placed by the same script on seed 1. That run repeats run 10's seed 1 exactly (197.86 MHz, 2,644 TRELLIS_FF, 2,323 TRELLIS_COMB). Resources do not depend on the seed.
 
