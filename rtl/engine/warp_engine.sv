@@ -683,6 +683,10 @@ module warp_engine
     take |-> queue_filled && (!active || last_point) && (!front.emit || sums_room))
     else $error("operation taken without an entry, a free slot or sums room");
 
+  a_square: assert property (@(posedge clk) disable iff (port_off)
+    square == 16'($past(point_x, 2)) * 16'($past(point_x, 2)))
+    else $error("tx^2 wrong for tx %0d", $past(point_x, 2));
+
   a_take_flags: assert property (@(posedge clk) disable iff (port_off)
     take |-> reserve == front.emit && taken_single == (front.count == 9'd1)
              && taken_pair == (front.count == 9'd2))
