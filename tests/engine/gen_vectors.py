@@ -470,9 +470,10 @@ def case_curve_bounds(seed):
             case.op(0, 0, 256, [a00, 0, a10, a11], [c00, c10], blank=rng.randrange(256),
                     curve=curve, level=level)
 
-    # a few points around the anchor only, so that none is blanked
+    # a few points around the anchor only, so that none is blanked (at level 2
+    # with K at either end, no coefficients bring tx 250 into the tile)
     for curve, level in ((K_MAX, 2), (K_MIN, 2), (K_MAX, 0), (K_MIN, 1), (-3, 2)):
-        for x0 in (3, 100, 171, 250):
+        for x0 in (3, 100, 171, 212 if level == 2 else 250):
             a10, a11, c10 = aim_y(rng, curve, level, x0, row, 64)
             case.op(0, x0 - 2, 5, [a00, 0, a10, a11], [c00, c10], curve=curve, level=level)
 
