@@ -43,7 +43,7 @@ We compared the cost with f7bffcd's engine and package, synthesized and placed b
 
 The term costs 193 TRELLIS_COMB and 253 flip-flops per engine, against the plan's estimate of about 300 LUTs. The five distributed RAM blocks hold the 20 bits that `curve` and `level` add to each queue entry. Counted by register name in the two synthesized netlists, the flip-flops are 138 lane copies (K up to stage 4, the level up to stage 6 and one more copy of every field that lives past stage 6), 52 for the extra sx and sy stage, 41 in the squarer (both partial sums and tx^2), 20 for K and the level in the current operation and one `stage_valid` bit. Both figures fit in the room that the 1.0 floorplan leaves in every engine region (at least 1,207 LUT4 and 1,245 FF over the four release seeds).
 
-The runs used `make engine-ooc ENGINE_OOC_SEEDS="1 2" ENGINE_BUILD=build/engine-ooc` and then `ENGINE_OOC_SEEDS=3`, so that no more than two place-and-route runs shared the machine, on a clean working tree at 222a56a. Commit e6e637b adds only a simulation assertion. The 1.0 comparison ran `flow/ooc.sh` on f7bffcd's `rtl/engine/*.sv` and `rtl/common/fg_pkg.sv`, exported by `git show`. Each run took about a minute.
+The runs used `make engine-ooc ENGINE_OOC_SEEDS="1 2" ENGINE_BUILD=build/engine-ooc` and then `ENGINE_OOC_SEEDS=3`, so that no more than two place-and-route runs shared the machine, on a clean working tree at 222a56a. Commit e6e637b adds only a simulation assertion. The 1.0 comparison ran `flow/ooc.sh` on f7bffcd's `rtl/engine/*.sv` and `rtl/common/fg_pkg.sv`, exported by `git show`. Each seed took under a minute of synthesis and place and route.
 
 The full image with the term has not been placed and routed here. The new multiplier is not in `flow/floorplan.py`'s list of pinned engine multipliers, so out of context it is placed freely inside the region.
 
