@@ -74,6 +74,7 @@ module search_scheduler
 
   logic        run;
   logic        abort_flag;
+  logic        abort_q;
   logic        buf_sel, frame_slot;
   logic [15:0] sheet;
   logic [11:0] fw;
@@ -82,13 +83,20 @@ module search_scheduler
   logic [1:0][7:0]  half_code;
   logic        sheet_done;
 
+  // An abort in the start cycle or the one before belongs to the sheet being
+  // started, and every job of that sheet then ends ABORTED without running. The
+  // sequencer sends an abort at least one ctrl_clk cycle after its start, but
+  // the start crosses through one more register, so both can arrive together.
+  // An abort left over from the previous sheet arrives at least four cycles
+  // before the next start.
   always_ff @(posedge clk) begin
+    abort_q <= abort && !rst;
     if (rst) begin
       run        <= 1'b0;
       abort_flag <= 1'b0;
     end else if (start && !run) begin
       run        <= 1'b1;
-      abort_flag <= 1'b0;
+      abort_flag <= abort || abort_q;
     end else if (sheet_done) begin
       run        <= 1'b0;
     end else if (abort && run) begin
@@ -153,6 +161,7 @@ module search_scheduler
   logic [6:0]   t_height [SLOTS];
   logic [8:0]   t_count [SLOTS];
   logic [26:0]  t_pixel [SLOTS];       // blank, offset, gain
+  logic [19:0]  t_shape [SLOTS];       // level, K, zero for regions
   logic [2:0]   t_step [SLOTS];
 
   // ===========================================================================
@@ -504,6 +513,11 @@ module search_scheduler
   // slot, so that no compare lies between the slot read and the operation flags.
   logic [SLOTS-1:0] i_fresh, i_first, i_last_x, i_last_y;
 
+  // CURVED: a search slot with K not zero that has put at least one operation.
+  // Cleared when the walker gives the slot a job, so no earlier job's K counts.
+  logic [SLOTS-1:0] curved;
+  logic             op_new_curved;
+
   // Values of the slot read in I_READ
   logic [33:0] r_c00, r_c10;
   logic [18:0] r_ox, r_oy, r_ox_read, r_oy_read;
@@ -559,7 +573,10 @@ module search_scheduler
       i_first  <= '0;
       i_last_x <= '0;
       i_last_y <= '0;
+      curved   <= '0;
     end else begin
+      if (walk_set) curved[walk_set_slot] <= 1'b0;
+
       case (iss)
         I_PICK: if (iss_any) begin
           iss_slot <= iss_pick;
@@ -578,6 +595,7 @@ module search_scheduler
           op_new.tile_height <= t_height[iss_slot];
           {op_new.a11, op_new.a10, op_new.a01, op_new.a00} <= t_a[iss_slot];
           {op_new.blank, op_new.offset, op_new.gain} <= t_pixel[iss_slot];
+          {op_new.level, op_new.curve} <= t_shape[iss_slot];
           r_c00    <= t_c00[iss_slot];
           r_c10    <= t_c10[iss_slot];
           r_region <= is_region[iss_slot];
@@ -609,6 +627,7 @@ module search_scheduler
           op_new.emit  <= !r_region || (r_last_x && r_last_y);
           op_new_emit  <= !r_region || (r_last_x && r_last_y);
           op_new_last  <= r_last_x && r_last_y;
+          op_new_curved <= !r_region && op_new.curve != '0;
           // A region's matrix is set here and not in its template, so the
           // matrix flops take it as a synchronous set or reset, with no LUT.
           if (r_region) {op_new.a11, op_new.a10, op_new.a01, op_new.a00} <= REGION_A;
@@ -624,6 +643,7 @@ module search_scheduler
           i_first[iss_slot] <= 1'b0;
           i_last_x[iss_slot] <= n_ix == r_nx;
           i_last_y[iss_slot] <= n_iy == r_ny;
+          if (op_new_curved) curved[iss_slot] <= 1'b1;
           if (op_new_last) i_active[iss_slot] <= 1'b0;
           iss <= I_GAP;
         end
@@ -1067,7 +1087,7 @@ module search_scheduler
   logic [1:0]  event_kind;
   logic [4:0]  fetch_index;
   logic        fetch_first;
-  logic [18:0][31:0] cw;               // job record and descriptor words 0 to 10
+  logic [19:0][31:0] cw;               // job record and descriptor words 0 to 11
   logic [7:0]  status;
   logic        level_start;            // a tile is loaded before the step
   logic [10:0] aborted_count;          // at most MAX_JOBS
@@ -1080,6 +1100,7 @@ module search_scheduler
   logic signed [15:0] cur_posx, cur_posy;
   logic        cur_damaged;
   logic        cur_region;
+  logic        cur_curved;
 
   // Tile arithmetic
   logic signed [31:0] okx, oky;
@@ -1245,7 +1266,8 @@ module search_scheduler
     rec_source[1]  = {5'b0, aborted_count, 5'b0, job_count};
     rec_source[2]  = {16'b0, half_code[1], half_code[0]};
     rec_source[3]  = {bad_lines[1], bad_lines[0]};
-    rec_source[4]  = {cur_region ? RECORD_REGION : RECORD_SEARCH, 6'b0, status, cw[0][15:0]};
+    rec_source[4]  = {cur_region ? RECORD_REGION : RECORD_SEARCH, 6'b0,
+                      status | 8'(cur_curved) << STATUS_CURVED_BIT, cw[0][15:0]};
     rec_source[5]  = {7'b0, evaluations};
     rec_source[6]  = {8'b0, region_blanked};
     rec_source[7]  = region_t;
@@ -1340,6 +1362,7 @@ module search_scheduler
             cur_posy    <= s_posy[cur];
             cur_damaged <= s_damaged[cur];
             cur_region  <= is_region[cur];
+            cur_curved  <= curved[cur];
             cur_cov     <= b_cov[cur];
             cur_var     <= b_var[cur];
             tx0         <= s_tx0[cur];
@@ -1347,8 +1370,8 @@ module search_scheduler
           end
           js_raddr    <= {cur, fetch_index + 5'd1};
           fetch_index <= fetch_index + 1'b1;
-          if (fetch_index != '0) cw <= {js_rdata, cw[18:1]};
-          if (fetch_index == 5'd19) sq <= S_DISPATCH;
+          if (fetch_index != '0) cw <= {js_rdata, cw[19:1]};
+          if (fetch_index == 5'd20) sq <= S_DISPATCH;
         end
 
         S_DISPATCH: case (event_kind)
@@ -1540,6 +1563,7 @@ module search_scheduler
           t_a[cur]      <= {cw[5][17:0], cw[4][17:0], cw[3][17:0], cw[2][17:0]};
           t_pixel[cur]  <= cur_region ? {cw[5][7:0], cw[4][24:16], cw[4][9:0]}
                                       : {cw[18][7:0], cw[17][24:16], cw[17][9:0]};
+          t_shape[cur]  <= cur_region ? '0 : {cur_level, cw[19][17:0]};
           sq            <= S_REQ_PARAM;
         end
 

@@ -55,7 +55,7 @@ module engine_model
   // One operation, computed when it starts
   task automatic compute(input engine_op_t o);
     int c;
-    longint a00, a01, a10, a11, c00, c10, sx, sy, xi, yi, fx, fy;
+    longint a00, a01, a10, a11, c00, c10, curve, tx, sx, sy, xi, yi, fx, fy;
     longint pa, pb, pc, pd, top, bottom, v, p, g, t;
     logic [31:0] word;
     c   = int'(o.ctx);
@@ -65,13 +65,15 @@ module engine_model
     a11 = longint'($signed(o.a11));
     c00 = longint'($signed(o.c00));
     c10 = longint'($signed(o.c10));
+    curve = longint'($signed(o.curve));
     if (o.clear) begin
       acc_t[c] = 0; acc_tt[c] = 0; acc_tp[c] = 0; acc_points[c] = 0; acc_blanked[c] = 0;
     end
     for (int i = 0; i < int'(o.count); i++) begin
       word = param[c * 512 + ((int'(o.base) + i) % 512)];
-      sx = a00 * longint'(word[7:0]) + a01 * longint'(word[15:8]) + c00;
-      sy = a10 * longint'(word[7:0]) + a11 * longint'(word[15:8]) + c10;
+      tx = longint'(word[7:0]);
+      sx = a00 * tx + a01 * longint'(word[15:8]) + c00;
+      sy = a10 * tx + a11 * longint'(word[15:8]) + c10 + (((curve * tx * tx) <<< o.level) >>> 8);
       xi = sx >>> 16;
       yi = sy >>> 16;
       fx = (sx >>> 8) & 255;

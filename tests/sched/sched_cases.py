@@ -16,6 +16,8 @@ SLOT_WORDS = 512
 
 STATUS_OK, NO_CANDIDATE, ABORTED, UNINSPECTED, TILE_TOO_LARGE, BAD_JOB = range(6)
 DAMAGED = 0x10
+CURVED = 0x20
+K_MAX, K_MIN = (1 << 17) - 1, -(1 << 17)   # descriptor word 11, s18
 COEF_LIMIT = 1 << 25             # C00 and C10 are s9.16
 
 
@@ -48,6 +50,11 @@ def texture(rng, width, height):
     return img
 
 
+def curve_term(tx, curve, level):
+    """floor((K tx^2 << L) / 2^8), the curvature term of sy in 1/65536 pixel."""
+    return ((curve * tx * tx) << level) >> 8
+
+
 def sample(img, x, y, blank):
     """Engine interpolation at a 1/65536 position of a whole level, gain 1, offset 0."""
     xi, yi = x >> 16, y >> 16
@@ -65,11 +72,11 @@ def sample(img, x, y, blank):
 
 
 # ENGINE ARITHMETIC
-def evaluate(tile, tw, th, points, a, c00, c10, gain, offset, blank):
+def evaluate(tile, tw, th, points, a, c00, c10, gain, offset, blank, curve=0, level=0):
     sum_t = sum_tt = sum_tp = blanked = 0
     for tx, ty, p0 in points:
         sx = a[0] * tx + a[1] * ty + c00
-        sy = a[2] * tx + a[3] * ty + c10
+        sy = a[2] * tx + a[3] * ty + c10 + curve_term(tx, curve, level)
         xi, yi = sx >> 16, sy >> 16
         fx, fy = (sx >> 8) & 255, (sy >> 8) & 255
         if xi < 0 or yi < 0 or xi + 1 >= tw or yi + 1 >= th:
@@ -141,6 +148,7 @@ def run_search(sheet, job, desc, honour_blank=True, honour_var=True):
     best = None
     centre = (0, 0)
     tile = None
+    evaluated = False
     for step, (k, radius, spacing, fine) in enumerate(STEPS, start=1):
         lvl = desc["levels"][k]
         okx = ((job["ox"] + (1 << 15)) >> k) - (1 << 15)
@@ -156,6 +164,7 @@ def run_search(sheet, job, desc, honour_blank=True, honour_var=True):
                 status = result
                 break
             damaged |= tile[5]
+        evaluated = True
         x0, y0, tw, th, data, _ = tile
         unit_shift = 13 if fine else 16
         n = len(lvl["points"])
@@ -170,7 +179,8 @@ def run_search(sheet, job, desc, honour_blank=True, honour_var=True):
                 if not (-COEF_LIMIT <= c00 < COEF_LIMIT and -COEF_LIMIT <= c10 < COEF_LIMIT):
                     continue
                 st, stt, stp, blanked = evaluate(data, tw, th, lvl["points"], a, c00, c10,
-                                                 desc["gain"], desc["offset"], desc["blank"])
+                                                 desc["gain"], desc["offset"], desc["blank"],
+                                                 desc["curve"], k)
                 cov = n * stp - st * lvl["sum_p0"]
                 var = n * stt - st * st
                 if (var == 0 and honour_var) or (blanked and honour_blank):
@@ -194,7 +204,8 @@ def run_search(sheet, job, desc, honour_blank=True, honour_var=True):
             pos = (bx, by)
             centre = (bx, by)
     # A search that does not end OK reports only its status and last step.
-    code = status | (DAMAGED if damaged else 0)
+    # CURVED needs K and at least one evaluated position.
+    code = status | (DAMAGED if damaged else 0) | (CURVED if desc["curve"] and evaluated else 0)
     words = [0] * 8
     words[0] = job["number"] | (code << 16)
     if status == STATUS_OK:
@@ -256,6 +267,7 @@ class Case:
         self.lists = {}                # word address -> list of point words
         self.next_list = POINTS_BASE + 0x40
         self.abort_after = 0
+        self.abort_start = 0           # 1 abort in the start cycle, 2 in the cycle before
         self.reset_after = 0
         self.op_stall = 25
         self.sums_delay = 6
@@ -274,18 +286,18 @@ class Case:
     def sheet(self):
         return Sheet(self.width, self.height, self.g0, self.bad)
 
-    def template(self, half, k, a, okx_true, oky_true, cols, rows, blank):
+    def template(self, half, k, a, okx_true, oky_true, cols, rows, blank, curve=0):
         img = self.sheet().levels[half][k]
         points = []
         for ty in range(rows):
             for tx in range(cols):
                 x = a[0] * tx + a[1] * ty + okx_true
-                y = a[2] * tx + a[3] * ty + oky_true
+                y = a[2] * tx + a[3] * ty + oky_true + curve_term(tx, curve, k)
                 points.append((tx, ty, sample(img, x, y, blank)))
         return points
 
     def add_search(self, number, half, ox, oy, a, true_dx, true_dy, sizes=((8, 6), (6, 4), (4, 3)),
-                   gain=256, offset=0, blank=0, cross=False, box_pad=None):
+                   gain=256, offset=0, blank=0, cross=False, box_pad=None, pad_levels=(0, 1, 2), curve=0):
         """A search cut from the frame at O + true offset (G0 pixels), sizes from G0 up."""
         levels = []
         o_true_x, o_true_y = ox + fix(true_dx), oy + fix(true_dy)
@@ -293,14 +305,15 @@ class Case:
             cols, rows = sizes[k]
             okx = ((o_true_x + (1 << 15)) >> k) - (1 << 15)
             oky = ((o_true_y + (1 << 15)) >> k) - (1 << 15)
-            points = self.template(half, k, a, okx, oky, cols, rows, blank)
-            levels.append(self.make_level(points, a, cross and k == 0, box_pad))
-        desc = {"levels": levels, "gain": gain, "offset": offset, "blank": blank}
+            points = self.template(half, k, a, okx, oky, cols, rows, blank, curve)
+            levels.append(self.make_level(points, a, cross and k == 0,
+                                          box_pad if k in pad_levels else None, curve, k))
+        desc = {"levels": levels, "gain": gain, "offset": offset, "blank": blank, "curve": curve}
         return self.add_search_desc(number, half, ox, oy, a, desc, cross)
 
-    def make_level(self, points, a, cross=False, box_pad=None):
+    def make_level(self, points, a, cross=False, box_pad=None, curve=0, level=0):
         xs = [a[0] * tx + a[1] * ty for tx, ty, _ in points]
-        ys = [a[2] * tx + a[3] * ty for tx, ty, _ in points]
+        ys = [a[2] * tx + a[3] * ty + curve_term(tx, curve, level) for tx, ty, _ in points]
         box = [min(xs) >> 16, min(ys) >> 16, -((-max(xs)) >> 16), -((-max(ys)) >> 16)]
         if box_pad:
             box = [box[0] - box_pad, box[1], box[2] + box_pad, box[3]]
@@ -317,7 +330,7 @@ class Case:
             dwords.append(lvl["sum_p0"] & 0xFFFF)
         dwords.append((desc["gain"] & 1023) | ((desc["offset"] & 511) << 16))
         dwords.append(desc["blank"] & 255)
-        dwords.append(0)
+        dwords.append(desc["curve"] & 0x3FFFF)
         daddr = self.place(dwords, cross_desc)
         record = [number | (half << 18), daddr] + [x & 0x3FFFF for x in a] + [ox & 0xFFFFFFFF, oy & 0xFFFFFFFF]
         job = {"number": number, "half": half, "a": a, "ox": ox, "oy": oy}
@@ -362,6 +375,8 @@ class Case:
                 type_bits = 1 if ((record[0] >> 16) & 3) == 1 else 0
             if self.half_state[half]:
                 out.append([number | (UNINSPECTED << 16) | (type_bits << 30)] + [0] * 7)
+            elif self.abort_start:
+                out.append([number | (ABORTED << 16) | (type_bits << 30)] + [0] * 7)
             elif kind == "raw":
                 out.append(how[1])
             elif kind == "search":
@@ -369,7 +384,8 @@ class Case:
             else:
                 out.append(run_region(sheet, how[1]))
         bad_counts = [len(self.bad[0]), len(self.bad[1])]
-        end = [self.sheet_number | (2 << 30), len(self.jobs),
+        aborted = sum(1 for words in out if (words[0] >> 16) & 15 == ABORTED)
+        end = [self.sheet_number | (2 << 30), len(self.jobs) | (aborted << 16),
                self.half_state[0] | (self.half_state[1] << 8),
                bad_counts[0] | (bad_counts[1] << 16), 0, 0, 0, 0]
         return out, end
@@ -415,11 +431,11 @@ class Case:
             for words in records + [end]:
                 f.write(" ".join("%08x" % (w & 0xFFFFFFFF) for w in words) + "\n")
         with open(os.path.join(path, "config.txt"), "w") as f:
-            f.write("%x %x %x %x %x %x %x %x %x %x %x %x %x %x %x\n" % (
+            f.write("%x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x\n" % (
                 self.buffer, self.slot, self.sheet_number, self.width, self.height,
                 self.half_state[0], self.half_state[1], len(self.bad[0]), len(self.bad[1]),
                 len(records), self.abort_after, self.op_stall, self.sums_delay, self.load_stall,
-                self.reset_after))
+                self.reset_after, self.abort_start))
         return records
 
 
@@ -497,6 +513,86 @@ def build_main(case):
     return edge, flat
 
 
+def build_curved(case):
+    """Curved searches in every slot first, then jobs that must not see their K."""
+    rng = case.rng
+    # flat patch on half 1: a curved search there evaluates step 1 and finds no candidate
+    for y in range(case.height):
+        for x in range(40):
+            case.g0[1][y][x] = 90
+    curves = [K_MAX, K_MIN, 65536, -65536, 20000, -20000, 1, -1,
+              K_MAX, K_MIN, 99999, -99999, 40000, -70000, K_MAX, K_MIN]
+    number = 300
+    for i, curve in enumerate(curves):
+        half = i & 1
+        wide = i % 4 >= 2
+        ox = fix(rng.choice((52, 60, 68)) + rng.random())
+        oy = fix(8 + rng.random() * 4)
+        case.add_search(number, half, ox, oy, A_ROT if i % 3 else A_ONE,
+                        rng.uniform(-2.5, 2.5), rng.uniform(-1.5, 1.5), curve=curve,
+                        sizes=((16, 6), (8, 4), (4, 3)) if wide else ((8, 6), (6, 4), (4, 3)))
+        number += 1
+    # regions, which must run without the term of the slot's last search
+    case.add_region(number, 0, 0, 10, 4, (3, 2), 4, 3, 6, 4, gain=300, offset=-5)
+    number += 1
+    case.add_region(number, 1, 1, 20, 6, (2, 1), 5, 4, 5, 3)
+    number += 1
+    case.add_region(number, 0, 2, 16, 3, (1, 1), 3, 2, 4, 3)
+    number += 1
+    case.add_region(number, 1, 0, 60, 20, (5, 3), 6, 4, 4, 3)
+    number += 1
+    # K = 0 after K
+    case.add_search(number, 0, fix(60.5), fix(10.25), A_ROT, 0.75, -0.5)
+    number += 1
+    # descriptor not fetched: outside the point-list area
+    case.add_raw([number, POINTS_BASE - 16] + [0x10000, 0, 0, 0x10000, 0, 0],
+                 [number | (BAD_JOB << 16)] + [0] * 7)
+    number += 1
+    # descriptor fetched, K set, a list past its end: BAD_JOB without CURVED
+    past_end = [(0x3FFFF0 | (48 << 23)), 0, 0, (0x300100 | (48 << 23)), 0, 0,
+                (0x300100 | (12 << 23)), 0, 0, 256, 0, K_MAX & 0x3FFFF]
+    daddr = case.place(past_end)
+    case.add_raw([number | (1 << 18), daddr] + [0x10000, 0, 0, 0x10000, 0, 0],
+                 [number | (BAD_JOB << 16)] + [0] * 7)
+    number += 1
+    # G0 tile too large after two steps: CURVED
+    case.add_search(number, 1, fix(60.5), fix(10.25), A_ROT, -0.5, 0.5, box_pad=70, pad_levels=(0,),
+                    curve=K_MIN)
+    number += 1
+    # tile outside the level: NO_CANDIDATE before any position, no CURVED
+    case.add_search(number, 0, fix(600), fix(10), A_ONE, 0, 0, curve=K_MAX)
+    number += 1
+    # var = 0 at every step 1 position: NO_CANDIDATE after evaluation, CURVED
+    case.add_search(number, 1, fix(12), fix(10), A_ONE, 0, 0, curve=-30000)
+    number += 1
+    # more of each half after the curved ones, K = 0
+    for i in range(6):
+        half = i & 1
+        ox = fix(rng.choice((52, 60, 68)) + rng.random())
+        oy = fix(8 + rng.random() * 4)
+        case.add_search(number, half, ox, oy, A_ROT, rng.uniform(-2.5, 2.5), rng.uniform(-1.5, 1.5))
+        number += 1
+
+
+def check_curved(case):
+    """The curved cases must hold records with and without CURVED, and the term must matter."""
+    records, _ = case.expected()
+    if case.half_state != [0, 0] or case.abort_start:
+        return
+    statuses = {(words[0] & 0xFFFF): (words[0] >> 16) & 0xFF for words in records}
+    assert statuses[300] == STATUS_OK | CURVED and statuses[301] == STATUS_OK | CURVED
+    assert statuses[321] == BAD_JOB and statuses[322] == BAD_JOB
+    assert statuses[323] == TILE_TOO_LARGE | CURVED
+    assert statuses[324] == NO_CANDIDATE and statuses[325] == NO_CANDIDATE | CURVED
+    sheet = case.sheet()
+    changed = 0
+    for record, how in case.jobs:
+        if how[0] == "search" and how[2]["curve"]:
+            flat = dict(how[2], curve=0)
+            changed += run_search(sheet, how[1], how[2])[1:] != run_search(sheet, how[1], flat)[1:]
+    assert changed >= 8, "the curvature term changes too few searches"
+
+
 def check_traps(case, traps):
     """Each trap must change the result of a search that ignores its rule."""
     sheet = case.sheet()
@@ -533,6 +629,36 @@ def main():
     case = Case("reset", seed=11, sheet=12)
     build_main(case)
     case.reset_after = 4
+    case.write(root)
+    names.append(case.name)
+
+    case = Case("curved", width=256, seed=21, sheet=13)
+    build_curved(case)
+    check_curved(case)
+    case.write(root)
+    names.append(case.name)
+
+    case = Case("curved_uninspected", width=256, seed=21, buffer=1, slot=1, sheet=14)
+    build_curved(case)
+    case.half_state = [0, 2]
+    case.write(root)
+    names.append(case.name)
+
+    case = Case("curved_abort", width=256, seed=21, sheet=15)
+    build_curved(case)
+    case.abort_after = 12
+    case.write(root)
+    names.append(case.name)
+
+    case = Case("abort_start", width=256, seed=21, sheet=16)
+    build_curved(case)
+    case.abort_start = 1
+    case.write(root)
+    names.append(case.name)
+
+    case = Case("abort_before_start", width=256, seed=21, sheet=17)
+    build_curved(case)
+    case.abort_start = 2
     case.write(root)
     names.append(case.name)
 

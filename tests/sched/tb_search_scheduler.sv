@@ -11,7 +11,7 @@ module tb_search_scheduler;
 
   // CASE
   string case_dir, case_name;
-  int cfg [15];
+  int cfg [16];
   logic [31:0] expected [MAX_RECORDS][8];
   logic [31:0] received [MAX_RECORDS][8];
   logic [31:0] bitmap [64];
@@ -174,7 +174,7 @@ module tb_search_scheduler;
     path = {case_dir, "/config.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 0; i < 16; i++) begin
       int value;
       n = $fscanf(fd, "%h", value);
       if (n != 1) $fatal(1, "bad config %s", path);
@@ -237,8 +237,16 @@ module tb_search_scheduler;
         continue;
       end
       found[match]++;
+      if (received[r][0][19:16] == STATUS_ABORTED) aborted_seen++;
+      // After a mid-sheet abort a job may end ABORTED at any point, so only the
+      // rules that hold at every point are checked: CURVED needs a search with
+      // K that evaluates its first step, which the unaborted run shows.
       if (cfg[10] != 0 && received[r][0][19:16] == STATUS_ABORTED) begin
-        aborted_seen++;
+        if (received[r][0][16 + STATUS_CURVED_BIT] && !expected[match][0][16 + STATUS_CURVED_BIT]) begin
+          $display("ERROR job %h: CURVED on an aborted record whose job never sets it",
+                   received[r][0][15:0]);
+          errors++;
+        end
         continue;
       end
       for (int w = 0; w < 8; w++) begin
@@ -256,7 +264,7 @@ module tb_search_scheduler;
       end
     end
     for (int w = 0; w < 8; w++) end_words[w] = expected[n_expected][w];
-    end_words[1][31:16] = 16'(aborted_seen);
+    if (cfg[10] != 0) end_words[1][31:16] = 16'(aborted_seen);
     if (n_received > 0) begin
       for (int w = 0; w < 8; w++) begin
         if (received[n_received - 1][w] !== end_words[w]) begin
@@ -286,9 +294,17 @@ module tb_search_scheduler;
     repeat (10) @(posedge clk);
     rst <= 1'b0;
     repeat (5) @(posedge clk);
+    // abort in the start cycle (1) or in the cycle before it (2)
+    if (cfg[15] == 2) begin
+      abort <= 1'b1;
+      @(posedge clk);
+      abort <= 1'b0;
+    end
     start <= 1'b1;
+    if (cfg[15] == 1) abort <= 1'b1;
     @(posedge clk);
     start <= 1'b0;
+    abort <= 1'b0;
 
     seen_done = 1'b0;
     while (!seen_done && cycles < timeout_cycles) begin
