@@ -77,8 +77,7 @@ module search_scheduler
   logic        abort_q;
   logic        buf_sel, frame_slot;
   logic [15:0] sheet;
-  logic [11:0] fw;
-  logic [10:0] fh;
+  logic signed [2:0][17:0] last_x, last_y;   // last pixel of each level
   logic [1:0]  half_closed;
   logic [1:0][7:0]  half_code;
   logic        sheet_done;
@@ -106,8 +105,10 @@ module search_scheduler
       buf_sel     <= start_buffer;
       frame_slot  <= start_slot;
       sheet       <= start_sheet;
-      fw          <= frame_width[11:0];
-      fh          <= frame_height[10:0];
+      for (int k = 0; k < 3; k++) begin
+        last_x[k] <= 18'(frame_width[11:0] >> k) - 18'sd1;
+        last_y[k] <= 18'(frame_height[10:0] >> k) - 18'sd1;
+      end
       half_code   <= half_state;
       half_closed <= {half_state[1] != 8'd0, half_state[0] != 8'd0};
     end
@@ -338,9 +339,19 @@ module search_scheduler
   phase_t      walk_set_phase;
 
   // Only the walker takes a free slot, so a choice one cycle old is still free.
+  // The lowest free slot is found in plain logic, as the issuer's pick is.
+  logic [SLOTS-1:0] free_lowest;
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      free_lowest[s] = free_mask[s] && !seen;
+      seen           = seen || free_mask[s];
+    end
+  end
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) free_mask[s] <= (phase[s] == P_FREE);
-    free_slot <= encode_slot(free_mask & (~free_mask + 1'b1));
+    free_slot <= encode_slot(free_lowest);
     free_any  <= free_mask != '0;
   end
 
@@ -552,7 +563,10 @@ module search_scheduler
   wire [25:0] sum_c10 = r_fresh ? r_c10[25:0] : add_c10[25:0];
   wire ovf_add   = (add_c00[33:25] != {9{add_c00[25]}}) || (add_c10[33:25] != {9{add_c10[25]}});
   wire ovf_first = (r_c00[33:25] != {9{r_c00[25]}}) || (r_c10[33:25] != {9{r_c10[25]}});
-  assign iss_ovf = r_fresh ? ovf_first : ovf_add;
+
+  // Which check applies is settled in I_READ, so only an AND-OR follows the chains.
+  logic r_check_add, r_check_first;
+  assign iss_ovf = (r_check_add && ovf_add) || (r_check_first && ovf_first);
 
   logic [15:0] iss_tag;
 
@@ -607,6 +621,8 @@ module search_scheduler
           r_ix_read <= i_ix[iss_slot];
           r_iy_read <= i_iy[iss_slot];
           r_fresh   <= i_fresh[iss_slot];
+          r_check_add   <= !i_fresh[iss_slot] && !is_region[iss_slot];
+          r_check_first <= i_fresh[iss_slot] && !is_region[iss_slot];
           r_first   <= i_first[iss_slot];
           r_last_x  <= i_last_x[iss_slot];
           r_last_y  <= i_last_y[iss_slot];
@@ -618,7 +634,7 @@ module search_scheduler
         I_SUM: begin
           iss_c00      <= sum_c00[25:0];
           iss_c10      <= sum_c10[25:0];
-          iss_tag      <= {iss_ovf && !r_region, r_last_x && r_last_y, 3'b0, r_step, r_iy[3:0], r_ix[3:0]};
+          iss_tag      <= {iss_ovf, r_last_x && r_last_y, 3'b0, r_step, r_iy[3:0], r_ix[3:0]};
           n_ix         <= r_last_x ? '0 : r_ix + 1'b1;
           n_ox         <= r_last_x ? '0 : r_ox + 19'(r_stepx);
           n_iy         <= r_last_x ? r_iy + 1'b1 : r_iy;
@@ -744,7 +760,14 @@ module search_scheduler
     else     sums_can_q <= sums_can;
   end
 
-  assign sums_grant = sums_can_q & (~sums_can_q + 1'b1);
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      sums_grant[e] = sums_can_q[e] && !seen;
+      seen          = seen || sums_can_q[e];
+    end
+  end
   assign sums_any   = sums_can_q != '0 && take_q == '0 && run;
 
   function automatic logic [EB-1:0] encode_engine(input logic [ENGINES-1:0] onehot);
@@ -1328,6 +1351,13 @@ module search_scheduler
     region_release  <= 1'b0;
     sheet_done      <= 1'b0;
 
+    // Flags of the first position, set in every cycle and read with iss_start.
+    // Search grids have 3 to 9 positions a side, so only a region can start
+    // on its last column or row. Set in the drain states, they took a reset
+    // fed by the drain condition.
+    iss_start_last_x <= cur_region && cw[3][23:16] == 8'd1;
+    iss_start_last_y <= cur_region && cw[3][31:24] == 8'd1;
+
     if (rst) begin
       sq            <= S_IDLE;
       seq_req_valid <= 1'b0;
@@ -1387,7 +1417,12 @@ module search_scheduler
         endcase
 
         // JOB START
+        // The region operands are loaded whatever the checks decide, because
+        // under the checks their zero high bits became a synchronous reset fed
+        // by the whole check chain, the worst path out of context.
         S_JOB: begin
+          mul_a       <= 16'(cw[3][23:16] - 1'b1);
+          mul_b       <= 9'(cw[3][7:0]);
           cur_region  <= cw[0][17:16] == JOB_REGION;
           cur_damaged <= 1'b0;
           cur_steps   <= '0;
@@ -1407,8 +1442,6 @@ module search_scheduler
             sq     <= S_FINISH;
           end else if (cw[0][17:16] == JOB_REGION) begin
             cur_level <= cw[0][20:19];
-            mul_a     <= 16'(cw[3][23:16] - 1'b1);
-            mul_b     <= 9'(cw[3][7:0]);
             sq        <= S_REGION0;
           end else begin
             cur_level   <= 2'd2;
@@ -1422,8 +1455,8 @@ module search_scheduler
         S_ORIGIN: begin
           orx     <= $signed({cw[6][31], cw[6]}) + 33'sd32768;
           ory     <= $signed({cw[7][31], cw[7]}) + 33'sd32768;
-          level_w <= 18'(fw >> cur_level) - 18'sd1;
-          level_h <= 18'(fh >> cur_level) - 18'sd1;
+          level_w <= last_x[cur_level];
+          level_h <= last_y[cur_level];
           sq      <= S_ORIGIN2;
         end
         S_ORIGIN2: begin
@@ -1463,8 +1496,8 @@ module search_scheduler
           sq    <= S_REGION2;
         end
         S_REGION2: begin
-          level_w <= 18'(fw >> cur_level) - 18'sd1;
-          level_h <= 18'(fh >> cur_level) - 18'sd1;
+          level_w <= last_x[cur_level];
+          level_h <= last_y[cur_level];
           x_lo    <= 18'(cw[2][15:0])  + 18'(cw[6][7:0]);
           x_hi    <= 18'(cw[2][15:0])  + 18'(ext_x);
           y_lo    <= 18'(cw[2][31:16]) + 18'(cw[6][15:8]);
@@ -1597,8 +1630,6 @@ module search_scheduler
             seq_set_phase  <= P_RUN;
             iss_start      <= 1'b1;
             iss_start_slot <= cur;
-            iss_start_last_x <= cw[3][23:16] == 8'd1;
-            iss_start_last_y <= cw[3][31:24] == 8'd1;
             sq             <= S_IDLE;
           end else begin
             sq <= S_STEP;
@@ -1641,8 +1672,6 @@ module search_scheduler
           seq_set_phase    <= P_RUN;
           iss_start        <= 1'b1;
           iss_start_slot   <= cur;
-          iss_start_last_x <= 1'b0;           // grids of 3 to 9 positions
-          iss_start_last_y <= 1'b0;
           sq               <= S_IDLE;
         end
 
