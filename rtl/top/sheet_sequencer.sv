@@ -180,9 +180,20 @@ module sheet_sequencer (
   logic        run_valid;
   logic [31:0] run_timer;
   logic        run_aborted;
+  logic        ready_reuse, run_reuse;  // trigger N + 2 seen for the waiting or running sheet
   logic        gate_valid;
   logic [31:0] gate_timer;
   logic        engine_reset_last;
+
+  // SLOT REUSE ABORT
+  // At trigger N + 2 sheet N is ended as at its compute deadline, because
+  // sheet N + 2 writes slot N mod 2 from then on. acq_sheet still holds N + 1
+  // in the trigger cycle, so any other sheet number, running or waiting, is
+  // two or more behind. A waiting sheet is started and then aborted, so its
+  // jobs report ABORTED and its end-of-sheet record follows.
+  logic seq_slot_reuse_abort, reuse_waiting;
+  assign seq_slot_reuse_abort = trigger_edge && run_valid && !run_aborted && sched_sheet != acq_sheet;
+  assign reuse_waiting        = trigger_edge && ready_valid && ready_sheet != acq_sheet;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -194,6 +205,8 @@ module sheet_sequencer (
       run_valid      <= 1'b0;
       run_timer      <= '0;
       run_aborted    <= 1'b0;
+      ready_reuse    <= 1'b0;
+      run_reuse      <= 1'b0;
       gate_valid     <= 1'b0;
       gate_timer     <= '0;
       sched_start    <= 1'b0;
@@ -220,12 +233,16 @@ module sheet_sequencer (
       if (run_valid)   run_timer <= run_timer + 1'b1;
       if (gate_valid)  gate_timer <= gate_timer + 1'b1;
 
+      if (reuse_waiting)        ready_reuse <= 1'b1;
+      if (seq_slot_reuse_abort) run_reuse   <= 1'b1;
+
       if (acq_handoff) begin
         ready_valid    <= 1'b1;
         ready_sheet    <= acq_sheet;
         ready_state[0] <= acq_state[0];
         ready_state[1] <= acq_state[1];
         ready_age      <= '0;
+        ready_reuse    <= 1'b0;
         sheet_count    <= sheet_count + 1'b1;
         last_state_a   <= acq_state[0];
         last_state_b   <= acq_state[1];
@@ -236,6 +253,7 @@ module sheet_sequencer (
         ready_valid   <= 1'b0;
         run_valid     <= 1'b1;
         run_aborted   <= 1'b0;
+        run_reuse     <= ready_reuse || reuse_waiting;
         run_timer     <= ready_age;
         sched_start   <= 1'b1;
         sched_sheet   <= ready_sheet;
@@ -249,7 +267,7 @@ module sheet_sequencer (
       if (run_valid && sched_done) begin
         run_valid      <= 1'b0;
         computed_sheet <= sched_sheet;
-      end else if (run_valid && !run_aborted && run_timer >= compute_deadline) begin
+      end else if (run_valid && !run_aborted && (run_timer >= compute_deadline || run_reuse)) begin
         run_aborted <= 1'b1;
         sched_abort <= 1'b1;
         abort_count <= abort_count + 1'b1;
@@ -259,7 +277,7 @@ module sheet_sequencer (
       // first job while its compute deadline has not passed. Past it nothing
       // can end the sheet, so it is dropped and the bridge closes it.
       if (run_valid && engine_reset_last && !engine_reset) begin
-        if (!run_aborted && run_timer < compute_deadline) begin
+        if (!run_aborted && !run_reuse && run_timer < compute_deadline) begin
           sched_start   <= 1'b1;
           sched_restart <= 1'b1;
         end else

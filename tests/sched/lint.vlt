@@ -14,3 +14,7 @@ lint_off -rule UNUSEDSIGNAL -file "*tests/sched/*.sv"
 lint_off -rule DECLFILENAME -file "*/mult18x18d_model.sv"
 lint_off -rule UNUSEDPARAM -file "*/mult18x18d_model.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/mult18x18d_model.sv"
+// The sequencer's trigger count takes the reset asynchronously and the rest of
+// it synchronously. In the image the net comes from a reset synchronizer, where
+// the project's own lint waiver covers it.
+lint_off -rule SYNCASYNCNET -file "*sheet_sequencer.sv"

@@ -47,7 +47,8 @@ cases=$(cat "$out/cases/cases.txt" 2>/dev/null)
 
 # VERILATOR
 # Binaries of an earlier build are removed first, so a failed build cannot pass.
-rm -rf "$out/obj_compare" "$out/obj_sched" "$out/compare.vvp" "$out/sched.vvp"
+rm -rf "$out/obj_compare" "$out/obj_sched" "$out/obj_sequencer" "$out/compare.vvp" "$out/sched.vvp" \
+  "$out/sequencer.vvp"
 verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_compare" --top-module tb_score_compare \
   tests/sched/lint.vlt rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
   tests/sched/tb_score_compare.sv \
@@ -66,6 +67,13 @@ for c in $cases; do
   verdict "verilator_$c" "$out/verilator_$c.log"
 done
 
+verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_sequencer" --top-module tb_sheet_sequencer \
+  tests/sched/lint.vlt rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
+  > "$out/build_sequencer.log" 2>&1
+timeout 300 "$out/obj_sequencer/Vtb_sheet_sequencer" > "$out/verilator_sequencer.log" 2>&1
+sed -i 's/^sheet_sequencer:/verilator_sequencer:/' "$out/verilator_sequencer.log"
+verdict verilator_sequencer "$out/verilator_sequencer.log"
+
 # ICARUS
 iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
   tests/sched/tb_score_compare.sv \
@@ -81,6 +89,12 @@ for c in main abort; do
     > "$out/icarus_$c.log" 2>&1
   verdict "icarus_$c" "$out/icarus_$c.log"
 done
+
+iverilog -g2012 -o "$out/sequencer.vvp" rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
+  > "$out/build_icarus_sequencer.log" 2>&1
+timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_sequencer.log" 2>&1
+sed -i 's/^sheet_sequencer:/icarus_sequencer:/' "$out/icarus_sequencer.log"
+verdict icarus_sequencer "$out/icarus_sequencer.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
