@@ -194,8 +194,9 @@ Offset   Name               Access  Reset       Fields
                                                 last triggered sheet, which is acquiring
                                                 while STATUS bit 11 is set
 0x011C   SHEET_ERRORS       RO      0           15:0 sheets aborted at the compute
-                                                deadline, 31:16 sheets whose end-of-sheet
-                                                record missed the gate deadline
+                                                deadline or at trigger N + 2, 31:16
+                                                sheets whose end-of-sheet record
+                                                missed the gate deadline
 0x0120   TRIGGER_OVERRUNS   RO      0           15:0 triggers that arrived while a half of
                                                 the previous sheet was still open
 =======  =================  ======  ==========  ==========================================
@@ -618,8 +619,8 @@ camera counters               16-bit Gray counters in the word clock,     note
                               cleared only by the global reset
 CAM_TAPS and bit 3 in a       keep their values                           note
 camera reset
-sheet slot reused while live  no abort at trigger N + 2 (concurrent       note
-                              requests below)
+sheet slot reused while live  abort at trigger N + 2 (concurrent          RTL
+                              requests below, was not built)
 ============================  ==========================================  ============
 
 While a later sheet waits for the scheduler, a third hand-off overwrites the
@@ -742,21 +743,40 @@ The outcome where two requests can meet on one address or resource:
   frame has left, so the repeat carries the end packet as first pushed, with
   REPEAT set. A repeat whose sheet leaves the ring before its frame starts
   is not sent (host protocol note, the result ring).
-* Sheet slot written while jobs of the previous sheet in it are live.
-  Sheet N + 2 writes slot N mod 2 from the first line of its frame, and the sequencer
-  takes no action at trigger N + 2. Sheet N's jobs run until they end or until
-  its compute deadline, which counts from its hand-off, and the hand-off comes
-  at the latest at its half deadline. After the abort the scheduler issues no
-  new tile load. The last load of sheet N is therefore issued at most
-  HALF_DEADLINE + COMPUTE_DEADLINE after trigger N (32.6 ms with the
-  defaults). At the specification's rate trigger N + 2 comes 40 ms after
-  trigger N, so the slot is free 7.4 ms before it is reused. Loads already
-  issued at the abort and the scheduler's drain fall in that margin, and their
-  length was not bounded by reading. If HALF_DEADLINE + COMPUTE_DEADLINE is set
-  at or above twice the trigger period, or the press runs faster than the
-  specification's rate, tile reads of sheet N can return lines of sheet N + 2,
-  and those jobs report their usual status, not ABORTED. Pyramid writes are
-  never held back, because the camera cannot be stopped.
+* Sheet slot written while jobs of the previous sheet in it are live. Sheet
+  N + 2 writes slot N mod 2 from the first line of its frame. At press trigger
+  N + 2 the sequencer (``seq_slot_reuse_abort`` in ``sheet_sequencer``) aborts
+  sheet N if it is still running, exactly as its compute deadline would. The
+  scheduler then issues no new operation and starts no new job or step of it,
+  although a job whose checks had passed just before the abort still sends its
+  tile request. Every job of it that is still live ends ABORTED, the
+  end-of-sheet record counts them and SHEET_ERRORS 15:0 counts the sheet. A
+  sheet already aborted at its compute deadline is not counted again. A region
+  job whose sums have all reached the scheduler before the abort still ends
+  with its own status. If sheet N is still waiting for the scheduler at
+  trigger N + 2, it is started when the scheduler is free and aborted one
+  ctrl_clk cycle later, so every one of its jobs ends ABORTED without running
+  (next bullet). With the default deadlines no sheet is live at trigger N + 2,
+  because sheet N ends at most HALF_DEADLINE + COMPUTE_DEADLINE after trigger
+  N (32.6 ms) and trigger N + 2 comes 40 ms after it. With larger deadline
+  registers or a faster press, sheet N now ends at trigger N + 2 instead of
+  reading sheet N + 2's lines. Loads issued before the abort still complete
+  after it. Their length and the time from trigger N + 2 to the first write
+  into the slot were not bounded by reading. Pyramid writes are never held
+  back, because the camera cannot be stopped.
+* Abort and sheet start in the scheduler. The sequencer sends an abort
+  (compute deadline or trigger N + 2) at least one ctrl_clk cycle after the
+  start of its sheet, and the start reaches engine_clk through one more
+  register than the abort, so both can reach the scheduler in the same cycle.
+  An abort that arrives in the cycle in which the scheduler starts a sheet, or
+  in the cycle before, aborts that sheet: every job ends ABORTED without
+  running and the end-of-sheet record counts them. Jobs of a half closed
+  uninspected report UNINSPECTED, as they do after a compute-deadline abort.
+  With COMPUTE_DEADLINE = 0 this is the outcome for every sheet that is
+  handed off. An abort that arrives while the scheduler is idle outside that
+  window is ignored. The only such abort is one sent while the previous
+  sheet's done was still crossing to ctrl_clk, and at the present clock rates
+  it arrives at least four engine_clk cycles before the next start.
 * CONFIRM written while a flash command runs. The confirm is carried out after
   that command. The host must not start a long erase before it has confirmed,
   because the 30 s still run.
