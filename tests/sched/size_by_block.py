@@ -11,14 +11,14 @@ TOP = "search_scheduler"
 BLOCKS = [
     ("exact compare", r"u_compare\."),
     ("score terms", r"(g_terms\[|tv$|t_slot$|t_pos$|t_elig$|t_last$|tn$|tp0$|tsum$|ttt$|ttp$|dsum$|cov_hold$|cmp_slot$)"),
-    ("best store and per-slot flags", r"(b_cov|b_var|b_pos|has_best|inflight|pending|phase|drained_q|ctx_busy_slot|is_region)$"),
+    ("best store and per-slot flags", r"(b_cov|b_var|b_pos|has_best|inflight|pending|phase|drained_q|ctx_busy_slot|is_region|curved)$"),
     ("sums intake and region hold", r"(take_q|take_engine|sums_\w+|stage_\w+|region_(full|slot|blanked|t|tt|tp))$"),
     ("engine operation registers", r"(op|op_valid|op_valid_q|put_q|op_full|op_full_d|op_ctx_d)$"),
     ("operation issuer and its per-slot counters", r"(iss|iss_\w+|i_(ix|iy|ox|oy|active|fresh|first|last_x|last_y)|r_\w+|n_(ix|iy|ox|oy)|op_new\w*)$"),
     ("result records and FIFO", r"(rec_\w+|emit_sheet|fifo_\w+|result_\w+)$"),
     ("load requests and outstanding counts", r"(split_req|load_req\w*|req_valid_q|room|room_ready|piece_q|piece_ready|balance|split_busy|accept_q|accept_slot|done_q|done_slot|outstanding)$"),
-    ("job table walker and job store", r"(walk\w*|job_count|job_index|no_more|free_\w+|js_\w+|job_store|sched_word\w*)$"),
-    ("per-slot job state and operation templates", r"(s_\w+|t_(a|c00|c10|stepx|stepy|fine|nx|ny|width|height|count|pixel|step))$"),
+    ("job table walker and job store", r"(walk\w*|job_count|job_total|job_index|no_more|free_\w+|js_\w+|job_store|sched_word\w*)$"),
+    ("per-slot job state and operation templates", r"(s_\w+|t_(a|c00|c10|stepx|stepy|fine|nx|ny|width|height|count|pixel|step|shape))$"),
     ("sequencer tile, step and damage arithmetic",
      r"(okx|oky|orx|ory|base_x|base_y|from_x|from_y|corner_x|corner_y|best_\w+|x_lo|x_hi|y_lo|y_hi|level_w|level_h"
      r"|tx0|ty0|tw|th|ext_x|ext_y|mul_a|mul_b|shared_mult|evaluations|line_first|line_last|over_\w+|tile_empty"
@@ -26,7 +26,7 @@ BLOCKS = [
     ("sequencer control, job words and events",
      r"(sq|cur|cur_\w+|cw|status|event_kind|fetch_\w+|ev_\w+|seq_\w+|step_clear\w*|iss_start\w*|sheet_done|done"
      r"|aborted_count|job_bad_q|desc_bad_q|list_bad_q|region_bad_q|level_start|all_free|region_release)$"),
-    ("sheet registers", r"(run|busy|abort_flag|buf_sel|frame_slot|sheet|fw|fh|half|half_closed|half_code)$"),
+    ("sheet registers", r"(run|busy|abort_flag|abort_q|buf_sel|frame_slot|sheet|fw|fh|last_x|last_y|half|half_closed|half_code)$"),
 ]
 
 SEQUENTIAL = {"TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D"}
