@@ -3,12 +3,80 @@
 We time `search_scheduler` alone, with its `score_compare` and multiplier wrappers, at 150 MHz. The scheduler runs on engine_clk at 112.5 MHz in the device, and the extra third is the margin we keep for routing inside the full image. Every run uses the project's out-of-context script, which synthesizes with `synth_ecp5 -nowidelut` and places and routes on the LFE5U-85F, CABGA381, grade 8, with no I/O placed.
 
 ```
-# runs, once per seed 1, 2 and 3, side by side:
-flow/ooc.sh search_scheduler 150 /var/cache/flufftail-geo/engclk/sched-ooc3/ooc-seed$seed $seed -- \
+# make sched-ooc runs, once per seed 1, 2 and 3:
+flow/ooc.sh search_scheduler 150 build/sched/ooc-seed$seed $seed -- \
   rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv
 ```
 
 ## Result
+
+With the curvature term, commit 40a27d4 meets 150 MHz on every seed: 154.37, 158.43 and 159.46 MHz (section *Curvature term and the misses of f7bffcd*). The commits after it leave `rtl/sched/` unchanged, and `make sched-ooc` on the tree of db8b3bf gave the same three figures. Release 1.0 and the earlier trees follow that section.
+
+## Curvature term and the misses of f7bffcd
+
+### Cause
+
+Seed 1 of f7bffcd missed on a synchronous reset. In S_JOB the shared multiplier operands `mul_a` and `mul_b` were loaded only in the region branch, behind the uninspected, abort and job checks. Their high bits are zero in every state that loads them except S_COUNT1, so synthesis made those bits a synchronous reset, and the reset condition is the decoded check chain. The path runs from `sq` through four LUTs to the LSR pin of `mul_b`, which sits by the multiplier far from the state register, and LSR adds 0.29 ns of setup:
+
+    0.40  sq_TRELLIS_FF_Q_2.Q
+    3.63  sq_TRELLIS_FF_Q_37_DI_LUT4_D.F
+    6.21  mul_a_TRELLIS_FF_Q_LSR_LUT4_Z.F
+    6.97  mul_b_TRELLIS_FF_Q.LSR (setup)
+
+The same pattern showed up elsewhere once the placement moved. On 4081f2c, whose scheduler RTL is that of f7bffcd, seed 1 ended at the LSR of `iss_start_last_y` (6.47 ns), which S_REQ_DRAIN loaded under the drain condition. With the curvature term in (20185d2), seed 1 ended at the LSR of `free_slot` (6.38 ns), the encoder behind the `x & -x` carry chain of the walker's free-slot choice. Seed 3 of f7bffcd ended on the tile bound compare (`x_lo` into `over_x_lo`, 6.70 ns), which was not changed.
+
+### Fix
+
+- The operands are loaded in S_JOB whatever the checks decide. They are read only by the region states, which reload them where needed.
+- `iss_start_last_x` and `_y` are set in every cycle from `cur_region` and the grid size. Search grids have 3 to 9 positions a side, so only a region can start on its last column or row.
+- The free slot and the sums grant are found in plain logic, as the issuer's pick already was.
+- The last pixel of each level is computed once at the start, so S_ORIGIN and S_REGION2 pick one of three registers instead of shifting by `cur_level` before a subtract (`cur_level` into `level_w`, 6.37 ns on seed 1 of an intermediate tree).
+- Which overflow check applies to an operation (first position or sum, search or region) is settled in I_READ, so only an AND-OR follows the c00 and c10 adders into `iss_tag` (`r_c10` into `iss_tag`, 6.72 ns, the miss on seed 3 of the intermediate tree).
+
+The intermediate tree had the first two changes only, on top of 20185d2. These two alone shifted the placement enough that seed 3 missed on the overflow tag, so we took the other three paths as well. None of the worst paths on 40a27d4 ends at an LSR pin.
+
+### Runs
+
+Each run is `make sched-ooc` with seeds 1 and 2 side by side and seed 3 after them (`SCHED_OOC_SEEDS`), so that no more than two place-and-route runs share the machine. The f7bffcd figures were run again in an export of that commit and match the release run, which also gave 153.73 MHz on seed 2. Seeds 4 and 5 of 40a27d4 were run once as a spot check.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Worst path of each seed |
+|---|---|---|---|---|
+| f7bffcd (release 1.0) | 143.55 | | 149.16 | `sq` to `mul_b` LSR 6.97 ns; `x_lo` to `over_x_lo` 6.70 ns |
+| 4081f2c (1.0 scheduler, 2.0 package) | 154.54 | | 154.37 | `req_valid_q` to `iss_start_last_y` LSR 6.47 ns; `sums_can_q` to `sums_slot` 6.48 ns |
+| 20185d2 (curvature term) | 156.74 | 159.95 | 155.57 | `free_mask` to `free_slot` LSR 6.38 ns; `cw` to `list_bad_q` 6.25 ns; `split_req` to `piece_q` 6.43 ns |
+| intermediate (operands and first-position flags) | 157.06 | 151.68 | 148.90 | `cur_level` to `level_w` 6.37 ns; `free_mask` to `free_slot` LSR 6.59 ns; `r_c10` to `iss_tag` 6.72 ns |
+| 40a27d4 | 154.37 | 158.43 | 159.46 | `cw` to `list_bad_q` 6.48 ns; `fifo_count` to `fifo_count` 6.31 and 6.27 ns |
+
+Seeds 4 and 5 of 40a27d4 gave 170.04 and 159.49 MHz. The margin on every seed is still small (0.19 ns at worst), and the worst paths differ from seed to seed, so a later change anywhere in the scheduler can move a seed below 150 MHz again. The job checks (`cw` through a list adder into `list_bad_q`) are the worst path on seed 1 and were not changed.
+
+### Cost of the term
+
+The scheduler reads descriptor word 11 into `cw[19]`, keeps K and the level per context (`t_shape`, 20 bits in distributed RAM), carries them in the operation registers of the eight engines and keeps one CURVED flag per context. From `make sched-size` (synthesis alone, `tests/sched/size_by_block.py`) and nextpnr's packed figure on seed 1:
+
+| | 4081f2c | 20185d2 (term and start-cycle abort) | 40a27d4 (and the timing changes) |
+|---|---|---|---|
+| LUT4 | 4,811 | 4,870 | 4,868 |
+| CCU2C | 994 | 992 | 1,005 |
+| TRELLIS_DPR16X4 | 152 | 157 | 157 |
+| LUT4 equivalents | 7,711 | 7,796 | 7,820 |
+| TRELLIS_FF | 7,756 | 7,987 | 8,024 |
+| TRELLIS_COMB after packing | 8,225 | 8,306 | 8,342 |
+| MULT18X18D, DP16KD | 15, 2 | 15, 2 | 15, 2 |
+
+The term costs 85 LUT4 equivalents, 81 TRELLIS_COMB and 231 flip-flops. Of the flip-flops, 160 are the 20 new bits of the eight operation registers, 21 are in the issuer (`op_new` and its CURVED flag), 16 are the per-context CURVED flags, 33 are in the sequencer's job words and flags (word 11 and the current slot's flag among them) and one is the start-cycle abort register. The timing changes add 24 LUT4 equivalents and 37 flip-flops, most of them the six level sizes computed at the start. The scheduler stays about twice the plan's 4,000 LUTs, as in 1.0.
+
+`make sched-size` failed on every tree from f7bffcd on with `output port job_total matches no block`, because the port was added without a block in the script. 59734cd adds it with the new signals, and the 4081f2c column above was split with that script.
+
+### Unit tests
+
+`make sched-test` gives 19 passed and 0 failed on 731f802 and on 59734cd. The new cases are `curved`, `curved_uninspected`, `curved_abort`, `abort_start`, `abort_before_start` (scheduler in Verilator) and the sequencer testbench in Verilator and Icarus. The planted faults that each was seen to fail on are listed in the commit messages of 20185d2 and 731f802. Planted fault rows 8 and 21 of `tests/mutants.tsv` are still caught (`scripts/mutate.py run 8 21`, 2 passed).
+
+### Not checked
+
+- The full image was not placed and routed with these changes, so the scheduler's slack inside the image is not known.
+- The start-cycle abort is checked in the unit testbench with the abort driven in the start cycle and the cycle before. The crossing timing that makes these the only cases was derived by reading `flufftail_top` and `pulse_sync`, not simulated.
+
+## Release 1.0 and earlier trees
 
 On the release tree f7bffcd, `make ooc` in the release run gave 143.55, 153.73 and 149.16 MHz, so seeds 1 and 3 miss 150 MHz (section *Release run on f7bffcd*). All three seeds met 150 MHz on 185554b (run 35 below) at 169.84, 162.26 and 158.78 MHz, with 8,236 TRELLIS_COMB. The tree these runs started from, aca65eb, missed on every seed (142.15, 147.95 and 139.33 MHz) on the issuer's overflow tag, which 5851fe1 had moved into I_SUM. Runs 31, 33 and 34 missed on one seed each. The figures further down, up to run 30, describe the earlier trees.
 
