@@ -70,9 +70,9 @@ done
 verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_sequencer" --top-module tb_sheet_sequencer \
   tests/sched/lint.vlt rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
   > "$out/build_sequencer.log" 2>&1
-timeout 300 "$out/obj_sequencer/Vtb_sheet_sequencer" > "$out/verilator_sequencer.log" 2>&1
-sed -i 's/^sheet_sequencer:/verilator_sequencer:/' "$out/verilator_sequencer.log"
-verdict verilator_sequencer "$out/verilator_sequencer.log"
+timeout 300 "$out/obj_sequencer/Vtb_sheet_sequencer" > "$out/seq_slot_reuse_abort.log" 2>&1
+sed -i 's/^sheet_sequencer:/seq_slot_reuse_abort:/' "$out/seq_slot_reuse_abort.log"
+verdict seq_slot_reuse_abort "$out/seq_slot_reuse_abort.log"
 
 # ICARUS
 iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
@@ -91,10 +91,10 @@ for c in main abort; do
 done
 
 iverilog -g2012 -o "$out/sequencer.vvp" rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
-  > "$out/build_icarus_sequencer.log" 2>&1
-timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_sequencer.log" 2>&1
-sed -i 's/^sheet_sequencer:/icarus_sequencer:/' "$out/icarus_sequencer.log"
-verdict icarus_sequencer "$out/icarus_sequencer.log"
+  > "$out/build_icarus_seq_slot_reuse_abort.log" 2>&1
+timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_seq_slot_reuse_abort.log" 2>&1
+sed -i 's/^sheet_sequencer:/icarus_seq_slot_reuse_abort:/' "$out/icarus_seq_slot_reuse_abort.log"
+verdict icarus_seq_slot_reuse_abort "$out/icarus_seq_slot_reuse_abort.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

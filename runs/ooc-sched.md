@@ -69,7 +69,7 @@ The term costs 85 LUT4 equivalents, 81 TRELLIS_COMB and 231 flip-flops. Of the f
 
 ### Unit tests
 
-`make sched-test` gives 19 passed and 0 failed on 731f802 and on 59734cd. The new cases are `curved`, `curved_uninspected`, `curved_abort`, `abort_start`, `abort_before_start` (scheduler in Verilator) and the sequencer testbench in Verilator and Icarus. The planted faults that each was seen to fail on are listed in the commit messages of 20185d2 and 731f802. Planted fault rows 8 and 21 of `tests/mutants.tsv` are still caught (`scripts/mutate.py run 8 21`, 2 passed).
+`make sched-test` gives 19 passed and 0 failed on 731f802 and later trees. The new cases are `curved`, `curved_uninspected`, `curved_abort`, `abort_start`, `abort_before_start` (scheduler in Verilator) and the sequencer testbench in Verilator and Icarus (`seq_slot_reuse_abort` and `icarus_seq_slot_reuse_abort`, which fail on the sequencer of 4081f2c). The planted faults that each was seen to fail on are listed in the commit messages of 20185d2 and 731f802. Planted fault rows 8 and 21 of `tests/mutants.tsv` are still caught (`scripts/mutate.py run 8 21`, 2 passed).
 
 ### Not checked
 
