@@ -270,8 +270,11 @@ Findings made while deriving the specification
      - Planned: the sequencer aborts every job of sheet N still live at
        trigger N + 2. With the defaults the slot is free 7.4 ms before it is
        reused, and the specification bounds the deadline registers.
-     - Not built. The sequencer takes no action at trigger N + 2, and
-       ``seq_slot_reuse_abort`` is not built.
+     - Built in the upgrade image from release 2.0: the sequencer aborts
+       sheet N at trigger N + 2 through the compute-deadline path.
+       ``seq_slot_reuse_abort`` (sched-test) passes on 8a938fe and fails on
+       the sequencer of 4081f2c. The top-level test is listed in the test
+       plan. The golden image (release 1.0) does not have the abort.
    * - S3
      - A sys_clk reset alone flushes the result FIFO, and the records in it
        are neither sent nor written to the ring.

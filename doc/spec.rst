@@ -102,14 +102,13 @@ both later deadlines by the same amount.
 
 Sheet N uses slot N mod 2 in both channels. Sheet N's jobs end at most
 16.6 + 16 = 32.6 ms after its trigger, and the slot is written again by sheet
-N + 2 from 40 ms on, so it is free 7.4 ms before it is reused. For that to
-hold with other register values, HALF_DEADLINE must stay below the trigger
-period and HALF_DEADLINE + COMPUTE_DEADLINE below twice the period. If they
-do not, tile reads of sheet N can return lines of sheet N + 2, and those jobs
-report their usual status. The abort at trigger N + 2 that would prevent this
-(design review, S2) is not built, so the host must keep the deadline
-registers within these bounds (ports and registers note, concurrent
-requests).
+N + 2 from 40 ms on, so it is free 7.4 ms before it is reused. With other
+register values, or a press faster than 50 sheets a second, sheet N can
+still be running at trigger N + 2. The sequencer then aborts every live job
+of sheet N at that trigger, as its compute deadline would (design review,
+S2), so the scheduler issues no new tile load of sheet N once sheet N + 2
+can write the slot. Loads issued before that abort still complete (ports and
+registers note, concurrent requests).
 
 Camera link
 -----------

@@ -176,12 +176,14 @@ the builds among their results. The rows below are the simulation runs.
        3, a trigger overrun, and the compute and gate deadlines (case a).
      - not built yet
      -
-   * - ``seq_slot_reuse_abort``
-     - Jobs of sheet N still live at trigger N + 2 end ABORTED (S2). The
-       abort itself is not built, so the host keeps the deadline registers
-       within the specification's bounds.
-     - not built yet
-     -
+   * - ``seq_slot_reuse_abort``, ``icarus_seq_slot_reuse_abort``
+       (sched-test, tests/sched/tb_sheet_sequencer.sv)
+     - Jobs of sheet N still live at trigger N + 2 end ABORTED (S2), the
+       sheet counts once in SHEET_ERRORS, and a sheet still waiting at
+       trigger N + 2 is started and aborted. Fails on the sequencer of
+       4081f2c with 9 errors.
+     - exists
+     - pass on 8a938fe
    * - ``lead0`` to ``lead3``, ``skew_lane1_late3``, ``skew_lane0_late3``,
        ``skew_fraction``, ``skew_half`` (camera-test)
      - Lock at every bit offset of both lanes with lane skew of up to 3 bit
