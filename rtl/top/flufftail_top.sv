@@ -833,18 +833,28 @@ module flufftail_top
   // RESULT COUNTERS
   // Counted in engine_clk where the records enter the result FIFO, from word 0
   // of each record, so an engine_clk reset clears them and a sys_clk reset does not.
+  // The transfer is registered first, because the FIFO's full and flush flags
+  // reached the enables of all ten counters across the device in one cycle.
   logic [2:0]  res_index;
   logic [31:0] result_counts [10];
+  logic        count_take, count_last;
+  logic [31:0] count_word;
+
+  always_ff @(posedge engine_clk) begin
+    count_take <= result_valid && result_ready && !rst_engine;
+    count_last <= result_last;
+    count_word <= result_word;
+  end
 
   always_ff @(posedge engine_clk) begin
     if (rst_engine) begin
       res_index <= '0;
       for (int i = 0; i < 10; i++) result_counts[i] <= '0;
-    end else if (result_valid && result_ready) begin
-      res_index <= result_last ? 3'd0 : res_index + 1'b1;
-      if (res_index == 3'd0 && result_word[31:30] != RECORD_SHEET_END) begin
+    end else if (count_take) begin
+      res_index <= count_last ? 3'd0 : res_index + 1'b1;
+      if (res_index == 3'd0 && count_word[31:30] != RECORD_SHEET_END) begin
         result_counts[0] <= result_counts[0] + 1'b1;
-        case (result_word[19:16])
+        case (count_word[19:16])
           STATUS_ABORTED:        result_counts[1] <= result_counts[1] + 1'b1;
           STATUS_OK:             result_counts[2] <= result_counts[2] + 1'b1;
           STATUS_NO_CANDIDATE:   result_counts[3] <= result_counts[3] + 1'b1;
@@ -853,7 +863,7 @@ module flufftail_top
           STATUS_BAD_JOB:        result_counts[6] <= result_counts[6] + 1'b1;
           default: ;
         endcase
-        if (result_word[16 + STATUS_DAMAGED_BIT]) result_counts[7] <= result_counts[7] + 1'b1;
+        if (count_word[16 + STATUS_DAMAGED_BIT]) result_counts[7] <= result_counts[7] + 1'b1;
       end
     end
   end
