@@ -10,12 +10,13 @@ class ReportError(Exception):
 
 
 # PLAN FIGURES
-# Whole-image totals from the architecture plan. FF has no planned figure.
+# Whole-image totals from the architecture plan with the curvature term (about
+# 300 LUTs and one multiplier more per engine). FF has no planned figure.
 RESOURCES = [
-    ("LUT4", "TRELLIS_COMB", 50700),
+    ("LUT4", "TRELLIS_COMB", 53100),
     ("FF", "TRELLIS_FF", None),
     ("DP16KD", "DP16KD", 142),
-    ("MULT18X18D", "MULT18X18D", 96),
+    ("MULT18X18D", "MULT18X18D", 104),
     ("PLL", "EHXPLLL", 2),
     ("IO", "TRELLIS_IO", 156),
 ]

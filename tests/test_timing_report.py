@@ -22,7 +22,7 @@ def test_two_seeds():
     assert code == 0, output
     assert "| clk_b | 50.00 | 74.10 | 74.10 | 2 of 2 |" in output
     assert "| hold violations | 0 | 0 | 0 | 2 of 2 |" in output
-    assert "| LUT4 | 655 | 83,640 | 50,700 | 1% |" in output
+    assert "| LUT4 | 655 | 83,640 | 53,100 | 1% |" in output
     assert "| posedge clk_a | posedge clk_a | 3.500 | 2 | `count_q` | `total_q` |" in output
 
 
