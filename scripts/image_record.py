@@ -52,7 +52,7 @@ def main(argv=None):
         commit = (commit or "unknown") + (" with uncommitted changes" if dirty else "")
 
     lines = [f"| Item | Value |", "|---|---|",
-             f"| image | {args.image} |", f"| commit | {commit} |", f"| seed | {args.seed} |",
+             f"| image | {args.image} |", f"| tree when packed | {commit} |", f"| seed | {args.seed} |",
              f"| bitstream bytes | {len(data):,} |", f"| sha256 | {sha} |"]
     lines += [f"| {name} | {version} |" for name, version in versions]
     status = 0
