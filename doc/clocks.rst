@@ -167,7 +167,7 @@ ctrl_clk to sys_clk, eth_rx_clk               snapshot requests                `
 ctrl_clk to engine_clk                        sheet start, abort, slot, sheet  ``pulse_sync`` with held data       settle < 8.9 ns
                                               number, half states, bad-line
                                               counts
-sys_clk to engine_clk                         bad-line bitmap of the running   held, read after both halves close  none (distributed RAM)
+sys_clk to engine_clk                         bad-line bitmap of the running   held, read after both halves close  settle < 16.0 ns
                                               sheet's slot
 engine_clk to sys_clk, ctrl_clk               scheduler busy (compute window)  two flops                           none (one bit)
 sys_clk to ctrl_clk                           end-of-sheet record sent         ``pulse_sync``                      none (one bit)
@@ -216,10 +216,16 @@ assertion in ``flufftail_top`` checks the hold in every top-level test.
   the scheduler runs, or less than 72 sys_clk cycles before its start (a
   full queue of 32 marks, a clear of 32 words and the write stages).
   The bitmap is a distributed RAM, and nextpnr times it from its read
-  address only, never from its write clock. Its row therefore has no routed
-  bound. The margin is the 72 sys_clk cycles (576 ns) between the last write
-  and the start, against 11.5 ns for the longest net of the routed run of
-  commit 0188947 below.
+  address only, never from its write clock. A mark leaves the queue at
+  most 66 sys_clk cycles after its entry (a clear of 34 cycles, 32 words
+  and two stalled stages, then at most 32 takes) and reaches the RAM three
+  cycles later, so the last write comes at most 69 cycles after the entry. The
+  assertion's 72 cycles therefore leave two sys_clk cycles (16 ns) from the
+  last write to the start. The routed bound applies to the latest arrival
+  at ``bad_lines.read_level``, which nextpnr reports from the scheduler's
+  read address through the RAM and the read select. The RAM's delay from
+  its write clock to its output is not in the report and is covered only
+  by the rest of the 16 ns.
 
 Each assertion was seen to fail once on a planted change, with top_short
 on the sources of the commit that added them. Stepping a held bad-line count
@@ -277,8 +283,9 @@ bound holds up to the clock skew between the endpoints, a few tenths of a
 nanosecond. Every clock-to-clock path that nextpnr reports, which it does
 because ``set_false_path`` has no effect in nextpnr-ecp5, must end at a
 crossing found in the netlist and be no longer than the delay found for it.
-FIFO memories are bounded by their pointers, a held distributed RAM only by
-a row whose bound is none, and paths from pins and PLL lock outputs are not
+FIFO memories are bounded by their pointers. A held distributed RAM is
+bounded by the latest routed arrival at its read register, or left untimed
+where its row's bound is none. Paths from pins and PLL lock outputs are not
 timed.
 
 Seed 3 of the release run on commit f7bffcd passes the check with its

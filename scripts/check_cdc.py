@@ -1146,6 +1146,14 @@ class RoutedReport:
         memo[key] = result
         return result
 
+    def arrivals(self, destination, ports):
+        """Latest routed arrival, setup included, at each traced input of a register, whatever its source."""
+        found = []
+        for port, _, _, _, longest in self.inputs.get(destination, []):
+            if port in ports:
+                found.append(longest + self.setup.get(port, max(self.setup.values(), default=0.0)))
+        return found
+
     def path_delays(self, destination, ports, sources):
         """Earliest and latest routed arrival, setup included, at each traced input of the destination."""
         memo = {}
@@ -1180,17 +1188,34 @@ def check_routed(design, crossings, rows, report_path):
             continue
         if crossing.kind == "memory":
             # nextpnr times a distributed RAM from its read address only and
-            # never from its write clock, so no routed delay exists for the
-            # data. A FIFO is bounded by its pointer, and a held memory only
-            # by a row that says so.
+            # never from its write clock. A FIFO is bounded by its pointer. A
+            # held memory with a numeric bound is bounded by the latest routed
+            # arrival at its read register, which runs through the RAM output
+            # and every net behind it, and a bound of none leaves it untimed.
             if not crossing.waiver:
                 crossing.routed = "by its pointer"
-            elif any(row["limit"] is None for row in held_rows(rows, name(timed[0].domain), name(destination.domain))):
-                crossing.routed = "not timed (distributed RAM, held)"
-            else:
-                failures.append(f"{destination.name}: held memory read, which nextpnr does not time from the "
-                                "write clock, against a numeric bound")
-                crossing.routed = "NOT TIMED"
+                continue
+            source_domain, destination_domain = name(timed[0].domain), name(destination.domain)
+            limit = bound_for(rows, crossing, source_domain, destination_domain)
+            if limit is None:
+                if any(row["limit"] is None for row in held_rows(rows, source_domain, destination_domain)):
+                    crossing.routed = "not timed (distributed RAM, held)"
+                else:
+                    failures.append(f"{label}: no bound for the held memory read {source_domain} -> "
+                                    f"{destination_domain} in the clock table")
+                    crossing.routed = "NOT TIMED"
+                continue
+            arrivals = report.arrivals(destination.cell_name, TRACED_PORTS["data"])
+            if not arrivals:
+                failures.append(f"{destination.name}: no routed net into the held memory's read register "
+                                f"{destination.cell_name} in the report")
+                crossing.routed = "MISSING"
+                continue
+            crossing.delay = max(arrivals)
+            crossing.routed = f"{crossing.delay:.3f} ns"
+            if crossing.delay >= limit:
+                failures.append(f"{label}: routed arrival at the held memory's read register is "
+                                f"{crossing.delay:.3f} ns, bound {limit:.1f} ns")
             continue
         sources = {s.cell_name for s in timed}
         delays = report.path_delays(destination.cell_name, TRACED_PORTS[crossing.kind], sources)

@@ -317,7 +317,7 @@ def test_path_through_logic_over_bound(tmp_path):
     assert "value: routed path clk_a -> clk_b is 6.000 ns, bound 5.0 ns" in output
 
 
-def memory_case(tmp_path, bound):
+def memory_case(tmp_path, bound, report="report_held.json"):
     """A distributed RAM written on clk_a and read on clk_b without a pointer, waived as held."""
     netlist = Builder(("clk_a", "clk_b", "din", "we"))
     netlist.ff("word", "clk_a", "din")
@@ -338,7 +338,7 @@ def memory_case(tmp_path, bound):
     (tmp_path / "waivers.txt").write_text("read held for the whole time the test reads it\n")
     netlist.write(tmp_path / "netlist.json")
     command = [sys.executable, str(SCRIPT), str(tmp_path / "netlist.json"), "--clocks", str(tmp_path / "clocks.rst"),
-               "--waivers", str(tmp_path / "waivers.txt"), "--report", str(CASES / "report_held.json")]
+               "--waivers", str(tmp_path / "waivers.txt"), "--report", str(CASES / report)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -349,7 +349,19 @@ def test_held_memory_with_a_bound_of_none(tmp_path):
     assert "read: held memory read" not in output
 
 
-def test_held_memory_cannot_meet_a_numeric_bound(tmp_path):
+def test_held_memory_within_a_numeric_bound(tmp_path):
+    code, output = memory_case(tmp_path, "settle < 5.0 ns", "report_memory.json")
+    assert code == 0, output
+    assert "3.500 ns" in output
+
+
+def test_held_memory_over_a_numeric_bound(tmp_path):
+    code, output = memory_case(tmp_path, "settle < 5.0 ns", "report_memory_slow.json")
+    assert code == 1, output
+    assert "read: routed arrival at the held memory's read register is 6.300 ns, bound 5.0 ns" in output
+
+
+def test_held_memory_read_register_missing_from_report(tmp_path):
     code, output = memory_case(tmp_path, "settle < 5.0 ns")
     assert code == 1, output
-    assert "read: held memory read, which nextpnr does not time from the write clock" in output
+    assert "read: no routed net into the held memory's read register read_TRELLIS_FF_Q in the report" in output
