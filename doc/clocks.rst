@@ -305,6 +305,15 @@ took up to 6.29 ns. This is how we know that the bitmap read is not among the
 paths that nextpnr analyses across clocks. The release run was not measured
 this way.
 
+The routed bound of the bitmap was first checked on commit 4081f2c. Its
+``make pnr SEED=3`` missed sys_clk (123.37 MHz), so it packed no
+bitstream, but it wrote its report. ``scripts/check_cdc.py`` with the
+options of ``make cdc-check``, that report and the netlist of ``make synth``
+on a clean export of the same commit passes, with arrivals of 7.266 to
+8.141 ns at ``bad_lines.read_level`` against 16.0 ns. The latest of them
+starts at ``bad_lines.read_slot`` and runs through the read select, not
+through the RAM.
+
 Resets
 ------
 
