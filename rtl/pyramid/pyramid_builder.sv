@@ -81,7 +81,8 @@ module pyramid_builder
   logic        line_write;
   logic [15:0] current_frame;
   logic [10:0] expected;              // next line number wanted in the frame
-  logic [10:0] gap_end;               // missing lines run up to this one, exclusive
+  logic [10:0] gap_last;              // last missing line of the gap
+  logic        gap_more;              // a missing line is still owed, expected <= gap_last
   logic [15:0] header_frame;
   logic [10:0] header_line;
   logic [15:0] header_number;         // whole line field of a good header
@@ -441,7 +442,8 @@ module pyramid_builder
       line_placed <= 1'b0;
       current_frame <= '0;
       expected <= '0;
-      gap_end <= '0;
+      gap_last <= '0;
+      gap_more <= 1'b0;
       header_frame <= '0;
       header_line <= '0;
       header_number <= '0;
@@ -510,7 +512,8 @@ module pyramid_builder
           end else if (close_pending) begin
             close_pending <= 1'b0;
             if (frame_open && !frame_done) begin
-              gap_end <= height_copy;
+              gap_last <= height_last;
+              gap_more <= expected < height_copy;
               header_line <= height_copy;
               state <= S_CLOSE;
             end
@@ -521,7 +524,8 @@ module pyramid_builder
         // Nothing they read changes in between.
         S_DECIDE:
           if (new_frame) begin
-            gap_end <= height_copy;
+            gap_last <= height_last;
+            gap_more <= expected < height_copy;
             if (frame_open && !frame_done)
               state <= S_CLOSE;
             else
@@ -536,19 +540,23 @@ module pyramid_builder
             line_placed <= 1'b0;
             state <= S_PIXELS;
           end else begin
-            gap_end <= header_line;
+            gap_last <= header_line - 11'd1;
+            gap_more <= expected < header_line;
             state <= S_GAP;
           end
 
-        // Lines the closing frame never delivered
+        // Lines the closing frame never delivered. The gap's compare is made a
+        // cycle ahead into gap_more, because its carry chain in front of the
+        // state's fan-out was the builder's longest path on its channel.
         S_CLOSE:
-          if (expected < gap_end) begin
+          if (gap_more) begin
             bad_line_valid <= 1'b1;
             bad_line_number <= expected[9:0];
             lost_valid <= 1'b1;
             lost_levels <= {expected[1:0] == 2'b11, expected[0], 1'b1};
             lost_line <= expected[9:0];
             expected <= expected + 11'd1;
+            gap_more <= expected != gap_last;
           end else
             state <= S_LAST;
 
@@ -572,20 +580,22 @@ module pyramid_builder
           frame_accepted <= accept;
           frame_slot <= slot;
           expected <= '0;
-          gap_end <= header_line;
+          gap_last <= header_line - 11'd1;
+          gap_more <= header_line != 11'd0;
           even_ready <= 1'b0;
           g1_even_ready <= 1'b0;
           state <= S_GAP;
         end
 
         S_GAP:
-          if (expected < gap_end) begin
+          if (gap_more) begin
             bad_line_valid <= 1'b1;
             bad_line_number <= expected[9:0];
             lost_valid <= 1'b1;
             lost_levels <= {expected[1:0] == 2'b11, expected[0], 1'b1};
             lost_line <= expected[9:0];
             expected <= expected + 11'd1;
+            gap_more <= expected != gap_last;
             even_ready <= 1'b0;
             g1_even_ready <= 1'b0;
           end else begin

@@ -165,14 +165,12 @@ module sdram_ctrl
   logic [1:0]   plan_bank, plan_bank_next;
   logic [11:0]  plan_row, plan_row_next;
   logic         all_act_soon, all_pre_soon;
-  logic [3:0]   act_soon, pre_soon;
+  logic [3:0]   act_soon, pre_soon;  // act_wait and pre_wait at most 1, registered
 
   always_comb begin
     all_act_soon = 1'b1;
     all_pre_soon = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      act_soon[b] = act_wait[b] <= 1;
-      pre_soon[b] = pre_wait[b] <= 1;
       if (!act_soon[b]) all_act_soon = 1'b0;
       if (bank_open[b] && !pre_soon[b]) all_pre_soon = 1'b0;
     end
@@ -252,6 +250,31 @@ module sdram_ctrl
     endcase
   end
 
+  // BANK TIMERS
+  // The ACTIVE and PRECHARGE timers are computed here so that their soon
+  // flags can be registered from the values they load. The plan then reads
+  // a flag flop per bank instead of comparing a timer picked by bank, which
+  // was the longest path of the plan.
+  timer_t act_wait_next [4];
+  timer_t pre_wait_next [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_wait_next[b] = count_down(act_wait[b]);
+      pre_wait_next[b] = count_down(pre_wait[b]);
+      if (do_act && plan_bank == 2'(b)) begin
+        act_wait_next[b] = timer_t'(T_RC - 1);
+        pre_wait_next[b] = timer_t'(T_RAS - 1);
+      end
+      if (do_pre_all || (do_pre_one && plan_bank == 2'(b)))
+        act_wait_next[b] = at_least(count_down(act_wait[b]), T_RP);
+      if (do_refresh) act_wait_next[b] = timer_t'(T_RFC - 1);
+      if (do_mode)    act_wait_next[b] = timer_t'(T_MRD - 1);
+      if (issue_data && cur_write && cur_bank == 2'(b))
+        pre_wait_next[b] = at_least(count_down(pre_wait[b]), T_WR);
+    end
+  end
+
   wire burst_done = issue_data && cur_last;
   wire reload     = next_valid && run && !cur_valid;
 
@@ -288,6 +311,8 @@ module sdram_ctrl
       cur_flags     <= 1'b0;
       next_open     <= 1'b0;
       next_hit      <= 1'b0;
+      act_soon      <= '1;
+      pre_soon      <= '1;
       for (int b = 0; b < 4; b++) begin
         act_wait[b] <= '0;
         rw_wait[b]  <= '0;
@@ -299,9 +324,11 @@ module sdram_ctrl
       write_wait <= count_down(write_wait);
       write_zero <= !(issue_data && !cur_write) && write_wait <= 1;
       for (int b = 0; b < 4; b++) begin
-        act_wait[b] <= count_down(act_wait[b]);
+        act_wait[b] <= act_wait_next[b];
+        pre_wait[b] <= pre_wait_next[b];
+        act_soon[b] <= act_wait_next[b] <= 1;
+        pre_soon[b] <= pre_wait_next[b] <= 1;
         rw_wait[b]  <= count_down(rw_wait[b]);
-        pre_wait[b] <= count_down(pre_wait[b]);
       end
 
       // initialization
@@ -343,26 +370,14 @@ module sdram_ctrl
       if (do_act) begin
         bank_open[plan_bank] <= 1'b1;
         bank_row[plan_bank]  <= plan_row;
-        act_wait[plan_bank]  <= timer_t'(T_RC - 1);
         rw_wait[plan_bank]   <= timer_t'(T_RCD - 1);
-        pre_wait[plan_bank]  <= timer_t'(T_RAS - 1);
         rrd_wait             <= timer_t'(T_RRD - 1);
       end
       for (int b = 0; b < 4; b++)
-        if (do_pre_all || (do_pre_one && plan_bank == 2'(b))) begin
-          bank_open[b] <= 1'b0;
-          act_wait[b]  <= at_least(count_down(act_wait[b]), T_RP);
-        end
-      if (do_refresh) begin
-        refresh_due <= 1'b0;
-        for (int b = 0; b < 4; b++) act_wait[b] <= timer_t'(T_RFC - 1);
-      end
-      if (do_mode)
-        for (int b = 0; b < 4; b++) act_wait[b] <= timer_t'(T_MRD - 1);
+        if (do_pre_all || (do_pre_one && plan_bank == 2'(b))) bank_open[b] <= 1'b0;
+      if (do_refresh) refresh_due <= 1'b0;
       if (issue_data && !cur_write)
         write_wait <= timer_t'(READ_TO_WRITE - 1);
-      if (issue_data && cur_write)
-        pre_wait[cur_bank] <= at_least(count_down(pre_wait[cur_bank]), T_WR);
 
       // next request
       if (req_valid && req_ready) begin

@@ -109,6 +109,76 @@ The target was one LUT level on each side. ABC maps the stage flags and the skid
 
 The a598323 and d5d4bd1 rows ran with `make sdram-ooc BUILD=/var/cache/flufftail-geo/sys13/ooc` on clean exports (`git archive`), the d5d4bd1 rows on a598323 with that commit's `sdram_ctrl.sv`, which gives the same files as d5d4bd1 for these units. a598323 makes every ready a flop that the reset clears (d602de6) and removes Yosys's collision bypass behind the builder's G1 and G2 buffers. Its channel was slower, on paths that the readies are not part of (runs/sysclk-closure.md, step 6). d5d4bd1 takes the phase decode and the turnaround compare off the data decision. On d5d4bd1 the channel packs into 1,879 LUTs and 1,562 flops, and the wrapper into 2,892 LUTs, 2,515 flops and 5 DP16KD. Seed 3 of the wrapper misses by 0.44 MHz in the controller's plan. `make pyramid-ooc` on a598323 gives 184.40, 182.32 and 183.52 MHz, limited by the pixel FIFO's RAM into its output register (5.49 ns on seed 2), no longer by the G1 buffer.
 
+## Seed 3 of the builder on its channel
+
+The release run of f7bffcd left the wrapper at 185.70, 171.14 and 166.56 MHz, and
+`flow/ooc.sh pyramid_with_channel 167 ... 3` on 4081f2c gave 166.56 MHz again.
+Its worst path is inside the controller's command plan, 6.00 ns over six LUT
+levels with 4.53 ns of routing:
+
+```
+clk-to-q  0.40  0.40  a bank timer flop (sdram_ctrl.sv line 268, the timers have no name after mapping)
+logic     0.18  1.22  timer at most 1 (act_soon or pre_soon)
+logic     0.18  2.46  picked by cur_bank[1:0]
+logic     0.18  3.09  plan priority
+logic     0.18  4.03  plan priority
+logic     0.18  4.93  plan priority
+logic     0.18  5.89  next plan
+setup           6.00  plan register (recoded by Yosys's FSM pass, so without a name)
+```
+
+The plan compared the ACTIVE and PRECHARGE timers with 1 and then picked
+the running burst's bank, in the same cycle as its own priority chain. The
+data decision had been freed of the same pattern in d5d4bd1. The timers'
+next values are now computed in one place and the soon flags are
+registered from them, one flop per bank and kind, so the plan starts at a
+flag. The timers and the plan are meant to behave as before, cycle for
+cycle (below).
+
+With that change alone seeds 1 and 3 of the wrapper passed (180.77 and
+176.34 MHz) and seed 2 missed at 166.67 MHz, now in the builder: its
+`expected` line number through the carry chain of `expected < gap_end`
+into the state's fan-out and `word_count`'s enable (6.00 ns, 1.97 ns logic,
+4.03 ns routing). The gap compare is now made a cycle ahead into
+`gap_more`, from the values that `expected` and the gap's last line take,
+and a missing line clears it when `expected` reaches that last line. The
+gap's end register is replaced by its last line. The builder is meant to
+place and mark lines in the same cycles as before, which was argued from
+the RTL and not compared cycle by cycle.
+
+Every row below ran on the working tree of this change on 4081f2c,
+`make sdram-ooc SDRAM_OOC_SEEDS="1 2"` and then `SDRAM_OOC_SEEDS=3`, so at
+most two place-and-route runs went side by side. The flag-only figures came
+from `flow/ooc.sh` runs of the wrapper alone.
+
+| Unit | Tree | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| pyramid_with_channel | f7bffcd (release) | 185.70 | 171.14 | 166.56 | seed 3: bank timer compare and pick into the plan (6.00 ns) |
+| pyramid_with_channel | 4081f2c | | | 166.56 | as above |
+| pyramid_with_channel | soon flags only | 180.77 | 166.67 | 176.34 | seed 2: `expected < gap_end` into `word_count` enable (6.00 ns) |
+| pyramid_with_channel | soon flags and `gap_more` | 181.49 | 177.18 | 181.23 | seed 1: pixel FIFO block RAM into its output register (5.51 ns, 4.26 ns of it the RAM); seed 2: pixel FIFO drain flags (5.64 ns); seed 3: arbiter `held_valid` (5.52 ns) |
+| sdram_channel | f7bffcd (release) | 189.32 | 174.52 | 187.62 | |
+| sdram_channel | soon flags and `gap_more` | 210.97 | 193.09 | 193.95 | seed 2: burst port select into `cur_col` enable (5.18 ns); seed 3: arbiter pick into `next_len` (5.16 ns) |
+
+The wrapper packs into 2,940 LUTs and 2,524 flops (2,892 and 2,515 before)
+and the channel into 1,877 LUTs and 1,570 flops. The eight flag flops and
+the gap's flag make up the difference in flops.
+
+`make pyramid-ooc` on the same tree (seeds 1 and 2, then 3) gives 176.12,
+182.32 and 182.75 MHz for the builder with its pixel FIFO (184.40, 182.32
+and 183.52 in the release run), limited by the pixel FIFO's drain flags on
+seed 1 (5.68 ns) and by its block RAM into its output register on seeds 2
+and 3 (5.49 ns).
+
+`make sdram-test` on the same tree ends with 23 passed, 0 failed, and
+every `tb_sdram` line (efficiency 89.1%, bursts per port, host latency,
+refreshes, words compared) is the same as on a clean export of 4081f2c.
+The controller change was written to keep every command in its cycle, and
+this is the evidence for it; no trace of the commands was compared.
+`make pyramid-test` ends with 4 passed, 0 failed. Its cases include
+missing lines, whose bad-line events it compares with the model's in
+order, but not their cycles.
+
 ## Not checked here
 
 - The runs have no I/O placed, so the pad registers of `sdram_phy` and the SDRAM interface budget are not timed. The pad registers are placed in the I/O cells, which `make sdram-test` checks on the real pins of channel 0 with `nextpnr-ecp5 --pack-only`.
