@@ -100,7 +100,10 @@ module host_agent
     pending_request = request;
     requests_queued++;
     ticket = requests_queued;
-    wait (requests_done == ticket);
+    // This task is inlined at each of its callers, and a wait on the
+    // caller's own ticket would give Verilator a trigger per caller to
+    // evaluate in every time step. All callers share the one on requests_done.
+    while (requests_done != ticket) @(requests_done);
     response = pending_response;
     ok = pending_ok;
     sequence_number++;

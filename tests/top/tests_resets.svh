@@ -105,11 +105,12 @@
   bit      port_first_required [PORTS];  // the test fails if such a release never came
   longint  port_edges [PORTS];           // edges sampled over the whole run
   longint  port_reset_edges [PORTS];     // of which in reset, where the rule was checked
+  bit      port_quiet [PORTS];           // out of reset, nothing held, awaited or released
   int      plant_port = -1;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic void port_sample(input int index, input bit near_reset, input bit far_reset, input bit valid,
-                                      input bit ready, input logic [3:0] tag);
+  function automatic void port_check(input int index, input bit near_reset, input bit far_reset, input bit valid,
+                                     input bit ready, input logic [3:0] tag);
     bit far_seen, in_reset, transfer;
     far_seen = far_reset && port_far_delay[index] == 3'b111;
     port_far_delay[index] = {port_far_delay[index][1:0], far_reset};
@@ -181,6 +182,22 @@
     end
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // QUIET EDGES
+  // Almost every edge of a long run finds its port out of reset with
+  // nothing held, awaited or released since the preparation, and then
+  // port_check would only count it. Such an edge is counted here without the
+  // rules, and any reset on either side takes the port back to port_check.
+  function automatic void port_sample(input int index, input bit near_reset, input bit far_reset, input bit valid,
+                                      input bit ready, input logic [3:0] tag);
+    if (port_quiet[index] && !near_reset && !far_reset) begin
+      port_edges[index]++;
+      return;
+    end
+    port_check(index, near_reset, far_reset, valid, ready, tag);
+    port_quiet[index] = port_far_delay[index] == 3'b000 && !port_held[index] && !port_waiting[index]
+                        && port_releases[index] == 0;
+  endfunction
 
   localparam logic [1:0] PIXEL_FLUSHED = 2'd2;
 
@@ -265,6 +282,7 @@
       port_rule[p] = RULE_TRANSFER;
       port_far_delay[p] = '0;
       port_held[p] = 1'b0;
+      port_quiet[p] = 1'b0;
     end
     port_name[0] = "camera A pixel FIFO write";
     port_name[1] = "camera B pixel FIFO write";
@@ -1376,10 +1394,16 @@
       end
 
     // The record is lost cleanly between its last write and the edge before
-    // the bridge takes its last word, which sheet 0 gives.
-    if (lose_end_record)     wait (end_read.exists(0) && trigger_time.exists(1));
-    else if (cut_load_sched) wait (descriptor_last.exists(0) && trigger_time.exists(aim_sheet));
-    else                     wait (sheet_first_word.exists(0) && trigger_time.exists(1));
+    // the bridge takes its last word, which sheet 0 gives. The waits on the
+    // time tables poll at sys_clk edges, because a wait on an associative
+    // array is a trigger that Verilator evaluates in every time step of
+    // every test. The aim below uses only the times recorded in the tables.
+    if (lose_end_record)
+      while (!(end_read.exists(0) && trigger_time.exists(1))) @(posedge dut.sys_clk);
+    else if (cut_load_sched)
+      while (!(descriptor_last.exists(0) && trigger_time.exists(aim_sheet))) @(posedge dut.sys_clk);
+    else
+      while (!(sheet_first_word.exists(0) && trigger_time.exists(1))) @(posedge dut.sys_clk);
     to_aim = (cut_end_record ? end_first_word[0] + (end_last_word[0] - end_first_word[0]) / 3.0 :
               lose_end_record ? end_last_word[0] + (end_read[0] - 8.0 - end_last_word[0]) / 2.0 :
               cut_load_sched ? (descriptor_first[0] + descriptor_last[0]) / 2.0 - flush_latency :
@@ -1433,7 +1457,7 @@
     end else begin
       $display("sheet 0: last job table word %.1f ns before its first record word",
                sheet_first_word[0] - table_word_at[0]);
-      wait (sheet_first_word.exists(1));
+      while (!sheet_first_word.exists(1)) @(posedge dut.sys_clk);
       $display("sheet 1's first record word entered the result FIFO %.1f ns after the sys_clk reset began and %.1f ns after it ended (aimed at %.1f ns before)",
                sheet_first_word[1] - domain_asserted[DOMAIN_SYS], sheet_first_word[1] - domain_released[DOMAIN_SYS],
                -aim_offset_ns);

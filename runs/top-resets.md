@@ -722,3 +722,130 @@ The planted copy with every plusarg left off passed the same three tests
   (bits 0 to 3) was not reached by either fault.
 - Only bits 4 and 5 of STATUS were planted. The other fields of
   `top_regs_fields` have not been seen to fail since 938bb85.
+
+# Cost of the port probes, and of the bench's waits
+
+The README gave the full-length runs three times the CPU per simulated
+millisecond of 94d40e6 (top_r10_field_limit 10,456 s against 3,436 s) and
+put it down to the port probes, which sample every boundary port on every
+edge of its clock. We measured the probes apart and found that they were a
+small part of it. Most of the time went into Verilator's handling of the
+bench's `wait` statements.
+
+Every figure below is CPU time from `/usr/bin/time` (user and system) of
+one run of the Verilator binary, built with `TOP_TB_JOBS=3` and the
+flags of `tests/top/top.mk`, at a load average of 8 to 12 on 15 cores.
+Each binary ran its own tree's vectors of `python3 -m model.tbvec`. The
+field-limit prefix is `+test=top_r10_field_limit +timeout_us=2500`, which
+runs the region's first 2.5 ms of engine work, fails on the watchdog and
+ends at 3 ms after its status dump, the same way in every build.
+
+| Build | top_short (806 us) | field-limit prefix (3 ms) |
+|---|---|---|
+| 94d40e6 | not run | 24.9 s |
+| 4081f2c | 35.2 s (43.7 s/ms) | 113.9 s |
+| 4081f2c, probe processes removed | 35.6 s, FAIL at 866 us (41.1 s/ms) | 109.3 s |
+| 4081f2c, host ticket wait shared | | 56.7 s |
+| this change | 14.5 s, PASS (18.0 s/ms) | 49.7 s |
+
+The build without probes was a copy of 4081f2c with the 51 `port_sample`
+processes deleted. Its `top_short` fails on the report that no port was
+probed in reset and spends 60 us more on the status dump, so it is
+compared per simulated millisecond. The probes cost about 4% on the
+field-limit prefix (4.6 s of 113.9 s) and 6% on `top_short`.
+
+## Where the time went
+
+`perf record` on the 4081f2c binary over the first 1.2 ms of the same
+test gave 55% of the samples to Verilator's trigger scheduling
+(`VlTriggerScheduler::resume` 12.0%, `moveToResumeQueue` 10.9%,
+`_timing_resume` 7.7%, the coroutine vector's `clear` 7.5%, the three
+`_eval_triggers` functions 20.4%) and about 8% to map lookups on
+`std::map<unsigned int, double>`. The bench's own processes, probes
+included, took 7.5%, and the RTL's evaluation a few per cent. The 94d40e6
+binary spends 12.4% in `_eval_triggers` and 18% in the scheduler.
+
+Every `wait (expression)` becomes a trigger that Verilator evaluates in
+every time step, whether a process waits on it or not, and a task is
+inlined at each of its callers with its own copy of the trigger. The host
+agent's `transact` waited on `requests_done == ticket`, with the caller's
+own ticket, so each of the 283 calls to the host in the bench made a
+trigger of its own. The 4081f2c bench has 350 trigger schedulers, 284 of
+them from `host_agent.sv`. 94d40e6 had 25 such calls. The rest of the
+map lookups come from waits on the bench's time tables
+(`sheet_first_word.exists(0) && trigger_time.exists(1)` and the like),
+evaluated in every time step of every test.
+
+## Changes
+
+- `host_agent.sv`: `transact` loops on `@(requests_done)` until its
+  ticket is done, so all callers share one trigger. This file belongs to
+  the host agent, and the change is that one line and its comment.
+- `tests_resets.svh`: the four waits on the time tables of the aimed
+  resets poll at sys_clk edges. Their aims use only the recorded times,
+  and the polling can make them start at most 8 ns later, against the
+  1 us that the aim keeps in hand.
+- `tests_resets.svh`: `port_sample` counts a quiet edge and returns. An
+  edge is quiet when neither side of the port is in reset and the port
+  holds no reset, waits for no first ready edge and has no release since
+  the preparation (its far-side delay line is empty). Every other edge
+  goes through the same rules as before, now `port_check`, so no check is
+  dropped. Long runs see only power-up resets, so after power-up all their
+  edges are quiet.
+
+The field-limit prefix still takes twice the CPU of 94d40e6. A profile of
+the host-fixed build (56.7 s) still gave 12.5% to `_eval_triggers`, about
+20% to the map lookups and 17% to the scheduler, which points at the waits
+that remain: `last_line.exists()` in `tb_top.sv` and `tests_rates.svh`,
+the camera model's waits on its queue and the bytes-left waits of the
+reset tests. Only the time-table waits of this file were changed. Scaled
+from the prefix alone, the release run's 10,456 s for
+`top_r10_field_limit` would come down to about 4,600 s (10,456 x 49.7 /
+113.9), against 3,436 s on 94d40e6. No full field-limit run was made here,
+and the release figures were wall times on a loaded machine.
+
+## Checks on the changed bench
+
+The bench of this change was built once (`make build/top-tb/obj/tb_top
+TOP_TB_JOBS=3`, vectors of `make tb-vectors`) and used for every run
+below.
+
+`+plant_port=N` in `top_short` with `+timeout_us=60`, for each of the 51
+ports, three runs at a time: every run failed, each on its own port's
+error and on no other port's, with the same first errors as the table in
+*Planted faults* above (0.012 us for the camera writes, 0.014 us for the
+host receive write, 0.148 or 0.149 us for the rest and 0.160 us for the
+register bus). The plant acts only in reset, where `port_sample` always
+calls `port_check`, so this shows the rules still reached, not the quiet
+path itself.
+
+The CI list of this file's group (`TOP_CI_RESETS`, 16 tests) ran with
+`tests/top/run_tests.sh`, three at a time and a 1,500 s wall limit:
+
+    known misses failed: 0, unlisted failures: 0
+    16 passed, 0 failed
+    real	1m46.153s
+
+| Test | Wall time |
+|---|---|
+| top_r7_cut_load_sched | 36 s |
+| top_first_cycle_results, top_r7_cut_end_record, top_r7_rebuilt_end_record | 26 s |
+| top_first_cycle_global, top_global_reset | 25 s |
+| top_r7_sys_reset_loads | 18 s |
+| top_r7_sys_reset_results | 17 s |
+| the eight other tests | 14 to 16 s |
+
+`make top-lint` stops on three UNUSEDSIGNAL warnings, for the unused
+`name` argument of the empty choose functions in `tests_curved.svh`,
+`tests_guards.svh` and `tests_host.svh`. A clean export of 4081f2c stops on
+the same three, and this change adds none.
+
+## Open
+
+- The rest of the gap to 94d40e6 (49.7 s against 24.9 s on the prefix)
+  was not traced further. The waits named above are in files of other
+  groups and of the camera model.
+- The quiet path's own saving was not measured apart from that of the
+  time-table waits. Both went in between the 56.7 s and the 49.7 s builds.
+- The other CI top-level tests and the full-length runs were not run on
+  this bench.
