@@ -179,6 +179,16 @@ this is the evidence for it; no trace of the commands was compared.
 missing lines, whose bad-line events it compares with the model's in
 order, but not their cycles.
 
+The whole image was not placed and routed with these changes. A
+`make pnr SEED=3` of 4081f2c itself, run for the crossing check, missed
+sys_clk at 123.37 MHz (engine_clk 122.84 MHz), so it packed no bitstream.
+Its worst sys_clk path runs inside channel 0's controller, from the
+`cur_last` flop through the data decision (`read_in`, the arbiter's
+`wr_take`, with the bridge's result ring write valid merged into one of
+its LUTs) into the enable of `cur_left`: 8.11 ns over seven LUT levels,
+6.45 ns of it routing. The release run of f7bffcd, whose RTL differs only
+in `fg_pkg.sv` and the VERSION value, met 131.84 MHz on the same seed.
+
 ## Not checked here
 
 - The runs have no I/O placed, so the pad registers of `sdram_phy` and the SDRAM interface budget are not timed. The pad registers are placed in the I/O cells, which `make sdram-test` checks on the real pins of channel 0 with `nextpnr-ecp5 --pack-only`.

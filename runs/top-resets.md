@@ -835,6 +835,21 @@ The CI list of this file's group (`TOP_CI_RESETS`, 16 tests) ran with
 | top_r7_sys_reset_results | 17 s |
 | the eight other tests | 14 to 16 s |
 
+The other 23 tests of the CI list then ran the same way (11 min 23 s): 19
+passed and the four boot tests failed. The same four fail with the same
+first errors on the 4081f2c binary, whose VERSION value these tests do not
+expect yet, so the failures are not this change's:
+
+| Test | First error (both builds) | This change | 4081f2c |
+|---|---|---|---|
+| top_r11_boot_golden | 112.356 us, register 0808 reads 00100001, expected 00100000 | 11 s | 32 s |
+| top_flash_update_host | 1794.716 us, register 0808 reads 00100007, expected 00100006 | 28 s | 85 s |
+| top_b_trial_mark_boots | 15108.596 us, 0 pulls of reconfig_n, expected 1 | 546 s | 1,359 s |
+| top_r12_failed_upgrade | 15108.596 us, 0 pulls of reconfig_n, expected 1 | 536 s | 1,368 s |
+
+The longest passing test was top_r9_late_ack at 104 s (358 s in the
+README's CI figure of 02e4fb7, on a less loaded machine).
+
 `make top-lint` stops on three UNUSEDSIGNAL warnings, for the unused
 `name` argument of the empty choose functions in `tests_curved.svh`,
 `tests_guards.svh` and `tests_host.svh`. A clean export of 4081f2c stops on
@@ -847,5 +862,5 @@ the same three, and this change adds none.
   groups and of the camera model.
 - The quiet path's own saving was not measured apart from that of the
   time-table waits. Both went in between the 56.7 s and the 49.7 s builds.
-- The other CI top-level tests and the full-length runs were not run on
-  this bench.
+- The full-length runs were not run on this bench, and the four boot
+  tests fail on 4081f2c as above.
