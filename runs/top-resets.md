@@ -757,13 +757,14 @@ field-limit prefix (4.6 s of 113.9 s) and 6% on `top_short`.
 ## Where the time went
 
 `perf record` on the 4081f2c binary over the first 1.2 ms of the same
-test gave 55% of the samples to Verilator's trigger scheduling
+test gave 58% of the samples to Verilator's trigger scheduling
 (`VlTriggerScheduler::resume` 12.0%, `moveToResumeQueue` 10.9%,
 `_timing_resume` 7.7%, the coroutine vector's `clear` 7.5%, the three
 `_eval_triggers` functions 20.4%) and about 8% to map lookups on
 `std::map<unsigned int, double>`. The bench's own processes, probes
 included, took 7.5%, and the RTL's evaluation a few per cent. The 94d40e6
-binary spends 12.4% in `_eval_triggers` and 18% in the scheduler.
+binary spends 12.4% in `_eval_triggers` and 21% in the same four
+scheduler functions.
 
 Every `wait (expression)` becomes a trigger that Verilator evaluates in
 every time step, whether a process waits on it or not, and a task is
@@ -779,8 +780,8 @@ evaluated in every time step of every test.
 ## Changes
 
 - `host_agent.sv`: `transact` loops on `@(requests_done)` until its
-  ticket is done, so all callers share one trigger. This file belongs to
-  the host agent, and the change is that one line and its comment.
+  ticket is done, so all callers share one trigger. The change in that
+  file is this one line and its comment.
 - `tests_resets.svh`: the four waits on the time tables of the aimed
   resets poll at sys_clk edges. Their aims use only the recorded times,
   and the polling can make them start at most 8 ns later, against the
@@ -795,7 +796,8 @@ evaluated in every time step of every test.
 
 The field-limit prefix still takes twice the CPU of 94d40e6. A profile of
 the host-fixed build (56.7 s) still gave 12.5% to `_eval_triggers`, about
-20% to the map lookups and 17% to the scheduler, which points at the waits
+20% to the map lookups and 15% to the four scheduler functions, which
+points at the waits
 that remain: `last_line.exists()` in `tb_top.sv` and `tests_rates.svh`,
 the camera model's waits on its queue and the bytes-left waits of the
 reset tests. Only the time-table waits of this file were changed. Scaled
