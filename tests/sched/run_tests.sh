@@ -9,6 +9,7 @@ mkdir -p "$out"
 rtl="rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv"
 primitive="rtl/engine/sim/mult18x18d_model.sv"
 models="tests/sched/engine_model.sv tests/sched/tile_dist_model.sv"
+sequencer_tests="seq_slot_reuse_abort seq_trigger_overrun seq_waiting_sheets seq_third_waiting_sheet"
 passed=0
 failed=0
 
@@ -70,9 +71,10 @@ done
 verilator --binary --timing -Wall -j 3 --Mdir "$out/obj_sequencer" --top-module tb_sheet_sequencer \
   tests/sched/lint.vlt rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
   > "$out/build_sequencer.log" 2>&1
-timeout 300 "$out/obj_sequencer/Vtb_sheet_sequencer" > "$out/seq_slot_reuse_abort.log" 2>&1
-sed -i 's/^sheet_sequencer:/seq_slot_reuse_abort:/' "$out/seq_slot_reuse_abort.log"
-verdict seq_slot_reuse_abort "$out/seq_slot_reuse_abort.log"
+timeout 300 "$out/obj_sequencer/Vtb_sheet_sequencer" > "$out/verilator_sequencer.log" 2>&1
+for t in $sequencer_tests; do
+  verdict "$t" "$out/verilator_sequencer.log"
+done
 
 # ICARUS
 iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
@@ -91,10 +93,12 @@ for c in main abort; do
 done
 
 iverilog -g2012 -o "$out/sequencer.vvp" rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
-  > "$out/build_icarus_seq_slot_reuse_abort.log" 2>&1
-timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_seq_slot_reuse_abort.log" 2>&1
-sed -i 's/^sheet_sequencer:/icarus_seq_slot_reuse_abort:/' "$out/icarus_seq_slot_reuse_abort.log"
-verdict icarus_seq_slot_reuse_abort "$out/icarus_seq_slot_reuse_abort.log"
+  > "$out/build_icarus_sequencer.log" 2>&1
+timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_sequencer.log" 2>&1
+sed -i 's/^seq_/icarus_seq_/' "$out/icarus_sequencer.log"
+for t in $sequencer_tests; do
+  verdict "icarus_$t" "$out/icarus_sequencer.log"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

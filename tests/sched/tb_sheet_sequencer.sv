@@ -1,4 +1,4 @@
-// Sheet sequencer testbench: the abort at trigger N + 2 and at the compute deadline.
+// Sheet sequencer testbench: aborts, trigger overruns and sheets waiting for the scheduler.
 module tb_sheet_sequencer;
 
   localparam int PERIOD = 2000;         // ctrl_clk cycles between triggers
@@ -41,26 +41,50 @@ module tb_sheet_sequencer;
 
   // SCHEDULER SIDE
   // Every start and abort is logged with its cycle and sheet. Both are low in reset.
-  int start_cycle [16], abort_cycle [16];
+  int start_cycle [32], abort_cycle [32], start_state_a [32], start_state_b [32];
+  int start_order [32];
   int starts = 0, aborts = 0;
   logic [15:0] running = '0;
-  initial for (int i = 0; i < 16; i++) begin start_cycle[i] = -1; abort_cycle[i] = -1; end
+
+  task automatic clear_log();
+    for (int i = 0; i < 32; i++) begin
+      start_cycle[i] = -1;
+      abort_cycle[i] = -1;
+      start_order[i] = -1;
+    end
+    starts = 0;
+    aborts = 0;
+  endtask
+
+  initial clear_log();
 
   always @(posedge clk) begin
-    if (sched_start) begin
-      start_cycle[sched_sheet[3:0]] = cycles;
+    if (sched_start && !sched_restart) begin
+      if (start_cycle[sched_sheet[4:0]] >= 0) begin
+        $display("ERROR sheet %0d started twice", sched_sheet);
+        errors++;
+      end
+      start_cycle[sched_sheet[4:0]]   = cycles;
+      start_state_a[sched_sheet[4:0]] = int'(sched_state_a);
+      start_state_b[sched_sheet[4:0]] = int'(sched_state_b);
+      start_order[starts[4:0]]        = int'(sched_sheet);
       running = sched_sheet;
       starts++;
     end
     if (sched_abort) begin
-      if (abort_cycle[running[3:0]] >= 0) begin
+      if (abort_cycle[running[4:0]] >= 0) begin
         $display("ERROR sheet %0d aborted twice", running);
         errors++;
       end
-      abort_cycle[running[3:0]] = cycles;
+      abort_cycle[running[4:0]] = cycles;
       aborts++;
     end
   end
+
+  // A trigger in the cycle in which both halves are first seen closed.
+  int coincidences = 0;
+  always @(posedge clk)
+    if (dut.trigger_edge && dut.acq_open && dut.acq_closed == 2'b11) coincidences++;
 
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
@@ -73,17 +97,48 @@ module tb_sheet_sequencer;
   endtask
 
   task automatic frames();
+    partial_frames(2'b11, 2'b11);
+  endtask
+
+  // Halves outside complete never end. Halves outside bound never start.
+  task automatic partial_frames(input logic [1:0] bound, input logic [1:0] complete);
     wait_cycles(20);
-    frame_bound <= 2'b11;
+    frame_bound <= bound;
     @(posedge clk);
     frame_bound <= 2'b00;
     wait_cycles(980);
-    frame_complete <= 2'b11;
+    frame_complete <= complete;
     @(posedge clk);
     frame_complete <= 2'b00;
   endtask
 
+  // Both halves of the open sheet complete two cycles after the trigger rises,
+  // so the sequencer sees them closed in the cycle in which it takes the edge.
+  task automatic press_at_completion();
+    trigger <= 1'b1;
+    wait_cycles(2);
+    frame_complete <= 2'b11;
+    @(posedge clk);
+    frame_complete <= 2'b00;
+    wait_cycles(7);
+    trigger <= 1'b0;
+  endtask
+
+  task automatic restart_dut();
+    rst <= 1'b1;
+    wait_cycles(5);
+    clear_log();
+    coincidences = 0;
+    half_deadline    <= 32'd1500;
+    compute_deadline <= 32'd5000;
+    rst <= 1'b0;
+    wait_cycles(10);
+  endtask
+
+  int done_at = 0;
+
   task automatic finish_sheet();
+    done_at = cycles;
     sched_done <= 1'b1;
     @(posedge clk);
     sched_done <= 1'b0;
@@ -105,7 +160,44 @@ module tb_sheet_sequencer;
     end
   endtask
 
+  task automatic expect_start(input int sheet, input int from, input int to, input int state_a,
+                              input int state_b);
+    if (start_cycle[sheet] < from || start_cycle[sheet] > to) begin
+      $display("ERROR sheet %0d: start at cycle %0d, expected %0d to %0d", sheet, start_cycle[sheet],
+               from, to);
+      errors++;
+    end else if (start_state_a[sheet] != state_a || start_state_b[sheet] != state_b) begin
+      $display("ERROR sheet %0d: half states %0d and %0d, expected %0d and %0d", sheet,
+               start_state_a[sheet], start_state_b[sheet], state_a, state_b);
+      errors++;
+    end
+  endtask
+
+  // Sheets started, in order. A -1 ends the list.
+  task automatic expect_order(input int s0, input int s1, input int s2, input int s3, input int s4);
+    int wanted [5];
+    int count;
+    wanted = '{s0, s1, s2, s3, s4};
+    count = 0;
+    while (count < 5 && wanted[count] >= 0) count++;
+    for (int i = 0; i < count; i++)
+      if (start_order[i] != wanted[i]) begin
+        $display("ERROR start %0d is sheet %0d, expected sheet %0d", i, start_order[i], wanted[i]);
+        errors++;
+      end
+    expect_value("starts", starts, count);
+  endtask
+
+  int section_errors = 0;
+
+  task automatic report(input string name);
+    $display("%s: %0d cycles, %0d starts, %0d aborts, %s (%0d errors)", name, cycles, starts, aborts,
+             errors == section_errors ? "PASS" : "FAIL", errors - section_errors);
+    section_errors = errors;
+  endtask
+
   int trigger_at [8];
+  int deadline_at;
 
   initial begin
     wait_cycles(10);
@@ -167,6 +259,13 @@ module tb_sheet_sequencer;
     finish_sheet();
     half_deadline <= 32'd1500;
 
+    // Trigger 4 closed both halves of sheet 3 without a frame and handed it
+    // off behind sheet 2. It is one behind trigger 4, so it runs.
+    wait_cycles(10);
+    expect_start(3, done_at + 1, done_at + 4, 2, 2);
+    expect_value("sheet 3 aborted", abort_cycle[3], -1);
+    finish_sheet();
+
     // Sheet 4 had no frame and closes at its half deadline.
     wait_cycles(1600 - (cycles - trigger_at[4]));
     expect_value("sheet 4 start", int'(start_cycle[4] > trigger_at[4]), 1);
@@ -200,8 +299,125 @@ module tb_sheet_sequencer;
     expect_value("SHEET_ERRORS at the end", int'(abort_count), 4);
     expect_value("aborts", aborts, 4);
 
-    $display("sheet_sequencer: %0d cycles, %0d starts, %0d aborts, %s (%0d errors)", cycles, starts,
-             aborts, errors == 0 ? "PASS" : "FAIL", errors);
+    expect_value("starts", starts, 8);
+    report("seq_slot_reuse_abort");
+
+    // TRIGGER OVERRUN
+    // The half deadline is above the period, so each trigger closes the halves
+    // still open. Sheet 0 has half B bound without its end, and sheet 1 has
+    // half A bound without its end and no frame in half B.
+    restart_dut();
+    half_deadline <= 32'd3000;
+    trigger_at[0] = cycles;
+    press();
+    partial_frames(2'b11, 2'b01);
+    wait_cycles(PERIOD - (cycles - trigger_at[0]));
+    expect_value("sheet 0 held before trigger 1", start_cycle[0], -1);
+    trigger_at[1] = cycles;
+    press();
+    expect_start(0, trigger_at[1] + 3, trigger_at[1] + 8, 0, 3);
+    expect_value("TRIGGER_OVERRUNS after trigger 1", int'(overrun_count), 1);
+    expect_value("SHEET_COUNT after trigger 1", int'(sheet_count), 1);
+    expect_value("last half B after trigger 1", int'(last_state_b), 3);
+    partial_frames(2'b01, 2'b00);
+    finish_sheet();
+    wait_cycles(PERIOD - (cycles - trigger_at[1]));
+    trigger_at[2] = cycles;
+    press();
+    expect_start(1, trigger_at[2] + 3, trigger_at[2] + 8, 3, 2);
+    expect_value("TRIGGER_OVERRUNS after trigger 2", int'(overrun_count), 2);
+    partial_frames(2'b11, 2'b00);
+    finish_sheet();
+
+    // Both halves of sheet 2 end just as trigger 3 is taken. That is no
+    // overrun, and sheet 2 is handed off complete.
+    wait_cycles(PERIOD - 1 - (cycles - trigger_at[2]));
+    trigger_at[3] = cycles;
+    press_at_completion();
+    expect_value("trigger in the hand-off cycle", coincidences, 1);
+    expect_start(2, trigger_at[3] + 3, trigger_at[3] + 8, 0, 0);
+    expect_value("TRIGGER_OVERRUNS after trigger 3", int'(overrun_count), 2);
+    frames();
+    finish_sheet();
+    wait_cycles(600);
+    expect_start(3, trigger_at[3] + 1000, trigger_at[3] + 1020, 0, 0);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 3, -1);
+    expect_value("SHEET_COUNT", int'(sheet_count), 4);
+    expect_value("SHEET_ERRORS", int'(abort_count), 0);
+    report("seq_trigger_overrun");
+
+    // WAITING SHEETS
+    // With a short half deadline each sheet is handed off about 100 cycles
+    // after its trigger. Sheet 0 is aborted at its compute deadline but ends
+    // only after the hand-off of sheet 2, so sheets 1 and 2 wait together.
+    // Each compute deadline still runs from its own hand-off.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd3000;
+    for (int n = 0; n < 3; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      wait_cycles(n < 2 ? PERIOD - (cycles - trigger_at[n]) : 500);
+    end
+    expect_value("sheets started with two waiting", starts, 1);
+    expect_abort_near(0, trigger_at[0] + 3100, trigger_at[0] + 3115);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(1, done_at + 1, done_at + 4, 2, 2);
+    wait_cycles(trigger_at[1] + 3200 - cycles);
+    expect_abort_near(1, trigger_at[1] + 3100, trigger_at[1] + 3115);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(2, done_at + 1, done_at + 4, 2, 2);
+    trigger_at[3] = cycles;
+    press();
+    wait_cycles(trigger_at[2] + 3200 - cycles);
+    expect_abort_near(2, trigger_at[2] + 3100, trigger_at[2] + 3115);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(3, done_at + 1, done_at + 4, 2, 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 3, -1);
+    expect_value("SHEET_ERRORS", int'(abort_count), 3);
+    report("seq_waiting_sheets");
+
+    // THIRD WAITING SHEET
+    // Sheet 0 is aborted at trigger 2 but does not end before sheet 3 is
+    // handed off. Sheets 1 and 2 are waiting then, so sheet 3 is dropped and
+    // never started. Sheet 1 is two behind trigger 3 and ends ABORTED.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd50000;
+    for (int n = 0; n < 4; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      wait_cycles(PERIOD - (cycles - trigger_at[n]));
+    end
+    expect_abort_near(0, trigger_at[2] + 3, trigger_at[2] + 8);
+    expect_value("SHEET_COUNT with sheet 3 dropped", int'(sheet_count), 4);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(1, done_at + 1, done_at + 4, 2, 2);
+    expect_abort_near(1, start_cycle[1] + 1, start_cycle[1] + 1);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(2, done_at + 1, done_at + 4, 2, 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_value("sheet 3 dropped", start_cycle[3], -1);
+    trigger_at[4] = cycles;
+    press();
+    wait_cycles(200);
+    expect_start(4, trigger_at[4] + 100, trigger_at[4] + 120, 2, 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 4, -1);
+    expect_value("SHEET_ERRORS", int'(abort_count), 2);
+    report("seq_third_waiting_sheet");
+
     $finish;
   end
 
