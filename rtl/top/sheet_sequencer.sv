@@ -83,6 +83,7 @@ module sheet_sequencer (
   logic [7:0]  acq_state [2];
   logic [31:0] acq_timer;
   logic        acq_handoff;
+  logic [7:0]  handoff_state [2];
   logic [1:0]  arm;
 
   wire half_timeout = acq_open && (acq_timer >= half_deadline);
@@ -112,14 +113,11 @@ module sheet_sequencer (
       if (arm[1] && !trigger_edge) accept <= ~acq_bound & ~acq_closed;
 
       if (trigger_edge) begin
-        // A trigger while halves are open closes them as incomplete.
+        // overrun of the previous sheet
         if (acq_open && acq_closed != 2'b11) begin
           overrun_count <= overrun_count + 1'b1;
           for (int h = 0; h < 2; h++)
-            if (!acq_closed[h]) begin
-              acq_state[h]     <= acq_bound[h] ? HALF_INCOMPLETE : HALF_NO_FRAME;
-              release_frame[h] <= 1'b1;
-            end
+            if (!acq_closed[h]) release_frame[h] <= 1'b1;
         end
         acq_open     <= 1'b1;
         acq_sheet    <= acq_sheet + 1'b1;
@@ -166,21 +164,29 @@ module sheet_sequencer (
     end
   end
 
-  // The hand-off fires once, in the cycle both halves are seen closed.
-  assign acq_handoff = acq_open && (acq_closed == 2'b11) && !trigger_edge;
+  // The hand-off fires once, in the cycle both halves are seen closed or in
+  // the cycle of the next trigger, whichever comes first. A trigger closes the
+  // halves still open with the states of their half deadline.
+  assign acq_handoff = acq_open && (acq_closed == 2'b11 || trigger_edge);
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      handoff_state[h] = acq_closed[h] ? acq_state[h] : acq_bound[h] ? HALF_INCOMPLETE : HALF_NO_FRAME;
 
   assign acquiring       = acq_open;
   assign acquiring_sheet = acq_sheet;
 
   // COMPUTE
-  logic        ready_valid;
-  logic [15:0] ready_sheet;
-  logic [7:0]  ready_state [2];
-  logic [31:0] ready_age;
+  logic [1:0]  wait_valid;                  // entry 0 starts first
+  logic [15:0] wait_sheet [2];
+  logic [7:0]  wait_state [2][2];
+  logic [31:0] wait_age [2];                // cycles since the hand-off
+  logic [1:0]  wait_reuse;                  // trigger N + 2 seen while waiting
+  logic        start_next;
   logic        run_valid;
   logic [31:0] run_timer;
   logic        run_aborted;
-  logic        ready_reuse, run_reuse;  // trigger N + 2 seen for the waiting or running sheet
+  logic        run_reuse;                   // trigger N + 2 seen for the running sheet
   logic        gate_valid;
   logic [31:0] gate_timer;
   logic        engine_reset_last;
@@ -191,21 +197,31 @@ module sheet_sequencer (
   // in the trigger cycle, so any other sheet number, running or waiting, is
   // two or more behind. A waiting sheet is started and then aborted, so its
   // jobs report ABORTED and its end-of-sheet record follows.
-  logic seq_slot_reuse_abort, reuse_waiting;
+  logic       seq_slot_reuse_abort;
+  logic [1:0] reuse_waiting;
   assign seq_slot_reuse_abort = trigger_edge && run_valid && !run_aborted && sched_sheet != acq_sheet;
-  assign reuse_waiting        = trigger_edge && ready_valid && ready_sheet != acq_sheet;
+  always_comb
+    for (int i = 0; i < 2; i++)
+      reuse_waiting[i] = trigger_edge && wait_valid[i] && wait_sheet[i] != acq_sheet;
+
+  // Two sheets can wait while a third runs. A hand-off that finds both entries
+  // taken is dropped, which needs a sheet aborted at trigger N + 2 to be still
+  // running at the hand-off of sheet N + 3.
+  assign start_next = wait_valid[0] && !run_valid && !acq_handoff && !engine_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_valid    <= 1'b0;
-      ready_sheet    <= '0;
-      ready_state[0] <= '0;
-      ready_state[1] <= '0;
-      ready_age      <= '0;
+      wait_valid     <= '0;
+      wait_reuse     <= '0;
+      for (int i = 0; i < 2; i++) begin
+        wait_sheet[i]    <= '0;
+        wait_state[i][0] <= '0;
+        wait_state[i][1] <= '0;
+        wait_age[i]      <= '0;
+      end
       run_valid      <= 1'b0;
       run_timer      <= '0;
       run_aborted    <= 1'b0;
-      ready_reuse    <= 1'b0;
       run_reuse      <= 1'b0;
       gate_valid     <= 1'b0;
       gate_timer     <= '0;
@@ -229,39 +245,52 @@ module sheet_sequencer (
       sched_abort <= 1'b0;
       engine_reset_last <= engine_reset;
 
-      if (ready_valid) ready_age <= ready_age + 1'b1;
-      if (run_valid)   run_timer <= run_timer + 1'b1;
-      if (gate_valid)  gate_timer <= gate_timer + 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        if (wait_valid[i])    wait_age[i]   <= wait_age[i] + 1'b1;
+        if (reuse_waiting[i]) wait_reuse[i] <= 1'b1;
+      end
+      if (run_valid)  run_timer  <= run_timer + 1'b1;
+      if (gate_valid) gate_timer <= gate_timer + 1'b1;
 
-      if (reuse_waiting)        ready_reuse <= 1'b1;
-      if (seq_slot_reuse_abort) run_reuse   <= 1'b1;
+      if (seq_slot_reuse_abort) run_reuse <= 1'b1;
 
+      // hand-off into the first free entry
       if (acq_handoff) begin
-        ready_valid    <= 1'b1;
-        ready_sheet    <= acq_sheet;
-        ready_state[0] <= acq_state[0];
-        ready_state[1] <= acq_state[1];
-        ready_age      <= '0;
-        ready_reuse    <= 1'b0;
-        sheet_count    <= sheet_count + 1'b1;
-        last_state_a   <= acq_state[0];
-        last_state_b   <= acq_state[1];
+        sheet_count  <= sheet_count + 1'b1;
+        last_state_a <= handoff_state[0];
+        last_state_b <= handoff_state[1];
+        for (int i = 0; i < 2; i++)
+          if (!wait_valid[i] && (i == 0 || wait_valid[0])) begin
+            wait_valid[i]    <= 1'b1;
+            wait_sheet[i]    <= acq_sheet;
+            wait_state[i][0] <= handoff_state[0];
+            wait_state[i][1] <= handoff_state[1];
+            wait_age[i]      <= '0;
+            wait_reuse[i]    <= 1'b0;
+          end
       end
 
       // start the next sheet once the scheduler is free and out of reset
-      if (ready_valid && !run_valid && !acq_handoff && !engine_reset) begin
-        ready_valid   <= 1'b0;
+      if (start_next) begin
         run_valid     <= 1'b1;
         run_aborted   <= 1'b0;
-        run_reuse     <= ready_reuse || reuse_waiting;
-        run_timer     <= ready_age;
+        run_reuse     <= wait_reuse[0] || reuse_waiting[0];
+        run_timer     <= wait_age[0];
         sched_start   <= 1'b1;
-        sched_sheet   <= ready_sheet;
-        sched_buffer  <= ready_sheet[0];
-        sched_state_a <= ready_state[0];
-        sched_state_b <= ready_state[1];
+        sched_sheet   <= wait_sheet[0];
+        sched_buffer  <= wait_sheet[0][0];
+        sched_state_a <= wait_state[0][0];
+        sched_state_b <= wait_state[0][1];
         gate_valid    <= 1'b1;
-        gate_timer    <= ready_age;
+        gate_timer    <= wait_age[0];
+
+        wait_valid[0]    <= wait_valid[1];
+        wait_sheet[0]    <= wait_sheet[1];
+        wait_state[0][0] <= wait_state[1][0];
+        wait_state[0][1] <= wait_state[1][1];
+        wait_age[0]      <= wait_age[1] + 1'b1;
+        wait_reuse[0]    <= wait_reuse[1] || reuse_waiting[1];
+        wait_valid[1]    <= 1'b0;
       end
 
       if (run_valid && sched_done) begin
