@@ -623,14 +623,13 @@ sheet slot reused while live  abort at trigger N + 2 (concurrent          RTL
                               requests below, was not built)
 ============================  ==========================================  ============
 
-While a later sheet waits for the scheduler, a third hand-off overwrites the
-waiting sheet in ``sheet_sequencer``. With the default deadlines this cannot
-happen, because a sheet's run ends at its compute deadline, 16 ms after its
-hand-off, and the next two hand-offs come about 20 and 40 ms after it. The
-domain reset is held for a fixed 16 ctrl_clk cycles (``reset_hold`` in
-``flufftail_top``), while each FIFO side keeps refusing after the release
-until its own flush handshake ends (``async_fifo``), which has the effect
-that the RESET_CTRL paragraph describes.
+Sheets closed by a trigger overrun were never started, and a third hand-off
+overwrote a waiting sheet in ``sheet_sequencer``. Both are settled in the RTL
+(concurrent requests below). The domain reset is held for a fixed 16
+ctrl_clk cycles (``reset_hold`` in ``flufftail_top``), while each FIFO side
+keeps refusing after the release until its own flush handshake ends
+(``async_fifo``), which has the effect that the RESET_CTRL paragraph
+describes.
 
 Requests on one register or resource
 ------------------------------------
@@ -743,6 +742,36 @@ The outcome where two requests can meet on one address or resource:
   frame has left, so the repeat carries the end packet as first pushed, with
   REPEAT set. A repeat whose sheet leaves the ring before its frame starts
   is not sent (host protocol note, the result ring).
+* Press trigger while a half of the previous sheet is still open. The trigger
+  closes every open half with the state its half deadline would give (3 with
+  a frame bound, 2 without), drops the rest of a bound frame and counts in
+  TRIGGER_OVERRUNS. The sheet is handed off in the trigger cycle, so it is
+  started like a sheet closed at its half deadline and gets its end-of-sheet
+  record. Its compute and gate deadlines run from the trigger. A trigger taken
+  in the cycle in which both halves are first seen closed hands that sheet off
+  with its own states and is no overrun. The sequencer testbench covers both
+  (``seq_trigger_overrun``).
+* Sheets handed off while the scheduler is busy. Up to two sheets wait, and
+  they start in trigger order as the scheduler becomes free. The compute and
+  gate deadlines of a waiting sheet run from its own hand-off, so a sheet that
+  has waited past its compute deadline is aborted one ctrl_clk cycle after its
+  start (``seq_waiting_sheets``). A hand-off that finds two sheets waiting is
+  dropped. That sheet counts in SHEET_COUNT and LAST_SHEET but is never
+  started and gets no end-of-sheet record (``seq_third_waiting_sheet``). For
+  that, the running sheet N is at least three behind the dropped one, so it
+  was aborted at trigger N + 2 (or when it started after that trigger) and has
+  not ended by the hand-off of sheet N + 3, which comes at least a trigger
+  period after trigger N + 2. An engine_clk reset held that long has the same
+  effect. The time the scheduler takes to end an aborted sheet was not bounded
+  by reading. With the default deadlines and a 20 ms press period, sheet N is
+  aborted at its compute deadline at most 32.6 ms after its trigger, and sheet
+  N + 2 is handed off no earlier than its own trigger at 40 ms. A second sheet
+  therefore waits only if ending that abort takes more than 7.4 ms.
+* Sheet start and the bad-line counts. ``flufftail_top`` takes each half's
+  bad-line count for the end-of-sheet record at the start, not at the
+  hand-off, and the count is cleared when the next sheet opens its halves. A
+  sheet that has waited past the next trigger can therefore carry the next
+  frame's count. This was found by reading and has no test.
 * Sheet slot written while jobs of the previous sheet in it are live. Sheet
   N + 2 writes slot N mod 2 from the first line of its frame. At press trigger
   N + 2 the sequencer (``seq_slot_reuse_abort`` in ``sheet_sequencer``) aborts
