@@ -176,14 +176,35 @@ the builds among their results. The rows below are the simulation runs.
        3, a trigger overrun, and the compute and gate deadlines (case a).
      - not built yet
      -
-   * - ``seq_slot_reuse_abort``, ``icarus_seq_slot_reuse_abort``
-       (sched-test, tests/sched/tb_sheet_sequencer.sv)
+   * - ``seq_slot_reuse_abort`` (sched-test, tests/sched/tb_sheet_sequencer.sv,
+       in Verilator and as ``icarus_*`` in Icarus, like the three below)
      - Jobs of sheet N still live at trigger N + 2 end ABORTED (S2), the
-       sheet counts once in SHEET_ERRORS, and a sheet still waiting at
-       trigger N + 2 is started and aborted. Fails on the sequencer of
-       4081f2c with 9 errors.
+       sheet counts once in SHEET_ERRORS, a sheet still waiting at trigger
+       N + 2 is started and aborted, and the sheet closed by the overrun at
+       trigger 4 starts behind sheet 2 with half states 2 and 2. Fails on the
+       sequencer of 4081f2c.
      - exists
-     - pass on 8a938fe
+     - pass on efe209f
+   * - ``seq_trigger_overrun``
+     - A trigger that finds a half of the previous sheet open closes it with
+       state 3 (frame bound) or 2 (no frame) and hands that sheet off, also
+       when the trigger comes in the cycle that first sees both halves
+       closed. Fails on the sequencer of ccda538, which never handed such a
+       sheet off.
+     - exists
+     - pass on efe209f
+   * - ``seq_waiting_sheets``
+     - With HALF_DEADLINE 100, sheets 1 and 2 wait together and start in
+       trigger order, each aborted at its compute deadline counted from its
+       own hand-off. Fails on the sequencer of ccda538, which overwrote the
+       waiting sheet.
+     - exists
+     - pass on efe209f
+   * - ``seq_third_waiting_sheet``
+     - A third sheet handed off while two wait is dropped, the rule the
+       ports and registers note states.
+     - exists
+     - pass on efe209f
    * - ``lead0`` to ``lead3``, ``skew_lane1_late3``, ``skew_lane0_late3``,
        ``skew_fraction``, ``skew_half`` (camera-test)
      - Lock at every bit offset of both lanes with lane skew of up to 3 bit
