@@ -166,6 +166,25 @@ def candidates(path, operators):
     return found
 
 
+def lines_added_by(path, revision):
+    """The lines of a file that git blame gives to one commit."""
+    commit = subprocess.run(["git", "rev-parse", "--verify", f"{revision}^{{commit}}"],
+                            capture_output=True, text=True)
+    if commit.returncode != 0:
+        sys.exit(f"mutate.py: no commit {revision}")
+    blame = subprocess.run(["git", "blame", "--line-porcelain", "--", path],
+                           capture_output=True, text=True, check=True).stdout
+    found = set()
+    owner = None
+    for line in blame.splitlines():
+        if line.startswith("\t"):
+            if owner == commit.stdout.strip():
+                found.add(line[1:].strip())
+        elif re.match(r"^[0-9a-f]{40} ", line):
+            owner = line.split()[0]
+    return found
+
+
 def unit_files():
     units = {}
     with open(FILE_LIST) as f:
@@ -202,7 +221,10 @@ def draw(args):
         lines = []
         for path in files:
             operators = LPF_OPERATORS if path.endswith(".lpf") else RTL_OPERATORS
+            added = lines_added_by(path, args.added_by) if args.added_by else None
             for text, applying in candidates(path, operators):
+                if added is not None and text not in added:
+                    continue
                 free = [op for op in applying if (path, text, op) not in taken]
                 if free:
                     lines.append((path, text, free))
@@ -321,6 +343,7 @@ def main():
     p.add_argument("--unit", action="append", help="unit directory under rtl/, all if none")
     p.add_argument("--file", help="one file instead of the units, such as the LPF")
     p.add_argument("--check", help="check of the new rows, by default the unit's own")
+    p.add_argument("--added-by", help="only lines that git blame gives to this commit")
     p.set_defaults(func=draw)
     p = sub.add_parser("run")
     p.add_argument("--timeout", type=int, default=1200)
