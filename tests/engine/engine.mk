@@ -7,6 +7,7 @@ ENGINE_OOC_REGION ?= 1
 
 engine-test:
 	tests/engine/run_tests.sh $(ENGINE_BUILD) $(ENGINE_RTL)
+	sby -f -d $(ENGINE_BUILD)/curve tests/engine/curve.sby
 
 # Out-of-context place and route at 150 MHz, one run per seed side by side. Any
 # seed that misses 150 MHz or fails to route fails the target. The engine is
