@@ -6,8 +6,8 @@ passes only when its check fails. The table began with one fault in each of
 the engine, the pyramid, the camera and the LPF. We then added a fault in
 every other unit by hand, among them the four rules that most need a test:
 the tile crossbar's parity swizzle, the exact score compare, the replay
-rule of the host protocol and the trial mark. Rows 15 to 26 come from the
-scripted draw below. The `origin` column of the table says which rows were
+rule of the host protocol and the trial mark. Rows 15 to 30 come from the
+scripted draw below, rows 27 to 30 from the lines of the curvature term. The `origin` column of the table says which rows were
 chosen by hand (`chosen`), drawn by the first, per-file draw command
 (`drawn`, its seed was not recorded) and drawn by the unit draw
 (`draw seed N`).
@@ -70,6 +70,8 @@ was run:
 | `python3 scripts/mutate.py draw --seed 20261221` | 15 to 24, one per unit | 37d4632 |
 | `python3 scripts/mutate.py draw --unit tiles --seed 2026122107` | 25, for row 7 | f853059 |
 | `python3 scripts/mutate.py draw --unit engine --seed 2026122117` | 26, for row 17 | 550b8fd |
+| `python3 scripts/mutate.py draw --file rtl/engine/warp_engine.sv --added-by 222a56a --count 2 --seed 20261222` | 27 and 28 | 0689fa8 |
+| `python3 scripts/mutate.py draw --file rtl/sched/search_scheduler.sv --added-by 20185d2 --count 2 --seed 20261222` | 29 and 30 | 0689fa8 |
 
 A replacement seed is the first seed followed by the number of the row it
 replaces. Before the first draw the command was tried once with seed 1 on
@@ -126,6 +128,109 @@ same results):
   values missing).
 * Row 26 keeps the engine's `active` flag low when it takes an operation.
   Every engine case fails in both simulators (0 sums matched).
+
+## Rows of the curvature term
+
+`--added-by` keeps the draw to the lines of one file that `git blame`
+gives to one commit. The draws above ran on the tree of 7f99569, where
+222a56a (curvature term in the engine) owns 37 lines of
+`warp_engine.sv` that take an operator and 20185d2 (K, level and CURVED
+in the scheduler) owns 10 lines of `search_scheduler.sv`. The engine pool
+holds the squarer, the mult_curve and level lines, the new sy stage and
+every stage index that moved by one with it. The scheduler pool holds the
+word 11 read, CURVED and its clearing, K zeroed for regions, and the two
+lines of the start-cycle abort, which came with the same commit. The
+option was tried on a scratch clone first (seed 1, thrown away), and it
+stops with an error on a commit that owns no line of the file
+(`--added-by 20185d2` on the engine file) or on an unknown revision.
+
+| Row | Unit | Planted fault | Check | Result | First run |
+|---|---|---|---|---|---|
+| 27 | engine (stage 21) | `t_21 <= scaled[20:12];` | engine-test | caught by lint only | 22 s |
+| 28 | engine (squarer) | `square_part[1] <= {digit_product(digit[3], digit[3]), ...` in place of `square_part[0]` | engine-test | caught | 17 s |
+| 29 | scheduler (word 11 read) | `if (fetch_index == '0) cw <= {js_rdata, cw[19:1]};` | sched-test | caught | 28 s |
+| 30 | scheduler (start-cycle abort) | `abort_flag <= abort && abort_q;` | sched-test | caught | 45 s |
+
+The four rows ran two at a time with
+`scripts/mutate.py run --jobs 2 27 28 29 30` on the committed tree of
+0689fa8, under a load average of 8 to 11 (`4 passed, 0 failed, 67 s,
+167 CPU s`). engine-test did not yet run the curvature proof below.
+
+* Row 27 takes a nine-bit slice into the eight-bit t_21, which keeps the
+  same eight bits. Verilator lint stops on it (`WIDTHTRUNC` at
+  `warp_engine.sv:505`), so does the Verilator build, and all 13 Icarus
+  cases pass. It is equivalent in behaviour and counts as caught, like
+  rows 19 and 25.
+* Row 28 writes the first squarer sum into `square_part[1]`, so
+  `square_part[0]` is never written and the later write of
+  `square_part[1]` wins. Lint stops (`UNDRIVEN` on `square_part`), every
+  Icarus case fails with no sums matched (the undriven half is X), and
+  every Verilator case fails as well; 3 of 30 steps pass. The case logs of
+  the copy were not kept, so which check stopped Verilator is not
+  recorded.
+* Row 29 shifts the job store words into `cw` only on the first fetch
+  index, so the descriptor words, word 11 among them, are not read. 12 of
+  19 sched-test steps fail, among them main, curved, curved_uninspected
+  and curved_abort in Verilator and the main Icarus case.
+* Row 30 is in the start-cycle abort and not in the term. It keeps an
+  abort in the start cycle only when one also came a cycle earlier, and
+  sched-test fails `abort_start` and `abort_before_start` (17 passed,
+  2 failed).
+
+No row of the draw fell on the level shift, the `>>> 8` alignment,
+`mult_curve`'s operands, the sx delay or the zeroing of K for regions.
+The curvature proof below covers the first four. K for regions is left
+to the curved case of sched-test, which the scheduler commit (20185d2)
+reports failing with K not zeroed for regions. We did not rerun that.
+
+## Planted faults in the curvature proof
+
+`tests/engine/curve.sby` is a bounded proof (sby, smtbmc with yices,
+depth 8) on the whole `warp_engine` with the MULT18X18D simulation model,
+and `make engine-test` runs it after the benches. Every flip-flop and
+memory of the engine is free in step 0, only the level of the operation
+register is held to 0 to 2, and the harness checks step 7. Since the
+state at step 0 can be any state of a run, the checks hold for every cycle
+from the eighth on. For the point read from the parameter memory in
+step 1 under the operation register of step 0, the proof shows:
+
+* the operands of mult_x0, mult_x1, mult_y0 and mult_y1 are A00, A01, A10
+  and A11 with tx and ty, the LUT squarer gives tx * tx, and mult_curve
+  gets K and tx^2;
+* each of these multipliers keeps its full 36-bit product in the bits it
+  passes on;
+* `sx = (A00 tx + A01 ty + C00) >>> 8` and
+  `sy = (A10 tx + A11 ty + C10 + ((K tx^2 << L) >>> 8)) >>> 8` in 48 bits,
+  with the products taken from the multiplier outputs.
+
+The product itself is the primitive model's `a * b`, which the proof takes
+as given. End-to-end forms with the reference's own products did not
+finish, because the solvers must show two multipliers equal:
+
+| Reference products | Engine | Stopped after |
+|---|---|---|
+| `K * tx * tx`, `A10 * tx` and so on in 48 bits, k-induction, clocked assertions | smtbmc yices | 15 min in the induction step |
+| the same, BMC depth 8 | smtbmc yices | 15 min |
+| `K * (tx * tx)` in 48 bits, BMC depth 8 | abc bmc3 | 10 min |
+| the model's own 36-bit product form on the engine's square | smtbmc yices, abc bmc3 | 5 min each |
+
+A first version with clocked assertions passed even with a planted fault, because sby sees a clocked assertion a
+step late and the check of step 7 fell outside depth 8. The checks are
+immediate now, and the plants below were run on the committed harness of
+1f90bc6, each in a copy of `rtl/engine`:
+
+| Planted fault in `warp_engine.sv` | Result |
+|---|---|
+| none | PASS, 2 to 3 s |
+| `term = 28'(term_scaled / 36'sd256)` (toward zero) | FAIL, sy at step 7 |
+| level shift on K at mult_curve's input, none on the product | FAIL, mult_curve operand and sy |
+| level read at `lane[5]` | FAIL, sy |
+| `term = term_scaled[34:7]` | FAIL, sy |
+| `sx <= sum_x[29:8]` (no sx delay) | FAIL, sx |
+| squarer cross product on `digit[1]` for `digit[0]` | FAIL, squarer |
+| mult_curve with 33 product bits | FAIL, product width |
+| mult_y0 with 25 product bits | FAIL, product width |
+| mult_y0 with 26 product bits | PASS, exact, since A10 tx fits 26 bits |
 
 ## Missed and equivalent rows
 
@@ -302,6 +407,16 @@ register, which the master never sends (it drives a constant 1 first), so
 that fault was equivalent and the model rightly saw nothing.
 
 ## What is not checked
+
+- Rows 27 to 30 have not been through `make mutants` with the other rows,
+  only through `scripts/mutate.py run` on their own. The time that they
+  add to CI is not measured.
+- Row 27 is caught by lint alone. Row 30 lies in the start-cycle abort,
+  so the draw put one row, row 29, in the scheduler's curvature lines.
+- The curvature proof does not cover the multiplier array, fx, fy, the
+  blanking or anything after stage 7, and it does not follow an
+  operation from the op port through the queue into the operation
+  register.
 
 - The sheet sequencer, the register bank, the clock and reset block and
   the register crossing have no unit bench. A line drawn there gets the
