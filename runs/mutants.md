@@ -214,10 +214,11 @@ finish, because the solvers must show two multipliers equal:
 | `K * (tx * tx)` in 48 bits, BMC depth 8 | abc bmc3 | 10 min |
 | the model's own 36-bit product form on the engine's square | smtbmc yices, abc bmc3 | 5 min each |
 
-A first version with clocked assertions passed even with a planted fault, because sby sees a clocked assertion a
-step late and the check of step 7 fell outside depth 8. The checks are
-immediate now, and the plants below were run on the committed harness of
-1f90bc6, each in a copy of `rtl/engine`:
+A first version with clocked assertions passed even with a planted fault,
+because sby sees a clocked assertion a step late and the check of step 7
+fell outside depth 8. The checks are immediate now, and the plants below
+were run on the committed harness of 1f90bc6, each in a copy of
+`rtl/engine`:
 
 | Planted fault in `warp_engine.sv` | Result |
 |---|---|
