@@ -154,7 +154,10 @@ stops with an error on a commit that owns no line of the file
 The four rows ran two at a time with
 `scripts/mutate.py run --jobs 2 27 28 29 30` on the committed tree of
 0689fa8, under a load average of 8 to 11 (`4 passed, 0 failed, 67 s,
-167 CPU s`). engine-test did not yet run the curvature proof below.
+167 CPU s`). engine-test did not yet run the curvature proof below. The
+same command on the tree of a224017, where it does, gave the same four
+results (`4 passed, 0 failed, 67 s, 168 CPU s`). A failing bench stops
+engine-test before the proof, so the proof did not run on rows 27 and 28.
 
 * Row 27 takes a nine-bit slice into the eight-bit t_21, which keeps the
   same eight bits. Verilator lint stops on it (`WIDTHTRUNC` at
