@@ -370,11 +370,18 @@ module eth_results
 
   // Oldest due entry first, by distance behind the sheet count. The ages are
   // registered, and the choice one cycle later, because repeats are not urgent.
+  // The choice is taken only while the due set still equals the one it was
+  // made from. Otherwise a tick that makes several entries due at once would
+  // send entry 2 first, chosen from the empty set of the cycle before.
   logic [15:0] age [3];
   logic [1:0]  oldest;
+  logic [2:0]  oldest_due;               // due set that oldest was chosen from
+
+  wire repeat_chosen = repeat_due[oldest] && oldest_due == repeat_due;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) age[e] <= sheet_count - entry_sheet[e];
+    oldest_due <= repeat_due;
     if (repeat_due[0] && (!repeat_due[1] || age[0] >= age[1]) && (!repeat_due[2] || age[0] >= age[2]))
       oldest <= 2'd0;
     else if (repeat_due[1] && (!repeat_due[2] || age[1] >= age[2]))
@@ -415,7 +422,7 @@ module eth_results
           if (sealed[drain_buffer]) begin
             sending_repeat <= 1'b0;
             drain          <= D_LOAD;
-          end else if (repeat_due[oldest]) begin
+          end else if (repeat_chosen) begin
             repeat_entry             <= oldest;
             sending_repeat           <= 1'b1;
             repeat_due[oldest]       <= 1'b0;

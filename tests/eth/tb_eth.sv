@@ -735,6 +735,47 @@ module tb_eth #(
     finish_test("new sheet claims an entry while its old end packet is repeated", errors_before, ok);
   endtask
 
+  // REPEAT ORDER
+  // Three unacknowledged sheets fill entries 0, 1 and 2, so each tick makes
+  // all three due at once, and every burst of repeats must send them oldest
+  // first. Listening starts and ends half a period from a tick, so each
+  // burst is seen whole.
+  task automatic test_repeat_order();
+    int errors_before = host.errors;
+    int first;
+    int order [$];
+    int expected [$];
+    octets_t frame, payload;
+
+    first = int'(dut.core.results.sheet_count);
+    while (first % 3 != 0) begin
+      fill_acked(first);
+      first++;
+    end
+    for (int sheet = first; sheet < first + 3; sheet++) begin
+      push_sheet(sheet, 1, 0);
+      host.collect_sheet(sheet, 2000);
+    end
+
+    @(negedge sys_clk);
+    while (int'(dut.core.results.repeat_timer) != REPEAT_CYCLES / 2) @(negedge sys_clk);
+    do listener.next_frame(0, frame); while (frame.size() != 0);
+    repeat (2 * REPEAT_CYCLES) @(negedge sys_clk);
+
+    forever begin
+      int number;
+      listener.next_frame(0, frame);
+      if (frame.size() == 0) break;
+      if (!result_payload(frame, payload) || payload[6] != 8'h41 || !payload[7][0]) continue;
+      number = int'({payload[4], payload[5]});
+      if (number >= first && number < first + 3) order.push_back(number - first);
+    end
+    expected = '{0, 1, 2, 0, 1, 2};
+    $display("repeat order: sheets %0d to %0d in entries 0 to 2, repeats by age rank %p", first, first + 2, order);
+    for (int sheet = first; sheet < first + 3; sheet++) host.ack_sheet(sheet);
+    finish_test("repeats of three due sheets sent oldest first", errors_before, order == expected);
+  endtask
+
   string directed_dir;
 
   task automatic run_directed(input string directory);
@@ -785,6 +826,7 @@ module tb_eth #(
     test_reset_port();
     test_script();
     test_claim_repeat();
+    test_repeat_order();
 
     if (host.gap_errors != 0 || host.fcs_errors != 0) begin
       $display("FAIL board frames: %0d short gaps, %0d bad frames", host.gap_errors, host.fcs_errors);
