@@ -259,6 +259,8 @@ module eth_core
 
   // TRANSMIT ARBITER
   // Responses first, then result packets, ARP replies and echo replies.
+  // The grant rests on responses, the default of the field mux, so the ARP
+  // branch below is entered only for an ARP reply.
   typedef enum logic [1:0] {GRANT_RESPONSE, GRANT_RESULT, GRANT_ARP, GRANT_ICMP} grant_t;
   grant_t      grant;
   logic        tx_start, tx_ready, tx_done, tx_busy;
@@ -277,7 +279,7 @@ module eth_core
       icmp_pending <= 1'b0;
       tx_start     <= 1'b0;
       tx_busy      <= 1'b0;
-      grant        <= GRANT_ARP;
+      grant        <= GRANT_RESPONSE;
     end else begin
       tx_start <= 1'b0;
       if (head_arp && !arp_pending) begin

@@ -15,10 +15,12 @@ package eth_pkg;
   localparam logic [1:0] RX_END_BAD  = 2'd2;
 
   // FRAME KINDS
+  // UDP is 0, so a kind register that has not been loaded (a simulator's
+  // power-up value) runs the UDP branches and never counts ARP as reached.
   typedef enum logic [1:0] {
-    FRAME_ARP  = 2'd0,
+    FRAME_UDP  = 2'd0,
     FRAME_ICMP = 2'd1,
-    FRAME_UDP  = 2'd2
+    FRAME_ARP  = 2'd2
   } frame_kind_t;
 
   // Reflected CRC-32 (IEEE 802.3), one byte, register not inverted.
