@@ -296,16 +296,26 @@ sheet instead of three. The bridge compares full sheet numbers, so no request
 is answered from the wrong sheet.
 
 While an entry holds an ended sheet that is not acknowledged, and a session
-is open, the bridge pushes its end packet again every 2 ms with REPEAT set,
-oldest sheet first. The repeats stop at the sheet's RESULT_ACK or when the
-sheet leaves the ring, so a sheet that ended while no host was listening
-still reaches the next session.
+is open, the bridge pushes its end packet again every 2 ms with REPEAT set.
+The repeats stop at the sheet's RESULT_ACK or when the sheet leaves the ring,
+so a sheet that ended while no host was listening still reaches the next
+session.
+
+The repeats due at one tick leave oldest sheet first, by distance behind the
+bridge's sheet count. The choice of the oldest due entry is registered, and
+the drain takes it only while the due set is still the one it was made from,
+so a tick that makes two or three entries due at once never sends a younger
+sheet first. The eth unit test "repeats of three due sheets sent oldest
+first" puts three unacknowledged sheets in entries 0 to 2 and checks the order
+over two ticks. Data packets that are sealed go ahead of every repeat.
 
 A repeat is read from the entry's table and from the bridge's copy of its
 latest packet, both of which a new sheet's claim overwrites. Every claim
 therefore waits from the cycle after a repeat is chosen until its frame has
 left. That is normally at most one frame of 32 records behind one response
-(about 18 us), and the records wait in the result FIFO meanwhile. A claim
+(about 18 us), and the records wait in the result FIFO meanwhile. The rate
+runs of the top-level testbench time one new sheet's first record into such a
+wait and fail unless a repeat frame leaves while that claim waits. A claim
 taken in the two cycles before the wait applies removes the old sheet from
 the ring, and its chosen repeat is then dropped without a frame. A claim
 also drops a repeat of the entry that is due but not yet chosen. A repeat
@@ -324,11 +334,23 @@ These are ordinary sequenced requests.
   BAD_ADDRESS once it has ended).
 * RESULT_ACK of sheet s marks it acknowledged and stops its repeats. It
   answers NO_SHEET for a sheet not in the ring and NOT_ENDED for a sheet
-  whose end packet is not written. A second RESULT_ACK is answered OK.
+  whose end packet is not written. A second RESULT_ACK is answered OK. A
+  repeat that was chosen before the acknowledgement is still sent, so one
+  REPEAT copy can follow the OK answer.
 
 The entry check and the start of the ring read happen in one cycle, and a
 claim of that entry by a new sheet waits until the read is done, so a resend
 never returns a mix of two sheets.
+
+Lookups are requests like any other, so they are served one at a time in the
+order in which their datagrams reach the receive FIFO, each answered before
+parse takes the next. A repeat of the last RESULT_RESEND or RESULT_ACK is a
+replay and makes no lookup. It returns the stored response, that is the
+packet as the lookup found it, with the epoch of the lookup inside the packet
+header and the current epoch in the response header. This holds after the
+sheet has left the ring as well, while a new RESULT_RESEND of the same packet
+then gets NO_SHEET. The eth unit test "lookups answered in arrival order, a
+replay from the stored response after the sheet left" checks both.
 
 The host collects packets by sheet and index, learns the count from the end
 packet, asks for the missing ones and acknowledges the sheet when it holds
@@ -410,10 +432,31 @@ A REG_WRITE to ``RESET_CTRL`` (``0x000C``) is not sent to the register bus in
 execute. Finish stores the value as the deferred write and marks the response
 OK. When the MAC reports that the last byte of the response has left, the
 bridge writes ``RESET_CTRL`` on the register bus. With bit 2 (sys_clk) set,
-parse stays stalled until the reset arrives. A repeat of the request after
-the reset is a replay, which sends the stored response with the new epoch and
-writes nothing. ``MAC_HIGH``, ``MAC_LOW``, ``IP_ADDR`` and ``UDP_PORT`` are
-taken in the same way, after the response to their write has left.
+parse stays stalled until the reset arrives (state WAIT_RESET). A repeat of
+the request after the reset is a replay, which sends the stored response with
+the new epoch and writes nothing. ``MAC_HIGH``, ``MAC_LOW``, ``IP_ADDR`` and
+``UDP_PORT`` are taken in the same way, after the response to their write has
+left.
+
+At the present clock rates WAIT_RESET is never entered, because the reset
+always arrives first. The register file takes the write at ctrl_clk edge N
+and acknowledges it in the same edge. The 16-cycle hold starts at edge N + 1,
+and the sys_clk reset asserts asynchronously at edge N + 2, 40 ns after edge
+N. The acknowledgement toggles at edge N + 1 and crosses the register bus
+crossing's two-flop synchronizer, so DEFER_WAIT can choose WAIT_RESET no
+earlier than 44 ns after edge N, when the bridge is already in reset. We found
+this by counting cycles in ``regbank.sv``, ``reg_cdc.sv``,
+``flufftail_top.sv``, ``clock_reset.sv`` and ``host_protocol.sv``, not by
+simulation, and no test reaches the state.
+
+We keep WAIT_RESET as a guard and do not remove it as dead logic. It costs
+one state flop. It is the stall that the pipeline model checks (its pending
+reset keeps parse busy), and with it the order of a requested reset and the
+next request does not depend on the clock rates or on the length of the reset
+path. Without it, a change that lets the response arrive before the reset (a
+faster crossing, one more flop in the reset path, other clock rates) would
+let parse commit the next request, which the reset would then cut and leave
+INTERRUPTED.
 
 Domain resets
 ~~~~~~~~~~~~~

@@ -552,8 +552,8 @@ Against the deadlines of the specification:
   packet buffers take up bursts. Even if all 1,025 records came at once (a
   sheet with both halves uninspected), the result path could hold the
   scheduler back for no longer than the drain's 0.55 ms, which the 2.3 ms
-  left by the slowest measured sheet (13.715 ms) covers. Whether a full
-  result FIFO stalls the engines was not read. The engine port's extra cycle
+  left by the slowest measured sheet (13.715 ms) covers. A full result path
+  does stall the engines, as described below. The engine port's extra cycle
   after a reset is 8.9 ns.
 * Gate deadline (20 ms from the last line). The worst case is a sheet whose
   1,024 jobs all end at the compute deadline, ABORTED. Its last record then
@@ -561,6 +561,24 @@ Against the deadlines of the specification:
   deadlines, which leaves about 3.4 ms less any SDRAM waits. The
   specification's 0.3 ms counts the link alone. The drain writes the ring
   before it sends, which doubles it.
+
+A full result path stalls the engines. The packer refuses a word while all
+three packet buffers are sealed and wait for the drain, while a new sheet's
+claim waits (a lookup, a resend of its entry or a repeat frame) and for two
+cycles per record. The result FIFO (64 records) then fills, and behind it the
+scheduler's own FIFO (64 records). Once that holds more than 503 words, the
+scheduler's sequencer waits in its record states (``S_FINISH`` and
+``S_SHEET_END`` in ``search_scheduler.sv``) before it writes the next
+record. The same sequencer starts and ends every search step and starts
+every job, so meanwhile no step starts or ends, and each engine runs dry once
+its queued operations are done. No record is lost, and the compute deadline
+keeps running. The engines therefore stall only after about 224 records
+(three packets and both FIFOs) have queued behind the drain. We read this
+from ``eth_results.sv``, ``flufftail_top.sv`` and ``search_scheduler.sv``.
+The eth unit test "result port refuses with three packets waiting for the
+ring and loses nothing" shows the packer's part, with 96 records taken before
+the refusal. No top-level test fills the scheduler's FIFO, so the engines'
+stall is known from reading only.
 
 The drain figure assumes that channel A accepts every ring word at once and
 that no response or ARP frame is sent in between, so it is a lower bound.
@@ -694,8 +712,19 @@ result acknowledgement for a    answered not ended (or no longer kept   ``eth_re
 sheet that has not ended, or    for another sheet), and the entry's
 whose entry holds another       repeats are not stopped
 sheet
-two host lookups                served one at a time in the order the   ``eth_results.sv``,
-                                bridge takes them                       ``host_protocol.sv`` (read in part)
+two host lookups                served one at a time in the order they  ``eth_results.sv``,
+                                reach the receive FIFO, each answered   ``host_protocol.sv``
+                                before parse takes the next. The
+                                bridge holds two received frames and
+                                drops a third
+repeat of the last lookup and   the repeat is a replay and makes no     ``host_protocol.sv``
+the ring entry it read          lookup. It returns the packet as the
+                                lookup found it, also after the sheet
+                                has left the ring, while a new
+                                RESULT_RESEND of it gets NO_SHEET
+result acknowledgement and a    the chosen repeat is still sent, so a   ``eth_results.sv``
+repeat of that sheet already    REPEAT copy can follow the OK answer
+chosen                          (no test)
 host memory write into the      order free. A memory write is checked   ``host_protocol.sv``;
 result ring area of channel A   for range only, so a ring record can    ``sdram_arbiter.sv`` not read in
                                 be overwritten                          full

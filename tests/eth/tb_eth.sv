@@ -776,6 +776,112 @@ module tb_eth #(
     finish_test("repeats of three due sheets sent oldest first", errors_before, order == expected);
   endtask
 
+  // LOOKUP ORDER AND REPLAY
+  // Two RESULT_RESEND datagrams reach the receive FIFO back to back and are
+  // answered one at a time in the order they came. After the sheet has left
+  // the ring, a repeat of the last one is replayed from the stored response,
+  // a new lookup of the same packet gets NO_SHEET, and a repeat of the one
+  // before it is dropped as old.
+  function automatic bit same_packet(input octets_t response, input octets_t packet);
+    if (response.size() != 16 + packet.size() || response[10] != 8'h00) return 1'b0;
+    for (int b = 0; b < packet.size(); b++)
+      if (b != 11 && response[16 + b] != packet[b]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic take_response(input int timeout_ns, output octets_t response);
+    realtime give_up = $realtime + timeout_ns * 1.0;
+    response = {};
+    while (host.response_lengths.size() == 0 && $realtime < give_up) #(100ns);
+    if (host.response_lengths.size() == 0) return;
+    repeat (host.response_lengths.pop_front()) response.push_back(host.response_bytes.pop_front());
+  endtask
+
+  task automatic test_lookup_order();
+    int errors_before = host.errors;
+    int sheet;
+    octets_t first, second, response, answer;
+    octets_t packets [2];
+    bit ok;
+
+    host.response_lengths.delete();
+    host.response_bytes.delete();
+    sheet = int'(dut.core.results.sheet_count);
+    push_sheet(sheet, 40, 0);
+    host.collect_sheet(sheet, 2000);
+    packets[0] = host.packet_bytes[host.packet_key(sheet, 0)];
+    packets[1] = host.packet_bytes[host.packet_key(sheet, 1)];
+
+    first  = host.stamp(host.request_bytes(8'h06, 8'h00, 16'd0, {16'(sheet), 16'd1}, '{}));
+    second = host.stamp(host.request_bytes(8'h06, 8'h00, 16'd0, {16'(sheet), 16'd0}, '{}));
+    host.send_frame(host.udp_frame(first, 1'b1));
+    host.send_frame(host.udp_frame(second, 1'b1));
+    take_response(100000, response);
+    take_response(100000, answer);
+    ok = host.answers(first, response) && same_packet(response, packets[1])
+      && host.answers(second, answer) && same_packet(answer, packets[0]);
+
+    // Three sheets without requests take the ring from the sheet.
+    for (int s = sheet + 1; s <= sheet + 3; s++) begin
+      realtime give_up = $realtime + 2ms;
+      push_sheet(s, 1, 0);
+      while (!host.sheet_end_index.exists(s) && $realtime < give_up) #(1us);
+    end
+    ok &= int'(dut.core.results.entry_sheet[sheet % 3]) == sheet + 3;
+
+    host.send_frame(host.udp_frame(second, 1'b1));
+    take_response(100000, response);
+    ok &= host.answers(second, response) && same_packet(response, packets[0]);
+    host.request(host.request_bytes(8'h06, 8'h00, 16'd0, {16'(sheet), 16'd0}, '{}), 8'h06, response);
+    ok &= response.size() == 16;
+    host.send_frame(host.udp_frame(first, 1'b1));
+    take_response(30000, response);
+    ok &= response.size() == 0;
+
+    for (int s = sheet + 1; s <= sheet + 3; s++) host.ack_sheet(s);
+    finish_test("lookups answered in arrival order, a replay from the stored response after the sheet left",
+                errors_before, ok);
+  endtask
+
+  // RESULT PORT BACK-PRESSURE
+  // With the ring port held off, the drain keeps its first sealed packet and
+  // the packer fills the other two buffers, then refuses the first word of
+  // record 97. Nothing is lost once the ring opens.
+  task automatic test_result_backpressure();
+    int errors_before = host.errors;
+    int sheet, taken_words, refused_cycles;
+    bit ok;
+
+    sheet = int'(dut.core.results.sheet_count);
+    @(negedge sys_clk);
+    ring_stall_cycles = 40000;
+    fork
+      push_sheet(sheet, 120, 0);
+      begin
+        refused_cycles = 0;
+        while (refused_cycles < 2000 && ring_stall_cycles > 0) begin
+          @(posedge sys_clk);
+          refused_cycles = (res_valid && !res_ready) ? refused_cycles + 1 : 0;
+        end
+        taken_words = expected_records.exists(sheet) ? expected_records[sheet].size() : 0;
+        while (ring_stall_cycles > 1) begin
+          @(posedge sys_clk);
+          if (res_valid && res_ready) refused_cycles = 0;
+        end
+      end
+    join
+    write_expected(sheet, $sformatf("%s/expected_sheet%0d.hex", out_dir, sheet));
+    host.collect_sheet(sheet, 2000);
+    host.write_records(sheet, $sformatf("%s/records_sheet%0d.out", out_dir, sheet));
+    host.compare_files($sformatf("%s/records_sheet%0d.out", out_dir, sheet),
+                       $sformatf("%s/expected_sheet%0d.hex", out_dir, sheet));
+    host.ack_sheet(sheet);
+    $display("result port back-pressure: %0d words taken before the refusal, still refused when the ring opened: %0d",
+             taken_words, refused_cycles > 0);
+    ok = taken_words == 96 * 8 && refused_cycles > 0;
+    finish_test("result port refuses with three packets waiting for the ring and loses nothing", errors_before, ok);
+  endtask
+
   string directed_dir;
 
   task automatic run_directed(input string directory);
@@ -827,6 +933,8 @@ module tb_eth #(
     test_script();
     test_claim_repeat();
     test_repeat_order();
+    test_lookup_order();
+    test_result_backpressure();
 
     if (host.gap_errors != 0 || host.fcs_errors != 0) begin
       $display("FAIL board frames: %0d short gaps, %0d bad frames", host.gap_errors, host.fcs_errors);
