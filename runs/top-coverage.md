@@ -213,4 +213,6 @@ The unreached lines fall into four groups:
 
 WAIT_RESET (`host_protocol.sv` line 563) cannot be entered at the present clock rates. We worked this out by counting cycles in the code, not by simulation. Let edge N be the ctrl_clk edge at which `regbank` takes the RESET_CTRL write. The sys_clk reset then asserts asynchronously at edge N + 2, which is 40 ns later. The response must first cross `reg_cdc`'s two-flop synchronizer and then raise `resp_valid` before DEFER_WAIT can choose WAIT_RESET, and that choice lands more than 44 ns after edge N. The bridge is therefore already in reset whatever the phase of the two clocks. The stall that the state provides never acts, and no top-level test can cover it without a change to the clock ratio.
 
-Two ARP branches count as reached although no ARP frame enters or leaves the board: `eth_core.sv` lines 329-333 and `eth_tx.sv` lines 87-93. The `grant` register resets to GRANT_ARP, and `frame_kind` has no reset, so it starts at 0 (FRAME_ARP) in Verilator. Both combinational ARP branches therefore run before the first frame. Because of this, the coverage share overstates ARP.
+Two ARP branches count as reached in this run although no ARP frame enters or leaves the board: `eth_core.sv` lines 329-333 and `eth_tx.sv` lines 87-93. The `grant` register resets to GRANT_ARP, and `frame_kind` has no reset, so it starts at 0 (FRAME_ARP) in Verilator. Both combinational ARP branches therefore run before the first frame. Because of this, the coverage share of this run overstates ARP.
+
+Commit f4ef3d7 removes the cause. The grant now resets to GRANT_RESPONSE, the default of the field mux, and frame kind 0 is FRAME_UDP. We checked it with an idle run of `eth_core` alone under Verilator line coverage (reset, then 100 us with no frame), outside the repository's targets. On the tree before the change the ARP arm of the mux counted 12,538 and the ARP header lines of `eth_tx` counted too. After it both are among the lines never reached. The UDP arm of the `eth_tx` header now runs from power-up in the same way, which overstates nothing here because every CI top-level test sends UDP. `make top-coverage` has not been run again since, so the figures above are those of f7bffcd.
