@@ -96,6 +96,8 @@
       read_register(channel_base(c) + SDRAM_HOST_LATENCY, value);
       rate_host_latency[2 * sheet + c] = value;
     end
+    give_up = $realtime + 30ms;
+    while (rate_held_sheet == sheet && !rate_claim_taken.exists(sheet + 1) && $realtime < give_up) #(1us);
     host.ack_sheet(16'(sheet));
   endtask
 
@@ -345,15 +347,161 @@
     end
   endtask
 
+  // CLAIM BEHIND A REPEAT
+  // The host holds back the acknowledgement of sheet k - 1, so its end
+  // packet is repeated every 2 ms, and the press of sheet k is moved so that
+  // sheet k's first record claims its ring entry while such a repeat waits
+  // for the transmitter. The move is aimed from the delay between sheet
+  // k - 1's press and its first record, in steps of 80 ns. It is earlier
+  // than the period wherever the half deadline allows (at most one repeat
+  // period, 2 ms), so at full size no period is lengthened. A replayed
+  // MEM_READ response of 256 words (8.8 us on the wire, no SDRAM access, so
+  // its delay is known) starts 1 us before the repeat is chosen and holds
+  // the repeat back, which widens the aim. Sheet k + 1 is aimed in the same
+  // way while no claim has yet waited behind a repeat frame.
+  localparam int  RATE_REPEAT_CYCLES = 250000;   // sys_clk cycles between repeat ticks, as in the image
+  localparam int  RATE_DRAIN_SETTLE  = 9;        // drain_t encoding of D_SETTLE in eth_results
+  localparam int  RATE_GRANT_RESPONSE = 0;       // grant_t encoding in eth_core
+  localparam real RATE_REPLAY_LEAD_NS = 1000.0;  // replayed response start before the repeat choice
+  localparam int  RATE_RESPONSE_BYTES = 8 + 42 + 16 + 1024 + 4 + 12;
+
+  bit      rate_claim_met = 1'b0;               // a claim waited while a repeat frame left
+  int      rate_held_sheet = -1;                // sheet whose acknowledgement waits for the next claim
+  realtime rate_claim_at [int];                 // first offer of a sheet's first record, by the bridge's count
+  realtime rate_claim_taken [int];
+  int      rate_claim_wait [int];               // cycles a claim was held while a repeat was busy
+  bit      rate_claim_behind [int];             // a repeat frame left while the claim was held
+  realtime rate_choice_at [$];                  // repeats chosen, first settle cycle
+  realtime rate_aimed_choice [int];
+  realtime rate_response_at = 0;
+  int      rate_aimed [$];
+
+`ifndef NETLIST
+  int rate_drain_last = 0;
+
+  always @(posedge dut.sys_clk)
+    if (rate_run && !dut.rst_packer) begin
+      int count, drain;
+      bit held;
+      count = int'(dut.bridge.core.results.sheet_count);
+      drain = int'(dut.bridge.core.results.drain);
+      if (drain == RATE_DRAIN_SETTLE && rate_drain_last != RATE_DRAIN_SETTLE) rate_choice_at.push_back($realtime);
+      rate_drain_last = drain;
+      if (dut.bridge.core.tx_start && int'(dut.bridge.core.grant) == RATE_GRANT_RESPONSE) rate_response_at = $realtime;
+      if (dut.bridge.core.results.claim) begin
+        if (!rate_claim_at.exists(count)) rate_claim_at[count] = $realtime;
+        held = !dut.bridge.core.results.res_ready && dut.bridge.core.results.repeat_busy;
+        if (held) rate_claim_wait[count] = rate_claim_wait.exists(count) ? rate_claim_wait[count] + 1 : 1;
+        if (held && dut.bridge.core.results.packet_sent && dut.bridge.core.results.sending_repeat) begin
+          rate_claim_behind[count] = 1'b1;
+          rate_claim_met = 1'b1;
+        end
+        if (dut.bridge.core.results.take && !rate_claim_taken.exists(count)) rate_claim_taken[count] = $realtime;
+      end
+    end
+
+  // A MEM_READ is executed once, then its datagram is sent again twice. The
+  // first replay measures the delay to its response, and the second is
+  // timed by it. The stale responses are discarded by the next request.
+  task automatic rate_replay_before(input realtime choice);
+    top_tb_pkg::octets_t request, response;
+    bit ok;
+    realtime sent, delay;
+    if ($realtime < choice - 300us) #(choice - 300us - $realtime);
+    host.acquire();
+    request = host.request_header(8'h05, 8'h02, 16'd256, 32'd0);
+    host.transact(request, response, ok);
+    if (!ok || !host.response_ok(response)) begin
+      error("the MEM_READ ahead of the aimed repeat failed");
+      host.busy = 1'b0;
+      return;
+    end
+    rate_response_at = 0;
+    sent = $realtime;
+    host.phy.send_frame(host.phy.udp_frame(request, 1'b1));
+    while (rate_response_at == 0 && $realtime < sent + 100us) #(8ns);
+    delay = rate_response_at - sent;
+    if (rate_response_at == 0 || choice - RATE_REPLAY_LEAD_NS * 1ns - delay < $realtime + 12us) begin
+      error("no replayed response, or no time left to place one ahead of the aimed repeat");
+      host.busy = 1'b0;
+      return;
+    end
+    #(choice - RATE_REPLAY_LEAD_NS * 1ns - delay - $realtime);
+    host.phy.send_frame(host.phy.udp_frame(request, 1'b1));
+    #(40us);
+    $display("replayed response %.1f ns after its datagram, the aimed one started %.1f ns before the expected choice",
+             delay, choice - rate_response_at);
+    host.busy = 1'b0;
+  endtask
+
+  // Returns the press time of sheet k, nominal if no aim is possible.
+  task automatic rate_aim_press(input int k, input realtime nominal, output realtime press_at);
+    realtime latency, earliest, first_choice, window, aim, candidate;
+    int timer, records;
+    press_at = nominal;
+    while (!rate_claim_at.exists(k - 1) && $realtime < nominal + RATE_REPEAT_CYCLES * 8ns) #(100ns);
+    if (!rate_claim_at.exists(k - 1)) begin
+      $display("claim aim: sheet %0d's first record not offered by %t, sheet %0d pressed as planned", k - 1,
+               $realtime, k);
+      return;
+    end
+    latency = rate_claim_at[k - 1] - trigger_time[k - 1];
+    records = job_count % 32 + 1;
+    window = RATE_RESPONSE_BYTES * 8ns - RATE_REPLAY_LEAD_NS * 1ns + (8 + 42 + 16 + 32 * records + 4) * 8ns;
+    aim = window / 2;
+
+    @(posedge dut.sys_clk);
+    timer = int'(dut.bridge.core.results.repeat_timer);
+    first_choice = $realtime + (RATE_REPEAT_CYCLES - 1 - timer + 3) * 8ns;
+    earliest = trigger_time[k - 1] + (half_ns + 20000.0) * 1ns;
+    if (earliest < $realtime + 400us) earliest = $realtime + 400us;
+
+    // latest choice whose press is not after the nominal one, else the first after it
+    candidate = first_choice;
+    while (candidate + aim - latency < earliest) candidate = candidate + RATE_REPEAT_CYCLES * 8ns;
+    if (candidate + aim - latency <= nominal) begin
+      while (candidate + RATE_REPEAT_CYCLES * 8ns + aim - latency <= nominal)
+        candidate = candidate + RATE_REPEAT_CYCLES * 8ns;
+    end
+    press_at = trigger_time[k - 1] + 80ns * $floor((candidate + aim - latency - trigger_time[k - 1]) / 80ns + 0.5);
+    rate_aimed_choice[k] = candidate;
+    rate_aimed.push_back(k);
+    $display("claim aim: sheet %0d's first record came %.1f ns after its press; sheet %0d pressed %.3f us after sheet %0d (period %.3f us) for a repeat choice at %t, aim %.1f ns after it",
+             k - 1, latency, k, (press_at - trigger_time[k - 1]) / 1us, k - 1, period_ns / 1000.0, candidate, aim);
+    fork
+      rate_replay_before(candidate);
+    join_none
+  endtask
+`else
+  task automatic rate_aim_press(input int k, input realtime nominal, output realtime press_at);
+    press_at = nominal;
+  endtask
+`endif
+
+  task automatic rate_claim_report();
+    foreach (rate_aimed[i]) begin
+      int k = rate_aimed[i];
+      realtime chosen = 0;
+      foreach (rate_choice_at[c]) if (rate_choice_at[c] <= (rate_claim_at.exists(k) ? rate_claim_at[k] : 0)) chosen = rate_choice_at[c];
+      $display("claim of sheet %0d: first offered %.1f ns after the last repeat choice before it (aimed at %t), held %0d cycles while a repeat was busy, a repeat frame left meanwhile: %s",
+               k, rate_claim_at.exists(k) ? (rate_claim_at[k] - chosen) / 1ns : -1.0, rate_aimed_choice[k],
+               rate_claim_wait.exists(k) ? rate_claim_wait[k] : 0, rate_claim_behind.exists(k) ? "yes" : "no");
+    end
+    if (!rate_claim_met) error("no new sheet's first record waited while a repeat frame of the sheet before left");
+  endtask
+
   // RUN
   // Presses 20 ms apart, each sheet's results watched and acknowledged as
   // they end, with host traffic in every window.
   task automatic rate_presses();
     wait_cameras_trained();
     for (int s = 0; s < sheets; s++) begin
-      realtime start = $realtime;
+      realtime next;
+      if (s + 1 < sheets && !rate_claim_met) rate_held_sheet = s;
       run_sheet(s);
-      if (s + 1 < sheets && $realtime < start + period_ns * 1ns) #(start + period_ns * 1ns - $realtime);
+      next = trigger_time[s] + period_ns * 1ns;
+      if (s + 1 < sheets && !rate_claim_met) rate_aim_press(s + 1, next, next);
+      if (s + 1 < sheets && $realtime < next) #(next - $realtime);
     end
   endtask
 
@@ -362,7 +510,7 @@
     $display("%s: %0d sheets of scenario %s, one every %.1f ms", name, sheet_total, scenario, period_ns / 1.0e6);
     prepare(scenario);
     expect_sheets(sheet_total);
-    watchdog_at = watchdog_at + 5ms;
+    watchdog_at = watchdog_at + 8ms;
     fork
       rate_presses();
       for (int s = 0; s < sheets; s++) rate_watch_sheet(s);
@@ -370,5 +518,6 @@
       else             rate_host_traffic();
     join
     rate_report();
+    rate_claim_report();
     if (latency_run) r2_check();
   endtask
