@@ -645,6 +645,13 @@ module host_protocol
     payload_data <= select_late ? header_late : word_late[{lane_late, 3'b000} +: 8];
   end
 
-  assign busy = state != IDLE || request_valid;
+  // The state compare is registered, so the bridge's address enables see one
+  // flop in its place. It lags only on leaving IDLE, where request_valid is
+  // still high, and on returning to IDLE, where it reads busy one cycle longer.
+  logic state_busy;
+
+  always_ff @(posedge clk) state_busy <= state != IDLE;
+
+  assign busy = state_busy || request_valid;
 
 endmodule
