@@ -27,6 +27,7 @@ class SheetPlan:
     faults: list = field(default_factory=lambda: [None, None])
     edits: list = field(default_factory=lambda: [None, None])     # applied to each camera's byte stream
     silent: bool = False                            # neither camera sends a frame
+    closed: list = field(default_factory=lambda: [False, False])  # that camera alone sends no frame
 
 
 @dataclass
@@ -389,6 +390,357 @@ def host_records(outputs, lost_end):
     return received
 
 
+# CURVED TEMPLATES
+
+K_FIELD = (-(1 << 17), (1 << 17) - 1)   # word 11, s18 with 24 fraction bits
+BOW_LIMIT = 2.0                         # G0 pixels over any level's list
+
+
+def g0_span(points, level):
+    """Lowest and highest tx of a list in G0 pixels."""
+    tx = np.asarray(points.tx, dtype=np.int64) << level
+    return int(tx.min()), int(tx.max())
+
+
+def bow(curve, lists):
+    """Largest bow |K| (tx_max - tx_min)^2 / 4 over the levels' lists, in G0 pixels."""
+    spans = [g0_span(points, level) for level, points in enumerate(lists)]
+    return max(abs(curve) * (high - low) ** 2 / 4 / (1 << 24) for low, high in spans)
+
+
+def largest_curve(lists):
+    """Largest K whose bow stays within the specification's 2 G0 pixels on every level."""
+    span = max(high - low for low, high in (g0_span(p, level) for level, p in enumerate(lists)))
+    return min(int(BOW_LIMIT * 4 * (1 << 24)) // (span * span), K_FIELD[1])
+
+
+def bend(memories, levels, curves, flatten=True):
+    """Give the searches named in curves (job number -> K) a curved template.
+
+    Each template's P0 are sampled again from the reference levels where the
+    engine samples them with the term. With flatten, the term's shift and
+    shear over the G0 span of all three lists go into Oy and A10, as the host
+    is to write them, so that only the bow is left. Boxes, SumP0 and word 11
+    are written anew, and the job in both table buffers of every channel."""
+    memory = memories[0]
+    jobs = search.read_job_table(memory, 0)
+    seen = set()
+    for index, job in enumerate(jobs):
+        if job.number not in curves:
+            continue
+        if not isinstance(job, search.SearchJob) or job.descriptor in seen:
+            raise ValueError(f"job {job.number} is no search with a template of its own")
+        seen.add(job.descriptor)
+        curve = curves[job.number]
+        descriptor = search.Descriptor.from_words(memory.read_words(job.descriptor, 12))
+        lists = [engine.PointList.from_words(memory.read_words(entry.addr, entry.count))
+                 for entry in descriptor.levels]
+        spans = [g0_span(points, level) for level, points in enumerate(lists)]
+        low, high = min(s[0] for s in spans), max(s[1] for s in spans)
+        a10, oy = job.a10, job.oy
+        if flatten:
+            a10 -= (curve * (low + high)) >> 8
+            oy += (curve * low * high) >> 8
+        a = (job.a00, job.a01, a10, job.a11)
+        entries = []
+        for level, (entry, points) in enumerate(zip(descriptor.levels, lists)):
+            tx, ty = points.tx, points.ty
+            sx = a[0] * tx + a[1] * ty + search.level_origin(job.ox, level)
+            sy = a[2] * tx + a[3] * ty + engine.curve_term(tx, curve, level) + search.level_origin(oy, level)
+            values = select.interpolate(levels[job.half][level], sx / search.ONE, sy / search.ONE)
+            points.p0 = np.clip(np.rint(values), 0, 255).astype(np.int64)
+            box = search.bounding_box(points, a, curve, level)
+            if min(box) < -128 or max(box) > 127:
+                raise ValueError(f"job {job.number}: level {level} box {box} outside s8")
+            for target in memories:
+                target.write_words(entry.addr, points.words())
+            entries.append(search.LevelList(entry.addr, entry.count, box, int(points.p0.sum())))
+        bent = search.Descriptor(entries, descriptor.gain, descriptor.offset, descriptor.blank, curve)
+        for target in memories:
+            target.write_words(job.descriptor, bent.words())
+        jobs[index] = dataclasses.replace(job, a10=a10, oy=oy)
+    words = search.job_table_words(jobs)
+    for target in memories:
+        for buffer in (0, 1):
+            target.write_words(job_table_addr(buffer), words)
+
+
+def template_lists(memory, job):
+    descriptor = search.Descriptor.from_words(memory.read_words(job.descriptor, 12))
+    return descriptor, [engine.PointList.from_words(memory.read_words(entry.addr, entry.count))
+                        for entry in descriptor.levels]
+
+
+def run_plan(scenario, plan, host):
+    """One sheet of a scenario through the model with another host memory, as generate runs it."""
+    halves = []
+    for camera in (0, 1):
+        if plan.silent or plan.closed[camera]:
+            halves.append(sheet.HalfInput(None, sheet.HALF_NO_FRAME))
+            continue
+        stream = link.encode_frame(plan.frames[camera], plan.number + 1, faults=plan.faults[camera])
+        halves.append(sheet.HalfInput.from_stream(stream, scenario.width))
+    return sheet.run_sheet(plan.number, halves, [host.copy(), host.copy()], scenario.width, scenario.height)
+
+
+def flat_records(scenario, plan):
+    """Records of one sheet with word 11 of every template cleared, as an image that ignores K gives."""
+    host = scenario.host.copy()
+    for job in search.read_job_table(host, 0):
+        if isinstance(job, search.SearchJob):
+            host.write_word(job.descriptor + 11, 0)
+    return run_plan(scenario, plan, host).results
+
+
+def region_with_curve(scenario, plan, job, curve):
+    """A region job's sums with a stale K applied at its level, as a scheduler that keeps word 11 gives."""
+    host = scenario.host
+    frame = plan.frames[job.half]
+    level_image = pyramid.build(frame)[job.level]
+    tile, _ = search.region_tile(job, level_image.shape[1], level_image.shape[0])
+    pixels = level_image[tile.y0:tile.y0 + tile.height, tile.x0:tile.x0 + tile.width]
+    points = engine.PointList.from_words(host.read_words(job.list_addr, job.count))
+    columns = np.arange(job.nx, dtype=np.int64) * job.step_x + job.x0 - tile.x0
+    sum_t = 0
+    for j in range(job.ny):
+        row = job.y0 + j * job.step_y - tile.y0
+        t, blanked = engine.sample(pixels, points, (search.ONE, 0, 0, search.ONE), columns << 16,
+                                   np.full(job.nx, row << 16, dtype=np.int64), job.gain, job.offset, job.blank,
+                                   curve, job.level)
+        sum_t += int(engine.accumulate(t, blanked, points.p0)[0].sum())
+    return sum_t
+
+
+def evaluated(result):
+    """A search that evaluated a position: it finished a step, or found no candidate in one."""
+    return isinstance(result, search.SearchResult) and (
+        result.last_step > 0 or result.status & 0xF == search.STATUS_NO_CANDIDATE)
+
+
+def curved_checks(scenario, curves, regions_after=()):
+    """Model checks of a curved scenario: CURVED exactly on the searches with K that evaluated a
+    position, every OK one different from what a K of zero gives, and each region after a curved search
+    different from what the stale K would give."""
+    def flags(outputs):
+        for output in outputs:
+            for result, job in zip(output.results, output.jobs):
+                wanted = bool(curves.get(job.number)) and evaluated(result)
+                if bool(result.status & search.CURVED) != wanted:
+                    return False
+        return True
+    scenario.checks.append(("CURVED set exactly on the searches with K that evaluated a position", flags))
+
+    def differs(outputs):
+        for output, plan in zip(outputs, scenario.sheets):
+            flat = flat_records(scenario, plan)
+            for result, other, job in zip(output.results, flat, output.jobs):
+                if curves.get(job.number) and result.status & 0x2F == search.STATUS_OK | search.CURVED:
+                    if result.words()[1:] == other.words()[1:]:
+                        return False
+        return True
+    scenario.checks.append(("every curved record with status OK differs from the record with K = 0", differs))
+
+    for before, region in regions_after:
+        def stale(outputs, before=before, region=region):
+            for output, plan in zip(outputs, scenario.sheets):
+                job = output.jobs[region]
+                result = output.results[region]
+                if result.status != search.STATUS_OK:
+                    continue
+                if region_with_curve(scenario, plan, job, curves[before]) == result.sum_t:
+                    return False
+            return True
+        scenario.checks.append((f"region job {region} differs with the K of job {before}", stale))
+
+
+def curved_setup(settings, entries, frames_height=None):
+    """Short templates and regions in table order. An entry is ("search", half, centre) or
+    ("region", half, level)."""
+    references = [synth.render(settings, None, half) for half in (0, 1)]
+    levels = [pyramid.build(reference) for reference in references]
+    host = ChannelMemory()
+    area = select.PointArea()
+    block = select.block_list(8, 4)
+    block_addr = select.write_list([host], area, block)
+    jobs = []
+    for entry in entries:
+        if entry[0] == "search":
+            template = select.make_template(levels[entry[1]], entry[2], select.SHORT_PLAN)
+            select.write_template([host], area, template)
+            jobs.append(select.search_job(len(jobs), entry[1], template))
+        else:
+            step = (8, 4) if entry[2] == 1 else (16, 8)
+            jobs.append(select.region_job(len(jobs), entry[1], entry[2], block_addr, block, 8, 4, step, (4, 2)))
+    write_table(host, jobs)
+    return host, levels
+
+
+def curved_scenario(name, settings, entries, choose, closed_sheet=None, flatten=True):
+    """A short curved scenario. choose(job number, lists) gives each search's K."""
+    host, levels = curved_setup(settings, entries)
+    curves = {}
+    for job in search.read_job_table(host, 0):
+        if isinstance(job, search.SearchJob):
+            curves[job.number] = choose(job.number, template_lists(host, job)[1])
+    bend([host], levels, {number: k for number, k in curves.items() if k}, flatten)
+    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(2)]
+    if closed_sheet is not None:
+        plans[closed_sheet].closed = [False, True]
+    scenario = Scenario(name, settings.width, settings.height, host, plans,
+                        frame_registers(settings.width, settings.height))
+    regions = [(index - 1, index) for index, entry in enumerate(entries)
+               if entry[0] == "region" and index > 0 and curves.get(index - 1)]
+    curved_checks(scenario, curves, regions)
+    return scenario, curves
+
+
+def curved(settings):
+    """Seven jobs like short: curved searches of both signs with half the largest bow on both halves,
+    a plain one, and a region right after a curved search on each half (design review C4)."""
+    entries = [("search", 0, (40, 16)), ("region", 0, 1), ("search", 0, (64, 16)), ("search", 0, (88, 16)),
+               ("search", 1, (40, 16)), ("search", 1, (64, 16)), ("region", 1, 0)]
+    signs = {0: 1, 2: -1, 3: 0, 4: -1, 5: 1}
+    scenario, _ = curved_scenario("curved", settings, entries,
+                                  lambda number, lists: signs[number] * (largest_curve(lists) // 2))
+    return scenario
+
+
+def curved_bow(settings):
+    """The largest bow that the specification allows at G2, both signs, and K at both ends of its
+    field, with a region right after the first."""
+    entries = [("search", 0, (40, 16)), ("region", 0, 1), ("search", 0, (64, 16)), ("search", 0, (88, 16)),
+               ("search", 1, (40, 16)), ("search", 1, (64, 16)), ("search", 1, (88, 16))]
+    field_ends = {4: K_FIELD[1], 5: K_FIELD[0]}
+
+    def choose(number, lists):
+        if number in field_ends:
+            return field_ends[number]
+        return {0: 1, 2: -1, 3: 1, 6: -1}[number] * largest_curve(lists)
+    host, levels = curved_setup(settings, entries)
+    curves = {}
+    for job in search.read_job_table(host, 0):
+        if isinstance(job, search.SearchJob):
+            curves[job.number] = choose(job.number, template_lists(host, job)[1])
+    bend([host], levels, {n: k for n, k in curves.items() if n not in field_ends})
+    # A field-end K over a flattened list would need an A10 beyond its field, so those keep the term whole.
+    bend([host], levels, {n: k for n, k in curves.items() if n in field_ends}, flatten=False)
+    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(2)]
+    scenario = Scenario("curved_bow", settings.width, settings.height, host, plans,
+                        frame_registers(settings.width, settings.height))
+    curved_checks(scenario, curves, [(0, 1)])
+
+    def at_bound(outputs):
+        for number in (0, 2, 3, 6):
+            job = search.read_job_table(host, 0)[number]
+            lists = template_lists(host, job)[1]
+            spans = [g0_span(points, level) for level, points in enumerate(lists)]
+            widest = max(range(3), key=lambda level: spans[level][1] - spans[level][0])
+            if widest != 2 or not BOW_LIMIT - 0.001 < bow(curves[number], lists) <= BOW_LIMIT:
+                return False
+        return True
+    scenario.checks.append(("jobs 0, 2, 3 and 6 bow by the largest allowed 2 G0 pixels over their G2 lists", at_bound))
+    return scenario
+
+
+def curved_closed(settings):
+    """Curved searches followed by searches in half B, which camera B leaves without a frame in
+    sheet 0 (design review C4). Sheet 1 is whole."""
+    entries = [("search", 0, (40, 16)), ("search", 1, (40, 16)), ("search", 0, (64, 16)), ("search", 1, (64, 16)),
+               ("search", 0, (88, 16)), ("search", 1, (88, 16)), ("region", 0, 1)]
+    signs = {0: 1, 1: -1, 2: -1, 3: 0, 4: 1, 5: 1}
+    scenario, curves = curved_scenario("curved_closed", settings, entries,
+                                       lambda number, lists: signs[number] * largest_curve(lists), closed_sheet=0)
+
+    def closed(outputs):
+        first = outputs[0]
+        return all(r.status == search.STATUS_UNINSPECTED for r, job in zip(first.results, first.jobs) if job.half == 1)
+    scenario.checks.append(("sheet 0 half B jobs UNINSPECTED without CURVED", closed))
+    return scenario
+
+
+# Tall template: the G0 list spans 64 columns and TALL_ROWS + 1 rows, the G1 and G2 lists the same
+# area. A 1.0 G0 tile is the box plus 2 R + 2 = 6 rows.
+TALL_ORIGIN = (30 * search.ONE, 14 * search.ONE)
+TALL_FRAME = (128, 96)
+
+
+def tall_lists(rows):
+    lists = []
+    for level in (0, 1, 2):
+        xs = np.arange(0, 65 >> level, 8 >> level if level < 2 else 2)
+        ys = np.linspace(0, rows >> level, 15 if level == 0 else 8).round().astype(np.int64)
+        tx, ty = np.meshgrid(xs, ys)
+        zeros = np.zeros(tx.size, dtype=np.int64)
+        lists.append(engine.PointList(tx.reshape(-1).astype(np.int64), ty.reshape(-1), zeros.copy(), zeros))
+    return lists
+
+
+def g0_tile_rows(template_lists_, a, curve):
+    box = search.bounding_box(template_lists_[0], a, curve, 0)
+    return box[3] - box[1] + 2 * search.TILE_RADIUS[0] + 2
+
+
+def curved_tall(settings):
+    """128 x 96 frames, one sheet. A template whose G0 tile has 63 rows runs without K (job 0) and
+    ends TILE_TOO_LARGE with the largest bow (job 1, design review C3). One of 61 rows with the
+    largest bow fits (job 2). Job 3 is a short plain search on half B."""
+    settings = dataclasses.replace(settings, width=TALL_FRAME[0], height=TALL_FRAME[1])
+    references = [synth.render(settings, None, half) for half in (0, 1)]
+    levels = [pyramid.build(reference) for reference in references]
+    host = ChannelMemory()
+    area = select.PointArea()
+    jobs = []
+    for rows in (57, 57, 55):
+        template = select.Template(TALL_ORIGIN, tall_lists(rows))
+        select.write_template([host], area, template)
+        jobs.append(select.search_job(len(jobs), 0, template))
+    template = select.make_template(levels[1], (64, 48), select.SHORT_PLAN)
+    select.write_template([host], area, template)
+    jobs.append(select.search_job(len(jobs), 1, template))
+    write_table(host, jobs)
+    bend([host], levels, {0: 0, 3: 0})          # P0 of the plain templates from the reference
+    k = largest_curve(tall_lists(57))
+    bend([host], levels, {1: k, 2: k})
+    plans = [SheetPlan(0, [synth.render(settings, 0, half) for half in (0, 1)])]
+    scenario = Scenario("curved_tall", settings.width, settings.height, host, plans,
+                        frame_registers(settings.width, settings.height))
+    curved_checks(scenario, {1: k, 2: k})
+
+    def rows(outputs):
+        table = search.read_job_table(host, 0)
+        heights = []
+        for job in table[:3]:
+            descriptor, lists = template_lists(host, job)
+            box = descriptor.levels[0].box
+            heights.append(box[3] - box[1] + 2 * search.TILE_RADIUS[0] + 2)
+        results = outputs[0].results
+        return (heights[0] == 63 and heights[1] > 64 and heights[2] <= 64
+                and results[0].status == search.STATUS_OK
+                and results[1].status == search.STATUS_TILE_TOO_LARGE | search.CURVED and results[1].last_step == 2
+                and results[2].status & 0xF == search.STATUS_OK)
+    scenario.checks.append(("G0 tiles of 63, over 64 and at most 64 rows; job 1 TILE_TOO_LARGE after G1, "
+                            "jobs 0 and 2 OK", rows))
+    return scenario
+
+
+def curve_every_search(scenario, settings):
+    """The rate runs' templates with the largest allowed bow, signs alternating by job number."""
+    levels = [pyramid.build(synth.render(settings, None, half)) for half in (0, 1)]
+    curves = {}
+    for job in search.read_job_table(scenario.host, 0):
+        if isinstance(job, search.SearchJob):
+            k = largest_curve(template_lists(scenario.host, job)[1])
+            curves[job.number] = k if job.number % 2 == 0 else -k
+    bend([scenario.host], levels, curves)
+    scenario.name += "_curved"
+
+    def all_curved(outputs):
+        return all(result.status & search.CURVED for output in outputs for result, job in
+                   zip(output.results, output.jobs) if isinstance(job, search.SearchJob) and evaluated(result))
+    scenario.checks.append(("every search that evaluated a position is CURVED", all_curved))
+    return scenario
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -429,7 +781,7 @@ def generate(scenario, out):
     for plan in scenario.sheets:
         halves = []
         for camera in (0, 1):
-            if plan.silent:
+            if plan.silent or plan.closed[camera]:
                 halves.append(sheet.HalfInput(None, sheet.HALF_NO_FRAME))
                 continue
             stream = link.encode_frame(plan.frames[camera], plan.number + 1, faults=plan.faults[camera])
@@ -471,7 +823,7 @@ def make(name, width=None, height=None):
         return r10()
     if name == "r10_short":
         return r10_short()
-    large = name in ("full", "rate_even", "rate_one_sided")
+    large = name in ("full", "rate_even", "rate_one_sided", "full_curved", "rate_even_curved", "rate_one_sided_curved")
     settings = synth.SheetSettings.load(f"tests/cases/sheets/{'full' if large else 'short'}.json")
     if width or height:
         settings = dataclasses.replace(settings, width=width or settings.width, height=height or settings.height)
@@ -494,6 +846,20 @@ def make(name, width=None, height=None):
         return rate_even(settings)
     if name == "rate_one_sided":
         return rate_one_sided(settings)
+    if name == "curved":
+        return curved(settings)
+    if name == "curved_bow":
+        return curved_bow(settings)
+    if name == "curved_closed":
+        return curved_closed(settings)
+    if name == "curved_tall":
+        return curved_tall(settings)
+    if name == "full_curved":
+        return curve_every_search(full(settings), settings)
+    if name == "rate_even_curved":
+        return curve_every_search(rate_even(settings), settings)
+    if name == "rate_one_sided_curved":
+        return curve_every_search(rate_one_sided(settings), settings)
     raise SystemExit(f"unknown scenario {name}")
 
 
@@ -501,7 +867,9 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--scenario", action="append", choices=["short", "r3", "r10", "r10_short", "full", "rate_even", "rate_one_sided",
                                                                   "edge", "bad_pairs", "rebuilt",
-                                                                  "silent"])
+                                                                  "silent", "curved", "curved_bow", "curved_closed",
+                                                                  "curved_tall", "full_curved", "rate_even_curved",
+                                                                  "rate_one_sided_curved"])
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")
