@@ -466,6 +466,7 @@ module tb_top #(
       error($sformatf("frames from the board: %0d with a bad preamble, FCS or length, %0d after a short gap",
                       host.phy.fcs_errors, host.phy.gap_errors));
     report_port_probes();
+    check_curved();
     total = errors + scoreboard.errors;
     if (total != 0 && host.session != 16'd0) dump_status();
     $display("records taken %0d, scoreboard errors %0d, testbench errors %0d", scoreboard.records_taken,
@@ -642,6 +643,10 @@ module tb_top #(
   // group's body task in place of the standard preparation and sheets.
   bit custom_body = 1'b0;
 
+  // The flow of tests_resets.svh runs a reset or review test by name. A test
+  // of another group can run the flow of one of those on its own scenario.
+  string flow_name;
+
   // The reset and review groups probe nets inside the RTL hierarchy, which a
   // flattened netlist does not have, so the netlist build leaves them out.
 `ifndef NETLIST
@@ -665,9 +670,31 @@ module tb_top #(
   `include "tests_boot.svh"
   `include "tests_phy.svh"
   `include "tests_regs.svh"
+  // The golden image bench is built from the release 1.0 RTL, which lacks
+  // the nets and fields that these groups probe.
+`ifndef GOLDEN_RTL
   `include "tests_curved.svh"
   `include "tests_guards.svh"
   `include "tests_host.svh"
+`else
+  function automatic bit choose_curved(input string name);
+    return 1'b0;
+  endfunction
+  function automatic bit choose_guards(input string name);
+    return 1'b0;
+  endfunction
+  function automatic bit choose_host(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_curved(input string name);
+  endtask
+  task automatic body_guards(input string name);
+  endtask
+  task automatic body_host(input string name);
+  endtask
+  function automatic void check_curved();
+  endfunction
+`endif
 
   // The response to a sys_clk reset request is lost. The retry must get the
   // stored response with the next epoch, and the domain must be reset
@@ -713,9 +740,10 @@ module tb_top #(
     if (!$value$plusargs("vectors=%s", scenario_root)) scenario_root = "build/model/tb";
     $timeformat(-6, 3, " us", 14);
     $display("test %s, vectors from %s", test_name, scenario_root);
+    flow_name = test_name;
     choose(test_name);
     if (errors == 0 && custom_body) begin
-      body_resets(test_name);
+      body_resets(flow_name);
       body_review(test_name);
       body_rates(test_name);
       body_boot(test_name);

@@ -377,6 +377,10 @@
 
   task automatic body_boot(input string name);
     if (!boot_run) return;
+    if (IMAGE) begin
+      error("the boot tests exercise the golden image's boot logic and run on the golden image bench (IMAGE 0)");
+      return;
+    end
     watchdog_at = 3ms;
     case (name)
       "top_r11_boot_golden":    boot_golden();

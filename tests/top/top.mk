@@ -29,13 +29,44 @@ TOP_CI_RATES  := top_rate_short
 TOP_CI_BOOT   := top_flash_update_host top_b_trial_mark_boots top_r12_failed_upgrade top_r11_boot_golden
 TOP_CI_PHY    := top_phy_management
 TOP_CI_REGS   := top_regs_fields
-TOP_CI_CURVED :=
+TOP_CI_CURVED := top_curved_engine_reset top_curved_closed_half top_curved_search top_curved_max_bow \
+                 top_curved_tile_too_large
 TOP_CI_GUARDS :=
 TOP_CI_HOST   :=
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 
-.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint
+.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved
+
+# Vectors of the curved tests, written by tb-vectors with the others.
+TB_SCENARIOS += curved curved_bow curved_closed curved_tall
+
+# GOLDEN IMAGE BENCH
+# The golden image in every board's flash is the release 1.0 build, so the
+# boot tests run the tree's bench on the RTL of that commit, exported from
+# git into the build folder. The other CI tests run on the upgrade image.
+TOP_GOLDEN_COMMIT ?= f7bffcd
+TOP_GOLDEN_BUILD  ?= $(BUILD)/top-tb-golden
+TOP_GOLDEN_SLOTS  ?= 2
+TOP_GOLDEN_RTL     = $(addprefix $(TOP_GOLDEN_BUILD)/,$(shell cat $(TOP_GOLDEN_BUILD)/rtl/files.f 2>/dev/null))
+TOP_GOLDEN_PRIMS   = $(sort $(wildcard sim/ecp5/*.sv)) $(sort $(wildcard $(TOP_GOLDEN_BUILD)/rtl/engine/sim/*.sv))
+TOP_CI_GOLDEN     := $(filter $(TOP_CI_BOOT),$(TOP_CI_TESTS))
+TOP_CI_UPGRADE    := $(filter-out $(TOP_CI_BOOT),$(TOP_CI_TESTS))
+
+$(TOP_GOLDEN_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(TOP_TB_MODELS)
+	git rev-parse -q --verify "$(TOP_GOLDEN_COMMIT)^{commit}" > /dev/null \
+	  || { echo "golden RTL: commit $(TOP_GOLDEN_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(TOP_GOLDEN_BUILD)/rtl $(TOP_GOLDEN_BUILD)/obj
+	mkdir -p $(TOP_GOLDEN_BUILD)
+	git archive $(TOP_GOLDEN_COMMIT) rtl | tar -x -C $(TOP_GOLDEN_BUILD)
+	$(MAKE) --no-print-directory top-golden-bench
+
+.PHONY: top-golden-bench
+top-golden-bench:
+	env -u MAKEFLAGS verilator $(TOP_TB_VFLAGS) -GIMAGE=0 +define+GOLDEN_RTL -Mdir $(TOP_GOLDEN_BUILD)/obj -o tb_top \
+	  -j $(TOP_TB_JOBS) sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv sim/qspi_flash.sv sim/mdio_phy.sv \
+	  $(TOP_GOLDEN_PRIMS) $(TOP_GOLDEN_RTL) $(TOP_TB_SOURCES) > $(TOP_GOLDEN_BUILD)/build.log 2>&1 \
+	  || { tail -n 40 $(TOP_GOLDEN_BUILD)/build.log; exit 1; }
 
 # The testbench build heads the longest chain of the CI, so its compile jobs
 # do not wait for the job slots of an outer make -j (MAKEFLAGS is dropped).
@@ -45,9 +76,17 @@ $(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(TOP_TB_MODELS
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/build.log; exit 1; }
 
-top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top
-	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs $(MODEL_OUT)/tb \
-	  $(TOP_CI_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_TESTS)
+# The boot tests run on the golden image bench beside the others.
+top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top $(if $(TOP_CI_GOLDEN),$(TOP_GOLDEN_BUILD)/obj/tb_top)
+	status=0; \
+	$(if $(TOP_CI_GOLDEN),tests/top/run_tests.sh $(TOP_GOLDEN_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/logs \
+	  $(MODEL_OUT)/tb $(TOP_GOLDEN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_GOLDEN) > $(TOP_GOLDEN_BUILD)/summary.txt 2>&1 & \
+	  golden=$$!;) \
+	$(if $(TOP_CI_UPGRADE),tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs $(MODEL_OUT)/tb \
+	  $(TOP_CI_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_UPGRADE) || status=1;) \
+	$(if $(TOP_CI_GOLDEN),wait $$golden || status=1; echo "golden image bench (RTL of $(TOP_GOLDEN_COMMIT)):"; \
+	  cat $(TOP_GOLDEN_BUILD)/summary.txt;) \
+	exit $$status
 
 # One full-size sheet and both regions of r10, outside CI.
 # The full scenario is written here and not through tb-vectors, so that a
@@ -66,6 +105,19 @@ top-rates: $(TOP_TB_BUILD)/obj/tb_top
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates $(MODEL_OUT)/tb \
 	  3 36000 $(TOP_RATE_TESTS)
 
+# The same runs with the largest allowed bow on every template, outside CI.
+TOP_RATE_CURVED_TESTS ?= top_rate_one_sided_curved top_rate_even_curved top_r2_host_latency_curved
+
+top-full-curved: $(TOP_TB_BUILD)/obj/tb_top
+	$(PYTHON) -m model.tbvec --scenario full_curved --out $(MODEL_OUT)/tb
+	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-full-curved $(MODEL_OUT)/tb \
+	  1 36000 top_full_curved
+
+top-rates-curved: $(TOP_TB_BUILD)/obj/tb_top
+	$(PYTHON) -m model.tbvec --scenario rate_even_curved --scenario rate_one_sided_curved --out $(MODEL_OUT)/tb
+	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates-curved $(MODEL_OUT)/tb \
+	  3 36000 $(TOP_RATE_CURVED_TESTS)
+
 # Line coverage of the RTL over the CI tests, outside CI.
 top-coverage: tb-vectors
 	mkdir -p $(TOP_TB_BUILD)/cov
@@ -73,7 +125,7 @@ top-coverage: tb-vectors
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/cov/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/cov/build.log; exit 1; }
 	rm -f $(TOP_TB_BUILD)/cov/*.dat
-	for test in $(TOP_CI_TESTS); do \
+	for test in $(TOP_CI_UPGRADE); do \
 	  (cd $(TOP_TB_BUILD)/cov && timeout 1800 obj/tb_top +test=$$test +vectors=$(CURDIR)/$(MODEL_OUT)/tb \
 	    +verilator+coverage+file+$$test.dat > $$test.log 2>&1; grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
 	done
