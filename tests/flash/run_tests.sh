@@ -44,10 +44,35 @@ record "yosys read_slang flash_unit" $?
 python3 tests/flash/make_cases.py tests/cases/flash > "$build/cases.log" 2>&1
 record "boot model inputs" $?
 
+# GOLDEN UNIT OF RELEASE 1.0
+# The golden image in every board's flash is the build of this commit. Its
+# flash RTL is exported from git and its modules renamed, so that it sits
+# beside the tree's units in one bench. A clone without the commit fails here.
+golden_commit=f7bffcd
+golden_dir="$build/golden-$golden_commit"
+golden_files="rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/flash/qspi_master.sv rtl/flash/boot_watchdog.sv"
+golden_files="$golden_files rtl/flash/flash_unit.sv"
+rm -rf "$golden_dir"
+mkdir -p "$golden_dir"
+release_rtl=""
+if git rev-parse -q --verify "$golden_commit^{commit}" > /dev/null; then
+  git archive "$golden_commit" $golden_files | tar -x -C "$golden_dir"
+  for file in $golden_files; do
+    sed -E -i 's/\b(flash_unit|qspi_master|boot_watchdog|sync_bits|pulse_sync)\b/release_\1/g' "$golden_dir/$file"
+    release_rtl="$release_rtl $golden_dir/$file"
+  done
+  grep -q "^module release_flash_unit" "$golden_dir/rtl/flash/flash_unit.sv"
+  record "golden flash RTL of $golden_commit exported and renamed" $?
+else
+  echo "commit $golden_commit is not in this clone's history, so the release golden unit cannot be built"
+  record "golden flash RTL of $golden_commit exported and renamed" 1
+fi
+release_tests=(top_c1_confirm_every_boot)
+
 # BUILDS
 # Old binaries and logs go first, so a failed build or run never reuses them.
 rm -rf "$build/verilator/tb_flash" "$build/tb_flash.vvp" "$build"/verilator-*.log "$build"/icarus-*.log \
-  "$build"/icarus-*.rc
+  "$build"/icarus-*.rc "$build/release/tb_flash" "$build/tb_flash_release.vvp"
 verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_flash -Mdir "$build/verilator" -o tb_flash $rtl $bench \
   > "$build/verilator-build.log" 2>&1
@@ -56,6 +81,17 @@ record "verilator build tb_flash" $?
 iverilog -g2012 -o "$build/tb_flash.vvp" -s tb_flash $rtl $bench > "$build/icarus-build.log" 2>&1
 record "icarus build tb_flash" $?
 
+# the same bench with the release golden unit
+if [ -n "$release_rtl" ]; then
+  verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style +define+RELEASE_GOLDEN \
+    --top-module tb_flash -Mdir "$build/release" -o tb_flash $rtl $release_rtl $bench \
+    > "$build/verilator-build-release.log" 2>&1
+  record "verilator build tb_flash with the $golden_commit golden unit" $?
+  iverilog -g2012 -DRELEASE_GOLDEN -o "$build/tb_flash_release.vvp" -s tb_flash $rtl $release_rtl $bench \
+    > "$build/icarus-build-release.log" 2>&1
+  record "icarus build tb_flash with the $golden_commit golden unit" $?
+fi
+
 # TESTS
 # Each test is its own run, so the flash starts from the preload every time.
 # A run that ends without its PASS line counts as failed.
@@ -63,6 +99,7 @@ run_test() {
   local simulator=$1 name=$2 log="$build/$1-$2.log" status
   case $simulator in
     verilator) timeout 900 "$build/verilator/tb_flash" +test=$name > "$log" 2>&1 ;;
+    release)   timeout 900 "$build/release/tb_flash" +test=$name > "$log" 2>&1 ;;
     icarus)    timeout 1800 vvp -n "$build/tb_flash.vvp" +test=$name > "$log" 2>&1 ;;
   esac
   status=$?
@@ -72,6 +109,9 @@ run_test() {
 
 for name in "${tests[@]}"; do
   [ -x "$build/verilator/tb_flash" ] && run_test verilator "$name" || record "verilator $name (not built)" 1
+done
+for name in "${release_tests[@]}"; do
+  [ -x "$build/release/tb_flash" ] && run_test release "$name" || record "verilator $name (not built)" 1
 done
 
 # Icarus runs three tests side by side.
@@ -84,8 +124,15 @@ for name in "${tests[@]}"; do
     if [ ${#pids[@]} -ge 3 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
   fi
 done
+for name in "${release_tests[@]}"; do
+  if [ -f "$build/tb_flash_release.vvp" ]; then
+    (timeout 1800 vvp -n "$build/tb_flash_release.vvp" +test=$name > "$build/icarus-$name.log" 2>&1;
+     echo $? > "$build/icarus-$name.rc") &
+    pids+=($!)
+  fi
+done
 for pid in "${pids[@]}"; do wait "$pid"; done
-for name in "${tests[@]}"; do
+for name in "${tests[@]}" "${release_tests[@]}"; do
   log="$build/icarus-$name.log"
   rc=$(cat "$build/icarus-$name.rc" 2>/dev/null || echo 1)
   grep -q "^PASS $name " "$log" 2>/dev/null && [ "$rc" -eq 0 ]

@@ -106,7 +106,14 @@ module tb_flash;
     .sck(flash_clk), .cs_n(flash_cs_n), .dq(flash_d), .power_good
   );
 
+  // The golden image in the field is the release 1.0 build. With
+  // RELEASE_GOLDEN the golden unit is built from that commit's RTL, exported
+  // and renamed by run_tests.sh, beside the tree's upgrade unit.
+`ifdef RELEASE_GOLDEN
+  release_flash_unit #(
+`else
   flash_unit #(
+`endif
     .IMAGE(1'b0), .LOG_ENTRIES(LOG_ENTRIES), .CYCLES_PER_MS(CYCLES_PER_MS),
     .RECONFIG_CYCLES(RECONFIG_CYCLES), .POLL_LIMIT(POLL_LIMIT)
   ) golden (
@@ -793,6 +800,44 @@ module tb_flash;
     check(!trial_mark_set(), "reload leaves the mark as it was");
   endtask
 
+  // Design review C1: the release 1.0 golden unit writes a fresh mark before
+  // every start, so the upgrade must be confirmed on every boot. Three
+  // power-ups are confirmed and each keeps the upgrade past the window, then
+  // a boot without confirmation falls back and stays in golden.
+  task automatic test_confirm_every_boot();
+    logic [31:0] word;
+    preinstall();
+    for (int boot = 1; boot <= 3; boot++) begin
+      if (boot == 1) power_on();
+      else           power_cycle();
+      wait_image(1, 200_000.0);
+      check(last_trial() == boot - 1 && trial_mark_set(),
+            $sformatf("golden wrote a fresh mark in entry %0d before boot %0d", boot - 1, boot));
+      expect_boot_status(boot_word(1'b1, 1'b1, 1'b1, 1'b0, boot), $sformatf("upgrade at boot %0d, unconfirmed", boot));
+      #(2000 * MS);
+      confirm(1'b1);
+      check(!trial_mark_set(), $sformatf("mark of boot %0d cleared by its confirmation", boot));
+      expect_boot_status(boot_word(1'b1, 1'b1, 1'b0, 1'b0, boot), $sformatf("upgrade at boot %0d, confirmed", boot));
+      stays(1, STAY);
+      reg_read(WATCHDOG, word);
+      check(word[2:0] == 3'b010, $sformatf("watchdog stopped and confirmed at boot %0d, WATCHDOG %h", boot, word));
+    end
+
+    // the fourth boot is not confirmed
+    power_cycle();
+    wait_image(1, 200_000.0);
+    check(last_trial() == 3, "golden wrote a fresh mark for the fourth boot");
+    wait_image(0, 2.0 * WINDOW);
+    expect_boot_status(boot_word(1'b0, 1'b1, 1'b1, 1'b1, 4), "golden after the unconfirmed boot");
+    check(led_fallback, "fallback LED");
+    stays(0, STAY);
+    power_cycle();
+    wait_image(0, 200_000.0);
+    stays(0, STAY);
+    check(boots[1] == 4, $sformatf("upgrade configured 4 times (%0d)", boots[1]));
+    check(slot_holds_upgrade(), "slot intact");
+  endtask
+
   // MAIN
   initial begin
     boots[0] = 0;
@@ -817,6 +862,9 @@ module tb_flash;
     else if (test_name == "flash_confirm_queued") test_confirm_queued();
     else if (test_name == "flash_log_full") test_log_full();
     else if (test_name == "flash_reconfig_pulse") test_reconfig_pulse();
+`ifdef RELEASE_GOLDEN
+    else if (test_name == "top_c1_confirm_every_boot") test_confirm_every_boot();
+`endif
     else check(1'b0, $sformatf("unknown test %s", test_name));
 
     // every test
