@@ -353,6 +353,19 @@ flash model on its pins, under top-level tests below.
        back and stays in golden (case b).
      - exists
      - pass
+   * - ``top_c1_confirm_every_boot``
+     - The golden unit of the release 1.0 build, which every board's flash
+       holds, beside the tree's upgrade unit on one flash. ``run_tests.sh``
+       exports the flash RTL of f7bffcd from git and renames its modules
+       (``RELEASE_GOLDEN`` build), and fails when the clone lacks that
+       commit. Three power-ups, each with a fresh mark written by golden,
+       confirmed and still in the upgrade past the 30 s window, then a boot
+       without confirmation that falls back and stays in golden at the next
+       power-up (design review C1).
+     - exists
+     - pass in Verilator and Icarus on 2486f06 (flash-test 35 of 35); fails
+       at the second boot with the upgrade's confirmation planted to
+       program entry 0 only
 
 Top-level tests
 ---------------
@@ -744,6 +757,86 @@ release runs too.
        it, so the release does not either.
      - exists
      - pass, 773 s (f4e30e8)
+
+Curvature term
+~~~~~~~~~~~~~~
+
+These run on the upgrade image. Their scenarios bend chosen templates in
+``model.tbvec``: P0 sampled again where the engine samples with the term,
+its shift and shear moved into Oy and A10 as the host writes them, and
+boxes over the whole transform. Each scenario checks in the model that
+CURVED is set exactly on the searches with K that evaluated a position,
+that every curved record with status OK differs from the record with
+K = 0, and that each region right after a curved search would differ with
+that search's K. Besides the records, the bench counts the engines'
+operations by K and level, and fails unless each bent template's K reaches
+the engines at every level that its search runs, and no other K does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Test
+     - What it checks
+     - State
+     - Result
+   * - ``top_curved_search``
+     - CI (``TOP_CI_CURVED``), scenario curved: seven jobs on short frames,
+       four searches bent by half the largest allowed bow with K of both
+       signs on both halves, one plain search, and a region job right after
+       a bent search on each half (design review C4).
+     - exists
+     - fails on the 1.0 RTL of 357ce08 (CURVED missing, positions and
+       scores differ, no operation with K)
+   * - ``top_curved_max_bow``
+     - CI, scenario curved_bow: the largest bow that the specification
+       allows, 2 G0 pixels over the G2 list, with K of both signs (checked
+       in the model to lie within 0.001 pixel of the bound), K at both ends
+       of its field (131,071 and -131,072, the term left whole), and a
+       region right after a bent search (design review C2).
+     - exists
+     - fails on the 1.0 RTL of 357ce08 (bent searches end NO_CANDIDATE)
+   * - ``top_curved_closed_half``
+     - CI, the flow of ``top_a_half_without_sof`` on scenario
+       curved_closed: searches on half B follow bent searches on half A in
+       the table, and camera B sends no frame for sheet 0. Half B's jobs of
+       sheet 0 report UNINSPECTED without CURVED, and sheet 1 is bit-exact
+       with them bent (design review C4).
+     - exists
+     - fails on the 1.0 RTL of 357ce08
+   * - ``top_curved_tile_too_large``
+     - CI, scenario curved_tall on 128 x 96 frames: a template whose G0
+       tile is 63 rows runs without K, and with the largest bow (65 rows)
+       ends TILE_TOO_LARGE with CURVED after its G1 step. A template of 61
+       rows with the largest bow fits in 63 (design review C3).
+     - exists
+     - fails on the 1.0 RTL of 357ce08 (CURVED missing)
+   * - ``top_curved_engine_reset``
+     - CI, the flow of ``top_first_cycle_tile_return`` on scenario curved:
+       an engine_clk reset with a load pending while at least one busy
+       context is on a curved operation, a word taken at each tile return
+       FIFO's write side in its first ready edge after the release and
+       dropped as stale, and both sheets bit-exact.
+     - exists
+     - fails on the 1.0 RTL of 357ce08 (no curved operation at the reset)
+   * - ``top_full_curved``
+     - ``make top-full-curved``, full length: scenario full_curved, the
+       table of ``top_full`` with the largest allowed bow on every
+       template, signs alternating by job. The G2 list is the widest in G0
+       pixels, so it sets the bound, and the G0 lists bow by under a pixel.
+       Against the plain table the G0 boxes of full_curved grow by one row
+       (825 templates), two rows (62) or none (13), not by the three rows
+       of the specification's estimate.
+     - exists, not run
+     -
+   * - ``top_rate_even_curved``, ``top_rate_one_sided_curved``,
+       ``top_r2_host_latency_curved``
+     - ``make top-rates-curved``, full length: the rate runs and the R2
+       run on scenarios rate_even_curved and rate_one_sided_curved, three
+       at a time, with the largest allowed bow on every template (design
+       review C3).
+     - exists, not run
+     -
 
 The first cycle after each release is tested on these ports. The reasons
 why the other boundary ports cannot have a transfer waiting there are in
