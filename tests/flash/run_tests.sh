@@ -4,10 +4,21 @@ set -uo pipefail
 
 build=$1
 shift
-tests=("$@")
-[ ${#tests[@]} -gt 0 ] || tests=(flash_regs_after_reset flash_updater_refusal top_r11_boot_interrupted
-  top_r11_boot_interrupted_reinstall top_r11_boot_bad_crc top_r11_boot_no_confirm top_r12_slow_host
-  top_b_trial_mark_boots flash_confirm_queued flash_log_full flash_reconfig_pulse)
+# Tests of the bench with the release golden unit run on its own build.
+tests=()
+release_tests=()
+for name in "$@"; do
+  case $name in
+    top_c1_*) release_tests+=("$name") ;;
+    *)        tests+=("$name") ;;
+  esac
+done
+if [ $# -eq 0 ]; then
+  tests=(flash_regs_after_reset flash_updater_refusal top_r11_boot_interrupted
+    top_r11_boot_interrupted_reinstall top_r11_boot_bad_crc top_r11_boot_no_confirm top_r12_slow_host
+    top_b_trial_mark_boots flash_confirm_queued flash_log_full flash_reconfig_pulse)
+  release_tests=(top_c1_confirm_every_boot)
+fi
 rtl="rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/flash/qspi_master.sv rtl/flash/boot_watchdog.sv"
 rtl="$rtl rtl/flash/flash_unit.sv"
 bench="sim/qspi_flash.sv tests/flash/tb_flash.sv"
@@ -47,7 +58,8 @@ record "boot model inputs" $?
 # GOLDEN UNIT OF RELEASE 1.0
 # The golden image in every board's flash is the build of this commit. Its
 # flash RTL is exported from git and its modules renamed, so that it sits
-# beside the tree's units in one bench. A clone without the commit fails here.
+# beside the tree's units in one bench. A clone without the commit fails here,
+# and a run that names none of these tests leaves it out.
 golden_commit=f7bffcd
 golden_dir="$build/golden-$golden_commit"
 golden_files="rtl/common/sync_bits.sv rtl/common/pulse_sync.sv rtl/flash/qspi_master.sv rtl/flash/boot_watchdog.sv"
@@ -55,7 +67,9 @@ golden_files="$golden_files rtl/flash/flash_unit.sv"
 rm -rf "$golden_dir"
 mkdir -p "$golden_dir"
 release_rtl=""
-if git rev-parse -q --verify "$golden_commit^{commit}" > /dev/null; then
+have_commit=0
+git rev-parse -q --verify "$golden_commit^{commit}" > /dev/null && have_commit=1
+if [ ${#release_tests[@]} -ne 0 ] && [ $have_commit -eq 1 ]; then
   git archive "$golden_commit" $golden_files | tar -x -C "$golden_dir"
   for file in $golden_files; do
     sed -E -i 's/\b(flash_unit|qspi_master|boot_watchdog|sync_bits|pulse_sync)\b/release_\1/g' "$golden_dir/$file"
@@ -63,11 +77,10 @@ if git rev-parse -q --verify "$golden_commit^{commit}" > /dev/null; then
   done
   grep -q "^module release_flash_unit" "$golden_dir/rtl/flash/flash_unit.sv"
   record "golden flash RTL of $golden_commit exported and renamed" $?
-else
+elif [ ${#release_tests[@]} -ne 0 ]; then
   echo "commit $golden_commit is not in this clone's history, so the release golden unit cannot be built"
   record "golden flash RTL of $golden_commit exported and renamed" 1
 fi
-release_tests=(top_c1_confirm_every_boot)
 
 # BUILDS
 # Old binaries and logs go first, so a failed build or run never reuses them.
