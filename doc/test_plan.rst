@@ -365,9 +365,9 @@ flash model on its pins, under top-level tests below.
        without confirmation that falls back and stays in golden at the next
        power-up (design review C1).
      - exists
-     - pass in Verilator and Icarus on 2486f06 (flash-test 35 of 35); fails
-       at the second boot with the upgrade's confirmation planted to
-       program entry 0 only
+     - pass in Verilator and Icarus on 2486f06 and 83532c5 (flash-test 35
+       of 35); fails at the second boot with the upgrade's confirmation
+       planted to program entry 0 only
 
 Top-level tests
 ---------------
@@ -789,7 +789,8 @@ the engines at every level that its search runs, and no other K does.
        a bent search on each half (design review C4).
      - exists
      - fails on the 1.0 RTL of 357ce08 (CURVED missing, positions and
-       scores differ, no operation with K)
+       scores differ, no operation with K); pass on f565cde with the
+       term's RTL (29 s)
    * - ``top_curved_max_bow``
      - CI, scenario curved_bow: the largest bow that the specification
        allows, 2 G0 pixels over the G2 list, with K of both signs (checked
@@ -797,7 +798,8 @@ the engines at every level that its search runs, and no other K does.
        of its field (131,071 and -131,072, the term left whole), and a
        region right after a bent search (design review C2).
      - exists
-     - fails on the 1.0 RTL of 357ce08 (bent searches end NO_CANDIDATE)
+     - fails on the 1.0 RTL of 357ce08 (bent searches end NO_CANDIDATE);
+       pass on f565cde (25 s)
    * - ``top_curved_closed_half``
      - CI, the flow of ``top_a_half_without_sof`` on scenario
        curved_closed: searches on half B follow bent searches on half A in
@@ -805,14 +807,15 @@ the engines at every level that its search runs, and no other K does.
        sheet 0 report UNINSPECTED without CURVED, and sheet 1 is bit-exact
        with them bent (design review C4).
      - exists
-     - fails on the 1.0 RTL of 357ce08
+     - fails on the 1.0 RTL of 357ce08; pass on f565cde (29 s)
    * - ``top_curved_tile_too_large``
      - CI, scenario curved_tall on 128 x 96 frames: a template whose G0
        tile is 63 rows runs without K, and with the largest bow (65 rows)
        ends TILE_TOO_LARGE with CURVED after its G1 step. A template of 61
        rows with the largest bow fits in 63 (design review C3).
      - exists
-     - fails on the 1.0 RTL of 357ce08 (CURVED missing)
+     - fails on the 1.0 RTL of 357ce08 (CURVED missing); pass on f565cde
+       (19 s)
    * - ``top_curved_engine_reset``
      - CI, the flow of ``top_first_cycle_tile_return`` on scenario curved:
        an engine_clk reset with a load pending while at least one busy
@@ -820,7 +823,9 @@ the engines at every level that its search runs, and no other K does.
        FIFO's write side in its first ready edge after the release and
        dropped as stale, and both sheets bit-exact.
      - exists
-     - fails on the 1.0 RTL of 357ce08 (no curved operation at the reset)
+     - fails on the 1.0 RTL of 357ce08 (no curved operation at the reset);
+       pass on f565cde, four busy contexts on a curved operation at the
+       reset (28 s)
    * - ``top_full_curved``
      - ``make top-full-curved``, full length: scenario full_curved, the
        table of ``top_full`` with the largest allowed bow on every
@@ -830,7 +835,8 @@ the engines at every level that its search runs, and no other K does.
        (825 templates), two rows (62) or none (13), not by the three rows
        of the specification's estimate.
      - exists, not run
-     -
+     - built on f565cde and stopped after 400 s in its memory
+       preparation, no result
    * - ``top_rate_even_curved``, ``top_rate_one_sided_curved``,
        ``top_r2_host_latency_curved``
      - ``make top-rates-curved``, full length: the rate runs and the R2
@@ -838,7 +844,9 @@ the engines at every level that its search runs, and no other K does.
        at a time, with the largest allowed bow on every template (design
        review C3).
      - exists, not run
-     -
+     - vectors written on f565cde; ``top_r2_host_latency_curved`` stopped
+       after 400 s in its memory preparation, the other two after 100 s,
+       no result
 
 The first cycle after each release is tested on these ports. The reasons
 why the other boundary ports cannot have a transfer waiting there are in
@@ -1127,6 +1135,16 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
    * - Run
      - Command or record
      - Result
+   * - top-level tests on the upgrade image
+     - ``make top-test TOP_TB_JOBS=3 TOP_CI_SLOTS=2 TOP_GOLDEN_SLOTS=1`` on
+       f565cde, with the curvature RTL (17 min 31 s with both builds)
+     - golden image bench (RTL of f7bffcd) 4 of 4; upgrade image 37 of 40:
+       ``top_r7_engine_reset`` and ``top_first_cycle_tile_return`` fail
+       because no tile load is pending when their engine_clk reset lands,
+       and ``top_s7_claim_during_repeat`` because sheet 3's first record
+       misses the aimed repeat, all three with every record bit-exact;
+       the same 35 tests of 1.0 passed on the upgrade image of 357ce08
+       before the term's RTL, 3 at a time in 8 min 15 s
    * - release 1.0
      - ``make release`` on f7bffcd in a fresh clone, record *Release 1.0*
      - every clock and hold met on all four seeds and on the upgrade image;
