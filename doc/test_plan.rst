@@ -1158,8 +1158,10 @@ one run of ``make unit-tests`` and count lint, build and simulation steps.
      - Result
    * - top-level tests on the upgrade image
      - ``make top-test TOP_TB_JOBS=3 TOP_CI_SLOTS=2 TOP_GOLDEN_SLOTS=1`` on
-       f565cde, with the curvature RTL (17 min 31 s with both builds)
-     - golden image bench (RTL of f7bffcd) 4 of 4; upgrade image 37 of 40:
+       f565cde, with the curvature RTL (17 min 31 s with both builds), and
+       again on c9e1d43 (13 min 35 s)
+     - each run: golden image bench (RTL of f7bffcd) 4 of 4; upgrade image
+       37 of 40:
        ``top_r7_engine_reset`` and ``top_first_cycle_tile_return`` fail
        because no tile load is pending when their engine_clk reset lands,
        and ``top_s7_claim_during_repeat`` because sheet 3's first record
