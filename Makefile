@@ -30,7 +30,7 @@ test: top-test mutants synth pack unit-tests top-xprop pytest lint top-lint
 pytest:
 	$(PYTHON) -m pytest -q tests/python tests/test_check_lpf.py tests/test_check_cdc.py tests/test_timing_report.py tests/test_check_io.py tests/test_path_profile.py tests/test_release_summary.py
 
-unit-tests: eth-test flash-test sched-test tiles-test sdram-test camera-test engine-test pyramid-test glue-test
+unit-tests: eth-test flash-test sched-test tiles-test fifo-formal sdram-test camera-test engine-test pyramid-test glue-test
 
 # PLANTED FAULTS
 mutants:

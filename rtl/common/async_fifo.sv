@@ -22,12 +22,20 @@ module async_fifo #(
 );
 
   // A reset of either side, or of both, flushes the FIFO. The side in reset
-  // raises its request, the other side clears its pointer and acknowledges,
-  // then the requesting side clears its own. Each side clears its pointer only
-  // while the other side is refusing, so neither synchronizer ever samples a
-  // pointer that jumps. Both clocks must run for the flush to complete, and
-  // the power-up reset must last until it has, because the pointers and flush
-  // flags have no reset of their own.
+  // sets its request and raises its ask to the other side, the other side
+  // clears its pointer and acknowledges, then the requesting side clears its
+  // own. Each side clears its pointer only while the other side is refusing,
+  // so neither synchronizer ever samples a pointer that jumps. Both clocks
+  // must run for the flush to complete, and the power-up reset must last
+  // until it has, because the pointers and hold flags have no reset of their
+  // own.
+  //
+  // A new ask is raised only after the acknowledge of the previous one has
+  // been seen low. A side reset again while that acknowledge is still high
+  // would otherwise take it as the answer to the new request and end the
+  // flush at once, while the other side has already left its hold. A reset
+  // that comes while the ask is still high joins the running flush, since
+  // the other side holds until it sees the ask fall.
 
   function automatic logic [ADDR:0] gray_to_bin(input logic [ADDR:0] gray);
     logic [ADDR:0] bin;
@@ -44,20 +52,25 @@ module async_fifo #(
 
   logic wr_req, wr_hold, wr_cleared, wr_ack;
   logic rd_req, rd_hold, rd_cleared, rd_ack;
-  logic wr_sees_rd_req, wr_sees_rd_ack, rd_sees_wr_req, rd_sees_wr_ack;
+  /* verilator lint_off PROCASSINIT */
+  logic wr_ask = 1'b0;                      // configuration value, so the first ask is never unknown
+  logic rd_ask = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic wr_sees_rd_ask, wr_sees_rd_ack, rd_sees_wr_ask, rd_sees_wr_ack;
 
   // WRITE SIDE FLUSH
   sync_bits #(.WIDTH(2)) rd_flags_to_wr (
-    .clk(wr_clk), .in({rd_req, rd_ack}), .out({wr_sees_rd_req, wr_sees_rd_ack}));
+    .clk(wr_clk), .in({rd_ask, rd_ack}), .out({wr_sees_rd_ask, wr_sees_rd_ack}));
 
   always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst)                             wr_req <= 1'b1;
-    else if (wr_cleared && wr_sees_rd_ack)  wr_req <= 1'b0;
+    if (wr_rst)                                       wr_req <= 1'b1;
+    else if (wr_ask && wr_cleared && wr_sees_rd_ack)  wr_req <= 1'b0;
 
   always_ff @(posedge wr_clk) begin
-    wr_hold    <= wr_sees_rd_req || wr_sees_rd_ack;
-    wr_cleared <= wr_hold;
-    wr_ack     <= wr_cleared && wr_sees_rd_req;
+    wr_ask     <= wr_ask ? wr_req : wr_req && !wr_sees_rd_ack;
+    wr_hold    <= wr_sees_rd_ask || wr_sees_rd_ack;
+    wr_cleared <= wr_hold && (wr_sees_rd_ask || wr_sees_rd_ack);
+    wr_ack     <= wr_cleared && wr_sees_rd_ask;
   end
 
   assign wr_flush = wr_req || wr_hold;
@@ -104,16 +117,17 @@ module async_fifo #(
 
   // READ SIDE FLUSH
   sync_bits #(.WIDTH(2)) wr_flags_to_rd (
-    .clk(rd_clk), .in({wr_req, wr_ack}), .out({rd_sees_wr_req, rd_sees_wr_ack}));
+    .clk(rd_clk), .in({wr_ask, wr_ack}), .out({rd_sees_wr_ask, rd_sees_wr_ack}));
 
   always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst)                             rd_req <= 1'b1;
-    else if (rd_cleared && rd_sees_wr_ack)  rd_req <= 1'b0;
+    if (rd_rst)                                       rd_req <= 1'b1;
+    else if (rd_ask && rd_cleared && rd_sees_wr_ack)  rd_req <= 1'b0;
 
   always_ff @(posedge rd_clk) begin
-    rd_hold    <= rd_sees_wr_req || rd_sees_wr_ack;
-    rd_cleared <= rd_hold;
-    rd_ack     <= rd_cleared && rd_sees_wr_req;
+    rd_ask     <= rd_ask ? rd_req : rd_req && !rd_sees_wr_ack;
+    rd_hold    <= rd_sees_wr_ask || rd_sees_wr_ack;
+    rd_cleared <= rd_hold && (rd_sees_wr_ask || rd_sees_wr_ack);
+    rd_ack     <= rd_cleared && rd_sees_wr_ask;
   end
 
   assign rd_flush = rd_req || rd_hold;
@@ -164,8 +178,8 @@ module async_fifo #(
     // without the next flush, and a reset of this side clears it at once,
     // as it clears rd_valid through rd_req without the register.
     logic valid_q;
-    wire  req_next  = rd_req && !(rd_cleared && rd_sees_wr_ack);
-    wire  hold_next = rd_sees_wr_req || rd_sees_wr_ack;
+    wire  req_next  = rd_req && !(rd_ask && rd_cleared && rd_sees_wr_ack);
+    wire  hold_next = rd_sees_wr_ask || rd_sees_wr_ack;
     wire  out_next  = !rd_hold && (move || (out_valid && !(rd_valid && rd_ready)));
 
     always_ff @(posedge rd_clk or posedge rd_rst)

@@ -3,18 +3,23 @@ TILES_OOC_SEEDS ?= 1 2
 TILES_OOC_MHZ ?= 167
 TILES_PARTS ?=
 
-.PHONY: tiles-test tiles-ooc tiles-formal
+.PHONY: tiles-test tiles-ooc tiles-formal fifo-formal
 
 tiles-test:
 	tests/tiles/run_tests.sh $(TILES_BUILD)/test $(TILES_PARTS)
 
 # Bounded check, outside CI, that no word of an earlier epoch reaches the
-# delivery stage, both clocks from one input. It fails at present: a second
-# engine_clk reset close behind the first ends a crossing's flush early (see
-# the planted-fault record), and only the epoch step drops those words.
+# delivery stage, both clocks from one input.
 tiles-formal:
 	mkdir -p $(TILES_BUILD)
 	sby -f -d $(TILES_BUILD)/formal tests/tiles/tile_epoch.sby
+
+# Bounded check of async_fifo alone with free clocks and resets of either
+# side at any time, with and without the output register. sby fails on a
+# counterexample, an error or a missing solver.
+fifo-formal:
+	mkdir -p $(TILES_BUILD)
+	sby -f -j 2 --prefix $(TILES_BUILD)/fifo-formal tests/tiles/async_fifo.sby
 
 # Out-of-context place and route of tile_dist. ooc.sh takes one frequency,
 # so both clocks are constrained to 167 MHz, the sys_clk target, and each
