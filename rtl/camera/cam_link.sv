@@ -30,6 +30,13 @@ module cam_link #(
   output logic [15:0] crc_errors_gray,
   output logic [15:0] sync_losses_gray,
   output logic [15:0] dropped_lines_gray,
+  output logic [15:0] width_errors_gray,
+  output logic [2:0]  lane0_offset,
+  output logic [2:0]  lane1_offset,
+  output logic [6:0]  lane0_eye,
+  output logic [6:0]  lane1_eye,
+  output logic [15:0] frame_number,
+  output logic        header_drop,    // toggle
 
   output logic        clock_ok,       // ctrl_clk
   output logic        clock_lost,
@@ -67,7 +74,8 @@ module cam_link #(
     .cfg_width,
     .fifo_wr_en, .fifo_wr_addr, .fifo_wr_data, .fifo_commit_ptr, .fifo_rd_ptr,
     .trained, .locked, .lane0_tap, .lane1_tap,
-    .good_lines_gray, .crc_errors_gray, .sync_losses_gray, .dropped_lines_gray);
+    .good_lines_gray, .crc_errors_gray, .sync_losses_gray, .dropped_lines_gray,
+    .width_errors_gray, .lane0_offset, .lane1_offset, .lane0_eye, .lane1_eye, .frame_number, .header_drop);
 
   pixel_fifo fifo (
     .wr_clk(word_clk), .wr_rst(link_rst),

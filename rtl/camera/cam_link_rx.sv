@@ -37,7 +37,14 @@ module cam_link_rx
   output logic [15:0] good_lines_gray,
   output logic [15:0] crc_errors_gray,
   output logic [15:0] sync_losses_gray,
-  output logic [15:0] dropped_lines_gray
+  output logic [15:0] dropped_lines_gray,
+  output logic [15:0] width_errors_gray,
+  output logic [2:0]  lane0_offset,   // bit offsets taken at the last lock
+  output logic [2:0]  lane1_offset,
+  output logic [6:0]  lane0_eye,      // eye widths of the last accepted sweep, in taps
+  output logic [6:0]  lane1_eye,
+  output logic [15:0] frame_number,   // frame of the last line committed
+  output logic        header_drop     // toggles at each packet dropped for want of header room
 );
 
   // Overflow has no verdict code of its own in the FIFO header format
@@ -68,6 +75,7 @@ module cam_link_rx
   // TAP CONTROL
   logic [6:0] tap [2];
   logic [6:0] tap_target [2];
+  logic [6:0] eye [2];
   logic [1:0] tap_busy;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_tap
@@ -97,6 +105,8 @@ module cam_link_rx
   assign delay_direction = 2'b00;
   assign lane0_tap = tap[0];
   assign lane1_tap = tap[1];
+  assign lane0_eye = eye[0];
+  assign lane1_eye = eye[1];
 
   // TRAINING
   typedef enum logic [2:0] {T_WAIT, T_MOVE, T_SAMPLE, T_JUDGE, T_CENTER, T_DONE} train_state_t;
@@ -130,6 +140,7 @@ module cam_link_rx
         run_length[lane] <= '0;
         best_start[lane] <= '0;
         best_length[lane] <= '0;
+        eye[lane] <= '0;
       end
     end else begin
       case (train_state)
@@ -224,8 +235,10 @@ module cam_link_rx
             idle_run[1] <= '0;
             train_state <= T_WAIT;
           end else begin
-            for (int lane = 0; lane < 2; lane++)
+            for (int lane = 0; lane < 2; lane++) begin
               tap_target[lane] <= 7'(best_start[lane] + (best_length[lane] >> 1));
+              eye[lane] <= best_length[lane] > 8'd127 ? 7'd127 : best_length[lane][6:0];
+            end
             step_count <= '0;
             train_state <= T_DONE;
           end
@@ -335,6 +348,9 @@ module cam_link_rx
       end
     end
 
+  assign lane0_offset = depth[0];
+  assign lane1_offset = depth[1];
+
   assign rx_byte = {history[1][{2'b00, depth[1]} + 5'd4 +: 4], history[0][{2'b00, depth[0]} + 5'd4 +: 4]};
 
   // LINE PACKETS
@@ -386,7 +402,7 @@ module cam_link_rx
   logic [63:0] header_next;
   assign header_next = {packet_byte, header[63:8]};
 
-  logic       count_good, count_crc, count_loss, count_drop;
+  logic       count_good, count_crc, count_loss, count_drop, count_width, count_room, commit_frame;
   logic [1:0] commit_verdict;
 
   always_ff @(posedge clk or posedge link_rst)
@@ -412,6 +428,9 @@ module cam_link_rx
       count_crc <= 1'b0;
       count_loss <= 1'b0;
       count_drop <= 1'b0;
+      count_width <= 1'b0;
+      count_room <= 1'b0;
+      commit_frame <= 1'b0;
     end else begin
       fifo_wr_en <= 1'b0;
       sync_lost <= 1'b0;
@@ -419,6 +438,9 @@ module cam_link_rx
       count_crc <= 1'b0;
       count_loss <= 1'b0;
       count_drop <= 1'b0;
+      count_width <= 1'b0;
+      count_room <= 1'b0;
+      commit_frame <= 1'b0;
       if (packet_valid)
         recent <= {packet_byte, recent[23:8]};
 
@@ -458,6 +480,7 @@ module cam_link_rx
               overflow <= 1'b0;
               if (!has_space) begin
                 count_drop <= 1'b1;
+                count_room <= 1'b1;
                 packet_state <= P_DISCARD;
               end else if (header_next[47:32] != {5'd0, cfg_width}) begin
                 fifo_wr_en <= 1'b1;
@@ -467,6 +490,8 @@ module cam_link_rx
                 wr_ptr <= wr_ptr + 11'd1;
                 fifo_commit_ptr <= wr_ptr + 11'd1;
                 count_drop <= 1'b1;
+                count_width <= 1'b1;
+                commit_frame <= 1'b1;
                 packet_state <= P_DISCARD;
               end else begin
                 line_start <= wr_ptr;
@@ -502,6 +527,7 @@ module cam_link_rx
               fifo_wr_en <= 1'b1;
               fifo_wr_addr <= line_start[9:0];
               fifo_wr_data <= {FIFO_KIND_HEADER, commit_verdict, header_line, header_frame};
+              commit_frame <= 1'b1;
               if (commit_verdict == VERDICT_GOOD) begin
                 fifo_commit_ptr <= wr_ptr;
                 count_good <= 1'b1;
@@ -533,13 +559,13 @@ module cam_link_rx
 
   // STATUS COUNTERS
   // Gray coded so that a register read in another clock needs only two flops
-  logic [15:0] event_count [4];
-  logic [15:0] event_gray [4];
-  logic [3:0]  event_pulse;
+  logic [15:0] event_count [5];
+  logic [15:0] event_gray [5];
+  logic [4:0]  event_pulse;
 
-  assign event_pulse = {count_drop, count_loss, count_crc, count_good};
+  assign event_pulse = {count_width, count_drop, count_loss, count_crc, count_good};
 
-  for (genvar index = 0; index < 4; index++) begin : g_count
+  for (genvar index = 0; index < 5; index++) begin : g_count
     logic [15:0] next_count;
     assign next_count = event_count[index] + 16'd1;
     always_ff @(posedge clk or posedge train_rst)
@@ -552,9 +578,21 @@ module cam_link_rx
       end
   end
 
+  // The frame number and the drop toggle survive a link reset like the
+  // counters, so a reset never shows as a drop.
+  always_ff @(posedge clk or posedge train_rst)
+    if (train_rst) begin
+      frame_number <= '0;
+      header_drop <= 1'b0;
+    end else begin
+      if (commit_frame) frame_number <= header[15:0];
+      if (count_room)   header_drop <= !header_drop;
+    end
+
   assign good_lines_gray    = event_gray[0];
   assign crc_errors_gray    = event_gray[1];
   assign sync_losses_gray   = event_gray[2];
   assign dropped_lines_gray = event_gray[3];
+  assign width_errors_gray  = event_gray[4];
 
 endmodule

@@ -33,7 +33,7 @@ module tb_camera;
   logic        reader_between_lines;
   logic        fifo_draining;
   logic        word_clk, trained, locked;
-  logic [6:0]  lane0_tap, lane1_tap;
+  logic [6:0]  lane0_tap, lane1_tap, lane0_eye, lane1_eye;
   logic [15:0] good_lines_gray, crc_errors_gray, sync_losses_gray, dropped_lines_gray;
   logic        clock_ok, clock_lost, link_resetting;
   logic        cam_clk;
@@ -47,6 +47,8 @@ module tb_camera;
     .fifo_valid, .fifo_ready, .fifo_data, .reader_between_lines, .fifo_draining,
     .word_clk, .trained, .locked, .lane0_tap, .lane1_tap,
     .good_lines_gray, .crc_errors_gray, .sync_losses_gray, .dropped_lines_gray,
+    .width_errors_gray(), .lane0_offset(), .lane1_offset(), .lane0_eye, .lane1_eye, .frame_number(),
+    .header_drop(),
     .clock_ok, .clock_lost, .link_resetting);
 
   // CHECK BOOKKEEPING
@@ -136,6 +138,37 @@ module tb_camera;
   always @(posedge link_resetting) link_sequences++;
 
   // HELPERS
+  // TRAINING SWEEP LENGTH
+  // Each tap after the first takes 27 word clocks: two to move the DELAYF,
+  // eight to settle, 16 sampled and one to judge. The sweep is timed from
+  // the move to tap 1 until the centre is chosen after tap 127.
+  localparam int TAP_WORDS = 2 + 8 + 16 + 1;
+  localparam int SWEEP_WORDS = 127 * TAP_WORDS;
+
+  int sweep_words = 0;
+  int sweeps_timed = 0;
+  bit sweep_on = 1'b0;
+
+  // Sampled between edges, so the receiver's state is settled.
+  always @(negedge word_clk) begin
+    int state;
+    state = int'(dut.receiver.train_state);
+    if (state == 0) sweep_on = 1'b0;
+    if (state == 3 && dut.receiver.sweep_tap == 7'd0) begin
+      sweep_on = 1'b1;
+      sweep_words = 0;
+    end else if (sweep_on && state >= 1 && state <= 3) begin
+      sweep_words++;
+    end else if (sweep_on && state == 4) begin
+      sweep_on = 1'b0;
+      sweeps_timed++;
+      $display("%t training sweep took %0d word clocks from tap 1 to the centre, expected %0d", $realtime,
+               sweep_words, SWEEP_WORDS);
+      if (sweep_words != SWEEP_WORDS)
+        fail($sformatf("training sweep took %0d word clocks, expected %0d", sweep_words, SWEEP_WORDS));
+    end
+  end
+
   task automatic wait_us(input real us);
     #(us * 1000.0);
   endtask
@@ -380,6 +413,10 @@ module tb_camera;
              gray_value(sync_losses_gray), gray_value(dropped_lines_gray));
     if (scenario != "clockloss" && scenario != "relock" && losses != 0)
       fail("clock loss without a stop");
+    if (sweeps_timed == 0)
+      fail("no training sweep was timed");
+    if (lane0_eye < 7'd16 || lane1_eye < 7'd16)
+      fail($sformatf("eye widths %0d and %0d taps, narrower than the 16 accepted", lane0_eye, lane1_eye));
     if (errors == 0)
       $display("PASS %s", scenario);
     else
