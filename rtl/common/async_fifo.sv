@@ -73,7 +73,9 @@ module async_fifo #(
     wr_ack     <= wr_cleared && wr_sees_rd_ask;
   end
 
-  assign wr_flush = wr_req || wr_hold;
+  // The other side's ask stops writes a cycle before the hold, which makes
+  // up for the cycle that the ask takes to rise.
+  assign wr_flush = wr_req || wr_hold || wr_sees_rd_ask;
 
   // WRITE SIDE
   sync_bits #(.WIDTH(ADDR+1)) rd_gray_to_wr (.clk(wr_clk), .in(rd_gray), .out(rd_gray_sync));

@@ -16,7 +16,10 @@ tiles-formal:
 
 # Bounded check of async_fifo alone with free clocks and resets of either
 # side at any time, with and without the output register. sby fails on a
-# counterexample, an error or a missing solver.
+# counterexample, an error or a missing solver. It is not a proof: 50 steps
+# allow at most 25 edges of each clock, which covers power-up, filling the
+# four words and two resets close together with their handshakes. The
+# previous FIFO failed it at step 35.
 fifo-formal:
 	mkdir -p $(TILES_BUILD)
 	sby -f -j 2 --prefix $(TILES_BUILD)/fifo-formal tests/tiles/async_fifo.sby
