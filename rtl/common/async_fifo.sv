@@ -132,7 +132,10 @@ module async_fifo #(
     rd_ack     <= rd_cleared && rd_sees_wr_ask;
   end
 
-  assign rd_flush = rd_req || rd_hold;
+  // Without the output register the ask stops reads as it stops writes. The
+  // registered valid is computed a cycle ahead from the hold, which has no
+  // such early term, so it keeps the hold's timing.
+  assign rd_flush = rd_req || rd_hold || (!OUTPUT_REG && rd_sees_wr_ask);
 
   // READ SIDE
   sync_bits #(.WIDTH(ADDR+1)) wr_gray_to_rd (.clk(rd_clk), .in(wr_gray), .out(wr_gray_sync));
