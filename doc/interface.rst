@@ -198,19 +198,66 @@ Offset   Name               Access  Reset       Fields
                                                 record missed the gate deadline
 0x0120   TRIGGER_OVERRUNS   RO      0           15:0 triggers that arrived while a half of
                                                 the previous sheet was still open
+0x0124   SIZE_REFUSALS      RO      0           15:0 writes to FRAME_WIDTH or FRAME_HEIGHT
+                                                refused while STATUS bit 11 was set
 =======  =================  ======  ==========  ==========================================
 
 The 16-bit counters of this block wrap. Values of FRAME_WIDTH and
 FRAME_HEIGHT outside their rules are stored as written, and what the
-receivers and builders then do is not specified. Frame width and height are
-read by the receivers and builders on every line, not latched per frame, so
-they must be written while no frame is in flight (before the first trigger or
-between sheets); the effect of a write during a frame is not specified, and
-the builder's simulation check stops on one. The three deadlines are compared while the sheet runs, so a
+receivers and builders then do is not specified.
+
+The receivers and builders read the frame size on every line, so it must not
+change while a sheet is acquired. A write to FRAME_WIDTH or FRAME_HEIGHT in a
+ctrl_clk cycle in which STATUS bit 11 is set is refused: the register keeps
+its value, the write still completes on the bus, and SIZE_REFUSALS counts it.
+Between sheets a write takes effect at once. A write in the cycle in which a
+trigger is accepted is taken, because bit 11 rises in the next cycle. Each
+unit then sees the new size through its snapshot, which asks for a fresh
+copy every 64 cycles of the unit's clock, so within about 0.8 us at 100 MHz
+and above. The camera must not send the sheet's first line sooner than that
+after its trigger. Note that a half closed by its deadline, a clock
+loss or an overrun may still have lines of its frame in the pixel FIFO or on
+the link (section *Frame size after a sheet*).
+
+The three deadlines are compared while the sheet runs, so a
 write takes effect at once, and a value below the time already elapsed fires
 in the next cycle. Half states are those of the formats note (0 complete,
 1 clock lost in the frame, 2 no frame, 3 incomplete). Sheet N uses sheet slot
 N mod 2 and job table buffer N mod 2.
+
+Frame size after a sheet
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read where each unit uses the frame size, to see whether it is done with
+a sheet's frame when STATUS bit 11 falls:
+
+* The receiver (``cam_link_rx``) compares the width in every packet header
+  with FRAME_WIDTH and counts the packet's pixels against it. It keeps no
+  frame state, so it is done with a line once the line has passed.
+* The builder (``pyramid_builder``) registers the size in every cycle and
+  uses it for each line's G0, G1 and G2 commands, for placing lines by
+  number and for the end of the frame. A half that closes complete closes
+  on the builder's last-line flag, which is raised after the commands of the
+  last line have been issued, so the builder is done with that frame.
+* A half that closes at its deadline, on a clock loss or on an overrun
+  closes in the sequencer at once. The builder closes the frame at its next
+  line boundary, and lines of that frame that are still in the pixel FIFO or
+  on the link pass through it as unplaced lines, each counted out by the
+  width. A size written after such a close can meet these lines. The
+  receiver then drops those whose header width no longer matches (counted
+  in WIDTH_ERRORS and LINES_DROPPED), and a line already in the pixel FIFO is counted out
+  with the new width. The host should change the size only after a sheet
+  whose halves both closed complete, or one frame time after the close.
+* The scheduler takes the size when it starts or restarts a sheet, which
+  can come after bit 11 has fallen. It is therefore given a copy that
+  follows the registers only while a sheet is acquired, so a sheet that
+  waits for the scheduler or restarts after an engine_clk reset uses the
+  size it was acquired with. Only a restart after the next trigger would
+  take the next sheet's size.
+
+The builder's simulation check (``FRAME SIZE``) stops a simulation when the
+size changes between a frame's first line and its close. It does not see
+the unplaced lines of a frame closed early.
 
 Cameras
 ~~~~~~~
@@ -222,12 +269,16 @@ Offset   Name            Access  Reset  Fields
 =======  ==============  ======  =====  =================================================
 +0x00    CAM_STATUS      RO      0      0 locked, 1 clock present, 2 domain in reset,
                                         3 training done, 4 bad-line map overflow of
-                                        the half, 31:5 read 0
+                                        the half, 10:8 lane 0 bit offset, 14:12
+                                        lane 1 bit offset, 31:16 frame number of
+                                        the last packet committed, other bits read 0
 +0x04    CAM_TAPS        RO      0      6:0 lane 0 DELAYF tap, 14:8 lane 1 tap,
-                                        other bits read 0
+                                        22:16 lane 0 eye width in taps, 30:24 lane 1
+                                        eye width, other bits read 0
 +0x08    GOOD_LINES      RO      0      15:0 lines committed with verdict good
 +0x0C    CRC_ERRORS      RO      0      15:0 lines committed with verdict CRC error
-+0x10    WIDTH_ERRORS    RO      0      reads 0 (see LINES_DROPPED)
++0x10    WIDTH_ERRORS    RO      0      15:0 packets dropped because their header
+                                        width was not FRAME_WIDTH
 +0x14    SYNC_LOSSES     RO      0      15:0 losses of lock after 4,096 bytes other
                                         than idle without a sync word
 +0x18    CLOCK_LOSSES    RO      0      15:0 clock losses declared by the monitor
@@ -239,11 +290,27 @@ Offset   Name            Access  Reset  Fields
 =======  ==============  ======  =====  =================================================
 
 The counters are 16 bits wide, wrap at 2^16 and read 0 in 31:16. GOOD_LINES,
-CRC_ERRORS, SYNC_LOSSES and LINES_DROPPED count every packet of the link,
-whether or not its frame belongs to a sheet. They are Gray counters in the
-word clock, read through two-flop synchronizers, and CLOCK_LOSSES counts in
-ctrl_clk. All five are cleared only by the global reset, so they survive a
+CRC_ERRORS, WIDTH_ERRORS, SYNC_LOSSES and LINES_DROPPED count every packet of
+the link, whether or not its frame belongs to a sheet. A packet of the wrong
+width counts in both WIDTH_ERRORS and LINES_DROPPED. They are Gray counters in
+the word clock, read through two-flop synchronizers, and CLOCK_LOSSES counts
+in ctrl_clk. All six are cleared only by the global reset, so they survive a
 camera or sys_clk reset.
+
+The bit offsets are the positions, 0 to 7, at which the word aligner found
+each lane's sync pattern when it last locked. They read 0 after a camera
+domain reset until the next lock. The frame number is taken from the header
+of every packet that is committed to the pixel FIFO (any verdict) or dropped
+for its width. The eye width is the longest run of good taps found by the
+last sweep that was accepted, saturated at 127, and the tap is set to the
+middle of that run. The frame number and the eye widths, like the taps,
+are read through a snapshot from the word clock.
+
+A training sweep steps both lanes through the 128 DELAYF taps. Each tap after
+the first takes 27 word clocks: two to move the delay line, eight to settle,
+16 that are sampled and one to judge them. The sweep therefore takes exactly
+3,429 word clocks (34.3 us at 100 MHz) from the move to tap 1 to the choice of
+the centre, and the camera testbench checks this figure on every sweep.
 
 CAM_STATUS bit 0 clears when the camera domain is reset and whenever the lock
 is lost. Bit 3 and CAM_TAPS keep their values through a camera reset and
@@ -275,21 +342,33 @@ Offset         Name            Access  Reset  Fields
                                               sys_clk cycles
 =============  ==============  ======  =====  ===========================================
 
-The compute window runs from a sheet's last line to its compute deadline, or
-to the end of its last job if that is earlier. The WINDOW registers are latched
-at the end of each window. Host latency is counted from the cycle a host
-command is valid at the arbiter to the cycle its first data word moves. These
-counters live in sys_clk and are cleared by a sys_clk reset. The result ring is
-kept on channel A, so port 3 of channel B stays at 0.
+We read what the counters count in ``sdram_arbiter``. A write word counts
+when the controller takes it from the port's staging buffer into a burst,
+and a read word when it is returned to the port, one sys_clk cycle late in
+both cases. The compute window is the time the scheduler is busy, as seen in
+sys_clk. It opens when the scheduler starts a sheet, which is at the sheet's
+hand-off when the scheduler is free and later when it still runs the
+previous sheet, and it closes when the sheet's last job has ended or the
+sheet has been aborted and drained. The busy flag is cleared by an
+engine_clk reset, so such a reset closes the window and the restarted sheet
+opens a new one. At the close the WINDOW registers take the words of
+the window and its length in cycles. A sys_clk reset inside a window clears
+the counts, and that window is not latched. Host latency is counted from the
+first cycle a host command sits in the arbiter's holding register to the
+cycle its first data word moves. The time a command waits at the port behind
+the host's own previous command is not counted. These counters live in
+sys_clk and are cleared by a sys_clk reset. The result ring is kept on
+channel A, so port 3 of channel B stays at 0.
 
 The pyramid builder cannot hold the camera back, so when its SDRAM writes fall
 behind, the pixel FIFO of its half fills. SDRAM_STATUS bit 2 of channel A is
 set when a line of half A reaches builder A cut short by a full pixel FIFO
-(the overflow verdict), and the same holds for channel B and half B. The bit
-is kept in ctrl_clk, so a sys_clk reset does not clear it. A write with bit 2
-set clears it, and an overflow in the cycle of that write wins. A line that is
-dropped whole because the FIFO had no room for its header does not reach the
-builder and counts only in LINES_DROPPED of its camera.
+(the overflow verdict), or when camera A drops a packet whole because the
+FIFO had no room for its header, and the same holds for channel B and half
+B. The second kind of line never reaches the builder and also counts in
+LINES_DROPPED of its camera. The bit is kept in ctrl_clk, so a sys_clk reset
+does not clear it. A write with bit 2 set clears it, and an overflow in the
+cycle of that write wins.
 
 Scheduler and results
 ~~~~~~~~~~~~~~~~~~~~~
@@ -576,9 +655,9 @@ Differences between this note and the RTL
 We compared the address and field layout of every register of this note
 with ``rtl/top/regbank.sv``, ``rtl/top/flufftail_top.sv``,
 ``rtl/top/sheet_sequencer.sv``, ``rtl/top/clock_reset.sv`` and
-``rtl/flash/flash_unit.sv``, and what the camera counters count with
-``rtl/camera/cam_link_rx.sv``. What the SDRAM counters count
-(``sdram_arbiter``) and when the frame counters step (``mac_rx``,
+``rtl/flash/flash_unit.sv``, what the camera counters count with
+``rtl/camera/cam_link_rx.sv`` and what the SDRAM counters count with
+``rtl/sdram/sdram_arbiter.sv``. When the frame counters step (``mac_rx``,
 ``eth_rx_frame``, ``eth_tx``) was not read in full. Every field that was read
 is built as the tables describe it. The top-level test ``top_regs_fields``
 reads the fields that were changed to match (below) after arranging the event
@@ -586,8 +665,15 @@ behind each one. The rate tests check that SDRAM_STATUS bit 2 is clear after
 every sheet, and that check can now fail.
 
 The first comparison found fields where the RTL and this note differed. The
-table gives the outcome of each. Where the note was corrected, the field it
-first described is not built.
+table gives the outcome of each. The lane bit offsets, the frame number, the
+eye widths, WIDTH_ERRORS and the header drops of SDRAM_STATUS bit 2 were
+first taken out of the note and were built later for bring-up, so their rows
+say RTL and give the first state in parentheses. Two fields stay as they are.
+STATUS bits 0 and 1 read 1 on every read that the bus answers, because a lost
+lock is the global reset, and they are kept so that the layout does not
+change. SCHED_SHEET 31:16 comes from engine_clk and lags 15:0 at the start of
+a sheet, as the scheduler section says, because the job count exists only
+once the scheduler has read its table.
 
 ============================  ==========================================  ============
 Register and field            Outcome                                     Settled in
@@ -606,12 +692,16 @@ ETH_STATUS bit 2              W1C copy in ctrl_clk (was the receive       RTL
                               side's flag, sticky until its reset)
 SCHED_STATUS 31:16            engine contexts busy (read 0)               RTL
 SCHED_SHEET 31:16             job count of the table (read 0)             RTL
-CAM_STATUS bits 4 and up      bit 4 bad-line map overflow, the rest 0.    note
-                              Lane bit offsets and the frame number
-                              are not built
-CAM_TAPS 22:16 and 30:24      read 0, the eye width is not measured       note
-WIDTH_ERRORS                  reads 0, bad-width lines count in           note
-                              LINES_DROPPED
+CAM_STATUS bits 4 and up      bit 4 bad-line map overflow, lane bit       RTL
+                              offsets in 10:8 and 14:12 and the frame
+                              number in 31:16 (read 0)
+CAM_TAPS 22:16 and 30:24      eye widths of the last accepted sweep       RTL
+                              (read 0)
+WIDTH_ERRORS                  packets of the wrong width, also in         RTL
+                              LINES_DROPPED (read 0)
+SDRAM_STATUS bit 2            also set by a packet dropped for want of    RTL
+                              room for its header (only the overflow
+                              verdict set it)
 SYNC_LOSSES, LINES_DROPPED    what the receiver counts, as the camera     note
                               table now says
 camera counters               16-bit Gray counters in the word clock,     note
@@ -654,10 +744,10 @@ while its domain is in reset    reset lasts 16 cycles from the last
                                 once while its STATUS bit stays set
 RESET_CTRL with several bits    the domains are reset together, each    ``regbank.sv``, ``flufftail_top.sv``
 set                             with its own synchronizer
-FRAME_WIDTH or FRAME_HEIGHT     not specified (sheet sequencer          ``flufftail_top.sv``
-written during a frame          section). The value reaches each unit
-                                through its own snapshot, so units can
-                                see the new value in different lines
+FRAME_WIDTH or FRAME_HEIGHT     refused while STATUS bit 11 is set and  ``regbank.sv``,
+written while a sheet is        counted in SIZE_REFUSALS. Between       ``flufftail_top.sv``
+acquired                        sheets it is taken at once, and each
+                                unit sees it through its own snapshot
 deadline register written       takes effect at once, as the sheet      ``sheet_sequencer.sv``
 while its timer runs            sequencer section says
 MAC_HIGH and MAC_LOW written    the bridge takes the address whenever   ``eth_core.sv``

@@ -256,7 +256,7 @@ module pyramid_builder
       $error("BUFFER COLLISION: G1 buffer word %0d read and written in one clock", g1_read_addr);
     if (g2_write && g2_read && g2_write_addr == out_addr[6:0])
       $error("BUFFER COLLISION: G2 buffer word %0d read and written in one clock", g2_write_addr);
-    if (frame_open && (cfg_width[10:2] != g0_words || cfg_height != height_copy))
+    if (frame_open && !frame_done && (cfg_width[10:2] != g0_words || cfg_height != height_copy))
       $error("FRAME SIZE: the frame size changed while a frame is open");
   end
 `endif

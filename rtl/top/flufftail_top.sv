@@ -127,25 +127,26 @@ module flufftail_top
   logic [31:0] sdram_status [2][13];
   logic [31:0] sched_status [13];
   logic [31:0] eth_status [5];
-  logic [1:0]  pyramid_overflow_ctrl;
+  logic [1:0]  pyramid_overflow_ctrl, header_drop_ctrl;
   logic        rx_overflow_ctrl;
+  logic        acquiring_ctrl;
 
   regbank #(.VERSION({14'd0, 1'b1, IMAGE, 16'h0200})) registers (
     .clk(ctrl_clk), .rst(rst_ctrl),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata(register_rdata),
     .frame_width, .frame_height, .half_deadline, .compute_deadline, .gate_deadline,
     .mac_address, .ip_address, .udp_port, .phy_hold_reset, .mdio_command, .mdio_start,
-    .reset_request(register_reset_request),
+    .reset_request(register_reset_request), .acquiring(acquiring_ctrl),
     .global_status, .reset_counts, .sequencer_status, .camera_status,
     .sdram_status, .sched_status, .eth_status, .mdio_status,
-    .pyramid_overflow_set(pyramid_overflow_ctrl), .rx_overflow_set(rx_overflow_ctrl)
+    .pyramid_overflow_set(pyramid_overflow_ctrl | header_drop_ctrl), .rx_overflow_set(rx_overflow_ctrl)
   );
 
   // The flash unit answers 0x0600 to 0x08FF in the same cycle as the file.
   assign bus_rdata = register_rdata | flash_rdata;
 
-  // Configuration crosses as quasi-static levels. The frame size is written
-  // only while no frame is in flight, and the bridge takes its addresses
+  // Configuration crosses as quasi-static levels. The frame size cannot
+  // change while a sheet is acquired, and the bridge takes its addresses
   // between frames.
   logic [10:0] frame_width_sys;
   logic [9:0]  frame_height_sys;
@@ -159,8 +160,17 @@ module flufftail_top
     .src_clk(ctrl_clk), .src_value({frame_width, frame_height}),
     .dst_clk(sys_clk), .dst_value({frame_width_sys, frame_height_sys})
   );
+  // The scheduler takes the size when it starts or restarts a sheet, which
+  // can be after acquisition has closed, so it is given the size of the last
+  // sheet acquired and not a value written since.
+  logic [20:0] sheet_size;
+
+  always_ff @(posedge ctrl_clk)
+    if (rst_ctrl)            sheet_size <= {11'd1600, 10'd1000};
+    else if (acquiring_ctrl) sheet_size <= {frame_width, frame_height};
+
   value_snapshot #(.WIDTH(21), .INITIAL({11'd1600, 10'd1000})) size_to_engine (
-    .src_clk(ctrl_clk), .src_value({frame_width, frame_height}),
+    .src_clk(ctrl_clk), .src_value(sheet_size),
     .dst_clk(engine_clk), .dst_value({frame_width_engine, frame_height_engine})
   );
   value_snapshot #(.WIDTH(96), .INITIAL({48'h02_00_00_00_00_01, 32'hC0A8_0132, 16'd18247})) address_to_sys (
@@ -202,7 +212,6 @@ module flufftail_top
   logic [7:0]  sched_state_a, sched_state_b;
   logic [15:0] sheet_count, computed_sheet, abort_count, late_count, overrun_count;
   logic [7:0]  last_state_a, last_state_b;
-  logic        acquiring_ctrl;
   logic [15:0] acquiring_sheet;
 
   sync_bits trigger_cross (.clk(ctrl_clk), .in(press_trigger), .out(trigger_sync));
@@ -235,6 +244,10 @@ module flufftail_top
   logic [1:0]  cam_trained, cam_locked, cam_clock_lost, cam_resetting;
   logic [6:0]  lane_tap [2][2];
   logic [15:0] good_lines_gray [2], crc_errors_gray [2], sync_losses_gray [2], dropped_lines_gray [2];
+  logic [15:0] width_errors_gray [2], frame_number [2];
+  logic [2:0]  lane_offset [2][2];
+  logic [6:0]  lane_eye [2][2];
+  logic [1:0]  header_drop;
   logic [1:0]  word_clk;
 
   assign cam_clk_pad  = {cam1_clk, cam0_clk};
@@ -271,6 +284,10 @@ module flufftail_top
       .lane0_tap(lane_tap[h][0]), .lane1_tap(lane_tap[h][1]),
       .good_lines_gray(good_lines_gray[h]), .crc_errors_gray(crc_errors_gray[h]),
       .sync_losses_gray(sync_losses_gray[h]), .dropped_lines_gray(dropped_lines_gray[h]),
+      .width_errors_gray(width_errors_gray[h]),
+      .lane0_offset(lane_offset[h][0]), .lane1_offset(lane_offset[h][1]),
+      .lane0_eye(lane_eye[h][0]), .lane1_eye(lane_eye[h][1]),
+      .frame_number(frame_number[h]), .header_drop(header_drop[h]),
       .clock_ok(clock_ok[h]), .clock_lost(cam_clock_lost[h]), .link_resetting(cam_resetting[h])
     );
 
@@ -777,8 +794,12 @@ module flufftail_top
       gray_to_binary[i] = ^(gray >> i);
   endfunction
 
-  logic [15:0] camera_count_gray [2][4];
+  logic [15:0] camera_count_gray [2][5];
   logic [6:0]  lane_tap_ctrl [2][2];
+  logic [6:0]  lane_eye_ctrl [2][2];
+  logic [2:0]  lane_offset_ctrl [2][2];
+  logic [15:0] frame_number_ctrl [2];
+  logic [1:0]  header_drop_seen, header_drop_last;
   logic [15:0] clock_loss_count [2];
   logic [1:0]  bad_overflow_ctrl;
 
@@ -787,21 +808,36 @@ module flufftail_top
     sync_bits #(.WIDTH(16)) crc_to_ctrl (.clk(ctrl_clk), .in(crc_errors_gray[h]), .out(camera_count_gray[h][1]));
     sync_bits #(.WIDTH(16)) loss_to_ctrl (.clk(ctrl_clk), .in(sync_losses_gray[h]), .out(camera_count_gray[h][2]));
     sync_bits #(.WIDTH(16)) drop_to_ctrl (.clk(ctrl_clk), .in(dropped_lines_gray[h]), .out(camera_count_gray[h][3]));
+    sync_bits #(.WIDTH(16)) width_to_ctrl (.clk(ctrl_clk), .in(width_errors_gray[h]), .out(camera_count_gray[h][4]));
     sync_bits overflow_sync (.clk(ctrl_clk), .in(bad_overflow[h]), .out(bad_overflow_ctrl[h]));
-    value_snapshot #(.WIDTH(14)) taps_to_ctrl (
-      .src_clk(word_clk[h]), .src_value({lane_tap[h][1], lane_tap[h][0]}),
-      .dst_clk(ctrl_clk), .dst_value({lane_tap_ctrl[h][1], lane_tap_ctrl[h][0]})
+    sync_bits header_drop_sync (.clk(ctrl_clk), .in(header_drop[h]), .out(header_drop_seen[h]));
+    value_snapshot #(.WIDTH(50)) taps_to_ctrl (
+      .src_clk(word_clk[h]),
+      .src_value({frame_number[h], lane_offset[h][1], lane_offset[h][0], lane_eye[h][1], lane_eye[h][0],
+                  lane_tap[h][1], lane_tap[h][0]}),
+      .dst_clk(ctrl_clk),
+      .dst_value({frame_number_ctrl[h], lane_offset_ctrl[h][1], lane_offset_ctrl[h][0], lane_eye_ctrl[h][1],
+                  lane_eye_ctrl[h][0], lane_tap_ctrl[h][1], lane_tap_ctrl[h][0]})
     );
 
-    assign camera_status[h][0] = {16'd0, 11'd0, bad_overflow_ctrl[h], cam_trained_ctrl[h], cam_resetting[h], clock_ok[h], cam_locked_ctrl[h]};
-    assign camera_status[h][1] = {17'd0, lane_tap_ctrl[h][1], 1'b0, lane_tap_ctrl[h][0]};
+    assign camera_status[h][0] = {frame_number_ctrl[h], 1'b0, lane_offset_ctrl[h][1], 1'b0, lane_offset_ctrl[h][0],
+                                  3'd0, bad_overflow_ctrl[h], cam_trained_ctrl[h], cam_resetting[h], clock_ok[h],
+                                  cam_locked_ctrl[h]};
+    assign camera_status[h][1] = {1'b0, lane_eye_ctrl[h][1], 1'b0, lane_eye_ctrl[h][0],
+                                  1'b0, lane_tap_ctrl[h][1], 1'b0, lane_tap_ctrl[h][0]};
     assign camera_status[h][2] = {16'd0, gray_to_binary(camera_count_gray[h][0])};
     assign camera_status[h][3] = {16'd0, gray_to_binary(camera_count_gray[h][1])};
-    assign camera_status[h][4] = '0;
+    assign camera_status[h][4] = {16'd0, gray_to_binary(camera_count_gray[h][4])};
     assign camera_status[h][5] = {16'd0, gray_to_binary(camera_count_gray[h][2])};
     assign camera_status[h][6] = {16'd0, clock_loss_count[h]};
     assign camera_status[h][7] = {16'd0, gray_to_binary(camera_count_gray[h][3])};
   end
+
+  // A packet dropped for want of room for its header is a pyramid write
+  // overflow as well, so each toggle sets SDRAM_STATUS bit 2 of its half.
+  always_ff @(posedge ctrl_clk) header_drop_last <= header_drop_seen;
+
+  assign header_drop_ctrl = header_drop_seen ^ header_drop_last;
 
   always_ff @(posedge ctrl_clk) begin
     if (rst_ctrl) begin

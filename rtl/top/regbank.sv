@@ -26,6 +26,7 @@ module regbank #(
   output logic [31:0] mdio_command,       // MDIO_CMD, start bit clear
   output logic        mdio_start,         // one-cycle pulse
   output logic [3:0]  reset_request,      // one-cycle pulses: cam A, cam B, sys, engine
+  input  logic        acquiring,          // STATUS bit 11, frame size writes refused
 
   // status, one word per register
   input  logic [31:0] global_status,
@@ -48,6 +49,7 @@ module regbank #(
   assign word_addr = {bus_addr[15:2], 2'b00};
 
   logic [31:0] scratch;
+  logic [15:0] size_refusals;
   logic [1:0]  pyramid_overflow;
   logic        rx_overflow;
 
@@ -66,6 +68,7 @@ module regbank #(
       mdio_command     <= '0;
       mdio_start       <= 1'b0;
       scratch          <= '0;
+      size_refusals    <= '0;
       reset_request    <= '0;
     end else begin
       reset_request <= '0;
@@ -74,8 +77,12 @@ module regbank #(
         case ({bus_addr[15:2], 2'b00})
           16'h000C: reset_request    <= bus_wdata[3:0];
           16'h0010: scratch          <= bus_wdata;
-          16'h0100: frame_width      <= bus_wdata[10:0];
-          16'h0104: frame_height     <= bus_wdata[9:0];
+          // The receivers and builders read the frame size on every line,
+          // so it is kept while a sheet is acquired and the write is counted.
+          16'h0100, 16'h0104:
+            if (acquiring)                 size_refusals <= size_refusals + 1'b1;
+            else if (bus_addr[2] == 1'b0)  frame_width   <= bus_wdata[10:0];
+            else                           frame_height  <= bus_wdata[9:0];
           16'h0108: half_deadline    <= bus_wdata;
           16'h010C: compute_deadline <= bus_wdata;
           16'h0110: gate_deadline    <= bus_wdata;
@@ -133,6 +140,7 @@ module regbank #(
       16'h0108: read_word = half_deadline;
       16'h010C: read_word = compute_deadline;
       16'h0110: read_word = gate_deadline;
+      16'h0124: read_word = {16'd0, size_refusals};
       16'h0500: read_word = {16'd0, mac_address[47:32]};
       16'h0504: read_word = mac_address[31:0];
       16'h0508: read_word = ip_address;

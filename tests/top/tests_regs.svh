@@ -5,7 +5,11 @@
 `ifndef NETLIST
 
   // REGISTERS
+  localparam logic [15:0] REG_FRAME_WIDTH    = 16'h0100;
+  localparam logic [15:0] REG_FRAME_HEIGHT   = 16'h0104;
   localparam logic [15:0] REG_LAST_SHEET     = 16'h0118;
+  localparam logic [15:0] REG_SIZE_REFUSALS  = 16'h0124;
+  localparam logic [15:0] REG_CAM_B_STATUS   = 16'h0240;
   localparam logic [15:0] REG_SDRAM_A_STATUS = 16'h0300;
   localparam logic [15:0] REG_SDRAM_B_STATUS = 16'h0340;
   localparam logic [15:0] REG_SCHED_STATUS   = 16'h0400;
@@ -129,6 +133,7 @@
   // the scheduler fields while it runs.
   task automatic regs_sheet();
     bit acquiring_seen = 1'b0, contexts_seen = 1'b0, jobs_seen = 1'b0, sheet_closed = 1'b0;
+    bit refusal_tried = 1'b0, refusal_open = 1'b0;
     logic [31:0] value;
 
     regs_expect(REG_LAST_SHEET, 32'hFFFF_0000, 32'hFFFF_0000, "LAST_SHEET before the first trigger");
@@ -146,9 +151,20 @@
         if (value[11]) begin
           acquiring_seen = 1'b1;
           regs_expect(REG_LAST_SHEET, 32'hFFFF_0000, 32'h0, "LAST_SHEET while sheet 0 is acquired");
+          // A frame width written while the sheet is acquired is refused
+          if (!refusal_tried) begin
+            refusal_tried = 1'b1;
+            host.reg_write(REG_FRAME_WIDTH, 32'(frame_width + 16));
+            read_register(REG_STATUS, value);
+            refusal_open = value[11];
+          end
         end
       end
     join
+    if (!refusal_tried) error("no frame size write was tried while sheet 0 was acquired");
+    else if (!refusal_open) error("sheet 0 closed before the refused frame size write could be checked");
+    regs_expect(REG_FRAME_WIDTH, 32'hFFFF_FFFF, 32'(frame_width), "FRAME_WIDTH after a write while acquiring");
+    regs_expect(REG_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd1, "SIZE_REFUSALS after one refused write");
     while (!host.end_index.exists(0) && $realtime < last_line[0] + gate_ns * 1ns) begin
       read_register(REG_SCHED_STATUS, value);
       if (value[0] && value[31:16] != 0) contexts_seen = 1'b1;
@@ -193,6 +209,83 @@
     regs_expect(REG_SDRAM_A_STATUS, 32'h7, 32'h1, "SDRAM_STATUS A after the write-1-to-clear");
   endtask
 
+  // FRAME SIZE BETWEEN SHEETS
+  // Written and read back at once, then restored before the next frame.
+  task automatic regs_frame_size();
+    regs_expect(REG_STATUS, 32'h0000_0800, 32'h0, "STATUS bit 11 before the frame size writes");
+    host.reg_write(REG_FRAME_HEIGHT, 32'(frame_height + 4));
+    regs_expect(REG_FRAME_HEIGHT, 32'hFFFF_FFFF, 32'(frame_height + 4), "FRAME_HEIGHT written between sheets");
+    host.reg_write(REG_FRAME_HEIGHT, 32'(frame_height));
+    regs_expect(REG_FRAME_HEIGHT, 32'hFFFF_FFFF, 32'(frame_height), "FRAME_HEIGHT restored");
+    regs_expect(REG_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd1, "SIZE_REFUSALS after writes between sheets");
+  endtask
+
+  // CAMERA FIELDS
+  // Offsets and eye widths are compared with the receiver's own flops and
+  // the bounds of training. A frame of another width gives two width errors
+  // and sets the frame number.
+  task automatic regs_camera_fields();
+    logic [31:0] value, dropped_before;
+    int eye [2][2], offset [2][2];
+
+    for (int h = 0; h < 2; h++) begin
+      eye[h][0] = h == 0 ? int'(dut.g_half[0].link.receiver.eye[0]) : int'(dut.g_half[1].link.receiver.eye[0]);
+      eye[h][1] = h == 0 ? int'(dut.g_half[0].link.receiver.eye[1]) : int'(dut.g_half[1].link.receiver.eye[1]);
+      offset[h][0] = h == 0 ? int'(dut.g_half[0].link.receiver.depth[0]) : int'(dut.g_half[1].link.receiver.depth[0]);
+      offset[h][1] = h == 0 ? int'(dut.g_half[0].link.receiver.depth[1]) : int'(dut.g_half[1].link.receiver.depth[1]);
+      read_register(h == 0 ? REG_CAM_A : REG_CAM_B_STATUS, value);
+      if (value[0] != 1'b1 || int'(value[10:8]) != offset[h][0] || int'(value[14:12]) != offset[h][1] ||
+          value[7:5] != 3'd0 || value[11] || value[15])
+        error($sformatf("CAM_STATUS %s reads %08h, expected locked with bit offsets %0d and %0d",
+                        h == 0 ? "A" : "B", value, offset[h][0], offset[h][1]));
+      read_register((h == 0 ? REG_CAM_A : REG_CAM_B_STATUS) + 16'h4, value);
+      if (int'(value[22:16]) != eye[h][0] || int'(value[30:24]) != eye[h][1] || eye[h][0] < 16 || eye[h][1] < 16 ||
+          value[23] || value[31])
+        error($sformatf("CAM_TAPS %s reads %08h, expected eye widths %0d and %0d of at least 16 taps",
+                        h == 0 ? "A" : "B", value, eye[h][0], eye[h][1]));
+      $display("%t camera %s: bit offsets %0d and %0d, eye widths %0d and %0d taps", $realtime,
+               h == 0 ? "A" : "B", offset[h][0], offset[h][1], eye[h][0], eye[h][1]);
+    end
+
+    regs_expect(REG_CAM_A + 16'h10, 32'hFFFF_FFFF, 32'd0, "WIDTH_ERRORS A before the wrong width");
+    read_register(REG_CAM_A + 16'h1C, dropped_before);
+    cam_a.push_frame(77, frame_width + 16, 2);
+    cam_a.wait_sent();
+    #(5us);
+    regs_expect(REG_CAM_A + 16'h10, 32'hFFFF_FFFF, 32'd2, "WIDTH_ERRORS A after two lines of another width");
+    regs_expect(REG_CAM_A + 16'h1C, 32'hFFFF_FFFF, dropped_before + 32'd2, "LINES_DROPPED A after the same lines");
+    regs_expect(REG_CAM_A, 32'hFFFF_0000, 32'd77 << 16, "CAM_STATUS A frame number after frame 77");
+    regs_expect(REG_CAM_B_STATUS + 16'h10, 32'hFFFF_FFFF, 32'd0, "WIDTH_ERRORS B after camera A's width errors");
+  endtask
+
+  // HEADER DROPS
+  // With the overflow verdict's path held low, bit 2 can only come from
+  // lines dropped whole because the full pixel FIFO had no room for a header.
+  task automatic regs_header_drop();
+    int lines;
+    logic [31:0] dropped_before, dropped_after;
+    lines = 2 * 1024 / (frame_width / 4 + 1) + 8;
+    regs_expect(REG_SDRAM_A_STATUS, 32'h4, 32'h0, "SDRAM_STATUS A before the header drops");
+    read_register(REG_CAM_A + 16'h1C, dropped_before);
+    force dut.pyramid_overflow_ctrl = 2'b00;
+    force dut.fifo_ready = 2'b00;
+    force dut.g_half[0].builder.fifo_ready = 1'b0;
+    cam_a.push_frame(101, frame_width, lines);
+    cam_a.wait_sent();
+    #(2us);
+    release dut.g_half[0].builder.fifo_ready;
+    release dut.fifo_ready;
+    #(20us);
+    release dut.pyramid_overflow_ctrl;
+    read_register(REG_CAM_A + 16'h1C, dropped_after);
+    if (dropped_after - dropped_before < 2)
+      error($sformatf("LINES_DROPPED A rose by %0d, expected whole lines dropped", dropped_after - dropped_before));
+    regs_expect(REG_SDRAM_A_STATUS, 32'h7, 32'h5, "SDRAM_STATUS A after lines dropped for want of header room");
+    regs_expect(REG_SDRAM_B_STATUS, 32'h7, 32'h1, "SDRAM_STATUS B after camera A's header drops");
+    host.reg_write(REG_SDRAM_A_STATUS, 32'h4);
+    regs_expect(REG_SDRAM_A_STATUS, 32'h7, 32'h1, "SDRAM_STATUS A after the write-1-to-clear");
+  endtask
+
   // The name is unused because top_regs_fields is the group's only test.
   /* verilator lint_off UNUSEDSIGNAL */
   task automatic body_regs(input string name);
@@ -216,7 +309,10 @@
     expect_sheets(1);
     watchdog_at = watchdog_at + 2ms;
     regs_sheet();
+    regs_frame_size();
+    regs_camera_fields();
     regs_pyramid_overflow();
+    regs_header_drop();
   endtask
 
 `else
