@@ -76,7 +76,8 @@ if [[ $parts == *" fifo "* ]]; then
   log="$build/icarus-tb_async_fifo.log"
   timeout 900 vvp -n "$build/tb_async_fifo.vvp" > "$log" 2>&1
   grep -q "^5 passed, 0 failed" "$log"
-  record "icarus tb_async_fifo: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $?
+  status=$?
+  record "icarus tb_async_fifo: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $status
 fi
 
 # PULSE, RESET AND VALUE SYNCHRONIZERS
@@ -93,7 +94,8 @@ if [[ $parts == *" cdc "* ]]; then
   log="$build/icarus-tb_cdc.log"
   timeout 900 vvp -n "$build/tb_cdc.vvp" > "$log" 2>&1
   grep -q "^8 passed, 0 failed" "$log"
-  record "icarus tb_cdc: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $?
+  status=$?
+  record "icarus tb_cdc: $(grep -E '^[0-9]+ passed' "$log" 2>/dev/null)" $status
 fi
 
 # TILE DISTRIBUTION
