@@ -83,7 +83,7 @@ between 50 and 125 MHz), and the row was pointed at it.
 
 | Row | Unit | Planted fault | Check | Result | First run | `make mutants` |
 |---|---|---|---|---|---|---|
-| 15 | camera | `parameter int SETTLE = 9` | camera-test | missed | 95 s | not run |
+| 15 | camera | `parameter int SETTLE = 9` | camera-test, lead0 run | caught since 9db3046 (missed before) | 25 s | not run |
 | 16 | common | `req_next = rd_req \|\| !(rd_cleared && rd_sees_wr_ack)` in `async_fifo` | tiles-test, fifo | caught | 63 s | 25 s |
 | 17 | engine | `for (genvar c = 0; c <= 2; c++)` for the context sums | engine-test | equivalent | 103 s | not run |
 | 18 | Ethernet | `z.last = here[10:1] != 10'h3FF;` in `eth_rx_frame` | eth-test, unit run | caught | 486 s | 80 s |
@@ -303,9 +303,12 @@ Row 15 adds a ninth settle word after each tap move of the camera link's
 training. It only lengthens the sweep, by one word for each tap step.
 camera-test passed all 17 runs, because none of them measures how long
 training takes, and the specification bounds it only by a relock before
-the next sheet. The fault is not equivalent, so the row is a listed miss.
-A run that checks the training time against the expected sweep would
-catch it.
+the next sheet. The fault is not equivalent, so the row was a listed miss
+until the camera bench timed each training sweep against the expected
+127 x 27 = 3,429 word clocks (2 to move the tap, 8 to settle, 16 sampled,
+1 to judge). With the fault a sweep takes 3,556 word clocks, and on 9db3046
+`scripts/mutate.py run 15` reports the row caught by the lead0 camera run
+in 25 s. Its check is narrowed to that run, as row 5's is.
 
 Row 17 makes the engine's context-sum generate loop run for c = 2 as well.
 The third block compares `lane.ctx` with `1'(2)`, which is 0, so it keeps a
@@ -427,9 +430,8 @@ that fault was equivalent and the model rightly saw nothing.
   top-level smoke test as its check, which costs a 5 minute build, so the
   draw's rule would push `make mutants` past its time. The draw of seed
   20261221 fell on `value_snapshot`, which now has a unit check.
-- Row 15 is a listed miss and `make mutants` does not run it, so CI stays
-  green with it. Rows 19 and 25 are caught by lint alone, so they say
-  nothing of the benches.
+- Rows 19 and 25 are caught by lint alone, so they say nothing of the
+  benches.
 - Row 7 is caught only at equal clock rates. `make tiles-formal` is
   bounded to 40 steps and uses one clock for both domains, and it fails
   on the early end of a flush, which is open in `async_fifo`.
