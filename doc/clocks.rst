@@ -147,8 +147,9 @@ camera word clock to sys_clk                  pixel FIFO committed pointer     G
 sys_clk to camera word clock                  pixel FIFO read pointer          Gray pointer, two flops             skew and delay < 10.0 ns
 camera word clock to ctrl_clk                 clock monitor count              4-bit Gray, two flops               skew and delay < 20.0 ns
 camera word clock to ctrl_clk                 line event counters (good, CRC,  16-bit Gray counters, two flops     skew and delay < 20.0 ns
-                                              sync loss, dropped)
-camera word clock to ctrl_clk                 locked, training done, taps      two flops, handshake snapshot       settle < 20.0 ns
+                                              sync loss, dropped, width)
+camera word clock to ctrl_clk                 locked, training done, taps,     two flops, handshake snapshot       settle < 20.0 ns
+                                              eyes, lane offsets, frame number
 ctrl_clk to camera word clock                 frame width                      handshake snapshot, read on every   settle < 10.0 ns
                                                                                line
 ctrl_clk to camera word clock                 receiver hold (reset)            ``reset_sync``                      none (one bit)

@@ -38,8 +38,9 @@ Static offsets between clock and data (the transmitter's, the board's and the
 clock tree insertion to the IDDRX2F) are removed by training, because the
 tap range is longer than one bit. Training runs on the idle byte ``0x5A``,
 which toggles both lanes at every bit. For each lane the receiver steps the
-tap from 0 to 127, holds each tap for 64 word clocks, and marks the tap good
-when all 256 sampled bits alternate. It then sets the tap to the middle of the
+tap from 0 to 127, holds each tap for 27 word clocks (2 to move the tap, 8 to
+settle, 16 sampled and 1 to judge), and marks the tap good when all 64 bits
+sampled in those 16 word clocks alternate. It then sets the tap to the middle of the
 longest run of good taps. The resolution is one tap, 25 ps or 1% of a bit.
 Because the range exceeds one bit, every sweep finds at least one edge of the
 eye. The chosen tap and the eye width in taps are shown in CAM_TAPS.

@@ -133,8 +133,8 @@ cannot appear to stand still at any frequency offset. On a loss the receiver
 and the read side of its pixel FIFO are held in reset through a handshake with
 sys_clk, released after the clock has run again for 100 us, and the receiver
 retrains in the next idle stretch and relocks on the next sync word. Training
-sweeps 128 taps for 64 word clocks each (82 us), so the link is locked about
-0.2 ms after the clock returns. A clock that returns at least 0.5 ms before
+steps each lane's tap 127 times, 27 word clocks a step (34.3 us), so the link
+is locked about 0.2 ms after the clock returns. A clock that returns at least 0.5 ms before
 the next frame therefore relocks in time for it. Nothing outside the receiver
 and its FIFO is reset.
 
