@@ -150,6 +150,7 @@ camera word clock to ctrl_clk                 line event counters (good, CRC,  1
                                               sync loss, dropped, width)
 camera word clock to ctrl_clk                 locked, training done, taps,     two flops, handshake snapshot       settle < 20.0 ns
                                               eyes, lane offsets, frame number
+camera word clock to ctrl_clk                 header drop (SDRAM_STATUS 2)     toggle, two flops                   none (one bit)
 ctrl_clk to camera word clock                 frame width                      handshake snapshot, read on every   settle < 10.0 ns
                                                                                line
 ctrl_clk to camera word clock                 receiver hold (reset)            ``reset_sync``                      none (one bit)
