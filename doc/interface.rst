@@ -911,7 +911,10 @@ The outcome where two requests can meet on one address or resource:
   reading sheet N + 2's lines. Loads issued before the abort still complete
   after it. Their length and the time from trigger N + 2 to the first write
   into the slot were not bounded by reading. Pyramid writes are never held
-  back, because the camera cannot be stopped.
+  back, because the camera cannot be stopped. Sheet N + 2 clears the slot's
+  bad-line map while sheet N drains, so the DAMAGED bit of a job of sheet N
+  that ends ABORTED there is not specified. Every other field of those
+  records is.
 * Abort and sheet start in the scheduler. The sequencer sends an abort
   (compute deadline or trigger N + 2) at least one ctrl_clk cycle after the
   start of its sheet, and the start reaches engine_clk through one more

@@ -591,7 +591,10 @@ module flufftail_top
   // engine_clk reads the bitmap of its slot without a synchronizer. A mark or
   // clear of that slot must enter the map at least 72 sys_clk cycles before
   // the start (a full queue of 32, a clear of 32 words and the write stages),
-  // and none may enter while the scheduler runs.
+  // and none may enter while the scheduler runs. The one exception is a sheet
+  // aborted at trigger N + 2, whose slot sheet N + 2 clears while the aborted
+  // sheet drains. Its jobs all end ABORTED, and only their DAMAGED bits can
+  // come from the map being cleared.
   /* verilator lint_off PROCASSINIT */
   longint sys_cycle = 0;
   longint slot_entered [2] = '{-1000, -1000};
@@ -603,8 +606,8 @@ module flufftail_top
     for (int h = 0; h < 2; h++) begin
       if (bad_mark[h])  slot_entered[mark_slot[h]] <= sys_cycle;
       if (bad_clear[h]) slot_entered[slot_sys[h]]  <= sys_cycle;
-      if (sched_busy && !rst_engine && ((bad_mark[h] && mark_slot[h] == sched_slot_engine) ||
-                                        (bad_clear[h] && slot_sys[h] == sched_slot_engine)))
+      if (sched_busy && !rst_engine && !sequencer.run_reuse &&
+          ((bad_mark[h] && mark_slot[h] == sched_slot_engine) || (bad_clear[h] && slot_sys[h] == sched_slot_engine)))
         $error("HELD BITMAP: slot %0d of the bad-line map written while the scheduler reads it", sched_slot_engine);
     end
   end
