@@ -486,6 +486,55 @@
   always @(posedge dut.rst_engine or posedge dut.rst_sys)
     if ($realtime > 50us && loads_pending()) reset_during_load = 1'b1;
 
+  // TILE LOADS HELD
+  // Each channel retires its requests in the order it accepted them, so a
+  // queue of their kinds per channel tells how many tile loads are pending.
+  // Only the engine_clk tests keep it. The stretches with a tile load pending
+  // are timed, and the longest one begun while stretch_watch is set is kept.
+  bit      held_tile [2][$];
+  int      tiles_held = 0;
+  bit      stretch_watch = 1'b0;
+  bit      stretch_open = 1'b0;
+  bit      stretch_watched = 1'b0;
+  realtime stretch_from = 0;
+  realtime longest_from = 0;
+  realtime longest_length = 0;
+  int      tiles_held_at_reset = 0;
+  realtime reset_stretch_from = 0;
+  int      records_at_reset = 0;              // of the running sheet, before a repeat overwrites their times
+
+  always @(posedge dut.engine_clk)
+    if (reset_domain == DOMAIN_ENGINE) begin
+      tiles_held = 0;
+      for (int c = 0; c < 2; c++) begin
+        if (dut.tiles.engine_rst) held_tile[c].delete();
+        else begin
+          if (dut.tiles.retire[c] && held_tile[c].size() != 0) void'(held_tile[c].pop_front());
+          if (dut.tiles.accept_channel[c]) held_tile[c].push_back(dut.tiles.incoming.kind == fg_pkg::LOAD_TILE);
+        end
+        foreach (held_tile[c][i]) tiles_held += int'(held_tile[c][i]);
+      end
+
+      if (tiles_held != 0 && !stretch_open) begin
+        stretch_open = 1'b1;
+        stretch_watched = stretch_watch;
+        stretch_from = $realtime;
+      end else if (tiles_held == 0 && stretch_open) begin
+        stretch_open = 1'b0;
+        if (stretch_watched && $realtime - stretch_from > longest_length) begin
+          longest_from = stretch_from;
+          longest_length = $realtime - stretch_from;
+        end
+      end
+    end
+
+  always @(posedge dut.rst_engine)
+    if (reset_domain == DOMAIN_ENGINE) begin
+      tiles_held_at_reset = tiles_held;
+      reset_stretch_from = stretch_open ? stretch_from : -1.0;
+      records_at_reset = records_entered(int'(dut.sched_sheet), $realtime);
+    end
+
   // LOAD_SCHED DELIVERIES
   // The scheduler's LOAD_SCHED requests and the words it takes come in the
   // same order, so each word belongs to the oldest request not yet complete.
@@ -909,7 +958,8 @@
     end else if (reset_domain == DOMAIN_ENGINE) begin
       // Records already sent must come again identical, so one has gone first.
       wait (last_line.exists(0));
-      wait (dut.sched_busy && records_entered(int'(dut.sched_sheet), $realtime + 1ns) >= 1 && loads_pending());
+      wait (dut.sched_busy && records_entered(int'(dut.sched_sheet), $realtime + 1ns) >= 1);
+      aim_engine_reset();
       engine_reset_sheet = int'(dut.sched_sheet);
       engine_records_before = records_entered(engine_reset_sheet, $realtime + 1ns);
     end else if (lose_end_record || hold_records || cut_load_sched) begin
@@ -967,6 +1017,42 @@
       wait (cam_a.bytes.size() <= left_at_cut);
       cam_a.stop_clock(30000.0, 1'b1);
     end
+  endtask
+
+  // ENGINE_CLK RESET IN A TILE LOAD
+  // The reset begins about 1.65 us after the request's first byte, which is
+  // longer than most tile loads of the short scenario and than many gaps
+  // between them. The request is therefore timed from sheet 0. Its tile
+  // loads after its first record are watched, and the reset is aimed at the
+  // middle of the longest stretch with one pending, at the same time after
+  // sheet 1's trigger. Both sheets run the same jobs, and the press period
+  // is a multiple of the refresh interval.
+  localparam realtime ENGINE_RESET_LATENCY = 1650ns;
+  realtime engine_aim = 0;
+  real     engine_aim_offset_ns = 0.0;      // +engine_aim_offset_ns moves the aim, to see the checks fail
+
+  task automatic aim_engine_reset();
+    realtime send_at;
+    void'($value$plusargs("engine_aim_offset_ns=%f", engine_aim_offset_ns));
+    stretch_watch = 1'b1;
+    while (dut.sched_busy) @(posedge dut.sys_clk);
+    stretch_watch = 1'b0;
+    $display("%t sheet 0: longest stretch with a tile load pending %.1f ns, from %.3f us after its trigger",
+             $realtime, longest_length, (longest_from - trigger_time[0]) / 1000.0);
+    if (longest_length < 1us) begin
+      error("sheet 0 had no stretch of 1 us with a tile load pending after its first record");
+      return;
+    end
+
+    while (!trigger_time.exists(1)) @(posedge dut.sys_clk);
+    engine_aim = trigger_time[1] + (longest_from - trigger_time[0]) + longest_length / 2.0
+                 + engine_aim_offset_ns * 1ns;
+    send_at = engine_aim - ENGINE_RESET_LATENCY;
+    if (send_at < $realtime + 1us || host.busy) begin
+      error("no time left to aim the engine_clk reset in sheet 1");
+      return;
+    end
+    #(send_at - $realtime);
   endtask
 
   // Records of sheet 0 that entered the result FIFO before the release are
@@ -1629,6 +1715,19 @@
                  engine_reset_sheet, engine_records_before,
                  scoreboard.records_taken - 16);
         flow_expect_value("JOBS_DONE", ADDR_JOBS_DONE, 32'(7 * (2 - engine_reset_sheet)));
+        $display("engine_clk reset %.1f ns off its aim, %.1f ns into a stretch with %0d tile loads pending",
+                 domain_asserted[DOMAIN_ENGINE] - engine_aim,
+                 reset_stretch_from < 0 ? 0.0 : domain_asserted[DOMAIN_ENGINE] - reset_stretch_from,
+                 tiles_held_at_reset);
+        if (tiles_held_at_reset == 0) begin
+          errors++;
+          $display("ERROR: no tile load was held by the tile distribution when the engine_clk reset began");
+        end
+        if (records_at_reset == 0) begin
+          errors++;
+          $display("ERROR: no record of sheet %0d had entered the result FIFO when the engine_clk reset began",
+                   engine_reset_sheet);
+        end
       end
       default: begin
         if (host.epoch != flow_epoch_before + 8'd1) begin
@@ -1718,7 +1817,8 @@
         flow_read_values(after);
       end
       prepare(flow_scenario);
-      if (lose_end_record || hold_records || cut_load_sched) period_ns = $ceil(period_ns / refresh_ns()) * refresh_ns();
+      if (lose_end_record || hold_records || cut_load_sched || reset_domain == DOMAIN_ENGINE)
+        period_ns = $ceil(period_ns / refresh_ns()) * refresh_ns();
       if (phase == 0 && reset_domain == DOMAIN_GLOBAL) host.reg_write(REG_SCRATCH, 32'h5A5A_0001);
       if (phase == 0) mark_domains();
       expect_flow_sheets(flow_sheets);
