@@ -866,3 +866,101 @@ the same three, and this change adds none.
   time-table waits. Both went in between the 56.7 s and the 49.7 s builds.
 - The full-length runs were not run on this bench, and the four boot
   tests fail on 4081f2c as above.
+
+# Aim of the engine_clk reset on the upgrade tree
+
+On 2079f5a `top_r7_engine_reset` and `top_first_cycle_tile_return`, which
+share the engine_clk aim, failed with the same first error. Both ran on a
+build of that commit (`make build/top-tb/obj/tb_top TOP_TB_JOBS=4`, vectors
+of `make tb-vectors`):
+
+    305.402 us requesting a engine_clk reset through RESET_CTRL
+    engine_clk reset from     307.060 us to     307.393 us
+    reset began 1.658 us after the request
+    ERROR: no tile load was pending when the engine_clk reset began
+
+## Cause
+
+The test requested the reset in the first sys_clk step with a record of
+the running sheet in the result FIFO, the scheduler busy and a load in the
+tile distribution's pending table. The reset begins about 1.65 us after
+the request's first byte. We logged every accept and retire of the pending
+table in a build with a temporary monitor (not committed). The request
+went out at the accept of a parameter load (24 words on channel 1), with
+its tile load (12 lines of 6 words) accepted 36 ns later. That tile load
+retired at 306.673 us, 1.24 us after its accept, and the next load was
+accepted at 310.638 us. The reset therefore came 0.39 us into a gap of
+3.97 us with nothing pending.
+
+In the short scenario every tile load is small (40 to 119 words) and takes
+0.87 to 2.0 us from accept to retire, and the loads come in bursts with
+gaps of several microseconds while the engines search. A request at the
+start of a load lands after its end whenever the load and those queued
+behind it take less than the reset's own latency, so the old aim held only
+by chance of the burst it met. The RTL behaves as the clock and reset note
+describes, and no fault was found in it. We did not run e6e637b, so the
+reason the same aim met a load on that tree is not shown.
+
+An aim at the accept of the largest tile load seen so far passed once,
+with the reset 1,653 ns after the accept of a 119-word load, but loads of
+that size had taken 1.26 to 2.0 us. It was dropped for lack of margin.
+
+## Fix
+
+The aim now comes from sheet 0. After sheet 0's first record the test times
+every stretch with a tile load held by the tile distribution (tile loads
+only, from its accepts and retires per channel) until the scheduler goes
+idle, and keeps the longest. The request is sent 1,650 ns before the middle
+of that stretch, counted from sheet 1's trigger. The press period of the
+engine_clk tests is a multiple of the refresh interval, as in the aimed
+sys_clk tests. The reset now falls in sheet 1, so JOBS_DONE expects 7.
+
+Two checks were added at the reset: a tile load must be held by the tile
+distribution, and a record of the running sheet must have entered the
+result FIFO before it (its entry time is taken at the reset, because the
+repeat overwrites it). The old check on any pending load stays.
+
+Runs on the build of 3280422, `top_r7_engine_reset` unless named:
+
+| Run | Result | Where the reset fell |
+|---|---|---|
+| no offset | pass | 2,353 ns into a stretch, 3 tile loads held |
+| `top_first_cycle_tile_return` | pass | the same |
+| `+engine_aim_offset_ns=-1800` | pass | 553 ns into a stretch, 2 held |
+| `+engine_aim_offset_ns=1800` | pass | 4,153 ns into a stretch, 2 held |
+| `+engine_aim_offset_ns=-4000` | fail | no tile load held (both load checks) |
+| `+engine_aim_offset_ns=-30000` | fail | no tile load held, no record of sheet 1 before it |
+
+Sheet 0's longest stretch was 4,249 ns, from 89.433 us after its trigger.
+In sheet 1 the matching stretch began about 230 ns earlier after the
+trigger, and the reset came 6.7 ns off the aim, so the aim keeps about
+1.8 us on either side on this tree.
+
+## Reset group on 59f4e73
+
+The tree with the fix and the later changes of main (59f4e73) was built
+again (5 min 43 s) with fresh vectors. The 16 tests of `TOP_CI_RESETS` ran
+with `tests/top/run_tests.sh`, three at a time and a 1,500 s wall limit:
+
+    known misses failed: 0, unlisted failures: 0
+    16 passed, 0 failed
+    real	1m42.514s
+
+`top_r7_engine_reset` and `top_first_cycle_tile_return` took 18 s each, and
+the log lines matched those of 3280422 above. `make top-lint` stops on the
+three UNUSEDSIGNAL warnings of `tests_curved.svh`, `tests_guards.svh` and
+`tests_host.svh` as before, with none in `tests_resets.svh`.
+
+## Open
+
+- The engine_clk reset is no longer tested in sheet 0, the first sheet
+  after power-up.
+- The aim assumes that sheet 1 repeats sheet 0's load timing after its
+  trigger. A change that breaks this makes the test fail, not pass
+  silently, and the 1,650 ns latency is a constant taken from these runs.
+- The tile load monitor reads `accept_channel`, `incoming`, `retire` and
+  `engine_rst` inside `tile_dist`, and takes each retire for the oldest
+  entry of its channel, as the RTL does.
+- The held count is sampled as `rst_engine` rises. The tile distribution's
+  own reset comes one engine_clk edge later.
+- Only the reset group ran on 59f4e73, not the rest of the CI list.
