@@ -892,18 +892,21 @@ retired at 306.673 us, 1.24 us after its accept, and the next load was
 accepted at 310.638 us. The reset therefore came 0.39 us into a gap of
 3.97 us with nothing pending.
 
-In the short scenario every tile load is small (40 to 119 words) and takes
-0.87 to 2.0 us from accept to retire, and the loads come in bursts with
+In the short scenario every tile load is small (40 to 119 words) and took
+0.87 to 2.92 us from accept to retire in that run, and the loads come in bursts with
 gaps of several microseconds while the engines search. A request at the
 start of a load lands after its end whenever the load and those queued
 behind it take less than the reset's own latency, so the old aim held only
-by chance of the burst it met. The RTL behaves as the clock and reset note
-describes, and no fault was found in it. We did not run e6e637b, so the
-reason the same aim met a load on that tree is not shown.
+by chance of the burst it met. The miss is the aim's. The load ended
+normally before the reset began, and these runs gave no sign of an RTL
+fault, though the RTL was not examined beyond the tile distribution. We
+did not run e6e637b, so the reason the same aim met a load on that tree
+is not shown.
 
-An aim at the accept of the largest tile load seen so far passed once,
-with the reset 1,653 ns after the accept of a 119-word load, but loads of
-that size had taken 1.26 to 2.0 us. It was dropped for lack of margin.
+An aim at the accept of a tile load at least as large as any finished so
+far passed once, with the reset 1,653 ns after the accept of a 119-word
+load, but the 119-word loads of that run took 1.57 to 2.92 us. It was
+dropped for lack of margin.
 
 ## Fix
 
