@@ -1025,8 +1025,9 @@
   // between them. The request is therefore timed from sheet 0. Its tile
   // loads after its first record are watched, and the reset is aimed at the
   // middle of the longest stretch with one pending, at the same time after
-  // sheet 1's trigger. Both sheets run the same jobs, and the press period
-  // is a multiple of the refresh interval.
+  // sheet 1's trigger. This relies on sheet 1's loads following sheet 0's,
+  // so the press period is a multiple of the refresh interval, and a reset
+  // that finds no tile load held fails the test.
   localparam realtime ENGINE_RESET_LATENCY = 1650ns;
   realtime engine_aim = 0;
   real     engine_aim_offset_ns = 0.0;      // +engine_aim_offset_ns moves the aim, to see the checks fail

@@ -959,8 +959,10 @@ three UNUSEDSIGNAL warnings of `tests_curved.svh`, `tests_guards.svh` and
 - The engine_clk reset is no longer tested in sheet 0, the first sheet
   after power-up.
 - The aim assumes that sheet 1 repeats sheet 0's load timing after its
-  trigger. A change that breaks this makes the test fail, not pass
-  silently, and the 1,650 ns latency is a constant taken from these runs.
+  trigger. That held to about 230 ns here, but whether the two sheets'
+  job tables match was not checked. A change that breaks the assumption
+  makes the test fail, not pass silently, and the 1,650 ns latency is a
+  constant taken from these runs.
 - The tile load monitor reads `accept_channel`, `incoming`, `retire` and
   `engine_rst` inside `tile_dist`, and takes each retire for the oldest
   entry of its channel, as the RTL does.
