@@ -954,6 +954,14 @@ the log lines matched those of 3280422 above. `make top-lint` stops on the
 three UNUSEDSIGNAL warnings of `tests_curved.svh`, `tests_guards.svh` and
 `tests_host.svh` as before, with none in `tests_resets.svh`.
 
+The group ran once more on 19c3484, with later changes of main to the RTL
+(`async_fifo`, the camera link, `flufftail_top`, `regbank`) and to
+`model/tbvec.py`, after a new build and fresh vectors. All 16 passed again
+(1 min 48 s), and both engine_clk tests logged the same aim and reset times
+as above. In a first try on that build the test list was read twice from
+`make -p`, so each test ran twice into the same log. Those 32 lines are not
+counted here.
+
 ## Open
 
 - The engine_clk reset is no longer tested in sheet 0, the first sheet
