@@ -177,6 +177,118 @@ module rgmii_host #(
     return finish_frame(ipv4_frame(8'd1, body, board_ip));
   endfunction
 
+  // ARP AND ICMP ECHO FROM ANY STATION
+  // Requests from a given station, and the answers that RFC 826, RFC 792 and
+  // RFC 791 require of the board, without padding and FCS. The IPv4 header of
+  // an answer has identification 0, DF set and TTL 64, as the host protocol
+  // note fixes the fields that RFC 791 leaves to the sender.
+  function automatic octets_t arp_frame(input logic [15:0] opcode, input logic [47:0] sender_mac,
+                                        input logic [31:0] sender_ip, input logic [47:0] target_mac,
+                                        input logic [31:0] target_ip, input logic [47:0] dst_mac);
+    octets_t frame;
+    put48(frame, dst_mac);
+    put48(frame, sender_mac);
+    put16(frame, 16'h0806);
+    put16(frame, 16'h0001);
+    put16(frame, 16'h0800);
+    put16(frame, 16'h0604);
+    put16(frame, opcode);
+    put48(frame, sender_mac);
+    put32(frame, sender_ip);
+    put48(frame, target_mac);
+    put32(frame, target_ip);
+    return frame;
+  endfunction
+
+  function automatic octets_t arp_request_from(input logic [47:0] sender_mac, input logic [31:0] sender_ip,
+                                               input logic [31:0] target_ip);
+    return finish_frame(arp_frame(16'h0001, sender_mac, sender_ip, 48'h0, target_ip, 48'hFFFF_FFFF_FFFF));
+  endfunction
+
+  function automatic octets_t arp_reply_expected(input logic [47:0] requester_mac, input logic [31:0] requester_ip);
+    return arp_frame(16'h0002, board_mac, board_ip, requester_mac, requester_ip, requester_mac);
+  endfunction
+
+  function automatic octets_t ipv4_packet(input logic [47:0] src_mac, input logic [31:0] src_ip,
+                                          input logic [47:0] dst_mac, input logic [31:0] dst_ip,
+                                          input logic [15:0] identification, input logic [15:0] flags,
+                                          input logic [7:0] protocol, input octets_t body);
+    octets_t frame;
+    logic [15:0] checksum;
+    put48(frame, dst_mac);
+    put48(frame, src_mac);
+    put16(frame, 16'h0800);
+    put16(frame, 16'h4500);
+    put16(frame, 16'(20 + body.size()));
+    put16(frame, identification);
+    put16(frame, flags);
+    frame.push_back(8'd64);
+    frame.push_back(protocol);
+    put16(frame, 16'h0000);
+    put32(frame, src_ip);
+    put32(frame, dst_ip);
+    checksum = ~ones_sum(frame, 14, 20, 0);
+    frame[24] = checksum[15:8];
+    frame[25] = checksum[7:0];
+    foreach (body[i]) frame.push_back(body[i]);
+    return frame;
+  endfunction
+
+  function automatic octets_t icmp_message(input logic [7:0] icmp_type, input logic [15:0] identifier,
+                                           input logic [15:0] echo_sequence, input octets_t data);
+    octets_t body;
+    logic [15:0] checksum;
+    body.push_back(icmp_type);
+    body.push_back(8'h00);
+    put16(body, 16'h0000);
+    put16(body, identifier);
+    put16(body, echo_sequence);
+    foreach (data[i]) body.push_back(data[i]);
+    checksum = ~ones_sum(body, 0, body.size(), 0);
+    body[2] = checksum[15:8];
+    body[3] = checksum[7:0];
+    return body;
+  endfunction
+
+  // The request carries no DF and the frame count as identification.
+  function automatic octets_t echo_request_from(input logic [47:0] sender_mac, input logic [31:0] sender_ip,
+                                                input logic [31:0] dst_ip, input logic [15:0] identifier,
+                                                input logic [15:0] echo_sequence, input octets_t data);
+    return finish_frame(ipv4_packet(sender_mac, sender_ip, board_mac, dst_ip, 16'(frames_sent), 16'h0000, 8'd1,
+                                    icmp_message(8'd8, identifier, echo_sequence, data)));
+  endfunction
+
+  function automatic octets_t echo_reply_expected(input logic [47:0] requester_mac, input logic [31:0] requester_ip,
+                                                  input logic [15:0] identifier, input logic [15:0] echo_sequence,
+                                                  input octets_t data);
+    return ipv4_packet(board_mac, board_ip, requester_mac, requester_ip, 16'h0000, 16'h4000, 8'd1,
+                       icmp_message(8'd0, identifier, echo_sequence, data));
+  endfunction
+
+  // A frame from the board against the expected one. A frame is at least 60
+  // bytes before the FCS, and bytes after the ARP message or the IPv4 total
+  // length are padding, which no standard fixes, so they are not compared.
+  // Returns the number of faults, each printed.
+  function automatic int compare_frame(input octets_t got, input octets_t expected, input string what);
+    int faults = 0;
+    int length = expected.size() < 60 ? 60 : expected.size();
+    if (got.size() < length) begin
+      $display("%t rgmii_host: %s is %0d bytes without FCS, at least %0d expected", $realtime, what, got.size(),
+               length);
+      faults++;
+    end else if (got.size() > length)
+      $display("%t rgmii_host: %s has %0d bytes of padding after its %0d bytes", $realtime, what,
+               got.size() - expected.size(), expected.size());
+    foreach (expected[i])
+      if (i >= got.size() || got[i] !== expected[i]) begin
+        faults++;
+        if (faults <= 8)
+          $display("%t rgmii_host: %s byte %0d is %02h, expected %02h", $realtime, what, i,
+                   i < got.size() ? got[i] : 8'hxx, expected[i]);
+      end
+    return faults;
+  endfunction
+
   // SEND
   // Drives one frame (with FCS, without preamble) and the gap after it.
   task automatic send_frame(input octets_t frame);

@@ -53,12 +53,17 @@ module host_agent
   octets_t responses [$];
   octets_t result_copies [$];           // every result packet as it arrived, when log_results is set
   bit      log_results = 1'b0;
+  octets_t other_frames [$];            // frames other than datagrams to the host port, while keep_other_frames is set
+  bit      keep_other_frames = 1'b0;
 
   initial forever begin
     octets_t frame, payload;
     phy.next_frame(1000000, frame);
     if (frame.size() == 0) continue;
-    if (!udp_payload(frame, payload)) continue;
+    if (!udp_payload(frame, payload)) begin
+      if (keep_other_frames) other_frames.push_back(frame);
+      continue;
+    end
     if (is_result(payload)) begin
       if (log_results) result_copies.push_back(payload);
       take_result(payload);
@@ -149,6 +154,23 @@ module host_agent
     request = request_header(OP_MEM_READ, channel == 8'd0 ? 8'h01 : 8'h02, count, 32'(address));
     transact(request, response, ok);
     last_failed = !(ok && response_ok(response));
+  endtask
+
+  // FRAMES OUTSIDE THE HOST PROTOCOL
+  // One frame is sent between requests, and the board's first frame that is
+  // no datagram to the host port is taken within the time-out, or none.
+  task automatic exchange_frame(input octets_t frame, input int timeout_ns, output octets_t reply);
+    realtime give_up;
+    acquire();
+    other_frames.delete();
+    keep_other_frames = 1'b1;
+    phy.send_frame(frame);
+    give_up = $realtime + timeout_ns * 1ns;
+    while (other_frames.size() == 0 && $realtime < give_up) #(100ns);
+    reply = {};
+    if (other_frames.size() != 0) reply = other_frames.pop_front();
+    keep_other_frames = 1'b0;
+    busy = 1'b0;
   endtask
 
   // A new host life numbers its requests from 0 again. Its quiet time is

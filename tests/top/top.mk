@@ -30,12 +30,13 @@ TOP_CI_BOOT   := top_flash_update_host top_b_trial_mark_boots top_r12_failed_upg
 TOP_CI_PHY    := top_phy_management
 TOP_CI_REGS   := top_regs_fields
 TOP_CI_CURVED :=
-TOP_CI_GUARDS :=
-TOP_CI_HOST   :=
+TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_guard_camera_reset_loss \
+                 top_guard_abort_at_start top_guard_frame_size_write
+TOP_CI_HOST   := top_host_arp_icmp
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 
-.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint
+.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-phy-power-up
 
 # The testbench build heads the longest chain of the CI, so its compile jobs
 # do not wait for the job slots of an outer make -j (MAKEFLAGS is dropped).
@@ -65,6 +66,11 @@ top-rates: $(TOP_TB_BUILD)/obj/tb_top
 	$(PYTHON) -m model.tbvec --scenario rate_even --scenario rate_one_sided --out $(MODEL_OUT)/tb
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates $(MODEL_OUT)/tb \
 	  3 36000 $(TOP_RATE_TESTS)
+
+# The PHY reset of 10 ms from power-up, outside CI.
+top-phy-power-up: tb-vectors $(TOP_TB_BUILD)/obj/tb_top
+	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-phy $(MODEL_OUT)/tb \
+	  1 3600 top_phy_power_up
 
 # Line coverage of the RTL over the CI tests, outside CI.
 top-coverage: tb-vectors

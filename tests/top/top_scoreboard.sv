@@ -14,6 +14,7 @@ module top_scoreboard
   realtime first_time [int];
   realtime last_job_time [int];
   realtime end_time [int];
+  bit [7:0] word_mask [longint];      // words compared, for records whose other words are unspecified
 
   int errors = 0;
   int records_taken = 0;
@@ -123,7 +124,7 @@ module top_scoreboard
       return;
     end
     for (int w = 0; w < 8; w++)
-      if (words[w] !== expected[k][w])
+      if (words[w] !== expected[k][w] && !(word_mask.exists(k) && !word_mask[k][w]))
         error($sformatf("sheet %0d job %0d word %0d: expected %08h, got %08h", sheet, job, w,
                         expected[k][w], words[w]));
   endtask
