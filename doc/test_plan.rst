@@ -740,10 +740,79 @@ release runs too.
      - pass, 62 s (f4e30e8)
    * - ``top_phy_power_up``
      - As ``top_phy_management`` with the whole 10 ms PHY reset after the
-       ctrl_clk reset. Outside CI, about 13 minutes. No make target runs
-       it, so the release does not either.
+       ctrl_clk reset. ``make top-phy-power-up``, outside CI, because it
+       runs longer than the CI aims for one test. The release target does
+       not list it.
      - exists
-     - pass, 773 s (f4e30e8)
+     - pass, 773 s (f4e30e8); pass, 432 s, run by hand on 4081f2c
+   * - ``top_guard_camera_reset_twice``
+     - Camera A reset from RESET_CTRL a quarter into sheet 0's frame, and a
+       second camera A request forced on the register bus's request for one
+       ctrl_clk edge right after the first sequence drops its hold, while
+       its flush acknowledge is still high and STATUS still shows the
+       domain in reset. The second request merges, so RESET_COUNT steps
+       once. No line that camera A had sent before the reset is read from
+       its pixel FIFO after the release, the first word read after it is a
+       line header, every line of sheet 1's frame reaches builder A good,
+       half A of sheet 0 closes with state 3, sheet 1 bit-exact, and no
+       other domain resets.
+     - exists
+     -
+   * - ``top_guard_camera_reset_loss``
+     - As ``top_guard_camera_reset_twice``, with camera A's clock stopped
+       for 20 us as the first sequence drops its hold, so that the clock
+       monitor begins a second reset about 2 us after the first has ended.
+       RESET_COUNT steps twice, CLOCK_LOSSES reads 1 and half A closes with
+       state 1.
+     - exists
+     -
+   * - ``top_guard_abort_trigger_n2``
+     - Scenario r10_short (one region job of 2.9 ms), triggers 160 us apart
+       and the bench's compute deadline of 5.9 ms. Sheet 0 is still running
+       at trigger 2 and its job must end ABORTED (word 0 compared, the other
+       words of an ABORTED record are not specified), with an end-of-sheet
+       record counting one aborted job, within 100 us of trigger 2.
+       SHEET_ERRORS 15:0 reads 1, JOBS_ABORTED 1, TRIGGER_OVERRUNS 0.
+       Sheet 1 has no frame, and sheet 2 (sheet 0's frame renumbered) is
+       bit-exact against the model (design review S2).
+     - exists
+     -
+   * - ``top_guard_abort_at_start``
+     - COMPUTE_DEADLINE 0 for sheet 0 of scenario short. Every job of
+       sheet 0 ends ABORTED (word 0 compared), the end-of-sheet record
+       counts all seven, no engine operation and no engine load word is
+       seen while the scheduler runs sheet 0, SHEET_ERRORS 15:0 reads 1 and
+       JOBS_ABORTED 7. The deadline is restored after sheet 0's end packet,
+       and sheet 1 is bit-exact.
+     - exists
+     -
+   * - ``top_guard_frame_size_write``
+     - FRAME_WIDTH and FRAME_HEIGHT written halfway through camera A's frame
+       of sheet 0, with STATUS bit 11 read set before and after. Both keep
+       their values, SIZE_REFUSALS reads 2 and sheet 0 is bit-exact. Once
+       bit 11 reads clear, and before sheet 1's trigger, a write of
+       FRAME_WIDTH reads back at once, it is written back, SIZE_REFUSALS
+       stays 2 and sheet 1 is bit-exact.
+     - exists
+     -
+   * - ``top_host_arp_icmp``
+     - ARP requests for the board's address from the session's host and
+       from a second station, and ICMP echo requests of 56, 33, 0 and 512
+       data bytes from both, against answers built from RFC 826, RFC 792
+       and RFC 791 byte for byte up to the padding, with identification 0,
+       DF and TTL 64 from the host protocol note. The echo without data has
+       an answer whose checksum must be 0x0000. No answer to an ARP request
+       for another address, to an ARP reply, to an echo request for another
+       address or with a bad IPv4 header checksum. The host protocol works
+       after.
+     - exists
+     -
+   * - ``top_host_repeat_order``
+     - Two short sheets left unacknowledged. Each 2 ms round of end packet
+       repeats sends them oldest first, and at least two rounds after both
+       have ended hold both sheets.
+     - exists
+     -
 
 The first cycle after each release is tested on these ports. The reasons
 why the other boundary ports cannot have a transfer waiting there are in
@@ -1011,7 +1080,8 @@ Known misses
 * ``make path-profile`` fails on the release seed because its carry-chain
   delays overstate the scheduler's 94-level compare chain (engine_clk
   rebuilt at 114.77 MHz against nextpnr's 120.92 MHz).
-  ``top_phy_power_up`` has no make target, so the release leaves it out.
+  ``top_phy_power_up`` runs only by ``make top-phy-power-up``, which the
+  release leaves out.
 * Found by reading while the boot tests were written: the LED counter ran
   on ctrl_clk powers of two, so LED 0 blinked at 1.49 Hz against 1 Hz and
   LED 3 at 5.96 Hz against 4 Hz, and VERSION bit 16 was the register bank's

@@ -52,6 +52,7 @@ module host_agent
   // packets. Responses wait in a queue for the requester.
   octets_t responses [$];
   octets_t result_copies [$];           // every result packet as it arrived, when log_results is set
+  realtime result_copy_at [$];
   bit      log_results = 1'b0;
   octets_t other_frames [$];            // frames other than datagrams to the host port, while keep_other_frames is set
   bit      keep_other_frames = 1'b0;
@@ -65,7 +66,10 @@ module host_agent
       continue;
     end
     if (is_result(payload)) begin
-      if (log_results) result_copies.push_back(payload);
+      if (log_results) begin
+        result_copies.push_back(payload);
+        result_copy_at.push_back($realtime);
+      end
       take_result(payload);
     end else
       responses.push_back(payload);

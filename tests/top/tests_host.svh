@@ -9,11 +9,15 @@
   localparam int          ANSWER_WAIT_NS    = 40000;
 
   bit network_run = 1'b0;
+  bit repeat_run = 1'b0;
 
   function automatic bit choose_host(input string name);
-    if (name != "top_host_arp_icmp") return 1'b0;
+    case (name)
+      "top_host_arp_icmp":     network_run = 1'b1;
+      "top_host_repeat_order": repeat_run = 1'b1;
+      default:                 return 1'b0;
+    endcase
     custom_body = 1'b1;
-    network_run = 1'b1;
     return 1'b1;
   endfunction
 
@@ -100,8 +104,73 @@
       error($sformatf("%0d frames from the board for two requests", host.phy.frames_received - frames_before));
   endtask
 
+  // END PACKET REPEATS
+  // Two short sheets end and stay unacknowledged. Every 2 ms round of
+  // repeats must send them oldest first, and each round after both have
+  // ended must hold both. A round is the repeats within 100 us of its first.
+  localparam int REPEAT_ROUNDS = 2;
+
+  task automatic repeat_order();
+    realtime give_up, round_at, both_ended;
+    int round_sheets [$];
+    int full_rounds, rounds;
+
+    prepare("short");
+    expect_sheets(2);
+    host.log_results = 1'b1;
+    wait_cameras_trained();
+    for (int s = 0; s < 2; s++) begin
+      realtime start = $realtime;
+      run_sheet(s);
+      if (s == 0 && $realtime < start + period_ns * 1ns) #(start + period_ns * 1ns - $realtime);
+    end
+    give_up = last_line[1] + gate_ns * 1ns + 50us;
+    while (!(host.end_index.exists(0) && host.end_index.exists(1)) && $realtime < give_up) #(1us);
+    if (!(host.end_index.exists(0) && host.end_index.exists(1))) begin
+      error("the end packets of sheets 0 and 1 did not arrive");
+      return;
+    end
+    both_ended = $realtime;
+    watchdog_at = $realtime + REPEAT_ROUNDS * 2ms + 2ms;
+    give_up = $realtime + REPEAT_ROUNDS * 2ms + 500us;
+    while (host.end_copies[1] < REPEAT_ROUNDS + 1 && $realtime < give_up) #(10us);
+    #(100us);
+
+    rounds = 0;
+    full_rounds = 0;
+    round_at = -1.0;
+    for (int i = 0; i <= host.result_copies.size(); i++) begin
+      bit repeat_copy;
+      repeat_copy = i < host.result_copies.size() && host.result_copies[i][6] == 8'h41
+                    && host.result_copies[i][7][0];
+      if (i == host.result_copies.size() || (repeat_copy && host.result_copy_at[i] > round_at + 100us)) begin
+        if (round_sheets.size() != 0) begin
+          string order = "";
+          rounds++;
+          foreach (round_sheets[k]) order = {order, $sformatf(" %0d", round_sheets[k])};
+          $display("repeat round at %.3f us: sheets%s", round_at / 1000.0, order);
+          for (int k = 1; k < round_sheets.size(); k++)
+            if (round_sheets[k] <= round_sheets[k - 1])
+              error($sformatf("repeat round at %.3f us sends sheets%s, not oldest first", round_at / 1000.0, order));
+          if (round_at > both_ended) begin
+            if (round_sheets.size() == 2) full_rounds++;
+            else error($sformatf("repeat round at %.3f us after both sheets ended sends sheets%s", round_at / 1000.0, order));
+          end
+        end
+        round_sheets.delete();
+        if (i < host.result_copies.size()) round_at = host.result_copy_at[i];
+      end
+      if (repeat_copy) round_sheets.push_back(int'(host.get16(host.result_copies[i], 4)));
+    end
+    if (full_rounds < REPEAT_ROUNDS)
+      error($sformatf("%0d repeat rounds with both sheets, expected at least %0d", full_rounds, REPEAT_ROUNDS));
+    host.ack_sheet(16'd0);
+    host.ack_sheet(16'd1);
+  endtask
+
   /* verilator lint_off UNUSEDSIGNAL */
   task automatic body_host(input string name);
   /* verilator lint_on UNUSEDSIGNAL */
     if (network_run) arp_and_echo();
+    if (repeat_run) repeat_order();
   endtask

@@ -32,7 +32,7 @@ TOP_CI_REGS   := top_regs_fields
 TOP_CI_CURVED :=
 TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_guard_camera_reset_loss \
                  top_guard_abort_at_start top_guard_frame_size_write
-TOP_CI_HOST   := top_host_arp_icmp
+TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 
