@@ -553,8 +553,8 @@ Against the deadlines of the specification:
   packet buffers take up bursts. Even if all 1,025 records came at once (a
   sheet with both halves uninspected), the result path could hold the
   scheduler back for no longer than the drain's 0.55 ms, which the 2.3 ms
-  left by the slowest measured sheet (13.715 ms) covers. Whether a full
-  result FIFO stalls the engines was not read. The engine port's extra cycle
+  left by the slowest measured sheet (13.715 ms) covers. A full result path
+  does stall the engines, as described below. The engine port's extra cycle
   after a reset is 8.9 ns.
 * Gate deadline (20 ms from the last line). The worst case is a sheet whose
   1,024 jobs all end at the compute deadline, ABORTED. Its last record then
@@ -562,6 +562,24 @@ Against the deadlines of the specification:
   deadlines, which leaves about 3.4 ms less any SDRAM waits. The
   specification's 0.3 ms counts the link alone. The drain writes the ring
   before it sends, which doubles it.
+
+A full result path stalls the engines. The packer refuses a word while all
+three packet buffers are sealed and wait for the drain, while a new sheet's
+claim waits (a lookup, a resend of its entry or a repeat frame) and for two
+cycles per record. The result FIFO (64 records) then fills, and behind it the
+scheduler's own FIFO (64 records). Once that holds more than 503 words, the
+scheduler's sequencer waits in its record states (``S_FINISH`` and
+``S_SHEET_END`` in ``search_scheduler.sv``) before it writes the next
+record. The same sequencer starts and ends every search step and starts
+every job, so meanwhile no step starts or ends, and each engine runs dry once
+its queued operations are done. No record is lost, and the compute deadline
+keeps running. The engines therefore stall only after about 224 records
+(three packets and both FIFOs) have queued behind the drain. We read this
+from ``eth_results.sv``, ``flufftail_top.sv`` and ``search_scheduler.sv``.
+The eth unit test "result port refuses with three packets waiting for the
+ring and loses nothing" shows the packer's part, with 96 records taken before
+the refusal. No top-level test fills the scheduler's FIFO, so the engines'
+stall is known from reading only.
 
 The drain figure assumes that channel A accepts every ring word at once and
 that no response or ARP frame is sent in between, so it is a lower bound.
@@ -623,14 +641,13 @@ sheet slot reused while live  abort at trigger N + 2 (concurrent          RTL
                               requests below, was not built)
 ============================  ==========================================  ============
 
-While a later sheet waits for the scheduler, a third hand-off overwrites the
-waiting sheet in ``sheet_sequencer``. With the default deadlines this cannot
-happen, because a sheet's run ends at its compute deadline, 16 ms after its
-hand-off, and the next two hand-offs come about 20 and 40 ms after it. The
-domain reset is held for a fixed 16 ctrl_clk cycles (``reset_hold`` in
-``flufftail_top``), while each FIFO side keeps refusing after the release
-until its own flush handshake ends (``async_fifo``), which has the effect
-that the RESET_CTRL paragraph describes.
+Sheets closed by a trigger overrun were never started, and a third hand-off
+overwrote a waiting sheet in ``sheet_sequencer``. Both are settled in the RTL
+(concurrent requests below). The domain reset is held for a fixed 16
+ctrl_clk cycles (``reset_hold`` in ``flufftail_top``), while each FIFO side
+keeps refusing after the release until its own flush handshake ends
+(``async_fifo``), which has the effect that the RESET_CTRL paragraph
+describes.
 
 Requests on one register or resource
 ------------------------------------
@@ -695,8 +712,19 @@ result acknowledgement for a    answered not ended (or no longer kept   ``eth_re
 sheet that has not ended, or    for another sheet), and the entry's
 whose entry holds another       repeats are not stopped
 sheet
-two host lookups                served one at a time in the order the   ``eth_results.sv``,
-                                bridge takes them                       ``host_protocol.sv`` (read in part)
+two host lookups                served one at a time in the order they  ``eth_results.sv``,
+                                reach the receive FIFO, each answered   ``host_protocol.sv``
+                                before parse takes the next. The
+                                bridge holds two received frames and
+                                drops a third
+repeat of the last lookup and   the repeat is a replay and makes no     ``host_protocol.sv``
+the ring entry it read          lookup. It returns the packet as the
+                                lookup found it, also after the sheet
+                                has left the ring, while a new
+                                RESULT_RESEND of it gets NO_SHEET
+result acknowledgement and a    the chosen repeat is still sent, so a   ``eth_results.sv``
+repeat of that sheet already    REPEAT copy can follow the OK answer
+chosen                          (no test)
 host memory write into the      order free. A memory write is checked   ``host_protocol.sv``;
 result ring area of channel A   for range only, so a ring record can    ``sdram_arbiter.sv`` not read in
                                 be overwritten                          full
@@ -743,6 +771,36 @@ The outcome where two requests can meet on one address or resource:
   frame has left, so the repeat carries the end packet as first pushed, with
   REPEAT set. A repeat whose sheet leaves the ring before its frame starts
   is not sent (host protocol note, the result ring).
+* Press trigger while a half of the previous sheet is still open. The trigger
+  closes every open half with the state its half deadline would give (3 with
+  a frame bound, 2 without), drops the rest of a bound frame and counts in
+  TRIGGER_OVERRUNS. The sheet is handed off in the trigger cycle, so it is
+  started like a sheet closed at its half deadline and gets its end-of-sheet
+  record. Its compute and gate deadlines run from the trigger. A trigger taken
+  in the cycle in which both halves are first seen closed hands that sheet off
+  with its own states and is no overrun. The sequencer testbench covers both
+  (``seq_trigger_overrun``).
+* Sheets handed off while the scheduler is busy. Up to two sheets wait, and
+  they start in trigger order as the scheduler becomes free. The compute and
+  gate deadlines of a waiting sheet run from its own hand-off, so a sheet that
+  has waited past its compute deadline is aborted one ctrl_clk cycle after its
+  start (``seq_waiting_sheets``). A hand-off that finds two sheets waiting is
+  dropped. That sheet counts in SHEET_COUNT and LAST_SHEET but is never
+  started and gets no end-of-sheet record (``seq_third_waiting_sheet``). For
+  that, the running sheet N is at least three behind the dropped one, so it
+  was aborted at trigger N + 2 (or when it started after that trigger) and has
+  not ended by the hand-off of sheet N + 3, which comes at least a trigger
+  period after trigger N + 2. An engine_clk reset held that long has the same
+  effect. The time the scheduler takes to end an aborted sheet was not bounded
+  by reading. With the default deadlines and a 20 ms press period, sheet N is
+  aborted at its compute deadline at most 32.6 ms after its trigger, and sheet
+  N + 2 is handed off no earlier than its own trigger at 40 ms. A second sheet
+  therefore waits only if ending that abort takes more than 7.4 ms.
+* Sheet start and the bad-line counts. ``flufftail_top`` takes each half's
+  bad-line count for the end-of-sheet record at the start, not at the
+  hand-off, and the count is cleared when the next sheet opens its halves. A
+  sheet that has waited past the next trigger can therefore carry the next
+  frame's count. This was found by reading and has no test.
 * Sheet slot written while jobs of the previous sheet in it are live. Sheet
   N + 2 writes slot N mod 2 from the first line of its frame. At press trigger
   N + 2 the sequencer (``seq_slot_reuse_abort`` in ``sheet_sequencer``) aborts
