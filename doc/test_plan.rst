@@ -780,7 +780,9 @@ release runs too.
        half A of sheet 0 closes with state 3, sheet 1 bit-exact, and no
        other domain resets.
      - exists
-     -
+     - pass on 19cae79 (39 s, ``make top-test``) and on e585147;
+       fails on a copy whose pixel FIFO flush keeps the read pointer
+       (stale lines of sheet 0 after the release)
    * - ``top_guard_camera_reset_loss``
      - As ``top_guard_camera_reset_twice``, with camera A's clock stopped
        for 20 us as the first sequence drops its hold, so that the clock
@@ -788,7 +790,8 @@ release runs too.
        RESET_COUNT steps twice, CLOCK_LOSSES reads 1 and half A closes with
        state 1.
      - exists
-     -
+     - pass on 19cae79 (39 s) and on e585147; fails on the same
+       planted pixel FIFO fault
    * - ``top_guard_abort_trigger_n2``
      - Scenario r10_short (one region job of 2.9 ms), triggers 160 us apart
        and the bench's compute deadline of 5.9 ms. Sheet 0 is still running
@@ -799,7 +802,12 @@ release runs too.
        Sheet 1 has no frame, and sheet 2 (sheet 0's frame renumbered) is
        bit-exact against the model (design review S2).
      - exists
-     -
+     - fails on e585147 and on 19cae79, each time on the HELD
+       BITMAP assertion of ``flufftail_top``: trigger 2 raises accept and
+       clears slot 0 of the bad-line map while the scheduler still drains
+       sheet 0. On 19cae79, with the assertion's stop lifted
+       (``+verilator+error+limit+100000``), every check of the test passes
+       and sheet 0's end packet comes 40.6 us after trigger 2 (203 s)
    * - ``top_guard_abort_at_start``
      - COMPUTE_DEADLINE 0 for sheet 0 of scenario short. Every job of
        sheet 0 ends ABORTED (word 0 compared), the end-of-sheet record
@@ -808,7 +816,9 @@ release runs too.
        JOBS_ABORTED 7. The deadline is restored after sheet 0's end packet,
        and sheet 1 is bit-exact.
      - exists
-     -
+     - pass on 19cae79 (40 s) and on e585147, where the abort
+       already reached the scheduler after its start; fails on a copy whose
+       scheduler ignores every abort (860 operations of sheet 0)
    * - ``top_guard_frame_size_write``
      - FRAME_WIDTH and FRAME_HEIGHT written halfway through camera A's frame
        of sheet 0, with STATUS bit 11 read set before and after. Both keep
@@ -817,7 +827,8 @@ release runs too.
        FRAME_WIDTH reads back at once, it is written back, SIZE_REFUSALS
        stays 2 and sheet 1 is bit-exact.
      - exists
-     -
+     - fails on e585147 and on 19cae79 on the builder's FRAME SIZE
+       check, since neither refuses the write
    * - ``top_host_arp_icmp``
      - ARP requests for the board's address from the session's host and
        from a second station, and ICMP echo requests of 56, 33, 0 and 512
@@ -829,13 +840,16 @@ release runs too.
        address or with a bad IPv4 header checksum. The host protocol works
        after.
      - exists
-     -
+     - pass on 19cae79 (14 s); fails on a copy whose echo reply
+       checksum is one off. The ARP answers are 62 bytes before the FCS,
+       20 bytes of padding after the 42-byte message
    * - ``top_host_repeat_order``
      - Two short sheets left unacknowledged. Each 2 ms round of end packet
        repeats sends them oldest first, and at least two rounds after both
        have ended hold both sheets.
      - exists
-     -
+     - pass on 19cae79 (222 s) and on c4b9da5 (292 s, with a fixed
+       4.5 ms wait); not seen to fail
 
 The first cycle after each release is tested on these ports. The reasons
 why the other boundary ports cannot have a transfer waiting there are in
