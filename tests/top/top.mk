@@ -31,12 +31,13 @@ TOP_CI_PHY    := top_phy_management
 TOP_CI_REGS   := top_regs_fields
 TOP_CI_CURVED := top_curved_engine_reset top_curved_closed_half top_curved_search top_curved_max_bow \
                  top_curved_tile_too_large
-TOP_CI_GUARDS :=
-TOP_CI_HOST   :=
+TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_guard_camera_reset_loss \
+                 top_guard_abort_at_start top_guard_frame_size_write
+TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 
-.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved
+.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
 # Vectors of the curved tests, written by tb-vectors with the others.
 TB_SCENARIOS += curved curved_bow curved_closed curved_tall
@@ -105,6 +106,7 @@ top-rates: $(TOP_TB_BUILD)/obj/tb_top
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates $(MODEL_OUT)/tb \
 	  3 36000 $(TOP_RATE_TESTS)
 
+<<<<<<< HEAD
 # The same runs with the largest allowed bow on every template, outside CI.
 TOP_RATE_CURVED_TESTS ?= top_rate_one_sided_curved top_rate_even_curved top_r2_host_latency_curved
 
@@ -117,6 +119,12 @@ top-rates-curved: $(TOP_TB_BUILD)/obj/tb_top
 	$(PYTHON) -m model.tbvec --scenario rate_even_curved --scenario rate_one_sided_curved --out $(MODEL_OUT)/tb
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates-curved $(MODEL_OUT)/tb \
 	  3 36000 $(TOP_RATE_CURVED_TESTS)
+=======
+# The PHY reset of 10 ms from power-up, outside CI.
+top-phy-power-up: tb-vectors $(TOP_TB_BUILD)/obj/tb_top
+	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-phy $(MODEL_OUT)/tb \
+	  1 3600 top_phy_power_up
+>>>>>>> b3005813f9a948f611d6f137341587c18a3eff2f
 
 # Line coverage of the RTL over the CI tests, outside CI.
 top-coverage: tb-vectors
