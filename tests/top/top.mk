@@ -106,7 +106,6 @@ top-rates: $(TOP_TB_BUILD)/obj/tb_top
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates $(MODEL_OUT)/tb \
 	  3 36000 $(TOP_RATE_TESTS)
 
-<<<<<<< HEAD
 # The same runs with the largest allowed bow on every template, outside CI.
 TOP_RATE_CURVED_TESTS ?= top_rate_one_sided_curved top_rate_even_curved top_r2_host_latency_curved
 
@@ -119,12 +118,11 @@ top-rates-curved: $(TOP_TB_BUILD)/obj/tb_top
 	$(PYTHON) -m model.tbvec --scenario rate_even_curved --scenario rate_one_sided_curved --out $(MODEL_OUT)/tb
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-rates-curved $(MODEL_OUT)/tb \
 	  3 36000 $(TOP_RATE_CURVED_TESTS)
-=======
+
 # The PHY reset of 10 ms from power-up, outside CI.
 top-phy-power-up: tb-vectors $(TOP_TB_BUILD)/obj/tb_top
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-phy $(MODEL_OUT)/tb \
 	  1 3600 top_phy_power_up
->>>>>>> b3005813f9a948f611d6f137341587c18a3eff2f
 
 # Line coverage of the RTL over the CI tests, outside CI.
 top-coverage: tb-vectors
