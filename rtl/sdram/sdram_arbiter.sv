@@ -221,13 +221,16 @@ module sdram_arbiter
   // the register is not counted, because the port waits for the host's own
   // previous command there. Commands finish in order, so the ages form a queue. The
   // pop comes a cycle after the word moved, when the age equals the latency,
-  // and the maximum is taken a cycle later still.
+  // and the maximum is taken a cycle later still. The push is registered and
+  // its age starts at one, because the holding register's valid fanned out to
+  // the clears of all four ages in one cycle. No first word moves within two
+  // cycles of its command entering the register, so no pop meets a push.
   logic        host_pending;               // a host command has waited at least one cycle
   logic [15:0] host_age [4];
   logic [3:0]  host_age_used;
   logic [1:0]  age_head, age_tail;
   logic [15:0] host_latency_run;
-  wire         host_push = held_valid[HOST] && !host_pending;
+  logic        host_push;                  // a host command entered the register last cycle
   logic        host_pop;                   // first word moved last cycle
   logic        latency_valid;
   logic [15:0] latency;
@@ -239,6 +242,7 @@ module sdram_arbiter
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       host_pending        <= 1'b0;
+      host_push           <= 1'b0;
       host_age_used       <= '0;
       age_head            <= '0;
       age_tail            <= '0;
@@ -249,12 +253,13 @@ module sdram_arbiter
       latency             <= '0;
     end else begin
       host_pending <= held_valid[HOST] && !cmd_take[HOST];
+      host_push    <= held_valid[HOST] && !host_pending;
 
       for (int i = 0; i < 4; i++)
         if (host_age_used[i] && host_age[i] != 16'hFFFF) host_age[i] <= host_age[i] + 1'b1;
 
       if (host_push) begin
-        host_age[age_tail]      <= 16'd0;
+        host_age[age_tail]      <= 16'd1;
         host_age_used[age_tail] <= 1'b1;
         age_tail                <= age_tail + 1'b1;
       end
@@ -274,5 +279,11 @@ module sdram_arbiter
       if (window_end && window_open) host_latency_window <= host_latency_run;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && host_pop && !host_age_used[age_head])
+      $error("HOST AGE: a host command's first word moved before its age was pushed");
+`endif
 
 endmodule
