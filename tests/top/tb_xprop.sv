@@ -28,7 +28,7 @@ module tb_xprop;
   wire  [3:0]  flash_d;
 
   // Camera clocks and lanes stay low, as with no camera connected.
-  flufftail_top dut (
+  flufftail_top #(.IMAGE(1'b1)) dut (
     .clk25, .press_trigger, .status_led,
     .cam0_clk(1'b0), .cam0_d(2'b00), .cam0_trig, .cam1_clk(1'b0), .cam1_d(2'b00), .cam1_trig,
     .sdram0_clk, .sdram0_cke, .sdram0_cs_n, .sdram0_ras_n, .sdram0_cas_n, .sdram0_we_n, .sdram0_ba,
