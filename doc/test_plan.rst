@@ -699,8 +699,16 @@ release runs too.
      - exists
      - fails on aca65eb (a REPEAT end packet of sheet 3 at index 255 with
        sheet 0's records), passes on 7543b8e with the CI review group 7 of
-       7, design review row S7; not run at the top level since the packer
-       change of 8de28e7
+       7, design review row S7. Fails on ac2aa40 with every record
+       bit-exact, because the aim misses: sheet 3's first record (region
+       job 6) was offered 76.4 us after its press against 68.1 us for
+       sheet 1, so 10.8 us after the repeat began. The issuer's fixed
+       engine priority kept engine 3's region operations waiting about
+       8.5 us behind the level-2 operations of engines 0 to 2 in sheet 3
+       but not in sheet 1. On 9db3046, moving sheet 3's press from -2,000
+       to +2,000 ns in 80 ns steps gave 36 of 51 passes, with the misses
+       offered 7.7 to 8.4 us after the aimed time or before the choice.
+       The aim is not fixed yet.
    * - ``top_rate_short``
      - Two short sheets one press period apart through the body of the
        rate tests: host reads and ring resends in every window, the window

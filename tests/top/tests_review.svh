@@ -142,8 +142,13 @@
   function automatic void check_claim_repeat();
     int originals [int];
     int repeats [int];
-    if (overlap_at == 0)
+    if (overlap_at == 0) begin
       review_error("sheet 3's first record was never offered between the choice of a repeat of entry 0 and its frame");
+      if (claim_offered.exists(3) && claim_offered.exists(1) && repeat_began.size() != 0)
+        $display("sheet 3's first record offered %.1f ns after its trigger (sheet 1's %.1f ns) and %.1f ns after the repeat began",
+                 (claim_offered[3] - trigger_time[3]) / 1ns, (claim_offered[1] - trigger_time[1]) / 1ns,
+                 (claim_offered[3] - repeat_began[$]) / 1ns);
+    end
     else
       $display("sheet 3's first record offered %0d sys_clk cycles after a repeat of entry 0 began and before its frame (expected at %t, began at %t)",
                overlap_cycles, repeat_predicted, overlap_at - overlap_cycles * 8ns);
