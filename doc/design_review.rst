@@ -365,7 +365,13 @@ before the formats were fixed.
      - The upgrade needs a host confirmation within 30 s on every boot, as
        the boot sequence of the specification says, and the upgrade keeps the
        1.0 boot record format, flash map and updater.
-     - C1_TEST
+     - ``top_c1_confirm_every_boot`` (flash-test, in CI) runs the flash
+       logic of f7bffcd, taken from git at build time, with the tree's
+       upgrade unit: three power-ups confirmed and the upgrade kept past
+       30 s, then an unconfirmed boot that falls back and stays in the
+       golden image. It passes on 83532c5 and fails when the upgrade
+       confirms only entry 0. The four 1.0 boot tests run on a bench built
+       from the RTL of f7bffcd.
    * - C2
      - With the level shift applied to K, a K that bends a 40-pixel G0 list by
        8 pixels (54,627) becomes 218,508 at G2, which wraps in 18 bits to
@@ -375,7 +381,11 @@ before the formats were fixed.
      - high
      - The shift by the level is applied to the 34-bit product K tx^2, never
        to K, and the limit is stated on the bow over a list.
-     - C2_TEST
+     - ``test_curvature.py`` (K at both ends of its field at every level,
+       the C2 case itself), the engine's ``curve_bounds`` vectors and the
+       curvature proof ``curve.sby`` (engine-test, which fails on the shift
+       applied to K), and ``top_curved_max_bow`` (the largest allowed bow
+       at G2, K at both ends), all in CI and passing on the 2.0 tree.
    * - C3
      - An 8-pixel span adds 8 rows, so a typical 48 x 60 G0 tile becomes 68
        rows and ends with TILE_TOO_LARGE on 2.0 though it ran on 1.0. Eight
@@ -385,7 +395,10 @@ before the formats were fixed.
      - The host removes the term's shift and shear into C10 and A10, and the
        bow is bounded at 2 G0 pixels, at most 3 added rows (about 74%
        one-sided). A template of fewer than 61 rows fits curved.
-     - C3_TEST
+     - ``top_curved_tile_too_large`` (G0 tiles of 63, 65 and 63 rows, in
+       CI) passes. The rate runs with the largest allowed bow on every
+       template (``make top-rates-curved``, ``make top-full-curved``) are
+       built and not run yet.
    * - C4
      - The 1.0 scheduler writes a slot's descriptor words only when it
        fetches a descriptor. A region job after a curved search, or a search
@@ -395,7 +408,10 @@ before the formats were fixed.
      - K is zero for region operations and for every job whose descriptor
        was not fetched, and CURVED is set only on a search that evaluated at
        least one position.
-     - C4_TEST
+     - ``top_curved_search`` (a region job right after a curved search) and
+       ``top_curved_closed_half`` (a curved search followed by a search in
+       a closed half), in CI and passing; the scheduler's curved cases in
+       sched-test.
    * - C5
      - The 1.0 release record gives no bitstream hash and bitstreams are not
        committed, so a rebuild of the golden image cannot be compared, and a
@@ -405,4 +421,8 @@ before the formats were fixed.
        (``scripts/image_record.py``), and ``make golden`` rebuilds f7bffcd,
        seed 3, and compares its hash with an earlier build of the same commit
        and tools.
-     - C5_TEST
+     - ``make golden`` on this machine gave sha256
+       d15f624993becae654f4cbf756f7f1b1179720fe0ab88a6da0910b4437c89e45
+       for f7bffcd, seed 3, with Yosys 0.69 and nextpnr-ecp5 0.11.1, the
+       hash of the earlier build of 3d9d561. The 2.0 release record with
+       both images' hashes is not made yet.

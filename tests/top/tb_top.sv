@@ -669,14 +669,19 @@ module tb_top #(
   `include "tests_rates.svh"
   `include "tests_boot.svh"
   `include "tests_phy.svh"
-  `include "tests_regs.svh"
   // The golden image bench is built from the release 1.0 RTL, which lacks
   // the nets and fields that these groups probe.
 `ifndef GOLDEN_RTL
+  `include "tests_regs.svh"
   `include "tests_curved.svh"
   `include "tests_guards.svh"
   `include "tests_host.svh"
 `else
+  function automatic bit choose_regs(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_regs(input string name);
+  endtask
   function automatic bit choose_curved(input string name);
     return 1'b0;
   endfunction

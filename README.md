@@ -5,43 +5,61 @@ with two LVDS cameras, two 32-bit SDR SDRAM channels, eight warp-correlation
 engines with a search scheduler, gigabit Ethernet with a UDP host protocol and
 a QSPI golden/upgrade flash, at 50 sheets a second.
 
+The golden image in every board's flash is release 1.0 (commit f7bffcd,
+seed 3), built once and never changed. The tree builds the upgrade image,
+which adds the curvature term of release 2.0 to every engine on the same
+pins, banks, PLL settings and clock rates, and carries the fixes made since
+1.0.
+
 ## Test command
 
-CI runs `.ci/run`, which installs what it needs (Debian's make, python3,
-numpy and pytest; Debian's FPGA tools only where the machine lacks them) and
-then runs:
+CI runs `.ci/run`, which installs what it needs through
+`scripts/install_packages.sh` (Debian's make, python3, numpy, pytest and
+rumur; Debian's FPGA tools only where the machine lacks them; sby and yices
+must be installed) and then runs:
 
     $ make -k -j8 -O test
 
 `make test` lints the whole RTL with Verilator, runs the Python unit tests
-(model, host protocol, LPF, crossing, timing-summary, I/O, path-profile and
-release-summary checks), every unit testbench, the 39 top-level tests on
-short frames (six at a time), a Verilator lint of the top-level bench's own
-files, the four-state run in Icarus, synthesizes the whole design with Yosys
-(read_slang, synth_ecp5), packs it with `nextpnr-ecp5 --pack-only` on the
-LPF, and runs the planted-fault table (tests/mutants.tsv, four at a time).
-Debian's own Yosys has no read_slang, so a machine without the installed
-Yosys cannot run synthesis. The parts run side by side, and `-k` lets every
-part finish after one has failed, so the run shows each failure and fails
-at the end.
+(model with the curvature term and its 1.0 identity, host protocol, LPF,
+crossing, timing-summary, I/O, path-profile, release-summary, image-record
+and unchanged-constraint checks), every unit testbench with the curvature
+proof of the engine and the bounded check of the asynchronous FIFO, the
+top-level tests on short frames on the upgrade image (ten at a time) and
+the boot tests on a second bench built from the golden image's RTL of
+f7bffcd (two at a time), a Verilator lint of the top-level bench's own
+files, the four-state run in Icarus on the upgrade image, synthesizes the
+upgrade image with Yosys (read_slang, synth_ecp5), packs it with
+`nextpnr-ecp5 --pack-only` on the LPF, compares the LPF and port list with
+f7bffcd, and runs the planted-fault table (tests/mutants.tsv, four at a
+time). The golden bench, the C1 boot test and the model's identity test
+take f7bffcd from git, so a clone without that commit in its history fails
+them. Debian's own Yosys has no read_slang, so a machine without the
+installed Yosys cannot run synthesis. The parts run side by side, and `-k`
+lets every part finish after one has failed, so the run shows each failure
+and fails at the end.
 
 Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below again from committed files, parts side by side (about three hours) |
-| `make accuracy` | bit-exact model on ten full synthetic sheets, 900 searches each |
+| `make release` | the packages, then every result below again from committed files, parts side by side |
+| `make golden` | the release 1.0 golden image rebuilt from f7bffcd with its own flow, seed 3, and its sha256 compared with an earlier build |
+| `make accuracy` | bit-exact model on ten flat and ten curved full synthetic sheets, 900 searches each, and the affine-only result on the curved ones |
 | `make model` | both Murphi models of the host protocol (Debian's rumur) |
-| `make pnr SEED=n` | place and route of the whole image (`IMAGE=upgrade` for the upgrade image); no bitstream unless every clock and hold is met |
+| `make pnr SEED=n` | place and route of the upgrade image; no bitstream unless every clock and hold is met; sha256 and tool versions beside the bitstream |
 | `make timing-report` | timing, hold and resource summary of the seeds' logs |
 | `make io-check` | I/O cells, their clocks and delays and the SDRAM pad clock phase of a routed image |
 | `make path-profile` | every endpoint of a routed image within 1 ns of failing, grouped by launching and capturing unit, and each unit's worst slack |
-| `make floorplan-check` | every engine in its region and the room each region keeps for the curvature term |
-| `make cdc-check` | clock-crossing check of the netlist, with `CDC_REPORT=` also of the routed delays |
-| `make top-full` | one full-size sheet, the field-limit region and the largest region tile through the top-level testbench |
-| `make top-rates` | three full sheets at 50 a second (even and one-sided) and the host latency run |
+| `make floorplan-check` | every engine's block RAMs and multipliers in its region, and the room left in each |
+| `make cdc-check` | clock-crossing check of the netlist, with `CDC_REPORT=` also of the routed delays, the bad-line bitmap included |
+| `make unchanged-check` | LPF, port list, top-level ports and PLL settings of the upgrade against the golden netlist |
+| `make top-full`, `make top-full-curved` | one full-size sheet, the field-limit region and the largest region tile; the full sheet with the largest allowed bow |
+| `make top-rates`, `make top-rates-curved` | three full sheets at 50 a second (even and one-sided, a claim behind a repeat) and the host latency run, flat and with the largest allowed bow |
 | `make top-coverage` | line coverage of the RTL over the CI top-level tests |
 | `make top-netlist` | top_short on the synthesized netlist with the primitive models of sim/netlist |
+| `make top-phy-power-up` | the 10 ms PHY reset from power-up (432 s) |
+| `make fifo-formal`, `make tiles-formal` | bounded checks of the asynchronous FIFO alone and of the tile epoch step |
 | `make <unit>-ooc`, `make ooc` | out-of-context timing of one unit (or all) at its clock plus a third |
 
 `build/` holds every result and is rebuilt from committed files;
@@ -62,10 +80,37 @@ content of its inputs changes.
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
 
-## Release 1.0
+## Release 2.0 (upgrade image, not released yet)
+
+The tree at the commit of this README builds the 2.0 upgrade image (VERSION
+0x00030200): the curvature term in every engine and in the scheduler,
+descriptor word 11 and the CURVED status bit (specification, section
+*Curvature term*), with the fixes of 1.0's open items listed below. The
+release run of 2.0 (`make release` from a fresh clone of one commit) has
+not been made, so no figure below is a release figure. Each names the run
+and commit it comes from.
+
+| Target | State | Record |
+|---|---|---|
+| 98% of tie-points within a quarter pixel | met in the model: flat sheets 99.13% (8,922 of 9,000), curved sheets with the term 98.26% (8,843 of 9,000), every miss listed; the affine-only model on the curved sheets 59.47% (613f99b) | runs/accuracy.md |
+| K = 0 gives the 1.0 records | met in the model: the 1.0 model of f7bffcd and the present one give identical records on every scene, scenario and accuracy sheet tested (`test_release_identity.py`); the 1.0 engine vectors pass unchanged on the engine | runs/accuracy.md, runs/ooc-engine.md |
+| every clock and hold met on the committed seed and one other, four reported | @@PNR@@ | runs/pnr-upgrade.md |
+| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list byte-equal to f7bffcd in CI; on 698184f 42 ports and both PLLs equal to f7bffcd's netlist | runs/pnr-upgrade.md |
+| engine a third above its clock out of context with the term | met: 184.37, 189.39 and 189.29 MHz against 150 (222a56a); the term costs 193 TRELLIS_COMB, 253 FF and one MULT18X18D per engine | runs/ooc-engine.md |
+| scheduler and builder a third above their clocks out of context | met on three seeds each: scheduler 154.37, 158.43, 159.46 MHz against 150 (d0f5609); builder on its channel 181.49, 177.18, 181.23 MHz against 167 (e44d88a); the other units were not rerun on this tree | runs/ooc-sched.md, runs/ooc-sdram.md |
+| golden image unchanged | met: `make golden` rebuilt f7bffcd, seed 3, with sha256 d15f6249...c89e45, the hash of the earlier build of 3d9d561 with the same tools | runs/pnr-upgrade.md |
+| top-level tests bit-exact against the model on the upgrade image | @@CI@@ | doc/test_plan.rst |
+| C1 to C5 of the curvature review | tests named in doc/design_review.rst; the rate runs with the largest bow, coverage and the netlist smoke test wait for the release run | doc/design_review.rst |
+| full size, rates, R2 and R10 on the upgrade image, flat and curved | not run on this tree | |
+| 90% line coverage, netlist smoke test | not run on this tree | |
+| no unknown control output after reset (Icarus) | met on the upgrade image: 0 errors in 66,462 checks (ac2aa40) | runs/top-xprop.md |
+| a planted fault caught in every unit | 26 active rows caught in the CI's table run of @@CIC@@, rows 27 to 30 drawn in the lines the term added (row 27 caught by lint only); row 15 now caught by the camera's training-time check | runs/mutants.md |
+
+## Release 1.0 (golden image)
 
 Release 1.0 is commit f7bffcd: the golden image (VERSION 0x00000100) and the
-upgrade image (VERSION 0x00010100). Every figure in the table below comes
+upgrade image (VERSION 0x00010100). Its golden image, seed 3, is the one in
+every board's flash. Every figure in the table below comes
 from one `make release` run of that commit in a fresh clone with an empty
 build folder and no allow-fail option (record *Release 1.0*), except the CI
 figure. Commits after f7bffcd change tests, flow checks and documents only,
@@ -114,7 +159,93 @@ run.
 
 ## Known issues
 
-Every item is open, with its reason.
+Every item is open, with its reason. The golden image keeps the issues of
+release 1.0 as built. The upgrade image's list is that of the tree.
+
+### Upgrade image (release 2.0 tree)
+
+- The release run of 2.0 has not been made. Not run on this tree: the
+  full-size sheet, the rate runs, R2 and the field-limit region (flat and
+  with the largest bow), line coverage, the netlist smoke test, the
+  crossing check with a routed report, and the out-of-context runs of the
+  camera, bridge (seed 3), flash, tiles and glue units.
+- sys_clk has little margin in the whole upgrade image, and which seeds meet
+  it changes with small RTL changes: 3 of 4 on 698184f, 2 of 4 on d0105f4
+  (the committed seed 3 among the misses, 123.85 MHz, on the SDRAM
+  arbiter's host latency ages), @@PNRI@@ (record *Upgrade image place and
+  route*). The worst sys_clk paths are in the SDRAM channels' command plan
+  and arbiter, mostly routing.
+- The curved accuracy figure, 98.26%, is 0.26 points above the target. The
+  extra misses against flat sheets come with label translation, most likely
+  an extra slope that a label printed off the bend's fixed column adds and
+  the host cannot know; no run isolated it.
+- The largest allowed bow adds one G0 tile row on most templates and two on
+  a few, not the plan's three, because the bound holds on the widest list
+  (G2) and the G0 lists are shorter in G0 pixels. The curved rate runs
+  therefore do not reach the plan's estimate of about 74% of channel A one
+  sided.
+- `top_curved_engine_reset` uses the engine_clk reset aim of the 1.0
+  first-cycle test and lands with curved contexts busy by timing, not by
+  construction.
+- A third sheet handed off while two wait for the scheduler is dropped, with
+  no run and no end-of-sheet record (ports and registers note). It needs a
+  sheet aborted at trigger N + 2 that is still draining one trigger period
+  later. No counter shows the drop.
+- The DAMAGED bit of a job of sheet N that ends ABORTED at trigger N + 2 is
+  not specified, because sheet N + 2 clears the slot's bad-line map while
+  sheet N drains. The HELD BITMAP assertion exempts that case.
+- Loads issued before an abort still complete, and their length and the
+  time from trigger N + 2 to the first write into the slot were not bounded
+  by reading.
+- A bad-line count taken when a sheet starts, not at hand-off, can carry the
+  next frame's count for a sheet that waits past the next trigger (found by
+  reading, no test).
+- The asynchronous FIFO's new flush handshake is checked by `make
+  fifo-formal` to 50 steps (at most 25 edges per clock, two resets close
+  together), not proven; an unbounded attempt ran 27 minutes without a
+  result. Its covers are not run. With the output register the read side
+  refuses one cycle later than before. The top-level camera double-reset
+  tests reach the pixel FIFO, not the asynchronous FIFO.
+- A frame size write is refused only while acquisition is open. A half
+  closed early (deadline, clock loss, overrun) can still have lines in the
+  pixel FIFO or on the link when a write between sheets reaches them. The
+  refused write's read-back check was not seen failing by its own message.
+- The order of requests between engines at the tile distribution was not
+  read beyond its comment, and no test covers requests of several engines
+  on one channel. The engines' stall behind a full result path is read from
+  the RTL and has no top-level test. A repeat chosen before a RESULT_ACK is
+  still sent.
+- The full-length runs use about twice the CPU per simulated millisecond of
+  94d40e6 (down from three times): most of the rest is the bench's waits on
+  associative arrays in tb_top.sv and the rate tests (record *Domain resets
+  and review cases at the top level*). No full-length run was timed on this tree.
+- The claim behind a repeat in the full-length rate runs assumes each
+  sheet's first record follows its press as the previous sheet's did, within
+  about 7 us; top_r2_host_latency has two sheets and so one try. It was seen
+  working in top_rate_short only.
+- The curvature proof takes the multiplier primitive's product as given;
+  end-to-end forms did not finish in 15 minutes. It covers sx and sy at the
+  split stage, not fx, fy, blanking or later stages.
+- Planted fault row 27 is caught by lint only. No drawn row fell on the
+  level shift, the alignment, mult_curve's operands, the sx delay or the
+  zeroing of K for regions (the proof and the scheduler's curved cases cover
+  them). Rows 19 and 25 are caught by lint only, rows 4, 11 and 17 are
+  equivalent.
+- The scheduler uses about 8,340 TRELLIS_COMB out of context against the
+  plan's 4,000, and the bridge about 5,100 against 4,500. The sequencer,
+  flash updater and watchdog group is about 2,090 against 2,000 since the
+  sequencer holds two waiting sheets.
+- The CI needs f7bffcd in the clone's history (golden bench, C1 boot test,
+  model identity test), so a shallow clone fails them.
+- eth_tx_ctl and eth_txd with sys_clk stopped mid-frame, the boot tests'
+  scaled flash times, the two received frames the bridge holds, the
+  wall-clock test limits and the tile return port reached only by a forced
+  valid stand as in the golden image's list.
+
+### Golden image (release 1.0, as built)
+
+These are the issues of f7bffcd, unchanged, since the golden image is never
+rebuilt from a later tree.
 
 - The full-length runs use three times the CPU per simulated millisecond
   of earlier trees (top_r10_field_limit 10,456 s against 3,436 s on
