@@ -29,7 +29,7 @@ and y neighbours of every pixel).
 | 4 | drawn | camera | `cfg_width` port one bit wider | camera-test | equivalent | | not run |
 | 5 | drawn | camera | `match_now[lane] = 1'b0;` | camera-test, one stream case | caught | | 54 s |
 | 6 | chosen | engine (tile crossbar) | `pixel_b <= bank_pixel[parity_bank ^ 2'b10];` | engine-test | caught | 31 s | 33 s |
-| 7 | chosen | tiles | `if (restarted) epoch <= epoch + 1'b0;` | tiles-test, dist | caught | 73 s | 40 s |
+| 7 | chosen | tiles | `if (restarted) epoch <= epoch + 1'b0;` | tiles-test, dist | caught up to f7bffcd, missed since 77f56b4 | 73 s | 40 s |
 | 8 | chosen | scheduler | `l_lt <= total_l <= total;` | sched-test | caught | 92 s | 86 s |
 | 9 | chosen | Ethernet bridge | `decide_replay <= req_seq != last_sequence && stored_valid;` | eth-test, unit run | caught | 177 s | 62 s |
 | 10 | chosen | flash | `reading_mark = scan_found && scan_confirm == 8'h00;` | flash-test, `top_b_trial_mark_boots` | caught | 379 s | 117 s |
@@ -445,3 +445,16 @@ that fault was equivalent and the model rightly saw nothing.
 - Anchors were last checked against the tree of 0d56881, where every
   row still applies. RTL that changes later can move an anchor, and
   `make mutants` then fails on the row.
+
+## Row 7 after the FIFO flush fix
+
+In the CI table run of 13f4324, row 7 (the tile distribution's epoch step
+left out) was missed by `tiles-test TILES_PARTS=dist` in 19 s. The bench
+case that caught it resets engine_clk again just after the first flush
+request has fallen, and it relied on the asynchronous FIFO ending the
+second flush on the stale acknowledge of the first. The flush handshake of
+77f56b4 waits for the acknowledge to fall before it asks again, so no stale
+request is fetched and the epoch step is not needed in that case. We have
+not shown that the step is redundant in every case, so the row is a listed
+miss, not an equivalent fault, and no row was drawn in its place.
+
