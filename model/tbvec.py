@@ -575,15 +575,19 @@ def curved_setup(settings, entries, frames_height=None):
     return host, levels
 
 
-def curved_scenario(name, settings, entries, choose, closed_sheet=None, flatten=True):
-    """A short curved scenario. choose(job number, lists) gives each search's K."""
+def curved_scenario(name, settings, entries, choose, closed_sheet=None, flatten=True, same_frames=False):
+    """A short curved scenario. choose(job number, lists) gives each search's K.
+
+    With same_frames, sheet 1 repeats sheet 0's frames, so its tile loads follow sheet 0's in time.
+    """
     host, levels = curved_setup(settings, entries)
     curves = {}
     for job in search.read_job_table(host, 0):
         if isinstance(job, search.SearchJob):
             curves[job.number] = choose(job.number, template_lists(host, job)[1])
     bend([host], levels, {number: k for number, k in curves.items() if k}, flatten)
-    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(2)]
+    plans = [SheetPlan(n, [synth.render(settings, 0 if same_frames else n, half) for half in (0, 1)])
+             for n in range(2)]
     if closed_sheet is not None:
         plans[closed_sheet].closed = [False, True]
     scenario = Scenario(name, settings.width, settings.height, host, plans,
@@ -602,6 +606,16 @@ def curved(settings):
     signs = {0: 1, 2: -1, 3: 0, 4: -1, 5: 1}
     scenario, _ = curved_scenario("curved", settings, entries,
                                   lambda number, lists: signs[number] * (largest_curve(lists) // 2))
+    return scenario
+
+
+def curved_repeat(settings):
+    """The jobs of curved on two sheets with the same frames, for the aimed engine_clk reset."""
+    entries = [("search", 0, (40, 16)), ("region", 0, 1), ("search", 0, (64, 16)), ("search", 0, (88, 16)),
+               ("search", 1, (40, 16)), ("search", 1, (64, 16)), ("region", 1, 0)]
+    signs = {0: 1, 2: -1, 3: 0, 4: -1, 5: 1}
+    scenario, _ = curved_scenario("curved_repeat", settings, entries,
+                                  lambda number, lists: signs[number] * (largest_curve(lists) // 2), same_frames=True)
     return scenario
 
 
@@ -848,6 +862,8 @@ def make(name, width=None, height=None):
         return rate_one_sided(settings)
     if name == "curved":
         return curved(settings)
+    if name == "curved_repeat":
+        return curved_repeat(settings)
     if name == "curved_bow":
         return curved_bow(settings)
     if name == "curved_closed":
@@ -867,7 +883,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--scenario", action="append", choices=["short", "r3", "r10", "r10_short", "full", "rate_even", "rate_one_sided",
                                                                   "edge", "bad_pairs", "rebuilt",
-                                                                  "silent", "curved", "curved_bow", "curved_closed",
+                                                                  "silent", "curved", "curved_repeat", "curved_bow", "curved_closed",
                                                                   "curved_tall", "full_curved", "rate_even_curved",
                                                                   "rate_one_sided_curved"])
     parser.add_argument("--width", type=int, help="frame width of short and r3")

@@ -22,7 +22,7 @@
         custom_body = 1'b1;
       end
       "top_curved_engine_reset": begin
-        flow_scenario = "curved";
+        flow_scenario = "curved_repeat";
         flow_name = "top_first_cycle_tile_return";
         custom_body = 1'b1;
       end

@@ -40,7 +40,7 @@ TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT
 .PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
 # Vectors of the curved tests, written by tb-vectors with the others.
-TB_SCENARIOS += curved curved_bow curved_closed curved_tall
+TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
 
 # GOLDEN IMAGE BENCH
 # The golden image in every board's flash is the release 1.0 build, so the
