@@ -708,7 +708,8 @@ release runs too.
        but not in sheet 1. On 9db3046, moving sheet 3's press from -2,000
        to +2,000 ns in 80 ns steps gave 36 of 51 passes, with the misses
        offered 7.7 to 8.4 us after the aimed time or before the choice.
-       The aim is not fixed yet.
+       The aim is not fixed yet, and the test is listed in
+       tests/top/known_misses.txt.
    * - ``top_rate_short``
      - Two short sheets one press period apart through the body of the
        rate tests: host reads and ring resends in every window, the window
@@ -929,7 +930,9 @@ the engines at every level that its search runs, and no other K does.
      - fails on the 1.0 RTL of 357ce08 (CURVED missing); pass on f565cde
        (19 s)
    * - ``top_curved_engine_reset``
-     - CI, the flow of ``top_first_cycle_tile_return`` on scenario curved:
+     - CI, the flow of ``top_first_cycle_tile_return`` on scenario
+       curved_repeat (the jobs of curved, sheet 1 with sheet 0's frames, so
+       the aimed reset finds sheet 1's loads where sheet 0's were):
        an engine_clk reset with a load pending while at least one busy
        context is on a curved operation, a word taken at each tile return
        FIFO's write side in its first ready edge after the release and
@@ -937,7 +940,11 @@ the engines at every level that its search runs, and no other K does.
      - exists
      - fails on the 1.0 RTL of 357ce08 (no curved operation at the reset);
        pass on f565cde, four busy contexts on a curved operation at the
-       reset (28 s)
+       reset (28 s). With the aim of the reset group changed to time the
+       request from sheet 0, it failed on curved (no tile load held at the
+       reset, sheet 1 loading at other times) and passes on curved_repeat
+       at d9604a2 (2.2 ns off the aim, one tile load pending, two busy
+       contexts on a curved operation, 15 s)
    * - ``top_full_curved``
      - ``make top-full-curved``, full length: scenario full_curved, the
        table of ``top_full`` with the largest allowed bow on every

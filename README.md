@@ -90,21 +90,37 @@ release run of 2.0 (`make release` from a fresh clone of one commit) has
 not been made, so no figure below is a release figure. Each names the run
 and commit it comes from.
 
+Open items of 1.0 fixed in the upgrade image, each with its test in the
+test plan: the asynchronous FIFO's flush after a second reset
+(`make fifo-formal`, `make tiles-formal`), the abort at trigger N + 2 and an
+abort in or before the start cycle (`seq_slot_reuse_abort`,
+`abort_start`, `top_guard_abort_trigger_n2`, `top_guard_abort_at_start`),
+trigger overruns and waiting sheets in the sequencer, frame size writes
+refused while acquisition is open (SIZE_REFUSALS), the camera status
+fields, WIDTH_ERRORS and SDRAM_STATUS bit 2, end-packet repeats sent oldest
+first, ARP and ICMP echo at the top level (`top_host_arp_icmp`) with the ARP
+branches no longer counted without a frame, the camera's training time
+(planted fault row 15 caught), a make target for top_phy_power_up, a routed
+bound for the bad-line bitmap in the crossing check, the scheduler and the
+builder on its channel out of context, a package step shared by the CI and
+the release, and the bench's probe cost (about half of the earlier CPU per
+simulated millisecond).
+
 | Target | State | Record |
 |---|---|---|
 | 98% of tie-points within a quarter pixel | met in the model: flat sheets 99.13% (8,922 of 9,000), curved sheets with the term 98.26% (8,843 of 9,000), every miss listed; the affine-only model on the curved sheets 59.47% (613f99b) | runs/accuracy.md |
 | K = 0 gives the 1.0 records | met in the model: the 1.0 model of f7bffcd and the present one give identical records on every scene, scenario and accuracy sheet tested (`test_release_identity.py`); the 1.0 engine vectors pass unchanged on the engine | runs/accuracy.md, runs/ooc-engine.md |
-| every clock and hold met on the committed seed and one other, four reported | @@PNR@@ | runs/pnr-upgrade.md |
+| every clock and hold met on the committed seed and one other, four reported | met on 13f4324 (run I, with allow-fail for the reports; not a release run): the committed seed 3 (sys_clk 135.65, engine_clk 126.44 MHz), seed 1 (134.43, 127.84) and seed 4 (129.30, 116.81) meet every clock with no hold violation; seed 2 misses (121.65, 111.56); 49,935 TRELLIS_COMB, 103 MULT18X18D; floorplan, I/O and routed crossing checks pass on seed 3 | runs/pnr-upgrade.md |
 | pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list byte-equal to f7bffcd in CI; on 698184f 42 ports and both PLLs equal to f7bffcd's netlist | runs/pnr-upgrade.md |
 | engine a third above its clock out of context with the term | met: 184.37, 189.39 and 189.29 MHz against 150 (222a56a); the term costs 193 TRELLIS_COMB, 253 FF and one MULT18X18D per engine | runs/ooc-engine.md |
 | scheduler and builder a third above their clocks out of context | met on three seeds each: scheduler 154.37, 158.43, 159.46 MHz against 150 (d0f5609); builder on its channel 181.49, 177.18, 181.23 MHz against 167 (e44d88a); the other units were not rerun on this tree | runs/ooc-sched.md, runs/ooc-sdram.md |
 | golden image unchanged | met: `make golden` rebuilt f7bffcd, seed 3, with sha256 d15f6249...c89e45, the hash of the earlier build of 3d9d561 with the same tools | runs/pnr-upgrade.md |
-| top-level tests bit-exact against the model on the upgrade image | @@CI@@ | doc/test_plan.rst |
+| top-level tests bit-exact against the model on the upgrade image | met with one listed miss: `make -k -j8 -O test` on d9604a2 passed (46 of 47 top-level tests on the upgrade image, `top_s7_claim_during_repeat` a known miss whose aim no longer lands, every record of it matching the model; 4 of 4 boot tests on the golden image's RTL; 596 Python tests; every unit test with the curvature proof and the FIFO check; lint, testbench lint, four-state run, synthesis, pack and the constraint comparison) | doc/test_plan.rst |
 | C1 to C5 of the curvature review | tests named in doc/design_review.rst; the rate runs with the largest bow, coverage and the netlist smoke test wait for the release run | doc/design_review.rst |
 | full size, rates, R2 and R10 on the upgrade image, flat and curved | not run on this tree | |
 | 90% line coverage, netlist smoke test | not run on this tree | |
 | no unknown control output after reset (Icarus) | met on the upgrade image: 0 errors in 66,462 checks (ac2aa40) | runs/top-xprop.md |
-| a planted fault caught in every unit | 26 active rows caught in the CI's table run of @@CIC@@, rows 27 to 30 drawn in the lines the term added (row 27 caught by lint only); row 15 now caught by the camera's training-time check | runs/mutants.md |
+| a planted fault caught in every unit | met: 26 active rows caught in the CI's table run of d9604a2, rows 27 to 30 drawn in the lines the term added (row 27 caught by lint only); row 15 now caught by the camera's training-time check; row 7 missed since the FIFO flush fix took away the case that caught it; rows 4, 11 and 17 equivalent | runs/mutants.md |
 
 ## Release 1.0 (golden image)
 
@@ -172,7 +188,7 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 - sys_clk has little margin in the whole upgrade image, and which seeds meet
   it changes with small RTL changes: 3 of 4 on 698184f, 2 of 4 on d0105f4
   (the committed seed 3 among the misses, 123.85 MHz, on the SDRAM
-  arbiter's host latency ages), @@PNRI@@ (record *Upgrade image place and
+  arbiter's host latency ages), 3 of 4 on 13f4324 (seed 2 missing) (record *Upgrade image place and
   route*). The worst sys_clk paths are in the SDRAM channels' command plan
   and arbiter, mostly routing.
 - The curved accuracy figure, 98.26%, is 0.26 points above the target. The
@@ -226,6 +242,13 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 - The curvature proof takes the multiplier primitive's product as given;
   end-to-end forms did not finish in 15 minutes. It covers sx and sy at the
   split stage, not fx, fy, blanking or later stages.
+- Planted fault row 7 (the tile distribution's epoch step) is missed since
+  the asynchronous FIFO's flush fix removed the case that caught it, and
+  whether the step is now redundant has not been shown.
+  `top_s7_claim_during_repeat` is a known miss: its aim no longer lands,
+  because sheet 3's first record comes about 8 us later than sheet 1's,
+  the issuer's fixed priority having kept engine 3 waiting about 950
+  engine_clk cycles (no bound on that wait is specified).
 - Planted fault row 27 is caught by lint only. No drawn row fell on the
   level shift, the alignment, mult_curve's operands, the sx delay or the
   zeroing of K for regions (the proof and the scheduler's curved cases cover
