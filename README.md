@@ -90,6 +90,11 @@ release run of 2.0 (`make release` from a fresh clone of one commit) has
 not been made, so no figure below is a release figure. Each names the run
 and commit it comes from.
 
+The CI figure of the tree: `.ci/run` on a clean clone of 4faeed6 with
+`CI=true` and an empty HOME passed in 8 min 36 s (the test command 514 s),
+with both benches built, 46 of 47 top-level tests and the known miss, the
+4 golden boot tests, 596 Python tests and 26 of 26 active planted faults.
+
 Open items of 1.0 fixed in the upgrade image, each with its test in the
 test plan: the asynchronous FIFO's flush after a second reset
 (`make fifo-formal`, `make tiles-formal`), the abort at trigger N + 2 and an
