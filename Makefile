@@ -45,7 +45,9 @@ ooc: engine-ooc sched-ooc eth-ooc flash-ooc pyramid-ooc sdram-ooc tiles-ooc glue
 # The packages come first, by the same script as the CI's. The inputs that
 # several parts share (the CI test vectors, the top-level bench, the upgrade
 # image's netlist) are made next, so no two parts write one file. The
-# full-size vectors are written by the one part that reads them. Then the
+# full-size vectors are written by the one part that reads them. The full
+# sheet and the rate runs run twice, with K = 0 and with the largest allowed
+# bow on every template (top-full-curved, top-rates-curved). Then the
 # parts run side by side, each into its own log with its status and wall
 # time, and the checks on the routed committed seed follow. A failing part
 # does not stop the others, and the target fails at the end. The seeds are
@@ -55,8 +57,9 @@ RELEASE_SEEDS ?= 3 1 2 4
 RELEASE_JOBS  ?= 12
 RELEASE_DIR   ?= $(BUILD)/release
 RELEASE_SEED  := $(firstword $(RELEASE_SEEDS))
-RELEASE_PARTS := top-rates top-full top-coverage $(addprefix pnr-seed,$(RELEASE_SEEDS)) golden \
-                 test ooc top-netlist netlist-prims netlist-faults accuracy model
+RELEASE_PARTS := top-full top-rates-curved top-rates top-coverage top-full-curved \
+                 $(addprefix pnr-seed,$(RELEASE_SEEDS)) golden test ooc top-netlist netlist-prims netlist-faults \
+                 accuracy model top-phy-power-up
 RELEASE_CHECKS := timing-report cdc-check io-check path-profile floorplan-check unchanged-check
 
 pnr-seed%: $(SYNTH_DIR)/flufftail.json
