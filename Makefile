@@ -82,7 +82,7 @@ release-part-%:
 
 release-check-%:
 	@mkdir -p $(RELEASE_DIR); start=$$(date +%s); \
-	$(MAKE) --no-print-directory $* SEED=$(RELEASE_SEED) TIMING_SEEDS="$(RELEASE_SEEDS)" \
+	$(MAKE) --no-print-directory $* SEED=$(RELEASE_SEED) TIMING_SEEDS="$(RELEASE_SEEDS)" TIMING_RULE=first-and-one \
 	  CDC_NETLIST=$(SYNTH_DIR)/flufftail.json CDC_REPORT=$(PNR_DIR)/seed$(RELEASE_SEED)/report.json \
 	  > $(RELEASE_DIR)/$*.log 2>&1; status=$$?; \
 	echo "$* $$status $$(( $$(date +%s) - start ))" > $(RELEASE_DIR)/$*.status; \

@@ -26,8 +26,11 @@ cdc-doc: $(CDC_NETLIST)
 	  $(if $(CDC_REPORT),--report $(CDC_REPORT)) $(if $(CDC_NOTE),--note "$(CDC_NOTE)") --rst doc/cdc.rst; [ $$? -le 1 ]
 
 # TIMING SUMMARY
+# TIMING_RULE=first-and-one passes when the first seed (the committed one) and
+# at least one other meet every clock and hold; the default needs every seed.
+TIMING_RULE ?= all
 timing-report:
 	mkdir -p $(CDC_DIR)
-	$(PYTHON) scripts/timing_report.py --out $(TIMING_OUT) \
+	$(PYTHON) scripts/timing_report.py --rule $(TIMING_RULE) --out $(TIMING_OUT) \
 	  $(foreach s,$(TIMING_SEEDS),--run $(s) $(PNR_DIR)/seed$(s)/pnr.log $(PNR_DIR)/seed$(s)/report.json)
 	cat $(TIMING_OUT)

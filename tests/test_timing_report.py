@@ -9,8 +9,8 @@ TIMING = ROOT / "scripts" / "timing_report.py"
 CASES = ROOT / "tests" / "cases" / "timing"
 
 
-def timing(*runs):
-    command = [sys.executable, str(TIMING)]
+def timing(*runs, rule=None):
+    command = [sys.executable, str(TIMING)] + (["--rule", rule] if rule else [])
     for seed, log, report in runs:
         command += ["--run", seed, str(CASES / log), str(CASES / report)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
@@ -30,6 +30,31 @@ def test_missed_clock():
     code, output = timing(("1", "slow_log.txt", "slow.json"))
     assert code == 1
     assert "47.80 (fail)" in output
+
+
+def test_missed_clock_without_allow_fail():
+    # nextpnr without --timing-allow-fail prints the missed clock as ERROR
+    code, output = timing(("1", "slow_error_log.txt", "slow.json"))
+    assert code == 1, output
+    assert "47.80 (fail)" in output
+
+
+def test_rule_committed_and_one_other():
+    code, output = timing(("3", "good_log.txt", "good.json"), ("1", "slow_error_log.txt", "slow.json"),
+                          ("2", "good_log.txt", "good.json"), rule="first-and-one")
+    assert code == 0, output
+    assert "seeds 2 meet them: met." in output
+    code, output = timing(("3", "good_log.txt", "good.json"), ("1", "slow_error_log.txt", "slow.json"),
+                          rule="first-and-one")
+    assert code == 1, output
+    assert "no other seed meets them: NOT MET." in output
+    code, output = timing(("3", "slow_error_log.txt", "slow.json"), ("1", "good_log.txt", "good.json"),
+                          ("2", "good_log.txt", "good.json"), rule="first-and-one")
+    assert code == 1, output
+    assert "Seed 3 does not meet them" in output
+    code, output = timing(("3", "good_log.txt", "good.json"), ("1", "hold_log.txt", "good.json"),
+                          rule="first-and-one")
+    assert code == 1, output
 
 
 def test_hold_violations_fail():
