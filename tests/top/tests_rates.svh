@@ -97,7 +97,7 @@
       rate_host_latency[2 * sheet + c] = value;
     end
     give_up = $realtime + 30ms;
-    while (rate_held_sheet == sheet && !rate_claim_taken.exists(sheet + 1) && $realtime < give_up) #(1us);
+    while (rate_held_sheet.exists(sheet) && !rate_claim_taken.exists(sheet + 1) && $realtime < give_up) #(1us);
     host.ack_sheet(16'(sheet));
   endtask
 
@@ -366,7 +366,11 @@
   localparam int  RATE_RESPONSE_BYTES = 8 + 42 + 16 + 1024 + 4 + 12;
 
   bit      rate_claim_met = 1'b0;               // a claim waited while a repeat frame left
-  int      rate_held_sheet = -1;                // sheet whose acknowledgement waits for the next claim
+  // Sheets whose acknowledgement waits for the next sheet's claim. One entry
+  // per sheet: at full size sheet k + 1 is pressed before sheet k's end
+  // packet, so a single held sheet number would be overwritten before sheet
+  // k's acknowledgement reads it, and sheet k + 1's aim would find no repeat.
+  bit      rate_held_sheet [int];
   realtime rate_claim_at [int];                 // first offer of a sheet's first record, by the bridge's count
   realtime rate_claim_taken [int];
   int      rate_claim_wait [int];               // cycles a claim was held while a repeat was busy
@@ -497,7 +501,7 @@
     wait_cameras_trained();
     for (int s = 0; s < sheets; s++) begin
       realtime next;
-      if (s + 1 < sheets && !rate_claim_met) rate_held_sheet = s;
+      if (s + 1 < sheets && !rate_claim_met) rate_held_sheet[s] = 1'b1;
       run_sheet(s);
       next = trigger_time[s] + period_ns * 1ns;
       if (s + 1 < sheets && !rate_claim_met) rate_aim_press(s + 1, next, next);
