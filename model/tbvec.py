@@ -738,7 +738,14 @@ def curved_tall(settings):
 
 
 def curve_every_search(scenario, settings):
-    """The rate runs' templates with the largest allowed bow, signs alternating by job number."""
+    """The rate runs' templates with the largest allowed bow, signs alternating by job number.
+
+    Sheet 1 carries sheet 0's frames. The rate runs aim sheet k's press so that
+    its first record meets a repeat of sheet k - 1's end packet, predicting the
+    first record from sheet k - 1's, within a window of about 14 us. With the
+    bow on every template that delay moved by 13 to 20 us between sheets of
+    other frames, and by about 2 us in the flat runs, so sheet 1's aim
+    is taken on the frames that sheet 0 measured. Sheet 2 keeps frames of its own."""
     levels = [pyramid.build(synth.render(settings, None, half)) for half in (0, 1)]
     curves = {}
     for job in search.read_job_table(scenario.host, 0):
@@ -747,6 +754,11 @@ def curve_every_search(scenario, settings):
             curves[job.number] = k if job.number % 2 == 0 else -k
     bend([scenario.host], levels, curves)
     scenario.name += "_curved"
+    if len(scenario.sheets) > 1:
+        scenario.sheets[1] = dataclasses.replace(scenario.sheets[1], frames=scenario.sheets[0].frames)
+        first, second = scenario.sheets[0], scenario.sheets[1]
+        scenario.checks.append(("sheet 1 has sheet 0's frames",
+                                lambda outputs: all(np.array_equal(a, b) for a, b in zip(first.frames, second.frames))))
 
     def all_curved(outputs):
         return all(result.status & search.CURVED for output in outputs for result, job in
