@@ -396,9 +396,13 @@ before the formats were fixed.
        bow is bounded at 2 G0 pixels, at most 3 added rows (about 74%
        one-sided). A template of fewer than 61 rows fits curved.
      - ``top_curved_tile_too_large`` (G0 tiles of 63, 65 and 63 rows, in
-       CI) passes. The rate runs with the largest allowed bow on every
-       template (``make top-rates-curved``, ``make top-full-curved``) are
-       built and not run yet.
+       CI) passes. The full sheet and the rate runs with the largest
+       allowed bow on every template (``make top-full-curved``, ``make
+       top-rates-curved``) pass in the release run of 9a5c35e: every record
+       bit-exact, every sheet's last record at most 13.971 ms after its
+       last line, channel A at most 72.5% of its bus one-sided (72.0%
+       flat), record *Release 2.0*. The bow adds one or two G0 rows, not
+       three, so the plan's 74% is not reached.
    * - C4
      - The 1.0 scheduler writes a slot's descriptor words only when it
        fetches a descriptor. A region job after a curved search, or a search
@@ -424,5 +428,8 @@ before the formats were fixed.
      - ``make golden`` on this machine gave sha256
        d15f624993becae654f4cbf756f7f1b1179720fe0ab88a6da0910b4437c89e45
        for f7bffcd, seed 3, with Yosys 0.69 and nextpnr-ecp5 0.11.1, the
-       hash of the earlier build of 3d9d561. The 2.0 release record with
-       both images' hashes is not made yet.
+       hash of the earlier build of 3d9d561. The release run of 9a5c35e
+       rebuilt it with the same hash and records it beside the upgrade
+       image's (seed 3, sha256
+       4505638f2c8290ec87439322b0241623422b319e6e0f1719bd1a5bce24650e22)
+       and the tool versions, record *Release 2.0*.

@@ -502,14 +502,16 @@ release runs too.
      - pass on its second run (end-of-sheet packet 12.54 ms after the last
        line), see the results; pass in the release run on f7bffcd (1,013
        records, end packet 12.746 ms after the last line, 3,994 s), record
-       *Release 1.0*
+       *Release 1.0*; pass on the upgrade image in the release run of
+       9a5c35e (end packet 12.688 ms, 1,183 s), record *Release 2.0*
    * - ``top_r10_field_limit``
      - ``make top-full``, full length: the region at
        the field limits (256 points, 255 x 255 translations) (R10).
      - exists
      - pass on 94d40e6: 160 ms simulated, 3,436 s of CPU, both region
        records bit-exact; pass in the release run on f7bffcd, 160 ms
-       simulated, 10,456 s of CPU, record *Release 1.0*
+       simulated, 10,456 s of CPU, record *Release 1.0*; pass in the
+       release run of 9a5c35e, 2,391 s of CPU, record *Release 2.0*
    * - ``top_regs_fields``
      - CI (``TOP_CI_REGS``): every register field that was changed to match
        the ports and registers note (section Differences between this note
@@ -728,7 +730,8 @@ release runs too.
        and end packet 13.56 ms after the last line; pass on 4d605fb, at
        most 13.715 ms, record *Full-rate runs through the top-level
        testbench*; pass in the release run on f7bffcd, at most 13.715 ms,
-       record *Release 1.0*
+       record *Release 1.0*; pass in the release run of 9a5c35e, at most
+       13.732 ms, both claim aims landed, record *Release 2.0*
    * - ``top_rate_one_sided``
      - ``make top-rates``, as ``top_rate_even`` with every search and region
        on camera A's half (R1).
@@ -736,7 +739,8 @@ release runs too.
      - pass on 53150df: last job record at most 12.59 ms after the last
        line, channel A bus share 71.9% in its window; pass on 4d605fb, same
        record; pass in the release run on f7bffcd, at most 12.588 ms and
-       71.9%, record *Release 1.0*
+       71.9%, record *Release 1.0*; pass in the release run of 9a5c35e, at
+       most 12.596 ms and 72.0%, record *Release 2.0*
    * - ``top_r2_host_latency``
      - ``make top-rates``, full length: host writes, read-backs and reads on
        both channels from 0.1 to 8 ms after the last line, across the next
@@ -747,7 +751,8 @@ release runs too.
      - pass on 53150df: 44,928 host words per channel counted exactly,
        worst latency 1,414 cycles; pass on 4d605fb and in the release run on
        f7bffcd, worst latency 1,717
-       cycles, same record
+       cycles, same record; pass in the release run of 9a5c35e, worst
+       latency 1,324 cycles, record *Release 2.0*
    * - ``top_r11_boot_golden``
      - The whole image boots from the flash model with an erased record, an
        unverified slot, and a slot that failed its verify. Each stays in
@@ -786,10 +791,11 @@ release runs too.
    * - ``top_phy_power_up``
      - As ``top_phy_management`` with the whole 10 ms PHY reset after the
        ctrl_clk reset. ``make top-phy-power-up``, outside CI, because it
-       runs longer than the CI aims for one test. The release target does
-       not list it.
+       runs longer than the CI aims for one test. The release target runs
+       it.
      - exists
-     - pass, 773 s (f4e30e8); pass, 432 s, run by hand on 4081f2c
+     - pass, 773 s (f4e30e8); pass, 432 s, run by hand on 4081f2c; pass,
+       211 s, in the release run of 9a5c35e, record *Release 2.0*
    * - ``top_guard_camera_reset_twice``
      - Camera A reset from RESET_CTRL a quarter into sheet 0's frame, and a
        second camera A request forced on the register bus's request for one
@@ -953,19 +959,27 @@ the engines at every level that its search runs, and no other K does.
        Against the plain table the G0 boxes of full_curved grow by one row
        (825 templates), two rows (62) or none (13), not by the three rows
        of the specification's estimate.
-     - exists, not run
+     - exists
      - built on f565cde and stopped after 400 s in its memory
-       preparation, no result
+       preparation, no result; pass in the release runs of e1dbab8 and
+       9a5c35e (1,013 records, 900 of 900 CURVED, end packet 12.894 ms
+       after the last line, 1,154 s), record *Release 2.0*
    * - ``top_rate_even_curved``, ``top_rate_one_sided_curved``,
        ``top_r2_host_latency_curved``
      - ``make top-rates-curved``, full length: the rate runs and the R2
        run on scenarios rate_even_curved and rate_one_sided_curved, three
        at a time, with the largest allowed bow on every template (design
-       review C3).
-     - exists, not run
+       review C3). Sheet 1 carries sheet 0's frames, so that its claim aim
+       is predicted on the frames it was measured on (sheet 2 has its own).
+     - exists
      - vectors written on f565cde; ``top_r2_host_latency_curved`` stopped
        after 400 s in its memory preparation, the other two after 100 s,
-       no result
+       no result; in the release run of e1dbab8 all three failed on the
+       claim aim alone (every record bit-exact, every deadline met); pass
+       in the release run of 9a5c35e: last record at most 13.971 ms after
+       the last line, channel A at most 72.5% one-sided, worst
+       HOST_LATENCY 1,306 cycles, 2,700 of 2,700 CURVED, every aim
+       landed, record *Release 2.0*
 
 The first cycle after each release is tested on these ports. The reasons
 why the other boundary ports cannot have a transfer waiting there are in

@@ -80,20 +80,32 @@ content of its inputs changes.
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
 
-## Release 2.0 (upgrade image, not released yet)
+## Release 2.0 (upgrade image)
 
-The tree at the commit of this README builds the 2.0 upgrade image (VERSION
-0x00030200): the curvature term in every engine and in the scheduler,
-descriptor word 11 and the CURVED status bit (specification, section
-*Curvature term*), with the fixes of 1.0's open items listed below. The
-release run of 2.0 (`make release` from a fresh clone of one commit) has
-not been made, so no figure below is a release figure. Each names the run
-and commit it comes from.
+Release 2.0 is the upgrade image of commit 9a5c35e, seed 3 (VERSION
+0x00030200, boot address 0): the curvature term in every engine and in the
+scheduler, descriptor word 11 and the CURVED status bit (specification,
+section *Curvature term*), with the fixes of 1.0's open items listed below.
+The golden image stays release 1.0 (next section), with its own known
+issues. Every figure in the table comes from one `make release` of 9a5c35e
+in a fresh clone with an empty build folder and no allow-fail option,
+53 min 06 s (record *Release 2.0*, runs/release-2.0.md), except the CI
+figure. Commits after 9a5c35e change documents only.
 
-The CI figure of the tree: `.ci/run` on a clean clone of 4faeed6 with
-`CI=true` and an empty HOME passed in 8 min 36 s (the test command 514 s),
-with both benches built, 46 of 47 top-level tests and the known miss, the
-4 golden boot tests, 596 Python tests and 26 of 26 active planted faults.
+Met: every clock and hold on the committed seed and two of the three
+others, the full sheet and the rate runs at full size flat and with the
+largest allowed bow, R2, R10, accuracy on curved and flat sheets, line
+coverage, the netlist smoke test, the four-state run, the Murphi models,
+the crossing, I/O, floorplan and unchanged-constraint checks, the golden
+image's hash, the engine out of context, and C1 to C5 of the curvature
+review each with a passing test or run. Open: seed 2 misses sys_clk and
+engine_clk, the tile distribution misses its out-of-context check on one
+seed of two, the path profile disagrees with nextpnr on engine_clk, and
+the items under *Known issues*.
+
+The CI figure: `.ci/run` on a clean clone of 4faeed6 with `CI=true` and
+an empty HOME passed in 8 min 36 s (the test command 514 s). The release
+run's CI part on 9a5c35e passed in 25 min 03 s beside eleven other parts.
 
 Open items of 1.0 fixed in the upgrade image, each with its test in the
 test plan: the asynchronous FIFO's flush after a second reset
@@ -108,24 +120,31 @@ branches no longer counted without a frame, the camera's training time
 (planted fault row 15 caught), a make target for top_phy_power_up, a routed
 bound for the bad-line bitmap in the crossing check, the scheduler and the
 builder on its channel out of context, a package step shared by the CI and
-the release, and the bench's probe cost (about half of the earlier CPU per
-simulated millisecond).
+the release, and the bench's probe cost.
 
 | Target | State | Record |
 |---|---|---|
-| 98% of tie-points within a quarter pixel | met in the model: flat sheets 99.13% (8,922 of 9,000), curved sheets with the term 98.26% (8,843 of 9,000), every miss listed; the affine-only model on the curved sheets 59.47% (613f99b) | runs/accuracy.md |
-| K = 0 gives the 1.0 records | met in the model: the 1.0 model of f7bffcd and the present one give identical records on every scene, scenario and accuracy sheet tested (`test_release_identity.py`); the 1.0 engine vectors pass unchanged on the engine | runs/accuracy.md, runs/ooc-engine.md |
-| every clock and hold met on the committed seed and one other, four reported | met on 13f4324 (run I, with allow-fail for the reports; not a release run): the committed seed 3 (sys_clk 135.65, engine_clk 126.44 MHz), seed 1 (134.43, 127.84) and seed 4 (129.30, 116.81) meet every clock with no hold violation; seed 2 misses (121.65, 111.56); 49,935 TRELLIS_COMB, 103 MULT18X18D; floorplan, I/O and routed crossing checks pass on seed 3 | runs/pnr-upgrade.md |
-| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list byte-equal to f7bffcd in CI; on 698184f 42 ports and both PLLs equal to f7bffcd's netlist | runs/pnr-upgrade.md |
-| engine a third above its clock out of context with the term | met: 184.37, 189.39 and 189.29 MHz against 150 (222a56a); the term costs 193 TRELLIS_COMB, 253 FF and one MULT18X18D per engine | runs/ooc-engine.md |
-| scheduler and builder a third above their clocks out of context | met on three seeds each: scheduler 154.37, 158.43, 159.46 MHz against 150 (d0f5609); builder on its channel 181.49, 177.18, 181.23 MHz against 167 (e44d88a); the other units were not rerun on this tree | runs/ooc-sched.md, runs/ooc-sdram.md |
-| golden image unchanged | met: `make golden` rebuilt f7bffcd, seed 3, with sha256 d15f6249...c89e45, the hash of the earlier build of 3d9d561 with the same tools | runs/pnr-upgrade.md |
-| top-level tests bit-exact against the model on the upgrade image | met with one listed miss: `make -k -j8 -O test` on d9604a2 passed (46 of 47 top-level tests on the upgrade image, `top_s7_claim_during_repeat` a known miss whose aim no longer lands, every record of it matching the model; 4 of 4 boot tests on the golden image's RTL; 596 Python tests; every unit test with the curvature proof and the FIFO check; lint, testbench lint, four-state run, synthesis, pack and the constraint comparison) | doc/test_plan.rst |
-| C1 to C5 of the curvature review | tests named in doc/design_review.rst; the rate runs with the largest bow, coverage and the netlist smoke test wait for the release run | doc/design_review.rst |
-| full size, rates, R2 and R10 on the upgrade image, flat and curved | not run on this tree | |
-| 90% line coverage, netlist smoke test | not run on this tree | |
-| no unknown control output after reset (Icarus) | met on the upgrade image: 0 errors in 66,462 checks (ac2aa40) | runs/top-xprop.md |
-| a planted fault caught in every unit | met: 26 active rows caught in the CI's table run of d9604a2, rows 27 to 30 drawn in the lines the term added (row 27 caught by lint only); row 15 now caught by the camera's training-time check; row 7 missed since the FIFO flush fix took away the case that caught it; rows 4, 11 and 17 equivalent | runs/mutants.md |
+| every clock and hold met on the committed seed and one other, four reported | met: seed 3 (committed) sys_clk 135.65, engine_clk 126.44 MHz; seed 1 134.43, 127.84; seed 4 129.30, 116.81; seed 2 misses (121.65, 111.56); no hold violation on any seed; 49,935 LUT4, 49,185 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.0.md |
+| each engine's worst engine_clk slack, committed seed | 1.29 to 2.30 ns (path profile, ranking only) | runs/release-2.0.md |
+| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list equal to f7bffcd, 42 ports and 2 PLLs equal to f7bffcd's netlist | runs/release-2.0.md |
+| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier build's hash; upgrade seed 3 sha256 4505638f...650e22, both with Yosys 0.69 and nextpnr-ecp5 0.11.1 | runs/release-2.0.md |
+| 98% of tie-points within a quarter pixel | met: curved sheets with the term 98.26% (8,843 of 9,000), affine-only 59.47%; flat sheets 99.13% | runs/release-2.0.md, runs/accuracy.md |
+| K = 0 gives the 1.0 records | met: every 1.0 CI top-level test passes on the upgrade image but the known miss `top_s7_claim_during_repeat`, whose 32 records all match the model (its aim fails); the 1.0 model of f7bffcd and the present one agree on every scene tested (`test_release_identity.py`) | runs/release-2.0.md, runs/accuracy.md |
+| full-size sheet, flat and with the largest bow | met: end packet 12.688 and 12.894 ms after the last line (16 ms), every record bit-exact, 900 of 900 CURVED | runs/release-2.0.md |
+| 50 sheets a second at full size, flat and with the largest bow | met: even and one-sided cases bit-exact, last record at most 13.971 ms after the last line; every claim-behind-a-repeat aim landed | runs/release-2.0.md |
+| channel A's one-sided share | 72.5% with the largest bow (72.0% flat) against the plan's estimate of about 74%, because the bow adds 1 or 2 G0 rows, not 3 | runs/release-2.0.md |
+| host latency (R2), flat and curved | met: worst 1,324 cycles against 7,000 | runs/release-2.0.md |
+| field-limit region (R10) | met: every record bit-exact over 160 ms | runs/release-2.0.md |
+| 90% line coverage of the upgrade RTL | met: 94.1% (4,698 of 4,991 lines) | runs/release-2.0.md |
+| smoke test on the upgrade netlist | met: top_short passes; 6 of 6 primitive checks, 12 of 12 model faults caught | runs/release-2.0.md |
+| no unknown control output after reset (Icarus) | met: 0 errors in 66,462 checks | runs/release-2.0.md |
+| host protocol model-checked | met: requests 1.39 M states, results 2.72 M, pipeline 0.51 M | runs/release-2.0.md |
+| engine a third above its clock out of context with the term | met: 178.38, 186.60, 193.54 MHz against 150 | runs/release-2.0.md |
+| every other unit a third above its clock out of context | not met: the tile distribution reaches 145.54 MHz on engine_clk on seed 1 against 150 (162.02 on seed 2); every other unit meets on every seed | runs/release-2.0.md |
+| crossings, I/O cells, floorplan on the committed seed | met: routed crossing check (bad-line bitmap 7.278 to 7.909 ns against 16.0), 59 taps, 2.500 ns pad clock, every engine's hard blocks in its region | runs/release-2.0.md |
+| path profile agrees with nextpnr | not met: engine_clk 116.52 against 126.44 MHz (carry chain) | runs/release-2.0.md |
+| C1 to C5 of the curvature review | met: each has a passing test or run named in the review table | doc/design_review.rst |
+| a planted fault caught in every unit | met: 26 of 26 active rows caught in the release run's CI part, rows 27 to 30 in the term's lines; row 7 missed, rows 4, 11 and 17 equivalent | runs/mutants.md |
 
 ## Release 1.0 (golden image)
 
@@ -134,8 +153,8 @@ upgrade image (VERSION 0x00010100). Its golden image, seed 3, is the one in
 every board's flash. Every figure in the table below comes
 from one `make release` run of that commit in a fresh clone with an empty
 build folder and no allow-fail option (record *Release 1.0*), except the CI
-figure. Commits after f7bffcd change tests, flow checks and documents only,
-and none changes the RTL.
+figure. The golden image is rebuilt from f7bffcd's own files by `make
+golden`, never from the tree.
 
 Met at release: every clock and hold on all four seeds and on the upgrade
 image, the stated rates at full size, accuracy, the host protocol models,
@@ -146,16 +165,14 @@ warning (fixed after it), two units miss their out-of-context target on
 one or two seeds of three, the path profile disagrees with nextpnr on
 engine_clk, and the items under *Known issues*.
 
-The CI figure comes from `.ci/run` on a clean clone of 02e4fb7 with
+The 1.0 CI figure comes from `.ci/run` on a clean clone of 02e4fb7 with
 `CI=true` and an empty HOME: green in 14 min 21 s, with 425 Python tests,
 every unit test, 39 top-level tests (ten at a time, the longest
 top_r9_late_ack at 358 s), the testbench lint, the four-state run,
 synthesis, pack and 22 of 22 active planted faults caught. The machine
 was running the last simulation of the release run on one core at the
 time. The clean-clone run of 0442c55, before the top-level tests ran ten
-at a time and top_r9_late_ack was shortened, took 21 min 29 s. Later
-commits change documents and the path-profile rule, which CI does not
-run.
+at a time and top_r9_late_ack was shortened, took 21 min 29 s.
 
 | Target | State | Record |
 |---|---|---|
@@ -185,26 +202,39 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 
 ### Upgrade image (release 2.0 tree)
 
-- The release run of 2.0 has not been made. Not run on this tree: the
-  full-size sheet, the rate runs, R2 and the field-limit region (flat and
-  with the largest bow), line coverage, the netlist smoke test, the
-  crossing check with a routed report, and the out-of-context runs of the
-  camera, bridge (seed 3), flash, tiles and glue units.
-- sys_clk has little margin in the whole upgrade image, and which seeds meet
+- Seed 2 of the release run misses sys_clk (121.65 MHz) and engine_clk
+  (111.56 MHz); seeds 3 (committed), 1 and 4 meet every clock and hold.
+  sys_clk has little margin in the whole upgrade image, and which seeds meet
   it changes with small RTL changes: 3 of 4 on 698184f, 2 of 4 on d0105f4
   (the committed seed 3 among the misses, 123.85 MHz, on the SDRAM
-  arbiter's host latency ages), 3 of 4 on 13f4324 (seed 2 missing) (record *Upgrade image place and
-  route*). The worst sys_clk paths are in the SDRAM channels' command plan
-  and arbiter, mostly routing.
+  arbiter's host latency ages), 3 of 4 on 13f4324 and on the release
+  commit 9a5c35e, same netlist (records *Upgrade image place and route*
+  and *Release 2.0*). On the committed seed the worst sys_clk paths are the
+  PHY reset into the SDRAM pads (0.63 ns of slack) and the SDRAM
+  controller's command select (0.90 ns), mostly routing.
+- Out of context the tile distribution reaches 145.54 MHz on engine_clk on
+  seed 1 against 150 (162.02 on seed 2; 157.38 and 159.08 in release 1.0).
+  The path starts at the request FIFO's ask synchronizer, which the FIFO
+  flush fix made part of the write side's flush flag and write ready, and
+  runs through the channel accept into the load request handshake. A
+  registered flush flag is the change to try; it was not made, because it
+  changes the netlist of the closed seeds.
+- `make path-profile` rebuilds engine_clk on the committed seed at
+  116.52 MHz against nextpnr's 126.44 MHz: its carry-chain delays overstate
+  the scheduler's exact compare, so it fails its own 3% agreement check;
+  nextpnr's figure is the sign-off figure and the profile's per-engine
+  slacks rank the engines only.
 - The curved accuracy figure, 98.26%, is 0.26 points above the target. The
   extra misses against flat sheets come with label translation, most likely
   an extra slope that a label printed off the bend's fixed column adds and
   the host cannot know; no run isolated it.
 - The largest allowed bow adds one G0 tile row on most templates and two on
   a few, not the plan's three, because the bound holds on the widest list
-  (G2) and the G0 lists are shorter in G0 pixels. The curved rate runs
-  therefore do not reach the plan's estimate of about 74% of channel A one
-  sided.
+  (G2) and the G0 lists are shorter in G0 pixels. The curved one-sided
+  rate run therefore reaches 72.5% of channel A's bus (72.0% flat), not the
+  plan's estimate of about 74%; both are above the 70% efficiency that the
+  specification budgets, as 1.0 was (71.9%), and every sheet ends at most
+  12.813 ms after its last line.
 - `top_curved_engine_reset` uses the engine_clk reset aim of the 1.0
   first-cycle test and lands with curved contexts busy by timing, not by
   construction.
@@ -236,14 +266,25 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   on one channel. The engines' stall behind a full result path is read from
   the RTL and has no top-level test. A repeat chosen before a RESULT_ACK is
   still sent.
-- The full-length runs use about twice the CPU per simulated millisecond of
-  94d40e6 (down from three times): most of the rest is the bench's waits on
-  associative arrays in tb_top.sv and the rate tests (record *Domain resets
-  and review cases at the top level*). No full-length run was timed on this tree.
-- The claim behind a repeat in the full-length rate runs assumes each
-  sheet's first record follows its press as the previous sheet's did, within
-  about 7 us; top_r2_host_latency has two sheets and so one try. It was seen
-  working in top_rate_short only.
+- The bench's CPU per simulated millisecond was measured on a 3 ms prefix
+  of the field-limit run at about twice that of 94d40e6 (record *Domain
+  resets and review cases at the top level*). In the release run of 2.0 the
+  whole field-limit run used 2,391 s of CPU for 160 ms (3,436 s on
+  94d40e6, 10,456 s in the 1.0 release run), at other machine loads, so the
+  figures are not compared further.
+- The claim behind a repeat in the full-length rate runs is aimed from the
+  delay of the sheet before to its first record, within about 7 us. It
+  landed on both aimed sheets of every rate run of the release and on the
+  one sheet of each R2 run. To land it with the largest bow, the curved
+  rate scenarios give sheet 1 sheet 0's frames, so in the curved runs a
+  stale-result fault between sheets 0 and 1 would not show (the flat runs
+  and sheet 2 have frames of their own). In the release run of e1dbab8 the
+  acknowledgement hold was overwritten at full size, so no full-length run
+  before fdc1aca aimed sheet 1 at all.
+- The boot tests of the whole image run on the golden image's RTL, so the
+  line coverage of the upgrade RTL (94.1%) leaves most of `flash_unit.sv`
+  unreached; the C1 test and the flash unit tests cover it apart, and no
+  whole-image simulation boots the upgrade image from the flash model.
 - The curvature proof takes the multiplier primitive's product as given;
   end-to-end forms did not finish in 15 minutes. It covers sx and sy at the
   split stage, not fx, fy, blanking or later stages.

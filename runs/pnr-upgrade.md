@@ -136,7 +136,7 @@ routed files (the make targets would have synthesized the later tree again):
 |---|---|---|---|---|---|---|---|---|
 | worst slack (ns) | 1.53 | 1.55 | 1.53 | 1.29 | 2.30 | 1.92 | 1.94 | 1.70 |
 
-The placement of seed 3 is in `upgrade-placement.png` (scripts/placement_png.py).
+The placement of seed 3 was drawn here as `upgrade-placement.png` (scripts/placement_png.py); it is replaced by `release-2.0-placement.png`, drawn from the release run of 9a5c35e, the same netlist and seed (record *Release 2.0*).
 
 ## Golden image
 
