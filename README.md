@@ -103,9 +103,13 @@ engine_clk, the tile distribution misses its out-of-context check on one
 seed of two, the path profile disagrees with nextpnr on engine_clk, and
 the items under *Known issues*.
 
-The CI figure: `.ci/run` on a clean clone of 4faeed6 with `CI=true` and
-an empty HOME passed in 8 min 36 s (the test command 514 s). The release
-run's CI part on 9a5c35e passed in 25 min 03 s beside eleven other parts.
+The CI figure: `.ci/run` on a clean clone of 82c9d77 (the release commit
+and this record) with `CI=true` and an empty HOME passed in 9 min 10 s
+(the test command 548 s): 46 of 47 top-level tests on the upgrade image
+and the known miss, 4 of 4 boot tests on the golden image's RTL, 598
+Python tests, every unit test, and 26 of 26 active planted faults. The
+release run's CI part on 9a5c35e passed in 25 min 03 s beside eleven other
+parts.
 
 Open items of 1.0 fixed in the upgrade image, each with its test in the
 test plan: the asynchronous FIFO's flush after a second reset
