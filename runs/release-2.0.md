@@ -27,8 +27,9 @@ for a missed clock without allow-fail (seed 2). The fixes are 8d2fef5
 (the summary reads the line, and the release applies the sign-off rule of
 the committed seed and one other), fdc1aca and 9a5c35e (the rate runs'
 acknowledgement hold and the curved rate scenarios, section *Full-length
-runs*). Every other figure of that run, the seed 3 bitstream hash included,
-was the same as here.
+runs*). Every other part of that run passed or failed as here; its seed 3
+bitstream hash, clock figures, coverage and out-of-context figures were
+the same as here, and its rate run figures were not compared line by line.
 
 ## Summary
 
