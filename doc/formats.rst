@@ -311,7 +311,9 @@ Word  Search                       Region                  End of sheet
 Status codes (bits 3:0): 0 OK, 1 NO_CANDIDATE, 2 ABORTED at the compute
 deadline, 3 UNINSPECTED (its half was closed uninspected, job not run),
 4 TILE_TOO_LARGE, 5 BAD_JOB. Bit 4 is DAMAGED: a tile of the job covers a G0
-line that was bad or missing, or a G1 or G2 line derived from one. Bit 5 is
+line that was bad or missing, or a G1 or G2 line derived from one. In the
+2.1 upgrade image it is also set on every ABORTED record of a sheet aborted
+at slot reuse (trigger N + 2), whose slot was being overwritten. Bit 5 is
 CURVED, on search records of the upgrade image only: the template's K is not
 zero and the search evaluated at least one position. Bits 7:6 are zero. Half state
 is 0 complete, 1 clock lost in the frame, 2 no frame by the half deadline and

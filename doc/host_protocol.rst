@@ -91,6 +91,16 @@ of the opcode. A request that is executed but breaks these rules changes
 nothing, and its stored response carries the first matching status of
 BAD_OPCODE, BAD_LENGTH and BAD_ADDRESS, in that order.
 
+A MEM_WRITE that passes these checks and touches job table buffer b
+(word addresses ``0x400000 + 0x20000 b`` to ``0x41FFFF + 0x20000 b``, on
+either channel) while a sheet with number b modulo 2 has been handed off
+and has not ended is refused whole with TABLE_LIVE. Nothing is written on
+either channel, and TABLE_REFUSALS counts the request. The host writes
+sheet N + 2's job table after sheet N's end-of-sheet record has arrived,
+so a host that keeps this rule never sees TABLE_LIVE. MEM_READ is never
+refused. The refusal is an answer like any other, so a repeat of the
+request replays it.
+
 Responses
 ---------
 
@@ -125,6 +135,8 @@ Status  Name            Meaning
                         have taken effect in part
 0x06    NO_SHEET        the sheet is not in the result ring
 0x07    NOT_ENDED       the packet or the end of the sheet is not yet written
+0x08    TABLE_LIVE      MEM_WRITE into the job table buffer of a sheet that is
+                        handed off and not ended, nothing written
 ======  ==============  ======================================================
 
 A REG_WRITE answered OK has been accepted by the register bus. A read of an

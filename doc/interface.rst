@@ -136,8 +136,9 @@ Offset   Name         Access  Reset         Fields
 0x0000   ID           RO      0x46544731    constant
 0x0004   VERSION      RO      build         7:0 minor, 15:8 major, 16 image (0 golden,
                                             1 upgrade), 17 curvature term present;
-                                            0x00030200 in the 2.0 upgrade image,
-                                            0x00000100 in the 1.0 golden image
+                                            0x00030201 in the 2.1 upgrade image
+                                            (0x00030200 in 2.0), 0x00000100 in
+                                            the 1.0 golden image
 0x0008   STATUS       RO      see fields    0 PLL A locked, 1 PLL B locked, 2 camera A
                                             domain in reset, 3 camera B in reset,
                                             4 sys_clk in reset, 5 engine_clk in reset,
@@ -179,8 +180,10 @@ Sheet sequencer
 =======  =================  ======  ==========  ==========================================
 Offset   Name               Access  Reset       Fields
 =======  =================  ======  ==========  ==========================================
-0x0100   FRAME_WIDTH        RW      1600        10:0 pixels, a multiple of 16, 16 to 1600
-0x0104   FRAME_HEIGHT       RW      1000        9:0 lines, a multiple of 4, 4 to 1000
+0x0100   FRAME_WIDTH        RW      1600        10:0 pixels, a multiple of 16, 16 to 1600,
+                                                shadow taken into use at the next trigger
+0x0104   FRAME_HEIGHT       RW      1000        9:0 lines, a multiple of 4, 4 to 1000,
+                                                shadow taken into use at the next trigger
 0x0108   HALF_DEADLINE      RW      830000      31:0 ctrl_clk cycles from the trigger
                                                 (16.6 ms)
 0x010C   COMPUTE_DEADLINE   RW      800000      31:0 ctrl_clk cycles from the sheet's
@@ -198,27 +201,31 @@ Offset   Name               Access  Reset       Fields
                                                 sheets whose end-of-sheet record
                                                 missed the gate deadline
 0x0120   TRIGGER_OVERRUNS   RO      0           15:0 triggers that arrived while a half of
-                                                the previous sheet was still open
-0x0124   SIZE_REFUSALS      RO      0           15:0 writes to FRAME_WIDTH or FRAME_HEIGHT
-                                                refused while STATUS bit 11 was set
+                                                the previous sheet was still open,
+                                                31:16 triggers refused because the
+                                                previous sheet could not be handed off
+0x0124   SIZE_REFUSALS      RO      0           reads 0 in 2.1, where no size write is
+                                                refused (2.0: writes refused while
+                                                STATUS bit 11 was set)
+0x0128   FRAME_SIZE         RO      0x03E80640  10:0 width and 25:16 height in use, taken
+                                                at the last trigger that opened
+                                                acquisition
 =======  =================  ======  ==========  ==========================================
 
 The 16-bit counters of this block wrap. Values of FRAME_WIDTH and
 FRAME_HEIGHT outside their rules are stored as written, and what the
 receivers and builders then do is not specified.
 
-The receivers and builders read the frame size on every line, so it must not
-change while a sheet is acquired. A write to FRAME_WIDTH or FRAME_HEIGHT in a
-ctrl_clk cycle in which STATUS bit 11 is set is refused: the register keeps
-its value, the write still completes on the bus, and SIZE_REFUSALS counts it.
-Between sheets a write takes effect at once. A write in the cycle in which a
-trigger is accepted is taken, because bit 11 rises in the next cycle. Each
-unit then sees the new size through its snapshot, which asks for a fresh
-copy every 64 cycles of the unit's clock, so within about 0.8 us at 100 MHz
-and above. The camera must not send the sheet's first line sooner than that
-after its trigger. Note that a half closed by its deadline, a clock
-loss or an overrun may still have lines of its frame in the pixel FIFO or on
-the link (section *Frame size after a sheet*).
+FRAME_WIDTH and FRAME_HEIGHT are shadow registers (specification, section
+*Frame size*). A write is always taken and reads back at once. The trigger
+that opens acquisition copies both into the size in use, which FRAME_SIZE
+reads and which travels with the sheet through the sequencer's queue to
+the scheduler at every start and restart. A write in the cycle of that
+trigger goes into use at the next one. The receivers and builders see the
+size in use through their snapshots, which ask for a fresh copy every 64
+cycles of the unit's clock, so within about 0.8 us at 100 MHz and above.
+The camera must not send the sheet's first line sooner than that after its
+trigger (section *Frame size after a sheet*).
 
 The three deadlines are compared while the sheet runs, so a
 write takes effect at once, and a value below the time already elapsed fires
@@ -412,26 +419,28 @@ the records with REBUILT set (formats note, result records).
 Ethernet and host protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ============  ======  ===========  ===========================================
-Offset   Name          Access  Reset        Fields
-=======  ============  ======  ===========  ===========================================
-0x0500   MAC_HIGH      RW      0x00000200   15:8 first byte on the wire, 7:0 second
-0x0504   MAC_LOW       RW      0x00000001   31:24 third byte to 7:0 sixth byte
-0x0508   IP_ADDR       RW      0xC0A80132   31:24 first octet (192.168.1.50)
-0x050C   UDP_PORT      RW      18247        15:0 the port served (0x4747)
-0x0510   ETH_STATUS    RO,     0            0 receive clock present, 1 eth_int_n low,
-                       W1C                  2 receive FIFO overflow seen (W1C)
-0x0514   RX_FRAMES     RO      0            frames received with a good FCS
-0x0518   RX_ERRORS     RO      0            frames with a bad FCS, runts and giants
-0x051C   RX_DROPS      RO      0            frames dropped because the receive FIFO was
-                                            full or both held frames were busy
-0x0520   TX_FRAMES     RO      0            frames sent
-0x0524   MDIO_CMD      RW      0            4:0 register (REGAD), 9:5 PHY address
-                                            (PHYAD), 10 write (1 write, 0 read),
-                                            11 start (reads 0), 31:16 write data
-0x0528   MDIO_STATUS   RO      0            0 busy, 31:16 data of the last read access
-0x052C   PHY_CTRL      RW      0            0 hold the PHY in reset (eth_rst_n low)
-=======  ============  ======  ===========  ===========================================
+=======  ==============  ======  ===========  ===========================================
+Offset   Name            Access  Reset        Fields
+=======  ==============  ======  ===========  ===========================================
+0x0500   MAC_HIGH        RW      0x00000200   15:8 first byte on the wire, 7:0 second
+0x0504   MAC_LOW         RW      0x00000001   31:24 third byte to 7:0 sixth byte
+0x0508   IP_ADDR         RW      0xC0A80132   31:24 first octet (192.168.1.50)
+0x050C   UDP_PORT        RW      18247        15:0 the port served (0x4747)
+0x0510   ETH_STATUS      RO,     0            0 receive clock present, 1 eth_int_n low,
+                         W1C                  2 receive FIFO overflow seen (W1C)
+0x0514   RX_FRAMES       RO      0            frames received with a good FCS
+0x0518   RX_ERRORS       RO      0            frames with a bad FCS, runts and giants
+0x051C   RX_DROPS        RO      0            frames dropped because the receive FIFO was
+                                              full or both held frames were busy
+0x0520   TX_FRAMES       RO      0            frames sent
+0x0524   MDIO_CMD        RW      0            4:0 register (REGAD), 9:5 PHY address
+                                              (PHYAD), 10 write (1 write, 0 read),
+                                              11 start (reads 0), 31:16 write data
+0x0528   MDIO_STATUS     RO      0            0 busy, 31:16 data of the last read access
+0x052C   PHY_CTRL        RW      0            0 hold the PHY in reset (eth_rst_n low)
+0x0530   TABLE_REFUSALS  RO      0            15:0 MEM_WRITE requests refused with
+                                              TABLE_LIVE, wrapping
+=======  ==============  ======  ===========  ===========================================
 
 ETH_STATUS bit 2 is kept in ctrl_clk. It is set when the receive side first
 refuses a byte because its FIFO is full, and again at every frame that the
@@ -762,10 +771,13 @@ while its domain is in reset    reset lasts 16 cycles from the last
                                 once while its STATUS bit stays set
 RESET_CTRL with several bits    the domains are reset together, each    ``regbank.sv``, ``flufftail_top.sv``
 set                             with its own synchronizer
-FRAME_WIDTH or FRAME_HEIGHT     refused while STATUS bit 11 is set and  ``regbank.sv``,
-written while a sheet is        counted in SIZE_REFUSALS. Between       ``flufftail_top.sv``
-acquired                        sheets it is taken at once, and each
-                                unit sees it through its own snapshot
+FRAME_WIDTH or FRAME_HEIGHT     the shadow takes the write at once. It  ``regbank.sv``,
+written while a sheet is        goes into use at the next trigger that  ``sheet_sequencer.sv``,
+acquired or waits               opens acquisition, so the sheets in     ``flufftail_top.sv``
+                                flight keep their size
+MEM_WRITE into the job table    refused whole with TABLE_LIVE and       ``host_protocol.sv``,
+buffer of a sheet handed off    counted in TABLE_REFUSALS, nothing      ``sheet_sequencer.sv``
+and not ended                   written
 deadline register written       takes effect at once, as the sheet      ``sheet_sequencer.sv``
 while its timer runs            sequencer section says
 MAC_HIGH and MAC_LOW written    the bridge takes the address whenever   ``eth_core.sv``
@@ -831,21 +843,28 @@ The outcome where two requests can meet on one address or resource:
 
 * Host memory write into a job table buffer that the scheduler is reading.
   Sheet N reads buffer N mod 2. The scheduler reads the job count when the
-  sheet starts and each eight-word record when it starts that job. Host writes
-  are not blocked and are not ordered against these reads, so the order is
-  free. A record written during the sheet may be read old, new or mixed word
-  by word. The host writes the buffer of a sheet before its trigger or the
-  other buffer. Point lists behave the same way.
+  sheet starts and each eight-word record when it starts that job. From the
+  sheet's hand-off to the scheduler's done for it the buffer is live
+  (``buffer_live`` in ``sheet_sequencer``, two flops into sys_clk), and the
+  bridge refuses a MEM_WRITE that touches it with TABLE_LIVE. Done crosses
+  to ctrl_clk and on to sys_clk in a few cycles, while the end-of-sheet
+  record it follows still has to cross the result FIFO, leave the MAC and
+  reach the host, so a host that writes after the record has arrived never
+  meets the live flag. The host writes sheet N + 2's table after sheet N's
+  end-of-sheet record. Point lists are not guarded, and a list written while
+  a sheet reads it may be read old, new or mixed word by word.
 * Host register write to a unit in reset. The write completes on the bus and
   is kept in ctrl_clk. The unit takes the value when it leaves reset.
 * Host request while sys_clk is in reset. The bridge is in that domain, so the
   request gets no response and the host repeats it. The replay state survives
   the reset, so a repeated request is executed at most once (host protocol
   note).
-* Two engines on one channel. The tile distribution serves load requests of a
-  channel one at a time in the order that the scheduler issued them, so the
-  order between engines is free and each engine's own requests stay in
-  order. Returned words carry engine, context and generation, so they never
+* Two engines on one channel. The tile distribution serves the load
+  requests of a channel one at a time in the order in which it accepted
+  them, which is the order in which the scheduler issued them. The issuer
+  picks the engines round-robin (specification, section *Issue to the
+  engines*), so no engine's requests are held behind another's for more
+  than seven picks, and each engine's own requests stay in order. Returned words carry engine, context and generation, so they never
   reach another context.
 * Own and mirrored pyramid writes on one channel. They go to disjoint line
   slots, so their order is free. Each port keeps its own order, and the own
@@ -874,23 +893,20 @@ The outcome where two requests can meet on one address or resource:
   they start in trigger order as the scheduler becomes free. The compute and
   gate deadlines of a waiting sheet run from its own hand-off, so a sheet that
   has waited past its compute deadline is aborted one ctrl_clk cycle after its
-  start (``seq_waiting_sheets``). A hand-off that finds two sheets waiting is
-  dropped. That sheet counts in SHEET_COUNT and LAST_SHEET but is never
-  started and gets no end-of-sheet record (``seq_third_waiting_sheet``). For
-  that, the running sheet N is at least three behind the dropped one, so it
-  was aborted at trigger N + 2 (or when it started after that trigger) and has
-  not ended by the hand-off of sheet N + 3, which comes at least a trigger
-  period after trigger N + 2. An engine_clk reset held that long has the same
-  effect. The time the scheduler takes to end an aborted sheet was not bounded
-  by reading. With the default deadlines and a 20 ms press period, sheet N is
-  aborted at its compute deadline at most 32.6 ms after its trigger, and sheet
-  N + 2 is handed off no earlier than its own trigger at 40 ms. A second sheet
-  therefore waits only if ending that abort takes more than 7.4 ms.
-* Sheet start and the bad-line counts. ``flufftail_top`` takes each half's
-  bad-line count for the end-of-sheet record at the start, not at the
-  hand-off, and the count is cleared when the next sheet opens its halves. A
-  sheet that has waited past the next trigger can therefore carry the next
-  frame's count. This was found by reading and has no test.
+  start (``seq_waiting_sheets``). A sheet whose halves close while both
+  entries are taken stays in acquisition until one frees, and a trigger that
+  comes while it is there is refused and counted in TRIGGER_OVERRUNS 31:16
+  (specification, section *Sheet records*). No sheet is dropped
+  (``seq_third_waiting_sheet``, ``top_seq_three_handoffs_abort``). A running
+  sheet ends within the abort-to-end time of the specification after trigger
+  N + 2 at the latest, far inside a trigger period, so only an engine_clk
+  reset held across about two trigger periods fills the queue
+  (``top_seq_engine_reset_trigger``).
+* Hand-off and the bad-line counts. Each half's bad-line count for the
+  end-of-sheet record is taken at the hand-off and kept in the sheet's queue
+  entry, and the count is cleared when the next sheet opens its halves. A
+  sheet that waits past the next trigger therefore carries its own frames'
+  counts (``top_seq_bad_lines_handoff``).
 * Sheet slot written while jobs of the previous sheet in it are live. Sheet
   N + 2 writes slot N mod 2 from the first line of its frame. At press trigger
   N + 2 the sequencer (``seq_slot_reuse_abort`` in ``sheet_sequencer``) aborts
@@ -913,8 +929,9 @@ The outcome where two requests can meet on one address or resource:
   into the slot were not bounded by reading. Pyramid writes are never held
   back, because the camera cannot be stopped. Sheet N + 2 clears the slot's
   bad-line map while sheet N drains, so the DAMAGED bit of a job of sheet N
-  that ends ABORTED there is not specified. Every other field of those
-  records is.
+  that ends ABORTED there does not come from the map. It is set on every such
+  record (``abort_damaged`` into the scheduler), because the slot is being
+  overwritten (``top_seq_reuse_damaged``, ``top_seq_waiting_reuse``).
 * Abort and sheet start in the scheduler. The sequencer sends an abort
   (compute deadline or trigger N + 2) at least one ctrl_clk cycle after the
   start of its sheet, and the start reaches engine_clk through one more

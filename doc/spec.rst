@@ -110,6 +110,68 @@ S2), so the scheduler issues no new tile load of sheet N once sheet N + 2
 can write the slot. Loads issued before that abort still complete (ports and
 registers note, concurrent requests).
 
+Sheet records
+~~~~~~~~~~~~~
+
+Every press trigger that opens acquisition gives its sheet exactly one
+end-of-sheet record, and the records leave in trigger order. This holds
+whether the sheet's halves close complete, at the half deadline, on a clock
+loss or by an overrun, whether the sheet waits for the scheduler, and
+whether it is aborted at its compute deadline or at trigger N + 2 or
+interrupted by an engine_clk reset.
+
+A sheet handed off while the scheduler runs another waits in the
+sequencer's queue of two entries, and waiting sheets start in trigger
+order. A sheet whose halves have both closed while both entries are taken
+stays in acquisition, closed, until an entry frees. A trigger that arrives
+while that sheet is still there is refused. It opens no acquisition, sends
+no camera trigger pulse, takes no sheet number and is counted in
+TRIGGER_OVERRUNS 31:16. A running sheet ends within the abort-to-end time
+below after trigger N + 2 at the latest, so at most two sheets wait and no
+trigger is refused unless the engine_clk domain is held in reset for about
+two trigger periods.
+
+A waiting sheet whose slot is reused, because trigger N + 2 arrives while
+sheet N waits, is ended without running. When its turn comes it is started
+and aborted at once, every job ends ABORTED and SHEET_ERRORS counts the
+sheet once. A running sheet that an engine_clk reset interrupts after its
+compute deadline or after its abort is started again and aborted at once in
+the same way. One interrupted before that runs again from its first job.
+
+Every job of a sheet aborted at slot reuse that ends ABORTED has the
+DAMAGED bit set, because sheet N + 2's frame is overwriting the slot, so
+the host rejects those labels. Jobs that ended before the abort keep their
+own bit.
+
+The bad-line counts of the end-of-sheet record are taken when the sheet is
+handed off and travel with it, so a sheet that waits past the next trigger
+carries its own frames' counts.
+
+Frame size
+~~~~~~~~~~
+
+FRAME_WIDTH and FRAME_HEIGHT are shadow registers. A write is always taken
+and reads back at once, and it takes effect at the next trigger that opens
+acquisition. The size in use is copied into the sheet at that trigger and
+travels with it. The receivers and builders check and place the sheet's
+lines with it, and the scheduler takes it from the sequencer with every
+start and every restart of the sheet, never from the registers (design
+review, M1). A write therefore changes nothing in flight, between sheets as
+well as during acquisition. FRAME_SIZE reads the size in use.
+
+Job tables of a live sheet
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sheet N reads job table buffer N mod 2 until it ends. The host writes sheet
+N + 2's table into that buffer only after sheet N's end-of-sheet record has
+arrived. With the default deadlines sheet N ends by 32.6 ms after its
+trigger, before trigger N + 2 at 40 ms, but a larger COMPUTE_DEADLINE lets it
+run until the slot-reuse abort. The bridge refuses a MEM_WRITE that touches
+the buffer of a sheet handed off and not yet ended. It writes nothing,
+answers TABLE_LIVE and counts the request in TABLE_REFUSALS, so a host that
+breaks the rule cannot change a running sheet's jobs (design review, M2).
+The two-buffer layout is unchanged.
+
 Camera link
 -----------
 
@@ -317,6 +379,19 @@ Tiles, origins and the order of positions are in the formats note. The
 position is reported in 1/8 G0 pixel, and the reach of the search is
 4 G2 pixels, then 2 G1 pixels around twice that, then 1.875 G0 pixels, about
 22 G0 pixels in all, well inside the s16 result field.
+
+Issue to the engines
+~~~~~~~~~~~~~~~~~~~~
+
+The scheduler's issuer sends one operation per issue period. It picks
+among the engines that want an operation round-robin, starting after the
+engine it picked last, so an engine that wants is picked after at most
+seven picks of other engines. The two contexts of an engine take turns
+through a turn bit of that engine's own, which flips when the engine is
+picked, so a context whose engine is picked waits at most one pick of its
+engine for its own turn (design review, M3). The tile distribution serves
+the load requests of one SDRAM channel in the order the scheduler issued
+them.
 
 Score and compare
 ~~~~~~~~~~~~~~~~~
@@ -604,3 +679,17 @@ The 1.0 share is the ``top_rate_one_sided`` figure of the 1.0 release. The
 channel A's 4.52 Mbyte, which gives the 2.0 estimate. The rate runs of 2.0
 put the largest bow that this section allows on every template, because the
 taller tiles are the only added load.
+
+Release 2.1
+-----------
+
+Release 2.1 is the next upgrade image. It keeps every pin, bank, I/O
+standard, PLL setting and clock rate of release 1.0, the boot record
+format, the flash map and the boot sequence, and the curvature term of 2.0.
+It adds the rules of the sections *Sheet records*, *Frame size*, *Job
+tables of a live sheet* and *Issue to the engines*. The host-visible
+changes are the FRAME_SIZE and TABLE_REFUSALS registers, TRIGGER_OVERRUNS
+31:16, the TABLE_LIVE status, FRAME_WIDTH and FRAME_HEIGHT taking effect at
+the next trigger instead of being refused during acquisition, and the
+DAMAGED bit of jobs aborted at slot reuse. VERSION reads 2.1 with the
+curvature bit set (0x00030201).
