@@ -28,6 +28,7 @@ class SheetPlan:
     edits: list = field(default_factory=lambda: [None, None])     # applied to each camera's byte stream
     silent: bool = False                            # neither camera sends a frame
     closed: list = field(default_factory=lambda: [False, False])  # that camera alone sends no frame
+    size: tuple = None                              # width and height when not the scenario's
 
 
 @dataclass
@@ -767,6 +768,73 @@ def curve_every_search(scenario, settings):
     return scenario
 
 
+# FRAME SIZE BETWEEN SHEETS
+
+SIZE_SMALL = (96, 24)
+
+
+def sized_sheets(settings, sizes):
+    """Sheets of the given sizes, each frame cut from a render at the largest of them, so that
+    the pixels two sizes share are the same."""
+    width = max(size[0] for size in sizes)
+    height = max(size[1] for size in sizes)
+    large = dataclasses.replace(settings, width=width, height=height)
+    plans = []
+    for number, (w, h) in enumerate(sizes):
+        frames = [np.ascontiguousarray(synth.render(large, number, half)[:h, :w]) for half in (0, 1)]
+        plans.append(SheetPlan(number, frames, size=(w, h)))
+    return plans
+
+
+def records_at_size(scenario, plans, number, size):
+    """Records of sheet number when its frames are built at their own size and its jobs run at
+    another, as a scheduler that takes the size of a later sheet gives."""
+    memories = [scenario.host.copy(), scenario.host.copy()]
+    for plan in plans[:number + 1]:
+        own = plan.size
+        halves = [sheet.HalfInput.from_stream(link.encode_frame(frame, plan.number + 1), own[0]) for frame in plan.frames]
+        writes = sheet.write_pyramids(memories, plan.number & 1, halves, *own)
+    source = search.MemorySource(memories, number & 1, *size, sheet.bad_maps(writes, *size))
+    return [search.run_job(job, source).words() for job in search.read_job_table(memories[0], number & 1)]
+
+
+def size_scenario(name, settings, sizes):
+    """The short job table on sheets of the given sizes. The first size is written before the first
+    sheet, and the testbench writes each later one while the sheet before is in flight."""
+    host = short_setup(settings)
+    plans = sized_sheets(settings, sizes)
+    scenario = Scenario(name, sizes[0][0], sizes[0][1], host, plans, frame_registers(*sizes[0]))
+
+    def differs(outputs):
+        records = [[result.words() for result in output.results] for output in outputs]
+        for number in range(len(plans)):
+            if records_at_size(scenario, plans, number, plans[number].size) != records[number]:
+                return False
+            for other in (number - 1, number + 1):
+                if 0 <= other < len(plans) and records_at_size(scenario, plans, number, plans[other].size) == records[number]:
+                    return False
+        return True
+    scenario.checks.append(("every sheet's records change when its jobs run at the size of the sheet "
+                            "before or after it", differs))
+    return scenario
+
+
+def size_shadow(settings):
+    """Three sheets: the short size, then the small size, then the small width with the short height."""
+    return size_scenario("size_shadow", settings, [(settings.width, settings.height), SIZE_SMALL,
+                                                    (SIZE_SMALL[0], settings.height)])
+
+
+def size_down(settings):
+    """The short size, then the small size (design review M1, the smaller direction)."""
+    return size_scenario("size_down", settings, [(settings.width, settings.height), SIZE_SMALL])
+
+
+def size_up(settings):
+    """The small size, then the short size (design review M1, the larger direction)."""
+    return size_scenario("size_up", settings, [SIZE_SMALL, (settings.width, settings.height)])
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -805,6 +873,7 @@ def generate(scenario, out):
 
     outputs = []
     for plan in scenario.sheets:
+        width, height = plan.size or (scenario.width, scenario.height)
         halves = []
         for camera in (0, 1):
             if plan.silent or plan.closed[camera]:
@@ -814,8 +883,8 @@ def generate(scenario, out):
             if plan.edits[camera] is not None:
                 stream = plan.edits[camera](stream)
             write_bytes(os.path.join(out, f"cam{camera}_sheet{plan.number}.hex"), stream)
-            halves.append(sheet.HalfInput.from_stream(stream, scenario.width))
-        output = sheet.run_sheet(plan.number, halves, memories, scenario.width, scenario.height)
+            halves.append(sheet.HalfInput.from_stream(stream, width))
+        output = sheet.run_sheet(plan.number, halves, memories, width, height)
         outputs.append(output)
 
     # The host's view differs from the scheduler's only when a reset loses records.
@@ -882,6 +951,12 @@ def make(name, width=None, height=None):
         return curved_closed(settings)
     if name == "curved_tall":
         return curved_tall(settings)
+    if name == "size_shadow":
+        return size_shadow(settings)
+    if name == "size_down":
+        return size_down(settings)
+    if name == "size_up":
+        return size_up(settings)
     if name == "full_curved":
         return curve_every_search(full(settings), settings)
     if name == "rate_even_curved":
@@ -897,7 +972,7 @@ def main(argv=None):
                                                                   "edge", "bad_pairs", "rebuilt",
                                                                   "silent", "curved", "curved_repeat", "curved_bow", "curved_closed",
                                                                   "curved_tall", "full_curved", "rate_even_curved",
-                                                                  "rate_one_sided_curved"])
+                                                                  "rate_one_sided_curved", "size_shadow", "size_down", "size_up"])
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")
