@@ -13,6 +13,7 @@
   localparam logic [7:0] OP_RESULT_DATA   = 8'h40;
   localparam logic [7:0] OP_RESULT_END    = 8'h41;
   localparam logic [7:0] STATUS_OK        = 8'h00;
+  localparam logic [7:0] STATUS_TABLE_LIVE = 8'h08;
   localparam int HEADER_BYTES  = 16;
   localparam int MEM_WORDS_MAX = 256;
 
@@ -65,15 +66,43 @@
         && (payload[6] == OP_RESULT_DATA || payload[6] == OP_RESULT_END);
   endfunction
 
+  function automatic string status_name(input logic [7:0] status);
+    case (status)
+      8'h00:   return "OK";
+      8'h01:   return "BAD_SESSION";
+      8'h02:   return "BAD_OPCODE";
+      8'h03:   return "BAD_LENGTH";
+      8'h04:   return "BAD_ADDRESS";
+      8'h05:   return "INTERRUPTED";
+      8'h06:   return "NO_SHEET";
+      8'h07:   return "NOT_ENDED";
+      8'h08:   return "TABLE_LIVE";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  // A test that writes into a live job table buffer on purpose raises
+  // table_live_allowed, and each TABLE_LIVE answer then fails the request
+  // without counting an error. last_status keeps the answer for the test.
+  logic [7:0] last_status = STATUS_OK;
+  int         table_live_allowed = 0;
+
   function automatic bit response_ok(input octets_t response);
     if (epoch_known && response[11] != epoch)
       $display("%t host: reset epoch changed from %0d to %0d", $realtime, epoch, response[11]);
     epoch = response[11];
     epoch_known = 1'b1;
+    last_status = response[10];
+    if (response[10] == STATUS_TABLE_LIVE && table_live_allowed > 0) begin
+      table_live_allowed--;
+      $display("%t host: response to opcode %02h sequence %0d has status %02h TABLE_LIVE", $realtime,
+               response[6] & 8'h7F, get16(response, 4), response[10]);
+      return 1'b0;
+    end
     if (response[10] != STATUS_OK) begin
       errors++;
-      $display("%t host ERROR: response to opcode %02h sequence %0d has status %02h", $realtime,
-               response[6] & 8'h7F, get16(response, 4), response[10]);
+      $display("%t host ERROR: response to opcode %02h sequence %0d has status %02h %s", $realtime,
+               response[6] & 8'h7F, get16(response, 4), response[10], status_name(response[10]));
       return 1'b0;
     end
     if (response.size() != HEADER_BYTES + 4 * int'(get16(response, 8))) begin
