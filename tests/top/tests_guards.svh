@@ -229,12 +229,13 @@
     host.reg_write(GUARD_FRAME_HEIGHT, 32'(frame_height / 2));
     read_register(REG_STATUS, status);
     if (!status[11]) error("acquisition of sheet 0 closed before both frame size writes were done");
+    // The shadows take both writes, and sheet 0 keeps its size (its records).
     read_register(ADDR_FRAME_WIDTH, value);
-    if (value != 32'(frame_width)) error($sformatf("FRAME_WIDTH reads %0d after a write during the frame, expected %0d", value, frame_width));
+    if (value != 32'(frame_width / 2)) error($sformatf("FRAME_WIDTH reads %0d after a write during the frame, expected %0d", value, frame_width / 2));
     read_register(GUARD_FRAME_HEIGHT, value);
-    if (value != 32'(frame_height)) error($sformatf("FRAME_HEIGHT reads %0d after a write during the frame, expected %0d", value, frame_height));
+    if (value != 32'(frame_height / 2)) error($sformatf("FRAME_HEIGHT reads %0d after a write during the frame, expected %0d", value, frame_height / 2));
     read_register(GUARD_SIZE_REFUSALS, value);
-    if (value != 32'd2) error($sformatf("SIZE_REFUSALS reads %0d after two writes during the frame, expected 2", value));
+    if (value != 32'd0) error($sformatf("SIZE_REFUSALS reads %0d after two writes during the frame, expected 0", value));
 
     // between sheets 0 and 1
     wait (last_line.exists(0));
@@ -246,8 +247,11 @@
     host.reg_write(ADDR_FRAME_WIDTH, 32'(frame_width));
     read_register(ADDR_FRAME_WIDTH, value);
     if (value != 32'(frame_width)) error($sformatf("FRAME_WIDTH reads %0d after it was written back, expected %0d", value, frame_width));
+    host.reg_write(GUARD_FRAME_HEIGHT, 32'(frame_height));
+    read_register(GUARD_FRAME_HEIGHT, value);
+    if (value != 32'(frame_height)) error($sformatf("FRAME_HEIGHT reads %0d after it was written back, expected %0d", value, frame_height));
     read_register(GUARD_SIZE_REFUSALS, value);
-    if (value != 32'd2) error($sformatf("SIZE_REFUSALS reads %0d after the writes between sheets, expected 2", value));
+    if (value != 32'd0) error($sformatf("SIZE_REFUSALS reads %0d after the writes between sheets, expected 0", value));
     if (trigger_time.exists(1)) error("the writes between sheets 0 and 1 were not done before sheet 1's trigger");
     guard_size_written = 1'b1;
   endtask
@@ -389,7 +393,7 @@
       GUARD_ABORT_START: guard_abort_checks(0, job_count);
       GUARD_FRAME_SIZE: begin
         if (!guard_size_written) error("the frame size writes between sheets were not done");
-        guard_read_expect(GUARD_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd2, "SIZE_REFUSALS");
+        guard_read_expect(GUARD_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd0, "SIZE_REFUSALS");
       end
       default: ;
     endcase

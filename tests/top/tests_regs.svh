@@ -151,7 +151,7 @@
         if (value[11]) begin
           acquiring_seen = 1'b1;
           regs_expect(REG_LAST_SHEET, 32'hFFFF_0000, 32'h0, "LAST_SHEET while sheet 0 is acquired");
-          // A frame width written while the sheet is acquired is refused
+          // A frame width written while the sheet is acquired goes into the shadow
           if (!refusal_tried) begin
             refusal_tried = 1'b1;
             host.reg_write(REG_FRAME_WIDTH, 32'(frame_width + 16));
@@ -162,9 +162,11 @@
       end
     join
     if (!refusal_tried) error("no frame size write was tried while sheet 0 was acquired");
-    else if (!refusal_open) error("sheet 0 closed before the refused frame size write could be checked");
-    regs_expect(REG_FRAME_WIDTH, 32'hFFFF_FFFF, 32'(frame_width), "FRAME_WIDTH after a write while acquiring");
-    regs_expect(REG_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd1, "SIZE_REFUSALS after one refused write");
+    else if (!refusal_open) error("sheet 0 closed before the frame size write could be checked");
+    regs_expect(REG_FRAME_WIDTH, 32'hFFFF_FFFF, 32'(frame_width + 16), "FRAME_WIDTH after a write while acquiring");
+    regs_expect(REG_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd0, "SIZE_REFUSALS after a write while acquiring");
+    host.reg_write(REG_FRAME_WIDTH, 32'(frame_width));
+    regs_expect(REG_FRAME_WIDTH, 32'hFFFF_FFFF, 32'(frame_width), "FRAME_WIDTH written back");
     while (!host.end_index.exists(0) && $realtime < last_line[0] + gate_ns * 1ns) begin
       read_register(REG_SCHED_STATUS, value);
       if (value[0] && value[31:16] != 0) contexts_seen = 1'b1;
@@ -217,7 +219,7 @@
     regs_expect(REG_FRAME_HEIGHT, 32'hFFFF_FFFF, 32'(frame_height + 4), "FRAME_HEIGHT written between sheets");
     host.reg_write(REG_FRAME_HEIGHT, 32'(frame_height));
     regs_expect(REG_FRAME_HEIGHT, 32'hFFFF_FFFF, 32'(frame_height), "FRAME_HEIGHT restored");
-    regs_expect(REG_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd1, "SIZE_REFUSALS after writes between sheets");
+    regs_expect(REG_SIZE_REFUSALS, 32'hFFFF_FFFF, 32'd0, "SIZE_REFUSALS after writes between sheets");
   endtask
 
   // CAMERA FIELDS
