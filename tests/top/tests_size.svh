@@ -231,12 +231,13 @@
   endtask
 
   // WRITE WITH LINES IN FLIGHT
-  // Camera A starts so late that half its frame of sheet 0 is still to come
-  // at the half deadline. The size is written as soon as acquisition has
-  // closed, and those lines must still be taken at their own size.
+  // Camera A starts so late that two thirds of its frame of sheet 0 are
+  // still to come at the half deadline. The size is written as soon as
+  // acquisition has closed and sheet 1 is pressed at once, so the size in
+  // use changes while lines of that frame are still on the link. They must
+  // keep their own frame's size.
   logic [31:0] size_counts_before [2][4];
-  int          size_bytes_after_write = 0;
-  bit          size_fifo_after_write = 1'b0;
+  int          size_bytes_at_trigger = 0;
 
   task automatic size_read_counts(output logic [31:0] counts [2][4]);
     logic [15:0] offsets [4] = '{SIZE_GOOD_LINES, SIZE_CRC_ERRORS, SIZE_WIDTH_ERRORS, SIZE_LINES_DROPPED};
@@ -245,25 +246,30 @@
   endtask
 
   task automatic size_in_flight_events();
+    string fifo_state;
     wait (trigger_time.exists(0));
     if ($realtime < trigger_time[0] + half_ns * 1ns) #(trigger_time[0] + half_ns * 1ns - $realtime);
     size_wait_closed(trigger_time[0] + half_ns * 1ns + 20us, "20 us after sheet 0's half deadline");
     host.reg_write(SIZE_FRAME_WIDTH, 32'(size_width[1]));
     host.reg_write(SIZE_FRAME_HEIGHT, 32'(size_height[1]));
-    size_bytes_after_write = cam_a.bytes.size();
-    size_fifo_after_write = dut.fifo_valid[0];
-    $display("%t size written with %0d bytes of camera A's frame of sheet 0 still to send (%.1f lines), pixel FIFO A %s",
-             $realtime, size_bytes_after_write, real'(size_bytes_after_write) / (size_width[0] + 20),
-             size_fifo_after_write ? "offering a word" : "empty");
-    if (size_bytes_after_write < 2 * (size_width[0] + 20))
-      error("fewer than two lines of camera A's frame of sheet 0 were still on the link after the size writes");
-    size_expect(SIZE_FRAME_WIDTH, 32'(size_width[1]), "FRAME_WIDTH after the close");
-    size_expect(SIZE_FRAME_HEIGHT, 32'(size_height[1]), "FRAME_HEIGHT after the close");
     size_expect(SIZE_IN_USE, size_word(0), "FRAME_SIZE after the close");
 
-    wait (trigger_time.exists(1));
-    #(2us);
-    size_expect(SIZE_IN_USE, size_word(1), "FRAME_SIZE after trigger 1");
+    fork
+      size_run_sheet(1);
+      begin
+        wait (trigger_time.exists(1));
+        size_bytes_at_trigger = cam_a.bytes.size();
+        fifo_state = dut.fifo_valid[0] ? "offering a word" : "empty";
+        $display("%t trigger 1 with %0d bytes of camera A's frame of sheet 0 still to send (%.1f lines), pixel FIFO A %s",
+                 $realtime, size_bytes_at_trigger, real'(size_bytes_at_trigger) / (size_width[0] + 20), fifo_state);
+        if (size_bytes_at_trigger < 2 * (size_width[0] + 20))
+          error("fewer than two lines of camera A's frame of sheet 0 were still on the link at trigger 1");
+        #(2us);
+        size_expect(SIZE_FRAME_WIDTH, 32'(size_width[1]), "FRAME_WIDTH after trigger 1");
+        size_expect(SIZE_FRAME_HEIGHT, 32'(size_height[1]), "FRAME_HEIGHT after trigger 1");
+        size_expect(SIZE_IN_USE, size_word(1), "FRAME_SIZE after trigger 1");
+      end
+    join
   endtask
 
   task automatic size_in_flight_checks();
@@ -315,9 +321,8 @@
         wait_domain_reset(DOMAIN_ENGINE);
       end
     join
-    $display("engine_clk reset %.3f us after trigger 1, sheet 0 %s, %0d of its records in the result path before it",
-             (domain_asserted[DOMAIN_ENGINE] - trigger_time[1]) / 1us, size_running_at_reset ? "running" : "not running",
-             size_records_at_reset);
+    $display("engine_clk reset %.3f us after trigger 1, sheet 0 running %0d, %0d of its records in the result path before it",
+             (domain_asserted[DOMAIN_ENGINE] - trigger_time[1]) / 1us, size_running_at_reset, size_records_at_reset);
     if (!size_running_at_reset) error("the scheduler was not running sheet 0 when the engine_clk reset began");
     if (domain_asserted[DOMAIN_ENGINE] < trigger_time[1] + 200ns)
       error("the engine_clk reset began before trigger 1 was taken");
@@ -358,13 +363,13 @@
   endtask
 
   task automatic size_table_write(input int buffer, input logic [31:0] words [$], input bit refused, input string what);
-    bit still_live;
+    string reader;
     host.table_live_allowed = refused ? 1 : 0;
     host.mem_write(2'b11, size_record_at + buffer * SIZE_TABLE_BUFFER, words);
-    still_live = size_sched_busy && size_sched_sheet % 2 == buffer;
+    reader = size_sched_busy && size_sched_sheet % 2 == buffer ? "still read by its sheet" : "no longer read";
     host.table_live_allowed = 0;
     $display("%t %s answered %02h %s, buffer %0d %s when the answer arrived", $realtime, what, host.last_status,
-             host.status_name(host.last_status), buffer, still_live ? "still read by its sheet" : "no longer read");
+             host.status_name(host.last_status), buffer, reader);
     if (refused && host.last_status != SIZE_TABLE_LIVE_CODE)
       error($sformatf("%s answered %02h %s, expected 08 TABLE_LIVE", what, host.last_status,
                       host.status_name(host.last_status)));
@@ -429,7 +434,7 @@
     watchdog_at = watchdog_at + 2ms;
     if (size_case == SIZE_IN_FLIGHT) begin
       scoreboard.mark_uninspected(0, 0, 8'd3);
-      size_camera_a_delay = (half_ns - (size_height[0] * (size_width[0] + 20) * 10.0 + 320.0) / 2) * 1ns
+      size_camera_a_delay = (half_ns - (size_height[0] * (size_width[0] + 20) * 10.0 + 320.0) / 3) * 1ns
                             - CAMERA_LATENCY * 1ns;
     end
 
@@ -453,7 +458,7 @@
         join
       SIZE_IN_FLIGHT:
         fork
-          size_run_sheets();
+          size_run_sheet(0);
           size_in_flight_events();
         join
       SIZE_RESTART: begin
