@@ -342,7 +342,8 @@
   // JOB TABLE WRITES
   // The last job's record is written with one bit changed: refused while its
   // buffer is live, taken in the other buffer and after the sheet's end
-  // record. A refusal whose answer is lost is asked again and replayed.
+  // record. A refusal of a write to channel B alone whose answer is lost is
+  // asked again and replayed.
   logic [31:0] size_record [$];
   logic [31:0] size_changed [$];
   int          size_record_at;
@@ -362,10 +363,11 @@
     end
   endtask
 
-  task automatic size_table_write(input int buffer, input logic [31:0] words [$], input bit refused, input string what);
+  task automatic size_table_write(input int buffer, input logic [1:0] channels, input logic [31:0] words [$],
+                                  input bit refused, input string what);
     string reader;
     host.table_live_allowed = refused ? 1 : 0;
-    host.mem_write(2'b11, size_record_at + buffer * SIZE_TABLE_BUFFER, words);
+    host.mem_write(channels, size_record_at + buffer * SIZE_TABLE_BUFFER, words);
     reader = size_sched_busy && size_sched_sheet % 2 == buffer ? "still read by its sheet" : "no longer read";
     host.table_live_allowed = 0;
     $display("%t %s answered %02h %s, buffer %0d %s when the answer arrived", $realtime, what, host.last_status,
@@ -391,22 +393,22 @@
     // sheet 0 handed off and running
     size_wait_running(0, last_line.exists(0) ? last_line[0] + 50us : $realtime + period_ns * 1ns);
     if (host.end_index.exists(0)) error("sheet 0's end record arrived before the write into its buffer");
-    size_table_write(0, size_changed, 1'b1, "MEM_WRITE into buffer 0 while sheet 0 runs");
+    size_table_write(0, 2'b11, size_changed, 1'b1, "MEM_WRITE into buffer 0 while sheet 0 runs");
     size_table_read_back(size_record_at, size_record, "buffer 0 after the refused write");
-    size_table_write(1, size_record, 1'b0, "MEM_WRITE into buffer 1 while sheet 0 runs");
+    size_table_write(1, 2'b11, size_record, 1'b0, "MEM_WRITE into buffer 1 while sheet 0 runs");
     size_table_read_back(size_record_at + SIZE_TABLE_BUFFER, size_record, "buffer 1 after its write");
     size_expect(SIZE_TABLE_REFUSALS, 32'd1, "TABLE_REFUSALS after one refused write");
 
     // after sheet 0's end record
     wait (host.end_index.exists(0));
-    size_table_write(0, size_changed, 1'b0, "MEM_WRITE into buffer 0 after sheet 0's end record");
+    size_table_write(0, 2'b11, size_changed, 1'b0, "MEM_WRITE into buffer 0 after sheet 0's end record");
     size_table_read_back(size_record_at, size_changed, "buffer 0 after sheet 0's end record");
 
     // sheet 1 running, the first answer lost
     size_wait_running(1, trigger_time.exists(1) ? trigger_time[1] + half_ns * 1ns + 50us : $realtime + 2 * period_ns * 1ns);
     retries_before = host.retries;
     host.drop_responses = 1;
-    size_table_write(1, size_changed, 1'b1, "MEM_WRITE into buffer 1 while sheet 1 runs, asked twice");
+    size_table_write(1, 2'b10, size_changed, 1'b1, "MEM_WRITE of channel B into buffer 1 while sheet 1 runs, asked twice");
     if (host.retries != retries_before + 1)
       error($sformatf("%0d repeats of the write into buffer 1, expected one", host.retries - retries_before));
     size_table_read_back(size_record_at + SIZE_TABLE_BUFFER, size_record, "buffer 1 after the refused write");
