@@ -21,6 +21,7 @@ module search_scheduler
   /* verilator lint_off SYMRSVDWORD */
   input  logic                           abort,
   /* verilator lint_on SYMRSVDWORD */
+  input  logic                           abort_damaged,    // with abort, held until done
   output logic                           busy,
   output logic                           done,
 
@@ -75,6 +76,7 @@ module search_scheduler
   logic        run;
   logic        abort_flag;
   logic        abort_q;
+  logic        abort_damaged_q;
   logic        buf_sel, frame_slot;
   logic [15:0] sheet;
   logic signed [2:0][17:0] last_x, last_y;   // last pixel of each level
@@ -89,7 +91,8 @@ module search_scheduler
   // An abort left over from the previous sheet arrives at least four cycles
   // before the next start.
   always_ff @(posedge clk) begin
-    abort_q <= abort && !rst;
+    abort_q         <= abort && !rst;
+    abort_damaged_q <= abort_damaged;
     if (rst) begin
       run        <= 1'b0;
       abort_flag <= 1'b0;
@@ -1413,7 +1416,7 @@ module search_scheduler
             mul_b  <= 9'(cw[3][31:24]);
             sq     <= S_COUNT0;
           end
-          default:   begin status <= {3'b0, cur_damaged, STATUS_ABORTED}; sq <= S_FINISH; end
+          default:   begin status <= {3'b0, cur_damaged || abort_damaged_q, STATUS_ABORTED}; sq <= S_FINISH; end
         endcase
 
         // JOB START
@@ -1435,7 +1438,7 @@ module search_scheduler
             status <= {4'b0, STATUS_UNINSPECTED};
             sq     <= S_FINISH;
           end else if (abort_flag) begin
-            status <= {4'b0, STATUS_ABORTED};
+            status <= {3'b0, abort_damaged_q, STATUS_ABORTED};
             sq     <= S_FINISH;
           end else if (job_bad) begin
             status <= {4'b0, STATUS_BAD_JOB};
@@ -1688,7 +1691,7 @@ module search_scheduler
         end
         S_STEP_END2: begin
           if (abort_flag) begin
-            status <= {3'b0, cur_damaged, STATUS_ABORTED};
+            status <= {3'b0, cur_damaged || abort_damaged_q, STATUS_ABORTED};
             sq     <= S_FINISH;
           end else if (!cur_has_best) begin
             status <= {3'b0, cur_damaged, STATUS_NO_CANDIDATE};

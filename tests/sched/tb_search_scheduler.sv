@@ -53,7 +53,7 @@ module tb_search_scheduler;
     .start_sheet  (cfg[2][15:0]),
     .frame_width  (cfg[3][15:0]),
     .frame_height (cfg[4][15:0]),
-    .half_state, .bad_lines, .abort, .busy, .done, .bad_addr, .bad_data,
+    .half_state, .bad_lines, .abort, .abort_damaged(1'b0), .busy, .done, .bad_addr, .bad_data,
     .load_req_valid, .load_req_ready, .load_req, .sched_data_valid, .sched_data,
     .load_done_valid, .load_done_engine, .load_done_ctx,
     .rst_op({ENGINES{rst}}), .op_valid, .op_ready, .op, .sums_valid, .sums_ready, .sums, .ctx_busy,
