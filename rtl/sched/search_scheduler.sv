@@ -483,36 +483,51 @@ module search_scheduler
   logic [ENGINES-1:0] op_full;
   engine_op_t   op_new;
   logic         op_new_emit, op_new_last;
-  logic [SLOTS-1:0] iss_want;
+  logic [ENGINES-1:0] iss_want;       // engine has a slot to issue
+  logic [ENGINES-1:0] iss_want_ctx;   // context that goes if the engine is picked
+  logic [ENGINES-1:0] iss_turn;       // context that goes when both want
+  logic [ENGINES-1:0] iss_after;      // engines after the one picked last
+  logic [ENGINES-1:0] iss_grant, iss_after_next;
   slot_t        iss_pick;
   logic         iss_any;
 
   // iss_want is one cycle old; I_GAP keeps the slot just served from being seen
-  // with its old counters and operation register.
+  // with its old counters and operation register. The context is chosen here,
+  // so the pick itself works on engines alone.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++)
-      iss_want[s] <= i_active[s] && !abort_flag && outstanding[s] == '0
-                     && phase[s] == P_RUN && !op_full[s >> 1];
-  end
-
-  // The lowest engine wins, and the two contexts of an engine take turns: the
-  // pairs are swapped on every other pick. An engine whose register is full
-  // stays out for at least one operation, so no engine waits for long.
-  logic [SLOTS-1:0] iss_turned, iss_grant;
-  logic             iss_swap;
-  always_comb for (int s = 0; s < SLOTS; s++) iss_turned[s] = iss_swap ? iss_want[s ^ 1] : iss_want[s];
-
-  // The lowest wanting slot is found in plain logic. Written as x & -x it becomes
-  // a carry chain, which the LUT mapper cannot fold into the encoder behind it.
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      iss_grant[s] = iss_turned[s] && !seen;
-      seen         = seen || iss_turned[s];
+    for (int e = 0; e < ENGINES; e++) begin
+      logic ready0, ready1;
+      ready0 = i_active[2*e] && !abort_flag && outstanding[2*e] == '0
+               && phase[2*e] == P_RUN && !op_full[e];
+      ready1 = i_active[2*e+1] && !abort_flag && outstanding[2*e+1] == '0
+               && phase[2*e+1] == P_RUN && !op_full[e];
+      iss_want[e]     <= ready0 || ready1;
+      iss_want_ctx[e] <= ready1 && (!ready0 || iss_turn[e]);
     end
   end
-  assign iss_any   = iss_want != '0;
+
+  // ROUND-ROBIN PICK
+  // The engines after the last one picked come first, then the rest from engine
+  // 0, as one 16-entry lowest-first search in plain logic. Written as x & -x it
+  // becomes a carry chain, which the LUT mapper cannot fold into the encoder
+  // behind it.
+  always_comb begin
+    logic [2*ENGINES-1:0] order;
+    logic seen;
+    order     = {iss_want, iss_want & iss_after};
+    iss_grant = '0;
+    seen      = 1'b0;
+    for (int i = 0; i < 2 * ENGINES; i++) begin
+      iss_grant[i % ENGINES] = iss_grant[i % ENGINES] || (order[i] && !seen);
+      seen                   = seen || order[i];
+    end
+    seen = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      iss_after_next[e] = seen;
+      seen              = seen || iss_grant[e];
+    end
+  end
+  assign iss_any = iss_want != '0;
 
   function automatic slot_t encode_slot(input logic [SLOTS-1:0] onehot);
     slot_t index;
@@ -520,7 +535,7 @@ module search_scheduler
     for (int s = 0; s < SLOTS; s++) if (onehot[s]) index = index | slot_t'(s);
     return index;
   endfunction
-  assign iss_pick = encode_slot(iss_grant) ^ slot_t'(iss_swap);
+  assign iss_pick = slot_t'({encode_engine(iss_grant), (iss_grant & iss_want_ctx) != '0});
 
   // A started slot reads its position counters as zero until its first operation.
   // The first, last-column and last-row flags of the next position are kept per
@@ -582,23 +597,25 @@ module search_scheduler
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      iss      <= I_PICK;
-      iss_slot <= '0;
-      iss_swap <= 1'b0;
-      i_active <= '0;
-      i_fresh  <= '0;
-      i_first  <= '0;
-      i_last_x <= '0;
-      i_last_y <= '0;
-      curved   <= '0;
+      iss       <= I_PICK;
+      iss_slot  <= '0;
+      iss_turn  <= '0;
+      iss_after <= '0;
+      i_active  <= '0;
+      i_fresh   <= '0;
+      i_first   <= '0;
+      i_last_x  <= '0;
+      i_last_y  <= '0;
+      curved    <= '0;
     end else begin
       if (walk_set) curved[walk_set_slot] <= 1'b0;
 
       case (iss)
         I_PICK: if (iss_any) begin
-          iss_slot <= iss_pick;
-          iss_swap <= !iss_swap;
-          iss      <= I_READ;
+          iss_slot  <= iss_pick;
+          iss_turn  <= iss_turn ^ iss_grant;
+          iss_after <= iss_after_next;
+          iss       <= I_READ;
         end
 
         I_READ: begin
@@ -682,6 +699,37 @@ module search_scheduler
     end
   end
 
+  // FAIRNESS CHECKS
+  // An engine that wants is passed over by at most seven picks of others, and
+  // a context that can run is passed over by at most one pick of its
+  // engine's other context. Both are judged on the wants as the pick sees
+  // them, a cycle old. Neither want falls before its pick except at an abort,
+  // which clears every want.
+`ifdef VERILATOR
+  logic [ENGINES-1:0][3:0] passed_engine;
+  logic [SLOTS-1:0]        passed_context, can_run;
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++)
+      can_run[s] <= i_active[s] && !abort_flag && outstanding[s] == '0 && phase[s] == P_RUN;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (rst || !iss_want[e] || (iss == I_PICK && iss_grant[e])) begin
+        passed_engine[e] <= '0;
+      end else if (iss == I_PICK && iss_any) begin
+        passed_engine[e] <= passed_engine[e] + 1'b1;
+        if (passed_engine[e] == 4'd7) $error("engine %0d passed over by eight picks", e);
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst || !can_run[s] || (iss == I_PICK && iss_any && iss_pick == slot_t'(s))) begin
+        passed_context[s] <= 1'b0;
+      end else if (iss == I_PICK && iss_any && iss_pick == slot_t'(s ^ 1)) begin
+        passed_context[s] <= 1'b1;
+        if (passed_context[s]) $error("context %0d passed over by two picks of its engine", s);
+      end
+    end
+  end
+`endif
+
   // ENGINE OPERATION REGISTERS
   // The load enable of each engine's register is decoded in I_SUM and registered,
   // because it fans out to about 200 flip-flops. op_valid comes from a copy of
@@ -746,8 +794,9 @@ module search_scheduler
   // sums_can_q is exact for the cycle of the choice. The engines' valid and
   // context are a cycle old there, which is safe because they change only after
   // a transfer, and an engine is left out in the cycle after its transfer. The
-  // lowest engine wins: the intake has twice the rate that eight engines need
-  // with 16 points an operation, so none waits long.
+  // lowest engine wins here. The issuer puts at most one operation every five
+  // cycles and the intake can take sums every two, so lower engines hold off a
+  // higher one only with the sums already in their buffers.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic busy_next, full_next;
