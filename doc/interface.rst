@@ -925,8 +925,9 @@ The outcome where two requests can meet on one address or resource:
   N (32.6 ms) and trigger N + 2 comes 40 ms after it. With larger deadline
   registers or a faster press, sheet N now ends at trigger N + 2 instead of
   reading sheet N + 2's lines. Loads issued before the abort still complete
-  after it. Their length and the time from trigger N + 2 to the first write
-  into the slot were not bounded by reading. Pyramid writes are never held
+  after it, within the abort-to-end time of the specification (section
+  *Sheet records*), and sheet N + 2's first line can reach the slot a few
+  microseconds after its trigger, so such a load can read new lines. Pyramid writes are never held
   back, because the camera cannot be stopped. Sheet N + 2 clears the slot's
   bad-line map while sheet N drains, so the DAMAGED bit of a job of sheet N
   that ends ABORTED there does not come from the map. It is set on every such

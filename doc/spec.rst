@@ -147,6 +147,36 @@ The bad-line counts of the end-of-sheet record are taken when the sheet is
 handed off and travel with it, so a sheet that waits past the next trigger
 carries its own frames' counts.
 
+An aborted sheet ends within 1.5 ms of its abort at the largest load (900
+searches on one half, 64 x 128 G0 tiles), far inside a trigger period. We
+derive the figure from the RTL:
+
+==========================================  ==========  ============================
+Term                                        Time        Bound
+==========================================  ==========  ============================
+abort crossing to the scheduler             64 ns       one ctrl_clk and four
+                                                        engine_clk cycles
+tile loads already issued                   517 us      at most 12 requests on one
+                                                        channel of at most 2,048
+                                                        words, at 47.5 Mword/s
+                                                        beside the frame writes
+operations in the engines                   (41 us)     18 operations of 256
+                                                        points, during the loads
+ABORTED records of the remaining jobs       823 us      900 jobs and the end record
+                                                        at 913 ns each, paced by the
+                                                        job table reads
+last packet, ring write and MAC             17 us
+repeats of end packets in between           27 us       three per 2 ms tick
+host reads in between                       58 us       one 256-word read per packet
+total                                       1.44 ms     about 162,000 engine_clk
+                                                        cycles
+==========================================  ==========  ============================
+
+The SDRAM terms use the channel budget of the section *SDRAM* (70% of the
+bus, frame writes at 160 Mbyte/s) rather than controller cycle counts, and
+the record rate was read at a light load and scaled to the frame writes'
+share, so ``top_seq_abort_bound`` checks the figure at the largest load.
+
 Frame size
 ~~~~~~~~~~
 
@@ -392,6 +422,26 @@ picked, so a context whose engine is picked waits at most one pick of its
 engine for its own turn (design review, M3). The tile distribution serves
 the load requests of one SDRAM channel in the order the scheduler issued
 them.
+
+The issue period is five engine_clk cycles (pick, read, sum, put and a gap
+cycle), and the want of each engine is registered, so an engine is seen one
+cycle after its context can run. We derive the bounds from the issuer's
+RTL, at 112.5 MHz:
+
+=====================================  ==========  ========
+Wait, from the context able to run     Cycles      Time
+=====================================  ==========  ========
+engine picked                          40          356 ns
+engine's operation offered             44          391 ns
+context picked                         80          711 ns
+context's operation offered            84          747 ns
+=====================================  ==========  ========
+
+A context can run when its engine's operation register is empty. An engine
+whose own queue of 16 operations is full waits for itself, never for
+another engine. The scheduler's simulation checks stop a run in which an
+engine that wants is passed over by eight picks of others, or a context by
+two picks of its engine's other context.
 
 Score and compare
 ~~~~~~~~~~~~~~~~~
