@@ -44,10 +44,11 @@ BAD_ADDRESS = 0x04
 INTERRUPTED = 0x05
 NO_SHEET = 0x06
 NOT_ENDED = 0x07
+TABLE_LIVE = 0x08
 
 STATUS_NAMES = {OK: "OK", BAD_SESSION: "BAD_SESSION", BAD_OPCODE: "BAD_OPCODE", BAD_LENGTH: "BAD_LENGTH",
                 BAD_ADDRESS: "BAD_ADDRESS", INTERRUPTED: "INTERRUPTED", NO_SHEET: "NO_SHEET",
-                NOT_ENDED: "NOT_ENDED"}
+                NOT_ENDED: "NOT_ENDED", TABLE_LIVE: "TABLE_LIVE"}
 
 # FLAGS
 
@@ -67,6 +68,8 @@ RECORD_WORDS = 8
 RECORDS_PER_PACKET = 32
 RING_SHEETS = 3
 RING_RECORDS = RING_ENTRY_WORDS // RECORD_WORDS
+JOB_TABLE_BASE = 0x400000
+JOB_TABLE_WORDS = 0x20000           # one buffer, the sheets of one parity
 SEQUENCE_MODULO = 1 << 16
 EPOCH_MODULO = 1 << 8
 
@@ -251,6 +254,7 @@ class Board:
         if len(self.memories) != 2:
             raise ValueError("two channel memories")
         self.executed = 0
+        self.live_buffers = set()           # job table buffers of sheets handed off and not ended
         self.registers = {}
         self.requested_resets = []          # RESET_CTRL values written through the protocol
         self.global_reset()
@@ -271,6 +275,7 @@ class Board:
         self.pending = []
         self.lost_records = 0
         self.rebuilt_ends = 0
+        self.table_refusals = 0
         self._interrupt = None
 
     def domain_reset(self):
@@ -280,6 +285,7 @@ class Board:
         """
         self.epoch = (self.epoch + 1) % EPOCH_MODULO
         self.pending = []
+        self.table_refusals = 0
 
     @property
     def results_lost(self):
@@ -332,6 +338,9 @@ class Board:
 
         # Execute
         status = self._check(req, len(data))
+        if status == OK and self._touches_live_table(req):
+            status = TABLE_LIVE
+            self.table_refusals = (self.table_refusals + 1) & 0xFFFF
         interrupt, self._interrupt = self._interrupt, None
         if interrupt is not None:
             # A deferred register write waits for finish, so a reset before finish never takes it.
@@ -384,6 +393,13 @@ class Board:
         if not address_ok or req.reserved != 0:
             return BAD_ADDRESS
         return OK
+
+    def _touches_live_table(self, req):
+        """A MEM_WRITE lies in one line slot, so in one job table buffer or none."""
+        if req.opcode != MEM_WRITE:
+            return False
+        offset = req.address - JOB_TABLE_BASE
+        return 0 <= offset < 2 * JOB_TABLE_WORDS and offset // JOB_TABLE_WORDS in self.live_buffers
 
     def _perform(self, req):
         """Status, response payload and deferred register write of a checked request."""

@@ -12,7 +12,7 @@ module cam_link #(
   input  logic        sys_clk,
   input  logic        sys_rst,
 
-  input  logic [10:0] cfg_width,      // static while the link runs
+  input  logic [10:0] cfg_width,      // width in use, taken at each frame start
   input  logic        link_reset_request,   // ctrl_clk pulse
 
   output logic        fifo_valid,

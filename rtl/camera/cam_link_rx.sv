@@ -405,9 +405,25 @@ module cam_link_rx
   logic       count_good, count_crc, count_loss, count_drop, count_width, count_room, commit_frame;
   logic [1:0] commit_verdict;
 
+  // FRAME WIDTH
+  // The width is taken from cfg_width at the first header of each new frame
+  // number and kept for the rest of that frame, so lines still on the link
+  // when the size in use changes are checked and counted with their own.
+  logic [15:0] width_frame;             // frame number the kept width belongs to
+  logic        width_taken;
+  logic [10:0] line_width;              // width of the packet in hand
+  logic        frame_new, width_match;
+
+  assign frame_new   = !width_taken || header_next[15:0] != width_frame;
+  assign width_match = frame_new ? header_next[47:32] == {5'd0, cfg_width}
+                                 : header_next[47:32] == {5'd0, line_width};
+
   always_ff @(posedge clk or posedge link_rst)
     if (link_rst) begin
       packet_state <= P_HUNT;
+      width_frame <= '0;
+      width_taken <= 1'b0;
+      line_width <= '0;
       recent <= '0;
       header_count <= '0;
       header <= '0;
@@ -478,11 +494,16 @@ module cam_link_rx
             if (header_count == 3'd7) begin
               byte_count <= '0;
               overflow <= 1'b0;
+              if (frame_new) begin
+                width_frame <= header_next[15:0];
+                width_taken <= 1'b1;
+                line_width  <= cfg_width;
+              end
               if (!has_space) begin
                 count_drop <= 1'b1;
                 count_room <= 1'b1;
                 packet_state <= P_DISCARD;
-              end else if (header_next[47:32] != {5'd0, cfg_width}) begin
+              end else if (!width_match) begin
                 fifo_wr_en <= 1'b1;
                 fifo_wr_addr <= wr_ptr[9:0];
                 fifo_wr_data <= {FIFO_KIND_HEADER, VERDICT_WIDTH, header_next[31:16],
@@ -514,7 +535,7 @@ module cam_link_rx
               end else
                 overflow <= 1'b1;
             end
-            if (byte_count == cfg_width - 11'd1) begin
+            if (byte_count == line_width - 11'd1) begin
               header_count <= '0;
               packet_state <= P_CRC;
             end

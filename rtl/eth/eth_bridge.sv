@@ -38,6 +38,7 @@ module eth_bridge
   input  logic [1:0]  host_rd_valid,
   input  logic [1:0][31:0] host_rd_data,
   input  logic [1:0]  host_rd_last,
+  input  logic [1:0]  table_live,         // job table buffers live, synchronized to sys_clk
 
   // result ring port on channel A
   output logic        ring_cmd_valid,
@@ -71,7 +72,8 @@ module eth_bridge
   output logic [31:0] busy_drops,
   output logic [31:0] records_sent,
   output logic [31:0] ring_writes,
-  output logic [31:0] results_lost
+  output logic [31:0] results_lost,
+  output logic [15:0] table_refusals
 );
 
   logic       rx_dv, rx_er, tx_en;
@@ -89,7 +91,7 @@ module eth_bridge
     .ring_wr_ready, .ring_wr_data, .res_valid, .res_ready, .res_word, .res_last, .res_tag,
     .sched_idle, .sheet_sent, .mac_address, .ip_address, .udp_port, .rx_frames, .rx_errors,
     .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops, .records_sent,
-    .ring_writes, .results_lost);
+    .ring_writes, .results_lost, .table_live, .table_refusals);
 
   rgmii_tx rgmii_transmit (
     .clk(sys_clk), .rst, .tx_en, .tx_data, .eth_txc, .eth_tx_ctl, .eth_txd);

@@ -39,6 +39,7 @@ module eth_core
   input  logic [1:0]  host_rd_valid,
   input  logic [1:0][31:0] host_rd_data,
   input  logic [1:0]  host_rd_last,
+  input  logic [1:0]  table_live,         // job table buffers live, synchronized to sys_clk
 
   // result ring port on channel A
   output logic        ring_cmd_valid,
@@ -72,7 +73,8 @@ module eth_core
   output logic [31:0] busy_drops,
   output logic [31:0] records_sent,
   output logic [31:0] ring_writes,
-  output logic [31:0] results_lost
+  output logic [31:0] results_lost,
+  output logic [15:0] table_refusals
 );
 
   // RECEIVE, eth_rx_clk
@@ -217,6 +219,12 @@ module eth_core
   wire head_icmp = frame_valid && frame_kind == FRAME_ICMP;
   wire head_udp  = frame_valid && frame_kind == FRAME_UDP;
 
+  logic table_refused;
+
+  always_ff @(posedge sys_clk)
+    if (rst)                table_refusals <= '0;
+    else if (table_refused) table_refusals <= table_refusals + 1'b1;
+
   host_protocol protocol (
     .clk(sys_clk), .rst, .rst_global(rst_global_protocol),
     .request_valid(head_udp), .request_mac(frame_mac), .request_ip(frame_ip),
@@ -231,6 +239,7 @@ module eth_core
     .mem_cmd_valid(host_cmd_valid), .mem_cmd_ready(host_cmd_ready), .mem_cmd(host_cmd),
     .mem_wr_valid(host_wr_valid), .mem_wr_ready(host_wr_ready), .mem_wr_data(host_wr_data),
     .mem_rd_valid(host_rd_valid), .mem_rd_data(host_rd_data), .mem_rd_last(host_rd_last),
+    .table_live, .table_refused,
     .query_valid, .query_ack, .query_sheet, .query_index, .query_done, .query_status,
     .query_addr, .query_records, .query_header, .query_release,
     .busy(protocol_busy));

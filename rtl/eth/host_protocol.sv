@@ -54,6 +54,8 @@ module host_protocol
   input  logic [1:0]  mem_rd_valid,
   input  logic [1:0][31:0] mem_rd_data,
   input  logic [1:0]  mem_rd_last,
+  input  logic [1:0]  table_live,       // job table buffers in use by a sheet, synchronized
+  output logic        table_refused,    // pulse per MEM_WRITE refused with TABLE_LIVE
 
   // result ring lookups
   output logic        query_valid,
@@ -86,6 +88,7 @@ module host_protocol
   localparam logic [7:0] ST_BAD_LENGTH  = 8'h03;
   localparam logic [7:0] ST_BAD_ADDRESS = 8'h04;
   localparam logic [7:0] ST_INTERRUPTED = 8'h05;
+  localparam logic [7:0] ST_TABLE_LIVE  = 8'h08;
 
   localparam int HEADER_BYTES = 16;
   localparam int FETCH_BYTES  = 20;     // header and the first payload word
@@ -210,8 +213,13 @@ module host_protocol
   // from registers in execute, two cycles later.
   logic opcode_good, length_good, address_good, deferred;
   logic is_reg_read, is_reg_write, is_mem_write, is_resend, is_ack;   // opcode decodes
+  logic table_hit, table_buffer;
 
+  // A request never crosses a 512-word line slot, so it lies in one job
+  // table buffer or none: 0x400000 to 0x41FFFF is buffer 0, up to 0x43FFFF 1.
   always_ff @(posedge clk) begin
+    table_hit    <= req_address[WORD_ADDR_BITS-1:18] == 5'b10000;
+    table_buffer <= req_address[17];
     opcode_good  <= opcode_ok;
     length_good  <= length_ok;
     address_good <= address_ok;
@@ -339,6 +347,7 @@ module host_protocol
       mem_wr_valid    <= '0;
       query_valid     <= 1'b0;
       query_release   <= 1'b0;
+      table_refused   <= 1'b0;
       response_send   <= 1'b0;
       defer_pending   <= 1'b0;
       word_write      <= 1'b0;
@@ -347,6 +356,7 @@ module host_protocol
       request_release <= 1'b0;
       query_release   <= 1'b0;
       word_write      <= 1'b0;
+      table_refused   <= 1'b0;
 
       case (state)
         // PARSE
@@ -388,7 +398,8 @@ module host_protocol
 
         // EXECUTE
         EXECUTE: begin
-          request_release <= !is_mem_write || !opcode_good || !length_good || !address_good;
+          request_release <= !is_mem_write || !opcode_good || !length_good || !address_good
+                             || table_hit && table_live[table_buffer];
           status          <= ST_OK;
           if (!opcode_good) begin
             status <= ST_BAD_OPCODE;
@@ -399,6 +410,10 @@ module host_protocol
           end else if (!address_good) begin
             status <= ST_BAD_ADDRESS;
             state  <= FINISH;
+          end else if (is_mem_write && table_hit && table_live[table_buffer]) begin
+            status        <= ST_TABLE_LIVE;
+            table_refused <= 1'b1;
+            state         <= FINISH;
           end else begin
             case (opcode)
               OP_REG_READ: state <= REG_ISSUE;

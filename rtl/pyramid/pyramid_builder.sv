@@ -59,17 +59,25 @@ module pyramid_builder
   endfunction
 
   // FRAME SIZE
-  // The size inputs come from a crossing across the die, so they and the
-  // last word and line numbers are registered here. The copies lag the
-  // inputs by a clock, which needs the size to hold while a frame is open.
+  // The size inputs come from a crossing across the die, so they are
+  // registered here first. The frame's copies, with its last word and line
+  // numbers, are taken when a frame begins and kept until the next one, so
+  // the lines of a frame closed early keep its size when the size changes.
   logic [8:0]  g0_words, g1_words, g2_words, g0_last;
   logic [10:0] height_copy, height_last;
+  logic [10:2] width_in;
+  logic [10:0] height_in;
+  logic        size_take;
 
   always_ff @(posedge clk) begin
-    g0_words    <= cfg_width[10:2];
-    height_copy <= cfg_height;
-    g0_last     <= cfg_width[10:2] - 9'd1;
-    height_last <= cfg_height - 11'd1;
+    width_in  <= cfg_width[10:2];
+    height_in <= cfg_height;
+    if (size_take) begin
+      g0_words    <= width_in;
+      height_copy <= height_in;
+      g0_last     <= width_in - 9'd1;
+      height_last <= height_in - 11'd1;
+    end
   end
 
   assign g1_words = {1'b0, g0_words[8:1]};
@@ -95,6 +103,8 @@ module pyramid_builder
   logic        make_g1, make_g2;
   logic [8:0]  word_count;
   logic [2:0]  drain_count;
+
+  assign size_take = state == S_BEGIN || !frame_open;
 
   // INPUT REGISTERS
   // The FIFO's words land in a two-word skid buffer, so the FIFO sees a
@@ -252,12 +262,22 @@ module pyramid_builder
   end
 
 `ifndef SYNTHESIS
+  logic [8:0]  g0_words_last;
+  logic [10:0] height_copy_last;
+  logic        size_took;
+
+  always_ff @(posedge clk) begin
+    g0_words_last    <= g0_words;
+    height_copy_last <= height_copy;
+    size_took        <= size_take;
+  end
+
   always_ff @(posedge clk) begin
     if (g1_write && g1_read && g1_write_addr == g1_read_addr)
       $error("BUFFER COLLISION: G1 buffer word %0d read and written in one clock", g1_read_addr);
     if (g2_write && g2_read && g2_write_addr == out_addr[6:0])
       $error("BUFFER COLLISION: G2 buffer word %0d read and written in one clock", g2_write_addr);
-    if (frame_open && !frame_done && (cfg_width[10:2] != g0_words || cfg_height != height_copy))
+    if (frame_open && !size_took && (g0_words != g0_words_last || height_copy != height_copy_last))
       $error("FRAME SIZE: the frame size changed while a frame is open");
   end
 `endif

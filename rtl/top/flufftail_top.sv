@@ -130,13 +130,15 @@ module flufftail_top
   logic [1:0]  pyramid_overflow_ctrl, header_drop_ctrl;
   logic        rx_overflow_ctrl;
   logic        acquiring_ctrl;
+  logic [20:0] size_in_use;
+  logic [15:0] table_refusals_ctrl;
 
-  regbank #(.VERSION({14'd0, 1'b1, IMAGE, 16'h0200})) registers (
+  regbank #(.VERSION({14'd0, 1'b1, IMAGE, 16'h0201})) registers (
     .clk(ctrl_clk), .rst(rst_ctrl),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata(register_rdata),
     .frame_width, .frame_height, .half_deadline, .compute_deadline, .gate_deadline,
     .mac_address, .ip_address, .udp_port, .phy_hold_reset, .mdio_command, .mdio_start,
-    .reset_request(register_reset_request), .acquiring(acquiring_ctrl),
+    .reset_request(register_reset_request), .size_in_use, .table_refusals(table_refusals_ctrl),
     .global_status, .reset_counts, .sequencer_status, .camera_status,
     .sdram_status, .sched_status, .eth_status, .mdio_status,
     .pyramid_overflow_set(pyramid_overflow_ctrl | header_drop_ctrl), .rx_overflow_set(rx_overflow_ctrl)
@@ -145,33 +147,18 @@ module flufftail_top
   // The flash unit answers 0x0600 to 0x08FF in the same cycle as the file.
   assign bus_rdata = register_rdata | flash_rdata;
 
-  // Configuration crosses as quasi-static levels. The frame size cannot
-  // change while a sheet is acquired, and the bridge takes its addresses
-  // between frames.
+  // Configuration crosses as quasi-static levels. The size in use changes
+  // only at a trigger, and the receivers and builders keep the size of each
+  // frame from its first line. The bridge takes its addresses between frames.
   logic [10:0] frame_width_sys;
   logic [9:0]  frame_height_sys;
   logic [47:0] mac_address_sys;
   logic [31:0] ip_address_sys;
   logic [15:0] udp_port_sys;
-  logic [10:0] frame_width_engine;
-  logic [9:0]  frame_height_engine;
 
   value_snapshot #(.WIDTH(21), .INITIAL({11'd1600, 10'd1000})) size_to_sys (
-    .src_clk(ctrl_clk), .src_value({frame_width, frame_height}),
+    .src_clk(ctrl_clk), .src_value(size_in_use),
     .dst_clk(sys_clk), .dst_value({frame_width_sys, frame_height_sys})
-  );
-  // The scheduler takes the size when it starts or restarts a sheet, which
-  // can be after acquisition has closed, so it is given the size of the last
-  // sheet acquired and not a value written since.
-  logic [20:0] sheet_size;
-
-  always_ff @(posedge ctrl_clk)
-    if (rst_ctrl)            sheet_size <= {11'd1600, 10'd1000};
-    else if (acquiring_ctrl) sheet_size <= {frame_width, frame_height};
-
-  value_snapshot #(.WIDTH(21), .INITIAL({11'd1600, 10'd1000})) size_to_engine (
-    .src_clk(ctrl_clk), .src_value(sheet_size),
-    .dst_clk(engine_clk), .dst_value({frame_width_engine, frame_height_engine})
   );
   value_snapshot #(.WIDTH(96), .INITIAL({48'h02_00_00_00_00_01, 32'hC0A8_0132, 16'd18247})) address_to_sys (
     .src_clk(ctrl_clk), .src_value({mac_address, ip_address, udp_port}),
@@ -205,12 +192,17 @@ module flufftail_top
   logic        trigger_sync;
   logic [1:0]  accept_ctrl, release_ctrl, bound_ctrl, complete_ctrl, clock_ok;
   logic        slot_ctrl;
-  logic        sched_start_ctrl, sched_restart_ctrl, sched_abort_ctrl, sched_done_ctrl, sheet_sent_ctrl;
+  logic        sched_start_ctrl, sched_abort_ctrl, sched_done_ctrl, sheet_sent_ctrl;
   logic [1:0]  rst_state_ctrl;
   logic [15:0] sched_sheet_ctrl;
   logic        sched_buffer_ctrl;
   logic [7:0]  sched_state_a, sched_state_b;
-  logic [15:0] sheet_count, computed_sheet, abort_count, late_count, overrun_count;
+  logic [15:0] sched_bad_a, sched_bad_b;
+  logic [20:0] sched_size_ctrl;
+  logic        abort_damaged_ctrl, start_busy_ctrl;
+  logic [1:0]  buffer_live_ctrl;
+  logic [15:0] bad_count_ctrl [2];
+  logic [15:0] sheet_count, computed_sheet, abort_count, late_count, overrun_count, refusal_count;
   logic [7:0]  last_state_a, last_state_b;
   logic [15:0] acquiring_sheet;
 
@@ -219,22 +211,25 @@ module flufftail_top
   sheet_sequencer sequencer (
     .clk(ctrl_clk), .rst(rst_ctrl),
     .trigger(trigger_sync), .cam_trig({cam1_trig, cam0_trig}),
-    .half_deadline, .compute_deadline, .gate_deadline,
+    .half_deadline, .compute_deadline, .gate_deadline, .frame_width, .frame_height, .size_in_use,
     .accept(accept_ctrl), .slot(slot_ctrl), .release_frame(release_ctrl),
     .frame_bound(bound_ctrl), .frame_complete(complete_ctrl), .clock_ok, .camera_reset(camera_reset_pulse),
+    .bad_lines(bad_count_ctrl),
     .sched_start(sched_start_ctrl), .sched_abort(sched_abort_ctrl),
-    .engine_reset(rst_state_ctrl[1]), .sched_restart(sched_restart_ctrl),
+    .engine_reset(rst_state_ctrl[1]), .sched_restart(),
     .sched_sheet(sched_sheet_ctrl), .sched_buffer(sched_buffer_ctrl),
-    .sched_state_a, .sched_state_b, .sched_done(sched_done_ctrl),
+    .sched_state_a, .sched_state_b, .sched_bad_a, .sched_bad_b, .sched_size(sched_size_ctrl),
+    .sched_abort_damaged(abort_damaged_ctrl), .sched_start_busy(start_busy_ctrl),
+    .sched_done(sched_done_ctrl), .buffer_live(buffer_live_ctrl),
     .sheet_sent(sheet_sent_ctrl),
     .acquiring(acquiring_ctrl), .acquiring_sheet, .sheet_count, .computed_sheet, .last_state_a, .last_state_b,
-    .abort_count, .late_count, .overrun_count
+    .abort_count, .late_count, .overrun_count, .refusal_count
   );
 
   assign sequencer_status[0] = {computed_sheet, sheet_count};
   assign sequencer_status[1] = {acquiring_sheet, last_state_b, last_state_a};
   assign sequencer_status[2] = {late_count, abort_count};
-  assign sequencer_status[3] = {16'd0, overrun_count};
+  assign sequencer_status[3] = {refusal_count, overrun_count};
 
   // CAMERAS AND PYRAMIDS
   logic [1:0]  cam_clk_pad;
@@ -270,7 +265,7 @@ module flufftail_top
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [10:0] frame_width_word;
     value_snapshot #(.WIDTH(11), .INITIAL(11'd1600)) width_to_word (
-      .src_clk(ctrl_clk), .src_value(frame_width), .dst_clk(word_clk[h]), .dst_value(frame_width_word)
+      .src_clk(ctrl_clk), .src_value(size_in_use[20:10]), .dst_clk(word_clk[h]), .dst_value(frame_width_word)
     );
 
     cam_link link (
@@ -514,6 +509,8 @@ module flufftail_top
   logic [10:0] job_total;
   logic [1:0][7:0]  half_state_engine;
   logic [1:0][15:0] bad_lines_engine;
+  logic [10:0] frame_width_engine;
+  logic [9:0]  frame_height_engine;
   logic        result_valid, result_ready, result_last, result_flush;
   logic [31:0] result_word;
 
@@ -521,9 +518,6 @@ module flufftail_top
   // toggle leaves, so engine_clk takes them under the synchronized pulse and
   // starts the scheduler one cycle later.
   logic        start_seen;
-  logic [15:0] bad_count_ctrl [2];
-
-  logic        start_busy_ctrl;
 
   pulse_sync start_cross (
     .src_clk(ctrl_clk), .src_rst(rst_ctrl), .src_pulse(sched_start_ctrl), .src_busy(start_busy_ctrl),
@@ -544,16 +538,6 @@ module flufftail_top
     );
   end
 
-  // The bad-line counts are final when the halves close, long before the
-  // sequencer asks for the start, so they are held with the other fields.
-  logic [15:0] bad_held_ctrl [2];
-  always_ff @(posedge ctrl_clk) begin
-    if (sched_start_ctrl && !sched_restart_ctrl) begin
-      bad_held_ctrl[0] <= bad_count_ctrl[0];
-      bad_held_ctrl[1] <= bad_count_ctrl[1];
-    end
-  end
-
   always_ff @(posedge engine_clk) begin
     sched_start <= start_seen && !rst_engine;
     if (start_seen) begin
@@ -561,8 +545,9 @@ module flufftail_top
       sched_buffer         <= sched_buffer_ctrl;
       half_state_engine[0] <= sched_state_a;
       half_state_engine[1] <= sched_state_b;
-      bad_lines_engine[0]  <= bad_held_ctrl[0];
-      bad_lines_engine[1]  <= bad_held_ctrl[1];
+      bad_lines_engine[0]  <= sched_bad_a;
+      bad_lines_engine[1]  <= sched_bad_b;
+      {frame_width_engine, frame_height_engine} <= sched_size_ctrl;
     end
   end
 
@@ -571,14 +556,14 @@ module flufftail_top
 `ifndef SYNTHESIS
   // HELD START FIELDS
   // engine_clk takes these fields without a synchronizer, under start_seen,
-  // so they must hold from the start toggle until its echo returns. The
-  // bad-line counts change on the toggle's own edge, which start_seen is
-  // three engine_clk edges behind.
-  logic [64:0] start_fields, start_fields_last;
+  // so they must hold from the start toggle until its echo returns.
+  // abort_damaged has its own synchronizer but is held by the same rule, so
+  // that a start and an abort in flight together agree on it.
+  logic [86:0] start_fields, start_fields_last;
   logic        start_busy_last;
 
   assign start_fields = {sched_sheet_ctrl, sched_buffer_ctrl, sched_state_a, sched_state_b,
-                         bad_held_ctrl[0], bad_held_ctrl[1]};
+                         sched_bad_a, sched_bad_b, sched_size_ctrl, abort_damaged_ctrl};
 
   always_ff @(posedge ctrl_clk) begin
     start_fields_last <= start_fields;
@@ -586,6 +571,35 @@ module flufftail_top
     if (start_busy_last && start_busy_ctrl && !rst_ctrl && start_fields != start_fields_last)
       $error("HELD START FIELDS: a start field changed while engine_clk samples it");
   end
+
+  // BAD COUNT AT HAND-OFF
+  // The queue entry takes each half's count from its ctrl_clk snapshot at
+  // the hand-off. It must equal the map's own count then, and the map may
+  // count no further line of that half until the next sheet clears it.
+  /* verilator lint_off PROCASSINIT */
+  int handoffs = 0;
+  int handoffs_cleared [2] = '{0, 0};
+  /* verilator lint_on PROCASSINIT */
+  logic [15:0] bad_count_last [2];
+
+  always_ff @(posedge ctrl_clk)
+    if (!rst_ctrl && sequencer.acq_handoff) begin
+      handoffs <= handoffs + 1;
+      for (int h = 0; h < 2; h++)
+        if (bad_count_ctrl[h] != bad_line_count[h])
+          $error("BAD COUNT AT HAND-OFF: half %0d of sheet %0d taken as %0d, the map counts %0d",
+                 h, sequencer.acq_sheet, bad_count_ctrl[h], bad_line_count[h]);
+    end
+
+  always_ff @(posedge sys_clk)
+    for (int h = 0; h < 2; h++) begin
+      bad_count_last[h] <= bad_line_count[h];
+      if (bad_clear[h] || rst_sys)
+        handoffs_cleared[h] <= handoffs;
+      else if (handoffs_cleared[h] != handoffs && bad_line_count[h] != bad_count_last[h])
+        $error("BAD COUNT AT HAND-OFF: half %0d counted line %0d after its sheet was handed off",
+               h, bad_line_count[h]);
+    end
 
   // HELD BITMAP
   // engine_clk reads the bitmap of its slot without a synchronizer. A mark or
@@ -696,6 +710,15 @@ module flufftail_top
     assign host_rd_data[c]     = mem_rd_data[c];
   end
 
+  // A buffer turns live at its sheet's hand-off and free after the
+  // scheduler's done. Each bit is a level of its own, so two flops suffice.
+  // The end-of-sheet record that a host waits for follows done through the
+  // result FIFO, the packer and the MAC, far longer than these two flops.
+  logic [1:0]  buffer_live_sys;
+  logic [15:0] table_refusals;
+
+  sync_bits #(.WIDTH(2)) live_sync (.clk(sys_clk), .in(buffer_live_ctrl), .out(buffer_live_sys));
+
   eth_bridge bridge (
     .sys_clk, .rst(rst_bridge), .rst_results(rst_packer), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
@@ -709,7 +732,7 @@ module flufftail_top
     .sheet_sent(sheet_sent_sys),
     .mac_address(mac_address_sys), .ip_address(ip_address_sys), .udp_port(udp_port_sys),
     .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops,
-    .records_sent, .ring_writes, .results_lost
+    .records_sent, .ring_writes, .results_lost, .table_live(buffer_live_sys), .table_refusals
   );
 
   assign mem_cmd_valid[1][3] = 1'b0;
@@ -946,6 +969,8 @@ module flufftail_top
   assign eth_status[3] = rx_drops_ctrl + busy_drops_ctrl;
   value_snapshot tx_frames_snapshot (.src_clk(sys_clk), .src_value(tx_frames),
                                       .dst_clk(ctrl_clk), .dst_value(eth_status[4]));
+  value_snapshot #(.WIDTH(16)) refusals_snapshot (.src_clk(sys_clk), .src_value(table_refusals),
+                                                 .dst_clk(ctrl_clk), .dst_value(table_refusals_ctrl));
 
   // RECEIVE OVERFLOW FLAG
   // The receive side's own flag is sticky until its reset, so the register's

@@ -26,7 +26,8 @@ module regbank #(
   output logic [31:0] mdio_command,       // MDIO_CMD, start bit clear
   output logic        mdio_start,         // one-cycle pulse
   output logic [3:0]  reset_request,      // one-cycle pulses: cam A, cam B, sys, engine
-  input  logic        acquiring,          // STATUS bit 11, frame size writes refused
+  input  logic [20:0] size_in_use,        // FRAME_SIZE, {width, height}
+  input  logic [15:0] table_refusals,     // TABLE_REFUSALS, from the bridge
 
   // status, one word per register
   input  logic [31:0] global_status,
@@ -49,7 +50,6 @@ module regbank #(
   assign word_addr = {bus_addr[15:2], 2'b00};
 
   logic [31:0] scratch;
-  logic [15:0] size_refusals;
   logic [1:0]  pyramid_overflow;
   logic        rx_overflow;
 
@@ -68,7 +68,6 @@ module regbank #(
       mdio_command     <= '0;
       mdio_start       <= 1'b0;
       scratch          <= '0;
-      size_refusals    <= '0;
       reset_request    <= '0;
     end else begin
       reset_request <= '0;
@@ -77,12 +76,9 @@ module regbank #(
         case ({bus_addr[15:2], 2'b00})
           16'h000C: reset_request    <= bus_wdata[3:0];
           16'h0010: scratch          <= bus_wdata;
-          // The receivers and builders read the frame size on every line,
-          // so it is kept while a sheet is acquired and the write is counted.
-          16'h0100, 16'h0104:
-            if (acquiring)                 size_refusals <= size_refusals + 1'b1;
-            else if (bus_addr[2] == 1'b0)  frame_width   <= bus_wdata[10:0];
-            else                           frame_height  <= bus_wdata[9:0];
+          // shadows, taken into use at the next trigger
+          16'h0100: frame_width      <= bus_wdata[10:0];
+          16'h0104: frame_height     <= bus_wdata[9:0];
           16'h0108: half_deadline    <= bus_wdata;
           16'h010C: compute_deadline <= bus_wdata;
           16'h0110: gate_deadline    <= bus_wdata;
@@ -140,7 +136,7 @@ module regbank #(
       16'h0108: read_word = half_deadline;
       16'h010C: read_word = compute_deadline;
       16'h0110: read_word = gate_deadline;
-      16'h0124: read_word = {16'd0, size_refusals};
+      16'h0128: read_word = {6'd0, size_in_use[9:0], 5'd0, size_in_use[20:10]};
       16'h0500: read_word = {16'd0, mac_address[47:32]};
       16'h0504: read_word = mac_address[31:0];
       16'h0508: read_word = ip_address;
@@ -148,6 +144,7 @@ module regbank #(
       16'h0524: read_word = mdio_command;
       16'h0528: read_word = mdio_status;
       16'h052C: read_word = {31'd0, phy_hold_reset};
+      16'h0530: read_word = {16'd0, table_refusals};
       default: begin
         if (word_addr >= 16'h0114 && word_addr <= 16'h0120)
           read_word = sequencer_status[2'(((word_addr - 16'h0114) >> 2))];

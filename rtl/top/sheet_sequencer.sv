@@ -9,6 +9,9 @@ module sheet_sequencer (
   input  logic [31:0] half_deadline,        // ctrl_clk cycles after the trigger
   input  logic [31:0] compute_deadline,     // after the last line
   input  logic [31:0] gate_deadline,        // after the last line
+  input  logic [10:0] frame_width,          // shadow registers
+  input  logic [9:0]  frame_height,
+  output logic [20:0] size_in_use,          // {width, height} taken at the last opening trigger
 
   // halves
   output logic [1:0]  accept,               // a new frame may bind to the open sheet
@@ -18,6 +21,7 @@ module sheet_sequencer (
   input  logic [1:0]  frame_complete,       // pulses
   input  logic [1:0]  clock_ok,
   input  logic [1:0]  camera_reset,         // RESET_CTRL camera resets, pulses
+  input  logic [15:0] bad_lines [2],        // bad-line counts of the halves, ctrl_clk snapshot
 
   // scheduler
   output logic        sched_start,
@@ -26,9 +30,15 @@ module sheet_sequencer (
   output logic        sched_buffer,
   output logic [7:0]  sched_state_a,
   output logic [7:0]  sched_state_b,
+  output logic [15:0] sched_bad_a,
+  output logic [15:0] sched_bad_b,
+  output logic [20:0] sched_size,           // {width, height} of the sheet
+  output logic        sched_abort_damaged,  // level, the abort is a slot reuse
+  input  logic        sched_start_busy,     // the start toggle is in flight
   input  logic        sched_done,
   input  logic        engine_reset,         // engine_clk domain in reset, synchronized
   output logic        sched_restart,        // this start repeats the running sheet
+  output logic [1:0]  buffer_live,          // job table buffers of sheets handed off and not done
 
   input  logic        sheet_sent,           // end-of-sheet packet left the MAC
 
@@ -41,7 +51,8 @@ module sheet_sequencer (
   output logic [7:0]  last_state_b,
   output logic [15:0] abort_count,
   output logic [15:0] late_count,
-  output logic [15:0] overrun_count
+  output logic [15:0] overrun_count,
+  output logic [15:0] refusal_count
 );
 
   localparam logic [7:0] HALF_COMPLETE   = 8'd0;
@@ -53,6 +64,8 @@ module sheet_sequencer (
   // TRIGGER EDGE
   logic [3:0] trigger_shift;
   logic       trigger_edge;
+  logic       trigger_refused;
+  logic       trigger_accept;
 
   always_ff @(posedge clk) begin
     if (rst) trigger_shift <= '0;
@@ -69,14 +82,16 @@ module sheet_sequencer (
   // global reset holds ctrl_clk stopped.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                  trig_count <= '0;
-    else if (trigger_edge)    trig_count <= 10'(TRIG_PULSE);
+    else if (trigger_accept)  trig_count <= 10'(TRIG_PULSE);
     else if (trig_count != 0) trig_count <= trig_count - 1'b1;
   end
   assign cam_trig = {2{trig_count != 0}};
 
   // ACQUISITION
-  logic        acq_open;
+  logic        acq_open;                    // a half is still open
+  logic        acq_held;                    // the sheet is not handed off yet
   logic [15:0] acq_sheet;
+  logic [20:0] acq_size;
   logic [1:0]  acq_closed;
   logic [1:0]  acq_bound;
   logic [1:0]  acq_reset;                   // a camera reset hit the bound frame
@@ -85,13 +100,22 @@ module sheet_sequencer (
   logic        acq_handoff;
   logic [7:0]  handoff_state [2];
   logic [1:0]  arm;
+  logic [1:0]  wait_valid;                  // entry 0 starts first
 
   wire half_timeout = acq_open && (acq_timer >= half_deadline);
+
+  // Entries fill in order, so entry 1 taken means the queue is full. A
+  // trigger that finds the previous sheet unable to leave is refused whole,
+  // because its frame would overwrite a slot that a queued sheet still needs.
+  assign trigger_refused = trigger_edge && acq_held && wait_valid[1];
+  assign trigger_accept  = trigger_edge && !trigger_refused;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acq_open      <= 1'b0;
+      acq_held      <= 1'b0;
       acq_sheet     <= 16'hFFFF;
+      acq_size      <= {11'd1600, 10'd1000};
       acq_closed    <= '0;
       acq_bound     <= '0;
       acq_reset     <= '0;
@@ -103,16 +127,19 @@ module sheet_sequencer (
       release_frame <= '0;
       slot          <= 1'b0;
       overrun_count <= '0;
+      refusal_count <= '0;
     end else begin
       release_frame <= '0;
       if (acq_open) acq_timer <= acq_timer + 1'b1;
+      if (acq_handoff) acq_held <= 1'b0;
+      if (trigger_refused) refusal_count <= refusal_count + 1'b1;
 
       // The slot settles for a few cycles before accept rises, so the two
       // never cross to sys_clk in the same cycle.
       arm <= {arm[0], 1'b0};
-      if (arm[1] && !trigger_edge) accept <= ~acq_bound & ~acq_closed;
+      if (arm[1] && !trigger_accept) accept <= ~acq_bound & ~acq_closed;
 
-      if (trigger_edge) begin
+      if (trigger_accept) begin
         // overrun of the previous sheet
         if (acq_open && acq_closed != 2'b11) begin
           overrun_count <= overrun_count + 1'b1;
@@ -120,7 +147,9 @@ module sheet_sequencer (
             if (!acq_closed[h]) release_frame[h] <= 1'b1;
         end
         acq_open     <= 1'b1;
+        acq_held     <= 1'b1;
         acq_sheet    <= acq_sheet + 1'b1;
+        acq_size     <= {frame_width, frame_height};
         acq_closed   <= '0;
         acq_bound    <= '0;
         acq_reset    <= '0;
@@ -164,10 +193,11 @@ module sheet_sequencer (
     end
   end
 
-  // The hand-off fires once, in the cycle both halves are seen closed or in
-  // the cycle of the next trigger, whichever comes first. A trigger closes the
-  // halves still open with the states of their half deadline.
-  assign acq_handoff = acq_open && (acq_closed == 2'b11 || trigger_edge);
+  // The hand-off fires once, in the first cycle in which both halves are seen
+  // closed, or the next trigger has come, and a queue entry is free. A
+  // trigger closes the halves still open with the states of their half
+  // deadline. A sheet closed while the queue is full stays here, closed.
+  assign acq_handoff = acq_held && !wait_valid[1] && (acq_closed == 2'b11 || trigger_accept);
 
   always_comb
     for (int h = 0; h < 2; h++)
@@ -175,18 +205,22 @@ module sheet_sequencer (
 
   assign acquiring       = acq_open;
   assign acquiring_sheet = acq_sheet;
+  assign size_in_use     = acq_size;
 
   // COMPUTE
-  logic [1:0]  wait_valid;                  // entry 0 starts first
   logic [15:0] wait_sheet [2];
   logic [7:0]  wait_state [2][2];
+  logic [15:0] wait_bad [2][2];
+  logic [20:0] wait_size [2];
   logic [31:0] wait_age [2];                // cycles since the hand-off
   logic [1:0]  wait_reuse;                  // trigger N + 2 seen while waiting
   logic        start_next;
   logic        run_valid;
   logic [31:0] run_timer;
   logic        run_aborted;
+  logic        run_counted;                 // in SHEET_ERRORS already
   logic        run_reuse;                   // trigger N + 2 seen for the running sheet
+  logic        run_end;                     // restarted only to be aborted
   logic        gate_valid;
   logic [31:0] gate_timer;
   logic        engine_reset_last;
@@ -199,15 +233,23 @@ module sheet_sequencer (
   // jobs report ABORTED and its end-of-sheet record follows.
   logic       seq_slot_reuse_abort;
   logic [1:0] reuse_waiting;
-  assign seq_slot_reuse_abort = trigger_edge && run_valid && !run_aborted && sched_sheet != acq_sheet;
+  assign seq_slot_reuse_abort = trigger_accept && run_valid && !run_aborted && sched_sheet != acq_sheet;
   always_comb
     for (int i = 0; i < 2; i++)
-      reuse_waiting[i] = trigger_edge && wait_valid[i] && wait_sheet[i] != acq_sheet;
+      reuse_waiting[i] = trigger_accept && wait_valid[i] && wait_sheet[i] != acq_sheet;
 
-  // Two sheets can wait while a third runs. A hand-off that finds both entries
-  // taken is dropped, which needs a sheet aborted at trigger N + 2 to be still
-  // running at the hand-off of sheet N + 3.
+  // Two sheets can wait while a third runs, and a fourth waits closed in
+  // acquisition. The hand-off has priority over a start in the same cycle.
   assign start_next = wait_valid[0] && !run_valid && !acq_handoff && !engine_reset;
+
+  // ABORT
+  // abort_damaged is a start field, so it may not change while the start
+  // toggle is in flight. A slot-reuse abort of a sheet that has just started
+  // waits for the echo, a few cycles at most.
+  logic abort_due, abort_damaged_next;
+  assign abort_damaged_next = run_reuse || run_end && sched_abort_damaged;
+  assign abort_due = run_valid && !run_aborted && (run_timer >= compute_deadline || run_reuse || run_end)
+                  && !(sched_start_busy && abort_damaged_next != sched_abort_damaged);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,22 +259,32 @@ module sheet_sequencer (
         wait_sheet[i]    <= '0;
         wait_state[i][0] <= '0;
         wait_state[i][1] <= '0;
+        wait_bad[i][0]   <= '0;
+        wait_bad[i][1]   <= '0;
+        wait_size[i]     <= '0;
         wait_age[i]      <= '0;
       end
       run_valid      <= 1'b0;
       run_timer      <= '0;
       run_aborted    <= 1'b0;
+      run_counted    <= 1'b0;
       run_reuse      <= 1'b0;
+      run_end        <= 1'b0;
       gate_valid     <= 1'b0;
       gate_timer     <= '0;
       sched_start    <= 1'b0;
       sched_restart  <= 1'b0;
       engine_reset_last <= 1'b0;
       sched_abort    <= 1'b0;
+      sched_abort_damaged <= 1'b0;
       sched_sheet    <= '0;
       sched_buffer   <= 1'b0;
       sched_state_a  <= '0;
       sched_state_b  <= '0;
+      sched_bad_a    <= '0;
+      sched_bad_b    <= '0;
+      sched_size     <= {11'd1600, 10'd1000};
+      buffer_live    <= '0;
       sheet_count    <= '0;
       computed_sheet <= '0;
       last_state_a   <= '0;
@@ -265,6 +317,9 @@ module sheet_sequencer (
             wait_sheet[i]    <= acq_sheet;
             wait_state[i][0] <= handoff_state[0];
             wait_state[i][1] <= handoff_state[1];
+            wait_bad[i][0]   <= bad_lines[0];
+            wait_bad[i][1]   <= bad_lines[1];
+            wait_size[i]     <= acq_size;
             wait_age[i]      <= '0;
             wait_reuse[i]    <= 1'b0;
           end
@@ -274,13 +329,19 @@ module sheet_sequencer (
       if (start_next) begin
         run_valid     <= 1'b1;
         run_aborted   <= 1'b0;
+        run_counted   <= 1'b0;
         run_reuse     <= wait_reuse[0] || reuse_waiting[0];
+        run_end       <= 1'b0;
         run_timer     <= wait_age[0];
         sched_start   <= 1'b1;
         sched_sheet   <= wait_sheet[0];
         sched_buffer  <= wait_sheet[0][0];
         sched_state_a <= wait_state[0][0];
         sched_state_b <= wait_state[0][1];
+        sched_bad_a   <= wait_bad[0][0];
+        sched_bad_b   <= wait_bad[0][1];
+        sched_size    <= wait_size[0];
+        sched_abort_damaged <= wait_reuse[0] || reuse_waiting[0];
         gate_valid    <= 1'b1;
         gate_timer    <= wait_age[0];
 
@@ -288,29 +349,38 @@ module sheet_sequencer (
         wait_sheet[0]    <= wait_sheet[1];
         wait_state[0][0] <= wait_state[1][0];
         wait_state[0][1] <= wait_state[1][1];
+        wait_bad[0][0]   <= wait_bad[1][0];
+        wait_bad[0][1]   <= wait_bad[1][1];
+        wait_size[0]     <= wait_size[1];
         wait_age[0]      <= wait_age[1] + 1'b1;
         wait_reuse[0]    <= wait_reuse[1] || reuse_waiting[1];
         wait_valid[1]    <= 1'b0;
       end
 
+      // A sheet is counted in SHEET_ERRORS once, also when a restart aborts
+      // it again.
       if (run_valid && sched_done) begin
         run_valid      <= 1'b0;
         computed_sheet <= sched_sheet;
-      end else if (run_valid && !run_aborted && (run_timer >= compute_deadline || run_reuse)) begin
+      end else if (abort_due) begin
         run_aborted <= 1'b1;
+        run_counted <= 1'b1;
         sched_abort <= 1'b1;
-        abort_count <= abort_count + 1'b1;
+        sched_abort_damaged <= abort_damaged_next;
+        if (!run_counted) abort_count <= abort_count + 1'b1;
       end
 
       // After an engine_clk reset the running sheet starts again from its
-      // first job while its compute deadline has not passed. Past it nothing
-      // can end the sheet, so it is dropped and the bridge closes it.
+      // first job. One past its compute deadline or already aborted is
+      // started only to be aborted in the next cycle, so it still ends with
+      // its record.
       if (run_valid && engine_reset_last && !engine_reset) begin
-        if (!run_aborted && !run_reuse && run_timer < compute_deadline) begin
-          sched_start   <= 1'b1;
-          sched_restart <= 1'b1;
-        end else
-          run_valid <= 1'b0;
+        sched_start   <= 1'b1;
+        sched_restart <= 1'b1;
+        if (run_aborted || run_reuse || run_timer >= compute_deadline) begin
+          run_aborted <= 1'b0;
+          run_end     <= 1'b1;
+        end
       end
 
       if (gate_valid && sheet_sent) begin
@@ -319,6 +389,12 @@ module sheet_sequencer (
         gate_valid <= 1'b0;
         late_count <= late_count + 1'b1;
       end
+
+      // LIVE JOB TABLE BUFFERS
+      for (int b = 0; b < 2; b++)
+        buffer_live[b] <= run_valid && sched_sheet[0] == 1'(b)
+                       || wait_valid[0] && wait_sheet[0][0] == 1'(b)
+                       || wait_valid[1] && wait_sheet[1][0] == 1'(b);
     end
   end
 

@@ -35,6 +35,7 @@ module eth_core_ooc
   input  logic [1:0]  host_rd_valid,
   input  logic [1:0][31:0] host_rd_data,
   input  logic [1:0]  host_rd_last,
+  input  logic [1:0]  table_live,
 
   // result ring port on channel A
   output logic        ring_cmd_valid,
@@ -68,7 +69,8 @@ module eth_core_ooc
   output logic [31:0] busy_drops,
   output logic [31:0] records_sent,
   output logic [31:0] ring_writes,
-  output logic [31:0] results_lost
+  output logic [31:0] results_lost,
+  output logic [15:0] table_refusals
 );
 
   logic        res_valid, res_ready, res_last;

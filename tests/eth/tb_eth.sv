@@ -38,6 +38,8 @@ module tb_eth #(
   logic        sheet_sent;
   logic [31:0] rx_frames, rx_errors, rx_drops, tx_frames, busy_drops, records_sent, ring_writes;
   logic        rx_overflow_seen, rx_clock_present;
+  logic [1:0]  table_live = 2'b00;
+  logic [15:0] table_refusals;
 
   eth_bridge #(.RESULT_REPEAT(REPEAT_CYCLES)) dut (
     .sys_clk, .rst, .rst_results(rst), .rst_global, .rx_rst,
@@ -50,7 +52,7 @@ module tb_eth #(
     .res_valid, .res_ready, .res_word, .res_last, .sheet_sent,
     .mac_address(48'h02_00_00_00_00_01), .ip_address(32'hC0A8_0132), .udp_port(16'd18247),
     .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present,
-    .busy_drops, .records_sent, .ring_writes);
+    .busy_drops, .records_sent, .ring_writes, .table_live, .table_refusals);
 
   // REGISTER MODEL
   // One access at a time, answered after reg_latency cycles.
@@ -442,6 +444,42 @@ module tb_eth #(
     host.request(mem_body(8'h05, 8'h01, 16, 32'h3001F8, '{}), 8'h04, response);
     host.request(mem_body(8'h05, 8'h03, 16, 32'h300000, '{}), 8'h04, response);
     finish_test("memory write to both channels and read back", errors_before, ok);
+  endtask
+
+  // A write into a live job table buffer is refused whole on both channels
+  // and counted, after the address checks. Reads, the other buffer and
+  // writes once the buffer is free are served, and a repeat replays the
+  // refusal without counting it again.
+  task automatic test_table_live();
+    int errors_before = host.errors;
+    octets_t response;
+    logic [31:0] words [$];
+    bit ok = 1'b1;
+    for (int i = 0; i < 16; i++) words.push_back(32'h7AB1_0000 + 32'(i));
+    table_live <= 2'b01;
+    repeat (4) @(posedge sys_clk);
+    host.request(mem_body(8'h04, 8'h03, 16, 32'h410100, words), 8'h08, response);
+    for (int i = 0; i < 16; i++)
+      ok &= !memory[0].exists(32'h410100 + i) && !memory[1].exists(32'h410100 + i);
+    ok &= response.size() == 16 && table_refusals == 16'd1;
+    host.drop_responses = 1;
+    host.request(mem_body(8'h04, 8'h01, 16, 32'h400200, words), 8'h08, response);
+    ok &= table_refusals == 16'd2 && !memory[0].exists(32'h400200);
+    host.request(mem_body(8'h04, 8'h01, 16, 32'h4001F8, words), 8'h04, response);
+    host.request(mem_body(8'h05, 8'h01, 16, 32'h410100, '{}), 8'h00, response);
+    ok &= response.size() == 16 + 64 && table_refusals == 16'd2;
+    host.request(mem_body(8'h04, 8'h02, 16, 32'h43FFF0, words), 8'h00, response);
+    for (int i = 0; i < 16; i++) ok &= memory[1][32'h43FFF0 + i] == words[i];
+    table_live <= 2'b10;
+    repeat (4) @(posedge sys_clk);
+    host.request(mem_body(8'h04, 8'h03, 16, 32'h410100, words), 8'h00, response);
+    for (int i = 0; i < 16; i++)
+      ok &= memory[0][32'h410100 + i] == words[i] && memory[1][32'h410100 + i] == words[i];
+    host.request(mem_body(8'h04, 8'h01, 16, 32'h420000, words), 8'h08, response);
+    host.request(mem_body(8'h04, 8'h01, 16, 32'h440000, words), 8'h00, response);
+    ok &= table_refusals == 16'd3 && !memory[0].exists(32'h420000);
+    table_live <= 2'b00;
+    finish_test("job table writes into a live buffer refused with TABLE_LIVE", errors_before, ok);
   endtask
 
   task automatic test_duplicate();
@@ -923,6 +961,7 @@ module tb_eth #(
     test_registers();
     test_first_epoch();
     test_memory();
+    test_table_live();
     test_duplicate();
     test_sys_reset();
     test_session();

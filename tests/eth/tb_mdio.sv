@@ -23,7 +23,7 @@ module tb_mdio;
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
     .frame_width(), .frame_height(), .half_deadline(), .compute_deadline(), .gate_deadline(),
     .mac_address(), .ip_address(), .udp_port(), .phy_hold_reset, .mdio_command, .mdio_start,
-    .reset_request(),
+    .reset_request(), .size_in_use(21'd0), .table_refusals(16'd0),
     .global_status('0), .reset_counts('0), .sequencer_status('{default: '0}),
     .camera_status('{default: '{default: '0}}), .sdram_status('{default: '{default: '0}}),
     .sched_status('{default: '0}), .eth_status('{default: '0}), .mdio_status,

@@ -962,3 +962,28 @@ def test_directed_case(path):
 
 def test_every_directed_case_has_a_setup():
     assert sorted(path.stem for path in case_files()) == sorted(SETUP)
+
+
+# JOB TABLES OF A LIVE SHEET
+
+def test_mem_write_into_a_live_job_table_is_refused_whole_and_counted(bench):
+    bench.open(1, 0)
+    bench.board.live_buffers = {0}
+    before = [bench.memories[c].read_words(0x410100, 2) for c in (0, 1)]
+    stored = bench.executes(he.mem_write(1, 1, he.BOTH_CHANNELS, 0x410100, [0x11, 0x22]), status=protocol.TABLE_LIVE)
+    assert [bench.memories[c].read_words(0x410100, 2) for c in (0, 1)] == before
+    assert bench.board.table_refusals == 1
+
+    # A repeat replays the refusal, and the address checks come first
+    bench.replays(he.mem_write(1, 1, he.BOTH_CHANNELS, 0x410100, [0x11, 0x22]), stored)
+    bench.executes(he.mem_write(1, 2, he.CHANNEL_0, 0x4001FF, [0x11, 0x22]), status=BAD_ADDRESS)
+    assert bench.board.table_refusals == 1
+
+    # Reads, the other buffer and a freed buffer are served
+    bench.executes(he.mem_read(1, 3, he.CHANNEL_0, 0x410100, 2), payload=before[0])
+    bench.executes(he.mem_write(1, 4, he.CHANNEL_1, 0x43FFFE, [0x33, 0x44]))
+    bench.board.live_buffers = {1}
+    bench.executes(he.mem_write(1, 5, he.BOTH_CHANNELS, 0x410100, [0x11, 0x22]))
+    assert bench.memories[1].read_words(0x410100, 2) == [0x11, 0x22]
+    bench.executes(he.mem_write(1, 6, he.CHANNEL_1, 0x420000, [0x55]), status=protocol.TABLE_LIVE)
+    assert bench.board.table_refusals == 2

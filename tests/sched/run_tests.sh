@@ -9,7 +9,7 @@ mkdir -p "$out"
 rtl="rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv rtl/sched/search_scheduler.sv"
 primitive="rtl/engine/sim/mult18x18d_model.sv"
 models="tests/sched/engine_model.sv tests/sched/tile_dist_model.sv"
-sequencer_tests="seq_slot_reuse_abort seq_trigger_overrun seq_waiting_sheets seq_third_waiting_sheet"
+sequencer_tests="seq_slot_reuse_abort seq_trigger_overrun seq_waiting_sheets seq_third_waiting_sheet seq_trigger_refusal seq_reused_waiting_sheet seq_reuse_at_start seq_restart_past_deadline seq_size_with_sheet seq_bad_lines_handoff"
 passed=0
 failed=0
 

@@ -1,4 +1,4 @@
-// Sheet sequencer testbench: aborts, trigger overruns and sheets waiting for the scheduler.
+// Sheet sequencer testbench: aborts, trigger overruns and refusals, waiting sheets and their fields.
 module tb_sheet_sequencer;
 
   localparam int PERIOD = 2000;         // ctrl_clk cycles between triggers
@@ -24,26 +24,58 @@ module tb_sheet_sequencer;
   logic [15:0] sched_sheet;
   logic [7:0]  sched_state_a, sched_state_b;
   logic        sched_done = 1'b0;
+  logic        engine_reset = 1'b0;
   logic        acquiring;
   logic [15:0] acquiring_sheet, sheet_count, computed_sheet;
   logic [7:0]  last_state_a, last_state_b;
-  logic [15:0] abort_count, late_count, overrun_count;
+  logic [15:0] abort_count, late_count, overrun_count, refusal_count;
+  logic [10:0] frame_width = 11'd1600;
+  logic [9:0]  frame_height = 10'd1000;
+  logic [20:0] size_in_use, sched_size;
+  logic [15:0] bad_lines [2];
+  logic [15:0] sched_bad_a, sched_bad_b;
+  logic        sched_abort_damaged;
+  logic        start_busy;
+  logic [1:0]  buffer_live;
 
   sheet_sequencer dut (
     .clk, .rst, .trigger, .cam_trig, .half_deadline, .compute_deadline, .gate_deadline,
+    .frame_width, .frame_height, .size_in_use,
     .accept, .slot, .release_frame, .frame_bound, .frame_complete,
-    .clock_ok(2'b11), .camera_reset(2'b00),
+    .clock_ok(2'b11), .camera_reset(2'b00), .bad_lines,
     .sched_start, .sched_abort, .sched_sheet, .sched_buffer, .sched_state_a, .sched_state_b,
-    .sched_done, .engine_reset(1'b0), .sched_restart, .sheet_sent(1'b0),
+    .sched_bad_a, .sched_bad_b, .sched_size, .sched_abort_damaged, .sched_start_busy(start_busy),
+    .sched_done, .engine_reset, .sched_restart, .buffer_live, .sheet_sent(1'b0),
     .acquiring, .acquiring_sheet, .sheet_count, .computed_sheet, .last_state_a, .last_state_b,
-    .abort_count, .late_count, .overrun_count
+    .abort_count, .late_count, .overrun_count, .refusal_count
   );
+
+  // START CROSSING
+  // The start toggle is taken as busy for six cycles after each start, about
+  // what the crossing into engine_clk and back takes. No start field may
+  // change meanwhile.
+  int busy_left = 0;
+  logic [86:0] start_fields, start_fields_last;
+  assign start_busy = busy_left != 0;
+  assign start_fields = {sched_sheet, sched_buffer, sched_state_a, sched_state_b, sched_bad_a, sched_bad_b,
+                         sched_size, sched_abort_damaged};
+
+  always @(posedge clk) begin
+    if (start_busy && start_fields != start_fields_last) begin
+      $display("ERROR HELD START FIELDS: a start field changed at cycle %0d while the start was in flight", cycles);
+      errors++;
+    end
+    start_fields_last <= start_fields;
+    if (sched_start)        busy_left <= 6;
+    else if (busy_left > 0) busy_left <= busy_left - 1;
+  end
 
   // SCHEDULER SIDE
   // Every start and abort is logged with its cycle and sheet. Both are low in reset.
   int start_cycle [32], abort_cycle [32], start_state_a [32], start_state_b [32];
-  int start_order [32];
-  int starts = 0, aborts = 0;
+  int start_order [32], start_bad_a [32], start_bad_b [32], start_size [32], abort_damaged [32];
+  int restart_cycle [32], restart_size [32];
+  int starts = 0, aborts = 0, restarts = 0;
   logic [15:0] running = '0;
 
   task automatic clear_log();
@@ -51,9 +83,12 @@ module tb_sheet_sequencer;
       start_cycle[i] = -1;
       abort_cycle[i] = -1;
       start_order[i] = -1;
+      abort_damaged[i] = -1;
+      restart_cycle[i] = -1;
     end
     starts = 0;
     aborts = 0;
+    restarts = 0;
   endtask
 
   initial clear_log();
@@ -68,15 +103,25 @@ module tb_sheet_sequencer;
       start_state_a[sched_sheet[4:0]] = int'(sched_state_a);
       start_state_b[sched_sheet[4:0]] = int'(sched_state_b);
       start_order[starts[4:0]]        = int'(sched_sheet);
+      start_bad_a[sched_sheet[4:0]]   = int'(sched_bad_a);
+      start_bad_b[sched_sheet[4:0]]   = int'(sched_bad_b);
+      start_size[sched_sheet[4:0]]    = int'(sched_size);
       running = sched_sheet;
       starts++;
     end
+    if (sched_start && sched_restart) begin
+      restart_cycle[sched_sheet[4:0]] = cycles;
+      restart_size[sched_sheet[4:0]]  = int'(sched_size);
+      restarts++;
+    end
+    // A restart may abort its sheet once more.
     if (sched_abort) begin
-      if (abort_cycle[running[4:0]] >= 0) begin
+      if (abort_cycle[running[4:0]] >= 0 && restart_cycle[running[4:0]] < 0) begin
         $display("ERROR sheet %0d aborted twice", running);
         errors++;
       end
       abort_cycle[running[4:0]] = cycles;
+      abort_damaged[running[4:0]] = int'(sched_abort_damaged);
       aborts++;
     end
   end
@@ -124,6 +169,13 @@ module tb_sheet_sequencer;
     trigger <= 1'b0;
   endtask
 
+  task automatic set_bad_lines(input int count_a, input int count_b);
+    bad_lines[0] <= 16'(count_a);
+    bad_lines[1] <= 16'(count_b);
+  endtask
+
+  initial set_bad_lines(0, 0);
+
   task automatic restart_dut();
     rst <= 1'b1;
     wait_cycles(5);
@@ -131,6 +183,10 @@ module tb_sheet_sequencer;
     coincidences = 0;
     half_deadline    <= 32'd1500;
     compute_deadline <= 32'd5000;
+    engine_reset     <= 1'b0;
+    frame_width      <= 11'd1600;
+    frame_height     <= 10'd1000;
+    set_bad_lines(0, 0);
     rst <= 1'b0;
     wait_cycles(10);
   endtask
@@ -385,9 +441,10 @@ module tb_sheet_sequencer;
     report("seq_waiting_sheets");
 
     // THIRD WAITING SHEET
-    // Sheet 0 is aborted at trigger 2 but does not end before sheet 3 is
-    // handed off. Sheets 1 and 2 are waiting then, so sheet 3 is dropped and
-    // never started. Sheet 1 is two behind trigger 3 and ends ABORTED.
+    // Sheet 0 is aborted at trigger 2 but does not end before sheet 3 closes.
+    // Sheets 1 and 2 are waiting then, so sheet 3 stays closed in acquisition
+    // and is handed off when sheet 1 starts. Sheet 1 is two behind trigger 3
+    // and ends ABORTED. Every sheet gets its start and its end.
     restart_dut();
     half_deadline    <= 32'd100;
     compute_deadline <= 32'd50000;
@@ -397,26 +454,294 @@ module tb_sheet_sequencer;
       wait_cycles(PERIOD - (cycles - trigger_at[n]));
     end
     expect_abort_near(0, trigger_at[2] + 3, trigger_at[2] + 8);
-    expect_value("SHEET_COUNT with sheet 3 dropped", int'(sheet_count), 4);
+    expect_value("SHEET_COUNT with sheet 3 held", int'(sheet_count), 3);
+    expect_value("buffers live with sheets 0 to 2", int'(buffer_live), 3);
+    expect_value("damaged at the running reuse abort", abort_damaged[0], 1);
     finish_sheet();
     wait_cycles(10);
     expect_start(1, done_at + 1, done_at + 4, 2, 2);
     expect_abort_near(1, start_cycle[1] + 1, start_cycle[1] + 1);
+    expect_value("damaged of the reused waiting sheet", abort_damaged[1], 1);
+    expect_value("SHEET_COUNT with sheet 3 handed off", int'(sheet_count), 4);
     finish_sheet();
     wait_cycles(10);
     expect_start(2, done_at + 1, done_at + 4, 2, 2);
     finish_sheet();
     wait_cycles(10);
-    expect_value("sheet 3 dropped", start_cycle[3], -1);
+    expect_start(3, done_at + 1, done_at + 4, 2, 2);
+    expect_value("sheet 3 aborted", abort_cycle[3], -1);
+    finish_sheet();
+    wait_cycles(10);
+    expect_value("buffers live with no sheet", int'(buffer_live), 0);
     trigger_at[4] = cycles;
     press();
     wait_cycles(200);
     expect_start(4, trigger_at[4] + 100, trigger_at[4] + 120, 2, 2);
     finish_sheet();
     wait_cycles(10);
-    expect_order(0, 1, 2, 4, -1);
+    expect_order(0, 1, 2, 3, 4);
     expect_value("SHEET_ERRORS", int'(abort_count), 2);
+    expect_value("TRIGGER_OVERRUNS 31:16", int'(refusal_count), 0);
     report("seq_third_waiting_sheet");
+
+    // TRIGGER REFUSAL
+    // As above, but trigger 4 comes while sheet 3 is still held: sheets 1 and
+    // 2 wait behind sheet 0, which never ends by itself. Trigger 4 opens
+    // nothing, sends no camera pulse and takes no number. The next trigger
+    // after sheet 0 ends is sheet 4.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd50000;
+    for (int n = 0; n < 4; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      wait_cycles(PERIOD - (cycles - trigger_at[n]));
+    end
+    expect_value("sheet 3 held closed", int'(dut.acq_held && !acquiring), 1);
+    press();
+    wait_cycles(5);
+    expect_value("camera trigger of the refused trigger", int'(cam_trig), 0);
+    expect_value("TRIGGER_OVERRUNS 31:16", int'(refusal_count), 1);
+    expect_value("TRIGGER_OVERRUNS 15:0", int'(overrun_count), 0);
+    expect_value("ACQ_SHEET after the refusal", int'(acquiring_sheet), 3);
+    expect_value("acquiring after the refusal", int'(acquiring), 0);
+    expect_value("SHEET_COUNT after the refusal", int'(sheet_count), 3);
+    expect_value("waiting sheets kept", int'(dut.wait_valid), 3);
+    wait_cycles(PERIOD - 15);
+    finish_sheet();
+    wait_cycles(10);
+    expect_abort_near(1, start_cycle[1] + 1, start_cycle[1] + 1);
+    finish_sheet();
+    wait_cycles(10);
+    finish_sheet();
+    wait_cycles(10);
+    trigger_at[5] = cycles;
+    press();
+    wait_cycles(20);
+    expect_value("camera trigger after the refusal", int'(cam_trig), 3);
+    expect_value("ACQ_SHEET after the next trigger", int'(acquiring_sheet), 4);
+    expect_value("sheet 3 running at trigger 5", int'(running), 3);
+    finish_sheet();
+    wait_cycles(200);
+    expect_start(4, trigger_at[5] + 100, trigger_at[5] + 120, 2, 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 3, 4);
+    expect_value("SHEET_ERRORS", int'(abort_count), 2);
+    report("seq_trigger_refusal");
+
+    // REUSED WAITING SHEET
+    // Sheet 0 ends at its compute deadline without the damaged flag. Sheet 1
+    // waits past trigger 3 behind it and is started and aborted at once with
+    // the flag, counted once in SHEET_ERRORS.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd3000;
+    for (int n = 0; n < 4; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      wait_cycles(PERIOD - (cycles - trigger_at[n]));
+    end
+    expect_abort_near(0, trigger_at[0] + 3100, trigger_at[0] + 3115);
+    expect_value("damaged of a compute deadline abort", abort_damaged[0], 0);
+    expect_value("sheet 1 still waiting", start_cycle[1], -1);
+    expect_value("sheet 1 marked reused", int'(dut.wait_reuse[0]), 1);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(1, done_at + 1, done_at + 4, 2, 2);
+    expect_abort_near(1, start_cycle[1] + 1, start_cycle[1] + 1);
+    expect_value("damaged of the reused waiting sheet", abort_damaged[1], 1);
+    expect_value("damaged held to done", int'(sched_abort_damaged), 1);
+    expect_value("SHEET_ERRORS after sheet 1", int'(abort_count), 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(2, done_at + 1, done_at + 4, 2, 2);
+    expect_value("damaged cleared at the next start", int'(sched_abort_damaged), 0);
+    finish_sheet();
+    wait_cycles(10);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 3, -1);
+    report("seq_reused_waiting_sheet");
+
+    // SLOT REUSE JUST AFTER A START
+    // Sheet 1 starts when sheet 0 ends, a few cycles before trigger 3 is
+    // taken. Its abort waits for the start to cross, so the damaged flag
+    // never changes under a start in flight.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd50000;
+    for (int n = 0; n < 3; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      wait_cycles(PERIOD - (cycles - trigger_at[n]));
+    end
+    finish_sheet();
+    trigger_at[3] = cycles;
+    press();
+    wait_cycles(20);
+    expect_start(1, done_at + 1, done_at + 4, 2, 2);
+    expect_value("trigger 3 taken while the start is in flight",
+                 int'(trigger_at[3] + 5 < start_cycle[1] + 6), 1);
+    expect_abort_near(1, start_cycle[1] + 6, start_cycle[1] + 8);
+    expect_value("damaged of sheet 1", abort_damaged[1], 1);
+    finish_sheet();
+    wait_cycles(10);
+    finish_sheet();
+    wait_cycles(300);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 3, -1);
+    report("seq_reuse_at_start");
+
+    // RESTART PAST THE DEADLINE
+    // Sheet 0 is interrupted by an engine_clk reset before its compute
+    // deadline and runs again. Sheet 1 is held in reset past its deadline,
+    // and sheet 2 until after its slot-reuse abort at trigger 4. Both are
+    // restarted and aborted in the next cycle, counted once, and end with
+    // their record. Sheet 3 waited through the reset and runs.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd1000;
+    trigger_at[0] = cycles;
+    press();
+    wait_cycles(300);
+    engine_reset <= 1'b1;
+    wait_cycles(100);
+    engine_reset <= 1'b0;
+    wait_cycles(10);
+    expect_value("sheet 0 restarts", int'(restart_cycle[0] > 0), 1);
+    expect_value("sheet 0 not aborted", abort_cycle[0], -1);
+    finish_sheet();
+    wait_cycles(PERIOD - (cycles - trigger_at[0]));
+    trigger_at[1] = cycles;
+    press();
+    wait_cycles(300);
+    engine_reset <= 1'b1;
+    wait_cycles(1500);
+    expect_value("sheet 1 aborted at its deadline in reset", int'(abort_cycle[1] > 0), 1);
+    engine_reset <= 1'b0;
+    wait_cycles(10);
+    expect_value("sheet 1 restarts", int'(restart_cycle[1] > 0), 1);
+    expect_abort_near(1, restart_cycle[1] + 1, restart_cycle[1] + 1);
+    expect_value("damaged of sheet 1", abort_damaged[1], 0);
+    expect_value("SHEET_ERRORS after sheet 1", int'(abort_count), 1);
+    finish_sheet();
+    wait_cycles(PERIOD - (cycles - trigger_at[1]));
+    compute_deadline <= 32'd50000;
+    for (int n = 2; n < 4; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      wait_cycles(200);
+      if (n == 2) engine_reset <= 1'b1;
+      wait_cycles(PERIOD - (cycles - trigger_at[n]));
+    end
+    trigger_at[4] = cycles;
+    press();
+    wait_cycles(20);
+    expect_abort_near(2, trigger_at[4] + 3, trigger_at[4] + 8);
+    expect_value("damaged of sheet 2 in reset", abort_damaged[2], 1);
+    engine_reset <= 1'b0;
+    wait_cycles(10);
+    expect_value("sheet 2 restarts", int'(restart_cycle[2] > 0), 1);
+    expect_abort_near(2, restart_cycle[2] + 1, restart_cycle[2] + 1);
+    expect_value("damaged of sheet 2 after the restart", abort_damaged[2], 1);
+    expect_value("SHEET_ERRORS after sheet 2", int'(abort_count), 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(3, done_at + 1, done_at + 4, 2, 2);
+    expect_value("sheet 3 aborted", abort_cycle[3], -1);
+    wait_cycles(300);
+    finish_sheet();
+    wait_cycles(10);
+    expect_start(4, done_at + 1, done_at + 4, 2, 2);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, 3, 4);
+    expect_value("restarts", restarts, 3);
+    expect_value("SHEET_ERRORS", int'(abort_count), 2);
+    report("seq_restart_past_deadline");
+
+    // SIZE WITH THE SHEET
+    // The shadows are written during acquisition, while sheets wait and
+    // between sheets. Each sheet starts and restarts with the size of its own
+    // trigger, and FRAME_SIZE shows the size of the last opening trigger.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd50000;
+    expect_value("FRAME_SIZE at reset", int'(size_in_use), int'({11'd1600, 10'd1000}));
+    frame_width  <= 11'd800;
+    frame_height <= 10'd600;
+    wait_cycles(5);
+    expect_value("FRAME_SIZE before the trigger", int'(size_in_use), int'({11'd1600, 10'd1000}));
+    trigger_at[0] = cycles;
+    press();
+    wait_cycles(50);
+    frame_width  <= 11'd1024;
+    frame_height <= 10'd512;
+    wait_cycles(5);
+    expect_value("FRAME_SIZE of sheet 0", int'(size_in_use), int'({11'd800, 10'd600}));
+    wait_cycles(PERIOD - (cycles - trigger_at[0]));
+    trigger_at[1] = cycles;
+    press();
+    wait_cycles(50);
+    frame_width  <= 11'd1600;
+    frame_height <= 10'd1000;
+    wait_cycles(PERIOD - (cycles - trigger_at[1]));
+    trigger_at[2] = cycles;
+    press();
+    wait_cycles(200);
+    expect_value("FRAME_SIZE of sheet 2", int'(size_in_use), int'({11'd1600, 10'd1000}));
+    expect_value("size of sheet 0", start_size[0], int'({11'd800, 10'd600}));
+    finish_sheet();
+    wait_cycles(10);
+    expect_value("size of sheet 1", start_size[1], int'({11'd1024, 10'd512}));
+    engine_reset <= 1'b1;
+    wait_cycles(50);
+    engine_reset <= 1'b0;
+    wait_cycles(10);
+    expect_value("size of sheet 1 at its restart", restart_size[1], int'({11'd1024, 10'd512}));
+    finish_sheet();
+    wait_cycles(10);
+    expect_value("size of sheet 2", start_size[2], int'({11'd1600, 10'd1000}));
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, -1, -1);
+    report("seq_size_with_sheet");
+
+    // BAD-LINE COUNTS AT HAND-OFF
+    // Sheet 1 waits behind sheet 0 while the counts change for sheet 2. It
+    // starts with the counts of its own hand-off.
+    restart_dut();
+    half_deadline    <= 32'd100;
+    compute_deadline <= 32'd50000;
+    set_bad_lines(3, 4);
+    trigger_at[0] = cycles;
+    press();
+    wait_cycles(PERIOD - (cycles - trigger_at[0]));
+    set_bad_lines(0, 0);
+    trigger_at[1] = cycles;
+    press();
+    wait_cycles(50);
+    set_bad_lines(7, 9);
+    wait_cycles(PERIOD - (cycles - trigger_at[1]));
+    set_bad_lines(0, 0);
+    trigger_at[2] = cycles;
+    press();
+    wait_cycles(50);
+    set_bad_lines(11, 0);
+    wait_cycles(200);
+    expect_value("sheet 0 counts", start_bad_a[0] * 65536 + start_bad_b[0], 3 * 65536 + 4);
+    finish_sheet();
+    wait_cycles(10);
+    expect_value("sheet 1 counts", start_bad_a[1] * 65536 + start_bad_b[1], 7 * 65536 + 9);
+    finish_sheet();
+    wait_cycles(10);
+    expect_value("sheet 2 counts", start_bad_a[2] * 65536 + start_bad_b[2], 11 * 65536);
+    finish_sheet();
+    wait_cycles(10);
+    expect_order(0, 1, 2, -1, -1);
+    report("seq_bad_lines_handoff");
 
     $finish;
   end
