@@ -511,6 +511,7 @@ module flufftail_top
   logic [1:0][15:0] bad_lines_engine;
   logic [10:0] frame_width_engine;
   logic [9:0]  frame_height_engine;
+  logic        abort_damaged;
   logic        result_valid, result_ready, result_last, result_flush;
   logic [31:0] result_word;
 
@@ -550,6 +551,11 @@ module flufftail_top
       {frame_width_engine, frame_height_engine} <= sched_size_ctrl;
     end
   end
+
+  // abort_damaged rises with the abort in ctrl_clk, and the abort's toggle
+  // leaves a ctrl_clk cycle later and passes three engine_clk flops, so the
+  // level is settled here at least a cycle before the abort pulse.
+  sync_bits damaged_sync (.clk(engine_clk), .in(abort_damaged_ctrl), .out(abort_damaged));
 
   assign sched_slot_engine = sched_sheet[0];
 
@@ -607,8 +613,8 @@ module flufftail_top
   // the start (a full queue of 32, a clear of 32 words and the write stages),
   // and none may enter while the scheduler runs. The one exception is a sheet
   // aborted at trigger N + 2, whose slot sheet N + 2 clears while the aborted
-  // sheet drains. Its jobs all end ABORTED, and only their DAMAGED bits can
-  // come from the map being cleared.
+  // sheet drains. Its records no longer read the map for their DAMAGED bit,
+  // because abort_damaged sets it on every one that ends ABORTED.
   /* verilator lint_off PROCASSINIT */
   longint sys_cycle = 0;
   longint slot_entered [2] = '{-1000, -1000};
@@ -639,7 +645,7 @@ module flufftail_top
     .start(sched_start), .start_buffer(sched_buffer), .start_slot(sched_sheet[0]), .start_sheet(sched_sheet),
     .frame_width({5'd0, frame_width_engine}), .frame_height({6'd0, frame_height_engine}),
     .half_state(half_state_engine), .bad_lines(bad_lines_engine),
-    .abort(sched_abort), .busy(sched_busy), .done(sched_done),
+    .abort(sched_abort), .abort_damaged, .busy(sched_busy), .done(sched_done),
     .bad_addr, .bad_data,
     .load_req_valid, .load_req_ready, .load_req,
     .sched_data_valid, .sched_data, .load_done_valid, .load_done_engine, .load_done_ctx,
