@@ -230,10 +230,12 @@ module sheet_sequencer (
   // sheet N + 2 writes slot N mod 2 from then on. acq_sheet still holds N + 1
   // in the trigger cycle, so any other sheet number, running or waiting, is
   // two or more behind. A waiting sheet is started and then aborted, so its
-  // jobs report ABORTED and its end-of-sheet record follows.
+  // jobs report ABORTED and its end-of-sheet record follows. A running sheet
+  // already aborted is not aborted again, but its later ABORTED records are
+  // marked damaged as well.
   logic       seq_slot_reuse_abort;
   logic [1:0] reuse_waiting;
-  assign seq_slot_reuse_abort = trigger_accept && run_valid && !run_aborted && sched_sheet != acq_sheet;
+  assign seq_slot_reuse_abort = trigger_accept && run_valid && sched_sheet != acq_sheet;
   always_comb
     for (int i = 0; i < 2; i++)
       reuse_waiting[i] = trigger_accept && wait_valid[i] && wait_sheet[i] != acq_sheet;
@@ -305,6 +307,9 @@ module sheet_sequencer (
       if (gate_valid) gate_timer <= gate_timer + 1'b1;
 
       if (seq_slot_reuse_abort) run_reuse <= 1'b1;
+
+      // damaged from trigger N + 2 on, once no start is in flight
+      if (run_valid && run_reuse && !sched_start_busy) sched_abort_damaged <= 1'b1;
 
       // hand-off into the first free entry
       if (acq_handoff) begin

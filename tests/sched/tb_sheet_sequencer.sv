@@ -531,7 +531,8 @@ module tb_sheet_sequencer;
     report("seq_trigger_refusal");
 
     // REUSED WAITING SHEET
-    // Sheet 0 ends at its compute deadline without the damaged flag. Sheet 1
+    // Sheet 0 is aborted at its compute deadline without the damaged flag,
+    // which rises at trigger 2 while it drains, with no second abort. Sheet 1
     // waits past trigger 3 behind it and is started and aborted at once with
     // the flag, counted once in SHEET_ERRORS.
     restart_dut();
@@ -544,6 +545,7 @@ module tb_sheet_sequencer;
     end
     expect_abort_near(0, trigger_at[0] + 3100, trigger_at[0] + 3115);
     expect_value("damaged of a compute deadline abort", abort_damaged[0], 0);
+    expect_value("damaged of sheet 0 from trigger 2 on", int'(sched_abort_damaged), 1);
     expect_value("sheet 1 still waiting", start_cycle[1], -1);
     expect_value("sheet 1 marked reused", int'(dut.wait_reuse[0]), 1);
     finish_sheet();
