@@ -592,9 +592,9 @@ module flufftail_top
     if (!rst_ctrl && sequencer.acq_handoff) begin
       handoffs <= handoffs + 1;
       for (int h = 0; h < 2; h++)
-        if (bad_count_ctrl[h] != bad_line_count[h])
+        if (sequencer.bad_lines[h] != bad_line_count[h])
           $error("BAD COUNT AT HAND-OFF: half %0d of sheet %0d taken as %0d, the map counts %0d",
-                 h, sequencer.acq_sheet, bad_count_ctrl[h], bad_line_count[h]);
+                 h, sequencer.acq_sheet, sequencer.bad_lines[h], bad_line_count[h]);
     end
 
   always_ff @(posedge sys_clk)
