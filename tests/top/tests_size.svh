@@ -368,7 +368,7 @@
     string reader;
     host.table_live_allowed = refused ? 1 : 0;
     host.mem_write(channels, size_record_at + buffer * SIZE_TABLE_BUFFER, words);
-    reader = size_sched_busy && size_sched_sheet % 2 == buffer ? "still read by its sheet" : "no longer read";
+    reader = size_sched_busy && size_sched_sheet % 2 == buffer ? "in use by the running sheet" : "not in use by a running sheet";
     host.table_live_allowed = 0;
     $display("%t %s answered %02h %s, buffer %0d %s when the answer arrived", $realtime, what, host.last_status,
              host.status_name(host.last_status), buffer, reader);
