@@ -723,7 +723,9 @@ module flufftail_top
   logic [1:0]  buffer_live_sys;
   logic [15:0] table_refusals;
 
-  sync_bits #(.WIDTH(2)) live_sync (.clk(sys_clk), .in(buffer_live_ctrl), .out(buffer_live_sys));
+  for (genvar b = 0; b < 2; b++) begin : g_live
+    sync_bits live_sync (.clk(sys_clk), .in(buffer_live_ctrl[b]), .out(buffer_live_sys[b]));
+  end
 
   eth_bridge bridge (
     .sys_clk, .rst(rst_bridge), .rst_results(rst_packer), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
