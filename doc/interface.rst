@@ -236,36 +236,34 @@ N mod 2 and job table buffer N mod 2.
 Frame size after a sheet
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We read where each unit uses the frame size, to see whether it is done with
-a sheet's frame when STATUS bit 11 falls:
+The size in use changes only at a trigger that opens acquisition, and each
+unit keeps the size of a frame from that frame's first line:
 
-* The receiver (``cam_link_rx``) compares the width in every packet header
-  with FRAME_WIDTH and counts the packet's pixels against it. It keeps no
-  frame state, so it is done with a line once the line has passed.
-* The builder (``pyramid_builder``) registers the size in every cycle and
-  uses it for each line's G0, G1 and G2 commands, for placing lines by
-  number and for the end of the frame. A half that closes complete closes
-  on the builder's last-line flag, which is raised after the commands of the
-  last line have been issued, so the builder is done with that frame.
+* The receiver (``cam_link_rx``) takes the width at the first packet header
+  of each new frame number and keeps it for the frame. It compares the width
+  in every header of the frame with it and counts the packet's pixels
+  against it.
+* The builder (``pyramid_builder``) takes its copies of width and height
+  when it begins a frame (``S_BEGIN``) and uses them for each line's G0, G1
+  and G2 commands, for placing lines by number and for the end of the frame.
 * A half that closes at its deadline, on a clock loss or on an overrun
   closes in the sequencer at once. The builder closes the frame at its next
-  line boundary, and lines of that frame that are still in the pixel FIFO or
-  on the link pass through it as unplaced lines, each counted out by the
-  width. A size written after such a close can meet these lines. The
-  receiver then drops those whose header width no longer matches (counted
-  in WIDTH_ERRORS and LINES_DROPPED), and a line already in the pixel FIFO is counted out
-  with the new width. The host should change the size only after a sheet
-  whose halves both closed complete, or one frame time after the close.
-* The scheduler takes the size when it starts or restarts a sheet, which
-  can come after bit 11 has fallen. It is therefore given a copy that
-  follows the registers only while a sheet is acquired, so a sheet that
-  waits for the scheduler or restarts after an engine_clk reset uses the
-  size it was acquired with. Only a restart after the next trigger would
-  take the next sheet's size.
+  line boundary, and lines of that frame still in the pixel FIFO or on the
+  link pass through as unplaced lines with the frame's own size, whatever
+  the registers hold by then.
+* The scheduler takes the size from the sequencer with every start and
+  restart of a sheet (``sched_size``, a held start field), so a sheet that
+  waits or restarts after an engine_clk reset uses the size it was acquired
+  with (design review, M1).
 
-The builder's simulation check (``FRAME SIZE``) stops a simulation when the
-size changes between a frame's first line and its close. It does not see
-the unplaced lines of a frame closed early.
+The size in use reaches the receivers and builders through snapshots of at
+most 64 cycles of their clock plus the synchronizers, about 0.7 us at
+100 MHz, well before the camera's first line. A header whose frame number
+is corrupted (the CRC is known only at the end of its line) or a link reset
+makes the receiver take the width again, so the rest of an old frame can
+then be counted against a new width. The builder's simulation check
+(``FRAME SIZE``) stops a simulation when its per-frame copies change
+between a frame's first line and its close.
 
 Cameras
 ~~~~~~~

@@ -140,8 +140,15 @@ the same way. One interrupted before that runs again from its first job.
 
 Every job of a sheet aborted at slot reuse that ends ABORTED has the
 DAMAGED bit set, because sheet N + 2's frame is overwriting the slot, so
-the host rejects those labels. Jobs that ended before the abort keep their
+the host rejects those labels. A sheet aborted at its compute deadline that
+is still draining at trigger N + 2 sets the bit on its later ABORTED
+records in the same way. Jobs that ended before trigger N + 2 keep their
 own bit.
+
+A trigger is refused when, in the cycle its edge is taken, the previous
+sheet is still in acquisition and both queue entries are taken. A sheet
+held closed in acquisition counts its compute and gate deadlines from its
+hand-off.
 
 The bad-line counts of the end-of-sheet record are taken when the sheet is
 handed off and travel with it, so a sheet that waits past the next trigger
