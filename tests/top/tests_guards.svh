@@ -275,12 +275,12 @@
 
   // EXPECTED OUTCOMES
   // An aborted record is compared in word 0 only, since the other words of
-  // an ABORTED record are not specified.
-  function automatic void expect_aborted(input int sheet);
+  // an ABORTED record are not specified. A slot-reuse abort sets DAMAGED too.
+  function automatic void expect_aborted(input int sheet, input logic [7:0] status);
     int aborted = 0;
     foreach (scoreboard.expected[k])
       if (int'(k >> 16) == sheet) begin
-        scoreboard.expected[k][0][23:16] = 8'h02;
+        scoreboard.expected[k][0][23:16] = status;
         scoreboard.word_mask[k] = 8'h01;
         aborted++;
       end
@@ -377,7 +377,8 @@
     case (guard_case)
       GUARD_CAMERA_TWICE: scoreboard.mark_uninspected(0, 0, 8'd3);
       GUARD_CAMERA_LOSS:  scoreboard.mark_uninspected(0, 0, 8'd1);
-      GUARD_ABORT_N2, GUARD_ABORT_START: expect_aborted(0);
+      GUARD_ABORT_N2:     expect_aborted(0, 8'h12);
+      GUARD_ABORT_START:  expect_aborted(0, 8'h02);
       default: ;
     endcase
     read_register(REG_RESET_COUNT, guard_counts_before);
