@@ -272,6 +272,7 @@ class Case:
         self.op_stall = 25
         self.sums_delay = 6
         self.load_stall = 20
+        self.fair_engines = 0          # engines whose issue waits are checked
 
     def place(self, words, cross=False):
         """Reserve point-list space, optionally across a line-slot boundary."""
@@ -431,11 +432,11 @@ class Case:
             for words in records + [end]:
                 f.write(" ".join("%08x" % (w & 0xFFFFFFFF) for w in words) + "\n")
         with open(os.path.join(path, "config.txt"), "w") as f:
-            f.write("%x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x\n" % (
+            f.write("%x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x %x\n" % (
                 self.buffer, self.slot, self.sheet_number, self.width, self.height,
                 self.half_state[0], self.half_state[1], len(self.bad[0]), len(self.bad[1]),
                 len(records), self.abort_after, self.op_stall, self.sums_delay, self.load_stall,
-                self.reset_after, self.abort_start))
+                self.reset_after, self.abort_start, self.fair_engines))
         return records
 
 
@@ -574,6 +575,18 @@ def build_curved(case):
         number += 1
 
 
+def build_fair(case, engines):
+    """Two searches per engine on the first engines, every slot taken at once."""
+    rng = case.rng
+    for i in range(2 * engines):
+        half = i & 1
+        ox = fix(rng.choice((48, 56, 64, 72)) + rng.random())
+        oy = fix(8 + rng.random() * 4)
+        case.add_search(500 + i, half, ox, oy, A_ROT, rng.uniform(-2.5, 2.5), rng.uniform(-1.5, 1.5))
+    case.fair_engines = engines
+    case.op_stall, case.sums_delay, case.load_stall = 10, 4, 10
+
+
 def check_curved(case):
     """The curved cases must hold records with and without CURVED, and the term must matter."""
     records, _ = case.expected()
@@ -670,6 +683,12 @@ def main():
     case.add_region(204, 1, 0, 300, 2, (1, 1), 2, 2, 4, 3)                           # past the edge
     case.write(root)
     names.append(case.name)
+
+    for name, engines, seed in (("sched_fair_two", 2, 31), ("sched_fair_eight", 8, 32)):
+        case = Case(name, seed=seed, sheet=18)
+        build_fair(case, engines)
+        case.write(root)
+        names.append(case.name)
 
     with open(os.path.join(root, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")

@@ -11,7 +11,7 @@ module tb_search_scheduler;
 
   // CASE
   string case_dir, case_name;
-  int cfg [16];
+  int cfg [17];
   logic [31:0] expected [MAX_RECORDS][8];
   logic [31:0] received [MAX_RECORDS][8];
   logic [31:0] bitmap [64];
@@ -149,6 +149,169 @@ module tb_search_scheduler;
     end
   end
 
+  // ISSUE WAITS
+  // A slot wants an operation while its step runs with no load outstanding,
+  // and its engine wants one while a slot of it does and the engine's
+  // operation register is empty. A pick shows as the rise of op_valid. The
+  // issuer sees a want one cycle late and its pick reaches the register four
+  // cycles after the pick, so an operation that arrives within PICK_LATENCY
+  // cycles of a want was picked without it and is not counted as a pick
+  // that the wait went through.
+  localparam int PHASE_RUN      = 3;   // P_RUN of the scheduler's slot phase
+  localparam int PICK_LATENCY   = 5;
+  localparam int FAIR_PICKS     = 7;   // other engines' picks one want waits through at most
+  localparam int FAIR_CYCLES    = 1 + FAIR_PICKS * 5 + 4;
+  localparam int SIBLING_PICKS  = 1;   // picks of the other context one context waits through
+  // A context waits through at most two engine waits, and through one more
+  // sibling operation picked before the context was seen.
+  localparam int CONTEXT_CYCLES = 2 * FAIR_CYCLES + PICK_LATENCY - 1;
+
+  int fair_engines = 0;                // engines that must contend, 0 to only record
+  logic [ENGINES-1:0] op_seen = '0;
+  logic [ENGINES-1:0] engine_waiting = '0;
+  logic [2*ENGINES-1:0] slot_waiting = '0;
+  int engine_since [ENGINES], engine_others [ENGINES], engine_picks [ENGINES];
+  int engine_longest [ENGINES], engine_longest_picks [ENGINES], engine_contended [ENGINES];
+  int slot_since [2*ENGINES], slot_sibling [2*ENGINES], slot_empty [2*ENGINES];
+  int slot_longest [2*ENGINES], slot_longest_empty [2*ENGINES], slot_longest_sibling [2*ENGINES];
+  int slot_picks [2*ENGINES];
+  int wanting_peak = 0, all_wanting_cycles = 0;
+
+  initial
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_picks[e] = 0; engine_longest[e] = 0; engine_longest_picks[e] = 0; engine_contended[e] = 0;
+      for (int c = 0; c < 2; c++) begin
+        slot_longest[2 * e + c] = 0; slot_longest_empty[2 * e + c] = 0; slot_longest_sibling[2 * e + c] = 0;
+        slot_picks[2 * e + c] = 0;
+      end
+    end
+
+  function automatic logic slot_wants(input int s);
+    return dut.i_active[s] && !dut.abort_flag && dut.outstanding[s] == '0 && int'(dut.phase[s]) == PHASE_RUN;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      op_seen        <= '0;
+      engine_waiting = '0;
+      slot_waiting   = '0;
+    end else begin
+      logic [ENGINES-1:0] arrived;
+      int wanting;
+      arrived = op_valid & ~op_seen;
+      op_seen <= op_valid;
+
+      // picks
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!arrived[e]) continue;
+        engine_picks[e]++;
+        slot_picks[2 * e + int'(op[e].ctx)]++;
+        for (int f = 0; f < ENGINES; f++)
+          if (f != e && engine_waiting[f] && cycles - engine_since[f] >= PICK_LATENCY) engine_others[f]++;
+        if (engine_waiting[e]) begin
+          engine_waiting[e] = 1'b0;
+          if (cycles - engine_since[e] > engine_longest[e]) engine_longest[e] = cycles - engine_since[e];
+          if (engine_others[e] > engine_longest_picks[e]) engine_longest_picks[e] = engine_others[e];
+        end
+        if (slot_waiting[2 * e] && slot_waiting[2 * e + 1]
+            && cycles - slot_since[2 * e] >= PICK_LATENCY && cycles - slot_since[2 * e + 1] >= PICK_LATENCY)
+          engine_contended[e]++;
+        for (int c = 0; c < 2; c++) begin
+          int s;
+          s = 2 * e + c;
+          if (!slot_waiting[s]) continue;
+          if (int'(op[e].ctx) == c) begin
+            slot_waiting[s] = 1'b0;
+            if (cycles - slot_since[s] > slot_longest[s]) slot_longest[s] = cycles - slot_since[s];
+            if (slot_empty[s] > slot_longest_empty[s]) slot_longest_empty[s] = slot_empty[s];
+            if (slot_sibling[s] > slot_longest_sibling[s]) slot_longest_sibling[s] = slot_sibling[s];
+          end else if (cycles - slot_since[s] >= PICK_LATENCY) begin
+            slot_sibling[s]++;
+          end
+        end
+      end
+
+      // wants
+      wanting = 0;
+      for (int e = 0; e < ENGINES; e++) begin
+        logic want;
+        for (int c = 0; c < 2; c++) begin
+          int s;
+          s = 2 * e + c;
+          if (!slot_wants(s)) slot_waiting[s] = 1'b0;
+          else if (!slot_waiting[s]) begin
+            slot_waiting[s] = 1'b1;
+            slot_since[s]   = cycles;
+            slot_sibling[s] = 0;
+            slot_empty[s]   = 0;
+          end
+          if (slot_waiting[s] && !op_valid[e]) slot_empty[s]++;
+        end
+        want = !op_valid[e] && (slot_waiting[2 * e] || slot_waiting[2 * e + 1]);
+        if (!want) engine_waiting[e] = 1'b0;
+        else if (!engine_waiting[e]) begin
+          engine_waiting[e] = 1'b1;
+          engine_since[e]   = cycles;
+          engine_others[e]  = 0;
+        end
+        if (want) wanting++;
+      end
+      if (wanting > wanting_peak) wanting_peak = wanting;
+      if (wanting == ENGINES) all_wanting_cycles++;
+    end
+  end
+
+  // Waits that end without a pick (an abort, a reset) are dropped.
+  task automatic check_waits();
+    int worst_cycles = 0, worst_picks = 0, worst_context = 0, worst_empty = 0, worst_sibling = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      $display("engine %0d: %0d picks, %0d with both contexts wanting, longest wait %0d cycles through %0d other picks",
+               e, engine_picks[e], engine_contended[e], engine_longest[e], engine_longest_picks[e]);
+      for (int c = 0; c < 2; c++)
+        $display("engine %0d context %0d: %0d picks, longest wait %0d cycles (%0d with the register empty) through %0d sibling picks",
+                 e, c, slot_picks[2 * e + c], slot_longest[2 * e + c], slot_longest_empty[2 * e + c],
+                 slot_longest_sibling[2 * e + c]);
+      if (engine_longest[e] > worst_cycles) worst_cycles = engine_longest[e];
+      if (engine_longest_picks[e] > worst_picks) worst_picks = engine_longest_picks[e];
+      for (int s = 2 * e; s < 2 * e + 2; s++) begin
+        if (slot_longest[s] > worst_context) worst_context = slot_longest[s];
+        if (slot_longest_empty[s] > worst_empty) worst_empty = slot_longest_empty[s];
+        if (slot_longest_sibling[s] > worst_sibling) worst_sibling = slot_longest_sibling[s];
+      end
+    end
+    $display("%s: issue waits: engine %0d cycles (bound %0d) through %0d other picks (bound %0d), context %0d cycles, %0d with the register empty (bound %0d), through %0d sibling picks (bound %0d); up to %0d engines wanting, all %0d for %0d cycles",
+             case_name, worst_cycles, FAIR_CYCLES, worst_picks, FAIR_PICKS, worst_context, worst_empty,
+             CONTEXT_CYCLES, worst_sibling, SIBLING_PICKS, wanting_peak, ENGINES, all_wanting_cycles);
+    if (fair_engines == 0) return;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine_longest[e] > FAIR_CYCLES || engine_longest_picks[e] > FAIR_PICKS) begin
+        $display("ERROR engine %0d waited %0d cycles through %0d other picks, bound %0d cycles and %0d picks",
+                 e, engine_longest[e], engine_longest_picks[e], FAIR_CYCLES, FAIR_PICKS);
+        errors++;
+      end
+      for (int c = 0; c < 2; c++) begin
+        int s;
+        s = 2 * e + c;
+        if (slot_longest_sibling[s] > SIBLING_PICKS || slot_longest_empty[s] > CONTEXT_CYCLES) begin
+          $display("ERROR engine %0d context %0d waited through %0d picks of its other context and %0d cycles with the register empty, bound %0d and %0d",
+                   e, c, slot_longest_sibling[s], slot_longest_empty[s], SIBLING_PICKS, CONTEXT_CYCLES);
+          errors++;
+        end
+      end
+      // The case must load the issuer: every engine of the case picked
+      // often while both of its contexts wanted.
+      if (e < fair_engines && engine_contended[e] < 20) begin
+        $display("ERROR engine %0d was picked only %0d times with both contexts wanting", e, engine_contended[e]);
+        errors++;
+      end
+    end
+    if (wanting_peak < fair_engines) begin
+      $display("ERROR at most %0d engines wanted at once, the case needs %0d", wanting_peak, fair_engines);
+      errors++;
+    end
+  endtask
+
   // TRACE
   logic trace = 1'b0;
   initial trace = $test$plusargs("trace");
@@ -174,7 +337,7 @@ module tb_search_scheduler;
     path = {case_dir, "/config.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 17; i++) begin
       int value;
       n = $fscanf(fd, "%h", value);
       if (n != 1) $fatal(1, "bad config %s", path);
@@ -187,6 +350,7 @@ module tb_search_scheduler;
     op_stall   = cfg[11];
     sums_delay = cfg[12];
     load_stall = cfg[13];
+    fair_engines = cfg[16];
 
     path = {case_dir, "/bad.txt"};
     fd = $fopen(path, "r");
@@ -342,6 +506,7 @@ module tb_search_scheduler;
       errors++;
     end
     check_records();
+    check_waits();
     errors += tiles.errors;
     errors += g_engine[0].engine.errors + g_engine[1].engine.errors + g_engine[2].engine.errors
               + g_engine[3].engine.errors + g_engine[4].engine.errors + g_engine[5].engine.errors
