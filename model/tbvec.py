@@ -767,6 +767,42 @@ def curve_every_search(scenario, settings):
     return scenario
 
 
+# ISSUE FAIRNESS
+
+FAIR_CENTRES = [(32, 16), (48, 16), (64, 16), (80, 16), (40, 14), (56, 18), (72, 14), (88, 18)]
+
+
+def fair_setup(settings, searches, regions=0):
+    """Short searches in table order, halves taking turns, so job j runs in slot j (engine j / 2),
+    then small G1 regions, each one position of an 8 x 4 block."""
+    references = [synth.render(settings, None, half) for half in (0, 1)]
+    levels = [pyramid.build(references[half]) for half in (0, 1)]
+    host = ChannelMemory()
+    area = select.PointArea()
+    jobs = []
+    for index in range(searches):
+        half = index & 1
+        template = select.make_template(levels[half], FAIR_CENTRES[(index // 2) % len(FAIR_CENTRES)],
+                                        select.SHORT_PLAN)
+        select.write_template([host], area, template)
+        jobs.append(select.search_job(len(jobs), half, template))
+    block = select.block_list(8, 4)
+    addr = select.write_list([host], area, block)
+    for index in range(regions):
+        x0 = 4 + 4 * (index % 12)
+        y0 = 2 + 2 * ((index // 12) % 4)
+        jobs.append(select.region_job(len(jobs), index & 1, 1, addr, block, x0, y0, (1, 1), (1, 1)))
+    write_table(host, jobs)
+    return host
+
+
+def fair(name, settings, searches, regions=0, sheets=2):
+    host = fair_setup(settings, searches, regions)
+    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(sheets)]
+    return Scenario(name, settings.width, settings.height, host, plans,
+                    frame_registers(settings.width, settings.height))
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -882,6 +918,12 @@ def make(name, width=None, height=None):
         return curved_closed(settings)
     if name == "curved_tall":
         return curved_tall(settings)
+    if name == "fair_two":
+        return fair(name, settings, 4)
+    if name == "fair_eight":
+        return fair(name, settings, 16)
+    if name == "result_stall":
+        return fair(name, settings, 4, regions=188, sheets=1)
     if name == "full_curved":
         return curve_every_search(full(settings), settings)
     if name == "rate_even_curved":
@@ -897,7 +939,8 @@ def main(argv=None):
                                                                   "edge", "bad_pairs", "rebuilt",
                                                                   "silent", "curved", "curved_repeat", "curved_bow", "curved_closed",
                                                                   "curved_tall", "full_curved", "rate_even_curved",
-                                                                  "rate_one_sided_curved"])
+                                                                  "rate_one_sided_curved", "fair_two", "fair_eight",
+                                                                  "result_stall"])
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")

@@ -632,7 +632,7 @@ module tb_top #(
       default:
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
-            && !choose_host(name))
+            && !choose_host(name) && !choose_fair(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -700,6 +700,7 @@ module tb_top #(
   function automatic void check_curved();
   endfunction
 `endif
+  `include "tests_fair.svh"
 
   // The response to a sys_clk reset request is lost. The retry must get the
   // stored response with the next epoch, and the domain must be reset
@@ -757,6 +758,7 @@ module tb_top #(
       body_curved(test_name);
       body_guards(test_name);
       body_host(test_name);
+      body_fair(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);

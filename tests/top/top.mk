@@ -34,13 +34,15 @@ TOP_CI_CURVED := top_curved_engine_reset top_curved_closed_half top_curved_searc
 TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_guard_camera_reset_loss \
                  top_guard_abort_at_start top_guard_frame_size_write
 TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
+TOP_CI_FAIR   := top_fair_two top_fair_eight top_fair_channel_order top_result_stall
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
-                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
+                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST) $(TOP_CI_FAIR)
 
 .PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
 # Vectors of the curved tests, written by tb-vectors with the others.
 TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
+TB_SCENARIOS += fair_two fair_eight result_stall
 
 # GOLDEN IMAGE BENCH
 # The golden image in every board's flash is the release 1.0 build, so the
