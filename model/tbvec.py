@@ -40,6 +40,7 @@ class Scenario:
     registers: list = field(default_factory=list)   # (address, value) written before the first sheet
     checks: list = field(default_factory=list)      # (description, callable on the outputs)
     lost_end: int = None                            # sheet whose own end-of-sheet record a sys_clk reset loses
+    ended: set = field(default_factory=set)         # sheets whose slot is reused while they wait
 
 
 def frame_registers(width, height):
@@ -767,6 +768,101 @@ def curve_every_search(scenario, settings):
     return scenario
 
 
+# SHEET SEQUENCING
+
+SEQ_TILE_JOBS = 32
+
+
+def seq_tiles(settings, sheets=4):
+    """128 x 64 frames and a one-sided table of cheap region jobs on half A at G0, each loading a tile
+    of the whole frame width: 128 x 64 on even jobs, the upper 128 x 32 on odd ones. Each job runs
+    1,024 evaluations, so the sheet's time is that of its tile loads on channel A, and a context
+    waits on a load for most of it. Camera A's frame of sheet 0 has a CRC error on line 50, which
+    only the full tiles cover."""
+    settings = dataclasses.replace(settings, width=128, height=64)
+    host = ChannelMemory()
+    area = select.PointArea()
+    block = select.block_list(16, 16)
+    addr = select.write_list([host], area, block)
+    jobs = [select.region_job(number, 0, 0, addr, block, 0, 0, (112, 48 if number % 2 == 0 else 16), (2, 2))
+            for number in range(SEQ_TILE_JOBS)]
+    write_table(host, jobs)
+    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(sheets)]
+    plans[0].faults[0] = link.FrameFaults(crc_error={50})
+    scenario = Scenario("seq_tiles", settings.width, settings.height, host, plans,
+                        frame_registers(settings.width, settings.height))
+
+    def split(outputs):
+        first = outputs[0].results
+        return (outputs[0].end.bad_lines == (1, 0)
+                and all(bool(r.status & search.DAMAGED) == (r.number % 2 == 0) for r in first)
+                and all(r.status & 0xF == search.STATUS_OK for r in first))
+    scenario.checks.append(("sheet 0: the full tiles DAMAGED, the upper ones not, every job OK", split))
+    return scenario
+
+
+def seq_handoffs(settings):
+    """seq_tiles with sheet 1 ended without running, because trigger 3 comes while it waits, and
+    no frame for sheets 2 and 3, so that their halves close at a short half deadline."""
+    scenario = seq_tiles(settings)
+    scenario.name = "seq_handoffs"
+    scenario.ended = {1}
+    for plan in scenario.sheets[2:]:
+        plan.silent = True
+    return scenario
+
+
+def seq_lines(settings, sheets=4):
+    """Short frames with bad lines in sheets 1 and 2 of other counts: two on camera A in sheet 1,
+    one on each camera in sheet 2. Sheets 0 and 3 are clean."""
+    scenario = short(settings, sheets)
+    scenario.name = "seq_lines"
+    scenario.sheets[1].faults[0] = link.FrameFaults(crc_error={10, 21})
+    scenario.sheets[2].faults[0] = link.FrameFaults(crc_error={5})
+    scenario.sheets[2].faults[1] = link.FrameFaults(crc_error={12})
+
+    def counts(outputs):
+        return ([o.end.bad_lines for o in outputs] == [(0, 0), (2, 0), (1, 1), (0, 0)]
+                and any(r.status & search.DAMAGED for r in outputs[1].results))
+    scenario.checks.append(("bad lines (0, 0), (2, 0), (1, 1), (0, 0) and a DAMAGED job in sheet 1", counts))
+    return scenario
+
+
+def seq_reuse(settings):
+    """seq_lines with sheet 1 ended without running: trigger 3 comes while it waits."""
+    scenario = seq_lines(settings)
+    scenario.name = "seq_reuse"
+    scenario.ended = {1}
+    return scenario
+
+
+def seq_one_sided(settings):
+    """The one-sided table on one full sheet, for the abort-to-end time at the largest load."""
+    settings = synth.SheetSettings.load("tests/cases/sheets/full.json")
+    scenario = rate_one_sided(settings, sheets=1)
+    scenario.name = "seq_one_sided"
+    return scenario
+
+
+def ended_without_running(output):
+    """Records of a waiting sheet whose slot was reused: started and aborted at once, every job
+    ABORTED with DAMAGED set, the end-of-sheet record counting them with its own half states and
+    bad-line counts. Words 1 to 7 of an ABORTED record are not specified and are written as zero."""
+    status = search.STATUS_ABORTED | search.DAMAGED
+    records = []
+    for job in output.jobs:
+        if isinstance(job, search.RegionJob):
+            records.append(search.RegionResult(job.number, status).words())
+        else:
+            records.append(search.SearchResult(job.number, status).words())
+    end = dataclasses.replace(output.end, aborted=len(output.jobs))
+    return records + [end.words()]
+
+
+SEQ_SCENARIOS = {"seq_tiles": seq_tiles, "seq_handoffs": seq_handoffs, "seq_lines": seq_lines, "seq_reuse": seq_reuse,
+                 "seq_one_sided": seq_one_sided}
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -823,6 +919,8 @@ def generate(scenario, out):
         received = {output.sheet: output.records() for output in outputs}
     else:
         received = host_records(outputs, scenario.lost_end)
+    for number in scenario.ended:
+        received[number] = ended_without_running(outputs[number])
     for output in outputs:
         write_records(os.path.join(out, f"records_sheet{output.sheet}.hex"), received[output.sheet])
 
@@ -868,6 +966,8 @@ def make(name, width=None, height=None):
         return silent(settings)
     if name == "full":
         return full(settings)
+    if name in SEQ_SCENARIOS:
+        return SEQ_SCENARIOS[name](settings)
     if name == "rate_even":
         return rate_even(settings)
     if name == "rate_one_sided":
@@ -897,7 +997,7 @@ def main(argv=None):
                                                                   "edge", "bad_pairs", "rebuilt",
                                                                   "silent", "curved", "curved_repeat", "curved_bow", "curved_closed",
                                                                   "curved_tall", "full_curved", "rate_even_curved",
-                                                                  "rate_one_sided_curved"])
+                                                                  "rate_one_sided_curved"] + list(SEQ_SCENARIOS))
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")
