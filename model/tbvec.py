@@ -773,18 +773,18 @@ def curve_every_search(scenario, settings):
 SEQ_TILE_JOBS = 32
 
 
-def seq_tiles(settings, sheets=4):
+def seq_tiles(settings, sheets=4, upper=True):
     """128 x 64 frames and a one-sided table of cheap region jobs on half A at G0, each loading a tile
-    of the whole frame width: 128 x 64 on even jobs, the upper 128 x 32 on odd ones. Each job runs
-    1,024 evaluations, so the sheet's time is that of its tile loads on channel A, and a context
-    waits on a load for most of it. Camera A's frame of sheet 0 has a CRC error on line 50, which
-    only the full tiles cover."""
+    of the whole frame width: 128 x 64 on even jobs, and on odd ones the upper 128 x 32 or, without
+    upper, 128 x 64 too. Each job runs 1,024 evaluations, so the sheet's time is that of its tile
+    loads on channel A, and a context waits on a load for most of it. Camera A's frame of sheet 0
+    has a CRC error on line 50, which only the full tiles cover."""
     settings = dataclasses.replace(settings, width=128, height=64)
     host = ChannelMemory()
     area = select.PointArea()
     block = select.block_list(16, 16)
     addr = select.write_list([host], area, block)
-    jobs = [select.region_job(number, 0, 0, addr, block, 0, 0, (112, 48 if number % 2 == 0 else 16), (2, 2))
+    jobs = [select.region_job(number, 0, 0, addr, block, 0, 0, (112, 16 if upper and number % 2 else 48), (2, 2))
             for number in range(SEQ_TILE_JOBS)]
     write_table(host, jobs)
     plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(sheets)]
@@ -795,9 +795,17 @@ def seq_tiles(settings, sheets=4):
     def split(outputs):
         first = outputs[0].results
         return (outputs[0].end.bad_lines == (1, 0)
-                and all(bool(r.status & search.DAMAGED) == (r.number % 2 == 0) for r in first)
+                and all(bool(r.status & search.DAMAGED) == (not upper or r.number % 2 == 0) for r in first)
                 and all(r.status & 0xF == search.STATUS_OK for r in first))
     scenario.checks.append(("sheet 0: the full tiles DAMAGED, the upper ones not, every job OK", split))
+    return scenario
+
+
+def seq_bound(settings):
+    """One sheet of seq_tiles with a 128 x 64 tile on every job, the largest tile, for the abort-to-end
+    time on short frames."""
+    scenario = seq_tiles(settings, sheets=1, upper=False)
+    scenario.name = "seq_bound"
     return scenario
 
 
@@ -860,7 +868,7 @@ def ended_without_running(output):
 
 
 SEQ_SCENARIOS = {"seq_tiles": seq_tiles, "seq_handoffs": seq_handoffs, "seq_lines": seq_lines, "seq_reuse": seq_reuse,
-                 "seq_one_sided": seq_one_sided}
+                 "seq_bound": seq_bound, "seq_one_sided": seq_one_sided}
 
 
 # OUTPUT FILES

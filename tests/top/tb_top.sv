@@ -632,7 +632,7 @@ module tb_top #(
       default:
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
-            && !choose_host(name))
+            && !choose_host(name) && !choose_sheets(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -676,6 +676,7 @@ module tb_top #(
   `include "tests_curved.svh"
   `include "tests_guards.svh"
   `include "tests_host.svh"
+  `include "tests_sheets.svh"
 `else
   function automatic bit choose_regs(input string name);
     return 1'b0;
@@ -696,6 +697,11 @@ module tb_top #(
   task automatic body_guards(input string name);
   endtask
   task automatic body_host(input string name);
+  endtask
+  function automatic bit choose_sheets(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_sheets(input string name);
   endtask
   function automatic void check_curved();
   endfunction
@@ -757,6 +763,7 @@ module tb_top #(
       body_curved(test_name);
       body_guards(test_name);
       body_host(test_name);
+      body_sheets(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);

@@ -34,13 +34,17 @@ TOP_CI_CURVED := top_curved_engine_reset top_curved_closed_half top_curved_searc
 TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_guard_camera_reset_loss \
                  top_guard_abort_at_start top_guard_frame_size_write
 TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
+TOP_CI_SHEETS := top_seq_three_handoffs_abort top_seq_reuse_damaged top_seq_engine_reset_trigger \
+                 top_seq_waiting_reuse top_seq_bad_lines_handoff top_seq_abort_bound
+TOP_FULL_SHEETS := top_seq_abort_bound_full
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
-                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
+                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST) $(TOP_CI_SHEETS)
 
 .PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
 # Vectors of the curved tests, written by tb-vectors with the others.
 TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
+TB_SCENARIOS += seq_tiles seq_handoffs seq_lines seq_reuse seq_bound
 
 # GOLDEN IMAGE BENCH
 # The golden image in every board's flash is the release 1.0 build, so the
@@ -89,13 +93,13 @@ top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top $(if $(TOP_CI_GOLDEN),$(TOP_GOLD
 	  cat $(TOP_GOLDEN_BUILD)/summary.txt;) \
 	exit $$status
 
-# One full-size sheet and both regions of r10, outside CI.
+# One full-size sheet, both regions of r10 and the abort-to-end time at full size, outside CI.
 # The full scenario is written here and not through tb-vectors, so that a
 # release running top-full beside the CI tests has one writer per folder.
 top-full: tb-vectors $(TOP_TB_BUILD)/obj/tb_top
-	$(PYTHON) -m model.tbvec --scenario full --out $(MODEL_OUT)/tb
+	$(PYTHON) -m model.tbvec --scenario full --scenario seq_one_sided --out $(MODEL_OUT)/tb
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-full $(MODEL_OUT)/tb \
-	  3 36000 top_full top_r10_field_limit top_r10_region
+	  3 36000 top_full top_r10_field_limit top_r10_region $(TOP_FULL_SHEETS)
 
 # Full-length sheets pressed 20 ms apart (R1, R2), outside CI. Each test runs
 # on one core, for 30 to 60 minutes.
