@@ -10,13 +10,10 @@
   localparam logic [15:0] SEQ_JOBS_ABORTED     = 16'h040C;
 
   // ABORT-TO-END BOUND
-  // Time from the sequencer's abort to the end-of-sheet packet on the host's
-  // pins. It holds what can still be in flight at the largest load, taken
-  // generously: 16 contexts with two 128 x 64 tile loads each on one channel
-  // (64 rows of 32 words and 16 cycles of row change and turnaround each,
-  // 98,304 sys_clk cycles, 786 us), the operations in the engines (under
-  // 1 us) and 1,024 ABORTED records in packets of 32 at 1 Gb/s (about
-  // 290 us), rounded up to 1.5 ms.
+  // The specification's abort-to-end time at the largest load (section
+  // Sheet records). It is timed from the sequencer's abort to the end
+  // packet's arrival at the host, which is later than the packet's leaving
+  // the MAC by its own length on the wire.
   localparam realtime SEQ_ABORT_END_BOUND = 1500us;
   real seq_bound_us = 0.0;                 // +abort_end_bound_us replaces the bound, to see the check fail
 
@@ -399,13 +396,22 @@
   // Every sheet has exactly one end-of-sheet record, not counting the
   // repeats of its packet, and the end packets come in trigger order, each
   // sheet's records after the end of the sheet before.
+  // +seq_plant_late_end=S takes sheet S's end packets as if they came last,
+  // to see the order check fail.
   task automatic seq_check_order();
     int ends [int];
     int order [$];
-    foreach (host.result_copies[i]) begin
+    int late = -1;
+    top_tb_pkg::octets_t copies [$];
+    void'($value$plusargs("seq_plant_late_end=%d", late));
+    foreach (host.result_copies[i])
+      if (int'({host.result_copies[i][4], host.result_copies[i][5]}) != late) copies.push_back(host.result_copies[i]);
+    foreach (host.result_copies[i])
+      if (int'({host.result_copies[i][4], host.result_copies[i][5]}) == late) copies.push_back(host.result_copies[i]);
+    foreach (copies[i]) begin
       top_tb_pkg::octets_t packet;
       int sheet;
-      packet = host.result_copies[i];
+      packet = copies[i];
       if (packet[6] != 8'h41 || packet[7][0]) continue;
       sheet = int'({packet[4], packet[5]});
       ends[sheet] = ends.exists(sheet) ? ends[sheet] + 1 : 1;
