@@ -633,7 +633,7 @@ module tb_top #(
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
             && !choose_host(name) && !choose_size(name)
-            && !choose_fair(name))
+            && !choose_fair(name) && !choose_sheets(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -678,6 +678,7 @@ module tb_top #(
   `include "tests_guards.svh"
   `include "tests_host.svh"
   `include "tests_size.svh"
+  `include "tests_sheets.svh"
 `else
   function automatic bit choose_regs(input string name);
     return 1'b0;
@@ -703,6 +704,11 @@ module tb_top #(
     return 1'b0;
   endfunction
   task automatic body_size(input string name);
+  endtask
+  function automatic bit choose_sheets(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_sheets(input string name);
   endtask
   function automatic void check_curved();
   endfunction
@@ -767,6 +773,7 @@ module tb_top #(
       body_host(test_name);
       body_size(test_name);
       body_fair(test_name);
+      body_sheets(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);
