@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Behavioural 128 Mbit QSPI NOR flash (SPI mode 0) with busy times, a preload file and power loss.
+// Behavioural 128 Mbit QSPI NOR flash (SPI mode 0) with busy times, preload, save and load files and power loss.
 module qspi_flash #(
   parameter string NAME       = "flash",
   parameter string PRELOAD    = "",
@@ -51,6 +51,8 @@ module qspi_flash #(
   endtask
 
   // PRELOAD
+  int preloaded_bytes = 0;
+
   // "@address" sets a byte address, other tokens are hex bytes, "//" starts a comment.
   task automatic preload(input string file);
     int fd, address, value, count;
@@ -76,10 +78,80 @@ module qspi_flash #(
       end
     end
     $fclose(fd);
+    preloaded_bytes = count;
     $display("%s: preloaded %0d bytes from %s", NAME, count, file);
   endtask
 
-  initial if (PRELOAD != "") preload(PRELOAD);
+  // SAVE AND LOAD
+  // +NAME_load=FILE starts the run from a file written by save, in place of
+  // the preload, and +NAME_save=PREFIX names the files that save writes
+  // (PREFIX, the tag, ".hex"). A saved file lists the bytes that are not
+  // erased, in the preload format, so every other byte reads 0xFF after a
+  // load. A save while a program or erase runs writes what a power loss at
+  // that moment would leave.
+  string save_prefix = "";
+  int    loaded_bytes = -1;              // -1 without a load
+  bit    saved_busy = 1'b0;              // the last save came while a program or erase ran
+
+  int          loss_first = 0;           // bytes that a power loss now would half change
+  int          loss_count = 0;
+  bit          loss_erase = 1'b0;
+  logic [7:0]  loss_bits = 8'h00;        // bits a program would clear
+
+  initial begin
+    string file;
+    if ($value$plusargs({NAME, "_save=%s"}, file)) save_prefix = file;
+    if ($value$plusargs({NAME, "_load=%s"}, file)) begin
+      preload(file);
+      loaded_bytes = preloaded_bytes;
+    end else if (PRELOAD != "") begin
+      preload(PRELOAD);
+    end
+  end
+
+  function automatic logic [7:0] saved_byte(input int address);
+    logic [7:0] value = cleared[address];
+    if (address >= loss_first && address < loss_first + loss_count)
+      value = loss_erase ? 8'h00 : value | loss_bits;
+    return ~value;
+  endfunction
+
+  task automatic save(input string tag);
+    int fd, run_end, run_length, written;
+    string file;
+    if (save_prefix == "") begin
+      protocol_error($sformatf("save %s without +%s_save", tag, NAME));
+      return;
+    end
+    file = {save_prefix, tag, ".hex"};
+    fd = $fopen(file, "w");
+    if (fd == 0) begin
+      protocol_error($sformatf("cannot write %s", file));
+      return;
+    end
+    saved_busy = wip;
+    written = 0;
+    run_end = -1;
+    run_length = 0;
+    for (int address = 0; address < SIZE; address++) begin
+      logic [7:0] value = saved_byte(address);
+      if (value == 8'hFF) continue;
+      if (address != run_end) begin
+        $fwrite(fd, "\n@%06h", address);
+        run_length = 0;
+      end else if (run_length % 16 == 0) begin
+        $fwrite(fd, "\n");
+      end
+      $fwrite(fd, " %02h", value);
+      run_end = address + 1;
+      run_length++;
+      written++;
+    end
+    $fwrite(fd, "\n");
+    $fclose(fd);
+    $display("%t %s: saved %0d bytes to %s%s", $realtime, NAME, written, file, saved_busy ? ", cut during " : "",
+             saved_busy ? operation : "");
+  endtask
 
   // SERIAL INTERFACE
   logic [3:0] out_value = 4'b0000;
@@ -264,7 +336,12 @@ module qspi_flash #(
     page_base = operation_address & ~255;
     for (int i = 0; i < operation_bytes; i++) begin
       offset = ((operation_address & 255) + i) % 256;
+      loss_first = page_base + offset;
+      loss_count = 1;
+      loss_erase = 1'b0;
+      loss_bits  = ~operation_data[i] & 8'hF0;
       #(T_PP / operation_bytes / 2);
+      loss_count = 0;
       if (epoch != my_epoch) begin
         cleared[page_base + offset] = cleared[page_base + offset] | (~operation_data[i] & 8'hF0);
         break;
@@ -289,7 +366,11 @@ module qspi_flash #(
     piece = operation_size / 64;
     half_step = (operation_size == 4096 ? T_SE : T_BE) / 128;
     for (int k = 0; k < 64; k++) begin
+      loss_first = operation_address + k * piece;
+      loss_count = piece / 2;
+      loss_erase = 1'b1;
       #(half_step);
+      loss_count = 0;
       if (epoch != my_epoch) begin
         for (int i = 0; i < piece / 2; i++) cleared[operation_address + k * piece + i] = 8'h00;
         break;
