@@ -632,7 +632,7 @@ module tb_top #(
       default:
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
-            && !choose_host(name))
+            && !choose_host(name) && !choose_upgrade_boot(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -668,6 +668,7 @@ module tb_top #(
 `endif
   `include "tests_rates.svh"
   `include "tests_boot.svh"
+  `include "tests_upgrade_boot.svh"
   `include "tests_phy.svh"
   // The golden image bench is built from the release 1.0 RTL, which lacks
   // the nets and fields that these groups probe.
@@ -757,6 +758,7 @@ module tb_top #(
       body_curved(test_name);
       body_guards(test_name);
       body_host(test_name);
+      body_upgrade_boot(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);
