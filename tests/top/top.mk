@@ -34,10 +34,11 @@ TOP_CI_CURVED := top_curved_engine_reset top_curved_closed_half top_curved_searc
 TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_guard_camera_reset_loss \
                  top_guard_abort_at_start top_guard_frame_size_write
 TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
+TOP_CI_UPGRADE_BOOT := top_upgrade_install top_upgrade_boot_confirmed top_upgrade_boot_timeout
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 
-.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
+.PHONY: top-test top-boot-chain top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
 # Vectors of the curved tests, written by tb-vectors with the others.
 TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
@@ -77,16 +78,42 @@ $(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(TOP_TB_MODELS
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/build.log; exit 1; }
 
-# The boot tests run on the golden image bench beside the others.
-top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top $(if $(TOP_CI_GOLDEN),$(TOP_GOLDEN_BUILD)/obj/tb_top)
+# BOOT CHAIN
+# The upgrade image boots and installs its successor on the tree's bench,
+# saving the flash at chosen points of the install. A power cycle is then a
+# run of the golden image bench that loads one saved flash, so the golden
+# runs start after the upgrade runs have ended.
+TOP_CI_GOLDEN_AFTER  := top_golden_after_install_good top_golden_after_install_bad_crc \
+                        top_golden_after_cut_program top_golden_after_cut_header
+TOP_BOOT_CHAIN_DIR   ?= $(TOP_TB_BUILD)/boot-chain
+TOP_BOOT_CHAIN_SLOTS ?= 2
+
+top-boot-chain: $(TOP_TB_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/obj/tb_top
+	rm -rf $(TOP_BOOT_CHAIN_DIR)
+	mkdir -p $(TOP_BOOT_CHAIN_DIR)/flash
+	status=0; \
+	BOOT_BENCH=$(TOP_TB_BUILD)/obj/tb_top BOOT_FLASH_DIR=$(TOP_BOOT_CHAIN_DIR)/flash \
+	  tests/top/run_tests.sh tests/top/boot_chain_bench.sh $(TOP_BOOT_CHAIN_DIR)/logs $(MODEL_OUT)/tb \
+	  $(TOP_BOOT_CHAIN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_UPGRADE_BOOT) || status=1; \
+	echo "golden image bench (RTL of $(TOP_GOLDEN_COMMIT)) on the saved flash:"; \
+	BOOT_BENCH=$(TOP_GOLDEN_BUILD)/obj/tb_top BOOT_FLASH_DIR=$(TOP_BOOT_CHAIN_DIR)/flash \
+	  tests/top/run_tests.sh tests/top/boot_chain_bench.sh $(TOP_BOOT_CHAIN_DIR)/logs $(MODEL_OUT)/tb \
+	  $(TOP_BOOT_CHAIN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_GOLDEN_AFTER) || status=1; \
+	exit $$status
+
+# The boot tests run on the golden image bench and the boot chain on both,
+# beside the others.
+top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/obj/tb_top
 	status=0; \
 	$(if $(TOP_CI_GOLDEN),tests/top/run_tests.sh $(TOP_GOLDEN_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/logs \
 	  $(MODEL_OUT)/tb $(TOP_GOLDEN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_GOLDEN) > $(TOP_GOLDEN_BUILD)/summary.txt 2>&1 & \
 	  golden=$$!;) \
+	$(MAKE) --no-print-directory top-boot-chain > $(TOP_TB_BUILD)/boot-chain.txt 2>&1 & chain=$$!; \
 	$(if $(TOP_CI_UPGRADE),tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs $(MODEL_OUT)/tb \
 	  $(TOP_CI_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_UPGRADE) || status=1;) \
 	$(if $(TOP_CI_GOLDEN),wait $$golden || status=1; echo "golden image bench (RTL of $(TOP_GOLDEN_COMMIT)):"; \
 	  cat $(TOP_GOLDEN_BUILD)/summary.txt;) \
+	wait $$chain || status=1; echo "boot chain, upgrade image bench:"; cat $(TOP_TB_BUILD)/boot-chain.txt; \
 	exit $$status
 
 # One full-size sheet and both regions of r10, outside CI.
@@ -131,9 +158,10 @@ top-coverage: tb-vectors
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/cov/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/cov/build.log; exit 1; }
 	rm -f $(TOP_TB_BUILD)/cov/*.dat
-	for test in $(TOP_CI_UPGRADE); do \
+	for test in $(TOP_CI_UPGRADE) $(TOP_CI_UPGRADE_BOOT); do \
 	  (cd $(TOP_TB_BUILD)/cov && timeout 1800 obj/tb_top +test=$$test +vectors=$(CURDIR)/$(MODEL_OUT)/tb \
-	    +verilator+coverage+file+$$test.dat > $$test.log 2>&1; grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
+	    +flash_save=flash- +verilator+coverage+file+$$test.dat > $$test.log 2>&1; \
+	    grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
 	done
 	verilator_coverage --write-info $(TOP_TB_BUILD)/cov/coverage.info $(TOP_TB_BUILD)/cov/*.dat
 	$(PYTHON) tests/top/coverage_share.py $(TOP_TB_BUILD)/cov/coverage.info rtl 90
