@@ -633,7 +633,8 @@ module tb_top #(
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
             && !choose_host(name) && !choose_size(name)
-            && !choose_fair(name) && !choose_sheets(name))
+            && !choose_fair(name) && !choose_sheets(name)
+            && !choose_upgrade_boot(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -669,6 +670,7 @@ module tb_top #(
 `endif
   `include "tests_rates.svh"
   `include "tests_boot.svh"
+  `include "tests_upgrade_boot.svh"
   `include "tests_phy.svh"
   // The golden image bench is built from the release 1.0 RTL, which lacks
   // the nets and fields that these groups probe.
@@ -774,6 +776,7 @@ module tb_top #(
       body_size(test_name);
       body_fair(test_name);
       body_sheets(test_name);
+      body_upgrade_boot(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);
