@@ -3,6 +3,7 @@ module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,                 // power of two, at least 4
   parameter bit OUTPUT_REG = 1'b0,          // a fabric register behind the RAM, one more read cycle
+  parameter bit FLUSH_REG = 1'b0,           // write ready and flush flag straight from flops
   localparam int ADDR = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
@@ -73,10 +74,6 @@ module async_fifo #(
     wr_ack     <= wr_cleared && wr_sees_rd_ask;
   end
 
-  // The other side's ask stops writes a cycle before the hold, which makes
-  // up for the cycle that the ask takes to rise.
-  assign wr_flush = wr_req || wr_hold || wr_sees_rd_ask;
-
   // WRITE SIDE
   sync_bits #(.WIDTH(ADDR+1)) rd_gray_to_wr (.clk(wr_clk), .in(rd_gray), .out(rd_gray_sync));
 
@@ -84,17 +81,48 @@ module async_fifo #(
   // write handshake stays off its path. It is set once a single slot is
   // left, which may leave that slot unused, and it compares against a read
   // pointer one cycle old, so it may stay set a cycle longer than needed.
-  logic wr_full;
   wire [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
   wire [ADDR:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
   wire [ADDR:0] full_at      = {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
   wire          full_if_push = wr_gray_next == full_at;
   wire          full_if_hold = wr_gray == full_at;
+  wire          full_next    = !wr_hold && (full_if_push || full_if_hold);
 
-  always_ff @(posedge wr_clk)
-    wr_full <= !wr_hold && (full_if_push || full_if_hold);
+  // WRITE READY AND FLUSH FLAG
+  // The other side's ask stops writes a cycle before the hold, which makes
+  // up for the cycle that the ask takes to rise. With FLUSH_REG the flag and
+  // the ready leave flops and that early term goes, so a write can still be
+  // taken in the first cycle that the ask is seen. The hold clears that word
+  // with the pointer a cycle later, so the writer must count a word taken
+  // up to the first cycle of wr_flush as flushed, as it does every word
+  // held at a flush.
+  if (FLUSH_REG) begin : g_flush_reg
+    wire  req_next  = wr_req && !(wr_ask && wr_cleared && wr_sees_rd_ack);
+    wire  hold_next = wr_sees_rd_ask || wr_sees_rd_ack;
+    logic flush_q, ready_q;
 
-  assign wr_ready = !wr_full && !wr_flush;
+    // flush_q follows wr_req || wr_hold and is set by the reset as wr_req is
+    always_ff @(posedge wr_clk or posedge wr_rst)
+      if (wr_rst) begin
+        flush_q <= 1'b1;
+        ready_q <= 1'b0;
+      end else begin
+        flush_q <= req_next || hold_next;
+        ready_q <= !full_next && !(req_next || hold_next);
+      end
+
+    assign wr_flush = flush_q;
+    assign wr_ready = ready_q;
+  end else begin : g_flush_early
+    logic wr_full;
+
+    always_ff @(posedge wr_clk)
+      wr_full <= full_next;
+
+    assign wr_flush = wr_req || wr_hold || wr_sees_rd_ask;
+    assign wr_ready = !wr_full && !wr_flush;
+  end
+
   // The read pointer is decoded into a register, so the count lags by a cycle
   // and can only overstate the fill.
   logic [ADDR:0] rd_bin_seen;

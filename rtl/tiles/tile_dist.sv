@@ -90,7 +90,9 @@ module tile_dist
     logic [4:0] unused_req_count;
     logic       unused_ret_ready;
 
-    async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH(16)) request_fifo (
+    // The ready and flush flag leave flops, because the ready feeds the
+    // accept, which fans out to the intake queue and the pending tables.
+    async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH(16), .FLUSH_REG(1'b1)) request_fifo (
       .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_valid(req_wr_valid[c]),
       .wr_ready(req_wr_ready[c]), .wr_data(req_wr_data[c]), .wr_count(unused_req_count),
       .wr_flush(req_wr_flush[c]),
@@ -152,6 +154,8 @@ module tile_dist
   logic [STAGE_BITS-1:0] stage_count;
   logic                  accept;
   logic [1:0]            go, accept_channel;
+  logic                  room_if_accept, room_if_none;
+  logic [STAGE:0]        at_count;          // stage_count == k
 
   // The offer and the flag are registered apart and combined a cycle later,
   // so load_req_valid goes straight into a flip-flop.
@@ -164,10 +168,14 @@ module tile_dist
       in_offered <= load_req_valid;
       in_open    <= load_req_ready;
       // Two entries of slack, one for the registered arrival and one for the
-      // transfer of this cycle, which the flag does not see.
-      load_req_ready <= !in_reset &&
-                        stage_count + STAGE_BITS'(in_valid) - STAGE_BITS'(accept) <= STAGE_BITS'(STAGE - 2);
+      // transfer of this cycle, which the flag does not see. Both outcomes of
+      // the accept are compared ahead, so the accept only selects.
+      load_req_ready <= !in_reset && (accept ? room_if_accept : room_if_none);
     end
+
+  wire [STAGE_BITS:0] stage_filled = stage_count + (STAGE_BITS+1)'(in_valid);
+  assign room_if_accept = stage_filled <= (STAGE_BITS+1)'(STAGE - 1);
+  assign room_if_none   = stage_filled <= (STAGE_BITS+1)'(STAGE - 2);
 
   assign in_valid = in_offered && in_open;
 
@@ -191,10 +199,15 @@ module tile_dist
     if (engine_rst) stage_count <= '0;
     else            stage_count <= stage_count + STAGE_BITS'(in_valid) - STAGE_BITS'(accept);
 
+  // The arrival goes to entry stage_count, or one lower when the front
+  // leaves. The count is decoded ahead, so the accept only selects.
+  always_comb
+    for (int k = 0; k <= STAGE; k++) at_count[k] = stage_count == STAGE_BITS'(k);
+
   always_ff @(posedge engine_clk)
     for (int k = 0; k < STAGE; k++) begin
-      if (accept && k < STAGE - 1) stage[k] <= stage[k + 1];
-      if (in_valid && STAGE_BITS'(k) == stage_count - STAGE_BITS'(accept)) stage[k] <= arriving;
+      if (in_valid && (accept ? at_count[k + 1] : at_count[k])) stage[k] <= arriving;
+      else if (accept && k < STAGE - 1)                         stage[k] <= stage[k + 1];
     end
 
   wire        in_channel = stage[0].channel;
