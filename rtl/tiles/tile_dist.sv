@@ -117,7 +117,14 @@ module tile_dist
   // PENDING REQUESTS
   // Each channel keeps its accepted requests until their last word is back,
   // for the replay after a sys_clk reset.
-  fetch_req_t  [1:0]       oldest, replay_word;
+  typedef struct packed {
+    logic [2:0] engine;
+    logic       ctx;
+    gen_t       gen;
+  } owner_t;
+
+  owner_t      [1:0]       oldest;             // owner of the entry at pending_head
+  fetch_req_t  [1:0]       replay_word;
   logic [PENDING_BITS-1:0] pending_head [2], pending_tail [2], replay_next [2];
   logic [1:0]              open_next;          // room and no flush or replay, for next cycle
   logic                    room_next;
@@ -231,12 +238,27 @@ module tile_dist
 
   for (genvar c = 0; c < 2; c++) begin : g_pending
     fetch_req_t table_entries [PENDING];
+    /* verilator lint_off UNUSEDSIGNAL */
+    fetch_req_t behind;                       // only its owner fields are read
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge engine_clk)
       if (accept_channel[c]) table_entries[pending_tail[c]] <= incoming;
 
-    assign oldest[c]      = table_entries[pending_head[c]];
+    assign behind         = table_entries[pending_head[c] + 1'b1];
     assign replay_word[c] = table_entries[replay_next[c]];
+
+    // OLDEST OWNER
+    // The owner of the oldest entry is held in a register, so the retire
+    // compare reads no table. It takes the accepted request when that
+    // request becomes the oldest (the table is empty, or its one entry
+    // retires), and otherwise the entry behind the one that retires. It is
+    // only read while the table holds an entry.
+    always_ff @(posedge engine_clk)
+      if (accept_channel[c] && pending_count[c] == (PENDING_BITS+1)'(retire[c]))
+        oldest[c] <= {incoming.engine, incoming.ctx, incoming.gen};
+      else if (retire[c])
+        oldest[c] <= {behind.engine, behind.ctx, behind.gen};
   end
 
   always_comb begin
@@ -453,8 +475,7 @@ module tile_dist
   always_comb
     for (int c = 0; c < 2; c++)
       retire[c] = ended[c] && pending_count[c] != 0 &&
-                  oldest[c].engine == ended_word[c].engine && oldest[c].ctx == ended_word[c].ctx &&
-                  oldest[c].gen == ended_word[c].gen;
+                  oldest[c] == {ended_word[c].engine, ended_word[c].ctx, ended_word[c].gen};
 
   // OUTPUTS
   // Only the channel whose turn it is can deliver, so its head is the one
