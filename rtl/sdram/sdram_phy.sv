@@ -33,13 +33,35 @@ module sdram_phy (
   // CLOCK PIN
   ODDRX1F clock_out (.SCLK(pad_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
 
+  // LOCAL RESET COPIES
+  // Each pad takes the reset from a flop of its own, set at once with rst and
+  // released a clock after it, so that the release is timed on a short net
+  // by the pad and not on one net to both banks of the channel. The set
+  // needs no clock edge, so the pins still go idle with the oscillator
+  // stopped.
+  localparam int CONTROL_BITS = 1 + 4 + 2 + 12 + 4;
+  localparam int PADS = CONTROL_BITS + 32;
+
+  logic [PADS-1:0] pad_rst;
+
+  for (genvar i = 0; i < PADS; i++) begin : g_pad_reset
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) copy <= 1'b1;
+      else     copy <= 1'b0;
+
+    assign pad_rst[i] = copy;
+  end
+
   // COMMAND, ADDRESS AND MASKS
   // Each register starts at the level that the controller drives in reset
   // (CKE low, command inhibit, data masked), so the pins are idle from the end
   // of configuration. A bit that starts high needs the preset register. The
   // global reset sets the same levels through CD or PD without a clock edge,
   // because it also asserts when the oscillator has stopped.
-  localparam int CONTROL_BITS = 1 + 4 + 2 + 12 + 4;
   localparam logic [CONTROL_BITS-1:0] CONTROL_IDLE = {1'b0, 4'b1111, 2'b00, 12'h000, 4'hF};
 
   logic [CONTROL_BITS-1:0] control_in, control_pad;
@@ -50,9 +72,9 @@ module sdram_phy (
 
   for (genvar i = 0; i < CONTROL_BITS; i++) begin : g_control
     if (CONTROL_IDLE[i]) begin : g_high
-      OFS1P3BX control_reg (.D(control_in[i]), .SP(1'b1), .SCLK(clk), .PD(rst), .Q(control_pad[i]));
+      OFS1P3BX control_reg (.D(control_in[i]), .SP(1'b1), .SCLK(clk), .PD(pad_rst[i]), .Q(control_pad[i]));
     end else begin : g_low
-      OFS1P3DX control_reg (.D(control_in[i]), .SP(1'b1), .SCLK(clk), .CD(rst), .Q(control_pad[i]));
+      OFS1P3DX control_reg (.D(control_in[i]), .SP(1'b1), .SCLK(clk), .CD(pad_rst[i]), .Q(control_pad[i]));
     end
   end
 
@@ -67,10 +89,12 @@ module sdram_phy (
   for (genvar i = 0; i < 32; i++) begin : g_dq
     logic out_bit, tristate, pad_in;
 
-    OFS1P3DX data_reg (.D(dq_out[i]), .SP(1'b1), .SCLK(clk), .CD(rst), .Q(out_bit));
-    OFS1P3BX tristate_reg (.D(!dq_oe), .SP(1'b1), .SCLK(clk), .PD(rst), .Q(tristate));
+    wire pin_rst = pad_rst[CONTROL_BITS + i];
+
+    OFS1P3DX data_reg (.D(dq_out[i]), .SP(1'b1), .SCLK(clk), .CD(pin_rst), .Q(out_bit));
+    OFS1P3BX tristate_reg (.D(!dq_oe), .SP(1'b1), .SCLK(clk), .PD(pin_rst), .Q(tristate));
     BB pad (.I(out_bit), .T(tristate), .O(pad_in), .B(sdram_dq[i]));
-    IFS1P3DX capture_reg (.D(pad_in), .SP(1'b1), .SCLK(clk), .CD(rst), .Q(dq_captured[i]));
+    IFS1P3DX capture_reg (.D(pad_in), .SP(1'b1), .SCLK(clk), .CD(pin_rst), .Q(dq_captured[i]));
   end
 
   always_ff @(posedge clk)

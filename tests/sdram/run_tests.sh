@@ -65,8 +65,9 @@ record "builder write ports registered" $status
 
 # PAD REGISTERS
 # Every one of the 56 SDRAM pads must have its registers in an I/O cell, and
-# the only fabric flops left are the probe's 64 state bits and the 32-bit
-# read data register behind the capture registers.
+# the only fabric flops left are the probe's 64 state bits, the 32-bit read
+# data register behind the capture registers and one reset copy for each of
+# the 55 pads with registers.
 mkdir -p "$build/phy"
 yosys -q -l "$build/phy/synth.log" -p "read_slang -v $cells_bb $phy tests/sdram/phy_probe_top.sv \
   --top phy_probe_top; synth_ecp5 -top phy_probe_top -json $build/phy/probe.json" > /dev/null 2>&1 &&
@@ -75,8 +76,8 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$build/phy/probe.json" \
 status=$?
 io_registers=$(grep -c "IOLOGIC component" "$build/phy/pack.log" 2>/dev/null)
 fabric_flops=$(awk '$2 == "TRELLIS_FF:" { sub("/", "", $3); print $3 }' "$build/phy/pack.log" 2>/dev/null)
-[ "${io_registers:-0}" -eq 56 ] && [ "${fabric_flops:-0}" -eq 96 ] || status=1
-record "pad registers in I/O cells: ${io_registers:-none} of 56 pads, ${fabric_flops:-none} fabric flops (96)" $status
+[ "${io_registers:-0}" -eq 56 ] && [ "${fabric_flops:-0}" -eq 151 ] || status=1
+record "pad registers in I/O cells: ${io_registers:-none} of 56 pads, ${fabric_flops:-none} fabric flops (151)" $status
 
 # TESTBENCH
 verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
