@@ -5,15 +5,20 @@ nextpnr reports only the worst path of each clock. This script rebuilds the
 arrival time of every endpoint of one clock from the routed netlist
 (--write) and the routed delay of every arc (flow/arc_delays.py), so that
 all endpoints below the constraint can be counted and grouped by the units
-that launch and capture them. Cell delays are those nextpnr-ecp5 prints for
-grade 8. The run fails when an arc has no routed delay or when the worst
-path found differs from nextpnr's own figure by more than 3%.
+that launch and capture them. Logic cell delays are those that nextpnr-ecp5 takes from the Trellis
+timing database for grade 8, split into the halves of a slice as nextpnr
+splits them, and every logic arc of nextpnr's own report must match them.
+The run fails when the database cannot be read, when a report arc differs
+from it, when an arc has no routed delay or when the worst path found
+differs from nextpnr's own figure by more than 3%.
 """
 
 import argparse
 import collections
 import json
+import os
 import re
+import shutil
 import sys
 
 # CELL DELAYS (ns)
@@ -23,13 +28,10 @@ SETUP = {"CE": 0.0, "DI": 0.0, "M": 0.0, "LSR": 0.287, "WRE": 0.266, "WAD0": 0.2
 RAM_SETUP = 0.256
 IOLOGIC = ("IOLOGIC", "SIOLOGIC")
 IOLOGIC_SETUP = 0.1
-COMB_ARC = {("A", "F"): 0.18, ("B", "F"): 0.18, ("C", "F"): 0.18, ("D", "F"): 0.18,
-            ("A", "FCO"): 0.355, ("B", "FCO"): 0.355, ("C", "FCO"): 0.355, ("D", "FCO"): 0.355,
-            ("FCI", "F"): 0.328, ("FCI", "FCO"): 0.056,
-            ("M", "OFX"): 0.2, ("FXA", "OFX"): 0.2, ("FXB", "OFX"): 0.2,
-            ("A", "OFX"): 0.4, ("B", "OFX"): 0.4, ("C", "OFX"): 0.4, ("D", "OFX"): 0.4}
 MULT_COMB = 3.5         # assumed, an unregistered multiplier
 AGREEMENT = 0.03        # worst path against nextpnr's figure
+ARC_TOLERANCE = 0.0005  # report arc against the table, ns
+SPEED = "speed_8"
 
 COMB_IN = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
 COMB_OUT = ("F", "OFX", "FCO")
@@ -39,6 +41,96 @@ RAMW_PORTS = ("WAD0", "WAD1", "WAD2", "WAD3", "WD", "WRE")
 def fail(message):
     print(f"path_profile: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def database_dir(given):
+    if given:
+        return given
+    candidates = []
+    ecppack = shutil.which("ecppack")
+    if ecppack:
+        candidates.append(os.path.join(os.path.dirname(os.path.realpath(ecppack)), "..", "share", "trellis", "database"))
+    candidates += ["/usr/local/share/trellis/database", "/usr/share/trellis/database"]
+    for path in candidates:
+        if os.path.isfile(os.path.join(path, "ECP5", "timing", SPEED, "cells.json")):
+            return path
+    fail("no Trellis timing database found (give --timing-db)")
+
+
+def comb_tables(database):
+    """Logic arcs of TRELLIS_COMB and of both carry halves, in ns, as nextpnr imports them."""
+    path = os.path.join(database, "ECP5", "timing", SPEED, "cells.json")
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    arcs = {}
+    for kind in ("SLOGICB", "SCCU2C"):
+        if kind not in cells:
+            fail(f"{path} has no {kind} cell")
+        arcs[kind] = {}
+        for entry in cells[kind]:
+            if entry.get("type") == "IOPath":
+                # nextpnr takes the slow corner as the smaller of rise and fall
+                delay = min(entry["rising"][2], entry["falling"][2]) / 1000.0
+                arcs[kind][(entry["from_pin"], entry["to_pin"])] = delay
+
+    def arc(kind, source, sink):
+        if (source, sink) not in arcs[kind]:
+            fail(f"{path}: {kind} has no arc {source} to {sink}")
+        return arcs[kind][(source, sink)]
+
+    logic, carry0, carry1 = {}, {}, {}
+    for pin in "ABCD":
+        logic[(pin, "F")] = arc("SLOGICB", pin + "0", "F0")
+        logic[(pin, "OFX")] = arc("SLOGICB", pin + "0", "OFX0")
+        carry0[(pin, "F")] = arc("SCCU2C", pin + "0", "F0")
+        carry0[(pin, "FCO")] = arc("SCCU2C", pin + "0", "FCO")
+        carry1[(pin, "F")] = arc("SCCU2C", pin + "1", "F1")
+        carry1[(pin, "FCO")] = arc("SCCU2C", pin + "1", "FCO")
+    logic[("M", "OFX")] = arc("SLOGICB", "M0", "OFX0")
+    logic[("F1", "OFX")] = arc("SLOGICB", "A1", "OFX0") - arc("SLOGICB", "A1", "F1")
+    logic[("FXA", "OFX")] = arc("SLOGICB", "FXA", "OFX1")
+    logic[("FXB", "OFX")] = arc("SLOGICB", "FXB", "OFX1")
+    # The slice's carry runs through its lower half, so the upper half adds
+    # nothing to FCO and its sum output lacks the lower half's carry delay.
+    carry0[("FCI", "F")] = arc("SCCU2C", "FCI", "F0")
+    carry0[("FCI", "FCO")] = arc("SCCU2C", "FCI", "FCO")
+    carry1[("FCI", "F")] = arc("SCCU2C", "FCI", "F1") - arc("SCCU2C", "FCI", "FCO")
+    carry1[("FCI", "FCO")] = 0.0
+    return {"LOGIC": logic, "CARRY0": carry0, "CARRY1": carry1}
+
+
+def comb_kind(name, cell):
+    """Which table a TRELLIS_COMB takes: LOGIC, or the carry half of its placed BEL."""
+    if str(cell["parameters"].get("MODE", "LOGIC")).strip() != "CCU2":
+        return "LOGIC"
+    bel = str(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+    found = re.search(r"\.K([01])$", bel)
+    if not found:
+        fail(f"carry cell {name} has no placed slice half (NEXTPNR_BEL {bel!r})")
+    return "CARRY" + found.group(1)
+
+
+def check_report_arcs(cells, report, tables):
+    """Every logic arc of a TRELLIS_COMB in nextpnr's report against the table."""
+    checked, wrong = 0, []
+    for path in report.get("critical_paths", []):
+        for step in path.get("path", []):
+            if step.get("type") != "logic":
+                continue
+            name = step["from"]["cell"]
+            if name not in cells or cells[name]["type"] != "TRELLIS_COMB":
+                continue
+            kind = comb_kind(name, cells[name])
+            key = (step["from"]["port"], step["to"]["port"])
+            table = tables[kind].get(key)
+            checked += 1
+            if table is None or abs(table - step["delay"]) > ARC_TOLERANCE:
+                wrong.append(f"{name}.{key[0]} to {key[1]} ({kind}): report {step['delay']:.3f} ns, "
+                             f"table {'none' if table is None else f'{table:.3f} ns'}")
+    return checked, wrong
 
 
 def unit_of(cell, depth):
@@ -108,7 +200,7 @@ def clock_net(clock_of, cell, ports):
 
 
 def comb_cells(cells):
-    """Combinational cells in topological order (loops cut where found)."""
+    """Combinational cells and the inputs that reach their outputs."""
     comb = {}
     for name, cell in cells.items():
         if cell["type"] == "TRELLIS_COMB":
@@ -149,7 +241,7 @@ def order_of(cells, comb, drivers):
     return order, cut
 
 
-def analyse(cells, drivers, sinks, arc, clock_of, clock, period, comb, order):
+def analyse(cells, drivers, sinks, arc, clock_of, clock, period, comb, order, tables, kinds):
     """Arrival times from every start point of `clock` (longest path)."""
     arrival = {}            # (cell, output port) -> (time, input node)
     best_in = {}            # (cell, input port) -> (time, output node)
@@ -211,13 +303,14 @@ def analyse(cells, drivers, sinks, arc, clock_of, clock, period, comb, order):
                     arrival[(name, port)] = worst
                     push((name, port))
             continue
+        table = tables[kinds[name]]
         for out in COMB_OUT:
             if not cell["connections"].get(out):
                 continue
             worst = None
             for inp in inputs:
-                if (inp, out) in COMB_ARC and (name, inp) in best_in:
-                    value = best_in[(name, inp)][0] + COMB_ARC[(inp, out)]
+                if (inp, out) in table and (name, inp) in best_in:
+                    value = best_in[(name, inp)][0] + table[(inp, out)]
                     if worst is None or value > worst[0]:
                         worst = (value, (name, inp))
             if worst is not None:
@@ -282,21 +375,31 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0,
                         help="also group endpoints whose slack is below this many ns")
     parser.add_argument("--out", help="markdown summary")
+    parser.add_argument("--timing-db", help="Trellis database folder (default: beside ecppack, then the usual places)")
     args = parser.parse_args()
 
     module, report, arcs = load(args.routed, args.report, args.arcs)
+    tables = comb_tables(database_dir(args.timing_db))
     cells, drivers, sinks, arc, clock_of = build(module, arcs)
     comb = comb_cells(cells)
+    kinds = {name: comb_kind(name, cells[name]) for name in comb if cells[name]["type"] == "TRELLIS_COMB"}
     order, cut = order_of(cells, comb, drivers)
-    lines = []
-    status = 0
+    checked, wrong = check_report_arcs(cells, report, tables)
+    if not checked:
+        fail(f"{args.report} lists no logic arc to check the cell delays against")
+    lines = [f"Cell delays: {checked} logic arcs of nextpnr's report checked against the timing database, "
+             f"{len(wrong)} differ.\n"]
+    lines += [f"    {line}" for line in wrong]
+    if wrong:
+        lines.append("")
+    status = 1 if wrong else 0
     for clock in args.clock:
         key = next((k for k in report["fmax"] if re.sub(r"^\$glbnet\$", "", k).split("$")[0] == clock), None)
         if key is None:
             fail(f"clock {clock} is not in the report's fmax section")
         period = 1000.0 / report["fmax"][key]["constraint"]
         arrival, best_in, endpoints, missing = analyse(cells, drivers, sinks, arc, clock_of, clock, period,
-                                                       comb, order)
+                                                       comb, order, tables, kinds)
         slack = finish(cells, clock_of, clock, period, arrival, best_in, endpoints)
         if not slack:
             fail(f"no endpoint of {clock} was found")
@@ -376,7 +479,8 @@ def main():
     else:
         sys.stdout.write(text)
     if status:
-        fail("arcs without a routed delay, or the rebuilt worst path differs from nextpnr's figure by more than 3%")
+        fail("a report arc differs from the cell delays, an arc has no routed delay, or the rebuilt worst path "
+             "differs from nextpnr's figure by more than 3%")
 
 
 if __name__ == "__main__":

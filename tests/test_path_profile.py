@@ -7,9 +7,9 @@ PROFILE = ROOT / "scripts" / "path_profile.py"
 CASES = ROOT / "tests" / "cases" / "path_profile"
 
 
-def profile(report="report.json", arcs="arcs.json", clock="sys_clk"):
-    command = [sys.executable, str(PROFILE), str(CASES / "routed.json"), str(CASES / report), str(CASES / arcs),
-               "--clock", clock]
+def profile(report="report.json", arcs="arcs.json", clock="sys_clk", routed="routed.json", extra=()):
+    command = [sys.executable, str(PROFILE), str(CASES / routed), str(CASES / report), str(CASES / arcs),
+               "--clock", clock, *extra]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -48,3 +48,24 @@ def test_margin_lists_passing_endpoints():
     assert "1 of 2 endpoints fail" in result.stdout
     assert "| unit_b | unit_b | 1 | 7.11 | 0 | 0.50 |" in result.stdout
     assert "| unit_b | -0.57 |" in result.stdout
+
+
+def test_carry_halves_take_their_own_arcs():
+    # The upper half of a slice adds nothing to the carry, so the chain is
+    # 0.395 + 1.0 + 0.355 + 0 + 0.328 + 1.0 ns, not 0.056 ns more.
+    code, output = profile(routed="routed_carry.json", report="report_carry.json", arcs="arcs_carry.json")
+    assert code == 0, output
+    assert "Cell delays: 3 logic arcs of nextpnr's report checked against the timing database, 0 differ." in output
+    assert "Worst path 3.08 ns (324.89 MHz here, 324.89 MHz in nextpnr's report)" in output
+
+
+def test_report_arc_differing_from_database_fails():
+    code, output = profile(report="report_wrong_arc.json")
+    assert code == 1
+    assert "unit_b.sum_LUT4_Z.A to F (LOGIC): report 0.200 ns, table 0.180 ns" in output
+
+
+def test_missing_timing_database_fails(tmp_path):
+    code, output = profile(extra=("--timing-db", str(tmp_path)))
+    assert code == 1
+    assert "cannot read" in output
