@@ -81,12 +81,15 @@ module async_fifo #(
   // write handshake stays off its path. It is set once a single slot is
   // left, which may leave that slot unused, and it compares against a read
   // pointer one cycle old, so it may stay set a cycle longer than needed.
-  wire [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
-  wire [ADDR:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
-  wire [ADDR:0] full_at      = {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
-  wire          full_if_push = wr_gray_next == full_at;
-  wire          full_if_hold = wr_gray == full_at;
-  wire          full_next    = !wr_hold && (full_if_push || full_if_hold);
+  // The Gray code of the next pointer is kept in a register of its own, so
+  // the full compare starts from flops and not from the increment.
+  logic [ADDR:0] wr_gray_next;
+  wire  [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
+  wire  [ADDR:0] wr_bin_after = wr_bin + (ADDR+1)'(2);
+  wire  [ADDR:0] full_at      = {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
+  wire           full_if_push = wr_gray_next == full_at;
+  wire           full_if_hold = wr_gray == full_at;
+  wire           full_next    = !wr_hold && (full_if_push || full_if_hold);
 
   // WRITE READY AND FLUSH FLAG
   // The other side's ask stops writes a cycle before the hold, which makes
@@ -134,11 +137,13 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk) begin
     if (wr_hold) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
+      wr_bin       <= '0;
+      wr_gray      <= '0;
+      wr_gray_next <= (ADDR+1)'(1);
     end else if (wr_valid && wr_ready) begin
-      wr_bin  <= wr_bin_next;
-      wr_gray <= wr_gray_next;
+      wr_bin       <= wr_bin_next;
+      wr_gray      <= wr_gray_next;
+      wr_gray_next <= wr_bin_after ^ (wr_bin_after >> 1);
     end
   end
 

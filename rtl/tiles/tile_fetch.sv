@@ -92,6 +92,11 @@ module tile_fetch
   burst_tag_t head;
   assign head = tags[tag_head];
 
+  // Both sums are formed ahead and the issue only selects, because the
+  // issue comes late through the crossings' flush flags.
+  wire [COUNT_BITS:0] reserved_left  = reserved - (COUNT_BITS+1)'(rd_valid);
+  wire [COUNT_BITS:0] reserved_issue = reserved_left + (COUNT_BITS+1)'(cur.words);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cur_valid <= 1'b0;
@@ -130,7 +135,7 @@ module tile_fetch
       if (flush) discard <= '1;
 
       tag_count <= tag_count + (issue ? 3'd1 : 3'd0) - (burst_end ? 3'd1 : 3'd0);
-      reserved  <= reserved + (issue ? (COUNT_BITS+1)'(cur.words) : '0) - (COUNT_BITS+1)'(rd_valid);
+      reserved  <= issue ? reserved_issue : reserved_left;
 
       // returns
       if (rd_valid) begin
