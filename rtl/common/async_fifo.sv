@@ -93,12 +93,10 @@ module async_fifo #(
 
   // WRITE READY AND FLUSH FLAG
   // The other side's ask stops writes a cycle before the hold, which makes
-  // up for the cycle that the ask takes to rise. With FLUSH_REG the flag and
-  // the ready leave flops and that early term goes, so a write can still be
-  // taken in the first cycle that the ask is seen. The hold clears that word
-  // with the pointer a cycle later, so the writer must count a word taken
-  // up to the first cycle of wr_flush as flushed, as it does every word
-  // held at a flush.
+  // up for the cycle that the ask takes to rise, so the write side reads as
+  // full by the third edge after the other side's reset. With FLUSH_REG the
+  // flush flag leaves a flop without that early term, so it rises a cycle
+  // after the ready falls, and the ready is the same function of two flops.
   if (FLUSH_REG) begin : g_flush_reg
     wire  req_next  = wr_req && !(wr_ask && wr_cleared && wr_sees_rd_ack);
     wire  hold_next = wr_sees_rd_ask || wr_sees_rd_ack;
@@ -115,7 +113,7 @@ module async_fifo #(
       end
 
     assign wr_flush = flush_q;
-    assign wr_ready = ready_q;
+    assign wr_ready = ready_q && !wr_sees_rd_ask;
   end else begin : g_flush_early
     logic wr_full;
 
