@@ -27,6 +27,7 @@ module sdram_arbiter
   output logic [9:0]        req_len,
   input  logic [2:0]        burst_port,
   input  logic [4:0]        burst_select,
+  input  logic [4:0]        select_next,   // burst_select of the next cycle
   output logic              burst_wr_valid,
   output logic [31:0]       burst_wr_data,
   input  logic              wr_take,
@@ -163,8 +164,33 @@ module sdram_arbiter
   always_comb
     for (int p = 0; p < 5; p++) head_data[p] = stage[p][stage_head[p]];
 
-  assign burst_wr_valid = |(stage_any & burst_select);
+  // BURST WORD FLAG
+  // Whether the running burst's stage holds a word is registered against
+  // next cycle's port select, so the controller's WRITE decision starts from
+  // flops next to it and not from a select across the arbiter. One flop keeps
+  // what is left after this cycle's take and one per port this cycle's push,
+  // so that a port's valid meets a flop within one level. A take only comes
+  // with a word in the stage, so a push beside it always leaves one.
+  logic       burst_kept;
+  logic [4:0] burst_pushed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      burst_kept   <= 1'b0;
+      burst_pushed <= '0;
+    end else begin
+      burst_kept   <= |(select_next & ((wr_pop & stage_both) | (~wr_pop & stage_any)));
+      burst_pushed <= select_next & wr_push;
+    end
+
+  assign burst_wr_valid = burst_kept || burst_pushed != 0;
   assign burst_wr_data  = head_data[burst_port];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && burst_wr_valid != |(stage_any & burst_select))
+      $error("BURST WORD: the burst's word flag differs from its port's stage");
+`endif
 
   // READ RETURN
   assign rd_valid = ctrl_rd_valid;

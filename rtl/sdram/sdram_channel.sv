@@ -46,7 +46,7 @@ module sdram_channel
 
   logic        req_valid, req_ready, req_write;
   logic [2:0]  req_port, burst_port;
-  logic [4:0]  burst_select;
+  logic [4:0]  burst_select, select_next;
   word_addr_t  req_addr;
   logic [9:0]  req_len;
   logic        burst_wr_valid, wr_take, wr_first;
@@ -59,7 +59,7 @@ module sdram_channel
   sdram_ctrl #(.INIT_WAIT(INIT_WAIT), .READ_DELAY(READ_DELAY)) ctrl (
     .clk, .rst, .cold_rst,
     .req_valid, .req_ready, .req_port, .req_write, .req_addr, .req_len,
-    .burst_port, .burst_select, .wr_valid(burst_wr_valid), .wr_data(burst_wr_data), .wr_take, .wr_first,
+    .burst_port, .burst_select, .select_next, .wr_valid(burst_wr_valid), .wr_data(burst_wr_data), .wr_take, .wr_first,
     .rd_valid(ctrl_rd_valid), .rd_last(ctrl_rd_last), .rd_first(ctrl_rd_first), .rd_data(ctrl_rd_data),
     .init_done,
     .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n), .we_n(sdram_we_n),

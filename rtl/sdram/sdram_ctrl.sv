@@ -32,6 +32,7 @@ module sdram_ctrl
   // WRITE DATA OF THE RUNNING BURST
   output logic [2:0]        burst_port,
   output logic [4:0]        burst_select,  // burst_port, one-hot
+  output logic [4:0]        select_next,   // burst_select of the next cycle
   input  logic              wr_valid,
   input  logic [31:0]       wr_data,
   output logic              wr_take,
@@ -132,6 +133,7 @@ module sdram_ctrl
   // NEXT REQUEST
   logic         next_valid;
   logic [2:0]   next_port;
+  logic [4:0]   next_select;
   logic         next_write;
   logic [1:0]   next_bank;
   logic [11:0]  next_row;
@@ -284,6 +286,7 @@ module sdram_ctrl
   assign req_ready = !next_valid;
   assign burst_port = cur_port;
   assign burst_select = cur_select;
+  assign select_next = reload ? next_select : cur_select;
   assign wr_take  = issue_data && cur_write;
   assign wr_first = cur_first;
 
@@ -383,6 +386,7 @@ module sdram_ctrl
       if (req_valid && req_ready) begin
         next_valid <= 1'b1;
         next_port  <= req_port;
+        next_select <= 5'(1) << req_port;
         next_write <= req_write;
         next_bank  <= req_addr[10:9];
         next_row   <= req_addr[22:11];
@@ -397,7 +401,7 @@ module sdram_ctrl
       if (reload) begin
         cur_valid <= 1'b1;
         cur_port  <= next_port;
-        cur_select <= 5'(1) << next_port;
+        cur_select <= next_select;
         cur_write <= next_write;
         cur_bank  <= next_bank;
         cur_row   <= next_row;
