@@ -199,8 +199,20 @@ module sdram_arbiter
 
   // WORD COUNTERS
   // Counted one cycle late from registered strobes, to keep the adders off
-  // the command decision path.
-  logic        window_open;
+  // the command decision path. The window edges come from one synchronizer
+  // for both channels and reach some 200 flops here, so each channel
+  // registers them on entry, and its window opens and closes a clock later.
+  logic        window_open, window_start_q, window_end_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_start_q <= 1'b0;
+      window_end_q   <= 1'b0;
+    end else begin
+      window_start_q <= window_start;
+      window_end_q   <= window_end;
+    end
+
   logic [31:0] window_count [5];
   logic [4:0]  moved;
 
@@ -223,11 +235,11 @@ module sdram_arbiter
           port_words[p]   <= port_words[p] + 1'b1;
           window_count[p] <= window_count[p] + 1'b1;
         end
-        if (window_start) window_count[p] <= '0;
-        if (window_end && window_open) window_words[p] <= window_count[p];
+        if (window_start_q) window_count[p] <= '0;
+        if (window_end_q && window_open) window_words[p] <= window_count[p];
       end
-      if (window_start)    window_open <= 1'b1;
-      else if (window_end) window_open <= 1'b0;
+      if (window_start_q)    window_open <= 1'b1;
+      else if (window_end_q) window_open <= 1'b0;
     end
   end
 
@@ -237,8 +249,8 @@ module sdram_arbiter
     if (rst) begin
       window_age <= '0;
     end else begin
-      window_age <= window_start ? 32'd1 : window_age + 1'b1;
-      if (window_end && window_open) window_cycles <= window_age;
+      window_age <= window_start_q ? 32'd1 : window_age + 1'b1;
+      if (window_end_q && window_open) window_cycles <= window_age;
     end
 
   // HOST LATENCY
@@ -301,8 +313,8 @@ module sdram_arbiter
         if (latency > host_latency_run && window_open) host_latency_run <= latency;
       end
 
-      if (window_start) host_latency_run <= '0;
-      if (window_end && window_open) host_latency_window <= host_latency_run;
+      if (window_start_q) host_latency_run <= '0;
+      if (window_end_q && window_open) host_latency_window <= host_latency_run;
     end
   end
 
