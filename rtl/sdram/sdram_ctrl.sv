@@ -226,8 +226,12 @@ module sdram_ctrl
   wire do_mode    = plan == P_MODE;
 
   // DATA
-  wire issue_data = plan == P_NONE && run && !refresh_due && cur_free && cur_hit &&
-                    cur_rw_zero && (!cur_write || (wr_valid && write_zero));
+  // The terms of the data decision that come from the burst and timer state
+  // are also kept ANDed in one flop (data_ready), loaded from their next
+  // values, so the decision is formed from few flops.
+  logic data_ready;              // run, no refresh due, cur_free, cur_rw_zero
+
+  wire issue_data = plan == P_NONE && data_ready && cur_hit && (!cur_write || (wr_valid && write_zero));
 
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
@@ -280,9 +284,20 @@ module sdram_ctrl
   wire burst_done = issue_data && cur_last;
   wire reload     = next_valid && run && !cur_valid;
 
+  // NEXT VALUES OF THE DATA-READY TERMS
+  wire [1:0] cur_bank_next;
+  wire run_next         = run || (phase == S_MODE && do_mode);
+  wire refresh_set      = phase == S_RUN && refresh_count == 11'(REFRESH_INTERVAL - 1);
+  wire refresh_due_next = (refresh_due || refresh_set) && !do_refresh;
+  wire cur_valid_next   = reload || (cur_valid && !burst_done);
+  wire cur_flags_next   = !reload || (next_fresh && !touched[next_bank]);
+  wire cur_touched_next = ((do_act || do_pre_one) && plan_bank == cur_bank_next) || do_pre_all;
+  wire cur_rw_zero_next = (do_act && plan_bank == cur_bank_next) ? (timer_t'(T_RCD - 1) == 0)
+                                                                 : (rw_wait[cur_bank_next] <= 1);
+
   // The running burst's bank flags are registered for the bank it will
   // have, so the data decision reads no bank-indexed timer.
-  wire [1:0] cur_bank_next = reload ? next_bank : cur_bank;
+  assign cur_bank_next = reload ? next_bank : cur_bank;
   assign req_ready = !next_valid;
   assign burst_port = cur_port;
   assign burst_select = cur_select;
@@ -308,6 +323,7 @@ module sdram_ctrl
       next_fresh    <= 1'b0;
       touched       <= '0;
       cur_touched   <= 1'b0;
+      data_ready    <= 1'b0;
       cur_rw_zero   <= 1'b1;
       cur_open      <= 1'b0;
       cur_hit       <= 1'b0;
@@ -420,9 +436,10 @@ module sdram_ctrl
       // bank flags
       for (int b = 0; b < 4; b++)
         touched[b] <= ((do_act || do_pre_one) && plan_bank == 2'(b)) || do_pre_all;
-      cur_touched <= ((do_act || do_pre_one) && plan_bank == cur_bank_next) || do_pre_all;
-      cur_rw_zero <= (do_act && plan_bank == cur_bank_next) ? (timer_t'(T_RCD - 1) == 0)
-                                                            : (rw_wait[cur_bank_next] <= 1);
+      cur_touched <= cur_touched_next;
+      cur_rw_zero <= cur_rw_zero_next;
+      data_ready  <= run_next && !refresh_due_next && cur_valid_next && cur_flags_next &&
+                     !cur_touched_next && cur_rw_zero_next;
       next_open <= bank_open[next_bank];
       next_hit  <= bank_open[next_bank] && bank_row[next_bank] == next_row;
       if (reload) begin
@@ -438,6 +455,12 @@ module sdram_ctrl
   end
 
   assign init_done = run;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && data_ready != (run && !refresh_due && cur_free && cur_rw_zero))
+      $error("DATA READY: the registered data-ready terms differ from their flops");
+`endif
 
   // COMMAND OUTPUT
   // CKE is held low only through the power-up wait and stays high across a
