@@ -81,13 +81,16 @@ module async_fifo #(
   // write handshake stays off its path. It is set once a single slot is
   // left, which may leave that slot unused, and it compares against a read
   // pointer one cycle old, so it may stay set a cycle longer than needed.
-  // The Gray code of the next pointer is kept in a register of its own, so
-  // the full compare starts from flops and not from the increment.
-  logic [ADDR:0] wr_gray_next;
+  // The full compare reads a copy of the next pointer's Gray code kept in a
+  // register of its own, so it starts from flops and not from the increment.
+  // The pointer that crosses is still loaded from the Gray code of its own
+  // increment, the form that the crossing check proves.
+  logic [ADDR:0] wr_gray_ahead;
   wire  [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
+  wire  [ADDR:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
   wire  [ADDR:0] wr_bin_after = wr_bin + (ADDR+1)'(2);
   wire  [ADDR:0] full_at      = {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
-  wire           full_if_push = wr_gray_next == full_at;
+  wire           full_if_push = wr_gray_ahead == full_at;
   wire           full_if_hold = wr_gray == full_at;
   wire           full_next    = !wr_hold && (full_if_push || full_if_hold);
 
@@ -135,13 +138,13 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk) begin
     if (wr_hold) begin
-      wr_bin       <= '0;
-      wr_gray      <= '0;
-      wr_gray_next <= (ADDR+1)'(1);
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      wr_gray_ahead <= (ADDR+1)'(1);
     end else if (wr_valid && wr_ready) begin
-      wr_bin       <= wr_bin_next;
-      wr_gray      <= wr_gray_next;
-      wr_gray_next <= wr_bin_after ^ (wr_bin_after >> 1);
+      wr_bin        <= wr_bin_next;
+      wr_gray       <= wr_gray_next;
+      wr_gray_ahead <= wr_bin_after ^ (wr_bin_after >> 1);
     end
   end
 
