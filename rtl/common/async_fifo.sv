@@ -4,6 +4,7 @@ module async_fifo #(
   parameter int DEPTH = 16,                 // power of two, at least 4
   parameter bit OUTPUT_REG = 1'b0,          // a fabric register behind the RAM, one more read cycle
   parameter bit FLUSH_REG = 1'b0,           // write ready and flush flag straight from flops
+  parameter bit FULL_AHEAD = 1'b0,          // full compare from a registered next pointer
   localparam int ADDR = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
@@ -81,16 +82,16 @@ module async_fifo #(
   // write handshake stays off its path. It is set once a single slot is
   // left, which may leave that slot unused, and it compares against a read
   // pointer one cycle old, so it may stay set a cycle longer than needed.
-  // The full compare reads a copy of the next pointer's Gray code kept in a
-  // register of its own, so it starts from flops and not from the increment.
-  // The pointer that crosses is still loaded from the Gray code of its own
-  // increment, the form that the crossing check proves.
+  // With FULL_AHEAD the full compare reads a copy of the next pointer's Gray
+  // code kept in a register of its own, so it starts from flops and not from
+  // the increment. The pointer that crosses is still loaded from the Gray
+  // code of its own increment, the form that the crossing check proves.
   logic [ADDR:0] wr_gray_ahead;
   wire  [ADDR:0] wr_bin_next  = wr_bin + 1'b1;
   wire  [ADDR:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
   wire  [ADDR:0] wr_bin_after = wr_bin + (ADDR+1)'(2);
   wire  [ADDR:0] full_at      = {~rd_gray_sync[ADDR:ADDR-1], rd_gray_sync[ADDR-2:0]};
-  wire           full_if_push = wr_gray_ahead == full_at;
+  wire           full_if_push = (FULL_AHEAD ? wr_gray_ahead : wr_gray_next) == full_at;
   wire           full_if_hold = wr_gray == full_at;
   wire           full_next    = !wr_hold && (full_if_push || full_if_hold);
 

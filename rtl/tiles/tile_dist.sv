@@ -92,14 +92,16 @@ module tile_dist
 
     // The ready and flush flag leave flops, because the ready feeds the
     // accept, which fans out to the intake queue and the pending tables.
-    async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH(16), .FLUSH_REG(1'b1)) request_fifo (
+    async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH(16), .FLUSH_REG(1'b1), .FULL_AHEAD(1'b1)) request_fifo (
       .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_valid(req_wr_valid[c]),
       .wr_ready(req_wr_ready[c]), .wr_data(req_wr_data[c]), .wr_count(unused_req_count),
       .wr_flush(req_wr_flush[c]),
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_valid(req_rd_valid[c]), .rd_ready(req_rd_ready[c]),
       .rd_data(req_rd_data[c]), .rd_flush(req_rd_flush[c]));
 
-    async_fifo #(.WIDTH($bits(fetch_word_t)), .DEPTH(RETURN_DEPTH)) return_fifo (
+    // Both FIFOs compare full against a registered next pointer, because the
+    // return FIFO's increment and compare missed sys_clk out of context.
+    async_fifo #(.WIDTH($bits(fetch_word_t)), .DEPTH(RETURN_DEPTH), .FULL_AHEAD(1'b1)) return_fifo (
       .wr_clk(sys_clk), .wr_rst(sys_rst), .wr_valid(ret_wr_valid[c]),
       .wr_ready(unused_ret_ready), .wr_data(ret_wr_data[c]), .wr_count(ret_count[c]),
       .wr_flush(ret_wr_flush[c]),

@@ -1,7 +1,8 @@
 // Formal harness for async_fifo alone, with free clocks and a reset of either side at any time.
 module async_fifo_formal #(
   parameter bit OUTPUT_REG = 1'b0,
-  parameter bit FLUSH_REG = 1'b0
+  parameter bit FLUSH_REG = 1'b0,
+  parameter bit FULL_AHEAD = 1'b0
 ) (
   input logic wr_clk,
   input logic rd_clk,
@@ -39,7 +40,8 @@ module async_fifo_formal #(
   tag_t                 wr_data, rd_data;
   logic [$clog2(DEPTH):0] wr_count;
 
-  async_fifo #(.WIDTH($bits(tag_t)), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG), .FLUSH_REG(FLUSH_REG)) dut (
+  async_fifo #(.WIDTH($bits(tag_t)), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG), .FLUSH_REG(FLUSH_REG),
+               .FULL_AHEAD(FULL_AHEAD)) dut (
     .wr_clk, .wr_rst, .wr_valid, .wr_ready, .wr_data, .wr_count, .wr_flush,
     .rd_clk, .rd_rst, .rd_valid, .rd_ready, .rd_data, .rd_flush);
 

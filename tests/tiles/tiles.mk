@@ -15,7 +15,8 @@ tiles-formal:
 	sby -f -d $(TILES_BUILD)/formal tests/tiles/tile_epoch.sby
 
 # Bounded check of async_fifo alone with free clocks and resets of either
-# side at any time, with and without the output register. sby fails on a
+# side at any time, with and without the output register, and in the tile
+# FIFOs' settings (FLUSH_REG with FULL_AHEAD, FULL_AHEAD alone). sby fails on a
 # counterexample, an error or a missing solver. It is not a proof: 50 steps
 # allow at most 25 edges of each clock, which covers power-up, filling the
 # four words and two resets close together with their handshakes. The
