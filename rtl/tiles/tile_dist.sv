@@ -90,14 +90,18 @@ module tile_dist
     logic [4:0] unused_req_count;
     logic       unused_ret_ready;
 
-    async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH(16)) request_fifo (
+    // The ready and flush flag leave flops, because the ready feeds the
+    // accept, which fans out to the intake queue and the pending tables.
+    async_fifo #(.WIDTH($bits(fetch_req_t)), .DEPTH(16), .FLUSH_REG(1'b1), .FULL_AHEAD(1'b1)) request_fifo (
       .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_valid(req_wr_valid[c]),
       .wr_ready(req_wr_ready[c]), .wr_data(req_wr_data[c]), .wr_count(unused_req_count),
       .wr_flush(req_wr_flush[c]),
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_valid(req_rd_valid[c]), .rd_ready(req_rd_ready[c]),
       .rd_data(req_rd_data[c]), .rd_flush(req_rd_flush[c]));
 
-    async_fifo #(.WIDTH($bits(fetch_word_t)), .DEPTH(RETURN_DEPTH)) return_fifo (
+    // Both FIFOs compare full against a registered next pointer, because the
+    // return FIFO's increment and compare missed sys_clk out of context.
+    async_fifo #(.WIDTH($bits(fetch_word_t)), .DEPTH(RETURN_DEPTH), .FULL_AHEAD(1'b1)) return_fifo (
       .wr_clk(sys_clk), .wr_rst(sys_rst), .wr_valid(ret_wr_valid[c]),
       .wr_ready(unused_ret_ready), .wr_data(ret_wr_data[c]), .wr_count(ret_count[c]),
       .wr_flush(ret_wr_flush[c]),
@@ -115,7 +119,14 @@ module tile_dist
   // PENDING REQUESTS
   // Each channel keeps its accepted requests until their last word is back,
   // for the replay after a sys_clk reset.
-  fetch_req_t  [1:0]       oldest, replay_word;
+  typedef struct packed {
+    logic [2:0] engine;
+    logic       ctx;
+    gen_t       gen;
+  } owner_t;
+
+  owner_t      [1:0]       oldest;             // owner of the entry at pending_head
+  fetch_req_t  [1:0]       replay_word;
   logic [PENDING_BITS-1:0] pending_head [2], pending_tail [2], replay_next [2];
   logic [1:0]              open_next;          // room and no flush or replay, for next cycle
   logic                    room_next;
@@ -152,6 +163,8 @@ module tile_dist
   logic [STAGE_BITS-1:0] stage_count;
   logic                  accept;
   logic [1:0]            go, accept_channel;
+  logic                  room_if_accept, room_if_none;
+  logic [STAGE:0]        at_count;          // stage_count == k
 
   // The offer and the flag are registered apart and combined a cycle later,
   // so load_req_valid goes straight into a flip-flop.
@@ -164,10 +177,14 @@ module tile_dist
       in_offered <= load_req_valid;
       in_open    <= load_req_ready;
       // Two entries of slack, one for the registered arrival and one for the
-      // transfer of this cycle, which the flag does not see.
-      load_req_ready <= !in_reset &&
-                        stage_count + STAGE_BITS'(in_valid) - STAGE_BITS'(accept) <= STAGE_BITS'(STAGE - 2);
+      // transfer of this cycle, which the flag does not see. Both outcomes of
+      // the accept are compared ahead, so the accept only selects.
+      load_req_ready <= !in_reset && (accept ? room_if_accept : room_if_none);
     end
+
+  wire [STAGE_BITS:0] stage_filled = stage_count + (STAGE_BITS+1)'(in_valid);
+  assign room_if_accept = stage_filled <= (STAGE_BITS+1)'(STAGE - 1);
+  assign room_if_none   = stage_filled <= (STAGE_BITS+1)'(STAGE - 2);
 
   assign in_valid = in_offered && in_open;
 
@@ -191,10 +208,15 @@ module tile_dist
     if (engine_rst) stage_count <= '0;
     else            stage_count <= stage_count + STAGE_BITS'(in_valid) - STAGE_BITS'(accept);
 
+  // The arrival goes to entry stage_count, or one lower when the front
+  // leaves. The count is decoded ahead, so the accept only selects.
+  always_comb
+    for (int k = 0; k <= STAGE; k++) at_count[k] = stage_count == STAGE_BITS'(k);
+
   always_ff @(posedge engine_clk)
     for (int k = 0; k < STAGE; k++) begin
-      if (accept && k < STAGE - 1) stage[k] <= stage[k + 1];
-      if (in_valid && STAGE_BITS'(k) == stage_count - STAGE_BITS'(accept)) stage[k] <= arriving;
+      if (in_valid && (accept ? at_count[k + 1] : at_count[k])) stage[k] <= arriving;
+      else if (accept && k < STAGE - 1)                         stage[k] <= stage[k + 1];
     end
 
   wire        in_channel = stage[0].channel;
@@ -218,12 +240,27 @@ module tile_dist
 
   for (genvar c = 0; c < 2; c++) begin : g_pending
     fetch_req_t table_entries [PENDING];
+    /* verilator lint_off UNUSEDSIGNAL */
+    fetch_req_t behind;                       // only its owner fields are read
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge engine_clk)
       if (accept_channel[c]) table_entries[pending_tail[c]] <= incoming;
 
-    assign oldest[c]      = table_entries[pending_head[c]];
+    assign behind         = table_entries[pending_head[c] + 1'b1];
     assign replay_word[c] = table_entries[replay_next[c]];
+
+    // OLDEST OWNER
+    // The owner of the oldest entry is held in a register, so the retire
+    // compare reads no table. It takes the accepted request when that
+    // request becomes the oldest (the table is empty, or its one entry
+    // retires), and otherwise the entry behind the one that retires. It is
+    // only read while the table holds an entry.
+    always_ff @(posedge engine_clk)
+      if (accept_channel[c] && pending_count[c] == (PENDING_BITS+1)'(retire[c]))
+        oldest[c] <= {incoming.engine, incoming.ctx, incoming.gen};
+      else if (retire[c])
+        oldest[c] <= {behind.engine, behind.ctx, behind.gen};
   end
 
   always_comb begin
@@ -440,8 +477,7 @@ module tile_dist
   always_comb
     for (int c = 0; c < 2; c++)
       retire[c] = ended[c] && pending_count[c] != 0 &&
-                  oldest[c].engine == ended_word[c].engine && oldest[c].ctx == ended_word[c].ctx &&
-                  oldest[c].gen == ended_word[c].gen;
+                  oldest[c] == {ended_word[c].engine, ended_word[c].ctx, ended_word[c].gen};
 
   // OUTPUTS
   // Only the channel whose turn it is can deliver, so its head is the one
