@@ -421,9 +421,9 @@ module flufftail_top
   end
 
   // Each channel's pad registers take the global reset from a synchronizer of
-  // their own, placed by its pads, because the clock block's flop reached the
-  // far pads of channel 1 in 7.6 to 8.3 ns. The copies release in the same
-  // clock as rst_global_sys, or one later, while the controller still waits
+  // their own, because the clock block's flop reached the far pads of channel
+  // 1 in 7.6 to 8.3 ns, and sdram_phy copies it into a flop per pad. The pads
+  // release one or two clocks after rst_global_sys, while the controller still waits
   // out the SDRAM power-up time with idle outputs.
   logic [1:0] rst_pads;
 
