@@ -432,23 +432,29 @@ them.
 
 The issue period is five engine_clk cycles (pick, read, sum, put and a gap
 cycle), and the want of each engine is registered, so an engine is seen one
-cycle after its context can run. We derive the bounds from the issuer's
-RTL, at 112.5 MHz:
+cycle after its context can run. If the issuer is idle when the want is
+seen, the rotation can put seven other engines first. If it is busy, the
+pick that did not yet see the want moves the rotation past some other
+engine, which leaves at most six before it. Either way the engine is picked
+at most 36 cycles after its context can run, and its operation is offered
+four cycles after the pick. We derive the bounds from the issuer's RTL, at
+112.5 MHz:
 
 =====================================  ==========  ========
 Wait, from the context able to run     Cycles      Time
 =====================================  ==========  ========
-engine picked                          40          356 ns
-engine's operation offered             44          391 ns
-context picked                         80          711 ns
+engine's operation offered             40          356 ns
 context's operation offered            84          747 ns
 =====================================  ==========  ========
 
-A context can run when its engine's operation register is empty. An engine
-whose own queue of 16 operations is full waits for itself, never for
-another engine. The scheduler's simulation checks stop a run in which an
-engine that wants is passed over by eight picks of others, or a context by
-two picks of its engine's other context.
+The context's figure is two engine waits and one issue period, less the
+cycle they share. A context can run when its engine's operation register is
+empty, and the bound counts only cycles in which it is. An engine whose own
+queue of 16 operations is full waits for itself, never for another engine.
+The scheduler's simulation checks stop a run in which an engine that wants
+is passed over by eight picks of others, or a context by two picks of its
+engine's other context, and ``sched_fair_two``, ``sched_fair_eight``,
+``top_fair_two`` and ``top_fair_eight`` check the cycle figures.
 
 Score and compare
 ~~~~~~~~~~~~~~~~~
