@@ -258,6 +258,14 @@ change the flop near a clk25 edge. This asynchronous set is waived with that
 reason. A lock loss of PLL B alone reaches the resets within three clk25
 cycles (120 ns), and a loss shorter than one clk25 period may be missed.
 
+The SDRAM pad registers of each channel take the global reset from a
+``reset_sync`` of their own, and ``sdram_phy`` copies it into one flop per
+pad, set at once and released a clock later. The pads therefore go idle
+asynchronously when the oscillator stops and release one or two sys_clk
+cycles after ``rst_global_sys``, while the controller still waits out the
+SDRAM power-up time. A single reset net to all 55 pad registers of a channel
+was the worst sys_clk path of release 2.0.
+
 Checking the crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -331,7 +339,10 @@ cycles after the last write that asked for it (``reset_hold`` in
 ``flufftail_top``) and then released through the domain's ``reset_sync``.
 Each FIFO at the domain's boundary flushes on its own handshake
 (``async_fifo``), and its sides keep refusing after the release until that
-handshake has ended, so the boundary stays closed as long as a longer reset
+handshake has ended. With ``FLUSH_REG`` (the tile distribution's request
+FIFO) the write side's flush flag comes from a flop and rises a cycle after
+the write ready falls, while the ready keeps its early term, so the port
+still closes within the rule's edges, so the boundary stays closed as long as a longer reset
 would keep it. A camera reset is a single ctrl_clk pulse into the link, which
 holds the receiver through its own hold and the pixel FIFO's handshake. While
 a domain is in reset, no port into it accepts a transfer: its FIFOs read as

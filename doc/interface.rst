@@ -352,7 +352,8 @@ We read what the counters count in ``sdram_arbiter``. A write word counts
 when the controller takes it from the port's staging buffer into a burst,
 and a read word when it is returned to the port, one sys_clk cycle late in
 both cases. The compute window is the time the scheduler is busy, as seen in
-sys_clk. It opens when the scheduler starts a sheet, which is at the sheet's
+sys_clk, with its edges registered on entry to the arbiter, so it opens and
+closes one sys_clk cycle after the synchronized busy flag. It opens when the scheduler starts a sheet, which is at the sheet's
 hand-off when the scheduler is free and later when it still runs the
 previous sheet, and it closes when the sheet's last job has ended or the
 sheet has been aborted and drained. The busy flag is cleared by an
