@@ -433,3 +433,71 @@ before the formats were fixed.
        image's (seed 3, sha256
        4505638f2c8290ec87439322b0241623422b319e6e0f1719bd1a5bce24650e22)
        and the tool versions, record *Release 2.0*.
+
+Review of the first maintenance release
+---------------------------------------
+
+The plan for release 2.1 was read against the requirements and the shipped
+2.0 design in the same way. The reading found no high-severity fault and
+the three cases below, each of which changed the plan before the RTL. The
+tests named fail on the RTL of 9a5c35e and pass on the 2.1 tree, as the
+test plan records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The host writes FRAME_HEIGHT = 600 at 10 ms into sheet N (1,000
+       lines), which goes into use at trigger N + 1. An engine_clk reset at
+       25 ms restarts sheet N, and the scheduler takes the size from a copy
+       that follows the registers while a sheet is acquired, so sheet N is
+       clipped at 600 lines and its lower jobs fail. The opposite change
+       reads lines of an older sheet and reports OK.
+     - medium
+     - The size in use is copied into the sheet at its opening trigger and
+       travels with it. The sequencer passes it to the scheduler with every
+       start and restart (a held start field), and the receivers and
+       builders keep each frame's size from its first line.
+     - ``top_size_restart_smaller`` and ``top_size_restart_larger`` (a size
+       write, then an engine_clk reset that restarts the sheet after the
+       next trigger, records against the model), ``top_size_shadow``,
+       ``top_size_in_flight`` and ``seq_size_with_sheet``, in CI. On
+       9a5c35e the restart tests fail with 21 and 18 wrong record words.
+   * - M2
+     - With COMPUTE_DEADLINE = 1,200,000 (24 ms), sheet N can start jobs
+       until the slot-reuse abort at trigger N + 2 (40 ms). A host that
+       writes sheet N + 2's table into buffer N mod 2 at 37 ms has jobs of
+       N run on N + 2's records and end OK under sheet N.
+     - low
+     - The host writes sheet N + 2's table after sheet N's end-of-sheet
+       record. The bridge refuses a MEM_WRITE into the buffer of a sheet
+       handed off and not ended with TABLE_LIVE, writes nothing and counts
+       it in TABLE_REFUSALS. The two-buffer layout stays.
+     - ``top_table_live`` (a large compute deadline, a write into the live
+       buffer refused, counted and read back unchanged, the sheet's records
+       against the model, a write after the end record accepted) and the
+       eth unit test of the refusal, in CI. On 9a5c35e the write is
+       answered OK and changes the running sheet's records.
+   * - M3
+     - The issuer's context turn bit flips on every pick and is shared by
+       all engines. With engines 0 and 1 each running two searches, picks
+       go 0, 1, 0, 1 and each engine meets the same turn value every time,
+       so engine 0's context 1 gets no operation until context 0 has issued
+       its whole step (81 operations, about 3,900 cycles).
+     - low
+     - The issuer picks round-robin from the engine after the last one
+       picked, and each engine keeps its own turn bit, flipped when that
+       engine is picked. The specification bounds an engine's wait at 40
+       engine_clk cycles and a context's at 84.
+     - ``sched_fair_two``, ``sched_fair_eight``, ``top_fair_two`` and
+       ``top_fair_eight`` record each engine's and context's longest wait
+       against the bound (longest seen 39 and 82 cycles), in CI. On 9a5c35e
+       engine 7 waited 5,842 cycles through 1,167 other picks in
+       ``sched_fair_eight``. ``top_s7_claim_during_repeat`` lands its aim
+       again.
