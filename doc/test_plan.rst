@@ -710,8 +710,10 @@ release runs too.
        but not in sheet 1. On 9db3046, moving sheet 3's press from -2,000
        to +2,000 ns in 80 ns steps gave 36 of 51 passes, with the misses
        offered 7.7 to 8.4 us after the aimed time or before the choice.
-       The aim is not fixed yet, and the test is listed in
-       tests/top/known_misses.txt.
+       With the round-robin issuer of 2.1 (da4a230) the aim lands: sheet
+       3's first record is offered 493 sys_clk cycles after the repeat of
+       entry 0 began and before its frame, every record bit-exact, and the
+       test left tests/top/known_misses.txt (0ca0e70).
    * - ``top_rate_short``
      - Two short sheets one press period apart through the body of the
        rate tests: host reads and ring resends in every window, the window
@@ -849,14 +851,17 @@ release runs too.
        scheduler ignores every abort (860 operations of sheet 0)
    * - ``top_guard_frame_size_write``
      - FRAME_WIDTH and FRAME_HEIGHT written halfway through camera A's frame
-       of sheet 0, with STATUS bit 11 read set before and after. Both keep
-       their values, SIZE_REFUSALS reads 2 and sheet 0 is bit-exact. Once
-       bit 11 reads clear, and before sheet 1's trigger, a write of
-       FRAME_WIDTH reads back at once, it is written back, SIZE_REFUSALS
-       stays 2 and sheet 1 is bit-exact.
+       of sheet 0, with STATUS bit 11 read set before and after. In 2.1 the
+       shadows read the written halves at once, SIZE_REFUSALS reads 0 and
+       sheet 0 is bit-exact with its own size. Once bit 11 reads clear, and
+       before sheet 1's trigger, both are written back and read back,
+       SIZE_REFUSALS stays 0 and sheet 1 is bit-exact. (In 2.0 the writes
+       were refused and SIZE_REFUSALS read 2.)
      - exists
      - fails on e585147 and on 19cae79 on the builder's FRAME SIZE
-       check, since neither refuses the write
+       check, since neither refuses the write; with the 2.1 expectations
+       fails on 9a5c35e (FRAME_WIDTH reads 128 after a write during the
+       frame, expected 64) and passes on 5116737
    * - ``top_host_arp_icmp``
      - ARP requests for the board's address from the session's host and
        from a second station, and ICMP echo requests of 56, 33, 0 and 512
@@ -1007,6 +1012,155 @@ the testbench note (``tests/top/README.rst``, First cycle after a release).
    * - tile return FIFO write side
      - engine_clk (far side)
      - ``top_first_cycle_tile_return``, with a forced valid
+
+Release 2.1
+-----------
+
+These cover the rules of the 2.1 specification (sections *Sheet records*,
+*Frame size*, *Job tables of a live sheet* and *Issue to the engines*) and
+the upgrade image's own boot. Every one runs in CI except the full-size
+abort bound. The commits named are those of the run that gave the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Test
+     - What it checks
+     - State
+     - Result
+   * - ``seq_third_waiting_sheet``, ``seq_trigger_refusal``, ``seq_reused_waiting_sheet``, ``seq_reuse_at_start``, ``seq_restart_past_deadline``, ``seq_size_with_sheet``, ``seq_bad_lines_handoff`` (sched-test)
+     - Sequencer unit cases of the 2.1 rules: a third hand-off held
+       closed and started with its record, a trigger refused with both
+       entries taken, a reused waiting sheet ended without running, the
+       slot-reuse abort held behind a start in flight, a restart past the
+       compute deadline aborted at once, the size carried with the sheet,
+       the bad-line counts taken at hand-off.
+     - exists
+     - pass on f20af1d under Verilator and Icarus; each fails on a
+       planted fault of the sequencer (commit f20af1d)
+   * - ``top_seq_three_handoffs_abort``
+     - Three sheets handed off while sheet 0 drains its trigger N + 2
+       abort: every sheet's record present, in trigger order, SHEET_COUNT
+       and SHEET_ERRORS.
+     - exists
+     - fails on 9a5c35e (the third hand-off dropped, SHEET_COUNT 2);
+       passes on 199ba02; the order check fails on a planted late end
+       packet
+   * - ``top_seq_waiting_reuse``
+     - A waiting sheet whose slot is reused: ended without running, every
+       job ABORTED with DAMAGED, counted once, its record in order with
+       its own bad-line counts.
+     - exists
+     - fails on 9a5c35e (DAMAGED clear, the next frame's bad-line count);
+       passes on 199ba02
+   * - ``top_seq_engine_reset_trigger``
+     - An engine_clk reset held past a trigger and one past the running
+       sheet's compute deadline: every sheet ends with exactly one
+       record, in order.
+     - exists
+     - fails on 9a5c35e (sheet 3 gets no end packet, SHEET_ERRORS
+       0x00010001); passes on 199ba02
+   * - ``top_seq_bad_lines_handoff``
+     - A sheet with bad lines that waits past the next trigger, whose
+       frame has another count: its record carries its own frames'
+       counts.
+     - exists
+     - fails on 9a5c35e (end-of-sheet word 3 0x00010001, expected
+       0x00000002); passes on 199ba02
+   * - ``top_seq_reuse_damaged``
+     - A running sheet aborted at trigger N + 2: the jobs ending ABORTED
+       after the abort have DAMAGED set, those ended before keep their
+       own bit.
+     - exists
+     - fails on 9a5c35e (22 ABORTED records without DAMAGED); passes on
+       199ba02
+   * - ``top_seq_abort_bound``, ``top_seq_abort_bound_full`` (make top-full)
+     - An abort with six tile loads pending on channel A (short frames, a
+       128 x 64 tile on every job), and on one full one-sided sheet: the
+       end packet within the specification's 1.5 ms of the abort.
+     - exists
+     - pass on 199ba02: 169.6 us (short) and 592.8 us (full, four and
+       five loads pending); passes on 9a5c35e too, which meets the bound;
+       fails with a planted bound of 100 us. The full run did not reach
+       the twelve pending loads of the bound's worst case
+   * - ``top_size_shadow``
+     - FRAME_WIDTH and FRAME_HEIGHT written during acquisition and
+       between sheets: shadow and FRAME_SIZE read back, the sheet in
+       flight keeps its size, the next sheet takes the new one, records
+       against the model.
+     - exists
+     - fails on 9a5c35e; passes on 5116737; fails with a planted wrong
+       size (87 record words)
+   * - ``top_size_in_flight``
+     - A half closed at its deadline with lines still on the link, then a
+       size write before the next trigger: no width errors, counters and
+       records as the model.
+     - exists
+     - fails on 9a5c35e (19 width errors); passes on 5116737. The pixel
+       FIFO was empty at the trigger, so a line inside the FIFO is not
+       reached
+   * - ``top_size_restart_smaller``, ``top_size_restart_larger``
+     - Design review M1: a size write during sheet N, then an engine_clk
+       reset restarting sheet N after trigger N + 1; sheet N's records
+       with its own size, both directions.
+     - exists
+     - fail on 9a5c35e (21 and 18 wrong record words); pass on 5116737
+   * - ``top_table_live``
+     - Design review M2: a large compute deadline, a MEM_WRITE into the
+       live job table buffer answered TABLE_LIVE, nothing written,
+       TABLE_REFUSALS counts it, the sheet's records against the model; a
+       write after the end record accepted.
+     - exists
+     - fails on 9a5c35e (answered OK, the running sheet's records
+       changed); passes on 5116737
+   * - ``sched_fair_two``, ``sched_fair_eight`` (sched-test)
+     - Design review M3: two engines with two contexts each, and eight
+       engines, wanting; each engine's and context's longest wait against
+       40 and 84 engine_clk cycles.
+     - exists
+     - fail on 9a5c35e (engine 7 waited 5,842 cycles through 1,167
+       picks); pass on d8cdfdd, longest 39 and 78 cycles
+   * - ``top_fair_two``, ``top_fair_eight``
+     - The same loads through the whole image, records against the model.
+     - exists
+     - fail on 9a5c35e; pass on e9413ba, longest 39 and 82 cycles
+   * - ``top_fair_channel_order``
+     - Engine reads on one SDRAM channel are commanded in the order the
+       tile distribution accepted them, with at least eight requests
+       queued behind another engine's.
+     - exists
+     - passes on 9a5c35e and on e9413ba (the order was already kept);
+       fails with a planted order switch (34 commands out of order)
+   * - ``top_result_stall``
+     - The packer held so that the result FIFO fills and the engines
+       stall, then released: the sheet completes with every record as the
+       model.
+     - exists
+     - passes on 9a5c35e and on e9413ba; fails with the hold past the
+       compute deadline. The stall is forced on the packer's stall flop,
+       not made by the link
+   * - ``top_upgrade_boot_confirmed``, ``top_upgrade_boot_timeout``
+     - The upgrade image from configuration with the flash model
+       (watchdog scaled to 2.4 ms for 30 s): a confirmed boot still runs
+       after the window; an unconfirmed one pulls reconfig_n at the
+       window's end.
+     - exists
+     - pass on 7c93492; every check fails with the testbench's inverted
+       checks
+   * - ``top_upgrade_install``
+     - An install of a successor through the upgrade's updater: record
+       erased first, slot erased and programmed, header, verify with a
+       good CRC and with one flipped byte, golden region refused; the
+       flash saved after each install and at a program and a header cut.
+     - exists
+     - passes on 7c93492 (95 checks)
+   * - ``top_golden_after_install_good``, ``_bad_crc``, ``top_golden_after_cut_program``, ``_cut_header``
+     - A power cycle: the golden bench of f7bffcd loads the saved flash.
+       The good install is started; the bad CRC and both cuts leave the
+       board in the golden image.
+     - exists
+     - pass on 7c93492; fail on swapped or missing saved files
 
 Flow runs
 ---------
