@@ -90,7 +90,10 @@ module qspi_flash #(
   // load. A save while a program or erase runs writes what a power loss at
   // that moment would leave.
   string save_prefix = "";
-  int    loaded_bytes = -1;              // -1 without a load
+  /* verilator lint_off UNUSEDSIGNAL */
+  int    loaded_bytes = -1;              // -1 without a load, read by the boot chain tests
+  /* verilator lint_on UNUSEDSIGNAL */
+  string operation = "";                 // program or erase running
   bit    saved_busy = 1'b0;              // the last save came while a program or erase ran
 
   int          loss_first = 0;           // bytes that a power loss now would half change
@@ -149,8 +152,8 @@ module qspi_flash #(
     end
     $fwrite(fd, "\n");
     $fclose(fd);
-    $display("%t %s: saved %0d bytes to %s%s", $realtime, NAME, written, file, saved_busy ? ", cut during " : "",
-             saved_busy ? operation : "");
+    if (saved_busy) $display("%t %s: saved %0d bytes to %s, cut during %s", $realtime, NAME, written, file, operation);
+    else            $display("%t %s: saved %0d bytes to %s", $realtime, NAME, written, file);
   endtask
 
   // SERIAL INTERFACE
@@ -277,7 +280,6 @@ module qspi_flash #(
   // A write command runs only if CS rises on a byte boundary, as in the
   // usual NOR parts.
   event       start_program, start_erase;
-  string      operation = "";
   int         operation_address;
   int         operation_size;
   int         operation_bytes;
