@@ -213,13 +213,14 @@ module host_protocol
   // from registers in execute, two cycles later.
   logic opcode_good, length_good, address_good, deferred;
   logic is_reg_read, is_reg_write, is_mem_write, is_resend, is_ack;   // opcode decodes
-  logic table_hit, table_buffer;
+  logic table_blocked;                  // the request's job table buffer is live
 
   // A request never crosses a 512-word line slot, so it lies in one job
   // table buffer or none: 0x400000 to 0x41FFFF is buffer 0, up to 0x43FFFF 1.
+  // The live flag is taken with the decode, so execute reads one flop and the
+  // flag's sample is a cycle older than execute.
   always_ff @(posedge clk) begin
-    table_hit    <= req_address[WORD_ADDR_BITS-1:18] == 5'b10000;
-    table_buffer <= req_address[17];
+    table_blocked <= req_address[WORD_ADDR_BITS-1:18] == 5'b10000 && table_live[req_address[17]];
     opcode_good  <= opcode_ok;
     length_good  <= length_ok;
     address_good <= address_ok;
@@ -399,7 +400,7 @@ module host_protocol
         // EXECUTE
         EXECUTE: begin
           request_release <= !is_mem_write || !opcode_good || !length_good || !address_good
-                             || table_hit && table_live[table_buffer];
+                             || table_blocked;
           status          <= ST_OK;
           if (!opcode_good) begin
             status <= ST_BAD_OPCODE;
@@ -410,7 +411,7 @@ module host_protocol
           end else if (!address_good) begin
             status <= ST_BAD_ADDRESS;
             state  <= FINISH;
-          end else if (is_mem_write && table_hit && table_live[table_buffer]) begin
+          end else if (is_mem_write && table_blocked) begin
             status        <= ST_TABLE_LIVE;
             table_refused <= 1'b1;
             state         <= FINISH;
