@@ -2,9 +2,12 @@
 
 Run from the repository root: python3 -m model.accuracy --sheets 10 --jobs 12
 Curved sheets: python3 -m model.accuracy --settings tests/cases/sheets/curved.json
+Other settings: --set shift=0 --set half_shift=0, --set bend_column='"sheet"' (values in JSON)
 """
 
 import argparse
+import dataclasses
+import json
 import math
 import multiprocessing
 import os
@@ -26,14 +29,17 @@ TARGET_ERROR = 0.25
 AFFINE_SHARE_LIMIT = 0.90
 
 # Job tables of a curved run: the term with its shift and shear in A10 and Oy,
-# the same tables with word 11 cleared as the 1.0 image reads them, and K = 0
-# with the least-squares line of each label's bend over its G0 list in A10 and Oy.
+# the same tables on sheets whose bends do not move with the labels, the same
+# tables with word 11 cleared as the 1.0 image reads them, and K = 0 with the
+# least-squares line of each label's bend over its G0 list in A10 and Oy.
 VIEW_TITLES = {
     "flat": "A identity, K = 0",
     "curved": "with the term",
+    "sheet_bend": "with the term, bend fixed at the label's nominal column",
     "affine": "affine only, K = 0, best line in A10 and Oy",
     "golden": "curved tables with word 11 ignored (1.0 image)",
 }
+TERM_VIEWS = ("curved", "sheet_bend")
 HISTOGRAM_EDGES = [0.0, 0.0625, 0.125, 0.1875, 0.25, 0.5, 1.0, 2.0, 4.0, math.inf]
 
 # Region jobs: a 20 x 12 block list stepped over itself, 6 x 5 times, 120 x 60 G0 pixels a job.
@@ -46,11 +52,15 @@ REGION_ROWS = 4
 # G2 window half-width and search reach, G0 pixels
 EDGE_REACH = 32 + 16 + 4
 
+# Bins of the slope 2 c s that a bend fixed to the sheet adds to a label printed s pixels off in x
+SLOPE_EDGES = [0.0, 0.005, 0.01, 0.015, 0.02, math.inf]
+
 
 @dataclass
 class View:
     memories: list
     predicted: list         # G0 displacement of each template centre that its job's transform predicts
+    settings: object = None     # sheets printed with other settings than the run's, same tables
 
 
 @dataclass
@@ -137,6 +147,10 @@ def build_setup(settings, workers):
                     memory.write_word(job.descriptor + 11, 0)
             views["golden"] = View(golden, predicted)
 
+        # the same tables on sheets whose bends stay at the nominal columns
+        if view == "curved" and settings.bend_column == "label":
+            views["sheet_bend"] = View(memories, predicted, dataclasses.replace(settings, bend_column="sheet"))
+
     first = next(iter(views.values()))
     return Setup(settings, first.memories, points, templates, regions, region_list, views, bows or None)
 
@@ -164,15 +178,19 @@ _SETUP = None
 def run_one(index):
     """One printed sheet: render, run the model on every view's tables, compare with the truth."""
     setup = _SETUP
-    settings = setup.settings
     started = time.time()
-    frames = [synth.render(settings, index, half) for half in (0, 1)]
-    layouts = [synth.layout(settings, index, half) for half in (0, 1)]
-    truths = [synth.truth(settings, layouts[point.half], point) for point in setup.points]
-    expected = {job.number: region_expected(frames[job.half], job, setup.region_list) for job in setup.regions}
-
+    prints = {}
     outcomes, modelled = {}, 0.0
     for name, view in setup.views.items():
+        settings = view.settings or setup.settings
+        if repr(settings) not in prints:
+            frames = [synth.render(settings, index, half) for half in (0, 1)]
+            layouts = [synth.layout(settings, index, half) for half in (0, 1)]
+            truths = [synth.truth(settings, layouts[point.half], point) for point in setup.points]
+            expected = {job.number: region_expected(frames[job.half], job, setup.region_list)
+                        for job in setup.regions}
+            prints[repr(settings)] = frames, truths, expected
+        frames, truths, expected = prints[repr(settings)]
         memories = [memory.copy() for memory in view.memories]
         began = time.time()
         output = sheet.run_sheet(index, [sheet.HalfInput.from_image(frame) for frame in frames], memories,
@@ -274,6 +292,16 @@ def view_figures(setup, runs, name):
                 region_total=region_total, region_exact=region_exact, curved_records=curved_records, ok_flat=ok_flat)
 
 
+def label_slopes(settings, indices, points):
+    """Slope 2 c s of every search, sheet by sheet, for a bend left at the label's nominal column."""
+    curvatures = [synth.label_curvatures(settings, half) for half in (0, 1)]
+    slopes = []
+    for index in indices:
+        stamps = [synth.layout(settings, index, half) for half in (0, 1)]
+        slopes += [2 * curvatures[p.half][p.stamp] * stamps[p.half][p.stamp].shift[0] for p in points]
+    return np.abs(np.array(slopes))
+
+
 def cause_counts(misses):
     causes = {}
     for miss in misses:
@@ -304,7 +332,8 @@ def report(setup, runs, command, elapsed):
         bows = np.array(setup.bows)
         lines.append(f"Label bows {setup.settings.bow[0]:g} to {setup.settings.bow[1]:g} G0 pixels over "
                      f"{setup.settings.bow_span:g} pixels of x; largest bow over a template's lists: median "
-                     f"{np.median(bows):.2f}, largest {bows.max():.3f} G0 pixels (limit {select.BOW_LIMIT:g})")
+                     f"{np.median(bows):.2f}, largest {bows.max():.3f} G0 pixels (limit {select.BOW_LIMIT:g}); "
+                     f"bend column: {setup.settings.bend_column}")
     lines.append("")
     lines.append(f"Tie-points within {TARGET_ERROR} G0 pixel of the truth: {within} of {len(errors)} "
                  f"({100 * share:.2f}%), target {100 * TARGET_SHARE:.0f}% {verdict}")
@@ -317,6 +346,14 @@ def report(setup, runs, command, elapsed):
     for name in names:
         if figures[name]["region_exact"] != figures[name]["region_total"]:
             failed.append(f"{name}: {figures[name]['region_total'] - figures[name]['region_exact']} region jobs differ")
+    if "sheet_bend" in figures:
+        fixed = figures["sheet_bend"]["within"] / len(figures["sheet_bend"]["errors"])
+        if fixed < TARGET_SHARE:
+            failed.append(f"bend fixed to the sheet: {100 * fixed:.2f}% within {TARGET_ERROR} pixel, "
+                          f"target {100 * TARGET_SHARE:.0f}%")
+        lines.append(f"With the bend fixed at each label's nominal column: {figures['sheet_bend']['within']} of "
+                     f"{len(errors)} ({100 * fixed:.2f}%), target {100 * TARGET_SHARE:.0f}% "
+                     f"{'met' if fixed >= TARGET_SHARE else 'NOT met'}")
 
     # views of the curved tables
     if len(names) > 1:
@@ -336,10 +373,21 @@ def report(setup, runs, command, elapsed):
             lines.append(f"| {VIEW_TITLES[name]} | {view['within']} of {len(view['errors'])} | "
                          f"{100 * view['within'] / len(view['errors']):.2f}% | {np.median(finite_view):.3f} | "
                          f"{len(view['errors']) - len(finite_view)} | {view['curved_records']} |")
-            if name == "curved" and view["ok_flat"]:
-                failed.append(f"curved: {view['ok_flat']} OK records without CURVED")
-            if name != "curved" and view["curved_records"]:
+            if name in TERM_VIEWS and view["ok_flat"]:
+                failed.append(f"{name}: {view['ok_flat']} OK records without CURVED")
+            if name not in TERM_VIEWS and view["curved_records"]:
                 failed.append(f"{name}: {view['curved_records']} CURVED records with K = 0")
+        if "sheet_bend" in figures:
+            slopes = label_slopes(setup.settings, sorted(run[0] for run in runs), setup.points)
+            lines.append("")
+            lines.append("| Slope 2 c s of a fixed bend | Searches | Misses, bend with the label | "
+                         "Misses, bend fixed |")
+            lines.append("|---|---|---|---|")
+            for low, high in zip(SLOPE_EDGES[:-1], SLOPE_EDGES[1:]):
+                chosen = (slopes >= low) & (slopes < high)
+                label = f"{low:g} and above" if high == math.inf else f"{low:g} to {high:g}"
+                counts = [int((figures[name]["errors"][chosen] > TARGET_ERROR).sum()) for name in ("curved", "sheet_bend")]
+                lines.append(f"| {label} | {int(chosen.sum())} | {counts[0]} | {counts[1]} |")
         for name in names[1:]:
             lines.append("")
             lines.append(f"| Cause, {VIEW_TITLES[name]} | Misses |")
@@ -383,11 +431,19 @@ def main(argv=None):
     parser.add_argument("--sheets", type=int, default=10)
     parser.add_argument("--jobs", type=int, default=min(12, os.cpu_count() or 1))
     parser.add_argument("--out", default="build/model/accuracy")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=JSON",
+                        help="override one of the settings, such as shift=0")
     args = parser.parse_args(argv)
 
     global _SETUP
     started = time.time()
     settings = synth.SheetSettings.load(args.settings)
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if name not in {entry.name for entry in dataclasses.fields(settings)}:
+            parser.error(f"--set {item}: no setting {name}")
+        value = json.loads(value)
+        settings = dataclasses.replace(settings, **{name: tuple(value) if isinstance(value, list) else value})
     _SETUP = build_setup(settings, args.jobs)
     context = multiprocessing.get_context("fork")
     with context.Pool(args.jobs) as pool:

@@ -32,6 +32,11 @@ class SheetSettings:
     tie_margin: tuple = (36, 46)    # first tie-point from the stamp corner
     bow: tuple = (0.0, 0.0)         # label bow in G0 pixels over bow_span, magnitude uniform, sign random
     bow_span: float = 60.0          # G0 pixels of x
+    bend_column: str = "label"      # "label": the bend moves with the label's translation, "sheet": it stays put
+
+    def __post_init__(self):
+        if self.bend_column not in ("label", "sheet"):
+            raise ValueError(f"bend_column {self.bend_column!r}, not label or sheet")
 
     @classmethod
     def load(cls, path):
@@ -192,7 +197,12 @@ def make_design(rng, width, height):
 @dataclass
 class Stamp:
     """One printed stamp: sheet = origin + centre + M (u - centre) + shift, then y bent by
-    curvature (x - bend_x)^2, where bend_x is the nominal centre column of the label."""
+    curvature (x - bend_x)^2, where bend_x is the centre column of the label as printed.
+
+    With the sheet's bend column, bend_x stays at the nominal centre column, so
+    a label printed s pixels off in x takes an extra slope 2 curvature s in y
+    that the host cannot know.
+    """
     design: int
     origin: tuple
     matrix: tuple                   # m00, m01, m10, m11
@@ -205,7 +215,9 @@ class Stamp:
         return settings.stamp[0] / 2.0, settings.stamp[1] / 2.0
 
     def bend_x(self, settings):
-        return self.origin[0] + settings.stamp[0] / 2.0
+        if settings.bend_column == "sheet":
+            return self.origin[0] + settings.stamp[0] / 2.0
+        return self.origin[0] + settings.stamp[0] / 2.0 + self.shift[0]
 
     def to_sheet(self, settings, u, v):
         cx, cy = self.centre(settings)

@@ -1,3 +1,5 @@
+import dataclasses
+
 import numpy as np
 import pytest
 
@@ -466,3 +468,25 @@ def test_bent_label_maps_back_to_its_own_coordinates():
     assert np.allclose(back, (u, v), atol=1e-9)
     flat = synth.Stamp(stamp.design, stamp.origin, stamp.matrix, stamp.shift)
     assert np.allclose(y - flat.to_sheet(settings, u, v)[1], stamp.curvature * (x - stamp.bend_x(settings)) ** 2)
+
+
+def test_label_bend_moves_with_the_label_and_a_sheet_bend_stays():
+    label = synth.SheetSettings(bow=(1.0, 2.0))
+    fixed = dataclasses.replace(label, bend_column="sheet")
+    stamp = synth.layout(label, 4, 1)[12]
+    moved = dataclasses.replace(stamp, shift=(stamp.shift[0] + 5.0, stamp.shift[1]))
+    u, v = np.array([10.0, 72.0, 130.0]), np.array([20.0, 90.0, 170.0])
+
+    # same shape, five pixels further right
+    x, y = stamp.to_sheet(label, u, v)
+    x_moved, y_moved = moved.to_sheet(label, u, v)
+    assert np.allclose(x_moved - x, 5.0) and np.allclose(y_moved, y)
+
+    # the fixed bend adds the slope 2 c s
+    x, y = stamp.to_sheet(fixed, u, v)
+    x_moved, y_moved = moved.to_sheet(fixed, u, v)
+    slope = 2 * stamp.curvature * 5.0
+    assert np.allclose(y_moved - y - slope * (x - stamp.bend_x(fixed)), stamp.curvature * 25.0)
+
+    with pytest.raises(ValueError):
+        synth.SheetSettings(bend_column="paper")
