@@ -386,8 +386,14 @@ def report(setup, runs, command, elapsed):
             for low, high in zip(SLOPE_EDGES[:-1], SLOPE_EDGES[1:]):
                 chosen = (slopes >= low) & (slopes < high)
                 label = f"{low:g} and above" if high == math.inf else f"{low:g} to {high:g}"
-                counts = [int((figures[name]["errors"][chosen] > TARGET_ERROR).sum()) for name in ("curved", "sheet_bend")]
+                counts = [int((figures[name]["errors"][chosen] > TARGET_ERROR).sum())
+                          for name in ("curved", "sheet_bend")]
                 lines.append(f"| {label} | {int(chosen.sum())} | {counts[0]} | {counts[1]} |")
+            moving, fixed_misses = ({miss[:2] for miss in figures[name]["misses"]} for name in ("curved", "sheet_bend"))
+            both = moving & fixed_misses
+            lines.append("")
+            lines.append(f"Misses with the bend fixed that are also misses with the bend moving with the label "
+                         f"(same sheet and job): {len(both)} of {len(figures['sheet_bend']['misses'])}")
         for name in names[1:]:
             lines.append("")
             lines.append(f"| Cause, {VIEW_TITLES[name]} | Misses |")
