@@ -30,10 +30,11 @@ AFFINE_SHARE_LIMIT = 0.90
 
 # Job tables of a curved run: the term with its shift and shear in A10 and Oy,
 # the same tables on sheets whose bends do not move with the labels, the same
-# tables with word 11 cleared as the 1.0 image reads them, and K = 0 with the
-# least-squares line of each label's bend over its G0 list in A10 and Oy.
+# tables with word 11 cleared as the 1.0 image reads them, K = 0 with the
+# least-squares line of each label's bend over its G0 list in A10 and Oy, and
+# the flat run's tables on the same sheets without bends.
 VIEW_TITLES = {
-    "flat": "A identity, K = 0",
+    "flat": "flat sheets, A identity, K = 0",
     "curved": "with the term",
     "sheet_bend": "with the term, bend fixed at the label's nominal column",
     "affine": "affine only, K = 0, best line in A10 and Oy",
@@ -52,8 +53,11 @@ REGION_ROWS = 4
 # G2 window half-width and search reach, G0 pixels
 EDGE_REACH = 32 + 16 + 4
 
-# Bins of the slope 2 c s that a bend fixed to the sheet adds to a label printed s pixels off in x
+# Bins of the slope 2 c s that a bend fixed to the sheet adds to a label printed s pixels off in x,
+# of the largest bow over a template's lists, and of the G0 tile rows that the term adds
 SLOPE_EDGES = [0.0, 0.005, 0.01, 0.015, 0.02, math.inf]
+BOW_EDGES = [0.0, 1.2, 1.4, 1.6, 1.8, math.inf]
+ROW_EDGES = [0, 1, 2, 3, 4, 5, 6, math.inf]
 
 
 @dataclass
@@ -73,6 +77,7 @@ class Setup:
     region_list: object
     views: dict = None      # name -> View
     bows: list = None       # largest list bow of each curved template, G0 pixels
+    rows_added: list = None     # G0 box rows that the term and its shear add to each curved template
 
 
 def curved(settings):
@@ -104,9 +109,9 @@ def build_setup(settings, workers):
     curvatures = [synth.label_curvatures(settings, half) for half in (0, 1)]
     middle = select.template_centre(select.FULL_PLAN)
 
-    views, bows = {}, []
+    views, bows, rows_added = {}, [], []
     region_list = select.block_list(*REGION_BLOCK)
-    for view in (("curved", "affine") if curved(settings) else ("flat",)):
+    for view in (("curved", "affine", "flat") if curved(settings) else ("flat",)):
         memories = sheet.new_memories()
         area = select.PointArea()
         jobs, predicted = [], []
@@ -116,6 +121,9 @@ def build_setup(settings, workers):
                 bows.append(select.list_bow(template.lists, curve))
                 if bows[-1] > select.BOW_LIMIT:
                     raise ValueError(f"job {number}: bow {bows[-1]:.3f} G0 pixels over a list, limit {select.BOW_LIMIT}")
+                bent = search.bounding_box(template.lists[0], a, curve, 0)
+                plain = search.bounding_box(template.lists[0])
+                rows_added.append((bent[3] - bent[1]) - (plain[3] - plain[1]))
             select.write_template(memories, area, template, a=a, curve=curve)
             jobs.append(search.SearchJob(number, point.half, template.address, *a, *origin))
             predicted.append(select.predicted_shift(template.origin, a, curve, origin, middle))
@@ -137,7 +145,8 @@ def build_setup(settings, workers):
         for buffer in (0, 1):
             for memory in memories:
                 memory.write_words(0x400000 + 0x20000 * buffer, table)
-        views[view] = View(memories, predicted)
+        unbent = dataclasses.replace(settings, bow=(0.0, 0.0)) if view == "flat" and curved(settings) else None
+        views[view] = View(memories, predicted, unbent)
 
         # the 1.0 image ignores word 11 of the same tables
         if view == "curved":
@@ -152,7 +161,8 @@ def build_setup(settings, workers):
             views["sheet_bend"] = View(memories, predicted, dataclasses.replace(settings, bend_column="sheet"))
 
     first = next(iter(views.values()))
-    return Setup(settings, first.memories, points, templates, regions, region_list, views, bows or None)
+    return Setup(settings, first.memories, points, templates, regions, region_list, views, bows or None,
+                 rows_added or None)
 
 
 def region_expected(frame, job, points):
@@ -302,6 +312,38 @@ def label_slopes(settings, indices, points):
     return np.abs(np.array(slopes))
 
 
+def bend_tables(setup, runs, figures):
+    """Misses of the flat, moving-bend and fixed-bend views by slope, bow and added rows, and their overlaps."""
+    slopes = label_slopes(setup.settings, sorted(run[0] for run in runs), setup.points)
+    sheets = len(runs)
+    bows = np.tile(np.array(setup.bows), sheets)
+    rows = np.tile(np.array(setup.rows_added), sheets)
+    names = ("flat", "curved", "sheet_bend")
+    lines = []
+    for title, values, edges in (("Slope 2 c s of a fixed bend", slopes, SLOPE_EDGES),
+                                 ("Largest bow over the lists, G0 pixels", bows, BOW_EDGES),
+                                 ("G0 tile rows added by the term", rows, ROW_EDGES)):
+        lines.append("")
+        lines.append(f"| {title} | Searches | Misses, flat | Misses, bend with the label | Misses, bend fixed |")
+        lines.append("|---|---|---|---|---|")
+        for low, high in zip(edges[:-1], edges[1:]):
+            chosen = (values >= low) & (values < high)
+            if high == math.inf:
+                label = f"{low:g} and above"
+            elif isinstance(low, int):
+                label = f"{low}"
+            else:
+                label = f"{low:g} to {high:g}"
+            counts = [int((figures[name]["errors"][chosen] > TARGET_ERROR).sum()) for name in names]
+            lines.append(f"| {label} | {int(chosen.sum())} | {counts[0]} | {counts[1]} | {counts[2]} |")
+    flat, moving, fixed = ({miss[:2] for miss in figures[name]["misses"]} for name in names)
+    lines.append("")
+    lines.append(f"Misses in common (same sheet and job): bend fixed and bend with the label {len(fixed & moving)}, "
+                 f"bend fixed and flat {len(fixed & flat)}, bend with the label and flat {len(moving & flat)}, "
+                 f"all three {len(fixed & moving & flat)}")
+    return lines
+
+
 def cause_counts(misses):
     causes = {}
     for miss in misses:
@@ -378,22 +420,7 @@ def report(setup, runs, command, elapsed):
             if name not in TERM_VIEWS and view["curved_records"]:
                 failed.append(f"{name}: {view['curved_records']} CURVED records with K = 0")
         if "sheet_bend" in figures:
-            slopes = label_slopes(setup.settings, sorted(run[0] for run in runs), setup.points)
-            lines.append("")
-            lines.append("| Slope 2 c s of a fixed bend | Searches | Misses, bend with the label | "
-                         "Misses, bend fixed |")
-            lines.append("|---|---|---|---|")
-            for low, high in zip(SLOPE_EDGES[:-1], SLOPE_EDGES[1:]):
-                chosen = (slopes >= low) & (slopes < high)
-                label = f"{low:g} and above" if high == math.inf else f"{low:g} to {high:g}"
-                counts = [int((figures[name]["errors"][chosen] > TARGET_ERROR).sum())
-                          for name in ("curved", "sheet_bend")]
-                lines.append(f"| {label} | {int(chosen.sum())} | {counts[0]} | {counts[1]} |")
-            moving, fixed_misses = ({miss[:2] for miss in figures[name]["misses"]} for name in ("curved", "sheet_bend"))
-            both = moving & fixed_misses
-            lines.append("")
-            lines.append(f"Misses with the bend fixed that are also misses with the bend moving with the label "
-                         f"(same sheet and job): {len(both)} of {len(figures['sheet_bend']['misses'])}")
+            lines += bend_tables(setup, runs, figures)
         for name in names[1:]:
             lines.append("")
             lines.append(f"| Cause, {VIEW_TITLES[name]} | Misses |")
