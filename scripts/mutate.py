@@ -206,7 +206,7 @@ def draw(args):
     rng = random.Random(args.seed)
     taken = {(r["file"], r["anchor"], r["operator"]) for r in rows}
     if args.file:
-        groups = [(args.file, [args.file])]
+        groups = [(" ".join(args.file), args.file)]
     else:
         units = unit_files()
         wanted = args.unit or sorted(units)
@@ -224,6 +224,8 @@ def draw(args):
             added = lines_added_by(path, args.added_by) if args.added_by else None
             for text, applying in candidates(path, operators):
                 if added is not None and text not in added:
+                    continue
+                if args.match and not re.search(args.match, text):
                     continue
                 free = [op for op in applying if (path, text, op) not in taken]
                 if free:
@@ -341,7 +343,9 @@ def main():
     p.add_argument("--seed", type=int, required=True)
     p.add_argument("--count", type=int, default=1, help="rows per unit")
     p.add_argument("--unit", action="append", help="unit directory under rtl/, all if none")
-    p.add_argument("--file", help="one file instead of the units, such as the LPF")
+    p.add_argument("--file", action="append",
+                   help="a file instead of the units, such as the LPF; several files form one group")
+    p.add_argument("--match", help="only lines that this regular expression finds, such as one group of lines")
     p.add_argument("--check", help="check of the new rows, by default the unit's own")
     p.add_argument("--added-by", help="only lines that git blame gives to this commit")
     p.set_defaults(func=draw)
