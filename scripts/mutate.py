@@ -243,10 +243,9 @@ def draw(args):
     write_table(rows)
 
 
-def apply(root, row):
-    path = os.path.join(root, row["file"])
-    with open(path) as f:
-        lines = f.read().split("\n")
+def planted(text, row):
+    """The text of a row's file with its fault, and the faulty line."""
+    lines = text.split("\n")
     hits = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
     if len(hits) != 1:
         raise RuntimeError(f"row {row['id']}: anchor found {len(hits)} times in {row['file']}")
@@ -254,9 +253,29 @@ def apply(root, row):
     if faulty is None:
         raise RuntimeError(f"row {row['id']}: operator no longer applies")
     lines[hits[0]] = faulty
+    return "\n".join(lines), faulty.strip()
+
+
+def apply(root, row):
+    path = os.path.join(root, row["file"])
+    with open(path) as f:
+        text, faulty = planted(f.read(), row)
     with open(path, "w") as f:
-        f.write("\n".join(lines))
-    return faulty.strip()
+        f.write(text)
+    return faulty
+
+
+def plant(args):
+    """Print one row's file with its fault, whatever the row's state, for checks that compare the two."""
+    rows = [r for r in read_table() if r["id"] == args.row]
+    if not rows:
+        sys.exit(f"mutate.py: no row {args.row} in the table")
+    with open(rows[0]["file"]) as f:
+        try:
+            text, _ = planted(f.read(), rows[0])
+        except RuntimeError as error:
+            sys.exit(f"mutate.py: {error}")
+    sys.stdout.write(text)
 
 
 def copy_tree(destination):
@@ -349,6 +368,9 @@ def main():
     p.add_argument("--check", help="check of the new rows, by default the unit's own")
     p.add_argument("--added-by", help="only lines that git blame gives to this commit")
     p.set_defaults(func=draw)
+    p = sub.add_parser("plant")
+    p.add_argument("row", help="row id")
+    p.set_defaults(func=plant)
     p = sub.add_parser("run")
     p.add_argument("--timeout", type=int, default=1200)
     p.add_argument("--jobs", type=int, default=4)

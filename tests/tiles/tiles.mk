@@ -3,7 +3,7 @@ TILES_OOC_SEEDS ?= 1 2
 TILES_OOC_MHZ ?= 167
 TILES_PARTS ?=
 
-.PHONY: tiles-test tiles-ooc tiles-formal fifo-formal
+.PHONY: tiles-test tiles-ooc tiles-formal fifo-formal tiles-epoch-miter
 
 tiles-test:
 	tests/tiles/run_tests.sh $(TILES_BUILD)/test $(TILES_PARTS)
@@ -13,6 +13,19 @@ tiles-test:
 tiles-formal:
 	mkdir -p $(TILES_BUILD)
 	sby -f -d $(TILES_BUILD)/formal tests/tiles/tile_epoch.sby
+
+# Bounded check, outside CI, that the epoch step changes no output of the
+# tile distribution: the design against a copy with planted fault row 7,
+# both clocks from one input and either domain reset at any time. The copy
+# is written by the planted-fault script, so it follows row 7's line.
+tiles-epoch-miter:
+	mkdir -p $(TILES_BUILD)/epoch-miter
+	$(PYTHON) scripts/mutate.py plant 7 | sed 's/^module tile_dist$$/module tile_dist_fixed_epoch/' \
+	  > $(TILES_BUILD)/epoch-miter/tile_dist_fixed_epoch.sv
+	grep -q '^module tile_dist_fixed_epoch$$' $(TILES_BUILD)/epoch-miter/tile_dist_fixed_epoch.sv
+	sed 's|@COPY@|$(TILES_BUILD)/epoch-miter/tile_dist_fixed_epoch.sv|' tests/tiles/tile_epoch_miter.sby \
+	  > $(TILES_BUILD)/epoch-miter/miter.sby
+	sby -f -d $(TILES_BUILD)/epoch-miter/run $(TILES_BUILD)/epoch-miter/miter.sby
 
 # Bounded check of async_fifo alone with free clocks and resets of either
 # side at any time, with and without the output register. sby fails on a
