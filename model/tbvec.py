@@ -41,6 +41,7 @@ class Scenario:
     registers: list = field(default_factory=list)   # (address, value) written before the first sheet
     checks: list = field(default_factory=list)      # (description, callable on the outputs)
     lost_end: int = None                            # sheet whose own end-of-sheet record a sys_clk reset loses
+    ended: set = field(default_factory=set)         # sheets whose slot is reused while they wait
 
 
 def frame_registers(width, height):
@@ -835,6 +836,145 @@ def size_up(settings):
     return size_scenario("size_up", settings, [SIZE_SMALL, (settings.width, settings.height)])
 
 
+# ISSUE FAIRNESS
+
+FAIR_CENTRES = [(32, 16), (48, 16), (64, 16), (80, 16), (40, 14), (56, 18), (72, 14), (88, 18)]
+
+
+def fair_setup(settings, searches, regions=0):
+    """Short searches in table order, halves taking turns, so job j runs in slot j (engine j / 2),
+    then small G1 regions, each one position of an 8 x 4 block."""
+    references = [synth.render(settings, None, half) for half in (0, 1)]
+    levels = [pyramid.build(references[half]) for half in (0, 1)]
+    host = ChannelMemory()
+    area = select.PointArea()
+    jobs = []
+    for index in range(searches):
+        half = index & 1
+        template = select.make_template(levels[half], FAIR_CENTRES[(index // 2) % len(FAIR_CENTRES)],
+                                        select.SHORT_PLAN)
+        select.write_template([host], area, template)
+        jobs.append(select.search_job(len(jobs), half, template))
+    block = select.block_list(8, 4)
+    addr = select.write_list([host], area, block)
+    for index in range(regions):
+        x0 = 4 + 4 * (index % 12)
+        y0 = 2 + 2 * ((index // 12) % 4)
+        jobs.append(select.region_job(len(jobs), index & 1, 1, addr, block, x0, y0, (1, 1), (1, 1)))
+    write_table(host, jobs)
+    return host
+
+
+def fair(name, settings, searches, regions=0, sheets=2):
+    host = fair_setup(settings, searches, regions)
+    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(sheets)]
+    return Scenario(name, settings.width, settings.height, host, plans,
+                    frame_registers(settings.width, settings.height))
+
+
+# SHEET SEQUENCING
+
+SEQ_TILE_JOBS = 32
+
+
+def seq_tiles(settings, sheets=4, upper=True):
+    """128 x 64 frames and a one-sided table of cheap region jobs on half A at G0, each loading a tile
+    of the whole frame width: 128 x 64 on even jobs, and on odd ones the upper 128 x 32 or, without
+    upper, 128 x 64 too. Each job runs 1,024 evaluations, so the sheet's time is that of its tile
+    loads on channel A, and a context waits on a load for most of it. Camera A's frame of sheet 0
+    has a CRC error on line 50, which only the full tiles cover."""
+    settings = dataclasses.replace(settings, width=128, height=64)
+    host = ChannelMemory()
+    area = select.PointArea()
+    block = select.block_list(16, 16)
+    addr = select.write_list([host], area, block)
+    jobs = [select.region_job(number, 0, 0, addr, block, 0, 0, (112, 16 if upper and number % 2 else 48), (2, 2))
+            for number in range(SEQ_TILE_JOBS)]
+    write_table(host, jobs)
+    plans = [SheetPlan(n, [synth.render(settings, n, half) for half in (0, 1)]) for n in range(sheets)]
+    plans[0].faults[0] = link.FrameFaults(crc_error={50})
+    scenario = Scenario("seq_tiles", settings.width, settings.height, host, plans,
+                        frame_registers(settings.width, settings.height))
+
+    def split(outputs):
+        first = outputs[0].results
+        return (outputs[0].end.bad_lines == (1, 0)
+                and all(bool(r.status & search.DAMAGED) == (not upper or r.number % 2 == 0) for r in first)
+                and all(r.status & 0xF == search.STATUS_OK for r in first))
+    scenario.checks.append(("sheet 0: the full tiles DAMAGED, the upper ones not, every job OK", split))
+    return scenario
+
+
+def seq_bound(settings):
+    """One sheet of seq_tiles with a 128 x 64 tile on every job, the largest tile, for the abort-to-end
+    time on short frames."""
+    scenario = seq_tiles(settings, sheets=1, upper=False)
+    scenario.name = "seq_bound"
+    return scenario
+
+
+def seq_handoffs(settings):
+    """seq_tiles with sheet 1 ended without running, because trigger 3 comes while it waits, and
+    no frame for sheets 2 and 3, so that their halves close at a short half deadline."""
+    scenario = seq_tiles(settings)
+    scenario.name = "seq_handoffs"
+    scenario.ended = {1}
+    for plan in scenario.sheets[2:]:
+        plan.silent = True
+    return scenario
+
+
+def seq_lines(settings, sheets=4):
+    """Short frames with bad lines in sheets 1 and 2 of other counts: two on camera A in sheet 1,
+    one on each camera in sheet 2. Sheets 0 and 3 are clean."""
+    scenario = short(settings, sheets)
+    scenario.name = "seq_lines"
+    scenario.sheets[1].faults[0] = link.FrameFaults(crc_error={10, 21})
+    scenario.sheets[2].faults[0] = link.FrameFaults(crc_error={5})
+    scenario.sheets[2].faults[1] = link.FrameFaults(crc_error={12})
+
+    def counts(outputs):
+        return ([o.end.bad_lines for o in outputs] == [(0, 0), (2, 0), (1, 1), (0, 0)]
+                and any(r.status & search.DAMAGED for r in outputs[1].results))
+    scenario.checks.append(("bad lines (0, 0), (2, 0), (1, 1), (0, 0) and a DAMAGED job in sheet 1", counts))
+    return scenario
+
+
+def seq_reuse(settings):
+    """seq_lines with sheet 1 ended without running: trigger 3 comes while it waits."""
+    scenario = seq_lines(settings)
+    scenario.name = "seq_reuse"
+    scenario.ended = {1}
+    return scenario
+
+
+def seq_one_sided(settings):
+    """The one-sided table on one full sheet, for the abort-to-end time at the largest load."""
+    settings = synth.SheetSettings.load("tests/cases/sheets/full.json")
+    scenario = rate_one_sided(settings, sheets=1)
+    scenario.name = "seq_one_sided"
+    return scenario
+
+
+def ended_without_running(output):
+    """Records of a waiting sheet whose slot was reused: started and aborted at once, every job
+    ABORTED with DAMAGED set, the end-of-sheet record counting them with its own half states and
+    bad-line counts. Words 1 to 7 of an ABORTED record are not specified and are written as zero."""
+    status = search.STATUS_ABORTED | search.DAMAGED
+    records = []
+    for job in output.jobs:
+        if isinstance(job, search.RegionJob):
+            records.append(search.RegionResult(job.number, status).words())
+        else:
+            records.append(search.SearchResult(job.number, status).words())
+    end = dataclasses.replace(output.end, aborted=len(output.jobs))
+    return records + [end.words()]
+
+
+SEQ_SCENARIOS = {"seq_tiles": seq_tiles, "seq_handoffs": seq_handoffs, "seq_lines": seq_lines, "seq_reuse": seq_reuse,
+                 "seq_bound": seq_bound, "seq_one_sided": seq_one_sided}
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -892,6 +1032,8 @@ def generate(scenario, out):
         received = {output.sheet: output.records() for output in outputs}
     else:
         received = host_records(outputs, scenario.lost_end)
+    for number in scenario.ended:
+        received[number] = ended_without_running(outputs[number])
     for output in outputs:
         write_records(os.path.join(out, f"records_sheet{output.sheet}.hex"), received[output.sheet])
 
@@ -937,6 +1079,8 @@ def make(name, width=None, height=None):
         return silent(settings)
     if name == "full":
         return full(settings)
+    if name in SEQ_SCENARIOS:
+        return SEQ_SCENARIOS[name](settings)
     if name == "rate_even":
         return rate_even(settings)
     if name == "rate_one_sided":
@@ -957,6 +1101,12 @@ def make(name, width=None, height=None):
         return size_down(settings)
     if name == "size_up":
         return size_up(settings)
+    if name == "fair_two":
+        return fair(name, settings, 4)
+    if name == "fair_eight":
+        return fair(name, settings, 16)
+    if name == "result_stall":
+        return fair(name, settings, 4, regions=188, sheets=1)
     if name == "full_curved":
         return curve_every_search(full(settings), settings)
     if name == "rate_even_curved":
@@ -972,7 +1122,8 @@ def main(argv=None):
                                                                   "edge", "bad_pairs", "rebuilt",
                                                                   "silent", "curved", "curved_repeat", "curved_bow", "curved_closed",
                                                                   "curved_tall", "full_curved", "rate_even_curved",
-                                                                  "rate_one_sided_curved", "size_shadow", "size_down", "size_up"])
+                                                                  "rate_one_sided_curved", "size_shadow", "size_down", "size_up",
+                                                                  "fair_two", "fair_eight", "result_stall"] + list(SEQ_SCENARIOS))
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")

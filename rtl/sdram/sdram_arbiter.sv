@@ -27,6 +27,7 @@ module sdram_arbiter
   output logic [9:0]        req_len,
   input  logic [2:0]        burst_port,
   input  logic [4:0]        burst_select,
+  input  logic [4:0]        select_next,   // burst_select of the next cycle
   output logic              burst_wr_valid,
   output logic [31:0]       burst_wr_data,
   input  logic              wr_take,
@@ -163,8 +164,33 @@ module sdram_arbiter
   always_comb
     for (int p = 0; p < 5; p++) head_data[p] = stage[p][stage_head[p]];
 
-  assign burst_wr_valid = |(stage_any & burst_select);
+  // BURST WORD FLAG
+  // Whether the running burst's stage holds a word is registered against
+  // next cycle's port select, so the controller's WRITE decision starts from
+  // flops next to it and not from a select across the arbiter. One flop keeps
+  // what is left after this cycle's take and one per port this cycle's push,
+  // so that a port's valid meets a flop within one level. A take only comes
+  // with a word in the stage, so a push beside it always leaves one.
+  logic       burst_kept;
+  logic [4:0] burst_pushed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      burst_kept   <= 1'b0;
+      burst_pushed <= '0;
+    end else begin
+      burst_kept   <= |(select_next & ((wr_pop & stage_both) | (~wr_pop & stage_any)));
+      burst_pushed <= select_next & wr_push;
+    end
+
+  assign burst_wr_valid = burst_kept || burst_pushed != 0;
   assign burst_wr_data  = head_data[burst_port];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && burst_wr_valid != |(stage_any & burst_select))
+      $error("BURST WORD: the burst's word flag differs from its port's stage");
+`endif
 
   // READ RETURN
   assign rd_valid = ctrl_rd_valid;
@@ -173,8 +199,20 @@ module sdram_arbiter
 
   // WORD COUNTERS
   // Counted one cycle late from registered strobes, to keep the adders off
-  // the command decision path.
-  logic        window_open;
+  // the command decision path. The window edges come from one synchronizer
+  // for both channels and reach some 200 flops here, so each channel
+  // registers them on entry, and its window opens and closes a clock later.
+  logic        window_open, window_start_q, window_end_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      window_start_q <= 1'b0;
+      window_end_q   <= 1'b0;
+    end else begin
+      window_start_q <= window_start;
+      window_end_q   <= window_end;
+    end
+
   logic [31:0] window_count [5];
   logic [4:0]  moved;
 
@@ -197,11 +235,11 @@ module sdram_arbiter
           port_words[p]   <= port_words[p] + 1'b1;
           window_count[p] <= window_count[p] + 1'b1;
         end
-        if (window_start) window_count[p] <= '0;
-        if (window_end && window_open) window_words[p] <= window_count[p];
+        if (window_start_q) window_count[p] <= '0;
+        if (window_end_q && window_open) window_words[p] <= window_count[p];
       end
-      if (window_start)    window_open <= 1'b1;
-      else if (window_end) window_open <= 1'b0;
+      if (window_start_q)    window_open <= 1'b1;
+      else if (window_end_q) window_open <= 1'b0;
     end
   end
 
@@ -211,8 +249,8 @@ module sdram_arbiter
     if (rst) begin
       window_age <= '0;
     end else begin
-      window_age <= window_start ? 32'd1 : window_age + 1'b1;
-      if (window_end && window_open) window_cycles <= window_age;
+      window_age <= window_start_q ? 32'd1 : window_age + 1'b1;
+      if (window_end_q && window_open) window_cycles <= window_age;
     end
 
   // HOST LATENCY
@@ -275,8 +313,8 @@ module sdram_arbiter
         if (latency > host_latency_run && window_open) host_latency_run <= latency;
       end
 
-      if (window_start) host_latency_run <= '0;
-      if (window_end && window_open) host_latency_window <= host_latency_run;
+      if (window_start_q) host_latency_run <= '0;
+      if (window_end_q && window_open) host_latency_window <= host_latency_run;
     end
   end
 

@@ -32,6 +32,7 @@ module sdram_ctrl
   // WRITE DATA OF THE RUNNING BURST
   output logic [2:0]        burst_port,
   output logic [4:0]        burst_select,  // burst_port, one-hot
+  output logic [4:0]        select_next,   // burst_select of the next cycle
   input  logic              wr_valid,
   input  logic [31:0]       wr_data,
   output logic              wr_take,
@@ -132,6 +133,7 @@ module sdram_ctrl
   // NEXT REQUEST
   logic         next_valid;
   logic [2:0]   next_port;
+  logic [4:0]   next_select;
   logic         next_write;
   logic [1:0]   next_bank;
   logic [11:0]  next_row;
@@ -224,8 +226,12 @@ module sdram_ctrl
   wire do_mode    = plan == P_MODE;
 
   // DATA
-  wire issue_data = plan == P_NONE && run && !refresh_due && cur_free && cur_hit &&
-                    cur_rw_zero && (!cur_write || (wr_valid && write_zero));
+  // The terms of the data decision that come from the burst and timer state
+  // are also kept ANDed in one flop (data_ready), loaded from their next
+  // values, so the decision is formed from few flops.
+  logic data_ready;              // run, no refresh due, cur_free, cur_rw_zero
+
+  wire issue_data = plan == P_NONE && data_ready && cur_hit && (!cur_write || (wr_valid && write_zero));
 
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
@@ -278,12 +284,24 @@ module sdram_ctrl
   wire burst_done = issue_data && cur_last;
   wire reload     = next_valid && run && !cur_valid;
 
+  // NEXT VALUES OF THE DATA-READY TERMS
+  wire [1:0] cur_bank_next;
+  wire run_next         = run || (phase == S_MODE && do_mode);
+  wire refresh_set      = phase == S_RUN && refresh_count == 11'(REFRESH_INTERVAL - 1);
+  wire refresh_due_next = (refresh_due || refresh_set) && !do_refresh;
+  wire cur_valid_next   = reload || (cur_valid && !burst_done);
+  wire cur_flags_next   = !reload || (next_fresh && !touched[next_bank]);
+  wire cur_touched_next = ((do_act || do_pre_one) && plan_bank == cur_bank_next) || do_pre_all;
+  wire cur_rw_zero_next = (do_act && plan_bank == cur_bank_next) ? (timer_t'(T_RCD - 1) == 0)
+                                                                 : (rw_wait[cur_bank_next] <= 1);
+
   // The running burst's bank flags are registered for the bank it will
   // have, so the data decision reads no bank-indexed timer.
-  wire [1:0] cur_bank_next = reload ? next_bank : cur_bank;
+  assign cur_bank_next = reload ? next_bank : cur_bank;
   assign req_ready = !next_valid;
   assign burst_port = cur_port;
   assign burst_select = cur_select;
+  assign select_next = reload ? next_select : cur_select;
   assign wr_take  = issue_data && cur_write;
   assign wr_first = cur_first;
 
@@ -305,6 +323,7 @@ module sdram_ctrl
       next_fresh    <= 1'b0;
       touched       <= '0;
       cur_touched   <= 1'b0;
+      data_ready    <= 1'b0;
       cur_rw_zero   <= 1'b1;
       cur_open      <= 1'b0;
       cur_hit       <= 1'b0;
@@ -383,6 +402,7 @@ module sdram_ctrl
       if (req_valid && req_ready) begin
         next_valid <= 1'b1;
         next_port  <= req_port;
+        next_select <= 5'(1) << req_port;
         next_write <= req_write;
         next_bank  <= req_addr[10:9];
         next_row   <= req_addr[22:11];
@@ -397,7 +417,7 @@ module sdram_ctrl
       if (reload) begin
         cur_valid <= 1'b1;
         cur_port  <= next_port;
-        cur_select <= 5'(1) << next_port;
+        cur_select <= next_select;
         cur_write <= next_write;
         cur_bank  <= next_bank;
         cur_row   <= next_row;
@@ -416,9 +436,10 @@ module sdram_ctrl
       // bank flags
       for (int b = 0; b < 4; b++)
         touched[b] <= ((do_act || do_pre_one) && plan_bank == 2'(b)) || do_pre_all;
-      cur_touched <= ((do_act || do_pre_one) && plan_bank == cur_bank_next) || do_pre_all;
-      cur_rw_zero <= (do_act && plan_bank == cur_bank_next) ? (timer_t'(T_RCD - 1) == 0)
-                                                            : (rw_wait[cur_bank_next] <= 1);
+      cur_touched <= cur_touched_next;
+      cur_rw_zero <= cur_rw_zero_next;
+      data_ready  <= run_next && !refresh_due_next && cur_valid_next && cur_flags_next &&
+                     !cur_touched_next && cur_rw_zero_next;
       next_open <= bank_open[next_bank];
       next_hit  <= bank_open[next_bank] && bank_row[next_bank] == next_row;
       if (reload) begin
@@ -434,6 +455,12 @@ module sdram_ctrl
   end
 
   assign init_done = run;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && data_ready != (run && !refresh_due && cur_free && cur_rw_zero))
+      $error("DATA READY: the registered data-ready terms differ from their flops");
+`endif
 
   // COMMAND OUTPUT
   // CKE is held low only through the power-up wait and stays high across a

@@ -1,5 +1,5 @@
 TILES_BUILD ?= $(BUILD)/tiles
-TILES_OOC_SEEDS ?= 1 2
+TILES_OOC_SEEDS ?= 1 2 3
 TILES_OOC_MHZ ?= 167
 TILES_PARTS ?=
 
@@ -28,7 +28,8 @@ tiles-epoch-miter:
 	sby -f -d $(TILES_BUILD)/epoch-miter/run $(TILES_BUILD)/epoch-miter/miter.sby
 
 # Bounded check of async_fifo alone with free clocks and resets of either
-# side at any time, with and without the output register. sby fails on a
+# side at any time, with and without the output register, and in the tile
+# FIFOs' settings (FLUSH_REG with FULL_AHEAD, FULL_AHEAD alone). sby fails on a
 # counterexample, an error or a missing solver. It is not a proof: 50 steps
 # allow at most 25 edges of each clock, which covers power-up, filling the
 # four words and two resets close together with their handshakes. The

@@ -632,7 +632,9 @@ module tb_top #(
       default:
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
-            && !choose_host(name) && !choose_size(name))
+            && !choose_host(name) && !choose_size(name)
+            && !choose_fair(name) && !choose_sheets(name)
+            && !choose_upgrade_boot(name))
           error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -668,6 +670,7 @@ module tb_top #(
 `endif
   `include "tests_rates.svh"
   `include "tests_boot.svh"
+  `include "tests_upgrade_boot.svh"
   `include "tests_phy.svh"
   // The golden image bench is built from the release 1.0 RTL, which lacks
   // the nets and fields that these groups probe.
@@ -677,6 +680,7 @@ module tb_top #(
   `include "tests_guards.svh"
   `include "tests_host.svh"
   `include "tests_size.svh"
+  `include "tests_sheets.svh"
 `else
   function automatic bit choose_regs(input string name);
     return 1'b0;
@@ -703,9 +707,15 @@ module tb_top #(
   endfunction
   task automatic body_size(input string name);
   endtask
+  function automatic bit choose_sheets(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_sheets(input string name);
+  endtask
   function automatic void check_curved();
   endfunction
 `endif
+  `include "tests_fair.svh"
 
   // The response to a sys_clk reset request is lost. The retry must get the
   // stored response with the next epoch, and the domain must be reset
@@ -764,6 +774,9 @@ module tb_top #(
       body_guards(test_name);
       body_host(test_name);
       body_size(test_name);
+      body_fair(test_name);
+      body_sheets(test_name);
+      body_upgrade_boot(test_name);
     end else if (errors == 0) begin
       prepare(scenario);
       expect_sheets(sheet_total);

@@ -35,14 +35,24 @@ TOP_CI_GUARDS := top_guard_abort_trigger_n2 top_guard_camera_reset_twice top_gua
                  top_guard_abort_at_start top_guard_frame_size_write
 TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
 TOP_CI_SIZE   := top_size_shadow top_size_in_flight top_size_restart_smaller top_size_restart_larger top_table_live
+TOP_CI_FAIR   := top_fair_two top_fair_eight top_fair_channel_order top_result_stall
+TOP_CI_SHEETS := top_seq_three_handoffs_abort top_seq_reuse_damaged top_seq_engine_reset_trigger \
+                 top_seq_waiting_reuse top_seq_bad_lines_handoff top_seq_abort_bound
+TOP_FULL_SHEETS := top_seq_abort_bound_full
+TOP_CI_UPGRADE_BOOT := top_upgrade_install top_upgrade_boot_confirmed top_upgrade_boot_timeout
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
-                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST) $(TOP_CI_SIZE)
+                 $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
+TOP_CI_TESTS  += $(TOP_CI_SIZE)
+TOP_CI_TESTS  += $(TOP_CI_FAIR)
+TOP_CI_TESTS  += $(TOP_CI_SHEETS)
 
-.PHONY: top-test top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
+.PHONY: top-test top-boot-chain top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
 # Vectors of the curved tests, written by tb-vectors with the others.
 TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
 TB_SCENARIOS += size_shadow size_down size_up
+TB_SCENARIOS += fair_two fair_eight result_stall
+TB_SCENARIOS += seq_tiles seq_handoffs seq_lines seq_reuse seq_bound
 
 # GOLDEN IMAGE BENCH
 # The golden image in every board's flash is the release 1.0 build, so the
@@ -79,25 +89,51 @@ $(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(TOP_TB_MODELS
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/build.log; exit 1; }
 
-# The boot tests run on the golden image bench beside the others.
-top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top $(if $(TOP_CI_GOLDEN),$(TOP_GOLDEN_BUILD)/obj/tb_top)
+# BOOT CHAIN
+# The upgrade image boots and installs its successor on the tree's bench,
+# saving the flash at chosen points of the install. A power cycle is then a
+# run of the golden image bench that loads one saved flash, so the golden
+# runs start after the upgrade runs have ended.
+TOP_CI_GOLDEN_AFTER  := top_golden_after_install_good top_golden_after_install_bad_crc \
+                        top_golden_after_cut_program top_golden_after_cut_header
+TOP_BOOT_CHAIN_DIR   ?= $(TOP_TB_BUILD)/boot-chain
+TOP_BOOT_CHAIN_SLOTS ?= 2
+
+top-boot-chain: $(TOP_TB_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/obj/tb_top
+	rm -rf $(TOP_BOOT_CHAIN_DIR)
+	mkdir -p $(TOP_BOOT_CHAIN_DIR)/flash
+	status=0; \
+	BOOT_BENCH=$(TOP_TB_BUILD)/obj/tb_top BOOT_FLASH_DIR=$(TOP_BOOT_CHAIN_DIR)/flash \
+	  tests/top/run_tests.sh tests/top/boot_chain_bench.sh $(TOP_BOOT_CHAIN_DIR)/logs $(MODEL_OUT)/tb \
+	  $(TOP_BOOT_CHAIN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_UPGRADE_BOOT) || status=1; \
+	echo "golden image bench (RTL of $(TOP_GOLDEN_COMMIT)) on the saved flash:"; \
+	BOOT_BENCH=$(TOP_GOLDEN_BUILD)/obj/tb_top BOOT_FLASH_DIR=$(TOP_BOOT_CHAIN_DIR)/flash \
+	  tests/top/run_tests.sh tests/top/boot_chain_bench.sh $(TOP_BOOT_CHAIN_DIR)/logs $(MODEL_OUT)/tb \
+	  $(TOP_BOOT_CHAIN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_GOLDEN_AFTER) || status=1; \
+	exit $$status
+
+# The boot tests run on the golden image bench and the boot chain on both,
+# beside the others.
+top-test: tb-vectors $(TOP_TB_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/obj/tb_top
 	status=0; \
 	$(if $(TOP_CI_GOLDEN),tests/top/run_tests.sh $(TOP_GOLDEN_BUILD)/obj/tb_top $(TOP_GOLDEN_BUILD)/logs \
 	  $(MODEL_OUT)/tb $(TOP_GOLDEN_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_GOLDEN) > $(TOP_GOLDEN_BUILD)/summary.txt 2>&1 & \
 	  golden=$$!;) \
+	$(MAKE) --no-print-directory top-boot-chain > $(TOP_TB_BUILD)/boot-chain.txt 2>&1 & chain=$$!; \
 	$(if $(TOP_CI_UPGRADE),tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs $(MODEL_OUT)/tb \
 	  $(TOP_CI_SLOTS) $(TOP_TB_WALL_S) $(TOP_CI_UPGRADE) || status=1;) \
 	$(if $(TOP_CI_GOLDEN),wait $$golden || status=1; echo "golden image bench (RTL of $(TOP_GOLDEN_COMMIT)):"; \
 	  cat $(TOP_GOLDEN_BUILD)/summary.txt;) \
+	wait $$chain || status=1; echo "boot chain, upgrade image bench:"; cat $(TOP_TB_BUILD)/boot-chain.txt; \
 	exit $$status
 
-# One full-size sheet and both regions of r10, outside CI.
+# One full-size sheet, both regions of r10 and the abort-to-end time at full size, outside CI.
 # The full scenario is written here and not through tb-vectors, so that a
 # release running top-full beside the CI tests has one writer per folder.
 top-full: tb-vectors $(TOP_TB_BUILD)/obj/tb_top
-	$(PYTHON) -m model.tbvec --scenario full --out $(MODEL_OUT)/tb
+	$(PYTHON) -m model.tbvec --scenario full --scenario seq_one_sided --out $(MODEL_OUT)/tb
 	tests/top/run_tests.sh $(TOP_TB_BUILD)/obj/tb_top $(TOP_TB_BUILD)/logs-full $(MODEL_OUT)/tb \
-	  3 36000 top_full top_r10_field_limit top_r10_region
+	  3 36000 top_full top_r10_field_limit top_r10_region $(TOP_FULL_SHEETS)
 
 # Full-length sheets pressed 20 ms apart (R1, R2), outside CI. Each test runs
 # on one core, for 30 to 60 minutes.
@@ -133,9 +169,10 @@ top-coverage: tb-vectors
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/cov/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/cov/build.log; exit 1; }
 	rm -f $(TOP_TB_BUILD)/cov/*.dat
-	for test in $(TOP_CI_UPGRADE); do \
+	for test in $(TOP_CI_UPGRADE) $(TOP_CI_UPGRADE_BOOT); do \
 	  (cd $(TOP_TB_BUILD)/cov && timeout 1800 obj/tb_top +test=$$test +vectors=$(CURDIR)/$(MODEL_OUT)/tb \
-	    +verilator+coverage+file+$$test.dat > $$test.log 2>&1; grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
+	    +flash_save=flash- +verilator+coverage+file+$$test.dat > $$test.log 2>&1; \
+	    grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
 	done
 	verilator_coverage --write-info $(TOP_TB_BUILD)/cov/coverage.info $(TOP_TB_BUILD)/cov/*.dat
 	$(PYTHON) tests/top/coverage_share.py $(TOP_TB_BUILD)/cov/coverage.info rtl 90
