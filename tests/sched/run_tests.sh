@@ -1,8 +1,9 @@
 #!/bin/bash
-# usage: tests/sched/run_tests.sh [OUTDIR]
+# usage: tests/sched/run_tests.sh [OUTDIR] [verilator]
 set -u
 cd "$(dirname "$0")/../.."
 out=${1:-build/sched}
+only=${2:-}
 python=${PYTHON:-python3}
 mkdir -p "$out"
 
@@ -77,28 +78,32 @@ for t in $sequencer_tests; do
 done
 
 # ICARUS
-iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
-  tests/sched/tb_score_compare.sv \
-  > "$out/build_icarus.log" 2>&1
-timeout 600 vvp -n "$out/compare.vvp" +vectors="$out/compare_vectors.txt" > "$out/icarus_compare.log" 2>&1
-sed -i 's/^score_compare:/icarus_compare:/' "$out/icarus_compare.log"
-verdict icarus_compare "$out/icarus_compare.log"
+# Left out with a second argument of verilator, for planted faults that
+# hang the Icarus runs until their time limits.
+if [ "$only" != verilator ]; then
+  iverilog -g2012 -o "$out/compare.vvp" rtl/sched/sched_mult.sv rtl/sched/score_compare.sv $primitive \
+    tests/sched/tb_score_compare.sv \
+    > "$out/build_icarus.log" 2>&1
+  timeout 600 vvp -n "$out/compare.vvp" +vectors="$out/compare_vectors.txt" > "$out/icarus_compare.log" 2>&1
+  sed -i 's/^score_compare:/icarus_compare:/' "$out/icarus_compare.log"
+  verdict icarus_compare "$out/icarus_compare.log"
 
-iverilog -g2012 -o "$out/sched.vvp" $rtl $primitive $models tests/sched/tb_search_scheduler.sv \
-  > "$out/build_icarus_sched.log" 2>&1
-for c in main abort; do
-  timeout 900 vvp -n "$out/sched.vvp" +case="$out/cases/$c" +name="icarus_$c" \
-    > "$out/icarus_$c.log" 2>&1
-  verdict "icarus_$c" "$out/icarus_$c.log"
-done
+  iverilog -g2012 -o "$out/sched.vvp" $rtl $primitive $models tests/sched/tb_search_scheduler.sv \
+    > "$out/build_icarus_sched.log" 2>&1
+  for c in main abort; do
+    timeout 900 vvp -n "$out/sched.vvp" +case="$out/cases/$c" +name="icarus_$c" \
+      > "$out/icarus_$c.log" 2>&1
+    verdict "icarus_$c" "$out/icarus_$c.log"
+  done
 
-iverilog -g2012 -o "$out/sequencer.vvp" rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
-  > "$out/build_icarus_sequencer.log" 2>&1
-timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_sequencer.log" 2>&1
-sed -i 's/^seq_/icarus_seq_/' "$out/icarus_sequencer.log"
-for t in $sequencer_tests; do
-  verdict "icarus_$t" "$out/icarus_sequencer.log"
-done
+  iverilog -g2012 -o "$out/sequencer.vvp" rtl/top/sheet_sequencer.sv tests/sched/tb_sheet_sequencer.sv \
+    > "$out/build_icarus_sequencer.log" 2>&1
+  timeout 300 vvp -n "$out/sequencer.vvp" > "$out/icarus_sequencer.log" 2>&1
+  sed -i 's/^seq_/icarus_seq_/' "$out/icarus_sequencer.log"
+  for t in $sequencer_tests; do
+    verdict "icarus_$t" "$out/icarus_sequencer.log"
+  done
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,12 +1,13 @@
 SCHED_BUILD ?= $(BUILD)/sched
 SCHED_OOC_SEEDS ?= 1 2 3
+SCHED_ONLY ?=
 SCHED_RTL := rtl/common/fg_pkg.sv rtl/sched/sched_mult.sv rtl/sched/score_compare.sv \
              rtl/sched/search_scheduler.sv
 
 .PHONY: sched-test sched-ooc sched-size
 
 sched-test:
-	tests/sched/run_tests.sh $(SCHED_BUILD)
+	tests/sched/run_tests.sh $(SCHED_BUILD) $(SCHED_ONLY)
 
 # Out-of-context timing at 150 MHz, one place and route per seed, side by side.
 sched-ooc:
