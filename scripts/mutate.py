@@ -206,7 +206,7 @@ def draw(args):
     rng = random.Random(args.seed)
     taken = {(r["file"], r["anchor"], r["operator"]) for r in rows}
     if args.file:
-        groups = [(args.file, [args.file])]
+        groups = [(" ".join(args.file), args.file)]
     else:
         units = unit_files()
         wanted = args.unit or sorted(units)
@@ -225,6 +225,8 @@ def draw(args):
             for text, applying in candidates(path, operators):
                 if added is not None and text not in added:
                     continue
+                if args.match and not re.search(args.match, text):
+                    continue
                 free = [op for op in applying if (path, text, op) not in taken]
                 if free:
                     lines.append((path, text, free))
@@ -241,10 +243,9 @@ def draw(args):
     write_table(rows)
 
 
-def apply(root, row):
-    path = os.path.join(root, row["file"])
-    with open(path) as f:
-        lines = f.read().split("\n")
+def planted(text, row):
+    """The text of a row's file with its fault, and the faulty line."""
+    lines = text.split("\n")
     hits = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
     if len(hits) != 1:
         raise RuntimeError(f"row {row['id']}: anchor found {len(hits)} times in {row['file']}")
@@ -252,9 +253,29 @@ def apply(root, row):
     if faulty is None:
         raise RuntimeError(f"row {row['id']}: operator no longer applies")
     lines[hits[0]] = faulty
+    return "\n".join(lines), faulty.strip()
+
+
+def apply(root, row):
+    path = os.path.join(root, row["file"])
+    with open(path) as f:
+        text, faulty = planted(f.read(), row)
     with open(path, "w") as f:
-        f.write("\n".join(lines))
-    return faulty.strip()
+        f.write(text)
+    return faulty
+
+
+def plant(args):
+    """Print one row's file with its fault, whatever the row's state, for checks that compare the two."""
+    rows = [r for r in read_table() if r["id"] == args.row]
+    if not rows:
+        sys.exit(f"mutate.py: no row {args.row} in the table")
+    with open(rows[0]["file"]) as f:
+        try:
+            text, _ = planted(f.read(), rows[0])
+        except RuntimeError as error:
+            sys.exit(f"mutate.py: {error}")
+    sys.stdout.write(text)
 
 
 def copy_tree(destination):
@@ -341,10 +362,15 @@ def main():
     p.add_argument("--seed", type=int, required=True)
     p.add_argument("--count", type=int, default=1, help="rows per unit")
     p.add_argument("--unit", action="append", help="unit directory under rtl/, all if none")
-    p.add_argument("--file", help="one file instead of the units, such as the LPF")
+    p.add_argument("--file", action="append",
+                   help="a file instead of the units, such as the LPF; several files form one group")
+    p.add_argument("--match", help="only lines that this regular expression finds, such as one group of lines")
     p.add_argument("--check", help="check of the new rows, by default the unit's own")
     p.add_argument("--added-by", help="only lines that git blame gives to this commit")
     p.set_defaults(func=draw)
+    p = sub.add_parser("plant")
+    p.add_argument("row", help="row id")
+    p.set_defaults(func=plant)
     p = sub.add_parser("run")
     p.add_argument("--timeout", type=int, default=1200)
     p.add_argument("--jobs", type=int, default=4)
