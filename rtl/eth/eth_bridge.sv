@@ -7,6 +7,7 @@ module eth_bridge
 ) (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
+  input  logic        rst_protocol,     // copy of rst for the host protocol
   input  logic        rst_results,      // copy of rst for the result packer
   input  logic        rst_global,       // global reset only, in sys_clk
   input  logic        rx_rst,           // eth_rx_clk domain reset
@@ -84,7 +85,7 @@ module eth_bridge
 
   eth_core #(.RESULT_REPEAT(RESULT_REPEAT), .RESULT_IDLE_CLOSE(RESULT_IDLE_CLOSE)) core (
     .eth_rx_clk(eth_rxc), .rx_dv, .rx_er, .rx_data, .tx_en, .tx_data,
-    .sys_clk, .rst, .rst_results, .rst_global, .rx_rst, .reg_req_valid, .reg_req_ready, .reg_req_write,
+    .sys_clk, .rst, .rst_protocol, .rst_results, .rst_global, .rx_rst, .reg_req_valid, .reg_req_ready, .reg_req_write,
     .reg_req_addr, .reg_req_wdata, .reg_resp_valid, .reg_resp_rdata, .host_cmd_valid,
     .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data, .host_rd_valid,
     .host_rd_data, .host_rd_last, .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid,

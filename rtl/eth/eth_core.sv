@@ -8,6 +8,7 @@ module eth_core
 ) (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
+  input  logic        rst_protocol,     // copy of rst for the host protocol
   input  logic        rst_results,      // copy of rst for the result packer
   input  logic        rst_global,       // global reset only, in sys_clk
   input  logic        rx_rst,           // eth_rx_clk domain reset
@@ -226,7 +227,7 @@ module eth_core
     else if (table_refused) table_refusals <= table_refusals + 1'b1;
 
   host_protocol protocol (
-    .clk(sys_clk), .rst, .rst_global(rst_global_protocol),
+    .clk(sys_clk), .rst(rst_protocol), .rst_global(rst_global_protocol),
     .request_valid(head_udp), .request_mac(frame_mac), .request_ip(frame_ip),
     .request_port(frame_port), .request_length(frame_length), .request_release,
     .request_offset, .request_data(buffer_data),

@@ -77,7 +77,7 @@ module flufftail_top
   logic [7:0] rst_engine_unit;
   logic       rst_sched, rst_tiles_engine, rst_results_engine;
   logic [1:0] rst_channel, rst_builder;
-  logic       rst_tiles_sys, rst_bridge, rst_packer, rst_results_sys;
+  logic       rst_tiles_sys, rst_bridge, rst_protocol, rst_packer, rst_results_sys;
 
   for (genvar e = 0; e < 8; e++) begin : g_engine_reset
     (* keep *) always_ff @(posedge engine_clk) rst_engine_unit[e] <= rst_engine;
@@ -96,6 +96,11 @@ module flufftail_top
   (* keep *) always_ff @(posedge sys_clk or posedge rst_sys)
     if (rst_sys) rst_bridge <= 1'b1;
     else         rst_bridge <= 1'b0;
+  // The host protocol takes an equal copy, placed by it, because the one
+  // flop's net to the whole bridge took 2.8 to 3.6 ns of a sys_clk period.
+  (* keep *) always_ff @(posedge sys_clk or posedge rst_sys)
+    if (rst_sys) rst_protocol <= 1'b1;
+    else         rst_protocol <= 1'b0;
   // The result packer inside the bridge has a copy of its own, because its
   // ready reaches the packet enables in few levels.
   (* keep *) always_ff @(posedge sys_clk or posedge rst_sys)
@@ -728,7 +733,7 @@ module flufftail_top
   end
 
   eth_bridge bridge (
-    .sys_clk, .rst(rst_bridge), .rst_results(rst_packer), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
+    .sys_clk, .rst(rst_bridge), .rst_protocol, .rst_results(rst_packer), .rst_global(rst_global_sys), .rx_rst(rst_eth_rx),
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_resp_valid, .reg_resp_rdata,

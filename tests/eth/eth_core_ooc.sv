@@ -4,6 +4,7 @@ module eth_core_ooc
 (
   input  logic        sys_clk,
   input  logic        rst,              // sys_clk domain reset
+  input  logic        rst_protocol,     // copy of rst for the host protocol
   input  logic        rst_results,      // copy of rst for the result packer
   input  logic        rst_global,       // global reset only, in sys_clk
   input  logic        rx_rst,           // eth_rx_clk domain reset

@@ -42,7 +42,7 @@ module tb_eth #(
   logic [15:0] table_refusals;
 
   eth_bridge #(.RESULT_REPEAT(REPEAT_CYCLES)) dut (
-    .sys_clk, .rst, .rst_results(rst), .rst_global, .rx_rst,
+    .sys_clk, .rst, .rst_protocol(rst), .rst_results(rst), .rst_global, .rx_rst,
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_resp_valid, .reg_resp_rdata,
