@@ -925,8 +925,8 @@ The outcome where two requests can meet on one address or resource:
   registers or a faster press, sheet N now ends at trigger N + 2 instead of
   reading sheet N + 2's lines. Loads issued before the abort still complete
   after it, within the abort-to-end time of the specification (section
-  *Sheet records*), and sheet N + 2's first line can reach the slot a few
-  microseconds after its trigger, so such a load can read new lines. Pyramid writes are never held
+  *Sheet records*), and sheet N + 2's first line can reach the slot as soon as its
+  camera starts the frame, so such a load can read new lines. Pyramid writes are never held
   back, because the camera cannot be stopped. Sheet N + 2 clears the slot's
   bad-line map while sheet N drains, so the DAMAGED bit of a job of sheet N
   that ends ABORTED there does not come from the map. It is set on every such

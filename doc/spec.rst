@@ -182,7 +182,11 @@ total                                       1.44 ms     about 162,000 engine_clk
 The SDRAM terms use the channel budget of the section *SDRAM* (70% of the
 bus, frame writes at 160 Mbyte/s) rather than controller cycle counts, and
 the record rate was read at a light load and scaled to the frame writes'
-share, so ``top_seq_abort_bound`` checks the figure at the largest load.
+share. ``top_seq_abort_bound_full`` checks the figure on one full one-sided
+sheet (592.8 us from the abort to the end packet on 199ba02, with four and
+five loads pending on the two channels, not the twelve of the worst case),
+and ``top_seq_abort_bound`` in CI on short frames with six loads pending
+(169.6 us).
 
 Frame size
 ~~~~~~~~~~
