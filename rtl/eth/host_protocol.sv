@@ -214,13 +214,16 @@ module host_protocol
   logic opcode_good, length_good, address_good, deferred;
   logic is_reg_read, is_reg_write, is_mem_write, is_resend, is_ack;   // opcode decodes
   logic table_blocked;                  // the request's job table buffer is live
+  logic table_buffer;
 
   // A request never crosses a 512-word line slot, so it lies in one job
   // table buffer or none: 0x400000 to 0x41FFFF is buffer 0, up to 0x43FFFF 1.
   // The live flag is taken with the decode, so execute reads one flop and the
   // flag's sample is a cycle older than execute.
+  assign table_buffer = req_address[17];
+
   always_ff @(posedge clk) begin
-    table_blocked <= req_address[WORD_ADDR_BITS-1:18] == 5'b10000 && table_live[req_address[17]];
+    table_blocked <= req_address[WORD_ADDR_BITS-1:18] == 5'b10000 && table_live[table_buffer];
     opcode_good  <= opcode_ok;
     length_good  <= length_ok;
     address_good <= address_ok;
