@@ -458,3 +458,37 @@ request is fetched and the epoch step is not needed in that case. We have
 not shown that the step is redundant in every case, so the row is a listed
 miss, not an equivalent fault, and no row was drawn in its place.
 
+
+## Rows 31 to 39 (release 2.1)
+
+Rows 31 to 39 were drawn with `scripts/mutate.py draw`, restricted to the
+lines that 2.1 added or that had no row (`--file` names the group,
+`--match` keeps its lines), with the seeds in the table's origin column.
+Each was run alone with `scripts/mutate.py run` on the tree of the day it
+was drawn (e4cfe31 and later), one or two at a time. Row 38's anchor moved
+with the decode flop of 6966039 and was run again on 16d8640.
+
+| Row | Group | Planted fault | Check | Result |
+|---|---|---|---|---|
+| 31 | curvature, mult_curve operands | product width 34 to 35 | engine-test | caught by lint only; every Icarus engine run passes |
+| 32 | sequencer, abort | `&&` to `\|\|` in `abort_due` | sched-test | caught in 52 s, ten `seq_*` cases fail |
+| 33 | frame size in use | `sched_size <= wait_size[1]` | sched-test | caught in 49 s (`seq_size_with_sheet`) |
+| 34 | TABLE_LIVE status | status constant one bit wider | eth-test, unit run | caught by lint only; the value stays 8 |
+| 35 | issuer | pick condition compare flipped | sched-test | caught in 51 s, on the simulation-only wait check |
+| 36 | issuer | `iss_any` inverted | sched-test `SCHED_ONLY=verilator` | caught in 34 s; the Icarus runs hang on it until their 900 s limits, so the check leaves them out |
+| 37 | registered flush flag | `\|\|` to `&&` in `hold_next` | tiles-test | caught in 59 s (tile distribution reset, cancel and time-out cases) |
+| 38 | TABLE_LIVE buffer select | `req_address[17]` to `[18]` | eth-test, unit run | caught in 41 s ("job table writes into a live buffer refused with TABLE_LIVE") |
+| 39 | curvature, K zeroing for regions | `cw[19]` to `cw[20]` | sched-test | caught by lint and slang only (out of range) |
+
+Rows 31, 34 and 39 say nothing of the benches. No curvature row is caught
+by a simulation, and the level shift, the alignment and the sx delay still
+have no row.
+
+Row 7 (the epoch step) stays a listed miss. `make tiles-epoch-miter`
+compares the tile distribution with a copy carrying row 7's fault
+(`mutate.py plant 7`), both clocks from one input and either domain reset
+allowed at any time after power-up. Every output was equal for 37 steps
+(6 min on d3a47ef, 14 min 51 s on e4cfe31 with the registered flush flag),
+while a copy whose cancel count is also held fails at step 33 in about
+30 s. Step 37 alone took 16 min and an unbounded attempt did not converge,
+so the step is not shown redundant and no replacement row was drawn.
