@@ -1355,6 +1355,15 @@ The rules of the table are these:
   example one part of ``tiles-test`` (``TILES_PARTS``), the unit run of
   ``eth-test`` (``ETH_RUNS``) or ``lint``.
 
+For the lines of one change, ``--file`` may be given more than once to
+form one group, and ``--match`` keeps only the lines that contain a given
+text. Rows 31 to 39 were drawn that way in the line groups of release 2.1
+(record *Planted faults in every unit*). ``scripts/mutate.py plant ROW``
+writes one row's fault into a copy of its file, which ``make
+tiles-epoch-miter`` compares with the tile distribution for row 7.
+``sched-test SCHED_ONLY=verilator`` leaves out the Icarus runs, for row 36,
+on which those runs hang until their time limit.
+
 ``make mutants`` runs the active rows four at a time, starting with the
 units whose checks take longest, and fails when a check passes or runs past
 its time limit, or when an anchor no longer matches exactly one line.
