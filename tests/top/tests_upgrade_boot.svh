@@ -1,5 +1,9 @@
 // Boot and install of the upgrade image, and the golden image after it, included in tb_top.
 
+// The scaling forces a net inside the flash unit, which the netlist build
+// lacks, so the netlist bench runs none of these tests.
+`ifndef NETLIST
+
   // SIMULATION SCALE
   // One watchdog millisecond is two oscillator cycles, as in the flash unit
   // bench, so the 30 s window lasts 2.4 ms. The watchdog is configured at
@@ -479,3 +483,10 @@
     $display("boot: %0d pulls of reconfig_n, %0d flash commands, %0d programs, %0d erases, %0d checks",
              reconfig_pulses, flash.commands, flash.programs, flash.erases, boot_checks);
   endtask
+`else
+  function automatic bit choose_upgrade_boot(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_upgrade_boot(input string name);
+  endtask
+`endif
