@@ -11,8 +11,20 @@ TOP_TB_PRIMS   := $(sort $(wildcard sim/ecp5/*.sv)) \
 TOP_TB_MODELS  := sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv sim/qspi_flash.sv sim/mdio_phy.sv $(TOP_TB_PRIMS)
 TOP_TB_RTL      = $(shell cat rtl/files.f)
 # The C++ is compiled at -O1, because -Os took 22 minutes on the largest file.
+# The largest, the first file of tb_top, holds the main initial block with
+# every group's body inlined (25 MB). It took over 25 minutes alone at -O1,
+# so it is compiled at -O0, without the -O1 precompiled header that gcc
+# refuses at another level. The testbench processes in that file run slower
+# for it. A command-line OPT_FAST yields only to an override.
 TOP_TB_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top -Itests/top \
-                  --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+                  --output-split 20000 --output-split-cfuncs 2000 \
+                  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 '--eval=Vtb_top_tb_top__0.o: override OPT_FAST = -O0' \
+                              '--eval=Vtb_top_tb_top__0.o: VK_PCH_I_FAST ='"
+
+# Verilator names the split files, so a bench build fails, and drops its
+# binary, when the file compiled at -O0 is no longer the largest.
+top_tb_check_split = test "$$(ls -S $(1)/*.cpp | head -n 1)" = $(1)/Vtb_top_tb_top__0.cpp \
+  || { echo "$(1): Vtb_top_tb_top__0.cpp, compiled at -O0, is not the largest file"; rm -f $(1)/tb_top; exit 1; }
 
 # Tests that the CI runs, the longest first. The full-length ones are in top-full.
 # Each group of tests_*.svh adds its own line.
@@ -80,6 +92,7 @@ top-golden-bench:
 	  -j $(TOP_TB_JOBS) sim/camera_tx.sv sim/sdram_model.sv sim/rgmii_host.sv sim/qspi_flash.sv sim/mdio_phy.sv \
 	  $(TOP_GOLDEN_PRIMS) $(TOP_GOLDEN_RTL) $(TOP_TB_SOURCES) > $(TOP_GOLDEN_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_GOLDEN_BUILD)/build.log; exit 1; }
+	$(call top_tb_check_split,$(TOP_GOLDEN_BUILD)/obj)
 
 # The testbench build heads the longest chain of the CI, so its compile jobs
 # do not wait for the job slots of an outer make -j (MAKEFLAGS is dropped).
@@ -88,6 +101,7 @@ $(TOP_TB_BUILD)/obj/tb_top: $(TOP_TB_SOURCES) $(TOP_TB_INCLUDES) $(TOP_TB_MODELS
 	env -u MAKEFLAGS verilator $(TOP_TB_VFLAGS) -Mdir $(TOP_TB_BUILD)/obj -o tb_top -j $(TOP_TB_JOBS) \
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/build.log; exit 1; }
+	$(call top_tb_check_split,$(TOP_TB_BUILD)/obj)
 
 # BOOT CHAIN
 # The upgrade image boots and installs its successor on the tree's bench,
