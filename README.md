@@ -8,8 +8,10 @@ a QSPI golden/upgrade flash, at 50 sheets a second.
 The golden image in every board's flash is release 1.0 (commit f7bffcd,
 seed 3), built once and never changed. The tree builds the upgrade image,
 which adds the curvature term of release 2.0 to every engine on the same
-pins, banks, PLL settings and clock rates, and carries the fixes made since
-1.0.
+pins, banks, PLL settings and clock rates, and the rules of release 2.1
+(one end-of-sheet record for every sheet, frame size at the next sheet,
+job table writes into a live buffer refused, round-robin issue, the
+upgrade's own boot and install tested) with the fixes made since.
 
 ## Test command
 
@@ -79,6 +81,60 @@ content of its inputs changes.
 | scripts/ | LPF check, crossing check, I/O check, timing summary, path profile, placement picture, planted faults |
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
+
+## Release 2.1 (upgrade image)
+
+Release 2.1 is the upgrade image of commit 16d8640 (VERSION 0x00030201,
+boot address 0): the curvature term of 2.0 with one end-of-sheet record
+for every trigger that opens acquisition, frame size in shadow registers
+carried with the sheet (FRAME_SIZE), job table writes into a live buffer
+refused (TABLE_LIVE, TABLE_REFUSALS), round-robin issue to the engines
+with a turn bit per engine, and the upgrade image's own boot and install
+at the top level (specification, sections *Sheet records* to *Release
+2.1*; design review M1 to M3). The golden image stays release 1.0. The
+figures in the table come from one `make release` of 16d8640 in a fresh
+clone with an empty build folder and no allow-fail option, record
+*Release 2.1* (runs/release-2.1.md), except where a row names another
+commit. Commits after 16d8640 change documents and testbench files only
+(61be2ba: the netlist bench; 34f0c04: the bench's largest file compiled
+at -O0).
+
+The run had not ended when the record was written, because the session
+that ran it ends first: the full-length rate runs, R2, the field-limit
+region, line coverage and the release target's own checks are open for
+2.1. Met: the golden image rebuilt with its hash, sys_clk on all four seeds, every clock and
+hold on seeds 3 and 4, every unit out of context, the full-size sheet flat
+and curved, the abort bound at full size, accuracy, the Murphi models, the
+path profile's agreement, the crossing, I/O and floorplan checks (by hand
+on the release build), every CI check of the release's CI part, and M1 to
+M3 each with its tests. Not met: the committed seed 1 misses engine_clk,
+so the sign-off rule of the committed seed and one other fails, and the
+netlist smoke part failed to build in the run (passes on 61be2ba).
+
+The CI figure: no clean-clone run of the final tree was timed. `.ci/run`'s
+test command on a clean clone of 09d714e took 45 min 12 s beside four
+place-and-route runs and failed only on the flash unit test's Icarus build
+(fixed in 87d0eb6); the release run's CI part on 16d8640 passed in
+46 min 04 s beside eleven other parts. Both include the 40-minute bench
+build that 34f0c04 cuts to about 7 minutes, so the 20-minute aim is not
+shown to be met on any run (open).
+
+| Target | State | Record |
+|---|---|---|
+| every clock and hold on the committed seed and one other, four reported | not met: committed seed 1 misses engine_clk (105.98 MHz against 112.51), seed 2 misses it by 0.14 MHz (112.37); seeds 3 (133.21, 117.29 MHz) and 4 (127.37, 121.39 MHz) meet every clock; sys_clk met on all four seeds; no hold violation; 50,380 LUT4, 49,673 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.1.md |
+| every unit a third above its clock out of context | met on every seed run, the tile distribution 156.62 to 160.80 MHz on engine_clk against 150 (three seeds); the bridge, flash unit and bad-line map on two seeds | runs/release-2.1.md |
+| path profile agrees with nextpnr | met: sys_clk 128.49 and engine_clk 105.98 MHz on seed 1, equal to nextpnr; 49 cell arcs checked, 0 differ (run by hand on the release build) | runs/release-2.1.md |
+| 98% of tie-points within a quarter pixel | met: curved sheets 99.11% (labels bending with their translation), the 2.0 fixed-bend sheets 98.26%, flat 99.13%; affine-only 57.26% | runs/release-2.1.md, model/README.rst |
+| every sheet ends with one record; frame size at the next sheet (M1); live job tables refused (M2); round-robin issue (M3) | met in CI: the sheet, size, table and fairness tests of the test plan pass on the 2.1 tree and fail on 9a5c35e (where they can); `top_s7_claim_during_repeat` lands its aim, known_misses.txt is empty | doc/test_plan.rst, doc/design_review.rst |
+| abort to end of sheet within the specification's bound | met: 169.6 us on short frames (CI) and 592.8 us on a full one-sided sheet against 1.5 ms (199ba02) | doc/test_plan.rst |
+| the upgrade image's own boot and install, power cycles into the golden image | met in CI: 3 upgrade-bench tests and 4 golden-bench tests on the saved flash | doc/test_plan.rst |
+| Murphi models | met: 1,387,978, 2,716,020 and 514,465 states, no error | runs/release-2.1.md |
+| netlist smoke test | met on 61be2ba (top_short on the netlist; 6 primitive checks, 12 of 12 model faults); the release part failed to build on the boot tests' forced net | runs/release-2.1.md |
+| a planted fault caught in every new line group | met: rows 31 to 39 caught (31, 34 and 39 by lint only); row 7 missed | runs/mutants.md |
+| full-size sheet, flat and with the largest bow | met: end packet 12.870 and 13.010 ms after the last line (16 ms), 900 of 900 CURVED | runs/release-2.1.md |
+| CI checks in the release | met: 62 of 62 top-level tests, 4 boot tests on the golden image's RTL, the boot chain 3 and 4 of 4, 603 Python tests, every unit test, 35 of 35 planted faults, four-state run 0 errors in 66,462 checks | runs/release-2.1.md |
+| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seeds 3 and 4 sha256 2765adb1...7c75ba and abcd2f80...23ff606 | runs/release-2.1.md |
+| three sheets at 50 a second, R2, R10 field limit, line coverage | open: not finished in the release run of 16d8640 (2.0 passed them, record *Release 2.0*) | runs/release-2.1.md |
 
 ## Release 2.0 (upgrade image)
 
@@ -204,112 +260,106 @@ at a time and top_r9_late_ack was shortened, took 21 min 29 s.
 Every item is open, with its reason. The golden image keeps the issues of
 release 1.0 as built. The upgrade image's list is that of the tree.
 
-### Upgrade image (release 2.0 tree)
+### Upgrade image (release 2.1 tree)
 
-- Seed 2 of the release run misses sys_clk (121.65 MHz) and engine_clk
-  (111.56 MHz); seeds 3 (committed), 1 and 4 meet every clock and hold.
-  sys_clk has little margin in the whole upgrade image, and which seeds meet
-  it changes with small RTL changes: 3 of 4 on 698184f, 2 of 4 on d0105f4
-  (the committed seed 3 among the misses, 123.85 MHz, on the SDRAM
-  arbiter's host latency ages), 3 of 4 on 13f4324 and on the release
-  commit 9a5c35e, same netlist (records *Upgrade image place and route*
-  and *Release 2.0*). On the committed seed the worst sys_clk paths are the
-  PHY reset into the SDRAM pads (0.63 ns of slack) and the SDRAM
-  controller's command select (0.90 ns), mostly routing.
-- Out of context the tile distribution reaches 145.54 MHz on engine_clk on
-  seed 1 against 150 (162.02 on seed 2; 157.38 and 159.08 in release 1.0).
-  The path starts at the request FIFO's ask synchronizer, which the FIFO
-  flush fix made part of the write side's flush flag and write ready, and
-  runs through the channel accept into the load request handshake. A
-  registered flush flag is the change to try; it was not made, because it
-  changes the netlist of the closed seeds.
-- `make path-profile` rebuilds engine_clk on the committed seed at
-  116.52 MHz against nextpnr's 126.44 MHz: its carry-chain delays overstate
-  the scheduler's exact compare, so it fails its own 3% agreement check;
-  nextpnr's figure is the sign-off figure and the profile's per-engine
-  slacks rank the engines only.
-- The curved accuracy figure, 98.26%, is 0.26 points above the target. The
-  extra misses against flat sheets come with label translation, most likely
-  an extra slope that a label printed off the bend's fixed column adds and
-  the host cannot know; no run isolated it.
-- The largest allowed bow adds one G0 tile row on most templates and two on
-  a few, not the plan's three, because the bound holds on the widest list
-  (G2) and the G0 lists are shorter in G0 pixels. The curved one-sided
-  rate run therefore reaches 72.5% of channel A's bus (72.0% flat), not the
-  plan's estimate of about 74%; both are above the 70% efficiency that the
-  specification budgets, as 1.0 was (71.9%), and every sheet ends at most
-  12.813 ms after its last line.
-- `top_curved_engine_reset` uses the engine_clk reset aim of the 1.0
-  first-cycle test and lands with curved contexts busy by timing, not by
-  construction.
-- A third sheet handed off while two wait for the scheduler is dropped, with
-  no run and no end-of-sheet record (ports and registers note). It needs a
-  sheet aborted at trigger N + 2 that is still draining one trigger period
-  later. No counter shows the drop.
-- The DAMAGED bit of a job of sheet N that ends ABORTED at trigger N + 2 is
-  not specified, because sheet N + 2 clears the slot's bad-line map while
-  sheet N drains. The HELD BITMAP assertion exempts that case.
-- Loads issued before an abort still complete, and their length and the
-  time from trigger N + 2 to the first write into the slot were not bounded
-  by reading.
-- A bad-line count taken when a sheet starts, not at hand-off, can carry the
-  next frame's count for a sheet that waits past the next trigger (found by
-  reading, no test).
-- The asynchronous FIFO's new flush handshake is checked by `make
-  fifo-formal` to 50 steps (at most 25 edges per clock, two resets close
-  together), not proven; an unbounded attempt ran 27 minutes without a
-  result. Its covers are not run. With the output register the read side
-  refuses one cycle later than before. The top-level camera double-reset
-  tests reach the pixel FIFO, not the asynchronous FIFO.
-- A frame size write is refused only while acquisition is open. A half
-  closed early (deadline, clock loss, overrun) can still have lines in the
-  pixel FIFO or on the link when a write between sheets reaches them. The
-  refused write's read-back check was not seen failing by its own message.
-- The order of requests between engines at the tile distribution was not
-  read beyond its comment, and no test covers requests of several engines
-  on one channel. The engines' stall behind a full result path is read from
-  the RTL and has no top-level test. A repeat chosen before a RESULT_ACK is
-  still sent.
-- The bench's CPU per simulated millisecond was measured on a 3 ms prefix
-  of the field-limit run at about twice that of 94d40e6 (record *Domain
-  resets and review cases at the top level*). In the release run of 2.0 the
-  whole field-limit run used 2,391 s of CPU for 160 ms (3,436 s on
-  94d40e6, 10,456 s in the 1.0 release run), at other machine loads, so the
-  figures are not compared further.
-- The claim behind a repeat in the full-length rate runs is aimed from the
-  delay of the sheet before to its first record, within about 7 us. It
-  landed on both aimed sheets of every rate run of the release and on the
-  one sheet of each R2 run. To land it with the largest bow, the curved
-  rate scenarios give sheet 1 sheet 0's frames, so in the curved runs a
-  stale-result fault between sheets 0 and 1 would not show (the flat runs
-  and sheet 2 have frames of their own). In the release run of e1dbab8 the
-  acknowledgement hold was overwritten at full size, so no full-length run
-  before fdc1aca aimed sheet 1 at all.
-- The boot tests of the whole image run on the golden image's RTL, so the
-  line coverage of the upgrade RTL (94.1%) leaves most of `flash_unit.sv`
-  unreached; the C1 test and the flash unit tests cover it apart, and no
-  whole-image simulation boots the upgrade image from the flash model.
-- The curvature proof takes the multiplier primitive's product as given;
-  end-to-end forms did not finish in 15 minutes. It covers sx and sy at the
-  split stage, not fx, fy, blanking or later stages.
-- Planted fault row 7 (the tile distribution's epoch step) is missed since
-  the asynchronous FIFO's flush fix removed the case that caught it, and
-  whether the step is now redundant has not been shown.
-  `top_s7_claim_during_repeat` is a known miss: its aim no longer lands,
-  because sheet 3's first record comes about 8 us later than sheet 1's,
-  the issuer's fixed priority having kept engine 3 waiting about 950
-  engine_clk cycles (no bound on that wait is specified).
-- Planted fault row 27 is caught by lint only. No drawn row fell on the
-  level shift, the alignment, mult_curve's operands, the sx delay or the
-  zeroing of K for regions (the proof and the scheduler's curved cases cover
-  them). Rows 19 and 25 are caught by lint only, rows 4, 11 and 17 are
-  equivalent.
-- The scheduler uses about 8,340 TRELLIS_COMB out of context against the
-  plan's 4,000, and the bridge about 5,100 against 4,500. The sequencer,
-  flash updater and watchdog group is about 2,090 against 2,000 since the
-  sequencer holds two waiting sheets.
+- The committed seed 1 of the release run of 16d8640 misses engine_clk
+  (105.98 MHz against 112.51) and seed 2 misses it by 0.14 MHz; seeds 3
+  and 4 meet every clock, and sys_clk is met on all four. Both misses are
+  the job table buffer bit (`read_slot` of the bad-line map), held through
+  a sheet, whose net from the scheduler's side to the map took 4.35 ns on
+  seed 1. A registered copy in the map is the next change; it needs the
+  scheduler to read no bitmap word in its first cycle. Seed 1 was chosen
+  as the committed seed before the run because it alone had met every
+  clock in the two routings before (record *Release 2.1*, five routings
+  and their causes). The remaining sys_clk paths are routing-dominated:
+  channel A's `burst_kept` loop through the controller's write take, and
+  the result FIFO's word into the packer's seal.
+- The full-length rate runs, R2, the field-limit region, the line coverage
+  of the 2.1 RTL have no result on the 2.1 tree,
+  because the release run had not finished when its record was written.
+- The testbench's main initial block, with every test group's body task
+  inlined, is one generated file of 25 Mbyte (317,343 lines in one
+  coroutine); at -O1 it took about 40 minutes to build. 34f0c04 compiles
+  that file at -O0 (about 7 minutes), which makes the testbench processes
+  in it run 1.5 to 2 times slower; the DUT stays at -O1. Verilator refuses
+  no_inline_task on those tasks (IMPURE). The build fails if another file
+  becomes the largest.
+- The bad-line counts taken at hand-off are shown final only by the
+  bench's BAD COUNT AT HAND-OFF check; no bound on the snapshot's age
+  (up to about 64 ctrl_clk cycles plus the map's queue) against the
+  hand-off is stated. A trigger in the cycle in which a start frees a queue
+  entry is still refused. The trigger refusal is tested in the sequencer
+  unit bench only (`seq_trigger_refusal`), and TRIGGER_OVERRUNS 31:16 was
+  never seen failing at the top level.
+- A packet header with a corrupted frame number (the CRC is known only at
+  the end of its line) or a camera link reset makes the receiver take the
+  width again, so the rest of an old frame can be counted against a new
+  width. `top_size_in_flight` had lines on the link but none in the pixel
+  FIFO at the trigger, and covers the half-deadline close only.
+- A MEM_WRITE accepted just before its job table buffer turns live keeps
+  writing. `top_table_live` writes one job record, writes no request that
+  straddles a buffer boundary and does not test the order of BAD_ADDRESS
+  before TABLE_LIVE.
+- The abort-to-end bound (1.44 ms) takes its SDRAM terms from the channel
+  budget, not controller cycle counts. The full-size run had four and five
+  loads pending at the abort, not the twelve of the worst case, and the CI
+  variant's 1.5 ms limit is loose for short frames (169.6 us measured).
+  Which jobs of an aborted running sheet end before the abort is not
+  predicted by the model; the bench accepts the model's record or an
+  ABORTED record for each job, and the DAMAGED bit of compute-deadline
+  aborts is not checked.
+- `top_seq_three_handoffs_abort` depends on a tight aim (sheets 2 and 3
+  without frames, a 20 us half deadline), and the long engine_clk resets of
+  the sheet tests force an internal net besides writing RESET_CTRL. A first
+  version of `top_seq_engine_reset_trigger` on 9a5c35e, whose reset landed
+  about 50 ns after the first word of a record entered the result FIFO,
+  misaligned the records at the host (sheet 0 job 6 word 1 carried the next
+  record's word 0); that case was not run on 2.1, and the test now aims
+  its resets between records.
+- The fairness tests probe the scheduler's slot state by name and
+  encoding. `top_fair_channel_order` passes on 2.0 too (the order was
+  already kept) and sees few queued requests on channel A.
+  `top_result_stall` forces the packer's stall flop rather than holding
+  the link. The sums intake stays fixed priority with no stated bound. A
+  context that becomes ready in the very pick cycle can see its engine
+  picked once more for the other context, because each turn bit flips on
+  every pick of its engine; the bounds hold from the want being seen.
+- The upgrade boot tests scale the watchdog by forcing its prescaler, so
+  the 25,000-cycle millisecond never runs at the top level; the
+  reconfiguration and boot address are not modelled (the upgrade keeps
+  running after it pulls reconfig_n); power cuts are snapshots of the
+  flash while the writer runs on, and no cut falls in an erase; the
+  time-out is checked to the exact edge; the fallback LED is not checked.
+- Curved accuracy: the synthetic labels now bend about their own printed
+  centre (section *Curved accuracy by cause* of the model note), which
+  gives 99.11%; the 2.0 sheets, whose bends stay at the nominal column,
+  stay in the run as a view held to 98% (98.26%) and fall with larger
+  translations (91.97% with `half_shift=9` on four sheets). The term and
+  the shear of an off-centre label add up to 6 G0 rows to a box, not the
+  one or two rows of the bow alone.
+- Planted fault row 7 (the tile distribution's epoch step) is missed; a
+  bounded miter of 37 steps finds the step redundant so far but no proof
+  finished, so no replacement was drawn. Rows 19, 25, 27, 31, 34 and 39
+  are caught by lint only; rows 4, 11 and 17 are equivalent. The level
+  shift, the alignment and the sx delay still have no row.
+- The largest allowed bow adds one G0 tile row on most templates and two
+  on a few, not the plan's three, so the curved one-sided rate run reaches
+  72.5% of channel A's bus in the release run of 2.0, not the plan's
+  estimate of about 74%; 2.1's share is not measured (rate runs open).
+- `top_curved_engine_reset` lands with curved contexts busy by timing, not
+  by construction.
+- The asynchronous FIFO's flush handshake, with and without the
+  registered flush flag and full compare, is checked by `make fifo-formal`
+  to a bound, not proven.
+- The claim behind a repeat in the full-length rate runs is aimed within
+  about 7 us, and the curved rate scenarios give sheet 1 sheet 0's frames,
+  so a stale-result fault between sheets 0 and 1 would not show in them.
+- The curvature proof takes the multiplier primitive's product as given
+  and covers sx and sy at the split stage only.
+- The scheduler uses about 8,400 TRELLIS_COMB out of context against the
+  plan's 4,000, and the bridge about 5,100 against 4,500.
 - The CI needs f7bffcd in the clone's history (golden bench, C1 boot test,
-  model identity test), so a shallow clone fails them.
+  model identity test, boot chain), so a shallow clone fails them.
 - eth_tx_ctl and eth_txd with sys_clk stopped mid-frame, the boot tests'
   scaled flash times, the two received frames the bridge holds, the
   wall-clock test limits and the tile return port reached only by a forced
