@@ -99,8 +99,8 @@ commit. Commits after 16d8640 change documents and testbench files only
 (61be2ba: the netlist bench; 34f0c04: the bench's largest file compiled
 at -O0).
 
-The run had not ended when the record was written, because the session
-that ran it ends first: the full-length rate runs, R2, the field-limit
+The run had not ended when the record was written and was not continued
+past it: the full-length rate runs, R2, the field-limit
 region, line coverage and the release target's own checks are open for
 2.1. Met: the golden image rebuilt with its hash, sys_clk on all four seeds, every clock and
 hold on seeds 3 and 4, every unit out of context, the full-size sheet flat

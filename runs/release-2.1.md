@@ -49,8 +49,8 @@ comes from hardware.
 | floorplan-check | not finished when this record was written | |
 | unchanged-check | not finished when this record was written | |
 
-The record was written while the run went on, because the session that
-ran it ends before the run can finish. Parts marked "not finished" had not
+The record was written while the run went on, and the run was not
+continued past it. Parts marked "not finished" had not
 ended then, and the checks on the routed committed seed run only after
 every part, so the release target's own checks did not run; the same
 checks run by hand on the release build are in the section *Checks on the
