@@ -72,7 +72,8 @@ routed committed seed*. A part that failed:
 | full-size sheet, flat and with the largest bow | bit-exact, end packet within 16 ms of the last line | met | 12.870 ms flat, 13.010 ms curved (900 of 900 CURVED) |
 | abort to end at full size | 1.5 ms (specification) | met | 592.8 us to the end packet, 579.8 us (65,224 engine_clk cycles) to done |
 | largest region tile (R10) | bit-exact | met | pass |
-| three sheets at 50 a second, flat and curved; R2; R10 field limit | bit-exact, 16 ms, 7,000 cycles | not finished | |
+| host latency in the compute window (R2), flat and curved | HOST_LATENCY within 7,000 cycles | met | 1,233 and 1,275 cycles flat, 2,327 and 1,277 curved (channels A and B) |
+| three sheets at 50 a second, flat and curved; R10 field limit | bit-exact, 16 ms | not finished | |
 | accuracy | 98% within 0.25 pixel | met | 99.11% curved, 98.26% fixed-bend view, 99.13% flat; affine-only 57.26% |
 | line coverage of the upgrade RTL | at least 90%, flash_unit reached | not finished | |
 | netlist smoke test | top_short passes | failed in the run, met on 61be2ba | build error in the run; 6 of 6 primitive checks, 12 of 12 model faults |
@@ -181,13 +182,15 @@ by the stopped one, so that log is not a clean record.
 | top_seq_abort_bound_full, one-sided sheet aborted 1 ms into its compute | pass: end packet 592.8 us after the abort (1.5 ms), four and five loads pending, nine contexts busy | 2,223 s |
 | top_r10_region, the largest region tile | pass | 576 s |
 | top_phy_power_up | pass | 607 s |
-| top_rate_even, top_rate_one_sided, top_r2_host_latency, their curved runs, top_r10_field_limit | not finished when this record was written | |
+| top_r2_host_latency, host traffic in the compute window | pass: HOST_LATENCY 1,233 and 1,275 cycles against 7,000 | 3,289 s |
+| top_r2_host_latency_curved | pass: 2,327 and 1,277 cycles | 3,250 s |
+| top_rate_even, top_rate_one_sided, their curved runs, top_r10_field_limit | not finished when this record was written | |
 
     sheet 0: from the last line, first result packet 450.6 us, end packet 12869.6 us (compute 16000.0 us, gate 20000.0 us)
     curved: 131160 operations, 127800 of them with K in 12 kinds of K and level; 900 CURVED records of 900 expected
     abort to end: scheduler done 579.769 us (65224 engine_clk cycles), end packet on the host's pins 592.760 us, bound 1500.000 us
 
-The rate runs, R2 and the field-limit run of 2.0 passed in its release run
+The rate runs and the field-limit run of 2.0 passed in its release run
 (record *Release 2.0*); whether they pass on 16d8640 is not known from
 this run, and channel A's one-sided share of 2.1 is not measured.
 
@@ -273,7 +276,7 @@ The placement of the committed seed is `release-2.1-placement.png`
 
 ## Not run or not shown
 
-- The full-length rate runs, R2, the field-limit region, line coverage
+- The full-length rate runs, the field-limit region, line coverage
   and the release's own checks had not finished when
   this record was written; they are open for 2.1.
 - The release failed its sign-off rule on the committed seed's
