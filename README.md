@@ -100,9 +100,8 @@ commit. Commits after 16d8640 change documents and testbench files only
 at -O0).
 
 The run had not ended when the record was written and was not continued
-past it: the full-length rate runs, the field-limit
-region, line coverage and the release target's own checks are open for
-2.1. Met: the golden image rebuilt with its hash, sys_clk on all four seeds, every clock and
+past it: the field-limit region, line coverage and the release target's own
+checks are open for 2.1. Met: the golden image rebuilt with its hash, sys_clk on all four seeds, every clock and
 hold on seeds 3 and 4, every unit out of context, the full-size sheet flat
 and curved, the abort bound at full size, accuracy, the Murphi models, the
 path profile's agreement, the crossing, I/O and floorplan checks (by hand
@@ -135,7 +134,8 @@ shown to be met on any run (open).
 | CI checks in the release | met: 62 of 62 top-level tests, 4 boot tests on the golden image's RTL, the boot chain 3 and 4 of 4, 603 Python tests, every unit test, 35 of 35 planted faults, four-state run 0 errors in 66,462 checks | runs/release-2.1.md |
 | golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seeds 3 and 4 sha256 2765adb1...7c75ba and abcd2f80...23ff606 | runs/release-2.1.md |
 | host latency (R2), flat and curved | met: worst 2,327 cycles against 7,000 | runs/release-2.1.md |
-| three sheets at 50 a second, R10 field limit, line coverage | open: not finished in the release run of 16d8640 (2.0 passed them, record *Release 2.0*) | runs/release-2.1.md |
+| 50 sheets a second at full size, flat and with the largest bow | met: even and one-sided bit-exact, last record at most 13.913 ms after the last line; channel A one-sided 72.2% flat, 72.3% curved; one of four curved claim aims missed (the test passes on the other) | runs/release-2.1.md |
+| R10 field limit, line coverage | open: not finished in the release run of 16d8640 (2.0 passed them, record *Release 2.0*) | runs/release-2.1.md |
 
 ## Release 2.0 (upgrade image)
 
@@ -275,7 +275,7 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   and their causes). The remaining sys_clk paths are routing-dominated:
   channel A's `burst_kept` loop through the controller's write take, and
   the result FIFO's word into the packer's seal.
-- The full-length rate runs, the field-limit region, the line coverage
+- The field-limit region and the line coverage
   of the 2.1 RTL have no result on the 2.1 tree,
   because the release run had not finished when its record was written.
 - The testbench's main initial block, with every test group's body task
@@ -345,8 +345,8 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   shift, the alignment and the sx delay still have no row.
 - The largest allowed bow adds one G0 tile row on most templates and two
   on a few, not the plan's three, so the curved one-sided rate run reaches
-  72.5% of channel A's bus in the release run of 2.0, not the plan's
-  estimate of about 74%; 2.1's share is not measured (rate runs open).
+  72.3% of channel A's bus in the release run of 16d8640 (72.2% flat),
+  not the plan's estimate of about 74%.
 - `top_curved_engine_reset` lands with curved contexts busy by timing, not
   by construction.
 - The asynchronous FIFO's flush handshake, with and without the

@@ -25,8 +25,8 @@ comes from hardware.
 | packages | pass | 0 min 02 s |
 | inputs | pass | 41 min 47 s |
 | top-full | not finished when this record was written | |
-| top-rates-curved | not finished when this record was written | |
-| top-rates | not finished when this record was written | |
+| top-rates-curved | pass | 68 min 28 s |
+| top-rates | pass | 67 min 31 s |
 | top-coverage | not finished when this record was written | |
 | top-full-curved | pass | 47 min 18 s |
 | pnr-seed1 | fail (status 2) | 31 min 23 s |
@@ -73,7 +73,9 @@ routed committed seed*. A part that failed:
 | abort to end at full size | 1.5 ms (specification) | met | 592.8 us to the end packet, 579.8 us (65,224 engine_clk cycles) to done |
 | largest region tile (R10) | bit-exact | met | pass |
 | host latency in the compute window (R2), flat and curved | HOST_LATENCY within 7,000 cycles | met | 1,233 and 1,275 cycles flat, 2,327 and 1,277 curved (channels A and B) |
-| three sheets at 50 a second, flat and curved; R10 field limit | bit-exact, 16 ms | not finished | |
+| three sheets at 50 a second, even and one-sided, host reads, flat and with the largest bow | bit-exact, last record within 16 ms | met | at most 13.841 ms flat and 13.913 ms curved |
+| channel A's one-sided share | plan estimate about 74% | below the estimate | 72.2% flat, 72.3% with the largest bow |
+| R10 field limit | bit-exact | not finished | |
 | accuracy | 98% within 0.25 pixel | met | 99.11% curved, 98.26% fixed-bend view, 99.13% flat; affine-only 57.26% |
 | line coverage of the upgrade RTL | at least 90%, flash_unit reached | not finished | |
 | netlist smoke test | top_short passes | failed in the run, met on 61be2ba | build error in the run; 6 of 6 primitive checks, 12 of 12 model faults |
@@ -184,15 +186,26 @@ by the stopped one, so that log is not a clean record.
 | top_phy_power_up | pass | 607 s |
 | top_r2_host_latency, host traffic in the compute window | pass: HOST_LATENCY 1,233 and 1,275 cycles against 7,000 | 3,289 s |
 | top_r2_host_latency_curved | pass: 2,327 and 1,277 cycles | 3,250 s |
-| top_rate_even, top_rate_one_sided, their curved runs, top_r10_field_limit | not finished when this record was written | |
+| top_rate_even, three sheets 20 ms apart with host reads | pass: last job record 13.841, 13.786 and 12.819 ms after each last line; channel A at most 60.1% | 3,911 s |
+| top_rate_even_curved | pass: 13.887, 13.913 and 12.986 ms; channel A at most 60.6% | 3,934 s |
+| top_rate_one_sided, every job on camera A's half | pass: 12.553, 12.561 and 11.232 ms; channel A at most 72.2% | 3,876 s |
+| top_rate_one_sided_curved | pass: 12.765, 12.844 and 11.451 ms; channel A at most 72.3% | 3,873 s |
+| top_r10_field_limit | not finished when this record was written | |
 
     sheet 0: from the last line, first result packet 450.6 us, end packet 12869.6 us (compute 16000.0 us, gate 20000.0 us)
     curved: 131160 operations, 127800 of them with K in 12 kinds of K and level; 900 CURVED records of 900 expected
     abort to end: scheduler done 579.769 us (65224 engine_clk cycles), end packet on the host's pins 592.760 us, bound 1500.000 us
 
-The rate runs and the field-limit run of 2.0 passed in its release run
-(record *Release 2.0*); whether they pass on 16d8640 is not known from
-this run, and channel A's one-sided share of 2.1 is not measured.
+Every rate run's sheets match the model. The claim behind a repeat landed
+on both aimed sheets of the flat runs and of the curved one-sided run. In
+`top_rate_even_curved` sheet 2's first record came 1.996 ms after the last
+repeat choice and was held 0 cycles, so that aim missed; the run passes
+on sheet 1's aim, as its checks allow.
+
+    claim of sheet 2: first offered 1995504.0 ns after the last repeat choice before it (aimed at   82002.724 us), held 0 cycles while a repeat was busy
+
+The field-limit run of 2.0 passed in its release run (record *Release
+2.0*); on 16d8640 it had not ended.
 
 ## Accuracy, coverage, models and netlist
 
@@ -276,8 +289,7 @@ The placement of the committed seed is `release-2.1-placement.png`
 
 ## Not run or not shown
 
-- The full-length rate runs, the field-limit region, line coverage
-  and the release's own checks had not finished when
+- The field-limit region, line coverage and the release's own checks had not finished when
   this record was written; they are open for 2.1.
 - The release failed its sign-off rule on the committed seed's
   engine_clk. The cause and the fix to try are in *Timing of the whole
