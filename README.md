@@ -355,6 +355,9 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 - The claim behind a repeat in the full-length rate runs is aimed within
   about 7 us, and the curved rate scenarios give sheet 1 sheet 0's frames,
   so a stale-result fault between sheets 0 and 1 would not show in them.
+  In the release run of 16d8640 the aim on sheet 2 of
+  `top_rate_even_curved` missed (its first record came 1.996 ms after the
+  repeat choice); the run passes on sheet 1's aim.
 - The curvature proof takes the multiplier primitive's product as given
   and covers sx and sy at the split stage only.
 - The scheduler uses about 8,400 TRELLIS_COMB out of context against the
