@@ -12,7 +12,7 @@ module bad_line_map (
   output logic [1:0]  overflow,           // sticky, a mark was lost
 
   input  logic        engine_clk,
-  input  logic        read_slot,          // quasi-static while the scheduler runs
+  input  logic        read_slot,          // quasi-static while the scheduler runs, taken through a local flop
   input  logic [12:0] read_addr,          // {half, level, line of that level}
   output logic [31:0] read_data           // 32 lines of the level from read_addr rounded down
 );
@@ -197,6 +197,19 @@ module bad_line_map (
   // at a flop. The choice is a one-hot AND-OR of 24 words behind a kept
   // decode, with the pairs kept as well, because synthesis made a
   // multiplexer tree on the address bits five LUT levels deep.
+  //
+  // The slot is taken through a flop of the map's own, placed beside the
+  // select. The scheduler's copy of the slot also feeds the scheduler, and
+  // its net to the select was the worst engine_clk path on all four seeds of
+  // the release 2.1 run of 16d8640 (3.1 to 4.4 ns of routing, seed 1 at
+  // 105.98 MHz against 112.5). The copy follows a cycle late. The slot
+  // changes only with a start, the scheduler takes the start a cycle after
+  // the slot, and its first map read is several states later, so every read
+  // sees the new slot; the top level asserts this at every read register
+  // load (READ SLOT).
+  (* keep *) logic read_slot_q;
+  always_ff @(posedge engine_clk) read_slot_q <= read_slot;
+
   (* keep *) logic [23:0]  read_select;       // {half, level, RAM}
   (* keep *) logic [31:0]  read_pair [12];
   logic [31:0] read_next;
@@ -207,7 +220,7 @@ module bad_line_map (
         for (int c = 0; c < 4; c++)
           read_select[12*h + 4*k + c] = read_addr[12] == 1'(h)
                                      && (k == 2 ? read_addr[11] : read_addr[11:10] == 2'(k))
-                                     && {read_slot, read_addr[9]} == 2'(c);
+                                     && {read_slot_q, read_addr[9]} == 2'(c);
 
   always_comb
     for (int p = 0; p < 12; p++)
