@@ -228,6 +228,13 @@ assertion in ``flufftail_top`` checks the hold in every top-level test.
   read address through the RAM and the read select. The RAM's delay from
   its write clock to its output is not in the report and is covered only
   by the rest of the 16 ns.
+  The map selects the slot from a registered copy of ``sched_sheet[0]``
+  of its own (``read_slot_q``), a cycle behind the scheduler's. The slot
+  changes only at a start, the scheduler takes the start a cycle after
+  the slot, and its first map read comes several states later. The READ
+  SLOT assertion in ``flufftail_top`` fails if the copy differs from the
+  scheduler's slot of the running sheet in any cycle that loads the map's
+  read register (the scheduler's ``S_DMG_WAIT``).
 
 Each assertion was seen to fail once on a planted change, with top_short
 on the sources of the commit that added them. Stepping a held bad-line count
@@ -265,6 +272,14 @@ asynchronously when the oscillator stops and release one or two sys_clk
 cycles after ``rst_global_sys``, while the controller still waits out the
 SDRAM power-up time. A single reset net to all 55 pad registers of a channel
 was the worst sys_clk path of release 2.0.
+
+Inside sys_clk and engine_clk every large unit takes its own registered copy
+of the domain reset (``RESET COPIES`` in ``flufftail_top``), so no single
+reset net spans the device, and each copy asserts and releases in the same
+cycle as the others. Each SDRAM channel's arbiter and controller take one
+copy each (``rst_channel`` and ``rst_channel_ctrl``), and the bridge, the
+host protocol and the result packer take one each, set at once with the
+domain reset.
 
 Checking the crossings
 ~~~~~~~~~~~~~~~~~~~~~~

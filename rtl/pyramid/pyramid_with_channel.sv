@@ -90,7 +90,7 @@ module pyramid_with_channel
     .mirror_wd_valid(wr_valid[1]), .mirror_wd_ready(wr_ready[1]), .mirror_wd_data(wr_data_port[1]));
 
   sdram_channel channel (
-    .clk, .rst, .cold_rst,
+    .clk, .rst, .rst_ctrl(rst), .cold_rst,
     .cmd_valid, .cmd_ready, .cmd, .wr_valid, .wr_ready, .wr_data(wr_data_port),
     .rd_valid, .rd_last, .rd_data,
     .init_done, .window_start, .window_end, .port_words, .window_words, .window_cycles,

@@ -58,7 +58,12 @@ module sdram_arbiter
   // command every other clock, which its bursts of one word or more never
   // need, because the controller holds the next request besides the running
   // one.
-  logic [4:0] held_valid, held_next, cmd_take;
+  // cmd_take is kept as a net, so that a port's valid meets its held flag in
+  // one LUT with the take, the held flag and the ready; without it ABC folded
+  // the take into three levels behind cmd_valid once the controller took a
+  // reset copy of its own (channel boundary check of make sdram-test).
+  logic [4:0] held_valid, held_next;
+  (* keep *) logic [4:0] cmd_take;
   mem_cmd_t   held [5];
 
   assign held_next = (held_valid & ~cmd_take) | (cmd_valid & cmd_ready);
@@ -171,15 +176,27 @@ module sdram_arbiter
   // what is left after this cycle's take and one per port this cycle's push,
   // so that a port's valid meets a flop within one level. A take only comes
   // with a word in the stage, so a push beside it always leaves one.
+  //
+  // The kept flag is formed for both outcomes of the take, and the take
+  // selects between them in the last LUT (wr_pop is burst_select under a take
+  // and zero without one, so the function is the same). The flag feeds the
+  // controller's take, and a take that first had to pass the port stages
+  // made a loop between the controller and the stages that was the worst or
+  // second worst sys_clk path on all four seeds of the release 2.1 run of
+  // 16d8640 (slack 0.40 to 0.65 ns). The nets are kept so that synthesis
+  // does not fold the take back into the stages.
   logic       burst_kept;
   logic [4:0] burst_pushed;
+
+  (* keep *) wire kept_if_take = |(select_next & ((burst_select & stage_both) | (~burst_select & stage_any)));
+  (* keep *) wire kept_if_idle = |(select_next & stage_any);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       burst_kept   <= 1'b0;
       burst_pushed <= '0;
     end else begin
-      burst_kept   <= |(select_next & ((wr_pop & stage_both) | (~wr_pop & stage_any)));
+      burst_kept   <= wr_take ? kept_if_take : kept_if_idle;
       burst_pushed <= select_next & wr_push;
     end
 

@@ -6,7 +6,8 @@ module sdram_channel
   parameter int READ_DELAY = 6
 ) (
   input  logic              clk,
-  input  logic              rst,
+  input  logic              rst,           // arbiter reset
+  input  logic              rst_ctrl,      // controller reset, an equal copy of rst
   input  logic              cold_rst,
 
   // PORTS: 0 own pyramid, 1 mirrored pyramid, 2 engine reads, 3 result ring, 4 host
@@ -57,7 +58,7 @@ module sdram_channel
   sdram_arbiter arbiter (.*);
 
   sdram_ctrl #(.INIT_WAIT(INIT_WAIT), .READ_DELAY(READ_DELAY)) ctrl (
-    .clk, .rst, .cold_rst,
+    .clk, .rst(rst_ctrl), .cold_rst,
     .req_valid, .req_ready, .req_port, .req_write, .req_addr, .req_len,
     .burst_port, .burst_select, .select_next, .wr_valid(burst_wr_valid), .wr_data(burst_wr_data), .wr_take, .wr_first,
     .rd_valid(ctrl_rd_valid), .rd_last(ctrl_rd_last), .rd_first(ctrl_rd_first), .rd_data(ctrl_rd_data),

@@ -76,7 +76,7 @@ module flufftail_top
   // from merging the copies back into one flop.
   logic [7:0] rst_engine_unit;
   logic       rst_sched, rst_tiles_engine, rst_results_engine;
-  logic [1:0] rst_channel, rst_builder;
+  logic [1:0] rst_channel, rst_channel_ctrl, rst_builder;
   logic       rst_tiles_sys, rst_bridge, rst_protocol, rst_packer, rst_results_sys;
 
   for (genvar e = 0; e < 8; e++) begin : g_engine_reset
@@ -86,7 +86,11 @@ module flufftail_top
   (* keep *) always_ff @(posedge engine_clk) rst_tiles_engine <= rst_engine;
   (* keep *) always_ff @(posedge engine_clk) rst_results_engine <= rst_engine;
   for (genvar c = 0; c < 2; c++) begin : g_sys_reset
+    // The channel's arbiter and controller take a copy each: the one copy
+    // of both reached the controller's enables and resets across 5.9 to
+    // 6.8 ns of routing on seeds 2 and 4 of the release 2.1 run of 16d8640.
     (* keep *) always_ff @(posedge sys_clk) rst_channel[c] <= rst_sys;
+    (* keep *) always_ff @(posedge sys_clk) rst_channel_ctrl[c] <= rst_sys;
     (* keep *) always_ff @(posedge sys_clk) rst_builder[c] <= rst_sys;
   end
   (* keep *) always_ff @(posedge sys_clk) rst_tiles_sys <= rst_sys;
@@ -411,7 +415,7 @@ module flufftail_top
     end
 
     sdram_channel channel (
-      .clk(sys_clk), .rst(rst_channel[c]), .cold_rst(rst_global_sys),
+      .clk(sys_clk), .rst(rst_channel[c]), .rst_ctrl(rst_channel_ctrl[c]), .cold_rst(rst_global_sys),
       .cmd_valid(mem_cmd_valid[c]), .cmd_ready(mem_cmd_ready[c]), .cmd(channel_cmd),
       .wr_valid(mem_wr_valid[c]), .wr_ready(mem_wr_ready[c]), .wr_data(channel_wr_data),
       .rd_valid(mem_rd_valid[c]), .rd_last(mem_rd_last[c]), .rd_data(mem_rd_data[c]),
@@ -636,6 +640,16 @@ module flufftail_top
         $error("HELD BITMAP: slot %0d of the bad-line map written while the scheduler reads it", sched_slot_engine);
     end
   end
+
+  // READ SLOT
+  // The bad-line map selects its slot with a registered copy of the slot,
+  // a cycle behind. Its read register loads at the end of the scheduler's
+  // S_DMG_WAIT state, so there the copy must name the slot of the sheet
+  // the scheduler runs.
+  always_ff @(posedge engine_clk)
+    if (!rst_engine && scheduler.sq == scheduler.S_DMG_WAIT && bad_lines.read_slot_q !== scheduler.frame_slot)
+      $error("READ SLOT: the bad-line map reads slot %0d for a sheet of slot %0d",
+             bad_lines.read_slot_q, scheduler.frame_slot);
 
   always_ff @(posedge engine_clk) begin
     sched_busy_last <= sched_busy;

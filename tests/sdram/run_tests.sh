@@ -47,7 +47,7 @@ yosys -q -l "$build/boundary/channel.log" -p "read_slang $rtl --top sdram_channe
   synth_ecp5 -top sdram_channel -nowidelut -json $build/boundary/channel.json" > /dev/null 2>&1 &&
 "${PYTHON:-python3}" tests/sdram/check_boundary.py "$build/boundary/channel.json" sdram_channel \
   --inputs cmd_valid cmd wr_valid wr_data --outputs cmd_ready wr_ready rd_valid rd_last rd_data \
-  --sources rst sdram_dq_in --input-levels 2 --output-levels 0 > "$build/boundary/channel.txt" 2>&1
+  --sources rst rst_ctrl sdram_dq_in --input-levels 2 --output-levels 0 > "$build/boundary/channel.txt" 2>&1
 status=$?
 head -n 1 "$build/boundary/channel.txt"
 record "channel ports registered" $status

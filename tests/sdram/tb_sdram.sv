@@ -279,7 +279,7 @@ module tb_sdram;
   wire  [31:0] sdram_dq;
 
   sdram_channel dut (
-    .clk, .rst, .cold_rst,
+    .clk, .rst, .rst_ctrl(rst), .cold_rst,
     .cmd_valid, .cmd_ready, .cmd, .wr_valid, .wr_ready, .wr_data, .rd_valid, .rd_last, .rd_data,
     .init_done, .window_start, .window_end, .port_words, .window_words, .window_cycles,
     .host_latency_window, .host_latency_max,
