@@ -3,6 +3,7 @@
 TOP_TB_BUILD   ?= $(BUILD)/top-tb
 TOP_TB_JOBS    ?= 6
 TOP_CI_SLOTS   ?= 10                # top-level tests at a time in make top-test
+TOP_COV_SLOTS  ?= 8                 # tests at a time in make top-coverage, each with its own .dat
 TOP_TB_WALL_S  ?= 1500
 TOP_TB_SOURCES := tests/top/top_tb_pkg.sv tests/top/host_agent.sv tests/top/top_scoreboard.sv tests/top/tb_top.sv
 TOP_TB_INCLUDES := tests/top/host_protocol.svh $(wildcard tests/top/tests_*.svh)
@@ -182,12 +183,17 @@ top-coverage: tb-vectors
 	verilator $(TOP_TB_VFLAGS) --coverage-line -Mdir $(TOP_TB_BUILD)/cov/obj -o tb_top -j $(TOP_TB_JOBS) \
 	  $(TOP_TB_MODELS) $(TOP_TB_RTL) $(TOP_TB_SOURCES) > $(TOP_TB_BUILD)/cov/build.log 2>&1 \
 	  || { tail -n 40 $(TOP_TB_BUILD)/cov/build.log; exit 1; }
-	rm -f $(TOP_TB_BUILD)/cov/*.dat
+	$(call top_tb_check_split,$(TOP_TB_BUILD)/cov/obj)
+	rm -f $(TOP_TB_BUILD)/cov/*.dat $(TOP_TB_BUILD)/cov/*.log
+	running=0; \
 	for test in $(TOP_CI_UPGRADE) $(TOP_CI_UPGRADE_BOOT); do \
 	  (cd $(TOP_TB_BUILD)/cov && timeout 1800 obj/tb_top +test=$$test +vectors=$(CURDIR)/$(MODEL_OUT)/tb \
 	    +flash_save=flash- +verilator+coverage+file+$$test.dat > $$test.log 2>&1; \
-	    grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test"); \
-	done
+	    grep -E "^(PASS|FAIL)" $$test.log || echo "no verdict: $$test") & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(TOP_COV_SLOTS) ]; then wait -n; running=$$((running - 1)); fi; \
+	done; \
+	wait
 	verilator_coverage --write-info $(TOP_TB_BUILD)/cov/coverage.info $(TOP_TB_BUILD)/cov/*.dat
 	$(PYTHON) tests/top/coverage_share.py $(TOP_TB_BUILD)/cov/coverage.info rtl 90
 
