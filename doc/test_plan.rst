@@ -1061,6 +1061,20 @@ abort bound. The commits named are those of the run that gave the result.
      - exists
      - fails on 9a5c35e (sheet 3 gets no end packet, SHEET_ERRORS
        0x00010001); passes on 199ba02
+   * - ``top_seq_engine_reset_mid_record``
+     - The resets of ``top_seq_engine_reset_trigger``, the first one asked
+       for after word 0 of sheet 0's third record entered the result FIFO
+       (``+seq_cut_word=N`` asks after word N - 1): every record at the
+       host whole and equal to the model, and the result FIFO's read side
+       empty while engine_clk is in reset.
+     - exists, listed miss (``known_misses.txt``)
+     - fails on the RTL of 23c626a (release 2.1) with each aim run: after word 0 the
+       reset lands after word 2 and the read side still offers a word
+       17 ns into the reset (port check); asked after words 2, 4 and 6 the
+       packer's records shift as well (sheet 0 job 2 carries the next
+       record's first word, scoreboard errors 3 to 5). The result FIFO
+       flushes on the engine side's reset while the bridge's packer holds
+       part of a record, and the packer does not drop it
    * - ``top_seq_bad_lines_handoff``
      - A sheet with bad lines that waits past the next trigger, whose
        frame has another count: its record carries its own frames'

@@ -56,6 +56,15 @@
         seq_scenario = "seq_lines";
         seq_sheets = 4;
       end
+      // The same resets, the first one aimed into sheet 0's second record
+      // after its first word entered the result FIFO, so the reset cuts a
+      // record: every record at the host must still be whole and match.
+      "top_seq_engine_reset_mid_record": begin
+        seq_case = SEQ_ENGINE_RESET;
+        seq_scenario = "seq_lines";
+        seq_sheets = 4;
+        seq_cut_aim = 1'b1;
+      end
       "top_seq_bad_lines_handoff": begin
         seq_case = SEQ_BAD_LINES;
         seq_scenario = "seq_lines";
@@ -96,6 +105,8 @@
   int      seq_starts [int];
   int      seq_word_index = 0;
   int      seq_cut_records = 0;           // records being written when an engine_clk reset came
+  bit      seq_cut_aim = 1'b0;            // aim the first engine_clk reset inside a record
+  int      seq_records_seen = 0;          // records of any sheet that entered the result FIFO
   bit      seq_mixed [int];               // running sheet aborted: each job OK or ABORTED
   int      seq_abort_sheet = -1;
   int      seq_pending_at_abort [2];
@@ -127,6 +138,7 @@
               scoreboard.expected_end[sheet][1][31:16] = 16'(seq_aborted_entered[sheet]);
           end
         end
+        if (dut.result_last) seq_records_seen++;
         seq_word_index = dut.result_last ? 0 : seq_word_index + 1;
       end
       if (|(dut.op_valid & dut.op_ready)) seq_last_op_at = $realtime;
@@ -308,8 +320,18 @@
       // compute deadline, so it is restarted and aborted at once.
       SEQ_ENGINE_RESET: begin
         wait (seq_first_record_at.exists(0));
-        #(1us);
-        while (dut.result_valid || seq_word_index != 0) @(posedge dut.engine_clk);
+        if (seq_cut_aim) begin
+          // the request takes a ctrl_clk edge and the reset copies an
+          // engine_clk edge, so asking after word 0 of a record lands the
+          // reset a few words into it
+          // (+seq_cut_word=N asks after word N - 1 instead)
+          int ask_word = 1;
+          void'($value$plusargs("seq_cut_word=%d", ask_word));
+          while (!(seq_records_seen >= 2 && seq_word_index == ask_word)) @(posedge dut.engine_clk);
+        end else begin
+          #(1us);
+          while (dut.result_valid || seq_word_index != 0) @(posedge dut.engine_clk);
+        end
         seq_engine_assert();
         wait (last_line.exists(1));
         #(10us);
@@ -444,7 +466,10 @@
 
   task automatic seq_checks();
     seq_check_order();
-    if (seq_cut_records != 0)
+    if (seq_cut_aim) begin
+      if (seq_cut_records == 0)
+        error("no record was being written into the result FIFO when the first engine_clk reset came, where the test aims inside one");
+    end else if (seq_cut_records != 0)
       error($sformatf("%0d records were being written into the result FIFO when an engine_clk reset came, where the test aims between records",
                       seq_cut_records));
     foreach (seq_mixed[s]) seq_check_mixed(s, seq_case != SEQ_ABORT_BOUND);

@@ -50,6 +50,7 @@ TOP_CI_HOST   := top_host_repeat_order top_host_arp_icmp
 TOP_CI_SIZE   := top_size_shadow top_size_in_flight top_size_restart_smaller top_size_restart_larger top_table_live
 TOP_CI_FAIR   := top_fair_two top_fair_eight top_fair_channel_order top_result_stall
 TOP_CI_SHEETS := top_seq_three_handoffs_abort top_seq_reuse_damaged top_seq_engine_reset_trigger \
+                 top_seq_engine_reset_mid_record \
                  top_seq_waiting_reuse top_seq_bad_lines_handoff top_seq_abort_bound
 TOP_FULL_SHEETS := top_seq_abort_bound_full
 TOP_CI_UPGRADE_BOOT := top_upgrade_install top_upgrade_boot_confirmed top_upgrade_boot_timeout
