@@ -354,7 +354,13 @@ cycles after the last write that asked for it (``reset_hold`` in
 ``flufftail_top``) and then released through the domain's ``reset_sync``.
 Each FIFO at the domain's boundary flushes on its own handshake
 (``async_fifo``), and its sides keep refusing after the release until that
-handshake has ended. With ``FLUSH_REG`` (the tile distribution's request
+handshake has ended. The flush reaches the far side through the resetting
+side's ask flop, a two-flop flag and the far side's hold flop, so the far
+side can still move words for up to one period of the resetting clock and
+three of its own. An engine_clk reset can thus cut a record that the
+bridge's result packer has partly taken; the packer drops such a record
+when the result FIFO's read side flushes (PARTIAL RECORD in
+``eth_results``), and the restarted sheet writes it again. With ``FLUSH_REG`` (the tile distribution's request
 FIFO) the write side's flush flag comes from a flop and rises a cycle after
 the write ready falls, while the ready keeps its early term, so the port
 still closes within the rule's edges, so the boundary stays closed as long as a longer reset

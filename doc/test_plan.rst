@@ -1067,14 +1067,20 @@ abort bound. The commits named are those of the run that gave the result.
        (``+seq_cut_word=N`` asks after word N - 1): every record at the
        host whole and equal to the model, and the result FIFO's read side
        empty while engine_clk is in reset.
-     - exists, listed miss (``known_misses.txt``)
-     - fails on the RTL of 23c626a (release 2.1) with each aim run: after word 0 the
+     - exists
+     - fails on the RTL of 23c626a with each aim run: after word 0 the
        reset lands after word 2 and the read side still offers a word
        17 ns into the reset (port check); asked after words 2, 4 and 6 the
        packer's records shift as well (sheet 0 job 2 carries the next
        record's first word, scoreboard errors 3 to 5). The result FIFO
        flushes on the engine side's reset while the bridge's packer holds
-       part of a record, and the packer does not drop it
+       part of a record, and the packer does not drop it. Passes with the
+       packer's partial record drop (PARTIAL RECORD in ``eth_results``)
+       and the port checks' five-edge crossing allowance, with the resets
+       cut after words 2 to 6 (asked after words 0 to 4), 0 scoreboard
+       errors; asked after words 5 and 6 the reset lands after the record
+       and the test fails on its own aim check, also with 0 scoreboard
+       errors
    * - ``top_seq_bad_lines_handoff``
      - A sheet with bad lines that waits past the next trigger, whose
        frame has another count: its record carries its own frames'

@@ -55,6 +55,7 @@ module eth_bridge
   input  logic [31:0] res_word,
   input  logic        res_last,
   input  logic [1:0]  res_tag,            // low bits of the record's sheet number
+  input  logic        res_flush,          // the result FIFO's read side is flushing
   input  logic        sched_idle,         // scheduler idle, synchronized to sys_clk
   output logic        sheet_sent,         // end packet of a sheet first left the MAC
 
@@ -89,7 +90,7 @@ module eth_bridge
     .reg_req_addr, .reg_req_wdata, .reg_resp_valid, .reg_resp_rdata, .host_cmd_valid,
     .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data, .host_rd_valid,
     .host_rd_data, .host_rd_last, .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid,
-    .ring_wr_ready, .ring_wr_data, .res_valid, .res_ready, .res_word, .res_last, .res_tag,
+    .ring_wr_ready, .ring_wr_data, .res_valid, .res_ready, .res_word, .res_last, .res_tag, .res_flush,
     .sched_idle, .sheet_sent, .mac_address, .ip_address, .udp_port, .rx_frames, .rx_errors,
     .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops, .records_sent,
     .ring_writes, .results_lost, .table_live, .table_refusals);

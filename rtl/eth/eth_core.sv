@@ -56,6 +56,7 @@ module eth_core
   input  logic [31:0] res_word,
   input  logic        res_last,
   input  logic [1:0]  res_tag,            // low bits of the record's sheet number
+  input  logic        res_flush,          // the result FIFO's read side is flushing
   input  logic        sched_idle,         // scheduler idle, synchronized to sys_clk
   output logic        sheet_sent,         // end packet of a sheet first left the MAC
 
@@ -252,7 +253,7 @@ module eth_core
 
   eth_results #(.REPEAT_CYCLES(RESULT_REPEAT), .IDLE_CLOSE_CYCLES(RESULT_IDLE_CLOSE)) results (
     .clk(sys_clk), .rst(rst_results), .rst_global(rst_global_results),
-    .res_valid, .res_ready, .res_word, .res_last, .res_tag, .sched_idle,
+    .res_valid, .res_ready, .res_word, .res_last, .res_tag, .res_flush, .sched_idle,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
     .session, .epoch, .packet_send, .packet_sent, .packet_length,
     .header_offset, .body_offset(body_offset[9:0]), .header_phase,

@@ -15,6 +15,7 @@ module eth_results
   input  logic [31:0] res_word,
   input  logic        res_last,
   input  logic [1:0]  res_tag,          // low bits of the record's sheet number
+  input  logic        res_flush,        // the result FIFO's read side is flushing
   input  logic        sched_idle,       // scheduler idle, synchronized
 
   // result ring writes on channel 0
@@ -300,6 +301,15 @@ module eth_results
     end
   end
 
+  logic res_flush_q;
+  always_ff @(posedge clk) res_flush_q <= res_flush;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && res_flush_q && !record_start && !rebuilding && take)
+      $error("PARTIAL RECORD: a word was taken in the cycle that drops a partial record");
+`endif
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_records <= '0;
@@ -333,6 +343,25 @@ module eth_results
         fill_end     <= 1'b0;
         seal_armed   <= 1'b0;
         rebuilding   <= 1'b0;
+      end
+      // PARTIAL RECORD
+      // An engine_clk reset flushes the result FIFO, and the words of a
+      // record that the packer had already taken then have no rest. The
+      // record is dropped: packing goes back to its first word, so the
+      // sheet's restart writes it again from there. The flush flag is taken
+      // through a flop here, so it stays off the take paths; a flush lasts
+      // several cycles and offers no word, so the rewind comes in a cycle
+      // without a take (PARTIAL RECORD assertion below). A rebuilt end
+      // record comes from the packer itself. An end record cut after its
+      // first word also gives back the end flags that word set.
+      if (res_flush_q && !record_start && !rebuilding) begin
+        fill_word    <= '0;
+        record_start <= 1'b1;
+        record_end   <= 1'b0;
+        if (fill_end) begin
+          fill_end   <= 1'b0;
+          seal_armed <= fill_records == 6'd31;
+        end
       end
     end
   end

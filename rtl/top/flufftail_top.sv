@@ -679,6 +679,7 @@ module flufftail_top
   logic [31:0] res_word;
   logic [1:0]  res_tag;
   logic        result_open, result_cut, result_flush_q;
+  logic        res_flush;
 
   // A flush loses the words of a record that had already entered, so the
   // rest of that record is dropped at the write side, at the FIFO's pace,
@@ -701,7 +702,7 @@ module flufftail_top
     .wr_ready(result_ready),
     .wr_data({sched_sheet[1:0], result_last, result_word}), .wr_count(), .wr_flush(result_flush),
     .rd_clk(sys_clk), .rd_rst(rst_results_sys), .rd_valid(res_valid), .rd_ready(res_ready),
-    .rd_data({res_tag, res_last, res_word}), .rd_flush()
+    .rd_data({res_tag, res_last, res_word}), .rd_flush(res_flush)
   );
 
   // HOST BRIDGE
@@ -755,7 +756,7 @@ module flufftail_top
     .host_rd_valid, .host_rd_data, .host_rd_last,
     .ring_cmd_valid(mem_cmd_valid[0][3]), .ring_cmd_ready(mem_cmd_ready[0][3]), .ring_cmd(mem_cmd[0][3]),
     .ring_wr_valid(mem_wr_valid[0][3]), .ring_wr_ready(mem_wr_ready[0][3]), .ring_wr_data(mem_wr_data[0][3]),
-    .res_valid, .res_ready, .res_word, .res_last, .res_tag, .sched_idle(!sched_busy_sys),
+    .res_valid, .res_ready, .res_word, .res_last, .res_tag, .res_flush, .sched_idle(!sched_busy_sys),
     .sheet_sent(sheet_sent_sys),
     .mac_address(mac_address_sys), .ip_address(ip_address_sys), .udp_port(udp_port_sys),
     .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present, .busy_drops,

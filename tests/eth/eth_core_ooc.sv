@@ -77,12 +77,13 @@ module eth_core_ooc
   logic        res_valid, res_ready, res_last;
   logic [31:0] res_word;
   logic [1:0]  res_tag;
+  logic        res_flush;
 
   async_fifo #(.WIDTH(35), .DEPTH(512), .OUTPUT_REG(1'b1)) result_fifo (
     .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_valid(result_valid), .wr_ready(result_ready),
     .wr_data(result_data), .wr_count(), .wr_flush(),
     .rd_clk(sys_clk), .rd_rst(rst), .rd_valid(res_valid), .rd_ready(res_ready),
-    .rd_data({res_tag, res_last, res_word}), .rd_flush()
+    .rd_data({res_tag, res_last, res_word}), .rd_flush(res_flush)
   );
 
   eth_core core (.*);

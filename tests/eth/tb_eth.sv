@@ -49,7 +49,7 @@ module tb_eth #(
     .host_cmd_valid, .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data,
     .host_rd_valid, .host_rd_data, .host_rd_last,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
-    .res_valid, .res_ready, .res_word, .res_last, .sheet_sent,
+    .res_valid, .res_ready, .res_word, .res_last, .res_flush(1'b0), .sheet_sent,
     .mac_address(48'h02_00_00_00_00_01), .ip_address(32'hC0A8_0132), .udp_port(16'd18247),
     .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present,
     .busy_drops, .records_sent, .ring_writes, .table_live, .table_refusals);

@@ -76,9 +76,13 @@
   // PORT PROBES
   // Every handshake at a domain boundary is sampled on its own clock. A port
   // is in reset while the logic on its own side is, or the far side has been
-  // for three edges of this clock. The far side's reset reaches a FIFO side
-  // through its two-flop flag, so a transfer in those three edges is counted
-  // apart as accepted into a flush and lost, and listed in the test's log.
+  // for five edges of this clock. The far side's reset reaches a FIFO side
+  // through the far side's ask flop, the two-flop flag and this side's hold
+  // flop (async_fifo, READ SIDE FLUSH), at most one far clock period and
+  // three edges of this clock, and every clock pair here is within 1.25 of
+  // each other's period. A transfer in those edges is counted apart as
+  // accepted into a flush and lost, and listed in the test's log; a record
+  // that the packer took part of then is dropped at the flush.
   // The in-reset rule is checked from time zero in every test, power-up
   // included. +plant_port=N makes port N show a transfer on every edge in
   // reset, to see its check fail.
@@ -89,7 +93,7 @@
 
   string   port_name [PORTS];
   int      port_rule [PORTS];
-  bit [2:0] port_far_delay [PORTS];
+  bit [4:0] port_far_delay [PORTS];
   bit      port_held [PORTS];
   int      port_violations [PORTS];
   int      port_flush_transfers [PORTS];
@@ -112,8 +116,8 @@
   function automatic void port_check(input int index, input bit near_reset, input bit far_reset, input bit valid,
                                      input bit ready, input logic [3:0] tag);
     bit far_seen, in_reset, transfer;
-    far_seen = far_reset && port_far_delay[index] == 3'b111;
-    port_far_delay[index] = {port_far_delay[index][1:0], far_reset};
+    far_seen = far_reset && port_far_delay[index] == 5'b11111;
+    port_far_delay[index] = {port_far_delay[index][3:0], far_reset};
     in_reset = near_reset || far_seen;
     port_edges[index]++;
     // A flop set asynchronously by a reset that is high from time zero sees
@@ -195,7 +199,7 @@
       return;
     end
     port_check(index, near_reset, far_reset, valid, ready, tag);
-    port_quiet[index] = port_far_delay[index] == 3'b000 && !port_held[index] && !port_waiting[index]
+    port_quiet[index] = port_far_delay[index] == '0 && !port_held[index] && !port_waiting[index]
                         && port_releases[index] == 0;
   endfunction
 
