@@ -1063,10 +1063,13 @@ abort bound. The commits named are those of the run that gave the result.
        0x00010001); passes on 199ba02
    * - ``top_seq_engine_reset_mid_record``
      - The resets of ``top_seq_engine_reset_trigger``, the first one asked
-       for after word 0 of sheet 0's third record entered the result FIFO
-       (``+seq_cut_word=N`` asks after word N - 1): every record at the
-       host whole and equal to the model, and the result FIFO's read side
-       empty while engine_clk is in reset.
+       for after word 2 of sheet 0's third record entered the result FIFO
+       (``+seq_cut_word=N`` asks after word N - 1; the default is 3): every
+       record at the host whole and equal to the model, and the result
+       FIFO's read side empty while engine_clk is in reset. Until the
+       commit after 9514ff2 the default asked after word 0, where the cut
+       record is still wholly in the FIFO, so the CI run did not reach the
+       packer's drop (line coverage of the 9514ff2 release run).
      - exists
      - fails on the RTL of 23c626a with each aim run: after word 0 the
        reset lands after word 2 and the read side still offers a word

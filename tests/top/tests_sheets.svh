@@ -322,10 +322,12 @@
         wait (seq_first_record_at.exists(0));
         if (seq_cut_aim) begin
           // the request takes a ctrl_clk edge and the reset copies an
-          // engine_clk edge, so asking after word 0 of a record lands the
-          // reset a few words into it
-          // (+seq_cut_word=N asks after word N - 1 instead)
-          int ask_word = 1;
+          // engine_clk edge, so asking after word 2 of a record lands the
+          // reset after word 4, when the packer already holds words of it
+          // (+seq_cut_word=N asks after word N - 1 instead). Asked after
+          // word 0, the whole cut record is still in the FIFO and no
+          // partial record reaches the packer.
+          int ask_word = 3;
           void'($value$plusargs("seq_cut_word=%d", ask_word));
           while (!(seq_records_seen >= 2 && seq_word_index == ask_word)) @(posedge dut.engine_clk);
         end else begin
