@@ -290,6 +290,15 @@ the builds among their results. The rows below are the simulation runs.
        result port in and right after its reset.
      - exists
      - pass
+   * - ``records cut by a result FIFO flush are dropped and sent whole
+       after it`` (eth-test)
+     - A job record cut after four words and an end-of-sheet record cut
+       after two, each followed by a flush of the result FIFO's read side
+       and then sent whole: the host gets every record once, whole and in
+       order.
+     - exists
+     - pass; fails with the packer's drop disabled (the fourth record
+       carries the fifth record's words)
    * - ``directed case NAME`` (eth-test)
      - The nine directed cases of ``tests/cases/host_protocol`` replayed on
        the bridge with the 2 ms end packet repeats.

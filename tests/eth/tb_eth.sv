@@ -34,6 +34,7 @@ module tb_eth #(
   mem_cmd_t    ring_cmd;
   logic [31:0] ring_wr_data;
   logic        res_valid = 1'b0, res_ready, res_last = 1'b0;
+  logic        res_flush = 1'b0;     // the result FIFO's read side flushing, as on an engine_clk reset
   logic [31:0] res_word = '0;
   logic        sheet_sent;
   logic [31:0] rx_frames, rx_errors, rx_drops, tx_frames, busy_drops, records_sent, ring_writes;
@@ -49,7 +50,7 @@ module tb_eth #(
     .host_cmd_valid, .host_cmd_ready, .host_cmd, .host_wr_valid, .host_wr_ready, .host_wr_data,
     .host_rd_valid, .host_rd_data, .host_rd_last,
     .ring_cmd_valid, .ring_cmd_ready, .ring_cmd, .ring_wr_valid, .ring_wr_ready, .ring_wr_data,
-    .res_valid, .res_ready, .res_word, .res_last, .res_flush(1'b0), .sheet_sent,
+    .res_valid, .res_ready, .res_word, .res_last, .res_flush, .sheet_sent,
     .mac_address(48'h02_00_00_00_00_01), .ip_address(32'hC0A8_0132), .udp_port(16'd18247),
     .rx_frames, .rx_errors, .rx_drops, .rx_overflow_seen, .tx_frames, .rx_clock_present,
     .busy_drops, .records_sent, .ring_writes, .table_live, .table_refusals);
@@ -232,6 +233,31 @@ module tb_eth #(
     @(negedge sys_clk);
     res_valid <= 1'b0;
     res_last  <= 1'b0;
+  endtask
+
+  // The first words of a record only, which the packer takes and the host
+  // must never see, then a flush of the result FIFO's read side as an
+  // engine_clk reset makes it (no word offered while it lasts).
+  task automatic push_cut_record(input logic [31:0] words [8], input int count);
+    for (int w = 0; w < count; w++) begin
+      @(negedge sys_clk);
+      res_valid <= 1'b1;
+      res_word  <= words[w];
+      res_last  <= 1'b0;
+      #1;
+      while (!res_ready) begin
+        @(negedge sys_clk);
+        #1;
+      end
+      @(posedge sys_clk);
+    end
+    @(negedge sys_clk);
+    res_valid <= 1'b0;
+    repeat (2) @(negedge sys_clk);
+    res_flush <= 1'b1;
+    repeat (6) @(negedge sys_clk);
+    res_flush <= 1'b0;
+    repeat (2) @(negedge sys_clk);
   endtask
 
   task automatic push_sheet(input int sheet, input int jobs, input int gap_cycles);
@@ -920,6 +946,39 @@ module tb_eth #(
     finish_test("result port refuses with three packets waiting for the ring and loses nothing", errors_before, ok);
   endtask
 
+  // PARTIAL RECORDS
+  // A job record cut after four words and an end-of-sheet record cut after
+  // two, each followed by a flush and then sent whole: the host gets every
+  // record once, whole and in order.
+  task automatic test_partial_record();
+    int errors_before = host.errors;
+    int sheet, sent_before;
+    logic [31:0] words [8];
+    bit ok;
+
+    sheet = int'(dut.core.results.sheet_count);
+    sent_before = sheets_sent;
+    for (int j = 0; j < 5; j++) begin
+      for (int w = 0; w < 8; w++) words[w] = {8'(sheet), 8'(j), 8'(w), 8'h5A ^ 8'(j * 5 + w)};
+      words[0] = {2'b00, 6'd0, 8'd0, 16'(j)};
+      if (j == 3) push_cut_record(words, 4);
+      push_record(sheet, words);
+    end
+    words = '{default: 32'h0};
+    words[0] = {2'b10, 14'd0, 16'(sheet)};
+    words[1] = {16'd0, 16'd5};
+    push_cut_record(words, 2);
+    push_record(sheet, words);
+    write_expected(sheet, $sformatf("%s/expected_sheet%0d.hex", out_dir, sheet));
+    host.collect_sheet(sheet, 2000);
+    host.write_records(sheet, $sformatf("%s/records_sheet%0d.out", out_dir, sheet));
+    host.compare_files($sformatf("%s/records_sheet%0d.out", out_dir, sheet),
+                       $sformatf("%s/expected_sheet%0d.hex", out_dir, sheet));
+    host.ack_sheet(sheet);
+    ok = sheets_sent == sent_before + 1;
+    finish_test("records cut by a result FIFO flush are dropped and sent whole after it", errors_before, ok);
+  endtask
+
   string directed_dir;
 
   task automatic run_directed(input string directory);
@@ -974,6 +1033,7 @@ module tb_eth #(
     test_repeat_order();
     test_lookup_order();
     test_result_backpressure();
+    test_partial_record();
 
     if (host.gap_errors != 0 || host.fcs_errors != 0) begin
       $display("FAIL board frames: %0d short gaps, %0d bad frames", host.gap_errors, host.fcs_errors);
