@@ -84,58 +84,64 @@ content of its inputs changes.
 
 ## Release 2.1 (upgrade image)
 
-Release 2.1 is the upgrade image of commit 16d8640 (VERSION 0x00030201,
-boot address 0): the curvature term of 2.0 with one end-of-sheet record
-for every trigger that opens acquisition, frame size in shadow registers
-carried with the sheet (FRAME_SIZE), job table writes into a live buffer
-refused (TABLE_LIVE, TABLE_REFUSALS), round-robin issue to the engines
-with a turn bit per engine, and the upgrade image's own boot and install
-at the top level (specification, sections *Sheet records* to *Release
-2.1*; design review M1 to M3). The golden image stays release 1.0. The
-figures in the table come from one `make release` of 16d8640 in a fresh
-clone with an empty build folder and no allow-fail option, record
-*Release 2.1* (runs/release-2.1.md), except where a row names another
-commit. Commits after 16d8640 change documents and testbench files only
-(61be2ba: the netlist bench; 34f0c04: the bench's largest file compiled
-at -O0).
+Release 2.1 is the upgrade image of commit 23c626a, seed 3 (VERSION
+0x00030201, boot address 0): the curvature term of 2.0 with one
+end-of-sheet record for every trigger that opens acquisition, frame size in
+shadow registers carried with the sheet (FRAME_SIZE), job table writes into
+a live buffer refused (TABLE_LIVE, TABLE_REFUSALS), round-robin issue to
+the engines with a turn bit per engine, and the upgrade image's own boot
+and install at the top level (specification, sections *Sheet records* to
+*Release 2.1*; design review M1 to M3). The golden image stays release 1.0.
+Every figure in the table comes from one `make release` of 23c626a in a
+fresh clone with an empty build folder and no allow-fail option, 133 min
+04 s, all 26 parts passed (record *Release 2.1*, runs/release-2.1.md),
+except where a row names another run.
 
-The run had not ended when the record was written and was not continued
-past it: the field-limit region, line coverage and the release target's own
-checks are open for 2.1. Met: the golden image rebuilt with its hash, sys_clk on all four seeds, every clock and
-hold on seeds 3 and 4, every unit out of context, the full-size sheet flat
-and curved, the abort bound at full size, accuracy, the Murphi models, the
-path profile's agreement, the crossing, I/O and floorplan checks (by hand
-on the release build), every CI check of the release's CI part, and M1 to
-M3 each with its tests. Not met: the committed seed 1 misses engine_clk,
-so the sign-off rule of the committed seed and one other fails, and the
-netlist smoke part failed to build in the run (passes on 61be2ba).
+Met: every clock and hold on all four seeds, every unit a third above its
+clock out of context, the path profile's agreement with nextpnr, the full
+sheet and the rate runs at full size flat and with the largest allowed
+bow, the abort bound at full size, R2, R10, line coverage with flash_unit
+reached, the netlist smoke test, the four-state run, accuracy flat and
+curved, the Murphi models, the crossing, I/O, floorplan and
+unchanged-constraint checks on the committed seed, the golden image's
+hash, and M1 to M3 each with its tests. Open: the items under *Known
+issues*, first among them the record fault of an engine_clk reset inside a
+record, which release 2.1 has and the tree after it fixes.
 
-The CI figure: no clean-clone run of the final tree was timed. `.ci/run`'s
-test command on a clean clone of 09d714e took 45 min 12 s beside four
-place-and-route runs and failed only on the flash unit test's Icarus build
-(fixed in 87d0eb6); the release run's CI part on 16d8640 passed in
-46 min 04 s beside eleven other parts. Both include the 40-minute bench
-build that 34f0c04 cuts to about 7 minutes, so the 20-minute aim is not
-shown to be met on any run (open).
+After 23c626a the tree changes the image: 9514ff2 drops a partly taken
+record when the result FIFO flushes (found by
+`top_seq_engine_reset_mid_record` while the release run went on), and its
+own release run is in the record's section *After the release*. That
+image still reports VERSION 0x00030201. The other commits after 23c626a
+change tests and documents only.
+
+The CI figure: `.ci/run` on a clean checkout of 08f61b7 with `CI=true`
+and an empty HOME passed in 10 min 22 s; the release run's CI part on
+23c626a passed in 39 min 11 s beside eleven other parts. No clean-checkout
+CI run of 23c626a or of the tree after it was timed here.
 
 | Target | State | Record |
 |---|---|---|
-| every clock and hold on the committed seed and one other, four reported | not met: committed seed 1 misses engine_clk (105.98 MHz against 112.51), seed 2 misses it by 0.14 MHz (112.37); seeds 3 (133.21, 117.29 MHz) and 4 (127.37, 121.39 MHz) meet every clock; sys_clk met on all four seeds; no hold violation; 50,380 LUT4, 49,673 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.1.md |
-| every unit a third above its clock out of context | met on every seed run, the tile distribution 156.62 to 160.80 MHz on engine_clk against 150 (three seeds); the bridge, flash unit and bad-line map on two seeds | runs/release-2.1.md |
-| path profile agrees with nextpnr | met: sys_clk 128.49 and engine_clk 105.98 MHz on seed 1, equal to nextpnr; 49 cell arcs checked, 0 differ (run by hand on the release build) | runs/release-2.1.md |
+| every clock and hold on all four seeds, committed seed 3 | met: sys_clk 135.30 / 139.98 / 135.23 / 133.37 MHz and engine_clk 129.48 / 120.71 / 120.99 / 115.87 MHz on seeds 3 / 1 / 2 / 4 against 125 and 112.51; no hold violation; 50,369 LUT4, 49,676 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.1.md |
+| every unit a third above its clock out of context | met on every seed run; lowest the tile distribution 156.62 MHz engine_clk (150) and the bridge 169.84 MHz sys_clk (167) | runs/release-2.1.md |
+| path profile agrees with nextpnr | met: 135.30 and 129.48 MHz on seed 3, equal to nextpnr; 46 cell arcs checked, 0 differ | runs/release-2.1.md |
+| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list equal to f7bffcd, 42 ports and 2 PLLs equal to f7bffcd's netlist | runs/release-2.1.md |
+| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seed 3 sha256 8eb55f1d...0e3693 | runs/release-2.1.md |
 | 98% of tie-points within a quarter pixel | met: curved sheets 99.11% (labels bending with their translation), the 2.0 fixed-bend sheets 98.26%, flat 99.13%; affine-only 57.26% | runs/release-2.1.md, model/README.rst |
-| every sheet ends with one record; frame size at the next sheet (M1); live job tables refused (M2); round-robin issue (M3) | met in CI: the sheet, size, table and fairness tests of the test plan pass on the 2.1 tree and fail on 9a5c35e (where they can); `top_s7_claim_during_repeat` lands its aim, known_misses.txt is empty | doc/test_plan.rst, doc/design_review.rst |
-| abort to end of sheet within the specification's bound | met: 169.6 us on short frames (CI) and 592.8 us on a full one-sided sheet against 1.5 ms (199ba02) | doc/test_plan.rst |
-| the upgrade image's own boot and install, power cycles into the golden image | met in CI: 3 upgrade-bench tests and 4 golden-bench tests on the saved flash | doc/test_plan.rst |
-| Murphi models | met: 1,387,978, 2,716,020 and 514,465 states, no error | runs/release-2.1.md |
-| netlist smoke test | met on 61be2ba (top_short on the netlist; 6 primitive checks, 12 of 12 model faults); the release part failed to build on the boot tests' forced net | runs/release-2.1.md |
-| a planted fault caught in every new line group | met: rows 31 to 39 caught (31, 34 and 39 by lint only); row 7 missed | runs/mutants.md |
+| every sheet ends with one record; frame size at the next sheet (M1); live job tables refused (M2); round-robin issue (M3) | met in CI: the sheet, size, table and fairness tests of the test plan pass and fail on 9a5c35e (where they can) | doc/test_plan.rst, doc/design_review.rst |
 | full-size sheet, flat and with the largest bow | met: end packet 12.870 and 13.010 ms after the last line (16 ms), 900 of 900 CURVED | runs/release-2.1.md |
-| CI checks in the release | met: 62 of 62 top-level tests, 4 boot tests on the golden image's RTL, the boot chain 3 and 4 of 4, 603 Python tests, every unit test, 35 of 35 planted faults, four-state run 0 errors in 66,462 checks | runs/release-2.1.md |
-| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seeds 3 and 4 sha256 2765adb1...7c75ba and abcd2f80...23ff606 | runs/release-2.1.md |
+| abort to end of sheet within the specification's bound | met: 592.8 us on a full one-sided sheet against 1.5 ms | runs/release-2.1.md |
+| 50 sheets a second at full size, flat and with the largest bow | met: even and one-sided bit-exact, last record at most 13.913 ms after the last line; channel A one-sided 72.2% flat, 72.3% curved against the plan's estimate of about 74%; one of four curved claim aims missed (the test passes on the other) | runs/release-2.1.md |
 | host latency (R2), flat and curved | met: worst 2,327 cycles against 7,000 | runs/release-2.1.md |
-| 50 sheets a second at full size, flat and with the largest bow | met: even and one-sided bit-exact, last record at most 13.913 ms after the last line; channel A one-sided 72.2% flat, 72.3% curved; one of four curved claim aims missed (the test passes on the other) | runs/release-2.1.md |
-| R10 field limit, line coverage | open: not finished in the release run of 16d8640 (2.0 passed them, record *Release 2.0*) | runs/release-2.1.md |
+| field-limit region (R10) | met: every record bit-exact over 160 ms (7,389 s) | runs/release-2.1.md |
+| 90% line coverage of the upgrade RTL, flash_unit reached | met: 97.3% (5,000 of 5,138 lines), flash_unit.sv 91.0% | runs/release-2.1.md |
+| smoke test on the upgrade netlist | met: top_short passes; 6 of 6 primitive checks, 12 of 12 model faults caught | runs/release-2.1.md |
+| no unknown control output after reset (Icarus) | met: 0 errors in 66,462 checks | runs/release-2.1.md |
+| host protocol model-checked | met: requests 1.39 M states, results 2.72 M, pipeline 0.51 M | runs/release-2.1.md |
+| crossings, I/O cells, floorplan on the committed seed | met: routed crossing check (held bitmap 6.202 to 7.150 ns against 16.0), 59 taps, 2.500 ns pad clock, every engine's hard blocks in its region | runs/release-2.1.md |
+| the upgrade image's own boot and install, power cycles into the golden image | met in CI: 3 upgrade-bench tests and 4 golden-bench tests on the saved flash | doc/test_plan.rst |
+| a planted fault caught in every new line group | met: rows 31 to 39 caught (31, 34 and 39 by lint only), 35 of 35 active rows in the release's CI part; row 7 missed | runs/mutants.md |
+| an engine_clk reset inside a record | not met by release 2.1 (records shift at the host); met on 9514ff2 and later (`top_seq_engine_reset_mid_record`, the bridge's cut-record test) | runs/release-2.1.md |
 
 ## Release 2.0 (upgrade image)
 
@@ -263,21 +269,23 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 
 ### Upgrade image (release 2.1 tree)
 
-- The committed seed 1 of the release run of 16d8640 misses engine_clk
-  (105.98 MHz against 112.51) and seed 2 misses it by 0.14 MHz; seeds 3
-  and 4 meet every clock, and sys_clk is met on all four. Both misses are
-  the job table buffer bit (`read_slot` of the bad-line map), held through
-  a sheet, whose net from the scheduler's side to the map took 4.35 ns on
-  seed 1. A registered copy in the map is the next change; it needs the
-  scheduler to read no bitmap word in its first cycle. Seed 1 was chosen
-  as the committed seed before the run because it alone had met every
-  clock in the two routings before (record *Release 2.1*, five routings
-  and their causes). The remaining sys_clk paths are routing-dominated:
-  channel A's `burst_kept` loop through the controller's write take, and
-  the result FIFO's word into the packer's seal.
-- The field-limit region and the line coverage
-  of the 2.1 RTL have no result on the 2.1 tree,
-  because the release run had not finished when its record was written.
+- Release 2.1 (23c626a) shifts the records at the host when an
+  engine_clk reset (RESET_CTRL bit 3) comes while the result packer holds
+  part of a record: the result FIFO flushes and the packer kept the words
+  it had, so the next record's words filled it (sheet 0 job 2 carried the
+  next record's first word in `top_seq_engine_reset_mid_record`). The tree
+  after it drops such a record (9514ff2), tested at the top level and in
+  the bridge bench, but that image reports VERSION 0x00030201 like release
+  2.1 and has no completed release run of its own (record *Release 2.1*,
+  section *After the release*). A cut end-of-sheet record was tested in the
+  bridge bench only.
+- The release's thinnest timing margins are engine_clk on seed 4 (115.87
+  MHz against 112.51, the scheduler's reset copy into its state enables
+  across 7.52 ns of routing) and, after 9514ff2, engine_clk on the
+  committed seed 3 (115.30 MHz). The paths near the limit are
+  routing-dominated: the bad-line map's queue and count, the host
+  protocol's next state, the tile distribution into the engines, and channel
+  A's write take into its controller.
 - The testbench's main initial block, with every test group's body task
   inlined, is one generated file of 25 Mbyte (317,343 lines in one
   coroutine); at -O1 it took about 40 minutes to build. 34f0c04 compiles
@@ -311,12 +319,12 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   aborts is not checked.
 - `top_seq_three_handoffs_abort` depends on a tight aim (sheets 2 and 3
   without frames, a 20 us half deadline), and the long engine_clk resets of
-  the sheet tests force an internal net besides writing RESET_CTRL. A first
-  version of `top_seq_engine_reset_trigger` on 9a5c35e, whose reset landed
-  about 50 ns after the first word of a record entered the result FIFO,
-  misaligned the records at the host (sheet 0 job 6 word 1 carried the next
-  record's word 0); that case was not run on 2.1, and the test now aims
-  its resets between records.
+  the sheet tests force an internal net besides writing RESET_CTRL.
+  `top_seq_engine_reset_mid_record` was run with five aims (the reset cut
+  after words 2 to 6) by hand; the CI runs one. The port checks now give a
+  far-side reset five edges to reach a FIFO side, two more than before,
+  from the FIFO's own flops; a transfer in those edges is counted and
+  printed, not failed.
 - The fairness tests probe the scheduler's slot state by name and
   encoding. `top_fair_channel_order` passes on 2.0 too (the order was
   already kept) and sees few queued requests on channel A.
@@ -345,7 +353,7 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   shift, the alignment and the sx delay still have no row.
 - The largest allowed bow adds one G0 tile row on most templates and two
   on a few, not the plan's three, so the curved one-sided rate run reaches
-  72.3% of channel A's bus in the release run of 16d8640 (72.2% flat),
+  72.3% of channel A's bus in the release run of 23c626a (72.2% flat),
   not the plan's estimate of about 74%.
 - `top_curved_engine_reset` lands with curved contexts busy by timing, not
   by construction.
@@ -355,7 +363,7 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 - The claim behind a repeat in the full-length rate runs is aimed within
   about 7 us, and the curved rate scenarios give sheet 1 sheet 0's frames,
   so a stale-result fault between sheets 0 and 1 would not show in them.
-  In the release run of 16d8640 the aim on sheet 2 of
+  In the release runs of 16d8640 and 23c626a the aim on sheet 2 of
   `top_rate_even_curved` missed (its first record came 1.996 ms after the
   repeat choice); the run passes on sheet 1's aim.
 - The curvature proof takes the multiplier primitive's product as given
