@@ -115,10 +115,14 @@ own release run is in the record's section *After the release*. That
 image still reports VERSION 0x00030201. The other commits after 23c626a
 change tests and documents only.
 
-The CI figure: `.ci/run` on a clean checkout of 08f61b7 with `CI=true`
-and an empty HOME passed in 10 min 22 s; the release run's CI part on
-23c626a passed in 39 min 11 s beside eleven other parts. No clean-checkout
-CI run of 23c626a or of the tree after it was timed here.
+The CI figure: `.ci/run` on a clean clone of 00e27d8 (the tree after
+the release, with the packer's drop, and this record's first version)
+with `CI=true` and an empty HOME passed in 10 min 45 s (the test command
+643 s) while one place and route ran beside it: 63 of 63 top-level tests
+on the upgrade image, 4 of 4 boot tests on the golden image's RTL, the
+boot chain 3 and 4 of 4, 603 Python tests, every unit test (the bridge's
+37 of 37) and 35 of 35 active planted faults. The release run's CI part
+on 23c626a passed in 39 min 11 s beside eleven other parts.
 
 | Target | State | Record |
 |---|---|---|

@@ -421,9 +421,9 @@ db22651e348d3ae777ae1c7b5f9c0fa5e30646a4db8d3ba6d70a4ece02209383.
 ## Not run or not shown
 
 - The CI part's figure of this run is 39 min 11 s beside eleven other
-  parts. `.ci/run` on a clean checkout of 08f61b7 with `CI=true` and an
-  empty HOME passed in 622 s (10 min 22 s); no such run was made of
-  23c626a.
+  parts. `.ci/run` on a clean clone of 00e27d8 (after the release, with
+  the packer's drop) with `CI=true` and an empty HOME passed in 10 min 45 s
+  (test command 643 s); no such run was made of 23c626a itself.
 - Hold of the upgrade image is read from nextpnr's routed analysis only.
 - The wall times were taken with up to twelve parts side by side on 15
   cores, and from 07:20 beside the second release run.
