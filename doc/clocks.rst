@@ -313,8 +313,14 @@ bounded by the latest routed arrival at its read register, or left untimed
 where its row's bound is none. Paths from pins and PLL lock outputs are not
 timed.
 
+``doc/cdc.rst`` is generated from the netlist and the routed report of
+seed 3 of the release 2.1 run of 23c626a, which passes the check. There the
+worst Gray skew is 1.008 ns and the longest Gray bit 2.250 ns, both on the
+camera event counters into ctrl_clk (against 20 ns), and the held bitmap
+arrives within 6.202 to 7.150 ns against 16.0 ns.
+
 Seed 3 of the release run on commit f7bffcd passes the check with its
-routed report, and ``doc/cdc.rst`` is generated from it. Its worst Gray skew
+routed report. Its worst Gray skew
 is 0.654 ns, on the return FIFO read pointer of tile channel 1 into sys_clk,
 and its longest Gray bit takes 1.790 ns, on the pixel FIFO write pointer of
 camera A into sys_clk, both against 8.0 ns. The held scheduler start fields

@@ -297,8 +297,9 @@ The release target ran each check on seed 3 with its routed report:
     floorplan: every engine's RAMs and multipliers in its region, the middle units' hard blocks in the middle box
     check_unchanged: PASS against f7bffcd
 
-The crossing table in doc/cdc.rst is still generated from a routing of
-13f4324 (its own note says so) and was not regenerated from this run.
+doc/cdc.rst was generated from this run's netlist and seed 3's routed
+report after the run (`scripts/check_cdc.py` with the options of `make
+cdc-doc`, run in the release clone), and its note says so.
 
 ## Earlier release run
 
@@ -431,5 +432,4 @@ db22651e348d3ae777ae1c7b5f9c0fa5e30646a4db8d3ba6d70a4ece02209383.
   images (`scripts/path_profile.py` with the arc delays of
   `flow/arc_delays.py`); the release target profiles the committed seed
   only.
-- doc/cdc.rst was not regenerated from this run.
 - No figure here comes from hardware.
