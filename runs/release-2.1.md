@@ -395,10 +395,10 @@ beside the run above):
 | floorplan-check | not started: the checks follow every part | |
 | unchanged-check | not started: the checks follow every part | |
 
-When this record was written the run had not ended: seed 2's router had
-been at 97 to 181 overused wires for over an hour (the last thousand
-iterations took 860 s), and the checks on the routed committed seed run
-only after every part. Seeds 3, 1 and 4 meet every clock and hold:
+When this record was last updated (10:03 UTC) the run had not ended:
+seed 2's router had been between 45 and 181 overused wires for about two
+hours (349,000 iterations, the last thousand taking 1,957 s), and the
+checks on the routed committed seed run only after every part. Seeds 3, 1 and 4 meet every clock and hold:
 
 | Clock | Constraint (MHz) | Seed 3, committed | Seed 1 | Seed 4 |
 |---|---|---|---|---|
