@@ -5,7 +5,7 @@ package eth_pkg;
   localparam int MIN_FRAME   = 64;     // with FCS
   localparam int MAX_FRAME   = 1518;   // with FCS, no VLAN tag
   localparam int IFG_BYTES   = 12;
-  localparam int ICMP_MAX_DATA = 512;  // echo data after the 8-byte ICMP header
+  localparam int ICMP_MAX_DATA = MAX_FRAME - 18 - 20 - 8;  // echo data of the largest frame
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 

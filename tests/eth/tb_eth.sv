@@ -399,19 +399,32 @@ module tb_eth #(
 
   task automatic test_ping();
     int errors_before = host.errors;
+    int sizes [6] = '{0, 100, 512, 513, 1000, 1472};
     octets_t frame;
     octets_t request;
-    bit ok;
-    request = host.echo_request(16'h4242, 16'd7, 100);
-    host.send_frame(request);
-    host.next_other_frame(20000, frame);
-    ok = frame.size() >= 14 + 20 + 8 + 100 && frame[23] == 8'd1 && frame[34] == 8'd0
-      && host.ones_sum(frame, 14, 20, 0) == 16'hFFFF
-      && host.ones_sum(frame, 34, 8 + 100, 0) == 16'hFFFF;
-    for (int i = 38; i < 42 + 100 && ok; i++) ok &= frame[i] == request[i];
-    // Echo data above 512 bytes is dropped.
-    host.send_frame(host.echo_request(16'h4242, 16'd8, 600));
-    host.next_other_frame(20000, frame);
+    bit ok = 1'b1;
+    foreach (sizes[n]) begin
+      request = host.echo_request(16'h4242, 16'(n), sizes[n]);
+      host.send_frame(request);
+      host.next_other_frame(40000, frame);
+      if (!(frame.size() >= 14 + 20 + 8 + sizes[n] && frame[23] == 8'd1 && frame[34] == 8'd0
+            && host.ones_sum(frame, 14, 20, 0) == 16'hFFFF
+            && host.ones_sum(frame, 34, 8 + sizes[n], 0) == 16'hFFFF)) begin
+        $display("ping: no good reply to %0d data bytes (%0d bytes back)", sizes[n], frame.size());
+        ok = 1'b0;
+        continue;
+      end
+      for (int i = 38; i < 42 + sizes[n]; i++)
+        if (frame[i] != request[i]) begin
+          $display("ping: %0d data bytes, byte %0d is %02x, sent %02x", sizes[n], i, frame[i], request[i]);
+          ok = 1'b0;
+          break;
+        end
+    end
+
+    // One byte more is a giant.
+    host.send_frame(host.echo_request(16'h4242, 16'd9, 1473));
+    host.next_other_frame(40000, frame);
     ok &= frame.size() == 0;
     finish_test("ping", errors_before, ok);
   endtask
