@@ -133,8 +133,10 @@ Crossings
 
 Each crossing has one synchronizer, and the routed delay must meet the bound
 in the last column. A Gray-coded pointer or counter must keep both the skew
-between its bits and the longest bit's delay below one destination period,
-so that the destination never samples two steps at once. For a handshake the
+between its bits and the longest bit's delay below the shorter of the two
+clock periods. The source can step once per period of its own clock and the
+destination samples once per period of its own, so a longer skew lets the
+destination sample a code that is neither of two steps. For a handshake the
 data bits are held stable while a request crosses, and their routed delay
 must settle within one destination period, the least time that the two-flop
 request synchronizer takes. A bound of none is a single bit into a two-flop
@@ -144,9 +146,9 @@ synchronizer, whose routed delay is reported but not limited.
 Crossing                                      What                             Synchronizer                        Routed bound
 ============================================  ===============================  ==================================  ========================
 camera word clock to sys_clk                  pixel FIFO committed pointer     Gray pointer, two flops             skew and delay < 8.0 ns
-sys_clk to camera word clock                  pixel FIFO read pointer          Gray pointer, two flops             skew and delay < 10.0 ns
-camera word clock to ctrl_clk                 clock monitor count              4-bit Gray, two flops               skew and delay < 20.0 ns
-camera word clock to ctrl_clk                 line event counters (good, CRC,  16-bit Gray counters, two flops     skew and delay < 20.0 ns
+sys_clk to camera word clock                  pixel FIFO read pointer          Gray pointer, two flops             skew and delay < 8.0 ns
+camera word clock to ctrl_clk                 clock monitor count              4-bit Gray, two flops               skew and delay < 10.0 ns
+camera word clock to ctrl_clk                 line event counters (good, CRC,  16-bit Gray counters, two flops     skew and delay < 10.0 ns
                                               sync loss, dropped, width)
 camera word clock to ctrl_clk                 locked, training done, taps,     two flops, handshake snapshot       settle < 20.0 ns
                                               eyes, lane offsets, frame number
@@ -155,7 +157,7 @@ ctrl_clk to camera word clock                 frame width                      h
                                                                                line
 ctrl_clk to camera word clock                 receiver hold (reset)            ``reset_sync``                      none (one bit)
 engine_clk to sys_clk                         load requests, result records    ``async_fifo``                      skew and delay < 8.0 ns
-sys_clk to engine_clk                         tile and parameter words, load   ``async_fifo``, tagged with         skew and delay < 8.9 ns
+sys_clk to engine_clk                         tile and parameter words, load   ``async_fifo``, tagged with         skew and delay < 8.0 ns
                                               done, FIFO read pointers         engine, context, generation
 eth_rx_clk to sys_clk                         received frames                  ``async_fifo``                      skew and delay < 8.0 ns
 sys_clk to eth_rx_clk                         receive FIFO read pointer        ``async_fifo``                      skew and delay < 8.0 ns

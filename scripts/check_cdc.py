@@ -996,8 +996,20 @@ def read_clock_doc(path):
 
     clock_rows = parse_table(tables_in("Clocks"))
     known = set()
+    periods = {}
+    period = None
+    follows = False                     # a name list ending in a comma goes on in the next row
     for row in clock_rows:
-        known |= {name.strip() for name in row[0].split(",") if name.strip()}
+        names = {name.strip() for name in row[0].split(",") if name.strip()}
+        known |= names
+        match = re.match(r"^([0-9.]+) MHz\b", row[1]) if len(row) > 1 else None
+        if match:
+            period = 1000.0 / float(match.group(1))
+        elif not (follows and len(row) > 1 and not row[1]):
+            raise InputError(f"{path}: cannot read the frequency '{row[1] if len(row) > 1 else ''}' of {row[0]}")
+        for clock in names:
+            periods[clock] = period
+        follows = row[0].rstrip().endswith(",")
     crossing_rows = parse_table(tables_in("Crossings"))
     if not crossing_rows:
         raise InputError(f"{path}: empty crossing table")
@@ -1013,8 +1025,19 @@ def read_clock_doc(path):
             limit = None
         else:
             raise InputError(f"{path}: cannot read bound '{bound}'")
-        rows.append({"source": clock_set(source, known), "destination": clock_set(destination, known),
-                     "what": what, "synchronizer": synchronizer, "limit": limit, "text": crossing})
+        row = {"source": clock_set(source, known), "destination": clock_set(destination, known),
+               "what": what, "synchronizer": synchronizer, "limit": limit, "text": crossing}
+        # A Gray bus steps once per source cycle and is sampled once per
+        # destination cycle, so its bound is the shorter of the two periods.
+        if limit and any(word in synchronizer.lower() for word in ROW_KINDS["gray"]):
+            ends = {c for c in row["source"] | row["destination"] if c != "*"}
+            if "*" in row["source"] | row["destination"]:
+                ends |= known
+            shortest = min(periods.get(c, float("inf")) for c in ends)
+            if limit[1] > shortest + 1e-9:
+                raise InputError(f"{path}: bound {limit[1]:.1f} ns of '{crossing}' ({what}) is longer than "
+                                 f"the shorter clock period, {shortest:.3f} ns")
+        rows.append(row)
     return rows, known
 
 

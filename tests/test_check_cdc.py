@@ -254,6 +254,27 @@ def test_gray_skew_and_delay_bound(tmp_path):
     assert "longest 1.480 ns, bound skew and delay < 1.4 ns" in result.stdout
 
 
+@pytest.mark.parametrize("bound, code", [("skew < 10.0 ns", 0), ("skew < 12.0 ns", 2)])
+def test_gray_bound_within_the_shorter_period(tmp_path, bound, code):
+    clocks = (CASES / "clocks.rst").read_text().replace("skew < 1.0 ns", bound, 1)
+    (tmp_path / "clocks.rst").write_text(clocks)
+    command = [sys.executable, str(SCRIPT), str(CASES / "good_gray.json"), "--clocks", str(tmp_path / "clocks.rst")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    assert result.returncode == code, result.stdout + result.stderr
+    if code:
+        assert "bound 12.0 ns of 'clk_a to clk_b' (pointer) is longer than the shorter clock period, 10.000 ns" \
+            in result.stderr
+
+
+def test_unreadable_clock_frequency(tmp_path):
+    clocks = (CASES / "clocks.rst").read_text().replace("clk_b  50 MHz ", "clk_b  fast   ", 1)
+    (tmp_path / "clocks.rst").write_text(clocks)
+    command = [sys.executable, str(SCRIPT), str(CASES / "good_gray.json"), "--clocks", str(tmp_path / "clocks.rst")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    assert result.returncode == 2
+    assert "cannot read the frequency 'fast' of clk_b" in result.stderr
+
+
 def test_waived_held_field_is_bounded(tmp_path):
     code, output = run("bad_missing_sync.json", "--waivers", "waivers_good.txt",
                        "--report", "report_held_slow.json")
