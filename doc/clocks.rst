@@ -441,8 +441,9 @@ engine_clk         RESET_CTRL bit 3             engines, scheduler, the engine  
 camera A or B      RESET_CTRL bit 0 or 1, or    receiver, training state, word  CAM_STATUS shows the domain in reset
                    the clock monitor            aligner, both sides of the      and then relocking. The bound half
                                                 pixel FIFO                      closes with state 3, or state 1 for a
-                                                                                lost clock. RESET_COUNT counts only
-                                                                                the RESET_CTRL requests
+                                                                                lost clock. RESET_COUNT steps by one
+                                                                                for a RESET_CTRL request or a hold
+                                                                                of the clock monitor
 eth_rx_clk         the sys_clk reset            MAC receive, receive FIFO       frames arriving during it are lost
                    (``reset_sync``)             write side, RX counters         without a count
 =================  ===========================  ==============================  ======================================

@@ -52,9 +52,12 @@ any bit offset, nor across the boundary between idle and sync, so a search at
 every bit offset in idle cannot lock falsely. Once locked, the receiver only
 compares at its locked offsets.
 
-Inside a packet the receiver never looks for the sync word, because the packet
-length follows from the configured frame width. Pixel data that happens to
-contain the sync word is therefore safe. A header whose width field differs
+After the header the receiver no longer looks for the sync word, because
+the packet length follows from the configured frame width. Pixel data that
+happens to contain the sync word is therefore safe. A sync word that ends
+within the 8-byte header cuts the packet, which is dropped, and the new
+packet is taken. One that ends later is not seen, and the cut packet is
+judged by its width field and CRC. A header whose width field differs
 from the configured width makes the line bad (verdict 2), and the search for
 the next sync word starts right after that header. A CRC mismatch makes the
 line bad (verdict 1). A packet that the camera cut short is read to its full
@@ -175,6 +178,8 @@ the plain sum of P0 over the list. Word 11 is zero for a template without
 curvature, and the golden image ignores it. Bits 31:18 of word 11 are
 ignored by the upgrade image. The bounding boxes include the curvature term
 (specification, section *Curvature term*).
+
+Each list and each template descriptor lies inside one 512-word line slot.
 
 Job table
 ---------
@@ -310,8 +315,11 @@ Word  Search                       Region                  End of sheet
 
 Status codes (bits 3:0): 0 OK, 1 NO_CANDIDATE, 2 ABORTED at the compute
 deadline, 3 UNINSPECTED (its half was closed uninspected, job not run),
-4 TILE_TOO_LARGE, 5 BAD_JOB. Bit 4 is DAMAGED: a tile of the job covers a G0
-line that was bad or missing, or a G1 or G2 line derived from one. In the
+4 TILE_TOO_LARGE, 5 BAD_JOB. Bit 4 is DAMAGED: a tile that the job loaded
+covers a G0 line that was bad or missing, or a G1 or G2 line derived from
+one. A tile that is too large or empty is never loaded and never sets it. A
+job of a half closed uninspected reports UNINSPECTED, whatever else it would
+have reported (ABORTED or BAD_JOB). In the
 2.1 upgrade image it is also set on every ABORTED record of a sheet aborted
 at slot reuse (trigger N + 2), whose slot was being overwritten. Bit 5 is
 CURVED, on search records of the upgrade image only: the template's K is not

@@ -21,7 +21,11 @@ Network layer
 -------------
 
 * Ethernet II frames of at most 1,518 bytes, without VLAN tags. Frames with
-  a bad FCS, runts and giants are dropped in the receive path.
+  a bad FCS, runts, giants and frames with RX_ER during RX_DV are dropped in
+  the receive path and counted in RX_ERRORS.
+* A frame is taken after a preamble of any length, down to the SFD alone.
+  A preamble byte other than ``0x55``, or one with RX_ER, drops the frame
+  without a count.
 * ARP requests for ``IP_ADDR`` are answered. The board never sends an ARP
   request. Responses go to the source MAC of the request they answer, and
   result packets to the MAC captured with the current session.
@@ -139,7 +143,9 @@ Status  Name            Meaning
                         handed off and not ended, nothing written
 ======  ==============  ======================================================
 
-A REG_WRITE answered OK has been accepted by the register bus. A read of an
+A REG_WRITE answered OK has been accepted by the register bus. A MEM_WRITE
+answered OK has its words queued at the host port of each channel named,
+written before any later host request of that channel. A read of an
 unmapped register returns 0 with status OK, as on the register bus.
 
 Sequence rules

@@ -164,6 +164,8 @@ merged into a running reset therefore does not count again. A camera domain
 counts the resets begun by RESET_CTRL and those begun by its clock monitor.
 A sys_clk reset also makes each camera link resynchronize its pixel FIFO,
 which resets the link, and that reset is counted as the sys_clk reset only.
+A camera bit written together with bit 2 is merged into the sys_clk reset
+and counts as the sys_clk reset only.
 
 RESET_CTRL bits are self-clearing. A write that arrives through the host
 protocol takes effect only after its response has left, as the host protocol
@@ -428,7 +430,8 @@ Offset   Name            Access  Reset        Fields
 0x0510   ETH_STATUS      RO,     0            0 receive clock present, 1 eth_int_n low,
                          W1C                  2 receive FIFO overflow seen (W1C)
 0x0514   RX_FRAMES       RO      0            frames received with a good FCS
-0x0518   RX_ERRORS       RO      0            frames with a bad FCS, runts and giants
+0x0518   RX_ERRORS       RO      0            frames with a bad FCS, runts, giants and
+                                              frames with RX_ER during RX_DV
 0x051C   RX_DROPS        RO      0            frames dropped because the receive FIFO was
                                               full or both held frames were busy
 0x0520   TX_FRAMES       RO      0            frames sent

@@ -120,6 +120,24 @@ assumed above, or the budget must be redone for that pin.
 Refresh needs 4,096 AUTO REFRESH commands per 64 ms (A), one every 15.6 us or
 1,953 cycles, which with the precharge before it costs about 1% of the time.
 
+The controller counts the command timing in whole sys_clk cycles
+(parameters of ``sdram_ctrl``), which covers the -7 part's figures below. A
+part with a tRCD or tRP of 20 ns needs ``T_RCD`` and ``T_RP`` of 3.
+
+=================================  ==================  ======================
+Figure                             Assumed             Controller
+=================================  ==================  ======================
+ACTIVE to READ or WRITE, tRCD      15 ns (A)           2 cycles, 16 ns
+PRECHARGE to ACTIVE, tRP           15 ns (A)           2 cycles, 16 ns
+ACTIVE to PRECHARGE, tRAS          42 ns (A)           6 cycles, 48 ns
+ACTIVE to ACTIVE, one bank, tRC    60 ns (A)           8 cycles, 64 ns
+AUTO REFRESH period, tRFC          66 ns (A)           9 cycles, 72 ns
+ACTIVE to ACTIVE, two banks, tRRD  14 ns (A)           2 cycles, 16 ns
+write recovery, tWR                1 clock + 7 ns (A)  2 cycles, 16 ns
+LOAD MODE to command, tMRD         2 clocks (A)        2 cycles
+refresh interval                   15.6 us (A)         1,700 cycles, 13.6 us
+=================================  ==================  ======================
+
 RGMII
 -----
 
