@@ -6,9 +6,11 @@
 // a typical 256 Mbit SDR SDRAM at the -7 speed grade, taken from the Micron
 // data sheet "256Mb: x4, x8, x16 SDRAM", Electrical Specifications, AC
 // Operating Conditions, column -7E (tRCD, tRP, tRC, tRFC, tRRD, tWR, tAC,
-// tOH). tRAS is taken as 42 ns, longer than that column's 37 ns.
+// tHZ). tRAS is taken as 42 ns, longer than that column's 37 ns.
 // The refresh rule is 4,096 rows in 64 ms, as for a x32 part of 4,096 rows,
 // and the power-up wait is the usual 100 us.
+// The FPGA and board delays and tOH are the assumed figures of the I/O timing
+// note, section SDRAM.
 module sdram_model #(
   parameter string NAME       = "sdram",
   parameter int    CL         = 3,
@@ -24,7 +26,14 @@ module sdram_model #(
   parameter real   T_REF_GAP  = 15625.0,   // 64 ms / 4,096 rows
   parameter real   T_INIT     = 100000.0,
   parameter real   T_AC       = 5.4,
-  parameter real   T_OH       = 3.0
+  parameter real   T_OH       = 2.5,
+  parameter real   T_HZ       = 5.4,
+  // FPGA and board, ns
+  parameter real   PAD_PHASE  = 2.5,       // clk pin behind the FPGA's launch edge
+  parameter real   T_CO_MIN   = 2.5,       // FPGA output register to pad
+  parameter real   T_CO_MAX   = 5.0,
+  parameter real   TRACE_MIN  = 0.4,       // board trace, one way
+  parameter real   TRACE_MAX  = 0.7
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -141,6 +150,16 @@ module sdram_model #(
 
   // Data for a READ at edge n leaves tAC after edge n + CL - 1 and holds
   // until tOH after edge n + CL. DQM at edge n + CL - 2 masks the word.
+  //
+  // The clk pin and the commands reach the SDRAM after the FPGA's output
+  // delay and a board trace, and the data returns over another trace, so
+  // dq is driven here as the FPGA pins see it. Each word is driven only
+  // from its latest valid time to its earliest hold end, and as the inverted
+  // word while it may still change, so that a capture outside the budget's
+  // window takes a wrong word.
+  localparam real EARLY = T_CO_MIN + 2 * TRACE_MIN;
+  localparam real LATE  = T_CO_MAX + 2 * TRACE_MAX;
+
   typedef struct packed {
     logic [31:0] value;
     longint      due;
@@ -148,15 +167,43 @@ module sdram_model #(
 
   pending_read_t pending [$];
   realtime       last_edge = 0.0;
+  realtime       released = -1.0e9;       // end of the last read drive at the FPGA pins
+
+  // Each word runs in a process of its own, which keeps its value and mask
+  // to the end of its drive.
+  task automatic drive_word(input logic [31:0] value, input logic [3:0] mask, input bit follows,
+                            input realtime period);
+    #(EARLY + T_OH);
+    dq_drive  = ~value;
+    dq_enable = ~mask;
+    #(LATE + T_AC - EARLY - T_OH);
+    dq_drive  = value;
+    // A word that follows takes over the bus at this word's hold end.
+    if (!follows) begin
+      #(period + EARLY + T_OH - LATE - T_AC);
+      dq_drive  = ~value;
+      #(LATE + T_HZ - EARLY - T_OH);
+      dq_enable = 4'b0000;
+    end
+  endtask
 
   task automatic drive_reads(input realtime now);
     logic [3:0] mask;
+    bit follows;
+    realtime period;
+    period = now - last_edge;
     while (pending.size() != 0 && pending[0].due <= cycle) begin
       if (pending[0].due == cycle) begin
         mask = dqm_history[3'((cycle - 1) % 8)];
-        dq_drive  <= #(T_AC) pending[0].value;
-        dq_enable <= #(T_AC) ~mask;
-        dq_enable <= #(now - last_edge + T_OH) 4'b0000;
+        follows = pending.size() > 1 && pending[1].due == cycle + 1;
+        if (!follows) released = now + period + LATE + T_HZ;
+        fork
+          automatic logic [31:0] word = pending[0].value;
+          automatic logic [3:0]  word_mask = mask;
+          automatic bit          word_follows = follows;
+          automatic realtime     word_period = period;
+          drive_word(word, word_mask, word_follows, word_period);
+        join_none
       end
       void'(pending.pop_front());
     end
@@ -233,7 +280,10 @@ module sdram_model #(
     if (write) begin
       write_count++;
       last_write[b] = cycle;
-      if (dq_enable != 0) fail("WRITE while the SDRAM drives read data");
+      // The FPGA drives the write data from its output delay after the launch edge.
+      if (released > now - PAD_PHASE + T_CO_MIN)
+        fail($sformatf("WRITE data driven at the FPGA pins %s before the read data is released",
+                       ns(released - (now - PAD_PHASE + T_CO_MIN))));
       for (int i = 0; i < 4; i++)
         if (!dqm[i]) begin
           if ($isunknown(dq[8*i +: 8])) fail($sformatf("WRITE data byte %0d unknown", i));
