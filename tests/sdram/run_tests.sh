@@ -99,7 +99,7 @@ checks=$(grep -cE "^(PASS|FAIL) " "$log" 2>/dev/null)
 while read -r verdict line; do
   [ "$verdict" = PASS ]; record "tb_sdram $line" $?
 done < <(grep -E "^(PASS|FAIL) " "$log" 2>/dev/null)
-grep -q "^[0-9]* passed, 0 failed" "$log" 2>/dev/null && [ $status -eq 0 ] && [ "${checks:-0}" -ge 13 ]
+grep -q "^[0-9]* passed, 0 failed" "$log" 2>/dev/null && [ $status -eq 0 ] && [ "${checks:-0}" -ge 14 ]
 record "tb_sdram completed with ${checks:-0} checks" $?
 
 echo "$passed passed, $failed failed"

@@ -20,7 +20,7 @@ package tb_sdram_pkg;
   endfunction
 
   // PORT MODES
-  typedef enum int {IDLE, RANDOM, SATURATE, PACED, TILES} mode_t;
+  typedef enum int {IDLE, RANDOM, SATURATE, PACED, TILES, SCRIPT} mode_t;
 endpackage
 
 // Traffic source and checker of one arbiter port.
@@ -60,6 +60,7 @@ module port_driver
   real         credit = 0.0;
   int          tile_line = PRELOAD_FIRST_LINE, tile_rows_left = 0, tile_column = 0, tile_words = 0;
   int          pace_step = 0;
+  mem_cmd_t    script [$];                 // commands of SCRIPT mode, in order
 
   function automatic int rnd(input int range);
     return int'($unsigned($random(state)) % range);
@@ -68,6 +69,7 @@ module port_driver
   function automatic mem_cmd_t make_command();
     mem_cmd_t c;
     int line, column, length;
+    if (mode == SCRIPT) return script.pop_front();
     c.write = 1'b0;
     unique case (PORT)
       0: begin                             // own pyramid lines, G0 then G1 and G2
@@ -124,6 +126,7 @@ module port_driver
       IDLE:     return 0;
       RANDOM:   return rnd(PORT < 2 ? 2048 : 64) == 0;
       PACED:    return credit >= 0.0;
+      SCRIPT:   return script.size() != 0;
       default:  return 1;
     endcase
   endfunction
@@ -378,6 +381,39 @@ module tb_sdram;
     wait (init_done);
     check("init", memory.fail_count == 0 && $realtime > 100000.0,
           $sformatf("ready at %.1f us, %0d model errors", $realtime / 1000.0, memory.fail_count));
+
+    // read capture edge
+    // The host port writes 64 words, reads them as one burst, writes them
+    // again straight after the reads, and reads them as 64 single words. The
+    // model drives each word at the pins only inside the I/O budget's read
+    // window, so a capture at another edge reads a neighbouring or inverted
+    // word, and it fails a write burst that meets the read data on the pins.
+    begin
+      mem_cmd_t c;
+      int start_errors, start_words;
+      start_errors = errors;
+      start_words = words[4];
+      c.addr = word_addr_t'(32'h300200);
+      c.len = 10'd64;
+      c.write = 1'b1;
+      g_port[4].driver.script.push_back(c);
+      c.write = 1'b0;
+      g_port[4].driver.script.push_back(c);
+      c.write = 1'b1;
+      g_port[4].driver.script.push_back(c);
+      for (int i = 0; i < 64; i++) begin
+        c.addr = word_addr_t'(32'h300200 + i);
+        c.len = 10'd1;
+        c.write = 1'b0;
+        g_port[4].driver.script.push_back(c);
+      end
+      set_modes(IDLE, IDLE, IDLE, IDLE, SCRIPT);
+      while (g_port[4].driver.script.size() != 0) @(posedge clk);
+      drain();
+      check("read capture", errors == start_errors && words[4] - start_words == 256 && memory.fail_count == 0,
+            $sformatf("%0d of 128 words read back wrong, %0d words moved (256), %0d model errors",
+                      errors - start_errors, words[4] - start_words, memory.fail_count));
+    end
 
     // random traffic on all ports
     set_modes(RANDOM, RANDOM, RANDOM, RANDOM, RANDOM);
