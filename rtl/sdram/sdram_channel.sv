@@ -3,7 +3,7 @@ module sdram_channel
   import fg_pkg::*;
 #(
   parameter int INIT_WAIT  = 12500,
-  parameter int READ_DELAY = 6
+  parameter int READ_DELAY = 7
 ) (
   input  logic              clk,
   input  logic              rst,           // arbiter reset

@@ -15,7 +15,7 @@ module sdram_ctrl
   parameter int T_WR             = 2,      // one clock plus 7 ns
   parameter int T_MRD            = 2,
   parameter int READ_TO_WRITE    = 5,      // last READ to first WRITE, leaves the bus idle for one clock
-  parameter int READ_DELAY       = 6       // READ decision to data at dq_in, set by the pad clock phase
+  parameter int READ_DELAY       = 7       // READ decision to data at dq_in, set by the read capture edge
 ) (
   input  logic              clk,
   input  logic              rst,           // domain reset
@@ -489,6 +489,10 @@ module sdram_ctrl
     dq_out <= wr_data;
 
   // READ RETURN
+  // A READ decided in cycle 0 is in the command register at edge 1 and on the
+  // pins at edge 2. The PHY captures the pins at edge READ_DELAY - 1, which
+  // for 7 is 32 ns after the pins, inside the read window of the I/O budget,
+  // and dq_in follows a cycle later with rd_valid.
   // The last stage of the return pipe holds the port one-hot, so that every
   // read port's valid and last leave the channel straight from a flop.
   typedef struct packed {
