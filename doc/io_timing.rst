@@ -73,6 +73,7 @@ SDRAM input setup, tIS                     1.5 ns           (A) -7 part
 SDRAM input hold, tIH                      0.8 ns           (A) -7 part
 SDRAM access from clock at CL 3, tAC       5.4 ns           (A) -7 part
 SDRAM output hold, tOH                     2.5 ns           (A) -7 part
+SDRAM output to high impedance, tHZ        5.4 ns           (A) -7 part
 =========================================  ===============  ====================
 
 Times are counted from the sys_clk edge that launches a command, at the PLL
@@ -94,6 +95,13 @@ cycles after the command, so
 * setup slack = 32 - (p + 27.8) - 1.3 = 2.9 - p ns, and
 * hold slack = (p + 29.8) - 32 - 0.0 = p - 2.2 ns.
 
+In the RTL a READ decided in cycle 0 is in the controller's command register
+at edge 1 and leaves the pad register at edge 2, which is time 0 here. The
+IFS1P3DX capture registers take the pins at edge 6 (32 ns), and dq_in and
+rd_valid follow at edge 7, so ``READ_DELAY`` is 7 in ``sdram_channel``. The
+edge at 24 ns would take the previous word, and the edge at 40 ns the next
+word of a burst.
+
 The phase must lie between 2.2 ns and 2.9 ns. The PLL steps are 0.167 ns
 (clock and reset note), and 15 steps give p = 2.5 ns (112.5 degrees), which we
 choose.
@@ -109,9 +117,21 @@ read hold              0.3 ns            p - 2.2
 
 The read capture is the thin part. If the data sheet figures close the
 window, PLL A's unused CLKOS3 can clock the read capture registers at a phase
-of its own, which decouples the read window from the command window. The
-controller leaves one idle cycle between the last read data and a write burst,
-so the FPGA and the SDRAM never drive the data pins together.
+of its own, which decouples the read window from the command window.
+
+The controller leaves one idle cycle between the last read data and a write
+burst (a WRITE at least 5 cycles after the last READ), so the FPGA and the
+SDRAM never drive the data pins together. The SDRAM releases the pins at
+latest p + 5.0 + 0.7 + 24 + 5.4 + 0.7 = p + 35.8 ns = 38.3 ns after the
+READ's launch, and the FPGA drives the write data from 40 + 2.5 = 42.5 ns at
+earliest, 4.2 ns later.
+
+The SDRAM model of the testbenches (``sim/sdram_model.sv``) takes these
+figures. It drives each read word at the FPGA pins only from p + 27.8 ns to
+p + 29.8 ns after its launch, and the inverted word from p + 21.8 ns, the
+earliest time the pins may change, so a capture at any other edge reads a
+wrong word. It fails a WRITE whose data would leave the pins before the last
+read word is released.
 
 Channel 1's mask 3 is on ball C11, far from the rest of its channel (pin plan
 note), so its board trace must still match the clock within the 0.1 ns
@@ -232,8 +252,15 @@ command, mask and data registers in the I/O cells on sys_clk (data with its
 tristate and input registers), both SDRAM clocks through ODDRX1F on the pad
 clock, the RGMII transmit pins through ODDRX1F on sys_clk and the receive
 pins through IDDRX1F on eth_rxc behind a fixed delay, the camera lanes
-through IDDRX2F behind a DELAYF, and the SDRAM pad clock between 2.2 and
-2.9 ns behind sys_clk. The slow and asynchronous pins are checked to use no
+through IDDRX2F behind a DELAYF, and the SDRAM pad clock inside the phase
+window of section SDRAM. The slow and asynchronous pins are checked to use no
 I/O register. The check reads cells, not delays, because nextpnr does not
 time paths to pins.
+
+The check derives the phase window from the assumed figures above and from
+``READ_DELAY`` in ``rtl/sdram/sdram_channel.sv``, which no instance may set.
+The capture time is (``READ_DELAY`` - 3) x 8 ns after the launch, so
+``READ_DELAY`` 7 gives 32 ns and the window 2.2 to 2.9 ns. With
+``READ_DELAY`` 6 (24 ns) or 8 (40 ns) no phase meets both the read and the
+command budget, and the check fails.
 

@@ -4,6 +4,7 @@ import fnmatch
 import json
 import re
 import sys
+from pathlib import Path
 
 
 class CheckError(Exception):
@@ -35,9 +36,24 @@ RULES = [
 ]
 
 # SDRAM PAD CLOCK PHASE
-# The read and command windows of the I/O timing note (section SDRAM) need the
-# pad clock between 2.2 and 2.9 ns behind sys_clk.
-PHASE_WINDOW_NS = (2.2, 2.9)
+# The assumed figures of the I/O timing note, section SDRAM, in ns. The read
+# capture edge comes from READ_DELAY in the RTL: the READ decision is followed
+# by the controller's command register, the pad register that launches the
+# command, and after the capture register by the dq_in register.
+PERIOD = 8.0
+CAS_LATENCY = 3
+T_CO = (2.5, 5.0)
+SKEW = 0.5
+TRACE = (0.4, 0.7)
+TRACE_MISMATCH = 0.1
+T_IS, T_IH = 1.5, 0.8
+T_AC, T_OH = 5.4, 2.5
+CAPTURE_SETUP, CAPTURE_HOLD = 1.3, 0.0
+STAGES_BEFORE_LAUNCH = 2
+STAGES_AFTER_CAPTURE = 1
+
+ROOT = Path(__file__).resolve().parent.parent
+CHANNEL_RTL = Path("sdram") / "sdram_channel.sv"
 OUTPUT_PORTS = {"CLKOP": "CLKOP", "CLKOS": "CLKOS", "CLKOS2": "CLKOS2", "CLKOS3": "CLKOS3"}
 
 
@@ -151,7 +167,34 @@ def pll_phases(module, names):
     return outputs
 
 
-def check(module):
+def read_delay(rtl):
+    """READ_DELAY of the SDRAM channel, which no instance may override."""
+    path = Path(rtl) / CHANNEL_RTL
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise CheckError(f"{path}: cannot read ({error})")
+    values = re.findall(r"^\s*parameter\s+int\s+READ_DELAY\s*=\s*(\d+)\s*[,)]?\s*(?://.*)?$", text, re.M)
+    if len(values) != 1:
+        raise CheckError(f"{path}: expected one READ_DELAY parameter, found {len(values)}")
+    for source in sorted(Path(rtl).rglob("*.sv")):
+        for value in re.findall(r"\.READ_DELAY\s*\(([^)]*)\)", source.read_text()):
+            if value.strip() != "READ_DELAY":
+                raise CheckError(f"{source}: READ_DELAY set to {value.strip()} at an instance")
+    return int(values[0])
+
+
+def phase_window(delay):
+    """Pad clock lags that meet the command and read budgets, and the capture time after the launch."""
+    capture = (delay - STAGES_BEFORE_LAUNCH - STAGES_AFTER_CAPTURE) * PERIOD
+    valid_from = T_CO[1] + TRACE[1] + (CAS_LATENCY - 1) * PERIOD + T_AC + TRACE[1]
+    valid_to = T_CO[0] + TRACE[0] + CAS_LATENCY * PERIOD + T_OH + TRACE[0]
+    low = max(SKEW + TRACE_MISMATCH + T_IS, capture - valid_to + CAPTURE_HOLD)
+    high = min(PERIOD - SKEW - TRACE_MISMATCH - T_IH, capture - valid_from - CAPTURE_SETUP)
+    return round(low, 3), round(high, 3), capture
+
+
+def check(module, read_cycles):
     names = net_names(module)
     cells = module["cells"]
     for name, cell in cells.items():
@@ -214,12 +257,15 @@ def check(module):
     sys_pll, sys_freq, sys_phase, _ = phases["sys_clk"]
     pad_pll, pad_freq, pad_phase, vco = phases["sdram_pad_clk"]
     lag = pad_phase - sys_phase
-    phase_ok = sys_pll == pad_pll and abs(sys_freq - pad_freq) < 1e-6 and \
-        PHASE_WINDOW_NS[0] <= lag <= PHASE_WINDOW_NS[1]
+    low, high, capture = phase_window(read_cycles)
+    phase_ok = sys_pll == pad_pll and abs(sys_freq - pad_freq) < 1e-6 and low <= lag <= high
     failures += not phase_ok
+    notes.append(f"read capture {capture:.0f} ns after the command launch (READ_DELAY {read_cycles}), "
+                 f"pad clock window {low:.1f} to {high:.1f} ns" if low <= high else
+                 f"read capture {capture:.0f} ns after the command launch (READ_DELAY {read_cycles}) "
+                 f"leaves no pad clock phase that meets the read and command budgets")
     notes.append(f"sdram_pad_clk lags sys_clk by {lag:.3f} ns at {pad_freq:.2f} MHz (VCO {vco:.1f} MHz, "
-                 f"{sys_pll}), window {PHASE_WINDOW_NS[0]} to {PHASE_WINDOW_NS[1]} ns: "
-                 f"{'met' if phase_ok else 'FAILED'}")
+                 f"{sys_pll}): {'met' if phase_ok else 'FAILED'}")
     for clock, (pll, frequency, phase, _) in sorted(phases.items()):
         notes.append(f"{clock}: {frequency:.3f} MHz, {phase:+.3f} ns against CLKOP of {pll}")
     return rows, notes, failures
@@ -229,9 +275,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Check the routed image's I/O cells and pad clock phase "
                                                  "against the I/O timing note.")
     parser.add_argument("routed", help="routed JSON written by nextpnr --write")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder that READ_DELAY is read from")
     args = parser.parse_args(argv)
     try:
-        rows, notes, failures = check(load(args.routed))
+        rows, notes, failures = check(load(args.routed), read_delay(args.rtl))
     except CheckError as error:
         print(f"check_io: {error}", file=sys.stderr)
         return 2

@@ -63,18 +63,60 @@ def design():
     return {"modules": {"top": {"ports": ports, "cells": cells, "netnames": names}}}
 
 
-def run(tmp_path, netlist):
+def run(tmp_path, netlist, *options):
     path = tmp_path / "routed.json"
     path.write_text(json.dumps(netlist))
-    result = subprocess.run([sys.executable, str(SCRIPT), str(path)], capture_output=True, text=True, timeout=60)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(path), *options], capture_output=True, text=True,
+                            timeout=60)
     return result.returncode, result.stdout + result.stderr
+
+
+# A copy of the SDRAM channel RTL with its READ_DELAY line replaced.
+def rtl_with(tmp_path, line):
+    channel = (ROOT / "rtl" / "sdram" / "sdram_channel.sv").read_text()
+    lines = [line if text.strip().startswith("parameter int READ_DELAY") else text for text in channel.split("\n")]
+    folder = tmp_path / "rtl"
+    (folder / "sdram").mkdir(parents=True)
+    (folder / "sdram" / "sdram_channel.sv").write_text("\n".join(lines))
+    return folder
 
 
 def test_good(tmp_path):
     code, output = run(tmp_path, design())
     assert code == 0, output
     assert "| sdram0_dq | 1 of 1 | outreg+tsreg+inreg | sys_clk | inreg+outreg+tsreg | sys_clk | 0 | met |" in output
+    assert "read capture 32 ns after the command launch (READ_DELAY 7), pad clock window 2.2 to 2.9 ns" in output
     assert "sdram_pad_clk lags sys_clk by 2.500 ns" in output
+
+
+def test_capture_one_cycle_early(tmp_path):
+    folder = rtl_with(tmp_path, "  parameter int READ_DELAY = 6")
+    code, output = run(tmp_path, design(), "--rtl", str(folder))
+    assert code == 1, output
+    assert "read capture 24 ns after the command launch (READ_DELAY 6) leaves no pad clock phase" in output
+    assert "lags sys_clk by 2.500 ns at 125.00 MHz (VCO 750.0 MHz, clocks.pll_a): FAILED" in output
+
+
+def test_capture_one_cycle_late(tmp_path):
+    folder = rtl_with(tmp_path, "  parameter int READ_DELAY = 8")
+    code, output = run(tmp_path, design(), "--rtl", str(folder))
+    assert code == 1, output
+    assert "READ_DELAY 8) leaves no pad clock phase" in output
+
+
+def test_read_delay_set_at_an_instance_is_an_error(tmp_path):
+    folder = rtl_with(tmp_path, "  parameter int READ_DELAY = 7")
+    (folder / "top.sv").write_text("  sdram_channel #(.READ_DELAY(6)) channel (.*);\n")
+    code, output = run(tmp_path, design(), "--rtl", str(folder))
+    assert code == 2, output
+    assert "READ_DELAY set to 6 at an instance" in output
+
+
+def test_missing_read_delay_is_an_error(tmp_path):
+    folder = rtl_with(tmp_path, "  parameter int READ_LATENCY = 7")
+    code, output = run(tmp_path, design(), "--rtl", str(folder))
+    assert code == 2, output
+    assert "expected one READ_DELAY parameter, found 0" in output
 
 
 def drop_logic(netlist, port):
