@@ -79,7 +79,9 @@ the trigger, not from its start of frame:
   frame last bound. Lines before that (a bad line 0, for example) are recorded
   as missing.
 * A half is complete when the builder has taken the good line with the
-  last-line flag, or the frame's H lines counting bad ones.
+  last-line flag, or the frame's H lines counting bad ones. A bad line
+  numbered H - 1 completes it too. The lines that the frame did not write
+  are then marked in the bad-line map.
 * A half that has no frame by the half deadline closes with state 2 (no
   frame), and one still incomplete then closes with state 3. A half whose
   camera clock is lost while its frame is bound closes at once with state 1.

@@ -240,6 +240,13 @@ the builds among their results. The rows below are the simulation runs.
        1,600-pixel width.
      - exists
      - pass
+   * - ``last_bad``, ``last_bad_slow`` (pyramid-test)
+     - Frames whose last line arrives bad (CRC error, bad width, a number
+       past the frame, a bad line 31 after line 30 was lost) end at that
+       line, before the close, with the missing lines marked at every level
+       they cover.
+     - exists
+     - pass
    * - ``tb_sdram`` (sdram-test)
      - Against the SDR SDRAM model at CL 3: initialization, random traffic,
        data-bus efficiency on the specification's mix and with bank

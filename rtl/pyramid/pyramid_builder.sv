@@ -89,11 +89,14 @@ module pyramid_builder
   logic        line_write;
   logic [15:0] current_frame;
   logic [10:0] expected;              // next line number wanted in the frame
+  logic [10:0] lines_taken;           // lines of the open frame, bad ones included
   logic [10:0] gap_last;              // last missing line of the gap
   logic        gap_more;              // a missing line is still owed, expected <= gap_last
   logic [15:0] header_frame;
   logic [10:0] header_line;
   logic [15:0] header_number;         // whole line field of a good header
+  logic        header_bad;
+  logic        bad_ends_frame;        // bad header numbered H - 1, or the frame's H-th line
   logic        new_frame;             // good header outside the open frame
   logic        line_unplaced;         // good header behind, beyond or after the frame
   logic        close_pending;
@@ -462,11 +465,14 @@ module pyramid_builder
       line_placed <= 1'b0;
       current_frame <= '0;
       expected <= '0;
+      lines_taken <= '0;
       gap_last <= '0;
       gap_more <= 1'b0;
       header_frame <= '0;
       header_line <= '0;
       header_number <= '0;
+      header_bad <= 1'b0;
+      bad_ends_frame <= 1'b0;
       new_frame <= 1'b0;
       line_unplaced <= 1'b0;
       close_pending <= 1'b0;
@@ -516,12 +522,20 @@ module pyramid_builder
           if (word_valid && input_word[35:34] == FIFO_KIND_HEADER) begin
             header_frame <= incoming_frame;
             header_line <= incoming_line[10:0];
+            header_bad <= !header_good;
             if (!header_good) begin
-              // The number of a bad line is not trusted, so only gaps place it
+              // The number of a bad line is not trusted, so only gaps place
+              // it. It still counts toward the frame's H lines, and one
+              // numbered H - 1 ends the frame as the good last line would.
               line_valid <= 1'b1;
               line_number <= incoming_line;
               line_verdict <= input_word[33:32];
               even_ready <= 1'b0;
+              bad_ends_frame <= frame_open && !frame_done &&
+                                (incoming_line == {5'd0, height_last} || lines_taken == height_last);
+              if (frame_open && !frame_done)
+                lines_taken <= lines_taken + 11'd1;
+              state <= S_DECIDE;
             end else begin
               header_number <= incoming_line;
               new_frame <= !frame_open || incoming_frame != current_frame;
@@ -543,7 +557,15 @@ module pyramid_builder
         // pixel FIFO output feeds only flops and the decision starts afresh.
         // Nothing they read changes in between.
         S_DECIDE:
-          if (new_frame) begin
+          if (header_bad) begin
+            if (bad_ends_frame) begin
+              gap_last <= height_last;
+              gap_more <= expected < height_copy;
+              header_line <= height_copy;
+              state <= S_CLOSE;
+            end else
+              state <= S_HEADER;
+          end else if (new_frame) begin
             gap_last <= height_last;
             gap_more <= expected < height_copy;
             if (frame_open && !frame_done)
@@ -600,6 +622,7 @@ module pyramid_builder
           frame_accepted <= accept;
           frame_slot <= slot;
           expected <= '0;
+          lines_taken <= '0;
           gap_last <= header_line - 11'd1;
           gap_more <= header_line != 11'd0;
           even_ready <= 1'b0;
@@ -666,6 +689,7 @@ module pyramid_builder
             state <= S_DONE;
           else begin
             expected <= header_line + 11'd1;
+            lines_taken <= header_line + 11'd1;
             even_ready <= !header_line[0];
             if (header_line[0])
               g1_even_ready <= make_g1 && !header_line[1];

@@ -32,6 +32,7 @@ class Builder:
         self.open = self.done = False
         self.frame = None
         self.expected = 0
+        self.taken = 0             # lines of the open frame, bad ones included
         self.even_line = None      # (number, pixels) of the G0 line just before
         self.g1_even = None        # (number, pixels) of the G1 line just before
         self.accepted, self.slot = False, 0
@@ -42,7 +43,9 @@ class Builder:
 
     def missing(self, end):
         while self.expected < end:
-            self.events.append(("X", self.expected))
+            number = self.expected
+            levels = 1 | (number & 1) << 1 | ((number & 3) == 3) << 2
+            self.events.append(("X", number, levels))
             self.expected += 1
             self.even_line = self.g1_even = None
 
@@ -53,16 +56,26 @@ class Builder:
             self.done = True
             self.even_line = self.g1_even = None
 
+    def close_pulse(self):
+        self.events.append(("K",))
+        self.close()
+
     def line(self, frame, number, verdict, pixels):
         if verdict != GOOD:
             self.events.append(("L", number, verdict))
             self.even_line = self.g1_even = None
+            # A bad line numbered H - 1, or the frame's H-th line, ends the frame
+            if self.open and not self.done:
+                if number == self.height - 1 or self.taken == self.height - 1:
+                    self.close()
+                else:
+                    self.taken += 1
             return
         if not self.open or frame != self.frame:
             self.close()
             self.accepted, self.slot = next(self.decisions)
             self.events.append(("B", frame))
-            self.open, self.done, self.frame, self.expected = True, False, frame, 0
+            self.open, self.done, self.frame, self.expected, self.taken = True, False, frame, 0, 0
             self.even_line = self.g1_even = None
         elif self.done or number < self.expected or number >= self.height:
             self.events.append(("L", number, GOOD))
@@ -89,7 +102,7 @@ class Builder:
         self.even_line = (number, pixels) if number % 2 == 0 else None
         if number % 2 == 1:
             self.even_line = None
-        self.expected = number + 1
+        self.expected = self.taken = number + 1
         if number == self.height - 1:
             self.events.append(("E",))
             self.done = True
@@ -110,12 +123,20 @@ def rounding_lines(width):
     return upper, lower
 
 
+CLOSE = "close"             # in a frame list: the testbench pulses frame_close here
+
+
 def build_case(directory, name, width, height, half, frames, decisions, seed, fixed=None):
     rng = random.Random(seed)
     fixed = fixed or {}
     stream = []
     model = Builder(width, height, half, decisions)
-    for frame, lines in frames:
+    for item in frames:
+        if item == CLOSE:
+            stream.append(CLOSE)
+            model.close_pulse()
+            continue
+        frame, lines = item
         for number, verdict in lines:
             if verdict == GOOD:
                 pixels = fixed.get((frame, number)) or [rng.randrange(256) for _ in range(width)]
@@ -125,13 +146,13 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
                 pixels = None
                 stream.append(header(frame, number, verdict))
             model.line(frame, number, verdict, pixels)
-    model.close()
+    model.close_pulse()
 
     def port_text(port):
         return "".join(f"C {a:06x} {n:03x}\n" if kind == "C" else f"D {a:08x}\n"
                        for kind, a, *rest in port for n in (rest or [0]))
 
-    (directory / f"{name}.fifo").write_text("".join(f"{w:09x}\n" for w in stream))
+    (directory / f"{name}.fifo").write_text("".join(f"{w}\n" if w == CLOSE else f"{w:09x}\n" for w in stream))
     (directory / f"{name}.own").write_text(port_text(model.own))
     (directory / f"{name}.mirror").write_text(port_text(model.mirror))
     (directory / f"{name}.decisions").write_text(
@@ -143,7 +164,9 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
         elif event[0] == "L":
             text.append(f"L {event[1]:04x} {event[2]}\n")
         elif event[0] == "X":
-            text.append(f"X {event[1]:04x}\n")
+            text.append(f"X {event[1]:04x} {event[2]}\n")
+        elif event[0] == "K":
+            text.append("K 0000\n")
         else:
             text.append("E 0000\n")
     (directory / f"{name}.events").write_text("".join(text))
@@ -176,6 +199,18 @@ def main():
                fixed={(15, 0): upper, (15, 1): lower})
 
     build_case(args.out, "full", 1600, 1000, 1, [(3, good(range(0, 12)))], [(True, 1)], seed=2)
+
+    # Frames whose last line arrives bad end at that line, before the close.
+    # Frame 22 ends on its 32nd line, whose number is past the frame, and
+    # frame 23 on a bad line 31 after line 30 was lost.
+    last_bad = [
+        (20, good(range(31)) + [(31, CRC)]), CLOSE,
+        (21, good(range(31)) + [(31, WIDTH)]), CLOSE,
+        (22, good(range(30)) + [(30, CRC), (200, CRC)]), CLOSE,
+        (23, good(range(29)) + [(29, CRC), (31, CRC)]), CLOSE,
+        (24, good(range(30)) + [(30, WIDTH), (31, CRC)]),
+    ]
+    build_case(args.out, "last_bad", 128, 32, 1, last_bad, [(True, 0), (True, 1)] * 3, seed=5)
 
 
 if __name__ == "__main__":

@@ -9,7 +9,9 @@ PYRAMID_RUNS := \
   short:+case=$(PYRAMID_CASES)/short \
   short_fast:+case=$(PYRAMID_CASES)/short,+valid=100,+ready=100,+seed=3 \
   short_slow:+case=$(PYRAMID_CASES)/short,+valid=30,+ready=20,+seed=4 \
-  full_width:+case=$(PYRAMID_CASES)/full,+width=1600,+height=1000
+  full_width:+case=$(PYRAMID_CASES)/full,+width=1600,+height=1000 \
+  last_bad:+case=$(PYRAMID_CASES)/last_bad \
+  last_bad_slow:+case=$(PYRAMID_CASES)/last_bad,+valid=30,+ready=20,+seed=6
 
 .PHONY: pyramid-test pyramid-build
 

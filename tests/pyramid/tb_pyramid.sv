@@ -39,6 +39,8 @@ module tb_pyramid;
 
   // STIMULUS
   logic [35:0] stream [$];
+  int          close_at [$];          // stream positions where frame_close is pulsed
+  int          released = 0;          // words offered so far may reach this position
   int          valid_percent = 60;
   int          ready_percent = 60;
   bit          long_stall = 1'b0;
@@ -53,7 +55,7 @@ module tb_pyramid;
       fifo_valid <= 1'b0;
     else if (!fifo_valid || fifo_ready) begin
       if (fifo_valid) head <= head + 1;
-      fifo_valid <= stream.size() > head + (fifo_valid ? 1 : 0) && $urandom_range(99) < valid_percent;
+      fifo_valid <= released > head + (fifo_valid ? 1 : 0) && $urandom_range(99) < valid_percent;
     end
 
   always_comb
@@ -98,12 +100,16 @@ module tb_pyramid;
     end
     if (line_valid)
       events_seen.push_back($sformatf("L %04x %0d", line_number, line_verdict));
+    if (frame_close)
+      events_seen.push_back("K 0000");
     if (bad_line_valid)
-      events_seen.push_back($sformatf("X %04x", bad_line_number));
+      events_seen.push_back($sformatf("X %04x %0d", bad_line_number, lost_levels));
     if (last_line)
       events_seen.push_back("E 0000");
     if ((frame_begin + line_valid + bad_line_valid + last_line) > 1)
       fail("two events in one cycle");
+    if (bad_line_valid && !lost_valid)
+      fail("bad line without its bad-line mark");
   end
 
   // Valid must never wait for ready, and must hold its word until taken
@@ -177,9 +183,14 @@ module tb_pyramid;
     read_lines({base, ".fifo"});
     foreach (lines[i]) begin
       logic [35:0] word;
-      if ($sscanf(lines[i], "%h", word) != 1) fail("unparsed FIFO word");
-      stream.push_back(word);
+      if (lines[i] == "close")
+        close_at.push_back(stream.size());
+      else if ($sscanf(lines[i], "%h", word) != 1)
+        fail("unparsed FIFO word");
+      else
+        stream.push_back(word);
     end
+    close_at.push_back(stream.size());
     read_lines({base, ".decisions"});
     foreach (lines[i]) begin
       int a, s;
@@ -202,10 +213,14 @@ module tb_pyramid;
       end
     join_none
 
-    wait (head == stream.size());
-    repeat (2000) @(posedge clk);
-    @(posedge clk) frame_close <= 1'b1;
-    @(posedge clk) frame_close <= 1'b0;
+    // Each close waits until the words before it are taken and built
+    foreach (close_at[i]) begin
+      released = close_at[i];
+      wait (head == released);
+      repeat (2000) @(posedge clk);
+      @(posedge clk) frame_close <= 1'b1;
+      @(posedge clk) frame_close <= 1'b0;
+    end
     repeat (2000) @(posedge clk);
 
     read_lines({base, ".own"});
