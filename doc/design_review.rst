@@ -179,7 +179,7 @@ Second reading
        deadline when it runs from the start of frame. The half never closes,
        the scheduler never starts and the reject gate gets no verdict.
      - high
-     - Each half deadline runs from the press trigger (HALF_DEADLINE, 16.6 ms
+     - Each half deadline runs from the press trigger (HALF_DEADLINE, 16.63 ms
        by default). The first frame that begins after the trigger and before
        the deadline belongs to the sheet, later frames are discarded for it,
        and a half with no frame closes with state 2.
@@ -268,7 +268,7 @@ Findings made while deriving the specification
        slot, and they read the new sheet's lines.
      - medium
      - Planned: the sequencer aborts every job of sheet N still live at
-       trigger N + 2. With the defaults the slot is free 7.4 ms before it is
+       trigger N + 2. With the defaults the slot is free 7.37 ms before it is
        reused, and the specification bounds the deadline registers.
      - Built in the upgrade image from release 2.0: the sequencer aborts
        sheet N at trigger N + 2 through the compute-deadline path.

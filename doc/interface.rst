@@ -184,8 +184,8 @@ Offset   Name               Access  Reset       Fields
                                                 shadow taken into use at the next trigger
 0x0104   FRAME_HEIGHT       RW      1000        9:0 lines, a multiple of 4, 4 to 1000,
                                                 shadow taken into use at the next trigger
-0x0108   HALF_DEADLINE      RW      830000      31:0 ctrl_clk cycles from the trigger
-                                                (16.6 ms)
+0x0108   HALF_DEADLINE      RW      831500      31:0 ctrl_clk cycles from the trigger
+                                                (16.63 ms)
 0x010C   COMPUTE_DEADLINE   RW      800000      31:0 ctrl_clk cycles from the sheet's
                                                 last line (16 ms)
 0x0110   GATE_DEADLINE      RW      1000000     31:0 ctrl_clk cycles from the sheet's
@@ -921,7 +921,7 @@ The outcome where two requests can meet on one address or resource:
   ctrl_clk cycle later, so every one of its jobs ends ABORTED without running
   (next bullet). With the default deadlines no sheet is live at trigger N + 2,
   because sheet N ends at most HALF_DEADLINE + COMPUTE_DEADLINE after trigger
-  N (32.6 ms) and trigger N + 2 comes 40 ms after it. With larger deadline
+  N (32.63 ms) and trigger N + 2 comes 40 ms after it. With larger deadline
   registers or a faster press, sheet N now ends at trigger N + 2 instead of
   reading sheet N + 2's lines. Loads issued before the abort still complete
   after it, within the abort-to-end time of the specification (section

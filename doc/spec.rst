@@ -54,8 +54,8 @@ Event                           Time                 Rule
 press trigger N                 0                    sheet N opens, slot N mod 2
 camera starts its frame         0 to 0.4 ms          assumed camera latency
 frame ends                      16.2 ms after start  1,000 lines of 16.2 us
-half deadline                   16.6 ms              HALF_DEADLINE register
-last line (hand-off)            at most 16.6 ms      later of the two halves' ends
+half deadline                   16.63 ms             HALF_DEADLINE register
+last line (hand-off)            at most 16.63 ms     later of the two halves' ends
 compute deadline                last line + 16 ms    COMPUTE_DEADLINE register
 reject gate                     last line + 20 ms    GATE_DEADLINE register
 press trigger N + 1             20 ms                next frame 3.8 ms after the
@@ -96,15 +96,51 @@ report UNINSPECTED, and the end-of-sheet record carries the state. Because the
 deadline runs from the trigger, a half that never sees a start of frame still
 closes in time for the scheduler and the reject gate.
 
-The half deadline defaults to 16.6 ms, which is the 16.2 ms frame plus a
-camera start latency of at most 0.4 ms after its trigger pulse. The latency is
-an assumption about the cameras and has not been measured. A camera with a
-longer latency needs a larger HALF_DEADLINE, which moves the last line and
-both later deadlines by the same amount.
+The half deadline defaults to 16.63 ms (831,500 ctrl_clk cycles). That is
+the 16.2 ms frame, a camera start latency of at most 0.4 ms after its trigger
+pulse, and 30 us for the builder to complete the half after the frame's last
+byte. The latency is an assumption about the cameras and has not been
+measured. A camera with a longer latency needs a larger HALF_DEADLINE, which
+moves the last line and both later deadlines by the same amount.
+
+A half completes only when its last line has crossed the pixel FIFO, its G1
+and G2 lines are written to both channels and the builder's completion has
+reached ctrl_clk. We derive the longest such lag from the RTL for a frame
+width of W pixels, both cameras ending their frames together and a result
+ring write on channel A:
+
+==========================================  ==========  ==============================
+Term                                        W = 1,600   Bound
+==========================================  ==========  ==============================
+last byte to the line's commit              0.08 us     8 word clocks (gearing,
+                                                        alignment, byte and commit
+                                                        registers)
+commit pointer crossing                     4.01 us     W/4 + 1 word clocks, one
+                                                        step a clock
+read side to the builder, drain             0.14 us     18 sys_clk
+the half's G1 and G2 lines, both channels   4.80 us     3W/8 words, one a sys_clk
+the other half's last line ahead of ours    8.81 us     its crossing and its 3W/8
+                                                        words, on the channel where
+                                                        it has priority
+result ring write holding channel A         8.19 us     256 words at four sys_clk
+burst set-up and refresh                    1.70 us     11 bursts of 16 sys_clk,
+                                                        three refreshes of 12
+completion crossing to the sequencer        0.08 us     four ctrl_clk
+total                                       27.81 us    11 W ns + 10.2 us
+==========================================  ==========  ==============================
+
+The line's own G0 burst runs while its words cross, so it adds nothing to the
+crossing unless another burst holds the channel, and that wait is counted in
+the terms above. The 30 us of the default leave 2.2 us, about one host read
+of 256 words. A second ring write, further host reads and tile reads of a
+sheet whose compute window reaches this frame (only with larger deadline
+registers) are not covered. A probe in the top-level testbench measured
+9.45 to 10.44 us at W = 1,600 (16 lines, both cameras ending within 34 ns)
+and 1.28 to 1.82 us at W = 128, without a ring write.
 
 Sheet N uses slot N mod 2 in both channels. Sheet N's jobs end at most
-16.6 + 16 = 32.6 ms after its trigger, and the slot is written again by sheet
-N + 2 from 40 ms on, so it is free 7.4 ms before it is reused. With other
+16.63 + 16 = 32.63 ms after its trigger, and the slot is written again by sheet
+N + 2 from 40 ms on, so it is free 7.37 ms before it is reused. With other
 register values, or a press faster than 50 sheets a second, sheet N can
 still be running at trigger N + 2. The sequencer then aborts every live job
 of sheet N at that trigger, as its compute deadline would (design review,
@@ -207,7 +243,7 @@ Job tables of a live sheet
 
 Sheet N reads job table buffer N mod 2 until it ends. The host writes sheet
 N + 2's table into that buffer only after sheet N's end-of-sheet record has
-arrived. With the default deadlines sheet N ends by 32.6 ms after its
+arrived. With the default deadlines sheet N ends by 32.63 ms after its
 trigger, before trigger N + 2 at 40 ms, but a larger COMPUTE_DEADLINE lets it
 run until the slot-reuse abort. The bridge refuses a MEM_WRITE that touches
 the buffer of a sheet handed off and not yet ended. It writes nothing,

@@ -58,7 +58,7 @@ module regbank #(
     if (rst) begin
       frame_width      <= 11'd1600;
       frame_height     <= 10'd1000;
-      half_deadline    <= 32'd830000;
+      half_deadline    <= 32'd831500;
       compute_deadline <= 32'd800000;
       gate_deadline    <= 32'd1000000;
       mac_address      <= 48'h02_00_00_00_00_01;

@@ -487,7 +487,7 @@ module tb_top #(
     wait_ready();
     load_registers({vector_dir, "/registers.hex"});
     if (default_deadlines) begin
-      half_ns = 16.6e6;
+      half_ns = 16.63e6;
       compute_ns = 16.0e6;
       gate_ns = 20.0e6;
       period_ns = 20.0e6;
