@@ -143,6 +143,24 @@ def test_bad_line_between_two_g1_lines_keeps_their_g2_line():
     assert all(level.all() for level in writes.written)
 
 
+def test_bad_last_line_ends_the_frame():
+    picture = frame()
+    records = [record(picture, y) for y in range(HEIGHT - 1)] + [link.LineRecord(1, HEIGHT - 1, 1)]
+    records.append(record(picture, HEIGHT - 1))
+    writes = run(records)
+    assert writes.bad_g0.tolist() == [y == HEIGHT - 1 for y in range(HEIGHT)]
+    assert writes.written[1].tolist() == [True, True, True, False]
+    assert writes.written[2].tolist() == [True, False]
+
+
+def test_frame_ends_at_its_hth_line_counting_bad_ones():
+    picture = frame()
+    records = [record(picture, y) for y in range(HEIGHT - 2)]
+    records += [link.LineRecord(1, HEIGHT - 2, 1), link.LineRecord(1, 40, 2), record(picture, HEIGHT - 1)]
+    writes = run(records)
+    assert writes.bad_g0.tolist() == [y >= HEIGHT - 2 for y in range(HEIGHT)]
+
+
 def test_lines_are_placed_by_number_not_by_count():
     picture = frame()
     writes = run([record(picture, y) for y in range(HEIGHT) if y != 2])
