@@ -173,6 +173,8 @@ sys_clk to engine_clk                         bad-line bitmap of the running   h
                                               sheet's slot
 engine_clk to sys_clk, ctrl_clk               scheduler busy (compute window)  two flops                           none (one bit)
 sys_clk to ctrl_clk                           end-of-sheet record sent         ``pulse_sync``                      none (one bit)
+sys_clk to ctrl_clk                           frame complete and its bad-line  ``pulse_sync`` with held data       settle < 20.0 ns
+                                              count
 ctrl_clk to clk25                             confirmation, reload             ``pulse_sync``                      none (one bit)
 clk25 to ctrl_clk                             watchdog state and time left     handshake snapshot                  settle < 20.0 ns
 clk25 to ctrl_clk                             PLL lock status                  two flops                           none (one bit)
@@ -201,7 +203,7 @@ Three crossings need care beyond the table:
 Held fields
 ~~~~~~~~~~~
 
-Two crossings take data without a synchronizer of their own and rely on the
+Three crossings take data without a synchronizer of their own and rely on the
 data being held. The netlist check cannot see that, so they are waived in
 ``constraints/cdc_waivers.txt`` with their reasons, and a simulation-only
 assertion in ``flufftail_top`` checks the hold in every top-level test.
@@ -212,6 +214,15 @@ assertion in ``flufftail_top`` checks the hold in every top-level test.
   ``start_seen``, three engine_clk edges after the toggle at the earliest.
   The HELD START FIELDS assertion fails if any field changes while the start
   toggle is in flight.
+* Bad-line count of a completed frame. The completion enters the bad-line
+  map's queue behind the frame's marks, and the map loads ``closed_count``
+  when the completion leaves the count stage, a sys_clk cycle before the
+  toggle of ``complete_cross`` leaves. The sequencer takes the count into
+  ``acq_bad`` under ``complete_ctrl``, at the fourth ctrl_clk edge after the
+  toggle at the earliest. ``closed_count`` loads again only at the next
+  frame's completion, a sheet later. The HELD BAD COUNT assertion fails if
+  it moves between its closed pulse and the ctrl_clk cycle of the
+  completion.
 * Bad-line bitmap. The scheduler reads the slot of a sheet only after both
   halves closed, and the slot is cleared again two sheets later. The HELD
   BITMAP assertion fails if a mark or clear of the slot enters the map while

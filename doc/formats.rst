@@ -318,7 +318,8 @@ CURVED, on search records of the upgrade image only: the template's K is not
 zero and the search evaluated at least one position. Bits 7:6 are zero. Half state
 is 0 complete, 1 clock lost in the frame, 2 no frame by the half deadline and
 3 incomplete at the half deadline. Bad lines count the G0 lines of the half's
-map.
+map, every line of the frame marked, for a half in state 0, and are 0 for a
+half in any other state.
 
 The scheduler sends word 4 of the end-of-sheet record as zero, and the bridge
 fills it as the record passes. Records lost is the job count less the records

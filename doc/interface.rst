@@ -321,8 +321,10 @@ the centre, and the camera testbench checks this figure on every sweep.
 CAM_STATUS bit 0 clears when the camera domain is reset and whenever the lock
 is lost. Bit 3 and CAM_TAPS keep their values through a camera reset and
 clear only on the global reset or, for bit 3, when a loss of lock starts a new
-training sweep. Bit 4 is set when a bad-line mark of the half was lost
-because its queue was full, and stays set until a sys_clk reset.
+training sweep. Bit 4 is set when a bad-line mark or the frame's completion
+was lost because the half's queue was full, and stays set until a sys_clk
+reset. A frame whose completion was lost closes at the half deadline with
+state 3.
 
 SDRAM channels
 ~~~~~~~~~~~~~~
@@ -901,11 +903,13 @@ The outcome where two requests can meet on one address or resource:
   N + 2 at the latest, far inside a trigger period, so only an engine_clk
   reset held across about two trigger periods fills the queue
   (``top_seq_engine_reset_trigger``).
-* Hand-off and the bad-line counts. Each half's bad-line count for the
-  end-of-sheet record is taken at the hand-off and kept in the sheet's queue
-  entry, and the count is cleared when the next sheet opens its halves. A
-  sheet that waits past the next trigger therefore carries its own frames'
-  counts (``top_seq_bad_lines_handoff``).
+* Hand-off and the bad-line counts. A frame's completion passes the
+  bad-line map's queue behind every mark of the frame, and the sequencer
+  takes the map's count with it, so a bad last line is counted. A half
+  closed with state 1, 2 or 3 carries 0. The counts are kept in the sheet's
+  queue entry from the hand-off, so a sheet that waits past the next trigger
+  carries its own frames' counts (``top_seq_bad_lines_handoff``). A sys_clk
+  reset after the completion changes neither the count nor the map.
 * Sheet slot written while jobs of the previous sheet in it are live. Sheet
   N + 2 writes slot N mod 2 from the first line of its frame. At press trigger
   N + 2 the sequencer (``seq_slot_reuse_abort`` in ``sheet_sequencer``) aborts

@@ -150,9 +150,10 @@ sheet is still in acquisition and both queue entries are taken. A sheet
 held closed in acquisition counts its compute and gate deadlines from its
 hand-off.
 
-The bad-line counts of the end-of-sheet record are taken when the sheet is
-handed off and travel with it, so a sheet that waits past the next trigger
-carries its own frames' counts.
+The bad-line count of a half is taken when its frame completes, after the
+frame's last mark has been counted, and a half closed with state 1, 2 or 3
+carries 0. The counts travel with the sheet from its hand-off, so a sheet
+that waits past the next trigger carries its own frames' counts.
 
 An aborted sheet ends within 1.5 ms of its abort at the largest load (900
 searches on one half, 64 x 128 G0 tiles), far inside a trigger period. We

@@ -337,9 +337,13 @@ the builds among their results. The rows below are the simulation runs.
      - exists
      - pass
    * - ``tb_bad_line_map`` (glue-test)
-     - The bad-line bitmap with bursts, repeats, clears and overflow.
+     - The bad-line bitmap with bursts, repeats, clears and overflow. A
+       frame's close in the cycle of its last mark, a cycle after it and
+       behind a burst queued during a clear, whose closed pulse must carry
+       every mark.
      - exists
-     - pass
+     - pass; the close cases fail on the map of 886c985 with its
+       completion passed straight on (closed count 0 for 1)
 
 Boot tests
 ----------
@@ -1044,7 +1048,9 @@ abort bound. The commits named are those of the run that gave the result.
        entries taken, a reused waiting sheet ended without running, the
        slot-reuse abort held behind a start in flight, a restart past the
        compute deadline aborted at once, the size carried with the sheet,
-       the bad-line counts taken at hand-off.
+       the bad-line counts taken with each completion and 0 for a half
+       closed at its deadline (``seq_bad_lines_handoff`` fails on the
+       sequencer of 886c985, which took 99 from the offer at hand-off).
      - exists
      - pass on f20af1d under Verilator and Icarus; each fails on a
        planted fault of the sequencer (commit f20af1d)

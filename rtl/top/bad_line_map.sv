@@ -8,8 +8,11 @@ module bad_line_map (
   input  logic [2:0]  mark_levels [2],    // bit k: the level-k line over mark_line was not built
   input  logic [9:0]  mark_line [2],      // G0 line, level k line is mark_line >> k
   input  logic [1:0]  mark_slot,
+  input  logic [1:0]  close,              // per half, the bound frame's last line, queued behind its marks
   output logic [15:0] bad_count [2],      // G0 lines marked since the last clear
-  output logic [1:0]  overflow,           // sticky, a mark was lost
+  output logic [1:0]  closed,             // pulse per half, closed_count holds every mark queued before the close
+  output logic [15:0] closed_count [2],   // held from the closed pulse until the next one
+  output logic [1:0]  overflow,           // sticky, a mark or close was lost
 
   input  logic        engine_clk,
   input  logic        read_slot,          // quasi-static while the scheduler runs, taken through a local flop
@@ -37,14 +40,18 @@ module bad_line_map (
     // a sys_clk read. One queue entry marks a G0 line and the G1 and G2 lines
     // above it in the same cycle. A clear takes 32 cycles, and marks that
     // arrive meanwhile wait in a short queue.
-    logic [13:0] queue [32];             // {slot, levels, G0 line}
+    //
+    // The close of a frame takes a queue entry of its own, or rides on the
+    // mark of the same cycle, and leaves the count stage behind every mark
+    // queued before it, so closed_count is the count of the whole frame.
+    logic [14:0] queue [32];             // {close, slot, levels, G0 line}
     logic [5:0]  queue_head, queue_tail;
-    logic        clearing;
-    logic [5:0]  clear_word;
+    logic        queue_full, queue_write;
     logic        queue_empty;
     logic        take;
-    logic [13:0] head_entry;
+    logic [14:0] head_entry;
     logic        read_valid, stage_valid;
+    logic        read_close, stage_close, count_close, mark_close, close_last;
     logic        read_slot_bit, stage_slot;
     logic [2:0]  read_levels, stage_levels;
     logic [9:0]  read_line, stage_line;
@@ -53,46 +60,74 @@ module bad_line_map (
     logic [31:0] count_word;                 // merged level 0 word, before the mark
     logic [LEVELS-1:0] write_valid;
     logic [31:0] stage_old [LEVELS];
+    logic        clearing;
+    logic [5:0]  clear_word;
+    logic [15:0] count;
+
+    /* verilator lint_off PROCASSINIT */
+    logic [15:0] count_at_close = '0;
+    /* verilator lint_on PROCASSINIT */
 
     assign queue_empty = queue_head == queue_tail;
+    assign queue_full  = (queue_tail - queue_head) == 6'd32;
+    assign queue_write = mark_valid[h] || close[h];
     assign head_entry  = queue[queue_head[4:0]];
     assign take        = !clearing && !queue_empty;
 
     always_ff @(posedge sys_clk) begin
-      if (mark_valid[h] && (queue_tail - queue_head) != 6'd32)
-        queue[queue_tail[4:0]] <= {mark_slot[h], mark_levels[h], mark_line[h]};
+      if (queue_write && !queue_full)
+        queue[queue_tail[4:0]] <= {close[h], mark_slot[h], mark_valid[h] ? mark_levels[h] : 3'b000, mark_line[h]};
     end
+
+    // CLEAR AND COUNT
+    always_ff @(posedge sys_clk) begin
+      if (sys_rst) begin
+        clearing   <= 1'b0;
+        clear_word <= '0;
+        count      <= '0;
+      end else if (clear[h]) begin
+        clearing   <= 1'b1;
+        clear_word <= {clear_slot[h], 5'd0};
+        count      <= '0;
+      end else begin
+        if (clearing && !stage_valid) begin
+          clear_word <= clear_word + 1'b1;
+          if (clear_word[4:0] == 5'd31) clearing <= 1'b0;
+        end
+        if (newly_marked) count <= count + 1'b1;
+      end
+
+      if (close_last) count_at_close <= count;
+    end
+
+    assign bad_count[h]    = count;
+    assign closed_count[h] = count_at_close;
 
     always_ff @(posedge sys_clk) begin
       if (sys_rst) begin
         queue_head   <= '0;
         queue_tail   <= '0;
-        clearing     <= 1'b0;
-        clear_word   <= '0;
         read_valid   <= 1'b0;
         stage_valid  <= 1'b0;
+        read_close   <= 1'b0;
+        stage_close  <= 1'b0;
         count_valid  <= 1'b0;
+        count_close  <= 1'b0;
         newly_marked <= 1'b0;
-        bad_count[h] <= '0;
+        mark_close   <= 1'b0;
+        close_last   <= 1'b0;
+        closed[h]    <= 1'b0;
         overflow[h]  <= 1'b0;
       end else begin
-        if (mark_valid[h]) begin
-          if ((queue_tail - queue_head) != 6'd32) queue_tail <= queue_tail + 1'b1;
-          else                                    overflow[h] <= 1'b1;
-        end
-
-        if (clear[h]) begin
-          clearing     <= 1'b1;
-          clear_word   <= {clear_slot[h], 5'd0};
-          bad_count[h] <= '0;
-        end else if (clearing && !stage_valid) begin
-          clear_word <= clear_word + 1'b1;
-          if (clear_word[4:0] == 5'd31) clearing <= 1'b0;
+        if (queue_write) begin
+          if (!queue_full) queue_tail <= queue_tail + 1'b1;
+          else             overflow[h] <= 1'b1;
         end
 
         // stage 1 reads the words, stage 2 registers them, stage 3 merges
         // the bits and writes, and the count follows two cycles later
         read_valid <= take;
+        read_close <= take && head_entry[14];
         if (take) begin
           queue_head    <= queue_head + 1'b1;
           read_slot_bit <= head_entry[13];
@@ -100,6 +135,7 @@ module bad_line_map (
           read_line     <= head_entry[9:0];
         end
         stage_valid  <= read_valid;
+        stage_close  <= read_close;
         stage_slot   <= read_slot_bit;
         stage_levels <= read_levels;
         stage_line   <= read_line;
@@ -107,10 +143,13 @@ module bad_line_map (
         // The merged word is registered before its bit is picked, so the
         // merge and the 32-way bit select fall in different cycles.
         count_valid  <= stage_valid && stage_levels[0];
+        count_close  <= stage_close;
         count_bit    <= bit_of(stage_line, 0);
         count_word   <= stage_old[0];
         newly_marked <= count_valid && !count_word[count_bit];
-        if (newly_marked && !clear[h]) bad_count[h] <= bad_count[h] + 1'b1;
+        mark_close   <= count_close;
+        close_last   <= mark_close;
+        closed[h]    <= close_last;
       end
     end
 

@@ -210,7 +210,7 @@ module flufftail_top
   logic [20:0] sched_size_ctrl;
   logic        abort_damaged_ctrl, start_busy_ctrl;
   logic [1:0]  buffer_live_ctrl;
-  logic [15:0] bad_count_ctrl [2];
+  logic [15:0] closed_count_sys [2];      // held, taken by the sequencer under complete_ctrl
   logic [15:0] sheet_count, computed_sheet, abort_count, late_count, overrun_count, refusal_count;
   logic [7:0]  last_state_a, last_state_b;
   logic [15:0] acquiring_sheet;
@@ -223,7 +223,7 @@ module flufftail_top
     .half_deadline, .compute_deadline, .gate_deadline, .frame_width, .frame_height, .size_in_use,
     .accept(accept_ctrl), .slot(slot_ctrl), .release_frame(release_ctrl),
     .frame_bound(bound_ctrl), .frame_complete(complete_ctrl), .clock_ok, .camera_reset(camera_reset_pulse),
-    .bad_lines(bad_count_ctrl),
+    .bad_lines(closed_count_sys),
     .sched_start(sched_start_ctrl), .sched_abort(sched_abort_ctrl),
     .engine_reset(rst_state_ctrl[1]), .sched_restart(),
     .sched_sheet(sched_sheet_ctrl), .sched_buffer(sched_buffer_ctrl),
@@ -269,6 +269,7 @@ module flufftail_top
   logic [2:0]  lost_levels [2];
   logic [9:0]  lost_line [2];
   logic [15:0] bad_line_count [2];
+  logic [1:0]  frame_closed_sys;
   logic [1:0]  bad_clear, bad_mark, bound_slot, mark_slot, accept_last, bad_overflow;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
@@ -303,8 +304,10 @@ module flufftail_top
       .src_clk(sys_clk), .src_rst(rst_sys), .src_pulse(frame_bound_sys[h]), .src_busy(),
       .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(bound_ctrl[h])
     );
+    // The completion leaves through the bad-line map, behind the frame's
+    // marks, so the count that it carries is final.
     pulse_sync complete_cross (
-      .src_clk(sys_clk), .src_rst(rst_sys), .src_pulse(frame_complete_sys[h]), .src_busy(),
+      .src_clk(sys_clk), .src_rst(rst_sys), .src_pulse(frame_closed_sys[h]), .src_busy(),
       .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(complete_ctrl[h])
     );
 
@@ -363,7 +366,8 @@ module flufftail_top
     .sys_clk, .sys_rst(rst_sys),
     .clear(bad_clear), .clear_slot(slot_sys),
     .mark_valid(bad_mark), .mark_levels(lost_levels), .mark_line(lost_line), .mark_slot(mark_slot),
-    .bad_count(bad_line_count), .overflow(bad_overflow),
+    .close(frame_complete_sys), .bad_count(bad_line_count),
+    .closed(frame_closed_sys), .closed_count(closed_count_sys), .overflow(bad_overflow),
     .engine_clk, .read_slot(sched_slot_engine), .read_addr(bad_addr), .read_data(bad_data)
   );
 
@@ -542,12 +546,6 @@ module flufftail_top
     .dst_clk(ctrl_clk), .dst_rst(rst_ctrl), .dst_pulse(sched_done_ctrl)
   );
 
-  for (genvar h = 0; h < 2; h++) begin : g_bad_count
-    value_snapshot #(.WIDTH(16)) count_to_ctrl (
-      .src_clk(sys_clk), .src_value(bad_line_count[h]), .dst_clk(ctrl_clk), .dst_value(bad_count_ctrl[h])
-    );
-  end
-
   always_ff @(posedge engine_clk) begin
     sched_start <= start_seen && !rst_engine;
     if (start_seen) begin
@@ -588,22 +586,30 @@ module flufftail_top
   end
 
   // BAD COUNT AT HAND-OFF
-  // The queue entry takes each half's count from its ctrl_clk snapshot at
-  // the hand-off. It must equal the map's own count then, and the map may
-  // count no further line of that half until the next sheet clears it.
+  // A half handed off complete carries the map's count, which must not move
+  // again until the next sheet clears it. Any other half carries zero.
   /* verilator lint_off PROCASSINIT */
   int handoffs = 0;
   int handoffs_cleared [2] = '{0, 0};
   /* verilator lint_on PROCASSINIT */
   logic [15:0] bad_count_last [2];
+  logic [1:0]  half_complete, handed_complete;
+  logic [15:0] bad_count_expected [2];
+
+  always_comb
+    for (int h = 0; h < 2; h++) begin
+      half_complete[h]      = sequencer.acq_closed[h] && sequencer.acq_state[h] == 8'd0;
+      bad_count_expected[h] = half_complete[h] ? bad_line_count[h] : '0;
+    end
 
   always_ff @(posedge ctrl_clk)
     if (!rst_ctrl && sequencer.acq_handoff) begin
-      handoffs <= handoffs + 1;
+      handoffs        <= handoffs + 1;
+      handed_complete <= half_complete;
       for (int h = 0; h < 2; h++)
-        if (sequencer.bad_lines[h] != bad_line_count[h])
-          $error("BAD COUNT AT HAND-OFF: half %0d of sheet %0d taken as %0d, the map counts %0d",
-                 h, sequencer.acq_sheet, sequencer.bad_lines[h], bad_line_count[h]);
+        if (sequencer.acq_bad[h] != bad_count_expected[h])
+          $error("BAD COUNT AT HAND-OFF: half %0d of sheet %0d taken as %0d, the map counts %0d (expected %0d)",
+                 h, sequencer.acq_sheet, sequencer.acq_bad[h], bad_line_count[h], bad_count_expected[h]);
     end
 
   always_ff @(posedge sys_clk)
@@ -611,10 +617,32 @@ module flufftail_top
       bad_count_last[h] <= bad_line_count[h];
       if (bad_clear[h] || rst_sys)
         handoffs_cleared[h] <= handoffs;
-      else if (handoffs_cleared[h] != handoffs && bad_line_count[h] != bad_count_last[h])
+      else if (handoffs_cleared[h] != handoffs && handed_complete[h] && bad_line_count[h] != bad_count_last[h])
         $error("BAD COUNT AT HAND-OFF: half %0d counted line %0d after its sheet was handed off",
                h, bad_line_count[h]);
     end
+
+  // HELD BAD COUNT
+  // The sequencer takes closed_count_sys without a synchronizer in the cycle
+  // of complete_ctrl, so the count may not move from its closed pulse until
+  // then.
+  logic [15:0] closed_count_last [2];
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  closed_count_moved = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sys_clk)
+    for (int h = 0; h < 2; h++) begin
+      closed_count_last[h] <= closed_count_sys[h];
+      if (frame_closed_sys[h])                                closed_count_moved[h] <= 1'b0;
+      else if (closed_count_sys[h] != closed_count_last[h]) closed_count_moved[h] <= 1'b1;
+    end
+
+  always_ff @(posedge ctrl_clk)
+    for (int h = 0; h < 2; h++)
+      if (!rst_ctrl && complete_ctrl[h] && closed_count_moved[h])
+        $error("HELD BAD COUNT: half %0d's count moved to %0d while its completion crossed",
+               h, closed_count_sys[h]);
 
   // HELD BITMAP
   // engine_clk reads the bitmap of its slot without a synchronizer. A mark or

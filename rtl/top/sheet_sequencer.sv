@@ -21,7 +21,7 @@ module sheet_sequencer (
   input  logic [1:0]  frame_complete,       // pulses
   input  logic [1:0]  clock_ok,
   input  logic [1:0]  camera_reset,         // RESET_CTRL camera resets, pulses
-  input  logic [15:0] bad_lines [2],        // bad-line counts of the halves, ctrl_clk snapshot
+  input  logic [15:0] bad_lines [2],        // count of the completed frame, held with frame_complete
 
   // scheduler
   output logic        sched_start,
@@ -96,6 +96,7 @@ module sheet_sequencer (
   logic [1:0]  acq_bound;
   logic [1:0]  acq_reset;                   // a camera reset hit the bound frame
   logic [7:0]  acq_state [2];
+  logic [15:0] acq_bad [2];                 // zero unless the half closed complete
   logic [31:0] acq_timer;
   logic        acq_handoff;
   logic [7:0]  handoff_state [2];
@@ -121,6 +122,8 @@ module sheet_sequencer (
       acq_reset     <= '0;
       acq_state[0]  <= HALF_COMPLETE;
       acq_state[1]  <= HALF_COMPLETE;
+      acq_bad[0]    <= '0;
+      acq_bad[1]    <= '0;
       acq_timer     <= '0;
       accept        <= '0;
       arm           <= '0;
@@ -159,6 +162,8 @@ module sheet_sequencer (
         arm          <= 2'b11;
         acq_state[0] <= HALF_COMPLETE;
         acq_state[1] <= HALF_COMPLETE;
+        acq_bad[0]   <= '0;
+        acq_bad[1]   <= '0;
       end else if (acq_open) begin
         for (int h = 0; h < 2; h++) begin
           if (!acq_closed[h]) begin
@@ -172,9 +177,12 @@ module sheet_sequencer (
             if (camera_reset[h] && (acq_bound[h] || frame_bound[h]))
               acq_reset[h] <= 1'b1;
 
+            // The count comes from sys_clk unsynchronized. It is held from
+            // before the completion toggle leaves until well after this take.
             if (acq_bound[h] && frame_complete[h] && !acq_reset[h] && !camera_reset[h]) begin
               acq_closed[h] <= 1'b1;
               acq_state[h]  <= HALF_COMPLETE;
+              acq_bad[h]    <= bad_lines[h];
             end else if (acq_bound[h] && !clock_ok[h]) begin
               acq_closed[h]    <= 1'b1;
               acq_state[h]     <= HALF_CLOCK_LOST;
@@ -322,8 +330,8 @@ module sheet_sequencer (
             wait_sheet[i]    <= acq_sheet;
             wait_state[i][0] <= handoff_state[0];
             wait_state[i][1] <= handoff_state[1];
-            wait_bad[i][0]   <= bad_lines[0];
-            wait_bad[i][1]   <= bad_lines[1];
+            wait_bad[i][0]   <= acq_bad[0];
+            wait_bad[i][1]   <= acq_bad[1];
             wait_size[i]     <= acq_size;
             wait_age[i]      <= '0;
             wait_reuse[i]    <= 1'b0;

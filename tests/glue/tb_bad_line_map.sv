@@ -1,4 +1,4 @@
-// Self-checking testbench of the bad-line bitmaps: levels, bursts, repeats, clears and overflow.
+// Self-checking testbench of the bad-line bitmaps: levels, bursts, repeats, clears, closes and overflow.
 `timescale 1ns/1ps
 module tb_bad_line_map;
 
@@ -6,7 +6,8 @@ module tb_bad_line_map;
   logic [1:0]  clear = '0, clear_slot = '0, mark_valid = '0, mark_slot = '0;
   logic [2:0]  mark_levels [2];
   logic [9:0]  mark_line [2];
-  logic [15:0] bad_count [2];
+  logic [1:0]  close = '0, closed;
+  logic [15:0] bad_count [2], closed_count [2];
   logic [1:0]  overflow;
   logic        read_slot = 1'b0;
   logic [12:0] read_addr = '0;
@@ -21,6 +22,9 @@ module tb_bad_line_map;
   int          expected_count [2];         // G0 lines newly marked since the half's clear
   int          errors = 0;
   int          checks = 0;
+  int          closes_sent [2] = '{0, 0};
+  int          closes_seen [2] = '{0, 0};
+  int          count_at_close [2];         // expected_count when the close was queued
 
   task automatic mark(input int half, input int slot, input int levels, input int line);
     mark_valid[half]  = 1'b1;
@@ -37,13 +41,46 @@ module tb_bad_line_map;
     return 1 | ((line & 1) << 1) | (((line & 3) == 3) << 2);
   endfunction
 
+  // The close of a half's frame, in the cycle of its last mark or later.
+  task automatic frame_close(input int half);
+    close[half] = 1'b1;
+    closes_sent[half]++;
+    count_at_close[half] = expected_count[half];
+  endtask
+
   task automatic idle_cycle();
     @(posedge sys_clk);
     #1 mark_valid = '0;
     clear = '0;
+    close = '0;
   endtask
 
+  // Every closed pulse must carry the count of every mark queued up to its close.
+  always @(posedge sys_clk)
+    for (int h = 0; h < 2; h++)
+      if (!sys_rst && closed[h]) begin
+        closes_seen[h]++;
+        checks++;
+        if (closed_count[h] !== 16'(count_at_close[h])) begin
+          errors++;
+          $display("FAIL closed count of half %0d at %0t: got %0d want %0d",
+                   h, $realtime, closed_count[h], count_at_close[h]);
+        end
+      end
+
+  task automatic check_closes();
+    for (int h = 0; h < 2; h++) begin
+      checks++;
+      if (closes_seen[h] != closes_sent[h]) begin
+        errors++;
+        $display("FAIL closes of half %0d: %0d closed pulses for %0d closes", h, closes_seen[h], closes_sent[h]);
+      end
+    end
+  endtask
+
+
   task automatic check_all();
+    int shown = 0;
     repeat (80) @(posedge sys_clk);
     for (int slot = 0; slot < 2; slot++)
       for (int half = 0; half < 2; half++)
@@ -58,7 +95,7 @@ module tb_bad_line_map;
             checks++;
             if (read_data !== want) begin
               errors++;
-              if (errors < 10)
+              if (shown++ < 4)
                 $display("MISMATCH half %0d slot %0d level G%0d word %0d: got %h want %h",
                          half, slot, level, word, read_data, want);
             end
@@ -133,6 +170,48 @@ module tb_bad_line_map;
       idle_cycle();
     end
     check_all();
+
+    // CLOSE BEHIND THE LAST MARKS
+    // Slot 1 is cleared for a new frame on both halves. Half 0's frame ends
+    // on a bad line whose mark comes in the cycle of the close. Half 1's last
+    // mark comes a cycle before its close. Both then close a second frame of
+    // a burst of marks queued behind a clear, the close right behind them.
+    clear = 2'b11; clear_slot = 2'b11;
+    for (int level = 0; level < 3; level++)
+      for (int line = 0; line < 1024; line++) begin
+        expected[0][1][level][line] = 1'b0;
+        expected[1][1][level][line] = 1'b0;
+      end
+    expected_count = '{0, 0};
+    idle_cycle();
+    repeat (40) idle_cycle();
+    for (int line = 0; line < 30; line++) idle_cycle();
+    mark(0, 1, 3'b001, 30);
+    frame_close(0);
+    mark(1, 1, gap_levels(31), 31);
+    idle_cycle();
+    frame_close(1);
+    idle_cycle();
+    repeat (20) idle_cycle();
+
+    clear = 2'b11; clear_slot = 2'b11;
+    for (int level = 0; level < 3; level++)
+      for (int line = 0; line < 1024; line++) begin
+        expected[0][1][level][line] = 1'b0;
+        expected[1][1][level][line] = 1'b0;
+      end
+    expected_count = '{0, 0};
+    idle_cycle();
+    for (int line = 20; line < 47; line++) begin
+      mark(0, 1, gap_levels(line), line);
+      mark(1, 1, gap_levels(line), line);
+      if (line == 46) frame_close(0);
+      idle_cycle();
+    end
+    frame_close(1);
+    idle_cycle();
+    check_all();
+    check_closes();
 
     if (overflow != 2'b00) begin
       errors++;

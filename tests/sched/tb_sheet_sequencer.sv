@@ -176,6 +176,21 @@ module tb_sheet_sequencer;
 
   initial set_bad_lines(0, 0);
 
+  // The count of each completed half is offered with its completion and
+  // moves on a cycle later.
+  task automatic frames_with_counts(input logic [1:0] bound, input int count_a, input int count_b);
+    wait_cycles(20);
+    frame_bound <= bound;
+    @(posedge clk);
+    frame_bound <= 2'b00;
+    wait_cycles(980);
+    frame_complete <= bound;
+    set_bad_lines(count_a, count_b);
+    @(posedge clk);
+    frame_complete <= 2'b00;
+    set_bad_lines(99, 99);
+  endtask
+
   task automatic restart_dut();
     rst <= 1'b1;
     wait_cycles(5);
@@ -712,26 +727,18 @@ module tb_sheet_sequencer;
     report("seq_size_with_sheet");
 
     // BAD-LINE COUNTS AT HAND-OFF
-    // Sheet 1 waits behind sheet 0 while the counts change for sheet 2. It
-    // starts with the counts of its own hand-off.
+    // A completed half takes the count offered with its completion, and the
+    // offer moves on to 99 a cycle later, before the hand-off. Sheet 1 waits
+    // behind sheet 0 while sheet 2's frames come. Sheet 2's half B has no
+    // frame and closes at its half deadline, so it carries zero.
     restart_dut();
-    half_deadline    <= 32'd100;
     compute_deadline <= 32'd50000;
-    set_bad_lines(3, 4);
-    trigger_at[0] = cycles;
-    press();
-    wait_cycles(PERIOD - (cycles - trigger_at[0]));
-    set_bad_lines(0, 0);
-    trigger_at[1] = cycles;
-    press();
-    wait_cycles(50);
-    set_bad_lines(7, 9);
-    wait_cycles(PERIOD - (cycles - trigger_at[1]));
-    set_bad_lines(0, 0);
-    trigger_at[2] = cycles;
-    press();
-    wait_cycles(50);
-    set_bad_lines(11, 0);
+    for (int n = 0; n < 3; n++) begin
+      trigger_at[n] = cycles;
+      press();
+      frames_with_counts(n == 2 ? 2'b01 : 2'b11, 3 + 4 * n, n == 2 ? 5 : 4 + 5 * n);
+      wait_cycles(PERIOD - (cycles - trigger_at[n]));
+    end
     wait_cycles(200);
     expect_value("sheet 0 counts", start_bad_a[0] * 65536 + start_bad_b[0], 3 * 65536 + 4);
     finish_sheet();
@@ -740,6 +747,7 @@ module tb_sheet_sequencer;
     finish_sheet();
     wait_cycles(10);
     expect_value("sheet 2 counts", start_bad_a[2] * 65536 + start_bad_b[2], 11 * 65536);
+    expect_value("sheet 2 half B state", start_state_b[2], 2);
     finish_sheet();
     wait_cycles(10);
     expect_order(0, 1, 2, -1, -1);

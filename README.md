@@ -297,10 +297,11 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   in it run 1.5 to 2 times slower; the DUT stays at -O1. Verilator refuses
   no_inline_task on those tasks (IMPURE). The build fails if another file
   becomes the largest.
-- The bad-line counts taken at hand-off are shown final only by the
-  bench's BAD COUNT AT HAND-OFF check; no bound on the snapshot's age
-  (up to about 64 ctrl_clk cycles plus the map's queue) against the
-  hand-off is stated. A trigger in the cycle in which a start frees a queue
+- A frame's completion reaches the sequencer through the bad-line map's
+  queue, 7 sys_clk cycles after the last line and up to about 75 behind a
+  clear and a full queue. A sys_clk reset or a camera reset in that time,
+  or a half deadline, closes the half with state 3 although its frame
+  ended. A trigger in the cycle in which a start frees a queue
   entry is still refused. The trigger refusal is tested in the sequencer
   unit bench only (`seq_trigger_refusal`), and TRIGGER_OVERRUNS 31:16 was
   never seen failing at the top level.
