@@ -407,10 +407,10 @@ sys_clk               SDRAM controllers and arbiters,    SDRAM contents (the res
                       pyramid builders, MAC transmit,    shorter than the 64 ms refresh      it and the builders drop the bind
                       UDP and bridge, result sender,     period), the replay state, reset    of the frame in flight, so both
                       the sys_clk side of every FIFO,    epoch, result ring bookkeeping,     halves of that sheet close at the
-                      both camera links                  sealed result packets and the       half deadline with state 3. Loads
-                                                         RESULTS_LOST count                  pending in sys_clk are dropped
-                                                                                             and issued again. Records in the
-                                                                                             result FIFO and in the packet
+                      both camera links, the bad-line    sealed result packets and the       half deadline with state 3. Loads
+                      map's queue                        RESULTS_LOST count, the bad-line    pending in sys_clk are dropped
+                                                         map's words and counts and a        and issued again. Records in the
+                                                         clear in progress                   result FIFO and in the packet
                                                                                              being filled are lost and counted
                                                                                              in their sheet's end-of-sheet
                                                                                              record. A lost end-of-sheet

@@ -340,10 +340,13 @@ the builds among their results. The rows below are the simulation runs.
      - The bad-line bitmap with bursts, repeats, clears and overflow. A
        frame's close in the cycle of its last mark, a cycle after it and
        behind a burst queued during a clear, whose closed pulse must carry
-       every mark.
+       every mark. A sys_clk reset after the closes (counts and words
+       kept), in the sixth cycle of a clear (the clear completes) and with
+       a mark and its close still queued (neither arrives).
      - exists
-     - pass; the close cases fail on the map of 886c985 with its
-       completion passed straight on (closed count 0 for 1)
+     - pass; the close and reset cases fail on the map of 886c985 with its
+       completion passed straight on (closed count 0 for 1, bad_count 0
+       after the reset for 2, stale words after the cut clear)
 
 Boot tests
 ----------

@@ -44,6 +44,12 @@ module bad_line_map (
     // The close of a frame takes a queue entry of its own, or rides on the
     // mark of the same cycle, and leaves the count stage behind every mark
     // queued before it, so closed_count is the count of the whole frame.
+    //
+    // The words, the count and a clear in progress describe the sheet's data,
+    // which a sys_clk reset keeps, so none of them is reset. A clear taken
+    // during a reset still runs to its last word. The queue and the stages
+    // are reset, and the marks they held are lost with the close behind them,
+    // so a frame cut by a reset never reports closed.
     logic [14:0] queue [32];             // {close, slot, levels, G0 line}
     logic [5:0]  queue_head, queue_tail;
     logic        queue_full, queue_write;
@@ -60,11 +66,11 @@ module bad_line_map (
     logic [31:0] count_word;                 // merged level 0 word, before the mark
     logic [LEVELS-1:0] write_valid;
     logic [31:0] stage_old [LEVELS];
-    logic        clearing;
-    logic [5:0]  clear_word;
-    logic [15:0] count;
 
     /* verilator lint_off PROCASSINIT */
+    logic        clearing = 1'b0;
+    logic [5:0]  clear_word = '0;
+    logic [15:0] count = '0;
     logic [15:0] count_at_close = '0;
     /* verilator lint_on PROCASSINIT */
 
@@ -81,11 +87,7 @@ module bad_line_map (
 
     // CLEAR AND COUNT
     always_ff @(posedge sys_clk) begin
-      if (sys_rst) begin
-        clearing   <= 1'b0;
-        clear_word <= '0;
-        count      <= '0;
-      end else if (clear[h]) begin
+      if (clear[h]) begin
         clearing   <= 1'b1;
         clear_word <= {clear_slot[h], 5'd0};
         count      <= '0;
@@ -165,18 +167,15 @@ module bad_line_map (
 
       assign stage_word = word_of(stage_slot, stage_line, k);
 
+      // The write port runs through a reset, so that a clear goes on.
       always_ff @(posedge sys_clk) begin
-        if (sys_rst) begin
-          write_valid[k] <= 1'b0;
+        write_valid[k] <= (stage_valid && stage_levels[k]) || (clearing && !stage_valid);
+        if (stage_valid) begin
+          write_word <= stage_word;
+          write_data <= stage_old[k] | (32'd1 << bit_of(stage_line, k));
         end else begin
-          write_valid[k] <= (stage_valid && stage_levels[k]) || (clearing && !stage_valid);
-          if (stage_valid) begin
-            write_word <= stage_word;
-            write_data <= stage_old[k] | (32'd1 << bit_of(stage_line, k));
-          end else begin
-            write_word <= clear_word;
-            write_data <= '0;
-          end
+          write_word <= clear_word;
+          write_data <= '0;
         end
       end
 
@@ -202,7 +201,7 @@ module bad_line_map (
         if (write_valid[k]) local_words[write_word] <= write_data;
         local_read  <= local_words[word_of(head_entry[13], head_entry[9:0], k)];
         read_data_q <= local_read;
-        last_valid  <= write_valid[k] && !sys_rst;
+        last_valid  <= write_valid[k];
         last_word   <= write_word;
         last_data   <= write_data;
         older_data  <= last_data;

@@ -615,7 +615,7 @@ module flufftail_top
   always_ff @(posedge sys_clk)
     for (int h = 0; h < 2; h++) begin
       bad_count_last[h] <= bad_line_count[h];
-      if (bad_clear[h] || rst_sys)
+      if (bad_clear[h])
         handoffs_cleared[h] <= handoffs;
       else if (handoffs_cleared[h] != handoffs && handed_complete[h] && bad_line_count[h] != bad_count_last[h])
         $error("BAD COUNT AT HAND-OFF: half %0d counted line %0d after its sheet was handed off",

@@ -1,4 +1,4 @@
-// Self-checking testbench of the bad-line bitmaps: levels, bursts, repeats, clears, closes and overflow.
+// Self-checking testbench of the bad-line bitmaps: levels, bursts, repeats, clears, closes, resets and overflow.
 `timescale 1ns/1ps
 module tb_bad_line_map;
 
@@ -41,6 +41,14 @@ module tb_bad_line_map;
     return 1 | ((line & 1) << 1) | (((line & 3) == 3) << 2);
   endfunction
 
+  // A mark driven without entering the expected map, for marks that a reset loses.
+  task automatic mark_lost(input int half, input int slot, input int levels, input int line);
+    mark_valid[half]  = 1'b1;
+    mark_slot[half]   = 1'(slot);
+    mark_levels[half] = 3'(levels);
+    mark_line[half]   = 10'(line);
+  endtask
+
   // The close of a half's frame, in the cycle of its last mark or later.
   task automatic frame_close(input int half);
     close[half] = 1'b1;
@@ -53,6 +61,12 @@ module tb_bad_line_map;
     #1 mark_valid = '0;
     clear = '0;
     close = '0;
+  endtask
+
+  task automatic reset_for(input int cycles);
+    sys_rst = 1'b1;
+    repeat (cycles) @(posedge sys_clk);
+    #1 sys_rst = 1'b0;
   endtask
 
   // Every closed pulse must carry the count of every mark queued up to its close.
@@ -78,6 +92,20 @@ module tb_bad_line_map;
     end
   endtask
 
+  task automatic check_counts(input string when);
+    for (int h = 0; h < 2; h++) begin
+      checks++;
+      if (bad_count[h] !== 16'(expected_count[h])) begin
+        errors++;
+        $display("FAIL bad_count of half %0d %s: got %0d want %0d", h, when, bad_count[h], expected_count[h]);
+      end
+      checks++;
+      if (closed_count[h] !== 16'(count_at_close[h])) begin
+        errors++;
+        $display("FAIL closed_count of half %0d %s: got %0d want %0d", h, when, closed_count[h], count_at_close[h]);
+      end
+    end
+  endtask
 
   task automatic check_all();
     int shown = 0;
@@ -210,6 +238,62 @@ module tb_bad_line_map;
     end
     frame_close(1);
     idle_cycle();
+    check_all();
+    check_closes();
+
+    // RESET BETWEEN THE MARKS AND THE HAND-OFF
+    // Half 0 marks lines 5 and 17 and closes, half 1 closes without a mark,
+    // and a sys_clk reset follows the closed pulses. The counts, the held
+    // counts and the words survive it.
+    clear = 2'b11; clear_slot = 2'b00;
+    for (int level = 0; level < 3; level++)
+      for (int line = 0; line < 1024; line++) begin
+        expected[0][0][level][line] = 1'b0;
+        expected[1][0][level][line] = 1'b0;
+      end
+    expected_count = '{0, 0};
+    idle_cycle();
+    repeat (40) idle_cycle();
+    mark(0, 0, 3'b001, 5);
+    idle_cycle();
+    repeat (11) idle_cycle();
+    mark(0, 0, 3'b111, 17);
+    idle_cycle();
+    frame_close(0);
+    frame_close(1);
+    idle_cycle();
+    repeat (20) idle_cycle();
+    reset_for(8);
+    check_counts("after a sys_clk reset");
+    check_all();
+    check_closes();
+
+    // RESET DURING A CLEAR
+    // The clear of slot 0 for the next frame runs to its last word although
+    // a reset comes in its sixth cycle.
+    mark(0, 0, 3'b111, 991);
+    idle_cycle();
+    repeat (20) idle_cycle();
+    clear = 2'b01; clear_slot = 2'b00;
+    for (int level = 0; level < 3; level++)
+      for (int line = 0; line < 1024; line++) expected[0][0][level][line] = 1'b0;
+    expected_count[0] = 0;
+    idle_cycle();
+    repeat (5) idle_cycle();
+    reset_for(10);
+    check_all();
+
+    // RESET WITH A CLOSE IN THE QUEUE
+    // A mark and its close enter the queue in the cycle before a reset, so
+    // both are lost and no closed pulse follows.
+    mark(1, 0, 3'b001, 700);
+    idle_cycle();
+    repeat (10) idle_cycle();
+    mark_lost(1, 0, 3'b001, 701);
+    close[1] = 1'b1;
+    idle_cycle();
+    reset_for(4);
+    repeat (20) idle_cycle();
     check_all();
     check_closes();
 
