@@ -255,7 +255,11 @@ at 281.713 us with HELD BITMAP, 24 sys_clk cycles before the start. Starting
 the scheduler when the first half closes, or using one slot for every sheet,
 did not trip HELD BITMAP in top_short or top_r3_sync_crc, because their
 frames close together and no sheet's run overlaps the next acquisition. The
-scoreboard caught the second of these.
+scoreboard caught the second of these. HELD BAD COUNT was planted in the
+sources of 180d800 by zeroing ``closed_count`` in the cycle after its
+closed pulse. top_r3_sync_crc then stops at 281.080 us ("half 0's count
+moved to 0 while its completion crossed"). top_short and
+top_bad_line_levels, which have no bad G0 line, pass with that plant.
 
 Gates ahead of synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -299,9 +299,9 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   becomes the largest.
 - A frame's completion reaches the sequencer through the bad-line map's
   queue, 7 sys_clk cycles after the last line and up to about 75 behind a
-  clear and a full queue. A sys_clk reset or a camera reset in that time,
-  or a half deadline, closes the half with state 3 although its frame
-  ended. A trigger in the cycle in which a start frees a queue
+  clear and a full queue. A sys_clk reset, a camera reset, a clock loss
+  or the half deadline in that time closes the half uninspected although
+  its frame ended. A trigger in the cycle in which a start frees a queue
   entry is still refused. The trigger refusal is tested in the sequencer
   unit bench only (`seq_trigger_refusal`), and TRIGGER_OVERRUNS 31:16 was
   never seen failing at the top level.
