@@ -175,6 +175,8 @@ sys_clk to engine_clk                         bad-line bitmap of the running   h
                                               sheet's slot
 engine_clk to sys_clk, ctrl_clk               scheduler busy (compute window)  two flops                           none (one bit)
 sys_clk to ctrl_clk                           end-of-sheet record sent         ``pulse_sync``                      none (one bit)
+sys_clk to ctrl_clk                           frame complete and its bad-line  ``pulse_sync`` with held data       settle < 20.0 ns
+                                              count
 ctrl_clk to clk25                             confirmation, reload             ``pulse_sync``                      none (one bit)
 clk25 to ctrl_clk                             watchdog state and time left     handshake snapshot                  settle < 20.0 ns
 clk25 to ctrl_clk                             PLL lock status                  two flops                           none (one bit)
@@ -203,7 +205,7 @@ Three crossings need care beyond the table:
 Held fields
 ~~~~~~~~~~~
 
-Two crossings take data without a synchronizer of their own and rely on the
+Three crossings take data without a synchronizer of their own and rely on the
 data being held. The netlist check cannot see that, so they are waived in
 ``constraints/cdc_waivers.txt`` with their reasons, and a simulation-only
 assertion in ``flufftail_top`` checks the hold in every top-level test.
@@ -214,6 +216,15 @@ assertion in ``flufftail_top`` checks the hold in every top-level test.
   ``start_seen``, three engine_clk edges after the toggle at the earliest.
   The HELD START FIELDS assertion fails if any field changes while the start
   toggle is in flight.
+* Bad-line count of a completed frame. The completion enters the bad-line
+  map's queue behind the frame's marks, and the map loads ``closed_count``
+  when the completion leaves the count stage, a sys_clk cycle before the
+  toggle of ``complete_cross`` leaves. The sequencer takes the count into
+  ``acq_bad`` under ``complete_ctrl``, at the fourth ctrl_clk edge after the
+  toggle at the earliest. ``closed_count`` loads again only at the next
+  frame's completion, a sheet later. The HELD BAD COUNT assertion fails if
+  it moves between its closed pulse and the ctrl_clk cycle of the
+  completion.
 * Bad-line bitmap. The scheduler reads the slot of a sheet only after both
   halves closed, and the slot is cleared again two sheets later. The HELD
   BITMAP assertion fails if a mark or clear of the slot enters the map while
@@ -246,7 +257,11 @@ at 281.713 us with HELD BITMAP, 24 sys_clk cycles before the start. Starting
 the scheduler when the first half closes, or using one slot for every sheet,
 did not trip HELD BITMAP in top_short or top_r3_sync_crc, because their
 frames close together and no sheet's run overlaps the next acquisition. The
-scoreboard caught the second of these.
+scoreboard caught the second of these. HELD BAD COUNT was planted in the
+sources of 180d800 by zeroing ``closed_count`` in the cycle after its
+closed pulse. top_r3_sync_crc then stops at 281.080 us ("half 0's count
+moved to 0 while its completion crossed"). top_short and
+top_bad_line_levels, which have no bad G0 line, pass with that plant.
 
 Gates ahead of synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,10 +413,10 @@ sys_clk               SDRAM controllers and arbiters,    SDRAM contents (the res
                       pyramid builders, MAC transmit,    shorter than the 64 ms refresh      it and the builders drop the bind
                       UDP and bridge, result sender,     period), the replay state, reset    of the frame in flight, so both
                       the sys_clk side of every FIFO,    epoch, result ring bookkeeping,     halves of that sheet close at the
-                      both camera links                  sealed result packets and the       half deadline with state 3. Loads
-                                                         RESULTS_LOST count                  pending in sys_clk are dropped
-                                                                                             and issued again. Records in the
-                                                                                             result FIFO and in the packet
+                      both camera links, the bad-line    sealed result packets and the       half deadline with state 3. Loads
+                      map's queue                        RESULTS_LOST count, the bad-line    pending in sys_clk are dropped
+                                                         map's words and counts and a        and issued again. Records in the
+                                                         clear in progress                   result FIFO and in the packet
                                                                                              being filled are lost and counted
                                                                                              in their sheet's end-of-sheet
                                                                                              record. A lost end-of-sheet
