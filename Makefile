@@ -23,8 +23,8 @@ test: top-test mutants synth pack unit-tests top-xprop pytest lint top-lint unch
 -include tests/top/top.mk
 -include tests/glue/glue.mk
 -include tests/flash/flash.mk
--include scripts/cdc.mk
 -include flow/flow.mk
+-include scripts/cdc.mk
 -include tests/netlist/netlist.mk
 
 pytest:
