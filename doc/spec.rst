@@ -134,9 +134,7 @@ crossing unless another burst holds the channel, and that wait is counted in
 the terms above. The 30 us of the default leave 2.2 us, about one host read
 of 256 words. A second ring write, further host reads and tile reads of a
 sheet whose compute window reaches this frame (only with larger deadline
-registers) are not covered. A probe in the top-level testbench measured
-9.45 to 10.44 us at W = 1,600 (16 lines, both cameras ending within 34 ns)
-and 1.28 to 1.82 us at W = 128, without a ring write.
+registers) are not covered.
 
 Sheet N uses slot N mod 2 in both channels. Sheet N's jobs end at most
 16.63 + 16 = 32.63 ms after its trigger, and the slot is written again by sheet
