@@ -12,7 +12,7 @@ module cam_link_rx
 ) (
   input  logic        clk,
   input  logic        train_rst,      // global reset, clears taps and counters
-  input  logic        link_rst,       // link reset, keeps taps and counters
+  input  logic        link_rst,       // camera domain reset, restarts training, also asserted by the global reset
 
   input  logic [3:0]  lane0_bits,     // bit 3 earliest
   input  logic [3:0]  lane1_bits,
@@ -32,7 +32,7 @@ module cam_link_rx
   /* verilator lint_off PROCASSINIT */
   output logic        locked = 1'b0,    // LED level while no camera clock runs
   /* verilator lint_on PROCASSINIT */
-  output logic [6:0]  lane0_tap,
+  output logic [6:0]  lane0_tap,      // taps of the last accepted sweep
   output logic [6:0]  lane1_tap,
   output logic [15:0] good_lines_gray,
   output logic [15:0] crc_errors_gray,
@@ -103,12 +103,12 @@ module cam_link_rx
   end
 
   assign delay_direction = 2'b00;
-  assign lane0_tap = tap[0];
-  assign lane1_tap = tap[1];
-  assign lane0_eye = eye[0];
-  assign lane1_eye = eye[1];
 
   // TRAINING
+  // A camera domain reset starts training again, because a clock that
+  // returns after a loss can bring its lanes at another phase. The taps and
+  // eye widths of the last accepted sweep stay on the status outputs until
+  // the next sweep is accepted.
   typedef enum logic [2:0] {T_WAIT, T_MOVE, T_SAMPLE, T_JUDGE, T_CENTER, T_DONE} train_state_t;
   train_state_t train_state;
 
@@ -121,9 +121,20 @@ module cam_link_rx
   logic [1:0] stable;
   logic [7:0] run_start [2], run_length [2];
   logic [7:0] best_start [2], best_length [2];
+  logic [6:0] centre [2];
+  logic [6:0] accepted_tap [2];
+  logic       sweep_accepted;
+  logic [12:0] unlocked_words;          // words other than idle, trained and not locked
 
-  always_ff @(posedge clk or posedge train_rst)
-    if (train_rst) begin
+  assign sweep_accepted = train_state == T_CENTER && best_length[0] >= 8'(MIN_WINDOW) &&
+                          best_length[1] >= 8'(MIN_WINDOW);
+
+  always_comb
+    for (int lane = 0; lane < 2; lane++)
+      centre[lane] = 7'(best_start[lane] + (best_length[lane] >> 1));
+
+  always_ff @(posedge clk or posedge link_rst)
+    if (link_rst) begin
       train_state <= T_WAIT;
       trained <= 1'b0;
       wait_count <= '0;
@@ -131,6 +142,7 @@ module cam_link_rx
       step_count <= '0;
       stable <= '0;
       idle_seen <= '0;
+      unlocked_words <= '0;
       for (int lane = 0; lane < 2; lane++) begin
         tap_target[lane] <= '0;
         idle_run[lane] <= '0;
@@ -140,7 +152,6 @@ module cam_link_rx
         run_length[lane] <= '0;
         best_start[lane] <= '0;
         best_length[lane] <= '0;
-        eye[lane] <= '0;
       end
     end else begin
       case (train_state)
@@ -227,7 +238,7 @@ module cam_link_rx
         end
 
         T_CENTER:
-          if (best_length[0] < 8'(MIN_WINDOW) || best_length[1] < 8'(MIN_WINDOW)) begin
+          if (!sweep_accepted) begin
             // A frame crossed the sweep; try again at the next gap
             wait_count <= '0;
             idle_seen <= '0;
@@ -235,15 +246,21 @@ module cam_link_rx
             idle_run[1] <= '0;
             train_state <= T_WAIT;
           end else begin
-            for (int lane = 0; lane < 2; lane++) begin
-              tap_target[lane] <= 7'(best_start[lane] + (best_length[lane] >> 1));
-              eye[lane] <= best_length[lane] > 8'd127 ? 7'd127 : best_length[lane][6:0];
-            end
+            tap_target[0] <= centre[0];
+            tap_target[1] <= centre[1];
             step_count <= '0;
+            unlocked_words <= '0;
             train_state <= T_DONE;
           end
 
-        T_DONE:
+        T_DONE: begin
+          // Taps that never lock are as stale as taps that lost their lock,
+          // so the same count of words other than idle starts a new sweep.
+          if (!trained || locked)
+            unlocked_words <= '0;
+          else if (!alternating(lane_bits[0]) || !alternating(lane_bits[1]))
+            unlocked_words <= unlocked_words + 13'd1;
+
           if (retrain) begin
             trained <= 1'b0;
             wait_count <= '0;
@@ -259,11 +276,30 @@ module cam_link_rx
             else
               step_count <= step_count + 5'd1;
           end
+        end
 
         default:
           train_state <= T_WAIT;
       endcase
     end
+
+  // Taps and eye widths shown
+  always_ff @(posedge clk or posedge train_rst)
+    if (train_rst) begin
+      accepted_tap[0] <= '0;
+      accepted_tap[1] <= '0;
+      eye[0] <= '0;
+      eye[1] <= '0;
+    end else if (sweep_accepted)
+      for (int lane = 0; lane < 2; lane++) begin
+        accepted_tap[lane] <= centre[lane];
+        eye[lane] <= best_length[lane] > 8'd127 ? 7'd127 : best_length[lane][6:0];
+      end
+
+  assign lane0_tap = accepted_tap[0];
+  assign lane1_tap = accepted_tap[1];
+  assign lane0_eye = eye[0];
+  assign lane1_eye = eye[1];
 
   // WORD ALIGNMENT
   // History bit 0 is the newest. A lane matches at offset o when its pattern
@@ -576,7 +612,7 @@ module cam_link_rx
     else
       commit_verdict = VERDICT_GOOD;
 
-  assign retrain = sync_lost;
+  assign retrain = sync_lost || unlocked_words == 13'(LOSS_BYTES - 1);
 
   // STATUS COUNTERS
   // Gray coded so that a register read in another clock needs only two flops

@@ -19,6 +19,8 @@ CAMERA_RUNS := \
   loss_50ppm_drift:+scenario=clockloss,+ppm=50,+drift=20,+ctrl_ppm=-30 \
   loss_100ppm_drift:+scenario=clockloss,+ppm=-100,+drift=30,+ctrl_ppm=50 \
   relock:+scenario=relock,+ppm=100 \
+  phase_stop:+scenario=phase_stop,+jitter=0.5 \
+  phase_unlocked:+scenario=phase_unlocked,+jitter=0.5 \
   fifo_reset_link:+scenario=fifo_reset_link \
   fifo_reset_sys:+scenario=fifo_reset_sys \
   fifo_reset_ctrl:+scenario=fifo_reset_ctrl \

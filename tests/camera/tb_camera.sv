@@ -35,6 +35,7 @@ module tb_camera;
   logic        word_clk, trained, locked;
   logic [6:0]  lane0_tap, lane1_tap, lane0_eye, lane1_eye;
   logic [15:0] good_lines_gray, crc_errors_gray, sync_losses_gray, dropped_lines_gray;
+  logic [2:0]  lane0_offset, lane1_offset;
   logic        clock_ok, clock_lost, link_resetting;
   logic        cam_clk;
   logic [1:0]  cam_d;
@@ -47,7 +48,7 @@ module tb_camera;
     .fifo_valid, .fifo_ready, .fifo_data, .reader_between_lines, .fifo_draining,
     .word_clk, .trained, .locked, .lane0_tap, .lane1_tap,
     .good_lines_gray, .crc_errors_gray, .sync_losses_gray, .dropped_lines_gray,
-    .width_errors_gray(), .lane0_offset(), .lane1_offset(), .lane0_eye, .lane1_eye, .frame_number(),
+    .width_errors_gray(), .lane0_offset, .lane1_offset, .lane0_eye, .lane1_eye, .frame_number(),
     .header_drop(),
     .clock_ok, .clock_lost, .link_resetting);
 
@@ -293,10 +294,13 @@ module tb_camera;
     $display("released %0.1f us after the restart", (release_time - stop_time) / 1000.0 - 20.0);
     if (release_time - stop_time < 20000.0 + 100000.0)
       fail("released lines_before the clock ran for 100 us");
-    if (!resume_mid_frame) begin
-      wait_us(5.0);
-      tx.push_frame(2, WIDTH, 32);
-    end
+    // The receiver trains again in the first idle stretch after the release
+    if (resume_mid_frame)
+      tx.wait_sent();
+    wait (trained);
+    $display("%t trained again, taps %0d and %0d", $realtime, lane0_tap, lane1_tap);
+    wait_us(5.0);
+    tx.push_frame(2, WIDTH, 32);
     tx.wait_sent();
     wait_us(10.0);
     if (lines_before != complete)
@@ -304,24 +308,23 @@ module tb_camera;
     for (int i = 0; i < lines_before; i++)
       if (seen[i] != header_t'{16'd1, 16'(i), VERDICT_GOOD})
         fail($sformatf("line %0d before the stop is wrong", i));
-    if (resume_mid_frame) begin
-      if (seen.size() <= lines_before)
-        fail("no line after the release");
-      else
-        $display("first line after the release: %0d", seen[lines_before].line);
-      check_order(lines_before, 128);
-    end else begin
-      if (seen.size() != lines_before + 32)
-        fail($sformatf("%0d lines after the restart, want 32", seen.size() - lines_before));
-      for (int i = lines_before; i < seen.size(); i++)
-        if (seen[i] != header_t'{16'd2, 16'(i - lines_before), VERDICT_GOOD})
-          fail($sformatf("line %0d of the next frame is wrong", i - lines_before));
-    end
+    // The rest of a frame cut by the loss has no idle stretch to train in
+    check_next_frame(lines_before);
+  endtask
+
+  // After a camera domain reset only the next frame arrives, and whole
+  task automatic check_next_frame(input int lines_before);
+    if (seen.size() != lines_before + 32)
+      fail($sformatf("%0d lines after the reset, want the 32 of the next frame", seen.size() - lines_before));
+    for (int i = lines_before; i < seen.size(); i++)
+      if (seen[i] != header_t'{16'd2, 16'(i - lines_before), VERDICT_GOOD})
+        fail($sformatf("line %0d after the reset is frame %0d line %0d verdict %0d, want frame 2 line %0d",
+                       i - lines_before, seen[i].frame, seen[i].line, seen[i].verdict, i - lines_before));
   endtask
 
   // Stall the reader mid-line with lines queued, then reset one domain
   task automatic run_fifo_reset(input string which);
-    int lines_before, sequences;
+    int lines_before, lines_after, sequences;
     tx.push_frame(1, WIDTH, 128);
     wait (tx.bytes_sent >= 4 * LINE_BYTES);
     wait (words_left > 5 && words_left < 20);
@@ -335,14 +338,105 @@ module tb_camera;
     reader_stall = 1'b0;
     wait (link_sequences > sequences && !link_resetting);
     tx.wait_sent();
-    wait_us(10.0);
-    $display("%0d lines before the reset, %0d after", lines_before, seen.size() - lines_before);
-    // A ctrl_clk reset restarts the clock monitor, which waits 100 us again
-    if (seen.size() - lines_before < (which == "ctrl" ? 20 : 50))
-      fail("too few lines after the reset");
-    check_order(0, 128);
-    if (seen.size() >= 128)
+    wait (trained);
+    wait_us(5.0);
+    lines_after = seen.size();
+    $display("%0d lines before the reset, %0d of the frame after", lines_before, lines_after - lines_before);
+    check_order(0, 0);
+    if (lines_after >= 128)
       fail("no line was dropped by the reset");
+    tx.push_frame(2, WIDTH, 32);
+    tx.wait_sent();
+    wait_us(10.0);
+    check_next_frame(lines_after);
+  endtask
+
+  // PHASE MOVES
+  // Both lanes come back half a bit (1.25 ns) later against the clock, so
+  // the taps of the last sweep sample on the data edges. With a clock stop
+  // the link is locked first and the clock stops for 5 us. Without one the
+  // move comes after training and before any lock. The link then idles for
+  // 200 us and sends a line every 30 us, and must be locked 320 us after the
+  // move on taps from a new sweep.
+  task automatic run_phase_move(input bit clock_stop);
+    logic [6:0] shown [4];
+    int  lines_before, sweeps_before, bad_shown, bad_offsets, bad_trained;
+    real moved_at;
+    if (clock_stop) begin
+      tx.push_frame(1, WIDTH, 4);
+      tx.wait_sent();
+      wait_us(5.0);
+      if (!locked) fail("not locked before the clock stop");
+    end
+    shown = '{lane0_tap, lane1_tap, lane0_eye, lane1_eye};
+    sweeps_before = sweeps_timed;
+    lines_before = seen.size();
+    $display("%t before the move: taps %0d and %0d, eye widths %0d and %0d, offsets %0d and %0d", $realtime,
+             shown[0], shown[1], shown[2], shown[3], lane0_offset, lane1_offset);
+    if (clock_stop) begin
+      fork
+        tx.stop_clock(5000.0, 1'b1);
+      join_none
+      wait (tx.stopped);
+    end
+    tx.skew_bits[0] += 0.5;
+    tx.skew_bits[1] += 0.5;
+    if (clock_stop)
+      wait (!tx.stopped);
+    moved_at = $realtime;
+    fork
+      begin
+        wait_us(200.0);
+        for (int line = 0; line < 8; line++) begin
+          tx.push_line(2, line, WIDTH, line == 7);
+          wait_us(30.0);
+        end
+      end
+    join_none
+
+    // From the hold to the new sweep's centre, training reads not done, the
+    // offsets read 0 and the taps and eye widths are those of the last sweep.
+    bad_shown = 0;
+    bad_offsets = 0;
+    bad_trained = 0;
+    if (clock_stop) begin
+      wait (dut.link_rst);
+      forever begin
+        @(posedge ctrl_clk);
+        if ($realtime >= moved_at + 320000.0 || !dut.link_rst && int'(dut.receiver.train_state) >= 4) break;
+        if (trained) bad_trained++;
+        if (dut.link_rst && (lane0_offset != 0 || lane1_offset != 0)) bad_offsets++;
+        if ({lane0_tap, lane1_tap, lane0_eye, lane1_eye} != {shown[0], shown[1], shown[2], shown[3]}) bad_shown++;
+      end
+      if (bad_trained != 0)
+        fail($sformatf("training done for %0d ctrl_clk cycles between the hold and the new sweep", bad_trained));
+      if (bad_offsets != 0)
+        fail($sformatf("lane offsets other than 0 for %0d ctrl_clk cycles in the hold", bad_offsets));
+      if (bad_shown != 0)
+        fail($sformatf("taps or eye widths changed for %0d ctrl_clk cycles before the new sweep's centre",
+                       bad_shown));
+    end
+
+    wait ($realtime >= moved_at + 320000.0);
+    $display("%t 320 us after the move: trained %0d, locked %0d, taps %0d and %0d, %0d lines, %0d sweeps",
+             $realtime, trained, locked, lane0_tap, lane1_tap, seen.size() - lines_before,
+             sweeps_timed - sweeps_before);
+    if (!locked)
+      fail("not locked 320 us after the move");
+    if (sweeps_timed == sweeps_before)
+      fail("no training sweep after the move");
+    wait_us(100.0);
+    tx.wait_sent();
+    wait_us(10.0);
+    if (seen.size() != lines_before + 8)
+      fail($sformatf("%0d lines after the move, want 8", seen.size() - lines_before));
+    for (int i = lines_before; i < seen.size(); i++)
+      if (seen[i] != header_t'{16'd2, 16'(i - lines_before), VERDICT_GOOD})
+        fail($sformatf("line %0d after the move is frame %0d line %0d verdict %0d", i - lines_before,
+                       seen[i].frame, seen[i].line, seen[i].verdict));
+    if (gray_value(sync_losses_gray) != 0)
+      fail($sformatf("%0d sync losses", gray_value(sync_losses_gray)));
+    check_taps();
   endtask
 
   task automatic run_overflow();
@@ -402,6 +496,8 @@ module tb_camera;
       "fifo_reset_sys": run_fifo_reset("sys");
       "fifo_reset_ctrl": run_fifo_reset("ctrl");
       "overflow": run_overflow();
+      "phase_stop": run_phase_move(1'b1);
+      "phase_unlocked": run_phase_move(1'b0);
       default: fail({"unknown scenario ", scenario});
     endcase
     finish_test();
@@ -411,7 +507,7 @@ module tb_camera;
     $display("counters: %0d good, %0d CRC errors, %0d sync losses, %0d dropped",
              gray_value(good_lines_gray), gray_value(crc_errors_gray),
              gray_value(sync_losses_gray), gray_value(dropped_lines_gray));
-    if (scenario != "clockloss" && scenario != "relock" && losses != 0)
+    if (scenario != "clockloss" && scenario != "relock" && scenario != "phase_stop" && losses != 0)
       fail("clock loss without a stop");
     if (sweeps_timed == 0)
       fail("no training sweep was timed");
