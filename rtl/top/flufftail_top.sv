@@ -865,13 +865,19 @@ module flufftail_top
     sync_bits #(.WIDTH(16)) width_to_ctrl (.clk(ctrl_clk), .in(width_errors_gray[h]), .out(camera_count_gray[h][4]));
     sync_bits overflow_sync (.clk(ctrl_clk), .in(bad_overflow[h]), .out(bad_overflow_ctrl[h]));
     sync_bits header_drop_sync (.clk(ctrl_clk), .in(header_drop[h]), .out(header_drop_seen[h]));
-    value_snapshot #(.WIDTH(50)) taps_to_ctrl (
+    value_snapshot #(.WIDTH(44)) taps_to_ctrl (
       .src_clk(word_clk[h]),
-      .src_value({frame_number[h], lane_offset[h][1], lane_offset[h][0], lane_eye[h][1], lane_eye[h][0],
-                  lane_tap[h][1], lane_tap[h][0]}),
-      .dst_clk(ctrl_clk),
-      .dst_value({frame_number_ctrl[h], lane_offset_ctrl[h][1], lane_offset_ctrl[h][0], lane_eye_ctrl[h][1],
-                  lane_eye_ctrl[h][0], lane_tap_ctrl[h][1], lane_tap_ctrl[h][0]})
+      .src_value({frame_number[h], lane_eye[h][1], lane_eye[h][0], lane_tap[h][1], lane_tap[h][0]}),
+      .dst_clk(ctrl_clk), .dst_clear(rst_ctrl),
+      .dst_value({frame_number_ctrl[h], lane_eye_ctrl[h][1], lane_eye_ctrl[h][0], lane_tap_ctrl[h][1],
+                  lane_tap_ctrl[h][0]})
+    );
+    // The offsets return to 0 with the camera domain, whose clock may have
+    // stopped, so their copy is cleared for the whole reset sequence.
+    value_snapshot #(.WIDTH(6)) offsets_to_ctrl (
+      .src_clk(word_clk[h]), .src_value({lane_offset[h][1], lane_offset[h][0]}),
+      .dst_clk(ctrl_clk), .dst_clear(rst_ctrl || cam_resetting[h]),
+      .dst_value({lane_offset_ctrl[h][1], lane_offset_ctrl[h][0]})
     );
 
     assign camera_status[h][0] = {frame_number_ctrl[h], 1'b0, lane_offset_ctrl[h][1], 1'b0, lane_offset_ctrl[h][0],
@@ -916,7 +922,7 @@ module flufftail_top
     assign sdram_status[c][0] = {30'd0, rst_state_ctrl[0], sdram_ready_ctrl[c]};
     for (genvar w = 1; w < 13; w++) begin : g_word
       value_snapshot snapshot (.src_clk(sys_clk), .src_value(sdram_words[w]),
-                                .dst_clk(ctrl_clk), .dst_value(sdram_status[c][w]));
+                                .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(sdram_status[c][w]));
     end
   end
 
@@ -962,22 +968,23 @@ module flufftail_top
   logic [10:0] job_total_ctrl;
 
   value_snapshot #(.WIDTH(16)) contexts_snapshot (.src_clk(engine_clk), .src_value(ctx_busy),
-                                                  .dst_clk(ctrl_clk), .dst_value(contexts_busy_ctrl));
+                                                  .dst_clk(ctrl_clk), .dst_clear(rst_ctrl),
+                                                  .dst_value(contexts_busy_ctrl));
   value_snapshot #(.WIDTH(11)) jobs_snapshot (.src_clk(engine_clk), .src_value(job_total),
-                                              .dst_clk(ctrl_clk), .dst_value(job_total_ctrl));
+                                              .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(job_total_ctrl));
 
   assign sched_status[0] = {contexts_busy_ctrl, 14'd0, rst_state_ctrl[1], sched_busy_ctrl};
   assign sched_status[1] = {5'd0, job_total_ctrl, sched_sheet_ctrl};
   for (genvar w = 0; w < 8; w++) begin : g_sched_status
     value_snapshot snapshot (.src_clk(engine_clk), .src_value(result_counts[w]),
-                              .dst_clk(ctrl_clk), .dst_value(sched_status[2 + w]));
+                              .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(sched_status[2 + w]));
   end
   value_snapshot sent_snapshot (.src_clk(sys_clk), .src_value(records_sent),
-                                 .dst_clk(ctrl_clk), .dst_value(sched_status[10]));
+                                 .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(sched_status[10]));
   value_snapshot ring_snapshot (.src_clk(sys_clk), .src_value(ring_writes),
-                                 .dst_clk(ctrl_clk), .dst_value(sched_status[11]));
+                                 .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(sched_status[11]));
   value_snapshot lost_snapshot (.src_clk(sys_clk), .src_value(results_lost),
-                                 .dst_clk(ctrl_clk), .dst_value(sched_status[12]));
+                                 .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(sched_status[12]));
 
   // ETHERNET STATUS
   logic [2:0] eth_flags;
@@ -985,20 +992,26 @@ module flufftail_top
   sync_bits interrupt_sync (.clk(ctrl_clk), .in(eth_int_n),        .out(eth_flags[1]));
   sync_bits present_sync   (.clk(ctrl_clk), .in(rx_clock_present), .out(eth_flags[0]));
   assign eth_status[0] = {29'd0, 1'b0, !eth_flags[1], eth_flags[0]};
+  // The receive counters are reset with sys_clk while eth_rxc may be
+  // stopped, and their copies are refreshed only while it runs, so the
+  // copies are cleared for the length of the sys_clk reset.
+  logic rx_counts_clear;
+  assign rx_counts_clear = rst_ctrl || rst_state_ctrl[0];
   value_snapshot rx_frames_snapshot (.src_clk(eth_rxc), .src_value(rx_frames),
-                                      .dst_clk(ctrl_clk), .dst_value(eth_status[1]));
+                                      .dst_clk(ctrl_clk), .dst_clear(rx_counts_clear), .dst_value(eth_status[1]));
   value_snapshot rx_errors_snapshot (.src_clk(eth_rxc), .src_value(rx_errors),
-                                      .dst_clk(ctrl_clk), .dst_value(eth_status[2]));
+                                      .dst_clk(ctrl_clk), .dst_clear(rx_counts_clear), .dst_value(eth_status[2]));
   logic [31:0] rx_drops_ctrl, busy_drops_ctrl;
   value_snapshot rx_drops_snapshot (.src_clk(eth_rxc), .src_value(rx_drops),
-                                    .dst_clk(ctrl_clk), .dst_value(rx_drops_ctrl));
+                                    .dst_clk(ctrl_clk), .dst_clear(rx_counts_clear), .dst_value(rx_drops_ctrl));
   value_snapshot busy_drops_snapshot (.src_clk(sys_clk), .src_value(busy_drops),
-                                      .dst_clk(ctrl_clk), .dst_value(busy_drops_ctrl));
+                                      .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(busy_drops_ctrl));
   assign eth_status[3] = rx_drops_ctrl + busy_drops_ctrl;
   value_snapshot tx_frames_snapshot (.src_clk(sys_clk), .src_value(tx_frames),
-                                      .dst_clk(ctrl_clk), .dst_value(eth_status[4]));
+                                      .dst_clk(ctrl_clk), .dst_clear(rst_ctrl), .dst_value(eth_status[4]));
   value_snapshot #(.WIDTH(16)) refusals_snapshot (.src_clk(sys_clk), .src_value(table_refusals),
-                                                 .dst_clk(ctrl_clk), .dst_value(table_refusals_ctrl));
+                                                 .dst_clk(ctrl_clk), .dst_clear(rst_ctrl),
+                                                 .dst_value(table_refusals_ctrl));
 
   // RECEIVE OVERFLOW FLAG
   // The receive side's own flag is sticky until its reset, so the register's

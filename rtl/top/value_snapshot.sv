@@ -7,14 +7,22 @@ module value_snapshot #(
   input  logic [WIDTH-1:0] src_value,
 
   input  logic             dst_clk,
+  input  logic             dst_clear = 1'b0,   // copy reads INITIAL while asserted
   output logic [WIDTH-1:0] dst_value
 );
 
   // The held copy changes only while its toggle is in flight and settles
   // before the echo returns, so the destination takes it under the enable of
   // the synchronized echo. A request every 64 destination cycles bounds the
-  // age of the copy. Nothing here is reset: the copy starts at INITIAL and a
-  // reset of either side never shows a torn value.
+  // age of the copy. The handshake flops are not reset, so a reset of either
+  // side never shows a torn value.
+  //
+  // dst_clear puts the copy back to INITIAL. It is needed because the copy
+  // is refreshed only while src_clk runs, and a source that is reset with
+  // its clock stopped would otherwise keep its old value here. An answer
+  // that lands during the clear is dropped. A clear shorter than the
+  // answer's crossing (three dst_clk cycles) can still be followed by a value
+  // sampled before it.
   /* verilator lint_off PROCASSINIT */
   logic             request = 1'b0;
   logic             answer = 1'b0;
@@ -40,7 +48,9 @@ module value_snapshot #(
   always_ff @(posedge dst_clk) begin
     answered <= answer_dst;
     age      <= age + 1'b1;
-    if (answer_dst != answered)
+    if (dst_clear)
+      copy <= INITIAL;
+    else if (answer_dst != answered)
       copy <= held;
     if (age == 6'd63 && answer_dst == request)
       request <= ~request;

@@ -8,6 +8,11 @@ glue-test:
 	  -Mdir $(GLUE_BUILD)/bad_line_map -o tb rtl/top/bad_line_map.sv tests/glue/tb_bad_line_map.sv > $(GLUE_BUILD)/bad_line_map.log 2>&1
 	$(GLUE_BUILD)/bad_line_map/tb | tee $(GLUE_BUILD)/bad_line_map.out
 	grep -q "^1 passed, 0 failed" $(GLUE_BUILD)/bad_line_map.out
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_value_snapshot \
+	  -Mdir $(GLUE_BUILD)/value_snapshot -o tb rtl/common/sync_bits.sv rtl/top/value_snapshot.sv \
+	  tests/glue/tb_value_snapshot.sv > $(GLUE_BUILD)/value_snapshot.log 2>&1
+	$(GLUE_BUILD)/value_snapshot/tb | tee $(GLUE_BUILD)/value_snapshot.out
+	grep -q "^1 passed, 0 failed" $(GLUE_BUILD)/value_snapshot.out
 
 # Out-of-context place and route of the bad-line map, one run per seed. The
 # map has two clocks and ooc.sh takes one frequency, so both are routed at
