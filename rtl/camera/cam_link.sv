@@ -45,7 +45,7 @@ module cam_link #(
 
   logic [1:0]  delay_load_n, delay_move, delay_direction;
   logic [3:0]  lane0_bits, lane1_bits;
-  logic        train_rst, link_rst, hold;
+  logic        train_rst, link_rst, retrain_rst, hold;
   logic        run_again;
   logic        fifo_wr_en;
   logic [9:0]  fifo_wr_addr;
@@ -60,16 +60,30 @@ module cam_link #(
   // WORD CLOCK RESETS
   // The hold is registered with the control reset, which follows the global
   // reset, so the link synchronizer sees one flop and not a gate.
-  logic link_hold;
+  //
+  // A hold begun by the clock monitor or by RESET_CTRL also restarts
+  // training, because a clock that returns can bring its lanes at another
+  // phase. The resynchronization after a sys_clk reset keeps the taps, since
+  // the camera clock did not change.
+  logic link_hold, retrain_hold, retrain_wanted;
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
-    if (ctrl_rst) link_hold <= 1'b1;
-    else          link_hold <= hold;
+    if (ctrl_rst) begin
+      link_hold      <= 1'b1;
+      retrain_hold   <= 1'b1;
+      retrain_wanted <= 1'b1;
+    end else begin
+      link_hold    <= hold;
+      retrain_hold <= hold && retrain_wanted;
+      if (link_reset_request || !clock_ok) retrain_wanted <= 1'b1;
+      else if (!link_resetting)            retrain_wanted <= 1'b0;
+    end
 
   reset_sync train_reset (.clk(word_clk), .rst_in(global_rst), .rst_out(train_rst));
   reset_sync link_reset (.clk(word_clk), .rst_in(link_hold), .rst_out(link_rst));
+  reset_sync retrain_reset (.clk(word_clk), .rst_in(retrain_hold), .rst_out(retrain_rst));
 
   cam_link_rx receiver (
-    .clk(word_clk), .train_rst, .link_rst,
+    .clk(word_clk), .train_rst, .link_rst, .retrain_rst,
     .lane0_bits, .lane1_bits, .delay_load_n, .delay_move, .delay_direction,
     .cfg_width,
     .fifo_wr_en, .fifo_wr_addr, .fifo_wr_data, .fifo_commit_ptr, .fifo_rd_ptr,

@@ -12,7 +12,8 @@ module cam_link_rx
 ) (
   input  logic        clk,
   input  logic        train_rst,      // global reset, clears taps and counters
-  input  logic        link_rst,       // camera domain reset, restarts training, also asserted by the global reset
+  input  logic        link_rst,       // link reset, keeps taps and counters
+  input  logic        retrain_rst,    // restarts training, asserted with the global reset too
 
   input  logic [3:0]  lane0_bits,     // bit 3 earliest
   input  logic [3:0]  lane1_bits,
@@ -105,10 +106,8 @@ module cam_link_rx
   assign delay_direction = 2'b00;
 
   // TRAINING
-  // A camera domain reset starts training again, because a clock that
-  // returns after a loss can bring its lanes at another phase. The taps and
-  // eye widths of the last accepted sweep stay on the status outputs until
-  // the next sweep is accepted.
+  // The taps and eye widths of the last accepted sweep stay on the status
+  // outputs through a restart until the next sweep is accepted.
   typedef enum logic [2:0] {T_WAIT, T_MOVE, T_SAMPLE, T_JUDGE, T_CENTER, T_DONE} train_state_t;
   train_state_t train_state;
 
@@ -133,8 +132,8 @@ module cam_link_rx
     for (int lane = 0; lane < 2; lane++)
       centre[lane] = 7'(best_start[lane] + (best_length[lane] >> 1));
 
-  always_ff @(posedge clk or posedge link_rst)
-    if (link_rst) begin
+  always_ff @(posedge clk or posedge retrain_rst)
+    if (retrain_rst) begin
       train_state <= T_WAIT;
       trained <= 1'b0;
       wait_count <= '0;

@@ -324,7 +324,7 @@ module tb_camera;
 
   // Stall the reader mid-line with lines queued, then reset one domain
   task automatic run_fifo_reset(input string which);
-    int lines_before, lines_after, sequences;
+    int lines_before, lines_after, sequences, sweeps_before;
     tx.push_frame(1, WIDTH, 128);
     wait (tx.bytes_sent >= 4 * LINE_BYTES);
     wait (words_left > 5 && words_left < 20);
@@ -333,6 +333,7 @@ module tb_camera;
     $display("FIFO holds %0d words at the reset", 11'(dut.receiver.wr_ptr - dut.fifo.rd_ptr));
     lines_before = seen.size();
     sequences = link_sequences;
+    sweeps_before = sweeps_timed;
     pulse_reset(which);
     wait_us(3.0);
     reader_stall = 1'b0;
@@ -341,10 +342,25 @@ module tb_camera;
     wait (trained);
     wait_us(5.0);
     lines_after = seen.size();
-    $display("%0d lines before the reset, %0d of the frame after", lines_before, lines_after - lines_before);
+    $display("%0d lines before the reset, %0d of the frame after, %0d training sweeps", lines_before,
+             lines_after - lines_before, sweeps_timed);
     check_order(0, 0);
     if (lines_after >= 128)
       fail("no line was dropped by the reset");
+    // Only the resynchronization after a sys_clk reset keeps the taps, and
+    // the link relocks inside the frame. A frame has no idle stretch to
+    // train in, so after the other resets its rest is lost.
+    if (which == "sys") begin
+      if (lines_after - lines_before < 50)
+        fail("too few lines after the reset");
+      if (sweeps_timed != sweeps_before)
+        fail("training sweep after a sys_clk reset");
+    end else begin
+      if (lines_after != lines_before)
+        fail($sformatf("%0d lines of the frame after the reset, before a new sweep", lines_after - lines_before));
+      if (sweeps_timed == sweeps_before)
+        fail("no training sweep after the reset");
+    end
     tx.push_frame(2, WIDTH, 32);
     tx.wait_sent();
     wait_us(10.0);
