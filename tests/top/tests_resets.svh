@@ -1445,7 +1445,10 @@
   task automatic aimed_sys_reset();
     realtime to_aim, aim, send_at, step_start [2], step_latency [2], shift, best;
     int steps;
-    aim_offset_ns = lose_end_record || cut_load_sched ? 0.0 : -200.0;
+    // Sheet 1's end-of-sheet record enters the result FIFO about 65 ns later
+    // after its trigger than sheet 0's, so the cut aimed from sheet 0's
+    // times is moved on by 30 ns to land inside the record.
+    aim_offset_ns = cut_end_record ? 30.0 : lose_end_record || cut_load_sched ? 0.0 : -200.0;
     aim_sheet = cut_load_sched ? 2 : 1;
     void'($value$plusargs("aim_offset_ns=%f", aim_offset_ns));
     wait (probes_on);
