@@ -404,18 +404,22 @@ accepted while its logic is in reset, as the testbench note lists.
 ====================  =================================  ==================================  ==================================
 Domain reset          What is reset                      What is kept                        Effect on the sheets
 ====================  =================================  ==================================  ==================================
-camera A or B         receiver, training, word aligner,  clock monitor, its counters, the    a bound half loses its remaining
-                      pixel FIFO (both sides, through    builder, the other camera, all      lines and closes at its deadline
-                      the joint handshake)               SDRAM contents                      (state 3), or at once with state 1
-                                                                                             if the clock was lost. Relock in
-                                                                                             the next idle stretch
+camera A or B         receiver, training, word aligner,  clock monitor, its counters, the    once the frame is bound, its half
+                      pixel FIFO (both sides, through    builder, the other camera, all      loses its remaining lines and
+                      the joint handshake)               SDRAM contents, CAM_TAPS            closes at its deadline (state 3),
+                                                                                             or at once with state 1 if the
+                                                                                             clock was lost. Before the bind,
+                                                                                             the frame binds after the relock
+                                                                                             with its lost lines marked
+                                                                                             missing. A new sweep runs in the
+                                                                                             next idle stretch
 sys_clk               SDRAM controllers and arbiters,    SDRAM contents (the reset is far    both camera links are reset with
                       pyramid builders, MAC transmit,    shorter than the 64 ms refresh      it and the builders drop the bind
                       UDP and bridge, result sender,     period), the replay state, reset    of the frame in flight, so both
                       the sys_clk side of every FIFO,    epoch, result ring bookkeeping,     halves of that sheet close at the
-                      both camera links, the bad-line    sealed result packets and the       half deadline with state 3. Loads
-                      map's queue                        RESULTS_LOST count, the bad-line    pending in sys_clk are dropped
-                                                         map's words and counts and a        and issued again. Records in the
+                      both camera links (their training  sealed result packets and the       half deadline with state 3. Loads
+                      is kept), the bad-line map's       RESULTS_LOST count, the bad-line    pending in sys_clk are dropped
+                      queue                              map's words and counts and a        and issued again. Records in the
                                                          clear in progress                   result FIFO and in the packet
                                                                                              being filled are lost and counted
                                                                                              in their sheet's end-of-sheet
@@ -453,12 +457,15 @@ engine_clk         RESET_CTRL bit 3             engines, scheduler, the engine  
                                                 side of the load and result     records repeat, identical. JOBS_DONE
                                                 FIFOs, the job counters         to RESULTS_DAMAGED restart from 0.
                                                                                 RESET_COUNT 31:24 steps by one
-camera A or B      RESET_CTRL bit 0 or 1, or    receiver, training state, word  CAM_STATUS shows the domain in reset
-                   the clock monitor            aligner, both sides of the      and then relocking. The bound half
-                                                pixel FIFO                      closes with state 3, or state 1 for a
-                                                                                lost clock. RESET_COUNT steps by one
-                                                                                for a RESET_CTRL request or a hold
-                                                                                of the clock monitor
+camera A or B      RESET_CTRL bit 0 or 1, or    receiver, training state, word  CAM_STATUS shows the domain in reset,
+                   the clock monitor            aligner, both sides of the      then training and relocking. A half
+                                                pixel FIFO                      whose frame is bound closes with
+                                                                                state 3, or state 1 for a lost clock.
+                                                                                A reset before the bind lets the
+                                                                                frame bind afterwards, its lost lines
+                                                                                marked missing. RESET_COUNT steps by
+                                                                                one for a RESET_CTRL request or a
+                                                                                hold of the clock monitor
 eth_rx_clk         the sys_clk reset            MAC receive, receive FIFO       frames arriving during it are lost
                    (``reset_sync``)             write side, RX counters         without a count
 =================  ===========================  ==============================  ======================================

@@ -306,8 +306,8 @@ in ctrl_clk. All six are cleared only by the global reset, so they survive a
 camera or sys_clk reset.
 
 The bit offsets are the positions, 0 to 7, at which the word aligner found
-each lane's sync pattern when it last locked. They read 0 after a camera
-domain reset until the next lock. The frame number is taken from the header
+each lane's sync pattern when it last locked. They read 0 from the start
+of a camera domain reset until the next lock. The frame number is taken from the header
 of every packet that is committed to the pixel FIFO (any verdict) or dropped
 for its width. The eye width is the longest run of good taps found by the
 last sweep that was accepted, saturated at 127, and the tap is set to the
@@ -320,10 +320,20 @@ the first takes 27 word clocks: two to move the delay line, eight to settle,
 3,429 word clocks (34.3 us at 100 MHz) from the move to tap 1 to the choice of
 the centre, and the camera testbench checks this figure on every sweep.
 
+A sweep runs after the global reset, after every camera domain reset (a
+RESET_CTRL request or a hold of the clock monitor), after a loss of lock, and
+when a receiver that is trained but not locked sees 4,096 bytes other than
+idle without a sync word. It starts in the first idle stretch after the
+release (64 idle words), and the receiver locks on the next sync word after
+it. The resynchronization of the links after a sys_clk reset keeps the
+training.
+
 CAM_STATUS bit 0 clears when the camera domain is reset and whenever the lock
-is lost. Bit 3 and CAM_TAPS keep their values through a camera reset and
-clear only on the global reset or, for bit 3, when a loss of lock starts a new
-training sweep. Bit 4 is set when a bad-line mark or the frame's completion
+is lost. Bit 3 reads 0 from the start of a camera domain reset or of a sweep
+until the new taps are accepted. CAM_TAPS keeps the taps and eye widths of
+the last accepted sweep through the reset and the new sweep, changes when
+the new centre is chosen and clears only on the global reset, so it reads 0
+after power-up until the first sweep is accepted. Bit 4 is set when a bad-line mark or the frame's completion
 was lost because the half's queue was full, and stays set until a sys_clk
 reset. A frame whose completion was lost closes at the half deadline with
 state 3.
@@ -738,8 +748,9 @@ SYNC_LOSSES, LINES_DROPPED    what the receiver counts, as the camera     note
                               table now says
 camera counters               16-bit Gray counters in the word clock,     note
                               cleared only by the global reset
-CAM_TAPS and bit 3 in a       keep their values                           note
-camera reset
+CAM_TAPS and bit 3 in a       CAM_TAPS keeps its value, bit 3 reads 0     RTL
+camera reset                  until the new sweep is accepted (both
+                              kept)
 sheet slot reused while live  abort at trigger N + 2 (concurrent          RTL
                               requests below, was not built)
 ============================  ==========================================  ============

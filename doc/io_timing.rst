@@ -47,8 +47,9 @@ eye. The chosen tap and the eye width in taps are shown in CAM_TAPS.
 
 Lane skew of up to three bit times remains after training and is taken by the
 word aligner, which searches the sync word at every bit offset of each lane
-(formats note). Training runs only when the receiver locks, so drift after
-lock is budgeted rather than tracked.
+(formats note). A sweep runs only while the receiver is not locked (ports
+and registers note, section *Cameras*), so drift after lock is budgeted
+rather than tracked.
 
 SDRAM
 -----

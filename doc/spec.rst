@@ -77,7 +77,12 @@ the trigger, not from its start of frame:
   and its lines are counted as dropped.
 * A frame begins with its first good line whose frame number differs from the
   frame last bound. Lines before that (a bad line 0, for example) are recorded
-  as missing.
+  as missing. The frame is bound when the builder takes that line's header,
+  at most 28.5 us after the line's first byte at the pins: the 16.2 us line,
+  4.1 us for its commit and the pointer crossing, 0.14 us to the builder, up
+  to 1,000 sys_clk cycles (8.0 us) to close an earlier frame left open, one
+  cycle per missing line, and 0.08 us to ctrl_clk. A builder still writing an
+  earlier line adds that line's lag (below).
 * A half is complete when the builder has taken the good line with the
   last-line flag, or the frame's H lines counting bad ones. A bad line
   numbered H - 1 completes it too. The lines that the frame did not write
@@ -89,7 +94,9 @@ the trigger, not from its start of frame:
   is still lost at the next half deadline, that half closes with state 2.
 * A trigger that arrives while a half of the previous sheet is still open
   closes that half as the deadline would have, and counts in
-  TRIGGER_OVERRUNS.
+  TRIGGER_OVERRUNS. A half completes up to the builder's lag (below) after
+  its frame's last byte, so a trigger sooner than that after a frame's end
+  can close the half as an overrun with state 3.
 
 A half closed with state 1, 2 or 3 is uninspected. Its jobs are not run and
 report UNINSPECTED, and the end-of-sheet record carries the state. Because the
