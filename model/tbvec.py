@@ -975,6 +975,99 @@ SEQ_SCENARIOS = {"seq_tiles": seq_tiles, "seq_handoffs": seq_handoffs, "seq_line
                  "seq_bound": seq_bound, "seq_one_sided": seq_one_sided}
 
 
+# BAND REGIONS
+
+BAND_SIZE = (64, 32)
+
+
+def band_setup(settings):
+    """Region jobs in bands over every line of G0, G1 and G2 of both halves: eight rows of G0 and
+    G1 each, four rows of G2, so that a bad line damages only the bands over it."""
+    host = ChannelMemory()
+    area = select.PointArea()
+    block = select.block_list(8, 4)
+    addr = select.write_list([host], area, block)
+    jobs = []
+    for half in (0, 1):
+        for level in range(3):
+            rows = settings.height >> level
+            band = 8 if level < 2 else 4
+            count = (2, 2) if level < 2 else (1, 1)
+            for y0 in range(0, rows, band):
+                jobs.append(select.region_job(len(jobs), half, level, addr, block, 0, y0, (4, 4), count))
+    write_table(host, jobs)
+    return host
+
+
+def band_scenario(name, settings, sizes):
+    settings = dataclasses.replace(settings, width=BAND_SIZE[0], height=BAND_SIZE[1])
+    host = band_setup(settings)
+    plans = sized_sheets(settings, sizes)
+    return Scenario(name, sizes[0][0], sizes[0][1], host, plans, frame_registers(*sizes[0]))
+
+
+def damaged_jobs(output, half):
+    return [job.number for result, job in zip(output.results, output.jobs)
+            if job.half == half and result.status & search.DAMAGED]
+
+
+def band_damage(outputs, bad, damaged):
+    """Every sheet with the bad-line counts and the DAMAGED jobs given, every job OK."""
+    return all(output.end.bad_lines == bad[n] and damaged_jobs(output, 0) == damaged[n]
+               and not damaged_jobs(output, 1)
+               and all(r.status & 0xF == search.STATUS_OK for r in output.results)
+               for n, output in enumerate(outputs))
+
+
+def bad_last(settings):
+    """64 x 32 frames whose last line is bad on camera A: a CRC error in sheet 0 and a header
+    width of 80 in sheet 1. Camera B's frames are clean."""
+    scenario = band_scenario("bad_last", settings, [BAND_SIZE] * 2)
+    scenario.sheets[0].faults[0] = link.FrameFaults(crc_error={31})
+    scenario.sheets[1].faults[0] = link.FrameFaults(wrong_width={31: 80})
+    scenario.checks.append(("bad lines (1, 0) on both sheets, DAMAGED only on the G0 band over line 31 "
+                            "and the G1 and G2 bands above it",
+                            lambda outputs: band_damage(outputs, [(1, 0)] * 2, [[3, 5, 7]] * 2)))
+    return scenario
+
+
+def margin(settings):
+    """Two clean sheets of 64 x 32 frames under the band regions."""
+    scenario = band_scenario("margin", settings, [BAND_SIZE] * 2)
+    scenario.checks.append(("no bad line and no DAMAGED job",
+                            lambda outputs: band_damage(outputs, [(0, 0)] * 2, [[]] * 2)))
+    return scenario
+
+
+def bad_count(settings):
+    """A CRC error on camera A's line 30 of a 64 x 32 frame, followed by its good last line, then
+    a 64 x 48 frame with a CRC error on line 46."""
+    scenario = band_scenario("bad_count", settings, [BAND_SIZE, (64, 48)])
+    scenario.sheets[0].faults[0] = link.FrameFaults(crc_error={30})
+    scenario.sheets[1].faults[0] = link.FrameFaults(crc_error={46})
+    scenario.checks.append(("bad lines (1, 0) on both sheets, DAMAGED on the bands over line 30 only",
+                            lambda outputs: band_damage(outputs, [(1, 0)] * 2, [[3, 5, 7], []])))
+    return scenario
+
+
+def bad_count_reset(settings):
+    """64 x 32 frames, CRC errors on camera A's lines 5 and 17 and no frame from camera B."""
+    scenario = band_scenario("bad_count_reset", settings, [BAND_SIZE])
+    scenario.sheets[0].faults[0] = link.FrameFaults(crc_error={5, 17})
+    scenario.sheets[0].closed[1] = True
+
+    def counted(outputs):
+        output = outputs[0]
+        return (output.end.bad_lines[0] == 2 and output.end.half_states == (0, 2)
+                and damaged_jobs(output, 0) == [0, 2, 4, 5, 6, 7])
+    scenario.checks.append(("half A counts two bad lines and the bands over lines 5 and 17 are DAMAGED, "
+                            "half B has no frame", counted))
+    return scenario
+
+
+BAND_SCENARIOS = {"bad_last": bad_last, "margin": margin, "bad_count": bad_count, "bad_count_reset": bad_count_reset}
+
+
 # OUTPUT FILES
 
 def write_bytes(path, data):
@@ -1081,6 +1174,8 @@ def make(name, width=None, height=None):
         return full(settings)
     if name in SEQ_SCENARIOS:
         return SEQ_SCENARIOS[name](settings)
+    if name in BAND_SCENARIOS:
+        return BAND_SCENARIOS[name](settings)
     if name == "rate_even":
         return rate_even(settings)
     if name == "rate_one_sided":
@@ -1123,7 +1218,8 @@ def main(argv=None):
                                                                   "silent", "curved", "curved_repeat", "curved_bow", "curved_closed",
                                                                   "curved_tall", "full_curved", "rate_even_curved",
                                                                   "rate_one_sided_curved", "size_shadow", "size_down", "size_up",
-                                                                  "fair_two", "fair_eight", "result_stall"] + list(SEQ_SCENARIOS))
+                                                                  "fair_two", "fair_eight", "result_stall"] + list(SEQ_SCENARIOS)
+                        + list(BAND_SCENARIOS))
     parser.add_argument("--width", type=int, help="frame width of short and r3")
     parser.add_argument("--height", type=int, help="frame height of short and r3")
     parser.add_argument("--out", default="build/model/tb")
