@@ -21,6 +21,7 @@ module camera_tx #(
   bit         stop_request = 1'b0;
   real        stop_ns = 0.0;
   bit         stop_flush = 1'b0;
+  real        stop_shift_bits = 0.0;  // added to both lanes' skew while stopped
   bit         stopped = 1'b0;
 
   // One variable per lane, each written by its own process
@@ -96,9 +97,12 @@ module camera_tx #(
       push_line(frame, line, width, line == height - 1);
   endtask
 
-  task automatic stop_clock(input real duration_ns, input bit flush);
+  // A shift moves both lanes against the clock, as a cable swapped while the
+  // clock is away would.
+  task automatic stop_clock(input real duration_ns, input bit flush, input real shift_bits = 0.0);
     stop_ns = duration_ns;
     stop_flush = flush;
+    stop_shift_bits = shift_bits;
     stop_request = 1'b1;
     wait (stopped);
     wait (!stopped);
@@ -180,6 +184,7 @@ module camera_tx #(
         if (clk_p) send_bit(lane_last[1], lane_last[0]);
         #(stop_ns);
         if (stop_flush) bytes.delete();
+        foreach (skew_bits[lane]) skew_bits[lane] += stop_shift_bits;
         bit_start = $realtime;
         stop_request = 1'b0;
         stopped = 1'b0;

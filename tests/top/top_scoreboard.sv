@@ -11,6 +11,7 @@ module top_scoreboard
   bit      end_mask_bad_lines [int];
   record_t received [longint];
   bit      received_end [int];
+  record_t received_end_words [int];
   realtime first_time [int];
   realtime last_job_time [int];
   realtime end_time [int];
@@ -133,6 +134,7 @@ module top_scoreboard
     record_t want;
     if (received_end.exists(sheet)) return;       // repeats until acknowledged
     received_end[sheet] = 1'b1;
+    received_end_words[sheet] = words;
     end_time[sheet] = $realtime;
     if (int'(words[0][15:0]) != sheet)
       error($sformatf("end-of-sheet record of sheet %0d carries sheet %0d", sheet, words[0][15:0]));
