@@ -97,8 +97,8 @@ module camera_tx #(
       push_line(frame, line, width, line == height - 1);
   endtask
 
-  // A shift moves both lanes against the clock, as a cable swapped while the
-  // clock is away would.
+  // A shift steps both lanes' delay against the clock while it is stopped,
+  // so the link comes back at another phase.
   task automatic stop_clock(input real duration_ns, input bit flush, input real shift_bits = 0.0);
     stop_ns = duration_ns;
     stop_flush = flush;

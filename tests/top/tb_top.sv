@@ -633,7 +633,7 @@ module tb_top #(
         if (!choose_resets(name) && !choose_review(name) && !choose_rates(name) && !choose_boot(name)
             && !choose_phy(name) && !choose_regs(name) && !choose_curved(name) && !choose_guards(name)
             && !choose_host(name) && !choose_size(name)
-            && !choose_fair(name) && !choose_sheets(name)
+            && !choose_fair(name) && !choose_sheets(name) && !choose_corners(name)
             && !choose_upgrade_boot(name))
           error($sformatf("unknown test %s", name));
     endcase
@@ -681,6 +681,7 @@ module tb_top #(
   `include "tests_host.svh"
   `include "tests_size.svh"
   `include "tests_sheets.svh"
+  `include "tests_corners.svh"
 `else
   function automatic bit choose_regs(input string name);
     return 1'b0;
@@ -711,6 +712,11 @@ module tb_top #(
     return 1'b0;
   endfunction
   task automatic body_sheets(input string name);
+  endtask
+  function automatic bit choose_corners(input string name);
+    return 1'b0;
+  endfunction
+  task automatic body_corners(input string name);
   endtask
   function automatic void check_curved();
   endfunction
@@ -776,6 +782,7 @@ module tb_top #(
       body_size(test_name);
       body_fair(test_name);
       body_sheets(test_name);
+      body_corners(test_name);
       body_upgrade_boot(test_name);
     end else if (errors == 0) begin
       prepare(scenario);

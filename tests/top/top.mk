@@ -53,12 +53,15 @@ TOP_CI_SHEETS := top_seq_three_handoffs_abort top_seq_reuse_damaged top_seq_engi
                  top_seq_engine_reset_mid_record \
                  top_seq_waiting_reuse top_seq_bad_lines_handoff top_seq_abort_bound
 TOP_FULL_SHEETS := top_seq_abort_bound_full
+TOP_CI_CORNERS := top_half_deadline_margin top_bad_last_line top_bad_count_last_line top_camera_relock_phase \
+                  top_bad_count_sys_reset top_camera_status_no_clock top_sdram_read_window top_icmp_echo_sizes
 TOP_CI_UPGRADE_BOOT := top_upgrade_install top_upgrade_boot_confirmed top_upgrade_boot_timeout
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
 TOP_CI_TESTS  += $(TOP_CI_SIZE)
 TOP_CI_TESTS  += $(TOP_CI_FAIR)
 TOP_CI_TESTS  += $(TOP_CI_SHEETS)
+TOP_CI_TESTS  += $(TOP_CI_CORNERS)
 
 .PHONY: top-test top-boot-chain top-full top-rates top-coverage top-xprop top-lint top-full-curved top-rates-curved top-phy-power-up
 
@@ -67,6 +70,7 @@ TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
 TB_SCENARIOS += size_shadow size_down size_up
 TB_SCENARIOS += fair_two fair_eight result_stall
 TB_SCENARIOS += seq_tiles seq_handoffs seq_lines seq_reuse seq_bound
+TB_SCENARIOS += bad_last margin bad_count bad_count_reset
 
 # GOLDEN IMAGE BENCH
 # The golden image in every board's flash is the release 1.0 build, so the
