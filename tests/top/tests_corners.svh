@@ -1,4 +1,4 @@
-// Single-fault cases at the top level, each on its own short input, included in tb_top.
+// Corner cases of single rules at the top level, each on its own short input, included in tb_top.
 
 // The tests read nets inside the RTL, which the netlist build does not have.
 `ifndef NETLIST
