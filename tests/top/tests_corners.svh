@@ -12,7 +12,7 @@
   localparam logic [15:0] CORNER_RX_DROPS     = 16'h051C;
 
   // HALF DEADLINE
-  localparam real BUILDER_LAG_NS = 0.0;
+  localparam real BUILDER_LAG_NS = 30000.0;                  // specification, section Sheet timeline
   localparam real CORNER_CAMERA_START_NS = 3000.0;
   localparam real CORNER_DEADLINE_MARGIN_NS = 100.0;
   localparam real CORNER_DEFAULT_HALF_NS = 16.6e6;           // 16.2 ms frame and 0.4 ms camera latency
