@@ -804,3 +804,17 @@ changes are the FRAME_SIZE and TABLE_REFUSALS registers, TRIGGER_OVERRUNS
 the next trigger instead of being refused during acquisition, and the
 DAMAGED bit of jobs aborted at slot reuse. VERSION reads 2.1 with the
 curvature bit set (0x00030201).
+
+Release 2.2
+-----------
+
+Release 2.2 is the next upgrade image, on the same pins, banks, I/O
+standards, PLL settings, clock rates, boot record, flash map and boot
+sequence. It captures SDRAM read data at the edge that the I/O timing note
+gives, retrains a camera link after every camera domain reset, completes a
+frame whose last line is bad, gives the half deadline room for the
+builder's lag (HALF_DEADLINE defaults to 831,500 cycles), answers ICMP echo
+requests up to the frame limit, hands off the bad-line count of the whole
+frame and keeps it through a sys_clk reset, reports 0 bad lines for an
+uninspected half, and clears the camera status copies with the global
+reset. VERSION reads 2.2 with the curvature bit set (0x00030202).

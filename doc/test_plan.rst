@@ -1210,6 +1210,73 @@ abort bound. The commits named are those of the run that gave the result.
      - exists
      - pass on 7c93492; fail on swapped or missing saved files
 
+Release 2.2
+-----------
+
+These cover the mends of release 2.2: the SDRAM read capture edge, the
+camera relock and status fields, a bad last line, the half deadline's room
+for the builder, ICMP echo sizes, the bad-line counts and the crossing
+check's Gray bound. Each failed on the tree before its mend (commit 886c985,
+with the SDRAM model of the I/O budget for the SDRAM cases) and passes on
+the merged tree; the failing lines are in the commit messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Test
+     - What it checks
+     - State
+     - Result
+   * - ``top_sdram_read_window``, sdram-test read capture
+     - Host writes and reads of 64 words at 0x300200 on both channels
+       against an SDRAM model whose read data lies in the I/O budget's
+       window only.
+     - exists
+     - failed with READ_DELAY 6 (word k held word k - 1), passes with 7
+   * - ``top_camera_relock_phase``, camera-test ``phase_stop`` and
+       ``phase_unlocked``
+     - A clock that returns half a bit later, and a phase move before any
+       lock: a new sweep, taps in the new eye, lock on the next sync word.
+     - exists
+     - failed (CAM_STATUS 0xf000000a 320 us after the return), passes
+   * - ``top_camera_status_no_clock``, glue-test ``tb_value_snapshot``
+     - Lane offsets 0 while the monitor holds the domain in reset, and
+       CAM_STATUS 0x00000004 with CAM_TAPS 0 after a global reset with the
+       camera clock still stopped.
+     - exists
+     - failed (CAM_STATUS B 0xf001330c), passes
+   * - ``top_bad_last_line``, pyramid-test ``last_bad`` and
+       ``last_bad_slow``
+     - A frame whose line H - 1 has a CRC error or a wrong width completes
+       with one bad line and DAMAGED only over it and its G1 and G2 lines.
+     - exists
+     - failed (state 3 at the half deadline), passes
+   * - ``top_half_deadline_margin``
+     - Whole frames sent 3 us after their trigger pulse complete with a half
+       deadline of the frame, the camera start, 100 ns and the builder's
+       lag of the specification, and the register's default holds that lag.
+     - exists
+     - failed with the lag left out (1,499 cycles, every half state 3),
+       passes with 30 us
+   * - ``top_icmp_echo_sizes``, eth-test ping
+     - Echo replies for 0 to 1,472 data bytes, none for a giant.
+     - exists
+     - failed (no reply to 513 bytes), passes
+   * - ``top_bad_count_last_line``, ``top_bad_count_sys_reset``, glue-test
+       bad-line map cases, sched-test ``seq_bad_lines_handoff``
+     - The count handed off is that of the map with every line of the frame
+       marked, and it survives a sys_clk reset before the hand-off.
+     - exists
+     - failed (BAD COUNT AT HAND-OFF, 0 against 1; 0 against 2 after the
+       reset), pass
+   * - ``tests/test_check_cdc.py`` Gray bound cases
+     - A Gray row whose bound exceeds the shorter clock period of the table
+       is refused.
+     - exists
+     - the old clock table was refused (10.0 ns against 8.000 ns), the
+       corrected one passes
+
 Flow runs
 ---------
 
@@ -1455,6 +1522,13 @@ Known misses
   before its lock limit fired, and only STATUS bits 4 and 5 of the
   register test were planted. The in-reset checks do not check each
   port's first edge at power-up, which the four-state run covers.
+* ``top_first_cycle_camera_a`` and ``top_first_cycle_camera_b`` fail and
+  are listed in ``tests/top/known_misses.txt``. They place a line's lock
+  pattern in the first word after the release of a RESET_CTRL camera reset,
+  but that reset now starts a training sweep first, so the receiver cannot
+  lock there. The first cycle of the camera port after a camera domain
+  reset is therefore not checked; after a sys_clk reset it is
+  (``top_first_cycle_sys_camera``).
 * ``make path-profile`` fails on the release seed because its carry-chain
   delays overstate the scheduler's 94-level compare chain (engine_clk
   rebuilt at 114.77 MHz against nextpnr's 120.92 MHz).
