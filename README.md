@@ -271,18 +271,67 @@ at a time and top_r9_late_ack was shortened, took 21 min 29 s.
 Every item is open, with its reason. The golden image keeps the issues of
 release 1.0 as built. The upgrade image's list is that of the tree.
 
-### Upgrade image (release 2.1 tree)
+### Upgrade image (release 2.2 tree)
 
-- Release 2.1 (23c626a) shifts the records at the host when an
-  engine_clk reset (RESET_CTRL bit 3) comes while the result packer holds
-  part of a record: the result FIFO flushes and the packer kept the words
-  it had, so the next record's words filled it (sheet 0 job 2 carried the
-  next record's first word in `top_seq_engine_reset_mid_record`). The tree
-  after it drops such a record (9514ff2), tested at the top level and in
-  the bridge bench, but that image reports VERSION 0x00030201 like release
-  2.1 and has no completed release run of its own (record *Release 2.1*,
-  section *After the release*). A cut end-of-sheet record was tested in the
-  bridge bench only.
+- The upgrade images of releases 2.0 and 2.1 have the eight faults that
+  release 2.2 mends (the golden image's list below gives them), and
+  release 2.1 also shifts the records at the host when an engine_clk reset
+  comes while the result packer holds part of a record (mended in 9514ff2).
+  A cut end-of-sheet record is tested in the bridge bench only.
+- `top_first_cycle_camera_a` and `top_first_cycle_camera_b` fail and are
+  listed in tests/top/known_misses.txt. They place a lock pattern in the
+  first word after the release of a RESET_CTRL camera reset, which now
+  starts a training sweep first, so the first cycle of the camera port
+  after a camera domain reset is not checked (after a sys_clk reset it
+  is). Training after power-up or a global reset now starts after the
+  clock monitor's 100 us release, so training done comes about 100 us
+  later than before.
+- A bad line numbered H - 1 completes its frame (specification, section
+  *Sheet timeline*), although the number of a bad line is otherwise not
+  trusted: a mid-frame line with a CRC error whose line field reads H - 1
+  ends the frame early, and its remaining lines are marked missing. A
+  frame with a missing line and a bad line H - 1 numbered otherwise stays
+  open until its half deadline.
+- The builder's lag of 27.81 us in the half deadline's default is
+  arithmetic from the RTL (specification, section *Sheet timeline*); it
+  covers one result ring write of 256 words and about one host read of 256
+  words, not a second ring write, and no run put a ring write inside it.
+  Its burst set-up and receiver latency terms are estimates from reading
+  the RTL.
+- The relock test gives camera A 1 ns of jitter so that the old taps fail
+  (without it the link relocked on taps 0.3 ns off the eye's centre), and
+  it asks each tap to move by 25 taps. A sweep that a packet crosses can
+  still be accepted off-centre, and taps that still lock with a thin margin
+  are never retrained.
+- The ctrl_clk copies of sys_clk and engine_clk counters are not cleared
+  during their own domain's reset; they refresh within 64 ctrl_clk cycles.
+  The configuration copies toward sys_clk and the word clocks have no
+  reset.
+- The bad-line map's queue is emptied by a sys_clk reset, and the marks
+  lost with it take a frame's completion with them, so such a half closes
+  with state 3. A completion that finds the queue full is lost like a mark.
+  The overflow bit still clears on a sys_clk reset. A completion arriving
+  just after the next trigger is ignored by the sequencer, a case that no
+  test reaches.
+- For an uninspected half the model's end-of-sheet record counts its own
+  map's lines (H without a frame) while the image reports 0; the
+  scoreboard compares the count for complete halves only, so only the BAD
+  COUNT AT HAND-OFF assertion sees the 0. The model also commits a packet
+  header cut by a sync word as a width error, where the receiver drops it;
+  no test sends one.
+- In the SDRAM unit bench the arbiter's HOST AGE assertion fires on
+  back-to-back single-word host reads (a push and a pop meet on a full
+  four-entry age queue and the push is lost, which skews HOST_LATENCY),
+  and tests/sdram/run_tests.sh does not count RTL `$error` lines, so
+  sdram-test passes. The host protocol keeps one command in flight, so the
+  image does not issue such reads. The SDRAM model gives every pin the
+  same delay and uses tOH as the earliest change; bus contention is
+  checked by timing arithmetic only.
+- `top_r7_cut_end_record` aims its reset 30 ns later than sheet 0's times
+  give, because sheet 1's end-of-sheet record enters the result FIFO about
+  65 ns later after its trigger on the 32 ns read capture edge; at the old
+  aim the reset met the record's first word and the bridge rebuilt the
+  record.
 - The release's thinnest timing margins are engine_clk on seed 4 (115.87
   MHz against 112.51, the scheduler's reset copy into its state enables
   across 7.52 ns of routing) and, after 9514ff2, engine_clk on the
@@ -386,6 +435,36 @@ release 1.0 as built. The upgrade image's list is that of the tree.
 
 These are the issues of f7bffcd, unchanged, since the golden image is never
 rebuilt from a later tree.
+
+- SDRAM read data is captured at 24 ns after the READ leaves the pins,
+  one sys_clk edge before the I/O timing note's window (READ_DELAY 6), so
+  on a board built to that budget every SDRAM read returns the word before
+  the one asked for. The benches of f7bffcd passed only because their SDRAM
+  model drove data with no output delay or board trace. Release 2.2
+  captures at 32 ns.
+- ICMP echo requests with more than 512 data bytes get no reply.
+- A camera link whose clock returns at another phase keeps its old taps
+  and never relocks until a global reset, so its half is uninspected on
+  every later sheet.
+- A frame whose last line arrives bad never completes, so its half closes
+  with state 3 at the half deadline and every job of it is UNINSPECTED.
+- The half deadline's default (16.6 ms) leaves no room for the builder
+  after a frame that starts 0.4 ms after its trigger, so such a half closes
+  with state 3.
+- The bad-line count handed off can miss the lines marked in the last
+  cycles before the completion, and a sys_clk reset before the hand-off
+  clears it.
+- A camera without its clock keeps its old lane offsets and frame number
+  in CAM_STATUS, and after a global reset with the clock still stopped
+  CAM_STATUS and CAM_TAPS keep their old values.
+
+These eight were found by reading f7bffcd's source at the lines that
+cause them on the later tree (READ_DELAY, ICMP_MAX_DATA, the training
+reset by the global reset only, the builder's frame close after a placed
+good line, HALF_DEADLINE's reset value, the count snapshot and the
+unreset snapshot copies) and shown by tests on the tree before release
+2.2's mends. The tests were not run on the golden image, whose bench
+builds the boot tests only.
 
 - The full-length runs use three times the CPU per simulated millisecond
   of earlier trees (top_r10_field_limit 10,456 s against 3,436 s on
