@@ -331,10 +331,12 @@ where its row's bound is none. Paths from pins and PLL lock outputs are not
 timed.
 
 ``doc/cdc.rst`` is generated from the netlist and the routed report of
-seed 3 of the release 2.1 run of 23c626a, which passes the check. There the
-worst Gray skew is 1.008 ns and the longest Gray bit 2.250 ns, both on the
-camera event counters into ctrl_clk (against 20 ns), and the held bitmap
-arrives within 6.202 to 7.150 ns against 16.0 ns.
+seed 3 of the release 2.2 run of e0d3037, which passes the check. There the
+worst Gray skew is 1.099 ns and the longest Gray bit 2.203 ns, both on
+camera B's width error counter into ctrl_clk (against 10 ns), the held
+bitmap arrives within 6.392 to 7.254 ns against 16.0 ns, and the held
+bad-line counts into ctrl_clk are bounded by 2.125 ns, the worst path of
+their clock pair, against 20 ns.
 
 Seed 3 of the release run on commit f7bffcd passes the check with its
 routed report. Its worst Gray skew

@@ -11,7 +11,7 @@ which adds the curvature term of release 2.0 to every engine on the same
 pins, banks, PLL settings and clock rates, and the rules of release 2.1
 (one end-of-sheet record for every sheet, frame size at the next sheet,
 job table writes into a live buffer refused, round-robin issue, the
-upgrade's own boot and install tested) with the fixes made since.
+upgrade's own boot and install tested) and the mends of release 2.2.
 
 ## Test command
 
@@ -82,6 +82,65 @@ content of its inputs changes.
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
 
+## Release 2.2 (upgrade image)
+
+Release 2.2 is the upgrade image of commit e0d3037, seed 3 (VERSION
+0x00030202, boot address 0): release 2.1 with the result packer's drop of
+a cut record and eight mends, each with a test that failed before it
+(specification, section *Release 2.2*; test plan, section *Release 2.2*).
+SDRAM read data is captured at the I/O timing note's 32 ns edge, a camera
+link retrains after every camera domain reset, a frame whose last line is
+bad completes, HALF_DEADLINE defaults to 831,500 cycles with room for the
+builder's lag, ICMP echo is answered up to the frame limit, the bad-line
+count handed off is that of the whole frame and survives a sys_clk reset,
+and the camera status copies take the global reset. The crossing check
+bounds every Gray bus by the shorter period of its two clocks. It is a new
+layout; no ECO was made. The golden image stays release 1.0. Every figure
+in the table comes from one `make release` of e0d3037 in a fresh clone
+with an empty build folder and no allow-fail option, 113 min 36 s, all 26
+parts passed (record *Release 2.2*, runs/release-2.2.md), except the CI
+figure.
+
+Met: every clock and hold on all four seeds, every unit a third above its
+clock out of context, the path profile's agreement with nextpnr, the full
+sheet and the rate runs at full size flat and with the largest allowed
+bow, the abort bound, R2, R10, line coverage with flash_unit reached, the
+netlist smoke test, the four-state run, accuracy flat and curved, the
+Murphi models, the crossing (with the tighter Gray bounds), I/O, floorplan
+and unchanged-constraint checks on the committed seed, the golden image's
+hash, and each mend with its test. Open: the two camera first-cycle tests
+listed as known misses (their stimulus comes before the sweep that a
+camera reset now starts) and the items under *Known issues*.
+
+The CI figure: `.ci/run` on a clean clone of ca41c04 (the release commit
+e0d3037 and a README change) with `CI=true` and an empty HOME passed in 12 min 49 s (the test command 765 s) while the
+release run's field-limit simulation ran beside it: 69 of 71 top-level
+tests on the upgrade image and the two listed misses, 4 of 4 boot tests on
+the golden image's RTL, the boot chain 3 and 4 of 4, 612 Python tests,
+every unit test (the bridge's 37 of 37) and 35 of 35 active planted
+faults. The release run's CI part on e0d3037 passed in 38 min 34 s beside
+eleven other parts.
+
+| Target | State | Record |
+|---|---|---|
+| every clock and hold on all four seeds, committed seed 3 | met: sys_clk 130.45 / 125.53 / 129.45 / 132.47 MHz and engine_clk 128.52 / 119.40 / 123.69 / 113.52 MHz on seeds 3 / 1 / 2 / 4 against 125 and 112.51; no hold violation; 50,566 LUT4, 49,783 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.2.md |
+| every unit a third above its clock out of context | met on every seed run; lowest the tile distribution 156.62 MHz engine_clk (150) | runs/release-2.2.md |
+| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list equal to f7bffcd, 42 ports and 2 PLLs equal to f7bffcd's netlist | runs/release-2.2.md |
+| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seed 3 sha256 205418c1...3094016f | runs/release-2.2.md |
+| 98% of tie-points within a quarter pixel | met: flat 99.13%, curved 99.11%, the 2.0 fixed-bend sheets 98.26%; affine-only 57.26% | runs/release-2.2.md |
+| the eight mends and the Gray bound | met in CI: each test of the test plan's section *Release 2.2* passes and failed before its mend | doc/test_plan.rst |
+| full-size sheet, flat and with the largest bow | met: end packet 12.870 and 12.998 ms after the last line (16 ms), 900 of 900 CURVED | runs/release-2.2.md |
+| abort to end of sheet within the specification's bound | met: 516.7 us on a full one-sided sheet against 1.5 ms | runs/release-2.2.md |
+| 50 sheets a second at full size, flat and with the largest bow | met: bit-exact, last end packet at most 14.010 ms after the last line; channel A one-sided at most 76.6% flat and 72.4% curved of its window | runs/release-2.2.md |
+| host latency (R2), flat and curved | met: worst 1,928 cycles against 7,000 | runs/release-2.2.md |
+| field-limit region (R10) | met: every record bit-exact over 160 ms (6,188 s) | runs/release-2.2.md |
+| 90% line coverage of the upgrade RTL, flash_unit reached | met: 97.4% (5,090 of 5,224 lines), flash_unit.sv 91.0% | runs/release-2.2.md |
+| smoke test on the upgrade netlist | met: top_short passes; 12 of 12 model faults caught | runs/release-2.2.md |
+| no unknown control output after reset (Icarus) | met: 0 errors in 66,462 checks | runs/release-2.2.md |
+| host protocol model-checked | met: requests 1.39 M states, results 2.72 M, pipeline 0.51 M | runs/release-2.2.md |
+| crossings, I/O cells, floorplan on the committed seed | met: routed crossing check (worst Gray skew 1.099 ns against 10, held bitmap 6.392 to 7.254 ns against 16.0), read capture at 32 ns with the pad clock window 2.2 to 2.9 ns, 59 taps, 2.500 ns pad clock, every engine's hard blocks in its region | runs/release-2.2.md |
+| a planted fault caught in every unit | met: 35 of 35 active rows in the release's CI part, row 14 on READ_DELAY 8; row 7 missed | runs/release-2.2.md |
+
 ## Release 2.1 (upgrade image)
 
 Release 2.1 is the upgrade image of commit 23c626a, seed 3 (VERSION
@@ -105,15 +164,14 @@ reached, the netlist smoke test, the four-state run, accuracy flat and
 curved, the Murphi models, the crossing, I/O, floorplan and
 unchanged-constraint checks on the committed seed, the golden image's
 hash, and M1 to M3 each with its tests. Open: the items under *Known
-issues*, first among them the record fault of an engine_clk reset inside a
-record, which release 2.1 has and the tree after it fixes.
+issues*, and the record fault of an engine_clk reset inside a record and
+the eight faults that release 2.2 mends.
 
-After 23c626a the tree changes the image: 9514ff2 drops a partly taken
+After 23c626a the tree changed the image: 9514ff2 drops a partly taken
 record when the result FIFO flushes (found by
-`top_seq_engine_reset_mid_record` while the release run went on), and its
-own release run is in the record's section *After the release*. That
-image still reports VERSION 0x00030201. The other commits after 23c626a
-change tests and documents only.
+`top_seq_engine_reset_mid_record` while the release run went on). Its
+release run never finished (record *Release 2.1*, section *After the
+release*); release 2.2 includes it.
 
 The CI figure: `.ci/run` on a clean clone of 00e27d8 (the tree after
 the release, with the packer's drop, and this record's first version)
@@ -332,13 +390,12 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   65 ns later after its trigger on the 32 ns read capture edge; at the old
   aim the reset met the record's first word and the bridge rebuilt the
   record.
-- The release's thinnest timing margins are engine_clk on seed 4 (115.87
-  MHz against 112.51, the scheduler's reset copy into its state enables
-  across 7.52 ns of routing) and, after 9514ff2, engine_clk on the
-  committed seed 3 (115.30 MHz). The paths near the limit are
-  routing-dominated: the bad-line map's queue and count, the host
-  protocol's next state, the tile distribution into the engines, and channel
-  A's write take into its controller.
+- Release 2.2's thinnest timing margins are sys_clk on seed 1 (125.53
+  MHz against 125, the host protocol's deferred address, 6 levels) and
+  engine_clk on seed 4 (113.52 MHz against 112.51, an engine's reset copy
+  into its input busy flag). The committed seed 3 has 130.45 and 128.52
+  MHz. The paths near the limit are routing of reset and control nets,
+  none through logic that release 2.2 changed.
 - The testbench's main initial block, with every test group's body task
   inlined, is one generated file of 25 Mbyte (317,343 lines in one
   coroutine); at -O1 it took about 40 minutes to build. 34f0c04 compiles
