@@ -64,14 +64,15 @@ class Builder:
         if verdict != GOOD:
             self.events.append(("L", number, verdict))
             self.even_line = self.g1_even = None
-            # A bad line numbered H - 1, or the frame's H-th line, ends the frame
+            # The number of a bad line is not trusted. It counts as the next
+            # line of the frame, and the frame's H-th line ends the frame.
             if self.open and not self.done:
-                if number == self.height - 1 or self.taken == self.height - 1:
+                if self.taken == self.height - 1:
                     self.close()
                 else:
                     self.taken += 1
             return
-        if not self.open or frame != self.frame:
+        if (not self.open or frame != self.frame) and number < self.height:
             self.close()
             self.accepted, self.slot = next(self.decisions)
             self.events.append(("B", frame))
@@ -201,8 +202,9 @@ def main():
     build_case(args.out, "full", 1600, 1000, 1, [(3, good(range(0, 12)))], [(True, 1)], seed=2)
 
     # Frames whose last line arrives bad end at that line, before the close.
-    # Frame 22 ends on its 32nd line, whose number is past the frame, and
-    # frame 23 on a bad line 31 after line 30 was lost.
+    # Frame 22 ends on its 32nd line, whose number is past the frame. Frame 23
+    # lost line 30, so its bad line numbered 31 is only its 31st line and the
+    # frame ends at the close.
     last_bad = [
         (20, good(range(31)) + [(31, CRC)]), CLOSE,
         (21, good(range(31)) + [(31, WIDTH)]), CLOSE,
@@ -211,6 +213,30 @@ def main():
         (24, good(range(30)) + [(30, WIDTH), (31, CRC)]),
     ]
     build_case(args.out, "last_bad", 128, 32, 1, last_bad, [(True, 0), (True, 1)] * 3, seed=5)
+
+    # A bad line numbered H - 1 in mid-frame costs its own line only. Frame 32
+    # lost line 30 before its bad line 31, so it ends at the close.
+    bad_number = [
+        (30, good(range(15)) + [(31, CRC)] + good(range(16, 32))), CLOSE,
+        (31, good(range(23)) + [(31, CRC)] + good(range(24, 32))), CLOSE,
+        (32, good(range(30)) + [(31, CRC)]), CLOSE,
+        (33, good(range(32))),
+    ]
+    build_case(args.out, "bad_number", 128, 32, 1, bad_number, [(True, 0), (True, 1)] * 2, seed=7)
+
+    # Good lines numbered at or past the height, of the frame's own number or
+    # another, are dropped. They come first in a frame (frame 40 with no frame
+    # open), after a bad first line and in mid-frame. Line 2,048 reads 0 in
+    # the low 11 bits of its field.
+    past_height = [
+        (40, good([52]) + good(range(32))), CLOSE,
+        (41, [(0, CRC)] + good([52]) + good(range(1, 32))), CLOSE,
+        (42, good([32]) + good(range(32))), CLOSE,
+        (999, good([52])), (43, good(range(32))), CLOSE,
+        (44, [(0, WIDTH)]), (999, good([2048])), (44, good(range(1, 32))), CLOSE,
+        (45, good(range(20))), (998, good([60])), (45, good(range(20, 32))), CLOSE,
+    ]
+    build_case(args.out, "past_height", 128, 32, 1, past_height, [(True, 0), (True, 1)] * 3, seed=8)
 
 
 if __name__ == "__main__":

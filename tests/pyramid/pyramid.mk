@@ -11,7 +11,11 @@ PYRAMID_RUNS := \
   short_slow:+case=$(PYRAMID_CASES)/short,+valid=30,+ready=20,+seed=4 \
   full_width:+case=$(PYRAMID_CASES)/full,+width=1600,+height=1000 \
   last_bad:+case=$(PYRAMID_CASES)/last_bad \
-  last_bad_slow:+case=$(PYRAMID_CASES)/last_bad,+valid=30,+ready=20,+seed=6
+  last_bad_slow:+case=$(PYRAMID_CASES)/last_bad,+valid=30,+ready=20,+seed=6 \
+  bad_number:+case=$(PYRAMID_CASES)/bad_number \
+  bad_number_slow:+case=$(PYRAMID_CASES)/bad_number,+valid=30,+ready=20,+seed=9 \
+  past_height:+case=$(PYRAMID_CASES)/past_height \
+  past_height_slow:+case=$(PYRAMID_CASES)/past_height,+valid=30,+ready=20,+seed=10
 
 .PHONY: pyramid-test pyramid-build
 
