@@ -24,7 +24,11 @@ CAMERA_RUNS := \
   fifo_reset_link:+scenario=fifo_reset_link \
   fifo_reset_sys:+scenario=fifo_reset_sys \
   fifo_reset_ctrl:+scenario=fifo_reset_ctrl \
-  overflow:+scenario=overflow
+  overflow:+scenario=overflow \
+  width_drop_idle:+scenario=drop_idle,+drop=width \
+  room_drop_idle:+scenario=drop_idle,+drop=room \
+  width_drop_noise:+scenario=drop_noise,+drop=width \
+  room_drop_noise:+scenario=drop_noise,+drop=room
 
 .PHONY: camera-test camera-build
 

@@ -35,6 +35,8 @@ module tb_camera;
   logic        word_clk, trained, locked;
   logic [6:0]  lane0_tap, lane1_tap, lane0_eye, lane1_eye;
   logic [15:0] good_lines_gray, crc_errors_gray, sync_losses_gray, dropped_lines_gray;
+  logic [15:0] width_errors_gray;
+  logic        header_drop;
   logic [2:0]  lane0_offset, lane1_offset;
   logic        clock_ok, clock_lost, link_resetting;
   logic        cam_clk;
@@ -48,8 +50,8 @@ module tb_camera;
     .fifo_valid, .fifo_ready, .fifo_data, .reader_between_lines, .fifo_draining,
     .word_clk, .trained, .locked, .lane0_tap, .lane1_tap,
     .good_lines_gray, .crc_errors_gray, .sync_losses_gray, .dropped_lines_gray,
-    .width_errors_gray(), .lane0_offset, .lane1_offset, .lane0_eye, .lane1_eye, .frame_number(),
-    .header_drop(),
+    .width_errors_gray, .lane0_offset, .lane1_offset, .lane0_eye, .lane1_eye, .frame_number(),
+    .header_drop,
     .clock_ok, .clock_lost, .link_resetting);
 
   // CHECK BOOKKEEPING
@@ -137,6 +139,18 @@ module tb_camera;
 
   int link_sequences = 0;
   always @(posedge link_resetting) link_sequences++;
+
+  // LOCK AND ROOM WATCH
+  logic header_drop_last;
+  int   room_drops = 0;
+  int   unlocked_words = 0;
+  bit   watch_lock = 1'b0;
+
+  always @(posedge word_clk) begin
+    if (header_drop == !header_drop_last) room_drops++;
+    header_drop_last <= header_drop;
+    if (watch_lock && !locked) unlocked_words++;
+  end
 
   // HELPERS
   // TRAINING SWEEP LENGTH
@@ -257,7 +271,7 @@ module tb_camera;
   endtask
 
   // SCENARIOS
-  string scenario, case_file, expect_file;
+  string scenario, case_file, expect_file, drop_cause;
 
   task automatic run_stream();
     int good;
@@ -479,9 +493,85 @@ module tb_camera;
         fail("frame after the overflow is not complete");
   endtask
 
+  // HUNT AFTER A DROP
+  // The dropped packet is camera line 31 with header width 80, or the lines
+  // that a stalled reader leaves no FIFO room for. Then the link idles for
+  // 60 us, longer than 4,096 byte times, where only bytes other than idle
+  // may count toward a loss of lock. With noise, bytes of 0x00 without a
+  // sync word come first, and 4,096 of them must still cost the lock.
+  task automatic run_drop(input string cause, input bit noise, input int noise_bytes);
+    int losses_before, sweeps_before, drops_before, widths_before, lines_before;
+    drops_before = room_drops;
+    widths_before = gray_value(width_errors_gray);
+    if (cause == "room") begin
+      reader_stall = 1'b1;
+      tx.push_frame(1, WIDTH, 64);
+    end else begin
+      for (int line = 0; line < 31; line++)
+        tx.push_line(1, line, WIDTH, 1'b0);
+      tx.push_line(1, 31, 80, 1'b1);
+    end
+    tx.wait_sent();
+    wait_us(0.2);
+
+    if (!locked)
+      fail("not locked after the dropped packet");
+    if (cause == "room" && room_drops == drops_before)
+      fail("no packet dropped for want of FIFO room");
+    if (cause == "width") begin
+      if (gray_value(width_errors_gray) != widths_before + 1)
+        fail($sformatf("%0d width errors, want %0d", gray_value(width_errors_gray), widths_before + 1));
+      if (seen.size() != 32)
+        fail($sformatf("%0d headers of frame 1, want 32", seen.size()));
+      for (int i = 0; i < seen.size() && i < 32; i++)
+        if (seen[i] != header_t'{16'd1, 16'(i), i == 31 ? VERDICT_WIDTH : VERDICT_GOOD})
+          fail($sformatf("header %0d is frame %0d line %0d verdict %0d", i, seen[i].frame, seen[i].line,
+                         seen[i].verdict));
+    end
+
+    losses_before = gray_value(sync_losses_gray);
+    sweeps_before = sweeps_timed;
+    unlocked_words = 0;
+    watch_lock = 1'b1;
+    if (noise) begin
+      repeat (noise_bytes) tx.push(8'h00);
+      tx.wait_sent();
+    end
+    wait_us(60.0);
+    watch_lock = 1'b0;
+    $display("%t after the drop: %0d sync losses, %0d word clocks unlocked, %0d training sweeps, %0d noise bytes",
+             $realtime, gray_value(sync_losses_gray) - losses_before, unlocked_words,
+             sweeps_timed - sweeps_before, noise ? noise_bytes : 0);
+    if (noise) begin
+      if (gray_value(sync_losses_gray) != losses_before + 1)
+        fail($sformatf("%0d sync losses after %0d bytes of noise, want 1",
+                       gray_value(sync_losses_gray) - losses_before, noise_bytes));
+      if (unlocked_words == 0)
+        fail("lock kept through the noise");
+    end else begin
+      if (gray_value(sync_losses_gray) != losses_before)
+        fail($sformatf("%0d sync losses in idle after the drop", gray_value(sync_losses_gray) - losses_before));
+      if (unlocked_words != 0)
+        fail($sformatf("lock lost for %0d word clocks in idle after the drop", unlocked_words));
+      if (sweeps_timed != sweeps_before)
+        fail("training sweep in idle after the drop");
+    end
+
+    // The next frame arrives whole
+    reader_stall = 1'b0;
+    wait (trained);
+    wait_us(20.0);
+    lines_before = seen.size();
+    tx.push_frame(2, WIDTH, 32);
+    tx.wait_sent();
+    wait_us(10.0);
+    check_next_frame(lines_before);
+  endtask
+
   initial begin
     real value;
     int  number;
+    int  noise_bytes;
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "errors";
     if (!$value$plusargs("case=%s", case_file)) case_file = "";
     if (!$value$plusargs("expect=%s", expect_file)) expect_file = "";
@@ -496,6 +586,8 @@ module tb_camera;
     if ($value$plusargs("ready=%d", number)) ready_percent = number;
     else ready_percent = 70;
     if ($value$plusargs("seed=%d", number)) void'($urandom(number));
+    if (!$value$plusargs("noise=%d", noise_bytes)) noise_bytes = 4200;
+    if (!$value$plusargs("drop=%s", drop_cause)) drop_cause = "width";
 
     #100 global_rst = 1'b0;
     @(posedge ctrl_clk) ctrl_rst <= 1'b0;
@@ -514,6 +606,8 @@ module tb_camera;
       "overflow": run_overflow();
       "phase_stop": run_phase_move(1'b1);
       "phase_unlocked": run_phase_move(1'b0);
+      "drop_idle": run_drop(drop_cause, 1'b0, 0);
+      "drop_noise": run_drop(drop_cause, 1'b1, noise_bytes);
       default: fail({"unknown scenario ", scenario});
     endcase
     finish_test();
