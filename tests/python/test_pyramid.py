@@ -161,6 +161,55 @@ def test_frame_ends_at_its_hth_line_counting_bad_ones():
     assert writes.bad_g0.tolist() == [y >= HEIGHT - 2 for y in range(HEIGHT)]
 
 
+@pytest.mark.parametrize("verdict", [1, 2])
+@pytest.mark.parametrize("position", [0, 3, 5, HEIGHT - 2])
+def test_bad_line_numbered_last_costs_only_its_own_line(position, verdict):
+    picture = frame()
+    records = [record(picture, y) for y in range(HEIGHT)]
+    records[position] = link.LineRecord(1, HEIGHT - 1, verdict)
+    writes = run(records)
+    assert writes.bad_g0.tolist() == [y == position for y in range(HEIGHT)]
+    assert writes.written[1].tolist() == [j != position // 2 for j in range(HEIGHT // 2)]
+    assert writes.written[2].tolist() == [m != position // 4 for m in range(HEIGHT // 4)]
+    rest = [y for y in range(HEIGHT) if y != position]
+    assert np.array_equal(writes.images[0][rest], picture[rest])
+
+
+def test_bad_line_numbered_last_after_a_missing_line_leaves_the_frame_open():
+    # Line 5 never arrives, so the bad line is the frame's seventh and line 7 is its eighth
+    picture = frame()
+    records = [record(picture, y) for y in range(5)]
+    records += [link.LineRecord(1, HEIGHT - 1, 1), record(picture, HEIGHT - 1)]
+    writes = run(records)
+    assert writes.bad_g0.tolist() == [y in (5, 6) for y in range(HEIGHT)]
+    assert np.array_equal(writes.images[0][HEIGHT - 1], picture[HEIGHT - 1])
+    assert writes.written[1].tolist() == [True, True, False, False]
+
+
+@pytest.mark.parametrize("frame_number", [1, 999])
+@pytest.mark.parametrize("number", [HEIGHT, 52, 2048])
+def test_line_past_the_height_first_in_the_frame_changes_nothing(number, frame_number):
+    picture = frame()
+    records = [link.LineRecord(frame_number, number, 0, bytes(range(WIDTH)))]
+    records += [record(picture, y) for y in range(HEIGHT)]
+    writes = run(records)
+    assert all(level.all() for level in writes.written)
+    assert np.array_equal(writes.images[0], picture)
+
+
+@pytest.mark.parametrize("frame_number", [1, 999])
+@pytest.mark.parametrize("number", [HEIGHT, 52, 2048])
+def test_line_past_the_height_after_a_bad_first_line_changes_nothing(number, frame_number):
+    picture = frame()
+    records = [link.LineRecord(1, 0, 1), link.LineRecord(frame_number, number, 0, bytes(range(WIDTH)))]
+    records += [record(picture, y) for y in range(1, HEIGHT)]
+    writes = run(records)
+    assert writes.bad_g0.tolist() == [y == 0 for y in range(HEIGHT)]
+    assert writes.written[1].tolist() == [False, True, True, True]
+    assert writes.written[2].tolist() == [False, True]
+    assert np.array_equal(writes.images[0][1:], picture[1:])
+
+
 def test_lines_are_placed_by_number_not_by_count():
     picture = frame()
     writes = run([record(picture, y) for y in range(HEIGHT) if y != 2])
