@@ -52,9 +52,9 @@ def from_records(records, width, height):
     2m and 2m + 1, counted in the order that the G1 lines were written. A good
     line numbered below the next line expected, or beyond the frame, is
     dropped and changes nothing, because the lines it skipped are already
-    recorded as missing. A bad line counts as the next line of the frame, and
-    the frame ends at its H-th line counting bad ones or at a bad line
-    numbered H - 1, so records after that change nothing.
+    recorded as missing. A bad line counts as the next line of the frame
+    whatever its number, and the frame ends at its H-th line counting bad
+    ones, so records after that change nothing.
     """
     check_frame_size(width, height)
     images = [np.zeros((height >> k, width >> k), dtype=np.uint8) for k in range(LEVELS)]
@@ -67,7 +67,7 @@ def from_records(records, width, height):
     for record in records:
         if record.verdict != VERDICT_GOOD or len(record.pixels) != width:
             previous_g0 = None
-            if record.line == height - 1 or taken == height - 1:
+            if taken == height - 1:
                 break
             taken += 1
             continue

@@ -405,7 +405,7 @@ module cam_link_rx
       lock_seen <= lock_event;
     end
 
-  typedef enum logic [2:0] {P_HUNT, P_HEADER, P_PIXELS, P_CRC, P_DISCARD} packet_state_t;
+  typedef enum logic [2:0] {P_HUNT, P_HEADER, P_PIXELS, P_CRC} packet_state_t;
   packet_state_t packet_state;
 
   logic [23:0] recent;
@@ -511,8 +511,8 @@ module cam_link_rx
         hunt_count <= '0;
       end else if (packet_valid) begin
         case (packet_state)
-          P_HUNT, P_DISCARD:
-            if (packet_byte != LINK_IDLE || packet_state == P_DISCARD) begin
+          P_HUNT:
+            if (packet_byte != LINK_IDLE) begin
               if (hunt_count == 13'(LOSS_BYTES - 1)) begin
                 sync_lost <= 1'b1;
                 count_loss <= 1'b1;
@@ -537,7 +537,7 @@ module cam_link_rx
               if (!has_space) begin
                 count_drop <= 1'b1;
                 count_room <= 1'b1;
-                packet_state <= P_DISCARD;
+                packet_state <= P_HUNT;
               end else if (!width_match) begin
                 fifo_wr_en <= 1'b1;
                 fifo_wr_addr <= wr_ptr[9:0];
@@ -548,7 +548,7 @@ module cam_link_rx
                 count_drop <= 1'b1;
                 count_width <= 1'b1;
                 commit_frame <= 1'b1;
-                packet_state <= P_DISCARD;
+                packet_state <= P_HUNT;
               end else begin
                 line_start <= wr_ptr;
                 wr_ptr <= wr_ptr + 11'd1;

@@ -96,8 +96,8 @@ module pyramid_builder
   logic [10:0] header_line;
   logic [15:0] header_number;         // whole line field of a good header
   logic        header_bad;
-  logic        bad_ends_frame;        // bad header numbered H - 1, or the frame's H-th line
-  logic        new_frame;             // good header outside the open frame
+  logic        bad_ends_frame;        // bad header that is the frame's H-th line
+  logic        new_frame;             // good header of another frame, below the frame height
   logic        line_unplaced;         // good header behind, beyond or after the frame
   logic        close_pending;
   logic        even_ready;            // G0 line buffer holds the line before this one
@@ -525,20 +525,20 @@ module pyramid_builder
             header_bad <= !header_good;
             if (!header_good) begin
               // The number of a bad line is not trusted, so only gaps place
-              // it. It still counts toward the frame's H lines, and one
-              // numbered H - 1 ends the frame as the good last line would.
+              // it. It counts as the next line of the frame, and the frame
+              // ends at its H-th line counting bad ones.
               line_valid <= 1'b1;
               line_number <= incoming_line;
               line_verdict <= input_word[33:32];
               even_ready <= 1'b0;
-              bad_ends_frame <= frame_open && !frame_done &&
-                                (incoming_line == {5'd0, height_last} || lines_taken == height_last);
+              bad_ends_frame <= frame_open && !frame_done && lines_taken == height_last;
               if (frame_open && !frame_done)
                 lines_taken <= lines_taken + 11'd1;
               state <= S_DECIDE;
             end else begin
               header_number <= incoming_line;
-              new_frame <= !frame_open || incoming_frame != current_frame;
+              new_frame <= (!frame_open || incoming_frame != current_frame) &&
+                           incoming_line < {5'd0, height_copy};
               line_unplaced <= frame_done || incoming_line[10:0] < expected ||
                                incoming_line >= {5'd0, height_copy};
               state <= S_DECIDE;

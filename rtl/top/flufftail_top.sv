@@ -645,28 +645,42 @@ module flufftail_top
                h, closed_count_sys[h]);
 
   // HELD BITMAP
-  // engine_clk reads the bitmap of its slot without a synchronizer. A mark or
-  // clear of that slot must enter the map at least 72 sys_clk cycles before
-  // the start (a full queue of 32, a clear of 32 words and the write stages),
-  // and none may enter while the scheduler runs. The one exception is a sheet
+  // engine_clk reads the bitmap of its slot without a synchronizer. No mark
+  // or clear of that slot may enter the map or reach its RAM while the
+  // scheduler runs, and the last write of the slot must reach the RAM at
+  // least two sys_clk cycles before the start. The one exception is a sheet
   // aborted at trigger N + 2, whose slot sheet N + 2 clears while the aborted
   // sheet drains. Its records no longer read the map for their DAMAGED bit,
   // because abort_damaged sets it on every one that ends ABORTED.
   /* verilator lint_off PROCASSINIT */
   longint sys_cycle = 0;
-  longint slot_entered [2] = '{-1000, -1000};
+  longint slot_written [2] = '{-1000, -1000};
   /* verilator lint_on PROCASSINIT */
   logic   sched_busy_last;
+  logic [5:0] map_write, map_write_slot;
+  logic   bitmap_held;
+
+  for (genvar h = 0; h < 2; h++) begin : g_map_half
+    for (genvar k = 0; k < 3; k++) begin : g_map_level
+      assign map_write[3 * h + k]      = bad_lines.g_half[h].write_valid[k];
+      assign map_write_slot[3 * h + k] = bad_lines.g_half[h].g_level[k].write_word[5];
+    end
+  end
+
+  assign bitmap_held = sched_busy && !rst_engine && !sequencer.run_reuse;
 
   always_ff @(posedge sys_clk) begin
     sys_cycle <= sys_cycle + 1;
-    for (int h = 0; h < 2; h++) begin
-      if (bad_mark[h])  slot_entered[mark_slot[h]] <= sys_cycle;
-      if (bad_clear[h]) slot_entered[slot_sys[h]]  <= sys_cycle;
-      if (sched_busy && !rst_engine && !sequencer.run_reuse &&
+    for (int h = 0; h < 2; h++)
+      if (bitmap_held &&
           ((bad_mark[h] && mark_slot[h] == sched_slot_engine) || (bad_clear[h] && slot_sys[h] == sched_slot_engine)))
-        $error("HELD BITMAP: slot %0d of the bad-line map written while the scheduler reads it", sched_slot_engine);
-    end
+        $error("HELD BITMAP: slot %0d of the bad-line map entered while the scheduler reads it", sched_slot_engine);
+    for (int w = 0; w < 6; w++)
+      if (map_write[w]) begin
+        slot_written[map_write_slot[w]] <= sys_cycle;
+        if (bitmap_held && map_write_slot[w] == sched_slot_engine)
+          $error("HELD BITMAP: slot %0d of the bad-line map written while the scheduler reads it", sched_slot_engine);
+      end
   end
 
   // READ SLOT
@@ -681,9 +695,10 @@ module flufftail_top
 
   always_ff @(posedge engine_clk) begin
     sched_busy_last <= sched_busy;
-    if (sched_busy && !sched_busy_last && !rst_engine && sys_cycle - slot_entered[sched_slot_engine] < 72)
+    // sys_cycle has not yet counted a sys_clk edge that coincides with this one
+    if (sched_busy && !sched_busy_last && !rst_engine && sys_cycle - slot_written[sched_slot_engine] - 1 < 2)
       $error("HELD BITMAP: slot %0d of the bad-line map written %0d sys_clk cycles before the start",
-             sched_slot_engine, sys_cycle - slot_entered[sched_slot_engine]);
+             sched_slot_engine, sys_cycle - slot_written[sched_slot_engine] - 1);
   end
 `endif
 
