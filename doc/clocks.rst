@@ -226,21 +226,20 @@ assertion in ``flufftail_top`` checks the hold in every top-level test.
   it moves between its closed pulse and the ctrl_clk cycle of the
   completion.
 * Bad-line bitmap. The scheduler reads the slot of a sheet only after both
-  halves closed, and the slot is cleared again two sheets later. The HELD
-  BITMAP assertion fails if a mark or clear of the slot enters the map while
-  the scheduler runs, or less than 72 sys_clk cycles before its start (a
-  full queue of 32 marks, a clear of 32 words and the write stages).
+  halves closed, and the slot is cleared again two sheets later. A frame's
+  completion leaves the map's queue behind every mark queued before it, and
+  the last of those marks reaches the RAM before the completion leaves, so
+  the completion's crossing to ctrl_clk, the hand-off and the start all
+  follow the last write. The HELD BITMAP assertion fails if a mark or clear
+  of the slot enters the map, or a write of the slot reaches its RAM, while
+  the scheduler runs, or if the last write of the slot comes less than two
+  sys_clk cycles (16 ns) before the start.
   The bitmap is a distributed RAM, and nextpnr times it from its read
-  address only, never from its write clock. A mark leaves the queue at
-  most 66 sys_clk cycles after its entry (a clear of 34 cycles, 32 words
-  and two stalled stages, then at most 32 takes) and reaches the RAM three
-  cycles later, so the last write comes at most 69 cycles after the entry. The
-  assertion's 72 cycles therefore leave two sys_clk cycles (16 ns) from the
-  last write to the start. The routed bound applies to the latest arrival
-  at ``bad_lines.read_level``, which nextpnr reports from the scheduler's
-  read address through the RAM and the read select. The RAM's delay from
-  its write clock to its output is not in the report and is covered only
-  by the rest of the 16 ns.
+  address only, never from its write clock. The routed bound applies to the
+  latest arrival at ``bad_lines.read_level``, which nextpnr reports from the
+  scheduler's read address through the RAM and the read select. The RAM's
+  delay from its write clock to its output is not in the report and is
+  covered only by the 16 ns.
   The map selects the slot from a registered copy of ``sched_sheet[0]``
   of its own (``read_slot_q``), a cycle behind the scheduler's. The slot
   changes only at a start, the scheduler takes the start a cycle after
@@ -411,10 +410,14 @@ camera A or B         receiver, training, word aligner,  clock monitor, its coun
                       the joint handshake)               SDRAM contents, CAM_TAPS            closes at its deadline (state 3),
                                                                                              or at once with state 1 if the
                                                                                              clock was lost. Before the bind,
-                                                                                             the frame binds after the relock
-                                                                                             with its lost lines marked
-                                                                                             missing. A new sweep runs in the
-                                                                                             next idle stretch
+                                                                                             the rest of the frame is lost as
+                                                                                             well, because the link relocks
+                                                                                             only after a sweep in an idle
+                                                                                             stretch. The half then closes at
+                                                                                             its deadline with state 3 if a
+                                                                                             line of the frame was taken before
+                                                                                             the reset, and with state 2 if
+                                                                                             none was
 sys_clk               SDRAM controllers and arbiters,    SDRAM contents (the reset is far    both camera links are reset with
                       pyramid builders, MAC transmit,    shorter than the 64 ms refresh      it and the builders drop the bind
                       UDP and bridge, result sender,     period), the replay state, reset    of the frame in flight, so both
@@ -461,12 +464,16 @@ engine_clk         RESET_CTRL bit 3             engines, scheduler, the engine  
                                                                                 RESET_COUNT 31:24 steps by one
 camera A or B      RESET_CTRL bit 0 or 1, or    receiver, training state, word  CAM_STATUS shows the domain in reset,
                    the clock monitor            aligner, both sides of the      then training and relocking. A half
-                                                pixel FIFO                      whose frame is bound closes with
-                                                                                state 3, or state 1 for a lost clock.
-                                                                                A reset before the bind lets the
-                                                                                frame bind afterwards, its lost lines
-                                                                                marked missing. RESET_COUNT steps by
-                                                                                one for a RESET_CTRL request or a
+                                                pixel FIFO                      whose frame is bound closes with state
+                                                                                3, or state 1 for a lost clock. Before
+                                                                                the bind, the rest of the frame is
+                                                                                lost as well, because the link relocks
+                                                                                only after a sweep in an idle stretch.
+                                                                                The half then closes at its deadline
+                                                                                with state 3 if a line of the frame
+                                                                                was taken before the reset, and with
+                                                                                state 2 if none was. RESET_COUNT steps
+                                                                                by one for a RESET_CTRL request or a
                                                                                 hold of the clock monitor
 eth_rx_clk         the sys_clk reset            MAC receive, receive FIFO       frames arriving during it are lost
                    (``reset_sync``)             write side, RX counters         without a count

@@ -105,10 +105,10 @@ is bad. A G2 line needs G1 lines 2m and 2m + 1 written one after the other,
 and a bad G0 line between them does not break the pair. A good line numbered
 below the next line expected in its frame, or not below the frame height, is
 dropped and changes nothing, because the lines it skipped are already marked
-missing. A bad line counts as the next line of its frame, so a frame ends at
-its H-th line counting bad ones, or at a bad line numbered H - 1, as it does
-at a good line H - 1. The sheet's bad-line
-map has a bit per line of every level and half, and the builder sets it for
+missing. The number of a bad line is not trusted, so a bad line counts as the
+next line of its frame whatever its number, and a frame ends at its H-th line
+counting bad ones, as it does at a good line H - 1. The sheet's bad-line map
+has a bit per line of every level and half, and the builder sets it for
 every line that it did not write: a bad or missing G0 line, and a G1 or G2
 line that was not formed. A tile of level k is damaged when one of its lines
 is marked at level k.

@@ -76,17 +76,18 @@ the trigger, not from its start of frame:
   belongs to sheet N. A frame that begins later is discarded for that sheet,
   and its lines are counted as dropped.
 * A frame begins with its first good line whose frame number differs from the
-  frame last bound. Lines before that (a bad line 0, for example) are recorded
-  as missing. The frame is bound when the builder takes that line's header,
+  frame last bound and whose line number is below the frame height. Lines
+  before that (a bad line 0, for example) are recorded as missing, and a good
+  line numbered at or above the height is dropped. The frame is bound when the builder takes that line's header,
   at most 28.5 us after the line's first byte at the pins: the 16.2 us line,
   4.1 us for its commit and the pointer crossing, 0.14 us to the builder, up
   to 1,000 sys_clk cycles (8.0 us) to close an earlier frame left open, one
   cycle per missing line, and 0.08 us to ctrl_clk. A builder still writing an
   earlier line adds that line's lag (below).
 * A half is complete when the builder has taken the good line with the
-  last-line flag, or the frame's H lines counting bad ones. A bad line
-  numbered H - 1 completes it too. The lines that the frame did not write
-  are then marked in the bad-line map.
+  last-line flag, or the frame's H lines counting bad ones, whatever the
+  number of a bad line. The lines that the frame did not write are then
+  marked in the bad-line map.
 * A half that has no frame by the half deadline closes with state 2 (no
   frame), and one still incomplete then closes with state 3. A half whose
   camera clock is lost while its frame is bound closes at once with state 1.
@@ -818,3 +819,14 @@ requests up to the frame limit, hands off the bad-line count of the whole
 frame and keeps it through a sys_clk reset, reports 0 bad lines for an
 uninspected half, and clears the camera status copies with the global
 reset. VERSION reads 2.2 with the curvature bit set (0x00030202).
+
+Release 2.3
+-----------
+
+Release 2.3 is the next upgrade image, on the same pins, banks, I/O
+standards, PLL settings, clock rates, boot record, flash map and boot
+sequence. A bad line no longer ends its frame by its own number, so a
+corrupted line field costs that line alone. A good line numbered at or
+above the frame height is dropped and never opens a frame. Idle bytes
+after a line dropped for its width or for room no longer count toward a
+sync loss. VERSION reads 2.3 with the curvature bit set (0x00030203).

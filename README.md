@@ -329,11 +329,15 @@ at a time and top_r9_late_ack was shortened, took 21 min 29 s.
 Every item is open, with its reason. The golden image keeps the issues of
 release 1.0 as built. The upgrade image's list is that of the tree.
 
-### Upgrade image (release 2.2 tree)
+### Upgrade image (release 2.3 tree)
 
 - The upgrade images of releases 2.0 and 2.1 have the eight faults that
-  release 2.2 mends (the golden image's list below gives them), and
-  release 2.1 also shifts the records at the host when an engine_clk reset
+  release 2.2 mends, and those of 2.0 to 2.2 the two golden faults that
+  release 2.3 mends (the golden image's list below gives all ten). Release
+  2.2 also ends a frame at a bad line whose line field reads H - 1,
+  wherever it comes, and its simulation-only HELD BITMAP assertion stops
+  legal runs whose last-closing half has a bad line just before its last.
+  Release 2.1 also shifts the records at the host when an engine_clk reset
   comes while the result packer holds part of a record (mended in 9514ff2).
   A cut end-of-sheet record is tested in the bridge bench only.
 - `top_first_cycle_camera_a` and `top_first_cycle_camera_b` fail and are
@@ -344,12 +348,6 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   is). Training after power-up or a global reset now starts after the
   clock monitor's 100 us release, so training done comes about 100 us
   later than before.
-- A bad line numbered H - 1 completes its frame (specification, section
-  *Sheet timeline*), although the number of a bad line is otherwise not
-  trusted: a mid-frame line with a CRC error whose line field reads H - 1
-  ends the frame early, and its remaining lines are marked missing. A
-  frame with a missing line and a bad line H - 1 numbered otherwise stays
-  open until its half deadline.
 - The builder's lag of 27.81 us in the half deadline's default is
   arithmetic from the RTL (specification, section *Sheet timeline*); it
   covers one result ring write of 256 words and about one host read of 256
@@ -514,14 +512,22 @@ rebuilt from a later tree.
 - A camera without its clock keeps its old lane offsets and frame number
   in CAM_STATUS, and after a global reset with the clock still stopped
   CAM_STATUS and CAM_TAPS keep their old values.
+- A good line of a new frame number whose line field is at or above the
+  frame height opens the frame at that number, so every later line of the
+  frame is dropped and its half closes with state 3 at the half deadline.
+- After a line dropped for its width, or for lack of room for its header,
+  idle bytes count toward a sync loss. A link that then idles for 4,096
+  byte times (41 us) counts a sync loss, drops its lock and trains again
+  in the idle stretch.
 
-These eight were found by reading f7bffcd's source at the lines that
-cause them on the later tree (READ_DELAY, ICMP_MAX_DATA, the training
-reset by the global reset only, the builder's frame close after a placed
-good line, HALF_DEADLINE's reset value, the count snapshot and the
-unreset snapshot copies) and shown by tests on the tree before release
-2.2's mends. The tests were not run on the golden image, whose bench
-builds the boot tests only.
+These ten were found by reading f7bffcd's source at the lines that cause
+them on the later tree (READ_DELAY, ICMP_MAX_DATA, the training reset by
+the global reset only, the builder's frame close after a placed good line,
+HALF_DEADLINE's reset value, the count snapshot, the unreset snapshot
+copies, the builder's frame begin and the hunt after a dropped line) and
+shown by tests on the tree before the mends of releases 2.2 and 2.3. The
+tests were not run on the golden image, whose bench builds the boot tests
+only.
 
 - The full-length runs use three times the CPU per simulated millisecond
   of earlier trees (top_r10_field_limit 10,456 s against 3,436 s on
