@@ -27,6 +27,7 @@ class Builder:
 
     def __init__(self, width, height, half, decisions):
         self.width, self.height, self.half = width, height, half
+        self.size = height         # height that the next frame takes at its begin
         self.decisions = iter(decisions)
         self.events, self.own, self.mirror = [], [], []
         self.open = self.done = False
@@ -72,13 +73,17 @@ class Builder:
                 else:
                     self.taken += 1
             return
-        if (not self.open or frame != self.frame) and number < self.height:
+        # A new frame is judged by the height it takes at its begin, and a
+        # line of another frame that opens none is dropped.
+        if (not self.open or frame != self.frame) and number < self.size:
             self.close()
             self.accepted, self.slot = next(self.decisions)
             self.events.append(("B", frame))
             self.open, self.done, self.frame, self.expected, self.taken = True, False, frame, 0, 0
+            self.height = self.size
             self.even_line = self.g1_even = None
-        elif self.done or number < self.expected or number >= self.height:
+        elif (not self.open or frame != self.frame or self.done or number < self.expected
+              or number >= self.height):
             self.events.append(("L", number, GOOD))
             return
         self.missing(number)
@@ -125,6 +130,7 @@ def rounding_lines(width):
 
 
 CLOSE = "close"             # in a frame list: the testbench pulses frame_close here
+HEIGHT = "height"           # (HEIGHT, lines) in a frame list: the testbench sets cfg_height here
 
 
 def build_case(directory, name, width, height, half, frames, decisions, seed, fixed=None):
@@ -136,6 +142,10 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
         if item == CLOSE:
             stream.append(CLOSE)
             model.close_pulse()
+            continue
+        if item[0] == HEIGHT:
+            stream.append(f"{HEIGHT} {item[1]}")
+            model.size = item[1]
             continue
         frame, lines = item
         for number, verdict in lines:
@@ -153,7 +163,7 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
         return "".join(f"C {a:06x} {n:03x}\n" if kind == "C" else f"D {a:08x}\n"
                        for kind, a, *rest in port for n in (rest or [0]))
 
-    (directory / f"{name}.fifo").write_text("".join(f"{w}\n" if w == CLOSE else f"{w:09x}\n" for w in stream))
+    (directory / f"{name}.fifo").write_text("".join(f"{w}\n" if isinstance(w, str) else f"{w:09x}\n" for w in stream))
     (directory / f"{name}.own").write_text(port_text(model.own))
     (directory / f"{name}.mirror").write_text(port_text(model.mirror))
     (directory / f"{name}.decisions").write_text(
@@ -237,6 +247,21 @@ def main():
         (45, good(range(20))), (998, good([60])), (45, good(range(20, 32))), CLOSE,
     ]
     build_case(args.out, "past_height", 128, 32, 1, past_height, [(True, 0), (True, 1)] * 3, seed=8)
+
+    # The height changes between frames and in mid-frame. After the shrink
+    # from 48 to 32 lines, line 40 of frame 51 is past the height that
+    # frame takes and opens nothing. After the growth to 48, frame 53 sends
+    # only lines 36 to 47 and begins at line 36. Frame 54 is open with 48
+    # lines when the height drops to 32, so the good lines 32 and 40 of other
+    # frames open nothing and frame 54 still ends at its line 47.
+    size_change = [
+        (HEIGHT, 48), (50, good(range(48))), CLOSE,
+        (HEIGHT, 32), (51, good([40]) + good(range(32))), CLOSE,
+        (HEIGHT, 48), (53, good(range(36, 48))), CLOSE,
+        (54, good(range(20))), (HEIGHT, 32), (997, good([32])), (54, good(range(20, 30))),
+        (996, good([40])), (54, good(range(30, 48))), CLOSE,
+    ]
+    build_case(args.out, "size_change", 128, 32, 1, size_change, [(True, 0), (True, 1)] * 2, seed=11)
 
 
 if __name__ == "__main__":

@@ -15,7 +15,9 @@ PYRAMID_RUNS := \
   bad_number:+case=$(PYRAMID_CASES)/bad_number \
   bad_number_slow:+case=$(PYRAMID_CASES)/bad_number,+valid=30,+ready=20,+seed=9 \
   past_height:+case=$(PYRAMID_CASES)/past_height \
-  past_height_slow:+case=$(PYRAMID_CASES)/past_height,+valid=30,+ready=20,+seed=10
+  past_height_slow:+case=$(PYRAMID_CASES)/past_height,+valid=30,+ready=20,+seed=10 \
+  size_change:+case=$(PYRAMID_CASES)/size_change \
+  size_change_slow:+case=$(PYRAMID_CASES)/size_change,+valid=30,+ready=20,+seed=12
 
 .PHONY: pyramid-test pyramid-build
 

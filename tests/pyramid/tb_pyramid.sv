@@ -39,7 +39,8 @@ module tb_pyramid;
 
   // STIMULUS
   logic [35:0] stream [$];
-  int          close_at [$];          // stream positions where frame_close is pulsed
+  int          mark_at [$];           // stream positions of a close or a height change
+  int          mark_height [$];       // 0 for a frame_close pulse, else the new cfg_height
   int          released = 0;          // words offered so far may reach this position
   int          valid_percent = 60;
   int          ready_percent = 60;
@@ -183,14 +184,22 @@ module tb_pyramid;
     read_lines({base, ".fifo"});
     foreach (lines[i]) begin
       logic [35:0] word;
-      if (lines[i] == "close")
-        close_at.push_back(stream.size());
-      else if ($sscanf(lines[i], "%h", word) != 1)
+      int          height;
+      if (lines[i] == "close") begin
+        mark_at.push_back(stream.size());
+        mark_height.push_back(0);
+      end else if (lines[i].substr(0, 5) == "height") begin
+        if ($sscanf(lines[i], "height %d", height) != 1 || height <= 0 || height > 2047)
+          fail({"unparsed height change: ", lines[i]});
+        mark_at.push_back(stream.size());
+        mark_height.push_back(height);
+      end else if ($sscanf(lines[i], "%h", word) != 1)
         fail("unparsed FIFO word");
       else
         stream.push_back(word);
     end
-    close_at.push_back(stream.size());
+    mark_at.push_back(stream.size());
+    mark_height.push_back(0);
     read_lines({base, ".decisions"});
     foreach (lines[i]) begin
       int a, s;
@@ -213,13 +222,20 @@ module tb_pyramid;
       end
     join_none
 
-    // Each close waits until the words before it are taken and built
-    foreach (close_at[i]) begin
-      released = close_at[i];
+    // Each close or height change waits until the words before it are
+    // taken and built. A height change also waits for the builder to be
+    // between lines, so that the last header has been judged.
+    foreach (mark_at[i]) begin
+      released = mark_at[i];
       wait (head == released);
       repeat (2000) @(posedge clk);
-      @(posedge clk) frame_close <= 1'b1;
-      @(posedge clk) frame_close <= 1'b0;
+      if (mark_height[i] == 0) begin
+        @(posedge clk) frame_close <= 1'b1;
+        @(posedge clk) frame_close <= 1'b0;
+      end else begin
+        wait (between_lines);
+        @(posedge clk) cfg_height <= 11'(mark_height[i]);
+      end
     end
     repeat (2000) @(posedge clk);
 
