@@ -537,10 +537,12 @@ module pyramid_builder
               state <= S_DECIDE;
             end else begin
               header_number <= incoming_line;
+              // A new frame takes the size in use at its begin, so its first
+              // line is checked against that height and not the open frame's.
               new_frame <= (!frame_open || incoming_frame != current_frame) &&
-                           incoming_line < {5'd0, height_copy};
-              line_unplaced <= frame_done || incoming_line[10:0] < expected ||
-                               incoming_line >= {5'd0, height_copy};
+                           incoming_line < {5'd0, height_in};
+              line_unplaced <= !frame_open || frame_done || incoming_frame != current_frame ||
+                               incoming_line[10:0] < expected || incoming_line >= {5'd0, height_copy};
               state <= S_DECIDE;
             end
           end else if (close_pending) begin
