@@ -263,6 +263,16 @@ def main():
     ]
     build_case(args.out, "size_change", 128, 32, 1, size_change, [(True, 0), (True, 1)] * 2, seed=11)
 
+    # A frame still open when the height grows from 32 to 48 closes at its
+    # own 32 lines, and the next frame begins at its first good line with the
+    # new height. That line is numbered the old height (frame 61), one above
+    # it (frame 63) and one below it (frame 65).
+    size_grow = []
+    for frame, first in ((60, 32), (62, 33), (64, 31)):
+        size_grow += [(HEIGHT, 32), (frame, good(range(10))), (HEIGHT, 48),
+                      (frame + 1, good(range(first, 48))), CLOSE]
+    build_case(args.out, "size_grow", 128, 32, 1, size_grow, [(True, 0), (True, 1)] * 3, seed=13)
+
 
 if __name__ == "__main__":
     main()

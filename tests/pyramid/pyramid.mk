@@ -17,7 +17,9 @@ PYRAMID_RUNS := \
   past_height:+case=$(PYRAMID_CASES)/past_height \
   past_height_slow:+case=$(PYRAMID_CASES)/past_height,+valid=30,+ready=20,+seed=10 \
   size_change:+case=$(PYRAMID_CASES)/size_change \
-  size_change_slow:+case=$(PYRAMID_CASES)/size_change,+valid=30,+ready=20,+seed=12
+  size_change_slow:+case=$(PYRAMID_CASES)/size_change,+valid=30,+ready=20,+seed=12 \
+  size_grow:+case=$(PYRAMID_CASES)/size_grow \
+  size_grow_slow:+case=$(PYRAMID_CASES)/size_grow,+valid=30,+ready=20,+seed=14
 
 .PHONY: pyramid-test pyramid-build
 
