@@ -100,6 +100,7 @@ module pyramid_builder
   logic        new_frame;             // good header of another frame, below the frame height
   logic        line_unplaced;         // good header behind, beyond or after the frame
   logic        close_pending;
+  logic        close_begins;          // the close was made by a new frame's first line
   logic        even_ready;            // G0 line buffer holds the line before this one
   logic        g1_even_ready;         // G1 buffer holds the G1 line before this one
   logic [9:0]  g1_line;
@@ -476,6 +477,7 @@ module pyramid_builder
       new_frame <= 1'b0;
       line_unplaced <= 1'b0;
       close_pending <= 1'b0;
+      close_begins <= 1'b0;
       even_ready <= 1'b0;
       g1_even_ready <= 1'b0;
       g1_line <= '0;
@@ -550,7 +552,7 @@ module pyramid_builder
             if (frame_open && !frame_done) begin
               gap_last <= height_last;
               gap_more <= expected < height_copy;
-              header_line <= height_copy;
+              close_begins <= 1'b0;
               state <= S_CLOSE;
             end
           end
@@ -563,13 +565,14 @@ module pyramid_builder
             if (bad_ends_frame) begin
               gap_last <= height_last;
               gap_more <= expected < height_copy;
-              header_line <= height_copy;
+              close_begins <= 1'b0;
               state <= S_CLOSE;
             end else
               state <= S_HEADER;
           end else if (new_frame) begin
             gap_last <= height_last;
             gap_more <= expected < height_copy;
+            close_begins <= 1'b1;
             if (frame_open && !frame_done)
               state <= S_CLOSE;
             else
@@ -609,10 +612,10 @@ module pyramid_builder
           frame_done <= 1'b1;
           even_ready <= 1'b0;
           g1_even_ready <= 1'b0;
-          if (header_line == height_copy)
-            state <= S_HEADER;
-          else
+          if (close_begins)
             state <= S_BEGIN;
+          else
+            state <= S_HEADER;
         end
 
         S_BEGIN: begin
@@ -747,7 +750,7 @@ module pyramid_builder
         default: begin
           out_from_g2 <= 1'b0;
           if (line_placed && header_line == height_last && !frame_done) begin
-            header_line <= height_copy;
+            close_begins <= 1'b0;
             state <= S_LAST;
           end else
             state <= S_HEADER;
