@@ -656,7 +656,6 @@ module flufftail_top
   longint sys_cycle = 0;
   longint slot_written [2] = '{-1000, -1000};
   /* verilator lint_on PROCASSINIT */
-  logic   sched_busy_last;
   logic [5:0] map_write, map_write_slot;
   logic   bitmap_held;
 
@@ -693,13 +692,11 @@ module flufftail_top
       $error("READ SLOT: the bad-line map reads slot %0d for a sheet of slot %0d",
              bad_lines.read_slot_q, scheduler.frame_slot);
 
-  always_ff @(posedge engine_clk) begin
-    sched_busy_last <= sched_busy;
-    // sys_cycle has not yet counted a sys_clk edge that coincides with this one
-    if (sched_busy && !sched_busy_last && !rst_engine && sys_cycle - slot_written[sched_slot_engine] - 1 < 2)
+  // sys_cycle has not yet counted a sys_clk edge that coincides with this one
+  always_ff @(posedge engine_clk)
+    if (sched_start && sys_cycle - slot_written[sched_slot_engine] - 1 < 2)
       $error("HELD BITMAP: slot %0d of the bad-line map written %0d sys_clk cycles before the start",
              sched_slot_engine, sys_cycle - slot_written[sched_slot_engine] - 1);
-  end
 `endif
 
   search_scheduler #(.ENGINES(8)) scheduler (
