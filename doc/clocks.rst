@@ -251,14 +251,14 @@ assertion in ``flufftail_top`` checks the hold in every top-level test.
 Each assertion was seen to fail once on a planted change, with top_short
 on the sources of the commit that added them. Stepping a held bad-line count
 while the start toggle is in flight stops the run at 281.700 us with HELD
-START FIELDS. HELD BITMAP in its present form was planted in the sources of
-2b6156a, where each of its three checks stops top_short and
-top_bad_count_last_line. A clear of slot 0 every 32 sys_clk cycles stops
-them at 309.864 and 229.678 us ("written 0 sys_clk cycles before the
-start"). A clear on the ctrl_clk start pulse stops them at 281.684 and
-205.788 us with a write while the scheduler reads the slot, and a clear on
-the rise of the scheduler's busy at the same times with an entry while it
-reads. A clear at each frame's completion does not trip HELD BITMAP,
+START FIELDS. Each of the three checks of HELD BITMAP stops top_short and
+top_bad_count_last_line on a planted clear of slot 0. A clear every 32
+sys_clk cycles stops them at 309.864 and 229.678 us ("written 0 sys_clk
+cycles before the start"), and a clear on the rise of the scheduler's busy
+at 281.684 and 205.788 us with an entry while it reads, both in the sources
+of 2b6156a. A clear on the ctrl_clk start pulse, in the sources of 8373b2e
+(whose write checks are those of 2b6156a), stops them at the same times
+with a write while the scheduler reads the slot. A clear at each frame's completion does not trip HELD BITMAP,
 because the completion then waits in the map's queue behind the clear's 32
 words, but the scoreboard catches it in top_bad_count_last_line (job 3 of
 sheet 0 without DAMAGED). HELD BAD COUNT was planted in the
