@@ -70,6 +70,8 @@ class FrameFaults:
     drop: set = field(default_factory=set)           # packet left out
     truncate: dict = field(default_factory=dict)     # line -> bytes of the packet kept
     wrong_width: dict = field(default_factory=dict)  # line -> width field sent
+    line_field: dict = field(default_factory=dict)   # line -> line field sent, CRC of the true header
+    extra: dict = field(default_factory=dict)        # line -> line field of a good packet sent ahead of it
     stop_after: int = None                            # clock lost after this many stream bytes
 
 
@@ -80,11 +82,16 @@ def encode_frame(image, frame, idle_gap=MIN_IDLE, lead_idle=16, tail_idle=16, fa
     faults = faults or FrameFaults()
     out = bytearray([IDLE] * lead_idle)
     for line in range(height):
+        if line in faults.extra:
+            out += encode_line(frame, faults.extra[line], image[line], 0, width)
+            out += bytes([IDLE] * idle_gap)
         if line in faults.drop:
             continue
         flags = FLAG_LAST_LINE if line == height - 1 else 0
         packet = bytearray(encode_line(frame, line, image[line], flags,
                                        faults.wrong_width.get(line, width)))
+        if line in faults.line_field:
+            packet[6:8] = (faults.line_field[line] & 0xFFFF).to_bytes(2, "little")
         if line in faults.corrupt_sync:
             packet[1] ^= 0x10
         if line in faults.crc_error:

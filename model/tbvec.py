@@ -1012,9 +1012,10 @@ def damaged_jobs(output, half):
 
 
 def band_damage(outputs, bad, damaged):
-    """Every sheet with the bad-line counts and the DAMAGED jobs given, every job OK."""
-    return all(output.end.bad_lines == bad[n] and damaged_jobs(output, 0) == damaged[n]
-               and not damaged_jobs(output, 1)
+    """Every sheet with both halves complete, the bad-line counts and the DAMAGED jobs of both halves
+    given, every job OK."""
+    return all(output.end.half_states == (0, 0) and output.end.bad_lines == bad[n]
+               and damaged_jobs(output, 0) + damaged_jobs(output, 1) == damaged[n]
                and all(r.status & 0xF == search.STATUS_OK for r in output.results)
                for n, output in enumerate(outputs))
 
@@ -1065,7 +1066,57 @@ def bad_count_reset(settings):
     return scenario
 
 
-BAND_SCENARIOS = {"bad_last": bad_last, "margin": margin, "bad_count": bad_count, "bad_count_reset": bad_count_reset}
+def bad_number(settings):
+    """A CRC error on camera A's line 15 whose line field reads 31 (one flipped bit) in sheet 0, and
+    on line 23 reading 31 in sheet 1. Each costs its own line, and the frame ends at line 31."""
+    scenario = band_scenario("bad_number", settings, [BAND_SIZE] * 2)
+    scenario.sheets[0].faults[0] = link.FrameFaults(line_field={15: 31})
+    scenario.sheets[1].faults[0] = link.FrameFaults(line_field={23: 31})
+    scenario.checks.append(("bad lines (1, 0) on both sheets, DAMAGED only on the bands over G0 line 15, "
+                            "G1 line 7 and G2 line 3, then G0 line 23, G1 line 11 and G2 line 5",
+                            lambda outputs: band_damage(outputs, [(1, 0)] * 2, [[1, 4, 6], [2, 5, 7]])))
+    return scenario
+
+
+def above_height(settings):
+    """A good packet of camera B's frame numbered 52, after a CRC error on line 0 in sheet 0 and
+    ahead of line 0 in sheet 1. It is dropped, and the frame begins with the next good line."""
+    scenario = band_scenario("above_height", settings, [BAND_SIZE] * 2)
+    scenario.sheets[0].faults[1] = link.FrameFaults(crc_error={0}, extra={1: 52})
+    scenario.sheets[1].faults[1] = link.FrameFaults(extra={0: 52})
+    scenario.checks.append(("bad lines (0, 1), then (0, 0), DAMAGED only on half B's bands over line 0 "
+                            "of each level in sheet 0",
+                            lambda outputs: band_damage(outputs, [(0, 1), (0, 0)], [[8, 12, 14], []])))
+    return scenario
+
+
+def width_drop(settings):
+    """Camera A's last line with a header width of 80 in sheet 0, then idle until sheet 1, which is
+    clean."""
+    scenario = band_scenario("width_drop", settings, [BAND_SIZE] * 2)
+    scenario.sheets[0].faults[0] = link.FrameFaults(wrong_width={31: 80})
+    scenario.checks.append(("bad lines (1, 0), then (0, 0), DAMAGED only on the bands over G0 line 31, "
+                            "G1 line 15 and G2 line 7 in sheet 0",
+                            lambda outputs: band_damage(outputs, [(1, 0), (0, 0)], [[3, 5, 7], []])))
+    return scenario
+
+
+def late_half(settings):
+    """Camera A's line 30 bad by its CRC, then by its width, then missing, over three sheets, with a
+    good last line each time. Camera B's frames are clean."""
+    scenario = band_scenario("late_half", settings, [BAND_SIZE] * 3)
+    scenario.sheets[0].faults[0] = link.FrameFaults(crc_error={30})
+    scenario.sheets[1].faults[0] = link.FrameFaults(wrong_width={30: 80})
+    scenario.sheets[2].faults[0] = link.FrameFaults(drop={30})
+    scenario.checks.append(("bad lines (1, 0) on every sheet, DAMAGED only on the bands over G0 line 30, "
+                            "G1 line 15 and G2 line 7",
+                            lambda outputs: band_damage(outputs, [(1, 0)] * 3, [[3, 5, 7]] * 3)))
+    return scenario
+
+
+BAND_SCENARIOS = {"bad_last": bad_last, "margin": margin, "bad_count": bad_count, "bad_count_reset": bad_count_reset,
+                  "bad_number": bad_number, "above_height": above_height, "width_drop": width_drop,
+                  "late_half": late_half}
 
 
 # OUTPUT FILES

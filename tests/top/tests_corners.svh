@@ -7,6 +7,8 @@
   localparam logic [15:0] CORNER_FRAME_HEIGHT = 16'h0104;
   localparam logic [15:0] CORNER_CAM_TAPS     = 16'h0004;     // offsets in a camera block
   localparam logic [15:0] CORNER_GOOD_LINES   = 16'h0008;
+  localparam logic [15:0] CORNER_WIDTH_ERRORS = 16'h0010;
+  localparam logic [15:0] CORNER_SYNC_LOSSES  = 16'h0014;
   localparam logic [15:0] CORNER_RX_FRAMES    = 16'h0514;
   localparam logic [15:0] CORNER_RX_ERRORS    = 16'h0518;
   localparam logic [15:0] CORNER_RX_DROPS     = 16'h051C;
@@ -17,6 +19,11 @@
   localparam real CORNER_DEADLINE_MARGIN_NS = 100.0;
   localparam real CORNER_DEFAULT_HALF_NS = 16.6e6;           // 16.2 ms frame and 0.4 ms camera latency
   localparam int  CORNER_TAIL_IDLE = 16;                     // idle bytes after a vector frame's last packet
+
+  // LATE HALF AND IDLE LINK
+  localparam real CORNER_LATE_A_NS = 6000.0;                 // camera starts after the trigger pulse
+  localparam real CORNER_LATE_B_NS = 3000.0;
+  localparam real CORNER_IDLE_NS   = 50000.0;                // beyond 4,096 byte times (40.96 us)
 
   localparam int  CORNER_READ_ADDRESS = 32'h300200;
   localparam int  CORNER_LINE_WIDTH = 1600;                  // size in use before the first trigger
@@ -31,6 +38,10 @@
   localparam int CORNER_COUNT_LAST     = 6;
   localparam int CORNER_COUNT_RESET    = 7;
   localparam int CORNER_STATUS_NO_CLOCK = 8;
+  localparam int CORNER_BAD_NUMBER     = 9;
+  localparam int CORNER_ABOVE_HEIGHT   = 10;
+  localparam int CORNER_WIDTH_IDLE     = 11;
+  localparam int CORNER_LATE_HALF      = 12;
 
   int corner_case = CORNER_NONE;
 
@@ -44,6 +55,10 @@
       "top_bad_count_last_line":    corner_case = CORNER_COUNT_LAST;
       "top_bad_count_sys_reset":    corner_case = CORNER_COUNT_RESET;
       "top_camera_status_no_clock": corner_case = CORNER_STATUS_NO_CLOCK;
+      "top_bad_line_number":        corner_case = CORNER_BAD_NUMBER;
+      "top_line_above_height":      corner_case = CORNER_ABOVE_HEIGHT;
+      "top_idle_after_width_drop":  corner_case = CORNER_WIDTH_IDLE;
+      "top_held_bitmap_late_half":  corner_case = CORNER_LATE_HALF;
       default: return 1'b0;
     endcase
     custom_body = 1'b1;
@@ -93,6 +108,44 @@
         error($sformatf("half %s of sheet %0d closed with state %0d %.3f us after its trigger (half deadline %.3f us), expected state 0 when its last line was taken",
                         h == 0 ? "A" : "B", s, corner_close_state[h][s], (corner_closed_at[h][s] - trigger_time[s]) / 1us,
                         half_ns / 1000.0));
+  endtask
+
+  // The end-of-sheet record must show both halves complete with the bad-line
+  // counts given, and exactly the jobs listed must report DAMAGED, each OK.
+  task automatic corner_check_bands(input int sheet, input int bad_a, input int bad_b, input int damaged [$]);
+    logic [15:0] states;
+    logic [31:0] counts;
+    string got = "", wanted = "";
+
+    if (!scoreboard.received_end_words.exists(sheet)) begin
+      error($sformatf("no end-of-sheet record of sheet %0d to check", sheet));
+      return;
+    end
+    states = scoreboard.received_end_words[sheet][2][15:0];
+    counts = scoreboard.received_end_words[sheet][3];
+    if (states != 16'd0)
+      error($sformatf("sheet %0d closed half A with state %0d and half B with state %0d, expected both complete",
+                      sheet, states[7:0], states[15:8]));
+    if (counts[15:0] != 16'(bad_a) || counts[31:16] != 16'(bad_b))
+      error($sformatf("sheet %0d counts %0d bad lines on half A and %0d on half B, expected %0d and %0d", sheet,
+                      counts[15:0], counts[31:16], bad_a, bad_b));
+
+    if (job_count == 0) error($sformatf("sheet %0d: no job in the table to check", sheet));
+    foreach (damaged[i]) wanted = {wanted, $sformatf(" %0d", damaged[i])};
+    for (int job = 0; job < job_count; job++) begin
+      longint k = scoreboard.key(sheet, job);
+      if (!scoreboard.received.exists(k)) begin
+        error($sformatf("sheet %0d job %0d: no record to check", sheet, job));
+        continue;
+      end
+      if (scoreboard.received[k][0][19:16] != 4'd0)
+        error($sformatf("sheet %0d job %0d ended with status %0d, expected OK", sheet, job,
+                        scoreboard.received[k][0][19:16]));
+      if (scoreboard.received[k][0][20]) got = {got, $sformatf(" %0d", job)};
+    end
+    if (got != wanted)
+      error($sformatf("sheet %0d: DAMAGED on jobs%s, expected on jobs%s", sheet, got == "" ? " none" : got,
+                      wanted == "" ? " none" : wanted));
   endtask
 
   // SDRAM READ WINDOW
@@ -285,11 +338,11 @@
   // its first packet. Both trigger outputs rise in the same cycle. The
   // press is still high when the rise comes, so the rise is taken from the
   // probe and not waited for.
-  task automatic corner_send_late(input int camera, input int sheet);
+  task automatic corner_send_late(input int camera, input int sheet, input real start_ns = CORNER_CAMERA_START_NS);
     string path;
     path = $sformatf("%s/cam%0d_sheet%0d.hex", vector_dir, camera, sheet);
     wait (corner_trigger_at.exists(sheet));
-    #(corner_trigger_at[sheet] + CORNER_CAMERA_START_NS * 1ns - 10ns - $realtime);
+    #(corner_trigger_at[sheet] + start_ns * 1ns - 10ns - $realtime);
     if (camera == 0) begin
       cam_a.load_hex(path);
       while (cam_a.bytes.size() != 0 && cam_a.bytes[0] == 8'h5A) void'(cam_a.bytes.pop_front());
@@ -409,6 +462,119 @@
     corner_check_closed(1, 2);
   endtask
 
+  // BAD LINE NUMBERS
+  // Camera A's line 15, then line 23, has a CRC error and a line field
+  // reading 31. The bad line costs its own line only, and the frame ends at
+  // its good line 31, so half A must complete after that line was sent.
+  task automatic corner_bad_number();
+    prepare("bad_number");
+    expect_sheets(2);
+    watchdog_at = watchdog_at + 1ms;
+    run_sheets();
+
+    corner_check_closed(0, 2);
+    corner_check_closed(1, 2);
+    for (int s = 0; s < 2; s++)
+      if (corner_complete_at[0].exists(s) && corner_complete_at[0][s] < last_line[s] - 1us)
+        error($sformatf("half A of sheet %0d completed %.3f us before its frame's last line was sent", s,
+                        (last_line[s] - corner_complete_at[0][s]) / 1us));
+    corner_check_bands(0, 1, 0, '{1, 4, 6});
+    corner_check_bands(1, 1, 0, '{2, 5, 7});
+  endtask
+
+  // A good packet of camera B's frame numbered 52 comes after a bad line 0,
+  // then ahead of line 0. It must be dropped and open no frame.
+  task automatic corner_above_height();
+    int none [$];
+
+    prepare("above_height");
+    expect_sheets(2);
+    watchdog_at = watchdog_at + 1ms;
+    run_sheets();
+
+    corner_check_closed(0, 2);
+    corner_check_closed(1, 2);
+    corner_check_bands(0, 0, 1, '{8, 12, 14});
+    corner_check_bands(1, 0, 0, none);
+  endtask
+
+  // Camera A's line 31 has a header width of 80 in sheet 0, then the link
+  // is idle until sheet 1. Idle bytes count toward no sync loss, so both
+  // links must still be locked 50 us after the last line.
+  task automatic corner_width_idle();
+    logic [31:0] losses_before [2], losses_after [2], width_before, width_after;
+    int none [$];
+
+    prepare("width_drop");
+    expect_sheets(2);
+    watchdog_at = watchdog_at + 1ms;
+    read_register(REG_CAM_A + CORNER_SYNC_LOSSES, losses_before[0]);
+    read_register(REG_CAM_B + CORNER_SYNC_LOSSES, losses_before[1]);
+    read_register(REG_CAM_A + CORNER_WIDTH_ERRORS, width_before);
+
+    fork
+      run_sheets();
+      begin
+        wait (last_line.exists(0));
+        #(CORNER_IDLE_NS * 1ns);
+        if (trigger_time.exists(1))
+          error("sheet 1 was pressed within 50 us of sheet 0's last line, so the link was not idle throughout");
+        read_register(REG_CAM_A + CORNER_SYNC_LOSSES, losses_after[0]);
+        read_register(REG_CAM_B + CORNER_SYNC_LOSSES, losses_after[1]);
+        read_register(REG_CAM_A + CORNER_WIDTH_ERRORS, width_after);
+        $display("%t %.1f us after the last line: SYNC_LOSSES A %0d, B %0d, WIDTH_ERRORS A %0d (%0d, %0d and %0d before)",
+                 $realtime, CORNER_IDLE_NS / 1000.0, losses_after[0], losses_after[1], width_after,
+                 losses_before[0], losses_before[1], width_before);
+        if (width_after != width_before + 32'd1)
+          error($sformatf("WIDTH_ERRORS A went from %0d to %0d, expected the one packet of width 80", width_before,
+                          width_after));
+        for (int c = 0; c < 2; c++)
+          if (losses_after[c] != losses_before[c])
+            error($sformatf("SYNC_LOSSES %s went from %0d to %0d over idle after the last line, expected no loss",
+                            c == 0 ? "A" : "B", losses_before[c], losses_after[c]));
+        corner_expect(REG_CAM_A, 32'h0000_000F, 32'h0000_000B, "CAM_STATUS A 50 us after the last line");
+        corner_expect(REG_CAM_B, 32'h0000_000F, 32'h0000_000B, "CAM_STATUS B 50 us after the last line");
+      end
+    join
+
+    corner_check_closed(0, 2);
+    corner_check_closed(1, 2);
+    corner_check_bands(0, 1, 0, '{3, 5, 7});
+    corner_check_bands(1, 0, 0, none);
+  endtask
+
+  // Camera B starts 3 us after its trigger pulse and camera A 6 us after,
+  // with line 30 bad by its CRC, then by its width, then missing. Half A
+  // completes last, so the scheduler starts right after its marks.
+  task automatic corner_late_half();
+    prepare("late_half");
+    expect_sheets(3);
+    watchdog_at = watchdog_at + 1ms;
+
+    wait_cameras_trained();
+    for (int s = 0; s < 3; s++) begin
+      realtime start = $realtime;
+      press(s);
+      fork
+        corner_send_late(0, s, CORNER_LATE_A_NS);
+        corner_send_late(1, s, CORNER_LATE_B_NS);
+      join
+      last_line[s] = $realtime;
+      if (s < 2 && $realtime < start + period_ns * 1ns) #(start + period_ns * 1ns - $realtime);
+    end
+    for (int s = 0; s < 3; s++) wait_results(s);
+
+    for (int s = 0; s < 3; s++)
+      if (!corner_complete_at[0].exists(s) || !corner_complete_at[1].exists(s))
+        error($sformatf("completion of sheet %0d not seen on both halves", s));
+      else if (corner_complete_at[0][s] <= corner_complete_at[1][s])
+        error($sformatf("half A of sheet %0d completed %.3f us before half B, expected it last", s,
+                        (corner_complete_at[1][s] - corner_complete_at[0][s]) / 1us));
+    corner_check_closed(0, 3);
+    corner_check_closed(1, 3);
+    for (int s = 0; s < 3; s++) corner_check_bands(s, 1, 0, '{3, 5, 7});
+  endtask
+
   task automatic body_corners(input string name);
     if (!choose_corners(name)) return;
     case (corner_case)
@@ -420,6 +586,10 @@
       CORNER_COUNT_LAST:      corner_count_last();
       CORNER_COUNT_RESET:     corner_count_reset();
       CORNER_STATUS_NO_CLOCK: corner_status_no_clock();
+      CORNER_BAD_NUMBER:      corner_bad_number();
+      CORNER_ABOVE_HEIGHT:    corner_above_height();
+      CORNER_WIDTH_IDLE:      corner_width_idle();
+      CORNER_LATE_HALF:       corner_late_half();
       default: ;
     endcase
   endtask
