@@ -96,10 +96,11 @@ module pyramid_builder
   logic [10:0] header_line;
   logic [15:0] header_number;         // whole line field of a good header
   logic        header_bad;
-  logic        bad_ends_frame;        // bad header numbered H - 1, or the frame's H-th line
-  logic        new_frame;             // good header outside the open frame
+  logic        bad_ends_frame;        // bad header that is the frame's H-th line
+  logic        new_frame;             // good header of another frame, below the frame height
   logic        line_unplaced;         // good header behind, beyond or after the frame
   logic        close_pending;
+  logic        close_begins;          // the close was made by a new frame's first line
   logic        even_ready;            // G0 line buffer holds the line before this one
   logic        g1_even_ready;         // G1 buffer holds the G1 line before this one
   logic [9:0]  g1_line;
@@ -476,6 +477,7 @@ module pyramid_builder
       new_frame <= 1'b0;
       line_unplaced <= 1'b0;
       close_pending <= 1'b0;
+      close_begins <= 1'b0;
       even_ready <= 1'b0;
       g1_even_ready <= 1'b0;
       g1_line <= '0;
@@ -525,22 +527,24 @@ module pyramid_builder
             header_bad <= !header_good;
             if (!header_good) begin
               // The number of a bad line is not trusted, so only gaps place
-              // it. It still counts toward the frame's H lines, and one
-              // numbered H - 1 ends the frame as the good last line would.
+              // it. It counts as the next line of the frame, and the frame
+              // ends at its H-th line counting bad ones.
               line_valid <= 1'b1;
               line_number <= incoming_line;
               line_verdict <= input_word[33:32];
               even_ready <= 1'b0;
-              bad_ends_frame <= frame_open && !frame_done &&
-                                (incoming_line == {5'd0, height_last} || lines_taken == height_last);
+              bad_ends_frame <= frame_open && !frame_done && lines_taken == height_last;
               if (frame_open && !frame_done)
                 lines_taken <= lines_taken + 11'd1;
               state <= S_DECIDE;
             end else begin
               header_number <= incoming_line;
-              new_frame <= !frame_open || incoming_frame != current_frame;
-              line_unplaced <= frame_done || incoming_line[10:0] < expected ||
-                               incoming_line >= {5'd0, height_copy};
+              // A new frame takes the size in use at its begin, so its first
+              // line is checked against that height and not the open frame's.
+              new_frame <= (!frame_open || incoming_frame != current_frame) &&
+                           incoming_line < {5'd0, height_in};
+              line_unplaced <= !frame_open || frame_done || incoming_frame != current_frame ||
+                               incoming_line[10:0] < expected || incoming_line >= {5'd0, height_copy};
               state <= S_DECIDE;
             end
           end else if (close_pending) begin
@@ -548,7 +552,7 @@ module pyramid_builder
             if (frame_open && !frame_done) begin
               gap_last <= height_last;
               gap_more <= expected < height_copy;
-              header_line <= height_copy;
+              close_begins <= 1'b0;
               state <= S_CLOSE;
             end
           end
@@ -561,13 +565,14 @@ module pyramid_builder
             if (bad_ends_frame) begin
               gap_last <= height_last;
               gap_more <= expected < height_copy;
-              header_line <= height_copy;
+              close_begins <= 1'b0;
               state <= S_CLOSE;
             end else
               state <= S_HEADER;
           end else if (new_frame) begin
             gap_last <= height_last;
             gap_more <= expected < height_copy;
+            close_begins <= 1'b1;
             if (frame_open && !frame_done)
               state <= S_CLOSE;
             else
@@ -607,10 +612,10 @@ module pyramid_builder
           frame_done <= 1'b1;
           even_ready <= 1'b0;
           g1_even_ready <= 1'b0;
-          if (header_line == height_copy)
-            state <= S_HEADER;
-          else
+          if (close_begins)
             state <= S_BEGIN;
+          else
+            state <= S_HEADER;
         end
 
         S_BEGIN: begin
@@ -745,7 +750,7 @@ module pyramid_builder
         default: begin
           out_from_g2 <= 1'b0;
           if (line_placed && header_line == height_last && !frame_done) begin
-            header_line <= height_copy;
+            close_begins <= 1'b0;
             state <= S_LAST;
           end else
             state <= S_HEADER;

@@ -27,6 +27,7 @@ class Builder:
 
     def __init__(self, width, height, half, decisions):
         self.width, self.height, self.half = width, height, half
+        self.size = height         # height that the next frame takes at its begin
         self.decisions = iter(decisions)
         self.events, self.own, self.mirror = [], [], []
         self.open = self.done = False
@@ -64,20 +65,25 @@ class Builder:
         if verdict != GOOD:
             self.events.append(("L", number, verdict))
             self.even_line = self.g1_even = None
-            # A bad line numbered H - 1, or the frame's H-th line, ends the frame
+            # The number of a bad line is not trusted. It counts as the next
+            # line of the frame, and the frame's H-th line ends the frame.
             if self.open and not self.done:
-                if number == self.height - 1 or self.taken == self.height - 1:
+                if self.taken == self.height - 1:
                     self.close()
                 else:
                     self.taken += 1
             return
-        if not self.open or frame != self.frame:
+        # A new frame is judged by the height it takes at its begin, and a
+        # line of another frame that opens none is dropped.
+        if (not self.open or frame != self.frame) and number < self.size:
             self.close()
             self.accepted, self.slot = next(self.decisions)
             self.events.append(("B", frame))
             self.open, self.done, self.frame, self.expected, self.taken = True, False, frame, 0, 0
+            self.height = self.size
             self.even_line = self.g1_even = None
-        elif self.done or number < self.expected or number >= self.height:
+        elif (not self.open or frame != self.frame or self.done or number < self.expected
+              or number >= self.height):
             self.events.append(("L", number, GOOD))
             return
         self.missing(number)
@@ -124,6 +130,7 @@ def rounding_lines(width):
 
 
 CLOSE = "close"             # in a frame list: the testbench pulses frame_close here
+HEIGHT = "height"           # (HEIGHT, lines) in a frame list: the testbench sets cfg_height here
 
 
 def build_case(directory, name, width, height, half, frames, decisions, seed, fixed=None):
@@ -135,6 +142,10 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
         if item == CLOSE:
             stream.append(CLOSE)
             model.close_pulse()
+            continue
+        if item[0] == HEIGHT:
+            stream.append(f"{HEIGHT} {item[1]}")
+            model.size = item[1]
             continue
         frame, lines = item
         for number, verdict in lines:
@@ -152,7 +163,7 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
         return "".join(f"C {a:06x} {n:03x}\n" if kind == "C" else f"D {a:08x}\n"
                        for kind, a, *rest in port for n in (rest or [0]))
 
-    (directory / f"{name}.fifo").write_text("".join(f"{w}\n" if w == CLOSE else f"{w:09x}\n" for w in stream))
+    (directory / f"{name}.fifo").write_text("".join(f"{w}\n" if isinstance(w, str) else f"{w:09x}\n" for w in stream))
     (directory / f"{name}.own").write_text(port_text(model.own))
     (directory / f"{name}.mirror").write_text(port_text(model.mirror))
     (directory / f"{name}.decisions").write_text(
@@ -201,8 +212,9 @@ def main():
     build_case(args.out, "full", 1600, 1000, 1, [(3, good(range(0, 12)))], [(True, 1)], seed=2)
 
     # Frames whose last line arrives bad end at that line, before the close.
-    # Frame 22 ends on its 32nd line, whose number is past the frame, and
-    # frame 23 on a bad line 31 after line 30 was lost.
+    # Frame 22 ends on its 32nd line, whose number is past the frame. Frame 23
+    # lost line 30, so its bad line numbered 31 is only its 31st line and the
+    # frame ends at the close.
     last_bad = [
         (20, good(range(31)) + [(31, CRC)]), CLOSE,
         (21, good(range(31)) + [(31, WIDTH)]), CLOSE,
@@ -211,6 +223,55 @@ def main():
         (24, good(range(30)) + [(30, WIDTH), (31, CRC)]),
     ]
     build_case(args.out, "last_bad", 128, 32, 1, last_bad, [(True, 0), (True, 1)] * 3, seed=5)
+
+    # A bad line numbered H - 1 in mid-frame costs its own line only. Frame 32
+    # lost line 30 before its bad line 31, so it ends at the close.
+    bad_number = [
+        (30, good(range(15)) + [(31, CRC)] + good(range(16, 32))), CLOSE,
+        (31, good(range(23)) + [(31, CRC)] + good(range(24, 32))), CLOSE,
+        (32, good(range(30)) + [(31, CRC)]), CLOSE,
+        (33, good(range(32))),
+    ]
+    build_case(args.out, "bad_number", 128, 32, 1, bad_number, [(True, 0), (True, 1)] * 2, seed=7)
+
+    # Good lines numbered at or past the height, of the frame's own number or
+    # another, are dropped. They come first in a frame (frame 40 with no frame
+    # open), after a bad first line and in mid-frame. Line 2,048 reads 0 in
+    # the low 11 bits of its field.
+    past_height = [
+        (40, good([52]) + good(range(32))), CLOSE,
+        (41, [(0, CRC)] + good([52]) + good(range(1, 32))), CLOSE,
+        (42, good([32]) + good(range(32))), CLOSE,
+        (999, good([52])), (43, good(range(32))), CLOSE,
+        (44, [(0, WIDTH)]), (999, good([2048])), (44, good(range(1, 32))), CLOSE,
+        (45, good(range(20))), (998, good([60])), (45, good(range(20, 32))), CLOSE,
+    ]
+    build_case(args.out, "past_height", 128, 32, 1, past_height, [(True, 0), (True, 1)] * 3, seed=8)
+
+    # The height changes between frames and in mid-frame. After the shrink
+    # from 48 to 32 lines, line 40 of frame 51 is past the height that
+    # frame takes and opens nothing. After the growth to 48, frame 53 sends
+    # only lines 36 to 47 and begins at line 36. Frame 54 is open with 48
+    # lines when the height drops to 32, so the good lines 32 and 40 of other
+    # frames open nothing and frame 54 still ends at its line 47.
+    size_change = [
+        (HEIGHT, 48), (50, good(range(48))), CLOSE,
+        (HEIGHT, 32), (51, good([40]) + good(range(32))), CLOSE,
+        (HEIGHT, 48), (53, good(range(36, 48))), CLOSE,
+        (54, good(range(20))), (HEIGHT, 32), (997, good([32])), (54, good(range(20, 30))),
+        (996, good([40])), (54, good(range(30, 48))), CLOSE,
+    ]
+    build_case(args.out, "size_change", 128, 32, 1, size_change, [(True, 0), (True, 1)] * 2, seed=11)
+
+    # A frame still open when the height grows from 32 to 48 closes at its
+    # own 32 lines, and the next frame begins at its first good line with the
+    # new height. That line is numbered the old height (frame 61), one above
+    # it (frame 63) and one below it (frame 65).
+    size_grow = []
+    for frame, first in ((60, 32), (62, 33), (64, 31)):
+        size_grow += [(HEIGHT, 32), (frame, good(range(10))), (HEIGHT, 48),
+                      (frame + 1, good(range(first, 48))), CLOSE]
+    build_case(args.out, "size_grow", 128, 32, 1, size_grow, [(True, 0), (True, 1)] * 3, seed=13)
 
 
 if __name__ == "__main__":
