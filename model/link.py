@@ -71,7 +71,7 @@ class FrameFaults:
     truncate: dict = field(default_factory=dict)     # line -> bytes of the packet kept
     wrong_width: dict = field(default_factory=dict)  # line -> width field sent
     line_field: dict = field(default_factory=dict)   # line -> line field sent, CRC of the true header
-    extra: dict = field(default_factory=dict)        # line -> line field of a good packet sent ahead of it
+    extra: dict = field(default_factory=dict)        # line -> line field of a good packet ahead of it, pixels inverted
     stop_after: int = None                            # clock lost after this many stream bytes
 
 
@@ -83,7 +83,7 @@ def encode_frame(image, frame, idle_gap=MIN_IDLE, lead_idle=16, tail_idle=16, fa
     out = bytearray([IDLE] * lead_idle)
     for line in range(height):
         if line in faults.extra:
-            out += encode_line(frame, faults.extra[line], image[line], 0, width)
+            out += encode_line(frame, faults.extra[line], 255 - image[line], 0, width)
             out += bytes([IDLE] * idle_gap)
         if line in faults.drop:
             continue

@@ -187,12 +187,12 @@ def test_frame_with_a_line_field_fault_sends_the_true_crc_and_decodes_as_a_crc_e
 def test_frame_with_an_extra_packet_sends_it_good_ahead_of_its_line():
     picture = image()
     stream = link.encode_frame(picture, 3, faults=link.FrameFaults(crc_error={0}, extra={1: 52}))
-    extra = expected.line_packet(3, 52, picture[1])
+    extra = expected.line_packet(3, 52, 255 - picture[1])
     assert stream.index(extra) < stream.index(expected.line_packet(3, 1, picture[1]))
     records = link.decode_stream(stream, WIDTH)
     assert [(record.line, record.verdict) for record in records] == [(0, 1), (52, 0), (1, 0), (2, 0), (3, 0), (4, 0),
                                                                        (5, 0)]
-    assert bytes(records[1].pixels) == picture[1].tobytes() and records[1].flags == 0
+    assert bytes(records[1].pixels) == (255 - picture[1]).tobytes() and records[1].flags == 0
 
 
 def test_decode_of_corrupted_sync_leaves_the_line_missing():
