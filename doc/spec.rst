@@ -87,7 +87,8 @@ the trigger, not from its start of frame:
 * A half is complete when the builder has taken the good line with the
   last-line flag, or the frame's H lines counting bad ones, whatever the
   number of a bad line. The lines that the frame did not write are then
-  marked in the bad-line map.
+  marked in the bad-line map. A frame that lost a line and whose last line
+  arrives bad therefore stays incomplete until its half deadline.
 * A half that has no frame by the half deadline closes with state 2 (no
   frame), and one still incomplete then closes with state 3. A half whose
   camera clock is lost while its frame is bound closes at once with state 1.

@@ -242,9 +242,10 @@ the builds among their results. The rows below are the simulation runs.
      - pass
    * - ``last_bad``, ``last_bad_slow`` (pyramid-test)
      - Frames whose last line arrives bad (CRC error, bad width, a number
-       past the frame, a bad line 31 after line 30 was lost) end at that
-       line, before the close, with the missing lines marked at every level
-       they cover.
+       past the frame) end at that line, before the close, with the missing
+       lines marked at every level they cover. A bad line numbered 31 after
+       line 30 was lost is only the frame's 31st line, so that frame ends at
+       the close.
      - exists
      - pass
    * - ``tb_sdram`` (sdram-test)
@@ -1276,6 +1277,56 @@ the merged tree; the failing lines are in the commit messages.
      - exists
      - the old clock table was refused (10.0 ns against 8.000 ns), the
        corrected one passes
+
+Release 2.3
+-----------
+
+These cover the mends of release 2.3: a bad line placed by count alone, a
+good line at or above the frame height, the hunt after a dropped line, and
+the HELD BITMAP assertion under the completion order of release 2.2. Each
+failed on the tree before its mend (a7fc493, or the commit named) and
+passes on the merged tree; the failing lines are in the commit messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Test
+     - What it checks
+     - State
+     - Result
+   * - ``top_bad_line_number``, pyramid-test ``bad_number`` and
+       ``bad_number_slow``, model tests in ``test_pyramid.py``
+     - A mid-frame line whose line field reads H - 1 with a CRC error costs
+       its own line only, and the frame ends at its H-th line counting bad
+       ones.
+     - exists
+     - failed (17 bad lines, DAMAGED on jobs 1 to 7), passes
+   * - ``top_line_above_height``, pyramid-test ``past_height`` and
+       ``past_height_slow``
+     - A good line at or above the frame height, first in its frame, after
+       a bad first line, or of another frame number in mid-frame, opens no
+       frame and changes nothing.
+     - exists
+     - failed (half B state 3 at its deadline), passes
+   * - pyramid-test ``size_change``, ``size_grow`` and their slow runs
+     - With the height changed between frames, a new frame's first line is
+       judged against the height it takes, and a first line numbered the old
+       height still begins the frame.
+     - exists
+     - ``size_change`` failed on 605d57d (frame opened at line 40),
+       ``size_grow`` on da643f1 (line 32 lost), both pass
+   * - ``top_idle_after_width_drop``, camera-test ``width_drop_idle``,
+       ``room_drop_idle``, ``width_drop_noise`` and ``room_drop_noise``
+     - Idle after a line dropped for its width or for room counts toward no
+       sync loss, and 4,096 bytes other than idle still give one.
+     - exists
+     - failed (SYNC_LOSSES A 0 to 1), passes
+   * - ``top_held_bitmap_late_half``
+     - A bad or missing line 30 before a good last line on the half that
+       completes last runs to its records with every DAMAGED bit right.
+     - exists
+     - failed (HELD BITMAP, written 64 cycles before the start), passes
 
 Flow runs
 ---------
