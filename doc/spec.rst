@@ -84,10 +84,10 @@ the trigger, not from its start of frame:
   to 1,000 sys_clk cycles (8.0 us) to close an earlier frame left open, one
   cycle per missing line, and 0.08 us to ctrl_clk. A builder still writing an
   earlier line adds that line's lag (below).
-* A half is complete when the builder has taken the good line with the
-  last-line flag, or the frame's H lines counting bad ones, whatever the
-  number of a bad line. The lines that the frame did not write are then
-  marked in the bad-line map. A frame that lost a line and whose last line
+* A half is complete when the builder has taken the good line numbered
+  H - 1 (the builder does not read the last-line flag), or the frame's H
+  lines counting bad ones, whatever the number of a bad line. The lines that
+  the frame did not write are then marked in the bad-line map. A frame that lost a line and whose last line
   arrives bad therefore stays incomplete until its half deadline.
 * A half that has no frame by the half deadline closes with state 2 (no
   frame), and one still incomplete then closes with state 3. A half whose
