@@ -375,6 +375,23 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   COUNT AT HAND-OFF assertion sees the 0. The model also commits a packet
   header cut by a sync word as a width error, where the receiver drops it;
   no test sends one.
+- A frame that lost a line and whose last line arrives bad stays
+  incomplete until its half deadline and closes with state 3 (the H-th
+  line rule, specification section *Sheet timeline*), so two line faults
+  in one frame cost the whole half. Release 2.2 completed such a frame at
+  a bad line numbered H - 1.
+- The builder checks a new frame's first line against the height in use
+  when the header is taken and copies the height at the frame's begin,
+  after the open frame's missing lines are marked. A height change between
+  the two is not tested; the size changes only at a trigger, so it needs a
+  frame left open across the trigger. pyramid-test changes the height only
+  between lines, from 32 to 48 and from 48 to 32. The model's builder has
+  no frame begin, so only the pyramid bench's reference models that rule.
+- No top-level test drops a line for lack of room for its header;
+  camera-test `room_drop_idle` and `room_drop_noise` do on the unit bench.
+- `top_held_bitmap_late_half` does not measure the time from the last
+  bitmap write to the start. HELD BITMAP asks for two sys_clk cycles
+  (16 ns), and nextpnr does not time the bitmap RAM from its write clock.
 - In the SDRAM unit bench the arbiter's HOST AGE assertion fires on
   back-to-back single-word host reads (a push and a pop meet on a full
   four-entry age queue and the push is lost, which skews HOST_LATENCY),
