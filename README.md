@@ -11,7 +11,9 @@ which adds the curvature term of release 2.0 to every engine on the same
 pins, banks, PLL settings and clock rates, and the rules of release 2.1
 (one end-of-sheet record for every sheet, frame size at the next sheet,
 job table writes into a live buffer refused, round-robin issue, the
-upgrade's own boot and install tested) and the mends of release 2.2.
+upgrade's own boot and install tested) and the mends of releases 2.2
+and 2.3. The figures of the current state are those of release 2.3 below,
+from commit 9944ba3.
 
 ## Test command
 
@@ -81,6 +83,62 @@ content of its inputs changes.
 | scripts/ | LPF check, crossing check, I/O check, timing summary, path profile, placement picture, planted faults |
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
+
+## Release 2.3 (upgrade image)
+
+Release 2.3 is the upgrade image of commit 9944ba3, seed 3 (VERSION
+0x00030203, boot address 0): release 2.2 with four mends, each with a test
+that failed before it (specification, section *Release 2.3*; test plan,
+section *Release 2.3*). A bad line ends its frame only as the frame's H-th
+line, whatever its line field reads. A good line at or above the frame
+height never opens a frame, and a new frame's first line is judged by the
+height that frame takes. Idle bytes after a line dropped for its width or
+for room no longer count toward a sync loss. The simulation-only HELD
+BITMAP assertion times the last write into the bitmap against the start.
+It is a new layout; no ECO was made, and no ECO script or patch is kept.
+The golden image stays release 1.0. Every figure in the table comes from
+one `make release` of 9944ba3 in a fresh clone with an empty build folder
+and no allow-fail option, 111 min 38 s, all 26 parts passed (record
+*Release 2.3*, runs/release-2.3.md), except the CI figure. The commits
+after 9944ba3 change documents only.
+
+Met: every clock and hold on all four seeds, every unit a third above its
+clock out of context, the path profile's agreement with nextpnr, the full
+sheet and the rate runs at full size flat and with the largest allowed
+bow, the abort bound, R2, R10, line coverage with flash_unit reached, the
+netlist smoke test, the four-state run, accuracy flat and curved, the
+Murphi models, the crossing, I/O, floorplan and unchanged-constraint
+checks on the committed seed, the golden image's hash, and each mend with
+its test. Open: the two camera first-cycle tests listed as known misses
+and the items under *Known issues*.
+
+The CI figure: `.ci/run` on a clean clone of a959ec9 (9944ba3 and
+document changes) with `CI=true` and an empty HOME passed in 18 min 51 s
+(the test command 1,129 s) while the release run's long simulations ran
+beside it: 73 of 75 top-level tests on the upgrade image and the two
+listed misses, 4 of 4 boot tests on the golden image's RTL, the boot chain
+3 and 4 of 4, 635 Python tests, every unit test and 35 of 35 active
+planted faults.
+
+| Target | State | Record |
+|---|---|---|
+| every clock and hold on all four seeds, committed seed 3 | met: sys_clk 131.80 / 127.52 / 128.80 / 135.89 MHz and engine_clk 124.44 / 115.00 / 124.12 / 120.79 MHz on seeds 3 / 1 / 2 / 4 against 125 and 112.51; no hold violation; 50,511 LUT4, 49,783 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.3.md |
+| every unit a third above its clock out of context | met on every seed run; lowest the tile distribution 156.62 MHz engine_clk (150) | runs/release-2.3.md |
+| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list equal to f7bffcd, 42 ports and 2 PLLs equal to f7bffcd's netlist | runs/release-2.3.md |
+| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seed 3 sha256 c54ff453...d88b98700 | runs/release-2.3.md |
+| 98% of tie-points within a quarter pixel | met: flat 99.13%, curved 99.11%, the 2.0 fixed-bend sheets 98.26%; affine-only 57.26% | runs/release-2.3.md |
+| the four mends | met in CI: each test of the test plan's section *Release 2.3* passes and failed before its mend | doc/test_plan.rst |
+| full-size sheet, flat and with the largest bow | met: end packet 12.870 and 12.998 ms after the last line (16 ms), 900 of 900 CURVED | runs/release-2.3.md |
+| abort to end of sheet within the specification's bound | met: 516.7 us on a full one-sided sheet against 1.5 ms | runs/release-2.3.md |
+| 50 sheets a second at full size, flat and with the largest bow | met: bit-exact, last end packet at most 14.010 ms after the last line; channel A one-sided at most 76.6% flat and 72.4% curved of its window | runs/release-2.3.md |
+| host latency (R2), flat and curved | met: worst 1,928 cycles against 7,000 | runs/release-2.3.md |
+| field-limit region (R10) | met: every record bit-exact over 160 ms (6,159 s) | runs/release-2.3.md |
+| 90% line coverage of the upgrade RTL, flash_unit reached | met: 97.4% (5,094 of 5,228 lines), flash_unit.sv 91.0% | runs/release-2.3.md |
+| smoke test on the upgrade netlist | met: top_short passes; 12 of 12 model faults caught | runs/release-2.3.md |
+| no unknown control output after reset (Icarus) | met: 0 errors in 66,462 checks | runs/release-2.3.md |
+| host protocol model-checked | met: requests 1.39 M states, results 2.72 M, pipeline 0.51 M | runs/release-2.3.md |
+| crossings, I/O cells, floorplan on the committed seed | met: routed crossing check (worst Gray skew 0.654 ns against 10, held bitmap 6.817 to 7.558 ns against 16.0), read capture at 32 ns with the pad clock window 2.2 to 2.9 ns, 59 taps, 2.500 ns pad clock, every engine's hard blocks in its region | runs/release-2.3.md |
+| a planted fault caught in every unit | met: 35 of 35 active rows in the release's CI part; row 7 missed | runs/release-2.3.md |
 
 ## Release 2.2 (upgrade image)
 
@@ -405,12 +463,12 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   65 ns later after its trigger on the 32 ns read capture edge; at the old
   aim the reset met the record's first word and the bridge rebuilt the
   record.
-- Release 2.2's thinnest timing margins are sys_clk on seed 1 (125.53
-  MHz against 125, the host protocol's deferred address, 6 levels) and
-  engine_clk on seed 4 (113.52 MHz against 112.51, an engine's reset copy
-  into its input busy flag). The committed seed 3 has 130.45 and 128.52
-  MHz. The paths near the limit are routing of reset and control nets,
-  none through logic that release 2.2 changed.
+- Release 2.3's thinnest timing margins are sys_clk on seed 1 (127.52
+  MHz against 125, the bad-line map's read-modify-write from its queue)
+  and engine_clk on seed 1 (115.00 MHz against 112.51, the scheduler's map
+  address into the map's read register). The committed seed 3 has 131.80
+  and 124.44 MHz. None of the paths near the limit runs through the
+  builder or the link receiver, which release 2.3 changed.
 - The testbench's main initial block, with every test group's body task
   inlined, is one generated file of 25 Mbyte (317,343 lines in one
   coroutine); at -O1 it took about 40 minutes to build. 34f0c04 compiles
