@@ -106,6 +106,8 @@ module pyramid_builder
   logic [9:0]  g1_line;
   logic        make_g1, make_g2;
   logic [8:0]  word_count;
+  logic [8:0]  line_last;             // last pixel word of the line in hand
+  logic        line_other;            // good header of a frame other than the open one
   logic [2:0]  drain_count;
 
   assign size_take = state == S_BEGIN || !frame_open;
@@ -484,6 +486,8 @@ module pyramid_builder
       make_g1 <= 1'b0;
       make_g2 <= 1'b0;
       word_count <= '0;
+      line_last <= '0;
+      line_other <= 1'b0;
       drain_count <= '0;
       out_mirror <= 1'b0;
       out_start <= 1'b0;
@@ -539,6 +543,7 @@ module pyramid_builder
               state <= S_DECIDE;
             end else begin
               header_number <= incoming_line;
+              line_other <= !frame_open || incoming_frame != current_frame;
               // A new frame takes the size in use at its begin, so its first
               // line is checked against that height and not the open frame's.
               new_frame <= (!frame_open || incoming_frame != current_frame) &&
@@ -578,10 +583,14 @@ module pyramid_builder
             else
               state <= S_BEGIN;
           end else if (line_unplaced) begin
+            // The receiver committed a line of another frame at the width
+            // in use, which differs from the open frame's after a change of
+            // size, so the dropped line is read by that width.
             line_valid <= 1'b1;
             line_number <= header_number;
             line_verdict <= VERDICT_GOOD;
             word_count <= '0;
+            line_last <= line_other ? width_in - 9'd1 : g0_last;
             make_g1 <= 1'b0;
             make_g2 <= 1'b0;
             line_placed <= 1'b0;
@@ -651,6 +660,7 @@ module pyramid_builder
             line_number <= {5'd0, header_line};
             line_verdict <= VERDICT_GOOD;
             word_count <= '0;
+            line_last <= g0_last;
             line_placed <= 1'b1;
             lost_valid <= header_line[0] && !(even_ready && (!header_line[1] || g1_even_ready));
             lost_levels <= {header_line[1:0] == 2'b11 && !(even_ready && g1_even_ready),
@@ -681,7 +691,7 @@ module pyramid_builder
         S_PIXELS:
           if (pixel_take) begin
             word_count <= word_count + 9'd1;
-            if (word_count == g0_last) begin
+            if (word_count == line_last) begin
               drain_count <= '0;
               state <= S_DRAIN;
             end
