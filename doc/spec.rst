@@ -87,8 +87,11 @@ the trigger, not from its start of frame:
 * A half is complete when the builder has taken the good line numbered
   H - 1 (the builder does not read the last-line flag), or the frame's H
   lines counting bad ones, whatever the number of a bad line. The lines that
-  the frame did not write are then marked in the bad-line map. A frame that lost a line and whose last line
-  arrives bad therefore stays incomplete until its half deadline.
+  the frame did not write are then marked in the bad-line map. A bad line
+  takes the place after the frame's last good or bad line, so a line that a
+  later good line shows missing counts toward the H lines. A frame that
+  loses a line after its last good line and whose last line arrives bad
+  stays incomplete until its half deadline.
 * A half that has no frame by the half deadline closes with state 2 (no
   frame), and one still incomplete then closes with state 3. A half whose
   camera clock is lost while its frame is bound closes at once with state 1.

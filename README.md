@@ -433,11 +433,12 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   COUNT AT HAND-OFF assertion sees the 0. The model also commits a packet
   header cut by a sync word as a width error, where the receiver drops it;
   no test sends one.
-- A frame that lost a line and whose last line arrives bad stays
-  incomplete until its half deadline and closes with state 3 (the H-th
-  line rule, specification section *Sheet timeline*), so two line faults
-  in one frame cost the whole half. Release 2.2 completed such a frame at
-  a bad line numbered H - 1.
+- A bad line takes the place after the frame's last good or bad line, so
+  a line that a later good line shows missing counts toward the H lines. A
+  frame that loses a line after its last good line and whose last line
+  arrives bad stays incomplete until its half deadline (state 3,
+  specification section *Sheet timeline*). Release 2.2 completed such a
+  frame at a bad line numbered H - 1.
 - The builder checks a new frame's first line against the height in use
   when the header is taken and copies the height at the frame's begin,
   after the open frame's missing lines are marked. A height change between
