@@ -136,10 +136,11 @@ Offset   Name         Access  Reset         Fields
 0x0000   ID           RO      0x46544731    constant
 0x0004   VERSION      RO      build         7:0 minor, 15:8 major, 16 image (0 golden,
                                             1 upgrade), 17 curvature term present;
-                                            0x00030203 in the 2.3 upgrade image
-                                            (0x00030202 in 2.2, 0x00030201 in
-                                            2.1, 0x00030200 in 2.0), 0x00000100
-                                            in the 1.0 golden image
+                                            0x00030204 in the 2.4 upgrade image
+                                            (0x00030203 in 2.3, 0x00030202 in
+                                            2.2, 0x00030201 in 2.1, 0x00030200
+                                            in 2.0), 0x00000100 in the 1.0
+                                            golden image
 0x0008   STATUS       RO      see fields    0 PLL A locked, 1 PLL B locked, 2 camera A
                                             domain in reset, 3 camera B in reset,
                                             4 sys_clk in reset, 5 engine_clk in reset,

@@ -834,3 +834,13 @@ corrupted line field costs that line alone. A good line numbered at or
 above the frame height is dropped and never opens a frame. Idle bytes
 after a line dropped for its width or for room no longer count toward a
 sync loss. VERSION reads 2.3 with the curvature bit set (0x00030203).
+
+Release 2.4
+-----------
+
+Release 2.4 is the next upgrade image, on the same pins, banks, I/O
+standards, PLL settings, clock rates, boot record, flash map and boot
+sequence. A dropped good line of a frame other than the open one is read
+by the width in use, with which the receiver committed it, so a line
+numbered at or above the height after a change of width costs nothing
+else. VERSION reads 2.4 with the curvature bit set (0x00030204).

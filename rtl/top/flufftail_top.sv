@@ -142,7 +142,7 @@ module flufftail_top
   logic [20:0] size_in_use;
   logic [15:0] table_refusals_ctrl;
 
-  regbank #(.VERSION({14'd0, 1'b1, IMAGE, 16'h0203})) registers (
+  regbank #(.VERSION({14'd0, 1'b1, IMAGE, 16'h0204})) registers (
     .clk(ctrl_clk), .rst(rst_ctrl),
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata(register_rdata),
     .frame_width, .frame_height, .half_deadline, .compute_deadline, .gate_deadline,
