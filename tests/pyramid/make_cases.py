@@ -131,6 +131,7 @@ def rounding_lines(width):
 
 CLOSE = "close"             # in a frame list: the testbench pulses frame_close here
 HEIGHT = "height"           # (HEIGHT, lines) in a frame list: the testbench sets cfg_height here
+FRAME_WIDTH = "width"       # (FRAME_WIDTH, pixels) in a frame list: the testbench sets cfg_width here
 
 
 def build_case(directory, name, width, height, half, frames, decisions, seed, fixed=None):
@@ -146,6 +147,10 @@ def build_case(directory, name, width, height, half, frames, decisions, seed, fi
         if item[0] == HEIGHT:
             stream.append(f"{HEIGHT} {item[1]}")
             model.size = item[1]
+            continue
+        if item[0] == FRAME_WIDTH:
+            stream.append(f"{FRAME_WIDTH} {item[1]}")
+            width = item[1]
             continue
         frame, lines = item
         for number, verdict in lines:

@@ -39,8 +39,9 @@ module tb_pyramid;
 
   // STIMULUS
   logic [35:0] stream [$];
-  int          mark_at [$];           // stream positions of a close or a height change
-  int          mark_height [$];       // 0 for a frame_close pulse, else the new cfg_height
+  int          mark_at [$];           // stream positions of a close or a size change
+  string       mark_kind [$];         // "close", "height" or "width"
+  int          mark_size [$];         // the new cfg_height or cfg_width
   int          released = 0;          // words offered so far may reach this position
   int          valid_percent = 60;
   int          ready_percent = 60;
@@ -184,22 +185,31 @@ module tb_pyramid;
     read_lines({base, ".fifo"});
     foreach (lines[i]) begin
       logic [35:0] word;
-      int          height;
+      int          size;
       if (lines[i] == "close") begin
         mark_at.push_back(stream.size());
-        mark_height.push_back(0);
+        mark_kind.push_back("close");
+        mark_size.push_back(0);
       end else if (lines[i].substr(0, 5) == "height") begin
-        if ($sscanf(lines[i], "height %d", height) != 1 || height <= 0 || height > 2047)
+        if ($sscanf(lines[i], "height %d", size) != 1 || size <= 0 || size > 2047)
           fail({"unparsed height change: ", lines[i]});
         mark_at.push_back(stream.size());
-        mark_height.push_back(height);
+        mark_kind.push_back("height");
+        mark_size.push_back(size);
+      end else if (lines[i].substr(0, 4) == "width") begin
+        if ($sscanf(lines[i], "width %d", size) != 1 || size <= 0 || size > 2047 || size % 16 != 0)
+          fail({"unparsed width change: ", lines[i]});
+        mark_at.push_back(stream.size());
+        mark_kind.push_back("width");
+        mark_size.push_back(size);
       end else if ($sscanf(lines[i], "%h", word) != 1)
         fail("unparsed FIFO word");
       else
         stream.push_back(word);
     end
     mark_at.push_back(stream.size());
-    mark_height.push_back(0);
+    mark_kind.push_back("close");
+    mark_size.push_back(0);
     read_lines({base, ".decisions"});
     foreach (lines[i]) begin
       int a, s;
@@ -222,19 +232,22 @@ module tb_pyramid;
       end
     join_none
 
-    // Each close or height change waits until the words before it are
-    // taken and built. A height change also waits for the builder to be
+    // Each close or size change waits until the words before it are
+    // taken and built. A size change also waits for the builder to be
     // between lines, so that the last header has been judged.
     foreach (mark_at[i]) begin
       released = mark_at[i];
       wait (head == released);
       repeat (2000) @(posedge clk);
-      if (mark_height[i] == 0) begin
+      if (mark_kind[i] == "close") begin
         @(posedge clk) frame_close <= 1'b1;
         @(posedge clk) frame_close <= 1'b0;
       end else begin
         wait (between_lines);
-        @(posedge clk) cfg_height <= 11'(mark_height[i]);
+        if (mark_kind[i] == "height")
+          @(posedge clk) cfg_height <= 11'(mark_size[i]);
+        else
+          @(posedge clk) cfg_width <= 11'(mark_size[i]);
       end
     end
     repeat (2000) @(posedge clk);
