@@ -278,6 +278,38 @@ def main():
                       (frame + 1, good(range(first, 48))), CLOSE]
     build_case(args.out, "size_grow", 128, 32, 1, size_grow, [(True, 0), (True, 1)] * 3, seed=13)
 
+    # The width changes between frames, and the new frame's first good lines
+    # are numbered at or past the height. The receiver sends them at the new
+    # width, so they must be read by the width in use and not by that of the
+    # frame before. A shrink makes a wrong reading swallow the next header.
+    # Frames 70 and 72 are still open when the width drops from 128 to 64
+    # and from 64 to 32. Line 2,048 reads 0 in the low 11 bits.
+    width_shrink_open = [
+        (70, good(range(20))), (FRAME_WIDTH, 64), (71, good([40, 32]) + good(range(32))), CLOSE,
+        (72, good(range(10))), (FRAME_WIDTH, 32), (73, good([2048]) + good(range(32))), CLOSE,
+    ]
+    build_case(args.out, "width_shrink_open", 128, 32, 1, width_shrink_open,
+               [(True, 0), (True, 1)] * 2, seed=15)
+
+    # The same with the frame before complete, at its line 31 (frame 74) or
+    # at the close (frame 76).
+    width_shrink_done = [
+        (74, good(range(32))), (FRAME_WIDTH, 64), (75, good([40]) + good(range(32))), CLOSE,
+        (76, good(range(12))), CLOSE, (FRAME_WIDTH, 32), (77, good([32, 33]) + good(range(32))), CLOSE,
+    ]
+    build_case(args.out, "width_shrink_done", 128, 32, 1, width_shrink_done,
+               [(True, 0), (True, 1)] * 2, seed=17)
+
+    # The width grows from 64 to 128 with frame 80 open and from 32 to 128
+    # after frame 82 is complete. A reading that stops short leaves the rest
+    # of the line to be skipped as words that are no header, which this
+    # testbench cannot tell from a right reading.
+    width_grow = [
+        (FRAME_WIDTH, 64), (80, good(range(20))), (FRAME_WIDTH, 128), (81, good([40]) + good(range(32))), CLOSE,
+        (FRAME_WIDTH, 32), (82, good(range(32))), (FRAME_WIDTH, 128), (83, good([32]) + good(range(32))), CLOSE,
+    ]
+    build_case(args.out, "width_grow", 128, 32, 1, width_grow, [(True, 0), (True, 1)] * 2, seed=19)
+
 
 if __name__ == "__main__":
     main()

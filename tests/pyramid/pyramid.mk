@@ -19,7 +19,13 @@ PYRAMID_RUNS := \
   size_change:+case=$(PYRAMID_CASES)/size_change \
   size_change_slow:+case=$(PYRAMID_CASES)/size_change,+valid=30,+ready=20,+seed=12 \
   size_grow:+case=$(PYRAMID_CASES)/size_grow \
-  size_grow_slow:+case=$(PYRAMID_CASES)/size_grow,+valid=30,+ready=20,+seed=14
+  size_grow_slow:+case=$(PYRAMID_CASES)/size_grow,+valid=30,+ready=20,+seed=14 \
+  width_shrink_open:+case=$(PYRAMID_CASES)/width_shrink_open \
+  width_shrink_open_slow:+case=$(PYRAMID_CASES)/width_shrink_open,+valid=30,+ready=20,+seed=16 \
+  width_shrink_done:+case=$(PYRAMID_CASES)/width_shrink_done \
+  width_shrink_done_slow:+case=$(PYRAMID_CASES)/width_shrink_done,+valid=30,+ready=20,+seed=18 \
+  width_grow:+case=$(PYRAMID_CASES)/width_grow \
+  width_grow_slow:+case=$(PYRAMID_CASES)/width_grow,+valid=30,+ready=20,+seed=20
 
 .PHONY: pyramid-test pyramid-build
 
