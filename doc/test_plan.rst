@@ -1285,7 +1285,8 @@ These cover the mends of release 2.3: a bad line placed by count alone, a
 good line at or above the frame height, the hunt after a dropped line, and
 the HELD BITMAP assertion under the completion order of release 2.2. Each
 failed on the tree before its mend (a7fc493, or the commit named) and
-passes on the merged tree; the failing lines are in the commit messages.
+passes on the merged tree, except ``width_grow``, which passes on both; the
+failing lines are in the commit messages.
 
 .. list-table::
    :header-rows: 1
@@ -1316,6 +1317,21 @@ passes on the merged tree; the failing lines are in the commit messages.
      - exists
      - ``size_change`` failed on 605d57d (frame opened at line 40),
        ``size_grow`` on da643f1 (line 32 lost), both pass
+   * - pyramid-test ``width_shrink_open``, ``width_shrink_done`` and their
+       slow runs
+     - With the width made smaller between frames, the new frame's first
+       good lines numbered at or above the height are read at the new width
+       and dropped, whether the frame before is open or complete.
+     - exists
+     - failed on b93256d (``width_shrink_done`` own port entry 1400: got
+       'C 080200 010', want 'C 080000 010', the next header read as
+       pixels), pass
+   * - pyramid-test ``width_grow``, ``width_grow_slow``
+     - The same with the width made larger. A line read short leaves words
+       that are no header, which the builder skips, so the testbench does
+       not see the fault.
+     - exists
+     - pass on b93256d and after the mend
    * - ``top_idle_after_width_drop``, camera-test ``width_drop_idle``,
        ``room_drop_idle``, ``width_drop_noise`` and ``room_drop_noise``
      - Idle after a line dropped for its width or for room counts toward no
