@@ -286,6 +286,29 @@ module pyramid_builder
     if (frame_open && !size_took && (g0_words != g0_words_last || height_copy != height_copy_last))
       $error("FRAME SIZE: the frame size changed while a frame is open");
   end
+
+  // LINE LENGTH
+  // The receiver commits a header and exactly the line's pixel words, so a
+  // header taken as a pixel or a pixel word found between lines means the
+  // line was read by the wrong width. Words taken in a drain can be stale,
+  // and the first words after a reset can be the tail of a line.
+  logic stream_known;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stream_known <= 1'b0;
+    else if (drain_seen)
+      stream_known <= 1'b0;
+    else if (state == S_HEADER && word_take && input_word[35:34] == FIFO_KIND_HEADER)
+      stream_known <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && !drain_seen) begin
+      if (pixel_take && input_word[35:34] == FIFO_KIND_HEADER)
+        $error("LINE LENGTH: a header taken as pixel word %0d of line %0d", word_count, line_number);
+      if (stream_known && state == S_HEADER && word_take && input_word[35:34] != FIFO_KIND_HEADER)
+        $error("LINE LENGTH: a pixel word between lines after line %0d", line_number);
+    end
 `endif
 
   // PYRAMID PIPELINE
