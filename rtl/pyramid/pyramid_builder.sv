@@ -303,7 +303,7 @@ module pyramid_builder
       stream_known <= 1'b1;
 
   always_ff @(posedge clk)
-    if (!rst && !drain_seen) begin
+    if (!drain_seen) begin
       if (pixel_take && input_word[35:34] == FIFO_KIND_HEADER)
         $error("LINE LENGTH: a header taken as pixel word %0d of line %0d", word_count, line_number);
       if (stream_known && state == S_HEADER && word_take && input_word[35:34] != FIFO_KIND_HEADER)
