@@ -1090,6 +1090,19 @@ def above_height(settings):
     return scenario
 
 
+def size_drop(settings):
+    """A good packet of camera B's frame numbered 43, after a CRC error on line 0 in sheet 0 and
+    ahead of line 0 in sheet 1, as in above_height. The testbench leaves a 1,600-wide frame open in
+    each builder before the size becomes 64 x 32, and the dropped packet costs its own 16 words only."""
+    scenario = band_scenario("size_drop", settings, [BAND_SIZE] * 2)
+    scenario.sheets[0].faults[1] = link.FrameFaults(crc_error={0}, extra={1: 43})
+    scenario.sheets[1].faults[1] = link.FrameFaults(extra={0: 43})
+    scenario.checks.append(("bad lines (0, 1), then (0, 0), DAMAGED only on half B's bands over line 0 "
+                            "of each level in sheet 0",
+                            lambda outputs: band_damage(outputs, [(0, 1), (0, 0)], [[8, 12, 14], []])))
+    return scenario
+
+
 def width_drop(settings):
     """Camera A's last line with a header width of 80 in sheet 0, then idle until sheet 1, which is
     clean."""
@@ -1116,7 +1129,7 @@ def late_half(settings):
 
 BAND_SCENARIOS = {"bad_last": bad_last, "margin": margin, "bad_count": bad_count, "bad_count_reset": bad_count_reset,
                   "bad_number": bad_number, "above_height": above_height, "width_drop": width_drop,
-                  "late_half": late_half}
+                  "late_half": late_half, "size_drop": size_drop}
 
 
 # OUTPUT FILES

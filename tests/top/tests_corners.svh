@@ -42,6 +42,7 @@
   localparam int CORNER_ABOVE_HEIGHT   = 10;
   localparam int CORNER_WIDTH_IDLE     = 11;
   localparam int CORNER_LATE_HALF      = 12;
+  localparam int CORNER_SIZE_DROP      = 13;
 
   int corner_case = CORNER_NONE;
 
@@ -59,6 +60,7 @@
       "top_line_above_height":      corner_case = CORNER_ABOVE_HEIGHT;
       "top_idle_after_width_drop":  corner_case = CORNER_WIDTH_IDLE;
       "top_held_bitmap_late_half":  corner_case = CORNER_LATE_HALF;
+      "top_drop_after_size_change": corner_case = CORNER_SIZE_DROP;
       default: return 1'b0;
     endcase
     custom_body = 1'b1;
@@ -498,6 +500,80 @@
     corner_check_bands(1, 0, 0, none);
   endtask
 
+  // DROP AFTER A SIZE CHANGE
+  // Builder h must hold frame 0xF000 + h open at the 400 words a line
+  // copied at its begin. A width in use other than 0 is checked as well.
+  task automatic corner_check_wide_frame(input int h, input int width_in_use, input string when);
+    logic        open, done;
+    logic [15:0] number;
+    logic [8:0]  last_word;
+    logic [10:2] width_word;
+    string       held;
+
+    if (h == 0) begin
+      open = dut.g_half[0].builder.frame_open;
+      done = dut.g_half[0].builder.frame_done;
+      number = dut.g_half[0].builder.current_frame;
+      last_word = dut.g_half[0].builder.g0_last;
+      width_word = dut.g_half[0].builder.width_in;
+    end else begin
+      open = dut.g_half[1].builder.frame_open;
+      done = dut.g_half[1].builder.frame_done;
+      number = dut.g_half[1].builder.current_frame;
+      last_word = dut.g_half[1].builder.g0_last;
+      width_word = dut.g_half[1].builder.width_in;
+    end
+    if (!open)     held = "never begun";
+    else if (done) held = "done";
+    else           held = "open";
+    $display("%t builder %s %s: frame %04h %s, last pixel word %0d, width in use %0d", $realtime, h == 0 ? "A" : "B",
+             when, number, held, last_word, 4 * int'(width_word));
+    if (!open || done || number != 16'hF000 + 16'(h) || int'(last_word) != CORNER_LINE_WIDTH / 4 - 1)
+      error($sformatf("builder %s %s holds frame %04h %s with last pixel word %0d, expected frame %04h open at %0d pixels",
+                      h == 0 ? "A" : "B", when, number, held, last_word, 16'hF000 + 16'(h), CORNER_LINE_WIDTH));
+    if (width_in_use != 0 && 4 * int'(width_word) != width_in_use)
+      error($sformatf("builder %s %s sees a width in use of %0d, expected %0d", h == 0 ? "A" : "B", when,
+                      4 * int'(width_word), width_in_use));
+  endtask
+
+  // Each camera sends one line at the reset size before the host writes
+  // 64 x 32, so each builder begins a 1,600-wide frame that stays open
+  // across trigger 0. Camera B's good packet numbered 43, after a bad line 0
+  // and then ahead of line 0, must be dropped by the 16 words that the
+  // receiver committed for it.
+  task automatic corner_size_drop();
+    int none [$];
+
+    wait_ready();
+    watchdog_at = $realtime + 2ms;
+    wait_cameras_trained();
+    cam_a.push_line(32'hF000, 0, CORNER_LINE_WIDTH, 1'b0);
+    cam_b.push_line(32'hF001, 0, CORNER_LINE_WIDTH, 1'b0);
+    cam_a.wait_sent();
+    cam_b.wait_sent();
+    #(10us);
+    corner_check_wide_frame(0, 0, "after its lock-up line");
+    corner_check_wide_frame(1, 0, "after its lock-up line");
+
+    prepare("size_drop");
+    expect_sheets(2);
+    watchdog_at = watchdog_at + 1ms;
+    fork
+      run_sheets();
+      begin
+        wait (trigger_time.exists(0));
+        wait (cam_b.bytes.size() != 0);
+        corner_check_wide_frame(0, frame_width, "as sheet 0's frames start");
+        corner_check_wide_frame(1, frame_width, "as sheet 0's frames start");
+      end
+    join
+
+    corner_check_closed(0, 2);
+    corner_check_closed(1, 2);
+    corner_check_bands(0, 0, 1, '{8, 12, 14});
+    corner_check_bands(1, 0, 0, none);
+  endtask
+
   // Camera A's line 31 has a header width of 80 in sheet 0, then the link
   // is idle until sheet 1. Idle bytes count toward no sync loss, so both
   // links must still be locked 50 us after the last line.
@@ -590,6 +666,7 @@
       CORNER_ABOVE_HEIGHT:    corner_above_height();
       CORNER_WIDTH_IDLE:      corner_width_idle();
       CORNER_LATE_HALF:       corner_late_half();
+      CORNER_SIZE_DROP:       corner_size_drop();
       default: ;
     endcase
   endtask

@@ -55,7 +55,8 @@ TOP_CI_SHEETS := top_seq_three_handoffs_abort top_seq_reuse_damaged top_seq_engi
 TOP_FULL_SHEETS := top_seq_abort_bound_full
 TOP_CI_CORNERS := top_half_deadline_margin top_bad_last_line top_bad_count_last_line top_camera_relock_phase \
                   top_bad_count_sys_reset top_camera_status_no_clock top_sdram_read_window top_icmp_echo_sizes \
-                  top_bad_line_number top_line_above_height top_idle_after_width_drop top_held_bitmap_late_half
+                  top_bad_line_number top_line_above_height top_idle_after_width_drop top_held_bitmap_late_half \
+                  top_drop_after_size_change
 TOP_CI_UPGRADE_BOOT := top_upgrade_install top_upgrade_boot_confirmed top_upgrade_boot_timeout
 TOP_CI_TESTS  += $(TOP_CI_RESETS) $(TOP_CI_REVIEW) $(TOP_CI_RATES) $(TOP_CI_BOOT) $(TOP_CI_PHY) $(TOP_CI_REGS) \
                  $(TOP_CI_CURVED) $(TOP_CI_GUARDS) $(TOP_CI_HOST)
@@ -71,7 +72,7 @@ TB_SCENARIOS += curved curved_repeat curved_bow curved_closed curved_tall
 TB_SCENARIOS += size_shadow size_down size_up
 TB_SCENARIOS += fair_two fair_eight result_stall
 TB_SCENARIOS += seq_tiles seq_handoffs seq_lines seq_reuse seq_bound
-TB_SCENARIOS += bad_last margin bad_count bad_count_reset bad_number above_height width_drop late_half
+TB_SCENARIOS += bad_last margin bad_count bad_count_reset bad_number above_height width_drop late_half size_drop
 
 # GOLDEN IMAGE BENCH
 # The golden image in every board's flash is the release 1.0 build, so the
