@@ -1328,6 +1328,31 @@ passes on the merged tree; the failing lines are in the commit messages.
      - exists
      - failed (HELD BITMAP, written 64 cycles before the start), passes
 
+Release 2.4
+-----------
+
+This covers the mend of release 2.4: a good line of a new frame that is
+dropped for its number is read by the width in use, not by the width of the
+frame still open. The test failed on the tree before the mend (b93256d) and
+passes on the merged tree. The failing lines are in the commit messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Test
+     - What it checks
+     - State
+     - Result
+   * - ``top_drop_after_size_change``
+     - Each builder holds a 1,600-wide frame open from a lock-up line when
+       the size in use becomes 64 x 32. Camera B's good line numbered 43,
+       after a bad line 0 and in the next sheet ahead of line 0, is dropped
+       by its own 16 words and changes nothing.
+     - exists
+     - failed (24 bad lines on half B, DAMAGED on jobs 8 to 10 and 12 to
+       15), passes
+
 Flow runs
 ---------
 
