@@ -420,7 +420,7 @@ Top-level tests
 These run the whole image in Verilator and check every result record
 against the model. The CI list is ``TOP_CI_TESTS`` in ``tests/top/top.mk``,
 and the known misses in ``tests/top/known_misses.txt`` stay in it (the file
-lists none at present). A test runs in CI unless its row names
+lists ``top_first_cycle_camera_a`` and ``top_first_cycle_camera_b``). A test runs in CI unless its row names
 ``make top-full``, ``make top-rates`` or ``make top-netlist``, which the
 release runs too.
 
@@ -1285,8 +1285,7 @@ These cover the mends of release 2.3: a bad line placed by count alone, a
 good line at or above the frame height, the hunt after a dropped line, and
 the HELD BITMAP assertion under the completion order of release 2.2. Each
 failed on the tree before its mend (a7fc493, or the commit named) and
-passes on the merged tree, except ``width_grow``, which passes on both; the
-failing lines are in the commit messages.
+passes on the merged tree; the failing lines are in the commit messages.
 
 .. list-table::
    :header-rows: 1
@@ -1317,21 +1316,6 @@ failing lines are in the commit messages.
      - exists
      - ``size_change`` failed on 605d57d (frame opened at line 40),
        ``size_grow`` on da643f1 (line 32 lost), both pass
-   * - pyramid-test ``width_shrink_open``, ``width_shrink_done`` and their
-       slow runs
-     - With the width made smaller between frames, the new frame's first
-       good lines numbered at or above the height are read at the new width
-       and dropped, whether the frame before is open or complete.
-     - exists
-     - failed on b93256d (``width_shrink_done`` own port entry 1400: got
-       'C 080200 010', want 'C 080000 010', the next header read as
-       pixels), pass
-   * - pyramid-test ``width_grow``, ``width_grow_slow``
-     - The same with the width made larger. A line read short leaves words
-       that are no header, which the builder skips, so the testbench does
-       not see the fault.
-     - exists
-     - pass on b93256d and after the mend
    * - ``top_idle_after_width_drop``, camera-test ``width_drop_idle``,
        ``room_drop_idle``, ``width_drop_noise`` and ``room_drop_noise``
      - Idle after a line dropped for its width or for room counts toward no
@@ -1347,10 +1331,14 @@ failing lines are in the commit messages.
 Release 2.4
 -----------
 
-This covers the mend of release 2.4: a good line of a new frame that is
+These cover the mend of release 2.4: a good line of a new frame that is
 dropped for its number is read by the width in use, not by the width of the
-frame still open. The test failed on the tree before the mend (b93256d) and
-passes on the merged tree. The failing lines are in the commit messages.
+frame still open. Each failed on the tree before the mend (b93256d) and
+passes on the merged tree. The builder's simulation-only LINE LENGTH
+assertion stops a run when a header is taken as a pixel word or a pixel
+word is found between lines, so it also shows a line read short, which the
+pyramid bench's comparison does not. The failing lines are in the commit
+messages.
 
 .. list-table::
    :header-rows: 1
@@ -1368,6 +1356,22 @@ passes on the merged tree. The failing lines are in the commit messages.
      - exists
      - failed (24 bad lines on half B, DAMAGED on jobs 8 to 10 and 12 to
        15), passes
+   * - pyramid-test ``width_shrink_open``, ``width_shrink_done`` and their
+       slow runs
+     - With the width made smaller between frames, the new frame's first
+       good lines numbered at or above the height are read at the new width
+       and dropped, whether the frame before is open or complete.
+     - exists
+     - failed on b93256d (``width_shrink_done`` own port entry 1400: got
+       'C 080200 010', want 'C 080000 010'; with LINE LENGTH, a header
+       taken as pixel word 16 of line 40), pass
+   * - pyramid-test ``width_grow``, ``width_grow_slow``
+     - The same with the width made larger, the frame before open and
+       complete. A line read short leaves pixel words, which the builder
+       skips, so only LINE LENGTH shows the fault.
+     - exists
+     - failed on b93256d with LINE LENGTH (a pixel word between lines
+       after line 40), pass
 
 Flow runs
 ---------
