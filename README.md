@@ -387,11 +387,14 @@ at a time and top_r9_late_ack was shortened, took 21 min 29 s.
 Every item is open, with its reason. The golden image keeps the issues of
 release 1.0 as built. The upgrade image's list is that of the tree.
 
-### Upgrade image (release 2.3 tree)
+### Upgrade image (release 2.4 tree)
 
 - The upgrade images of releases 2.0 and 2.1 have the eight faults that
   release 2.2 mends, and those of 2.0 to 2.2 the two golden faults that
   release 2.3 mends (the golden image's list below gives all ten). Release
+  2.3 reads a dropped good line of a new frame, numbered at or above the
+  height, by the width of the frame open before it, so after a change of
+  width it takes too many or too few words (mended in 2.4). Release
   2.2 also ends a frame at a bad line whose line field reads H - 1,
   wherever it comes, and its simulation-only HELD BITMAP assertion stops
   legal runs whose last-closing half has a bad line just before its last.
@@ -443,9 +446,17 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   when the header is taken and copies the height at the frame's begin,
   after the open frame's missing lines are marked. A height change between
   the two is not tested; the size changes only at a trigger, so it needs a
-  frame left open across the trigger. pyramid-test changes the height only
-  between lines, from 32 to 48 and from 48 to 32. The model's builder has
+  frame left open across the trigger. pyramid-test changes the size only
+  between lines, the height from 32 to 48 and back and the width from 128
+  to 64 to 32 and up to 128. The model's builder has
   no frame begin, so only the pyramid bench's reference models that rule.
+- `top_drop_after_size_change` makes the width smaller with a frame open.
+  A larger width, after an open or a complete frame, is run on the pyramid
+  bench only (`width_grow`), where only the LINE LENGTH assertion sees a
+  line read short. The test reads the builder's frame and width nets by
+  name. The model has no lock-up line, so its records are the same with
+  and without the fault, and only the test's check of the open frame
+  makes the case reach it.
 - No top-level test drops a line for lack of room for its header;
   camera-test `room_drop_idle` and `room_drop_noise` do on the unit bench.
 - `top_held_bitmap_late_half` does not measure the time from the last
