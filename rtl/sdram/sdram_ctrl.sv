@@ -233,6 +233,11 @@ module sdram_ctrl
 
   wire issue_data = plan == P_NONE && data_ready && cur_hit && (!cur_write || (wr_valid && write_zero));
 
+  // The write take is formed from a kept AND of its flops and the burst's
+  // word flag in the last LUT, because the take drives the stages' clock
+  // enables and synthesis otherwise built it four LUTs deep behind the flag.
+  (* keep *) wire write_ready = plan == P_NONE && data_ready && cur_hit && cur_write && write_zero;
+
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
   logic [11:0] cmd_addr;
@@ -302,7 +307,7 @@ module sdram_ctrl
   assign burst_port = cur_port;
   assign burst_select = cur_select;
   assign select_next = reload ? next_select : cur_select;
-  assign wr_take  = issue_data && cur_write;
+  assign wr_take  = write_ready && wr_valid;
   assign wr_first = cur_first;
 
   // STATE UPDATE
