@@ -53,10 +53,10 @@ ooc: engine-ooc sched-ooc eth-ooc flash-ooc pyramid-ooc sdram-ooc tiles-ooc glue
 # does not stop the others, and the target fails at the end. The seeds are
 # those of the upgrade image, the committed one first (flow/flow.mk). The
 # golden image is the release 1.0 build of its own commit (target golden).
-# Release 2.1 commits seed 3: it met every clock in the release run of
-# 16d8640 and in the routing of 778d882, where its smallest margin (sys_clk
-# 135.30 MHz, 8.2%) was the largest of the four seeds (record *Release 2.1*).
-RELEASE_SEEDS ?= 3 1 2 4
+# The upgrade image commits seed 2 (record *Release 2.4*): on this netlist
+# seed 3's placement does not finish routing, and seed 2 has the largest
+# margins of the seeds that route. Seed 5 is the fourth seed reported.
+RELEASE_SEEDS ?= 2 1 4 5
 RELEASE_JOBS  ?= 12
 RELEASE_DIR   ?= $(BUILD)/release
 RELEASE_SEED  := $(firstword $(RELEASE_SEEDS))

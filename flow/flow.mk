@@ -24,7 +24,7 @@ $(error IMAGE must be golden or upgrade, not $(IMAGE))
 endif
 SYNTH_DIR  := $(BUILD)/synth$(IMAGE_SUFFIX)
 PNR_DIR    := $(BUILD)/pnr$(IMAGE_SUFFIX)
-SEED       ?= 3
+SEED       ?= 2
 PNR_FLAGS  ?=
 PROFILE_MARGIN ?= 1.0
 
