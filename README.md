@@ -12,8 +12,8 @@ pins, banks, PLL settings and clock rates, and the rules of release 2.1
 (one end-of-sheet record for every sheet, frame size at the next sheet,
 job table writes into a live buffer refused, round-robin issue, the
 upgrade's own boot and install tested) and the mends of releases 2.2
-and 2.3. The figures of the current state are those of release 2.3 below,
-from commit 9944ba3.
+to 2.4. The figures of the current state are those of release 2.4 below,
+from commit 6ca84bc.
 
 ## Test command
 
@@ -83,6 +83,74 @@ content of its inputs changes.
 | scripts/ | LPF check, crossing check, I/O check, timing summary, path profile, placement picture, planted faults |
 | tests/ | unit and top-level testbenches, Python tests, test cases |
 | runs/ | run records with report excerpts |
+
+## Release 2.4 (upgrade image)
+
+Release 2.4 is the upgrade image of commit 6ca84bc, seed 2 (VERSION
+0x00030204, boot address 0): release 2.3 with one mend and its test
+(specification, section *Release 2.4*; test plan, section *Release 2.4*).
+A dropped good line of a frame other than the open one is now read by the
+width in use, with which the camera receiver committed it, and no longer
+by the open frame's width, so a line numbered at or above the height after
+a change of width costs nothing else. The builder's simulation-only LINE
+LENGTH assertion stops a run when a header is taken as a pixel word or a
+pixel word is found between lines. The SDRAM controller's write take is
+rebuilt from a kept AND of its controller flops and the burst's word flag
+(the same logic, one LUT level less before the write stages' clock
+enables), after the builder on its channel missed its out-of-context
+check on one seed. It is a new layout; no ECO was made, and no ECO script
+or patch is kept. The committed seed is 2, not 3: seed 3's placement of
+this netlist does not finish routing. The golden image stays release 1.0.
+Every figure in the table comes from one `make release` of 6ca84bc in a
+fresh clone with an empty build folder and no allow-fail option
+(record *Release 2.4*, runs/release-2.4.md), except the CI figure. That
+run took 228 min 39 s and ended with status 1: seed 5 misses engine_clk,
+seed 4 was stopped by hand in the router with 8 arcs left after 10,216 s
+of routing, and the timing report, which needs every seed's finished log,
+failed for it. Every other part passed. The commits after 6ca84bc change
+documents only.
+
+Met: every clock and hold on the committed seed 2 and on seed 1, every
+unit a third above its clock out of context, the path profile's agreement
+with nextpnr, the full sheet and the rate runs at full size flat and with the largest allowed
+bow, the abort bound, R2, R10, line coverage with flash_unit reached, the
+netlist smoke test, the four-state run, accuracy flat and curved, the
+Murphi models, the crossing, I/O, floorplan and unchanged-constraint
+checks on the committed seed, the golden image's hash, and the mend with
+its test. Open: seed 5 misses engine_clk (108.08 MHz against 112.51) and
+seed 4 did not finish routing, so the plan's aim of every clock on all
+four seeds is not met and the four seeds are not all reported with timing;
+the two camera first-cycle tests listed as known misses; and the items
+under *Known issues*.
+
+The CI figure: `.ci/run` on a clean clone of ccea502 (the RTL of this
+release; 6ca84bc changes only the release seeds) with `CI=true` and an
+empty HOME passed in 43 min 17 s (the test command 2,570 s) beside the
+first release attempt: 74 of 76 top-level tests on the upgrade image and
+the two listed misses, 4 of 4 boot tests on the golden image's RTL, the
+boot chain 3 and 4 of 4, 635 Python tests, every unit test (pyramid-test
+20, camera-test 23) and 35 of 35 active planted faults.
+
+| Target | State | Record |
+|---|---|---|
+| every clock and hold on the committed seed and one of three others, all four reported | met on the committed seed 2 and on seed 1: sys_clk 134.17 / 129.42 MHz and engine_clk 120.19 / 114.48 MHz against 125 and 112.51, no hold violation; seed 5 misses engine_clk (108.08 MHz), seed 4 did not finish routing and has no timing report; 50,531 LUT4, 49,803 FF, 112 DP16KD, 103 MULT18X18D | runs/release-2.4.md |
+| every clock and hold on all four seeds (the plan's aim) | not met: seeds 4 and 5 above | runs/release-2.4.md |
+| every unit a third above its clock out of context | met on every seed run; lowest the tile distribution 156.62 MHz engine_clk (150); the builder on its SDRAM channel at least 173.10 MHz (167) | runs/release-2.4.md |
+| pins, banks, I/O standards, PLL settings and clock rates of 1.0 | met: LPF and port list equal to f7bffcd, 42 ports and 2 PLLs equal to f7bffcd's netlist | runs/release-2.4.md |
+| golden image unchanged | met: rebuilt from f7bffcd, seed 3, sha256 d15f6249...c89e45, the earlier builds' hash; upgrade seed 2 sha256 80cd60f4...0f50f57d3 | runs/release-2.4.md |
+| 98% of tie-points within a quarter pixel | met: flat 99.13%, curved 99.11%, the 2.0 fixed-bend sheets 98.26%; affine-only 57.26% | runs/release-2.4.md |
+| the mend | met in CI: `top_drop_after_size_change` and pyramid-test's width runs pass and failed before the mend | doc/test_plan.rst |
+| full-size sheet, flat and with the largest bow | met: end packet 12.870 and 12.998 ms after the last line (16 ms), 900 of 900 CURVED | runs/release-2.4.md |
+| abort to end of sheet within the specification's bound | met: 516.7 us on a full one-sided sheet against 1.5 ms | runs/release-2.4.md |
+| 50 sheets a second at full size, flat and with the largest bow | met: bit-exact, last end packet at most 14.010 ms after the last line; channel A one-sided at most 76.6% flat and 72.4% curved of its window | runs/release-2.4.md |
+| host latency (R2), flat and curved | met: worst 1,928 cycles against 7,000 | runs/release-2.4.md |
+| field-limit region (R10) | met: every record bit-exact over 160 ms (11,793 s) | runs/release-2.4.md |
+| 90% line coverage of the upgrade RTL, flash_unit reached | met: 97.4% (5,110 of 5,244 lines), flash_unit.sv 91.0% | runs/release-2.4.md |
+| smoke test on the upgrade netlist | met: top_short passes; 12 of 12 model faults caught | runs/release-2.4.md |
+| no unknown control output after reset (Icarus) | met: 0 errors in 66,462 checks | runs/release-2.4.md |
+| host protocol model-checked | met: requests 1.39 M states, results 2.72 M, pipeline 0.51 M | runs/release-2.4.md |
+| crossings, I/O cells, floorplan on the committed seed | met on seed 2: routed crossing check PASS (figures in doc/cdc.rst, regenerated from this run's netlist and seed 2), read capture at 32 ns with the pad clock window 2.2 to 2.9 ns, 2.500 ns pad clock, every engine's hard blocks in its region with at least 1,243 LUT4 sites free | runs/release-2.4.md |
+| a planted fault caught in every unit | met: 35 of 35 active rows in the release's CI part; row 7 missed | runs/release-2.4.md |
 
 ## Release 2.3 (upgrade image)
 
@@ -475,12 +543,17 @@ release 1.0 as built. The upgrade image's list is that of the tree.
   65 ns later after its trigger on the 32 ns read capture edge; at the old
   aim the reset met the record's first word and the bridge rebuilt the
   record.
-- Release 2.3's thinnest timing margins are sys_clk on seed 1 (127.52
-  MHz against 125, the bad-line map's read-modify-write from its queue)
-  and engine_clk on seed 1 (115.00 MHz against 112.51, the scheduler's map
-  address into the map's read register). The committed seed 3 has 131.80
-  and 124.44 MHz. None of the paths near the limit runs through the
-  builder or the link receiver, which release 2.3 changed.
+- Release 2.4's timing is thin off the committed seed. Seed 1 meets
+  engine_clk at 114.48 MHz against 112.51 (the tile distribution's head
+  into a tile stage's clock enable) and sys_clk at 129.42 MHz, its worst
+  path running through the builder's pixel take into the pixel FIFO's
+  read side. Seed 5 misses engine_clk (108.08 MHz), one engine's accept
+  LUT placed 70 columns from its engine. Seed 3 of this netlist does not
+  finish routing (about 131,000 arcs left stop falling) and seed 4 still
+  had 8 arcs left after 10,216 s of routing, for a cause not found; the
+  flow gives nextpnr no time limit. The committed seed 2 has
+  134.17 and 120.19 MHz. The plan's aim of every clock on all four seeds
+  is not met.
 - The testbench's main initial block, with every test group's body task
   inlined, is one generated file of 25 Mbyte (317,343 lines in one
   coroutine); at -O1 it took about 40 minutes to build. 34f0c04 compiles
